@@ -1,0 +1,171 @@
+..  ============================================================================
+..  design_review.rst : faults found in the plan and their fixes
+..  ============================================================================
+
+===========================
+Rewarewa-RRU design review
+===========================
+
+1 Scope
+=======
+
+The plan was reviewed twice before its RTL was written, each time by
+reviewers who had only the requirements and the plan. The first review
+worked ordinary operation, error and mode changes, and budgets (rows R1 to
+R12). The second review worked further cases through the restart, credit and
+management rules (rows S1 to S6). Every row below held for the plan as it
+then stood.
+
+2 Findings
+==========
+
+The table gives for each finding the failing case, its severity, the fix now
+in the specification, and the test or run that covers it. A run name is the
+``+test=`` name of a testbench run, and a model is one of the two protocol
+models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One source streams at full rate while the MAC stalls 40 cycles. An
+       arrival reaches d = 16 and is dropped, E stops at the dropped number
+       and every later flit of the source is dropped until the sequence
+       wraps.
+     - serious
+     - End-to-end window and per-plane order are interface requirements.
+       An arrival ahead of the window with nothing present resynchronises
+       E; with flits present it releases the source at once.
+     - run ``rx_stall``; run ``window``
+   * - R2
+     - A run-mode drain serves source A while its next flit is present and
+       starves B, whose window overflows.
+     - serious
+     - No run mode. One pick per cycle, and the picked source's age
+       restarts.
+     - run ``rx_stall``
+   * - R3
+     - A management request takes a sequence number, leaves a gap that
+       never fills and keeps its credit.
+     - serious
+     - Management flits take no number, bypass the window and return their
+       credit after decode.
+     - run ``mgmt``
+   * - R4
+     - Flits waiting behind late heads hold all 384 ingress credits, so no
+       head can enter.
+     - serious
+     - Per-plane order is an interface requirement; age release is the
+       backstop.
+     - message model; run ``incast``
+   * - R5
+     - A management swap after a write to the shadow table leaves the other
+       table stale, and a later swap undoes the write.
+     - serious
+     - A write goes to both tables. Only ``reroute`` swaps, and writes wait
+       while a pass runs.
+     - run ``mgmt``
+   * - R6
+     - A destination whose planes have all failed holds T1 for ever, so
+       ``mac_tx_ready`` stays low for every destination.
+     - serious
+     - The failed mask is applied live, also to held words. A flit with no
+       surviving plane is dropped and counted.
+     - run ``all_planes``
+   * - R7
+     - The sweeper releases a source in the cycle in which its late head is
+       accepted; the head is then delivered 16 places late.
+     - serious
+     - ``reorder_ctrl`` is the only writer of E and the map, and orders
+       drain, release and arrival of one source within the cycle.
+     - pipeline model; run ``window``
+   * - R8
+     - After a reset on one side the peers keep their sequence state, and
+       every pair drops flits until the number wraps.
+     - serious
+     - Every source is unsynchronised after reset, and the first data flits
+       to each destination carry the restart flag.
+     - run ``reset``
+   * - R9
+     - Four small RAMs clocked every cycle in one 50 um bump cell drop about
+       8.8 %.
+     - serious
+     - Small RAMs spread one to a bump cell, RAM clocks gated while idle,
+       the sweeper every fourth cycle.
+     - floorplan check in CI; ir check on the routed database
+   * - R10
+     - A two-stage picker finds no source of the old top class after a
+       class change and issues nothing for a cycle.
+     - serious
+     - The pick closes in one cycle.
+     - run ``single_flit``; pipeline model
+   * - R11
+     - Gated port registers against free ones give 270 to 330 ps of skew,
+       against the 47 ps allowance.
+     - serious
+     - Port registers are never gated and hold by a feedback mux. SRAM clock
+       pins join the register tree after it is built.
+     - port skew in the timing check on the routed database
+   * - R12
+     - Four 46.8 um macros stack to 187.2 um, more with halos, in a region of
+       185 um.
+     - minor
+     - Regions revised; trial placement sets them.
+     - floorplan check in CI
+   * - S1
+     - After a reset the restart flit 0 is overtaken by flits 1 and 2, which
+       set E and drain first. Flit 0 then restarts the source again and flit
+       4 waits for the release timer.
+     - serious
+     - A restart flit of a new epoch, or the first flit of an unsynchronised
+       source with the restart flag, sets E to 0. Later restart flits of the
+       same epoch take the normal window check.
+     - run ``reset``
+   * - S2
+     - Heads of one group of sources wait on plane 0 behind another group's
+       later flits, whose heads wait on plane 1 behind the first group's.
+       All 96 credits are held and only the release timer ends it, dropping
+       the late heads as stale.
+     - serious
+     - The order requirement covers all sources to one destination on each
+       plane, not only each source.
+     - message model with order per source
+   * - S3
+     - A source is reset while its old flit 20000 sits in a congested plane.
+       The old flit arrives after the new restart flit, resynchronises E to
+       20001, and every new flit up to 20000 is then stale.
+     - serious
+     - Every data flit carries its source's reset epoch in bits 31:17. A
+       flit of an older epoch without the restart flag is dropped.
+     - run ``reset``
+   * - S4
+     - A plane fails with 64 credits out, the core later forwards 24 of
+       them, and management clears the plane. The block then sends 40 flits
+       too many, and the 40 late returns inflate the pool for good.
+     - serious
+     - Written-off credits are matched against late returns, and a clear
+       takes effect only when none is out, or when management states that
+       the core has discarded them.
+     - run ``plane_clear``
+   * - S5
+     - Three spray writes arrive during a reroute; the first waits and the
+       next two have no storage.
+     - serious
+     - The agent keeps one request outstanding (interface requirement). The
+       block holds it, answers after the write took effect, and drops and
+       counts a second one.
+     - run ``mgmt``
+   * - S6
+     - Every RRU leaves reset with the same endpoint number and accepts data
+       before management has set it, so two ports' streams meet in one
+       reorder context.
+     - serious
+     - ``mac_tx_ready`` stays low until the ENDPOINT register has been
+       written.
+     - run ``reset``

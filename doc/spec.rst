@@ -1,0 +1,237 @@
+..  ============================================================================
+..  spec.rst : Rewarewa-RRU block specification
+..  ============================================================================
+
+==============================
+Rewarewa-RRU specification
+==============================
+
+1 Design
+========
+
+The reroute unit (RRU) sits between one 400G accelerator port MAC and the
+core crossbar of the scale-up switch die, which holds 64 of them. On transmit
+it sprays the port's flits over eight spine planes by weighted round-robin,
+gives each data flit the next 16-bit sequence number of its destination and
+stamps it with the die time. On receive it restores per-source order in a
+512-slot reorder buffer and drains it to the port. A telemetry unit watches
+every plane, and a failed plane is taken out of the spray tables while
+traffic runs. One 512-bit flit moves each way in every cycle of the
+1.0625 GHz clock, which is 544 Gb/s.
+
+The block is one flat level named ``rru`` in ASAP7. Its RTL is Verilog, one
+module per file, and every SRAM, clock gate and the reset pipeline sit
+behind wrappers. Ports, flit format, registers and ordering rules are given
+in the interface document (Rewarewa-RRU interface), which is part of this
+specification.
+
+2 Units
+=======
+
+The units and their functions are listed below. Cell counts are those of
+the first synthesis and are given in the run records.
+
+==================  ==========================================================
+Unit                Function
+==================  ==========================================================
+``tx_port``         port register and two-entry skid buffer, response arbiter
+``spray``           table and sequence reads, weighted pick, sequence bypass,
+                    egress credit check
+``egress_stamp``    header rewrite, time stamp, egress port register
+``plane_monitor``   credit counters and timeout, link-down, failed mask,
+                    latency telemetry
+``reroute``         shadow table rewrite, swap, second pass
+``rx_capture``      ingress port register, decode, management split,
+                    latency sample
+``reorder_ctrl``    expected sequence and presence map of 128 sources,
+                    window check, epochs, release, slot map write
+``slot_alloc``      free bitmaps of 512 slots, bank choice
+``drain_sched``     temperature-coded age pick, one per cycle
+``bank_xbar``       write fanout and read return mux
+``bank``            macro control of one bank
+``rx_port``         read return, elastic output buffer, ingress credits
+``gap_sweeper``     context RAM, release of gaps that will never fill
+``mgmt``            register access, table writes, initialisation
+==================  ==========================================================
+
+3 Pipelines
+===========
+
+3.1 Transmit
+------------
+
+The transmit path has five register stages from ``mac_tx_data`` to
+``xbar_eg_data``. T0 is the skid buffer at the west edge, whose destination
+field addresses the active spray table and the sequence RAM. In T1 the RAMs
+return their words and the plane is picked. The T1 result register holds the
+new sequence number and round-robin state and drives the sequence RAM's write
+port. A flit to the same destination in the next cycle takes its state from
+that register rather than from the RAM, and a second compare covers the flit
+two behind, whose read is sampled on the edge of the write. This loop (mux,
+16-bit increment, 8-way rotating pick, credit decrement) closes in one cycle.
+T2 rewrites the header, T3 carries the flit east and T4 is the egress
+register. The TX latency target is six cycles.
+
+3.2 Receive
+-----------
+
+The receive side has an arrival pipeline and a drain pipeline that meet in
+the reorder state. I0 captures the ingress flit at the east edge, I1 decodes
+and judges it against the window, I2 allocates a slot in a bank that the
+drain does not read in that cycle and writes the slot map and the presence
+bit on the same edge, and I3 writes the flit into its bank.
+
+The drain picks one ready source per cycle by age (interface document,
+section 6.3). The pick, the update of E and the picked source's new ready
+bit close in one cycle, so the picker hands over to a new source, or to the
+next flit of the same source, in every cycle. The drained flit reads the slot
+map at its source, which gives the head slot, and is read from its bank,
+carried to the west edge and sent on ``mac_rx_data`` five cycles after its
+pick, for every bank. The slot is freed on the read edge and its ingress
+credit returned to the plane that brought it. The target is six cycles.
+
+4 Memories
+==========
+
+The block uses 23 macros of the kit through wrappers, listed below. The
+fakeram macros ship no simulation model and the fakeregfile model has other
+ports, so the project writes its own models, which take every wrapper's
+behaviour from the Liberty pin list.
+
+==========================  ======================  =====  ==================
+Instance                    Macro                   Count  Use
+==========================  ======================  =====  ==================
+``u_spray_active``,         fakeram7_128x64         2      spray tables
+``u_spray_shadow``
+``u_seq``                   fakeregfile_128x64      1      sequence state
+``u_context``               fakeregfile_128x64      1      sweeper context
+``u_slotmap0..2``           fakeregfile_128x64      3      slot map
+``u_flit_b<k>_lo/_hi``      fakeram7_64x256         16     flit data
+==========================  ======================  =====  ==================
+
+After a swap the instance ``u_spray_shadow`` holds the active table; one
+select bit says which instance is active. The expected sequence and the
+presence map (128 x 32 bits) are flip-flops, because both the arrival and the
+drain read and change them in every cycle.
+
+5 Requirements on the fabric
+============================
+
+The block relies on the five interface requirements of the interface
+document, section 2.7. Two of them carry the deadlock argument. With the
+end-to-end window of 16, a source never runs outside its window. With order
+per plane across all sources to one destination, the oldest missing head is
+always ahead of every flit that waits on it on its own plane, so the ingress
+credits cannot all be held by flits that wait for heads. Order per source
+alone is not enough: two groups of sources whose heads sit on different
+planes behind each other's later flits can hold all credits of both planes.
+When a requirement is broken, the age-based release recovers the window and
+the credits, at the price of dropped flits.
+
+6 Clock, reset and test
+=======================
+
+6.1 Clock
+---------
+
+There is one clock, ``clk``, shared with the port MAC, at 0.941 ns in mode
+``func`` and 10 ns in mode ``shift``. Nothing in the block is asynchronous.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps. The port MAC's lane
+rate is 106.25 Gb/s, a hundred times the clock.
+
+6.2 Reset
+---------
+
+``die_rst_n`` is synchronous and active low. It is registered at the north
+edge and distributed by a two-stage pipeline to control state only; datapath
+registers have no reset. After the reset `mgmt` initialises the sequence
+RAM, both spray tables and the context RAM in 128 cycles. Until that ends no
+port accepts a transfer. The reset is the block's only reset, so there is no
+reset of one part alone. Its effect at the ports is given in the interface
+document, section 1.2.
+
+6.3 Test
+--------
+
+Every flip-flop is a scan flop in one of 16 chains stitched by location, with
+``scan_en`` held at 0 in ``func`` and 1 in ``shift``. Clock gates are the
+kit's ICG cells with their test enable on ``scan_en``. They are inferred in
+synthesis on the wide enabled registers and placed in the SRAM wrappers,
+whose clocks run only in cycles that access them. Port registers are never
+gated and hold by a feedback mux, so that every port register hangs on one
+balanced leaf level of the tree.
+
+7 Floorplan
+===========
+
+The core is a rectangle 1.5 times as tall as wide, with the flit buses on the
+long west and east edges. The outline is fixed at RTL freeze from a
+utilisation of 50 %, counting cells, taps and macros over the core.
+
+The bank array holds the 16 flit macros in four columns A, B, C and D from
+west to east. Columns A and C are mirrored, so that their pins face east,
+and B and D face west. Channel 1 between A and B serves banks 0 to 3 and
+channel 2 between C and D serves banks 4 to 7, each with the low half of a
+bank in the west column and the high half in the east one. Each channel
+holds its banks' write registers, macro control and read return mux. The
+transmit pipeline runs west to east in the north band with the spray tables
+and ``u_seq``. The reorder state, the allocator, the drain and the context
+and slot map RAMs sit in the south band. The seven small RAMs are spread so
+that no two share a 50 um bump cell, because each one clocked in every cycle
+draws about 6 mW of Liberty clock power beside the specification's figure.
+
+Transmit pins sit on the upper part of the west and east edges next to the
+north band, and receive pins on the lower part beside the bank array. Clock
+and die signals enter on the north edge and scan on the south edge. Signals
+route on M1 to M7. An evenly spread third of M7 is kept free for port buses
+passing over, as routing blockages in stripes, and M8 and M9 carry only
+power.
+
+8 Power
+=======
+
+The grid has M1 followpins, M5 straps over the macros' M4 supply pins, M6
+straps, M7 straps in the two thirds of M7 that the block may use, and M8
+and M9 straps with the block's supply pins on M9. Static IR drop must stay
+within 2 % of 0.63 V (12.6 mV) per rail at SS. Sign-off feeds the grid at
+the die's bump sites, taken as a 50 um grid for each rail on the M9 straps,
+and counts each 64x256 macro at 1.6 mW and each 128x64 at 0.9 mW beyond its
+Liberty power.
+
+9 Timing
+========
+
+Every target is met at SS, 0.63 V, 100 C with 5 % OCV, and hold also at FF.
+The SRAMs have only a typical Liberty view, so their arcs carry a 10 %
+derate. Each port group is registered next to its pins, so a port path is a
+pin, a short wire and one flip-flop. The port budgets are listed below.
+
+==================  ===========  ============  ===============================
+Group               Edge         Budget (ps)   Ports
+==================  ===========  ============  ===============================
+port MAC            west         380           ``mac_tx_*``, ``mac_rx_*``
+core crossbar       east         470           ``xbar_eg_*``, ``xbar_in_*``
+die centre          north        510           ``die_*``
+==================  ===========  ============  ===============================
+
+The internal paths expected to bind are the one-cycle drain pick, the
+sequence bypass loop, the allocator's bank choice against the drain's read
+bank, and the flit data transport across the bank array. SLVT cells are
+kept to at most 35 % of all cells.
+
+10 Targets
+==========
+
+The targets of the block are listed below.
+
+=============================================  ==============================
+Target                                         Bound
+=============================================  ==============================
+SLVT share of cells                            at most 35 %
+head-slot issue to flit on RX, farthest bank   at most 6 cycles
+TX in to egress out                            at most 6 cycles
+same destination on consecutive cycles         1 cycle between numbers
+failed plane idle and credits back             300 cycles after link-down
+static IR drop per rail                        at most 2 %
+throughput each way                            544 Gb/s
+=============================================  ==============================

@@ -1,0 +1,53 @@
+# ==============================================================================
+# rru.toml : sign-off configuration of the flat block rru
+# ==============================================================================
+
+include = "signoff/rru.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Implementation views
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/rru/results/asap7/rru/base/1_synth.v"
+odb   = "build/rru/results/asap7/rru/base/6_final.odb"
+gds   = "build/rru/results/asap7/rru/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rru.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rru_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros, with the project's own simulation models
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan, added after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched in the flow after synthesis; scan_en is 0 in the functional mode"
