@@ -158,6 +158,10 @@ when they are broken (section 6), but then flits may be dropped.
    sends the next only after the response to the last has arrived.
 5. The core's credit state toward this RRU and its buffers for this port are
    cleared by the same reset as the block.
+6. After a reset of this RRU the management agent writes ENDPOINT only once
+   every flit that the RRU sent before the reset has been delivered or lost,
+   so that no flit of an older epoch arrives anywhere after a flit of the new
+   one. The bound is the fabric's flit lifetime.
 
 3 Flit format
 =============
@@ -200,8 +204,9 @@ also after the number wraps.
 
 The epoch is ``die_time[14:0]`` in the first cycle of initialisation. It is
 written into every flit that the block sends. Two resets of one RRU that are a
-multiple of 32,768 cycles apart give the same epoch; the receiver then takes
-the new flits as old ones until the window resynchronises (section 6).
+multiple of 32,768 cycles apart give the same epoch. The receivers then
+judge the new flits by the old epoch's window, and a pair recovers only by a
+resynchronisation or a release (section 6).
 
 4 Management
 ============
@@ -272,8 +277,9 @@ Address    Name             Access  Reset     Content
 0x0006     TX_DROP          RO      0         transmit flits dropped: no
                                               surviving plane, or type 3
 0x0007     RX_DUPLICATE     RO      0         duplicates dropped
-0x0008     RX_STALE         RO      0         stale and old-epoch flits
-                                              dropped
+0x0008     RX_STALE         RO      0         stale flits dropped, and
+                                              new-epoch flits that met a
+                                              running discard
 0x0009     RX_WINDOW        RO      0         flits ahead of the window
                                               dropped
 0x000A     RX_MGMT_DROP     RO      0         management flits dropped
@@ -391,11 +397,10 @@ Condition                              Outcome
 =====================================  =======================================
 s not synchronised                     synchronised, epoch x; E[s] = 0 if r,
                                        else q; accepted
-x differs from the epoch of s, r set   new epoch: flits of s present are
+x differs from the epoch of s          new epoch: flits of s present are
                                        discarded (slots freed, credits
                                        returned, never delivered); epoch x,
-                                       E[s] = 0; accepted
-x differs, r clear                     old epoch, dropped, RX_STALE
+                                       E[s] = 0 if r, else q; accepted
 d < 16, position clear                 accepted
 d < 16, position set                   duplicate, dropped, RX_DUPLICATE
 16 <= d < 2^15, no flit of s present   E[s] = q, accepted, d counted in
@@ -406,8 +411,15 @@ d >= 2^15                              stale, dropped, RX_STALE
 
 Every dropped flit returns its credit at once. Only one discard of a new
 epoch runs at a time. A new-epoch flit that would start a second while one
-runs is dropped and counted in RX_STALE, and the restart flits that follow it
-open the epoch.
+runs is dropped and counted in RX_STALE, and the next flit of that epoch
+opens it. A new-epoch flit of a source with no flit present needs no discard
+and is accepted at once.
+
+Because of requirement 6 of section 2.7, a flit whose epoch differs from the
+stored one is always from a newer epoch. Where the requirement is broken, an
+old flit reopens the old epoch, the next new flit opens the new one again,
+and the release recovers the window; flits are then dropped, or delivered
+out of order across the epochs.
 
 6.3 Drain
 ---------
