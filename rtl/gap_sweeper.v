@@ -1,0 +1,161 @@
+// ============================================================================
+// gap_sweeper.v : per-source gap ageing, release and context RAM
+// ============================================================================
+module gap_sweeper (
+  input              clk,
+  input              rst_n,
+  input              test_enable,
+
+  // Initialisation and settings
+  input              init_active,
+  input      [6:0]   init_address,
+  input              init_done,
+  input      [7:0]   release_normal,
+  input      [7:0]   release_fail,
+  input              plane_failed_event,
+
+  // Management read of CONTEXT[s]
+  input              context_read_valid,
+  input      [6:0]   context_read_address,
+  output reg         context_read_done,
+  output reg [63:0]  context_read_data,
+
+  // Visit of the reorder state
+  output             visit_valid,
+  output     [6:0]   visit_source,
+  input      [15:0]  visit_expected,
+  input              visit_head_missing,
+  input              visit_later_present,
+
+  // Releases
+  output reg         release_request_valid,
+  output reg [6:0]   release_request_source
+);
+
+  // --------------------------------------------------------------------------
+  // Frame of four cycles
+  // --------------------------------------------------------------------------
+  // Phase 0 reads the visited source and phase 1 writes it back. Phases 2
+  // and 3 serve management reads, so no read and write meet on one edge.
+  reg  [1:0]   phase;
+  reg  [6:0]   source;
+
+  always @(posedge clk) begin
+    if (!rst_n || !init_done) begin
+      phase <= 2'd0;
+      source <= 7'd0;
+    end else begin
+      phase <= phase + 2'd1;
+      if (phase == 2'd1)
+        source <= source + 7'd1;
+    end
+  end
+
+  wire         phase_visit = init_done & (phase == 2'd0);
+  wire         phase_write = init_done & (phase == 2'd1);
+  wire         phase_read  = init_done & phase[1];
+
+  assign visit_valid = phase_visit;
+  assign visit_source = source;
+
+  // --------------------------------------------------------------------------
+  // Post-failure sweep
+  // --------------------------------------------------------------------------
+  reg          fail_active;
+  reg  [6:0]   fail_visits;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fail_active <= 1'b0;
+      fail_visits <= 7'd0;
+    end else if (plane_failed_event) begin
+      fail_active <= 1'b1;
+      fail_visits <= 7'd0;
+    end else if (phase_write && fail_active) begin
+      fail_visits <= fail_visits + 7'd1;
+      if (fail_visits == 7'd127)
+        fail_active <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Visit
+  // --------------------------------------------------------------------------
+  wire [63:0]  ram_word;
+
+  wire [15:0]  stored_expected = ram_word[15:0];
+  wire [7:0]   stored_visits   = ram_word[23:16];
+  wire [15:0]  stored_releases = ram_word[39:24];
+  wire [7:0]   setting         = fail_active ? release_fail : release_normal;
+
+  wire         stuck           = visit_head_missing & visit_later_present & (visit_expected == stored_expected);
+  wire [7:0]   visits          = stuck ? (stored_visits + {7'd0, stored_visits != 8'hFF}) : 8'd0;
+  wire         visit_release   = stuck & (setting != 8'd0) & (visits >= setting);
+  wire [15:0]  visit_releases  = stored_releases + {15'd0, visit_release};
+  wire [63:0]  visit_word      = {24'd0, visit_releases, visits, visit_expected};
+
+  // --------------------------------------------------------------------------
+  // Release requests
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (!rst_n)
+      release_request_valid <= 1'b0;
+    else
+      release_request_valid <= phase_write & visit_release;
+  end
+
+  always @(posedge clk) begin
+    release_request_source <= source;
+  end
+
+  // --------------------------------------------------------------------------
+  // Management read
+  // --------------------------------------------------------------------------
+  reg          request_pending;
+  reg  [6:0]   request_address;
+  reg          request_reading;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      request_pending <= 1'b0;
+      request_reading <= 1'b0;
+      context_read_done <= 1'b0;
+    end else begin
+      if (context_read_valid)
+        request_pending <= 1'b1;
+      else if (phase_read)
+        request_pending <= 1'b0;
+      request_reading <= phase_read & request_pending;
+      context_read_done <= request_reading;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (context_read_valid)
+      request_address <= context_read_address;
+    if (request_reading)
+      context_read_data <= ram_word;
+  end
+
+  // --------------------------------------------------------------------------
+  // Context RAM
+  // --------------------------------------------------------------------------
+  wire         read_enable   = phase_visit | (phase_read & request_pending);
+  wire [6:0]   read_address  = phase_visit ? source : request_address;
+  wire         write_enable  = init_active | phase_write;
+  wire [6:0]   write_address = init_active ? init_address : source;
+  wire [63:0]  write_data    = init_active ? 64'd0 : visit_word;
+
+  regfile_128x64 u_context (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (ram_word),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .write_mask    ({64{1'b1}})
+  );
+
+endmodule

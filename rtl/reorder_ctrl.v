@@ -1,0 +1,653 @@
+// ============================================================================
+// reorder_ctrl.v : per-source window state, arrival check and slot map
+// ============================================================================
+module reorder_ctrl (
+  input              clk,
+  input              rst_n,
+  input              test_enable,
+
+  // Data flit header, decode stage
+  input              arrival_valid,
+  input      [6:0]   arrival_source,
+  input      [127:0] arrival_select,
+  input      [15:0]  arrival_sequence,
+  input              arrival_restart,
+  input      [14:0]  arrival_epoch,
+  input      [2:0]   arrival_plane,
+  input              alloc_valid,
+  input      [8:0]   alloc_slot,
+
+  // Drain
+  input      [127:0] grant,
+  input              pick_valid,
+  input      [6:0]   pick_source,
+  input      [3:0]   pick_position,
+  output     [127:0] ready,
+  output     [511:0] head_position,
+  output             drain_hold,
+  output     [191:0] slotmap_row,
+  output reg         forward_valid,
+  output reg [11:0]  forward_entry,
+
+  // Gap sweeper
+  input              visit_valid,
+  input      [6:0]   visit_source,
+  output reg [15:0]  visit_expected,
+  output reg         visit_head_missing,
+  output reg         visit_later_present,
+  input              release_request_valid,
+  input      [6:0]   release_request_source,
+
+  // Slot free and credit returns
+  output             release_free_valid,
+  output     [8:0]   release_free_slot,
+  output             drop_credit_valid,
+  output     [2:0]   drop_credit_plane,
+  output             discard_credit_valid,
+  output     [2:0]   discard_credit_plane,
+
+  // Counters
+  output reg [31:0]  rx_duplicate_count,
+  output reg [31:0]  rx_stale_count,
+  output reg [31:0]  rx_window_count,
+  output reg [31:0]  rx_lost_count,
+  output reg [31:0]  release_count
+);
+
+  integer source;
+  integer position;
+
+  // ==========================================================================
+  // Per-source state
+  // ==========================================================================
+  // The presence map is kept relative to E, so bit 0 is the head. A source
+  // that is not synchronised has no flit, and its other fields are unused.
+  wire [2047:0] expected_all;
+  wire [2047:0] present_all;
+  wire [1919:0] epoch_all;
+  wire [127:0]  synced_all;
+  wire [127:0]  head_missing_all;
+  wire [127:0]  later_present_all;
+
+  // Arrival update, broadcast to the source of the arrival
+  wire         arrival_enable;
+  wire [15:0]  changed_expected;
+  wire [15:0]  stay_new_present;
+  wire [15:0]  drained_new_present;
+  wire         stay_changed;
+  wire         drained_changed;
+  wire         stay_take_epoch;
+  wire         drained_take_epoch;
+
+  // Release starts
+  wire [127:0] release_start;
+  wire [127:0] skip;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 128; entry = entry + 1) begin : gen_source
+      reg  [15:0] expected;
+      reg  [15:0] present;
+      reg  [14:0] epoch;
+      reg         synced;
+      reg         releasing;
+
+      wire        arrive = arrival_enable & arrival_select[entry];
+
+      // A releasing source steps over its missing head like a drain, one
+      // position per cycle, until the head is present
+      wire        skip_here = releasing & synced & ~present[0] & (|present[15:1]);
+      wire        step = grant[entry] | skip_here;
+      wire        changed = arrive & (step ? drained_changed : stay_changed);
+
+      // The pick arrives late in the cycle, so it drives the last select.
+      // Order within one cycle is drain or release step, then arrival.
+      wire        count_up = step & ~(arrive & drained_changed);
+
+      always @(posedge clk) begin
+        if (step || (arrive && stay_changed))
+          expected <= count_up ? expected + 16'd1 : changed_expected;
+      end
+
+      always @(posedge clk) begin
+        if (step) begin
+          if (arrive)
+            present <= drained_new_present;
+          else
+            present <= present >> 1;
+        end else if (arrive)
+          present <= stay_new_present;
+      end
+
+      always @(posedge clk) begin
+        if (arrive && (step ? drained_take_epoch : stay_take_epoch))
+          epoch <= arrival_epoch;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          synced <= 1'b0;
+          releasing <= 1'b0;
+        end else begin
+          if (arrive)
+            synced <= 1'b1;
+          releasing <= release_start[entry] | (skip_here & ~changed);
+        end
+      end
+
+      assign expected_all[16*entry +: 16] = expected;
+      assign present_all[16*entry +: 16] = present;
+      assign epoch_all[15*entry +: 15] = epoch;
+      assign synced_all[entry] = synced;
+      assign skip[entry] = skip_here;
+      assign ready[entry] = synced & present[0];
+      assign head_position[4*entry +: 4] = expected[3:0];
+      assign head_missing_all[entry] = synced & ~present[0];
+      assign later_present_all[entry] = synced & (|present[15:1]);
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Arrival check
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // State of the arriving source
+  // --------------------------------------------------------------------------
+  reg  [15:0]  current_expected;
+  reg  [15:0]  current_present;
+  reg  [14:0]  current_epoch;
+  reg          current_synced;
+
+  always @* begin
+    current_expected = 16'd0;
+    current_present = 16'd0;
+    current_epoch = 15'd0;
+    current_synced = 1'b0;
+    for (source = 0; source < 128; source = source + 1) begin
+      current_expected = current_expected | (expected_all[16*source +: 16] & {16{arrival_select[source]}});
+      current_present = current_present | (present_all[16*source +: 16] & {16{arrival_select[source]}});
+      current_epoch = current_epoch | (epoch_all[15*source +: 15] & {15{arrival_select[source]}});
+      current_synced = current_synced | (synced_all[source] & arrival_select[source]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Two outcomes
+  // --------------------------------------------------------------------------
+  // The outcome is prepared both for a drain or release step of the same
+  // source in this cycle and without one
+  wire [15:0]  drained_present = current_present >> 1;
+  wire [3:0]   drained_low = current_expected[3:0] + 4'd1;
+
+  wire [15:0]  stay_distance = arrival_sequence - current_expected;
+  wire [15:0]  drained_distance = arrival_sequence + ~current_expected;
+
+  // A restart bit on a number beyond the first 16 breaks the sender's rule
+  // and is ignored
+  wire         restart = arrival_restart & (arrival_sequence[15:4] == 12'd0);
+  wire         row_unsynced = ~current_synced;
+  wire         epoch_differs = arrival_epoch != current_epoch;
+  wire         row_new_epoch = current_synced & epoch_differs & restart;
+  wire         row_old_epoch = current_synced & epoch_differs & ~restart;
+  wire         row_window = current_synced & ~epoch_differs;
+  wire [15:0]  first_present = restart ? (16'd1 << arrival_sequence[3:0]) : 16'd1;
+
+  // Only one discard at a time
+  wire         final_discard;
+  reg          discard_busy;
+  wire         discard_running = discard_busy | final_discard;
+
+  assign changed_expected = ((row_unsynced & restart) | row_new_epoch) ? 16'd0 : arrival_sequence;
+  assign arrival_enable = arrival_valid & alloc_valid;
+
+  // Outcome fields per variant, index 0 without and 1 with the step
+  wire [31:0]  variant_distance = {drained_distance, stay_distance};
+  wire [31:0]  variant_present = {drained_present, current_present};
+  wire [7:0]   variant_low = {drained_low, current_expected[3:0]};
+
+  wire [1:0]   outcome_accept;
+  wire [1:0]   outcome_duplicate;
+  wire [1:0]   outcome_stale;
+  wire [1:0]   outcome_window;
+  wire [1:0]   outcome_discard;
+  wire [1:0]   outcome_changed;
+  wire [1:0]   outcome_epoch;
+  wire [31:0]  outcome_present;
+  wire [31:0]  outcome_lost;
+
+  genvar variant;
+  generate
+    for (variant = 0; variant < 2; variant = variant + 1) begin : gen_outcome
+      wire [15:0] distance = variant_distance[16*variant +: 16];
+      wire [15:0] map = variant_present[16*variant +: 16];
+      wire        in_window = distance[15:4] == 12'd0;
+      wire        ahead = ~distance[15] & ~in_window;
+      wire        behind = distance[15];
+      wire        taken = map[distance[3:0]];
+      wire        any_present = |map;
+      wire        refused = row_new_epoch & any_present & discard_running;
+      wire        open_epoch = row_unsynced | (row_new_epoch & ~refused);
+      wire        place = row_window & in_window & ~taken;
+      wire        resync = row_window & ahead & ~any_present;
+
+      assign outcome_accept[variant] = open_epoch | place | resync;
+      assign outcome_duplicate[variant] = row_window & in_window & taken;
+      assign outcome_stale[variant] = row_old_epoch | refused | (row_window & behind);
+      assign outcome_window[variant] = row_window & ahead & any_present;
+      assign outcome_discard[variant] = row_new_epoch & any_present & ~refused;
+      assign outcome_changed[variant] = open_epoch | resync;
+      assign outcome_epoch[variant] = open_epoch;
+      assign outcome_present[16*variant +: 16] = open_epoch ? first_present : resync ? 16'd1 : place ? (map | (16'd1 << distance[3:0])) : map;
+      assign outcome_lost[16*variant +: 16] = resync ? distance : 16'd0;
+    end
+  endgenerate
+
+  assign stay_new_present = outcome_present[15:0];
+  assign drained_new_present = outcome_present[31:16];
+  assign stay_changed = outcome_changed[0];
+  assign drained_changed = outcome_changed[1];
+  assign stay_take_epoch = outcome_epoch[0];
+  assign drained_take_epoch = outcome_epoch[1];
+
+  // --------------------------------------------------------------------------
+  // Outcome register
+  // --------------------------------------------------------------------------
+  reg          final_valid;
+  reg  [6:0]   final_source;
+  reg  [3:0]   final_position;
+  reg  [2:0]   final_plane;
+  reg  [8:0]   final_slot;
+  reg  [1:0]   final_accept;
+  reg  [1:0]   final_duplicate;
+  reg  [1:0]   final_stale;
+  reg  [1:0]   final_window;
+  reg  [1:0]   final_discard_both;
+  reg  [31:0]  final_lost_both;
+  reg  [31:0]  final_old_present;
+  reg  [7:0]   final_old_low;
+  reg          final_skipped;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      final_valid <= 1'b0;
+    else
+      final_valid <= arrival_enable;
+  end
+
+  always @(posedge clk) begin
+    final_source <= arrival_source;
+    final_position <= arrival_sequence[3:0];
+    final_plane <= arrival_plane;
+    final_slot <= alloc_slot;
+    final_accept <= outcome_accept;
+    final_duplicate <= outcome_duplicate;
+    final_stale <= outcome_stale;
+    final_window <= outcome_window;
+    final_discard_both <= outcome_discard;
+    final_lost_both <= outcome_lost;
+    final_old_present <= variant_present;
+    final_old_low <= variant_low;
+    final_skipped <= |(skip & arrival_select);
+  end
+
+  // --------------------------------------------------------------------------
+  // Outcome of the cycle
+  // --------------------------------------------------------------------------
+  // The drain pick or release step of the check cycle is registered now
+  // and selects the outcome that was applied to the state
+  wire         drained = (pick_valid & (pick_source == final_source)) | final_skipped;
+  wire         final_accepted = final_valid & final_accept[drained];
+  wire         final_dropped = final_valid & ~final_accept[drained];
+  wire [15:0]  final_lost = final_valid ? final_lost_both[16*drained +: 16] : 16'd0;
+  wire [15:0]  old_present = final_old_present[16*drained +: 16];
+  wire [3:0]   old_low = final_old_low[4*drained +: 4];
+
+  assign final_discard = final_valid & final_discard_both[drained];
+
+  // ==========================================================================
+  // Release
+  // ==========================================================================
+  // A release starts on the sweeper's request or at once for a flit ahead
+  // of the window with flits present
+  wire         window_start = final_valid & final_window[drained];
+  wire [127:0] request_bit = release_request_valid ? ({127'd0, 1'b1} << release_request_source) : 128'd0;
+  wire [127:0] window_bit = window_start ? ({127'd0, 1'b1} << final_source) : 128'd0;
+
+  assign release_start = request_bit | window_bit;
+
+  // Numbers stepped over, counted by an adder tree (node n adds nodes 2n+1
+  // and 2n+2, the leaves are the step bits) and registered before RX_LOST
+  reg  [2039:0] skip_tree;
+  reg  [7:0]    skip_count;
+  integer       node;
+
+  always @* begin
+    skip_tree = 2040'd0;
+    for (node = 0; node < 128; node = node + 1)
+      skip_tree[8*(127 + node) +: 8] = {7'd0, skip[node]};
+    for (node = 126; node >= 0; node = node - 1)
+      skip_tree[8*node +: 8] = skip_tree[8*(2*node + 1) +: 8] + skip_tree[8*(2*node + 2) +: 8];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      skip_count <= 8'd0;
+    else
+      skip_count <= skip_tree[7:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweeper visit
+  // --------------------------------------------------------------------------
+  wire [127:0] visit_select = {127'd0, 1'b1} << visit_source;
+
+  reg  [15:0]  side_expected;
+  reg          side_missing;
+  reg          side_later;
+
+  always @* begin
+    side_expected = 16'd0;
+    side_missing = 1'b0;
+    side_later = 1'b0;
+    for (source = 0; source < 128; source = source + 1) begin
+      side_expected = side_expected | (expected_all[16*source +: 16] & {16{visit_select[source]}});
+      side_missing = side_missing | (head_missing_all[source] & visit_select[source]);
+      side_later = side_later | (later_present_all[source] & visit_select[source]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (visit_valid) begin
+      visit_expected <= side_expected;
+      visit_head_missing <= side_missing;
+      visit_later_present <= side_later;
+    end
+  end
+
+  // ==========================================================================
+  // Slot map
+  // ==========================================================================
+  // Row s holds the 16 positions of source s, 12 bits each (plane, slot).
+  // Each RAM holds 4 bits of every position.
+  //
+  // A row that is read on an edge is never written on that edge. A write to
+  // such a row waits in one of two pending entries, which merge later writes
+  // of the same row and forward a waiting position to the drain. At most two
+  // rows are blocked on one edge (the read and a discard's protected row),
+  // so two entries always suffice.
+
+  // --------------------------------------------------------------------------
+  // Discard control
+  // --------------------------------------------------------------------------
+  localparam DISCARD_READ = 2'd1;
+  localparam DISCARD_FILL = 2'd2;
+  localparam DISCARD_FREE = 2'd3;
+
+  reg  [1:0]   discard_step;
+  reg  [6:0]   discard_source;
+  reg  [15:0]  discard_mask;
+  reg  [15:0]  discard_held;
+  reg  [191:0] discard_list;
+
+  wire         discard_read = discard_step == DISCARD_READ;
+
+  // The pick of the start cycle is held, which frees the read port for the
+  // discard's read of the old row on the next edge. The hold is taken from
+  // either outcome to keep it off the drain's late select, so a pick may be
+  // lost in a cycle that starts no discard.
+  assign drain_hold = final_valid & (|final_discard_both);
+
+  // --------------------------------------------------------------------------
+  // Write port
+  // --------------------------------------------------------------------------
+  reg          pending_valid_a;
+  reg  [6:0]   pending_row_a;
+  reg  [15:0]  pending_mask_a;
+  reg  [191:0] pending_data_a;
+  reg          pending_valid_b;
+  reg  [6:0]   pending_row_b;
+  reg  [15:0]  pending_mask_b;
+  reg  [191:0] pending_data_b;
+
+  wire         read_valid = pick_valid | discard_read;
+  wire [6:0]   read_row = discard_read ? discard_source : pick_source;
+
+  wire         new_valid = final_accepted;
+  wire [6:0]   new_row = final_source;
+  wire [15:0]  new_mask = 16'd1 << final_position;
+  wire [191:0] new_data = {16{final_plane, final_slot}};
+
+  wire         merge_a = new_valid & pending_valid_a & (pending_row_a == new_row);
+  wire         merge_b = new_valid & pending_valid_b & (pending_row_b == new_row) & ~merge_a;
+  wire         alone = new_valid & ~merge_a & ~merge_b;
+
+  reg  [191:0] new_bits;
+
+  always @* begin
+    for (position = 0; position < 16; position = position + 1)
+      new_bits[12*position +: 12] = {12{new_mask[position]}};
+  end
+
+  wire [15:0]  merged_mask_a = merge_a ? (pending_mask_a | new_mask) : pending_mask_a;
+  wire [191:0] merged_data_a = merge_a ? ((pending_data_a & ~new_bits) | (new_data & new_bits)) : pending_data_a;
+  wire [15:0]  merged_mask_b = merge_b ? (pending_mask_b | new_mask) : pending_mask_b;
+  wire [191:0] merged_data_b = merge_b ? ((pending_data_b & ~new_bits) | (new_data & new_bits)) : pending_data_b;
+
+  wire         protect_valid = final_discard;
+  wire [6:0]   protect_row = final_source;
+
+  wire         blocked_a = (read_valid & (read_row == pending_row_a)) | (protect_valid & (protect_row == pending_row_a));
+  wire         blocked_b = (read_valid & (read_row == pending_row_b)) | (protect_valid & (protect_row == pending_row_b));
+  wire         blocked_new = (read_valid & (read_row == new_row)) | (protect_valid & (protect_row == new_row));
+
+  wire         write_a = pending_valid_a & ~blocked_a;
+  wire         write_b = pending_valid_b & ~blocked_b & ~write_a;
+  wire         write_new = alone & ~blocked_new & ~write_a & ~write_b;
+  wire         place_a = alone & (write_a | (~write_b & ~write_new & ~pending_valid_a));
+  wire         place_b = alone & ~place_a & ~write_new;
+
+  wire         write_enable = write_a | write_b | write_new;
+  wire [6:0]   write_row = write_a ? pending_row_a : write_b ? pending_row_b : new_row;
+  wire [15:0]  write_mask = write_a ? merged_mask_a : write_b ? merged_mask_b : new_mask;
+  wire [191:0] write_data = write_a ? merged_data_a : write_b ? merged_data_b : new_data;
+
+  wire         next_valid_a = place_a | (pending_valid_a & ~write_a);
+  wire [6:0]   next_row_a = place_a ? new_row : pending_row_a;
+  wire [15:0]  next_mask_a = place_a ? new_mask : merged_mask_a;
+  wire [191:0] next_data_a = place_a ? new_data : merged_data_a;
+  wire         next_valid_b = place_b | (pending_valid_b & ~write_b);
+  wire [6:0]   next_row_b = place_b ? new_row : pending_row_b;
+  wire [15:0]  next_mask_b = place_b ? new_mask : merged_mask_b;
+  wire [191:0] next_data_b = place_b ? new_data : merged_data_b;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid_a <= 1'b0;
+      pending_valid_b <= 1'b0;
+    end else begin
+      pending_valid_a <= next_valid_a;
+      pending_valid_b <= next_valid_b;
+    end
+  end
+
+  always @(posedge clk) begin
+    pending_row_a <= next_row_a;
+    pending_mask_a <= next_mask_a;
+    pending_data_a <= next_data_a;
+    pending_row_b <= next_row_b;
+    pending_mask_b <= next_mask_b;
+    pending_data_b <= next_data_b;
+  end
+
+  // --------------------------------------------------------------------------
+  // Forward to the drain
+  // --------------------------------------------------------------------------
+  // The row read on this edge keeps its waiting positions in the pending
+  // entries, so the drain takes its head from there instead of the RAM. The
+  // write of this cycle is left out: its position became present on the
+  // last edge, after the pick, and may reuse the column of the head that
+  // is read now.
+  wire         forward_a = pick_valid & pending_valid_a & (pending_row_a == pick_source) & pending_mask_a[pick_position];
+  wire         forward_b = pick_valid & pending_valid_b & (pending_row_b == pick_source) & pending_mask_b[pick_position];
+
+  always @(posedge clk) begin
+    forward_valid <= forward_a | forward_b;
+    forward_entry <= forward_a ? pending_data_a[12*pick_position +: 12] : pending_data_b[12*pick_position +: 12];
+  end
+
+  // --------------------------------------------------------------------------
+  // RAMs
+  // --------------------------------------------------------------------------
+  reg  [63:0]  ram_mask_0;
+  reg  [63:0]  ram_mask_1;
+  reg  [63:0]  ram_mask_2;
+  reg  [63:0]  ram_data_0;
+  reg  [63:0]  ram_data_1;
+  reg  [63:0]  ram_data_2;
+  wire [63:0]  ram_read_0;
+  wire [63:0]  ram_read_1;
+  wire [63:0]  ram_read_2;
+  reg  [191:0] row_entries;
+
+  always @* begin
+    for (position = 0; position < 16; position = position + 1) begin
+      ram_data_0[4*position +: 4] = write_data[12*position +: 4];
+      ram_data_1[4*position +: 4] = write_data[12*position + 4 +: 4];
+      ram_data_2[4*position +: 4] = write_data[12*position + 8 +: 4];
+      ram_mask_0[4*position +: 4] = {4{write_mask[position]}};
+      ram_mask_1[4*position +: 4] = {4{write_mask[position]}};
+      ram_mask_2[4*position +: 4] = {4{write_mask[position]}};
+      row_entries[12*position +: 12] = {ram_read_2[4*position +: 4], ram_read_1[4*position +: 4], ram_read_0[4*position +: 4]};
+    end
+  end
+
+  assign slotmap_row = row_entries;
+
+  regfile_128x64 u_slotmap0 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .read_enable   (read_valid),
+    .read_address  (read_row),
+    .read_data     (ram_read_0),
+    .write_enable  (write_enable),
+    .write_address (write_row),
+    .write_data    (ram_data_0),
+    .write_mask    (ram_mask_0)
+  );
+
+  regfile_128x64 u_slotmap1 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .read_enable   (read_valid),
+    .read_address  (read_row),
+    .read_data     (ram_read_1),
+    .write_enable  (write_enable),
+    .write_address (write_row),
+    .write_data    (ram_data_1),
+    .write_mask    (ram_mask_1)
+  );
+
+  regfile_128x64 u_slotmap2 (
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .read_enable   (read_valid),
+    .read_address  (read_row),
+    .read_data     (ram_read_2),
+    .write_enable  (write_enable),
+    .write_address (write_row),
+    .write_data    (ram_data_2),
+    .write_mask    (ram_mask_2)
+  );
+
+  // ==========================================================================
+  // Discard of a previous epoch
+  // ==========================================================================
+  // Start cycle: the old positions are turned from relative to absolute and
+  // the pending entry of the row is copied, because it holds old positions
+  // that the RAM lacks. The row is protected on the next edge and read on
+  // the one after, so the restart flit's own write cannot reach the RAM
+  // before the old row has been read.
+  wire [15:0]  old_absolute = (old_present << old_low) | (old_present >> (5'd16 - {1'b0, old_low}));
+  wire         snapshot_a = pending_valid_a & (pending_row_a == final_source);
+  wire         snapshot_b = pending_valid_b & (pending_row_b == final_source);
+  wire [15:0]  snapshot_mask = snapshot_a ? pending_mask_a : snapshot_b ? pending_mask_b : 16'd0;
+  wire [191:0] snapshot_data = snapshot_a ? pending_data_a : pending_data_b;
+
+  reg  [3:0]   free_position;
+
+  always @* begin
+    free_position = 4'd0;
+    for (position = 15; position >= 0; position = position - 1) begin
+      if (discard_mask[position])
+        free_position = position[3:0];
+    end
+  end
+
+  // A refused arrival's slot goes back first, and the discard waits
+  wire         undo = final_dropped;
+  wire         discard_free = (discard_step == DISCARD_FREE) & (discard_mask != 16'd0) & ~undo;
+  wire [11:0]  free_entry = discard_list[12*free_position +: 12];
+  wire [15:0]  free_bit = 16'd1 << free_position;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      discard_busy <= 1'b0;
+      discard_step <= 2'd0;
+    end else if (final_discard) begin
+      discard_busy <= 1'b1;
+      discard_step <= DISCARD_READ;
+    end else if (discard_step == DISCARD_READ)
+      discard_step <= DISCARD_FILL;
+    else if (discard_step == DISCARD_FILL)
+      discard_step <= DISCARD_FREE;
+    else if ((discard_step == DISCARD_FREE) && ((discard_mask & ~(discard_free ? free_bit : 16'd0)) == 16'd0)) begin
+      discard_busy <= 1'b0;
+      discard_step <= 2'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (final_discard) begin
+      discard_source <= final_source;
+      discard_mask <= old_absolute;
+      discard_held <= snapshot_mask;
+      discard_list <= snapshot_data;
+    end else if (discard_step == DISCARD_FILL) begin
+      for (position = 0; position < 16; position = position + 1) begin
+        if (!discard_held[position])
+          discard_list[12*position +: 12] <= row_entries[12*position +: 12];
+      end
+    end else if (discard_free)
+      discard_mask <= discard_mask & ~free_bit;
+  end
+
+  // ==========================================================================
+  // Slot free and credit returns
+  // ==========================================================================
+  assign release_free_valid = undo | discard_free;
+  assign release_free_slot = undo ? final_slot : free_entry[8:0];
+  assign drop_credit_valid = final_dropped;
+  assign drop_credit_plane = final_plane;
+  assign discard_credit_valid = discard_free;
+  assign discard_credit_plane = free_entry[11:9];
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rx_duplicate_count <= 32'd0;
+      rx_stale_count <= 32'd0;
+      rx_window_count <= 32'd0;
+      rx_lost_count <= 32'd0;
+      release_count <= 32'd0;
+    end else begin
+      rx_duplicate_count <= rx_duplicate_count + {31'd0, final_valid & final_duplicate[drained]};
+      rx_stale_count <= rx_stale_count + {31'd0, final_valid & final_stale[drained]};
+      rx_window_count <= rx_window_count + {31'd0, final_valid & final_window[drained]};
+      rx_lost_count <= rx_lost_count + {16'd0, final_lost} + {24'd0, skip_count};
+      release_count <= release_count + {31'd0, release_request_valid} + {31'd0, window_start};
+    end
+  end
+
+endmodule

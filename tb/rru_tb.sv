@@ -1,0 +1,2383 @@
+// ============================================================================
+// rru_tb.sv : self-checking top-level testbench of the RRU
+// ============================================================================
+`timescale 1ns/1ps
+
+module rru_tb;
+  import rru_ref::*;
+
+  localparam int     OWN_EP  = 37;
+  localparam int     MGMT_EP = 126;
+  localparam int     LAG     = 10;
+  localparam longint NEVER   = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  // ==========================================================================
+  // Ports and clock
+  // ==========================================================================
+  logic         clk;
+  logic         die_rst_n;
+  logic [7:0]   die_credit;
+  logic [7:0]   die_link_down;
+  logic [31:0]  die_time;
+  logic         mac_tx_valid;
+  logic [511:0] mac_tx_data;
+  wire          mac_tx_ready;
+  wire          mac_rx_valid;
+  wire  [511:0] mac_rx_data;
+  logic         mac_rx_ready;
+  wire          xbar_eg_valid;
+  wire  [2:0]   xbar_eg_plane;
+  wire  [511:0] xbar_eg_data;
+  logic         xbar_in_valid;
+  logic [2:0]   xbar_in_plane;
+  logic [511:0] xbar_in_data;
+  wire  [7:0]   xbar_in_credit;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+
+  rru dut (
+    .clk            (clk),
+    .die_rst_n      (die_rst_n),
+    .die_credit     (die_credit),
+    .die_link_down  (die_link_down),
+    .die_time       (die_time),
+    .mac_tx_valid   (mac_tx_valid),
+    .mac_tx_data    (mac_tx_data),
+    .mac_tx_ready   (mac_tx_ready),
+    .mac_rx_valid   (mac_rx_valid),
+    .mac_rx_data    (mac_rx_data),
+    .mac_rx_ready   (mac_rx_ready),
+    .xbar_eg_valid  (xbar_eg_valid),
+    .xbar_eg_plane  (xbar_eg_plane),
+    .xbar_eg_data   (xbar_eg_data),
+    .xbar_in_valid  (xbar_in_valid),
+    .xbar_in_plane  (xbar_in_plane),
+    .xbar_in_data   (xbar_in_data),
+    .xbar_in_credit (xbar_in_credit),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  real period_ns;
+
+  initial begin
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  string        test_name;
+  longint       now;
+  longint       watchdog;
+  bit [31:0]    time_base;
+  bit           failed;
+  bit           keep_going;
+  int           fail_count;
+  event         tick;
+  Random        rng;
+  TransmitModel tx_model;
+  ReceiveModel  rx_model;
+
+  // reset and initialisation
+  int         reset_hold;
+  bit         reset_low;
+  longint     reset_fall;
+  longint     reset_rise;
+  int         phase;
+  longint     judge_from;
+  int         grants;
+  bit         epoch_known;
+  bit [14:0]  block_epoch;
+  longint     endpoint_write_edge;
+  bit         ready_seen;
+  bit         credit_noise;
+  bit         stray_pending;
+  int         first_arrival;
+  bit [511:0] stray_flit;
+
+  // egress core
+  int     pool;
+  longint sent_count       [PLANES];
+  longint returned         [PLANES];
+  longint discarded        [PLANES];
+  longint returned_ring    [PLANES][32];
+  longint outstanding_ring [PLANES][64];
+  longint return_due       [PLANES][$];
+  bit     hold_returns     [PLANES];
+  int     return_budget    [PLANES];
+  int     return_delay_min [PLANES];
+  int     return_delay_max [PLANES];
+  longint last_egress      [PLANES];
+  longint last_return      [PLANES];
+  int     plane_use        [ENDPOINTS][PLANES];
+
+  // plane failures as seen at the egress
+  bit [7:0] link_down;
+  bit [7:0] link_down_prev;
+  longint   fail_from      [PLANES];
+  longint   fail_sure      [PLANES];
+  longint   clear_from     [PLANES];
+  longint   clear_sure     [PLANES];
+  bit       strip_due      [PLANES];
+  longint   link_down_edge [PLANES];
+
+  // MAC transmit
+  typedef struct {
+    bit [511:0] data;
+    longint     t_tx;
+    bit         maydrop;
+  } tx_record_t;
+
+  tx_record_t tx_queue         [ENDPOINTS][$];
+  bit [511:0] tx_forced        [$];
+  bit         tx_hold;
+  bit [511:0] tx_word;
+  bit         tx_on;
+  int         tx_rate;
+  int         tx_dests         [$];
+  int         tx_mgmt_permil;
+  bit         avoid_dest       [ENDPOINTS];
+  int         tx_drop_expected;
+  int         tx_latency_max;
+  bit         tx_latency_on;
+  int         tx_latency_bound;
+  longint     tx_last_edge;
+  bit         ready_watch;
+  int         ready_low_run;
+  int         ready_low_max;
+  bit         gap_on;
+  int         gap_dest;
+  longint     gap_prev_egress;
+  longint     gap_prev_tx;
+  int         gap_max;
+  int         gap_pairs;
+
+  // ingress fabric and remote sources
+  typedef struct {
+    bit [511:0] data;
+    int         id;
+    longint     ready;
+  } fabric_entry_t;
+
+  typedef enum int {
+    F_FABRIC, F_LOST, F_ACCEPT, F_DROP, F_EITHER, F_DELIVERED, F_DISCARDED, F_CANCELLED, F_LATE
+  } fate_t;
+
+  typedef struct {
+    bit [511:0] data;
+    fate_t    state;
+    longint t_xbar;
+    longint t_rx;
+    int     plane;
+  } sent_record_t;
+
+  sent_record_t  sent             [int];
+  int            next_id;
+  fabric_entry_t fabric           [PLANES][$];
+  longint        fabric_last      [PLANES];
+  int            fabric_delay_min [PLANES];
+  int            fabric_delay_max [PLANES];
+  int            fabric_turn;
+  int            in_credit        [PLANES];
+  int            in_held          [PLANES];
+  bit [7:0]      spray_planes;
+  bit            sources_on;
+  int            sends_per_cycle;
+  int            backlog_limit;
+  int            source_turn;
+  bit            single_mode;
+  int            single_next;
+
+  bit        source_on    [ENDPOINTS];
+  bit [14:0] source_epoch [ENDPOINTS];
+  bit [15:0] source_next  [ENDPOINTS];
+  bit        source_fresh [ENDPOINTS];
+  bit [15:0] source_base  [ENDPOINTS];
+  int        source_left  [ENDPOINTS];
+  int        source_rate  [ENDPOINTS];
+  int        source_plane [ENDPOINTS];
+
+  // receive side
+  bit        ready_ring         [8];
+  longint    stall_from;
+  longint    stall_to;
+  int        stall_permil;
+  int        rx_latency_max;
+  longint    rx_last_edge;
+  bit        starve_on;
+  int        starve_sources     [$];
+  longint    starve_from;
+  longint    last_delivery      [ENDPOINTS];
+  int        starve_max;
+  int        mgmt_drop_expected;
+  longint    extra_request_edge;
+  bit [31:0] latency_sum        [PLANES];
+  int        latency_count      [PLANES];
+  bit [31:0] latency_max        [PLANES];
+
+  // transfer trace for debugging, +trace_from=N +trace_to=M
+  longint trace_from;
+  longint trace_to;
+  int     window_in;
+  int     window_starved;
+  int     window_missed;
+  int     egress_count;
+  int     delivered_count;
+  int     arrival_count;
+
+  // spray entries of the directed runs, from the case file
+  bit [63:0] spray_entries [5];
+
+  // window figures
+  longint window_from;
+  longint window_to;
+  int     window_egress;
+  int     window_rx;
+
+  // management agent
+  bit        mgmt_busy;
+  bit        mgmt_done;
+  bit        mgmt_error;
+  bit        mgmt_write;
+  bit [15:0] mgmt_address;
+  bit [7:0]  mgmt_tag;
+  bit [7:0]  mgmt_next_tag;
+  bit [63:0] mgmt_read_data;
+  bit [63:0] mgmt_write_data;
+  longint    mgmt_request_edge;
+  longint    mgmt_response_edge;
+  int        mgmt_plane;
+  bit [14:0] mgmt_epoch;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  function automatic bit [31:0] time_at(longint e);
+    return time_base + 32'(e);
+  endfunction
+
+  // +keep_going reports up to 40 failures before stopping, for diagnosis
+  function automatic void fail(string why);
+    if (!failed || (keep_going && fail_count < 40)) begin
+      failed     = 1'b1;
+      fail_count = fail_count + 1;
+      $display("BENCH FAIL %s [test %s, edge %0d, die_time %0d]", why, test_name, now, time_at(now));
+      if (!keep_going || fail_count >= 40) $finish;
+    end
+  endfunction
+
+  function automatic void info(string what);
+    $display("INFO %s: %s (edge %0d)", test_name, what, now);
+  endfunction
+
+  // ==========================================================================
+  // Failure model and plane status at the egress
+  // ==========================================================================
+  function automatic void reset_failures();
+    for (int p = 0; p < PLANES; p++) begin
+      fail_from[p]      = NEVER;
+      fail_sure[p]      = NEVER;
+      clear_from[p]     = NEVER;
+      clear_sure[p]     = NEVER;
+      strip_due[p]      = 1'b0;
+      link_down_edge[p] = NEVER;
+    end
+  endfunction
+
+  // 0 not failed, 1 either, 2 failed
+  function automatic int fail_state(int p, longint t);
+    if (t < fail_from[p]) return 0;
+    if (t < fail_sure[p]) return 1;
+    if (t < clear_from[p]) return 2;
+    if (t < clear_sure[p]) return 1;
+    return 0;
+  endfunction
+
+  function automatic void plane_fails(int p, longint lo, longint hi);
+    if (fail_from[p] != NEVER && now < clear_sure[p]) return;
+    fail_from[p]  = lo;
+    fail_sure[p]  = hi;
+    clear_from[p] = NEVER;
+    clear_sure[p] = NEVER;
+    strip_due[p]  = 1'b1;
+  endfunction
+
+  function automatic bit [7:0] failed_mask();
+    bit [7:0] m;
+    m = '0;
+    for (int p = 0; p < PLANES; p++) if (fail_state(p, now) != 0) m[p] = 1'b1;
+    return m;
+  endfunction
+
+  function automatic longint outstanding(int p);
+    return sent_count[p] - returned[p] - discarded[p];
+  endfunction
+
+  // 0 no credit, 1 either, 2 surely one
+  function automatic int credit_state(int p);
+    longint seen;
+    seen = (now > LAG) ? returned_ring[p][(now - LAG) % 32] : 0;
+    if (pool - (sent_count[p] - seen - discarded[p]) >= 1) return 2;
+    if (pool - outstanding(p) >= 1) return 1;
+    return 0;
+  endfunction
+
+  function automatic void plane_status(int d, bit weighted, output int st [PLANES]);
+    for (int p = 0; p < PLANES; p++) begin
+      int fs;
+      int cs;
+      st[p] = 2;
+      if (!tx_model.live(d, p)) st[p] = 0;
+      else if (weighted && tx_model.weight(d, p) == 0) st[p] = 0;
+      else begin
+        fs = fail_state(p, now);
+        cs = credit_state(p);
+        if (fs == 2 || cs == 0) st[p] = 0;
+        else if (fs == 1 || cs == 1) st[p] = 1;
+      end
+    end
+  endfunction
+
+  function automatic string lowest_plane(int chosen, int st [PLANES]);
+    for (int p = 0; p < PLANES; p++) begin
+      if (p == chosen && st[p] != 0) return "";
+      if (st[p] == 2) return $sformatf("flit on plane %0d, lowest eligible plane is %0d", chosen, p);
+    end
+    return $sformatf("flit on plane %0d, which is not eligible", chosen);
+  endfunction
+
+  // a destination with no plane that is surely live and not failed
+  function automatic bit may_be_dead(int d);
+    for (int p = 0; p < PLANES; p++) begin
+      if (tx_model.live(d, p) && fail_state(p, now + 8) == 0 && fail_state(p, now) == 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Fabric toward the ingress
+  // ==========================================================================
+  function automatic void push_fabric(int p, bit [511:0] f, int id, longint when);
+    fabric_entry_t e;
+    if (when < fabric_last[p]) when = fabric_last[p];
+    fabric_last[p] = when;
+    e.data         = f;
+    e.id           = id;
+    e.ready        = when;
+    fabric[p].push_back(e);
+  endfunction
+
+  function automatic int fabric_size();
+    int n;
+    n = 0;
+    for (int p = 0; p < PLANES; p++) n = n + fabric[p].size();
+    return n;
+  endfunction
+
+  function automatic int new_data(int s, bit [15:0] q, bit r, bit [14:0] x, output bit [511:0] f);
+    int id;
+    id         = next_id;
+    next_id    = next_id + 1;
+    f          = rng.flit();
+    f[511:480] = 32'(id);
+    f          = with_header(f, OWN_EP, s, KIND_DATA, r, x, q, time_at(now));
+    sent[id]   = '{data: f, state: F_FABRIC, t_xbar: NEVER, t_rx: NEVER, plane: -1};
+    return id;
+  endfunction
+
+  function automatic int inject(int s, bit [15:0] q, bit r, bit [14:0] x, int p, int delay);
+    bit [511:0] f;
+    int         id;
+    id = new_data(s, q, r, x, f);
+    push_fabric(p, f, id, now + delay);
+    return id;
+  endfunction
+
+  function automatic int inject_at(int s, bit [15:0] q, bit r, bit [14:0] x, int p, longint when);
+    bit [511:0] f;
+    int         id;
+    id = new_data(s, q, r, x, f);
+    push_fabric(p, f, id, when);
+    return id;
+  endfunction
+
+  function automatic int random_plane();
+    int choices [$];
+    for (int p = 0; p < PLANES; p++) if (spray_planes[p] && !link_down[p]) choices.push_back(p);
+    if (choices.size() == 0) return -1;
+    return choices[rng.below(choices.size())];
+  endfunction
+
+  function automatic int send_next(int s, int p, int delay);
+    int id;
+    bit r;
+    r              = source_fresh[s] && source_next[s] < 16;
+    id             = inject(s, source_next[s], r, source_epoch[s], p, delay);
+    source_next[s] = source_next[s] + 16'd1;
+    if (source_left[s] > 0) source_left[s] = source_left[s] - 1;
+    return id;
+  endfunction
+
+  function automatic bit restart_bit(int s, bit [15:0] q);
+    return source_fresh[s] && q < 16;
+  endfunction
+
+  function automatic bit window_open(int s);
+    return (source_next[s] - source_base[s]) < 16'(WINDOW);
+  endfunction
+
+  function automatic void source_restart(int s);
+    bit [14:0] x;
+    x = 15'(rng.next());
+    if (x == source_epoch[s]) x = x ^ 15'h0155;
+    source_epoch[s] = x;
+    source_next[s]  = 16'd0;
+    source_base[s]  = 16'd0;
+    source_fresh[s] = 1'b1;
+  endfunction
+
+  function automatic void source_midstream(int s, bit [15:0] q);
+    source_epoch[s] = 15'(rng.next());
+    source_next[s]  = q;
+    source_base[s]  = q;
+    source_fresh[s] = 1'b0;
+  endfunction
+
+  function automatic void run_sources();
+    int n;
+    if (!sources_on) return;
+    if (single_mode) begin
+      int s;
+      int p;
+      s = single_next;
+      if (source_on[s] && window_open(s)) begin
+        p = s % PLANES;
+        void'(send_next(s, p, fabric_delay_min[p]));
+        single_next = (single_next + 1) % ENDPOINTS;
+      end
+      return;
+    end
+    n = 0;
+    for (int i = 0; i < ENDPOINTS; i++) begin
+      int s;
+      int p;
+      if (n >= sends_per_cycle || fabric_size() >= backlog_limit) break;
+      s = (source_turn + i) % ENDPOINTS;
+      if (!source_on[s] || source_left[s] == 0 || !window_open(s)) continue;
+      if (rng.below(100) >= source_rate[s]) continue;
+      p = (source_plane[s] >= 0) ? source_plane[s] : random_plane();
+      if (p < 0) break;
+      void'(send_next(s, p, rng.between(fabric_delay_min[p], fabric_delay_max[p])));
+      n           = n + 1;
+      source_turn = (s + 1) % ENDPOINTS;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Arrival at the ingress and the receive scoreboard
+  // ==========================================================================
+  function automatic void mark(int id, fate_t st);
+    if (sent.exists(id)) sent[id].state = st;
+  endfunction
+
+  function automatic void on_arrival(fabric_entry_t e, int p);
+    bit [1:0] kind;
+    kind = kind_of(e.data);
+    if (kind == KIND_REQUEST) begin
+      if (mgmt_busy && e.data[87:80] == mgmt_tag && mgmt_request_edge == NEVER) begin
+        mgmt_request_edge = now;
+        if (mgmt_write && mgmt_address == REG_ENDPOINT && endpoint_write_edge == NEVER) endpoint_write_edge = now;
+        // a clear can act once the written-off credits are back
+        if (mgmt_write && mgmt_address == REG_FAILED) begin
+          for (int q = 0; q < PLANES; q++) begin
+            if (e.data[112 + q] && fail_from[q] != NEVER && clear_from[q] == NEVER) begin
+              if (e.data[120 + q] || outstanding(q) == 0) clear_from[q] = now;
+            end
+          end
+        end
+      end else begin
+        mgmt_drop_expected = mgmt_drop_expected + 1;
+        extra_request_edge = now;
+      end
+      return;
+    end
+    if (kind != KIND_DATA) begin
+      mgmt_drop_expected = mgmt_drop_expected + 1;
+      return;
+    end
+    begin
+      int        s;
+      bit [15:0] q;
+      verdict_t v;
+      s = source_of(e.data);
+      q = seq_of(e.data);
+      if (first_arrival < 0) first_arrival = e.id;
+      sent[e.id].t_xbar = now;
+      sent[e.id].plane  = p;
+      latency_sum[p]   = latency_sum[p] + (time_at(now) - stamp_of(e.data));
+      latency_count[p] = latency_count[p] + 1;
+      if ((time_at(now) - stamp_of(e.data)) > latency_max[p]) latency_max[p] = time_at(now) - stamp_of(e.data);
+      v = rx_model.judge(s, q, restart_of(e.data), epoch_of(e.data), e.id, now);
+      case (v)
+        RX_ACCEPT, RX_SYNC, RX_NEW_EPOCH, RX_RESYNC: mark(e.id, F_ACCEPT);
+        RX_EITHER: mark(e.id, F_EITHER);
+        default: mark(e.id, F_DROP);
+      endcase
+      while (rx_model.discarded_ids.size() > 0) mark(rx_model.discarded_ids.pop_front(), F_DISCARDED);
+    end
+  endfunction
+
+  // cycles since the longest-held head arrived, -1 with no head held
+  function automatic longint oldest_head();
+    longint age;
+    age = -1;
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      bit [22:0] k;
+      k = rx_model.key(s, rx_model.expected[s]);
+      if (rx_model.held.exists(k) && now - sent[rx_model.held[k]].t_xbar > age) age = now - sent[rx_model.held[k]].t_xbar;
+    end
+    return age;
+  endfunction
+
+  function automatic void on_delivery(bit [511:0] f);
+    int    id;
+    int    s;
+    string err;
+    if (kind_of(f) != KIND_DATA) fail($sformatf("flit of type %0d delivered to the MAC", kind_of(f)));
+    id = int'(f[511:480]);
+    if (!sent.exists(id)) begin
+      fail($sformatf("unknown flit delivered to the MAC (source %0d sequence %0d)", source_of(f), seq_of(f)));
+      return;
+    end
+    if (sent[id].data != f) begin
+      fail($sformatf("flit from source %0d sequence %0d changed on its way to the MAC", source_of(f), seq_of(f)));
+      return;
+    end
+    case (sent[id].state)
+      F_ACCEPT, F_EITHER: ;
+      F_DELIVERED: fail($sformatf("source %0d sequence %0d delivered twice", source_of(f), seq_of(f)));
+      F_DROP:      fail($sformatf("source %0d sequence %0d delivered, the arrival rules drop it", source_of(f), seq_of(f)));
+      F_DISCARDED: fail($sformatf("source %0d sequence %0d delivered, a new epoch discards it", source_of(f), seq_of(f)));
+      F_LATE:      fail($sformatf("source %0d sequence %0d delivered after its gap was released", source_of(f), seq_of(f)));
+      default:     fail($sformatf("source %0d sequence %0d delivered from before a reset or never sent", source_of(f), seq_of(f)));
+    endcase
+    s   = source_of(f);
+    err = rx_model.deliver(s, seq_of(f), epoch_of(f), id, now);
+    if (err != "") fail(err);
+    while (rx_model.late_ids.size() > 0) mark(rx_model.late_ids.pop_front(), F_LATE);
+    sent[id].state = F_DELIVERED;
+    sent[id].t_rx  = now;
+    if (epoch_of(f) == source_epoch[s] && (seq_of(f) - source_base[s]) < 16'h8000) source_base[s] = seq_of(f) + 16'd1;
+    if (now - sent[id].t_xbar > rx_latency_max) rx_latency_max = int'(now - sent[id].t_xbar);
+    last_delivery[s] = now;
+    rx_last_edge     = now;
+  endfunction
+
+  // ==========================================================================
+  // Egress scoreboard
+  // ==========================================================================
+  function automatic void on_response(int p, bit [511:0] f);
+    int    st  [PLANES];
+    string err;
+    if (!mgmt_busy) begin
+      fail($sformatf("management response with tag %0d and no request outstanding", f[87:80]));
+      return;
+    end
+    if (f[87:80] != mgmt_tag || f[88] != mgmt_write || f[111:96] != mgmt_address) begin
+      fail($sformatf("response tag %0d write %0d address %h, request was tag %0d write %0d address %h",
+                     f[87:80], f[88], f[111:96], mgmt_tag, mgmt_write, mgmt_address));
+    end
+    if (f[89] != !address_exists(mgmt_address)) begin
+      fail($sformatf("response to address %h has error bit %0d", mgmt_address, f[89]));
+    end
+    if (mgmt_write && f[175:112] != 0) fail($sformatf("write response carries data %h", f[175:112]));
+    if (mgmt_request_edge == NEVER) fail("response before its request reached the block");
+    if (stamp_of(f) < time_at(mgmt_request_edge) || stamp_of(f) > time_at(now)) begin
+      fail($sformatf("response time stamp %0d outside %0d to %0d", stamp_of(f), time_at(mgmt_request_edge), time_at(now)));
+    end
+
+    // the write has taken effect before its response is sent
+    if (mgmt_write && !f[89]) begin
+      if (mgmt_address >= 16'h0100 && mgmt_address <= 16'h017F) tx_model.entry[mgmt_address - 16'h0100] = mgmt_write_data;
+      if (mgmt_address == REG_EG_CREDITS) pool = int'(mgmt_write_data[6:0]);
+      if (mgmt_address == REG_RELEASE) begin
+        int a;
+        int b;
+        a = int'(mgmt_write_data[7:0]);
+        b = int'(mgmt_write_data[15:8]);
+        rx_model.release_setting = (a == 0) ? b : (b == 0) ? a : (a < b) ? a : b;
+      end
+      if (mgmt_address == REG_FAILED) begin
+        for (int q = 0; q < PLANES; q++) begin
+          if (mgmt_write_data[q] && clear_from[q] != NEVER && clear_sure[q] == NEVER) clear_sure[q] = now + 1;
+        end
+      end
+    end
+    plane_status(MGMT_EP, 1'b0, st);
+    err = lowest_plane(p, st);
+    if (err != "") fail({"management response: ", err});
+    mgmt_error         = f[89];
+    mgmt_read_data     = f[175:112];
+    mgmt_response_edge = now;
+    mgmt_busy          = 1'b0;
+    mgmt_done          = 1'b1;
+  endfunction
+
+  function automatic void on_egress(int p, bit [511:0] f);
+    int         d;
+    bit [1:0]   kind;
+    string      err;
+    int         st      [PLANES];
+    int         skipped;
+    bit         found;
+    tx_record_t rec;
+
+    d    = dest_of(f);
+    kind = kind_of(f);
+
+    if (source_of(f) != OWN_EP) fail($sformatf("egress flit with source %0d, ENDPOINT is %0d", source_of(f), OWN_EP));
+    if (!epoch_known) begin
+      bit [14:0] lo;
+      int        off;
+      lo  = 15'(time_at(reset_rise - 1));
+      off = int'(15'(epoch_of(f) - lo));
+      if (off > 10) fail($sformatf("epoch %h is not die_time[14:0] at initialisation (release at %h)", epoch_of(f), lo));
+      block_epoch = epoch_of(f);
+      epoch_known = 1'b1;
+      info($sformatf("epoch %h, die_time at reset release %0d plus %0d", epoch_of(f), time_at(reset_rise), off - 1));
+    end else if (epoch_of(f) != block_epoch) begin
+      fail($sformatf("egress flit with epoch %h, block epoch is %h", epoch_of(f), block_epoch));
+    end
+    if (fail_state(p, now) == 2) fail($sformatf("egress flit on failed plane %0d", p));
+
+    if (kind == KIND_RESPONSE && d == MGMT_EP) begin
+      if (seq_of(f) != 0 || restart_of(f)) fail("management response with a sequence number or restart");
+      on_response(p, f);
+    end else if (kind == KIND_RESERVED) begin
+      fail("flit of type 3 sent to the core");
+    end else begin
+      skipped = 0;
+      found   = 1'b0;
+      while (tx_queue[d].size() > 0) begin
+        if (tx_queue[d][0].data[511:80] == f[511:80] && tx_queue[d][0].data[15:14] == kind) begin
+          rec   = tx_queue[d].pop_front();
+          found = 1'b1;
+          break;
+        end
+        if (!tx_queue[d][0].maydrop) break;
+        if (kind_of(tx_queue[d][0].data) == KIND_DATA) skipped = skipped + 1;
+        tx_drop_expected = tx_drop_expected + 1;
+        void'(tx_queue[d].pop_front());
+      end
+      if (!found) begin
+        fail($sformatf("egress flit to %0d of type %0d is not the next one the MAC sent there (%0d waiting)",
+                       d, kind, tx_queue[d].size()));
+        return;
+      end
+      if (stamp_of(f) + 32'd2 < time_at(rec.t_tx) || stamp_of(f) > time_at(now)) begin
+        fail($sformatf("time stamp %0d outside %0d to %0d", stamp_of(f), time_at(rec.t_tx), time_at(now)));
+      end
+      if (kind == KIND_DATA) begin
+        plane_status(d, 1'b1, st);
+        err = tx_model.pick_data(d, p, st);
+        if (err != "") fail(err);
+        err = tx_model.check_seq(d, seq_of(f), restart_of(f), skipped);
+        if (err != "") fail(err);
+        plane_use[d][p] = plane_use[d][p] + 1;
+      end else begin
+        if (seq_of(f) != 0 || restart_of(f)) fail("management flit from the MAC with a sequence number or restart");
+        plane_status(d, 1'b1, st);
+        err = lowest_plane(p, st);
+        if (err != "") fail({"management flit from the MAC: ", err});
+      end
+      if (tx_latency_on && now - rec.t_tx > tx_latency_max) tx_latency_max = int'(now - rec.t_tx);
+      if (now - rec.t_tx > tx_latency_bound) begin
+        fail($sformatf("flit to %0d held %0d cycles between MAC and core", d, now - rec.t_tx));
+      end
+      if (gap_on && d == gap_dest && kind == KIND_DATA) begin
+        if (gap_prev_tx != NEVER && rec.t_tx == gap_prev_tx + 1) begin
+          if (now - gap_prev_egress > gap_max) gap_max = int'(now - gap_prev_egress);
+          gap_pairs = gap_pairs + 1;
+        end
+        gap_prev_tx     = rec.t_tx;
+        gap_prev_egress = now;
+      end
+    end
+
+    // egress credit of the core
+    sent_count[p] = sent_count[p] + 1;
+    if (outstanding(p) > pool) fail($sformatf("plane %0d has %0d flits out with a pool of %0d", p, outstanding(p), pool));
+    begin
+      longint due;
+      due = now + rng.between(return_delay_min[p], return_delay_max[p]);
+      if (return_due[p].size() > 0 && due < return_due[p][$]) due = return_due[p][$];
+      return_due[p].push_back(due);
+    end
+    last_egress[p] = now;
+    tx_last_edge   = now;
+  endfunction
+
+  // ==========================================================================
+  // MAC transmit generator
+  // ==========================================================================
+  function automatic bit [511:0] mac_flit(int d, bit [1:0] kind);
+    bit [511:0] f;
+    f          = rng.flit();
+    f[511:480] = 32'(next_id);
+    next_id    = next_id + 1;
+    f[6:0]     = d[6:0];
+    f[15:14]   = kind;
+    return f;
+  endfunction
+
+  function automatic bit next_tx(output bit [511:0] f);
+    int       d;
+    int       r;
+    bit [1:0] kind;
+    if (tx_forced.size() > 0) begin
+      f = tx_forced.pop_front();
+      return 1;
+    end
+    if (!tx_on || tx_dests.size() == 0) return 0;
+    if (rng.below(100) >= tx_rate) return 0;
+    d = tx_dests[rng.below(tx_dests.size())];
+    if (avoid_dest[d]) return 0;
+    kind = KIND_DATA;
+    r    = rng.below(1000);
+    if (r < tx_mgmt_permil && d != MGMT_EP) kind = (r % 2 == 0) ? KIND_REQUEST : KIND_RESPONSE;
+    f = mac_flit(d, kind);
+    return 1;
+  endfunction
+
+  function automatic void on_tx(bit [511:0] f);
+    tx_record_t rec;
+    int         d;
+    d = dest_of(f);
+    if (kind_of(f) == KIND_RESERVED) begin
+      tx_drop_expected = tx_drop_expected + 1;
+      return;
+    end
+    rec.data    = f;
+    rec.t_tx    = now;
+    rec.maydrop = may_be_dead(d);
+    tx_queue[d].push_back(rec);
+  endfunction
+
+  // ==========================================================================
+  // Reset of the block and of its peers
+  // ==========================================================================
+  function automatic void peers_reset();
+    phase               = 0;
+    judge_from          = now + 5;
+    grants              = 0;
+    epoch_known         = 1'b0;
+    endpoint_write_edge = NEVER;
+    ready_seen          = 1'b0;
+    pool                = 64;
+    tx_hold             = 1'b0;
+    tx_drop_expected    = 0;
+    mgmt_drop_expected  = 0;
+    mgmt_busy           = 1'b0;
+    for (int p = 0; p < PLANES; p++) begin
+      foreach (fabric[p][i]) if (fabric[p][i].id >= 0) mark(fabric[p][i].id, F_CANCELLED);
+      fabric[p].delete();
+      fabric_last[p] = 0;
+      in_credit[p]   = 0;
+      in_held[p]     = 0;
+      sent_count[p]  = 0;
+      returned[p]   = 0;
+      discarded[p]  = 0;
+      return_due[p].delete();
+      for (int i = 0; i < 32; i++) returned_ring[p][i] = 0;
+      for (int i = 0; i < 64; i++) outstanding_ring[p][i] = 0;
+      latency_sum[p]   = 0;
+      latency_count[p] = 0;
+      latency_max[p]   = 0;
+    end
+    for (int d = 0; d < ENDPOINTS; d++) begin
+      tx_queue[d].delete();
+      source_base[d] = source_next[d];
+    end
+    foreach (sent[id]) begin
+      if (sent[id].state == F_ACCEPT || sent[id].state == F_EITHER) sent[id].state = F_CANCELLED;
+    end
+    tx_model.reset();
+    rx_model.clear();
+    rx_model.release_setting = 1;
+    reset_failures();
+    first_arrival = -1;
+  endfunction
+
+  // ==========================================================================
+  // Cycle engine: observe at the falling edge, drive for the next rising edge
+  // ==========================================================================
+  function automatic void step();
+    bit         tx_ready;
+    bit         rx_valid;
+    bit [511:0] rx_data;
+    bit         eg_valid;
+    int         eg_plane;
+    bit [511:0] eg_data;
+    bit [7:0]   credit_in;
+    bit         reset_now;
+
+    now = now + 1;
+    if (now > watchdog) fail("watchdog expired");
+
+    tx_ready  = mac_tx_ready;
+    rx_valid  = mac_rx_valid;
+    rx_data   = mac_rx_data;
+    eg_valid  = xbar_eg_valid;
+    eg_plane  = int'(xbar_eg_plane);
+    eg_data   = xbar_eg_data;
+    credit_in = xbar_in_credit;
+
+    // reset input
+    if (reset_hold > 0) begin
+      reset_now = 1'b1;
+      if (!reset_low) begin
+        reset_low  = 1'b1;
+        reset_fall = now;
+        peers_reset();
+      end
+      reset_hold = reset_hold - 1;
+    end else begin
+      reset_now = 1'b0;
+      if (reset_low) begin
+        reset_low  = 1'b0;
+        reset_rise = now;
+      end
+    end
+
+    // phases of reset and initialisation
+    if (phase == 0 && now >= judge_from) phase = 1;
+    if (phase == 1) begin
+      if (tx_ready) fail("mac_tx_ready high during reset or initialisation");
+      if (rx_valid) fail("mac_rx_valid high during reset or initialisation");
+      if (eg_valid) fail("xbar_eg_valid high during reset or initialisation");
+      if (credit_in != 0) begin
+        if (reset_low || now < reset_rise + 128) fail($sformatf("ingress credit %h granted %0d edges after reset release", credit_in, now - reset_rise));
+        phase     = 2;
+        info($sformatf("first ingress credits %0d edges after reset release", now - reset_rise));
+      end else if (!reset_low && now > reset_rise + 140) begin
+        fail("no ingress credit 140 edges after reset release");
+      end
+    end
+    if (phase >= 2 && tx_ready) begin
+      if (endpoint_write_edge == NEVER || now <= endpoint_write_edge + 1) fail("mac_tx_ready high before ENDPOINT was written");
+      ready_seen = 1'b1;
+    end
+
+    // observe transfers at this edge
+    if (now >= trace_from && now <= trace_to) begin
+      string line;
+      line = $sformatf("TRACE %0d rst %0d ph %0d txr %0d", now, reset_low, phase, tx_ready);
+      if (eg_valid) line = {line, $sformatf(" | eg p%0d d%0d k%0d s%0d q%0d", eg_plane, dest_of(eg_data), kind_of(eg_data), source_of(eg_data), seq_of(eg_data))};
+      if (rx_valid) line = {line, $sformatf(" | rx s%0d q%0d id%0d", source_of(rx_data), seq_of(rx_data), rx_data[511:480])};
+      if (credit_in != 0) line = {line, $sformatf(" | cr %h", credit_in)};
+      $display("%s", line);
+    end
+    if (eg_valid) egress_count = egress_count + 1;
+    if (rx_valid) delivered_count = delivered_count + 1;
+    if (phase >= 2 && eg_valid) begin
+      on_egress(eg_plane, eg_data);
+      if (now >= window_from && now < window_to) window_egress = window_egress + 1;
+    end
+    if (phase >= 2 && rx_valid) begin
+      if (!ready_ring[(now - 2) % 8]) fail("mac_rx_valid two edges after mac_rx_ready was low");
+      on_delivery(rx_data);
+      if (now >= window_from && now < window_to) window_rx = window_rx + 1;
+    end
+
+    // MAC transmit
+    if (!tx_hold) tx_hold = next_tx(tx_word);
+    mac_tx_valid = tx_hold;
+    mac_tx_data  = tx_word;
+    if (tx_hold && tx_ready) begin
+      if (phase >= 2) on_tx(tx_word);
+      tx_hold = 1'b0;
+    end
+    if (ready_watch) begin
+      if (!tx_ready) begin
+        ready_low_run = ready_low_run + 1;
+        if (ready_low_run > ready_low_max) ready_low_max = ready_low_run;
+      end else begin
+        ready_low_run = 0;
+      end
+    end
+
+    // ingress transfer, then the credits granted at this edge
+    xbar_in_valid = 1'b0;
+    xbar_in_plane = '0;
+    xbar_in_data  = '0;
+    if (stray_pending) begin
+      xbar_in_valid = 1'b1;
+      xbar_in_plane = 3'd1;
+      xbar_in_data  = stray_flit;
+      stray_pending = 1'b0;
+    end else if (phase >= 2) begin
+      for (int i = 0; i < PLANES; i++) begin
+        int p;
+        p = (fabric_turn + i) % PLANES;
+        if (fabric[p].size() > 0 && fabric[p][0].ready <= now && in_credit[p] > 0) begin
+          fabric_entry_t e;
+          e             = fabric[p].pop_front();
+          xbar_in_valid = 1'b1;
+          xbar_in_plane = 3'(p);
+          xbar_in_data  = e.data;
+          in_credit[p]  = in_credit[p] - 1;
+          in_held[p]    = in_held[p] + 1;
+          fabric_turn   = (p + 1) % PLANES;
+          arrival_count = arrival_count + 1;
+          if (now >= window_from && now < window_to) window_in = window_in + 1;
+          if (now >= trace_from && now <= trace_to) begin
+            $display("TRACE %0d in p%0d k%0d s%0d q%0d r%0d x%h id%0d", now, p, kind_of(e.data), source_of(e.data),
+                     seq_of(e.data), restart_of(e.data), epoch_of(e.data), e.id);
+          end
+          on_arrival(e, p);
+          break;
+        end
+      end
+    end
+    if (now >= window_from && now < window_to && !xbar_in_valid) window_starved = window_starved + 1;
+    if (now >= window_from && now < window_to && !rx_valid) begin
+      longint age;
+      age = oldest_head();
+      if (age >= 16) window_missed = window_missed + 1;
+      if (now >= trace_from && now <= trace_to) $display("TRACE %0d no flit to the MAC, oldest head %0d", now, age);
+    end
+    if (phase == 2) begin
+      if (credit_in != 8'hFF) fail($sformatf("ingress credit %h in grant cycle %0d, expected FF for 48 cycles", credit_in, grants));
+      grants = grants + 1;
+      for (int p = 0; p < PLANES; p++) in_credit[p] = in_credit[p] + 1;
+      if (grants == 48) phase = 3;
+    end else if (phase == 3) begin
+      for (int p = 0; p < PLANES; p++) begin
+        if (credit_in[p]) begin
+          in_credit[p] = in_credit[p] + 1;
+          in_held[p]   = in_held[p] - 1;
+          if (in_held[p] < 0) fail($sformatf("ingress credit of plane %0d returned with no flit held", p));
+        end
+      end
+    end
+
+    // egress credit returns
+    die_credit = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      returned_ring[p][now % 32] = returned[p];
+      if (return_due[p].size() > 0 && return_due[p][0] <= now && (!hold_returns[p] || return_budget[p] > 0)) begin
+        die_credit[p] = 1'b1;
+        void'(return_due[p].pop_front());
+        returned[p]  = returned[p] + 1;
+        last_return[p] = now;
+        if (hold_returns[p]) return_budget[p] = return_budget[p] - 1;
+      end
+      outstanding_ring[p][now % 64] = outstanding(p);
+    end
+    if (credit_noise && phase <= 1 && (reset_low || now < reset_rise + 110)) die_credit = 8'hFF;
+    if (now >= trace_from && now <= trace_to && die_credit != 0) $display("TRACE %0d die_credit %h", now, die_credit);
+
+    // receive ready
+    begin
+      bit r;
+      r = 1'b1;
+      if (now >= stall_from && now < stall_to) r = 1'b0;
+      if (stall_permil > 0 && rng.below(1000) < stall_permil) r = 1'b0;
+      ready_ring[now % 8] = r;
+      mac_rx_ready        = r;
+    end
+
+    // starvation watch of the receive pick
+    if (starve_on && now > starve_from) begin
+      foreach (starve_sources[i]) begin
+        int        s;
+        bit [22:0] k;
+        s = starve_sources[i];
+        k = rx_model.key(s, rx_model.expected[s]);
+        if (rx_model.held.exists(k) && sent[rx_model.held[k]].t_xbar + 12 < now) begin
+          longint since;
+          since = now - ((last_delivery[s] > sent[rx_model.held[k]].t_xbar + 12) ? last_delivery[s] : sent[rx_model.held[k]].t_xbar + 12);
+          if (since > starve_max) starve_max = int'(since);
+        end
+      end
+    end
+
+    // remote sources
+    if (phase == 3) run_sources();
+
+    // link state and failure bookkeeping
+    for (int p = 0; p < PLANES; p++) begin
+      if (link_down[p] && !link_down_prev[p]) begin
+        link_down_edge[p] = now;
+        plane_fails(p, now + 2, now + 7);
+        foreach (fabric[p][i]) if (fabric[p][i].id >= 0) mark(fabric[p][i].id, F_LOST);
+        fabric[p].delete();
+      end
+      if (strip_due[p] && now >= fail_sure[p]) begin
+        strip_due[p] = 1'b0;
+        for (int d = 0; d < ENDPOINTS; d++) tx_model.entry[d][p] = 1'b0;
+      end
+      if (clear_sure[p] != NEVER && now >= clear_sure[p]) begin
+        fail_from[p]  = NEVER;
+        fail_sure[p]  = NEVER;
+        clear_from[p] = NEVER;
+        clear_sure[p] = NEVER;
+      end
+    end
+    link_down_prev = link_down;
+    if (failed_mask() != 0 || link_down != 0) begin
+      for (int d = 0; d < ENDPOINTS; d++) begin
+        if (tx_queue[d].size() > 0 && may_be_dead(d)) begin
+          foreach (tx_queue[d][i]) tx_queue[d][i].maydrop = 1'b1;
+        end
+      end
+    end
+
+    die_rst_n     = !reset_now;
+    die_link_down = link_down;
+    die_time      = time_at(now);
+  endfunction
+
+  // Each step observes the outputs of the cycle and drives the inputs for
+  // the rising edge numbered now, so both sides see the same transfer.
+  always @(negedge clk) begin
+    if (!failed || keep_going) begin
+      step();
+      -> tick;
+    end
+  end
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+  task automatic cycles(int n);
+    repeat (n) @(tick);
+  endtask
+
+  task automatic settle();
+    cycles(30);
+  endtask
+
+  task automatic until_edge(longint e);
+    while (now < e) @(tick);
+  endtask
+
+  function automatic bit [511:0] request(bit [7:0] tag, bit write, bit [15:0] addr, bit [63:0] wdata);
+    bit [511:0] f;
+    f          = rng.flit();
+    f          = with_header(f, OWN_EP, MGMT_EP, KIND_REQUEST, 1'b0, mgmt_epoch, 16'd0, time_at(now));
+    f[87:80]   = tag;
+    f[88]      = write;
+    f[89]      = 1'b0;
+    f[111:96]  = addr;
+    f[175:112] = wdata;
+    return f;
+  endfunction
+
+  task automatic mgmt(input bit write, input bit [15:0] addr, input bit [63:0] wdata, output bit [63:0] rdata);
+    longint start;
+    mgmt_tag          = mgmt_next_tag;
+    mgmt_next_tag     = mgmt_next_tag + 8'd1;
+    mgmt_write        = write;
+    mgmt_address      = addr;
+    mgmt_write_data   = wdata;
+    mgmt_busy         = 1'b1;
+    mgmt_done         = 1'b0;
+    mgmt_request_edge = NEVER;
+    push_fabric(mgmt_plane, request(mgmt_tag, write, addr, wdata), -1, now + 1);
+    start = now;
+    while (!mgmt_done) begin
+      @(tick);
+      if (now - start > 3000) begin
+        fail($sformatf("no response to %s of address %h", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    rdata = mgmt_read_data;
+  endtask
+
+  task automatic read_reg(input bit [15:0] addr, output bit [63:0] data);
+    mgmt(1'b0, addr, 64'd0, data);
+  endtask
+
+  task automatic write_reg(input bit [15:0] addr, input bit [63:0] data);
+    bit [63:0] ignored;
+    mgmt(1'b1, addr, data, ignored);
+  endtask
+
+  task automatic expect_reg(input bit [15:0] addr, input bit [63:0] want, input string what);
+    bit [63:0] got;
+    read_reg(addr, got);
+    if (got != want) fail($sformatf("%s: register %h reads %h, expected %h", what, addr, got, want));
+  endtask
+
+  // Write whose response the block drops for want of a plane; the agent
+  // waits a fixed time instead of the response.
+  task automatic write_unanswered(input bit [15:0] addr, input bit [63:0] data);
+    mgmt_tag          = mgmt_next_tag;
+    mgmt_next_tag     = mgmt_next_tag + 8'd1;
+    mgmt_write        = 1'b1;
+    mgmt_address      = addr;
+    mgmt_busy         = 1'b1;
+    mgmt_done         = 1'b0;
+    mgmt_request_edge = NEVER;
+    push_fabric(mgmt_plane, request(mgmt_tag, 1'b1, addr, data), -1, now + 1);
+    cycles(80);
+    if (mgmt_done) fail("response sent for a destination with no live plane");
+    if (mgmt_request_edge == NEVER) fail("unanswered request never reached the block");
+    mgmt_busy        = 1'b0;
+    tx_drop_expected = tx_drop_expected + 1;
+  endtask
+
+  task automatic spray_write(input int d, input bit [63:0] e);
+    avoid_dest[d] = 1'b1;
+    cycles(12);
+    write_reg(reg_spray(d), e);
+    cycles(2);
+    for (int p = 0; p < PLANES; p++) plane_use[d][p] = 0;
+    avoid_dest[d] = 1'b0;
+  endtask
+
+  task automatic wait_pass_done(input longint deadline);
+    bit [63:0] v;
+    forever begin
+      read_reg(REG_STATUS, v);
+      if (!v[1]) break;
+      if (now > deadline) fail("reroute pass still running");
+      cycles(16);
+    end
+  endtask
+
+  function automatic bit tx_idle();
+    if (tx_hold || tx_forced.size() > 0) return 0;
+    for (int d = 0; d < ENDPOINTS; d++) begin
+      foreach (tx_queue[d][i]) if (!tx_queue[d][i].maydrop) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_drained(input int limit);
+    longint start;
+    start = now;
+    forever begin
+      if (fabric_size() == 0 && rx_model.held_total() == 0 && tx_idle() && !mgmt_busy
+          && now > tx_last_edge + 30 && now > rx_last_edge + 30) break;
+      if (now - start > limit) begin
+        fail($sformatf("traffic not drained: %0d in the fabric, %0d held at the receiver, transmit %s",
+                       fabric_size(), rx_model.held_total(), tx_idle() ? "idle" : "busy"));
+        break;
+      end
+      @(tick);
+    end
+    for (int d = 0; d < ENDPOINTS; d++) begin
+      tx_drop_expected = tx_drop_expected + tx_queue[d].size();
+      tx_queue[d].delete();
+    end
+  endtask
+
+  task automatic wait_rx_idle(input int limit);
+    longint start;
+    start = now;
+    while (!(fabric_size() == 0 && rx_model.held_total() == 0 && !mgmt_busy && now > rx_last_edge + 20)) begin
+      if (now - start > limit) begin
+        fail($sformatf("receive side not drained: %0d in the fabric, %0d held at the receiver, %0d request outstanding",
+                       fabric_size(), rx_model.held_total(), mgmt_busy));
+        break;
+      end
+      @(tick);
+    end
+  endtask
+
+  task automatic wait_delivered(input int id, input int limit);
+    longint start;
+    start = now;
+    while (sent[id].state != F_DELIVERED) begin
+      if (now - start > limit) begin
+        fail($sformatf("flit %0d not delivered within %0d cycles", id, limit));
+        break;
+      end
+      @(tick);
+    end
+  endtask
+
+  task automatic quiet(input int n);
+    tx_on      = 1'b0;
+    sources_on = 1'b0;
+    wait_drained(4000);
+    cycles(n);
+  endtask
+
+  // ==========================================================================
+  // Bring-up and closing checks, common to every run
+  // ==========================================================================
+  task automatic bring_up();
+    reset_hold = 8;
+    cycles(2);
+    while (phase < 2) begin
+      @(tick);
+      if (now > 400) fail("initialisation did not end");
+    end
+    cycles(20);
+    if (ready_seen) fail("mac_tx_ready high before ENDPOINT was written");
+    write_reg(REG_ENDPOINT, 64'(OWN_EP));
+    begin
+      longint start;
+      start = now;
+      while (!ready_seen) begin
+        @(tick);
+        if (now - start > 60) fail("mac_tx_ready did not rise after ENDPOINT was written");
+      end
+    end
+    while (phase < 3) @(tick);
+  endtask
+
+  task automatic check_counters(input bit [7:0] failed_exp, input int reroutes_exp);
+    bit [63:0] v;
+    read_reg(REG_STATUS, v);
+    if (v[0] != 1'b1 || v[1] != 1'b0 || v[15:8] != failed_exp || v[23:16] != link_down || v[31:24] != 0) begin
+      fail($sformatf("STATUS %h, expected done, no pass, failed %h, link-down %h, no clear waiting",
+                     v, failed_exp, link_down));
+    end
+    expect_reg(REG_TX_DROP,      64'(tx_drop_expected),    "TX_DROP");
+    expect_reg(REG_RX_DUPLICATE, 64'(rx_model.duplicates), "RX_DUPLICATE");
+    expect_reg(REG_RX_STALE,     64'(rx_model.stale),      "RX_STALE");
+    expect_reg(REG_RX_WINDOW,    64'(rx_model.window),     "RX_WINDOW");
+    expect_reg(REG_RX_MGMT_DROP, 64'(mgmt_drop_expected),  "RX_MGMT_DROP");
+    expect_reg(REG_RX_LOST,      64'(rx_model.lost),       "RX_LOST");
+    expect_reg(REG_RELEASES,     64'(rx_model.releases),   "RELEASES");
+    expect_reg(REG_REROUTES,     64'(reroutes_exp),   "REROUTES");
+  endtask
+
+  // EG_CREDIT[p] against what the core holds while the request is served
+  task automatic check_egress_credit(input int p);
+    bit [63:0] v;
+    longint    lo;
+    longint    hi;
+    read_reg(reg_eg_credit(p), v);
+    lo = NEVER;
+    hi = 0;
+    if (mgmt_response_edge - mgmt_request_edge > 50) fail("bench: EG_CREDIT read took too long to judge");
+    for (longint t = mgmt_request_edge - LAG; t <= mgmt_response_edge; t++) begin
+      if (outstanding_ring[p][t % 64] < lo) lo = outstanding_ring[p][t % 64];
+      if (outstanding_ring[p][t % 64] > hi) hi = outstanding_ring[p][t % 64];
+    end
+    if (fail_state(p, now) != 0) begin
+      lo = 0;
+      hi = 0;
+    end
+    if (longint'(v) > pool - lo || longint'(v) < pool - hi - 6) begin
+      fail($sformatf("EG_CREDIT[%0d] reads %0d, the core holds %0d to %0d of a pool of %0d", p, v, lo, hi, pool));
+    end
+  endtask
+
+  task automatic wrap_up(input bit [7:0] failed_exp, input int reroutes_exp);
+    quiet(10);
+    for (int p = 0; p < PLANES; p++) begin
+      return_delay_min[p] = 2;
+      return_delay_max[p] = 4;
+    end
+    cycles(80);
+    check_counters(failed_exp, reroutes_exp);
+    for (int p = 0; p < PLANES; p++) begin
+      cycles(8);
+      check_egress_credit(p);
+    end
+    cycles(60);
+    info($sformatf("%0d flits to the core, %0d from the core, %0d to the MAC", egress_count, arrival_count, delivered_count));
+    for (int p = 0; p < PLANES; p++) begin
+      if (in_credit[p] != 48) fail($sformatf("plane %0d: %0d ingress credits back at the end, expected 48", p, in_credit[p]));
+      if (outstanding(p) != 0 && !hold_returns[p]) fail($sformatf("plane %0d: %0d egress credits not returned", p, outstanding(p)));
+    end
+    foreach (sent[id]) begin
+      if (sent[id].state == F_ACCEPT || sent[id].state == F_EITHER) begin
+        fail($sformatf("source %0d sequence %0d accepted but never delivered", source_of(sent[id].data), seq_of(sent[id].data)));
+      end
+    end
+  endtask
+
+  function automatic void window_report();
+    info($sformatf("window of %0d cycles: %0d flits to the core, %0d from the core, %0d to the MAC, ingress idle %0d cycles",
+                   window_to - window_from, window_egress, window_in, window_rx, window_starved));
+    info($sformatf("%0d window cycles without a flit to the MAC while a head had waited 16 cycles", window_missed));
+  endfunction
+
+  function automatic string gbps(int flits, longint span);
+    real r;
+    r = real'(flits) / real'(span) * 512.0 * 1.0625;
+    return $sformatf("%.1f", r);
+  endfunction
+
+  // ==========================================================================
+  // Traffic set-up
+  // ==========================================================================
+  function automatic void defaults();
+    for (int p = 0; p < PLANES; p++) begin
+      fabric_delay_min[p] = 3 + 2 * p;
+      fabric_delay_max[p] = 9 + 2 * p;
+      return_delay_min[p]     = 10;
+      return_delay_max[p]     = 30;
+      hold_returns[p]   = 1'b0;
+      return_budget[p] = 0;
+    end
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      source_on[s]    = 1'b0;
+      source_left[s]  = -1;
+      source_rate[s]  = 100;
+      source_plane[s] = -1;
+      source_restart(s);
+    end
+    spray_planes     = 8'hFF;
+    sends_per_cycle  = 2;
+    backlog_limit    = 48;
+    tx_rate          = 100;
+    tx_mgmt_permil   = 0;
+    tx_latency_bound = 200;
+  endfunction
+
+  function automatic void use_sources(int first, int count);
+    for (int s = first; s < first + count; s++) source_on[s % ENDPOINTS] = 1'b1;
+  endfunction
+
+  function automatic void use_destinations(int first, int count);
+    tx_dests.delete();
+    for (int d = first; d < first + count; d++) tx_dests.push_back(d % ENDPOINTS);
+  endfunction
+
+  // WRR proportions of one destination against its entry
+  function automatic void check_shares(int d);
+    int total;
+    int wsum;
+    int wmax;
+    total = 0;
+    wsum  = 0;
+    wmax  = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      total = total + plane_use[d][p];
+      if (tx_model.live(d, p)) begin
+        wsum = wsum + tx_model.weight(d, p);
+        if (tx_model.weight(d, p) > wmax) wmax = tx_model.weight(d, p);
+      end
+    end
+    if (wsum == 0 || total < 2 * wsum) return;
+    for (int p = 0; p < PLANES; p++) begin
+      real share;
+      share = tx_model.live(d, p) ? real'(total) * real'(tx_model.weight(d, p)) / real'(wsum) : 0.0;
+      if (real'(plane_use[d][p]) > share + real'(wmax) + 1.0 || real'(plane_use[d][p]) < share - real'(wmax) - 1.0) begin
+        fail($sformatf("destination %0d sent %0d of %0d flits on plane %0d, weights give %.1f", d, plane_use[d][p], total, p, share));
+      end
+    end
+  endfunction
+
+  function automatic void clear_shares();
+    for (int d = 0; d < ENDPOINTS; d++) for (int p = 0; p < PLANES; p++) plane_use[d][p] = 0;
+  endfunction
+
+  // ==========================================================================
+  // Run 1: sustained workload
+  // ==========================================================================
+  task automatic run_workload();
+    watchdog = 9000;
+    bring_up();
+    use_sources(0, 96);
+    source_on[OWN_EP] = 1'b0;
+    for (int p = 0; p < PLANES; p++) begin
+      fabric_delay_min[p] = 4 + p;
+      fabric_delay_max[p] = 8 + p;
+    end
+    use_destinations(0, 128);
+    tx_mgmt_permil = 4;
+    for (int i = 0; i < 4; i++) tx_forced.push_back(mac_flit(rng.below(128), KIND_RESERVED));
+    tx_on         = 1'b1;
+    sources_on    = 1'b1;
+    tx_latency_on = 1'b1;
+    cycles(400);
+    tx_mgmt_permil = 0;
+
+    // A receive stall just ahead of the window leaves a backlog of ready
+    // heads, so flits that the planes reorder do not idle the drain.
+    window_from = now + 100;
+    window_to   = window_from + 2048;
+    stall_from  = window_from - 50;
+    stall_to    = window_from - 10;
+    until_edge(window_to + 1);
+    tx_latency_on = 1'b0;
+    wrap_up(8'h00, 0);
+    for (int p = 0; p < PLANES; p++) begin
+      bit [63:0] sum;
+      bit [63:0] count;
+      bit [63:0] most;
+      bit [31:0] excess;
+      int        offset;
+      read_reg(reg_lat_count(p), count);
+      read_reg(reg_lat_sum(p), sum);
+      read_reg(reg_lat_max(p), most);
+      if (count != 64'(latency_count[p])) fail($sformatf("LAT_COUNT[%0d] reads %0d, %0d data flits arrived", p, count, latency_count[p]));
+      excess = sum[31:0] - latency_sum[p];
+      offset = int'(signed'(most[31:0] - latency_max[p]));
+      if (offset < -3 || offset > 3 || excess != 32'(offset * latency_count[p])) begin
+        fail($sformatf("plane %0d latency sum %0d max %0d, arrivals give %0d and %0d", p, sum, most, latency_sum[p], latency_max[p]));
+      end
+      expect_reg(reg_timeouts(p), 64'd0, "TIMEOUTS");
+    end
+    window_report();
+    $display("FIGURE egress_gbps %s", gbps(window_egress, window_to - window_from));
+    $display("FIGURE rx_gbps %s", gbps(window_rx, window_to - window_from));
+    $display("FIGURE tx_to_egress_cycles %0d", tx_latency_max);
+  endtask
+
+  // ==========================================================================
+  // Run 2: burst to one destination
+  // ==========================================================================
+  task automatic run_same_dest();
+    watchdog = 6000;
+    bring_up();
+    write_reg(reg_spray(9), spray_entries[0]);
+    use_sources(60, 8);
+    for (int s = 60; s < 68; s++) source_rate[s] = 30;
+    use_destinations(20, 12);
+    sources_on = 1'b1;
+    tx_on      = 1'b1;
+    cycles(100);
+    tx_on    = 1'b0;
+    gap_on   = 1'b1;
+    gap_dest = 9;
+    for (int i = 0; i < 300; i++) tx_forced.push_back(mac_flit(9, KIND_DATA));
+    for (int i = 0; i < 200; i++) begin
+      int d;
+      d = (i % 7 == 2 || i % 5 == 4) ? 10 : 9;
+      tx_forced.push_back(mac_flit(d, (i % 23 == 11) ? KIND_REQUEST : KIND_DATA));
+    end
+    for (int i = 0; i < 100; i++) tx_forced.push_back(mac_flit((i % 3 == 0) ? 9 : 20 + i % 12, KIND_DATA));
+    while (tx_forced.size() > 0) @(tick);
+    cycles(40);
+    check_shares(9);
+    check_shares(10);
+    tx_on = 1'b1;
+    cycles(100);
+    wrap_up(8'h00, 0);
+    if (gap_pairs < 299) fail($sformatf("only %0d back-to-back pairs to destination 9 measured", gap_pairs));
+    $display("FIGURE same_dest_gap_cycles %0d", gap_max);
+  endtask
+
+  // ==========================================================================
+  // Run 3: link-down of one plane in mid-traffic
+  // ==========================================================================
+  task automatic run_plane_fail();
+    bit [63:0] v;
+    bit [63:0] swap;
+    longint    down;
+    longint    full_edge;
+    longint    reroute;
+    bit [63:0] custom;
+    watchdog = 9000;
+    bring_up();
+    write_reg(REG_RELEASE, 64'h0101);
+    use_sources(0, 24);
+    source_on[OWN_EP % 24] = 1'b0;
+    use_destinations(30, 40);
+    tx_on      = 1'b1;
+    sources_on = 1'b1;
+    cycles(500);
+
+    // six flits that will be lost on plane 5
+    spray_planes = 8'hDF;
+    cycles(40);
+    for (int s = 0; s < 6; s++) begin
+      if (window_open(s + 1) && source_on[s + 1]) void'(send_next(s + 1, 5, 40));
+    end
+    cycles(10);
+    link_down[5] = 1'b1;
+    cycles(1);
+    down = link_down_edge[5];
+
+    read_reg(reg_eg_credit(5), v);
+    if (v != 64'(pool)) fail($sformatf("EG_CREDIT[5] reads %0d after link-down, expected the pool of %0d", v, pool));
+    full_edge = mgmt_response_edge;
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 8'h20 || v[23:16] != 8'h20) fail($sformatf("STATUS %h after link-down of plane 5", v));
+    if (now < down + 100 && !v[1]) fail("STATUS shows no reroute pass 100 cycles into the failure");
+    custom = spray_entries[3];
+    spray_write(50, custom);
+    read_reg(REG_STATUS, v);
+    if (v[1]) fail("SPRAY write during the pass answered while the pass still runs");
+    wait_pass_done(down + 1500);
+    read_reg(REG_SWAP_TIME, swap);
+    expect_reg(REG_REROUTES, 64'd1, "REROUTES after one failure");
+    read_reg(REG_FAIL_TIME, v);
+    if (v[31:0] < time_at(down) || v[31:0] > time_at(down + 4)) fail($sformatf("FAIL_TIME %0d, link-down at %0d", v, time_at(down)));
+    if (time_at(mgmt_response_edge) < swap[31:0]) fail("SPRAY write during the pass answered before the swap");
+    expect_reg(reg_spray(50), custom, "SPRAY[50] written during the pass");
+    read_reg(reg_spray(51), v);
+    if (!entry_without(v, SPRAY_RESET, 8'h20)) fail($sformatf("SPRAY[51] reads %h after the reroute", v));
+    reroute = longint'(swap[31:0] - time_at(down));
+    if (last_egress[5] - down > reroute && last_egress[5] >= down) reroute = last_egress[5] - down;
+    if (full_edge - down > reroute) reroute = full_edge - down;
+    info($sformatf("swap %0d, last flit on plane 5 %0d, credits full %0d cycles after link-down",
+                   swap[31:0] - time_at(down), last_egress[5] - down, full_edge - down));
+    cycles(1300);
+    wrap_up(8'h20, 1);
+    $display("FIGURE reroute_cycles %0d", reroute);
+  endtask
+
+  // ==========================================================================
+  // Run 4: credit timeout
+  // ==========================================================================
+  task automatic run_credit_timeout();
+    bit [63:0] v;
+    longint    stop_edge;
+    longint    expire;
+    watchdog = 9000;
+    bring_up();
+    write_reg(REG_CREDIT_TIMEOUT, 64'd0);
+    use_sources(40, 12);
+    for (int s = 40; s < 52; s++) source_rate[s] = 40;
+    use_destinations(0, 32);
+    tx_on      = 1'b1;
+    sources_on = 1'b1;
+    cycles(200);
+
+    // no timeout while disabled
+    hold_returns[2] = 1'b1;
+    cycles(400);
+    hold_returns[2] = 1'b0;
+    cycles(100);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0) fail($sformatf("plane failed with CREDIT_TIMEOUT 0 (STATUS %h)", v));
+
+    write_reg(REG_CREDIT_TIMEOUT, 64'd300);
+    cycles(50);
+    hold_returns[3] = 1'b1;
+    cycles(1);
+    stop_edge = last_return[3];
+
+    // the count runs only while credits are out
+    if (outstanding(3) == 0) begin
+      while (last_egress[3] <= stop_edge) @(tick);
+      stop_edge = last_egress[3];
+    end
+    expire = stop_edge + 300;
+    info($sformatf("credits of plane 3 held, the timeout counts from edge %0d", stop_edge));
+    plane_fails(3, expire - 6, expire + 20);
+    until_edge(expire + 400);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 8'h08) fail($sformatf("STATUS %h, plane 3 should have timed out", v));
+    read_reg(REG_FAIL_TIME, v);
+    if (v[31:0] < time_at(expire - 6) || v[31:0] > time_at(expire + 8)) begin
+      fail($sformatf("FAIL_TIME %0d, credits of plane 3 out without a return from %0d", v[31:0], time_at(stop_edge)));
+    end
+    info($sformatf("plane 3 failed %0d cycles after the timeout started", longint'(v[31:0]) - longint'(time_at(stop_edge))));
+    for (int p = 0; p < PLANES; p++) expect_reg(reg_timeouts(p), (p == 3) ? 64'd1 : 64'd0, "TIMEOUTS");
+    expect_reg(reg_eg_credit(3), 64'(pool), "EG_CREDIT[3] after the timeout");
+    wait_pass_done(expire + 1500);
+    expect_reg(REG_REROUTES, 64'd1, "REROUTES after the timeout");
+
+    // stuck credits come back late
+    hold_returns[3] = 1'b0;
+    cycles(150);
+    expect_reg(reg_eg_credit(3), 64'(pool), "EG_CREDIT[3] after late returns");
+    cycles(200);
+    wrap_up(8'h08, 1);
+  endtask
+
+  // ==========================================================================
+  // Run 5: management interleaved with data
+  // ==========================================================================
+  task automatic run_mgmt();
+    bit [63:0] v;
+    bit [63:0] e17;
+    bit [63:0] e40;
+    longint    down;
+    watchdog = 9000;
+    bring_up();
+
+    // reset values and the register map
+    expect_reg(REG_ENDPOINT, 64'h100 | 64'(OWN_EP), "ENDPOINT");
+    read_reg(REG_STATUS, v);
+    if (v[0] != 1'b1 || v[15:8] != 0) fail($sformatf("STATUS %h after bring-up", v));
+    expect_reg(REG_FAILED, 64'd0, "FAILED");
+    expect_reg(REG_EG_CREDITS, 64'd64, "EG_CREDITS");
+    expect_reg(REG_CREDIT_TIMEOUT, 64'd1024, "CREDIT_TIMEOUT");
+    expect_reg(REG_RELEASE, 64'h0104, "RELEASE");
+    expect_reg(reg_spray(0), SPRAY_RESET, "SPRAY[0]");
+    expect_reg(reg_spray(127), SPRAY_RESET, "SPRAY[127]");
+    expect_reg(reg_eg_credit(7), 64'd64, "EG_CREDIT[7]");
+    expect_reg(reg_context(5), 64'd0, "CONTEXT[5]");
+    write_reg(REG_CREDIT_TIMEOUT, 64'hFFFF_FFFF_FFFF_1234);
+    expect_reg(REG_CREDIT_TIMEOUT, 64'h1234, "CREDIT_TIMEOUT");
+    write_reg(REG_CREDIT_TIMEOUT, 64'd1024);
+    write_reg(REG_RELEASE, 64'hFFFF_0000_0000_0203);
+    expect_reg(REG_RELEASE, 64'h0203, "RELEASE");
+    write_reg(REG_RELEASE, 64'h0104);
+    write_reg(REG_ENDPOINT, 64'(OWN_EP));
+    expect_reg(REG_ENDPOINT, 64'h100 | 64'(OWN_EP), "ENDPOINT after a second write");
+
+    // unknown addresses
+    read_reg(16'h0018, v);
+    if (!mgmt_error) fail("read of 0018 without the error bit");
+    read_reg(16'h0040, v);
+    write_reg(16'h0180, 64'h0);
+    write_reg(16'h0280, 64'h0);
+    read_reg(16'h0300, v);
+    read_reg(16'hFFFF, v);
+    expect_reg(reg_spray(0), SPRAY_RESET, "SPRAY[0] after a write to 0180");
+
+    // one pair both ways, interleaved with requests
+    source_on[MGMT_EP]   = 1'b1;
+    source_rate[MGMT_EP] = 25;
+    for (int p = 0; p < PLANES; p++) begin
+      fabric_delay_min[p] = 4;
+      fabric_delay_max[p] = 4;
+    end
+    use_sources(80, 6);
+    use_destinations(17, 1);
+    tx_dests.push_back(40);
+    tx_dests.push_back(60);
+    tx_dests.push_back(MGMT_EP);
+    tx_dests.push_back(MGMT_EP);
+    tx_rate        = 70;
+    tx_mgmt_permil = 30;
+    tx_on          = 1'b1;
+    sources_on     = 1'b1;
+    for (int i = 0; i < 3; i++) tx_forced.push_back(mac_flit(60, KIND_RESERVED));
+    for (int i = 0; i < 20; i++) begin
+      read_reg(REG_RX_MGMT_DROP, v);
+      cycles(rng.between(2, 20));
+    end
+
+    // two table writes with traffic between, then a plane down
+    e17 = spray_entries[1];
+    e40 = spray_entries[2];
+    clear_shares();
+    spray_write(17, e17);
+    cycles(300);
+    spray_write(40, e40);
+    cycles(300);
+    check_shares(17);
+    check_shares(40);
+    expect_reg(reg_spray(17), e17, "SPRAY[17] after a second table write");
+
+    // no ingress flit is lost with the plane, so no release is due
+    spray_planes = 8'hFD;
+    cycles(60);
+    link_down[1] = 1'b1;
+    cycles(1);
+    down = link_down_edge[1];
+    cycles(20);
+    wait_pass_done(down + 1500);
+    read_reg(reg_spray(17), v);
+    if (!entry_without(v, e17, 8'h02)) fail($sformatf("SPRAY[17] reads %h after the reroute, written %h", v, e17));
+    read_reg(reg_spray(40), v);
+    if (!entry_without(v, e40, 8'h02)) fail($sformatf("SPRAY[40] reads %h after the reroute, written %h", v, e40));
+    read_reg(reg_spray(60), v);
+    if (!entry_without(v, SPRAY_RESET, 8'h02)) fail($sformatf("SPRAY[60] reads %h after the reroute", v));
+    clear_shares();
+    cycles(300);
+    check_shares(17);
+    check_shares(40);
+
+    // a second request while one is held: next cycle, and halfway to the
+    // first one's response
+    sources_on = 1'b0;
+    wait_rx_idle(1000);
+    read_reg(REG_STATUS, v);
+    begin
+      int         gaps  [2];
+      longint     span;
+      bit [511:0] extra;
+      span    = mgmt_response_edge - mgmt_request_edge;
+      gaps[0] = 1;
+      gaps[1] = int'(span / 2);
+      foreach (gaps[i]) begin
+        mgmt_tag          = mgmt_next_tag;
+        mgmt_next_tag     = mgmt_next_tag + 8'd2;
+        mgmt_write        = 1'b0;
+        mgmt_address      = REG_STATUS;
+        mgmt_busy         = 1'b1;
+        mgmt_done         = 1'b0;
+        mgmt_request_edge = NEVER;
+        push_fabric(0, request(mgmt_tag, 1'b0, REG_STATUS, 64'd0), -1, now + 1);
+        push_fabric(0, request(mgmt_tag + 8'd1, 1'b0, REG_ENDPOINT, 64'd0), -1, now + 1 + gaps[i]);
+        cycles(100);
+        if (!mgmt_done) fail("no response to the first of two requests");
+        if (extra_request_edge >= mgmt_response_edge) fail("bench: second request arrived after the first was answered");
+        info($sformatf("second request %0d cycles after the first, %0d before its response",
+                       extra_request_edge - mgmt_request_edge, mgmt_response_edge - extra_request_edge));
+      end
+      extra = rng.flit();
+      extra = with_header(extra, OWN_EP, 90, KIND_RESPONSE, 1'b0, 15'd3, 16'd0, time_at(now));
+      push_fabric(2, extra, -1, now + 1);
+      extra = with_header(extra, OWN_EP, 91, KIND_RESERVED, 1'b0, 15'd3, 16'd0, time_at(now));
+      push_fabric(3, extra, -1, now + 1);
+      cycles(40);
+    end
+    sources_on = 1'b1;
+    cycles(100);
+    wrap_up(8'h02, 1);
+    if (mgmt_drop_expected != 4) fail($sformatf("bench counted %0d management drops, expected 4", mgmt_drop_expected));
+    if (tx_drop_expected != 3) fail($sformatf("bench counted %0d transmit drops, expected 3", tx_drop_expected));
+  endtask
+
+  // ==========================================================================
+  // Run 6: reset in mid-traffic
+  // ==========================================================================
+  task automatic run_reset();
+    int        w;
+    bit [14:0] old_epoch;
+    bit [15:0] old_next;
+    int        ids       [$];
+    watchdog = 9000;
+    bring_up();
+    for (int s = 0; s < 16; s++) begin
+      source_midstream(s, 16'(40000 + 37 * s));
+      source_on[s] = 1'b1;
+    end
+    source_on[OWN_EP % 16] = 1'b0;
+    use_destinations(100, 24);
+    tx_on      = 1'b1;
+    sources_on = 1'b1;
+    cycles(400);
+
+    // reset while both directions run; the peers keep their numbering
+    credit_noise = 1'b1;
+    reset_hold   = 6;
+    cycles(1);
+    until_edge(reset_fall + 5);
+
+    // a transfer in the first cycle after reset ends
+    stray_flit    = rng.flit();
+    stray_flit    = with_header(stray_flit, OWN_EP, 90, KIND_DATA, 1'b0, 15'h1234, 16'd5000, time_at(now));
+    stray_pending = 1'b1;
+    while (phase < 2) @(tick);
+    credit_noise = 1'b0;
+    cycles(100);
+    if (ready_seen) fail("mac_tx_ready rose after reset before ENDPOINT was written");
+    write_reg(REG_ENDPOINT, 64'(OWN_EP));
+    while (!ready_seen) @(tick);
+    for (int p = 0; p < PLANES; p++) check_egress_credit(p);
+    cycles(300);
+    if (first_arrival < 0) fail("no ingress flit after reset");
+    if (sent[first_arrival].state != F_DELIVERED) fail("first ingress flit after reset not delivered");
+
+    // source 90 after the stray flit
+    source_midstream(90, 16'd200);
+    source_on[90]   = 1'b1;
+    source_left[90] = 10;
+
+    // restart of one peer: flit 0 on a slow plane, 1 to 3 on fast ones
+    w = 77;
+    source_midstream(w, 16'd3000);
+    for (int i = 0; i < 5; i++) ids.push_back(send_next(w, 4, 3));
+    foreach (ids[i]) wait_delivered(ids[i], 600);
+    settle();
+    old_epoch = source_epoch[w];
+    old_next  = source_next[w];
+    source_restart(w);
+    ids.delete();
+    ids.push_back(inject(w, 16'd0, 1'b1, source_epoch[w], 6, 90));
+    for (int i = 1; i < 4; i++) ids.push_back(inject(w, 16'(i), 1'b1, source_epoch[w], i, 3));
+    source_next[w] = 16'd4;
+    cycles(30);
+    if (sent[ids[1]].state == F_DELIVERED) fail("restart flit 1 delivered ahead of flit 0");
+    void'(inject(w, old_next, 1'b0, old_epoch, 2, 3));
+    wait_delivered(ids[0], 300);
+    source_on[w]   = 1'b1;
+    source_left[w] = 26;
+    foreach (ids[i]) wait_delivered(ids[i], 300);
+    begin
+      longint start;
+      start = now;
+      while (source_left[w] != 0) begin
+        if (now - start > 800) fail("bench: restarted peer did not send its flits");
+        @(tick);
+      end
+    end
+    for (int i = 1; i < ids.size(); i++) begin
+      if (sent[ids[i]].t_rx <= sent[ids[i - 1]].t_rx) fail("restart flits delivered out of order");
+    end
+    cycles(200);
+    wrap_up(8'h00, 0);
+  endtask
+
+  // ==========================================================================
+  // Run 7: receive backpressure
+  // ==========================================================================
+  task automatic run_rx_stall();
+    longint t;
+    int     base;
+    watchdog = 9000;
+    bring_up();
+    for (int p = 0; p < PLANES; p++) begin
+      fabric_delay_min[p] = 1;
+      fabric_delay_max[p] = 3;
+    end
+    sends_per_cycle = 1;
+
+    // one full-rate source, ready low for 40 cycles
+    source_on[20] = 1'b1;
+    sources_on    = 1'b1;
+    cycles(200);
+    base = rx_latency_max;
+    info($sformatf("one source: latency %0d cycles before the stall", base));
+    t          = now + 10;
+    stall_from = t;
+    stall_to   = t + 40;
+    cycles(250);
+    if (rx_latency_max > base + 40 + 24) fail($sformatf("latency %0d across a 40-cycle stall, %0d before", rx_latency_max, base));
+    rx_latency_max = 0;
+    cycles(100);
+    if (rx_latency_max > base + 8) fail($sformatf("latency %0d after the stall, %0d before", rx_latency_max, base));
+    source_on[20] = 1'b0;
+    wait_drained(500);
+
+    // two full-rate sources, ready low for 30 cycles
+    source_on[30]   = 1'b1;
+    source_on[31]   = 1'b1;
+    sends_per_cycle = 2;
+    rx_latency_max  = 0;
+    cycles(200);
+    base       = rx_latency_max;
+    t          = now + 10;
+    stall_from = t;
+    stall_to   = t + 30;
+    starve_sources.push_back(30);
+    starve_sources.push_back(31);
+    starve_from = t + 30;
+    starve_on   = 1'b1;
+    cycles(250);
+    starve_on = 1'b0;
+    if (starve_max > 6) fail($sformatf("a ready source waited %0d cycles for the drain", starve_max));
+    if (rx_latency_max > base + 30 + 40) fail($sformatf("latency %0d across a 30-cycle stall, %0d before", rx_latency_max, base));
+    source_on[30] = 1'b0;
+    source_on[31] = 1'b0;
+    wait_drained(500);
+
+    // many sources with short random stalls
+    use_sources(0, 16);
+    source_on[OWN_EP % 16] = 1'b0;
+    use_destinations(0, 16);
+    tx_on        = 1'b1;
+    stall_permil = 150;
+    cycles(500);
+    stall_permil = 0;
+    wrap_up(8'h00, 0);
+  endtask
+
+  // ==========================================================================
+  // Run 8: single flits from every source
+  // ==========================================================================
+  task automatic run_single_flit();
+    watchdog = 6000;
+    bring_up();
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      source_midstream(s, 16'(rng.next()));
+      source_on[s] = 1'b1;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      fabric_delay_min[p] = 4;
+      fabric_delay_max[p] = 4;
+    end
+    single_mode = 1'b1;
+    single_next = 0;
+    use_destinations(0, 128);
+    tx_rate    = 30;
+    tx_on      = 1'b1;
+    sources_on = 1'b1;
+    cycles(400);
+    window_from = now + 1;
+    window_to   = window_from + 1024;
+    until_edge(window_to + 1);
+    wrap_up(8'h00, 0);
+    window_report();
+    $display("FIGURE rx_single_gbps %s", gbps(window_rx, window_to - window_from));
+  endtask
+
+  // ==========================================================================
+  // Run 9: incast with late heads
+  // ==========================================================================
+  task automatic run_incast();
+    int ids   [$];
+    int heads [$];
+    watchdog = 9000;
+    bring_up();
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      ids.delete();
+      heads.delete();
+      for (int s = 0; s < 32; s++) begin
+        int src;
+        src = 64 + s;
+        heads.push_back(send_next(src, 2, (round == 0) ? 300 : 250));
+        for (int i = 1; i < 16; i++) begin
+          int p;
+          p = rng.below(7);
+          if (p >= 2) p = p + 1;
+          ids.push_back(send_next(src, p, rng.between(2, 8)));
+        end
+      end
+      start = now;
+      foreach (heads[i]) wait_delivered(heads[i], 2000);
+      foreach (ids[i]) wait_delivered(ids[i], 2000);
+      info($sformatf("round %0d: 512 flits delivered %0d cycles after the first was sent", round, now - start));
+      wait_drained(500);
+    end
+    use_sources(64, 32);
+    use_destinations(0, 20);
+    tx_on      = 1'b1;
+    sources_on = 1'b1;
+    cycles(300);
+    wrap_up(8'h00, 0);
+  endtask
+
+  // ==========================================================================
+  // Run 10: window errors and the late head around a release
+  // ==========================================================================
+  task automatic run_window();
+    int        id;
+    int        probe;
+    int        ids       [$];
+    bit [15:0] e;
+    longint    t_release;
+    longint    lag;
+    longint    turn;
+    int        offsets   [9];
+    int        heads     [9];
+    int        tails     [9];
+    watchdog = 12000;
+    bring_up();
+    write_reg(REG_RELEASE, 64'h0000);
+    for (int p = 0; p < PLANES; p++) begin
+      fabric_delay_min[p] = 3;
+      fabric_delay_max[p] = 3;
+    end
+
+    // synchronise the sources, some with restart and some mid-stream
+    for (int s = 10; s < 15; s++) source_on[s] = 1'b1;
+    source_on[20] = 1'b1;
+    for (int s = 40; s < 49; s++) begin
+      source_midstream(s, 16'(1000 * s));
+      source_on[s] = 1'b1;
+    end
+    for (int s = 0; s < ENDPOINTS; s++) source_left[s] = 4;
+    sources_on = 1'b1;
+    cycles(150);
+    sources_on = 1'b0;
+    wait_drained(500);
+
+    // duplicate of a held flit
+    e = source_next[10];
+    void'(inject(10, e + 16'd1, restart_bit(10, e + 16'd1), source_epoch[10], 1, 3));
+    settle();
+    void'(inject(10, e + 16'd1, restart_bit(10, e + 16'd1), source_epoch[10], 2, 3));
+    settle();
+    id              = inject(10, e, restart_bit(10, e), source_epoch[10], 3, 3);
+    source_next[10] = e + 16'd2;
+    wait_delivered(id, 100);
+    settle();
+
+    // stale by distance and by epoch
+    e = source_next[14];
+    void'(inject(14, e - 16'd3, restart_bit(14, e - 16'd3), source_epoch[14], 1, 3));
+    void'(inject(14, e, 1'b0, source_epoch[14] ^ 15'h0001, 2, 3));
+    settle();
+    id              = inject(14, e, restart_bit(14, e), source_epoch[14], 4, 3);
+    source_next[14] = e + 16'd1;
+    wait_delivered(id, 100);
+
+    // ahead of the window with nothing held: resynchronise
+    e               = source_next[11];
+    id              = inject(11, e + 16'd40, 1'b0, source_epoch[11], 1, 3);
+    source_next[11] = e + 16'd41;
+    wait_delivered(id, 100);
+    settle();
+
+    // ahead of the window with flits held: release at once
+    e = source_next[12];
+    ids.delete();
+    ids.push_back(inject(12, e + 16'd1, restart_bit(12, e + 16'd1), source_epoch[12], 1, 3));
+    ids.push_back(inject(12, e + 16'd2, restart_bit(12, e + 16'd2), source_epoch[12], 2, 3));
+    settle();
+    probe = inject(12, e + 16'd30, 1'b0, source_epoch[12], 3, 3);
+    wait_delivered(ids[0], 100);
+    lag = sent[ids[0]].t_rx - sent[probe].t_xbar;
+    wait_delivered(ids[1], 100);
+    settle();
+    void'(inject(12, e, restart_bit(12, e), source_epoch[12], 4, 3));
+    source_next[12] = e + 16'd3;
+    settle();
+
+    // new epoch with flits held: they are discarded
+    e = source_next[13];
+    ids.delete();
+    ids.push_back(inject(13, e + 16'd1, restart_bit(13, e + 16'd1), source_epoch[13], 1, 3));
+    ids.push_back(inject(13, e + 16'd2, restart_bit(13, e + 16'd2), source_epoch[13], 2, 3));
+    settle();
+    source_restart(13);
+    id              = inject(13, 16'd0, 1'b1, source_epoch[13], 5, 3);
+    source_next[13] = 16'd1;
+    wait_delivered(id, 100);
+    for (int s = 10; s < 15; s++) source_left[s] = 6;
+    sources_on = 1'b1;
+    cycles(60);
+    sources_on = 1'b0;
+    wait_drained(500);
+    foreach (ids[i]) if (sent[ids[i]].state != F_DISCARDED) fail("flit held across a new epoch was not discarded");
+
+    // sweeper release, which also gives the visit phase
+    write_reg(REG_RELEASE, 64'h0101);
+    e = source_next[20];
+    ids.delete();
+    ids.push_back(inject(20, e + 16'd1, restart_bit(20, e + 16'd1), source_epoch[20], 1, 3));
+    ids.push_back(inject(20, e + 16'd2, restart_bit(20, e + 16'd2), source_epoch[20], 2, 3));
+    wait_delivered(ids[0], 1600);
+    t_release = sent[ids[0]].t_rx;
+    info($sformatf("sweeper released source 20 after %0d cycles, at-once release takes %0d cycles to the MAC",
+                   t_release - sent[ids[1]].t_xbar, lag));
+    void'(inject(20, e, restart_bit(20, e), source_epoch[20], 3, 3));
+    source_next[20] = e + 16'd3;
+    settle();
+
+    // late heads landing around the release, one source per offset
+    // The visit of source 40 follows the one of source 20 by 80 cycles in
+    // every sweep. Its gap opens 60 cycles ahead, so that visit releases it.
+    offsets = '{-6, -2, 2, 4, 5, 6, 7, 8, 12};
+    turn    = t_release + 4 * (40 - 20) - lag;
+    while (turn < now + 80) turn = turn + SWEEP;
+    until_edge(turn - 60);
+    for (int i = 0; i < 9; i++) begin
+      int g;
+      g = 40 + i;
+      e = source_next[g];
+      void'(inject(g, e + 16'd1, 1'b0, source_epoch[g], 1, 3));
+      tails[i]       = inject(g, e + 16'd2, 1'b0, source_epoch[g], 2, 3);
+      heads[i]       = inject_at(g, e, 1'b0, source_epoch[g], 7, turn + 4 * i + offsets[i]);
+      source_next[g] = e + 16'd3;
+    end
+    foreach (tails[i]) wait_delivered(tails[i], 1400);
+    foreach (heads[i]) begin
+      while (sent[heads[i]].state == F_FABRIC || sent[heads[i]].state == F_ACCEPT || sent[heads[i]].state == F_EITHER) begin
+        if (now > turn + 1400) fail($sformatf("late head of source %0d neither delivered nor dropped", 40 + i));
+        @(tick);
+      end
+    end
+    settle();
+    for (int i = 0; i < 9; i++) begin
+      info($sformatf("late head of source %0d at offset %0d: %s", 40 + i, offsets[i],
+                     (sent[heads[i]].state == F_DELIVERED) ? "delivered, no release" : "dropped after the release"));
+    end
+    for (int s = 40; s < 49; s++) begin
+      source_left[s] = 20;
+      source_on[s]   = 1'b1;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      fabric_delay_min[p] = 2;
+      fabric_delay_max[p] = 12;
+    end
+    sources_on = 1'b1;
+    cycles(200);
+    wrap_up(8'h00, 0);
+    for (int i = 0; i < 9; i++) begin
+      bit [63:0] v;
+      read_reg(reg_context(40 + i), v);
+      if (v[39:24] != 16'(rx_model.sweeper_releases[40 + i])) fail($sformatf("CONTEXT[%0d] counts %0d releases, expected %0d", 40 + i, v[39:24], rx_model.sweeper_releases[40 + i]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run 11: all planes fail; a two-plane destination loses both
+  // ==========================================================================
+  task automatic run_all_planes();
+    bit [63:0] v;
+    longint    down;
+    watchdog = 9000;
+    bring_up();
+    write_reg(reg_spray(33), spray_entries[4]);
+    use_sources(8, 8);
+    for (int s = 8; s < 16; s++) source_rate[s] = 40;
+    use_destinations(33, 1);
+    for (int d = 50; d < 60; d++) tx_dests.push_back(d);
+    tx_dests.push_back(33);
+    tx_on        = 1'b1;
+    sources_on   = 1'b1;
+    spray_planes = 8'hF3;
+    cycles(300);
+
+    // plane 2, then plane 3 during the pass: destination 33 loses both
+    ready_watch   = 1'b1;
+    ready_low_max = 0;
+    link_down[2]  = 1'b1;
+    cycles(20);
+    link_down[3] = 1'b1;
+    cycles(1);
+    down = link_down_edge[3];
+    cycles(200);
+    if (ready_low_max > 8) fail($sformatf("mac_tx_ready low %0d cycles after destination 33 lost its planes", ready_low_max));
+    wait_pass_done(down + 1500);
+    expect_reg(REG_REROUTES, 64'd1, "REROUTES after a second failure during the pass");
+    cycles(100);
+    link_down[2] = 1'b0;
+    link_down[3] = 1'b0;
+    cycles(10);
+    write_reg(REG_FAILED, 64'h0C);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0) fail($sformatf("STATUS %h after clearing planes 2 and 3", v));
+    spray_write(33, spray_entries[4]);
+    cycles(300);
+
+    // every plane fails in mid-traffic
+    sources_on = 1'b0;
+    wait_rx_idle(1000);
+    ready_low_max = 0;
+    link_down     = 8'hFF;
+    cycles(1);
+    down = link_down_edge[0];
+    cycles(300);
+    if (ready_low_max > 8) fail($sformatf("mac_tx_ready low %0d cycles after all planes failed", ready_low_max));
+    ready_watch = 1'b0;
+    tx_on       = 1'b0;
+    cycles(500);
+    wait_drained(500);
+    link_down = 8'h00;
+    cycles(10);
+    write_unanswered(REG_FAILED, 64'hFF);
+    for (int p = 0; p < PLANES; p++) clear_sure[p] = now;
+    write_reg(reg_spray(MGMT_EP), SPRAY_RESET);
+    wrap_up(8'h00, 2);
+  endtask
+
+  // ==========================================================================
+  // Run 12: clearing a failed plane with credits still out
+  // ==========================================================================
+  task automatic run_plane_clear();
+    bit [63:0] v;
+    longint    last;
+    watchdog = 9000;
+    bring_up();
+    write_reg(REG_EG_CREDITS, 64'd12);
+    for (int p = 0; p < PLANES; p++) check_egress_credit(p);
+    use_sources(100, 8);
+    for (int s = 100; s < 108; s++) source_rate[s] = 40;
+    spray_planes = 8'hAF;
+    use_destinations(70, 8);
+    tx_on      = 1'b1;
+    sources_on = 1'b1;
+    cycles(200);
+
+    // plane 4 fails while the core still holds its credits
+    hold_returns[4] = 1'b1;
+    cycles(60);
+    if (outstanding(4) < 3) fail("bench: too few credits of plane 4 held by the core");
+    link_down[4] = 1'b1;
+    cycles(20);
+    expect_reg(reg_eg_credit(4), 64'd12, "EG_CREDIT[4] after link-down");
+    return_budget[4] = 2;
+    cycles(40);
+    expect_reg(reg_eg_credit(4), 64'd12, "EG_CREDIT[4] after late returns");
+    wait_pass_done(now + 1500);
+    link_down[4] = 1'b0;
+    cycles(5);
+    write_reg(REG_FAILED, 64'h10);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 8'h10 || v[31:24] != 8'h10) fail($sformatf("STATUS %h while the clear of plane 4 waits for credits", v));
+    for (int d = 70; d < 78; d++) spray_write(d, SPRAY_RESET);
+    cycles(50);
+    hold_returns[4] = 1'b0;
+    while (return_due[4].size() > 0) @(tick);
+    last          = now;
+    clear_from[4] = last;
+    clear_sure[4] = last + 12;
+    cycles(20);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after the last credit of plane 4 returned", v));
+    clear_shares();
+    cycles(200);
+    begin
+      int used;
+      used = 0;
+      for (int d = 70; d < 78; d++) used = used + plane_use[d][4];
+      if (used == 0) fail("plane 4 not used again after its clear");
+    end
+
+    // plane 6 cleared at once with its old credits discarded
+    hold_returns[6] = 1'b1;
+    cycles(60);
+    if (outstanding(6) < 3) fail("bench: too few credits of plane 6 held by the core");
+    link_down[6] = 1'b1;
+    cycles(20);
+    wait_pass_done(now + 1500);
+    link_down[6] = 1'b0;
+    cycles(5);
+    discarded[6] = discarded[6] + outstanding(6);
+    return_due[6].delete();
+    hold_returns[6] = 1'b0;
+    write_reg(REG_FAILED, 64'h4040);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after clearing plane 6 with its credits discarded", v));
+    for (int d = 70; d < 78; d++) spray_write(d, SPRAY_RESET);
+    return_delay_min[6] = 100;
+    return_delay_max[6] = 140;
+    tx_latency_bound = 2000;
+    cycles(500);
+    wrap_up(8'h00, 2);
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+  initial begin
+    failed              = 1'b0;
+    fail_count          = 0;
+    keep_going          = $test$plusargs("keep_going");
+    now                 = 1;
+    watchdog            = 20000;
+    reset_hold          = 0;
+    reset_low           = 1'b1;
+    reset_fall          = 1;
+    reset_rise          = NEVER;
+    phase               = 0;
+    judge_from          = 6;
+    grants              = 0;
+    epoch_known         = 1'b0;
+    block_epoch         = '0;
+    endpoint_write_edge = NEVER;
+    ready_seen          = 1'b0;
+    credit_noise        = 1'b0;
+    stray_pending       = 1'b0;
+    stray_flit          = '0;
+    pool                = 64;
+    link_down           = '0;
+    link_down_prev      = '0;
+    tx_hold             = 1'b0;
+    tx_word             = '0;
+    tx_on               = 1'b0;
+    tx_drop_expected    = 0;
+    tx_latency_max      = 0;
+    tx_latency_on       = 1'b0;
+    tx_last_edge        = 0;
+    ready_watch         = 1'b0;
+    ready_low_run       = 0;
+    ready_low_max       = 0;
+    gap_on              = 1'b0;
+    gap_dest            = 0;
+    gap_prev_egress     = NEVER;
+    gap_prev_tx         = NEVER;
+    gap_max             = 0;
+    gap_pairs           = 0;
+    next_id             = 1;
+    fabric_turn         = 0;
+    sources_on          = 1'b0;
+    source_turn         = 0;
+    single_mode         = 1'b0;
+    single_next         = 0;
+    stall_from          = NEVER;
+    stall_to            = NEVER;
+    stall_permil        = 0;
+    rx_latency_max      = 0;
+    rx_last_edge        = 0;
+    starve_on           = 1'b0;
+    starve_from         = NEVER;
+    starve_max          = 0;
+    mgmt_drop_expected  = 0;
+    extra_request_edge  = NEVER;
+    window_from         = NEVER;
+    window_to           = NEVER;
+    window_egress       = 0;
+    window_rx           = 0;
+    mgmt_busy           = 1'b0;
+    mgmt_done           = 1'b0;
+    mgmt_error          = 1'b0;
+    mgmt_write          = 1'b0;
+    mgmt_address        = '0;
+    mgmt_tag            = '0;
+    mgmt_next_tag       = 8'd1;
+    mgmt_read_data      = '0;
+    mgmt_request_edge   = NEVER;
+    mgmt_response_edge  = NEVER;
+    mgmt_plane          = 0;
+    for (int i = 0; i < 8; i++) ready_ring[i] = 1'b1;
+    for (int d = 0; d < ENDPOINTS; d++) begin
+      avoid_dest[d]    = 1'b0;
+      last_delivery[d] = 0;
+      for (int p = 0; p < PLANES; p++) plane_use[d][p] = 0;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      last_egress[p] = 0;
+      last_return[p] = 0;
+    end
+
+    first_arrival = -1;
+    trace_from    = NEVER;
+    trace_to      = 0;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    window_in       = 0;
+    window_starved  = 0;
+    window_missed   = 0;
+    egress_count    = 0;
+    delivered_count = 0;
+    arrival_count   = 0;
+    test_name       = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    time_base = 32'h0001_0000;
+    for (int i = 0; i < test_name.len(); i++) time_base = time_base * 32'd31 + 32'(test_name[i]);
+    time_base = time_base & 32'h0FFF_FFFF;
+    begin
+      int seed;
+      seed = 0;
+      void'($value$plusargs("seed=%d", seed));
+      rng = new(64'(time_base) * 64'h1000_0001 + 64'(seed) * 64'h9E37_79B9);
+    end
+    tx_model        = new();
+    rx_model        = new();
+    mgmt_epoch      = 15'(rng.next());
+    mgmt_write_data = '0;
+    defaults();
+    peers_reset();
+    for (int i = 0; i < 5; i++) spray_entries[i] = '0;
+    $readmemh("tests/cases/spray_entries.hex", spray_entries);
+
+    die_rst_n     = 1'b0;
+    die_credit    = '0;
+    die_link_down = '0;
+    die_time      = time_at(1);
+    mac_tx_valid  = 1'b0;
+    mac_tx_data   = '0;
+    mac_rx_ready  = 1'b1;
+    xbar_in_valid = 1'b0;
+    xbar_in_plane = '0;
+    xbar_in_data  = '0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+
+    for (int i = 0; i < 5; i++) if (spray_entries[i][7:0] == 0) fail("tests/cases/spray_entries.hex missing or short");
+
+    case (test_name)
+      "workload":       run_workload();
+      "same_dest":      run_same_dest();
+      "plane_fail":     run_plane_fail();
+      "credit_timeout": run_credit_timeout();
+      "mgmt":           run_mgmt();
+      "reset":          run_reset();
+      "rx_stall":       run_rx_stall();
+      "single_flit":    run_single_flit();
+      "incast":         run_incast();
+      "window":         run_window();
+      "all_planes":     run_all_planes();
+      "plane_clear":    run_plane_clear();
+      default:          fail({"unknown test ", test_name});
+    endcase
+
+    if (failed) $finish;
+    if (!failed) begin
+      $display("FIGURE cycles %0d", now);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
