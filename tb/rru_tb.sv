@@ -1002,7 +1002,11 @@ module rru_tb;
         k = rx_model.key(s, rx_model.expected[s]);
         if (rx_model.held.exists(k) && sent[rx_model.held[k]].t_xbar + 12 < now) begin
           longint since;
-          since = now - ((last_delivery[s] > sent[rx_model.held[k]].t_xbar + 12) ? last_delivery[s] : sent[rx_model.held[k]].t_xbar + 12);
+          longint start;
+          // Waiting counts from the end of the stall at the earliest
+          start = (last_delivery[s] > sent[rx_model.held[k]].t_xbar + 12) ? last_delivery[s] : sent[rx_model.held[k]].t_xbar + 12;
+          if (start < starve_from) start = starve_from;
+          since = now - start;
           if (since > starve_max) starve_max = int'(since);
         end
       end
