@@ -59,14 +59,25 @@ module drain_sched (
   wire         allow   = init_done & drain_room & ~drain_hold;
   wire [127:0] request = ready & {128{allow}};
 
-  reg  [7:0]   top_code;
-  reg  [7:0]   top_bit;
-  reg  [127:0] in_top;
+  // Wide ORs are written as reductions of one bit across all sources, so
+  // that they map to balanced trees
+  wire [1023:0] class_bits;
+  wire [7:0]    top_code;
+  reg  [7:0]    top_bit;
+  reg  [127:0]  in_top;
+
+  genvar       bit_number;
+  genvar       member;
+  generate
+    for (bit_number = 0; bit_number < 8; bit_number = bit_number + 1) begin : gen_class
+      for (member = 0; member < 128; member = member + 1) begin : gen_member
+        assign class_bits[128*bit_number + member] = code[8*member + bit_number] & request[member];
+      end
+      assign top_code[bit_number] = |class_bits[128*bit_number +: 128];
+    end
+  endgenerate
 
   always @* begin
-    top_code = 8'd0;
-    for (source = 0; source < 128; source = source + 1)
-      top_code = top_code | (code[8*source +: 8] & {8{request[source]}});
     top_bit = top_code & ~(top_code >> 1);
     for (source = 0; source < 128; source = source + 1)
       in_top[source] = request[source] & ((top_code == 8'd0) | (|(code[8*source +: 8] & top_bit)));
@@ -104,17 +115,25 @@ module drain_sched (
 
   wire         any_grant = |in_top;
 
-  reg  [6:0]   grant_source;
-  reg  [3:0]   grant_position;
+  wire [895:0] source_bits;
+  wire [511:0] position_bits;
+  wire [6:0]   grant_source;
+  wire [3:0]   grant_position;
 
-  always @* begin
-    grant_source = 7'd0;
-    grant_position = 4'd0;
-    for (source = 0; source < 128; source = source + 1) begin
-      grant_source = grant_source | (source[6:0] & {7{grant[source]}});
-      grant_position = grant_position | (head_position[4*source +: 4] & {4{grant[source]}});
+  generate
+    for (bit_number = 0; bit_number < 7; bit_number = bit_number + 1) begin : gen_source_bit
+      for (member = 0; member < 128; member = member + 1) begin : gen_member
+        assign source_bits[128*bit_number + member] = grant[member] & ((member >> bit_number) % 2 == 1);
+      end
+      assign grant_source[bit_number] = |source_bits[128*bit_number +: 128];
     end
-  end
+    for (bit_number = 0; bit_number < 4; bit_number = bit_number + 1) begin : gen_position_bit
+      for (member = 0; member < 128; member = member + 1) begin : gen_member
+        assign position_bits[128*bit_number + member] = grant[member] & head_position[4*member + bit_number];
+      end
+      assign grant_position[bit_number] = |position_bits[128*bit_number +: 128];
+    end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // State update

@@ -54,7 +54,6 @@ module reorder_ctrl (
   output reg [31:0]  release_count
 );
 
-  integer source;
   integer position;
 
   // ==========================================================================
@@ -153,23 +152,34 @@ module reorder_ctrl (
   // --------------------------------------------------------------------------
   // State of the arriving source
   // --------------------------------------------------------------------------
-  reg  [15:0]  current_expected;
-  reg  [15:0]  current_present;
-  reg  [14:0]  current_epoch;
-  reg          current_synced;
+  // One-hot select written as one OR reduction per state bit, so that it
+  // maps to a balanced tree. Bits: E 15:0, map 31:16, epoch 46:32, sync 47.
+  wire [6143:0] arrival_bits;
+  wire [47:0]   current_state;
 
-  always @* begin
-    current_expected = 16'd0;
-    current_present = 16'd0;
-    current_epoch = 15'd0;
-    current_synced = 1'b0;
-    for (source = 0; source < 128; source = source + 1) begin
-      current_expected = current_expected | (expected_all[16*source +: 16] & {16{arrival_select[source]}});
-      current_present = current_present | (present_all[16*source +: 16] & {16{arrival_select[source]}});
-      current_epoch = current_epoch | (epoch_all[15*source +: 15] & {15{arrival_select[source]}});
-      current_synced = current_synced | (synced_all[source] & arrival_select[source]);
+  genvar state_bit;
+  genvar member;
+  generate
+    for (state_bit = 0; state_bit < 48; state_bit = state_bit + 1) begin : gen_arrival_bit
+      for (member = 0; member < 128; member = member + 1) begin : gen_member
+        if (state_bit < 16) begin : gen_expected
+          assign arrival_bits[128*state_bit + member] = expected_all[16*member + state_bit] & arrival_select[member];
+        end else if (state_bit < 32) begin : gen_present
+          assign arrival_bits[128*state_bit + member] = present_all[16*member + state_bit - 16] & arrival_select[member];
+        end else if (state_bit < 47) begin : gen_epoch
+          assign arrival_bits[128*state_bit + member] = epoch_all[15*member + state_bit - 32] & arrival_select[member];
+        end else begin : gen_synced
+          assign arrival_bits[128*state_bit + member] = synced_all[member] & arrival_select[member];
+        end
+      end
+      assign current_state[state_bit] = |arrival_bits[128*state_bit +: 128];
     end
-  end
+  endgenerate
+
+  wire [15:0]  current_expected = current_state[15:0];
+  wire [15:0]  current_present  = current_state[31:16];
+  wire [14:0]  current_epoch    = current_state[46:32];
+  wire         current_synced   = current_state[47];
 
   // --------------------------------------------------------------------------
   // Two outcomes
@@ -187,8 +197,8 @@ module reorder_ctrl (
   wire         restart = arrival_restart & (arrival_sequence[15:4] == 12'd0);
   wire         row_unsynced = ~current_synced;
   wire         epoch_differs = arrival_epoch != current_epoch;
-  wire         row_new_epoch = current_synced & epoch_differs & restart;
-  wire         row_old_epoch = current_synced & epoch_differs & ~restart;
+  // Fabric order after a reset makes any other epoch the newer one
+  wire         row_new_epoch = current_synced & epoch_differs;
   wire         row_window = current_synced & ~epoch_differs;
   wire [15:0]  first_present = restart ? (16'd1 << arrival_sequence[3:0]) : 16'd1;
 
@@ -197,7 +207,7 @@ module reorder_ctrl (
   reg          discard_busy;
   wire         discard_running = discard_busy | final_discard;
 
-  assign changed_expected = ((row_unsynced & restart) | row_new_epoch) ? 16'd0 : arrival_sequence;
+  assign changed_expected = ((row_unsynced | row_new_epoch) & restart) ? 16'd0 : arrival_sequence;
   assign arrival_enable = arrival_valid & alloc_valid;
 
   // Outcome fields per variant, index 0 without and 1 with the step
@@ -232,7 +242,7 @@ module reorder_ctrl (
 
       assign outcome_accept[variant] = open_epoch | place | resync;
       assign outcome_duplicate[variant] = row_window & in_window & taken;
-      assign outcome_stale[variant] = row_old_epoch | refused | (row_window & behind);
+      assign outcome_stale[variant] = refused | (row_window & behind);
       assign outcome_window[variant] = row_window & ahead & any_present;
       assign outcome_discard[variant] = row_new_epoch & any_present & ~refused;
       assign outcome_changed[variant] = open_epoch | resync;
@@ -341,20 +351,27 @@ module reorder_ctrl (
   // --------------------------------------------------------------------------
   wire [127:0] visit_select = {127'd0, 1'b1} << visit_source;
 
-  reg  [15:0]  side_expected;
-  reg          side_missing;
-  reg          side_later;
+  wire [2303:0] visit_bits;
+  wire [17:0]   side_state;
 
-  always @* begin
-    side_expected = 16'd0;
-    side_missing = 1'b0;
-    side_later = 1'b0;
-    for (source = 0; source < 128; source = source + 1) begin
-      side_expected = side_expected | (expected_all[16*source +: 16] & {16{visit_select[source]}});
-      side_missing = side_missing | (head_missing_all[source] & visit_select[source]);
-      side_later = side_later | (later_present_all[source] & visit_select[source]);
+  generate
+    for (state_bit = 0; state_bit < 18; state_bit = state_bit + 1) begin : gen_visit_bit
+      for (member = 0; member < 128; member = member + 1) begin : gen_member
+        if (state_bit < 16) begin : gen_expected
+          assign visit_bits[128*state_bit + member] = expected_all[16*member + state_bit] & visit_select[member];
+        end else if (state_bit == 16) begin : gen_missing
+          assign visit_bits[128*state_bit + member] = head_missing_all[member] & visit_select[member];
+        end else begin : gen_later
+          assign visit_bits[128*state_bit + member] = later_present_all[member] & visit_select[member];
+        end
+      end
+      assign side_state[state_bit] = |visit_bits[128*state_bit +: 128];
     end
-  end
+  endgenerate
+
+  wire [15:0]  side_expected = side_state[15:0];
+  wire         side_missing  = side_state[16];
+  wire         side_later    = side_state[17];
 
   always @(posedge clk) begin
     if (visit_valid) begin

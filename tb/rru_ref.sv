@@ -255,6 +255,7 @@ package rru_ref;
     int lost;
     int releases;
     int sweeper_releases [ENDPOINTS];
+    int instant_releases [ENDPOINTS];
 
     // flits whose fate a verdict or a delivery settled, for the bench
     int discarded_ids [$];
@@ -274,6 +275,7 @@ package rru_ref;
         maybe_held[s]       = 0;
         moved[s]            = 0;
         sweeper_releases[s] = 0;
+        instant_releases[s] = 0;
       end
       held.delete();
       maybe.delete();
@@ -342,18 +344,15 @@ package rru_ref;
         return RX_SYNC;
       end
 
+      // Any other epoch is the newer one, by the fabric's order after a reset
       if (x != epoch[s]) begin
-        if (r) begin
-          drop_all(s);
-          epoch[s]        = x;
-          expected[s]     = 16'd0;
-          moved[s]        = now;
-          held[key(s, q)] = id;
-          surely_held[s]  = surely_held[s] + 1;
-          return RX_NEW_EPOCH;
-        end
-        stale = stale + 1;
-        return RX_OLD_EPOCH;
+        drop_all(s);
+        epoch[s]        = x;
+        expected[s]     = r ? 16'd0 : q;
+        moved[s]        = now;
+        held[key(s, q)] = id;
+        surely_held[s]  = surely_held[s] + 1;
+        return RX_NEW_EPOCH;
       end
 
       d = q - expected[s];
@@ -383,6 +382,7 @@ package rru_ref;
         end
         window      = window + 1;
         releases    = releases + 1;
+        instant_releases[s] = instant_releases[s] + 1;
         lost        = lost + first_held(s);
         expected[s] = expected[s] + 16'(first_held(s));
         moved[s]    = now;

@@ -1280,6 +1280,39 @@ module rru_tb;
     end
   endtask
 
+  // CONTEXT[s] against the receive model. Release counts are compared for
+  // sources without an at-once release, whose count the map leaves open.
+  // With idle_sweep set the block has been idle for a whole sweep, so the
+  // visit count is zero and a synchronised source shows its E[s].
+  task automatic check_context(input int s, input bit idle_sweep);
+    bit [63:0] v;
+    read_reg(reg_context(s), v);
+    if (rx_model.instant_releases[s] == 0 && v[39:24] != 16'(rx_model.sweeper_releases[s])) begin
+      fail($sformatf("CONTEXT[%0d] counts %0d releases, expected %0d", s, v[39:24], rx_model.sweeper_releases[s]));
+    end
+    if (v[63:40] != 0) fail($sformatf("CONTEXT[%0d] reads %h, bits 63:40 are not 0", s, v));
+    if (idle_sweep) begin
+      if (v[23:16] != 0) fail($sformatf("CONTEXT[%0d] counts %0d visits with no flit held", s, v[23:16]));
+      if (rx_model.synced[s] && v[15:0] != rx_model.expected[s]) begin
+        fail($sformatf("CONTEXT[%0d] holds expected sequence %0d, E is %0d", s, v[15:0], rx_model.expected[s]));
+      end
+    end
+  endtask
+
+  // The count is read twice, one sweep apart, so that every listed source
+  // has been visited and written back between the reads
+  task automatic check_contexts();
+    int list [$];
+    for (int s = 0; s < ENDPOINTS; s += 19) list.push_back(s);
+    list.push_back(ENDPOINTS - 1);
+    for (int s = 0; s < ENDPOINTS && list.size() < 12; s++) begin
+      if (rx_model.sweeper_releases[s] > 0 && s % 19 != 0 && s != ENDPOINTS - 1) list.push_back(s);
+    end
+    foreach (list[i]) check_context(list[i], 1'b0);
+    cycles(SWEEP + 8);
+    foreach (list[i]) check_context(list[i], 1'b1);
+  endtask
+
   task automatic wrap_up(input bit [7:0] failed_exp, input int reroutes_exp);
     quiet(10);
     for (int p = 0; p < PLANES; p++) begin
@@ -1292,6 +1325,7 @@ module rru_tb;
       cycles(8);
       check_egress_credit(p);
     end
+    check_contexts();
     cycles(60);
     info($sformatf("%0d flits to the core, %0d from the core, %0d to the MAC", egress_count, arrival_count, delivered_count));
     for (int p = 0; p < PLANES; p++) begin
@@ -1487,6 +1521,9 @@ module rru_tb;
     use_destinations(30, 40);
     tx_on      = 1'b1;
     sources_on = 1'b1;
+
+    // the core keeps every credit of plane 5 until after its clear
+    hold_returns[5] = 1'b1;
     cycles(500);
 
     // six flits that will be lost on plane 5
@@ -1496,6 +1533,10 @@ module rru_tb;
       if (window_open(s + 1) && source_on[s + 1]) void'(send_next(s + 1, 5, 40));
     end
     cycles(10);
+    while (outstanding(5) < pool) begin
+      if (now > 2000) fail("bench: the pool of plane 5 is not out");
+      @(tick);
+    end
     link_down[5] = 1'b1;
     cycles(1);
     down = link_down_edge[5];
@@ -1525,7 +1566,36 @@ module rru_tb;
     info($sformatf("swap %0d, last flit on plane 5 %0d, credits full %0d cycles after link-down",
                    swap[31:0] - time_at(down), last_egress[5] - down, full_edge - down));
     cycles(1300);
-    wrap_up(8'h20, 1);
+
+    // the clear waits for all 64 written-off credits
+    link_down[5] = 1'b0;
+    cycles(5);
+    write_reg(REG_FAILED, 64'h20);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 8'h20 || v[31:24] != 8'h20) fail($sformatf("STATUS %h while the clear of plane 5 waits for %0d credits", v, outstanding(5)));
+    return_budget[5] = int'(outstanding(5)) - 1;
+    while (return_budget[5] > 0) @(tick);
+    cycles(4);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 8'h20 || v[31:24] != 8'h20) fail($sformatf("STATUS %h with one written-off credit of plane 5 left", v));
+    hold_returns[5] = 1'b0;
+    while (return_due[5].size() > 0) @(tick);
+    clear_from[5] = now;
+    clear_sure[5] = now + 12;
+    cycles(20);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after the last credit of plane 5 returned", v));
+
+    // Destination 50 is live on plane 5 again, so new flits use it once the
+    // clear has taken effect. The pool is read back after they return.
+    tx_on = 1'b0;
+    cycles(20);
+    while (outstanding(5) > 0) begin
+      if (now > clear_from[5] + 3000) fail("bench: flits on plane 5 not returned after the clear");
+      @(tick);
+    end
+    expect_reg(reg_eg_credit(5), 64'(pool), "EG_CREDIT[5] after the clear");
+    wrap_up(8'h00, 1);
     $display("FIGURE reroute_cycles %0d", reroute);
   endtask
 
@@ -1733,7 +1803,6 @@ module rru_tb;
   task automatic run_reset();
     int        w;
     bit [14:0] old_epoch;
-    bit [15:0] old_next;
     int        ids       [$];
     watchdog = 9000;
     bring_up();
@@ -1780,7 +1849,6 @@ module rru_tb;
     foreach (ids[i]) wait_delivered(ids[i], 600);
     settle();
     old_epoch = source_epoch[w];
-    old_next  = source_next[w];
     source_restart(w);
     ids.delete();
     ids.push_back(inject(w, 16'd0, 1'b1, source_epoch[w], 6, 90));
@@ -1788,7 +1856,6 @@ module rru_tb;
     source_next[w] = 16'd4;
     cycles(30);
     if (sent[ids[1]].state == F_DELIVERED) fail("restart flit 1 delivered ahead of flit 0");
-    void'(inject(w, old_next, 1'b0, old_epoch, 2, 3));
     wait_delivered(ids[0], 300);
     source_on[w]   = 1'b1;
     source_left[w] = 26;
@@ -1803,6 +1870,25 @@ module rru_tb;
     end
     for (int i = 1; i < ids.size(); i++) begin
       if (sent[ids[i]].t_rx <= sent[ids[i - 1]].t_rx) fail("restart flits delivered out of order");
+    end
+
+    // restart of a peer whose sixteen restart flits were all lost: its first
+    // plain flit of the new epoch opens the epoch at its own number
+    w = 78;
+    source_midstream(w, 16'd7000);
+    ids.delete();
+    for (int i = 0; i < 3; i++) ids.push_back(send_next(w, 2, 3));
+    foreach (ids[i]) wait_delivered(ids[i], 600);
+    settle();
+    old_epoch = source_epoch[w];
+    source_restart(w);
+    if (source_epoch[w] == old_epoch) fail("bench: restarted peer kept its epoch");
+    ids.delete();
+    for (int i = 0; i < 4; i++) ids.push_back(inject(w, 16'(16 + i), 1'b0, source_epoch[w], 1 + i % 3, 3));
+    source_next[w] = 16'd20;
+    foreach (ids[i]) wait_delivered(ids[i], 300);
+    for (int i = 1; i < ids.size(); i++) begin
+      if (sent[ids[i]].t_rx <= sent[ids[i - 1]].t_rx) fail("flits of an epoch opened without restart delivered out of order");
     end
     cycles(200);
     wrap_up(8'h00, 0);
@@ -1876,7 +1962,7 @@ module rru_tb;
   // Run 8: single flits from every source
   // ==========================================================================
   task automatic run_single_flit();
-    watchdog = 6000;
+    watchdog = 16000;
     bring_up();
     for (int s = 0; s < ENDPOINTS; s++) begin
       source_midstream(s, 16'(rng.next()));
@@ -1896,6 +1982,24 @@ module rru_tb;
     window_from = now + 1;
     window_to   = window_from + 1024;
     until_edge(window_to + 1);
+
+    // idle for four sweeps: no visit counts and no release
+    quiet(10);
+    cycles(4 * SWEEP + 64);
+    for (int s = 0; s < ENDPOINTS; s++) check_context(s, 1'b1);
+
+    // a gap in every source, each released by its next visit
+    begin
+      int ids [$];
+      write_reg(REG_RELEASE, 64'h0101);
+      for (int s = 0; s < ENDPOINTS; s++) begin
+        bit [15:0] e;
+        e              = source_next[s];
+        ids.push_back(inject(s, e + 16'd1, restart_bit(s, e + 16'd1), source_epoch[s], s % PLANES, 4));
+        source_next[s] = e + 16'd2;
+      end
+      foreach (ids[i]) wait_delivered(ids[i], 3 * SWEEP);
+    end
     wrap_up(8'h00, 0);
     window_report();
     $display("FIGURE rx_single_gbps %s", gbps(window_rx, window_to - window_from));
@@ -1952,7 +2056,9 @@ module rru_tb;
     int        offsets   [9];
     int        heads     [9];
     int        tails     [9];
-    watchdog = 12000;
+    longint    down;
+    longint    after_fail;
+    watchdog = 20000;
     bring_up();
     write_reg(REG_RELEASE, 64'h0000);
     for (int p = 0; p < PLANES; p++) begin
@@ -1984,10 +2090,9 @@ module rru_tb;
     wait_delivered(id, 100);
     settle();
 
-    // stale by distance and by epoch
+    // stale by distance
     e = source_next[14];
     void'(inject(14, e - 16'd3, restart_bit(14, e - 16'd3), source_epoch[14], 1, 3));
-    void'(inject(14, e, 1'b0, source_epoch[14] ^ 15'h0001, 2, 3));
     settle();
     id              = inject(14, e, restart_bit(14, e), source_epoch[14], 4, 3);
     source_next[14] = e + 16'd1;
@@ -2074,6 +2179,32 @@ module rru_tb;
       info($sformatf("late head of source %0d at offset %0d: %s", 40 + i, offsets[i],
                      (sent[heads[i]].state == F_DELIVERED) ? "delivered, no release" : "dropped after the release"));
     end
+    // post-failure setting for one sweep after a failure, normal one after
+    wait_rx_idle(1000);
+    write_reg(REG_RELEASE, 64'h0104);
+    cycles(SWEEP + 8);
+    e               = source_next[11];
+    id              = inject(11, e + 16'd1, restart_bit(11, e + 16'd1), source_epoch[11], 1, 3);
+    source_next[11] = e + 16'd2;
+    cycles(20);
+    link_down[7] = 1'b1;
+    cycles(1);
+    down = link_down_edge[7];
+    while (sent[id].state != F_DELIVERED && now < down + SWEEP + 64) @(tick);
+    if (sent[id].state != F_DELIVERED) fail("gap of source 11 not released within the sweep after a plane failure");
+    wait_delivered(id, 4 * SWEEP);
+    after_fail = sent[id].t_rx - down;
+    until_edge(down + SWEEP + 100);
+    e               = source_next[13];
+    id              = inject(13, e + 16'd1, restart_bit(13, e + 16'd1), source_epoch[13], 2, 3);
+    source_next[13] = e + 16'd2;
+    wait_delivered(id, 4 * SWEEP + 200);
+    lag = sent[id].t_rx - sent[id].t_xbar;
+    info($sformatf("release of source 11 %0d cycles after the failure, of source 13 %0d cycles after its gap",
+                   after_fail, lag));
+    if (lag < 3 * SWEEP - 8 || lag > 4 * SWEEP + 64) fail($sformatf("gap of source 13 released after %0d cycles with a setting of 4 visits", lag));
+    wait_pass_done(now + 1500);
+
     for (int s = 40; s < 49; s++) begin
       source_left[s] = 20;
       source_on[s]   = 1'b1;
@@ -2084,7 +2215,7 @@ module rru_tb;
     end
     sources_on = 1'b1;
     cycles(200);
-    wrap_up(8'h00, 0);
+    wrap_up(8'h80, 1);
     for (int i = 0; i < 9; i++) begin
       bit [63:0] v;
       read_reg(reg_context(40 + i), v);
