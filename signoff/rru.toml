@@ -51,3 +51,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched in the flow after synthesis; scan_en is 0 in the functional mode"
+
+# ------------------------------------------------------------------------------
+# Port budgets in scan shift
+# ------------------------------------------------------------------------------
+
+# The shift constraints keep the functional budgets on the functional ports,
+# so that no port is unconstrained at 10 ns.
+[[timing.port]]
+name      = "mac_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = "xbar_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+load_ff   = 10
+
+[[timing.port]]
+name     = "die_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.510]

@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile : rru implementation flow on OpenROAD-flow-scripts
+# ============================================================================
+
+NUM_CORES  = 8
+BUILD     ?= build/rru
+FLOW_HOME ?= /opt/orfs/flow
+
+WORK    := $(CURDIR)/$(BUILD)
+RESULTS := $(WORK)/results/asap7/rru/base
+STAMPS  := $(WORK)/stamps
+CONFIG  := flow/config.mk
+
+# The platform sets DONT_USE_CELLS itself, so only make's command line can
+# extend it. DFFHQx4 has no scan twin and must not be mapped.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: all synth floorplan gplace place ci-flow check-floorplan picture \
+        cts route final gds signoff clean test ci-early model
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the sums of its inputs differ from its stamp or
+# its result is missing. $(1) stage, $(2) inputs, $(3) ORFS steps, $(4) result.
+define stage
+	@status=0; scripts/stamp.sh check $(STAMPS)/$(1) $(2) || status=$$?; \
+	if [ $$status -eq 0 ] && [ ! -f $(4) ]; then status=1; fi; \
+	if [ $$status -eq 0 ]; then \
+	  echo "$(1): inputs unchanged, result kept"; \
+	elif [ $$status -eq 1 ]; then \
+	  echo "$(1): running"; \
+	  $(ORFS) $(3) && scripts/stamp.sh keep $(STAMPS)/$(1); \
+	else \
+	  exit $$status; \
+	fi
+endef
+
+COMMON_INPUTS = $(CONFIG)@Design $(CONFIG)@Corners '=$(DONT_USE)'
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+SYNTH_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Synthesis $(VERILOG_FILES) \
+  flow/synth.tcl constraints/rru.sdc
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb)
+	@ln -sf results/asap7/rru/base/1_2_yosys.v $(WORK)/synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, taps and power grid
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Floorplan \
+  $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc \
+  flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan,$(RESULTS)/2_floorplan.odb)
+	@ln -sf results/asap7/rru/base/2_floorplan.odb $(WORK)/floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+GPLACE_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Placement flow/place_report.tcl \
+  $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc
+
+gplace: floorplan
+	$(call stage,gplace,$(GPLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb)
+	@ln -sf results/asap7/rru/base/3_3_place_gp.odb $(WORK)/global_placed.odb
+
+PLACE_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Placement flow/place_report.tcl \
+  $(RESULTS)/3_3_place_gp.odb
+
+place: gplace
+	$(call stage,place,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
+	@ln -sf results/asap7/rru/base/3_place.odb $(WORK)/placed.odb
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+ODB ?= $(WORK)/global_placed.odb
+PNG ?= $(WORK)/layout.png
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py $(ODB) $(CONFIG)
+
+picture:
+	openroad -python -exit scripts/layout_png.py $(ODB) $(PNG)
+
+# CI runs synthesis through global placement and holds the result to the
+# floorplan targets.
+ci-flow: gplace
+	$(MAKE) --no-print-directory check-floorplan ODB=$(WORK)/global_placed.odb
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+cts route final gds signoff:
+	@echo "$@: not built yet"
+	@exit 1
+
+clean:
+	rm -rf $(WORK)
+
+# ----------------------------------------------------------------------------
+# Function, early sign-off and protocol models
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CORES ?= 6
+
+test:
+	signoff run signoff/rru.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
+
+ci-early: gplace
+	signoff run signoff/rru.toml --early $(WORK)/global_placed.odb -j $(SIGNOFF_CORES)
+
+model:
+	sh model/run.sh

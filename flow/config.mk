@@ -1,0 +1,115 @@
+# ============================================================================
+# config.mk : ORFS settings of the rru block
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PROJECT_DIR              := $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_DIR                 = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME              = rru
+export DESIGN_NICKNAME          = rru
+export PLATFORM                 = asap7
+
+export VERILOG_FILES            = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE                 = $(PROJECT_DIR)/constraints/rru.sdc
+export RRU_SDC                  = $(SDC_FILE)
+export RRU_SCAN_EN_FREE         = 1
+
+export SRAM_LEFS                = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                                  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                                  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export SRAM_LIBS                = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                                  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS          = $(SRAM_LEFS)
+export ADDITIONAL_LIBS          = $(SRAM_LIBS)
+export GDS_ALLOW_EMPTY          = fake.*
+
+# The stock metrics report took seven minutes a step at this size.
+export SKIP_REPORT_METRICS      = 1
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Synthesis maps at the slow corner, and the OpenROAD steps repair at both.
+export CORNER                   = WC
+export CORNERS                  = slow fast
+export SLOW_LIB_FILES           = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# LVT comes first and gives the flops and the clock tree.
+export ASAP7_USE_VT             = LVT RVT SLVT
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_SCRIPT             = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS               = -noabc
+export ABC_AREA                 = 0
+export ADDER_MAP_FILE           =
+export CLOCK_GATE_CELL          = ICGx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the first synthesis of the complete RTL (130,681 cells) at
+# 50 % utilisation, with cells, taps and macros counted over the core:
+#
+#   standard cells  16,090 um2   synthesis stat, macros taken out
+#   tap cells          350 um2   estimate, one tap every 25 um of row
+#   macros          27,024 um2   16 x 1,556.1 + 2 x 361.2 + 5 x 280.9 (LEF)
+#   sum             43,464 um2   core = sum / 0.50 = 86,929 um2
+#
+# A core 1.5 times as tall as wide is then 240.7 x 361.1 um. Width in steps
+# of 10 sites (0.54 um) and height in steps of 3 rows (0.81 um) keep the
+# ratio exact, and 446 steps give 240.84 x 361.26 um. The die adds 2.16 um
+# west and east and 3.24 um north and south for the pins.
+export DIE_AREA                 = 0 0 245.16 367.74
+export CORE_AREA                = 2.16 3.24 243.00 364.50
+
+export FOOTPRINT_TCL            = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO         = 2 2
+export MACRO_ROWS_HALO_X        = 2
+export MACRO_ROWS_HALO_Y        = 2
+export PDN_TCL                  = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+
+# Setup repair waits for placement. On wire-load estimates at the floorplan
+# it made slow progress over thousands of endpoints, so the floorplan only
+# takes out the synthesis buffers.
+export REMOVE_ABC_BUFFERS       = 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The reorder state and its read multiplexers form a dense, highly
+# connected cluster. Routability-driven placement diverged on it (HPWL grew
+# twentyfold while its inflation reverted), so cells are spread by a lower
+# density instead and congestion is judged by global routing.
+export PLACE_DENSITY            = 0.50
+export GPL_TIMING_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN   = 0
+
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/place_report.tcl
+export POST_DETAIL_PLACE_TCL    = $(FLOW_DIR)/place_report.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so timing repair runs in the post-tree
+# hook after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING   = 1
+export POST_CTS_TCL             = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN        = 20
+

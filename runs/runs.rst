@@ -1,0 +1,93 @@
+..  ============================================================================
+..  runs.rst : table of implementation and verification runs
+..  ============================================================================
+
+=================
+Rewarewa-RRU runs
+=================
+
+1 Runs
+======
+
+Every run that decided something is listed below, with a record of its own
+where the table names one. Cell counts are Yosys's, after technology mapping
+with the flow's settings (``-noabc``, hierarchy kept); the instance count of
+a placement adds taps and repair buffers. WNS and TNS are setup at the slow
+corner in mode ``func``; hold is at the fast corner. Columns that a stage
+does not reach are empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 10 10 8 8 6 14
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - S1
+     - first full RTL, BANKS = 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 130,681 cells
+   * - S2
+     - RTL of the bench pass, BANKS = 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 111,643 cells, 13,676 um2
+   * - S3
+     - as S2 with BANKS = 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 107,825 cells, 13,376 um2
+   * - P1
+     - first placement, BANKS = 8
+     - detailed placement
+     - -1,189
+     - -5,278
+     - -14.1
+     -
+     -
+     - 52.3 % of 87,006 um2
+   * - M1
+     - protocol models
+     - model check
+     -
+     -
+     -
+     -
+     -
+     -
+   * - U1
+     - mutants on the first passing bench
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     -
+
+2 Records
+=========
+
+* ``synthesis.rst``: runs S1 to S3 and the choice of BANKS.
+* ``placement_p1.rst``: run P1 and the paths that bind.
+* ``models_m1.rst``: run M1 and the epoch rule it changed.
+* ``mutants_u1.rst``: run U1 and the tests it called for.
