@@ -141,9 +141,12 @@ models.
        The old flit arrives after the new restart flit, resynchronises E to
        20001, and every new flit up to 20000 is then stale.
      - serious
-     - Every data flit carries its source's reset epoch in bits 31:17. A
-       flit of an older epoch without the restart flag is dropped.
-     - run ``reset``
+     - Every data flit carries its source's reset epoch in bits 31:17, and
+       a reset RRU is named only after its older flits have left the
+       fabric. Any other epoch is then newer and opens at once, with or
+       without the restart flag, which also ends the lock-out that the
+       message model found when every restart flit is lost.
+     - message model; run ``reset``
    * - S4
      - A plane fails with 64 credits out, the core later forwards 24 of
        them, and management clears the plane. The block then sends 40 flits

@@ -235,3 +235,45 @@ failed plane idle and credits back             300 cycles after link-down
 static IR drop per rail                        at most 2 %
 throughput each way                            544 Gb/s
 =============================================  ==============================
+
+11 Protocol models
+==================
+
+The receive ordering protocol is checked in two Murphi models, which
+``make model`` builds with rumur and runs, each within five minutes. The
+figures of the last run are in the run records (run M1).
+
+The message model has two sources and two planes, one or two ingress
+credits per plane, and a window of two to four with a sequence space four
+times the window. It covers loss on a failed plane, release, the discard of
+an old epoch, resets at both ends and the end-to-end window, and an
+unexpected arrival is an error. It checks that credits balance, that data
+and order hold at the MAC, that a pair can always resynchronise, and that
+some flit can always move while a release is allowed only for a head that
+can no longer arrive. Without per-plane order, and with order per source
+only, it finds the credit hang.
+
+The pipeline model steps the arrival stages I0 to I3 and the drain stages
+(pick, slot map word, bank read) cycle by cycle. Its tables are the expected
+sequence, the presence map, the slot map, the free slots and the bank data.
+It checks that each slot has one owner and is freed once, that each bank
+read returns the flit picked, that no bank is written and read in one
+cycle, that a pick is made in every cycle in which a source is ready, and
+that no position is set outside the window. A two-stage picker and a release
+judged on the map alone both fail it.
+
+Every rule reads the window only through the comparisons d < W and d below
+half the sequence space, so a window of two to four reaches every row of the
+arrival table and every meeting of release, drain and arrival. The hangs
+need the waiting flits to hold a plane's credits, and the models keep that
+ratio, as 128 sources with 15 waiting flits each do against 48 credits per
+plane at full size.
+
+The models leave out management flits, the spray, release timing, epoch
+aliasing and the counters; the pipeline model also leaves out epochs,
+resets, per-plane credits and the discard engine.
+
+The models settled three rules of the interface. A release treats a flit
+accepted in I1 and still in I2 as present. Any flit of another epoch opens
+that epoch, which needs the reset quiet time of interface requirement 6.
+The end-to-end window is read as "q - 16 has been delivered or released".

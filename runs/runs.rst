@@ -82,7 +82,16 @@ does not reach are empty.
      -
      -
      -
+     - 21 of 30, 12 of 20
+   * - U2
+     - mutants on the sharper bench
+     - sign-off mutants
      -
+     -
+     -
+     -
+     -
+     - 25 of 30, 13 of 20
 
 2 Records
 =========
@@ -90,4 +99,4 @@ does not reach are empty.
 * ``synthesis.rst``: runs S1 to S3 and the choice of BANKS.
 * ``placement_p1.rst``: run P1 and the paths that bind.
 * ``models_m1.rst``: run M1 and the epoch rule it changed.
-* ``mutants_u1.rst``: run U1 and the tests it called for.
+* ``mutants_u1.rst``: runs U1 and U2 and the tests they called for.

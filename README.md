@@ -37,7 +37,7 @@ lock,design,bench` at the commit that adds this README.
 | Hold at FF | >= 0 ps | not yet timed | open |
 | SLVT share of cells | <= 35 % | not yet counted | open |
 | Static IR drop per rail | <= 2 % | not yet analysed | open |
-| Mutants caught (all / control) | 85 % / 70 % | 70 % / 60 % | `--only mutants`, open |
+| Mutants caught (all / control) | 85 % / 70 % | 83 % / 65 % | run U2, open |
 
 ## Use
 
