@@ -484,3 +484,31 @@ transfer in the first cycle after reset   not accepted: ready and credits are
 two management requests outstanding       the second is dropped, RX_MGMT_DROP
 response and MAC flit in one cycle        response first
 ========================================  ====================================
+
+7 Further rules
+===============
+
+The rules below complete the sections above where the implementation had
+to choose.
+
+* The time stamp is ``die_time`` of the cycle in which the flit is on
+  ``xbar_eg_data``. The reset epoch is taken in the first cycle after the
+  internal reset is released.
+* FAIL_TIME is ``die_time`` of the cycle in which ``die_link_down[p]`` was
+  first high, or of the timeout. SWAP_TIME is ``die_time`` of the first
+  cycle in which the new table is active.
+* ``die_link_down`` and ``die_credit`` are ignored until initialisation
+  ends. A link that is already down then fails its plane at once.
+* A rising link-down on a plane that is already failed cancels a clear that
+  waits for credits. A bit of FAILED[15:8] zeroes that plane's written-off
+  count even without the clear bit.
+* EG_CREDITS takes effect in the next cycle; a write of 0 stores 1, and a
+  write above 64 stores 64.
+* A credit timeout fails its plane one cycle after the count is reached.
+* A write to a read-only address is ignored and answered without the error
+  bit. SPRAY reads wait, like writes, while a reroute pass runs.
+* A data flit dropped for want of a surviving plane takes no sequence
+  number. A live plane whose weight is 0 does not count as surviving for
+  data flits; management flits ignore the weights.
+* A release treats a flit that has been accepted but whose presence bit is
+  not yet set as present.
