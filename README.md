@@ -37,6 +37,7 @@ lock,design,bench` at the commit that adds this README.
 | Hold at FF | >= 0 ps | not yet timed | open |
 | SLVT share of cells | <= 35 % | not yet counted | open |
 | Static IR drop per rail | <= 2 % | not yet analysed | open |
+| Cells after synthesis | about 50,000 planned, 150,000 ceiling | 111,643 | run S2, open |
 | Mutants caught (all / control) | 85 % / 70 % | 83 % / 65 % | run U2, open |
 
 ## Use
@@ -74,5 +75,16 @@ inputs changes.
 
 ## Open items
 
-The open items, each with its figure, are listed in `signoff/pending`. The
-design is flat, so there is no flat-timing script across a hierarchy.
+Sign-off items that fail with a known cause are listed in `signoff/pending`
+with their figures. Beyond them, the following are open:
+
+- Setup timing after placement (-1,189 ps in run P1) in the one-cycle drain
+  loop of `drain_sched` and `reorder_ctrl`.
+- The cell count, about twice the plan, mostly in `reorder_ctrl`.
+- Scan insertion, clock tree, routing, GDS, the full sign-off run, the
+  project's own scripts for the scan shift, the four-state reset check, the
+  SLVT share and the head-slot latency, and the RTL freeze.
+- The CI flow stops after global placement; it checks constraints, taps
+  and the floorplan there, but not yet the power grid's connectivity.
+
+The design is flat, so there is no flat-timing script across a hierarchy.
