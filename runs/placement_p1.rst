@@ -2,9 +2,9 @@
 ..  placement_p1.rst : first placement of the full design
 ..  ============================================================================
 
-=============================
-Run P1: first placement
-=============================
+=================================
+Runs P1 and P2: first placements
+=================================
 
 1 Run
 =====
@@ -60,3 +60,42 @@ Register the room signal a cycle ahead, as a count of free places less
 the flits in flight. Split the per-source next state, so that the grant
 only selects a precomputed drained value. Neither was done in this run;
 timing is an open item.
+
+5 Run P2
+========
+
+P2 took the RTL with the epoch rule and the balanced reduction trees of
+``drain_sched`` through ``make place`` at 8 threads in 31 minutes
+(synthesis 10, floorplan 3, global placement 13, repair and detailed
+placement 6). Routability-driven placement at a density of 0.6 had grown
+the wire length about twentyfold after 40 minutes and was stopped, so P2
+places at a density of 0.5 without it.
+
+The figures of P2 are listed below.
+
+==============================  ==================
+Figure                          Value
+==============================  ==================
+standard cells, taps            131,247, 11,751
+utilisation                     50.1 %
+SLVT share of cells             14.4 %
+setup WNS, slow corner          -1,148 ps
+setup TNS                       -5,573 ns
+setup endpoints failing         7,730
+==============================  ==================
+
+The failing endpoints by unit are 5,860 in ``reorder_ctrl`` (worst
+-1,148 ps), 1,163 in ``drain_sched`` (-881 ps), 634 in ``slot_alloc``
+(-656 ps), 56 in ``rx_port`` (-429 ps) and 17 in ``gap_sweeper``
+(-109 ps). The worst path is the same drain loop as in P1, about 0.3 ns in
+``rx_port``, 0.95 ns in ``drain_sched`` and 0.7 ns in ``reorder_ctrl``.
+
+A trial global route of P2, outside the flow, overflowed by 62,062 (M6
+16,676, M4 12,798, M2 11,354, M3 9,785, M5 8,432, M7 3,017), all of it
+over the bank array on nets of ``bank_xbar`` and ``drain_sched``. The
+placer had put ``drain_sched`` into channel 2. ``bank_xbar`` has one
+512-bit write register for all 16 macros and one 8:1 return mux, where the
+plan has per-channel registers and 4:1 muxes. Per-channel write registers
+and return muxes, and a region that keeps the south-band units out of the
+channels, are the next changes; none was tried. Hold was not reported in
+this run.

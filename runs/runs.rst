@@ -65,6 +65,15 @@ does not reach are empty.
      -
      -
      - 52.3 % of 87,006 um2
+   * - P2
+     - placement of the RTL of the epoch rule, density 0.5
+     - detailed placement
+     - -1,148
+     - -5,573
+     -
+     - 62,062 (trial route)
+     -
+     - 50.1 % of 87,006 um2
    * - M1
      - protocol models
      - model check
@@ -97,6 +106,6 @@ does not reach are empty.
 =========
 
 * ``synthesis.rst``: runs S1 to S3 and the choice of BANKS.
-* ``placement_p1.rst``: run P1 and the paths that bind.
+* ``placement_p1.rst``: runs P1 and P2, the paths that bind and the congestion.
 * ``models_m1.rst``: run M1 and the epoch rule it changed.
 * ``mutants_u1.rst``: runs U1 and U2 and the tests they called for.

@@ -56,8 +56,8 @@ with 65 to spare (128 free slots against 63), four banks with exactly 1
 Neither count is near 50,000. The gap lies in ``reorder_ctrl``, whose
 per-source update of 128 expected sequences, maps and epochs is written as
 128 copies of the same next-state logic, and in ``plane_monitor``'s 64-bit
-latency sums. The count is within the sign-off ceiling (1.5 times the
-specification's 100,000 cells) and is an open item.
+latency sums. The count is above the limits' ceiling of 100,000 cells,
+though within sign-off's size bar of 1.5 times that, and is an open item.
 
 4 Not checked
 =============

@@ -10,13 +10,13 @@ moving one 512-bit flit each way per cycle (544 Gb/s).
 
 ![Placed rru](runs/layout_place.png)
 
-The picture shows the block after global placement in run P1 (`runs/`): the
+The picture shows the placement density of the block after detailed placement in run P2 (`runs/`): the
 bank array of sixteen flit macros in four columns, the transmit band at the
 top and the reorder band at the bottom.
 
 **Status: not signed off.** The RTL is at full size and passes its
 testbench; the flow reaches placement. Timing after placement misses by
-about 1.2 ns, and routing, sign-off and the RTL freeze are still to come.
+about 1.15 ns, and routing, sign-off and the RTL freeze are still to come.
 
 ## Targets
 
@@ -33,11 +33,11 @@ lock,design,bench` at the commit that adds this README.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
 | Receive at 128 single-flit sources | 544 Gb/s | 544.0 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 5 by design, not yet measured by a script | open |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -1,189 ps after placement | run P1, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -1,148 ps after placement | run P2, open |
 | Hold at FF | >= 0 ps | not yet timed | open |
-| SLVT share of cells | <= 35 % | not yet counted | open |
+| SLVT share of cells | <= 35 % | 14.4 % after placement | run P2 (no own script yet) |
 | Static IR drop per rail | <= 2 % | not yet analysed | open |
-| Cells after synthesis | about 50,000 planned, 150,000 ceiling | 111,643 | run S2, open |
+| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,643 | run S2, open (sign-off's size bar, 1.5 x 100,000, passes) |
 | Mutants caught (all / control) | 85 % / 70 % | 83 % / 65 % | run U2, open |
 
 ## Use
@@ -78,9 +78,11 @@ inputs changes.
 Sign-off items that fail with a known cause are listed in `signoff/pending`
 with their figures. Beyond them, the following are open:
 
-- Setup timing after placement (-1,189 ps in run P1) in the one-cycle drain
-  loop of `drain_sched` and `reorder_ctrl`.
-- The cell count, about twice the plan, mostly in `reorder_ctrl`.
+- Setup timing after placement (-1,148 ps in run P2) in the one-cycle drain
+  loop of `drain_sched` and `reorder_ctrl`, and a trial global route that
+  overflows over the bank array.
+- The cell count, above the 100,000 ceiling of the limits and about twice
+  the plan, mostly in `reorder_ctrl`.
 - Scan insertion, clock tree, routing, GDS, the full sign-off run, the
   project's own scripts for the scan shift, the four-state reset check, the
   SLVT share and the head-slot latency, and the RTL freeze.
