@@ -445,8 +445,9 @@ A flit is on ``mac_rx_data`` five cycles after its pick, for every bank.
 -----------
 
 The sweeper visits one source every fourth cycle, in the order 0, 1, ...,
-127 from the end of initialisation, so each source once in 512 cycles. A visit counts while the head of s is missing, a later flit of s is
-present and E[s] has not moved since the last visit; otherwise the count is
+127 from the end of initialisation, so each source once in 512 cycles. A
+visit counts while the head of s is missing, a later flit of s is present
+and E[s] has not moved since the last visit; otherwise the count is
 cleared. When the count reaches the release setting, s is released: E[s]
 moves to the next present position, and the numbers skipped are counted in
 RX_LOST. For one sweep after a local plane failure the post-failure setting
