@@ -9,8 +9,8 @@ Rewarewa-RRU design review
 1 Scope
 =======
 
-The plan was reviewed twice before its RTL was written, each time by
-reviewers who had only the requirements and the plan. The first review
+The plan was reviewed twice, each time by reviewers who had only the
+requirements and the plan. The first review
 worked ordinary operation, error and mode changes, and budgets (rows R1 to
 R12). The second review worked further cases through the restart, credit and
 management rules (rows S1 to S6). Every row below held for the plan as it
