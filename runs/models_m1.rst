@@ -21,19 +21,19 @@ The state counts and outcomes of the run are listed below.
 ==========================  ===========  ========  ===========================
 Configuration               States       Time (s)  Outcome
 ==========================  ===========  ========  ===========================
-order                       2,373,677    29        pass
+order                       2,373,677    31        pass
 order-none                  315          0         credit hang found
 order-per-source            6,784        0         cross-plane hang found
-order-plane-failure         871,574      8         pass
-epochs                      9,113,967    88        pass
-epochs-early-release        11,177,813   92        pass
-epochs-two-credits          4,118,019    42        pass
+order-plane-failure         871,574      9         pass
+epochs                      9,113,967    94        pass
+epochs-early-release        11,177,813   100       pass
+epochs-two-credits          4,118,019    45        pass
 restart-only                8,513        0         old flit after new found
 restart-only-early          8,797        0         old flit after new found
 restart-only-credits        1,856        0         lock-out found
-pipeline                    2,599,552    68        pass
+pipeline                    2,599,552    73        pass
 pipeline-one-source         1,537,456    41        pass
-picker-two-stage            2,397        1         pick bubble found
+picker-two-stage            2,397        0         pick bubble found
 release-map-only            265          0         release error found
 ==========================  ===========  ========  ===========================
 
