@@ -1,7 +1,6 @@
 // ============================================================================
 // ICGx2_ASAP7_75t_R.v : simulation model of the integrated clock gate
 // ============================================================================
-`timescale 1ns/1ps
 module ICGx2_ASAP7_75t_R (
   input  CLK,
   input  ENA,

@@ -1,7 +1,6 @@
 // ============================================================================
 // fakeregfile_128x64.v : simulation model of the 128 x 64 register file
 // ============================================================================
-`timescale 1ns/1ps
 module fakeregfile_128x64 (
   input         rclk,
   input         wclk,
