@@ -469,10 +469,11 @@ in one cycle                              then arrival; the arrival is judged
 bank write against bank read              never in one bank in one cycle: the
                                           arrival's slot is taken in a bank
                                           that the drain does not read then
-slot map write against read, one source   the write lands on the edge at
-                                          which the position becomes present,
-                                          so a drain reads it at the earliest
-                                          one cycle later
+slot map write against read, one source   the write lands one edge after
+                                          the position becomes present; a
+                                          drain that reads the row before it
+                                          lands takes the entry from a
+                                          forward register
 management write against the spray read   the write takes the cycle, the
 of the active table                       transmit flit reads one cycle later
                                           and sees the new entry
@@ -513,3 +514,16 @@ to choose.
   data flits; management flits ignore the weights.
 * A release treats a flit that has been accepted but whose presence bit is
   not yet set as present.
+* A release steps E one position per cycle until the head is present, and
+  each step adds one to RX_LOST. An arrival during the steps is judged
+  after the step of its cycle.
+* RELEASES counts every release request of the sweeper and every release at
+  once; CONTEXT[39:24] counts only the sweeper's. The sweeper's visit count
+  saturates at 255, and a post-failure sweep lasts 128 visits and restarts
+  on a new failure.
+* The receive output buffer holds five flits; the drain picks only while
+  fewer than five picked flits are unsent. Ages saturate at 128 cycles, and
+  one round-robin pointer serves every class.
+* A restart flag on a number of 16 or more is ignored. Latency is sampled
+  for every captured data flit, dropped ones included.
+* BANKS must be 4 or 8, so that the 16 flit macros divide evenly.
