@@ -66,24 +66,46 @@ module slot_alloc #(
   reg  [BANKS-1:0]            next_free;
   reg  [BANKS-1:0]            next_second;
   reg  [BANK_SLOTS-1:0]       search_bits;
+  reg  [7:0]                  member_bits;
   reg  [GROUPS-1:0]           group_any;
+  reg  [GROUPS-1:0]           group_many;
+  reg  [3*GROUPS-1:0]         group_low;
+  reg  [3*GROUPS-1:0]         group_high;
   reg  [GROUP_BITS-1:0]       low_group;
   reg  [GROUP_BITS-1:0]       high_group;
-  reg  [7:0]                  low_member;
-  reg  [7:0]                  high_member;
-  reg  [2:0]                  low_offset;
-  reg  [2:0]                  high_offset;
+  reg                         member_seen;
+  reg                         group_seen;
+  reg                         groups_many;
   integer                     bank;
   integer                     group;
   integer                     member;
 
-  // Two-level search: the first and the last group of eight with a free
-  // slot, then the first and the last free slot within that group
+  // The first and the last free slot of every group of eight are found in
+  // parallel with the first and the last group that has one
   always @* begin
     for (bank = 0; bank < BANKS; bank = bank + 1) begin
       search_bits = next_map[bank*BANK_SLOTS +: BANK_SLOTS];
-      for (group = 0; group < GROUPS; group = group + 1)
-        group_any[group] = |search_bits[8*group +: 8];
+      for (group = 0; group < GROUPS; group = group + 1) begin
+        member_bits = search_bits[8*group +: 8];
+        group_any[group] = |member_bits;
+        group_low[3*group +: 3] = 3'd0;
+        group_high[3*group +: 3] = 3'd0;
+        for (member = 7; member >= 0; member = member - 1) begin
+          if (member_bits[member])
+            group_low[3*group +: 3] = member[2:0];
+        end
+        for (member = 0; member < 8; member = member + 1) begin
+          if (member_bits[member])
+            group_high[3*group +: 3] = member[2:0];
+        end
+        member_seen = 1'b0;
+        group_many[group] = 1'b0;
+        for (member = 0; member < 8; member = member + 1) begin
+          group_many[group] = group_many[group] | (member_seen & member_bits[member]);
+          member_seen = member_seen | member_bits[member];
+        end
+      end
+
       low_group = {GROUP_BITS{1'b0}};
       high_group = {GROUP_BITS{1'b0}};
       for (group = GROUPS - 1; group >= 0; group = group - 1) begin
@@ -94,22 +116,18 @@ module slot_alloc #(
         if (group_any[group])
           high_group = group[GROUP_BITS-1:0];
       end
-      low_member = search_bits[8*low_group +: 8];
-      high_member = search_bits[8*high_group +: 8];
-      low_offset = 3'd0;
-      high_offset = 3'd0;
-      for (member = 7; member >= 0; member = member - 1) begin
-        if (low_member[member])
-          low_offset = member[2:0];
+
+      group_seen = 1'b0;
+      groups_many = 1'b0;
+      for (group = 0; group < GROUPS; group = group + 1) begin
+        groups_many = groups_many | (group_seen & group_any[group]);
+        group_seen = group_seen | group_any[group];
       end
-      for (member = 0; member < 8; member = member + 1) begin
-        if (high_member[member])
-          high_offset = member[2:0];
-      end
-      next_low[bank*INDEX_BITS +: INDEX_BITS] = {low_group, low_offset};
-      next_high[bank*INDEX_BITS +: INDEX_BITS] = {high_group, high_offset};
+
+      next_low[bank*INDEX_BITS +: INDEX_BITS] = {low_group, group_low[3*low_group +: 3]};
+      next_high[bank*INDEX_BITS +: INDEX_BITS] = {high_group, group_high[3*high_group +: 3]};
       next_free[bank] = |group_any;
-      next_second[bank] = (low_group != high_group) | (low_offset != high_offset);
+      next_second[bank] = groups_many | (|group_many);
     end
   end
 
@@ -117,67 +135,121 @@ module slot_alloc #(
     low_index <= next_low;
     high_index <= next_high;
     bank_free <= next_free;
-    bank_second <= next_free & next_second;
+    bank_second <= next_second;
   end
 
   // --------------------------------------------------------------------------
-  // Usable slot per bank
+  // Last bank written
   // --------------------------------------------------------------------------
+  // Only the bank written last can have lost its registered lowest slot.
+  // That bank also comes last in the search order, so it is taken only when
+  // no other bank can be.
   wire [BANK_BITS-1:0]  last_bank  = alloc_slot[8:INDEX_BITS];
   wire [INDEX_BITS-1:0] last_index = alloc_slot[INDEX_BITS-1:0];
+  wire [INDEX_BITS-1:0] last_low   = low_index[last_bank*INDEX_BITS +: INDEX_BITS];
+  wire [INDEX_BITS-1:0] last_high  = high_index[last_bank*INDEX_BITS +: INDEX_BITS];
+  wire                  last_taken = alloc_valid & (last_low == last_index);
+  wire                  last_usable = last_taken ? bank_second[last_bank] : bank_free[last_bank];
+  wire [INDEX_BITS-1:0] last_slot  = last_taken ? last_high : last_low;
+  wire [INDEX_BITS-1:0] zero_slot  = (last_taken & (last_bank == {BANK_BITS{1'b0}})) ? high_index[INDEX_BITS-1:0] : low_index[INDEX_BITS-1:0];
 
-  reg  [BANKS-1:0]            usable;
-  reg  [BANKS*INDEX_BITS-1:0] usable_index;
-  reg                         last_taken;
+  // --------------------------------------------------------------------------
+  // Other banks in search order
+  // --------------------------------------------------------------------------
+  // The search starts after the last bank written, which spreads the writes.
+  // The first and the second free bank in that order are both prepared, so
+  // the late drain bank only chooses between them.
+  reg  [BANKS-1:0] after_last;
+  reg  [BANKS-1:0] other_free;
+  reg  [BANKS-1:0] upper_free;
+  reg  [BANKS-1:0] lower_free;
+  reg  [BANKS-1:0] upper_first;
+  reg  [BANKS-1:0] upper_second;
+  reg  [BANKS-1:0] lower_first;
+  reg  [BANKS-1:0] lower_second;
+  reg  [BANKS-1:0] first_bank;
+  reg  [BANKS-1:0] second_bank;
+  reg  [1:0]       upper_count;
+  reg  [1:0]       lower_count;
 
   always @* begin
     for (bank = 0; bank < BANKS; bank = bank + 1) begin
-      last_taken = alloc_valid & (last_bank == bank[BANK_BITS-1:0]) & (low_index[bank*INDEX_BITS +: INDEX_BITS] == last_index);
-      usable[bank] = last_taken ? bank_second[bank] : bank_free[bank];
-      usable_index[bank*INDEX_BITS +: INDEX_BITS] = last_taken ? high_index[bank*INDEX_BITS +: INDEX_BITS] : low_index[bank*INDEX_BITS +: INDEX_BITS];
+      after_last[bank] = bank > last_bank;
+      other_free[bank] = bank_free[bank] & (bank != last_bank);
+    end
+    upper_free = other_free & after_last;
+    lower_free = other_free & ~after_last;
+
+    upper_count = 2'd0;
+    lower_count = 2'd0;
+    for (bank = 0; bank < BANKS; bank = bank + 1) begin
+      upper_first[bank] = upper_free[bank] & (upper_count == 2'd0);
+      upper_second[bank] = upper_free[bank] & (upper_count == 2'd1);
+      lower_first[bank] = lower_free[bank] & (lower_count == 2'd0);
+      lower_second[bank] = lower_free[bank] & (lower_count == 2'd1);
+      if (upper_free[bank] && (upper_count != 2'd2))
+        upper_count = upper_count + 2'd1;
+      if (lower_free[bank] && (lower_count != 2'd2))
+        lower_count = lower_count + 2'd1;
+    end
+
+    if (upper_count == 2'd2) begin
+      first_bank = upper_first;
+      second_bank = upper_second;
+    end else if (upper_count == 2'd1) begin
+      first_bank = upper_first;
+      second_bank = lower_first;
+    end else begin
+      first_bank = lower_first;
+      second_bank = lower_second;
     end
   end
+
+  reg  [BANK_BITS-1:0]  first_number;
+  reg  [BANK_BITS-1:0]  second_number;
+  reg  [INDEX_BITS-1:0] first_slot;
+  reg  [INDEX_BITS-1:0] second_slot;
+
+  always @* begin
+    first_number = {BANK_BITS{1'b0}};
+    second_number = {BANK_BITS{1'b0}};
+    first_slot = {INDEX_BITS{1'b0}};
+    second_slot = {INDEX_BITS{1'b0}};
+    for (bank = 0; bank < BANKS; bank = bank + 1) begin
+      first_number = first_number | (bank[BANK_BITS-1:0] & {BANK_BITS{first_bank[bank]}});
+      second_number = second_number | (bank[BANK_BITS-1:0] & {BANK_BITS{second_bank[bank]}});
+      first_slot = first_slot | (low_index[bank*INDEX_BITS +: INDEX_BITS] & {INDEX_BITS{first_bank[bank]}});
+      second_slot = second_slot | (low_index[bank*INDEX_BITS +: INDEX_BITS] & {INDEX_BITS{second_bank[bank]}});
+    end
+  end
+
+  wire first_found  = |first_bank;
+  wire second_found = |second_bank;
 
   // --------------------------------------------------------------------------
   // Bank choice
   // --------------------------------------------------------------------------
-  // One choice is prepared for every bank that the drain may read and one
-  // for no read, so the late drain pair only drives the final select. The
-  // search starts after the last bank written, which spreads the writes.
-  reg  [BANKS*BANK_BITS-1:0] choice_bank;
-  reg  [BANKS-1:0]           choice_found;
-  reg  [BANK_BITS-1:0]       open_bank;
-  reg                        open_found;
-  reg  [BANK_BITS-1:0]       candidate;
-  integer                    blocked;
-  integer                    step;
+  // A failed choice still loads bank 0, which steers the next search
+  wire [BANK_BITS-1:0] drain_bank    = drain_read_pair[2:3-BANK_BITS];
+  wire                 first_blocked = drain_read_valid & first_bank[drain_bank];
+  wire                 last_blocked  = drain_read_valid & (drain_bank == last_bank);
+  wire                 take_first    = first_found & ~first_blocked;
+  wire                 take_second   = second_found & first_blocked;
+  wire                 take_last     = last_usable & ~last_blocked;
+  wire                 chosen_ok     = take_first | take_second | take_last;
+
+  reg  [8:0] chosen_slot;
 
   always @* begin
-    for (blocked = 0; blocked < BANKS; blocked = blocked + 1) begin
-      choice_bank[blocked*BANK_BITS +: BANK_BITS] = {BANK_BITS{1'b0}};
-      choice_found[blocked] = 1'b0;
-      for (step = BANKS; step >= 1; step = step - 1) begin
-        candidate = last_bank + step[BANK_BITS-1:0];
-        if (usable[candidate] && (candidate != blocked[BANK_BITS-1:0])) begin
-          choice_bank[blocked*BANK_BITS +: BANK_BITS] = candidate;
-          choice_found[blocked] = 1'b1;
-        end
-      end
-    end
-    open_bank = {BANK_BITS{1'b0}};
-    open_found = 1'b0;
-    for (step = BANKS; step >= 1; step = step - 1) begin
-      candidate = last_bank + step[BANK_BITS-1:0];
-      if (usable[candidate]) begin
-        open_bank = candidate;
-        open_found = 1'b1;
-      end
-    end
+    if (take_first)
+      chosen_slot = {first_number, first_slot};
+    else if (take_second)
+      chosen_slot = {second_number, second_slot};
+    else if (take_last)
+      chosen_slot = {last_bank, last_slot};
+    else
+      chosen_slot = {{BANK_BITS{1'b0}}, zero_slot};
   end
-
-  wire [BANK_BITS-1:0] drain_bank  = drain_read_pair[2:3-BANK_BITS];
-  wire [BANK_BITS-1:0] chosen_bank = drain_read_valid ? choice_bank[drain_bank*BANK_BITS +: BANK_BITS] : open_bank;
-  wire                 chosen_ok   = drain_read_valid ? choice_found[drain_bank] : open_found;
 
   // --------------------------------------------------------------------------
   // Allocation register
@@ -190,7 +262,7 @@ module slot_alloc #(
     end else begin
       alloc_valid <= alloc_request & chosen_ok;
       if (alloc_request)
-        alloc_slot <= {chosen_bank, usable_index[chosen_bank*INDEX_BITS +: INDEX_BITS]};
+        alloc_slot <= chosen_slot;
     end
   end
 
