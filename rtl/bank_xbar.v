@@ -1,5 +1,5 @@
 // ============================================================================
-// bank_xbar.v : write fanout to the banks and read return mux
+// bank_xbar.v : channel write registers, banks and read return
 // ============================================================================
 module bank_xbar #(
   parameter BANKS = 8
@@ -25,24 +25,68 @@ module bank_xbar #(
 
   localparam PAIRS = 8 / BANKS;
 
-  // --------------------------------------------------------------------------
-  // Write fanout register
-  // --------------------------------------------------------------------------
-  reg  [511:0] write_data;
+  wire [4095:0] pair_data;
 
-  always @(posedge clk) begin
-    if (capture_data_valid)
-      write_data <= capture_data;
-  end
+  // --------------------------------------------------------------------------
+  // Channels
+  // --------------------------------------------------------------------------
+  // Channel 1 serves pairs 0 to 3 and channel 2 pairs 4 to 7. Each one holds
+  // its own copy of the write word, so that a write bit fans out only to the
+  // macros on its channel, and registers its own read return.
+  genvar channel;
+  generate
+    for (channel = 1; channel <= 2; channel = channel + 1) begin : gen_channel
+      reg  [511:0] write_data;
+      reg          read_pending;
+      reg  [3:0]   read_select;
+      reg  [511:0] read_word;
+      reg  [511:0] return_word;
+      integer      pair;
+
+      // Keep holds the two channel copies apart, which synthesis would
+      // otherwise merge as equal registers
+      (* keep *)
+      always @(posedge clk) begin
+        if (capture_data_valid)
+          write_data <= capture_data;
+      end
+
+      // The macro holds its word until its next read, so the pair read on
+      // the last edge selects the return
+      always @(posedge clk) begin
+        if (!rst_n)
+          read_pending <= 1'b0;
+        else
+          read_pending <= issue_valid & (issue_slot[8] == channel - 1);
+      end
+
+      // Channel copy of the read select
+      (* keep *)
+      always @(posedge clk) begin
+        read_select <= 4'd1 << issue_slot[7:6];
+      end
+
+      always @* begin
+        read_word = 512'd0;
+        for (pair = 0; pair < 4; pair = pair + 1)
+          read_word = read_word | (pair_data[2048*(channel-1) + 512*pair +: 512] & {512{read_select[pair]}});
+      end
+
+      always @(posedge clk) begin
+        if (read_pending)
+          return_word <= read_word;
+      end
+    end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
-  wire [4095:0] pair_data;
-
   genvar index;
   generate
     for (index = 0; index < BANKS; index = index + 1) begin : gen_bank
+      localparam integer CHANNEL = (index * PAIRS) / 4;
+
       bank #(
         .PAIRS      (PAIRS),
         .FIRST_PAIR (index * PAIRS)
@@ -55,7 +99,7 @@ module bank_xbar #(
         .write_valid   (alloc_valid),
         .write_pair    (alloc_slot[8:6]),
         .write_address (alloc_slot[5:0]),
-        .write_data    (write_data),
+        .write_data    ((CHANNEL == 0) ? gen_channel[1].write_data : gen_channel[2].write_data),
         .read_data     (pair_data[index*PAIRS*512 +: PAIRS*512])
       );
     end
@@ -64,12 +108,11 @@ module bank_xbar #(
   // --------------------------------------------------------------------------
   // Read return
   // --------------------------------------------------------------------------
-  // The macro holds its word until its next read, so the pair read on the
-  // last edge selects the return
+  // The final channel select follows the channel registers directly, so the
+  // return crosses the array in one hop from its channel to the receive port
   reg          read_pending;
-  reg  [7:0]   read_select;
-  reg  [511:0] read_word;
-  integer      pair;
+  reg          read_channel;
+  reg          return_channel;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -81,16 +124,14 @@ module bank_xbar #(
     end
   end
 
-  always @* begin
-    read_word = 512'd0;
-    for (pair = 0; pair < 8; pair = pair + 1)
-      read_word = read_word | (pair_data[512*pair +: 512] & {512{read_select[pair]}});
+  always @(posedge clk) begin
+    read_channel <= issue_slot[8];
+    if (read_pending)
+      return_channel <= read_channel;
   end
 
-  always @(posedge clk) begin
-    read_select <= 8'd1 << issue_slot[8:6];
-    if (read_pending)
-      return_data <= read_word;
+  always @* begin
+    return_data = return_channel ? gen_channel[2].return_word : gen_channel[1].return_word;
   end
 
 endmodule
