@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan gplace place ci-flow check-floorplan picture \
+.PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture \
         cts route final gds signoff clean test ci-early model
 
 all: place
@@ -97,12 +97,16 @@ PNG ?= $(WORK)/layout.png
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py $(ODB) $(CONFIG)
 
+check-grid: floorplan
+	ODB=$(RESULTS)/2_floorplan.odb openroad -exit -threads $(NUM_CORES) scripts/check_power_grid.tcl
+
 picture:
 	openroad -python -exit scripts/layout_png.py $(ODB) $(PNG)
 
 # CI runs synthesis through global placement and holds the result to the
 # floorplan targets.
 ci-flow: gplace
+	$(MAKE) --no-print-directory check-grid
 	$(MAKE) --no-print-directory check-floorplan ODB=$(WORK)/global_placed.odb
 
 # ----------------------------------------------------------------------------
