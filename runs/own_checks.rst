@@ -147,7 +147,7 @@ the test enable of every clock gate on ``scan_en``. This stitching was a
 scratch edit, not the flow's scan insertion. The run traced 20,309 scan
 flops in chains of 1,269 and 1,270, and all 16 chains shifted 1,334 random
 bits out after exactly their length. The whole script took 5 min 29 s on
-one thread, of which the simulation was about 4 min 30 s.
+one thread, most of it in the simulation.
 
 3 Fail-once runs
 ================
