@@ -19,7 +19,7 @@ module head_latency_tb;
   wire [8:0]   issue_slot  = dut.u_drain_sched.issue_slot;
   wire         write_valid = dut.u_bank_xbar.alloc_valid;
   wire [8:0]   write_slot  = dut.u_bank_xbar.alloc_slot;
-  wire [511:0] write_flit  = dut.u_bank_xbar.write_data;
+  wire [511:0] write_flit  = dut.u_bank_xbar.gen_channel[1].write_data;
 
   // --------------------------------------------------------------------------
   // Traffic
