@@ -101,6 +101,15 @@ does not reach are empty.
      -
      -
      - 25 of 30, 13 of 20
+   * - C1
+     - own checks on the RTL and the P2 database
+     - own scripts
+     -
+     -
+     -
+     -
+     -
+     - reset check misses on xbar_eg_plane
 
 2 Records
 =========
@@ -109,3 +118,4 @@ does not reach are empty.
 * ``placement_p1.rst``: runs P1 and P2, the paths that bind and the congestion.
 * ``models_m1.rst``: run M1 and the epoch rule it changed.
 * ``mutants_u1.rst``: runs U1 and U2 and the tests they called for.
+* ``own_checks.rst``: run C1, the project's own checks and their fail-once runs.
