@@ -393,6 +393,16 @@ package rru_ref;
       return RX_STALE;
     endfunction
 
+    // A new-epoch flit held by the model that the block refused because
+    // another discard was running
+    function void refuse(int s, bit [15:0] q, int id);
+      if (held.exists(key(s, q)) && held[key(s, q)] == id) begin
+        held.delete(key(s, q));
+        surely_held[s] = surely_held[s] - 1;
+      end
+      stale = stale + 1;
+    endfunction
+
     function string deliver(int s, bit [15:0] q, bit [14:0] x, int id, longint now);
       bit [15:0] skip;
       bit        is_sure;

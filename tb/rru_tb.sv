@@ -234,6 +234,15 @@ module rru_tb;
   // spray entries of the directed runs, from the case file
   bit [63:0] spray_entries [5];
 
+  // delivery order for the drain rotation checks
+  bit     order_on;
+  int     order_source [$];
+  longint order_edge   [$];
+
+  // new-epoch flits that met a running discard, and their second copies
+  bit     maybe_refused [int];
+  int     twin_of       [int];
+
   // window figures
   longint window_from;
   longint window_to;
@@ -518,6 +527,13 @@ module rru_tb;
       s = source_of(e.data);
       q = seq_of(e.data);
       if (first_arrival < 0) first_arrival = e.id;
+
+      // The first copy was refused if it has not left by the time the
+      // second one arrives
+      if (twin_of.exists(e.id) && sent[twin_of[e.id]].state != F_DELIVERED) begin
+        rx_model.refuse(s, seq_of(sent[twin_of[e.id]].data), twin_of[e.id]);
+        mark(twin_of[e.id], F_DROP);
+      end
       sent[e.id].t_xbar = now;
       sent[e.id].plane  = p;
       latency_sum[p]   = latency_sum[p] + (time_at(now) - stamp_of(e.data));
@@ -529,6 +545,7 @@ module rru_tb;
         RX_EITHER: mark(e.id, F_EITHER);
         default: mark(e.id, F_DROP);
       endcase
+      if (maybe_refused.exists(e.id) && sent[e.id].state == F_ACCEPT) mark(e.id, F_EITHER);
       while (rx_model.discarded_ids.size() > 0) mark(rx_model.discarded_ids.pop_front(), F_DISCARDED);
     end
   endfunction
@@ -577,6 +594,10 @@ module rru_tb;
     if (now - sent[id].t_xbar > rx_latency_max) rx_latency_max = int'(now - sent[id].t_xbar);
     last_delivery[s] = now;
     rx_last_edge     = now;
+    if (order_on) begin
+      order_source.push_back(s);
+      order_edge.push_back(now);
+    end
   endfunction
 
   // ==========================================================================
@@ -1217,6 +1238,84 @@ module rru_tb;
     cycles(n);
   endtask
 
+  // Each source of the group holds depth - 1 flits behind its head, and the
+  // heads arrive on consecutive edges. A picked source restarts at age 0, so
+  // once every source has left once the drain must take them in strict
+  // rotation, one per cycle, until the first of them runs out.
+  task automatic drain_rotation(input int group [$], input int depth);
+    int     ids   [$];
+    int     heads [$];
+    int     count [int];
+    bit     seen  [int];
+    int     first;
+    int     last;
+    longint start;
+    string  order;
+
+    foreach (group[i]) begin
+      int        s;
+      bit [15:0] e;
+      s = group[i];
+      e = source_next[s];
+      for (int j = 1; j < depth; j++) begin
+        ids.push_back(inject(s, e + 16'(j), restart_bit(s, e + 16'(j)), source_epoch[s], (i * depth + j) % PLANES, 3));
+      end
+    end
+    start = now;
+    foreach (ids[i]) begin
+      while (sent[ids[i]].t_xbar == NEVER && now - start < 300) @(tick);
+    end
+    if (now - start >= 300) fail("bench: flits of a rotation group did not arrive");
+    cycles(4);
+
+    order_source.delete();
+    order_edge.delete();
+    order_on = 1'b1;
+    foreach (group[i]) begin
+      int s;
+      s = group[i];
+      heads.push_back(inject(s, source_next[s], restart_bit(s, source_next[s]), source_epoch[s], 0, 3));
+      source_next[s] = source_next[s] + 16'(depth);
+    end
+    foreach (heads[i]) wait_delivered(heads[i], 300);
+    foreach (ids[i]) wait_delivered(ids[i], 300);
+    order_on = 1'b0;
+
+    // from the delivery at which the last source of the group first leaves
+    // to the one at which the first source runs out
+    first = -1;
+    last  = order_source.size() - 1;
+    foreach (order_source[i]) begin
+      int s;
+      s       = order_source[i];
+      seen[s] = 1'b1;
+      count[s] = count.exists(s) ? count[s] + 1 : 1;
+      if (first < 0 && seen.num() == group.size()) first = i;
+      if (count[s] == depth && i < last) last = i;
+      order = {order, $sformatf(" %0d", s)};
+    end
+    if (first < 0) begin
+      fail($sformatf("drain rotation: not every source of the group delivered (order%s)", order));
+      return;
+    end
+    for (int i = first; i + group.size() - 1 <= last; i++) begin
+      bit distinct [int];
+      for (int j = 0; j < group.size(); j++) distinct[order_source[i + j]] = 1'b1;
+      if (distinct.num() != group.size()) begin
+        fail($sformatf("drain of %0d sources that stay ready not in strict rotation from delivery %0d (order%s)",
+                       group.size(), i, order));
+        break;
+      end
+    end
+    for (int i = first + 1; i <= last; i++) begin
+      if (order_edge[i] != order_edge[i - 1] + 1) begin
+        fail($sformatf("drain idle %0d cycles while %0d sources were ready (order%s)",
+                       order_edge[i] - order_edge[i - 1] - 1, group.size(), order));
+        break;
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Bring-up and closing checks, common to every run
   // ==========================================================================
@@ -1606,7 +1705,9 @@ module rru_tb;
     bit [63:0] v;
     longint    stop_edge;
     longint    expire;
-    watchdog = 9000;
+    int        timeouts_expected [PLANES];
+    int        reroutes;
+    watchdog = 16000;
     bring_up();
     write_reg(REG_CREDIT_TIMEOUT, 64'd0);
     use_sources(40, 12);
@@ -1656,7 +1757,115 @@ module rru_tb;
     cycles(150);
     expect_reg(reg_eg_credit(3), 64'(pool), "EG_CREDIT[3] after late returns");
     cycles(200);
-    wrap_up(8'h08, 1);
+
+    // Every plane times out with its whole pool out, four planes at a time,
+    // and each clear then waits for the last of 64 written-off credits
+    write_reg(REG_FAILED, 64'h08);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0) fail($sformatf("STATUS %h after clearing plane 3 with its credits back", v));
+    for (int p = 0; p < PLANES; p++) timeouts_expected[p] = (p == 3) ? 1 : 0;
+    reroutes = 1;
+    use_destinations(0, 4);
+    for (int d = 0; d < 4; d++) spray_write(d, SPRAY_RESET);
+    write_reg(reg_spray(MGMT_EP), SPRAY_RESET);
+    write_reg(REG_CREDIT_TIMEOUT, 64'd800);
+    for (int half = 0; half < 2; half++) begin
+      bit [7:0] group;
+      longint   first_send [PLANES];
+      longint   start;
+      longint   latest;
+      bit       waiting;
+      group = (half == 0) ? 8'h0F : 8'hF0;
+
+      // all credits back, then the core keeps those of the group
+      tx_on = 1'b0;
+      start = now;
+      do begin
+        @(tick);
+        waiting = !tx_idle();
+        for (int p = 0; p < PLANES; p++) if (outstanding(p) != 0) waiting = 1'b1;
+        if (now - start > 1000) begin
+          fail("bench: egress credits not back before the timeouts");
+          break;
+        end
+      end while (waiting);
+      cycles(4);
+      for (int p = 0; p < PLANES; p++) begin
+        first_send[p] = NEVER;
+        if (group[p]) hold_returns[p] = 1'b1;
+        return_budget[p] = 0;
+      end
+
+      // each timer runs from the first flit on its plane, with no return
+      start  = now;
+      latest = 0;
+      tx_on  = 1'b1;
+      do begin
+        @(tick);
+        waiting = 1'b0;
+        for (int p = 0; p < PLANES; p++) begin
+          if (group[p] && first_send[p] == NEVER) begin
+            if (last_egress[p] > start) begin
+              first_send[p] = last_egress[p];
+              plane_fails(p, first_send[p] + 800 - 8, first_send[p] + 800 + 20);
+              if (first_send[p] > latest) latest = first_send[p];
+            end else begin
+              waiting = 1'b1;
+            end
+          end
+        end
+        if (now - start > 300) begin
+          fail("bench: no flit on a plane of the timeout group");
+          break;
+        end
+      end while (waiting);
+      until_edge(latest + 800 + 40);
+      for (int p = 0; p < PLANES; p++) begin
+        if (group[p] && outstanding(p) != pool) fail($sformatf("bench: plane %0d timed out with %0d of %0d credits out", p, outstanding(p), pool));
+      end
+      read_reg(REG_STATUS, v);
+      if (v[15:8] != group) fail($sformatf("STATUS %h, planes %h should have timed out", v, group));
+      for (int p = 0; p < PLANES; p++) begin
+        if (group[p]) timeouts_expected[p] = timeouts_expected[p] + 1;
+        expect_reg(reg_timeouts(p), 64'(timeouts_expected[p]), "TIMEOUTS");
+        if (group[p]) expect_reg(reg_eg_credit(p), 64'(pool), "EG_CREDIT after a timeout with the pool out");
+      end
+      wait_pass_done(now + 1500);
+      reroutes = reroutes + 1;
+      expect_reg(REG_REROUTES, 64'(reroutes), "REROUTES after four timeouts within a few cycles");
+
+      // the clears wait until one credit of each plane is left, then act
+      write_reg(REG_FAILED, 64'(group));
+      read_reg(REG_STATUS, v);
+      if (v[15:8] != group || v[31:24] != group) fail($sformatf("STATUS %h while the clears of planes %h wait for 64 credits each", v, group));
+      for (int p = 0; p < PLANES; p++) if (group[p]) return_budget[p] = int'(outstanding(p)) - 1;
+      do begin
+        @(tick);
+        waiting = 1'b0;
+        for (int p = 0; p < PLANES; p++) if (return_budget[p] > 0) waiting = 1'b1;
+      end while (waiting);
+      cycles(4);
+      read_reg(REG_STATUS, v);
+      if (v[15:8] != group || v[31:24] != group) fail($sformatf("STATUS %h with one written-off credit left on planes %h", v, group));
+      for (int p = 0; p < PLANES; p++) hold_returns[p] = 1'b0;
+      do begin
+        @(tick);
+        waiting = 1'b0;
+        for (int p = 0; p < PLANES; p++) if (group[p] && return_due[p].size() > 0) waiting = 1'b1;
+      end while (waiting);
+      for (int p = 0; p < PLANES; p++) begin
+        if (group[p]) begin
+          clear_from[p] = now;
+          clear_sure[p] = now + 12;
+        end
+      end
+      cycles(20);
+      read_reg(REG_STATUS, v);
+      if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after the last credits of planes %h returned", v, group));
+      for (int d = 0; d < 4; d++) spray_write(d, SPRAY_RESET);
+      write_reg(reg_spray(MGMT_EP), SPRAY_RESET);
+    end
+    wrap_up(8'h00, reroutes);
   endtask
 
   // ==========================================================================
@@ -1955,6 +2164,21 @@ module rru_tb;
     stall_permil = 150;
     cycles(500);
     stall_permil = 0;
+
+    // Stalls of 1 to 14 cycles fill the output buffer to different depths,
+    // so that its head stands at each entry while it is full. The sources
+    // start at random numbers, so the buffered headers vary in every bit.
+    for (int s = 0; s < 16; s++) source_on[s] = 1'b0;
+    for (int s = 48; s < 56; s++) begin
+      source_midstream(s, 16'(rng.next()));
+      source_on[s] = 1'b1;
+    end
+    cycles(60);
+    for (int i = 0; i < 64; i++) begin
+      stall_from = now + rng.between(1, 10);
+      stall_to   = stall_from + rng.between(1, 14);
+      until_edge(stall_to + 1);
+    end
     wrap_up(8'h00, 0);
   endtask
 
@@ -2011,8 +2235,23 @@ module rru_tb;
   task automatic run_incast();
     int ids   [$];
     int heads [$];
-    watchdog = 9000;
+    watchdog = 16000;
     bring_up();
+
+    // age order: every source in a pair, then in a triple, each group kept
+    // ready with eight flits per source
+    for (int s = 0; s < 64; s++) begin
+      int group [$];
+      group = (s % 2 == 0) ? '{s, s + 64} : '{s + 64, s};
+      drain_rotation(group, 8);
+    end
+    for (int s = 0; s < 43; s++) begin
+      int group [$];
+      group = (s < 42) ? '{s, s + 43, s + 86} : '{s, s + 43, 127};
+      drain_rotation(group, 8);
+    end
+    info($sformatf("drain rotation of 64 pairs and 43 triples done at edge %0d", now));
+
     for (int round = 0; round < 2; round++) begin
       longint start;
       ids.delete();
@@ -2058,7 +2297,7 @@ module rru_tb;
     int        tails     [9];
     longint    down;
     longint    after_fail;
-    watchdog = 20000;
+    watchdog = 40000;
     bring_up();
     write_reg(REG_RELEASE, 64'h0000);
     for (int p = 0; p < PLANES; p++) begin
@@ -2204,6 +2443,7 @@ module rru_tb;
                    after_fail, lag));
     if (lag < 3 * SWEEP - 8 || lag > 4 * SWEEP + 64) fail($sformatf("gap of source 13 released after %0d cycles with a setting of 4 visits", lag));
     wait_pass_done(now + 1500);
+    same_cycle_meetings();
 
     for (int s = 40; s < 49; s++) begin
       source_left[s] = 20;
@@ -2221,6 +2461,136 @@ module rru_tb;
       read_reg(reg_context(40 + i), v);
       if (v[39:24] != 16'(rx_model.sweeper_releases[40 + i])) fail($sformatf("CONTEXT[%0d] counts %0d releases, expected %0d", 40 + i, v[39:24], rx_model.sweeper_releases[40 + i]));
     end
+  endtask
+
+  // Arrivals that meet a release, a discard or a waiting slot map write of
+  // another source, directed. Plane 7 is down, so no flit is sent on it.
+  task automatic same_cycle_meetings();
+    bit [63:0] v;
+    int        ids         [$];
+    int        lost_before;
+    longint    base;
+    wait_rx_idle(1000);
+    write_reg(REG_RELEASE, 64'h0000);
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      if (rx_model.synced[s] && rx_model.epoch[s] == source_epoch[s]) begin
+        source_next[s] = rx_model.expected[s];
+      end else begin
+        source_midstream(s, 16'(rng.next()));
+        ids.push_back(send_next(s, s % 7, 3));
+      end
+    end
+    foreach (ids[i]) wait_delivered(ids[i], 1000);
+    wait_rx_idle(1000);
+    expect_reg(REG_RX_LOST, 64'(rx_model.lost), "RX_LOST before the release trials");
+    lost_before = rx_model.lost;
+
+    // A gap of 15 is released at once by a flit ahead of the window, and a
+    // restart flit of a new epoch arrives six cycles later, during the steps.
+    // It discards the flit behind the gap and ends the release, so its own
+    // gap of three waits for flits 0 to 2.
+    ids.delete();
+    base = now + 10;
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      int        p;
+      bit [15:0] e;
+      p = s % 7;
+      until_edge(base + 40 * s);
+      e = source_next[s];
+      void'(inject(s, e + 16'd15, restart_bit(s, e + 16'd15), source_epoch[s], p, 3));
+      void'(inject(s, e + 16'd40, restart_bit(s, e + 16'd40), source_epoch[s], p, 12));
+      source_restart(s);
+      ids.push_back(inject(s, 16'd3, 1'b1, source_epoch[s], p, 18));
+      for (int q = 0; q < 3; q++) ids.push_back(inject(s, 16'(q), 1'b1, source_epoch[s], p, 60));
+      source_next[s] = 16'd4;
+    end
+    foreach (ids[i]) wait_delivered(ids[i], 1000);
+    wait_rx_idle(1000);
+
+    // The steps made before the new epoch opens depend on when the release
+    // starts, which the interface leaves open, so RX_LOST is held to one to
+    // eight steps per trial and then taken as the model's count.
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - 32'(lost_before) < 32'(ENDPOINTS) || v[31:0] - 32'(lost_before) > 32'(8 * ENDPOINTS)) begin
+      fail($sformatf("RX_LOST grew by %0d over %0d releases cut short after six cycles", v[31:0] - 32'(lost_before), ENDPOINTS));
+    end
+    rx_model.lost = lost_before + int'(v[31:0] - 32'(lost_before));
+
+    // A new-epoch flit that arrives right behind the opener of another
+    // source meets its discard. It is either refused or accepted, and its
+    // copy 30 cycles later opens the epoch or is stale, so exactly one copy
+    // is delivered.
+    for (int b = 0; b < ENDPOINTS; b++) begin
+      int a;
+      int opener;
+      int copy_one;
+      int copy_two;
+      a = (b + 64) % ENDPOINTS;
+      for (int j = 1; j <= 2; j++) begin
+        void'(inject(a, source_next[a] + 16'(j), restart_bit(a, source_next[a] + 16'(j)), source_epoch[a], j, 3));
+        void'(inject(b, source_next[b] + 16'(j), restart_bit(b, source_next[b] + 16'(j)), source_epoch[b], j + 2, 3));
+      end
+      cycles(15);
+      source_restart(a);
+      source_restart(b);
+      opener   = inject(a, 16'd0, 1'b1, source_epoch[a], 5, 3);
+      copy_one = inject(b, 16'd0, 1'b1, source_epoch[b], 5, 3);
+      maybe_refused[copy_one] = 1'b1;
+      cycles(30);
+      copy_two = inject(b, 16'd0, 1'b1, source_epoch[b], 5, 3);
+      twin_of[copy_two] = copy_one;
+      source_next[a] = 16'd1;
+      source_next[b] = 16'd1;
+      wait_delivered(opener, 300);
+      begin
+        longint start;
+        start = now;
+        while (sent[copy_one].state != F_DELIVERED && sent[copy_two].state != F_DELIVERED) begin
+          if (now - start > 300) begin
+            fail($sformatf("new epoch of source %0d opened by neither copy of its first flit", b));
+            break;
+          end
+          @(tick);
+        end
+      end
+      cycles(10);
+    end
+
+    // Source s drains in every cycle while its flit 12 arrives, so that
+    // flit's slot map write waits. A new epoch of source t arrives next with
+    // a stale flit of that epoch right behind it, at the opener's position.
+    for (int k = 0; k < 6; k++) begin
+      int        s;
+      int        t;
+      int        late;
+      int        gap;
+      bit [15:0] e;
+      longint    when;
+      s    = 60 + k;
+      t    = 90 + k;
+      late = 4 + 2 * (k % 3);
+      gap  = late + 2 + 2 * (k / 3);
+      e    = source_next[s];
+      ids.delete();
+      for (int j = 1; j < 16; j++) begin
+        if (j != 12) ids.push_back(inject(s, e + 16'(j), restart_bit(s, e + 16'(j)), source_epoch[s], j % 6, 3));
+      end
+      for (int j = 1; j <= 4; j++) begin
+        void'(inject(t, source_next[t] + 16'(j), restart_bit(t, source_next[t] + 16'(j)), source_epoch[t], 6, 3));
+      end
+      cycles(25);
+      source_restart(t);
+      when = now + 3;
+      ids.push_back(inject_at(s, e, restart_bit(s, e), source_epoch[s], 0, when));
+      ids.push_back(inject_at(s, e + 16'd12, restart_bit(s, e + 16'd12), source_epoch[s], 0, when + late));
+      ids.push_back(inject_at(t, 16'd0, 1'b1, source_epoch[t], 0, when + gap));
+      void'(inject_at(t, 16'hC000, 1'b0, source_epoch[t], 0, when + gap + 1));
+      source_next[s] = e + 16'd16;
+      source_next[t] = 16'd1;
+      foreach (ids[i]) wait_delivered(ids[i], 300);
+      cycles(20);
+    end
+    write_reg(REG_RELEASE, 64'h0104);
   endtask
 
   // ==========================================================================
@@ -2403,6 +2773,7 @@ module rru_tb;
     gap_prev_tx         = NEVER;
     gap_max             = 0;
     gap_pairs           = 0;
+    order_on            = 1'b0;
     next_id             = 1;
     fabric_turn         = 0;
     sources_on          = 1'b0;
