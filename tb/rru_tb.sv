@@ -2179,6 +2179,63 @@ module rru_tb;
       stall_to   = stall_from + rng.between(1, 14);
       until_edge(stall_to + 1);
     end
+    // Age classes near saturation. While the MAC stalls, five flits of
+    // source f fill the output buffer and block the drain. Sixteen heads
+    // then wait over 128 cycles and sixteen more about 96 cycles, so the
+    // first group is a class above the second and leaves first, whatever
+    // the round-robin pointer. The second group follows f in the pointer's
+    // order, so a source that reached the top class early would leave first.
+    for (int s = 0; s < 56; s++) source_on[s] = 1'b0;
+    wait_rx_idle(1000);
+    for (int g = 0; g < 8; g++) begin
+      int     f;
+      int     old_group   [$];
+      int     young_group [$];
+      bit     is_old      [int];
+      bit     is_young    [int];
+      int     ids         [$];
+      longint start;
+      f     = (16 * g + 127) % ENDPOINTS;
+      start = now + 4;
+      stall_from = start;
+      stall_to   = start + 260;
+      for (int i = 0; i < 16; i++) begin
+        young_group.push_back(16 * g + i);
+        old_group.push_back((16 * g + i + 64) % ENDPOINTS);
+      end
+      for (int i = 0; i < 5; i++) ids.push_back(send_next(f, i % PLANES, 6));
+      foreach (old_group[i]) begin
+        is_old[old_group[i]] = 1'b1;
+        ids.push_back(inject_at(old_group[i], source_next[old_group[i]], restart_bit(old_group[i], source_next[old_group[i]]),
+                                source_epoch[old_group[i]], 1, start + 30));
+        source_next[old_group[i]] = source_next[old_group[i]] + 16'd1;
+      end
+      foreach (young_group[i]) begin
+        is_young[young_group[i]] = 1'b1;
+        ids.push_back(inject_at(young_group[i], source_next[young_group[i]], restart_bit(young_group[i], source_next[young_group[i]]),
+                                source_epoch[young_group[i]], 2, start + 160));
+        source_next[young_group[i]] = source_next[young_group[i]] + 16'd1;
+      end
+      order_source.delete();
+      order_edge.delete();
+      order_on = 1'b1;
+      foreach (ids[i]) wait_delivered(ids[i], 600);
+      order_on = 1'b0;
+      if (order_source.size() != 37) begin
+        fail($sformatf("bench: %0d deliveries in the age class trial, expected 37", order_source.size()));
+      end else begin
+        string order;
+        bit    wrong;
+        wrong = 1'b0;
+        foreach (order_source[i]) begin
+          order = {order, $sformatf(" %0d", order_source[i])};
+          if (i < 5 && order_source[i] != f) wrong = 1'b1;
+          if (i >= 5 && i < 21 && !is_old.exists(order_source[i])) wrong = 1'b1;
+          if (i >= 21 && !is_young.exists(order_source[i])) wrong = 1'b1;
+        end
+        if (wrong) fail($sformatf("heads that waited over 128 cycles did not leave before those that waited about 96 (order%s)", order));
+      end
+    end
     wrap_up(8'h00, 0);
   endtask
 
