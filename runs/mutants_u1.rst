@@ -3,7 +3,7 @@
 ..  ============================================================================
 
 ==============================
-Runs U1 and U2: mutants
+Runs U1 to U4: mutants
 ==============================
 
 1 Runs
@@ -57,4 +57,82 @@ credit timer restart                  and a timeout on every plane
 cycle terms (three)                   source in one cycle, directed
 ====================================  ========================================
 
-These are listed in ``signoff/pending``.
+These were listed in ``signoff/pending`` until run U3.
+
+5 Runs U3 and U4
+================
+
+Both runs are ``signoff run signoff/rru.toml --only bench,mutants -j 4``.
+U3 ran on the bench with the phases of section 5.1, and U4 on the same
+bench with the age class trial added. All twelve bench runs passed in both.
+U3 took 21 minutes and U4 15.
+
+The caught shares of the two runs are listed below.
+
+==========  ==============  ===============  ===========
+Run         All modules     Control logic    Bars
+==========  ==============  ===============  ===========
+U3          29 of 30, 97 %  19 of 20, 95 %   85 %, 70 %
+U4          29 of 30, 97 %  20 of 20, 100 %  85 %, 70 %
+==========  ==============  ===============  ===========
+
+5.1 Tests added after U2
+------------------------
+
+``rx_stall`` stalls the MAC 64 times for 1 to 14 cycles, 1 to 10 cycles
+apart, while eight sources send from random sequence numbers. The full
+output buffer then has its head at each of its five entries, and the
+buffered headers vary in every bit. A second phase fills the buffer with
+five flits of one source, lets sixteen heads wait over 128 cycles and
+sixteen about 96, and checks that the first group leaves first. The
+round-robin pointer then favours the second group, so a source that
+reaches the top class too early leaves out of turn. This phase came after
+U3, whose only control survivor was such an age increment.
+
+``incast`` keeps every source ready with eight flits, once in a pair and
+once in a triple, and checks that the drain takes the group in strict
+rotation, one flit per cycle, as the age rule of the interface document,
+section 6.3, requires.
+
+``credit_timeout`` times out all eight planes, four at a time, each with
+its whole pool of 64 credits out. Each clear must wait while one
+written-off credit is left and act when it returns.
+
+``window`` cuts a release of every source short with a restart flit of a
+new epoch, which must end the release. It sends a new-epoch flit of every
+source right behind the opener of another source, and accepts either
+outcome of that flit as long as exactly one of its two copies is
+delivered. It also meets a slot map write that waits behind a draining
+source with a stale flit of a new epoch.
+
+Each phase was first run against the survivors of U2, applied by hand to a
+scratch copy of the RTL, and failed the run it belongs to. The copies used
+the source, entry or plane that the mutant's text names. Where the text
+leaves it open they covered all five buffer entries, all eight planes, two
+readings of the pending bit and five spread sources.
+
+5.2 Limits of the new checks
+----------------------------
+
+In the cut-short releases RX_LOST is held to one to eight steps per
+trial and not to an exact count, because the interface does not fix the
+cycle in which a release starts. The new-epoch flit behind another
+opener is judged either way, because the interface does not give the
+length of a discard.
+
+5.3 Still surviving
+-------------------
+
+One mutant survives U4, the ``slot_alloc`` bank choice bit. It clears
+bit 0 of one candidate bank in the compare against the bank that the
+drain reads, for one pair of read bank and search step. Hand copies at
+an odd read bank and the first step fail ``workload`` and ``incast``.
+Hand copies at an even read bank, or at a later step, pass both of these
+runs, and no other run was tried with them. At
+an even read bank the mutant only moves a write to the next free bank,
+which the ports cannot see while another bank has room. At a later step
+it needs the banks before the read bank in the search order to be full,
+and 48 ingress credits per plane hold at most 384 of the 512 slots, which
+fill a bank only through an allocation order that the interface does not
+give. No port-level test for it was written, and the case of a full bank
+was not tried.
