@@ -52,6 +52,36 @@ module plane_monitor (
   assign link_down = link_port;
 
   // ==========================================================================
+  // Bit-level arithmetic
+  // ==========================================================================
+
+  // Counts and compares off the critical paths are written bit by bit, so
+  // that they map to a ripple of gates and not to a prefix adder each.
+  function [31:0] increment;
+    input [31:0] value;
+    reg          carry;
+    integer      position;
+    begin
+      carry = 1'b1;
+      for (position = 0; position < 32; position = position + 1) begin
+        increment[position] = value[position] ^ carry;
+        carry               = carry & value[position];
+      end
+    end
+  endfunction
+
+  function at_least;
+    input [15:0] value;
+    input [15:0] limit;
+    integer      position;
+    begin
+      at_least = 1'b1;
+      for (position = 0; position < 16; position = position + 1)
+        at_least = (value[position] & ~limit[position]) | (~(value[position] ^ limit[position]) & at_least);
+    end
+  endfunction
+
+  // ==========================================================================
   // Failure detection
   // ==========================================================================
 
@@ -83,27 +113,41 @@ module plane_monitor (
   // to the outstanding credits in the compare below.
   reg  [7:0] sent;
 
-  reg  [6:0] base      [0:7];
-  reg  [6:0] held      [0:7];
-  reg  [6:0] pending   [0:7];
-  reg  [6:0] pool_less [0:7];
-  reg  [7:0] clear_now;
+  reg  [6:0]  outstanding_up   [0:7];
+  reg  [6:0]  outstanding_down [0:7];
+  reg  [6:0]  outstanding_next [0:7];
+  reg  [6:0]  held             [0:7];
+  reg  [6:0]  pending          [0:7];
+  reg  [31:0] timer_up         [0:7];
+  reg  [7:0]  returning;
+  reg  [7:0]  settled;
+  reg  [7:0]  clear_now;
 
   always @(*) begin
     for (plane = 0; plane < 8; plane = plane + 1) begin
-      base[plane]    = outstanding[plane] - {6'd0, returned[plane] & (outstanding[plane] != 7'd0)};
-      held[plane]    = outstanding[plane] + {6'd0, sent[plane] & ~failed_mask[plane]};
+      returning[plane]        = returned[plane] & (outstanding[plane] != 7'd0);
+      outstanding_up[plane]   = outstanding[plane] + 7'd1;
+      outstanding_down[plane] = outstanding[plane] - 7'd1;
+      timer_up[plane]         = increment({16'd0, timer[plane]});
+
+      case ({returning[plane], sent[plane]})
+        2'b01:   outstanding_next[plane] = outstanding_up[plane];
+        2'b10:   outstanding_next[plane] = outstanding_down[plane];
+        default: outstanding_next[plane] = outstanding[plane];
+      endcase
+
+      held[plane]    = (sent[plane] & ~failed_mask[plane]) ? outstanding_up[plane] : outstanding[plane];
       pending[plane] = written_off[plane] + {6'd0, sent[plane]};
+      settled[plane] = (pending[plane] == 7'd0);
 
       // A credit is held while fewer than the pool are out. The compare runs
       // from registers alongside the table read.
       credit_ready[plane] = held[plane] < credit_pool;
-      pool_less[plane]    = (credit_pool > held[plane]) ? credit_pool - held[plane] : 7'd0;
 
       // Clear rule: at once with a discard, else once no written-off credit is left
       clear_now[plane] = failed_mask[plane] & ~link_rise[plane] &
-                         ((failed_write & failed_clear[plane] & (failed_discard[plane] | (pending[plane] == 7'd0))) |
-                          (clear_pending[plane] & (pending[plane] == 7'd0)));
+                         ((failed_write & failed_clear[plane] & (failed_discard[plane] | settled[plane])) |
+                          (clear_pending[plane] & settled[plane]));
     end
   end
 
@@ -115,41 +159,39 @@ module plane_monitor (
       link_previous      <= 8'd0;
       timer_expired      <= 8'd0;
       plane_failed_event <= 1'b0;
-      fail_time          <= 32'd0;
       sent               <= 8'd0;
       for (plane = 0; plane < 8; plane = plane + 1) begin
         outstanding[plane] <= 7'd0;
         written_off[plane] <= 7'd0;
         timer[plane]       <= 16'd0;
-        timeouts[plane]    <= 32'd0;
       end
     end else begin
       if (init_done)
         link_previous <= link_port;
 
       plane_failed_event <= |new_fail;
-      if (|new_fail)
-        fail_time <= time_port;
 
       failed_mask <= (failed_mask | new_fail) & ~clear_now;
       sent        <= plane_send;
 
       for (plane = 0; plane < 8; plane = plane + 1) begin
         // Write-off at failure, of every credit out including the last picks,
-        // and late returns matched against it while failed
+        // and late returns matched against it while failed. A plane that is
+        // not failed has nothing written off, so the write-off at failure is
+        // the outstanding count after this cycle.
         if (new_fail[plane]) begin
           outstanding[plane] <= 7'd0;
-          written_off[plane] <= pending[plane] + base[plane];
+          written_off[plane] <= outstanding_next[plane];
         end else if (failed_mask[plane]) begin
           outstanding[plane] <= 7'd0;
           if (failed_write & failed_discard[plane])
             written_off[plane] <= 7'd0;
-          else if (returned[plane] & (pending[plane] != 7'd0))
+          else if (returned[plane] & ~settled[plane])
             written_off[plane] <= pending[plane] - 7'd1;
           else
             written_off[plane] <= pending[plane];
         end else
-          outstanding[plane] <= base[plane] + {6'd0, sent[plane]};
+          outstanding[plane] <= outstanding_next[plane];
 
         // A new link-down edge cancels a waiting clear
         if (new_fail[plane] | link_rise[plane] | clear_now[plane])
@@ -161,13 +203,24 @@ module plane_monitor (
         if (failed_mask[plane] | new_fail[plane] | (outstanding[plane] == 7'd0) | returned[plane] | (credit_timeout == 16'd0))
           timer[plane] <= 16'd0;
         else
-          timer[plane] <= timer[plane] + 16'd1;
+          timer[plane] <= timer_up[plane][15:0];
 
-        timer_expired[plane] <= ~failed_mask[plane] & (credit_timeout != 16'd0) & (timer[plane] >= credit_timeout);
-
-        if (timeout_fire[plane])
-          timeouts[plane] <= timeouts[plane] + 32'd1;
+        timer_expired[plane] <= ~failed_mask[plane] & (credit_timeout != 16'd0) & at_least(timer[plane], credit_timeout);
       end
+    end
+  end
+
+  // Reset goes through the enable of the counts and the time registers, so
+  // that they take a gated clock instead of a hold mux
+  always @(posedge clk) begin
+    if (!rst_n | (|new_fail))
+      fail_time <= rst_n ? time_port : 32'd0;
+  end
+
+  always @(posedge clk) begin
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      if (!rst_n | timeout_fire[plane])
+        timeouts[plane] <= rst_n ? increment(timeouts[plane]) : 32'd0;
     end
   end
 
@@ -176,7 +229,7 @@ module plane_monitor (
   // ==========================================================================
 
   reg        sample_valid;
-  reg [2:0]  sample_plane;
+  reg [7:0]  sample_select;
   reg [31:0] sample_value;
 
   always @(posedge clk) begin
@@ -188,8 +241,8 @@ module plane_monitor (
 
   always @(posedge clk) begin
     if (latency_valid) begin
-      sample_plane <= latency_plane;
-      sample_value <= latency_value;
+      sample_select <= 8'd1 << latency_plane;
+      sample_value  <= latency_value;
     end
   end
 
@@ -201,17 +254,33 @@ module plane_monitor (
   // read first, then added and written back. A sample on the plane being
   // written takes the new values instead of the array.
   reg        update_valid;
-  reg [2:0]  update_plane;
+  reg [7:0]  update_select;
   reg [31:0] update_value;
   reg [63:0] update_sum;
   reg [31:0] update_count;
   reg [31:0] update_max;
 
   wire [63:0] sum_next   = update_sum + {32'd0, update_value};
-  wire [31:0] count_next = update_count + 32'd1;
+  wire [31:0] count_next = increment(update_count);
   wire [31:0] max_next   = (update_value > update_max) ? update_value : update_max;
 
-  wire forward = update_valid & (update_plane == sample_plane);
+  wire forward = update_valid & (|(update_select & sample_select));
+
+  // Operand read
+  reg [63:0] stored_sum;
+  reg [31:0] stored_count;
+  reg [31:0] stored_max;
+
+  always @(*) begin
+    stored_sum   = 64'd0;
+    stored_count = 32'd0;
+    stored_max   = 32'd0;
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      stored_sum   = stored_sum   | ({64{sample_select[plane]}} & latency_sum[plane]);
+      stored_count = stored_count | ({32{sample_select[plane]}} & latency_count[plane]);
+      stored_max   = stored_max   | ({32{sample_select[plane]}} & latency_max[plane]);
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -222,25 +291,21 @@ module plane_monitor (
 
   always @(posedge clk) begin
     if (sample_valid) begin
-      update_plane <= sample_plane;
-      update_value <= sample_value;
-      update_sum   <= forward ? sum_next   : latency_sum[sample_plane];
-      update_count <= forward ? count_next : latency_count[sample_plane];
-      update_max   <= forward ? max_next   : latency_max[sample_plane];
+      update_select <= sample_select;
+      update_value  <= sample_value;
+      update_sum    <= forward ? sum_next   : stored_sum;
+      update_count  <= forward ? count_next : stored_count;
+      update_max    <= forward ? max_next   : stored_max;
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      for (plane = 0; plane < 8; plane = plane + 1) begin
-        latency_sum[plane]   <= 64'd0;
-        latency_count[plane] <= 32'd0;
-        latency_max[plane]   <= 32'd0;
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      if (!rst_n | (update_valid & update_select[plane])) begin
+        latency_sum[plane]   <= rst_n ? sum_next   : 64'd0;
+        latency_count[plane] <= rst_n ? count_next : 32'd0;
+        latency_max[plane]   <= rst_n ? max_next   : 32'd0;
       end
-    end else if (update_valid) begin
-      latency_sum[update_plane]   <= sum_next;
-      latency_count[update_plane] <= count_next;
-      latency_max[update_plane]   <= max_next;
     end
   end
 
@@ -250,19 +315,48 @@ module plane_monitor (
 
   // Address bits 5:0 of EG_CREDIT[p] (0x10 + p) and of the four latency
   // registers of p (0x20 + 4p to 0x23 + 4p)
-  wire [2:0] read_plane = monitor_address[5] ? monitor_address[4:2] : monitor_address[2:0];
+  wire [2:0] read_plane  = monitor_address[5] ? monitor_address[4:2] : monitor_address[2:0];
+  wire [7:0] read_select = 8'd1 << read_plane;
+
+  wire credit_read   = ~monitor_address[5];
+  wire sum_read      = monitor_address[5] & (monitor_address[1:0] == 2'd0);
+  wire count_read    = monitor_address[5] & (monitor_address[1:0] == 2'd1);
+  wire max_read      = monitor_address[5] & (monitor_address[1:0] == 2'd2);
+  wire timeouts_read = monitor_address[5] & (monitor_address[1:0] == 2'd3);
+
+  reg [6:0]  read_held;
+  reg        read_ready;
+  reg [63:0] read_sum;
+  reg [31:0] read_count;
+  reg [31:0] read_max;
+  reg [31:0] read_timeouts;
 
   always @(*) begin
-    if (!monitor_address[5])
-      monitor_read_data = {57'd0, pool_less[read_plane]};
-    else begin
-      case (monitor_address[1:0])
-        2'd0:    monitor_read_data = latency_sum[read_plane];
-        2'd1:    monitor_read_data = {32'd0, latency_count[read_plane]};
-        2'd2:    monitor_read_data = {32'd0, latency_max[read_plane]};
-        default: monitor_read_data = {32'd0, timeouts[read_plane]};
-      endcase
+    read_held     = 7'd0;
+    read_ready    = 1'b0;
+    read_sum      = 64'd0;
+    read_count    = 32'd0;
+    read_max      = 32'd0;
+    read_timeouts = 32'd0;
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      read_held     = read_held     | ({7{read_select[plane]}}  & held[plane]);
+      read_ready    = read_ready    | (read_select[plane]       & credit_ready[plane]);
+      read_sum      = read_sum      | ({64{read_select[plane]}} & latency_sum[plane]);
+      read_count    = read_count    | ({32{read_select[plane]}} & latency_count[plane]);
+      read_max      = read_max      | ({32{read_select[plane]}} & latency_max[plane]);
+      read_timeouts = read_timeouts | ({32{read_select[plane]}} & timeouts[plane]);
     end
+  end
+
+  // Credits left in the pool of the read plane
+  wire [6:0] pool_left = read_ready ? credit_pool - read_held : 7'd0;
+
+  always @(*) begin
+    monitor_read_data = ({64{credit_read}}   & {57'd0, pool_left})  |
+                        ({64{sum_read}}      & read_sum)             |
+                        ({64{count_read}}    & {32'd0, read_count})  |
+                        ({64{max_read}}      & {32'd0, read_max})    |
+                        ({64{timeouts_read}} & {32'd0, read_timeouts});
   end
 
 endmodule
