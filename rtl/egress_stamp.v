@@ -29,7 +29,7 @@ module egress_stamp (
   reg [511:0] header_data;
   reg         transport_valid;
   reg [2:0]   transport_plane;
-  reg [511:0] transport_data;
+  reg [511:0] transport_inverted;
   reg         egress_valid;
   reg [2:0]   egress_plane;
   reg [511:0] egress_data;
@@ -67,11 +67,13 @@ module egress_stamp (
     end
   end
 
-  // T3 transport east
+  // T3 transport east. The flops of the library have an inverted output
+  // only, so this stage holds the flit inverted, which saves an inverter per
+  // bit on its input and on the input of the egress port register.
   always @(posedge clk) begin
     if (header_valid) begin
-      transport_plane <= header_plane;
-      transport_data  <= header_data;
+      transport_plane    <= header_plane;
+      transport_inverted <= ~header_data;
     end
   end
 
@@ -79,7 +81,7 @@ module egress_stamp (
   always @(posedge clk) begin
     if (transport_valid) begin
       egress_plane <= transport_plane;
-      egress_data  <= transport_data;
+      egress_data  <= ~transport_inverted;
     end
   end
 
