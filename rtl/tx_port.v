@@ -52,7 +52,7 @@ module tx_port (
   // Every arrival is written into the buffer on the edge after it, and stays
   // there until it leaves T1, so the flit in T1 is always the oldest entry.
   // Only pointers and counts wait for the transmit pick, never a wide enable.
-  reg [440:0] buffer_body [0:2];
+  reg [440:0] buffer_inverted [0:2];
   reg [1:0]   write_pointer;
   reg [1:0]   read_pointer;
   reg [1:0]   buffer_count;
@@ -66,7 +66,7 @@ module tx_port (
   wire [1:0] waiting_pointer = t1_mac ? read_next : read_pointer;
   wire       waiting_valid   = (buffer_count > {1'b0, t1_mac});
 
-  wire [8:0] mac_header = waiting_valid ? buffer_body[waiting_pointer][8:0] : port_body[8:0];
+  wire [8:0] mac_header = waiting_valid ? ~buffer_inverted[waiting_pointer][8:0] : port_body[8:0];
   wire       mac_valid  = waiting_valid | arrived;
 
   // Response first, the MAC flit waits
@@ -74,7 +74,7 @@ module tx_port (
 
   assign t0_valid  = response_waiting | mac_valid;
   assign t0_header = response_waiting ? response_body[8:0] : mac_header;
-  assign t1_body   = t1_response ? response_body : buffer_body[read_pointer];
+  assign t1_body   = t1_response ? response_body : ~buffer_inverted[read_pointer];
 
   assign response_taken = t1_leave & t1_response;
 
@@ -122,10 +122,12 @@ module tx_port (
     end
   end
 
-  // Buffer entries
+  // Buffer entries. The flops of the library have an inverted output only,
+  // so the entries hold the flit inverted, which saves an inverter per bit
+  // between the port register and the buffer.
   always @(posedge clk) begin
     if (arrived)
-      buffer_body[write_pointer] <= port_body;
+      buffer_inverted[write_pointer] <= ~port_body;
   end
 
   assign mac_tx_ready = ready;
