@@ -63,7 +63,8 @@ synth:
 
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Floorplan \
   $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc \
-  flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
+  flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
+  flow/scan_swap.tcl
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan,$(RESULTS)/2_floorplan.odb)

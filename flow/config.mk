@@ -80,6 +80,10 @@ export MACRO_ROWS_HALO_X        = 2
 export MACRO_ROWS_HALO_Y        = 2
 export PDN_TCL                  = $(FLOW_DIR)/pdn.tcl
 
+# Every flop becomes a scan flop before placement, so that the placer sees
+# the scan cells' area. Chains are stitched after global placement.
+export POST_FLOORPLAN_TCL       = $(FLOW_DIR)/scan_swap.tcl
+
 export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
 

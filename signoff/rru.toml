@@ -10,7 +10,7 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/rru/results/asap7/rru/base/1_synth.v"
+synth = "build/rru/results/asap7/rru/base/1_2_yosys.v"
 odb   = "build/rru/results/asap7/rru/base/6_final.odb"
 gds   = "build/rru/results/asap7/rru/base/6_final.gds"
 
