@@ -104,7 +104,7 @@ export PLACE_DENSITY            = 0.50
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 0
 
-export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/place_report.tcl
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL    = $(FLOW_DIR)/place_report.tcl
 
 # ----------------------------------------------------------------------------
