@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture \
-        cts route final gds signoff clean test ci-early model
+        cts route final gds clock-report signoff clean test ci-early model
 
 all: place
 
@@ -112,10 +112,42 @@ ci-flow: gplace
 	$(MAKE) --no-print-directory check-floorplan ODB=$(WORK)/global_placed.odb
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_INPUTS = $(COMMON_INPUTS) '$(CONFIG)@Clock tree' \
+  flow/cts_pre.tcl flow/cts_post.tcl constraints/rru.sdc \
+  $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb)
+	@ln -sf results/asap7/rru/base/4_cts.odb $(WORK)/cts.odb
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Insertion delay and port register skew at SS and FF, one corner a session.
+# After routing, CLOCK_SPEF names the extracted parasitics.
+CLOCK_ODB  ?= $(WORK)/cts.odb
+CLOCK_SPEF ?=
+CLOCK_OUT  ?= $(WORK)/clock
+
+clock-report:
+	@status=0; for corner in slow fast; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	  CLOCK_REPORT=$(CLOCK_OUT)_$$corner.rpt \
+	  openroad -threads $(NUM_CORES) -no_init -exit scripts/clock_report.tcl \
+	    > $(CLOCK_OUT)_$$corner.log 2>&1 || status=1; \
+	  grep '^clock_report:' $(CLOCK_OUT)_$$corner.log || \
+	    { echo "clock_report: no verdict at $$corner, see $(CLOCK_OUT)_$$corner.log"; status=1; }; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
 
-cts route final gds signoff:
+route final gds signoff:
 	@echo "$@: not built yet"
 	@exit 1
 

@@ -111,9 +111,16 @@ export POST_DETAIL_PLACE_TCL    = $(FLOW_DIR)/place_report.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# A tree of BUFx12f under a BUFx16f root. Gated branches are balanced in
+# levels against the free ones, which carry the port registers.
+export PRE_CTS_TCL              = $(FLOW_DIR)/cts_pre.tcl
+export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
+                                  -balance_levels \
+                                  -root_buf BUFx16f_ASAP7_75t_L \
+                                  -buf_list BUFx12f_ASAP7_75t_L
+
 # Port budgets follow the built tree, so timing repair runs in the post-tree
 # hook after the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN        = 20
-
