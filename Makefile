@@ -20,7 +20,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture \
-        cts route final gds clock-report signoff clean test ci-early model
+        cts grt route final gds clock-report signoff clean test ci-early \
+        model
 
 all: place
 
@@ -124,6 +125,42 @@ cts: place
 	@ln -sf results/asap7/rru/base/4_cts.odb $(WORK)/cts.odb
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+GRT_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing flow/global_route_pre.tcl \
+  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),do-5_1_grt,$(RESULTS)/5_1_grt.odb)
+	@ln -sf results/asap7/rru/base/5_1_grt.odb $(WORK)/global_routed.odb
+
+ROUTE_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing \
+  $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
+
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
+	@ln -sf results/asap7/rru/base/5_route.odb $(WORK)/routed.odb
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+FINAL_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Final \
+  flow/final_pre.tcl flow/final_post.tcl \
+  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(RESULTS)/6_final.odb)
+	@ln -sf results/asap7/rru/base/6_final.odb $(WORK)/final.odb
+
+GDS_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Final \
+  $(RESULTS)/6_final.odb $(RESULTS)/6_final.def
+
+gds: final
+	$(call stage,gds,$(GDS_INPUTS),do-gds,$(RESULTS)/6_final.gds)
+
+# ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
 
@@ -144,12 +181,25 @@ clock-report:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Sign-off
 # ----------------------------------------------------------------------------
 
-route final gds signoff:
-	@echo "$@: not built yet"
-	@exit 1
+# The project's own checks come from scripts/own_checks.mk, which provides
+# the target own-checks. Without it sign-off is incomplete and fails.
+-include scripts/own_checks.mk
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/rru.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_OUT=$(WORK)/clock_final || status=1; \
+	if [ -f scripts/own_checks.mk ]; then \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	else \
+	  echo "signoff: scripts/own_checks.mk is missing, the project's own checks did not run"; \
+	  status=1; \
+	fi; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)

@@ -124,3 +124,19 @@ export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN        = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/global_route_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL     = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL    = $(FLOW_DIR)/final_post.tcl
+

@@ -1,0 +1,17 @@
+# ============================================================================
+# global_route_pre.tcl : routing layers and capacity before global routing
+# ============================================================================
+
+# Signals route on M2 to M7 and the tree on M4 to M7; M8 and M9 carry only
+# power, and the M7 reservation stands as obstructions from the floorplan.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# M2 takes most of the pin access under the cells' M1 pins, so the global
+# router leaves half of it to the detailed router, and a third of M3 for
+# the vias above. The upper layers keep the platform's margin. These are set
+# here and not for the placer, which would read them as congestion and
+# inflate the cells.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25

@@ -51,7 +51,11 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make test` | the test command: sign-off's lock, design, bench and mutant checks |
 | `make ci-flow` | synthesis, floorplan and global placement, then the floorplan check |
 | `make ci-early` | sign-off's early check of constraints and taps on the placed database |
-| `make place` | the flow through detailed placement |
+| `make place` | the flow through detailed placement, with scan flops and chains |
+| `make cts`, `make grt`, `make route` | the clock tree, global routing, and detailed routing with fill |
+| `make final`, `make gds` | the final database with per-corner timing, and the GDS |
+| `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`) |
+| `make signoff` | the flow to GDS, then sign-off, the clock report and the project's own checks |
 | `make model` | the two Murphi models of receive ordering (outside CI) |
 | `.ci/run` | what CI runs on every landing |
 
