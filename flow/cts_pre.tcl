@@ -62,15 +62,30 @@ dict for {edge names} [port_registers_by_edge] {
 # the flops. Their clock pins are taken off before the tree is built and
 # joined again after it, so that each SRAM hangs behind its clock gate on
 # the register tree.
+#
+# Each SRAM's clock gate moves next to the SRAM's clock pin first. Placed by
+# its enable logic, a gate stood up to 50 um away, and as a dont_use cell it
+# is never upsized, so the SRAM clock came 570 ps late and its inputs needed
+# hundreds of ps of hold buffers. The tree then reaches the gate there.
 set ::sram_clock_pins {}
+set moved 0
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} continue
   set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    set gate [$driver getInst]
+    if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      set box [$iterm getBBox]
+      $gate setLocation [$box xMin] [$box yMin]
+      incr moved
+    }
+  }
   lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
   $iterm disconnect
 }
+detailed_placement
 
 set macro_count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -81,4 +96,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $::sram_clock_pins] != $macro_count} {
   utl::error FLW 930 "[llength $::sram_clock_pins] clock pins found on $macro_count macros"
 }
-utl::info FLW 931 "clock tree: $macro_count SRAM clock pins held back"
+utl::info FLW 931 "clock tree: $macro_count SRAM clock pins held back, $moved clock gates moved to them"
