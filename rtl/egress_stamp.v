@@ -77,12 +77,18 @@ module egress_stamp (
     end
   end
 
-  // T4 egress port registers, held by their own feedback mux
+  // T4 egress port registers, held by their own feedback mux. The plane
+  // select is reset, so that no control output is unknown after reset.
   always @(posedge clk) begin
-    if (transport_valid) begin
+    if (!rst_n)
+      egress_plane <= 3'd0;
+    else if (transport_valid)
       egress_plane <= transport_plane;
-      egress_data  <= ~transport_inverted;
-    end
+  end
+
+  always @(posedge clk) begin
+    if (transport_valid)
+      egress_data <= ~transport_inverted;
   end
 
   assign xbar_eg_valid = egress_valid;
