@@ -40,30 +40,35 @@ module drain_sched (
   // --------------------------------------------------------------------------
   // Age and temperature code
   // --------------------------------------------------------------------------
-  // Code bit k is set once the age has reached 2^k cycles
+  // Code bit k is set once the age has reached 2^k cycles. The code is kept
+  // in flops, loaded from the next age, so that no decode sits in the pick.
   reg  [1023:0] age;
   reg  [1023:0] code;
+  reg  [1023:0] aged;
+  reg  [1023:0] aged_code;
   reg  [7:0]    age_now;
 
   always @* begin
     for (source = 0; source < 128; source = source + 1) begin
       age_now = age[8*source +: 8];
+      if (!age_now[7])
+        age_now = age_now + 8'd1;
+      aged[8*source +: 8] = age_now;
       for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
-        code[8*source + bit_index] = |(age_now >> bit_index);
+        aged_code[8*source + bit_index] = |(age_now >> bit_index);
     end
   end
 
   // --------------------------------------------------------------------------
   // Top class
   // --------------------------------------------------------------------------
-  wire         allow   = init_done & drain_room & ~drain_hold;
-  wire [127:0] request = ready & {128{allow}};
+  // Room and hold gate the grant at the end, off the search
+  wire          allow = init_done & drain_room & ~drain_hold;
 
   // Wide ORs are written as reductions of one bit across all sources, so
   // that they map to balanced trees
   wire [1023:0] class_bits;
   wire [7:0]    top_code;
-  reg  [7:0]    top_bit;
   reg  [127:0]  in_top;
 
   genvar       bit_number;
@@ -71,81 +76,83 @@ module drain_sched (
   generate
     for (bit_number = 0; bit_number < 8; bit_number = bit_number + 1) begin : gen_class
       for (member = 0; member < 128; member = member + 1) begin : gen_member
-        assign class_bits[128*bit_number + member] = code[8*member + bit_number] & request[member];
+        assign class_bits[128*bit_number + member] = code[8*member + bit_number] & ready[member];
       end
       assign top_code[bit_number] = |class_bits[128*bit_number +: 128];
     end
   endgenerate
 
+  // Codes are thermometers, so a source is in the top class when its code
+  // covers the top code
   always @* begin
-    top_bit = top_code & ~(top_code >> 1);
     for (source = 0; source < 128; source = source + 1)
-      in_top[source] = request[source] & ((top_code == 8'd0) | (|(code[8*source +: 8] & top_bit)));
+      in_top[source] = ready[source] & (&(code[8*source +: 8] | ~top_code));
   end
 
   // --------------------------------------------------------------------------
   // Round robin within the class
   // --------------------------------------------------------------------------
-  // The pointer is kept as the mask of sources above the last grant. Both
-  // searches use a log-depth prefix OR, whose result is also the next mask.
+  // The pointer is kept as the mask of sources above the last grant. The
+  // sources above it are searched first, then all, in one log-depth prefix
+  // OR over both halves, whose result is also the next mask.
   reg  [127:0] above_last;
-  reg  [127:0] masked;
-  reg  [127:0] masked_below;
-  reg  [127:0] open_below;
-  reg  [127:0] grant_masked;
-  reg  [127:0] grant_open;
-  reg          use_masked;
-  reg  [127:0] next_above;
+  reg  [255:0] search;
+  reg  [255:0] below;
+  wire [255:0] first = search & ~below;
+  wire [127:0] found = first[127:0] | first[255:128];
+  wire         use_masked = below[128];
+  wire [127:0] next_above = below[127:0] | (below[255:128] & {128{~use_masked}});
 
   always @* begin
-    masked = in_top & above_last;
-    masked_below = masked << 1;
-    open_below = in_top << 1;
-    for (level = 0; level < 7; level = level + 1) begin
-      masked_below = masked_below | (masked_below << (1 << level));
-      open_below = open_below | (open_below << (1 << level));
-    end
-    grant_masked = masked & ~masked_below;
-    grant_open = in_top & ~open_below;
-    use_masked = |masked;
-    next_above = use_masked ? masked_below : open_below;
+    search = {in_top, in_top & above_last};
+    below = search << 1;
+    for (level = 0; level < 8; level = level + 1)
+      below = below | (below << (1 << level));
   end
 
-  assign grant = use_masked ? grant_masked : grant_open;
+  wire         any_grant = allow & (|ready);
 
-  wire         any_grant = |in_top;
+  assign grant = found & {128{allow}};
 
-  wire [895:0] source_bits;
-  wire [511:0] position_bits;
-  wire [6:0]   grant_source;
-  wire [3:0]   grant_position;
+  // --------------------------------------------------------------------------
+  // Source and position of the pick
+  // --------------------------------------------------------------------------
+  // A tree over the same search takes the first set entry's source and head
+  // position, in parallel with the prefix OR rather than after the grant
+  reg  [255:0]  tree_valid;
+  reg  [2815:0] tree_value;
+  integer       node;
 
-  generate
-    for (bit_number = 0; bit_number < 7; bit_number = bit_number + 1) begin : gen_source_bit
-      for (member = 0; member < 128; member = member + 1) begin : gen_member
-        assign source_bits[128*bit_number + member] = grant[member] & ((member >> bit_number) % 2 == 1);
-      end
-      assign grant_source[bit_number] = |source_bits[128*bit_number +: 128];
+  always @* begin
+    for (node = 0; node < 256; node = node + 1) begin
+      tree_valid[node] = search[node];
+      tree_value[11*node +: 11] = {node[6:0], head_position[4*(node % 128) +: 4]};
     end
-    for (bit_number = 0; bit_number < 4; bit_number = bit_number + 1) begin : gen_position_bit
-      for (member = 0; member < 128; member = member + 1) begin : gen_member
-        assign position_bits[128*bit_number + member] = grant[member] & head_position[4*member + bit_number];
+    for (level = 1; level <= 8; level = level + 1) begin
+      for (node = 0; node < (256 >> level); node = node + 1) begin
+        tree_value[11*node +: 11] = tree_valid[2*node] ? tree_value[22*node +: 11] : tree_value[22*node + 11 +: 11];
+        tree_valid[node] = tree_valid[2*node] | tree_valid[2*node + 1];
       end
-      assign grant_position[bit_number] = |position_bits[128*bit_number +: 128];
     end
-  endgenerate
+  end
+
+  wire [6:0]   grant_source = tree_value[10:4];
+  wire [3:0]   grant_position = tree_value[3:0];
 
   // --------------------------------------------------------------------------
   // State update
   // --------------------------------------------------------------------------
   // A picked source restarts at age 0 and a source that is not ready stays
-  // at 0, so the ages need no reset
+  // at 0, so the ages and codes need no reset
   always @(posedge clk) begin
     for (source = 0; source < 128; source = source + 1) begin
-      if (grant[source] || !ready[source])
+      if (grant[source] || !ready[source]) begin
         age[8*source +: 8] <= 8'd0;
-      else if (!age[8*source + 7])
-        age[8*source +: 8] <= age[8*source +: 8] + 8'd1;
+        code[8*source +: 8] <= 8'd0;
+      end else begin
+        age[8*source +: 8] <= aged[8*source +: 8];
+        code[8*source +: 8] <= aged_code[8*source +: 8];
+      end
     end
   end
 
