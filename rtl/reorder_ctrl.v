@@ -351,18 +351,20 @@ module reorder_ctrl (
   // --------------------------------------------------------------------------
   wire [127:0] visit_select = {127'd0, 1'b1} << visit_source;
 
-  wire [2303:0] visit_bits;
-  wire [17:0]   side_state;
+  wire [2431:0] visit_bits;
+  wire [18:0]   side_state;
 
   generate
-    for (state_bit = 0; state_bit < 18; state_bit = state_bit + 1) begin : gen_visit_bit
+    for (state_bit = 0; state_bit < 19; state_bit = state_bit + 1) begin : gen_visit_bit
       for (member = 0; member < 128; member = member + 1) begin : gen_member
         if (state_bit < 16) begin : gen_expected
           assign visit_bits[128*state_bit + member] = expected_all[16*member + state_bit] & visit_select[member];
         end else if (state_bit == 16) begin : gen_missing
           assign visit_bits[128*state_bit + member] = head_missing_all[member] & visit_select[member];
-        end else begin : gen_later
+        end else if (state_bit == 17) begin : gen_later
           assign visit_bits[128*state_bit + member] = later_present_all[member] & visit_select[member];
+        end else begin : gen_synced
+          assign visit_bits[128*state_bit + member] = synced_all[member] & visit_select[member];
         end
       end
       assign side_state[state_bit] = |visit_bits[128*state_bit +: 128];
@@ -372,10 +374,13 @@ module reorder_ctrl (
   wire [15:0]  side_expected = side_state[15:0];
   wire         side_missing  = side_state[16];
   wire         side_later    = side_state[17];
+  wire         side_synced   = side_state[18];
 
+  // E of a source that was never synchronised has no reset value, so the
+  // sweeper sees 0 for it
   always @(posedge clk) begin
     if (visit_valid) begin
-      visit_expected <= side_expected;
+      visit_expected <= side_synced ? side_expected : 16'd0;
       visit_head_missing <= side_missing;
       visit_later_present <= side_later;
     end
