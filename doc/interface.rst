@@ -424,7 +424,8 @@ out of order across the epochs.
 6.3 Drain
 ---------
 
-A source is ready while the flit at E[s] is present. In every cycle in which
+A source is ready while the flit at E[s] is present, from the cycle after
+its presence bit is set. In every cycle in which
 the receive buffer has room, one ready source is picked and the flit at its
 E[s] is sent to the MAC, after which E[s] grows by one. Flits of one source
 leave in sequence order. The order among sources is free, within the rule
@@ -465,7 +466,10 @@ Requests                                  Outcome
 arrival, drain and release of one source  applied as drain, then release,
 in one cycle                              then arrival; the arrival is judged
                                           against E[s] and the map after the
-                                          other two
+                                          other two; a drain takes effect in
+                                          the cycle after its pick
+new-epoch arrival and a pick of the old   the picked head is delivered and
+head in one cycle                         left out of the discard
 bank write against bank read              never in one bank in one cycle: the
                                           arrival's slot is taken in a bank
                                           that the drain does not read then
@@ -516,7 +520,8 @@ to choose.
   not yet set as present.
 * A release steps E one position per cycle until the head is present, and
   each step adds one to RX_LOST. An arrival during the steps is judged
-  after the step of its cycle.
+  after the step of its cycle. A step waits one cycle when a drain of the
+  same source takes effect in that cycle.
 * RELEASES counts every release request of the sweeper and every release at
   once; CONTEXT[39:24] counts only the sweeper's. The sweeper's visit count
   saturates at 255, and a post-failure sweep lasts 128 visits and restarts

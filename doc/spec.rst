@@ -82,9 +82,15 @@ drain does not read in that cycle and writes the slot map and the presence
 bit on the same edge, and I3 writes the flit into its bank.
 
 The drain picks one ready source per cycle by age (interface document,
-section 6.3). The pick, the update of E and the picked source's new ready
-bit close in one cycle, so the picker hands over to a new source, or to the
-next flit of the same source, in every cycle. The drained flit reads the slot
+section 6.3). The ready bits are flip-flops in the drain scheduler. The
+reorder control offers two candidates for each bit, the head with and
+without a drain of the source, and the grant selects one. The pick and the
+picked source's new ready bit therefore close in one cycle inside the
+scheduler, so the picker hands over to a new source, or to the next flit of
+the same source, in every cycle. The reorder control applies the pick to E
+and the presence map in the next cycle, from the registered pick, and a
+flit becomes ready one cycle after its presence bit is set. The drained
+flit reads the slot
 map at its source, which gives the head slot, and is read from its bank,
 carried to the west edge and sent on ``mac_rx_data`` five cycles after its
 pick, for every bank. The slot is freed on the read edge and its ingress

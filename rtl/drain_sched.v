@@ -6,8 +6,9 @@ module drain_sched (
   input              rst_n,
   input              init_done,
 
-  // Reorder state
-  input      [127:0] ready,
+  // Head presence for the next cycle
+  input      [127:0] ready_stay,
+  input      [127:0] ready_step,
   input      [511:0] head_position,
 
   // Issue permission
@@ -15,7 +16,6 @@ module drain_sched (
   input              drain_hold,
 
   // Pick, cycle 0
-  output     [127:0] grant,
   output reg         pick_valid,
   output reg [6:0]   pick_source,
   output reg [3:0]   pick_position,
@@ -36,6 +36,23 @@ module drain_sched (
   integer source;
   integer level;
   integer bit_index;
+
+  // --------------------------------------------------------------------------
+  // Ready flops
+  // --------------------------------------------------------------------------
+  // A ready flop never names an absent head. Both candidates come from the
+  // reorder state with the pending pick applied, and a head leaves only by
+  // a drain, which the grant selects here, or by an arrival of another
+  // epoch, which clears both candidates on the edge that moves the head.
+  reg  [127:0] ready;
+  wire [127:0] grant;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      ready <= 128'd0;
+    else
+      ready <= (grant & ready_step) | (~grant & ready_stay);
+  end
 
   // --------------------------------------------------------------------------
   // Age and temperature code

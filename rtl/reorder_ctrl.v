@@ -18,11 +18,11 @@ module reorder_ctrl (
   input      [8:0]   alloc_slot,
 
   // Drain
-  input      [127:0] grant,
   input              pick_valid,
   input      [6:0]   pick_source,
   input      [3:0]   pick_position,
-  output     [127:0] ready,
+  output     [127:0] ready_stay,
+  output     [127:0] ready_step,
   output     [511:0] head_position,
   output             drain_hold,
   output     [191:0] slotmap_row,
@@ -61,22 +61,27 @@ module reorder_ctrl (
   // ==========================================================================
   // The presence map is kept relative to E, so bit 0 is the head. A source
   // that is not synchronised has no flit, and its other fields are unused.
+  //
+  // A pick takes effect on the state one cycle late, from the registered
+  // pick, so the grant never reaches this unit. An arrival is judged against
+  // the drains picked in earlier cycles and the release step of its cycle.
   wire [2047:0] expected_all;
   wire [2047:0] present_all;
   wire [1919:0] epoch_all;
   wire [127:0]  synced_all;
-  wire [127:0]  head_missing_all;
-  wire [127:0]  later_present_all;
+  wire [127:0]  releasing_all;
 
   // Arrival update, broadcast to the source of the arrival
   wire         arrival_enable;
   wire [15:0]  changed_expected;
-  wire [15:0]  stay_new_present;
-  wire [15:0]  drained_new_present;
-  wire         stay_changed;
-  wire         drained_changed;
-  wire         stay_take_epoch;
-  wire         drained_take_epoch;
+  wire [15:0]  new_present;
+  wire         new_changed;
+  wire         new_take_epoch;
+  wire         new_epoch_seen;
+
+  // Drain of the registered pick
+  wire         pick_applies;
+  wire [127:0] pick_hit = pick_applies ? ({127'd0, 1'b1} << pick_source) : 128'd0;
 
   // Release starts
   wire [127:0] release_start;
@@ -92,34 +97,32 @@ module reorder_ctrl (
       reg         releasing;
 
       wire        arrive = arrival_enable & arrival_select[entry];
+      wire        hit = pick_hit[entry];
 
-      // A releasing source steps over its missing head like a drain, one
-      // position per cycle, until the head is present
-      wire        skip_here = releasing & synced & ~present[0] & (|present[15:1]);
-      wire        step = grant[entry] | skip_here;
-      wire        changed = arrive & (step ? drained_changed : stay_changed);
-
-      // The pick arrives late in the cycle, so it drives the last select.
-      // Order within one cycle is drain or release step, then arrival.
-      wire        count_up = step & ~(arrive & drained_changed);
+      // A releasing source steps over its missing head one position per
+      // cycle. The step waits for a cycle without a drain of the source, so
+      // that the state moves by at most one position per edge.
+      wire        skip_here = releasing & synced & ~hit & ~present[0] & (|present[15:1]);
+      wire        skip_later = releasing & synced & hit & ~present[1] & (|present[15:2]);
+      wire        step = hit | skip_here;
+      wire        changed = arrive & new_changed;
 
       always @(posedge clk) begin
-        if (step || (arrive && stay_changed))
-          expected <= count_up ? expected + 16'd1 : changed_expected;
+        if (changed)
+          expected <= changed_expected;
+        else if (step)
+          expected <= expected + 16'd1;
       end
 
       always @(posedge clk) begin
-        if (step) begin
-          if (arrive)
-            present <= drained_new_present;
-          else
-            present <= present >> 1;
-        end else if (arrive)
-          present <= stay_new_present;
+        if (arrive)
+          present <= new_present;
+        else if (step)
+          present <= present >> 1;
       end
 
       always @(posedge clk) begin
-        if (arrive && (step ? drained_take_epoch : stay_take_epoch))
+        if (arrive && new_take_epoch)
           epoch <= arrival_epoch;
       end
 
@@ -130,19 +133,23 @@ module reorder_ctrl (
         end else begin
           if (arrive)
             synced <= 1'b1;
-          releasing <= release_start[entry] | (skip_here & ~changed);
+          releasing <= release_start[entry] | ((skip_here | skip_later) & ~changed);
         end
       end
+
+      // An arrival of another epoch may take the head away on this edge, so
+      // it clears both candidates
+      wire        keep = synced & ~(arrive & new_epoch_seen);
 
       assign expected_all[16*entry +: 16] = expected;
       assign present_all[16*entry +: 16] = present;
       assign epoch_all[15*entry +: 15] = epoch;
       assign synced_all[entry] = synced;
+      assign releasing_all[entry] = releasing;
       assign skip[entry] = skip_here;
-      assign ready[entry] = synced & present[0];
-      assign head_position[4*entry +: 4] = expected[3:0];
-      assign head_missing_all[entry] = synced & ~present[0];
-      assign later_present_all[entry] = synced & (|present[15:1]);
+      assign ready_stay[entry] = keep & (hit ? present[1] : present[0]);
+      assign ready_step[entry] = keep & (hit ? present[2] : present[1]);
+      assign head_position[4*entry +: 4] = expected[3:0] + {3'd0, hit};
     end
   endgenerate
 
@@ -153,14 +160,15 @@ module reorder_ctrl (
   // State of the arriving source
   // --------------------------------------------------------------------------
   // One-hot select written as one OR reduction per state bit, so that it
-  // maps to a balanced tree. Bits: E 15:0, map 31:16, epoch 46:32, sync 47.
-  wire [6143:0] arrival_bits;
-  wire [47:0]   current_state;
+  // maps to a balanced tree. Bits: E 15:0, map 31:16, epoch 46:32, sync 47,
+  // releasing 48.
+  wire [6271:0] arrival_bits;
+  wire [48:0]   current_state;
 
   genvar state_bit;
   genvar member;
   generate
-    for (state_bit = 0; state_bit < 48; state_bit = state_bit + 1) begin : gen_arrival_bit
+    for (state_bit = 0; state_bit < 49; state_bit = state_bit + 1) begin : gen_arrival_bit
       for (member = 0; member < 128; member = member + 1) begin : gen_member
         if (state_bit < 16) begin : gen_expected
           assign arrival_bits[128*state_bit + member] = expected_all[16*member + state_bit] & arrival_select[member];
@@ -168,29 +176,37 @@ module reorder_ctrl (
           assign arrival_bits[128*state_bit + member] = present_all[16*member + state_bit - 16] & arrival_select[member];
         end else if (state_bit < 47) begin : gen_epoch
           assign arrival_bits[128*state_bit + member] = epoch_all[15*member + state_bit - 32] & arrival_select[member];
-        end else begin : gen_synced
+        end else if (state_bit == 47) begin : gen_synced
           assign arrival_bits[128*state_bit + member] = synced_all[member] & arrival_select[member];
+        end else begin : gen_releasing
+          assign arrival_bits[128*state_bit + member] = releasing_all[member] & arrival_select[member];
         end
       end
       assign current_state[state_bit] = |arrival_bits[128*state_bit +: 128];
     end
   endgenerate
 
-  wire [15:0]  current_expected = current_state[15:0];
-  wire [15:0]  current_present  = current_state[31:16];
-  wire [14:0]  current_epoch    = current_state[46:32];
-  wire         current_synced   = current_state[47];
+  wire [15:0]  current_expected  = current_state[15:0];
+  wire [15:0]  current_present   = current_state[31:16];
+  wire [14:0]  current_epoch     = current_state[46:32];
+  wire         current_synced    = current_state[47];
+  wire         current_releasing = current_state[48];
 
   // --------------------------------------------------------------------------
-  // Two outcomes
+  // Drain and release step of the cycle
   // --------------------------------------------------------------------------
-  // The outcome is prepared both for a drain or release step of the same
-  // source in this cycle and without one
-  wire [15:0]  drained_present = current_present >> 1;
-  wire [3:0]   drained_low = current_expected[3:0] + 4'd1;
+  // Both are known early from registers, so the arrival is judged against
+  // the stepped state directly
+  wire         arrival_hit = pick_applies & (pick_source == arrival_source);
+  wire         arrival_skip = current_releasing & current_synced & ~arrival_hit & ~current_present[0] & (|current_present[15:1]);
+  wire         arrival_step = arrival_hit | arrival_skip;
+  wire [15:0]  map = arrival_step ? (current_present >> 1) : current_present;
+  wire [3:0]   low = current_expected[3:0] + {3'd0, arrival_step};
 
-  wire [15:0]  stay_distance = arrival_sequence - current_expected;
-  wire [15:0]  drained_distance = arrival_sequence + ~current_expected;
+  // --------------------------------------------------------------------------
+  // Outcome
+  // --------------------------------------------------------------------------
+  wire [15:0]  distance = arrival_sequence + ~current_expected + {15'd0, ~arrival_step};
 
   // A restart bit on a number beyond the first 16 breaks the sender's rule
   // and is ignored
@@ -207,57 +223,29 @@ module reorder_ctrl (
   reg          discard_busy;
   wire         discard_running = discard_busy | final_discard;
 
+  wire         in_window = distance[15:4] == 12'd0;
+  wire         ahead = ~distance[15] & ~in_window;
+  wire         behind = distance[15];
+  wire         taken = map[distance[3:0]];
+  wire         any_present = |map;
+  wire         refused = row_new_epoch & any_present & discard_running;
+  wire         open_epoch = row_unsynced | (row_new_epoch & ~refused);
+  wire         place = row_window & in_window & ~taken;
+  wire         resync = row_window & ahead & ~any_present;
+
+  wire         outcome_accept = open_epoch | place | resync;
+  wire         outcome_duplicate = row_window & in_window & taken;
+  wire         outcome_stale = refused | (row_window & behind);
+  wire         outcome_window = row_window & ahead & any_present;
+  wire         outcome_discard = row_new_epoch & any_present & ~refused;
+  wire [15:0]  outcome_lost = resync ? distance : 16'd0;
+
   assign changed_expected = ((row_unsynced | row_new_epoch) & restart) ? 16'd0 : arrival_sequence;
   assign arrival_enable = arrival_valid & alloc_valid;
-
-  // Outcome fields per variant, index 0 without and 1 with the step
-  wire [31:0]  variant_distance = {drained_distance, stay_distance};
-  wire [31:0]  variant_present = {drained_present, current_present};
-  wire [7:0]   variant_low = {drained_low, current_expected[3:0]};
-
-  wire [1:0]   outcome_accept;
-  wire [1:0]   outcome_duplicate;
-  wire [1:0]   outcome_stale;
-  wire [1:0]   outcome_window;
-  wire [1:0]   outcome_discard;
-  wire [1:0]   outcome_changed;
-  wire [1:0]   outcome_epoch;
-  wire [31:0]  outcome_present;
-  wire [31:0]  outcome_lost;
-
-  genvar variant;
-  generate
-    for (variant = 0; variant < 2; variant = variant + 1) begin : gen_outcome
-      wire [15:0] distance = variant_distance[16*variant +: 16];
-      wire [15:0] map = variant_present[16*variant +: 16];
-      wire        in_window = distance[15:4] == 12'd0;
-      wire        ahead = ~distance[15] & ~in_window;
-      wire        behind = distance[15];
-      wire        taken = map[distance[3:0]];
-      wire        any_present = |map;
-      wire        refused = row_new_epoch & any_present & discard_running;
-      wire        open_epoch = row_unsynced | (row_new_epoch & ~refused);
-      wire        place = row_window & in_window & ~taken;
-      wire        resync = row_window & ahead & ~any_present;
-
-      assign outcome_accept[variant] = open_epoch | place | resync;
-      assign outcome_duplicate[variant] = row_window & in_window & taken;
-      assign outcome_stale[variant] = refused | (row_window & behind);
-      assign outcome_window[variant] = row_window & ahead & any_present;
-      assign outcome_discard[variant] = row_new_epoch & any_present & ~refused;
-      assign outcome_changed[variant] = open_epoch | resync;
-      assign outcome_epoch[variant] = open_epoch;
-      assign outcome_present[16*variant +: 16] = open_epoch ? first_present : resync ? 16'd1 : place ? (map | (16'd1 << distance[3:0])) : map;
-      assign outcome_lost[16*variant +: 16] = resync ? distance : 16'd0;
-    end
-  endgenerate
-
-  assign stay_new_present = outcome_present[15:0];
-  assign drained_new_present = outcome_present[31:16];
-  assign stay_changed = outcome_changed[0];
-  assign drained_changed = outcome_changed[1];
-  assign stay_take_epoch = outcome_epoch[0];
-  assign drained_take_epoch = outcome_epoch[1];
+  assign new_present = open_epoch ? first_present : resync ? 16'd1 : place ? (map | (16'd1 << distance[3:0])) : map;
+  assign new_changed = open_epoch | resync;
+  assign new_take_epoch = open_epoch;
+  assign new_epoch_seen = row_new_epoch;
 
   // --------------------------------------------------------------------------
   // Outcome register
@@ -267,15 +255,15 @@ module reorder_ctrl (
   reg  [3:0]   final_position;
   reg  [2:0]   final_plane;
   reg  [8:0]   final_slot;
-  reg  [1:0]   final_accept;
-  reg  [1:0]   final_duplicate;
-  reg  [1:0]   final_stale;
-  reg  [1:0]   final_window;
-  reg  [1:0]   final_discard_both;
-  reg  [31:0]  final_lost_both;
-  reg  [31:0]  final_old_present;
-  reg  [7:0]   final_old_low;
-  reg          final_skipped;
+  reg          final_accept;
+  reg          final_duplicate;
+  reg          final_stale;
+  reg          final_window;
+  reg          final_discard_start;
+  reg          final_open;
+  reg  [15:0]  final_lost_count;
+  reg  [15:0]  final_old_present;
+  reg  [3:0]   final_old_low;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -293,33 +281,35 @@ module reorder_ctrl (
     final_duplicate <= outcome_duplicate;
     final_stale <= outcome_stale;
     final_window <= outcome_window;
-    final_discard_both <= outcome_discard;
-    final_lost_both <= outcome_lost;
-    final_old_present <= variant_present;
-    final_old_low <= variant_low;
-    final_skipped <= |(skip & arrival_select);
+    final_discard_start <= outcome_discard;
+    final_open <= open_epoch;
+    final_lost_count <= outcome_lost;
+    final_old_present <= map;
+    final_old_low <= low;
   end
 
   // --------------------------------------------------------------------------
   // Outcome of the cycle
   // --------------------------------------------------------------------------
-  // The drain pick or release step of the check cycle is registered now
-  // and selects the outcome that was applied to the state
-  wire         drained = (pick_valid & (pick_source == final_source)) | final_skipped;
-  wire         final_accepted = final_valid & final_accept[drained];
-  wire         final_dropped = final_valid & ~final_accept[drained];
-  wire [15:0]  final_lost = final_valid ? final_lost_both[16*drained +: 16] : 16'd0;
-  wire [15:0]  old_present = final_old_present[16*drained +: 16];
-  wire [3:0]   old_low = final_old_low[4*drained +: 4];
+  // A pick made in the check cycle comes after the arrival. Where the
+  // arrival opened a new epoch, the picked head is left out of the discard
+  // and its drain is not applied to the new window.
+  wire         pick_same = pick_valid & (pick_source == final_source);
+  wire         final_accepted = final_valid & final_accept;
+  wire         final_dropped = final_valid & ~final_accept;
+  wire [15:0]  final_lost = final_valid ? final_lost_count : 16'd0;
+  wire [15:0]  old_present = pick_same ? (final_old_present >> 1) : final_old_present;
+  wire [3:0]   old_low = final_old_low + {3'd0, pick_same};
 
-  assign final_discard = final_valid & final_discard_both[drained];
+  assign final_discard = final_valid & final_discard_start;
+  assign pick_applies = pick_valid & ~(final_valid & final_open & (pick_source == final_source));
 
   // ==========================================================================
   // Release
   // ==========================================================================
   // A release starts on the sweeper's request or at once for a flit ahead
   // of the window with flits present
-  wire         window_start = final_valid & final_window[drained];
+  wire         window_start = final_valid & final_window;
   wire [127:0] request_bit = release_request_valid ? ({127'd0, 1'b1} << release_request_source) : 128'd0;
   wire [127:0] window_bit = window_start ? ({127'd0, 1'b1} << final_source) : 128'd0;
 
@@ -351,18 +341,20 @@ module reorder_ctrl (
   // --------------------------------------------------------------------------
   wire [127:0] visit_select = {127'd0, 1'b1} << visit_source;
 
-  wire [2431:0] visit_bits;
-  wire [18:0]   side_state;
+  wire [2559:0] visit_bits;
+  wire [19:0]   side_state;
 
   generate
-    for (state_bit = 0; state_bit < 19; state_bit = state_bit + 1) begin : gen_visit_bit
+    for (state_bit = 0; state_bit < 20; state_bit = state_bit + 1) begin : gen_visit_bit
       for (member = 0; member < 128; member = member + 1) begin : gen_member
         if (state_bit < 16) begin : gen_expected
           assign visit_bits[128*state_bit + member] = expected_all[16*member + state_bit] & visit_select[member];
-        end else if (state_bit == 16) begin : gen_missing
-          assign visit_bits[128*state_bit + member] = head_missing_all[member] & visit_select[member];
-        end else if (state_bit == 17) begin : gen_later
-          assign visit_bits[128*state_bit + member] = later_present_all[member] & visit_select[member];
+        end else if (state_bit == 16) begin : gen_head
+          assign visit_bits[128*state_bit + member] = present_all[16*member] & visit_select[member];
+        end else if (state_bit == 17) begin : gen_second
+          assign visit_bits[128*state_bit + member] = present_all[16*member + 1] & visit_select[member];
+        end else if (state_bit == 18) begin : gen_later
+          assign visit_bits[128*state_bit + member] = (|present_all[16*member + 2 +: 14]) & visit_select[member];
         end else begin : gen_synced
           assign visit_bits[128*state_bit + member] = synced_all[member] & visit_select[member];
         end
@@ -371,18 +363,21 @@ module reorder_ctrl (
     end
   endgenerate
 
-  wire [15:0]  side_expected = side_state[15:0];
-  wire         side_missing  = side_state[16];
-  wire         side_later    = side_state[17];
-  wire         side_synced   = side_state[18];
+  // A pending drain of the visited source is applied here, so the sweeper
+  // sees the state that the next arrival is judged against
+  wire         side_hit      = pick_applies & (pick_source == visit_source);
+  wire [15:0]  side_expected = side_state[15:0] + {15'd0, side_hit};
+  wire         side_head     = side_hit ? side_state[17] : side_state[16];
+  wire         side_later    = side_state[18] | (~side_hit & side_state[17]);
+  wire         side_synced   = side_state[19];
 
   // E of a source that was never synchronised has no reset value, so the
   // sweeper sees 0 for it
   always @(posedge clk) begin
     if (visit_valid) begin
       visit_expected <= side_synced ? side_expected : 16'd0;
-      visit_head_missing <= side_missing;
-      visit_later_present <= side_later;
+      visit_head_missing <= side_synced & ~side_head;
+      visit_later_present <= side_synced & side_later;
     end
   end
 
@@ -414,10 +409,8 @@ module reorder_ctrl (
   wire         discard_read = discard_step == DISCARD_READ;
 
   // The pick of the start cycle is held, which frees the read port for the
-  // discard's read of the old row on the next edge. The hold is taken from
-  // either outcome to keep it off the drain's late select, so a pick may be
-  // lost in a cycle that starts no discard.
-  assign drain_hold = final_valid & (|final_discard_both);
+  // discard's read of the old row on the next edge
+  assign drain_hold = final_discard;
 
   // --------------------------------------------------------------------------
   // Write port
@@ -664,9 +657,9 @@ module reorder_ctrl (
       rx_lost_count <= 32'd0;
       release_count <= 32'd0;
     end else begin
-      rx_duplicate_count <= rx_duplicate_count + {31'd0, final_valid & final_duplicate[drained]};
-      rx_stale_count <= rx_stale_count + {31'd0, final_valid & final_stale[drained]};
-      rx_window_count <= rx_window_count + {31'd0, final_valid & final_window[drained]};
+      rx_duplicate_count <= rx_duplicate_count + {31'd0, final_valid & final_duplicate};
+      rx_stale_count <= rx_stale_count + {31'd0, final_valid & final_stale};
+      rx_window_count <= rx_window_count + {31'd0, final_valid & final_window};
       rx_lost_count <= rx_lost_count + {16'd0, final_lost} + {24'd0, skip_count};
       release_count <= release_count + {31'd0, release_request_valid} + {31'd0, window_start};
     end

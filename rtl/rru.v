@@ -135,11 +135,11 @@ module rru #(
   wire [2:0]   arrival_plane;
   wire         alloc_valid;
   wire [8:0]   alloc_slot;
-  wire [127:0] grant;
   wire         pick_valid;
   wire [6:0]   pick_source;
   wire [3:0]   pick_position;
-  wire [127:0] source_ready;
+  wire [127:0] ready_stay;
+  wire [127:0] ready_step;
   wire [511:0] head_position;
   wire         drain_hold;
   wire         drain_room;
@@ -409,11 +409,11 @@ module rru #(
     .arrival_plane          (arrival_plane),
     .alloc_valid            (alloc_valid),
     .alloc_slot             (alloc_slot),
-    .grant                  (grant),
     .pick_valid             (pick_valid),
     .pick_source            (pick_source),
     .pick_position          (pick_position),
-    .ready                  (source_ready),
+    .ready_stay             (ready_stay),
+    .ready_step             (ready_step),
     .head_position          (head_position),
     .drain_hold             (drain_hold),
     .slotmap_row            (slotmap_row),
@@ -460,11 +460,11 @@ module rru #(
     .clk              (clk),
     .rst_n            (rst_n),
     .init_done        (init_done),
-    .ready            (source_ready),
+    .ready_stay       (ready_stay),
+    .ready_step       (ready_step),
     .head_position    (head_position),
     .drain_room       (drain_room),
     .drain_hold       (drain_hold),
-    .grant            (grant),
     .pick_valid       (pick_valid),
     .pick_source      (pick_source),
     .pick_position    (pick_position),
