@@ -76,10 +76,12 @@ register. The TX latency target is six cycles.
 -----------
 
 The receive side has an arrival pipeline and a drain pipeline that meet in
-the reorder state. I0 captures the ingress flit at the east edge, I1 decodes
-and judges it against the window, I2 allocates a slot in a bank that the
-drain does not read in that cycle and writes the slot map and the presence
-bit on the same edge, and I3 writes the flit into its bank.
+the reorder state. I0 captures the ingress flit at the east edge and I1
+decodes it and reads the window state of its source. I2 corrects that state
+for the flit judged in the cycle of the read and for the drain and release
+step of its own cycle, judges the flit against the window and sets the
+presence bit. The slot map is written on the next edge. The flit goes into a
+bank that the drain does not read in the cycle of its write.
 
 The drain picks one ready source per cycle by age (interface document,
 section 6.3). The ready bits are flip-flops in the drain scheduler. The
@@ -88,13 +90,13 @@ without a drain of the source, and the grant selects one. The pick and the
 picked source's new ready bit therefore close in one cycle inside the
 scheduler, so the picker hands over to a new source, or to the next flit of
 the same source, in every cycle. The reorder control applies the pick to E
-and the presence map in the next cycle, from the registered pick, and a
-flit becomes ready one cycle after its presence bit is set. The drained
-flit reads the slot
-map at its source, which gives the head slot, and is read from its bank,
-carried to the west edge and sent on ``mac_rx_data`` five cycles after its
-pick, for every bank. The slot is freed on the read edge and its ingress
-credit returned to the plane that brought it. The target is six cycles.
+and the presence map in the next cycle, from the registered pick, and a flit
+becomes ready one cycle after its presence bit is set. The drained flit
+reads the slot map at its source, which gives the head slot, and is read
+from its bank, carried to the west edge and sent on ``mac_rx_data`` five
+cycles after its pick, for every bank. The slot is freed on the read edge
+and its ingress credit returned to the plane that brought it. The target is
+six cycles.
 
 4 Memories
 ==========

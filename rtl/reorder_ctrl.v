@@ -72,7 +72,10 @@ module reorder_ctrl (
   wire [127:0]  releasing_all;
 
   // Arrival update, broadcast to the source of the arrival
-  wire         arrival_enable;
+  reg          check_valid;
+  reg  [6:0]   check_source;
+  reg  [14:0]  check_epoch;
+  wire [127:0] check_select = check_valid ? ({127'd0, 1'b1} << check_source) : 128'd0;
   wire [15:0]  changed_expected;
   wire [15:0]  new_present;
   wire         new_changed;
@@ -84,6 +87,7 @@ module reorder_ctrl (
   wire [127:0] pick_hit = pick_applies ? ({127'd0, 1'b1} << pick_source) : 128'd0;
 
   // Release starts
+  wire         window_start;
   wire [127:0] release_start;
   wire [127:0] skip;
 
@@ -96,7 +100,7 @@ module reorder_ctrl (
       reg         synced;
       reg         releasing;
 
-      wire        arrive = arrival_enable & arrival_select[entry];
+      wire        arrive = check_select[entry];
       wire        hit = pick_hit[entry];
 
       // A releasing source steps over its missing head one position per
@@ -123,7 +127,7 @@ module reorder_ctrl (
 
       always @(posedge clk) begin
         if (arrive && new_take_epoch)
-          epoch <= arrival_epoch;
+          epoch <= check_epoch;
       end
 
       always @(posedge clk) begin
@@ -156,8 +160,12 @@ module reorder_ctrl (
   // ==========================================================================
   // Arrival check
   // ==========================================================================
+  // The state of the arriving source is read in one cycle and judged in the
+  // next. The judge corrects the read state for the arrival judged in
+  // between and applies the drain and release step of its own cycle.
+
   // --------------------------------------------------------------------------
-  // State of the arriving source
+  // Read of the arriving source
   // --------------------------------------------------------------------------
   // One-hot select written as one OR reduction per state bit, so that it
   // maps to a balanced tree. Bits: E 15:0, map 31:16, epoch 46:32, sync 47,
@@ -192,31 +200,84 @@ module reorder_ctrl (
   wire         current_synced    = current_state[47];
   wire         current_releasing = current_state[48];
 
+  // Drain and release step on the read edge
+  wire         read_hit = pick_applies & (pick_source == arrival_source);
+  wire         read_skip = current_releasing & current_synced & ~read_hit & ~current_present[0] & (|current_present[15:1]);
+  wire         read_skip_later = current_releasing & current_synced & read_hit & ~current_present[1] & (|current_present[15:2]);
+  wire         read_step = read_hit | read_skip;
+  wire         read_start = (release_request_valid & (release_request_source == arrival_source)) | (window_start & (final_source == arrival_source));
+
+  reg  [15:0]  check_sequence;
+  reg          check_restart;
+  reg  [2:0]   check_plane;
+  reg  [8:0]   check_slot;
+  reg  [15:0]  read_expected;
+  reg  [15:0]  read_present;
+  reg  [14:0]  read_epoch;
+  reg          read_synced;
+  reg          read_start_only;
+  reg          read_releasing;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      check_valid <= 1'b0;
+    else
+      check_valid <= arrival_valid & alloc_valid;
+  end
+
+  always @(posedge clk) begin
+    check_source <= arrival_source;
+    check_sequence <= arrival_sequence;
+    check_restart <= arrival_restart;
+    check_epoch <= arrival_epoch;
+    check_plane <= arrival_plane;
+    check_slot <= alloc_slot;
+    read_expected <= current_expected + {15'd0, read_step};
+    read_present <= read_step ? (current_present >> 1) : current_present;
+    read_epoch <= current_epoch;
+    read_synced <= current_synced;
+    read_start_only <= read_start;
+    read_releasing <= read_start | read_skip | read_skip_later;
+  end
+
   // --------------------------------------------------------------------------
-  // Drain and release step of the cycle
+  // Correction for the arrival judged in between
   // --------------------------------------------------------------------------
-  // Both are known early from registers, so the arrival is judged against
-  // the stepped state directly
-  wire         arrival_hit = pick_applies & (pick_source == arrival_source);
-  wire         arrival_skip = current_releasing & current_synced & ~arrival_hit & ~current_present[0] & (|current_present[15:1]);
-  wire         arrival_step = arrival_hit | arrival_skip;
-  wire [15:0]  map = arrival_step ? (current_present >> 1) : current_present;
-  wire [3:0]   low = current_expected[3:0] + {3'd0, arrival_step};
+  reg  [15:0]  final_new_expected;
+  reg  [15:0]  final_new_present;
+  reg  [14:0]  final_new_epoch;
+  reg          final_changed;
+
+  wire         bypass = final_valid & (final_source == check_source);
+  wire [15:0]  base_expected  = bypass ? final_new_expected : read_expected;
+  wire [15:0]  base_present   = bypass ? final_new_present : read_present;
+  wire [14:0]  base_epoch     = bypass ? final_new_epoch : read_epoch;
+  wire         base_synced    = bypass | read_synced;
+  wire         base_releasing = (bypass & final_changed) ? read_start_only : read_releasing;
+
+  // --------------------------------------------------------------------------
+  // Drain and release step of the judge cycle
+  // --------------------------------------------------------------------------
+  wire         check_hit = pick_applies & (pick_source == check_source);
+  wire         check_skip = base_releasing & base_synced & ~check_hit & ~base_present[0] & (|base_present[15:1]);
+  wire         check_step = check_hit | check_skip;
+  wire [15:0]  map = check_step ? (base_present >> 1) : base_present;
+  wire [3:0]   low = base_expected[3:0] + {3'd0, check_step};
 
   // --------------------------------------------------------------------------
   // Outcome
   // --------------------------------------------------------------------------
-  wire [15:0]  distance = arrival_sequence + ~current_expected + {15'd0, ~arrival_step};
+  wire [15:0]  distance = check_sequence + ~base_expected + {15'd0, ~check_step};
 
   // A restart bit on a number beyond the first 16 breaks the sender's rule
   // and is ignored
-  wire         restart = arrival_restart & (arrival_sequence[15:4] == 12'd0);
-  wire         row_unsynced = ~current_synced;
-  wire         epoch_differs = arrival_epoch != current_epoch;
+  wire         restart = check_restart & (check_sequence[15:4] == 12'd0);
+  wire         row_unsynced = ~base_synced;
+  wire         epoch_differs = check_epoch != base_epoch;
   // Fabric order after a reset makes any other epoch the newer one
-  wire         row_new_epoch = current_synced & epoch_differs;
-  wire         row_window = current_synced & ~epoch_differs;
-  wire [15:0]  first_present = restart ? (16'd1 << arrival_sequence[3:0]) : 16'd1;
+  wire         row_new_epoch = base_synced & epoch_differs;
+  wire         row_window = base_synced & ~epoch_differs;
+  wire [15:0]  first_present = restart ? (16'd1 << check_sequence[3:0]) : 16'd1;
 
   // Only one discard at a time
   wire         final_discard;
@@ -240,8 +301,7 @@ module reorder_ctrl (
   wire         outcome_discard = row_new_epoch & any_present & ~refused;
   wire [15:0]  outcome_lost = resync ? distance : 16'd0;
 
-  assign changed_expected = ((row_unsynced | row_new_epoch) & restart) ? 16'd0 : arrival_sequence;
-  assign arrival_enable = arrival_valid & alloc_valid;
+  assign changed_expected = ((row_unsynced | row_new_epoch) & restart) ? 16'd0 : check_sequence;
   assign new_present = open_epoch ? first_present : resync ? 16'd1 : place ? (map | (16'd1 << distance[3:0])) : map;
   assign new_changed = open_epoch | resync;
   assign new_take_epoch = open_epoch;
@@ -269,14 +329,18 @@ module reorder_ctrl (
     if (!rst_n)
       final_valid <= 1'b0;
     else
-      final_valid <= arrival_enable;
+      final_valid <= check_valid;
   end
 
   always @(posedge clk) begin
-    final_source <= arrival_source;
-    final_position <= arrival_sequence[3:0];
-    final_plane <= arrival_plane;
-    final_slot <= alloc_slot;
+    final_source <= check_source;
+    final_position <= check_sequence[3:0];
+    final_plane <= check_plane;
+    final_slot <= check_slot;
+    final_new_expected <= new_changed ? changed_expected : base_expected + {15'd0, check_step};
+    final_new_present <= new_present;
+    final_new_epoch <= open_epoch ? check_epoch : base_epoch;
+    final_changed <= new_changed;
     final_accept <= outcome_accept;
     final_duplicate <= outcome_duplicate;
     final_stale <= outcome_stale;
@@ -309,14 +373,17 @@ module reorder_ctrl (
   // ==========================================================================
   // A release starts on the sweeper's request or at once for a flit ahead
   // of the window with flits present
-  wire         window_start = final_valid & final_window;
+  assign window_start = final_valid & final_window;
   wire [127:0] request_bit = release_request_valid ? ({127'd0, 1'b1} << release_request_source) : 128'd0;
   wire [127:0] window_bit = window_start ? ({127'd0, 1'b1} << final_source) : 128'd0;
 
   assign release_start = request_bit | window_bit;
 
   // Numbers stepped over, counted by an adder tree (node n adds nodes 2n+1
-  // and 2n+2, the leaves are the step bits) and registered before RX_LOST
+  // and 2n+2, the leaves are the step bits) and registered before RX_LOST.
+  // The step bits are registered first, to keep the tree off the pick
+  // decode.
+  reg  [127:0]  skip_seen;
   reg  [2039:0] skip_tree;
   reg  [7:0]    skip_count;
   integer       node;
@@ -324,16 +391,19 @@ module reorder_ctrl (
   always @* begin
     skip_tree = 2040'd0;
     for (node = 0; node < 128; node = node + 1)
-      skip_tree[8*(127 + node) +: 8] = {7'd0, skip[node]};
+      skip_tree[8*(127 + node) +: 8] = {7'd0, skip_seen[node]};
     for (node = 126; node >= 0; node = node - 1)
       skip_tree[8*node +: 8] = skip_tree[8*(2*node + 1) +: 8] + skip_tree[8*(2*node + 2) +: 8];
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      skip_seen <= 128'd0;
       skip_count <= 8'd0;
-    else
+    end else begin
+      skip_seen <= skip;
       skip_count <= skip_tree[7:0];
+    end
   end
 
   // --------------------------------------------------------------------------
