@@ -41,9 +41,10 @@ module drain_sched (
   // Ready flops
   // --------------------------------------------------------------------------
   // A ready flop never names an absent head. Both candidates come from the
-  // reorder state with the pending pick applied, and a head leaves only by
-  // a drain, which the grant selects here, or by an arrival of another
-  // epoch, which clears both candidates on the edge that moves the head.
+  // reorder state with the pending pick applied. A head leaves only by a
+  // drain, which the grant selects here, or by an arrival of another epoch,
+  // which clears both candidates on the edge that moves the head. A release
+  // step moves E only past a missing head, whose ready flop is already low.
   reg  [127:0] ready;
   wire [127:0] grant;
 

@@ -200,6 +200,9 @@ module reorder_ctrl (
   wire         current_synced    = current_state[47];
   wire         current_releasing = current_state[48];
 
+  wire         open_epoch;
+  wire [14:0]  base_epoch;
+
   // Drain and release step on the read edge
   wire         read_hit = pick_applies & (pick_source == arrival_source);
   wire         read_skip = current_releasing & current_synced & ~read_hit & ~current_present[0] & (|current_present[15:1]);
@@ -211,6 +214,8 @@ module reorder_ctrl (
   reg          check_restart;
   reg  [2:0]   check_plane;
   reg  [8:0]   check_slot;
+  reg          read_differs;
+  reg          chain_differs;
   reg  [15:0]  read_expected;
   reg  [15:0]  read_present;
   reg  [14:0]  read_epoch;
@@ -232,6 +237,10 @@ module reorder_ctrl (
     check_epoch <= arrival_epoch;
     check_plane <= arrival_plane;
     check_slot <= alloc_slot;
+    // Epoch compares against the stored epoch and against the epoch that
+    // the arrival judged in this cycle leaves
+    read_differs <= arrival_epoch != current_epoch;
+    chain_differs <= open_epoch ? (arrival_epoch != check_epoch) : (arrival_epoch != base_epoch);
     read_expected <= current_expected + {15'd0, read_step};
     read_present <= read_step ? (current_present >> 1) : current_present;
     read_epoch <= current_epoch;
@@ -248,17 +257,22 @@ module reorder_ctrl (
   reg  [14:0]  final_new_epoch;
   reg          final_changed;
 
-  wire         bypass = final_valid & (final_source == check_source);
+  reg          bypass;
+
+  always @(posedge clk) begin
+    bypass <= check_valid & (check_source == arrival_source);
+  end
+
   wire [15:0]  base_expected  = bypass ? final_new_expected : read_expected;
   wire [15:0]  base_present   = bypass ? final_new_present : read_present;
-  wire [14:0]  base_epoch     = bypass ? final_new_epoch : read_epoch;
+  assign base_epoch = bypass ? final_new_epoch : read_epoch;
   wire         base_synced    = bypass | read_synced;
   wire         base_releasing = (bypass & final_changed) ? read_start_only : read_releasing;
 
   // --------------------------------------------------------------------------
   // Drain and release step of the judge cycle
   // --------------------------------------------------------------------------
-  wire         check_hit = pick_applies & (pick_source == check_source);
+  wire         check_hit = pick_valid & (pick_source == check_source) & ~(bypass & final_open);
   wire         check_skip = base_releasing & base_synced & ~check_hit & ~base_present[0] & (|base_present[15:1]);
   wire         check_step = check_hit | check_skip;
   wire [15:0]  map = check_step ? (base_present >> 1) : base_present;
@@ -273,7 +287,7 @@ module reorder_ctrl (
   // and is ignored
   wire         restart = check_restart & (check_sequence[15:4] == 12'd0);
   wire         row_unsynced = ~base_synced;
-  wire         epoch_differs = check_epoch != base_epoch;
+  wire         epoch_differs = bypass ? chain_differs : read_differs;
   // Fabric order after a reset makes any other epoch the newer one
   wire         row_new_epoch = base_synced & epoch_differs;
   wire         row_window = base_synced & ~epoch_differs;
@@ -290,7 +304,7 @@ module reorder_ctrl (
   wire         taken = map[distance[3:0]];
   wire         any_present = |map;
   wire         refused = row_new_epoch & any_present & discard_running;
-  wire         open_epoch = row_unsynced | (row_new_epoch & ~refused);
+  assign open_epoch = row_unsynced | (row_new_epoch & ~refused);
   wire         place = row_window & in_window & ~taken;
   wire         resync = row_window & ahead & ~any_present;
 
@@ -379,22 +393,25 @@ module reorder_ctrl (
 
   assign release_start = request_bit | window_bit;
 
-  // Numbers stepped over, counted by an adder tree (node n adds nodes 2n+1
-  // and 2n+2, the leaves are the step bits) and registered before RX_LOST.
-  // The step bits are registered first, to keep the tree off the pick
-  // decode.
+  // Numbers stepped over, counted by an adder tree and registered before
+  // RX_LOST. Node n adds nodes 2n+1 and 2n+2, the leaves are the step bits,
+  // and each node is one bit wider than its children. The step bits are
+  // registered first, to keep the tree off the pick decode.
   reg  [127:0]  skip_seen;
-  reg  [2039:0] skip_tree;
   reg  [7:0]    skip_count;
-  integer       node;
+  wire [2039:0] skip_tree;
 
-  always @* begin
-    skip_tree = 2040'd0;
-    for (node = 0; node < 128; node = node + 1)
-      skip_tree[8*(127 + node) +: 8] = {7'd0, skip_seen[node]};
-    for (node = 126; node >= 0; node = node - 1)
-      skip_tree[8*node +: 8] = skip_tree[8*(2*node + 1) +: 8] + skip_tree[8*(2*node + 2) +: 8];
-  end
+  genvar node;
+  generate
+    for (node = 0; node < 255; node = node + 1) begin : gen_skip_node
+      localparam integer WIDTH = 9 - $clog2(node + 2);
+      if (node >= 127) begin : gen_leaf
+        assign skip_tree[8*node +: 8] = {7'd0, skip_seen[node - 127]};
+      end else begin : gen_sum
+        assign skip_tree[8*node +: 8] = {{(9-WIDTH){1'b0}}, skip_tree[8*(2*node + 1) +: WIDTH-1]} + {{(9-WIDTH){1'b0}}, skip_tree[8*(2*node + 2) +: WIDTH-1]};
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
