@@ -203,6 +203,22 @@ module reorder_ctrl (
   wire         open_epoch;
   wire [14:0]  base_epoch;
 
+  // Outcome register of the check stage
+  reg          final_valid;
+  reg  [6:0]   final_source;
+  reg  [3:0]   final_position;
+  reg  [2:0]   final_plane;
+  reg  [8:0]   final_slot;
+  reg          final_accept;
+  reg          final_duplicate;
+  reg          final_stale;
+  reg          final_window;
+  reg          final_discard_start;
+  reg          final_open;
+  reg  [15:0]  final_lost_count;
+  reg  [15:0]  final_old_present;
+  reg  [3:0]   final_old_low;
+
   // Drain and release step on the read edge
   wire         read_hit = pick_applies & (pick_source == arrival_source);
   wire         read_skip = current_releasing & current_synced & ~read_hit & ~current_present[0] & (|current_present[15:1]);
@@ -324,21 +340,6 @@ module reorder_ctrl (
   // --------------------------------------------------------------------------
   // Outcome register
   // --------------------------------------------------------------------------
-  reg          final_valid;
-  reg  [6:0]   final_source;
-  reg  [3:0]   final_position;
-  reg  [2:0]   final_plane;
-  reg  [8:0]   final_slot;
-  reg          final_accept;
-  reg          final_duplicate;
-  reg          final_stale;
-  reg          final_window;
-  reg          final_discard_start;
-  reg          final_open;
-  reg  [15:0]  final_lost_count;
-  reg  [15:0]  final_old_present;
-  reg  [3:0]   final_old_low;
-
   always @(posedge clk) begin
     if (!rst_n)
       final_valid <= 1'b0;
