@@ -82,9 +82,14 @@ module reorder_ctrl (
   wire         new_take_epoch;
   wire         new_epoch_seen;
 
-  // Drain of the registered pick
+  // Drain of the registered pick, held off a window that a new epoch has
+  // just replaced. Both decodes run in parallel, off the source compare.
   wire         pick_applies;
-  wire [127:0] pick_hit = pick_applies ? ({127'd0, 1'b1} << pick_source) : 128'd0;
+  wire         final_opened;
+  wire [6:0]   opened_source;
+  wire [127:0] pick_mark = pick_valid ? ({127'd0, 1'b1} << pick_source) : 128'd0;
+  wire [127:0] opened_mark = final_opened ? ({127'd0, 1'b1} << opened_source) : 128'd0;
+  wire [127:0] pick_hit = pick_mark & ~opened_mark;
 
   // Release starts
   wire         window_start;
@@ -153,7 +158,9 @@ module reorder_ctrl (
       assign skip[entry] = skip_here;
       assign ready_stay[entry] = keep & (hit ? present[1] : present[0]);
       assign ready_step[entry] = keep & (hit ? present[2] : present[1]);
-      assign head_position[4*entry +: 4] = expected[3:0] + {3'd0, hit};
+      // The position takes the pick without the hold-off, which never
+      // meets a source picked now: its new epoch cleared the ready flop
+      assign head_position[4*entry +: 4] = expected[3:0] + {3'd0, pick_mark[entry]};
     end
   endgenerate
 
@@ -382,6 +389,8 @@ module reorder_ctrl (
 
   assign final_discard = final_valid & final_discard_start;
   assign pick_applies = pick_valid & ~(final_valid & final_open & (pick_source == final_source));
+  assign final_opened = final_valid & final_open;
+  assign opened_source = final_source;
 
   // ==========================================================================
   // Release
