@@ -211,7 +211,7 @@ clean:
 SIGNOFF_CORES ?= 6
 
 test:
-	signoff run signoff/rru.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
+	signoff run signoff/rru.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 
 ci-early: gplace
 	signoff run signoff/rru.toml --early $(WORK)/global_placed.odb -j $(SIGNOFF_CORES)
