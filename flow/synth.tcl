@@ -53,10 +53,11 @@ opt_clean
 select -set enabled_regs {*}$enabled
 set port_regs {}
 # Flattening leaves each unit's port wire as an alias of the top port, so
-# the cones start from the aliases (%a). They run through logic and stop at
-# registers, so that every register on a port path is found.
+# the cones start from the aliases (%a). They run through combinational
+# cells only, which stops them at registers and at the SRAM macros, and the
+# last step takes the registers that the cones load or are driven by.
 set found [tee -q -s result.string \
-  select -list i:* %a {%co*:-[C,Q]} o:* %a {%ci*:-[D,E,C,R]} %u @enabled_regs %i]
+  select -list i:* %a %coe* {%co1:+[D,E]} o:* %a %cie* {%ci1:+[Q]} %u @enabled_regs %i]
 foreach cell [split [string trim $found] "\n"] {
   set name [lindex [split $cell /] end]
   set module [lindex $modules [rtlil::get_attr -uint $top $name rru_module]]
