@@ -125,6 +125,12 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN        = 20
 
+# The placed design misses setup by more than half a period on paths that
+# need RTL changes. Setup repair works on the worst tenth of the failing
+# endpoints and skips its last pass, so that it ends in bounded time.
+export TNS_END_PERCENT          = 10
+export SKIP_LAST_GASP           = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
