@@ -74,6 +74,15 @@ does not reach are empty.
      - 62,062 (trial route)
      -
      - 50.1 % of 87,006 um2
+   * - P3
+     - restructured receive path, scan flops and chains, per-channel crossbar
+     - detailed placement
+     - -580
+     - -2,581
+     -
+     -
+     -
+     - 113,430 cells
    * - M1
      - protocol models
      - model check
@@ -116,6 +125,7 @@ does not reach are empty.
 
 * ``synthesis.rst``: runs S1 to S3 and the choice of BANKS.
 * ``placement_p1.rst``: runs P1 and P2, the paths that bind and the congestion.
+* ``placement_p3.rst``: run P3, the paths that bind after the drain loop moved into the scheduler.
 * ``models_m1.rst``: run M1 and the epoch rule it changed.
 * ``mutants_u1.rst``: runs U1 and U2 and the tests they called for.
 * ``own_checks.rst``: run C1, the project's own checks and their fail-once runs.
