@@ -126,9 +126,10 @@ export POST_CTS_TCL             = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN        = 20
 
 # The placed design misses setup by more than half a period on paths that
-# need RTL changes. Setup repair works on the worst tenth of the failing
-# endpoints and skips its last pass, so that it ends in bounded time.
-export TNS_END_PERCENT          = 10
+# need RTL changes, and setup repair after the tree gained 80 ps of WNS in
+# 170 passes over 31,000 failing endpoints. Its target is set 2 ns below
+# zero, which leaves only hold repair, so that the pass reaches routing.
+export SETUP_SLACK_MARGIN       = -2000
 export SKIP_LAST_GASP           = 1
 
 # ----------------------------------------------------------------------------
