@@ -36,6 +36,9 @@ module drain_sched (
   integer source;
   integer level;
   integer bit_index;
+  integer class_index;
+  integer group;
+  integer member;
 
   // --------------------------------------------------------------------------
   // Ready flops
@@ -78,54 +81,133 @@ module drain_sched (
   end
 
   // --------------------------------------------------------------------------
-  // Top class
+  // Classes
   // --------------------------------------------------------------------------
   // Room and hold gate the grant at the end, off the search
   wire          allow = init_done & drain_room & ~drain_hold;
 
+  // Class 0 holds every ready source and class k+1 those whose code bit k is
+  // set. Codes are thermometers, so the top class is the highest one that is
+  // not empty, and each class is searched on its own before the top is known.
+  reg  [127:0]  above_last;
+  reg  [1151:0] members;
+  reg  [1151:0] members_masked;
+
+  always @* begin
+    for (class_index = 0; class_index < 9; class_index = class_index + 1) begin
+      for (source = 0; source < 128; source = source + 1) begin
+        if (class_index == 0)
+          members[128*class_index + source] = ready[source];
+        else
+          members[128*class_index + source] = ready[source] & code[8*source + class_index - 1];
+        members_masked[128*class_index + source] = members[128*class_index + source] & above_last[source];
+      end
+    end
+  end
+
   // Wide ORs are written as reductions of one bit across all sources, so
   // that they map to balanced trees
-  wire [1023:0] class_bits;
   wire [7:0]    top_code;
-  reg  [127:0]  in_top;
+  reg  [8:0]    top_class;
 
-  genvar       bit_number;
-  genvar       member;
+  genvar        bit_number;
   generate
     for (bit_number = 0; bit_number < 8; bit_number = bit_number + 1) begin : gen_class
-      for (member = 0; member < 128; member = member + 1) begin : gen_member
-        assign class_bits[128*bit_number + member] = code[8*member + bit_number] & ready[member];
-      end
-      assign top_code[bit_number] = |class_bits[128*bit_number +: 128];
+      assign top_code[bit_number] = |members[128*(bit_number + 1) +: 128];
     end
   endgenerate
 
-  // Codes are thermometers, so a source is in the top class when its code
-  // covers the top code
+  always @* begin
+    top_class[0] = ~top_code[0];
+    for (class_index = 1; class_index < 8; class_index = class_index + 1)
+      top_class[class_index] = top_code[class_index - 1] & ~top_code[class_index];
+    top_class[8] = top_code[7];
+  end
+
+  // A source is in the top class when its code covers the top code
+  reg  [127:0]  in_top;
+
   always @* begin
     for (source = 0; source < 128; source = source + 1)
       in_top[source] = ready[source] & (&(code[8*source +: 8] | ~top_code));
   end
 
   // --------------------------------------------------------------------------
-  // Round robin within the class
+  // Round robin over groups
   // --------------------------------------------------------------------------
-  // The pointer is kept as the mask of sources above the last grant. The
-  // sources above it are searched first, then all, in one log-depth prefix
-  // OR over both halves, whose result is also the next mask.
-  reg  [127:0] above_last;
-  reg  [255:0] search;
-  reg  [255:0] below;
-  wire [255:0] first = search & ~below;
-  wire [127:0] found = first[127:0] | first[255:128];
-  wire         use_masked = below[128];
-  wire [127:0] next_above = below[127:0] | (below[255:128] & {128{~use_masked}});
+  // The pointer is kept as the mask of sources above the last grant. Sources
+  // above it are searched first, then all. Each class finds its first group
+  // of eight with a member, on the doubled vector of masked and open flags,
+  // and the top class then selects one of the nine results.
+  reg  [143:0]  group_open;
+  reg  [143:0]  group_masked;
+  reg  [31:0]   group_search;
+  reg  [31:0]   group_below;
+  reg  [31:0]   group_first;
+  reg  [143:0]  class_group;
+  reg  [8:0]    class_use_masked;
 
   always @* begin
-    search = {in_top, in_top & above_last};
-    below = search << 1;
-    for (level = 0; level < 8; level = level + 1)
-      below = below | (below << (1 << level));
+    for (class_index = 0; class_index < 9; class_index = class_index + 1) begin
+      for (group = 0; group < 16; group = group + 1) begin
+        group_open[16*class_index + group] = |members[128*class_index + 8*group +: 8];
+        group_masked[16*class_index + group] = |members_masked[128*class_index + 8*group +: 8];
+      end
+      group_search = {group_open[16*class_index +: 16], group_masked[16*class_index +: 16]};
+      group_below = group_search << 1;
+      for (level = 0; level < 5; level = level + 1)
+        group_below = group_below | (group_below << (1 << level));
+      group_first = group_search & ~group_below;
+      class_group[16*class_index +: 16] = group_first[15:0] | group_first[31:16];
+      class_use_masked[class_index] = group_below[16];
+    end
+  end
+
+  // The masked or open choice is taken per class and per group, so that no
+  // single select fans out to every source
+  reg  [15:0]   group_grant_masked;
+  reg  [15:0]   group_grant_open;
+
+  always @* begin
+    group_grant_masked = 16'd0;
+    group_grant_open = 16'd0;
+    for (class_index = 0; class_index < 9; class_index = class_index + 1) begin
+      group_grant_masked = group_grant_masked | (class_group[16*class_index +: 16] & {16{top_class[class_index] & class_use_masked[class_index]}});
+      group_grant_open = group_grant_open | (class_group[16*class_index +: 16] & {16{top_class[class_index] & ~class_use_masked[class_index]}});
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Round robin within the group
+  // --------------------------------------------------------------------------
+  // Both the masked and the open first member are found in every group, and
+  // the group grant of the class search picks one. The sources above the grant in its group are
+  // those with a member below them.
+  reg  [127:0]  open_below;
+  reg  [127:0]  masked_below;
+  reg  [127:0]  found;
+  reg  [127:0]  next_above;
+  reg  [15:0]   group_above;
+
+  always @* begin
+    for (group = 0; group < 16; group = group + 1) begin
+      open_below[8*group] = 1'b0;
+      masked_below[8*group] = 1'b0;
+      for (member = 1; member < 8; member = member + 1) begin
+        open_below[8*group + member] = open_below[8*group + member - 1] | in_top[8*group + member - 1];
+        masked_below[8*group + member] = masked_below[8*group + member - 1] | (in_top[8*group + member - 1] & above_last[8*group + member - 1]);
+      end
+    end
+    group_above[0] = 1'b0;
+    for (group = 1; group < 16; group = group + 1)
+      group_above[group] = group_above[group - 1] | group_grant_masked[group - 1] | group_grant_open[group - 1];
+    for (source = 0; source < 128; source = source + 1) begin
+      found[source] = (group_grant_masked[source / 8] & in_top[source] & above_last[source] & ~masked_below[source])
+                    | (group_grant_open[source / 8] & in_top[source] & ~open_below[source]);
+      next_above[source] = group_above[source / 8]
+                         | (group_grant_masked[source / 8] & masked_below[source])
+                         | (group_grant_open[source / 8] & open_below[source]);
+    end
   end
 
   wire         any_grant = allow & (|ready);
@@ -135,27 +217,22 @@ module drain_sched (
   // --------------------------------------------------------------------------
   // Source and position of the pick
   // --------------------------------------------------------------------------
-  // A tree over the same search takes the first set entry's source and head
-  // position, in parallel with the prefix OR rather than after the grant
-  reg  [255:0]  tree_valid;
-  reg  [2815:0] tree_value;
-  integer       node;
+  // The grant is encoded as a one-hot OR. With no ready source the last
+  // source is named, as a first-set tree over an empty search would.
+  reg  [127:0] named;
+  reg  [6:0]   grant_source;
+  reg  [3:0]   grant_position;
 
   always @* begin
-    for (node = 0; node < 256; node = node + 1) begin
-      tree_valid[node] = search[node];
-      tree_value[11*node +: 11] = {node[6:0], head_position[4*(node % 128) +: 4]};
-    end
-    for (level = 1; level <= 8; level = level + 1) begin
-      for (node = 0; node < (256 >> level); node = node + 1) begin
-        tree_value[11*node +: 11] = tree_valid[2*node] ? tree_value[22*node +: 11] : tree_value[22*node + 11 +: 11];
-        tree_valid[node] = tree_valid[2*node] | tree_valid[2*node + 1];
-      end
+    named = found;
+    named[127] = found[127] | ~(|ready);
+    grant_source = 7'd0;
+    grant_position = 4'd0;
+    for (source = 0; source < 128; source = source + 1) begin
+      grant_source = grant_source | (source[6:0] & {7{named[source]}});
+      grant_position = grant_position | (head_position[4*source +: 4] & {4{named[source]}});
     end
   end
-
-  wire [6:0]   grant_source = tree_value[10:4];
-  wire [3:0]   grant_position = tree_value[3:0];
 
   // --------------------------------------------------------------------------
   // State update
