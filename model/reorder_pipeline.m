@@ -797,8 +797,10 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
         COPIES = 0 | check_hit & check.seq = base_expected;
       cover "new-epoch arrival judged while the old head's drain takes effect"
         RESETS = 0 | row_new_epoch & check_hit;
+      -- A refusal needs a second new epoch and a credit for each of the
+      -- old flit, the opening flit and the refused one
       cover "new-epoch arrival refused while a discard runs"
-        RESETS = 0 | refused;
+        RESETS < 2 | CREDITS < 3 | refused;
     end;
 
     -- Ready candidates and grant (P0)
@@ -856,8 +858,9 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       else
         ready[j] := ready_stay[j];
       end;
+      -- A step behind a drained head needs a flit two past it
       cover "release step waits for a drain of its source"
-        skip_later[j];
+        WINDOW < 3 | skip_later[j];
     end;
 
     -- Slot map write port (I3)

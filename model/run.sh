@@ -150,6 +150,7 @@ check pipeline-one-source    reorder_pipeline pass   $small $lag SOURCES=1 WINDO
 check pipeline-early-send    reorder_pipeline pass   $small $lag SOURCES=1 WINDOW=3 SEQ_SPACE=12 CREDITS=3 BANKS=3 EARLY_SEND=1
 check pipeline-copies        reorder_pipeline pass   $small $lag SOURCES=1 WINDOW=3 SEQ_SPACE=12 CREDITS=3 BANKS=3 COPIES=1
 check pipeline-epochs        reorder_pipeline pass   $small $lag SOURCES=1 WINDOW=3 SEQ_SPACE=12 CREDITS=3 BANKS=3 RESETS=1
+check pipeline-epochs-twice  reorder_pipeline pass   $small $lag SOURCES=1 CREDITS=3 BANKS=3 RESETS=2
 
 # Each of these breaks one rule of the pipeline and must be found
 judge='the judge sees another state than the source holds'
