@@ -248,8 +248,8 @@ throughput each way                            544 Gb/s
 ==================
 
 The receive ordering protocol is checked in two Murphi models, which
-``make model`` builds with rumur and runs, each within five minutes. The
-figures of the last run are in the run records (run M1).
+``make model`` builds with rumur and runs, each configuration within five
+minutes. The figures of the last run are in the run records (run M2).
 
 The message model has two sources and two planes, one or two ingress
 credits per plane, and a window of two to four with a sequence space four
@@ -261,27 +261,65 @@ some flit can always move while a release is allowed only for a head that
 can no longer arrive. Without per-plane order, and with order per source
 only, it finds the credit hang.
 
-The pipeline model steps the arrival stages I0 to I3 and the drain stages
-(pick, slot map word, bank read) cycle by cycle. Its tables are the expected
-sequence, the presence map, the slot map, the free slots and the bank data.
-It checks that each slot has one owner and is freed once, that each bank
-read returns the flit picked, that no bank is written and read in one
-cycle, that a pick is made in every cycle in which a source is ready, and
-that no position is set outside the window. A two-stage picker and a release
-judged on the map alone both fail it.
+The pipeline model steps the receive pipeline of section 3.2 cycle by
+cycle with the registers of the RTL. I0 takes a slot outside the bank that
+the drain reads next and I1 writes the bank. I1 reads the arriving source
+and applies the drain and release step of its own cycle. I2 takes the state
+that the arrival judged before it left when both are of one source, applies
+the drain and release step of its cycle, judges and sets the presence bit.
+I3 writes the slot map, gives back the slot of a dropped flit and starts a
+release or a discard. A pick is applied to E and the map in the next cycle,
+where a new epoch opened in I2 holds it off. The ready flops are loaded
+through the grant from the two candidates and cleared by an arrival of
+another epoch. The slot map write waits in one of two entries while its row
+is read or protected, and the drain takes a waiting position from them. The
+discard of an old epoch copies the waiting entry, reads the row, fills the
+list and frees one slot per cycle.
+
+Sources send within the end-to-end window and reset into a new epoch once
+their older flits have arrived. Planes reorder, lose and copy flits, and a
+source may be let run one flit past the window, so that q = E + W meets the
+drain of E. The model checks that each slot has one owner and is freed
+once, that each bank read returns the flit picked, that no bank is written
+and read in one cycle, that the judge sees the state that the source holds,
+that E moves only forward within an epoch, that a ready flop never names an
+absent head, that a head present in the cycle before is ready, and that
+some flit can always move. Cover points must show each new meeting: an
+arrival judged while a drain of its source takes effect and in the cycle of
+its head's pick, q = E + W and a copy of the head at that drain, a new-epoch
+arrival at the pick of the old head and at its drain, a refused new epoch,
+a release step that waits for a drain, a slot map write held by a read and
+a pick served from a waiting write. An I1 read without the pending drain,
+ready flops loaded without the grant and a pick of the old head applied to
+the new window each fail it.
 
 Every rule reads the window only through the comparisons d < W and d below
-half the sequence space, so a window of two to four reaches every row of the
-arrival table and every meeting of release, drain and arrival. The hangs
-need the waiting flits to hold a plane's credits, and the models keep that
-ratio, as 128 sources with 15 waiting flits each do against 48 credits per
-plane at full size.
+half the sequence space and through the first three positions of the map,
+so windows of two and three together reach every row of the arrival table
+and every meeting of release, drain and arrival. The
+hangs need the waiting flits to hold a plane's credits, and the message
+model keeps that ratio, as 128 sources with 15 waiting flits each do
+against 48 credits per plane at full size.
 
 The models leave out management flits, the spray, release timing, epoch
-aliasing and the counters; the pipeline model also leaves out epochs,
-resets, per-plane credits and the discard engine.
+aliasing and the counters. The pipeline model also leaves out the
+sweeper's visits, so a release may be requested for any source with a flit
+present, and with it the pending drain that a visit applies. It leaves out
+resets of the block, per-plane credits, the receive output buffer beyond
+its room, the slot choice within a bank and the age classes above the
+first. Credits come back in the cycle of the free. With two sources it
+loses no flit and with one source it loses one.
+
+The ready flops rise one cycle after a release step has brought a present
+flit to the head, and one cycle after an arrival of another epoch was
+refused, although the head was present before. Section 6.3 of the
+interface document makes such a head ready at once, and the first pipeline
+configuration of run M2 finds the difference. The other configurations
+accept this lag of one cycle.
 
 The models settled three rules of the interface. A release treats a flit
-accepted in I1 and still in I2 as present. Any flit of another epoch opens
+that has been accepted but whose presence bit is not yet set as present.
+In the two-stage check the step and the acceptance are decided in I2, the
+step first, so no such flit remains. Any flit of another epoch opens
 that epoch, which needs the reset quiet time of interface requirement 6.
 The end-to-end window is read as "q - 16 has been delivered or released".

@@ -1,20 +1,23 @@
 ..  ============================================================================
-..  models_m1.rst : protocol model runs and the epoch rule
+..  models_m1.rst : protocol model runs M1 and M2
 ..  ============================================================================
 
-================================
-Run M1: receive ordering models
-================================
+=======================================
+Runs M1 and M2: receive ordering models
+=======================================
 
-1 Run
-=====
+1 Run M1
+========
+
+1.1 Run
+-------
 
 ``sh model/run.sh`` built both Murphi models with rumur and checked 14
 configurations, each within the five-minute limit, on 4 threads (the
 longest took 100 s).
 
-2 Results
-=========
+1.2 Results
+-----------
 
 The state counts and outcomes of the run are listed below.
 
@@ -42,8 +45,8 @@ checks as expected" after 6.5 minutes. In the first run the configuration
 restart-only-early had expected the lock-out and found the older-epoch
 error first; it now expects that error.
 
-3 Diagnosis
-===========
+1.3 Diagnosis
+-------------
 
 With the first epoch rule (an epoch opened only by a restart flit, and a
 flit of another epoch without the flag dropped as old) the message model
@@ -51,11 +54,151 @@ found two faults. A source reset whose restart flits are all lost on a
 failed plane locks the pair out for good, and an old flit that outlives
 the reset reopens the old epoch after the new one has started.
 
-4 Fix
-=====
+1.4 Fix
+-------
 
 The interface now requires that a reset RRU is given its endpoint number
 only after its older flits have left the fabric. Any flit of another epoch
 is then newer and opens that epoch, at 0 with the restart flag and at its
 own number without it. The epochs configurations pass with this rule; the
 restart-only configurations keep the old rule and must keep failing.
+
+2 Run M2
+========
+
+2.1 Run
+-------
+
+The pipeline model was brought to the receive pipeline with the two-stage
+arrival check, the pick applied one cycle late and the ready flops loaded
+through the grant. ``sh model/run.sh`` then built both models with rumur
+and checked 20 configurations on 4 threads. It ended with "run.sh: 1
+check(s) missed" after 855 s of wall time. No configuration came near the
+five-minute limit; the longest took 110 s.
+
+2.2 Results
+-----------
+
+The state counts and outcomes of the run are listed below. The message
+model is unchanged and gives the counts of run M1.
+
+==========================  ===========  ========  ===========================
+Configuration               States       Time (s)  Outcome
+==========================  ===========  ========  ===========================
+order                       2,373,677    33        pass
+order-none                  315          0         credit hang found
+order-per-source            6,784        0         cross-plane hang found
+order-plane-failure         871,574      10        pass
+epochs                      9,113,967    87        pass
+epochs-early-release        11,177,813   97        pass
+epochs-two-credits          4,118,019    43        pass
+restart-only                8,513        0         old flit after new found
+restart-only-early          8,797        1         old flit after new found
+restart-only-credits        1,856        0         lock-out found
+pipeline                    1,694        0         miss, late ready flop
+pipeline-late-ready         2,000,253    76        pass
+pipeline-one-source         387,392      13        pass
+pipeline-early-send         1,193,559    41        pass
+pipeline-copies             2,049,811    77        pass
+pipeline-epochs             3,404,796    110       pass
+pipeline-epochs-twice       1,346,341    34        pass
+drain-uncorrected           2,549        0         broken rule found
+ready-without-grant         504          0         broken rule found
+epoch-without-holdoff       7,367        0         broken rule found
+==========================  ===========  ========  ===========================
+
+The pipeline configurations use one slot per bank. The two-source ones
+(pipeline, pipeline-late-ready and the first two broken rules) have a
+window of two in a sequence space of eight and lose no flit. The
+one-source ones have a window of three in twelve, three credits and three
+banks and lose one flit, except pipeline-epochs-twice, which has a window
+of two and two resets. The other options of each configuration are in the
+model script.
+
+Each pipeline configuration that passed hit every cover point. A cover
+point that a configuration cannot reach is written as always hit there, so
+its count means nothing in that configuration. The points that each
+meeting needs are listed below with the configurations that reach them.
+
+===============================================  ============================
+Cover point                                      Reached in
+===============================================  ============================
+arrival judged while a drain of its source       every pipeline configuration
+takes effect
+arrival judged in the cycle its source's head    every pipeline configuration
+is picked
+q = E + W judged while the drain of E takes      pipeline-early-send (24,144)
+effect
+copy of a head judged while its drain takes      pipeline-copies (75,888)
+effect
+new-epoch arrival judged in the cycle the old    pipeline-epochs (131,328),
+head is picked                                   pipeline-epochs-twice
+new-epoch arrival judged while the old head's    pipeline-epochs (68,544),
+drain takes effect                               pipeline-epochs-twice
+new-epoch arrival refused while a discard runs   pipeline-epochs-twice
+                                                 (32,724)
+release step waits for a drain of its source     the one-source configurations
+slot map write held by a read of its row         every pipeline configuration
+pick takes its slot from a waiting write         the one-source configurations
+===============================================  ============================
+
+2.3 Finding
+-----------
+
+The configuration pipeline holds the ready flops to the interface
+document, section 6.3, where a source is ready while the flit at E is
+present, from the cycle after its presence bit is set. It failed with
+"ready flop low for a head present in the cycle before" after 8 steps.
+Source 0 sends 0 and 1 and the planes deliver 1 first. Flit 1
+synchronises the source with its restart flag, so E is 0 and position 1 is
+present. A release request comes while flit 0 is in I1. In the next cycle
+the release steps E to 1 and the judge, which comes after the step, drops
+flit 0 as stale. Flit 1 is now the head and has been present for two
+cycles, but its ready flop was loaded from the head bit before the step and
+is low, so it can be picked one cycle later than the interface allows.
+
+The same lag of one cycle follows a new-epoch arrival that is refused
+while a discard runs, because that arrival clears both candidates although
+the head stays. Neither lag loses or reorders a flit. Both are open: the
+RTL and the interface document disagree, and one of them has to change.
+The configuration pipeline stays in the script and is counted as a miss
+until then. The other pipeline configurations accept the lag of one cycle
+while a release runs or in the cycle after an arrival of the source was
+judged, so that the remaining checks cover their whole state space.
+
+2.4 Broken rules
+----------------
+
+Three options of the pipeline model each break one rule of the RTL, and the
+run found each of them. With the I1 read blind to the drain that takes
+effect in its cycle, the judge saw another state than the source holds
+after 10 steps. With the ready flops loaded from the stay candidate alone,
+a ready flop named a head that had just been picked after 7 steps. With a
+pick of the old head applied to the window of a new epoch, a slot lost its
+owner after 9 steps.
+
+2.5 First run
+-------------
+
+The first run of the new model checked 19 configurations and missed three.
+Besides pipeline, the cover point for a release step that waits for a drain
+was not hit in pipeline-late-ready, and the cover point for a refused new
+epoch was not hit in pipeline-epochs. The first needs a flit two positions
+past the head and the second a second reset and a credit for each of three
+flits, which those sizes cannot give. Both points are now written as
+always hit where the sizes exclude them, and pipeline-epochs-twice was
+added to reach the refusal. The table above is from the second run.
+
+2.6 Not checked
+---------------
+
+The model reads the RTL and the interface document but is not connected to
+the RTL, so a difference between the two is found only where a check of
+the model names it. It leaves out the sweeper's visits, so the pending
+drain that a visit applies is not checked, and a release may be requested
+for any source with a flit present. It also leaves out resets of the
+block, per-plane credits, the output buffer beyond its room, the slot
+choice within a bank and the age classes above the first. Two sources
+that lose a flit, and one source with a window of three and two resets,
+did not finish within five minutes and are not in the script. Two sources
+with a window of three were not tried.
