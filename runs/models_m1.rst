@@ -157,9 +157,11 @@ flit 0 as stale. Flit 1 is now the head and has been present for two
 cycles, but its ready flop was loaded from the head bit before the step and
 is low, so it can be picked one cycle later than the interface allows.
 
-The same lag of one cycle follows a new-epoch arrival that is refused
-while a discard runs, because that arrival clears both candidates although
-the head stays. Neither lag loses or reorders a flit. Both are open: the
+The reorder control shows the same lag of one cycle after a new-epoch
+arrival that is refused while a discard runs, because that arrival clears
+both candidates although the head stays. This second case comes from
+reading the RTL; the run stopped at the first case and has no trace of
+it. Neither lag loses or reorders a flit. Both are open: the
 RTL and the interface document disagree, and one of them has to change.
 The configuration pipeline stays in the script and is counted as a miss
 until then. The other pipeline configurations accept the lag of one cycle
