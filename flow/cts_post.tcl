@@ -8,6 +8,40 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
+# A gate left on the tree with nothing behind it was balanced as an empty
+# branch, and 35 delay buffers put its SRAM 440 ps behind the flops (run P3).
+# Each gate is taken off the tree too, and joins it here at the input of
+# the leaf buffer nearest to it, so that the gate's own delay stands in for
+# the leaf level.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_clk$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+set clock_net [[$block findBTerm $clock_port] getNet]
+foreach gate_name $::sram_gate_clocks {
+  set gate [$block findInst $gate_name]
+  set gate_box [$gate getBBox]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    [$gate findITerm CLK] connect $clock_net
+  } else {
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  }
+}
+utl::info FLW 935 "clock tree: [llength $::sram_gate_clocks] SRAM clock gates joined at leaf inputs"
+
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]

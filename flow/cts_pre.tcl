@@ -66,8 +66,10 @@ dict for {edge names} [port_registers_by_edge] {
 # Each SRAM's clock gate moves next to the SRAM's clock pin first. Placed by
 # its enable logic, a gate stood up to 50 um away, and as a dont_use cell it
 # is never upsized, so the SRAM clock came 570 ps late and its inputs needed
-# hundreds of ps of hold buffers. The tree then reaches the gate there.
+# hundreds of ps of hold buffers. A gate on the free clock is then taken
+# off the tree as well, and joins it after the tree is built.
 set ::sram_clock_pins {}
+set ::sram_gate_clocks {}
 set moved 0
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -80,6 +82,11 @@ foreach pin [all_registers -clock_pins] {
       set box [$iterm getBBox]
       $gate setLocation [$box xMin] [$box yMin]
       incr moved
+      set gate_clock [$gate findITerm CLK]
+      if {[$gate_clock getNet] eq $clock_net} {
+        lappend ::sram_gate_clocks [$gate getName]
+        $gate_clock disconnect
+      }
     }
   }
   lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
