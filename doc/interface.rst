@@ -425,7 +425,9 @@ out of order across the epochs.
 ---------
 
 A source is ready while the flit at E[s] is present, from the cycle after
-its presence bit is set. In every cycle in which
+its presence bit is set. A head that a release step moves E[s] onto, or
+that stays in place when an arrival of another epoch is refused, becomes
+ready one cycle later than that. In every cycle in which
 the receive buffer has room, one ready source is picked and the flit at its
 E[s] is sent to the MAC, after which E[s] grows by one. Flits of one source
 leave in sequence order. The order among sources is free, within the rule
