@@ -118,7 +118,7 @@ module plane_monitor (
   reg  [6:0]  outstanding_next [0:7];
   reg  [6:0]  held             [0:7];
   reg  [6:0]  pending          [0:7];
-  reg  [31:0] timer_up         [0:7];
+  reg  [15:0] timer_up         [0:7];
   reg  [7:0]  returning;
   reg  [7:0]  settled;
   reg  [7:0]  clear_now;
@@ -128,7 +128,7 @@ module plane_monitor (
       returning[plane]        = returned[plane] & (outstanding[plane] != 7'd0);
       outstanding_up[plane]   = outstanding[plane] + 7'd1;
       outstanding_down[plane] = outstanding[plane] - 7'd1;
-      timer_up[plane]         = increment({16'd0, timer[plane]});
+      timer_up[plane]         = timer[plane] + 16'd1;
 
       case ({returning[plane], sent[plane]})
         2'b01:   outstanding_next[plane] = outstanding_up[plane];
@@ -203,7 +203,7 @@ module plane_monitor (
         if (failed_mask[plane] | new_fail[plane] | (outstanding[plane] == 7'd0) | returned[plane] | (credit_timeout == 16'd0))
           timer[plane] <= 16'd0;
         else
-          timer[plane] <= timer_up[plane][15:0];
+          timer[plane] <= timer_up[plane];
 
         timer_expired[plane] <= ~failed_mask[plane] & (credit_timeout != 16'd0) & at_least(timer[plane], credit_timeout);
       end
