@@ -39,12 +39,12 @@ module reorder_ctrl (
   input      [6:0]   release_request_source,
 
   // Slot free and credit returns
-  output             release_free_valid,
-  output     [8:0]   release_free_slot,
+  output reg         release_free_valid,
+  output reg [8:0]   release_free_slot,
   output             drop_credit_valid,
   output     [2:0]   drop_credit_plane,
-  output             discard_credit_valid,
-  output     [2:0]   discard_credit_plane,
+  output reg         discard_credit_valid,
+  output reg [2:0]   discard_credit_plane,
 
   // Counters
   output reg [31:0]  rx_duplicate_count,
@@ -736,12 +736,26 @@ module reorder_ctrl (
   // ==========================================================================
   // Slot free and credit returns
   // ==========================================================================
-  assign release_free_valid = undo | discard_free;
-  assign release_free_slot = undo ? final_slot : free_entry[8:0];
+  // Frees and discard credits leave from registers, one edge after the
+  // decision, so that the discard's search never reaches the allocator's
+  // free map or the credit counters. A dropped flit's credit goes at once.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_free_valid <= 1'b0;
+      discard_credit_valid <= 1'b0;
+    end else begin
+      release_free_valid <= undo | discard_free;
+      discard_credit_valid <= discard_free;
+    end
+  end
+
+  always @(posedge clk) begin
+    release_free_slot <= undo ? final_slot : free_entry[8:0];
+    discard_credit_plane <= free_entry[11:9];
+  end
+
   assign drop_credit_valid = final_dropped;
   assign drop_credit_plane = final_plane;
-  assign discard_credit_valid = discard_free;
-  assign discard_credit_plane = free_entry[11:9];
 
   // ==========================================================================
   // Counters
