@@ -35,14 +35,16 @@ module gap_sweeper (
   // --------------------------------------------------------------------------
   // Frame of four cycles
   // --------------------------------------------------------------------------
-  // Phase 0 reads the visited source and phase 1 writes it back. Phases 2
-  // and 3 serve management reads, so no read and write meet on one edge.
+  // Phase 3 reads the context of the next source, phase 0 visits it and
+  // registers the word, and phase 1 writes it back. Phase 2 serves
+  // management reads, so no read and write meet on one edge. The frame
+  // starts in phase 3, so that the first visit has its word.
   reg  [1:0]   phase;
   reg  [6:0]   source;
 
   always @(posedge clk) begin
     if (!rst_n || !init_done) begin
-      phase <= 2'd0;
+      phase <= 2'd3;
       source <= 7'd0;
     end else begin
       phase <= phase + 2'd1;
@@ -51,9 +53,10 @@ module gap_sweeper (
     end
   end
 
+  wire         phase_fetch = init_done & (phase == 2'd3);
   wire         phase_visit = init_done & (phase == 2'd0);
   wire         phase_write = init_done & (phase == 2'd1);
-  wire         phase_read  = init_done & phase[1];
+  wire         phase_read  = init_done & (phase == 2'd2);
 
   assign visit_valid = phase_visit;
   assign visit_source = source;
@@ -82,10 +85,16 @@ module gap_sweeper (
   // Visit
   // --------------------------------------------------------------------------
   wire [63:0]  ram_word;
+  reg  [39:0]  stored_word;
 
-  wire [15:0]  stored_expected = ram_word[15:0];
-  wire [7:0]   stored_visits   = ram_word[23:16];
-  wire [15:0]  stored_releases = ram_word[39:24];
+  always @(posedge clk) begin
+    if (phase_visit)
+      stored_word <= ram_word[39:0];
+  end
+
+  wire [15:0]  stored_expected = stored_word[15:0];
+  wire [7:0]   stored_visits   = stored_word[23:16];
+  wire [15:0]  stored_releases = stored_word[39:24];
   wire [7:0]   setting         = fail_active ? release_fail : release_normal;
 
   wire         stuck           = visit_head_missing & visit_later_present & (visit_expected == stored_expected);
@@ -140,8 +149,8 @@ module gap_sweeper (
   // --------------------------------------------------------------------------
   // Context RAM
   // --------------------------------------------------------------------------
-  wire         read_enable   = phase_visit | (phase_read & request_pending);
-  wire [6:0]   read_address  = phase_visit ? source : request_address;
+  wire         read_enable   = phase_fetch | (phase_read & request_pending);
+  wire [6:0]   read_address  = phase_fetch ? source : request_address;
   wire         write_enable  = init_active | phase_write;
   wire [6:0]   write_address = init_active ? init_address : source;
   wire [63:0]  write_data    = init_active ? 64'd0 : visit_word;
