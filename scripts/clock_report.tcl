@@ -40,9 +40,12 @@ switch $corner {
 
 set platform $flow_home/platforms/asap7
 source $platform/liberty_suppressions.tcl
+# The kit holds a later SIMPLE library at FF beside the one the flow reads,
+# so each group is named by the release that the platform uses.
+set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*]
+  foreach {group release} $releases {
+    set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${release}.*]
     if {[llength $libraries] != 1} {
       fail "found [llength $libraries] Liberty files for $group ${vt}VT $process"
     }
