@@ -3,7 +3,7 @@
 ..  ============================================================================
 
 ==============================
-Runs U1 to U4: mutants
+Runs U1 to U5: mutants
 ==============================
 
 1 Runs
@@ -19,12 +19,12 @@ took about nine and a half minutes.
 
 The caught shares of the two runs are listed below.
 
-==========  =============  =============  ===========
-Run         All modules    Control logic  Bars
-==========  =============  =============  ===========
-U1          21 of 30, 70 % 12 of 20, 60 % 85 %, 70 %
-U2          25 of 30, 83 % 13 of 20, 65 % 85 %, 70 %
-==========  =============  =============  ===========
+==========  ===============  ===============  ===========
+Run         All modules      Control logic    Bars
+==========  ===============  ===============  ===========
+U1          21 of 30, 70 %   12 of 20, 60 %   85 %, 70 %
+U2          25 of 30, 83 %   13 of 20, 65 %   85 %, 70 %
+==========  ===============  ===============  ===========
 
 3 Tests added after U1
 ======================
@@ -136,3 +136,37 @@ and 48 ingress credits per plane hold at most 384 of the 512 slots, which
 fill a bank only through an allocation order that the interface does not
 give. No port-level test for it was written, and the case of a full bank
 was not tried.
+
+6 Run U5
+========
+
+U5 is the mutant check of ``make test`` in CI on commit ``f4785d8``, after
+the receive path was restructured and the plane monitor trimmed. The draw
+comes from each expression's text, so most of its mutants are new. It
+caught 21 of 30 over all modules (bar 26) and 17 of 20 in control logic
+(bar 14), in 777 s at ``-j 6``.
+
+The first attempt could not build its bench. The trimmed plane monitor
+incremented its 16-bit credit timer through a 32-bit function, and Yosys
+wrote the mutated netlist with a constant on the left side of an
+assignment, which Verilator refused. The timer now adds at its own width.
+
+The survivors over all modules are listed below.
+
+=====================================  ======================================
+Survivor                               Test that would catch it
+=====================================  ======================================
+latency statistics forward, plane 2    back-to-back samples on every plane,
+                                       statistics read exactly
+drain age saturation, one source       a source that waits over 256 cycles
+sweeper post-failure flag inverted     normal release time held with a much
+                                       shorter post-failure time set
+allocator bank search (three)          a bank filled to its last free slot
+restart flag taken on every arrival    a first plain flit with a sequence
+                                       number from 1 to 15
+release step beside a drain            directed, per source
+egress plane register loads every      plane held while ``xbar_eg_valid``
+cycle                                  is low
+=====================================  ======================================
+
+The all-modules draw is listed in ``signoff/pending``.

@@ -83,6 +83,15 @@ does not reach are empty.
      -
      -
      - 113,430 cells
+   * - F1
+     - clock tree and global route on the P3 placement
+     - global route (not finished)
+     - 
+     - 
+     - -156 (before repair)
+     - not reported
+     - 
+     - 53.5 % of 87,006 um2
    * - M1
      - protocol models
      - model check
@@ -101,6 +110,15 @@ does not reach are empty.
      -
      -
      - 21 of 30, 12 of 20
+   * - M2
+     - pipeline model of the restructured receive path
+     - model check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19 of 20 configurations as expected
    * - U2
      - mutants on the sharper bench
      - sign-off mutants
@@ -110,6 +128,24 @@ does not reach are empty.
      -
      -
      - 25 of 30, 13 of 20
+   * - U3, U4
+     - mutants on the sharper bench, RTL before the restructure
+     - sign-off mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29 of 30, 20 of 20
+   * - U5
+     - mutants on the restructured RTL (CI, commit f4785d8)
+     - sign-off mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 of 30, 17 of 20
    * - C1
      - own checks on the RTL and the P2 database
      - own scripts
@@ -126,6 +162,7 @@ does not reach are empty.
 * ``synthesis.rst``: runs S1 to S3 and the choice of BANKS.
 * ``placement_p1.rst``: runs P1 and P2, the paths that bind and the congestion.
 * ``placement_p3.rst``: run P3, the paths that bind after the drain loop moved into the scheduler.
-* ``models_m1.rst``: run M1 and the epoch rule it changed.
-* ``mutants_u1.rst``: runs U1 and U2 and the tests they called for.
+* ``models_m1.rst``: run M1 and the epoch rule it changed, and run M2 of the restructured receive pipeline.
+* ``mutants_u1.rst``: runs U1 to U5 and the tests they called for.
 * ``own_checks.rst``: run C1, the project's own checks and their fail-once runs.
+* ``full_f1.rst``: run F1, the clock tree and global route of the first full pass.

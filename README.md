@@ -10,35 +10,40 @@ moving one 512-bit flit each way per cycle (544 Gb/s).
 
 ![Placed rru](runs/layout_place.png)
 
-The picture shows the placement density of the block after detailed placement in run P2 (`runs/`): the
-bank array of sixteen flit macros in four columns, the transmit band at the
-top and the reorder band at the bottom.
+The picture shows the placement density of the block after detailed
+placement in run P3 (`runs/`): the bank array of sixteen flit macros in four
+columns, the transmit band at the top and the reorder band at the bottom.
 
 **Status: not signed off.** The RTL is at full size and passes its
-testbench; the flow reaches placement. Timing after placement misses by
-about 1.15 ns, and routing, sign-off and the RTL freeze are still to come.
+testbench. The flow inserts scan and reaches the clock tree and global
+routing (run F1). Setup after placement misses by 580 ps (run P3), detailed
+routing, the GDS and the full sign-off run have not been reached, and the
+RTL is not frozen.
 
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Bench figures come from `signoff run signoff/rru.toml --only
-lock,design,bench` at the commit that adds this README.
+figures. Bench figures come from `make test` at commit `f4785d8`; the own
+scripts ran on the RTL at that commit and on the databases of runs P3 and
+F1 (commit `37f491c`).
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| Egress throughput | >= 544 Gb/s | 544.0 | bench, run `workload` |
-| Receive throughput | >= 544 Gb/s | 544.0 | bench, run `workload` |
+| Egress throughput | >= 544 Gb/s | 544 | bench, run `workload` |
+| Receive throughput | >= 544 Gb/s | 544 | bench, run `workload` |
 | TX in to egress out | <= 6 cycles | 6 | bench, run `workload` |
 | Same destination, consecutive cycles | <= 1 cycle | 1 | bench, run `same_dest` |
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
-| Receive at 128 single-flit sources | 544 Gb/s | 544.0 | bench, run `single_flit` |
-| Head-slot issue to RX, farthest bank | <= 6 cycles | 5 by design, not yet measured by a script | open |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -1,148 ps after placement | run P2, open |
-| Hold at FF | >= 0 ps | not yet timed | open |
-| SLVT share of cells | <= 35 % | 14.4 % after placement | run P2 (no own script yet) |
-| Static IR drop per rail | <= 2 % | not yet analysed | open |
-| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,643 | run S2, open (sign-off's size bar, 1.5 x 100,000, passes) |
-| Mutants caught (all / control) | 85 % / 70 % | 83 % / 65 % | run U2, open |
+| Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
+| Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -580 ps after placement | run P3, open |
+| Hold at FF | >= 0 ps | -156 ps after the tree, before repair | run F1, open |
+| Port register skew at SS / FF | 5 % of the period or 30 ps | 39.7 / 52.7 ps (east) | run F1, `scripts/clock_report.tcl`, open |
+| SLVT share of cells | <= 35 % | 18.5 % | run F1, `scripts/slvt_share.py` |
+| Static IR drop per rail | <= 2 % | not analysed | open |
+| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 113,430 | run P3, open (sign-off's size bar of 1.5 times passes) |
+| Coverage of lines / branches | 90 % / 90 % | 99.2 % / 98.8 % | `make test` |
+| Mutants caught (all / control) | 85 % / 70 % | 70 % (21 of 30) / 85 % (17 of 20) | `make test`, open |
 
 ## Use
 
@@ -48,14 +53,15 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench and mutant checks |
-| `make ci-flow` | synthesis, floorplan and global placement, then the floorplan check |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutant checks |
+| `make ci-flow` | synthesis, floorplan and global placement, then the supply connectivity and floorplan checks |
 | `make ci-early` | sign-off's early check of constraints and taps on the placed database |
 | `make place` | the flow through detailed placement, with scan flops and chains |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing, and detailed routing with fill |
 | `make final`, `make gds` | the final database with per-corner timing, and the GDS |
 | `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make signoff` | the flow to GDS, then sign-off, the clock report and the project's own checks |
+| `make own-checks` | the project's own checks: four-state reset, head-slot latency, SLVT share, outline, M7 reservation, scan shift |
 | `make model` | the two Murphi models of receive ordering (outside CI) |
 | `.ci/run` | what CI runs on every landing |
 
@@ -82,15 +88,25 @@ inputs changes.
 Sign-off items that fail with a known cause are listed in `signoff/pending`
 with their figures. Beyond them, the following are open:
 
-- Setup timing after placement (-1,148 ps in run P2) in the one-cycle drain
-  loop of `drain_sched` and `reorder_ctrl`, and a trial global route that
-  overflows over the bank array.
+- Setup after placement misses by 580 ps (run P3): the arrival check's
+  write of E to all 128 sources, the drain loop inside `drain_sched`
+  (-108 ps), and the discard's free into the allocator. The last of these
+  is registered since P3, and the context RAM's read data too; no
+  placement has measured them yet.
+- Hold repair after the tree faced 25,007 endpoints, nearly all scan
+  inputs, because the chains are stitched by location across branches of
+  different latency. Chains are to follow the tree's leaves.
+- Detailed routing, the final database, the GDS and the full sign-off run
+  in both modes; with them IR drop, DRC, LVS and the own scan shift and M7
+  checks, which need the final database.
 - The cell count, above the 100,000 ceiling of the limits and about twice
-  the plan, mostly in `reorder_ctrl`.
-- Scan insertion, clock tree, routing, GDS, the full sign-off run, the
-  project's own scripts for the scan shift, the four-state reset check, the
-  SLVT share and the head-slot latency, and the RTL freeze.
-- The CI flow stops after global placement; it checks constraints, taps
-  and the floorplan there, but not yet the power grid's connectivity.
+  the plan, mostly in `reorder_ctrl` (45,822).
+- The RTL freeze, and with it the outline. At 50 % utilisation after scan
+  and the tree, without hold repair, the core would be 249.048 x 373.680 um
+  (93,064 um2) and the die 253.368 x 380.160 um (run F1,
+  `scripts/outline.py`).
+- The pipeline model's configuration `pipeline` misses on a rule that the
+  interface document has since relaxed (run M2); the model has not yet
+  taken the new wording.
 
 The design is flat, so there is no flat-timing script across a hierarchy.
