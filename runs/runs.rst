@@ -85,12 +85,12 @@ does not reach are empty.
      - 113,430 cells
    * - F1
      - clock tree and global route on the P3 placement
-     - global route (not finished)
-     - 
-     - 
+     - global route (stopped at pass 8)
+     -
+     -
      - -156 (before repair)
-     - not reported
-     - 
+     - 42,686 at pass 5
+     -
      - 53.5 % of 87,006 um2
    * - M1
      - protocol models
@@ -113,11 +113,11 @@ does not reach are empty.
    * - M2
      - pipeline model of the restructured receive path
      - model check
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 19 of 20 configurations as expected
    * - U2
      - mutants on the sharper bench
@@ -131,20 +131,20 @@ does not reach are empty.
    * - U3, U4
      - mutants on the sharper bench, RTL before the restructure
      - sign-off mutants
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 29 of 30, 20 of 20
    * - U5
      - mutants on the restructured RTL (CI, commit f4785d8)
      - sign-off mutants
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 21 of 30, 17 of 20
    * - C1
      - own checks on the RTL and the P2 database
