@@ -14,7 +14,11 @@ requirements and the plan. The first review
 worked ordinary operation, error and mode changes, and budgets (rows R1 to
 R12). The second review worked further cases through the restart, credit and
 management rules (rows S1 to S6). Every row below held for the plan as it
-then stood.
+then stood. The receive pipeline was restructured later for timing (two
+stages of arrival check, the drain applied a cycle after the pick, ready
+flops in the scheduler). That change was reviewed once more, by a reviewer
+who had only the requirements, the specification and the interface, and
+checked in the pipeline model (rows V1 and V2).
 
 2 Findings
 ==========
@@ -172,3 +176,24 @@ models.
      - ``mac_tx_ready`` stays low until the ENDPOINT register has been
        written.
      - run ``reset``
+   * - V1
+     - A sweeper's release request for source s meets, in the same cycle,
+       an arrival that opens a new epoch of s. The release carries over
+       into the new epoch, steps E past new flits still in flight, and
+       they are dropped as stale.
+     - serious
+     - A release that starts on the edge of an arrival that moves E is
+       cancelled, in the stored state and in the judge's bypass. A request
+       whose new epoch is judged one or two cycles before it still starts,
+       because the request does not carry the state it was based on. That
+       part is open.
+     - a unit trace of ``reorder_ctrl`` (flits 0 to 2 of the new epoch
+       dropped before the fix, delivered after); no testbench run yet
+   * - V2
+     - After a release step moves E onto a flit that is already present,
+       the head's ready flop rises one cycle late, because its candidate
+       was taken before the step.
+     - minor
+     - No flit is lost or reordered. The interface document states the
+       one-cycle lag.
+     - pipeline model, run M2

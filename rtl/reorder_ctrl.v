@@ -142,7 +142,7 @@ module reorder_ctrl (
         end else begin
           if (arrive)
             synced <= 1'b1;
-          releasing <= release_start[entry] | ((skip_here | skip_later) & ~changed);
+          releasing <= (release_start[entry] | skip_here | skip_later) & ~changed;
         end
       end
 
@@ -243,7 +243,6 @@ module reorder_ctrl (
   reg  [15:0]  read_present;
   reg  [14:0]  read_epoch;
   reg          read_synced;
-  reg          read_start_only;
   reg          read_releasing;
 
   always @(posedge clk) begin
@@ -268,7 +267,6 @@ module reorder_ctrl (
     read_present <= read_step ? (current_present >> 1) : current_present;
     read_epoch <= current_epoch;
     read_synced <= current_synced;
-    read_start_only <= read_start;
     read_releasing <= read_start | read_skip | read_skip_later;
   end
 
@@ -290,7 +288,9 @@ module reorder_ctrl (
   wire [15:0]  base_present   = bypass ? final_new_present : read_present;
   assign base_epoch = bypass ? final_new_epoch : read_epoch;
   wire         base_synced    = bypass | read_synced;
-  wire         base_releasing = (bypass & final_changed) ? read_start_only : read_releasing;
+  // A release that starts on the edge of an arrival that moves E belongs to
+  // the old window, which that arrival has already replaced
+  wire         base_releasing = ~(bypass & final_changed) & read_releasing;
 
   // --------------------------------------------------------------------------
   // Drain and release step of the judge cycle
