@@ -119,7 +119,9 @@ high; ``xbar_eg_plane`` names its plane. Each plane p has an egress credit
 count. The block sends on p only while it holds a credit of p, and each edge
 at which ``die_credit[p]`` is high returns one credit of p. The pool per plane
 is EG_CREDITS (64 after reset). The core returns a credit when it forwards the
-flit into the spine.
+flit into the spine. While ``xbar_eg_valid`` is low, ``xbar_eg_plane`` and
+``xbar_eg_data`` hold the values of the last flit, and ``xbar_eg_plane`` is 0
+from reset until the first flit after it.
 
 2.5 Ingress, east edge
 ----------------------

@@ -264,6 +264,11 @@ module rru_tb;
   int        mgmt_plane;
   bit [14:0] mgmt_epoch;
 
+  // egress port hold between flits
+  bit         egress_held;
+  int         egress_last_plane;
+  bit [511:0] egress_last_data;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -805,6 +810,7 @@ module rru_tb;
     tx_drop_expected    = 0;
     mgmt_drop_expected  = 0;
     mgmt_busy           = 1'b0;
+    egress_held         = 1'b0;
     for (int p = 0; p < PLANES; p++) begin
       foreach (fabric[p][i]) if (fabric[p][i].id >= 0) mark(fabric[p][i].id, F_CANCELLED);
       fabric[p].delete();
@@ -906,6 +912,16 @@ module rru_tb;
     end
     if (eg_valid) egress_count = egress_count + 1;
     if (rx_valid) delivered_count = delivered_count + 1;
+    if (phase >= 2 && eg_valid) begin
+      egress_held       = 1'b1;
+      egress_last_plane = eg_plane;
+      egress_last_data  = eg_data;
+    end else if (phase >= 2 && egress_held) begin
+      if (eg_plane != egress_last_plane) fail($sformatf("xbar_eg_plane changed to %0d while xbar_eg_valid was low", eg_plane));
+      if (eg_data != egress_last_data) fail("xbar_eg_data changed while xbar_eg_valid was low");
+    end else if (phase >= 1 && eg_plane != 0) begin
+      fail($sformatf("xbar_eg_plane is %0d between reset and the first flit", eg_plane));
+    end
     if (phase >= 2 && eg_valid) begin
       on_egress(eg_plane, eg_data);
       if (now >= window_from && now < window_to) window_egress = window_egress + 1;
@@ -1545,6 +1561,15 @@ module rru_tb;
     until_edge(window_to + 1);
     tx_latency_on = 1'b0;
     wrap_up(8'h00, 0);
+
+    // back-to-back arrivals on each plane
+    for (int p = 0; p < PLANES; p++) begin
+      int burst [$];
+      source_midstream(100 + p, 16'(500 * p));
+      for (int i = 0; i < 4; i++) burst.push_back(send_next(100 + p, p, 3));
+      foreach (burst[i]) wait_delivered(burst[i], 200);
+    end
+
     for (int p = 0; p < PLANES; p++) begin
       bit [63:0] sum;
       bit [63:0] count;
@@ -2099,6 +2124,14 @@ module rru_tb;
     for (int i = 1; i < ids.size(); i++) begin
       if (sent[ids[i]].t_rx <= sent[ids[i - 1]].t_rx) fail("flits of an epoch opened without restart delivered out of order");
     end
+
+    // A peer past its wrap whose first flit here is plain and numbered below
+    // 16 opens its window at that number and is delivered without a release
+    w = 95;
+    source_midstream(w, 16'd3);
+    ids.delete();
+    for (int i = 0; i < 3; i++) ids.push_back(send_next(w, 5, 3));
+    foreach (ids[i]) wait_delivered(ids[i], 100);
     cycles(200);
     wrap_up(8'h00, 0);
   endtask
