@@ -458,7 +458,9 @@ def follow(net, seen):
 
 
 def check_scan(block):
+    # The SRAM macros are sequential in their LEF, but they are not flops
     flops = [i for i in block.getInsts() if i.getMaster().isSequential()
+             and not i.getMaster().isBlock()
              and not i.getMaster().getName().startswith(("ICG", "DHL", "DLL"))]
     scan = [i for i in flops if i.getMaster().getName().startswith("SDF")]
     if not scan:
