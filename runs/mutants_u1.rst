@@ -3,7 +3,7 @@
 ..  ============================================================================
 
 ==============================
-Runs U1 to U5: mutants
+Runs U1 to U6: mutants
 ==============================
 
 1 Runs
@@ -169,4 +169,17 @@ egress plane register loads every      plane held while ``xbar_eg_valid``
 cycle                                  is low
 =====================================  ======================================
 
-The all-modules draw is listed in ``signoff/pending``.
+7 Run U6
+========
+
+U6 is the mutant check of ``make test`` on commit ``edd2899``, with bench
+checks for three survivors of U5: the egress plane and data held while
+``xbar_eg_valid`` is low and the plane at 0 from reset (a sentence the
+interface document now states), a plain first flit numbered below 16 for
+a source that is not synchronised, and four back-to-back flits on every
+plane before the latency statistics are read. Each new check was first seen
+to fail on a hand copy of its mutant. U6 caught 24 of 30 over all modules
+and 17 of 20 in control logic, in 534 s at ``-j 6``. The survivors left are
+the drain age saturation, the sweeper's post-failure flag, three in the
+allocator's bank search and the release step beside a drain, which are
+listed in ``signoff/pending``.

@@ -87,3 +87,28 @@ The pick is to be written as parallel searches per class, the discard's
 free and credit registered, the arrival's write moved to a registered write
 bus, and the context RAM's read data registered before the write. These
 are RTL changes from this run's report.
+
+5 Run P4
+========
+
+P4 is the global placement of CI on commit ``0286cb3`` (RTL of
+``f4785d8``: pick with per-class group search, discard free and credit
+registered, context read data registered, plane timer at its own width,
+and the narrowed port-path search). Its figures are listed below against
+P3 at the same stage.
+
+==============================  ==============  ==============
+Figure                          P3              P4
+==============================  ==============  ==============
+cells after synthesis           113,430         110,256
+registers kept off clock gates  2,886           1,469
+setup WNS, global placement     -623 ps         -494 ps
+setup TNS, global placement     -2,570 ns       -5,134 ns
+==============================  ==============  ==============
+
+The allocator and context RAM paths no longer lead. The worst endpoints are
+now the E and release flops of the sources, written from the arrival
+check's judge (-494 ps). TNS at this stage also counts the scan enable
+pins, which the flow times at the functional period, and more of them are
+behind clock gates since the port-path search was narrowed. Detailed
+placement of P4 was not run.

@@ -83,6 +83,15 @@ does not reach are empty.
      -
      -
      - 113,430 cells
+   * - P4
+     - CI global placement of the RTL of f4785d8
+     - global placement
+     - -494
+     - -5,134
+     -
+     -
+     -
+     - 110,256 cells
    * - F1
      - clock tree and global route on the P3 placement
      - global route (stopped at pass 8)
@@ -146,6 +155,15 @@ does not reach are empty.
      -
      -
      - 21 of 30, 17 of 20
+   * - U6
+     - mutants with the egress hold, plain first flit and latency checks (commit edd2899)
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30, 17 of 20
    * - C1
      - own checks on the RTL and the P2 database
      - own scripts
@@ -161,8 +179,8 @@ does not reach are empty.
 
 * ``synthesis.rst``: runs S1 to S3 and the choice of BANKS.
 * ``placement_p1.rst``: runs P1 and P2, the paths that bind and the congestion.
-* ``placement_p3.rst``: run P3, the paths that bind after the drain loop moved into the scheduler.
+* ``placement_p3.rst``: runs P3 and P4, the paths that bind after the drain loop moved into the scheduler.
 * ``models_m1.rst``: run M1 and the epoch rule it changed, and run M2 of the restructured receive pipeline.
-* ``mutants_u1.rst``: runs U1 to U5 and the tests they called for.
+* ``mutants_u1.rst``: runs U1 to U6 and the tests they called for.
 * ``own_checks.rst``: run C1, the project's own checks and their fail-once runs.
 * ``full_f1.rst``: run F1, the clock tree and global route of the first full pass.

@@ -23,9 +23,9 @@ RTL is not frozen.
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Bench figures come from `make test` at commit `f4785d8`; the own
-scripts ran on the RTL at that commit and on the databases of runs P3 and
-F1 (commit `37f491c`).
+figures. Bench, coverage and mutant figures come from `make test` at
+commit `edd2899`. The own scripts ran on the RTL at commit `f4785d8` and on
+the databases of runs P3 and F1 (RTL of commit `37f491c`).
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -36,14 +36,14 @@ F1 (commit `37f491c`).
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -580 ps after placement | run P3, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -580 ps after detailed placement (P3), -494 ps after global placement (P4) | runs P3 and P4, open |
 | Hold at FF | >= 0 ps | -156 ps after the tree, before repair | run F1, open |
 | Port register skew at SS / FF | 5 % of the period or 30 ps | 39.7 / 52.7 ps (east) | run F1, `scripts/clock_report.tcl`, open |
 | SLVT share of cells | <= 35 % | 18.5 % | run F1, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | not analysed | open |
-| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 113,430 | run P3, open (sign-off's size bar of 1.5 times passes) |
+| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 110,256 | run P4, open (sign-off's size bar of 1.5 times passes) |
 | Coverage of lines / branches | 90 % / 90 % | 99.2 % / 98.8 % | `make test` |
-| Mutants caught (all / control) | 85 % / 70 % | 70 % (21 of 30) / 85 % (17 of 20) | `make test`, open |
+| Mutants caught (all / control) | 85 % / 70 % | 80 % (24 of 30) / 85 % (17 of 20) | `make test`, open |
 
 ## Use
 
@@ -88,25 +88,33 @@ inputs changes.
 Sign-off items that fail with a known cause are listed in `signoff/pending`
 with their figures. Beyond them, the following are open:
 
-- Setup after placement misses by 580 ps (run P3): the arrival check's
-  write of E to all 128 sources, the drain loop inside `drain_sched`
-  (-108 ps), and the discard's free into the allocator. The last of these
-  is registered since P3, and the context RAM's read data too; no
-  placement has measured them yet.
+- Setup after placement misses by 580 ps (run P3, detailed placement) and
+  494 ps (run P4, global placement of the later RTL). The arrival check's
+  write of E to all 128 sources leads, then the drain loop inside
+  `drain_sched` (-108 ps in P3).
 - Hold repair after the tree faced 25,007 endpoints, nearly all scan
   inputs, because the chains are stitched by location across branches of
   different latency. Chains are to follow the tree's leaves.
 - Detailed routing, the final database, the GDS and the full sign-off run
-  in both modes; with them IR drop, DRC, LVS and the own scan shift and M7
-  checks, which need the final database.
+  in both modes. With them go IR drop, DRC, LVS and the own scan shift and
+  M7 checks, which need the final database. Global routing of F1 still
+  overflowed by at least 42,686 tracks at its fifth pass, over the middle
+  of the bank array and the slot map RAMs.
 - The cell count, above the 100,000 ceiling of the limits and about twice
-  the plan, mostly in `reorder_ctrl` (45,822).
+  the plan, mostly in `reorder_ctrl` (45,565 in run P4).
 - The RTL freeze, and with it the outline. At 50 % utilisation after scan
   and the tree, without hold repair, the core would be 249.048 x 373.680 um
   (93,064 um2) and the die 253.368 x 380.160 um (run F1,
   `scripts/outline.py`).
 - The pipeline model's configuration `pipeline` misses on a rule that the
-  interface document has since relaxed (run M2); the model has not yet
+  interface document has since relaxed (run M2). The model has not yet
   taken the new wording.
+- The testbench has no directed run yet for the meetings that the
+  restructured receive path settles: q = E + 16 judged in the cycle of its
+  head's pick, a copy of the head being picked, a new epoch judged in the
+  cycle of the old head's pick, a release step that waits for a drain, and
+  the release request against a new epoch of review row V1. A version of
+  these sweeps was written, but its bench took over 20 minutes to compile
+  and was not taken.
 
 The design is flat, so there is no flat-timing script across a hierarchy.
