@@ -16,9 +16,9 @@ columns, the transmit band at the top and the reorder band at the bottom.
 
 **Status: not signed off.** The RTL is at full size and passes its
 testbench. The flow inserts scan and reaches the clock tree and global
-routing (run F1). Setup after placement misses by 580 ps (run P3), detailed
-routing, the GDS and the full sign-off run have not been reached, and the
-RTL is not frozen.
+routing (run F1). Setup after placement misses by about 500 ps (runs P3
+and P4). Detailed routing, the GDS and the full sign-off run have not been
+reached, and the RTL is not frozen.
 
 ## Targets
 
@@ -106,6 +106,10 @@ with their figures. Beyond them, the following are open:
   and the tree, without hold repair, the core would be 249.048 x 373.680 um
   (93,064 um2) and the die 253.368 x 380.160 um (run F1,
   `scripts/outline.py`).
+- Review row V1 is fixed only for a release request that meets the new
+  epoch's arrival in one cycle. A request whose new epoch was judged one or
+  two cycles before it still starts, because the request does not carry
+  the state it was based on.
 - The pipeline model's configuration `pipeline` misses on a rule that the
   interface document has since relaxed (run M2). The model has not yet
   taken the new wording.
