@@ -58,20 +58,15 @@ export CLOCK_GATE_CELL          = ICGx2_ASAP7_75t_R
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the first synthesis of the complete RTL (130,681 cells) at
-# 50 % utilisation, with cells, taps and macros counted over the core:
-#
-#   standard cells  16,090 um2   synthesis stat, macros taken out
-#   tap cells          350 um2   estimate, one tap every 25 um of row
-#   macros          27,024 um2   16 x 1,556.1 + 2 x 361.2 + 5 x 280.9 (LEF)
-#   sum             43,464 um2   core = sum / 0.50 = 86,929 um2
-#
-# A core 1.5 times as tall as wide is then 240.7 x 361.1 um. Width in steps
-# of 10 sites (0.54 um) and height in steps of 3 rows (0.81 um) keep the
-# ratio exact, and 446 steps give 240.84 x 361.26 um. The die adds 2.16 um
-# west and east and 3.24 um north and south for the pins.
-export DIE_AREA                 = 0 0 245.16 367.74
-export CORE_AREA                = 2.16 3.24 243.00 364.50
+# Outline at 50 % utilisation, with cells, taps and macros counted over the
+# core, from the database after the clock tree of run F1 (130,049 cells
+# beside the taps, 53.5 % on the trial core of 240.84 x 361.26 um). A core
+# 1.5 times as tall as wide is then 249.048 x 373.680 um, a whole number of
+# sites and rows. The die adds 2.16 um west and east and 3.24 um north and
+# south for the pins. Hold repair and the RTL changes after this pass move
+# the figure, and it is taken again at RTL freeze.
+export DIE_AREA                 = 0 0 253.368 380.16
+export CORE_AREA                = 2.16 3.24 251.208 376.92
 
 export FOOTPRINT_TCL            = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macros.tcl
@@ -99,8 +94,10 @@ export REMOVE_ABC_BUFFERS       = 1
 # The reorder state and its read multiplexers form a dense, highly
 # connected cluster. Routability-driven placement diverged on it (HPWL grew
 # twentyfold while its inflation reverted), so cells are spread by a lower
-# density instead and congestion is judged by global routing.
-export PLACE_DENSITY            = 0.50
+# density instead and congestion is judged by global routing. In run F1 the
+# reorder cluster between the slot map RAMs overflowed at a density of 0.50,
+# with the cells over the free core at about 30 %, so the target is 0.42.
+export PLACE_DENSITY            = 0.42
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 0
 
@@ -138,7 +135,16 @@ export SKIP_LAST_GASP           = 1
 
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The first full pass must reach the GDS however dirty, so global routing
+# hands what overflow it cannot remove to the detailed router, and that
+# router stops after 24 iterations with what violations remain. Each
+# antenna round after it is another detailed route, so there are two.
+export GLOBAL_ROUTE_ARGS        = -congestion_iterations 30 \
+                                  -congestion_report_iter_step 5 \
+                                  -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 24
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ----------------------------------------------------------------------------
 # Final

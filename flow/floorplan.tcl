@@ -60,12 +60,19 @@ proc place_group {names layer edge from to} {
   }
 }
 
-# The flit buses take the long edges: transmit in the upper part next to the
-# north band, receive in the lower part beside the bank array.
-set upper_from [expr {0.58 * $die_h}]
-set upper_to   [expr {0.99 * $die_h}]
-set lower_from [expr {0.01 * $die_h}]
-set lower_to   [expr {0.56 * $die_h}]
+# The flit buses take the long edges. Receive pins face the bank array,
+# from its south row to its north row, so that the write words and read
+# words cross the array spread over its whole height. Transmit pins take the
+# north band above the array. The array's place follows macros.tcl.
+set core_y0     [to_um [[$block getCoreArea] yMin]]
+set flit_master [[ord::get_db] findMaster fakeram7_64x256]
+set array_from  [expr {$core_y0 + $::array_south_band}]
+set array_to    [expr {$array_from + 4 * [to_um [$flit_master getHeight]]}]
+
+set lower_from $array_from
+set lower_to   $array_to
+set upper_from [expr {$array_to + 2.0}]
+set upper_to   [expr {$die_h - 2.0}]
 
 # West edge, port MAC
 place_group [group_pins {mac_rx_data* mac_rx_valid mac_rx_ready}] M6 west \

@@ -25,7 +25,6 @@ set pin_pitch 0.048
 # in B or D, banks 0 to 3 on channel 1 and banks 4 to 7 on channel 2.
 set west_strip  20.0
 set east_strip  20.0
-set south_band  95.0
 
 set flit_master [[ord::get_db] findMaster fakeram7_64x256]
 set bank_w [to_um [$flit_master getWidth]]
@@ -36,7 +35,7 @@ set column_x(A) [expr {$core_x0 + $west_strip}]
 set column_x(B) [expr {$column_x(A) + $bank_w + $channel}]
 set column_x(C) [expr {$column_x(B) + $bank_w}]
 set column_x(D) [expr {$column_x(C) + $bank_w + $channel}]
-set array_y     [snap [expr {$core_y0 + $south_band}] $pin_pitch]
+set array_y     [snap [expr {$core_y0 + $::array_south_band}] $pin_pitch]
 
 foreach bank {0 1 2 3 4 5 6 7} {
   set row [expr {$bank % 4}]
