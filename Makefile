@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture \
-        cts grt route final gds clock-report signoff clean test ci-early \
+        cts grt route final gds handoff clock-report signoff clean test ci-early \
         model
 
 all: place
@@ -159,6 +159,29 @@ GDS_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Final \
 
 gds: final
 	$(call stage,gds,$(GDS_INPUTS),do-gds,$(RESULTS)/6_final.gds)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, a timing model for each corner (one session each), netlist,
+# SPEF, constraints by mode and the pin order, in one folder.
+HANDOFF := $(WORK)/handoff
+
+handoff: gds
+	@mkdir -p $(HANDOFF)
+	@status=0; for corner in slow fast; do \
+	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) RRU_SDC=$(CURDIR)/constraints/rru.sdc \
+	  FLOW_HOME=$(FLOW_HOME) openroad -threads $(NUM_CORES) -no_init -exit flow/handoff.tcl \
+	    > $(HANDOFF)/handoff_$$corner.log 2>&1 || status=1; \
+	  grep '^handoff:' $(HANDOFF)/handoff_$$corner.log || \
+	    { echo "handoff: no verdict at $$corner, see $(HANDOFF)/handoff_$$corner.log"; status=1; }; \
+	done; exit $$status
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/rru.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/rru.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/rru.spef
+	cp constraints/rru.sdc constraints/rru_shift.sdc $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # Clock report
