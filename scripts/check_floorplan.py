@@ -438,22 +438,26 @@ def check_reservation(block, die):
 
 def follow(net, seen):
     # The scan flop or port that a chain net reaches, passing through buffers
-    # and inverters that scan insertion or hold repair may have added.
+    # and inverters that scan insertion or repair may have added. A chain net
+    # is also a functional net, so every one-input cell on it is tried.
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("SDF") \
+                and iterm.getMTerm().getName() == "SI":
+            return iterm.getInst()
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+            return bterm
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        name = inst.getMaster().getName()
-        if name.startswith("SDF") and iterm.getMTerm().getName() == "SI":
-            return inst
         outputs = [t for t in inst.getITerms() if t.isOutputSignal()]
         inputs = [t for t in inst.getITerms() if t.isInputSignal()]
         if len(inputs) == 1 and len(outputs) == 1 and inst.getId() not in seen:
             seen.add(inst.getId())
-            return follow(outputs[0].getNet(), seen) if outputs[0].getNet() else None
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "OUTPUT":
-            return bterm
+            found = follow(outputs[0].getNet(), seen) if outputs[0].getNet() else None
+            if found is not None:
+                return found
     return None
 
 
