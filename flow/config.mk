@@ -120,7 +120,14 @@ export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
 # hook after the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN        = 20
+
+# Hold repair after the tree stalled in run F2. It began at 21,503 failing
+# endpoints, and after 7,000 passes and 10,600 buffers hold TNS stood at
+# -28.3 ns with WNS unchanged at -75 ps. The east port branch is clocked
+# about 90 ps after the mean arrival at FF, beyond what buffers on 520
+# port inputs repair in useful time. Hold repair therefore waits for the
+# tree to be reworked, and this pass goes on to routing without it.
+export HOLD_SLACK_MARGIN        = -2000
 
 # The placed design misses setup by more than half a period on paths that
 # need RTL changes, and setup repair after the tree gained 80 ps of WNS in
