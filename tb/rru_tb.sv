@@ -2535,6 +2535,27 @@ module rru_tb;
     wait_pass_done(now + 1500);
     same_cycle_meetings();
 
+    // A second failure, of plane 6, on an edge of the other parity than the
+    // first, so that the post-failure setting is tried from both parities of
+    // the sweeper's four-cycle frame
+    wait_rx_idle(1000);
+    e               = source_next[12];
+    id              = inject(12, e + 16'd1, restart_bit(12, e + 16'd1), source_epoch[12], 1, 3);
+    source_next[12] = e + 16'd2;
+    cycles(8);
+    if (now % 2 != down % 2) cycles(1);
+    link_down[6] = 1'b1;
+    cycles(1);
+    if (link_down_edge[6] % 2 == down % 2) fail("bench: both link-downs on edges of one parity");
+    while (sent[id].state != F_DELIVERED && now < link_down_edge[6] + SWEEP + 64) @(tick);
+    if (sent[id].state != F_DELIVERED) begin
+      fail("gap of source 12 not released within the sweep after the second plane failure");
+    end else begin
+      info($sformatf("release of source 12 %0d cycles after the second failure, %0d edges after the first",
+                     sent[id].t_rx - link_down_edge[6], link_down_edge[6] - down));
+    end
+    wait_pass_done(now + 1500);
+
     for (int s = 40; s < 49; s++) begin
       source_left[s] = 20;
       source_on[s]   = 1'b1;
@@ -2545,7 +2566,7 @@ module rru_tb;
     end
     sources_on = 1'b1;
     cycles(200);
-    wrap_up(8'h80, 1);
+    wrap_up(8'hC0, 2);
     for (int i = 0; i < 9; i++) begin
       bit [63:0] v;
       read_reg(reg_context(40 + i), v);
