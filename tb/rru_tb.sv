@@ -2214,10 +2214,12 @@ module rru_tb;
     end
     // Age classes near saturation. While the MAC stalls, five flits of
     // source f fill the output buffer and block the drain. Sixteen heads
-    // then wait over 128 cycles and sixteen more about 96 cycles, so the
+    // then wait about 290 cycles and sixteen more 80 to 95 cycles, so the
     // first group is a class above the second and leaves first, whatever
     // the round-robin pointer. The second group follows f in the pointer's
     // order, so a source that reached the top class early would leave first.
+    // The first wait is past 256 cycles, where an age that did not saturate
+    // at 128 would have wrapped to a low class.
     for (int s = 0; s < 56; s++) source_on[s] = 1'b0;
     wait_rx_idle(1000);
     for (int g = 0; g < 8; g++) begin
@@ -2231,7 +2233,7 @@ module rru_tb;
       f     = (16 * g + 127) % ENDPOINTS;
       start = now + 4;
       stall_from = start;
-      stall_to   = start + 260;
+      stall_to   = start + 330;
       for (int i = 0; i < 16; i++) begin
         young_group.push_back(16 * g + i);
         old_group.push_back((16 * g + i + 64) % ENDPOINTS);
@@ -2246,7 +2248,7 @@ module rru_tb;
       foreach (young_group[i]) begin
         is_young[young_group[i]] = 1'b1;
         ids.push_back(inject_at(young_group[i], source_next[young_group[i]], restart_bit(young_group[i], source_next[young_group[i]]),
-                                source_epoch[young_group[i]], 2, start + 160));
+                                source_epoch[young_group[i]], 2, start + 236));
         source_next[young_group[i]] = source_next[young_group[i]] + 16'd1;
       end
       order_source.delete();
@@ -2266,7 +2268,7 @@ module rru_tb;
           if (i >= 5 && i < 21 && !is_old.exists(order_source[i])) wrong = 1'b1;
           if (i >= 21 && !is_young.exists(order_source[i])) wrong = 1'b1;
         end
-        if (wrong) fail($sformatf("heads that waited over 128 cycles did not leave before those that waited about 96 (order%s)", order));
+        if (wrong) fail($sformatf("heads that waited about 290 cycles did not leave before those that waited 80 to 95 (order%s)", order));
       end
     end
     wrap_up(8'h00, 0);
