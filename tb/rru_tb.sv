@@ -2324,11 +2324,54 @@ module rru_tb;
   // ==========================================================================
   // Run 9: incast with late heads
   // ==========================================================================
+  // Five of the eight banks are filled to their last slot while the drain is
+  // idle. Flits are sent one per cycle, five held behind missing heads and
+  // then three duplicates, which take a slot and give it back. With the
+  // allocator's rotation from bank 0 after reset, the held flits land in
+  // banks 0 to 4 and the duplicates in 5 to 7. Eight more held flits then
+  // meet five full banks. The interface does not give the allocation order,
+  // so with another order other banks fill, and every flit is still checked
+  // when it reaches the MAC.
+  task automatic bank_fill();
+    localparam int HOLDERS = 41;
+    int     held  [$];
+    int     heads [$];
+    int     count;
+    longint start;
+
+    start = now + 8;
+    for (int k = 0; k < 520; k++) begin
+      bit copy;
+      int h;
+      int id;
+      copy = k < 512 && k % 8 >= 4 && k % 8 < 7;
+      h    = copy ? held.size() - 1 : held.size();
+      id   = inject_at(h % HOLDERS, 16'(1 + h / HOLDERS), 1'b1, source_epoch[h % HOLDERS], (k + k / 8) % PLANES, start + k);
+      if (!copy) held.push_back(id);
+    end
+    until_edge(start + 540);
+    count = 0;
+    foreach (held[i]) begin
+      if (sent[held[i]].t_xbar == NEVER) count = count + 1;
+    end
+    if (count > 0) fail($sformatf("bench: %0d flits of the bank fill not sent in time", count));
+
+    // heads, then every source drains
+    for (int s = 0; s < HOLDERS; s++) begin
+      heads.push_back(inject(s, 16'd0, 1'b1, source_epoch[s], s % PLANES, 3));
+      source_next[s] = 16'((held.size() - 1 - s) / HOLDERS + 2);
+    end
+    foreach (heads[i]) wait_delivered(heads[i], 600);
+    foreach (held[i]) wait_delivered(held[i], 600);
+    wait_rx_idle(500);
+  endtask
+
   task automatic run_incast();
     int ids   [$];
     int heads [$];
     watchdog = 16000;
     bring_up();
+    bank_fill();
 
     // age order: every source in a pair, then in a triple, each group kept
     // ready with eight flits per source
