@@ -261,6 +261,13 @@ package rru_ref;
     int discarded_ids [$];
     int late_ids      [$];
 
+    // An at-once release that finds the head present may meet the drain of
+    // the present heads and go on past them. For a short time after the
+    // judge, a skip from the first missing position is taken as that
+    // release.
+    bit [15:0] open_from  [ENDPOINTS];
+    longint    open_until [ENDPOINTS];
+
     function new();
       release_setting = 1;
       clear();
@@ -276,6 +283,8 @@ package rru_ref;
         moved[s]            = 0;
         sweeper_releases[s] = 0;
         instant_releases[s] = 0;
+        open_from[s]        = '0;
+        open_until[s]       = -1;
       end
       held.delete();
       maybe.delete();
@@ -383,6 +392,13 @@ package rru_ref;
         window      = window + 1;
         releases    = releases + 1;
         instant_releases[s] = instant_releases[s] + 1;
+        if (first_held(s) == 0) begin
+          int run;
+          run = 0;
+          while (run < WINDOW && held.exists(key(s, expected[s] + 16'(run)))) run = run + 1;
+          open_from[s]  = expected[s] + 16'(run);
+          open_until[s] = now + 24;
+        end
         lost        = lost + first_held(s);
         expected[s] = expected[s] + 16'(first_held(s));
         moved[s]    = now;
@@ -433,14 +449,19 @@ package rru_ref;
             stale         = stale + 1;
           end
         end
-        if (!release_possible(s, now)) begin
-          return $sformatf("source %0d skipped from %0d to %0d with no release due (E unmoved %0d cycles)",
-                           s, expected[s], q, now - moved[s]);
+        if (now <= open_until[s] && expected[s] == open_from[s]) begin
+          lost = lost + int'(skip);
+        end else begin
+          if (!release_possible(s, now)) begin
+            return $sformatf("source %0d skipped from %0d to %0d with no release due (E unmoved %0d cycles)",
+                             s, expected[s], q, now - moved[s]);
+          end
+          lost                = lost + int'(skip);
+          releases            = releases + 1;
+          sweeper_releases[s] = sweeper_releases[s] + 1;
         end
-        lost                = lost + int'(skip);
-        releases            = releases + 1;
-        sweeper_releases[s] = sweeper_releases[s] + 1;
       end
+      if ((q - open_from[s]) < 16'h8000) open_until[s] = -1;
       if (is_sure) begin
         held.delete(key(s, q));
         surely_held[s] = surely_held[s] - 1;

@@ -2316,9 +2316,59 @@ module rru_tb;
       end
       foreach (ids[i]) wait_delivered(ids[i], 3 * SWEEP);
     end
+
+    // release counts of the contexts while no source has had an at-once
+    // release, then the release beside a drain
+    check_contexts();
+    release_beside_drain();
     wrap_up(8'h00, 0);
     window_report();
     $display("FIGURE rx_single_gbps %s", gbps(window_rx, window_to - window_from));
+  endtask
+
+  // Release beside a drain, for every source. Source s holds e + 2, its
+  // head e arrives, and a flit far ahead of the window follows on the next
+  // edge, so that the release at once meets the drain of e. Which of the
+  // two the block applies first is not given by the interface, so e + 2 may
+  // follow e at once with e + 1 lost, or wait for e + 1. The outcome of a
+  // meeting is fixed, so every source must give the one that source 0
+  // gives. The sweeper is off, so nothing else moves E.
+  task automatic release_beside_drain();
+    int     tails  [ENDPOINTS];
+    int     heads  [ENDPOINTS];
+    bit     prompt [ENDPOINTS];
+    int     late   [$];
+    string  odd;
+    string  outcome;
+    longint start;
+    wait_rx_idle(1000);
+    write_reg(REG_RELEASE, 64'h0000);
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      tails[s] = inject(s, source_next[s] + 16'd2, restart_bit(s, source_next[s] + 16'd2), source_epoch[s], s % PLANES, 3);
+    end
+    start = now + 200;
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      bit [15:0] e;
+      int        p;
+      e        = source_next[s];
+      p        = (s + 3) % PLANES;
+      heads[s] = inject_at(s, e, restart_bit(s, e), source_epoch[s], p, start + 24 * s);
+      void'(inject_at(s, e + 16'd40, 1'b0, source_epoch[s], p, start + 24 * s + 1));
+    end
+    until_edge(start + 24 * ENDPOINTS + 40);
+
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      if (sent[heads[s]].state != F_DELIVERED) fail($sformatf("head of source %0d not delivered beside the release", s));
+      prompt[s] = sent[tails[s]].state == F_DELIVERED && sent[tails[s]].t_rx - sent[heads[s]].t_rx <= 12;
+      if (prompt[s] != prompt[0]) odd = {odd, $sformatf(" %0d", s)};
+      if (!prompt[s]) late.push_back(inject(s, source_next[s] + 16'd1, restart_bit(s, source_next[s] + 16'd1), source_epoch[s], 0, 3));
+      source_next[s] = source_next[s] + 16'd3;
+    end
+    outcome = prompt[0] ? "followed e at once" : "waited for e + 1";
+    if (odd != "") fail($sformatf("release beside a drain: e + 2 %s for source 0 and not for sources%s", outcome, odd));
+    info($sformatf("release beside a drain: e + 2 %s in every source", outcome));
+    foreach (late[i]) wait_delivered(late[i], 300);
+    foreach (tails[s]) wait_delivered(tails[s], 300);
   endtask
 
   // ==========================================================================
