@@ -3,7 +3,7 @@
 ..  ============================================================================
 
 ==============================
-Runs U1 to U6: mutants
+Runs U1 to U8: mutants
 ==============================
 
 1 Runs
@@ -183,3 +183,128 @@ and 17 of 20 in control logic, in 534 s at ``-j 6``. The survivors left are
 the drain age saturation, the sweeper's post-failure flag, three in the
 allocator's bank search and the release step beside a drain, which are
 listed in ``signoff/pending``.
+
+8 Runs U7 and U8
+================
+
+U7 is ``signoff run signoff/rru.toml --only mutants -j 4`` on commit
+``44ce542``. It caught 24 of 30 over all modules and 18 of 20 in control
+logic, in 679 s. Its survivors over all modules are the six kinds of U6,
+and in control logic a second release step beside a drain and the
+allocator's ``first_found``. U8 is ``signoff run signoff/rru.toml
+--only bench,mutants -j 4`` on commit ``6bb1344``, the bench with the
+four checks of section 8.1, and draws the same mutants. All twelve bench
+runs passed in U8, taking 6.9 s of simulation together (window 1.6 s, the
+longest). The mutant check of U8 fails only because the row of
+``signoff/pending`` that listed the U7 survivors no longer covers a
+failure and must be removed.
+
+The caught shares of the two runs are listed below.
+
+==========  ===============  ===============  ===========
+Run         All modules      Control logic    Bars
+==========  ===============  ===============  ===========
+U7          24 of 30, 80 %   18 of 20, 90 %   85 %, 70 %
+U8          28 of 30, 93 %   19 of 20, 95 %   85 %, 70 %
+==========  ===============  ===============  ===========
+
+8.1 Tests added after U7
+------------------------
+
+Each new check was first run against a hand copy of its mutant, made in a
+scratch copy of the RTL, and failed there. It was then run against the
+sign-off draw of the same mutant from U7, with the same failure. The
+checks and the survivors of U7 that they catch are listed below.
+
+=============================  ========================================  ===========
+Survivor of U7                 Check                                     Run
+=============================  ========================================  ===========
+``drain_sched`` age of         the old group of the age class trial      rx_stall
+source 120 not saturated       waits about 290 cycles, past the wrap
+                               of an 8-bit age, and must leave before
+                               a group that waited 80 to 95 cycles
+``gap_sweeper`` post-failure   a second plane failure on an edge of      window
+flag inverted                  the other parity, whose gap must be
+                               released within one sweep
+``slot_alloc`` bank 4 taken    five banks filled to their last slot      incast
+as a free lower bank           while the drain is idle, then eight
+                               more arrivals
+``reorder_ctrl`` release step  a release at once that meets the          single_flit
+beside a drain, sources 73     drain of the head, in every source,
+and 109                        with one outcome for all sources
+=============================  ========================================  ===========
+
+The inverted post-failure flag leaves the flag toggling in every cycle, so
+the setting that the sweeper applies depends on the parity of the failure
+edge. In U7 the failure of the window run fell on an edge of the parity
+that acts as designed. U8 lists the mutant as caught by incast, where it
+releases held flits at their first visit, as a setting of 1 from reset
+would.
+
+In the bank fill, 41 sources hold 328 flits behind missing heads and 192
+duplicates take a slot and give it back, one arrival per cycle. With the
+allocator's rotation from bank 0 after reset, the held flits fill banks 0
+to 4. The hand copy then writes an occupied slot of bank 4, and a flit is
+delivered twice.
+
+In the release trial each source holds e + 2, its head e arrives and a
+flit 40 ahead of the window follows on the next edge. In the RTL e + 2
+follows e at once and e + 1 is counted in RX_LOST. The reference model
+takes a skip from the first missing position within 24 cycles of such a
+judge as that release.
+
+8.2 Still surviving
+-------------------
+
+Three mutants survive U8, all in the allocator's bank search. Each changes
+the ports only when the banks hold more flits than the ingress credits
+allow, so none of them can be caught while the core keeps to its credits
+(interface document, section 2.5).
+
+====================================  ========================================
+Survivor                              Condition for a change at the ports
+====================================  ========================================
+``slot_alloc`` slot 484 taken as      the highest free slot of a bank is
+free in the highest-slot search       used, which needs six of the seven
+                                      other banks full and the drain
+                                      reading the seventh
+``slot_alloc`` bit 0 of the highest   as above
+free member inverted
+``slot_alloc`` ``first_found``        no bank but the last one written has
+stuck at 1                            a free slot, which needs seven full
+                                      banks
+====================================  ========================================
+
+Eight planes of 48 ingress credits hold at most 384 of the 512 slots,
+because a slot is freed in the cycle in which its credit is returned. Six
+full banks with the flit just written and the flit being read come to at
+least 386 slots, and seven full banks to 448. A dropped flit returns its
+credit one edge before its slot is freed, but the flit that the core sends
+on that credit reaches the allocator later. A failed choice writes no
+slot, so the inverted bit has no other effect. The three passed every run
+of the U8 bench. They are taken as equivalent under the credit rule and
+are not counted as caught.
+
+8.3 Limits of the new checks
+----------------------------
+
+The bank fill reaches full banks only through the allocator's rotation,
+which the interface does not give. With another allocation order other
+banks fill, and the trial still checks every flit at the MAC.
+
+The release trial does not decide which of its two outcomes is right,
+because the interface does not say whether the release or the drain of the
+head acts first. It only requires one outcome for every source, so a
+change that acts on all sources alike is not caught by it. The offset of
+one edge between the head and the flit ahead was chosen from the receive
+pipeline, and only that offset is tried.
+
+The post-failure trial tries one failure on each parity of the edge. The
+age trial checks a wrap at 256 cycles and no other width.
+
+In single_flit every source now has a release at once, so the release
+counts of CONTEXT are compared before the release trial and not at the
+end of the run. The intermediate commits of this series were simulated
+only together, as the bench of U8. Gate-level simulation, coverage and the
+other sign-off checks were not run on this bench.
+
