@@ -249,7 +249,7 @@ throughput each way                            544 Gb/s
 
 The receive ordering protocol is checked in two Murphi models, which
 ``make model`` builds with rumur and runs, each configuration within five
-minutes. The figures of the last run are in the run records (run M2).
+minutes. The figures of the last run are in the run records (run M3).
 
 The message model has two sources and two planes, one or two ingress
 credits per plane, and a window of two to four with a sequence space four
@@ -313,9 +313,9 @@ loses no flit and with one source it loses one.
 The ready flops rise one cycle after a release step has brought a present
 flit to the head, and one cycle after an arrival of another epoch was
 refused, although the head was present before. Section 6.3 of the
-interface document makes such a head ready at once, and the first pipeline
-configuration of run M2 finds the difference. The other configurations
-accept this lag of one cycle.
+interface document states this lag of one cycle, and every pipeline
+configuration accepts it. The configuration ready-strict holds the ready
+flops to the stricter rule without the lag and must find the difference.
 
 The models settled three rules of the interface. A release treats a flit
 that has been accepted but whose presence bit is not yet set as present.

@@ -15,9 +15,10 @@
 -- accepted, one flit beyond the end-to-end window, so that q = E + WINDOW
 -- can meet the drain of E.
 --
--- READY_LAG 1 accepts a ready flop that rises one cycle late after a release
--- step or a refused new epoch. With 0 every head that was present in the
--- cycle before must be pickable.
+-- READY_LAG 1, the rule of the interface document, accepts a ready flop that
+-- rises one cycle late after a release step or a refused new epoch. With 0
+-- every head that was present in the cycle before must be pickable, which
+-- the design does not meet after a release step (review row V2).
 --
 -- The last three options break one rule each and must be found:
 -- DRAIN_CORRECTION 0 reads the arriving source without the drain that takes
@@ -37,7 +38,7 @@ const
   COPIES           : 0;
   RESETS           : 0;
   EARLY_SEND       : 0;
-  READY_LAG        : 0;
+  READY_LAG        : 1;
   DRAIN_CORRECTION : 1;
   READY_CANDIDATES : 1;
   EPOCH_HOLDOFF    : 1;

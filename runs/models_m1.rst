@@ -1,9 +1,9 @@
 ..  ============================================================================
-..  models_m1.rst : protocol model runs M1 and M2
+..  models_m1.rst : protocol model runs M1 to M3
 ..  ============================================================================
 
 =======================================
-Runs M1 and M2: receive ordering models
+Runs M1 to M3: receive ordering models
 =======================================
 
 1 Run M1
@@ -204,3 +204,29 @@ choice within a bank and the age classes above the first. Two sources
 that lose a flit, and one source with a window of three and two resets,
 did not finish within five minutes and are not in the script. Two sources
 with a window of three were not tried.
+
+3 Run M3
+========
+
+The interface document now states that a head reached by a release step,
+or kept by a refused new epoch, becomes ready one cycle late. The pipeline
+model takes that rule by default (``READY_LAG`` 1), so the configuration
+``pipeline`` now checks the two-source case against the documented rule,
+and ``pipeline-late-ready``, which differed from it only in that setting,
+is gone. The stricter rule without the lag moved to a new configuration,
+``ready-strict``, which must find the late ready flop.
+
+``MODEL_THREADS=2 sh model/run.sh`` checked the 20 configurations, whose
+times add up to 1,241 s, and ended with "run.sh: all checks as expected". The
+configurations that changed are listed below; the others gave the state
+counts of run M2, each within 228 s.
+
+==========================  ===========  ========  ==================================
+Configuration               States       Time (s)  Outcome
+==========================  ===========  ========  ==================================
+pipeline                    2,000,253    125       pass
+ready-strict                799          0         late ready flop found, as expected
+==========================  ===========  ========  ==================================
+
+Section 2.6 still lists what the pipeline model leaves out.
+
