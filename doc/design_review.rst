@@ -184,11 +184,15 @@ models.
      - serious
      - A release that starts on the edge of an arrival that moves E is
        cancelled, in the stored state and in the judge's bypass. A request
-       whose new epoch is judged one or two cycles before it still starts,
-       because the request does not carry the state it was based on. That
-       part is open.
-     - a unit trace of ``reorder_ctrl`` (flits 0 to 2 of the new epoch
-       dropped before the fix, delivered after); no testbench run yet
+       is based on the state at its visit, and it is dropped when an
+       arrival judged after that visit has moved E of its source or made
+       its head present.
+     - a unit trace of ``reorder_ctrl`` with ``drain_sched``: the new epoch
+       judged in the cycle of the request and one and two cycles before it
+       (flits 0 and 1 of the new epoch dropped as stale before the fix,
+       flits 0 to 2 delivered after), and a missing head that arrives two
+       cycles before the request (flit 1 dropped before, flits 0 to 3
+       delivered after); no testbench run covers it
    * - V2
      - After a release step moves E onto a flit that is already present,
        the head's ready flop rises one cycle late, because its candidate

@@ -459,6 +459,10 @@ RX_LOST. For one sweep after a local plane failure the post-failure setting
 applies. A flit that arrives after its gap was released is stale and is
 dropped.
 
+The release is decided on the state that the visit saw. It is dropped
+when an arrival judged after the visit has moved E[s] or made the head
+present, and it is still counted in RELEASES and in CONTEXT[39:24].
+
 6.5 Requests that meet on one resource
 --------------------------------------
 

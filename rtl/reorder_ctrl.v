@@ -223,6 +223,7 @@ module reorder_ctrl (
   reg          final_discard_start;
   reg          final_open;
   reg  [15:0]  final_lost_count;
+  reg          final_moved;
   reg  [15:0]  final_old_present;
   reg  [3:0]   final_old_low;
 
@@ -231,7 +232,8 @@ module reorder_ctrl (
   wire         read_skip = current_releasing & current_synced & ~read_hit & ~current_present[0] & (|current_present[15:1]);
   wire         read_skip_later = current_releasing & current_synced & read_hit & ~current_present[1] & (|current_present[15:2]);
   wire         read_step = read_hit | read_skip;
-  wire         read_start = (release_request_valid & (release_request_source == arrival_source)) | (window_start & (final_source == arrival_source));
+  wire         request_valid;
+  wire         read_start = (request_valid & (release_request_source == arrival_source)) | (window_start & (final_source == arrival_source));
 
   reg  [15:0]  check_sequence;
   reg          check_restart;
@@ -336,6 +338,7 @@ module reorder_ctrl (
   wire         outcome_stale = refused | (row_window & behind);
   wire         outcome_window = row_window & ahead & any_present;
   wire         outcome_discard = row_new_epoch & any_present & ~refused;
+  wire         outcome_moved = open_epoch | resync | (place & (distance[3:0] == 4'd0));
   wire [15:0]  outcome_lost = resync ? distance : 16'd0;
 
   assign changed_expected = ((row_unsynced | row_new_epoch) & restart) ? 16'd0 : check_sequence;
@@ -370,6 +373,7 @@ module reorder_ctrl (
     final_discard_start <= outcome_discard;
     final_open <= open_epoch;
     final_lost_count <= outcome_lost;
+    final_moved <= outcome_moved;
     final_old_present <= map;
     final_old_low <= low;
   end
@@ -398,10 +402,37 @@ module reorder_ctrl (
   // A release starts on the sweeper's request or at once for a flit ahead
   // of the window with flits present
   assign window_start = final_valid & final_window;
-  wire [127:0] request_bit = release_request_valid ? ({127'd0, 1'b1} << release_request_source) : 128'd0;
+  wire [127:0] request_bit = request_valid ? ({127'd0, 1'b1} << release_request_source) : 128'd0;
   wire [127:0] window_bit = window_start ? ({127'd0, 1'b1} << final_source) : 128'd0;
 
   assign release_start = request_bit | window_bit;
+
+  // --------------------------------------------------------------------------
+  // Sweeper requests that the source has outrun
+  // --------------------------------------------------------------------------
+  // A request is based on the state at its visit. It is dropped when an
+  // arrival judged since that visit has moved E of the source or filled its
+  // head, because the gap it was meant to release is gone. An arrival judged
+  // in the cycle of the request is handled in the judge and the stored state.
+  reg          watch_moved;
+  reg  [6:0]   watch_source;
+  wire         watch_hit = final_valid & final_moved & (final_source == watch_source);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      watch_moved <= 1'b0;
+    else if (visit_valid)
+      watch_moved <= 1'b0;
+    else if (watch_hit)
+      watch_moved <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (visit_valid)
+      watch_source <= visit_source;
+  end
+
+  assign request_valid = release_request_valid & ~((watch_moved | watch_hit) & (release_request_source == watch_source));
 
   // Numbers stepped over, counted by an adder tree and registered before
   // RX_LOST. Node n adds nodes 2n+1 and 2n+2, the leaves are the step bits,
