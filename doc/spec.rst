@@ -80,8 +80,12 @@ the reorder state. I0 captures the ingress flit at the east edge and I1
 decodes it and reads the window state of its source. I2 corrects that state
 for the flit judged in the cycle of the read and for the drain and release
 step of its own cycle, judges the flit against the window and sets the
-presence bit. The slot map is written on the next edge. The flit goes into a
-bank that the drain does not read in the cycle of its write.
+presence bit. The judged state of the source is held in the outcome
+register and written into the per-source flip-flops on the next edge,
+together with the slot map, so that the judge does not fan out to all 128
+sources. In that cycle the arrival read, the sweeper visit and the ready
+candidates take the source's state from the outcome register. The flit
+goes into a bank that the drain does not read in the cycle of its write.
 
 The drain picks one ready source per cycle by age (interface document,
 section 6.3). The ready bits are flip-flops in the drain scheduler. The
@@ -262,7 +266,9 @@ can no longer arrive. Without per-plane order, and with order per source
 only, it finds the credit hang.
 
 The pipeline model steps the receive pipeline of section 3.2 cycle by
-cycle with the registers of the RTL. I0 takes a slot outside the bank that
+cycle with the registers of the RTL, except that it writes the judged state
+into the source at once, where the RTL holds it for one cycle in the
+outcome register and serves its readers from there. I0 takes a slot outside the bank that
 the drain reads next and I1 writes the bank. I1 reads the arriving source
 and applies the drain and release step of its own cycle. I2 takes the state
 that the arrival judged before it left when both are of one source, applies

@@ -56,6 +56,16 @@ module reorder_ctrl (
 
   integer position;
 
+  // E plus one, written as a prefix AND so that synthesis cannot fold a
+  // late step select into an adder's carry chain
+  function [15:0] plus_one(input [15:0] value);
+    integer bit_number;
+    begin
+      for (bit_number = 0; bit_number < 16; bit_number = bit_number + 1)
+        plus_one[bit_number] = value[bit_number] ^ (&(value | ~((16'd1 << bit_number) - 16'd1)));
+    end
+  endfunction
+
   // ==========================================================================
   // Per-source state
   // ==========================================================================
@@ -65,22 +75,34 @@ module reorder_ctrl (
   // A pick takes effect on the state one cycle late, from the registered
   // pick, so the grant never reaches this unit. An arrival is judged against
   // the drains picked in earlier cycles and the release step of its cycle.
+  //
+  // The judged state of an arrival is written one cycle after the judge,
+  // from the outcome register, so that the judge never fans out to the 128
+  // sources. In the write cycle the stored state of that source is one
+  // arrival behind. Its readers (the arrival read, the sweeper visit and the
+  // ready candidates) take the outcome register instead.
   wire [2047:0] expected_all;
   wire [2047:0] present_all;
   wire [1919:0] epoch_all;
   wire [127:0]  synced_all;
   wire [127:0]  releasing_all;
 
-  // Arrival update, broadcast to the source of the arrival
+  // Arrival in the judge, which only clears the ready candidates
   reg          check_valid;
   reg  [6:0]   check_source;
   reg  [14:0]  check_epoch;
   wire [127:0] check_select = check_valid ? ({127'd0, 1'b1} << check_source) : 128'd0;
-  wire [15:0]  changed_expected;
-  wire [15:0]  new_present;
-  wire         new_changed;
-  wire         new_take_epoch;
   wire         new_epoch_seen;
+
+  // Write of the arrival judged in the last cycle
+  wire [127:0] write_select;
+  wire [15:0]  write_expected;
+  wire [15:0]  write_present;
+  wire [14:0]  write_epoch;
+  wire         write_releasing;
+  wire         write_skip;
+  wire         write_stay;
+  wire         write_step;
 
   // Drain of the registered pick, held off a window that a new epoch has
   // just replaced. Both decodes run in parallel, off the source compare.
@@ -106,6 +128,7 @@ module reorder_ctrl (
       reg         releasing;
 
       wire        arrive = check_select[entry];
+      wire        write = write_select[entry];
       wire        hit = pick_hit[entry];
 
       // A releasing source steps over its missing head one position per
@@ -114,25 +137,24 @@ module reorder_ctrl (
       wire        skip_here = releasing & synced & ~hit & ~present[0] & (|present[15:1]);
       wire        skip_later = releasing & synced & hit & ~present[1] & (|present[15:2]);
       wire        step = hit | skip_here;
-      wire        changed = arrive & new_changed;
 
       always @(posedge clk) begin
-        if (changed)
-          expected <= changed_expected;
+        if (write)
+          expected <= write_expected;
         else if (step)
           expected <= expected + 16'd1;
       end
 
       always @(posedge clk) begin
-        if (arrive)
-          present <= new_present;
+        if (write)
+          present <= write_present;
         else if (step)
           present <= present >> 1;
       end
 
       always @(posedge clk) begin
-        if (arrive && new_take_epoch)
-          epoch <= check_epoch;
+        if (write)
+          epoch <= write_epoch;
       end
 
       always @(posedge clk) begin
@@ -140,26 +162,28 @@ module reorder_ctrl (
           synced <= 1'b0;
           releasing <= 1'b0;
         end else begin
-          if (arrive)
+          if (write)
             synced <= 1'b1;
-          releasing <= (release_start[entry] | skip_here | skip_later) & ~changed;
+          releasing <= write ? write_releasing : (release_start[entry] | skip_here | skip_later);
         end
       end
 
-      // An arrival of another epoch may take the head away on this edge, so
-      // it clears both candidates
-      wire        keep = synced & ~(arrive & new_epoch_seen);
+      // An arrival of another epoch may take the head away in its judge
+      // cycle, so it clears both candidates then
+      wire        keep = (synced | write) & ~(arrive & new_epoch_seen);
 
       assign expected_all[16*entry +: 16] = expected;
       assign present_all[16*entry +: 16] = present;
       assign epoch_all[15*entry +: 15] = epoch;
       assign synced_all[entry] = synced;
       assign releasing_all[entry] = releasing;
-      assign skip[entry] = skip_here;
-      assign ready_stay[entry] = keep & (hit ? present[1] : present[0]);
-      assign ready_step[entry] = keep & (hit ? present[2] : present[1]);
+      assign skip[entry] = write ? write_skip : skip_here;
+      assign ready_stay[entry] = keep & (write ? write_stay : (hit ? present[1] : present[0]));
+      assign ready_step[entry] = keep & (write ? write_step : (hit ? present[2] : present[1]));
       // The position takes the pick without the hold-off, which never
-      // meets a source picked now: its new epoch cleared the ready flop
+      // meets a source picked now: its new epoch cleared the ready flop.
+      // A source that is granted in its write cycle has the E of the
+      // outcome, because an arrival that moves E leaves it not ready.
       assign head_position[4*entry +: 4] = expected[3:0] + {3'd0, pick_mark[entry]};
     end
   endgenerate
@@ -201,18 +225,28 @@ module reorder_ctrl (
     end
   endgenerate
 
-  wire [15:0]  current_expected  = current_state[15:0];
-  wire [15:0]  current_present   = current_state[31:16];
-  wire [14:0]  current_epoch     = current_state[46:32];
-  wire         current_synced    = current_state[47];
-  wire         current_releasing = current_state[48];
+  // The stored state lacks the arrival judged in the last cycle, which is
+  // taken from the outcome register
+  reg          final_valid;
+  reg  [6:0]   final_source;
+  reg  [15:0]  final_new_expected;
+  reg  [15:0]  final_next_expected;
+  reg  [15:0]  final_new_present;
+  reg  [14:0]  final_new_epoch;
+  reg          final_new_releasing;
+
+  wire         read_written = final_valid & (final_source == arrival_source);
+
+  wire [15:0]  current_expected  = read_written ? final_new_expected  : current_state[15:0];
+  wire [15:0]  current_present   = read_written ? final_new_present   : current_state[31:16];
+  wire [14:0]  current_epoch     = read_written ? final_new_epoch     : current_state[46:32];
+  wire         current_synced    = read_written | current_state[47];
+  wire         current_releasing = read_written ? final_new_releasing : current_state[48];
 
   wire         open_epoch;
   wire [14:0]  base_epoch;
 
   // Outcome register of the check stage
-  reg          final_valid;
-  reg  [6:0]   final_source;
   reg  [3:0]   final_position;
   reg  [2:0]   final_plane;
   reg  [8:0]   final_slot;
@@ -226,6 +260,18 @@ module reorder_ctrl (
   reg          final_moved;
   reg  [15:0]  final_old_present;
   reg  [3:0]   final_old_low;
+
+  // Distance of the arrival in I1 from the E that the arrival judged now
+  // starts from or sets, with and without the steps of both cycles, so
+  // that the judge of the next cycle only selects one
+  wire [15:0]  current_next = plus_one(current_expected);
+  wire [15:0]  kept_gap_0;
+  wire [15:0]  kept_gap_1;
+  wire [15:0]  kept_gap_2;
+  wire [15:0]  changed_gap_0;
+  wire [15:0]  changed_gap_1;
+  wire         new_changed;
+  wire         check_step;
 
   // Drain and release step on the read edge
   wire         read_hit = pick_applies & (pick_source == arrival_source);
@@ -242,6 +288,11 @@ module reorder_ctrl (
   reg          read_differs;
   reg          chain_differs;
   reg  [15:0]  read_expected;
+  reg  [15:0]  chain_kept_0;
+  reg  [15:0]  chain_kept_1;
+  reg  [15:0]  chain_kept_2;
+  reg  [15:0]  chain_changed_0;
+  reg  [15:0]  chain_changed_1;
   reg  [15:0]  read_present;
   reg  [14:0]  read_epoch;
   reg          read_synced;
@@ -265,7 +316,12 @@ module reorder_ctrl (
     // the arrival judged in this cycle leaves
     read_differs <= arrival_epoch != current_epoch;
     chain_differs <= open_epoch ? (arrival_epoch != check_epoch) : (arrival_epoch != base_epoch);
-    read_expected <= current_expected + {15'd0, read_step};
+    read_expected <= read_step ? current_next : current_expected;
+    chain_kept_0 <= kept_gap_0;
+    chain_kept_1 <= kept_gap_1;
+    chain_kept_2 <= kept_gap_2;
+    chain_changed_0 <= changed_gap_0;
+    chain_changed_1 <= changed_gap_1;
     read_present <= read_step ? (current_present >> 1) : current_present;
     read_epoch <= current_epoch;
     read_synced <= current_synced;
@@ -275,12 +331,9 @@ module reorder_ctrl (
   // --------------------------------------------------------------------------
   // Correction for the arrival judged in between
   // --------------------------------------------------------------------------
-  reg  [15:0]  final_new_expected;
-  reg  [15:0]  final_new_present;
-  reg  [14:0]  final_new_epoch;
-  reg          final_changed;
-
   reg          bypass;
+  reg          final_changed;
+  reg          final_stepped;
 
   always @(posedge clk) begin
     bypass <= check_valid & (check_source == arrival_source);
@@ -290,23 +343,28 @@ module reorder_ctrl (
   wire [15:0]  base_present   = bypass ? final_new_present : read_present;
   assign base_epoch = bypass ? final_new_epoch : read_epoch;
   wire         base_synced    = bypass | read_synced;
-  // A release that starts on the edge of an arrival that moves E belongs to
-  // the old window, which that arrival has already replaced
-  wire         base_releasing = ~(bypass & final_changed) & read_releasing;
+  wire         base_releasing = bypass ? final_new_releasing : read_releasing;
 
   // --------------------------------------------------------------------------
   // Drain and release step of the judge cycle
   // --------------------------------------------------------------------------
   wire         check_hit = pick_valid & (pick_source == check_source) & ~(bypass & final_open);
   wire         check_skip = base_releasing & base_synced & ~check_hit & ~base_present[0] & (|base_present[15:1]);
-  wire         check_step = check_hit | check_skip;
+  wire         check_skip_later = base_releasing & base_synced & check_hit & ~base_present[1] & (|base_present[15:2]);
+  assign       check_step = check_hit | check_skip;
+  wire         check_start = (request_valid & (release_request_source == check_source)) | (window_start & (final_source == check_source));
   wire [15:0]  map = check_step ? (base_present >> 1) : base_present;
-  wire [3:0]   low = base_expected[3:0] + {3'd0, check_step};
+  wire [15:0]  base_next = plus_one(base_expected);
+  wire [3:0]   low = check_step ? base_next[3:0] : base_expected[3:0];
 
   // --------------------------------------------------------------------------
   // Outcome
   // --------------------------------------------------------------------------
-  wire [15:0]  distance = check_sequence + ~base_expected + {15'd0, ~check_step};
+  wire [15:0]  chain_now     = final_changed ? chain_changed_0 : final_stepped ? chain_kept_1 : chain_kept_0;
+  wire [15:0]  chain_less    = final_changed ? chain_changed_1 : final_stepped ? chain_kept_2 : chain_kept_1;
+  wire [15:0]  distance_now  = bypass ? chain_now : check_sequence - read_expected;
+  wire [15:0]  distance_less = bypass ? chain_less : check_sequence + ~read_expected;
+  wire [15:0]  distance      = check_step ? distance_less : distance_now;
 
   // A restart bit on a number beyond the first 16 breaks the sender's rule
   // and is ignored
@@ -341,11 +399,22 @@ module reorder_ctrl (
   wire         outcome_moved = open_epoch | resync | (place & (distance[3:0] == 4'd0));
   wire [15:0]  outcome_lost = resync ? distance : 16'd0;
 
-  assign changed_expected = ((row_unsynced | row_new_epoch) & restart) ? 16'd0 : check_sequence;
-  assign new_present = open_epoch ? first_present : resync ? 16'd1 : place ? (map | (16'd1 << distance[3:0])) : map;
-  assign new_changed = open_epoch | resync;
-  assign new_take_epoch = open_epoch;
+  assign       new_changed = open_epoch | resync;
+  wire [15:0]  changed_expected = ((row_unsynced | row_new_epoch) & restart) ? 16'd0 : check_sequence;
+  wire [15:0]  changed_next = ((row_unsynced | row_new_epoch) & restart) ? 16'd1 : plus_one(check_sequence);
+  wire [15:0]  base_after_next = plus_one(base_next);
+
+  assign kept_gap_0    = arrival_sequence - base_expected;
+  assign kept_gap_1    = arrival_sequence + ~base_expected;
+  assign kept_gap_2    = arrival_sequence + ~base_expected - 16'd1;
+  assign changed_gap_0 = arrival_sequence - changed_expected;
+  assign changed_gap_1 = arrival_sequence + ~changed_expected;
+  wire [15:0]  new_present = open_epoch ? first_present : resync ? 16'd1 : place ? (map | (16'd1 << distance[3:0])) : map;
   assign new_epoch_seen = row_new_epoch;
+
+  // A release that starts on the edge of an arrival that moves E belongs to
+  // the old window, which that arrival has already replaced
+  wire         new_releasing = (check_start | check_skip | check_skip_later) & ~new_changed;
 
   // --------------------------------------------------------------------------
   // Outcome register
@@ -362,10 +431,13 @@ module reorder_ctrl (
     final_position <= check_sequence[3:0];
     final_plane <= check_plane;
     final_slot <= check_slot;
-    final_new_expected <= new_changed ? changed_expected : base_expected + {15'd0, check_step};
+    final_new_expected <= new_changed ? changed_expected : check_step ? base_next : base_expected;
+    final_next_expected <= new_changed ? changed_next : check_step ? base_after_next : base_next;
     final_new_present <= new_present;
     final_new_epoch <= open_epoch ? check_epoch : base_epoch;
+    final_new_releasing <= new_releasing;
     final_changed <= new_changed;
+    final_stepped <= check_step;
     final_accept <= outcome_accept;
     final_duplicate <= outcome_duplicate;
     final_stale <= outcome_stale;
@@ -395,6 +467,27 @@ module reorder_ctrl (
   assign pick_applies = pick_valid & ~(final_valid & final_open & (pick_source == final_source));
   assign final_opened = final_valid & final_open;
   assign opened_source = final_source;
+
+  // --------------------------------------------------------------------------
+  // Write of the judged state
+  // --------------------------------------------------------------------------
+  // The outcome holds the state after the judge cycle, and E plus one for
+  // a step. The drain and release step of the write cycle is applied here,
+  // once, ahead of the fanout to the sources.
+  wire         write_hit = pick_valid & (pick_source == final_source) & ~final_open;
+  wire         write_missing = ~final_new_present[0] & (|final_new_present[15:1]);
+  wire         write_second = ~final_new_present[1] & (|final_new_present[15:2]);
+  wire         write_moves = write_hit | write_skip;
+
+  assign write_select    = final_valid ? ({127'd0, 1'b1} << final_source) : 128'd0;
+  assign write_skip      = final_new_releasing & ~write_hit & write_missing;
+  assign write_expected  = write_moves ? final_next_expected : final_new_expected;
+  assign write_present   = write_moves ? (final_new_present >> 1) : final_new_present;
+  assign write_epoch     = final_new_epoch;
+  assign write_releasing = (request_valid & (release_request_source == final_source)) | window_start | write_skip
+                         | (final_new_releasing & write_hit & write_second);
+  assign write_stay      = write_hit ? final_new_present[1] : final_new_present[0];
+  assign write_step      = write_hit ? final_new_present[2] : final_new_present[1];
 
   // ==========================================================================
   // Release
@@ -491,13 +584,17 @@ module reorder_ctrl (
     end
   endgenerate
 
+  // A source in its write cycle is seen through the outcome register
+  wire         side_written  = final_valid & (final_source == visit_source);
+  wire [19:0]  side_current = side_written ? {1'b1, |final_new_present[15:2], final_new_present[1:0], final_new_expected} : side_state;
+
   // A pending drain of the visited source is applied here, so the sweeper
   // sees the state that the next arrival is judged against
   wire         side_hit      = pick_applies & (pick_source == visit_source);
-  wire [15:0]  side_expected = side_state[15:0] + {15'd0, side_hit};
-  wire         side_head     = side_hit ? side_state[17] : side_state[16];
-  wire         side_later    = side_state[18] | (~side_hit & side_state[17]);
-  wire         side_synced   = side_state[19];
+  wire [15:0]  side_expected = side_current[15:0] + {15'd0, side_hit};
+  wire         side_head     = side_hit ? side_current[17] : side_current[16];
+  wire         side_later    = side_current[18] | (~side_hit & side_current[17]);
+  wire         side_synced   = side_current[19];
 
   // E of a source that was never synchronised has no reset value, so the
   // sweeper sees 0 for it
