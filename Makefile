@@ -65,7 +65,7 @@ synth:
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Floorplan \
   $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc \
   flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl
+  flow/scan_swap.tcl flow/channel_registers.tcl
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan,$(RESULTS)/2_floorplan.odb)

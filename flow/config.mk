@@ -74,6 +74,7 @@ export MACRO_PLACE_HALO         = 2 2
 export MACRO_ROWS_HALO_X        = 2
 export MACRO_ROWS_HALO_Y        = 2
 export PDN_TCL                  = $(FLOW_DIR)/pdn.tcl
+export POST_TAPCELL_TCL         = $(FLOW_DIR)/channel_registers.tcl
 
 # Every flop becomes a scan flop before placement, so that the placer sees
 # the scan cells' area. Chains are stitched after global placement.

@@ -80,9 +80,15 @@ place_group [group_pins {mac_rx_data* mac_rx_valid mac_rx_ready}] M6 west \
 place_group [group_pins {mac_tx_valid mac_tx_ready mac_tx_data*}] M6 west \
   $upper_from $upper_to
 
-# East edge, core crossbar
-place_group [group_pins {xbar_in_data* xbar_in_plane* xbar_in_valid xbar_in_credit*}] \
-  M6 east $lower_from $lower_to
+# East edge, core crossbar. The ingress header (the first 80 bits), plane,
+# valid and credits face the reorder logic in the south band; in run F2,
+# with the header along the array, that logic was drawn into channel 2.
+set ingress_data [group_pins {xbar_in_data*}]
+set header_from [expr {$core_y0 + 4.0}]
+set header_to   [expr {$array_from - 2.0}]
+place_group [concat [group_pins {xbar_in_credit* xbar_in_valid xbar_in_plane*}] \
+  [lrange $ingress_data 0 79]] M6 east $header_from $header_to
+place_group [lrange $ingress_data 80 end] M6 east $lower_from $lower_to
 place_group [group_pins {xbar_eg_valid xbar_eg_plane* xbar_eg_data*}] M6 east \
   $upper_from $upper_to
 
