@@ -38,6 +38,18 @@ proc chain_loads {net out_buffer} {
   return $found
 }
 
+# A flop whose clock comes through a clock gate
+proc gated {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc restitch_chain {chain} {
   set block [ord::get_db_block]
   set first_net [$block findNet "scan_in_chain_$chain"]
@@ -87,11 +99,30 @@ proc restitch_chain {chain} {
     }
     dict lappend leaf_order $key $unit
   }
-  set order {}
+  set ordered_units {}
   dict for {key group} $leaf_order {
-    foreach unit $group {
-      lappend order {*}$unit
+    lappend ordered_units {*}$group
+  }
+
+  # The first and last flops of a chain are port registers of the scan
+  # ports, which must hang on the free clock like every port register: a
+  # flop behind a clock gate is moved away from either end.
+  set free {}
+  foreach unit $ordered_units {
+    if {[llength $unit] == 1 && ![gated [lindex $unit 0]]} {
+      lappend free $unit
     }
+  }
+  if {[llength $free] >= 2} {
+    set first [lindex $free 0]
+    set last  [lindex $free end]
+    set middle [lsearch -all -inline -not -exact $ordered_units $first]
+    set middle [lsearch -all -inline -not -exact $middle $last]
+    set ordered_units [concat [list $first] $middle [list $last]]
+  }
+  set order {}
+  foreach unit $ordered_units {
+    lappend order {*}$unit
   }
   if {[llength $order] != [llength $flops]} {
     utl::error FLW 944 "chain $chain lost flops in the new order"
