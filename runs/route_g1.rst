@@ -1,0 +1,85 @@
+..  ============================================================================
+..  route_g1.rst : channel registers in bit order, global route
+..  ============================================================================
+
+==============================================
+Runs G1 and P5: channel registers and timing
+==============================================
+
+1 Runs
+======
+
+G1 took the RTL and settings of run F2 with two changes of commit
+``1eca92e``: the 2,048 write and return registers of the two channels are
+fixed after the taps in bit order over the bank array's height
+(``flow/channel_registers.tcl``), and the ingress header, plane, valid and
+credit pins stand on the east edge beside the south band. The chains end on
+flops of the free clock (commit ``7ba6d4e``). It ran ``make cts`` (8
+threads), then the flow's global route step with ten passes of congestion
+repair in place of thirty, given on the command line for judging only.
+Detailed routing was not started.
+
+P5 placed the RTL with the reorder changes of commits ``2339276`` and
+``d1a9be2`` (review row V1, and the judged state written one cycle after
+the judge) on the settings of G1, with ``make place`` at 4 threads, to
+measure the RTL change.
+
+A fence over the channels was tried before G1 and dropped: the global
+placer counted every fixed cell of the block against each fence's area,
+reported a utilisation of -2.4 % and diverged (GPL-0305).
+
+2 Global route
+==============
+
+The congestion report of the fifth pass is compared below with those of F1
+and F2 (tracks of overflow; F1's horizontal count is a lower bound).
+
+=========  ===========  ===========  ===========
+Run        horizontal   vertical     total
+=========  ===========  ===========  ===========
+F1         >= 25,125    17,561       >= 42,686
+F2         19,716       80,751       100,467
+G1         5,139        679          5,818
+=========  ===========  ===========  ===========
+
+The vertical overflow of channel 2 is gone. What is left is horizontal,
+over the middle columns and channel 1 at y = 120 to 200 um (about 4,000).
+
+3 Timing after placement
+========================
+
+Setup was taken in a session of its own at SS with the functional SDC
+(``scan_en`` at 0), on the placement estimate with an ideal clock.
+
+====================  ============  ==========  ==============================
+Run                   WNS           TNS         worst endpoints
+====================  ============  ==========  ==============================
+F2                    -175.7 ps     -542 ns     reorder gate enables, E of one
+                                                source, drain code and age
+G1                    -308.8 ps     -1,111 ns   E and loss count, from the
+                                                judge through a long broadcast
+P5 (new reorder RTL)  -396.0 ps     -318 ns     judged E and loss count into
+                                                the outcome register
+====================  ============  ==========  ==============================
+
+In G1 the worst path runs from the judge's bypass flop through 790 ps of
+logic and then 370 ps of buffered wire to the loss counter. The new
+reorder RTL of P5 takes most endpoints off the broadcast (TNS from -1,111
+to -318 ns), and its worst paths now end in the registers that hold the
+judged result. The judge's own logic binds next.
+
+4 Clock tree
+============
+
+``make clock-report`` on G1's tree (placement estimate, clock wires as M5)
+gives a mean insertion of 619.2 ps at SS with a spread of 159.6 ps. The
+port registers of the west edge are up to 58.6 ps early and those of the
+east edge up to 47.5 ps late; the south edge, now on free flops at the
+chain ends, is within 15.7 ps.
+
+5 Not checked
+=============
+
+Detailed routing, the final report and hold repair were not run on G1.
+The horizontal overflow left after ten passes is given in the table of
+runs.

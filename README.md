@@ -11,21 +11,24 @@ moving one 512-bit flit each way per cycle (544 Gb/s).
 ![Placed rru](runs/layout_place.png)
 
 The picture shows the placement density of the block after detailed
-placement in run P3 (`runs/`): the bank array of sixteen flit macros in four
+placement in run G1 (`runs/`, made by `scripts/layout_png.py`): the bank array of sixteen flit macros in four
 columns, the transmit band at the top and the reorder band at the bottom.
 
 **Status: not signed off.** The RTL is at full size and passes its
-testbench. The flow inserts scan and reaches the clock tree and global
-routing (run F1). Setup after placement misses by about 500 ps (runs P3
-and P4). Detailed routing, the GDS and the full sign-off run have not been
-reached, and the RTL is not frozen.
+testbench and the mutant bars. The flow inserts scan and reaches the clock
+tree and global routing. Since run G1, which fixes the channel registers
+in bit order, global routing comes within a few thousand tracks of no
+overflow, where run F2 had about 100,000. Setup after placement misses by
+about 400 ps, hold after the tree is not repaired, and detailed routing,
+the GDS and the full sign-off run have not been reached. The RTL is not
+frozen.
 
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Bench, coverage and mutant figures come from `make test` at
-commit `edd2899`. The own scripts ran on the RTL at commit `f4785d8` and on
-the databases of runs P3 and F1 (RTL of commit `37f491c`).
+figures. Bench and mutant figures come from run U8 (bench at commit
+`6bb1344`), coverage from `make test` at commit `edd2899`. The own scripts
+ran on the RTL at commit `f4785d8` and on the databases of runs F2 and G1.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -36,14 +39,15 @@ the databases of runs P3 and F1 (RTL of commit `37f491c`).
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -580 ps after detailed placement (P3), -494 ps after global placement (P4) | runs P3 and P4, open |
-| Hold at FF | >= 0 ps | -156 ps after the tree, before repair | run F1, open |
-| Port register skew at SS / FF | 5 % of the period or 30 ps | 39.7 / 52.7 ps (east) | run F1, `scripts/clock_report.tcl`, open |
-| SLVT share of cells | <= 35 % | 18.5 % | run F1, `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 2 % | not analysed | open |
-| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 110,256 | run P4, open (sign-off's size bar of 1.5 times passes) |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -396 ps after detailed placement, TNS -318 ns | run P5, open |
+| Hold at FF | >= 0 ps | not repaired; -98 ps before repair on the F2 tree | run F2, open |
+| Port register skew at SS | 5 % of the period or 30 ps | 58.6 ps (west), 47.5 ps (east) | run G1, `scripts/clock_report.tcl`, open |
+| SLVT share of cells | <= 35 % | 17.2 % | run G1 after the tree, `scripts/slvt_share.py` |
+| Static IR drop per rail | <= 2 % | not analysed on a routed database | open |
+| Global route overflow | 0 | 5,818 tracks at the fifth pass | run G1, open |
+| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,309 | run P5, open (sign-off's size bar of 1.5 times passes) |
 | Coverage of lines / branches | 90 % / 90 % | 99.2 % / 98.8 % | `make test` |
-| Mutants caught (all / control) | 85 % / 70 % | 80 % (24 of 30) / 85 % (17 of 20) | `make test`, open |
+| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) | run U8 |
 
 ## Use
 
@@ -59,6 +63,7 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make place` | the flow through detailed placement, with scan flops and chains |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing, and detailed routing with fill |
 | `make final`, `make gds` | the final database with per-corner timing, and the GDS |
+| `make handoff` | the hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF, SDC and pin order |
 | `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make signoff` | the flow to GDS, then sign-off, the clock report and the project's own checks |
 | `make own-checks` | the project's own checks: four-state reset, head-slot latency, SLVT share, outline, M7 reservation, scan shift |
@@ -88,37 +93,44 @@ inputs changes.
 Sign-off items that fail with a known cause are listed in `signoff/pending`
 with their figures. Beyond them, the following are open:
 
-- Setup after placement misses by 580 ps (run P3, detailed placement) and
-  494 ps (run P4, global placement of the later RTL). The arrival check's
-  write of E to all 128 sources leads, then the drain loop inside
-  `drain_sched` (-108 ps in P3).
-- Hold repair after the tree faced 25,007 endpoints, nearly all scan
-  inputs, because the chains are stitched by location across branches of
-  different latency. Chains are to follow the tree's leaves.
-- Detailed routing, the final database, the GDS and the full sign-off run
-  in both modes. With them go IR drop, DRC, LVS and the own scan shift and
-  M7 checks, which need the final database. Global routing of F1 still
-  overflowed by at least 42,686 tracks at its fifth pass, over the middle
-  of the bank array and the slot map RAMs.
+- Setup after detailed placement misses by 396 ps (run P5, TNS -318 ns).
+  The judge of the arrival check and its registered result lead, then the
+  drain loop inside `drain_sched` and the enables of the reorder logic's
+  clock gates.
+- Hold after the tree is not repaired. The tree builder balances the 471
+  clock gates against the register tree coarsely (spread 160 ps at SS in
+  run G1), the port registers of the west and east edges stand up to 59 ps
+  from the mean arrival, and the flow's hold repair does not buffer the
+  paths from input ports, so it stalled in run F2. A hold margin of 20 ps
+  would also buffer nearly every shift step (16 to 19 ps of slack at FF).
+- Global routing of G1 leaves horizontal overflow over the middle columns
+  and channel 1. Detailed routing, the final database, the GDS and the full
+  sign-off run in both modes have not been reached, and with them IR drop,
+  DRC, LVS and the own scan shift and M7 checks on the final database.
 - The cell count, above the 100,000 ceiling of the limits and about twice
-  the plan, mostly in `reorder_ctrl` (45,565 in run P4).
-- The RTL freeze, and with it the outline. At 50 % utilisation after scan
-  and the tree, without hold repair, the core would be 249.048 x 373.680 um
-  (93,064 um2) and the die 253.368 x 380.160 um (run F1,
-  `scripts/outline.py`).
-- Review row V1 is fixed only for a release request that meets the new
-  epoch's arrival in one cycle. A request whose new epoch was judged one or
-  two cycles before it still starts, because the request does not carry
-  the state it was based on.
-- The pipeline model's configuration `pipeline` misses on a rule that the
-  interface document has since relaxed (run M2). The model has not yet
-  taken the new wording.
-- The testbench has no directed run yet for the meetings that the
-  restructured receive path settles: q = E + 16 judged in the cycle of its
-  head's pick, a copy of the head being picked, a new epoch judged in the
-  cycle of the old head's pick, a release step that waits for a drain, and
-  the release request against a new epoch of review row V1. A version of
-  these sweeps was written, but its bench took over 20 minutes to compile
-  and was not taken.
+  the plan, mostly in `reorder_ctrl` (47,027 in its unit synthesis).
+- The RTL freeze, and with it the outline. After scan and the tree, without
+  hold repair, run G1 fills 49.8 % of the present core of 249.048 x
+  373.680 um; at 50 % the core would be 248.562 x 372.870 um
+  (`scripts/outline.py`).
+- The pipeline model writes the judged state of an arrival at once, while
+  the RTL writes it one cycle later from a result register with bypasses
+  (commit `d1a9be2`). That change was checked by the bench and by a random
+  comparison of the ports against the earlier RTL, not by the model.
+- Review row V1 is closed by a unit trace of `reorder_ctrl`; no bench run
+  covers a release request against a new epoch. A release at once for a
+  flit ahead of the window, started while the head is present and due to
+  drain next, may still step over the gap behind that head (found by
+  reasoning, not traced).
+- The bench has no directed run yet for the meetings that the restructured
+  receive path settles: q = E + 16 judged in the cycle of its head's pick,
+  a copy of the head being picked, a new epoch judged in the cycle of the
+  old head's pick. A version of these sweeps took over 20 minutes to
+  compile and was not taken.
+- Three mutants of the allocator's bank search survive. They need more
+  slots in use than the 384 ingress credits can hold and are argued
+  equivalent at the ports (run U8). The bank fill check of run U8 relies
+  on the allocator filling banks in turn from bank 0 after reset, which the
+  interface does not state.
 
 The design is flat, so there is no flat-timing script across a hierarchy.
