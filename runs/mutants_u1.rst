@@ -3,7 +3,7 @@
 ..  ============================================================================
 
 ==============================
-Runs U1 to U8: mutants
+Runs U1 to U9: mutants
 ==============================
 
 1 Runs
@@ -308,3 +308,21 @@ end of the run. The intermediate commits of this series were simulated
 only together, as the bench of U8. Gate-level simulation, coverage and the
 other sign-off checks were not run on this bench.
 
+9 Run U9
+========
+
+U9 is the mutant check of ``make test`` on commit ``7ba6d4e``, with the
+reorder RTL that drops a stale release request (review row V1) and writes
+the judged state one cycle after the judge, and the bench of U8. The
+mutants are drawn again from the changed RTL. U9 caught 27 of 30 over all
+modules and 19 of 20 in control logic, in 666 s at ``-j 6``; bench and
+coverage passed in the same run.
+
+Two survivors over all modules and the one in control logic are in the
+allocator's bank search, of the kind argued equivalent in section 8. The
+third is new: ``check_sequence[7]`` inverted in the term of
+``reorder_ctrl`` that decides whether an arrival judged since the
+sweeper's visit has moved the source on, which only matters when a release
+request meets such an arrival. The bench has no run for that meeting (the
+V1 case), so a directed case with the head arriving one and two cycles
+before the request would catch it. It is listed as open.

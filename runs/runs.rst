@@ -173,6 +173,60 @@ does not reach are empty.
      -
      -
      - reset check misses on xbar_eg_plane
+   * - M3
+     - pipeline model with the documented ready lag
+     - model check
+     -
+     -
+     -
+     -
+     -
+     - 20 of 20 configurations as expected
+   * - U7, U8
+     - mutants before and after the checks for the U6 survivors (commits 44ce542, 6bb1344)
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     - 24 to 28 of 30, 18 to 19 of 20
+   * - F2
+     - 50 % outline, receive pins along the array, chains by clock leaf (RTL of 8abfc8c)
+     - global route (stopped at pass 7)
+     - -175.7
+     - -542
+     - -98 (before repair, tree T0)
+     - 100,467 at pass 5
+     -
+     - 109,683 cells
+   * - G1
+     - F2 with the channel registers fixed in bit order and the header pins in the south band
+     - global route
+     - -308.8
+     - -1,111
+     - not repaired
+     - 5,818 at pass 5
+     -
+     - 49.8 % of 93,064 um2 after the tree
+   * - P5
+     - placement of the reorder RTL of d1a9be2 on the settings of G1
+     - detailed placement
+     - -396.0
+     - -318
+     -
+     -
+     -
+     - 111,309 cells
+   * - U9
+     - make test on the reorder RTL of d1a9be2 and the bench of U8 (commit 7ba6d4e)
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30, 19 of 20
 
 2 Records
 =========
@@ -180,7 +234,9 @@ does not reach are empty.
 * ``synthesis.rst``: runs S1 to S3 and the choice of BANKS.
 * ``placement_p1.rst``: runs P1 and P2, the paths that bind and the congestion.
 * ``placement_p3.rst``: runs P3 and P4, the paths that bind after the drain loop moved into the scheduler.
-* ``models_m1.rst``: run M1 and the epoch rule it changed, and run M2 of the restructured receive pipeline.
-* ``mutants_u1.rst``: runs U1 to U6 and the tests they called for.
+* ``models_m1.rst``: run M1 and the epoch rule it changed, run M2 of the restructured receive pipeline, and run M3 with the documented ready lag.
+* ``mutants_u1.rst``: runs U1 to U9 and the tests they called for.
 * ``own_checks.rst``: run C1, the project's own checks and their fail-once runs.
 * ``full_f1.rst``: run F1, the clock tree and global route of the first full pass.
+* ``full_f2.rst``: run F2, the second full pass on the 50 % outline, stopped in global routing, and the trees T0 to T2.
+* ``route_g1.rst``: runs G1 and P5, the channel registers in bit order, global route and placement timing.

@@ -26,8 +26,8 @@ frozen.
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Bench and mutant figures come from run U8 (bench at commit
-`6bb1344`), coverage from `make test` at commit `edd2899`. The own scripts
+figures. Bench, coverage and mutant figures come from `make test` at
+commit `7ba6d4e` (run U9). The own scripts
 ran on the RTL at commit `f4785d8` and on the databases of runs F2 and G1.
 
 | Target | Bound | Measured | Source |
@@ -46,8 +46,8 @@ ran on the RTL at commit `f4785d8` and on the databases of runs F2 and G1.
 | Static IR drop per rail | <= 2 % | not analysed on a routed database | open |
 | Global route overflow | 0 | 5,818 tracks at the fifth pass | run G1, open |
 | Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,309 | run P5, open (sign-off's size bar of 1.5 times passes) |
-| Coverage of lines / branches | 90 % / 90 % | 99.2 % / 98.8 % | `make test` |
-| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) | run U8 |
+| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % | run U9 |
+| Mutants caught (all / control) | 85 % / 70 % | 90 % (27 of 30) / 95 % (19 of 20) | run U9, `make test` at commit `7ba6d4e` |
 
 ## Use
 
@@ -127,9 +127,12 @@ with their figures. Beyond them, the following are open:
   a copy of the head being picked, a new epoch judged in the cycle of the
   old head's pick. A version of these sweeps took over 20 minutes to
   compile and was not taken.
-- Three mutants of the allocator's bank search survive. They need more
-  slots in use than the 384 ingress credits can hold and are argued
-  equivalent at the ports (run U8). The bank fill check of run U8 relies
+- Mutants of the allocator's bank search survive (two over all modules
+  and one in control logic in run U9). They need more slots in use than
+  the 384 ingress credits can hold and are argued equivalent at the ports
+  (run U8). A new survivor of U9 in the reorder term that decides whether
+  a source moved on since the sweeper's visit needs the directed V1 case
+  above. The bank fill check of run U8 relies
   on the allocator filling banks in turn from bank 0 after reset, which the
   interface does not state.
 
