@@ -77,7 +77,23 @@ port registers of the west edge are up to 58.6 ps early and those of the
 east edge up to 47.5 ps late; the south edge, now on free flops at the
 chain ends, is within 15.7 ps.
 
-5 Not checked
+5 Drain loop attempt
+====================
+
+A change to the drain scheduler was tried after P5 and not taken. It
+applies a picked source's age restart one cycle late through a flop per
+source, so that the grant no longer drives the 2,048 age and code flops.
+In unit synthesis (SS libraries, 941 ps, ideal clock) the paths into the
+code flops fell from 677 to 438 ps, but those into the class flags and the
+pick rose from 684 to 713 ps and from 675 to 705 ps, for 344 more cells.
+All twelve bench runs passed with it. The worst drain path got longer, so
+the RTL keeps the scheduler of P5. In the same synthesis the reorder
+logic's clock gate enables keep about 290 ps of slack, so their -176 ps in
+F2 comes from decoding the picked and judged source numbers into 128
+selects across the south band; registered one-hot selects are the next
+step there.
+
+6 Not checked
 =============
 
 Detailed routing, the final report and hold repair were not run on G1.
