@@ -20,11 +20,14 @@
 -- every head that was present in the cycle before must be pickable, which
 -- the design does not meet after a release step (review row V2).
 --
--- The last three options break one rule each and must be found:
+-- The last five options break one rule each and must be found:
 -- DRAIN_CORRECTION 0 reads the arriving source without the drain that takes
 -- effect in the read cycle, READY_CANDIDATES 0 loads the ready flops without
--- the grant, and EPOCH_HOLDOFF 0 applies a pick of the old head to the window
--- of a new epoch.
+-- the grant, EPOCH_HOLDOFF 0 applies a pick of the old head to the window
+-- of a new epoch, OUTCOME_BYPASS 0 reads the arriving source from its own
+-- flops in the cycle in which the outcome register writes them, and
+-- REQUEST_DROP 0 lets a release request through after an arrival judged
+-- since its visit has moved E or filled the head.
 
 const
   SOURCES          : 2;
@@ -42,6 +45,8 @@ const
   DRAIN_CORRECTION : 1;
   READY_CANDIDATES : 1;
   EPOCH_HOLDOFF    : 1;
+  OUTCOME_BYPASS   : 1;
+  REQUEST_DROP     : 1;
 
   DISCARD_IDLE     : 0;
   DISCARD_READ     : 1;
@@ -88,11 +93,10 @@ type
     read_present    : map_t;
     read_epoch      : epoch_t;
     read_synced     : boolean;
-    read_start_only : boolean;
     read_releasing  : boolean;
   end;
 
-  -- I3, with the state that the judge left
+  -- I3, the outcome register, with the state that the judge left
   final_t : record
     valid         : boolean;
     source        : source_t;
@@ -108,7 +112,8 @@ type
     new_expected  : seq_t;
     new_present   : map_t;
     new_epoch     : epoch_t;
-    changed       : boolean;
+    new_releasing : boolean;
+    moved         : boolean;
   end;
 
   pick_t : record
@@ -144,9 +149,19 @@ type
 -- ----------------------------------------------------------------------------
 
 -- capture is I0, arrival I1 (bank write), check I2 (judge) and final I3
--- (slot map write). pick is the registered pick, which the reorder control
--- applies on its edge, sliced is the slot map word of the pick and issue the
--- bank read. Slot 0 to BANK_SLOTS-1 is bank 0, and so on.
+-- (outcome register and slot map write). pick is the registered pick, which
+-- the reorder control applies on its edge, sliced is the slot map word of
+-- the pick and issue the bank read. Slot 0 to BANK_SLOTS-1 is bank 0, and
+-- so on.
+--
+-- expected, present, epoch, synced and releasing are the per-source flops.
+-- The flops of the source in final lag one arrival behind, and its current
+-- state is the one in final (see the now_ functions).
+--
+-- visited is the source whose visit was registered on the last edge and
+-- request the release request of this cycle, both SOURCES when none.
+-- visit_epoch only serves the request check. swept is the source of the
+-- last request let through while its release runs.
 
 var
   next       : array[source_t] of seq_t;
@@ -188,6 +203,13 @@ var
   sliced     : drained_t;
   issue      : drained_t;
 
+  visited        : choice_t;
+  request        : choice_t;
+  visit_expected : seq_t;
+  visit_epoch    : epoch_t;
+  watch_moved    : boolean;
+  swept          : choice_t;
+
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -201,11 +223,6 @@ end;
 function bank_of(k : slot_t) : bank_t;
 begin
   return k / BANK_SLOTS;
-end;
-
-function column(s : source_t; j : pos_t) : pos_t;
-begin
-  return (expected[s] + j) % WINDOW;
 end;
 
 function shifted(m : map_t) : map_t;
@@ -241,6 +258,47 @@ begin
   return j < WINDOW & m[j];
 end;
 
+-- Current state of a source
+function written(s : source_t) : boolean;
+begin
+  return final.valid & final.source = s;
+end;
+
+function now_expected(s : source_t) : seq_t;
+begin
+  return written(s) ? final.new_expected : expected[s];
+end;
+
+function now_bit(s : source_t; j : 0..WINDOW) : boolean;
+begin
+  return written(s) ? bit(final.new_present, j) : bit(present[s], j);
+end;
+
+function now_any(s : source_t) : boolean;
+begin
+  return exists j : pos_t do now_bit(s, j) end;
+end;
+
+function now_epoch(s : source_t) : epoch_t;
+begin
+  return written(s) ? final.new_epoch : epoch[s];
+end;
+
+function now_synced(s : source_t) : boolean;
+begin
+  return written(s) | synced[s];
+end;
+
+function now_releasing(s : source_t) : boolean;
+begin
+  return written(s) ? final.new_releasing : releasing[s];
+end;
+
+function column(s : source_t; j : pos_t) : pos_t;
+begin
+  return (now_expected(s) + j) % WINDOW;
+end;
+
 -- A held-off pick is one of the old head of a source that a new epoch has
 -- just replaced. Its drain is not applied to the new window.
 function pick_held() : boolean;
@@ -257,7 +315,17 @@ end;
 -- Head as the next cycle sees it, with the registered pick applied
 function head_present(s : source_t) : boolean;
 begin
-  return synced[s] & (hit(s) ? bit(present[s], 1) : present[s][0]);
+  return now_synced(s) & (hit(s) ? now_bit(s, 1) : now_bit(s, 0));
+end;
+
+-- Visit of the sweeper, through the outcome register and with the pending
+-- drain applied. Only a visit that may lead to a release is stepped.
+function visit_gap(v : source_t) : boolean;
+begin
+  return now_synced(v)
+         & !(hit(v) ? now_bit(v, 1) : now_bit(v, 0))
+         & (exists j : pos_t do j >= 2 & now_bit(v, j) end
+            | !hit(v) & now_bit(v, 1));
 end;
 
 function in_stage(f : flit_t; s : source_t; q : seq_t) : boolean;
@@ -275,8 +343,8 @@ end;
 function in_map(s : source_t; q : seq_t) : boolean;
 var d : seq_t;
 begin
-  d := distance(q, expected[s]);
-  return synced[s] & epoch[s] = tx_epoch[s] & d < WINDOW & present[s][d];
+  d := distance(q, now_expected(s));
+  return now_synced(s) & now_epoch(s) = tx_epoch[s] & d < WINDOW & now_bit(s, d);
 end;
 
 function in_arrival(s : source_t; q : seq_t) : boolean;
@@ -307,8 +375,8 @@ begin
   if EARLY_SEND = 0 & (in_map(s, prior) | in_drain(s, prior)) then
     return false;
   end;
-  if synced[s] & epoch[s] = tx_epoch[s] then
-    d := distance(next[s], expected[s]);
+  if now_synced(s) & now_epoch(s) = tx_epoch[s] then
+    d := distance(next[s], now_expected(s));
     return (d < WINDOW + EARLY_SEND | !outstanding(s))
            & d < SEQ_SPACE / 2 - 1;
   end;
@@ -391,9 +459,9 @@ var n : 0..2*SOURCES*WINDOW+8;
 begin
   n := 0;
   for s : source_t do
-    if synced[s] then
+    if now_synced(s) then
       for j : pos_t do
-        if present[s][j] & placed(s, column(s, j)) = k then
+        if now_bit(s, j) & placed(s, column(s, j)) = k then
           n := n + 1;
         end;
       end;
@@ -525,8 +593,13 @@ end;
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
--- landing and sweep name a source, or none when equal to SOURCES; room is
--- the output buffer's room; allocate is the bank in which I0 takes a slot.
+-- landing names the source of the flit captured, sweep the source that the
+-- sweeper visits, each none when equal to SOURCES. room is the output
+-- buffer's room and allocate the bank in which I0 takes a slot. One visit
+-- and its request are in flight at a time, as in the sweeper's frame of
+-- four cycles. The sweeper comes back to a source only 512 cycles later,
+-- so a source is not visited again while the release of its last request
+-- still runs.
 
 ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
         allocate : bank_t do
@@ -536,7 +609,9 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
      | landing < SOURCES
        & flying[landing][lane]
        & credit > 0)
-    & (sweep = SOURCES | synced[sweep] & any(present[sweep]))
+    & (sweep = SOURCES
+       | visited = SOURCES & request = SOURCES & sweep != swept
+         & visit_gap(sweep))
     & (room | exists j : source_t do ready[j] end)
     & (!capture.valid & allocate = 0
        | capture.valid & may_allocate(allocate)
@@ -548,6 +623,20 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       skip_here      : array[source_t] of boolean;
       skip_later     : array[source_t] of boolean;
       start          : array[source_t] of boolean;
+      moves          : array[source_t] of boolean;
+      moves_later    : array[source_t] of boolean;
+      write_hit      : boolean;
+      write_skip     : boolean;
+      request_valid  : boolean;
+      watch_hit      : boolean;
+      read_written   : boolean;
+      current_expected  : seq_t;
+      current_present   : map_t;
+      current_epoch     : epoch_t;
+      current_synced    : boolean;
+      current_releasing : boolean;
+      check_skip_later  : boolean;
+      last           : map_t;
       keep           : array[source_t] of boolean;
       ready_stay     : array[source_t] of boolean;
       ready_step     : array[source_t] of boolean;
@@ -646,10 +735,26 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
 
     for j : source_t do
       was_present[j] := present[j];
-      was_expected[j] := expected[j];
-      was_epoch[j] := epoch[j];
-      was_synced[j] := synced[j];
+      if written(j) then
+        was_present[j] := final.new_present;
+      end;
+      was_expected[j] := now_expected(j);
+      was_epoch[j] := now_epoch(j);
+      was_synced[j] := now_synced(j);
     end;
+
+    -- Release request, dropped when an arrival judged since its visit has
+    -- moved E or filled the head
+    watch_hit := false;
+    if visited < SOURCES then
+      watch_hit := final.valid & final.moved & final.source = visited;
+    elsif request < SOURCES then
+      watch_hit := final.valid & final.moved & final.source = request;
+    end;
+    request_valid := request < SOURCES
+                     & !(REQUEST_DROP = 1 & (watch_moved | watch_hit));
+    cover "release request dropped after its source moved on"
+      request < SOURCES & !request_valid;
 
     -- Drain and release step of every source on this edge
     held := pick_held();
@@ -661,14 +766,45 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       skip_later[j] := releasing[j] & synced[j] & hit(j)
                        & !bit(present[j], 1) & later(present[j], 2);
       step[j] := hit(j) | skip_here[j];
-      start[j] := sweep = j | window_start & final.source = j;
+      start[j] := request_valid & request = j | window_start & final.source = j;
+      moves[j] := step[j];
+      moves_later[j] := skip_later[j];
+    end;
+
+    -- Write of the outcome register, with the step of this cycle applied
+    -- before it
+    write_hit := false;
+    write_skip := false;
+    if final.valid then
+      s := final.source;
+      write_hit := hit(s);
+      write_skip := final.new_releasing & !write_hit
+                    & !final.new_present[0] & later(final.new_present, 1);
+      moves[s] := write_hit | write_skip;
+      moves_later[s] := final.new_releasing & write_hit
+                        & !bit(final.new_present, 1) & later(final.new_present, 2);
+    end;
+
+    -- The request meets the gap that its visit saw
+    if request_valid then
+      s := request;
+      last := present[s];
+      if written(s) then
+        last := final.new_present;
+      end;
+      swept := s;
+      if !now_synced(s) | now_epoch(s) != visit_epoch
+         | (now_expected(s) + (hit(s) ? 1 : 0)) % SEQ_SPACE != visit_expected
+         | (hit(s) ? bit(last, 1) : last[0]) then
+        error "a release request meets another gap than its visit saw";
+      end;
     end;
 
     -- A pick of the registered pick names a present head
     if pick.valid & !held then
       s := pick.source;
-      if !synced[s] | !present[s][0]
-         | expected[s] != pick.seq | epoch[s] != pick.epoch then
+      if !now_synced(s) | !now_bit(s, 0)
+         | now_expected(s) != pick.seq | now_epoch(s) != pick.epoch then
         error "a pick names an absent head";
       end;
     end;
@@ -710,13 +846,14 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       end;
       base_epoch := bypass ? final.new_epoch : check.read_epoch;
       base_synced := bypass | check.read_synced;
-      base_releasing := (bypass & final.changed) ? check.read_start_only
-                                                 : check.read_releasing;
+      base_releasing := bypass ? final.new_releasing : check.read_releasing;
 
       check_hit := pick.valid & pick.source = s
                    & !(EPOCH_HOLDOFF = 1 & bypass & final.open);
       check_skip := base_releasing & base_synced & !check_hit
                     & !base_present[0] & later(base_present, 1);
+      check_skip_later := base_releasing & base_synced & check_hit
+                          & !bit(base_present, 1) & later(base_present, 2);
       check_step := check_hit | check_skip;
       map := base_present;
       if check_step then
@@ -724,13 +861,13 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       end;
 
       -- The judge must see the state that the source holds
-      if base_synced != synced[s]
-         | synced[s]
-           & (base_expected != expected[s]
-              | !same(base_present, present[s])
-              | base_epoch != epoch[s]
-              | base_releasing != releasing[s]
-              | check_step != step[s]) then
+      if base_synced != now_synced(s)
+         | now_synced(s)
+           & (base_expected != now_expected(s)
+              | !same(base_present, was_present[s])
+              | base_epoch != now_epoch(s)
+              | base_releasing != now_releasing(s)
+              | check_step != moves[s]) then
         error "the judge sees another state than the source holds";
       end;
 
@@ -787,7 +924,11 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
                                 : (base_expected + (check_step ? 1 : 0)) % SEQ_SPACE;
       new_final.new_present := new_map;
       new_final.new_epoch := open_epoch ? check.epoch : base_epoch;
-      new_final.changed := changed;
+      -- A release that starts on the edge of an arrival that moves E
+      -- belongs to the window that the arrival replaced
+      new_final.new_releasing := (start[s] | check_skip | check_skip_later)
+                                 & !changed;
+      new_final.moved := open_epoch | resync | place & d = 0;
 
       cover "arrival judged while a drain of its source takes effect"
         check_hit;
@@ -806,10 +947,14 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
 
     -- Ready candidates and grant (P0)
     for j : source_t do
-      keep[j] := synced[j]
+      keep[j] := (synced[j] | written(j))
                  & !(arrive & check.source = j & row_new_epoch);
-      ready_stay[j] := keep[j] & (hit(j) ? bit(present[j], 1) : present[j][0]);
-      ready_step[j] := keep[j] & (hit(j) ? bit(present[j], 2) : bit(present[j], 1));
+      last := present[j];
+      if written(j) then
+        last := final.new_present;
+      end;
+      ready_stay[j] := keep[j] & (hit(j) ? bit(last, 1) : last[0]);
+      ready_step[j] := keep[j] & (hit(j) ? bit(last, 2) : bit(last, 1));
     end;
 
     allow := room & !final_discard;
@@ -838,9 +983,11 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
     if found then
       new_pick.valid := true;
       new_pick.source := choice;
+      -- The head position is taken from the flops, also in the write
+      -- cycle, as in the reorder control
       new_pick.seq := (expected[choice] + (pick.valid & pick.source = choice ? 1 : 0))
                       % SEQ_SPACE;
-      new_pick.epoch := epoch[choice];
+      new_pick.epoch := now_epoch(choice);
       pointer := (choice + 1) % SOURCES;
       cover "arrival judged in the cycle its source's head is picked"
         arrive & check.source = choice;
@@ -859,9 +1006,12 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       else
         ready[j] := ready_stay[j];
       end;
-      -- A step behind a drained head needs a flit two past it
+      -- A step behind a drained head needs a flit two past it. A release
+      -- that a request starts never meets a drain of its head, because the
+      -- head is missing at the visit and a fill drops the request, so only
+      -- the release of an arrival ahead of the window gets there.
       cover "release step waits for a drain of its source"
-        WINDOW < 3 | skip_later[j];
+        WINDOW < 3 | EARLY_SEND = 0 | moves_later[j];
     end;
 
     -- Slot map write port (I3)
@@ -1070,11 +1220,24 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
     -- Read of the arriving source (I1)
     if arrival.valid then
       s := arrival.source;
+      read_written := OUTCOME_BYPASS = 1 & written(s);
+      current_expected := expected[s];
+      current_present := present[s];
+      current_epoch := epoch[s];
+      current_synced := synced[s];
+      current_releasing := releasing[s];
+      if read_written then
+        current_expected := final.new_expected;
+        current_present := final.new_present;
+        current_epoch := final.new_epoch;
+        current_synced := true;
+        current_releasing := final.new_releasing;
+      end;
       read_hit := hit(s) & DRAIN_CORRECTION = 1;
-      read_skip := releasing[s] & synced[s] & !read_hit
-                   & !present[s][0] & later(present[s], 1);
-      read_skip_later := releasing[s] & synced[s] & read_hit
-                         & !bit(present[s], 1) & later(present[s], 2);
+      read_skip := current_releasing & current_synced & !read_hit
+                   & !current_present[0] & later(current_present, 1);
+      read_skip_later := current_releasing & current_synced & read_hit
+                         & !bit(current_present, 1) & later(current_present, 2);
       read_step := read_hit | read_skip;
       read_start := start[s];
 
@@ -1084,46 +1247,63 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       new_check.epoch := arrival.epoch;
       new_check.restart := arrival.restart;
       new_check.slot := arrival.slot;
-      new_check.read_differs := arrival.epoch != epoch[s];
+      new_check.read_differs := arrival.epoch != current_epoch;
       if arrive & open_epoch then
         new_check.chain_differs := arrival.epoch != check.epoch;
       elsif arrive then
         new_check.chain_differs := arrival.epoch != base_epoch;
       else
-        new_check.chain_differs := arrival.epoch != epoch[s];
+        new_check.chain_differs := arrival.epoch != current_epoch;
       end;
-      new_check.read_expected := (expected[s] + (read_step ? 1 : 0)) % SEQ_SPACE;
-      new_check.read_present := present[s];
+      new_check.read_expected := (current_expected + (read_step ? 1 : 0)) % SEQ_SPACE;
+      new_check.read_present := current_present;
       if read_step then
-        new_check.read_present := shifted(present[s]);
+        new_check.read_present := shifted(current_present);
       end;
-      new_check.read_epoch := epoch[s];
-      new_check.read_synced := synced[s];
-      new_check.read_start_only := read_start;
+      new_check.read_epoch := current_epoch;
+      new_check.read_synced := current_synced;
       new_check.read_releasing := read_start | read_skip | read_skip_later;
     end;
     bypass := check.valid & arrival.valid & check.source = arrival.source;
 
-    -- Window state of every source on this edge
+    -- Window state of every source on this edge. The arrival judged now
+    -- reaches its source on the next edge, from final.
     for j : source_t do
-      if arrive & check.source = j then
-        if changed then
-          expected[j] := changed_to;
-        elsif step[j] then
-          expected[j] := (expected[j] + 1) % SEQ_SPACE;
+      if written(j) then
+        expected[j] := (final.new_expected + (moves[j] ? 1 : 0)) % SEQ_SPACE;
+        present[j] := final.new_present;
+        if moves[j] then
+          present[j] := shifted(final.new_present);
         end;
-        present[j] := new_map;
-        if open_epoch then
-          epoch[j] := check.epoch;
-        end;
+        epoch[j] := final.new_epoch;
         synced[j] := true;
-      elsif step[j] then
-        expected[j] := (expected[j] + 1) % SEQ_SPACE;
-        present[j] := shifted(present[j]);
+        releasing[j] := start[j] | write_skip | moves_later[j];
+      else
+        if step[j] then
+          expected[j] := (expected[j] + 1) % SEQ_SPACE;
+          present[j] := shifted(present[j]);
+        end;
+        releasing[j] := start[j] | skip_here[j] | skip_later[j];
       end;
-      releasing[j] := start[j]
-                      | (skip_here[j] | skip_later[j])
-                        & !(arrive & check.source = j & changed);
+    end;
+
+    -- Sweeper visit and request
+    if request < SOURCES then
+      request := SOURCES;
+      undefine visit_expected;
+      undefine visit_epoch;
+      watch_moved := false;
+    end;
+    if visited < SOURCES then
+      request := visited;
+      visited := SOURCES;
+      watch_moved := watch_hit;
+    end;
+    if sweep < SOURCES then
+      visited := sweep;
+      visit_expected := (was_expected[sweep] + (hit(sweep) ? 1 : 0)) % SEQ_SPACE;
+      visit_epoch := was_epoch[sweep];
+      watch_moved := false;
     end;
 
     -- Slot allocation (I0)
@@ -1150,13 +1330,6 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
     end;
 
     -- E moves only forward within an epoch
-    for j : source_t do
-      if was_synced[j] & was_epoch[j] = epoch[j]
-         & distance(expected[j], was_expected[j]) >= SEQ_SPACE / 2 then
-        error "E moved back";
-      end;
-    end;
-
     -- Pipeline registers
     issue := sliced;
     sliced := new_sliced;
@@ -1165,17 +1338,21 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
     check := new_check;
     arrival := new_arrival;
 
+    for j : source_t do
+      if was_synced[j] & was_epoch[j] = now_epoch(j)
+         & distance(now_expected(j), was_expected[j]) >= SEQ_SPACE / 2 then
+        error "E moved back";
+      end;
+    end;
+    if swept < SOURCES & !now_releasing(swept) then
+      swept := SOURCES;
+    end;
+
     -- Idle fields and dead slot map entries are left undefined, which
     -- merges states that differ only in them. Reading one is an error.
     if final.valid & !final.discard_start then
       undefine final.old_present;
       undefine final.old_low;
-    end;
-    if !(final.valid & check.valid & final.source = check.source) then
-      undefine final.new_expected;
-      undefine final.new_present;
-      undefine final.new_epoch;
-      undefine final.changed;
     end;
     if check.valid & bypass then
       undefine check.read_differs;
@@ -1185,11 +1362,11 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       undefine check.read_synced;
     elsif check.valid then
       undefine check.chain_differs;
-      undefine check.read_start_only;
     end;
     for j : source_t do
       for c2 : pos_t do
-        if !(synced[j] & exists k : pos_t do present[j][k] & column(j, k) = c2 end
+        if !(now_synced(j)
+               & exists k : pos_t do now_bit(j, k) & column(j, k) = c2 end
              | discard_step = DISCARD_READ & discard_source = j
                & discard_mask[c2] & !discard_held[c2]
              | pick.valid & pick_held() & pick.source = j & pick.seq % WINDOW = c2
@@ -1202,12 +1379,12 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
 
     -- A head that was present before this edge is ready after it
     for j : source_t do
-      h := (expected[j] + (pick.valid & pick.source = j ? 1 : 0)) % SEQ_SPACE;
+      h := (now_expected(j) + (pick.valid & pick.source = j ? 1 : 0)) % SEQ_SPACE;
       d := distance(h, was_expected[j]);
-      if was_synced[j] & synced[j] & was_epoch[j] = epoch[j]
+      if was_synced[j] & now_synced(j) & was_epoch[j] = now_epoch(j)
          & d < WINDOW & was_present[j][d]
          & head_present(j) & !ready[j]
-         & !(READY_LAG = 1 & (releasing[j] | final.valid & final.source = j)) then
+         & !(READY_LAG = 1 & (now_releasing(j) | final.valid & final.source = j)) then
         error "ready flop low for a head present in the cycle before";
       end;
     end;
@@ -1269,6 +1446,12 @@ begin
   undefine discard_held;
   undefine discard_list;
   pointer := 0;
+  visited := SOURCES;
+  request := SOURCES;
+  undefine visit_expected;
+  undefine visit_epoch;
+  watch_moved := false;
+  swept := SOURCES;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -1290,12 +1473,14 @@ invariant "a ready flop never names an absent head"
 
 invariant "some flit can always move"
   !(exists s : source_t do
-      (exists k : pos_t do flying[s][k] end) | synced[s] & any(present[s])
+      (exists k : pos_t do flying[s][k] end) | now_synced(s) & now_any(s)
     end
     | capture.valid | arrival.valid | check.valid | final.valid
     | pick.valid | sliced.valid | issue.valid | discard_step != DISCARD_IDLE)
   | capture.valid | arrival.valid | check.valid | final.valid
   | pick.valid | sliced.valid | issue.valid | discard_step != DISCARD_IDLE
-  | (exists s : source_t do ready[s] | releasing[s] | synced[s] & any(present[s]) end)
+  | (exists s : source_t do
+       ready[s] | now_releasing(s) | now_synced(s) & now_any(s)
+     end)
   | (credit > 0
      & exists s : source_t do exists k : pos_t do flying[s][k] end end);

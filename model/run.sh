@@ -157,10 +157,13 @@ strict='ready flop low for a head present in the cycle before'
 judge='the judge sees another state than the source holds'
 absent='invariant "a ready flop never names an absent head" failed'
 owner='invariant "a slot in use is held by exactly one flit, a free one by none" failed'
+gap='a release request meets another gap than its visit saw'
 check ready-strict           reorder_pipeline "$strict" $small $two READY_LAG=0
 check drain-uncorrected      reorder_pipeline "$judge" $small $two $lag DRAIN_CORRECTION=0
 check ready-without-grant    reorder_pipeline "$absent" $small $two $lag READY_CANDIDATES=0
 check epoch-without-holdoff  reorder_pipeline "$owner" $small $lag SOURCES=1 WINDOW=3 SEQ_SPACE=12 CREDITS=3 BANKS=3 RESETS=1 EPOCH_HOLDOFF=0
+check read-without-outcome   reorder_pipeline "$judge" $small $two $lag OUTCOME_BYPASS=0
+check request-without-drop   reorder_pipeline "$gap" $small $two $lag REQUEST_DROP=0
 
 # ----------------------------------------------------------------------------
 # Result
