@@ -253,7 +253,7 @@ throughput each way                            544 Gb/s
 
 The receive ordering protocol is checked in two Murphi models, which
 ``make model`` builds with rumur and runs, each configuration within five
-minutes. The figures of the last run are in the run records (run M3).
+minutes. The figures of the last run are in the run records (run M4).
 
 The message model has two sources and two planes, one or two ingress
 credits per plane, and a window of two to four with a sequence space four
@@ -266,21 +266,31 @@ can no longer arrive. Without per-plane order, and with order per source
 only, it finds the credit hang.
 
 The pipeline model steps the receive pipeline of section 3.2 cycle by
-cycle with the registers of the RTL, except that it writes the judged state
-into the source at once, where the RTL holds it for one cycle in the
-outcome register and serves its readers from there. I0 takes a slot outside the bank that
+cycle with the registers of the RTL. I0 takes a slot outside the bank that
 the drain reads next and I1 writes the bank. I1 reads the arriving source
 and applies the drain and release step of its own cycle. I2 takes the state
 that the arrival judged before it left when both are of one source, applies
-the drain and release step of its cycle, judges and sets the presence bit.
-I3 writes the slot map, gives back the slot of a dropped flit and starts a
-release or a discard. A pick is applied to E and the map in the next cycle,
-where a new epoch opened in I2 holds it off. The ready flops are loaded
-through the grant from the two candidates and cleared by an arrival of
-another epoch. The slot map write waits in one of two entries while its row
-is read or protected, and the drain takes a waiting position from them. The
-discard of an old epoch copies the waiting entry, reads the row, fills the
-list and frees one slot per cycle.
+the drain and release step of its cycle, judges and loads the outcome
+register. In I3 the outcome register is written into the source's flops,
+with the drain and release step of that cycle applied once before the
+write, and in that cycle the I1 read, the sweeper visit and the ready
+candidates of the source take the outcome register. I3 also writes the slot
+map, gives back the slot of a dropped flit and starts a release or a
+discard. A pick is applied to E and the map in the next cycle, where a new
+epoch opened in I2 holds it off. The ready flops are loaded through the
+grant from the two candidates and cleared by an arrival of another epoch.
+The slot map write waits in one of two entries while its row is read or
+protected, and the drain takes a waiting position from them. The discard of
+an old epoch copies the waiting entry, reads the row, fills the list and
+frees one slot per cycle.
+
+The sweeper visits a source whose head is missing while a later flit is
+present, with the pending drain applied, and its release request follows
+two cycles later. Any such visit may lead to a request, because the visit
+count is left out. One visit and its request are in flight at a time, and a
+source is not visited again while the release of its last request runs,
+which the visit interval of 512 cycles guarantees. The request is dropped
+when an arrival judged since the visit has moved E or filled the head.
 
 Sources send within the end-to-end window and reset into a new epoch once
 their older flits have arrived. Planes reorder, lose and copy flits, and a
@@ -289,15 +299,20 @@ drain of E. The model checks that each slot has one owner and is freed
 once, that each bank read returns the flit picked, that no bank is written
 and read in one cycle, that the judge sees the state that the source holds,
 that E moves only forward within an epoch, that a ready flop never names an
-absent head, that a head present in the cycle before is ready, and that
-some flit can always move. Cover points must show each new meeting: an
-arrival judged while a drain of its source takes effect and in the cycle of
-its head's pick, q = E + W and a copy of the head at that drain, a new-epoch
-arrival at the pick of the old head and at its drain, a refused new epoch,
-a release step that waits for a drain, a slot map write held by a read and
-a pick served from a waiting write. An I1 read without the pending drain,
-ready flops loaded without the grant and a pick of the old head applied to
-the new window each fail it.
+absent head, that a head present in the cycle before is ready, that a
+release request which is let through meets the epoch, E and missing head
+that its visit saw, and that some flit can always move. Cover points must
+show each new meeting: an arrival judged while a drain of its source takes
+effect and in the cycle of its head's pick, q = E + W and a copy of the
+head at that drain, a new-epoch arrival at the pick of the old head and at
+its drain, a refused new epoch, a release step that waits for a drain, a
+dropped release request, a slot map write held by a read and a pick served
+from a waiting write. A release step waits for a drain only in a release
+of an arrival ahead of the window, so only the configuration with the early
+send is held to that point. An I1 read without the pending drain, an I1
+read that ignores the outcome register in its write cycle, a request that
+is let through after its source moved on, ready flops loaded without the
+grant and a pick of the old head applied to the new window each fail it.
 
 Every rule reads the window only through the comparisons d < W and d below
 half the sequence space and through the first three positions of the map,
@@ -308,13 +323,21 @@ model keeps that ratio, as 128 sources with 15 waiting flits each do
 against 48 credits per plane at full size.
 
 The models leave out management flits, the spray, release timing, epoch
-aliasing and the counters. The pipeline model also leaves out the
-sweeper's visits, so a release may be requested for any source with a flit
-present, and with it the pending drain that a visit applies. It leaves out
-resets of the block, per-plane credits, the receive output buffer beyond
-its room, the slot choice within a bank and the age classes above the
-first. Credits come back in the cycle of the free. With two sources it
-loses no flit and with one source it loses one.
+aliasing and the counters. The pipeline model also leaves out the visit
+count, the post-failure setting and the visits of sources without a gap.
+It leaves out resets of the block, per-plane credits, the receive output
+buffer beyond its room, the slot choice within a bank and the age classes
+above the first. Credits come back in the cycle of the free. With two
+sources it loses no flit and with one source it loses one.
+
+A release request also goes through when a release of an arrival ahead of
+the window has stepped E since the visit, because only arrivals are
+watched. The configuration pipeline-early-send finds this case and stays a
+miss until the design or the interface document settles it. With a window
+of 16 the request can then start while the new head is drained, and the
+release goes on over the next gap, which no visit has aged. The model's
+windows of two and three cannot hold the flit that this needs, so that
+step is reasoned from the RTL and not traced.
 
 The ready flops rise one cycle after a release step has brought a present
 flit to the head, and one cycle after an arrival of another epoch was

@@ -1,9 +1,9 @@
 ..  ============================================================================
-..  models_m1.rst : protocol model runs M1 to M3
+..  models_m1.rst : protocol model runs M1 to M4
 ..  ============================================================================
 
 =======================================
-Runs M1 to M3: receive ordering models
+Runs M1 to M4: receive ordering models
 =======================================
 
 1 Run M1
@@ -230,3 +230,103 @@ ready-strict                799          0         late ready flop found, as exp
 
 Section 2.6 still lists what the pipeline model leaves out.
 
+4 Run M4
+========
+
+4.1 Model
+---------
+
+The reorder control now writes the judged state into the source one cycle
+after the judge, from the outcome register, and drops a sweeper's release
+request when an arrival judged since the visit has moved E or filled the
+head. The pipeline model follows both. Its per-source flops take the
+outcome register in I3, with the drain and release step of that cycle
+applied before the write, and the I1 read, the ready candidates and the
+visit take the outcome register for the source in its write cycle. The head
+position of a pick is still taken from the flops, as in the RTL. The model
+now steps the sweeper's visits, with the request two cycles after the visit
+and the watch of the RTL, where it used to let a release be requested for
+any source with a flit present. Two configurations were added.
+``read-without-outcome`` reads the arriving source from its flops in the
+write cycle, and ``request-without-drop`` lets every request through.
+
+4.2 Results
+-----------
+
+``MODEL_THREADS=4 MODEL_BUILD=/var/cache/rru/h_model2/run sh model/run.sh``
+checked 22 configurations, whose times add up to 556 s, and ended with
+"run.sh: 1 check(s) missed". The longest took 133 s. The pipeline
+configurations are listed below with their state counts of run M3. The
+message model is unchanged and gave the state counts of run M1.
+
+==========================  ===========  ===========  ========  ============================
+Configuration               M3 states    M4 states    Time (s)  Outcome
+==========================  ===========  ===========  ========  ============================
+pipeline                    2,000,253    1,454,803    48        pass
+pipeline-one-source         387,392      283,298      9         pass
+pipeline-early-send         1,193,559    13,937       0         miss, request on a moved gap
+pipeline-copies             2,049,811    1,515,340    49        pass
+pipeline-epochs             3,404,796    2,452,269    77        pass
+pipeline-epochs-twice       1,346,341    888,100      25        pass
+ready-strict                799          1,679        0         late ready flop found
+drain-uncorrected           2,549        1,668        1         broken rule found
+ready-without-grant         504          470          0         broken rule found
+epoch-without-holdoff       7,367        6,245        0         broken rule found
+read-without-outcome        new          663          0         broken rule found
+request-without-drop        new          1,151        1         broken rule found
+==========================  ===========  ===========  ========  ============================
+
+The passing configurations have fewer states than in run M3, because a
+request now needs a visit that sees a gap, where run M3 let one come for
+any source with a flit present.
+
+4.3 Finding
+-----------
+
+The configuration pipeline-early-send failed with "a release request meets
+another gap than its visit saw" after 15 steps. Source 0 has flits 0
+and 2 present, E is 0 and flit 1 is on its way. Flit 3 arrives one past the
+window, is dropped and starts a release in the cycle in which the pick of
+flit 0 takes effect. In the next cycle E is 1, flit 1 is missing and the
+visit sees the gap. On that edge the release steps E to 2, where flit 2 is
+present. No arrival was judged in between, so the watch does not fire, and
+the request starts a release two cycles after the visit on a head that is
+present.
+
+At this window the release ends one cycle later without a step, so no flit
+is lost. From the RTL, with a window of 16 the ready flop of flit 2 rises
+in the cycle of the request, its pick takes effect in the cycle after the
+start, and the release then goes on through the drain over the next
+missing position, which no visit has aged. That flit is dropped as stale
+if it arrives later. This part is reasoned from the RTL and has no trace,
+because a window of three cannot hold a flit two past the new head. The
+RTL is unchanged, and pipeline-early-send stays in the script as a miss
+until the design or the interface document settles the case.
+
+4.4 Cover points
+----------------
+
+A first pass of the new model, one configuration at a time outside the
+script, held every configuration with a window of three to the cover point "release step waits for a drain of its source".
+The point was not hit in pipeline-one-source, pipeline-copies and
+pipeline-epochs. A request starts only on a head that its visit saw
+missing, and a fill since the visit drops it, so a release that a request
+starts cannot meet a drain of its head. Only the release of an arrival
+ahead of the window gets there, which needs the early send. The point now
+binds the configuration with the early send alone, and that configuration
+stops at the finding above before it is judged. The new point "release
+request dropped after its source moved on" was hit in every pipeline
+configuration that passed.
+
+4.5 Not checked
+---------------
+
+The rest of the state space of pipeline-early-send was not searched in
+this run, because it stops at the first error. The model leaves out the
+visit count, the post-failure setting and the visits of sources without a
+gap, so any visit of a source with a gap may lead to a request. The visits
+of one source are kept apart only by the rule that its last release has
+ended, where the RTL visits each source once in 512 cycles. The visit
+bypass of the outcome register has no configuration of its own that
+breaks it. Section 2.6 lists the rest of what the pipeline model leaves
+out.
