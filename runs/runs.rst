@@ -182,6 +182,15 @@ does not reach are empty.
      -
      -
      - 20 of 20 configurations as expected
+   * - M4
+     - pipeline model with the outcome register, sweeper visits and the request drop
+     - model check
+     -
+     -
+     -
+     -
+     -
+     - 21 of 22 as expected, miss in pipeline-early-send
    * - U7, U8
      - mutants before and after the checks for the U6 survivors (commits 44ce542, 6bb1344)
      - sign-off mutants
@@ -234,7 +243,7 @@ does not reach are empty.
 * ``synthesis.rst``: runs S1 to S3 and the choice of BANKS.
 * ``placement_p1.rst``: runs P1 and P2, the paths that bind and the congestion.
 * ``placement_p3.rst``: runs P3 and P4, the paths that bind after the drain loop moved into the scheduler.
-* ``models_m1.rst``: run M1 and the epoch rule it changed, run M2 of the restructured receive pipeline, and run M3 with the documented ready lag.
+* ``models_m1.rst``: run M1 and the epoch rule it changed, run M2 of the restructured receive pipeline, run M3 with the documented ready lag, and run M4 with the outcome register and the sweeper's visits.
 * ``mutants_u1.rst``: runs U1 to U9 and the tests they called for.
 * ``own_checks.rst``: run C1, the project's own checks and their fail-once runs.
 * ``full_f1.rst``: run F1, the clock tree and global route of the first full pass.

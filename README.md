@@ -113,10 +113,12 @@ with their figures. Beyond them, the following are open:
   hold repair, run G1 fills 49.8 % of the present core of 249.048 x
   373.680 um; at 50 % the core would be 248.562 x 372.870 um
   (`scripts/outline.py`).
-- The pipeline model writes the judged state of an arrival at once, while
-  the RTL writes it one cycle later from a result register with bypasses
-  (commit `d1a9be2`). That change was checked by the bench and by a random
-  comparison of the ports against the earlier RTL, not by the model.
+- The pipeline model, which now follows the one-cycle-late write of the
+  judged state and the sweeper's visits (run M4), misses in the
+  configuration `pipeline-early-send`: after a release for a flit one past
+  the end-to-end window, a sweeper request can start on a head that the
+  release has already reached, a case the interface document does not
+  settle. `make model` fails on it until the design or the document does.
 - Review row V1 is closed by a unit trace of `reorder_ctrl`; no bench run
   covers a release request against a new epoch. A release at once for a
   flit ahead of the window, started while the head is present and due to
