@@ -201,3 +201,17 @@ models.
      - No flit is lost or reordered. The interface document states the
        one-cycle lag.
      - pipeline model, run M2
+   * - V3
+     - A flit one past the end-to-end window is dropped and releases its
+       source at once while the pick of the head takes effect. The
+       sweeper's visit in the next cycle sees the new gap, the release
+       steps E onto a present flit, and the request two cycles later starts
+       a release on a head that is present. At a window of 16 the release
+       may then run past a later gap that no visit has aged, and a flit
+       arriving there is dropped as stale.
+     - minor
+     - None yet. It needs a source that breaks the end-to-end window, where
+       the interface document already allows loss. Whether the request
+       must also be dropped after a release step is open.
+     - pipeline model, configuration pipeline-early-send, run M4 (listed
+       miss)
