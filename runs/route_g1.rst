@@ -44,6 +44,10 @@ G1         5,139        679          5,818
 
 The vertical overflow of channel 2 is gone. What is left is horizontal,
 over the middle columns and channel 1 at y = 120 to 200 um (about 4,000).
+After its ten passes the router began the passes again in rounds of nine
+without writing a report or a summary, and it was stopped in its third
+round, 1 hour 40 minutes after the step began, so the overflow after the
+tenth pass is not known.
 
 3 Timing after placement
 ========================
