@@ -97,7 +97,32 @@ F2 comes from decoding the picked and judged source numbers into 128
 selects across the south band; registered one-hot selects are the next
 step there.
 
-6 Not checked
+6 Fewer clock gates
+===================
+
+Tree T3 took the RTL of P5 with clock gates inferred only for enables of
+33 flops or more (``clockgate -min_net_size 33``), which leaves 38 gates
+beside the SRAM gates in place of 471, most of the removed ones gating the
+per-source registers of the reorder logic. Synthesis gave 118,934 cells
+(7,625 more). It ran through the tree with 6 threads in a build of its
+own. The figures below are from ``make clock-report`` (SS) and a session
+at FF with ``scan_en`` free, both on the placement estimate, against G1.
+
+=================================  ==============  ==============
+Figure                             G1              T3
+=================================  ==============  ==============
+mean insertion, SS                 619.2 ps        520.2 ps
+spread over all registers, SS      159.6 ps        176.1 ps
+worst port register offset, SS     58.6 ps west    122.9 ps west
+hold WNS before repair, FF         -125.0 ps       -146.5 ps
+hold TNS before repair, FF         -130.6 ns       -120.3 ns
+failing D / SI endpoints, FF       3,970 / 1,135   2,759 / 445
+=================================  ==============  ==============
+
+The port registers moved later against the mean, and the spread grew, so
+the gate setting was not taken.
+
+7 Not checked
 =============
 
 Detailed routing, the final report and hold repair were not run on G1.
