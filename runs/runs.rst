@@ -227,6 +227,15 @@ does not reach are empty.
      -
      -
      - 111,309 cells
+   * - T3
+     - clock gates only on enables of 33 flops or more, RTL of P5
+     - clock tree
+     -
+     -
+     - -146.5 (before repair)
+     -
+     -
+     - 118,934 cells
    * - U9
      - make test on the reorder RTL of d1a9be2 and the bench of U8 (commit 7ba6d4e)
      - sign-off bench, coverage, mutants
@@ -248,4 +257,4 @@ does not reach are empty.
 * ``own_checks.rst``: run C1, the project's own checks and their fail-once runs.
 * ``full_f1.rst``: run F1, the clock tree and global route of the first full pass.
 * ``full_f2.rst``: run F2, the second full pass on the 50 % outline, stopped in global routing, and the trees T0 to T2.
-* ``route_g1.rst``: runs G1 and P5, the channel registers in bit order, global route and placement timing.
+* ``route_g1.rst``: runs G1 and P5, the channel registers in bit order, global route and placement timing, and tree T3.
