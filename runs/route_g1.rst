@@ -122,7 +122,19 @@ failing D / SI endpoints, FF       3,970 / 1,135   2,759 / 445
 The port registers moved later against the mean, and the spread grew, so
 the gate setting was not taken.
 
-7 Not checked
+7 Layout checks on the tree database
+====================================
+
+Sign-off's placement, macro and grid checks were run on G1's database after
+the tree, named as the final database in a scratch checkout (``signoff run
+signoff/rru.toml --only macros,grid,placement``). Placement (4 items) and
+macros (15 items) passed. The grid check failed one item: 52,762 supply
+pins of cells added after the floorplan (scan port buffers, clock and
+repair buffers) are on no supply net, because the flow ties them with
+``global_connect`` only in its final report step. The final database is
+expected to pass that item; it was not built.
+
+8 Not checked
 =============
 
 Detailed routing, the final report and hold repair were not run on G1.
