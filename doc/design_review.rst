@@ -192,7 +192,9 @@ models.
        (flits 0 and 1 of the new epoch dropped as stale before the fix,
        flits 0 to 2 delivered after), and a missing head that arrives two
        cycles before the request (flit 1 dropped before, flits 0 to 3
-       delivered after); no testbench run covers it
+       delivered after); window, whose request meetings judge a head and
+       a new-epoch opener two, one and zero edges before the request, with
+       a probe head one edge after it
    * - V2
      - After a release step moves E onto a flit that is already present,
        the head's ready flop rises one cycle late, because its candidate

@@ -89,6 +89,7 @@ module rru_tb;
   bit         reset_low;
   longint     reset_fall;
   longint     reset_rise;
+  longint     init_end;
   int         phase;
   longint     judge_from;
   int         grants;
@@ -891,6 +892,7 @@ module rru_tb;
       if (credit_in != 0) begin
         if (reset_low || now < reset_rise + 128) fail($sformatf("ingress credit %h granted %0d edges after reset release", credit_in, now - reset_rise));
         phase     = 2;
+        init_end  = now;
         info($sformatf("first ingress credits %0d edges after reset release", now - reset_rise));
       end else if (!reset_low && now > reset_rise + 140) begin
         fail("no ingress credit 140 edges after reset release");
@@ -2603,6 +2605,8 @@ module rru_tb;
       info($sformatf("late head of source %0d at offset %0d: %s", 40 + i, offsets[i],
                      (sent[heads[i]].state == F_DELIVERED) ? "delivered, no release" : "dropped after the release"));
     end
+    request_meetings();
+
     // post-failure setting for one sweep after a failure, normal one after
     wait_rx_idle(1000);
     write_reg(REG_RELEASE, 64'h0104);
@@ -2667,6 +2671,75 @@ module rru_tb;
       read_reg(reg_context(40 + i), v);
       if (v[39:24] != 16'(rx_model.sweeper_releases[40 + i])) fail($sformatf("CONTEXT[%0d] counts %0d releases, expected %0d", 40 + i, v[39:24], rx_model.sweeper_releases[40 + i]));
     end
+  endtask
+
+  // Heads (sources 40 to 42) and new-epoch openers (44, 46, 48) judged two,
+  // one and zero edges ahead of the sweeper's request for their source, with
+  // later flits present and a second gap behind. A flit is judged three edges
+  // after it is on xbar_in_data, and the request of source s starts two edges
+  // after init_end + 4s, as read from the RTL. The head of source 43 is
+  // judged one edge after its request and must be released, which proves
+  // that the others were placed on the meeting.
+  task automatic request_meetings();
+    int        sources [7] = '{40, 41, 42, 43, 44, 46, 48};
+    int        ahead   [7] = '{2, 1, 0, -1, 2, 1, 0};
+    int        ids     [$];
+    int        probe;
+    bit [63:0] lost;
+    bit [63:0] stale;
+    bit [63:0] v;
+    longint    request;
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, lost);
+    read_reg(REG_RX_STALE, stale);
+    request = init_end + 2 + 4 * 40;
+    while (request < now + SWEEP + 100) request = request + SWEEP;
+    until_edge(request - 60);
+
+    for (int i = 0; i < 7; i++) begin
+      int        g;
+      bit [15:0] e;
+      longint    when;
+      g    = sources[i];
+      e    = source_next[g];
+      when = request + 4 * (g - 40) - 3 - ahead[i];
+      if (g < 44) begin
+        void'(inject(g, e + 16'd2, 1'b0, source_epoch[g], 1, 3));
+        void'(inject(g, e + 16'd3, 1'b0, source_epoch[g], 2, 3));
+        if (g == 43) begin
+          void'(inject(g, e + 16'd1, 1'b0, source_epoch[g], 1, 3));
+          probe = inject_at(g, e, 1'b0, source_epoch[g], 7, when);
+        end else begin
+          ids.push_back(inject_at(g, e, 1'b0, source_epoch[g], 7, when));
+          ids.push_back(inject_at(g, e + 16'd1, 1'b0, source_epoch[g], 6, when + 13));
+        end
+        source_next[g] = e + 16'd4;
+      end else begin
+        void'(inject(g, e + 16'd1, 1'b0, source_epoch[g], 1, 3));
+        source_restart(g);
+        ids.push_back(inject_at(g, 16'd0, 1'b1, source_epoch[g], 3, when));
+        ids.push_back(inject_at(g, 16'd2, 1'b1, source_epoch[g], 4, when + 1));
+        ids.push_back(inject_at(g, 16'd1, 1'b1, source_epoch[g], 5, when + 13));
+        source_next[g] = 16'd3;
+      end
+    end
+    foreach (ids[i]) wait_delivered(ids[i], 600);
+    wait_rx_idle(1000);
+
+    // The six dropped requests still count in RELEASES and CONTEXT
+    for (int i = 0; i < 7; i++) begin
+      if (sources[i] == 43) continue;
+      rx_model.releases                     = rx_model.releases + 1;
+      rx_model.sweeper_releases[sources[i]] = rx_model.sweeper_releases[sources[i]] + 1;
+    end
+
+    // only the late probe is counted
+    if (sent[probe].state == F_DELIVERED) fail("head of source 43 judged after its release request was delivered, so the meetings missed the request");
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'd1) fail($sformatf("RX_LOST grew by %0d over the request meetings, expected 1 for the late probe", v[31:0] - lost[31:0]));
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] - stale[31:0] != 32'd1) fail($sformatf("RX_STALE grew by %0d over the request meetings, expected 1 for the late probe", v[31:0] - stale[31:0]));
+    info("request meetings: heads and new epochs judged 2, 1 and 0 edges ahead of the release request delivered in order");
   endtask
 
   // Arrivals that meet a release, a discard or a waiting slot map write of
