@@ -326,3 +326,94 @@ sweeper's visit has moved the source on, which only matters when a release
 request meets such an arrival. The bench has no run for that meeting (the
 V1 case), so a directed case with the head arriving one and two cycles
 before the request would catch it. It is listed as open.
+
+10 Request meetings and run U10
+===============================
+
+The window run now holds a directed case for review row V1. Each of the
+sources 40 to 48 that takes part holds a gap at E with later flits present,
+so that its next visit with a release setting of 1 decides a release. The
+first flit that closes the gap is then judged a set number of edges before
+the request of that source starts. A flit is judged three edges after it
+is on ``xbar_in_data``, and the request of source s starts two edges after
+the first ingress credit plus 4s in every sweep. Both offsets were read
+from a trace of the RTL, not from the interface document. The case is
+listed below.
+
+======  ==========================  ===========  ==============================
+Source  Flit judged                 Edges ahead  Flits behind
+======  ==========================  ===========  ==============================
+40      missing head e              2            e + 2, e + 3 held, e + 1 later
+41      missing head e              1            as above
+42      missing head e              0            as above
+43      missing head e (probe)      -1           e + 1 to e + 3 held
+44      restart flit 0, new epoch   2            2 on the next edge, 1 later
+46      restart flit 0, new epoch   1            as above
+48      restart flit 0, new epoch   0            as above
+======  ==========================  ===========  ==============================
+
+Every flit of sources 40 to 42, 44, 46 and 48 must reach the MAC in order.
+The probe of source 43 is judged one edge after its request and must be
+released, which shows that the others met the request. RX_LOST and
+RX_STALE must each grow by exactly 1 over the case, for the probe. The
+six requests that are dropped still count in RELEASES and CONTEXT, as the
+interface document requires, and the reference model adds them.
+
+The case was run as ``+test=window`` (seed 1) against four builds of
+the RTL, made in a scratch folder outside the repository.
+
+===================================  =========================================
+RTL                                  Result of the window run
+===================================  =========================================
+``rtl/reorder_ctrl.v`` of a624846    case passes; the first draft of the
+                                     bench failed only on RELEASES (0x93 read,
+                                     0x8d expected) until the model counted
+                                     the dropped requests
+the same file with the request       fails: "source 40 sequence 40009
+drop removed                         delivered before held sequence 40008"
+``rtl/reorder_ctrl.v`` before the    fails with the same line
+V1 fix (parent of 2339276)
+hand copy of the U9 survivor         same result as a624846, so the mutant
+                                     survives the case
+===================================  =========================================
+
+With ``+keep_going`` both faulty builds fail only on source 40, the head
+judged two edges ahead. RX_LOST and RX_STALE then grow by 2 each, and
+flit e + 1 of source 40 is dropped as stale. The heads judged one and zero
+edges ahead and the three new-epoch meetings pass on both faulty builds,
+so those five meetings have not been seen to fail on any RTL.
+
+10.1 The survivor of U9
+-----------------------
+
+The U9 survivor inverts ``check_sequence[7]`` inside the prefix AND of
+``plus_one`` where it forms ``changed_next``, the E + 1 of an arrival that
+changes E. Section 9 places it in the term that decides whether the source
+was moved on, which is not where the mutant report puts it. ``changed_next``
+is read only when the write cycle of such an arrival also steps E. A
+release step is masked there for every arrival that changes E, and a drain
+is masked for an arrival that opens an epoch. Only a resynchronisation
+remains, and it needs no flit of the source present after the judge, so
+the source cannot be picked in its write cycle. By this reasoning the
+mutant has no effect at the ports, but no proof was run, and it stays
+listed as open.
+
+10.2 U10
+--------
+
+U10 is ``signoff run signoff/rru.toml --only bench,mutants -j 4`` on commit
+``ca2f48e``, which adds the case. All twelve bench runs passed (15 of 15
+items, 292 s), taking 8.2 s of simulation together (window 1.9 s). The
+mutant check drew from the RTL of U9 and passed in 695 s. Its caught
+shares against the bars are given below.
+
+==========  ===============  ===============  ===========
+Run         All modules      Control logic    Bars
+==========  ===============  ===============  ===========
+U9          27 of 30, 90 %   19 of 20, 95 %   26 of 30, 14 of 20
+U10         27 of 30, 90 %   19 of 20, 95 %   26 of 30, 14 of 20
+==========  ===============  ===============  ===========
+
+The survivors are those of U9: the ``changed_next`` mutant of section 10.1
+and the allocator's bank search mutants of section 8.2. Coverage, gate-level
+simulation and the other sign-off checks were not run on this bench.
