@@ -119,11 +119,14 @@ with their figures. Beyond them, the following are open:
   the end-to-end window, a sweeper request can start on a head that the
   release has already reached, a case the interface document does not
   settle. `make model` fails on it until the design or the document does.
-- Review row V1 is closed by a unit trace of `reorder_ctrl`; no bench run
-  covers a release request against a new epoch. A release at once for a
-  flit ahead of the window, started while the head is present and due to
-  drain next, may still step over the gap behind that head (found by
-  reasoning, not traced).
+- Review row V1 has a directed case in the bench's `window` run (run
+  U10). It fails on the RTL before the fix only where the head is judged
+  two cycles before the release request; the other five meetings, among
+  them all three with a new epoch, pass on that RTL too, so they have not
+  been seen to fail. The case places the request by offsets read from the
+  RTL, since the sweep period is not programmable. A release at once for
+  a flit ahead of the window may still step over the gap behind a present
+  head (review row V3).
 - The bench has no directed run yet for the meetings that the restructured
   receive path settles: q = E + 16 judged in the cycle of its head's pick,
   a copy of the head being picked, a new epoch judged in the cycle of the
@@ -132,9 +135,10 @@ with their figures. Beyond them, the following are open:
 - Mutants of the allocator's bank search survive (two over all modules
   and one in control logic in run U9). They need more slots in use than
   the 384 ingress credits can hold and are argued equivalent at the ports
-  (run U8). A new survivor of U9 in the reorder term that decides whether
-  a source moved on since the sweeper's visit needs the directed V1 case
-  above. The bank fill check of run U8 relies
+  (run U8). A survivor of U9 and U10 in `changed_next` of the reorder
+  logic appears to change nothing at the ports, because it matters only
+  when a resynchronised arrival is drained in its write cycle; that was
+  reasoned, not proved. The bank fill check of run U8 relies
   on the allocator filling banks in turn from bank 0 after reset, which the
   interface does not state.
 
