@@ -320,12 +320,10 @@ coverage passed in the same run.
 
 Two survivors over all modules and the one in control logic are in the
 allocator's bank search, of the kind argued equivalent in section 8. The
-third is new: ``check_sequence[7]`` inverted in the term of
-``reorder_ctrl`` that decides whether an arrival judged since the
-sweeper's visit has moved the source on, which only matters when a release
-request meets such an arrival. The bench has no run for that meeting (the
-V1 case), so a directed case with the head arriving one and two cycles
-before the request would catch it. It is listed as open.
+third is new: ``check_sequence[7]`` inverted in ``changed_next`` of
+``reorder_ctrl``. It was first taken for the term that drops a stale
+release request, and a directed case for that meeting was added (section
+10), which did not catch it. Section 10 gives the reading that followed.
 
 10 Request meetings and run U10
 ===============================
