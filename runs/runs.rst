@@ -245,6 +245,15 @@ does not reach are empty.
      -
      -
      - 27 of 30, 19 of 20
+   * - U10
+     - bench with the directed V1 case in the window run (commit ca2f48e)
+     - sign-off bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30, 19 of 20
 
 2 Records
 =========
@@ -253,7 +262,7 @@ does not reach are empty.
 * ``placement_p1.rst``: runs P1 and P2, the paths that bind and the congestion.
 * ``placement_p3.rst``: runs P3 and P4, the paths that bind after the drain loop moved into the scheduler.
 * ``models_m1.rst``: run M1 and the epoch rule it changed, run M2 of the restructured receive pipeline, run M3 with the documented ready lag, and run M4 with the outcome register and the sweeper's visits.
-* ``mutants_u1.rst``: runs U1 to U9 and the tests they called for.
+* ``mutants_u1.rst``: runs U1 to U10 and the tests they called for.
 * ``own_checks.rst``: run C1, the project's own checks and their fail-once runs.
 * ``full_f1.rst``: run F1, the clock tree and global route of the first full pass.
 * ``full_f2.rst``: run F2, the second full pass on the 50 % outline, stopped in global routing, and the trees T0 to T2.
