@@ -2,9 +2,9 @@
 ..  mutants_u1.rst : mutant runs on the first passing bench
 ..  ============================================================================
 
-==============================
-Runs U1 to U9: mutants
-==============================
+===============================
+Runs U1 to U10: mutants
+===============================
 
 1 Runs
 ======
