@@ -110,10 +110,13 @@ export POST_DETAIL_PLACE_TCL    = $(FLOW_DIR)/place_report.tcl
 # ----------------------------------------------------------------------------
 
 # A tree of BUFx12f under a BUFx16f root. Gated branches are balanced in
-# levels against the free ones, which carry the port registers.
+# levels against the free ones, which carry the port registers. The tree
+# gets no non-default rule: in run G1 the global router, short of tracks,
+# took the rule off one clock net at a time and began its ten extra passes
+# again after each, so that it had not ended 1 hour 40 minutes in.
 export PRE_CTS_TCL              = $(FLOW_DIR)/cts_pre.tcl
 export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
-                                  -balance_levels \
+                                  -balance_levels -apply_ndr none \
                                   -root_buf BUFx16f_ASAP7_75t_L \
                                   -buf_list BUFx12f_ASAP7_75t_L
 
@@ -122,13 +125,17 @@ export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(FLOW_DIR)/cts_post.tcl
 
-# Hold repair after the tree stalled in run F2. It began at 21,503 failing
-# endpoints, and after 7,000 passes and 10,600 buffers hold TNS stood at
-# -28.3 ns with WNS unchanged at -75 ps. The east port branch is clocked
-# about 90 ps after the mean arrival at FF, beyond what buffers on 520
-# port inputs repair in useful time. Hold repair therefore waits for the
-# tree to be reworked, and this pass goes on to routing without it.
+# Hold repair after the tree stalled in run F2 at a margin of 20 ps: it
+# began at 21,503 failing endpoints, and after 7,000 passes of one repair
+# each and 10,600 buffers hold TNS stood at -28.3 ns. The flow's own call
+# (HOLD_SLACK_MARGIN) is therefore left out, and flow/cts_post.tcl repairs
+# hold at a margin of 0 with many repairs a pass and a bound on the buffers
+# (HOLD_REPAIR_* below), so that the pass reaches routing in known time.
 export HOLD_SLACK_MARGIN        = -2000
+export HOLD_REPAIR_MARGIN       = 0
+export HOLD_REPAIR_PER_PASS     = 100
+export HOLD_REPAIR_PASSES       = 400
+export HOLD_REPAIR_BUFFER_PCT   = 12
 
 # The placed design misses setup by more than half a period on paths that
 # need RTL changes, and setup repair after the tree gained 80 ps of WNS in
@@ -145,10 +152,11 @@ export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # The first full pass must reach the GDS however dirty, so global routing
-# hands what overflow it cannot remove to the detailed router, and that
-# router stops after 24 iterations with what violations remain. Each
+# hands what overflow it cannot remove to the detailed router after 15
+# passes (in run G1 the tenth pass of each round took about 3 minutes), and
+# that router stops after 24 iterations with what violations remain. Each
 # antenna round after it is another detailed route, so there are two.
-export GLOBAL_ROUTE_ARGS        = -congestion_iterations 30 \
+export GLOBAL_ROUTE_ARGS        = -congestion_iterations 15 \
                                   -congestion_report_iter_step 5 \
                                   -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 24

@@ -75,6 +75,14 @@ read_sdc $::env(RRU_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Hold at both corners, shift paths included since scan_en is free in the
+# flow's constraints. The bounds come from config.mk.
+repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) \
+  -allow_setup_violations \
+  -max_repairs_per_pass $::env(HOLD_REPAIR_PER_PASS) \
+  -max_passes $::env(HOLD_REPAIR_PASSES) \
+  -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PCT) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,10 +10,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # M2 takes most of the pin access under the cells' M1 pins, so the global
 # router leaves half of it to the detailed router, and a third of M3 for
 # the vias above. The upper layers, with no pin access and long straight
-# runs, keep 15 %. In run F1, 25 % there left the flit buses over the bank
-# array short of horizontal tracks. These are set
+# runs, keep 10 %. In run F1, 25 % there left the flit buses over the bank
+# array short of horizontal tracks, and in run G1, at 15 %, the overflow
+# left at the fifth pass was one or two tracks in gcells over the middle
+# columns and channel 1, where the macros' obstructions leave M6 as the
+# only horizontal layer. These are set
 # here and not for the placer, which would read them as congestion and
 # inflate the cells.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
