@@ -135,7 +135,7 @@ grt: cts
 	$(call stage,grt,$(GRT_INPUTS),do-5_1_grt,$(RESULTS)/5_1_grt.odb)
 	@ln -sf results/asap7/rru/base/5_1_grt.odb $(WORK)/global_routed.odb
 
-ROUTE_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing \
+ROUTE_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing '$(CONFIG)@Detailed routing' \
   $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 
 route: grt

@@ -153,14 +153,21 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # The first full pass must reach the GDS however dirty, so global routing
 # hands what overflow it cannot remove to the detailed router after 15
-# passes (in run G1 the tenth pass of each round took about 3 minutes), and
-# that router stops after 24 iterations with what violations remain. Each
-# antenna round after it is another detailed route, so there are two.
+# passes (in run G1 the tenth pass of each round took about 3 minutes).
 export GLOBAL_ROUTE_ARGS        = -congestion_iterations 15 \
                                   -congestion_report_iter_step 5 \
                                   -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 24
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The router stops after 12 iterations with what violations remain, since
+# the passes of run R1's global route each took 3 to 4 minutes and the
+# overflow left for it lies in a few regions. Each antenna round after it
+# is another detailed route, so there is one.
+export DETAILED_ROUTE_END_ITERATION = 12
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # ----------------------------------------------------------------------------
 # Final
