@@ -364,7 +364,6 @@ module reorder_ctrl (
   wire [15:0]  chain_less    = final_changed ? chain_changed_1 : final_stepped ? chain_kept_2 : chain_kept_1;
   wire [15:0]  distance_now  = bypass ? chain_now : check_sequence - read_expected;
   wire [15:0]  distance_less = bypass ? chain_less : check_sequence + ~read_expected;
-  wire [15:0]  distance      = check_step ? distance_less : distance_now;
 
   // A restart bit on a number beyond the first 16 breaks the sender's rule
   // and is ignored
@@ -381,35 +380,73 @@ module reorder_ctrl (
   reg          discard_busy;
   wire         discard_running = discard_busy | final_discard;
 
-  wire         in_window = distance[15:4] == 12'd0;
-  wire         ahead = ~distance[15] & ~in_window;
-  wire         behind = distance[15];
-  wire         taken = map[distance[3:0]];
-  wire         any_present = |map;
-  wire         refused = row_new_epoch & any_present & discard_running;
-  assign open_epoch = row_unsynced | (row_new_epoch & ~refused);
-  wire         place = row_window & in_window & ~taken;
-  wire         resync = row_window & ahead & ~any_present;
-
-  wire         outcome_accept = open_epoch | place | resync;
-  wire         outcome_duplicate = row_window & in_window & taken;
-  wire         outcome_stale = refused | (row_window & behind);
-  wire         outcome_window = row_window & ahead & any_present;
-  wire         outcome_discard = row_new_epoch & any_present & ~refused;
-  wire         outcome_moved = open_epoch | resync | (place & (distance[3:0] == 4'd0));
-  wire [15:0]  outcome_lost = resync ? distance : 16'd0;
-
-  assign       new_changed = open_epoch | resync;
   wire [15:0]  changed_expected = ((row_unsynced | row_new_epoch) & restart) ? 16'd0 : check_sequence;
   wire [15:0]  changed_next = ((row_unsynced | row_new_epoch) & restart) ? 16'd1 : plus_one(check_sequence);
   wire [15:0]  base_after_next = plus_one(base_next);
+
+  // The judge is built once for a held and once for a stepped state, and
+  // the step selects one at the outcome register. The step waits on the
+  // pick compare, which would otherwise lead the judge and its fanout.
+  wire [173:0] judged;
+
+  genvar step_case;
+  generate
+    for (step_case = 0; step_case < 2; step_case = step_case + 1) begin : gen_judge
+      wire [15:0] case_map = step_case ? (base_present >> 1) : base_present;
+      wire [15:0] case_distance = step_case ? distance_less : distance_now;
+      wire [15:0] kept_expected = step_case ? base_next : base_expected;
+      wire [15:0] kept_next = step_case ? base_after_next : base_next;
+
+      wire        in_window = case_distance[15:4] == 12'd0;
+      wire        ahead = ~case_distance[15] & ~in_window;
+      wire        behind = case_distance[15];
+      wire        taken = case_map[case_distance[3:0]];
+      wire        any_present = |case_map;
+      wire        refused = row_new_epoch & any_present & discard_running;
+      wire        opens = row_unsynced | (row_new_epoch & ~refused);
+      wire        place = row_window & in_window & ~taken;
+      wire        resync = row_window & ahead & ~any_present;
+      wire        changed = opens | resync;
+
+      assign judged[87*step_case +: 87] = {
+        changed ? changed_expected : kept_expected,
+        changed ? changed_next : kept_next,
+        opens ? first_present : resync ? 16'd1 : place ? (case_map | (16'd1 << case_distance[3:0])) : case_map,
+        opens ? check_epoch : base_epoch,
+        resync ? case_distance : 16'd0,
+        opens,
+        changed,
+        opens | place | resync,
+        row_window & in_window & taken,
+        refused | (row_window & behind),
+        row_window & ahead & any_present,
+        row_new_epoch & any_present & ~refused,
+        opens | resync | (place & (case_distance[3:0] == 4'd0))
+      };
+    end
+  endgenerate
+
+  wire [15:0]  outcome_expected;
+  wire [15:0]  outcome_next;
+  wire [15:0]  new_present;
+  wire [14:0]  outcome_epoch;
+  wire [15:0]  outcome_lost;
+  wire         outcome_accept;
+  wire         outcome_duplicate;
+  wire         outcome_stale;
+  wire         outcome_window;
+  wire         outcome_discard;
+  wire         outcome_moved;
+
+  assign {outcome_expected, outcome_next, new_present, outcome_epoch, outcome_lost, open_epoch, new_changed,
+          outcome_accept, outcome_duplicate, outcome_stale, outcome_window, outcome_discard, outcome_moved}
+         = check_step ? judged[87 +: 87] : judged[0 +: 87];
 
   assign kept_gap_0    = arrival_sequence - base_expected;
   assign kept_gap_1    = arrival_sequence + ~base_expected;
   assign kept_gap_2    = arrival_sequence + ~base_expected - 16'd1;
   assign changed_gap_0 = arrival_sequence - changed_expected;
   assign changed_gap_1 = arrival_sequence + ~changed_expected;
-  wire [15:0]  new_present = open_epoch ? first_present : resync ? 16'd1 : place ? (map | (16'd1 << distance[3:0])) : map;
   assign new_epoch_seen = row_new_epoch;
 
   // A release that starts on the edge of an arrival that moves E belongs to
@@ -431,10 +468,10 @@ module reorder_ctrl (
     final_position <= check_sequence[3:0];
     final_plane <= check_plane;
     final_slot <= check_slot;
-    final_new_expected <= new_changed ? changed_expected : check_step ? base_next : base_expected;
-    final_next_expected <= new_changed ? changed_next : check_step ? base_after_next : base_next;
+    final_new_expected <= outcome_expected;
+    final_next_expected <= outcome_next;
     final_new_present <= new_present;
-    final_new_epoch <= open_epoch ? check_epoch : base_epoch;
+    final_new_epoch <= outcome_epoch;
     final_new_releasing <= new_releasing;
     final_changed <= new_changed;
     final_stepped <= check_step;
