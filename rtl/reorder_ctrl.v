@@ -282,6 +282,7 @@ module reorder_ctrl (
   wire         read_start = (request_valid & (release_request_source == arrival_source)) | (window_start & (final_source == arrival_source));
 
   reg  [15:0]  check_sequence;
+  reg  [11:0]  check_high_less;
   reg          check_restart;
   reg  [2:0]   check_plane;
   reg  [8:0]   check_slot;
@@ -308,6 +309,7 @@ module reorder_ctrl (
   always @(posedge clk) begin
     check_source <= arrival_source;
     check_sequence <= arrival_sequence;
+    check_high_less <= arrival_sequence[15:4] - 12'd1;
     check_restart <= arrival_restart;
     check_epoch <= arrival_epoch;
     check_plane <= arrival_plane;
@@ -365,6 +367,13 @@ module reorder_ctrl (
   wire [15:0]  distance_now  = bypass ? chain_now : check_sequence - read_expected;
   wire [15:0]  distance_less = bypass ? chain_less : check_sequence + ~read_expected;
 
+  // The window test of the read E is made without the subtract, which would
+  // lead the judge. The distance is below 16 exactly when the upper twelve
+  // bits of the number equal those of E, or those of E plus one after a
+  // borrow from the low four.
+  wire         high_same = check_sequence[15:4] == read_expected[15:4];
+  wire         high_next = check_high_less == read_expected[15:4];
+
   // A restart bit on a number beyond the first 16 breaks the sender's rule
   // and is ignored
   wire         restart = check_restart & (check_sequence[15:4] == 12'd0);
@@ -397,9 +406,14 @@ module reorder_ctrl (
       wire [15:0] kept_expected = step_case ? base_next : base_expected;
       wire [15:0] kept_next = step_case ? base_after_next : base_next;
 
-      wire        in_window = case_distance[15:4] == 12'd0;
-      wire        ahead = ~case_distance[15] & ~in_window;
-      wire        behind = case_distance[15];
+      wire        low_borrow = step_case ? (check_sequence[3:0] <= read_expected[3:0]) : (check_sequence[3:0] < read_expected[3:0]);
+      wire        high_borrow = step_case ? (check_sequence[14:0] <= read_expected[14:0]) : (check_sequence[14:0] < read_expected[14:0]);
+      wire        read_window = low_borrow ? high_next : high_same;
+      wire        read_behind = check_sequence[15] ^ read_expected[15] ^ high_borrow;
+
+      wire        in_window = bypass ? (case_distance[15:4] == 12'd0) : read_window;
+      wire        behind = bypass ? case_distance[15] : read_behind;
+      wire        ahead = ~behind & ~in_window;
       wire        taken = case_map[case_distance[3:0]];
       wire        any_present = |case_map;
       wire        refused = row_new_epoch & any_present & discard_running;
