@@ -109,14 +109,17 @@ export POST_DETAIL_PLACE_TCL    = $(FLOW_DIR)/place_report.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# A tree of BUFx12f under a BUFx16f root. Gated branches are balanced in
-# levels against the free ones, which carry the port registers. The tree
-# gets no non-default rule: in run G1 the global router, short of tracks,
-# took the rule off one clock net at a time and began its ten extra passes
-# again after each, so that it had not ended 1 hour 40 minutes in.
+# A tree of BUFx12f under a BUFx16f root. The builder's own latency balance
+# through the clock gates left gated groups 80 ps apart behind up to 19 of
+# its delay buffers (run c0), and -delay_buffer_derate 0 does not stop it
+# (CTS-0036 still reports about 170). The post-tree hook therefore trims
+# every leaf to a common arrival. The tree gets no non-default rule: in run
+# G1 the global router, short of tracks, took the rule off one clock net at
+# a time and began its ten extra passes again after each, so that it had
+# not ended 1 hour 40 minutes in.
 export PRE_CTS_TCL              = $(FLOW_DIR)/cts_pre.tcl
 export CTS_ARGS                 = -sink_clustering_enable -repair_clock_nets \
-                                  -balance_levels -apply_ndr none \
+                                  -delay_buffer_derate 0 -apply_ndr none \
                                   -root_buf BUFx16f_ASAP7_75t_L \
                                   -buf_list BUFx12f_ASAP7_75t_L
 

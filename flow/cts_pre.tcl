@@ -1,58 +1,48 @@
 # ============================================================================
-# cts_pre.tcl : wire model, port branches and SRAM clocks before the tree
+# cts_pre.tcl : wire model, clock gates and SRAM clocks before the tree
 # ============================================================================
 
 # The platform's clock wire estimate of 51 ohm/um is far above M5's 19, and
 # the tree runs on M5 and above, so the tree is sized against M5.
 set_wire_rc -clock -layer M5
 
-# ----------------------------------------------------------------------------
-# Port register branches
-# ----------------------------------------------------------------------------
-
-# Port budgets count from the mean arrival of all registers, so the
-# registers on the ports of each edge get a branch of their own. The tree
-# builder then gives each edge one subtree, balanced in latency against the
-# rest, in place of leaves scattered over branches of different delay.
-source $::env(FLOW_DIR)/port_registers.tcl
 set block [ord::get_db_block]
 set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
 set clock_net [[$block findBTerm $clock_port] getNet]
-set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
-dict for {edge names} [port_registers_by_edge] {
-  set clock_pins {}
-  set gated 0
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Placed by its enable logic, a gate stood up to 100 um from the registers
+# it clocks, and the tree builder roots the gate's subtree at the gate, so
+# each gate moves to the centroid of its registers. SRAM gates move to
+# their SRAM below.
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
   set x 0
   set y 0
-  foreach name $names {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isClocked] && [$iterm getNet] eq $clock_net} {
-        lappend clock_pins $iterm
-        set box [$inst getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      } elseif {[$iterm isClocked]} {
-        incr gated
-      }
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[[$sink getMaster] isBlock]} {
+      set count 0
+      break
     }
+    set box [$sink getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
   }
-  if {![llength $clock_pins]} continue
-
-  set branch_net [odb::dbNet_create $block port_clock_$edge]
-  $branch_net setSigType CLOCK
-  set branch [odb::dbInst_create $block $branch_master port_clock_$edge]
-  [$branch findITerm A] connect $clock_net
-  [$branch findITerm Y] connect $branch_net
-  foreach iterm $clock_pins {
-    $iterm disconnect
-    $iterm connect $branch_net
-  }
-  $branch setLocation [expr {$x / [llength $clock_pins]}] [expr {$y / [llength $clock_pins]}]
-  $branch setPlacementStatus PLACED
-  utl::info FLW 934 "clock tree: [llength $clock_pins] port registers on the $edge branch, $gated behind clock gates"
+  if {!$count} continue
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  incr centred
 }
+utl::info FLW 934 "clock tree: $centred clock gates moved to the centroid of their registers"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
