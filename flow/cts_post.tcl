@@ -66,13 +66,14 @@ repair_clock_nets
 # groups 80 ps apart and 20 delay buffers deep (run c0), so the tree is
 # built without it. Each leaf net, free or gated, is timed here at the slow
 # corner, and a leaf early against the target gets BUFx2 delay cells in
-# front of its driver. Three passes trim the count against the measured
-# arrivals. A net that also feeds other clock cells is left as it is.
+# front of its driver. A leaf more than a step late moves one stage up
+# first. Three passes trim the count against the measured arrivals. A net
+# that also feeds other clock cells is left as it is.
 set_propagated_clock [all_clocks]
 set ::pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::pad_index 0
 set pad_step 15.0
-set target_share 0.75
+set target_share 0.9
 
 # Leaf nets with the late arrivals of their clock pins, SRAMs included
 proc leaf_arrivals {} {
@@ -161,6 +162,30 @@ proc remove_pads {handle count} {
   return $removed
 }
 
+# Moves a late leaf's driver up to the input net of the cell that drives
+# it, one stage earlier, and takes off that cell once nothing else hangs on
+# it. Returns 0 where the leaf hangs on the root or a gate.
+proc lift_leaf {handle} {
+  set net [$handle getNet]
+  set parent ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+    return 0
+  }
+  set upstream [[$parent findITerm A] getNet]
+  $handle disconnect
+  $handle connect $upstream
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
@@ -200,6 +225,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set added 0
   set removed 0
   set skipped 0
+  set lifted 0
   dict for {name times} $leaves {
     set handle [leaf_handle [$block findNet $name]]
     if {$handle eq ""} {
@@ -209,7 +235,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set leaf_mean [mean $times]
     set count [expr {[dict exists $pads $name] ? [dict get $pads $name count] : 0}]
     set change [expr {int(round(($target - $leaf_mean) / $pad_step))}]
-    if {$change > 0} {
+    if {$pass == 1 && $change < -1 && [lift_leaf $handle]} {
+      incr lifted
+      set change 0
+    } elseif {$change > 0} {
       add_pads $handle $change
       incr added $change
     } elseif {$change < 0 && $count > 0} {
@@ -228,7 +257,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     lappend all {*}$times
   }
   set all [lsort -real $all]
-  utl::info FLW 951 "clock tree: trim pass $pass, $added delay cells added, $removed taken off, $skipped leaves skipped, step [format %.1f $pad_step] ps, arrivals [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps"
+  utl::info FLW 951 "clock tree: trim pass $pass, $added delay cells added, $removed taken off, $lifted leaves lifted, $skipped skipped, step [format %.1f $pad_step] ps, arrivals [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps"
 }
 set total 0
 dict for {name entry} $pads {
