@@ -154,6 +154,13 @@ export SKIP_LAST_GASP           = 1
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# The flow's repair on global-route parasitics is left out. In run R1 its
+# design repair went through 146,758 nets at about 2,000 a minute and had
+# buffered 189 of them after 75,000, and the timing repair after it has
+# nothing to do with the margins of the tree stage. Slew and load misses
+# left by the router go to the ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR  = 1
+
 # The first full pass must reach the GDS however dirty, so global routing
 # hands what overflow it cannot remove to the detailed router after 15
 # passes (in run G1 the tenth pass of each round took about 3 minutes).
