@@ -244,6 +244,10 @@ module rru_tb;
   bit     maybe_refused [int];
   int     twin_of       [int];
 
+  // flits judged by the model only once a flit of their source has left
+  int     judge_after   [int];
+  int     deferred      [$];
+
   // window figures
   longint window_from;
   longint window_to;
@@ -527,11 +531,8 @@ module rru_tb;
       return;
     end
     begin
-      int        s;
-      bit [15:0] q;
-      verdict_t v;
+      int s;
       s = source_of(e.data);
-      q = seq_of(e.data);
       if (first_arrival < 0) first_arrival = e.id;
 
       // The first copy was refused if it has not left by the time the
@@ -545,15 +546,23 @@ module rru_tb;
       latency_sum[p]   = latency_sum[p] + (time_at(now) - stamp_of(e.data));
       latency_count[p] = latency_count[p] + 1;
       if ((time_at(now) - stamp_of(e.data)) > latency_max[p]) latency_max[p] = time_at(now) - stamp_of(e.data);
-      v = rx_model.judge(s, q, restart_of(e.data), epoch_of(e.data), e.id, now);
-      case (v)
-        RX_ACCEPT, RX_SYNC, RX_NEW_EPOCH, RX_RESYNC: mark(e.id, F_ACCEPT);
-        RX_EITHER: mark(e.id, F_EITHER);
-        default: mark(e.id, F_DROP);
-      endcase
-      if (maybe_refused.exists(e.id) && sent[e.id].state == F_ACCEPT) mark(e.id, F_EITHER);
-      while (rx_model.discarded_ids.size() > 0) mark(rx_model.discarded_ids.pop_front(), F_DISCARDED);
+      if (judge_after.exists(e.id)) deferred.push_back(e.id);
+      else judge_arrival(e.id);
     end
+  endfunction
+
+  function automatic void judge_arrival(int id);
+    bit [511:0] f;
+    verdict_t   v;
+    f = sent[id].data;
+    v = rx_model.judge(source_of(f), seq_of(f), restart_of(f), epoch_of(f), id, now);
+    case (v)
+      RX_ACCEPT, RX_SYNC, RX_NEW_EPOCH, RX_RESYNC: mark(id, F_ACCEPT);
+      RX_EITHER: mark(id, F_EITHER);
+      default: mark(id, F_DROP);
+    endcase
+    if (maybe_refused.exists(id) && sent[id].state == F_ACCEPT) mark(id, F_EITHER);
+    while (rx_model.discarded_ids.size() > 0) mark(rx_model.discarded_ids.pop_front(), F_DISCARDED);
   endfunction
 
   // cycles since the longest-held head arrived, -1 with no head held
@@ -603,6 +612,12 @@ module rru_tb;
     if (order_on) begin
       order_source.push_back(s);
       order_edge.push_back(now);
+    end
+    for (int i = deferred.size() - 1; i >= 0; i--) begin
+      if (source_of(sent[deferred[i]].data) == s && judge_after[deferred[i]] == int'(seq_of(f))) begin
+        judge_arrival(deferred[i]);
+        deferred.delete(i);
+      end
     end
   endfunction
 
@@ -2484,7 +2499,7 @@ module rru_tb;
     int        tails     [9];
     longint    down;
     longint    after_fail;
-    watchdog = 40000;
+    watchdog = 52000;
     bring_up();
     write_reg(REG_RELEASE, 64'h0000);
     for (int p = 0; p < PLANES; p++) begin
@@ -2633,6 +2648,7 @@ module rru_tb;
     if (lag < 3 * SWEEP - 8 || lag > 4 * SWEEP + 64) fail($sformatf("gap of source 13 released after %0d cycles with a setting of 4 visits", lag));
     wait_pass_done(now + 1500);
     same_cycle_meetings();
+    pick_meetings();
 
     // A second failure, of plane 6, on an edge of the other parity than the
     // first, so that the post-failure setting is tried from both parities of
@@ -2869,6 +2885,105 @@ module rru_tb;
       foreach (ids[i]) wait_delivered(ids[i], 300);
       cycles(20);
     end
+    write_reg(REG_RELEASE, 64'h0104);
+  endtask
+
+  // Arrivals judged around the pick of the last present flit of their
+  // source, one trial and one source at a time, with the sweeper off. The
+  // source holds b + 1 to b + 3 and its head b arrives, so the four are
+  // picked on consecutive cycles. The trial flit is judged k cycles after
+  // the pick of e = b + 3, for k from -2 to 2. It is e + 15, e + 16 or
+  // e + 17, or the restart flit of a new epoch, which the new-epoch opener
+  // of a second source with flits held follows on the next edge.
+  //
+  // A flit is judged three edges after it is on xbar_in_data, as read from
+  // the RTL. It is on mac_rx_data five cycles after its pick, which the
+  // bench records one step later. Trial -1 sends no trial flit and gives
+  // the delivery edges that every other trial must repeat. The model drains at the MAC, so it judges the trial flit
+  // only once the flit whose drain the block applies first has left: the
+  // one picked a cycle before the judge, or for a new epoch the one picked
+  // in the judge cycle.
+  task automatic pick_meetings();
+    int     run [4];
+    longint span;
+    wait_rx_idle(1000);
+    write_reg(REG_RELEASE, 64'h0000);
+    for (int trial = -1; trial < 20; trial++) begin
+      int        s;
+      int        t;
+      int        kind;
+      int        k;
+      int        probe;
+      int        opener;
+      int        twin;
+      bit        want;
+      bit [15:0] b;
+      bit [15:0] e;
+      longint    head;
+      longint    when;
+      string     what;
+      s    = 100 + trial;
+      t    = 123 + trial % 5;
+      kind = (trial < 0) ? -1 : trial / 5;
+      k    = (trial < 0) ? 0 : trial % 5 - 2;
+      b    = source_next[s];
+      e    = b + 16'd3;
+      what = (kind == 3) ? "new-epoch restart flit" : $sformatf("sequence e + %0d", 15 + kind);
+      for (int i = 1; i < 4; i++) run[i] = inject(s, b + 16'(i), restart_bit(s, b + 16'(i)), source_epoch[s], i, 3);
+      head   = now + 12;
+      run[0] = inject_at(s, b, restart_bit(s, b), source_epoch[s], 0, head);
+      when   = head + span - 9 + k;
+      if (kind == 3) begin
+        for (int j = 1; j <= 2; j++) void'(inject(t, source_next[t] + 16'(j), restart_bit(t, source_next[t] + 16'(j)), source_epoch[t], 5, 3));
+        source_restart(s);
+        source_restart(t);
+        probe              = inject_at(s, 16'd0, 1'b1, source_epoch[s], 4, when);
+        opener             = inject_at(t, 16'd0, 1'b1, source_epoch[t], 5, when + 1);
+        judge_after[probe] = int'(e) + ((k < 0) ? k : 0);
+        if (k <= 0) begin
+          maybe_refused[opener] = 1'b1;
+          twin                  = inject_at(t, 16'd0, 1'b1, source_epoch[t], 5, when + 31);
+          twin_of[twin]         = opener;
+        end
+        source_next[s] = 16'd1;
+        source_next[t] = 16'd1;
+      end else if (kind >= 0) begin
+        probe              = inject_at(s, e + 16'(15 + kind), 1'b0, source_epoch[s], 4, when);
+        judge_after[probe] = int'(e) + ((k < 1) ? k - 1 : 0);
+      end
+      cycles(40);
+
+      // the gap below an accepted e + 15 or e + 16
+      if (kind == 0 || kind == 1) begin
+        for (int j = 1; j < 15 + kind; j++) void'(inject(s, e + 16'(j), restart_bit(s, e + 16'(j)), source_epoch[s], j % 5, 3));
+      end
+      cycles(60);
+
+      if (trial < 0) span = sent[run[3]].t_rx - head;
+      for (int i = 0; i < 4; i++) begin
+        if (sent[run[i]].state == F_DELIVERED && sent[run[i]].t_rx != head + span - 3 + i) begin
+          fail($sformatf("bench: flit b + %0d of source %0d left on edge %0d, not %0d, so the pick meeting was missed",
+                         i, s, sent[run[i]].t_rx, head + span - 3 + i));
+        end
+      end
+      if (kind >= 0) begin
+        want = (kind == 3) || k >= ((kind == 0) ? 0 : 1);
+        if ((sent[probe].state == F_DELIVERED) != want) begin
+          fail($sformatf("%s of source %0d judged %0d cycles after the pick of e was %s", what, s, k, want ? "not delivered" : "delivered"));
+        end
+        if (kind == 3 && k > 0 && sent[opener].state != F_DELIVERED) begin
+          fail($sformatf("new-epoch opener of source %0d refused beside source %0d, whose new epoch needed no discard", t, s));
+        end
+      end
+      wait_rx_idle(1000);
+      if (kind < 3) source_next[s] = rx_model.expected[s];
+      expect_reg(REG_RX_WINDOW,    64'(rx_model.window),     $sformatf("RX_WINDOW after pick trial %0d", trial));
+      expect_reg(REG_RX_LOST,      64'(rx_model.lost),       $sformatf("RX_LOST after pick trial %0d", trial));
+      expect_reg(REG_RX_STALE,     64'(rx_model.stale),      $sformatf("RX_STALE after pick trial %0d", trial));
+      expect_reg(REG_RX_DUPLICATE, 64'(rx_model.duplicates), $sformatf("RX_DUPLICATE after pick trial %0d", trial));
+      expect_reg(REG_RELEASES,     64'(rx_model.releases),   $sformatf("RELEASES after pick trial %0d", trial));
+    end
+    info($sformatf("pick meetings: 20 trials around the pick of the last present flit, %0d edges from head to its MAC edge", span + 3));
     write_reg(REG_RELEASE, 64'h0104);
   endtask
 
