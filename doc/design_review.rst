@@ -46,7 +46,9 @@ models.
      - End-to-end window and per-plane order are interface requirements.
        An arrival ahead of the window with nothing present resynchronises
        E; with flits present it releases the source at once.
-     - run ``rx_stall``; run ``window``
+     - run ``rx_stall``; run ``window``, whose pick meetings judge e + 15
+       to e + 17 from two cycles before to two after the pick of the last
+       present flit e (run U11)
    * - R2
      - A run-mode drain serves source A while its next flit is present and
        starves B, whose window overflows.
@@ -150,7 +152,9 @@ models.
        fabric. Any other epoch is then newer and opens at once, with or
        without the restart flag, which also ends the lock-out that the
        message model found when every restart flit is lost.
-     - message model; run ``reset``
+     - message model; run ``reset``; run ``window``, whose pick meetings
+       open a new epoch from two cycles before to two after the pick of
+       the old epoch's last present flit (run U11)
    * - S4
      - A plane fails with 64 credits out, the core later forwards 24 of
        them, and management clears the plane. The block then sends 40 flits

@@ -3,7 +3,7 @@
 ..  ============================================================================
 
 ===============================
-Runs U1 to U10: mutants
+Runs U1 to U11: mutants
 ===============================
 
 1 Runs
@@ -415,3 +415,139 @@ U10         27 of 30, 90 %   19 of 20, 95 %   26 of 30, 14 of 20
 The survivors are those of U9: the ``changed_next`` mutant of section 10.1
 and the allocator's bank search mutants of section 8.2. Coverage, gate-level
 simulation and the other sign-off checks were not run on this bench.
+
+11 Pick meetings and run U11
+============================
+
+U10 left one new survivor in the reorder logic, mutant 29 over all
+modules: ``case_map[9]`` of the held judge stuck at 1 in ``|case_map``,
+inside ``any_present`` of the stepped judge. The bit is ``base_present[9]``,
+which is bit 8 of the stepped map, so the mutant sets ``any_present`` of the
+stepped judge. It acts only when the drain of the judge cycle leaves the
+source with no flit present. Then a flit ahead of the window is dropped and
+releases the source at once instead of resynchronising it, and a new-epoch
+flit of that source starts a discard of nothing or is refused beside
+another source's discard. No bench run placed an arrival on the pick of its
+own source.
+
+11.1 The case
+-------------
+
+The window run now ends its release trials with twenty directed trials,
+one source at a time (sources 100 to 119) and with the sweeper off. The
+source holds b + 1 to b + 3 and its head b arrives, so the four are picked
+on consecutive cycles. The trial flit is judged k cycles after the pick of
+e = b + 3, the last present flit, for k from -2 to 2. It is e + 15, e + 16
+or e + 17, which are E + 14 to E + 16 for the E that the drain of e leaves,
+or the restart flit of a new epoch. In the new-epoch trials the new-epoch
+opener of a second source (123 to 127), which holds two flits, is judged
+on the next edge.
+
+A flit is judged three edges after it is on ``xbar_in_data``, an offset
+read from the RTL, and a pick leads its flit on ``mac_rx_data`` by five
+cycles (interface document, section 6.3). A first trial without a trial
+flit (source 99) gives the delivery edges of the four flits, and every
+later trial must repeat them. A scratch copy of the RTL with display
+statements in ``reorder_ctrl`` and ``drain_sched`` showed every trial flit
+judged exactly k cycles after the grant of e.
+
+The interface document, section 6.5, applies a drain in the cycle after
+its pick and judges an arrival after the drain of its own cycle, and the
+head picked in the judge cycle of a new epoch is delivered and left out of
+the discard. With the judge cycle of the RTL this fixes the outcomes given
+below. The flits e + 16 and e + 17 break the end-to-end window of section
+2.7, where section 6.2 still decides their fate.
+
+==========  ======================  =====================  ======================
+Trial flit  k = -2 and -1           k = 0                  k = 1 and 2
+==========  ======================  =====================  ======================
+e + 15      dropped, RX_WINDOW,     accepted at d = 15     accepted at d = 14
+            released at once
+e + 16      as above                dropped, RX_WINDOW,    accepted at d = 15
+                                    released at once
+e + 17      as above                as above               E = e + 17, accepted,
+                                                           RX_LOST grows by 16
+new epoch   opens; b to e + k       opens; b to e          opens at once; b to e
+            delivered, the others   delivered              delivered, and the
+            discarded                                      second opener accepted
+==========  ======================  =====================  ======================
+
+A release at once that finds its head present moves nothing, so RX_LOST
+does not grow in the dropped cases. After each trial RX_WINDOW, RX_LOST,
+RX_STALE, RX_DUPLICATE and RELEASES are read against the reference model.
+The model drains at the MAC, five cycles after the block, so it judges the
+trial flit only once the flit whose drain the block applies first has been
+delivered. That flit is the one picked a cycle before the judge, or for a
+new epoch the one picked in the judge cycle.
+
+11.2 Results
+------------
+
+The case was run as ``+test=window`` (seed 1) against two builds made in a
+scratch folder outside the repository. The hand copy changes line 418 of
+``rtl/reorder_ctrl.v`` so that ``any_present`` of the stepped judge ORs a
+1 into bit 8 of its map, and leaves the held judge as it is.
+
+========================  =====================================================
+RTL                       Result of the window run
+========================  =====================================================
+``rtl/`` of cf954c5       passes, 25,900 cycles
+hand copy of mutant 29    fails at trial 13: "sequence e + 17 of source 113
+                          judged 1 cycles after the pick of e was not
+                          delivered" (edge 22728); with ``+keep_going``
+                          RX_WINDOW reads 0x8a against 0x89, RX_LOST 0x2b4
+                          against 0x2c4 and RELEASES 0x9b against 0x9a, and
+                          trial 18 fails on its own: "new-epoch opener of
+                          source 126 refused beside source 118, whose new
+                          epoch needed no discard" (edge 28483)
+========================  =====================================================
+
+The first draft placed every trial flit one cycle late, because the bench
+records a flit on ``mac_rx_data`` one step after its edge. It failed on the
+RTL at trial 1 ("source 101 sequence 19 delivered, the arrival rules drop
+it"). A shift of the placement by one cycle either way therefore fails the
+run and does not pass unseen.
+
+11.3 Limits of the case
+-----------------------
+
+The placement rests on the judge offset read from the RTL and was traced
+once, on seed 1. Each trial has one ready source, so the age classes and
+the round-robin pointer play no part, and no other source is picked beside
+it. A release step cannot leave the map empty, because it needs a later
+flit present; that was reasoned from the RTL and is not tried.
+
+The interface document does not say whether a new-epoch flit that finds
+only the picked head present starts a discard (k = 0), nor how long a
+discard runs. The second opener of the trials with k from -2 to 0 is
+therefore allowed to be refused, and a copy 30 cycles later must then open
+its epoch, so that exactly one copy is delivered. The RTL refused it in all
+three. Only where the new epoch of the first source needs no discard
+(k = 1 and 2) is the second opener held to acceptance.
+
+The meeting of q = E + 16 with a copy of the head being picked, and review
+row V3 (a sweeper request after such a release at once), are not part of
+the case.
+
+11.4 U11
+--------
+
+U11 is ``signoff run signoff/rru.toml --only bench,mutants -j 3`` on commit
+``0b42b46``, which adds the case, on the RTL of cf954c5. All twelve bench
+runs passed (15 of 15 items, 252 s), taking 6.9 s of simulation together
+(window 1.5 s, 25,900 cycles). The mutant check passed in 754 s. Mutant 29,
+which survived the bench before this case, is now caught by the window
+run. The check reports one further mutant proved equivalent and one set
+aside. The caught shares against the bars are given below.
+
+==========  ===============  ===============  ===========
+Run         All modules      Control logic    Bars
+==========  ===============  ===============  ===========
+U11         28 of 30, 93 %   19 of 20, 95 %   26 of 30, 14 of 20
+==========  ===============  ===============  ===========
+
+The survivors are the ``changed_next`` mutant of section 10.1 and the
+allocator's bank search mutants of section 8.2 (``next_map[484]`` in
+``group_high``, and ``first_found`` in control logic). Coverage,
+gate-level simulation and the other sign-off checks were not run on this
+bench.
