@@ -419,7 +419,8 @@ simulation and the other sign-off checks were not run on this bench.
 11 Pick meetings and run U11
 ============================
 
-U10 left one new survivor in the reorder logic, mutant 29 over all
+The judge built for a held and a stepped state (commits 5dcc76b and
+cf954c5) brought one new survivor in the reorder logic, mutant 29 over all
 modules: ``case_map[9]`` of the held judge stuck at 1 in ``|case_map``,
 inside ``any_present`` of the stepped judge. The bit is ``base_present[9]``,
 which is bit 8 of the stepped map, so the mutant sets ``any_present`` of the
