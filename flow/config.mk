@@ -140,6 +140,10 @@ export HOLD_REPAIR_PER_PASS     = 100
 export HOLD_REPAIR_PASSES       = 400
 export HOLD_REPAIR_BUFFER_PCT   = 12
 
+# That repair adds one buffer per stage on each visit of a path, so the two
+# or three stage paths from the input ports stay short of hold. They get
+# delay chains at their loads afterwards in flow/hold_ports.tcl.
+
 # The placed design misses setup by more than half a period on paths that
 # need RTL changes, and setup repair after the tree gained 80 ps of WNS in
 # 170 passes over 31,000 failing endpoints. Its target is set 2 ns below

@@ -294,3 +294,6 @@ repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) \
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/hold_ports.tcl
+check_placement -verbose
