@@ -254,6 +254,51 @@ does not reach are empty.
      -
      -
      - 27 of 30, 19 of 20
+   * - R1
+     - P5's placement, tree without a rule, hold repair at 0 ps, 10 % on M4 to M7 (commit 5d12e6b)
+     - global route, stopped in its incremental step
+     -
+     -
+     - -136.9 after repair (-82 ns)
+     - 1,070 after 15 passes
+     -
+     - 50.69 % of 93,064 um2 after the tree
+   * - H1
+     - judge for a held and a stepped state, window test by compares (commits 5dcc76b, cf954c5)
+     - unit synthesis, bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30, 19 of 20; outcome registers 872 to 766 ps
+   * - t1, t2
+     - clock gates centred, no port branches, leaves trimmed (commits de729db, 5dd69f6), on P5's placement
+     - clock tree
+     -
+     -
+     - -98.9 before repair (t2)
+     -
+     -
+     - spread 53 ps at SS (c0: 194)
+   * - U11
+     - window run with arrivals judged around their source's pick (commit 96bc577)
+     - sign-off bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30, 19 of 20
+   * - P6
+     - RTL of H1 with tree t2 (commit 5dd69f6)
+     - clock tree with hold repair
+     - -176.7
+     - -108
+     - -76.8 after repair (-30 ns)
+     -
+     -
+     - 111,537 cells; 50.63 % after the tree
 
 2 Records
 =========
@@ -262,8 +307,10 @@ does not reach are empty.
 * ``placement_p1.rst``: runs P1 and P2, the paths that bind and the congestion.
 * ``placement_p3.rst``: runs P3 and P4, the paths that bind after the drain loop moved into the scheduler.
 * ``models_m1.rst``: run M1 and the epoch rule it changed, run M2 of the restructured receive pipeline, run M3 with the documented ready lag, and run M4 with the outcome register and the sweeper's visits.
-* ``mutants_u1.rst``: runs U1 to U10 and the tests they called for.
+* ``mutants_u1.rst``: runs U1 to U11 and the tests they called for.
 * ``own_checks.rst``: run C1, the project's own checks and their fail-once runs.
 * ``full_f1.rst``: run F1, the clock tree and global route of the first full pass.
 * ``full_f2.rst``: run F2, the second full pass on the 50 % outline, stopped in global routing, and the trees T0 to T2.
 * ``route_g1.rst``: runs G1 and P5, the channel registers in bit order, global route and placement timing, and tree T3.
+* ``route_r1.rst``: run R1, the tree, hold repair and global route of the first pass towards detailed routing.
+* ``tree_p6.rst``: the judge change H1, trees t1 and t2, placement P6 and the hold on input-port paths.
