@@ -59,14 +59,13 @@ export CLOCK_GATE_CELL          = ICGx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 # Outline at 50 % utilisation, with cells, taps and macros counted over the
-# core, from the database after the clock tree of run F1 (130,049 cells
-# beside the taps, 53.5 % on the trial core of 240.84 x 361.26 um). A core
-# 1.5 times as tall as wide is then 249.048 x 373.680 um, a whole number of
-# sites and rows. The die adds 2.16 um west and east and 3.24 um north and
-# south for the pins. Hold repair and the RTL changes after this pass move
-# the figure, and it is taken again at RTL freeze.
-export DIE_AREA                 = 0 0 253.368 380.16
-export CORE_AREA                = 2.16 3.24 251.208 376.92
+# core, from the database after the clock tree and hold repair of run P6
+# (27,024 um2 of macros and 20,092 um2 of cells and taps, 50.63 % of the
+# earlier core of 249.048 x 373.680 um). A core 1.5 times as tall as wide
+# is then 250.668 x 376.110 um, a whole number of sites and rows. The die
+# adds 2.16 um west and east and 3.24 um north and south for the pins.
+export DIE_AREA                 = 0 0 254.988 382.59
+export CORE_AREA                = 2.16 3.24 252.828 379.35
 
 export FOOTPRINT_TCL            = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macros.tcl
