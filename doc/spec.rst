@@ -178,7 +178,11 @@ balanced leaf level of the tree.
 
 The core is a rectangle 1.5 times as tall as wide, with the flit buses on the
 long west and east edges. The outline is fixed at RTL freeze from a
-utilisation of 50 %, counting cells, taps and macros over the core.
+utilisation of 50 %, counting cells, taps and macros over the core after
+scan, the clock tree and hold repair. On the frozen RTL this gives a core
+of 250.668 x 376.110 um (94,279 um2) and a die of 254.988 x 382.590 um
+(97,556 um2), with 2.16 um west and east and 3.24 um north and south for
+the pins (run P6).
 
 The bank array holds the 16 flit macros in four columns A, B, C and D from
 west to east. Columns A and C are mirrored, so that their pins face east,
@@ -352,3 +356,10 @@ In the two-stage check the step and the acceptance are decided in I2, the
 step first, so no such flit remains. Any flit of another epoch opens
 that epoch, which needs the reset quiet time of interface requirement 6.
 The end-to-end window is read as "q - 16 has been delivered or released".
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``cf954c5``. After it, an RTL change needs a
+reason from a report, a review or a failing test, and is recorded with that
+reason.

@@ -10,26 +10,43 @@ moving one 512-bit flit each way per cycle (544 Gb/s).
 
 ![Placed rru](runs/layout_place.png)
 
-The picture shows the placement density of the block after detailed
-placement in run G1 (`runs/`, drawn by `scripts/layout_png.py`): the bank
-array of sixteen flit macros in four columns, the transmit band at the top
-and the reorder band at the bottom.
+The picture shows the placement density of the block after the clock
+tree and hold repair of run P6 (`runs/`, drawn by `scripts/layout_png.py`):
+the bank array of sixteen flit macros in four columns, the transmit band at
+the top and the reorder band at the bottom. Channel 1, left of the middle
+columns, is full, while the west half of channel 2 stays nearly empty.
 
-**Status: not signed off.** The RTL is at full size and passes its
-testbench and the mutant bars. The flow inserts scan and reaches the clock
-tree and global routing. Since run G1, which fixes the channel registers
-in bit order, global routing comes within a few thousand tracks of no
-overflow, where run F2 had about 100,000. Setup after placement misses by
-about 400 ps, hold after the tree is not repaired, and detailed routing,
-the GDS and the full sign-off run have not been reached. The RTL is not
-frozen.
+**Status: not signed off.** The RTL is at full size, passes its
+testbench and the mutant bars, and is frozen at commit `cf954c5` (see
+below). The flow inserts scan, builds a trimmed clock tree, repairs hold
+and reaches global routing, which ends with 1,070 tracks of overflow (run
+R1). Setup after placement misses by 177 ps and hold after repair by
+77 ps. Detailed routing, the GDS and the full sign-off run in both modes
+have not been reached.
+
+## RTL freeze
+
+The RTL is frozen at commit `cf954c5`, the RTL of run P6. After it, an RTL
+change needs a reason from a report, a review or a failing test. The
+outline then follows from 50 % utilisation, counting cells, taps and
+macros over the core after scan, the clock tree and hold repair, at an
+aspect of 1.5. Run P6 on the frozen RTL fills 50.63 % of the earlier core
+of 249.048 x 373.680 um (`scripts/outline.py`), which gives:
+
+| | Width | Height | Area |
+|---|---|---|---|
+| Core | 250.668 um | 376.110 um | 94,279 um2 |
+| Die | 254.988 um | 382.590 um | 97,556 um2 |
+
+The die adds 2.16 um west and east and 3.24 um north and south for the
+pins. `flow/config.mk` uses this outline since commit `8446376`.
 
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Bench, coverage and mutant figures come from `make test` at
-commit `7ba6d4e` (run U9). The own scripts ran on the RTL at commit
-`f4785d8` and on the databases of runs F2 and G1.
+figures. Bench and mutant figures come from sign-off's bench and mutant
+checks at commit `96bc577` (run U11); coverage from run U9. Timing, tree
+and utilisation figures are from run P6 on the frozen RTL.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -40,14 +57,14 @@ commit `7ba6d4e` (run U9). The own scripts ran on the RTL at commit
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -396 ps after detailed placement, TNS -318 ns | run P5, open |
-| Hold at FF | >= 0 ps | not repaired; -98 ps before repair on the F2 tree | run F2, open |
-| Port register skew at SS | 5 % of the period or 30 ps | 58.6 ps (west), 47.5 ps (east) | run G1, `scripts/clock_report.tcl`, open |
-| SLVT share of cells | <= 35 % | 17.2 % | run G1 after the tree, `scripts/slvt_share.py` |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -176.7 ps after detailed placement, TNS -108 ns | run P6, open |
+| Hold at FF | >= 0 ps | -76.8 ps after repair, TNS -30.0 ns | run P6, open |
+| Port register skew at SS | 5 % of the period or 30 ps | 36.9 ps (west), the other edges within 14.4 ps | run P6, `scripts/clock_report.tcl`, open |
+| SLVT share of cells | <= 35 % | 12.5 % | run P6 after the tree, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | not analysed on a routed database | open |
-| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,309 | run P5, open (sign-off's size bar of 1.5 times passes) |
+| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 | run P6, open (sign-off's size bar of 1.5 times passes) |
 | Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % | run U9 |
-| Mutants caught (all / control) | 85 % / 70 % | 90 % (27 of 30) / 95 % (19 of 20) | run U9, `make test` at commit `7ba6d4e` |
+| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) | run U11 |
 
 ## Use
 
@@ -93,26 +110,28 @@ inputs changes.
 Sign-off items that fail with a known cause are listed in `signoff/pending`
 with their figures. Beyond them, the following are open:
 
-- Setup after detailed placement misses by 396 ps (run P5, TNS -318 ns).
-  The judge of the arrival check and its registered result lead, then the
-  drain loop inside `drain_sched` and the enables of the reorder logic's
-  clock gates.
-- Hold after the tree is not repaired. The tree builder balances the 471
-  clock gates against the register tree coarsely (spread 160 ps at SS in
-  run G1), the port registers of the west and east edges stand up to 59 ps
-  from the mean arrival, and the flow's hold repair does not buffer the
-  paths from input ports, so it stalled in run F2. A hold margin of 20 ps
-  would also buffer nearly every shift step (16 to 19 ps of slack at FF).
-- Global routing of G1 leaves horizontal overflow over the middle columns
-  and channel 1. Detailed routing, the final database, the GDS and the full
-  sign-off run in both modes have not been reached, and with them IR drop,
-  DRC, LVS and the own scan shift and M7 checks on the final database.
+- Setup after detailed placement misses by 177 ps (run P6, TNS -108 ns).
+  The arriving source's E, selected out of 128 and then incremented,
+  leads, then the drain loop inside `drain_sched` and the free slot
+  search of `slot_alloc`. Two RTL steps for the first and the last of
+  these were made after the freeze and are not taken: they were not placed,
+  and each leaves two mutants in control logic that the bench does not
+  catch (17 of 20).
+- Hold after repair misses by 77 ps (run P6). The repair visits each
+  failing endpoint once and adds one buffer per driver net a visit, so
+  paths that miss by more are left; on paths from input ports it is also
+  bounded by setup. `flow/hold_ports.tcl` chains delay cells on the
+  input-port paths; on a copy of run R1's tree it fixed 865 of 1,024 and
+  left ten of them short of setup by up to 7.4 ps. It has not yet run
+  inside the flow. The west port registers stand 36.9 ps (SS) and 48.8 ps
+  (FF) from the mean arrival.
+- Global routing of R1 ends with 1,070 tracks of overflow, mostly
+  horizontal on M6 and M4 in channel 1, and took 72 minutes for its passes.
+  Detailed routing, the final database, the GDS and the full sign-off run
+  in both modes have not been reached, and with them IR drop, DRC, LVS
+  and the own scan shift and M7 checks on the final database.
 - The cell count, above the 100,000 ceiling of the limits and about twice
-  the plan, mostly in `reorder_ctrl` (47,027 in its unit synthesis).
-- The RTL freeze, and with it the outline. After scan and the tree, without
-  hold repair, run G1 fills 49.8 % of the present core of 249.048 x
-  373.680 um; at 50 % the core would be 248.562 x 372.870 um
-  (`scripts/outline.py`).
+  the plan, mostly in `reorder_ctrl`.
 - The pipeline model, which now follows the one-cycle-late write of the
   judged state and the sweeper's visits (run M4), misses in the
   configuration `pipeline-early-send`: after a release for a flit one past
@@ -127,15 +146,16 @@ with their figures. Beyond them, the following are open:
   RTL, since the sweep period is not programmable. A release at once for
   a flit ahead of the window may still step over the gap behind a present
   head (review row V3).
-- The bench has no directed run yet for the meetings that the restructured
-  receive path settles: q = E + 16 judged in the cycle of its head's pick,
-  a copy of the head being picked, a new epoch judged in the cycle of the
-  old head's pick. A version of these sweeps took over 20 minutes to
-  compile and was not taken.
+- The window run places arrivals of q = E + 14 to E + 16 and a new epoch
+  two cycles before to two after the pick of their source's last present
+  flit (run U11). For a new epoch judged up to the pick cycle the
+  interface document does not say whether a discard starts, so only the
+  later cases are held to acceptance. A copy of the head being picked is
+  not placed.
 - Mutants of the allocator's bank search survive (two over all modules
-  and one in control logic in run U9). They need more slots in use than
+  and one in control logic in run U11). They need more slots in use than
   the 384 ingress credits can hold and are argued equivalent at the ports
-  (run U8). A survivor of U9 and U10 in `changed_next` of the reorder
+  (run U8). A survivor of U9 to U11 in `changed_next` of the reorder
   logic appears to change nothing at the ports, because it matters only
   when a resynchronised arrival is drained in its write cycle; that was
   reasoned, not proved. The bank fill check of run U8 relies
