@@ -130,3 +130,30 @@ switch that inserts the cells turned off it printed ``FAIL, 1024 port
 endpoints miss hold``. The remaining input paths need a tree or constraint
 change, since their launch reference and their capture register share
 almost no clock path.
+
+5 Steps not taken
+=================
+
+Two further RTL steps were made on the frozen RTL and are not taken. In
+``reorder_ctrl`` each source computed its release-gap flags from its own
+flops, to be selected beside its E, so that the read step no longer waited
+for the selected map. In ``slot_alloc`` the free slot was prepared for no
+bank, the first or the last bank blocked, so that the late drain bank only
+selected among them. Unit synthesis of ``reorder_ctrl``, ``drain_sched`` and
+``slot_alloc`` together (SS, ideal clock) gave these arrivals.
+
+==============================  ========  ========
+Path                            before    after
+==============================  ========  ========
+read_expected                   751 ps    687 ps
+read_present                    635 ps    565 ps
+read_position to alloc_slot     738 ps    654 ps
+drain loop                      808 ps    not changed
+==============================  ========  ========
+
+All twelve bench runs passed and random co-simulation at the ports found
+no mismatch, but the mutant check caught 17 of 20 in control logic, with
+two new survivors on the new gap flags (sources whose releases the bench
+never exercises). The steps were not placed, so their effect on P6's
+-176.7 ps is not known. They wait for a placement run and for bench cases
+that catch those mutants.
