@@ -20,3 +20,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+
+# Incremental routes
+# The flow's script passes its global-route arguments only to the first
+# route, so an incremental route after it stops with GRT-0116 while overflow
+# remains (run P6, after the first route ended at 724 tracks). Each
+# incremental route is given -allow_congestion too, so that the overflow is
+# handed to the detailed router as in the first route.
+if {[info commands ::rru_global_route] eq ""} {
+  rename ::global_route ::rru_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::rru_global_route {*}$args
+  }
+}
