@@ -157,3 +157,26 @@ two new survivors on the new gap flags (sources whose releases the bench
 never exercises). The steps were not placed, so their effect on P6's
 -176.7 ps is not known. They wait for a placement run and for bench cases
 that catch those mutants.
+
+6 Global route of P6
+====================
+
+``make grt`` (4 threads, commit ``2f59e02``, repair on global-route
+parasitics left out) routed P6's tree database. The 15 passes took 58
+minutes and ended with 724 tracks of overflow (R1: 1,070), 532 of them on
+M6:
+
+.. code-block:: text
+
+   M4             2069546        766989           37.06%             2 /  0 / 95
+   M5             2351822        813180           34.58%             1 /  3 / 72
+   M6             2026980        607270           29.96%             4 /  0 / 532
+   Total         10941303       3851121           35.20%             8 /  5 / 724
+
+The incremental route that follows in the flow's script then stopped the
+step with GRT-0116, because the flow gives ``-allow_congestion`` only to
+the first route, and no global-route database was written. R1 would have
+stopped in the same way after its design repair. ``flow/global_route_pre.tcl``
+now adds the option to each incremental route. On the gcd example of the
+platform, with every layer crowded to 0.97 after the tree, the incremental
+route stopped with GRT-0116 without that change and ended with it.
