@@ -161,7 +161,7 @@ that catch those mutants.
 6 Global route of P6
 ====================
 
-``make grt`` (4 threads, commit ``2f59e02``, repair on global-route
+``make grt`` (4 threads, commit ``1ec37b9``, repair on global-route
 parasitics left out) routed P6's tree database. The 15 passes took 58
 minutes and ended with 724 tracks of overflow (R1: 1,070), 532 of them on
 M6:
