@@ -299,6 +299,15 @@ does not reach are empty.
      -
      -
      - 111,537 cells; 50.63 % after the tree
+   * - U12
+     - .ci/run on a clean checkout of commit 0cd0d1a (frozen RTL, outline of P6)
+     - sign-off bench, coverage, mutants; flow to global placement
+     -
+     -
+     -
+     -
+     -
+     - 99.3 % lines, 99.0 % branches; 28 of 30, 19 of 20; 47.9 % placed
 
 2 Records
 =========

@@ -44,8 +44,8 @@ pins. `flow/config.mk` uses this outline since commit `8446376`.
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Bench and mutant figures come from sign-off's bench and mutant
-checks at commit `96bc577` (run U11); coverage from run U9. Timing, tree
+figures. Bench, coverage and mutant figures come from `.ci/run` on a
+clean checkout of commit `0cd0d1a` (run U12, 36 minutes). Timing, tree
 and utilisation figures are from run P6 on the frozen RTL.
 
 | Target | Bound | Measured | Source |
@@ -63,8 +63,8 @@ and utilisation figures are from run P6 on the frozen RTL.
 | SLVT share of cells | <= 35 % | 12.5 % | run P6 after the tree, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | not analysed on a routed database | open |
 | Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 | run P6, open (sign-off's size bar of 1.5 times passes) |
-| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % | run U9 |
-| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) | run U11 |
+| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % | run U12 |
+| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) | run U12 |
 
 ## Use
 
