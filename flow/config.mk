@@ -155,7 +155,13 @@ export SKIP_LAST_GASP           = 1
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/global_route_pre.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antenna repair after global routing is left out. On a route that ends
+# with overflow it leaves no routes behind, even with no violation found,
+# and the parasitic estimate after it stopped run R2's step with EST-0005
+# (seen again on the platform's gcd example at a layer adjustment of 0.97,
+# and gone there without the repair). The platform has no diode cell, and
+# antennas are checked again after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # The flow's repair on global-route parasitics is left out. In run R1 its
 # design repair went through 146,758 nets at about 2,000 a minute and had

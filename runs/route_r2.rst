@@ -1,0 +1,95 @@
+..  ============================================================================
+..  route_r2.rst : full pass on the frozen RTL and the 50 % outline
+..  ============================================================================
+
+=============================================================
+Run R2: the frozen RTL on its outline, tree, routes, sign-off
+=============================================================
+
+1 Run
+=====
+
+R2 ran ``make signoff`` at 8 threads from commit ``4b58822`` on an empty
+build folder: the RTL frozen at ``cf954c5`` on the outline of commit
+``8446376`` (core 250.668 x 376.110 um). Synthesis gave the same netlist
+as run P6 (111,537 cells). Its placement is the R2 row of section 1 of the
+record of runs P8 to P10, -247.7 ps and -60.5 ns at SS with an ideal clock.
+
+2 Clock tree and hold repair
+============================
+
+The tree stage trimmed the leaves with 3,270 delay cells, repaired hold at
+both corners (5,835 failing endpoints, 7,392 buffers, -52.3 ps left on an
+ingress data path in the flow's view) and then chained delay cells on 792
+input port paths (2,957 buffers, all 792 fixed). The block then fills
+49.99 % of the core (``scripts/outline.py``) with 14.59 % SLVT cells
+(``scripts/slvt_share.py``). ``make clock-report`` on the tree database
+(placement estimate, clock wires as M5) gives the figures below.
+
+=====================================  ==============  ==============
+Figure                                 SS              FF
+=====================================  ==============  ==============
+mean insertion                         610.0 ps        392.0 ps
+spread over 22,795 registers           65.0 ps         63.5 ps
+SRAM clock pins, spread                19.2 ps         25.9 ps
+west port registers, worst             32.8 ps late    34.9 ps late
+east port registers, worst             17.0 ps early   17.5 ps late
+south port registers, worst            12.0 ps late    11.9 ps early
+north port registers, worst            4.0 ps early    7.7 ps early
+=====================================  ==============  ==============
+
+The west edge misses the 30 ps bound by 2.8 and 4.9 ps.
+
+3 Function timing after the tree
+================================
+
+Setup at SS and hold at FF were taken in sessions of one corner each with
+``scan_en`` at 0, a propagated clock and the placement estimate with clock
+wires as M5.
+
+==========  ==========  ==========  ==============================================
+Check       WNS (ps)    TNS (ns)    worst endpoint
+==========  ==========  ==========  ==============================================
+setup, SS   -553.2      -469.4      enable of a clock gate in ``u_bank_xbar``
+hold, FF    -43.6       -12.3       ``u_rx_port`` output register, scan input
+==========  ==========  ==========  ==============================================
+
+Setup lost 300 ps of WNS and 400 ns of TNS against the placement, for
+three causes.
+
+* Clock gates. Of 343 gates, 265 miss their enable check. A gate's clock
+  pin sees the clock 50 to 200 ps before its registers, since its own delay
+  and the branch behind it come after it, and the enable logic of the
+  per-source state in ``u_reorder_ctrl`` is deep. The worst gate hangs on a
+  buffer next to the root and sees the clock at 298 ps.
+* A restitched scan chain. One flop's inverted output drove 50.8 fF at
+  632 ps of slew, with the next flop of the new chain order far away. No
+  repair of slew and load ran after the restitch.
+* Skew on the worst data path. The gated launch register sees the clock at
+  654 ps and the capture register at 563 ps.
+
+Setup repair after the tree was off (section 3 of the record of runs P8 to
+P10).
+
+4 Global route
+==============
+
+The first attempt ended after 78 minutes with no database.
+
+.. code-block:: text
+
+   Total         11132527       3828137           34.39%             8 /  6 / 433
+   [INFO GRT-0303] Global routing runtime = 01:02:36
+   Repair antennas...
+   [INFO ANT-0002] Found 0 net violations.
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The 15 passes left 433 tracks of overflow (P6: 724), 320 of them on M6.
+The same stop came on the platform's gcd example with every layer at an
+adjustment of 0.97 and ``-allow_congestion``. There, leaving out the empty
+incremental route around power recovery did not help, and leaving out the
+antenna repair did. The repair finds no violation on this platform, which
+has no diode cell, so ``MAX_REPAIR_ANTENNAS_ITER_GRT`` is now empty, and
+antennas are checked after detailed routing. The second attempt routed the
+tree database again from the start.
