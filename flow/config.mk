@@ -141,13 +141,17 @@ export HOLD_REPAIR_BUFFER_PCT   = 12
 
 # That repair adds one buffer per stage on each visit of a path, so the two
 # or three stage paths from the input ports stay short of hold. They get
-# delay chains at their loads afterwards in flow/hold_ports.tcl.
+# delay chains at their loads afterwards in flow/hold_ports.tcl, and so does
+# every other endpoint that the repair leaves short.
 
-# The placed design misses setup by more than half a period on paths that
-# need RTL changes, and setup repair after the tree gained 80 ps of WNS in
-# 170 passes over 31,000 failing endpoints. Its target is set 2 ns below
-# zero, which leaves only hold repair, so that the pass reaches routing.
-export SETUP_SLACK_MARGIN       = -2000
+# Setup repair after the tree. In run R1 it gained 80 ps of WNS in 170
+# passes over 31,000 failing endpoints, most of them the scan enable pins,
+# which the flow's constraints then timed at this clock. With those paths
+# out of the flow's setup view, run P9 went from -440 to -159 ps in its
+# first 340 iterations and to -108 ps after 890, at about six a minute by
+# then, so the repair is bounded by its iteration count.
+export SETUP_SLACK_MARGIN       = 0
+export SETUP_REPAIR_ITERATIONS  = 600
 export SKIP_LAST_GASP           = 1
 
 # ----------------------------------------------------------------------------

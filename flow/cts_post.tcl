@@ -264,6 +264,12 @@ dict for {name entry} $pads {
   incr total [dict get $entry count]
 }
 utl::info FLW 952 "clock tree: $total delay cells in front of leaf drivers"
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/gate_pads.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -271,6 +277,13 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scan_restitch.tcl
+
+# The new chain order hangs scan inputs on functional outputs far away, and
+# the weak scan flops then drove up to 50 fF at 630 ps of slew (run R2), so
+# slew and load are repaired again here.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -282,7 +295,7 @@ set ::clock_tree_built 1
 read_sdc $::env(RRU_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 
 # Hold at both corners, shift paths included since scan_en is free in the
 # flow's constraints. The bounds come from config.mk.
