@@ -308,6 +308,42 @@ does not reach are empty.
      -
      -
      - 99.3 % lines, 99.0 % branches; 28 of 30, 19 of 20; 47.9 % placed
+   * - R2
+     - make signoff from commit 4b58822 on an empty build (frozen RTL, 50 % outline)
+     - global route (first attempt stopped by EST-0005 after its passes)
+     - -553.2 after the tree
+     - -469
+     - -43.6 after repair (-12.3 ns)
+     - 433 after 15 passes
+     -
+     - 111,537 cells; 49.99 % after the tree; 14.59 % SLVT
+   * - P8
+     - the two RTL steps of H6 (commit bce52db) with the flow of R2
+     - detailed placement
+     - -168.5
+     - -263
+     -
+     -
+     -
+     -
+   * - P9
+     - R2's flow with no setup check on scan_en in the flow, setup repair and slew repair after the tree
+     - clock tree, stopped in setup repair at iteration 890
+     - -336.1 placed; -108.4 in repair (flow's view)
+     - -84.1 placed
+     -
+     -
+     -
+     -
+   * - E1
+     - delay chains at every failing hold endpoint, on a copy of R2's tree
+     - clock tree
+     -
+     -
+     - +1.0 (3,518 endpoints fixed, 4,797 buffers)
+     -
+     -
+     -
 
 2 Records
 =========
@@ -323,3 +359,5 @@ does not reach are empty.
 * ``route_g1.rst``: runs G1 and P5, the channel registers in bit order, global route and placement timing, and tree T3.
 * ``route_r1.rst``: run R1, the tree, hold repair and global route of the first pass towards detailed routing.
 * ``tree_p6.rst``: the judge change H1, trees t1 and t2, placement P6 and the hold on input-port paths.
+* ``route_r2.rst``: run R2, the full pass on the frozen RTL and its outline.
+* ``flow_p9.rst``: runs P8, P9, E1 and P10, the flow's setup view, setup repair after the tree and hold chains at every endpoint.

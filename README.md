@@ -18,11 +18,13 @@ columns, is full, while the west half of channel 2 stays nearly empty.
 
 **Status: not signed off.** The RTL is at full size, passes its
 testbench and the mutant bars, and is frozen at commit `cf954c5` (see
-below). The flow inserts scan, builds a trimmed clock tree, repairs hold
-and reaches global routing, which ends with 1,070 tracks of overflow (run
-R1). Setup after placement misses by 177 ps and hold after repair by
-77 ps. Detailed routing, the GDS and the full sign-off run in both modes
-have not been reached.
+below). Run R2 took the frozen RTL on its outline through scan, the clock
+tree, hold repair and global routing, which ended with 433 tracks of
+overflow. After the tree, setup in the functional mode misses by 553 ps,
+mostly at clock gate enables, and hold by 44 ps on scan inputs. Detailed
+routing, the GDS and the full sign-off run in both modes have not been
+reached. The flow has since been changed for the causes found in R2
+(`runs/flow_p9.rst`); no full tree stage has run with all of the changes.
 
 ## RTL freeze
 
@@ -46,7 +48,8 @@ pins. `flow/config.mk` uses this outline since commit `8446376`.
 The targets of the specification are listed below against the measured
 figures. Bench, coverage and mutant figures come from `.ci/run` on a
 clean checkout of commit `0cd0d1a` (run U12, 36 minutes). Timing, tree
-and utilisation figures are from run P6 on the frozen RTL.
+and utilisation figures are from run R2 on the frozen RTL, at commit
+`4b58822`, in sessions of one corner with the placement estimate.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -57,12 +60,12 @@ and utilisation figures are from run P6 on the frozen RTL.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -176.7 ps after detailed placement, TNS -108 ns | run P6, open |
-| Hold at FF | >= 0 ps | -76.8 ps after repair, TNS -30.0 ns | run P6, open |
-| Port register skew at SS | 5 % of the period or 30 ps | 36.9 ps (west), the other edges within 14.4 ps | run P6, `scripts/clock_report.tcl`, open |
-| SLVT share of cells | <= 35 % | 12.5 % | run P6 after the tree, `scripts/slvt_share.py` |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -553.2 ps after the tree, TNS -469 ns (-247.7 ps after placement) | run R2, open |
+| Hold at FF | >= 0 ps | -43.6 ps after repair, TNS -12.3 ns | run R2, open |
+| Port register skew at SS and FF | 5 % of the period or 30 ps | 32.8 ps (SS) and 34.9 ps (FF) on the west edge, the other edges within 17.5 ps | run R2, `scripts/clock_report.tcl`, open |
+| SLVT share of cells | <= 35 % | 14.59 % | run R2 after the tree, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | not analysed on a routed database | open |
-| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 | run P6, open (sign-off's size bar of 1.5 times passes) |
+| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 | runs P6 and R2, open (sign-off's size bar of 1.5 times passes) |
 | Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % | run U12 |
 | Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) | run U12 |
 
@@ -110,26 +113,36 @@ inputs changes.
 Sign-off items that fail with a known cause are listed in `signoff/pending`
 with their figures. Beyond them, the following are open:
 
-- Setup after detailed placement misses by 177 ps (run P6, TNS -108 ns).
-  The arriving source's E, selected out of 128 and then incremented,
-  leads, then the drain loop inside `drain_sched` and the free slot
-  search of `slot_alloc`. Two RTL steps for the first and the last of
-  these were made after the freeze and are not taken: they were not placed,
-  and each leaves two mutants in control logic that the bench does not
-  catch (17 of 20).
-- Hold after repair misses by 77 ps (run P6). The repair visits each
-  failing endpoint once and adds one buffer per driver net a visit, so
-  paths that miss by more are left; on paths from input ports it is also
-  bounded by setup. `flow/hold_ports.tcl` chains delay cells on the
-  input-port paths; on a copy of run R1's tree it fixed 865 of 1,024 and
-  left ten of them short of setup by up to 7.4 ps. It has not yet run
-  inside the flow. The west port registers stand 36.9 ps (SS) and 48.8 ps
-  (FF) from the mean arrival.
-- Global routing of R1 ends with 1,070 tracks of overflow, mostly
-  horizontal on M6 and M4 in channel 1, and took 72 minutes for its passes.
-  Detailed routing, the final database, the GDS and the full sign-off run
-  in both modes have not been reached, and with them IR drop, DRC, LVS
-  and the own scan shift and M7 checks on the final database.
+- Setup misses by 553 ps after the tree (run R2, TNS -469 ns). Of 343
+  clock gates, 265 miss their enable check, because a gate sees the clock
+  50 to 200 ps before its registers and the enables of the per-source
+  state in `reorder_ctrl` are deep. The worst data path is the arriving
+  source's E, selected out of 128 and incremented, which three placements
+  of the frozen RTL put at -177 to -336 ps with an ideal clock. Setup
+  repair after the tree had been off; with the scan enable paths out of
+  the flow's setup view it took run P9 from -440 to -108 ps before it was
+  stopped. The flow now repairs setup after the tree for 600 iterations and
+  moves shared leaf delay cells in front of the clock gates (run E2: 25
+  fewer failing gates). Two RTL steps for the E path and the free slot
+  search were made after the freeze and are not taken: one placement of
+  them (run P8) gained 80 ps of WNS and lost three times the TNS, and each
+  leaves two mutants in control logic that the bench does not catch.
+- Hold misses by 44 ps after repair in R2, on scan inputs. The repair
+  visits each failing endpoint once and adds one buffer per stage.
+  `flow/hold_ports.tcl` now chains delay cells at every endpoint that it
+  leaves short; on a copy of R2's tree it fixed all 3,518 (run E1). The
+  west port registers stand 32.8 ps (SS) and 34.9 ps (FF) from the mean
+  arrival.
+- Global routing of R2 ends with 433 tracks of overflow, 320 of them on
+  M6, in 63 minutes. Detailed routing, the final database, the GDS and the
+  full sign-off run in both modes have not been reached, and with them IR
+  drop, DRC, LVS and the own scan shift and M7 checks on the final
+  database.
+- The flow's constraints drop the setup check on `scan_en`, which the
+  flow leaves free for hold repair of the shift paths. Sign-off reads the
+  same file without the flow's variable and holds `scan_en` at 0 in the
+  functional mode, and the shift mode times it at 10 ns. This exception
+  has its reason in the SDC and no proof or testbench assertion.
 - The cell count, above the 100,000 ceiling of the limits and about twice
   the plan, mostly in `reorder_ctrl`.
 - The pipeline model, which now follows the one-cycle-late write of the
