@@ -149,9 +149,12 @@ export HOLD_REPAIR_BUFFER_PCT   = 12
 # which the flow's constraints then timed at this clock. With those paths
 # out of the flow's setup view, run P9 went from -440 to -159 ps in its
 # first 340 iterations and to -108 ps after 890, at about six a minute by
-# then, so the repair is bounded by its iteration count.
+# then. The repair's iteration bound did not stop it in run P10, so it
+# takes only the worst 5 % of the failing endpoints. flow/cts_post.tcl
+# calls it directly, since the flow's TNS_END_PERCENT would reach the
+# floorplan's repair as well.
 export SETUP_SLACK_MARGIN       = 0
-export SETUP_REPAIR_ITERATIONS  = 600
+export SETUP_REPAIR_TNS_PERCENT = 5
 export SKIP_LAST_GASP           = 1
 
 # ----------------------------------------------------------------------------

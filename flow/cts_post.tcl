@@ -295,7 +295,8 @@ set ::clock_tree_built 1
 read_sdc $::env(RRU_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
 
 # Hold at both corners, shift paths included since scan_en is free in the
 # flow's constraints. The bounds come from config.mk.

@@ -68,8 +68,12 @@ failing endpoints. With the scan enable paths out of the view, P9 found
     890 | -108.442 |  -185318.4 |  -279647.0 | 6717 | u_reorder_ctrl/read_expected[15]/D
 
 The first 340 iterations took about 6 minutes and the next 550 about 50,
-so P9 was stopped at iteration 890. The flow now repairs setup after the
-tree with a bound of 600 iterations (``SETUP_REPAIR_ITERATIONS``).
+so P9 was stopped at iteration 890. Run P10 repeated P9's iterations
+exactly up to a bound of 600 given as ``-max_iterations``, which did not
+stop the repair: it went on one endpoint at a time, and its WNS was
+-191.7 ps at iteration 791. On the platform's gcd example a bound of 5
+did not stop it either. The flow now repairs setup after the tree on the
+worst 5 % of the failing endpoints (``SETUP_REPAIR_TNS_PERCENT``).
 
 P9 also repairs slew and load again after the scan chains are restitched
 by clock leaf. Run R2 had shown a scan flop driving 50.8 fF at 632 ps of
