@@ -149,12 +149,13 @@ export HOLD_REPAIR_BUFFER_PCT   = 12
 # which the flow's constraints then timed at this clock. With those paths
 # out of the flow's setup view, run P9 went from -440 to -159 ps in its
 # first 340 iterations and to -108 ps after 890, at about six a minute by
-# then. The repair's iteration bound did not stop it in run P10, so it
-# takes only the worst 5 % of the failing endpoints. flow/cts_post.tcl
-# calls it directly, since the flow's TNS_END_PERCENT would reach the
-# floorplan's repair as well.
+# then. The repair's iteration bound did not stop it in run P10, and run
+# P11, on the worst 5 % of the failing endpoints, was still at -95 ps after
+# 980 iterations and more than an hour. It now takes the worst 1 %, which
+# no full tree stage has run yet. flow/cts_post.tcl calls it directly,
+# since the flow's TNS_END_PERCENT would reach the floorplan's repair too.
 export SETUP_SLACK_MARGIN       = 0
-export SETUP_REPAIR_TNS_PERCENT = 5
+export SETUP_REPAIR_TNS_PERCENT = 1
 export SKIP_LAST_GASP           = 1
 
 # ----------------------------------------------------------------------------

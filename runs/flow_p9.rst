@@ -107,13 +107,35 @@ The same session without the M5 clock wire setting read -125.0 ps and
 M5's. That explains the -125 ps read earlier on a tree database in a
 session that left the setting out.
 
-5 Run P10
-=========
+5 Runs P10 and P11
+==================
 
-P10 takes P9's placement and runs the tree stage and global routing with
-all of the above (SDC, setup repair bounded at 600 iterations, slew and
-load repair after the restitch, chains at every endpoint) and with antenna
-repair after global routing left out (record of run R2, section 5).
+P10 took P9's placement and ran the tree stage with the SDC of section 2,
+setup repair bounded by ``-max_iterations 600``, slew and load repair
+after the restitch, chains at every endpoint, and no antenna repair after
+global routing (record of run R2, section 4). Its setup repair did not
+stop at the bound (section 3), and it was stopped in that repair.
+
+P11 (commit ``3a5b444``, 6 threads) took the same placement with the flow
+of P10, the delay cells in front of the clock gates (section 6), and setup
+repair on the worst 5 % of the failing endpoints. The tree stage moved 338
+delay cells in front of 224 gates and took 1,178 off, and the repair
+after the restitch put 43 buffers on 14 nets. The setup repair then began
+as below.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 6699 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 334 out of 6699 (5.00%) violating endpoints...
+   Iter |    WNS   |   StTNS    |   EnTNS    | Viol | Worst
+      0 | -404.403 |  -551436.7 |  -454102.8 | 6699 | u_reorder_ctrl/read_expected[15]/D
+    350 | -156.011 |  -255958.1 |  -329394.0 | 6699 | u_reorder_ctrl/_83974_/ENA
+    770 | -116.159 |  -184354.9 |  -237415.0 | 6699 | u_reorder_ctrl/release_free_slot[5]/D
+    980 | -96.992  |  -161962.0 |  -186121.4 | 6699 | u_reorder_ctrl/visit_expected[15]/D
+
+It started 36 ps better than P9, which had no gate move, and after an hour
+was still repairing. The flow now takes the worst 1 % of the failing
+endpoints, which no full tree stage has run yet.
 
 6 Delay cells in front of clock gates
 =====================================

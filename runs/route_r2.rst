@@ -92,4 +92,43 @@ incremental route around power recovery did not help, and leaving out the
 antenna repair did. The repair finds no violation on this platform, which
 has no diode cell, so ``MAX_REPAIR_ANTENNAS_ITER_GRT`` is now empty, and
 antennas are checked after detailed routing. The second attempt routed the
-tree database again from the start.
+tree database again from the start with the same result and wrote its
+database (pin access 13 minutes, the passes 52, the step 68).
+
+.. code-block:: text
+
+   M4             2108904        766554           36.35%             2 /  1 / 59
+   M5             2391217        810647           33.90%             1 /  4 / 50
+   M6             2057517        609545           29.63%             4 /  0 / 320
+   Total         11132527       3828137           34.39%             8 /  6 / 433
+   [INFO GRT-0014] Routed nets: 144966
+
+The later stages of R2 ran the flow's steps straight from that database
+at 12 threads, since the commits after ``4b58822`` change the inputs of
+synthesis and the tree stage, and the stage stamps would have rebuilt
+from synthesis. The settings of the routing, final and GDS steps are the
+same as at ``5993650``.
+
+5 Detailed route
+================
+
+The detailed router started from R2's global route at 12 threads with
+``make``'s steps called directly (section 4). Pin access took 14 minutes
+and the first iteration 32 minutes, with 21.5 GB of memory.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 66558.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    600      0   1213      0    477      0    108      0
+   EOL                  0      0   2511      0    525      0    560      0    181      0     36      0      6
+   Metal Spacing      199      0   1004      0   2436      0   1167      0    239      0    118      0     57
+   Recheck             33      0   7286      0   5559      0   2497      0    786      0    177      0     13
+   Rect Only            0      0      0      0      0      0      0      0    249      0   5991      0      0
+   Short                0      1   2924    132   1066     45   1760     92   1587     50    829     15    144
+   eolKeepOut           0      0  16680      0   1781      0   3437      0   1628      0    327      0     30
+
+Most of the violations are end-of-line keep-outs on M2, where the cells'
+pins are reached, and they are usually removed by the later iterations.
+The 5,991 "Rect Only" violations on M6 are not: that rule allows only
+rectangles there, and the cause has not been found yet.

@@ -310,12 +310,12 @@ does not reach are empty.
      - 99.3 % lines, 99.0 % branches; 28 of 30, 19 of 20; 47.9 % placed
    * - R2
      - make signoff from commit 4b58822 on an empty build (frozen RTL, 50 % outline)
-     - global route (first attempt stopped by EST-0005 after its passes)
+     - detailed route, first iteration (global route stopped once by EST-0005)
      - -553.2 after the tree
      - -469
      - -43.6 after repair (-12.3 ns)
      - 433 after 15 passes
-     -
+     - 66,558 after the first iteration
      - 111,537 cells; 49.99 % after the tree; 14.59 % SLVT
    * - P8
      - the two RTL steps of H6 (commit bce52db) with the flow of R2
@@ -341,6 +341,33 @@ does not reach are empty.
      -
      -
      - +1.0 (3,518 endpoints fixed, 4,797 buffers)
+     -
+     -
+     -
+   * - E2
+     - delay cells shared under a clock gate moved in front of it, on a copy of R2's tree
+     - clock tree
+     - -503.0
+     - -463
+     -
+     -
+     -
+     - 1,380 delay cells fewer
+   * - P10
+     - P9's placement, setup repair with an iteration bound, chains at every endpoint (commit 22c268c)
+     - clock tree, stopped in setup repair at iteration 791
+     - -191.7 in repair (flow's view)
+     -
+     -
+     -
+     -
+     -
+   * - P11
+     - P10 with the gate delay cells and setup repair on 5 % of the endpoints (commit 3a5b444)
+     - clock tree, in setup repair at iteration 980 when recorded
+     - -97.0 in repair (flow's view)
+     -
+     -
      -
      -
      -

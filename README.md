@@ -19,12 +19,13 @@ columns, is full, while the west half of channel 2 stays nearly empty.
 **Status: not signed off.** The RTL is at full size, passes its
 testbench and the mutant bars, and is frozen at commit `cf954c5` (see
 below). Run R2 took the frozen RTL on its outline through scan, the clock
-tree, hold repair and global routing, which ended with 433 tracks of
-overflow. After the tree, setup in the functional mode misses by 553 ps,
-mostly at clock gate enables, and hold by 44 ps on scan inputs. Detailed
-routing, the GDS and the full sign-off run in both modes have not been
-reached. The flow has since been changed for the causes found in R2
-(`runs/flow_p9.rst`); no full tree stage has run with all of the changes.
+tree, hold repair and global routing (433 tracks of overflow) into
+detailed routing, whose first iteration left 66,558 violations. After the
+tree, setup in the functional mode misses by 553 ps, mostly at clock gate
+enables, and hold by 44 ps on scan inputs. The GDS and the full sign-off
+run in both modes have not been reached. The flow has since been changed
+for the causes found in R2 (`runs/flow_p9.rst`); no full tree stage has
+run with all of the changes.
 
 ## RTL freeze
 
@@ -134,10 +135,15 @@ with their figures. Beyond them, the following are open:
   west port registers stand 32.8 ps (SS) and 34.9 ps (FF) from the mean
   arrival.
 - Global routing of R2 ends with 433 tracks of overflow, 320 of them on
-  M6, in 63 minutes. Detailed routing, the final database, the GDS and the
-  full sign-off run in both modes have not been reached, and with them IR
-  drop, DRC, LVS and the own scan shift and M7 checks on the final
-  database.
+  M6, in 52 minutes of passes. Its detailed routing left 66,558
+  violations after the first iteration, 5,991 of them on the M6 rule that
+  allows only rectangles, whose cause is not known. The final database,
+  the GDS and the full sign-off run in both modes have not been reached,
+  and with them IR drop, DRC, LVS and the own scan shift and M7 checks on
+  the final database.
+- Setup repair after the tree has no working bound. Neither its iteration
+  bound nor 5 % of the endpoints kept it within an hour (runs P10 and
+  P11); the flow now takes 1 % of them, untried in a full tree stage.
 - The flow's constraints drop the setup check on `scan_en`, which the
   flow leaves free for hold repair of the shift paths. Sign-off reads the
   same file without the flow's variable and holds `scan_en` at 0 in the
