@@ -11,10 +11,11 @@ moving one 512-bit flit each way per cycle (544 Gb/s).
 ![Placed rru](runs/layout_place.png)
 
 The picture shows the placement density of the block after the clock
-tree and hold repair of run P6 (`runs/`, drawn by `scripts/layout_png.py`):
-the bank array of sixteen flit macros in four columns, the transmit band at
-the top and the reorder band at the bottom. Channel 1, left of the middle
-columns, is full, while the west half of channel 2 stays nearly empty.
+tree and hold repair of run R2, on its global-route database (`runs/`,
+drawn by `scripts/layout_png.py`): the bank array of sixteen flit macros
+in four columns, the transmit band at the top and the reorder band at the
+bottom, with the northwest corner and the outer strips west and east of
+the array lightly filled.
 
 **Status: not signed off.** The RTL is at full size, passes its
 testbench and the mutant bars, and is frozen at commit `cf954c5` (see
