@@ -135,7 +135,11 @@ as below.
 
 It started 36 ps better than P9, which had no gate move, and after an hour
 was still repairing. The flow now takes the worst 1 % of the failing
-endpoints, which no full tree stage has run yet.
+endpoints, which no full tree stage has run yet. Run E3 tried that share
+on a copy of R2's tree in one thread, on a machine shared with R2's
+detailed route and a CI run: it took 57 of 5,728 failing endpoints and
+reached -239.8 ps from -553.2 ps in its first 60 iterations, and had not
+finished when the session ended, so its run time is not known.
 
 6 Delay cells in front of clock gates
 =====================================

@@ -128,7 +128,24 @@ and the first iteration 32 minutes, with 21.5 GB of memory.
    Short                0      1   2924    132   1066     45   1760     92   1587     50    829     15    144
    eolKeepOut           0      0  16680      0   1781      0   3437      0   1628      0    327      0     30
 
-Most of the violations are end-of-line keep-outs on M2, where the cells'
-pins are reached, and they are usually removed by the later iterations.
-The 5,991 "Rect Only" violations on M6 are not: that rule allows only
-rectangles there, and the cause has not been found yet.
+The second iteration took 43 minutes, with the machine shared with other
+runs, and left 17,444 violations.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17444.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    209      0    183      0     91      0     52      0
+   EOL                  0    776      0    149      0    198      0     50      0     26      0      2
+   Metal Spacing       59    173      0   1121      0    196      0     47      0     52      0      3
+   Recheck             19    509      0    328      0     36      0      4      0      0      0      0
+   Rect Only            0      0      0      0      0      0      0    249      0   5991      0      0
+   Short                0    422     12    244      2    212      5     92      4    288      1      6
+   eolKeepOut           0   3852      0    525      0    816      0    303      0    130      0      6
+
+Every kind fell to a quarter or less except "Rect Only", which allows only
+rectangles on a layer: its 5,991 on M6 and 249 on M5 are unchanged by the
+iteration, which points at fixed shapes rather than the router's own
+wires. Their cause has not been found. The run was stopped in the third
+iteration when the session ended, so R2 has no routed database, GDS or
+sign-off run.

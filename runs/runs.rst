@@ -310,12 +310,12 @@ does not reach are empty.
      - 99.3 % lines, 99.0 % branches; 28 of 30, 19 of 20; 47.9 % placed
    * - R2
      - make signoff from commit 4b58822 on an empty build (frozen RTL, 50 % outline)
-     - detailed route, first iteration (global route stopped once by EST-0005)
+     - detailed route, stopped in its third iteration (global route stopped once by EST-0005)
      - -553.2 after the tree
      - -469
      - -43.6 after repair (-12.3 ns)
      - 433 after 15 passes
-     - 66,558 after the first iteration
+     - 17,444 after the second iteration
      - 111,537 cells; 49.99 % after the tree; 14.59 % SLVT
    * - P8
      - the two RTL steps of H6 (commit bce52db) with the flow of R2

@@ -21,7 +21,7 @@ the array lightly filled.
 testbench and the mutant bars, and is frozen at commit `cf954c5` (see
 below). Run R2 took the frozen RTL on its outline through scan, the clock
 tree, hold repair and global routing (433 tracks of overflow) into
-detailed routing, whose first iteration left 66,558 violations. After the
+detailed routing, whose second iteration left 17,444 violations. After the
 tree, setup in the functional mode misses by 553 ps, mostly at clock gate
 enables, and hold by 44 ps on scan inputs. The GDS and the full sign-off
 run in both modes have not been reached. The flow has since been changed
@@ -137,8 +137,9 @@ with their figures. Beyond them, the following are open:
   arrival.
 - Global routing of R2 ends with 433 tracks of overflow, 320 of them on
   M6, in 52 minutes of passes. Its detailed routing left 66,558
-  violations after the first iteration, 5,991 of them on the M6 rule that
-  allows only rectangles, whose cause is not known. The final database,
+  violations after the first iteration and 17,444 after the second, with
+  5,991 on M6 and 249 on M5 of the rule that allows only rectangles
+  unchanged between them; their cause is not known. The final database,
   the GDS and the full sign-off run in both modes have not been reached,
   and with them IR drop, DRC, LVS and the own scan shift and M7 checks on
   the final database.
