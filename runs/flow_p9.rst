@@ -3,7 +3,7 @@
 ..  ============================================================================
 
 ==================================================================
-Runs P8, P9, E1 and P10: setup view, setup repair and hold chains
+Runs P8 to P11, E1 to E3: setup view, setup repair and hold chains
 ==================================================================
 
 1 Placement spread and the RTL steps of H6
@@ -133,8 +133,8 @@ as below.
     770 | -116.159 |  -184354.9 |  -237415.0 | 6699 | u_reorder_ctrl/release_free_slot[5]/D
     980 | -96.992  |  -161962.0 |  -186121.4 | 6699 | u_reorder_ctrl/visit_expected[15]/D
 
-It started 36 ps better than P9, which had no gate move, and after an hour
-was still repairing. The flow now takes the worst 1 % of the failing
+It started 36 ps better than P9, which had no gate move, and after 1 h 45 min
+was still repairing when the session ended, so P11 has no tree database. The flow now takes the worst 1 % of the failing
 endpoints, which no full tree stage has run yet. Run E3 tried that share
 on a copy of R2's tree in one thread, on a machine shared with R2's
 detailed route and a CI run: it took 57 of 5,728 failing endpoints and

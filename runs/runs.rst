@@ -364,8 +364,17 @@ does not reach are empty.
      -
    * - P11
      - P10 with the gate delay cells and setup repair on 5 % of the endpoints (commit 3a5b444)
-     - clock tree, in setup repair at iteration 980 when recorded
-     - -97.0 in repair (flow's view)
+     - clock tree, still in setup repair at iteration 1,190 when the session ended
+     - -86.4 in repair (flow's view)
+     -
+     -
+     -
+     -
+     -
+   * - E3
+     - setup repair on the worst 1 % of failing endpoints, on a copy of R2's tree
+     - clock tree, not finished when the session ended
+     - -239.8 after 60 iterations
      -
      -
      -
@@ -387,4 +396,4 @@ does not reach are empty.
 * ``route_r1.rst``: run R1, the tree, hold repair and global route of the first pass towards detailed routing.
 * ``tree_p6.rst``: the judge change H1, trees t1 and t2, placement P6 and the hold on input-port paths.
 * ``route_r2.rst``: run R2, the full pass on the frozen RTL and its outline.
-* ``flow_p9.rst``: runs P8, P9, E1 and P10, the flow's setup view, setup repair after the tree and hold chains at every endpoint.
+* ``flow_p9.rst``: runs P8 to P11 and E1 to E3, the flow's setup view, setup repair after the tree and hold chains at every endpoint.
