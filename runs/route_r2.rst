@@ -147,5 +147,4 @@ Every kind fell to a quarter or less except "Rect Only", which allows only
 rectangles on a layer: its 5,991 on M6 and 249 on M5 are unchanged by the
 iteration, which points at fixed shapes rather than the router's own
 wires. Their cause has not been found. The run was stopped in the third
-iteration when the session ended, so R2 has no routed database, GDS or
-sign-off run.
+iteration, so R2 has no routed database, GDS or sign-off run.

@@ -364,7 +364,7 @@ does not reach are empty.
      -
    * - P11
      - P10 with the gate delay cells and setup repair on 5 % of the endpoints (commit 3a5b444)
-     - clock tree, still in setup repair at iteration 1,190 when the session ended
+     - clock tree, stopped in setup repair at iteration 1,190
      - -86.4 in repair (flow's view)
      -
      -
@@ -373,7 +373,7 @@ does not reach are empty.
      -
    * - E3
      - setup repair on the worst 1 % of failing endpoints, on a copy of R2's tree
-     - clock tree, not finished when the session ended
+     - clock tree, stopped before the end of the repair
      - -239.8 after 60 iterations
      -
      -
