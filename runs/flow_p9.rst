@@ -132,14 +132,16 @@ as below.
     350 | -156.011 |  -255958.1 |  -329394.0 | 6699 | u_reorder_ctrl/_83974_/ENA
     770 | -116.159 |  -184354.9 |  -237415.0 | 6699 | u_reorder_ctrl/release_free_slot[5]/D
     980 | -96.992  |  -161962.0 |  -186121.4 | 6699 | u_reorder_ctrl/visit_expected[15]/D
+   1190 | -86.424  |  -155005.5 |  -151786.8 | 6699 | u_reorder_ctrl/_83922_/ENA
 
 It started 36 ps better than P9, which had no gate move, and was still
 repairing 1 h 45 min later, when it was stopped, so P11 has no tree
-database. The flow now takes the worst 1 % of the failing endpoints, which no full tree stage has run yet. Run E3 tried that share
-on a copy of R2's tree in one thread, on a machine shared with R2's
-detailed route and a CI run: it took 57 of 5,728 failing endpoints and
-reached -239.8 ps from -553.2 ps in its first 60 iterations. It was
-stopped before the repair ended, so its run time is not known.
+database. The flow now takes the worst 1 % of the failing endpoints,
+which no full tree stage has run yet. Run E3 tried that share on a copy
+of R2's tree in one thread, on a machine shared with R2's detailed route
+and a CI run: it took 57 of 5,728 failing endpoints and reached -239.8 ps
+from -553.2 ps in its first 60 iterations. It was stopped before the
+repair ended, so its run time is not known.
 
 6 Delay cells in front of clock gates
 =====================================
