@@ -45,6 +45,7 @@ proc place_group {names layer edge from to} {
   set die_h [to_um [$die yMax]]
   set count [llength $names]
   set step [expr {($to - $from) / $count}]
+  set size [pin_size $layer]
   set i 0
   foreach name $names {
     set along [expr {$from + ($i + 0.5) * $step}]
@@ -55,7 +56,7 @@ proc place_group {names layer edge from to} {
       north { set location [list $along $die_h] }
     }
     place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size {0.064 0.064} -force_to_die_boundary
+      -pin_size $size -force_to_die_boundary
     incr i
   }
 }

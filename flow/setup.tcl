@@ -35,3 +35,20 @@ proc to_um {dbu} {
 proc snap {microns pitch} {
   return [expr {floor($microns / $pitch + 1e-6) * $pitch}]
 }
+
+# A pin is one track wide and long enough for the layer's minimum area.
+# The router allows only rectangles on M4 to M7 and only the widths of the
+# layer's width table, so a pin wider than a wire (the earlier 0.064 um
+# squares) leaves an L-shaped union with every wire that reaches it. Run R2
+# kept 5,991 such "Rect Only" violations on M6 and 249 on M5 (three at each
+# of its 83 M5 pins) through every iteration of detailed routing.
+proc pin_size {layer_name} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set width  [to_um [$layer getWidth]]
+  set area   [expr {[$layer getArea]}]
+  set length [format %.3f [expr {ceil($area / $width / 0.008) * 0.008}]]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [list $length $width]
+  }
+  return [list $width $length]
+}
