@@ -117,8 +117,7 @@ ci-flow: gplace
 # ----------------------------------------------------------------------------
 
 CTS_INPUTS = $(COMMON_INPUTS) '$(CONFIG)@Clock tree' \
-  flow/cts_pre.tcl flow/gate_clones.tcl flow/cts_post.tcl flow/gate_pads.tcl \
-  flow/scan_restitch.tcl \
+  flow/cts_pre.tcl flow/cts_post.tcl flow/gate_pads.tcl flow/scan_restitch.tcl \
   flow/hold_ports.tcl \
   constraints/rru.sdc \
   $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc

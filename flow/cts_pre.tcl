@@ -14,8 +14,6 @@ set clock_net [[$block findBTerm $clock_port] getNet]
 # Clock gates
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/gate_clones.tcl
-
 # Placed by its enable logic, a gate stood up to 100 um from the registers
 # it clocks, and the tree builder roots the gate's subtree at the gate, so
 # each gate moves to the centroid of its registers. SRAM gates move to
