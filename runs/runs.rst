@@ -380,6 +380,34 @@ does not reach are empty.
      -
      -
      -
+   * - R3
+     - ``make grt`` at 4 threads from ``e3163e5``: pins of minimum area, setup repair on 1 %
+     - clock tree, stopped in its setup repair
+     - -116.4 after 590 iterations (flow's view)
+     - -164.5 (flow's view)
+     -
+     -
+     -
+     - 111,537 cells
+   * - E4
+     - R3's placement, clock gates over 32 registers split (290 from 29)
+     - clock tree, stopped in the repair of slew and load (ORD-2018)
+     - not reached
+     -
+     -
+     -
+     -
+     - 604 gates, 281 failing
+   * - E5
+     - R3's RTL with gates on groups of 64 registers or more
+     - clock tree, before setup repair
+     - -316.8
+     - -1,042.7
+     -
+     -
+     -
+     - 119,726 cells
+
 
 2 Records
 =========
@@ -397,3 +425,4 @@ does not reach are empty.
 * ``tree_p6.rst``: the judge change H1, trees t1 and t2, placement P6 and the hold on input-port paths.
 * ``route_r2.rst``: run R2, the full pass on the frozen RTL and its outline.
 * ``flow_p9.rst``: runs P8 to P11 and E1 to E3, the flow's setup view, setup repair after the tree and hold chains at every endpoint.
+* ``tree_e4.rst``: runs R3, E4 and E5, the clock gate split and the gate size threshold.
