@@ -129,7 +129,9 @@ proc add_pads {handle count} {
   for {set index 0} {$index < $count} {incr index} {
     set name clock_pad_[incr ::pad_index]
     set pad [odb::dbInst_create $block $::pad_master $name]
-    set pad_net [odb::dbNet_create $block $name]
+    # A net named like its driver made the parasitic readers take the
+    # net's inner nodes (clock_pad_8:3) for pins of the cell (run R2).
+    set pad_net [odb::dbNet_create $block clock_pad_net_$::pad_index]
     $pad_net setSigType CLOCK
     [$pad findITerm A] connect $previous
     [$pad findITerm Y] connect $pad_net
