@@ -2,8 +2,9 @@
 # layout_png.py : small picture of a placed database
 # ============================================================================
 
-# Run as: openroad -python -exit scripts/layout_png.py DATABASE PICTURE.png
+# Run as: openroad -python -exit scripts/layout_png.py DATABASE PICTURE.png [routed]
 # Macros show as outlines and standard cells as the placement density map.
+# With "routed", the density map gives way to the signal and clock wires.
 
 import os
 import sys
@@ -24,12 +25,27 @@ gui::set_heatmap Placement ShowLegend 1
 save_image -width {width} {picture}
 """
 
+ROUTED = """
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -width {width} {picture}
+"""
+
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: layout_png.py DATABASE PICTURE.png")
+    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "routed"):
+        print("usage: layout_png.py DATABASE PICTURE.png [routed]")
         return 2
     database, picture = sys.argv[1:3]
+    view = ROUTED if len(sys.argv) == 4 else VIEW
     if not os.path.isfile(database):
         print(f"layout_png: no database {database}")
         return 2
@@ -39,7 +55,7 @@ def main():
     design.readDb(database)
     script = os.path.abspath(picture) + ".tcl"
     with open(script, "w") as handle:
-        handle.write(VIEW.format(width=WIDTH, picture=os.path.abspath(picture)))
+        handle.write(view.format(width=WIDTH, picture=os.path.abspath(picture)))
     if os.path.exists(picture):
         os.remove(picture)
     design.evalTclString(f'gui::show "source {script}" false')
