@@ -57,6 +57,31 @@ stage  = "layout"
 reason = "scan flops and chains are stitched in the flow after synthesis; scan_en is 0 in the functional mode"
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+# The block overwrites bits 79:16 and 13:7 of every transmit flit's header
+# (Rewarewa-RRU interface, section 3.1), so the transmit port never reads
+# them.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "mac_tx_data[7]", "mac_tx_data[8]", "mac_tx_data[9]", "mac_tx_data[10]", "mac_tx_data[11]", "mac_tx_data[12]",
+  "mac_tx_data[13]", "mac_tx_data[16]", "mac_tx_data[17]", "mac_tx_data[18]", "mac_tx_data[19]", "mac_tx_data[20]",
+  "mac_tx_data[21]", "mac_tx_data[22]", "mac_tx_data[23]", "mac_tx_data[24]", "mac_tx_data[25]", "mac_tx_data[26]",
+  "mac_tx_data[27]", "mac_tx_data[28]", "mac_tx_data[29]", "mac_tx_data[30]", "mac_tx_data[31]", "mac_tx_data[32]",
+  "mac_tx_data[33]", "mac_tx_data[34]", "mac_tx_data[35]", "mac_tx_data[36]", "mac_tx_data[37]", "mac_tx_data[38]",
+  "mac_tx_data[39]", "mac_tx_data[40]", "mac_tx_data[41]", "mac_tx_data[42]", "mac_tx_data[43]", "mac_tx_data[44]",
+  "mac_tx_data[45]", "mac_tx_data[46]", "mac_tx_data[47]", "mac_tx_data[48]", "mac_tx_data[49]", "mac_tx_data[50]",
+  "mac_tx_data[51]", "mac_tx_data[52]", "mac_tx_data[53]", "mac_tx_data[54]", "mac_tx_data[55]", "mac_tx_data[56]",
+  "mac_tx_data[57]", "mac_tx_data[58]", "mac_tx_data[59]", "mac_tx_data[60]", "mac_tx_data[61]", "mac_tx_data[62]",
+  "mac_tx_data[63]", "mac_tx_data[64]", "mac_tx_data[65]", "mac_tx_data[66]", "mac_tx_data[67]", "mac_tx_data[68]",
+  "mac_tx_data[69]", "mac_tx_data[70]", "mac_tx_data[71]", "mac_tx_data[72]", "mac_tx_data[73]", "mac_tx_data[74]",
+  "mac_tx_data[75]", "mac_tx_data[76]", "mac_tx_data[77]", "mac_tx_data[78]", "mac_tx_data[79]",
+]
+reason = "header bits 79:16 and 13:7 of a transmit flit are overwritten by the block and never read"
+
+# ------------------------------------------------------------------------------
 # Port budgets in scan shift
 # ------------------------------------------------------------------------------
 
