@@ -124,7 +124,9 @@ set tracks [$grid getGridX]
 set track_count [llength $tracks]
 set periods [expr {round($die_w / 12.0)}]
 set period_tracks [expr {$track_count / $periods}]
-set reserved_tracks [expr {round($period_tracks / 3.0)}]
+# Rounded up, so that the stripes hold at least a third of all tracks (run
+# R2p's 63 of 189 a period left 1,323 of 3,984, five short).
+set reserved_tracks [expr {int(ceil($track_count / 3.0 / $periods))}]
 set lead [expr {($period_tracks - $reserved_tracks) / 2}]
 set half_width [expr {[$m7 getWidth] / 2}]
 
