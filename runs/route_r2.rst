@@ -6,6 +6,10 @@
 Run R2: the frozen RTL on its outline, tree, routes, sign-off
 =============================================================
 
+Sections 1 to 5 cover the run up to its stop in detailed routing;
+sections 6 and 7 its detailed route again with reshaped pins (R2p), to
+the GDS and the first full sign-off run.
+
 1 Run
 =====
 
@@ -148,3 +152,96 @@ rectangles on a layer: its 5,991 on M6 and 249 on M5 are unchanged by the
 iteration, which points at fixed shapes rather than the router's own
 wires. Their cause has not been found. The run was stopped in the third
 iteration, so R2 has no routed database, GDS or sign-off run.
+
+6 Pins and the detailed route again (R2p)
+=========================================
+
+The "Rect Only" counts match the block's pins. Every signal pin was a
+0.064 um square, twice the width of an M6 wire (0.032 um) and not a width
+of the layer's width table, so each wire that reached one left a union
+that is not a rectangle. The block has 83 pins on M5 (north and south)
+and 2,068 on M6 (west and east), and the 249 on M5 are exactly three for
+each M5 pin. Commit ``e3163e5`` makes each pin one wire wide and long
+enough for the layer's minimum area (M6 0.072 x 0.032 um, M5 0.024 x
+0.088 um), and ``scripts/reshape_pins.tcl`` gave R2's global-route
+database the same shapes (2,151 pins).
+
+R2p then ran the flow's detailed route, fill, final and GDS steps on that
+database at 8 threads, with the settings of commit ``2c575c6``, on a
+machine shared with runs R3, E4 and E5 (in the later iterations the
+router had about two of its eight threads). No "Rect Only" violation was
+left after the first iteration.
+
+=========  ===========  ==========
+Iteration  Violations   Elapsed
+=========  ===========  ==========
+0          60,292       38 min
+1          11,280       40 min
+2          9,028        25 min
+3          1,182        15 min
+4 to 11    824 to 422   3 to 15 min each
+12         332          14 min
+=========  ===========  ==========
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 332.
+   Viol/Layer          M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      1      0     14      0     26      0      3      0
+   EOL                  0      0      3      0     10      0      6      0      1
+   Metal Spacing        0      0     18      0     11      0     14      0      1
+   Short                1      0      9      1     17      1     94      0      0
+   eolKeepOut           0      0     20      0     45      0     33      0      3
+   [INFO DRT-0267] cpu time = 18:57:28, elapsed time = 03:21:49, memory = 20194.69 (MB), peak = 23113.98 (MB)
+
+The route took 3 hours 22 minutes with pin access (12 minutes). The 332
+violations are left in the database: 121 shorts, 94 of them on M6, 101
+end-of-line keep-outs, 44 metal spacings, 44 cut spacings, 20 end-of-line
+spacings and 2 cut shorts. The antenna check found no violation. The
+final report's own static drop (the flow's default supply points) was
+6.37 % on VDD.
+
+The flow's route ECO, one more round of the same router on the routed
+database, was tried on a copy (run E6, 4 threads, shared machine). Its
+pin access took 29 minutes and its first iteration 49 minutes, after
+which the count stood at 332 again; it was stopped in its second
+iteration, and no ECO stage was taken into the flow.
+
+7 Sign-off (R2p)
+================
+
+The final step wrote the database, netlist and parasitics, and the GDS
+step the GDS. The first sign-off run stopped in its netlist reader: the
+leaf trim had named each clock delay cell's output net like the cell
+(``clock_pad_1``), which Yosys refuses. ``scripts/rename_pad_nets.tcl``
+renamed the 3,270 nets in the final database (names only), the netlist
+was written again from it, and the flow now names the nets apart
+(commit ``179190e``). ``signoff run signoff/rru.toml -j 8 --out
+build/signoff/full`` then ran on the renamed database and the GDS, with
+the configuration of ``2c575c6``; its structure check was run again with
+the entry of commit ``8f6eb18`` for the 71 transmit header bits that the
+block overwrites (``--only structure``, 7 of 7 items).
+
+SIGNOFF_SUMMARY
+
+The project's own checks ran on the same final database and netlist.
+
+==================  =======  ==================================================
+Check               Result   Figure
+==================  =======  ==================================================
+reset four-state    pass     no unknown control output in 400 cycles
+head latency        pass     issue to RX at most 3 cycles (bound 6)
+SLVT share          pass     14.59 % (20,545 of 140,862 cells)
+outline             pass     49.99 % of the core, aspect 1.5004
+M7 reservation      miss     1,323 of 3,984 tracks, five short of a third
+scan shift          pass     16 of 16 chains, 1,489 random bits each, 22,795 flops
+clock report        miss     port registers 46 to 62 ps (SS), 45 to 53 ps (FF)
+==================  =======  ==================================================
+
+The clock report on sign-off's parasitics shows why hold fails: the
+registers' arrivals spread over 259 ps at SS (612.5 to 871.6 ps, mean
+678.6) and 228 ps at FF, against 65 ps in the placement estimate after
+the tree, and the SRAM clock pins spread over 184 ps. The tree has no
+routing rule of its own and was routed with the signal nets through the
+same congestion.
+

@@ -380,6 +380,24 @@ does not reach are empty.
      -
      -
      -
+   * - R2p
+     - R2's global route with pins of legal width, detailed route, GDS, full sign-off
+     - sign-off
+     - -651.8 (sign-off)
+     - -879.9
+     - -204.8
+     - 433
+     - 332 (router), 63 LVS shorts
+     - 49.99 %, 140,862 cells
+   * - E6
+     - one more round of the router on R2p's routed database
+     - stopped in its second iteration
+     -
+     -
+     -
+     -
+     - 332 after the first
+     -
    * - R3
      - ``make grt`` at 4 threads from ``e3163e5``: pins of minimum area, setup repair on 1 %
      - clock tree, stopped in its setup repair
@@ -423,6 +441,6 @@ does not reach are empty.
 * ``route_g1.rst``: runs G1 and P5, the channel registers in bit order, global route and placement timing, and tree T3.
 * ``route_r1.rst``: run R1, the tree, hold repair and global route of the first pass towards detailed routing.
 * ``tree_p6.rst``: the judge change H1, trees t1 and t2, placement P6 and the hold on input-port paths.
-* ``route_r2.rst``: run R2, the full pass on the frozen RTL and its outline.
+* ``route_r2.rst``: run R2, the full pass on the frozen RTL and its outline, its detailed route with reshaped pins (R2p), the route ECO trial E6 and the first full sign-off run.
 * ``flow_p9.rst``: runs P8 to P11 and E1 to E3, the flow's setup view, setup repair after the tree and hold chains at every endpoint.
 * ``tree_e4.rst``: runs R3, E4 and E5, the clock gate split and the gate size threshold.
