@@ -222,7 +222,56 @@ the configuration of ``2c575c6``; its structure check was run again with
 the entry of commit ``8f6eb18`` for the 71 transmit header bits that the
 block overwrites (``--only structure``, 7 of 7 items).
 
-SIGNOFF_SUMMARY
+The checks that had reported when this record was written are below,
+with the run's own lines for the misses.
+
+============  =======  ===========================================================
+Check         Result   Figure
+============  =======  ===========================================================
+lock          pass     2 of 2
+size          pass     2 of 2
+design        pass     14 of 14
+structure     fail     71 unread inputs (the transmit header bits), pass with
+                       the entry of ``8f6eb18``
+bench         pass     15 of 15
+placement     pass     4 of 4
+coverage      pass     3 of 3
+equiv         pass     6 of 6, with ``scan_en`` at 0
+crossings     pass     2 of 2
+gatesim       pass     24 of 24
+lvs           fail     63 shorts
+grid          pass     7 of 7
+rtl           pass     7 of 7, 4 of 74,977 points on random cycles
+parasitics    pass     3 of 3
+electrical    fail     slew over 0.32 ns on 1,932 pins (worst 1.131 ns),
+                       5 pins over 46.08 fF
+slack         fail     setup -651.8 ps at SS (7,745 endpoints, -879.9 ns),
+                       hold -208.6 ps at SS and -204.8 ps at FF, pulse width
+                       -73.5 ps on 8 clock pins
+corners       pass     11 of 11
+power         pass     3 of 3
+mutants       pass     2 of 2, survivors 20, 28 and 94 as before
+drc           fail     M6.S.1 (2) and V5.S.1-2-3 (1) in 203 of 1,014 windows
+============  =======  ===========================================================
+
+.. code-block:: text
+
+   FAIL  slack        24 of 36 items passed, 2972 s
+           fail setup/func/SS: -0.65181 ns (at least 0), u_reorder_ctrl/gen_source[57].present[2]$_DFFE_PP_/QN to u_reorder_ctrl/read_expected[14]$_DFF_P_/D; 7745 of 50833 endpoints miss, by 879.9 ns in all
+           fail hold/func/FF: -0.20475 ns (at least 0), u_slot_alloc/free_map[277]$_SDFF_PN1_/QN to u_bank_xbar/gen_channel[2].return_word[215]$_DFFE_PP_/SI; 5534 of 50833 endpoints miss, by 249.6 ns in all
+   FAIL  lvs          6 of 7 items passed, 1332 s
+           fail shorts: 63 shorts: VSS to clknet_0_u_reorder_ctrl/_44601_ to net41344 to return_data[298], ...
+   FAIL  drc          3 of 5 items passed, 3972 s
+           fail rule/M6.S.1: 2 of 'Min. vertical spacing between M6 : 32nm' at (94.83, 177.09) in rru, (94.83, 177.08) in rru; stock blocks have none
+           fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (95.17, 178.13) in rru; stock blocks have none
+
+The checks macros, routing, ir, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record had not reported when this record was
+written, more than 75 minutes into the run, so neither their results nor
+the run's verdict are given here. The run cannot pass: slack, electrical,
+lvs and drc fail. The flow's own final report gave 6.37 % of static drop
+on VDD with its default supply points; sign-off's IR drop from the bumps
+of ``[power]`` is among the checks that had not reported.
 
 The project's own checks ran on the same final database and netlist.
 

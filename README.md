@@ -8,25 +8,25 @@ watches every plane and takes a failed one out of the spray tables while
 traffic runs. It is one flat ASAP7 block at 1.0625 GHz with 23 SRAM macros,
 moving one 512-bit flit each way per cycle (544 Gb/s).
 
-![Placed rru](runs/layout_place.png)
+![Routed rru](runs/layout_route.png)
 
-The picture shows the placement density of the block after the clock
-tree and hold repair of run R2, on its global-route database (`runs/`,
-drawn by `scripts/layout_png.py`): the bank array of sixteen flit macros
-in four columns, the transmit band at the top and the reorder band at the
-bottom, with the northwest corner and the outer strips west and east of
-the array lightly filled.
+The picture shows the routed block of run R2p, its signal and clock wires
+without the supply straps (`runs/`, drawn by `scripts/layout_png.py`):
+the bank array of sixteen flit macros in four columns under the M6 and M7
+buses of the read and write words, the transmit band at the top and the
+reorder band at the bottom.
 
 **Status: not signed off.** The RTL is at full size, passes its
 testbench and the mutant bars, and is frozen at commit `cf954c5` (see
 below). Run R2 took the frozen RTL on its outline through scan, the clock
-tree, hold repair and global routing (433 tracks of overflow) into
-detailed routing, whose second iteration left 17,444 violations. After the
-tree, setup in the functional mode misses by 553 ps, mostly at clock gate
-enables, and hold by 44 ps on scan inputs. The GDS and the full sign-off
-run in both modes have not been reached. The flow has since been changed
-for the causes found in R2 (`runs/flow_p9.rst`); no full tree stage has
-run with all of the changes.
+tree, hold repair and global routing; run R2p routed its global-route
+database again with pins of a legal width, to a GDS, and ran the first
+full sign-off in both modes on it (`runs/route_r2.rst`). Sign-off fails
+on setup (-651.8 ps at SS), hold (-208.6 ps), slew, LVS shorts from the
+332 routing violations left, and port register skew; the misses stand in
+`signoff/pending` with their figures. The flow has since been changed for
+the causes found in R2 (`runs/flow_p9.rst`, `runs/tree_e4.rst`); no full
+run has gone through all of the changes.
 
 ## RTL freeze
 
@@ -49,9 +49,11 @@ pins. `flow/config.mk` uses this outline since commit `8446376`.
 
 The targets of the specification are listed below against the measured
 figures. Bench, coverage and mutant figures come from `.ci/run` on a
-clean checkout of commit `0cd0d1a` (run U12, 36 minutes). Timing, tree
-and utilisation figures are from run R2 on the frozen RTL, at commit
-`4b58822`, in sessions of one corner with the placement estimate.
+clean checkout of commit `0cd0d1a` (run U12, 36 minutes). Timing, skew,
+SLVT and utilisation figures are from the sign-off run, the clock report
+and the own checks on the final database of run R2p (the frozen RTL, flow
+of commit `4b58822` to global routing and of `2c575c6` after it), with
+sign-off's extracted parasitics.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -62,11 +64,11 @@ and utilisation figures are from run R2 on the frozen RTL, at commit
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -553.2 ps after the tree, TNS -469 ns (-247.7 ps after placement) | run R2, open |
-| Hold at FF | >= 0 ps | -43.6 ps after repair, TNS -12.3 ns | run R2, open |
-| Port register skew at SS and FF | 5 % of the period or 30 ps | 32.8 ps (SS) and 34.9 ps (FF) on the west edge, the other edges within 17.5 ps | run R2, `scripts/clock_report.tcl`, open |
-| SLVT share of cells | <= 35 % | 14.59 % | run R2 after the tree, `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 2 % | not analysed on a routed database | open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns | run R2p, sign-off, open |
+| Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs | run R2p, sign-off, open |
+| Port register skew at SS and FF | 5 % of the period or 30 ps | 46 to 62 ps (SS) and 45 to 53 ps (FF) on all four edges; register spread 259 ps (SS) | run R2p, `scripts/clock_report.tcl`, open |
+| SLVT share of cells | <= 35 % | 14.59 % | run R2p, `scripts/slvt_share.py` |
+| Static IR drop per rail | <= 2 % | not reported: sign-off's IR check of run R2p had not finished when this was written (the flow's own report, with its default supply points, gave 6.37 %) | run R2p, open |
 | Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 | runs P6 and R2, open (sign-off's size bar of 1.5 times passes) |
 | Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % | run U12 |
 | Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) | run U12 |
@@ -115,37 +117,41 @@ inputs changes.
 Sign-off items that fail with a known cause are listed in `signoff/pending`
 with their figures. Beyond them, the following are open:
 
-- Setup misses by 553 ps after the tree (run R2, TNS -469 ns). Of 343
-  clock gates, 265 miss their enable check, because a gate sees the clock
-  50 to 200 ps before its registers and the enables of the per-source
-  state in `reorder_ctrl` are deep. The worst data path is the arriving
-  source's E, selected out of 128 and incremented, which three placements
-  of the frozen RTL put at -177 to -336 ps with an ideal clock. Setup
-  repair after the tree had been off; with the scan enable paths out of
-  the flow's setup view it took run P9 from -440 to -108 ps before it was
-  stopped. The flow now repairs setup after the tree for 600 iterations and
-  moves shared leaf delay cells in front of the clock gates (run E2: 25
-  fewer failing gates). Two RTL steps for the E path and the free slot
-  search were made after the freeze and are not taken: one placement of
-  them (run P8) gained 80 ps of WNS and lost three times the TNS, and each
-  leaves two mutants in control logic that the bench does not catch.
-- Hold misses by 44 ps after repair in R2, on scan inputs. The repair
-  visits each failing endpoint once and adds one buffer per stage.
-  `flow/hold_ports.tcl` now chains delay cells at every endpoint that it
-  leaves short; on a copy of R2's tree it fixed all 3,518 (run E1). The
-  west port registers stand 32.8 ps (SS) and 34.9 ps (FF) from the mean
-  arrival.
-- Global routing of R2 ends with 433 tracks of overflow, 320 of them on
-  M6, in 52 minutes of passes. Its detailed routing left 66,558
-  violations after the first iteration and 17,444 after the second, with
-  5,991 on M6 and 249 on M5 of the rule that allows only rectangles
-  unchanged between them; their cause is not known. The final database,
-  the GDS and the full sign-off run in both modes have not been reached,
-  and with them IR drop, DRC, LVS and the own scan shift and M7 checks on
-  the final database.
-- Setup repair after the tree has no working bound. Neither its iteration
-  bound nor 5 % of the endpoints kept it within an hour (runs P10 and
-  P11); the flow now takes 1 % of them, untried in a full tree stage.
+- Setup misses by 651.8 ps at SS in sign-off (run R2p, TNS -879.9 ns).
+  The worst path is the arriving source's E, selected out of 128 and
+  incremented into `read_expected`, which three placements of the frozen
+  RTL put at -177 to -336 ps with an ideal clock; the clock gate enables
+  of the per-source state in `reorder_ctrl` are as deep. R2's tree stage
+  ran no setup repair. The flow now repairs the worst 1 % of failing
+  endpoints after the tree, but in run R3 that took 590 iterations over
+  2 hours 20 minutes to go from -258 to -116 ps in the flow's view and was
+  stopped, so setup repair after the tree still has no working bound.
+  Splitting the large clock gates (run E4) and gating only groups of 64
+  registers or more (run E5) did not help (`runs/tree_e4.rst`). Two RTL
+  steps for the E path and the free slot search were made after the
+  freeze and are not taken: one placement of them (run P8) gained 80 ps of
+  WNS and lost three times the TNS, and each leaves two mutants in control
+  logic that the bench does not catch.
+- Hold misses by 204.8 ps at FF in sign-off (run R2p), on scan inputs
+  next to their launch registers. The clock spread over the registers was
+  65 ps in the placement estimate after the tree and is 259 ps (SS) and
+  228 ps (FF) on the routed tree, which has no routing rule of its own.
+  R2's hold repair was bounded; `flow/hold_ports.tcl` now chains delay
+  cells at every endpoint that repair leaves short (run E1), untried on a
+  routed tree. Port registers stand 45 to 62 ps from the mean arrival on
+  all four edges (bound 30 ps), and 8 clock pins miss their pulse width.
+- Detailed routing of R2p left 332 violations after 12 iterations (121
+  shorts, 94 of them on M6), which give 63 shorts in sign-off's LVS. A
+  further round of the same router on the routed database (run E6) ran its
+  first iteration for 49 minutes and left the count at 332, so the flow
+  has no routing ECO stage yet. Global routing of R2 ended with 433 tracks
+  of overflow, 320 of them on M6. Slew is over 0.32 ns on 1,932 pins and
+  no repair runs on the routed database.
+- R2p's clock delay cells drove nets named like the cells, which stopped
+  sign-off's netlist reader; its final database had those nets renamed by
+  `scripts/rename_pad_nets.tcl`, and the flow now names them apart. R2p's
+  pins were reshaped on its global-route database by
+  `scripts/reshape_pins.tcl`, as the floorplan now makes them.
 - The flow's constraints drop the setup check on `scan_en`, which the
   flow leaves free for hold repair of the shift paths. Sign-off reads the
   same file without the flow's variable and holds `scan_en` at 0 in the
