@@ -63,7 +63,7 @@ once with a segmentation fault in its repair of a driver, both when the
 split ran in the tree stage and when it was made on the placement
 database beforehand. The database saved just before that repair repaired
 without a fault in a new session. The split was taken out again (commit
-``8c3e502``).
+``edf44ba``).
 
 With the threshold at 64, almost every gate check passes, but the enable
 logic now ends at 8,000 more register inputs through a multiplexer, and
