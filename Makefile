@@ -84,6 +84,7 @@ gplace: floorplan
 	@ln -sf results/asap7/rru/base/3_3_place_gp.odb $(WORK)/global_placed.odb
 
 PLACE_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Placement flow/place_report.tcl \
+  flow/detail_place_post.tcl flow/vt_swap.tcl \
   $(RESULTS)/3_3_place_gp.odb
 
 place: gplace
@@ -117,8 +118,8 @@ ci-flow: gplace
 # ----------------------------------------------------------------------------
 
 CTS_INPUTS = $(COMMON_INPUTS) '$(CONFIG)@Clock tree' \
-  flow/cts_pre.tcl flow/cts_post.tcl flow/gate_pads.tcl flow/scan_restitch.tcl \
-  flow/hold_ports.tcl \
+  flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl flow/gate_pads.tcl \
+  flow/scan_restitch.tcl flow/vt_swap.tcl flow/hold_ports.tcl \
   constraints/rru.sdc \
   $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
 
@@ -130,8 +131,9 @@ cts: place
 # Routing
 # ----------------------------------------------------------------------------
 
-GRT_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing flow/global_route_pre.tcl \
-  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+GRT_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing '$(CONFIG)@Clock tree' \
+  flow/global_route_pre.tcl flow/global_route_post.tcl flow/clock_trim.tcl \
+  flow/vt_swap.tcl $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),do-5_1_grt,$(RESULTS)/5_1_grt.odb)

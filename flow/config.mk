@@ -102,7 +102,7 @@ export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 0
 
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/global_place_post.tcl
-export POST_DETAIL_PLACE_TCL    = $(FLOW_DIR)/place_report.tcl
+export POST_DETAIL_PLACE_TCL    = $(FLOW_DIR)/detail_place_post.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -163,6 +163,7 @@ export SKIP_LAST_GASP           = 1
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route_post.tcl
 # Antenna repair after global routing is left out. On a route that ends
 # with overflow it leaves no routes behind, even with no violation found,
 # and the parasitic estimate after it stopped run R2's step with EST-0005

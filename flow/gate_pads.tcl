@@ -42,25 +42,6 @@ proc gated_leaves {net} {
   return $leaves
 }
 
-# Delay cells right in front of a pin, each on a net of its own
-proc pads_in_front {iterm} {
-  set count 0
-  set net [$iterm getNet]
-  while {1} {
-    if {[llength [$net getITerms]] != 2} break
-    set pad ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match clock_pad_* [[$other getInst] getName]]} {
-        set pad [$other getInst]
-      }
-    }
-    if {$pad eq ""} break
-    incr count
-    set net [[$pad findITerm A] getNet]
-  }
-  return $count
-}
-
 set moved_gates 0
 set moved_pads 0
 set saved_pads 0

@@ -1,0 +1,42 @@
+# ============================================================================
+# global_route_post.tcl : clock balance and hold on global routes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Leaf balance on the routes
+# ----------------------------------------------------------------------------
+
+# In run R2p the routed tree spread the registers over 259 ps at SS against
+# 65 ps on the placement estimate. Trunk nets of the gated branches took
+# detours in global routing (clknet_3_3_0_clk: 76 um of half perimeter,
+# 246 um of guides, 56 fF in the sign-off extraction against 24 fF
+# estimated), and the leaves behind them came up to 170 ps late. The leaves
+# are therefore trimmed again on the global routes, which the detailed
+# router follows.
+source $::env(FLOW_DIR)/clock_trim.tcl
+trim_leaves global_routing 2 0
+
+# ----------------------------------------------------------------------------
+# Hold on the routes
+# ----------------------------------------------------------------------------
+
+# The new clock arrivals and the routed wires move setup and hold. Paths
+# short of setup take SLVT cells, and hold is repaired on the same
+# parasitics with the bounds of the tree stage.
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/vt_swap.tcl
+slvt_swap 0 1
+repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) \
+  -allow_setup_violations \
+  -max_repairs_per_pass $::env(HOLD_REPAIR_PER_PASS) \
+  -max_passes $::env(HOLD_REPAIR_PASSES) \
+  -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PCT) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
