@@ -98,7 +98,7 @@ estimate_parasitics -placement
 # Paths that the built tree left short take SLVT cells first, so that the
 # resizer starts from few failing endpoints.
 source $::env(FLOW_DIR)/vt_swap.tcl
-slvt_swap 0 2
+slvt_swap placement 0 3
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -skip_last_gasp -verbose

@@ -4,6 +4,6 @@
 
 source $::env(FLOW_DIR)/vt_swap.tcl
 estimate_parasitics -placement
-slvt_swap 30 4
+slvt_swap placement 30 6
 
 source $::env(FLOW_DIR)/place_report.tcl

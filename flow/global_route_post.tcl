@@ -25,7 +25,7 @@ trim_leaves global_routing 2 0
 # parasitics with the bounds of the tree stage.
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/vt_swap.tcl
-slvt_swap 0 1
+slvt_swap global_routing 0 2
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) \
   -allow_setup_violations \
   -max_repairs_per_pass $::env(HOLD_REPAIR_PER_PASS) \

@@ -6,10 +6,9 @@
 # six moves a minute at this size (runs P9 to R3). Every logic cell on the
 # worst path to each endpoint short of the margin takes its SLVT twin here
 # in one sweep instead, which keeps the footprint and so the placement. On
-# the placement of run R3 (trial E8) three sweeps at a margin of 30 ps took
-# WNS from -212.2 to -78.5 and then -56.5 ps and TNS from -264.5 to
-# -0.5 ns, with SLVT cells going from 13.6 to 19.2 % (the specification
-# allows 35 %).
+# the placement of run R3, four sweeps at a margin of 30 ps took WNS from
+# -212.2 to -149.6 ps and TNS from -264.5 to -82.4 ns, with SLVT cells
+# going from 13.6 to 19.3 % (the specification allows 35 %).
 #
 # Flops and clock gates stay LVT, clock tree cells keep their delays, and
 # hold buffers keep theirs. A sweep stops short of max_share.
@@ -50,7 +49,7 @@ proc swappable {inst} {
   return 1
 }
 
-proc slvt_swap {margin passes {max_share 0.30}} {
+proc slvt_swap {stage margin passes {max_share 0.30}} {
   set db [ord::get_db]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     lassign [slvt_share] slvt total
@@ -77,6 +76,9 @@ proc slvt_swap {margin passes {max_share 0.30}} {
         incr swapped
       }
     }
+    # A new master drops the parasitics of the nets on its pins, which STA
+    # would then time as ideal wires, so the stage's estimate is made again.
+    estimate_parasitics -$stage
     report_worst_slack -max
     utl::info FLW 960 "vt swap: pass $pass, $endpoints endpoints within [format %.1f $margin] ps, $swapped cells to SLVT, [expr {$slvt + $swapped}] of $total SLVT, WNS [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
     if {$swapped == 0} break
