@@ -166,11 +166,19 @@ proc trim_estimate {stage} {
   }
 }
 
-# After global routing the new cells are legalised and the nets that they
-# move are routed again, in the order of the flow's own repair step.
-proc trim_end {stage} {
+# After global routing the cells and nets of a pass are made inside an
+# incremental route, then legalised and routed. Made before it, they were
+# unknown to the router, which stopped with a segmentation fault in
+# addDirtyNet when the placer moved the new cells (trial E7, and again on
+# the platform's gcd example).
+proc trim_begin {stage} {
   if {$stage ne "placement"} {
     global_route -start_incremental
+  }
+}
+
+proc trim_end {stage} {
+  if {$stage ne "placement"} {
     detailed_placement
     global_route -end_incremental
   }
@@ -215,6 +223,7 @@ proc trim_leaves {stage passes lift {target_share 0.9}} {
       set pad_step [lindex $steps [expr {[llength $steps] / 2}]]
     }
 
+    trim_begin $stage
     set added 0
     set removed 0
     set skipped 0
