@@ -294,3 +294,55 @@ the tree, and the SRAM clock pins spread over 184 ps. The tree has no
 routing rule of its own and was routed with the signal nets through the
 same congestion.
 
+
+8 Complete sign-off run (R2p)
+=============================
+
+The first run had not ended when the pass landed, so ``signoff run
+signoff/rru.toml -j 8 --record -v`` ran again on the same final database
+and GDS, with the configuration and pending list of ``1312519`` (the
+structure entry included). It took 2 hours 27 minutes, most of it in
+the port audits of the timing check (one single-threaded session for
+each mode at SS, about 1 port in 2.6 s) and in the routing rule check
+(18 tiles). Its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rru (not signed off): 21 passed; failed: routing, ir, clocks; open: drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checks that the first run had not reached are below; the others gave
+the figures of section 7 again (structure now passes, 7 of 7). The figures
+went to ``runs/signoff.csv`` (``--record``).
+
+============  =======  ===========================================================
+Check         Result   Figure
+============  =======  ===========================================================
+exceptions    pass     3 of 3
+constrained   pass     19 of 19
+sdc           pass     20 of 20
+macros        pass     15 of 15
+goals         pass     5 of 5 (bench figures)
+clocks        fail     port skew 62.1 ps at SS, 56.5 ps at TT, 53.0 ps at FF
+                       (bound 47.05 ps; 853 of 2,077 port registers over at
+                       SS); clock slew 489.6 ps at TT on 710 pins (bound 60 ps)
+ir            fail     VSS 7.85 % (49.4 mV), VDD 3.88 % (24.4 mV), both at
+                       ``u_reorder_ctrl/u_slotmap1`` (154.5, 19.8 um)
+routing       fail     23 rule groups and 118 shorts from the 332 router
+                       violations, all over the bank array and channel 1
+============  =======  ===========================================================
+
+.. code-block:: text
+
+   FAIL  clocks       5 of 10 items passed, 6592 s
+           fail port_skew/func/SS/clk: 0.062096 ns (at most 0.04705), u_egress_stamp/egress_data[270]$_DFFE_PP_/CLK at 0.6166, mean 0.6786; 853 of 2077 port registers over
+           fail slew/func/TT: 489.57 ps (at most 60), u_reorder_ctrl/gen_source[100].present[2]$_DFFE_PP_/CLK; 710 of 22795 pins over
+   FAIL  ir           0 of 2 items passed, 7209 s
+           fail drop/VSS: 7.8478 % (at most 2), 49.4 mV at u_reorder_ctrl/u_slotmap1/u_macro (154.494, 19.824)
+           fail drop/VDD: 3.8797 % (at most 2), 24.4 mV at u_reorder_ctrl/u_slotmap1/u_macro (154.494, 20.208)
+   FAIL  routing      4 of 27 items passed, 8792 s
+           fail rules/Short/M6: 94 in .../routing/violations.txt: clknet_0_u_bank_xbar/_4693_ and u_bank_xbar/net39450 at 94.128 170.320 um, ...
+           fail shorts: 118 shorts: ...
+
+Power at SS came to 104.3 mW. Every new miss stands in ``signoff/pending``
+with its figure. The IR drop is analysed in the record of trial E9
+(``route_r4.rst``).

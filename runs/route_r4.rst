@@ -1,0 +1,137 @@
+..  ============================================================================
+..  route_r4.rst : run R4, the routed clock and IR drop of R2p, trials E7 to E10
+..  ============================================================================
+
+=====================================================================
+Run R4: SLVT sweep, leaf trim on global routes, IR drop (E7 to E10)
+=====================================================================
+
+1 Routed tree of R2p
+====================
+
+Sign-off of run R2p spread the registers' clock arrivals over 259 ps at
+SS, where the placement estimate after the tree gave 65 ps. The arrival
+at every register clock pin was taken in two one-corner sessions at SS on
+sign-off's copy of the final database: one with sign-off's extracted SS
+parasitics and one with the placement estimate (clock wires as M5). The
+scripts were run from a scratch folder and are not part of the project.
+
+============  ================  ================  ================
+Percentile    Estimate (ps)     Extracted (ps)    Difference (ps)
+============  ================  ================  ================
+1 %           634.8             642.8             8.0
+50 %          653.4             687.5             34.1
+99 %          672.8             814.4             141.6
+all           618.8 to 687.6    626.8 to 874.7
+============  ================  ================  ================
+
+The late registers lie in a few units, which hang on the same trunk
+nets of the tree. Mean lateness against the estimate, by unit:
+
+===================  ==========  ==============  ============
+Unit                 Registers   Mean late (ps)  Worst (ps)
+===================  ==========  ==============  ============
+``u_bank_xbar``      2,078       103.7           220.3
+``u_tx_port``        1,777       84.0            109.4
+``u_rx_port``        3,143       78.4            108.2
+``u_gap_sweeper``    116         65.5            126.5
+``u_reorder_ctrl``   7,619       20.1            192.6
+``u_egress_stamp``   1,548       -2.0            32.3
+===================  ==========  ==============  ============
+
+Stage by stage, the clock paths of these registers lose their time on a
+few trunk nets of the gated branches (the tree under ``clknet_0_clk``),
+not at the leaves. The largest step is the buffer that ``repair_clock_nets``
+put on a long trunk net, ``wire46724``: 34.1 ps estimated, 119.4 ps
+extracted. Routed length and global-route guides of some of these nets
+are given below (lengths in um, from the final database and from the
+guides of the global-route database).
+
+======================  =======  ===========  ========  ===============
+Net                     Sinks    Half         Routed    Guides
+                                 perimeter
+======================  =======  ===========  ========  ===============
+``clknet_3_3_0_clk``    3        75.9         214.7     246.2
+``net46723``            4        90.4         146.0     181.8
+``net46728``            4        142.1        213.5     261.6
+``delaynet_93_clk``     5        128.4        188.7     248.5
+``clknet_0_clk_regs``   2        71.0         121.0     144.8
+======================  =======  ===========  ========  ===============
+
+The detours are already in the global routes, which the detailed router
+followed, so the tree can be judged and trimmed on global-route
+parasitics. ``clknet_3_3_0_clk`` went from 23.6 fF estimated to 56.2 fF
+extracted. The leaf nets themselves (M2 and M3, about 20 um) differ by
+less than 2 ps.
+
+2 SLVT sweep of the failing paths
+=================================
+
+The flow's setup repair after the tree made two to six moves a minute
+(runs P9 to R3), one endpoint at a time. ``flow/vt_swap.tcl`` gives every
+logic cell on the worst path to each endpoint within a margin its SLVT
+twin, one sweep a pass, and estimates the parasitics again before the next
+pass. Its first version (``13a393a``) measured without that estimate:
+the new masters had dropped the parasitics of their nets, and the sweep
+reported -28.9 ps after four passes where the placement report that
+followed gave -149.6 ps. The table gives the sweep of run R4 after
+detailed placement (``5a34f85``, margin 30 ps), on the same placement as
+run R3 (the content stamps kept synthesis, floorplan and global placement).
+
+=========  ===========  ==========  ==========  ============  =============
+Pass       Endpoints    Cells to    WNS (ps)    TNS (ns)      SLVT cells
+           within 30ps  SLVT
+=========  ===========  ==========  ==========  ============  =============
+before     2,983 fail                -212.2      -264.5        13.6 %
+1          4,758        6,442       -160.1
+2          2,178        460         -145.1
+3          2,129        185         -144.5
+4          2,100        75          -143.0
+5          2,083        42          -143.0
+6          2,083        69          -143.0      -67.0         19.4 %
+=========  ===========  ==========  ==========  ============  =============
+
+The six passes took 4 minutes 48 seconds. The worst path is then SLVT
+from end to end: the drain pick from ``u_drain_sched/ready[0]`` to
+``pick_source[2]`` through 22 cells, among them OR4x1 and OR5x1 cells that
+drive 10 to 12 fF at 76 to 78 ps each, which only sizing or the RTL can
+shorten. The swap keeps every footprint, so the placement stands. Flops
+and clock gates stay LVT, as the plan has them, and clock tree cells and
+hold buffers keep their cells.
+
+3 IR drop of R2p and trial E9
+=============================
+
+Sign-off's static analysis of R2p dropped 49.4 mV (7.85 %) on VSS and
+24.4 mV (3.88 %) on VDD at SS, both worst at the three slot map RAMs in
+the south band (about 3.5 mW each from Liberty, 0.9 mW from the
+specification), with 104.3 mW for the block. The VSS drop grows
+smoothly from 12 to 15 mV in the middle of the core to 30 to 49 mV in
+the south band, whose RAMs lie 33 um below the lowest VSS feed row
+(y = 53.2 um), while the lowest VDD row is at y = 28.2 um.
+
+Trial E9 ran sign-off's own VSS script of that run again, from a
+scratch folder, with the sheet and cut resistances of some layers
+scaled, which stands in for wider or more straps on the same geometry.
+
+==================================  ================  ================
+Layers scaled                       VSS drop          VDD drop
+==================================  ================  ================
+none (sign-off, R2p)                49.4 mV, 7.85 %   24.4 mV, 3.88 %
+M8, M9, V7, V8 at 1/3               26.0 mV, 4.12 %
+as above, and M5, M6, V5 at 1/2     22.4 mV, 3.55 %
+M8, M9, V7, V8 at 1/100             9.8 mV, 1.56 %
+M4 to M9 and their cuts at 1/100    6.1 mV, 0.97 %
+M8, M9, V7, V8 at 1/4.5             20.7 mV, 3.29 %   12.7 mV, 2.01 %
+==================================  ================  ================
+
+Most of the drop is in the M8 and M9 mesh and its cuts. Both layers stop
+at straps of 2 um (MAXWIDTH), so more metal means more straps: 1.92 um
+straps every 6 um for each rail give 4.5 times the metal of the 1.6 um
+straps every 21.6 um, and the last row of the table estimates that grid
+at 3.29 % on VSS and 2.01 % on VDD. That is still over the 2 % of the
+specification on VSS. The rest comes from the distance between the south
+band and the VSS feed points: VDD, fed 8 um from the RAMs, comes to the
+bound. The flow now builds the denser mesh (``flow/pdn.tcl``); no run
+has gone through it yet, and the placement of the feed points against the
+die's bump grid stays as ``scripts/power_sources.py`` gives it.
