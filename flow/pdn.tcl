@@ -55,9 +55,14 @@ while {$m7_offset - $period >= 0} {
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $period -offset $m7_offset
 
-# Upper mesh for the bumps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# Upper mesh for the bumps. M8 and M9 carry no signals, and their straps
+# stop at 2 um (MAXWIDTH), so each rail takes a 1.92 um strap every 6 um,
+# at the wide-metal spacing of 1 um. With 1.6 um straps every 21.6 um, run
+# R2p dropped 7.85 % on VSS, most of it in these two layers: at a third of
+# their resistance the drop fell to 4.12 % and with none to 1.56 % (trial
+# E9). This mesh has 4.5 times the metal of the earlier one.
+add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 1.0
 
 # The via arrays that pdngen builds by default break the cut spacing of V6
 # and the GDS wires of V8, so both connections get a wider cut pitch.

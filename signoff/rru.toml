@@ -129,81 +129,81 @@ output_ns = [0.0, 2.0]
 # run it again when the grid or the outline changes.
 [power]
 sources.VDD = [
-  ["M9", 30.960, 28.240],
-  ["M9", 74.160, 28.240],
-  ["M9", 117.360, 28.240],
-  ["M9", 182.160, 28.240],
-  ["M9", 225.360, 28.240],
-  ["M9", 30.960, 78.240],
-  ["M9", 74.160, 78.240],
-  ["M9", 117.360, 78.240],
-  ["M9", 182.160, 78.240],
-  ["M9", 225.360, 78.240],
-  ["M9", 30.960, 128.240],
-  ["M9", 74.160, 128.240],
-  ["M9", 117.360, 128.240],
-  ["M9", 182.160, 128.240],
-  ["M9", 225.360, 128.240],
-  ["M9", 30.960, 178.240],
-  ["M9", 74.160, 178.240],
-  ["M9", 117.360, 178.240],
-  ["M9", 182.160, 178.240],
-  ["M9", 225.360, 178.240],
-  ["M9", 30.960, 228.240],
-  ["M9", 74.160, 228.240],
-  ["M9", 117.360, 228.240],
-  ["M9", 182.160, 228.240],
-  ["M9", 225.360, 228.240],
-  ["M9", 30.960, 278.240],
-  ["M9", 74.160, 278.240],
-  ["M9", 117.360, 278.240],
-  ["M9", 182.160, 278.240],
-  ["M9", 225.360, 278.240],
-  ["M9", 30.960, 328.240],
-  ["M9", 74.160, 328.240],
-  ["M9", 117.360, 328.240],
-  ["M9", 182.160, 328.240],
-  ["M9", 225.360, 328.240],
-  ["M9", 30.960, 378.240],
-  ["M9", 74.160, 378.240],
-  ["M9", 117.360, 378.240],
-  ["M9", 182.160, 378.240],
-  ["M9", 225.360, 378.240],
+  ["M9", 30.160, 28.240],
+  ["M9", 78.160, 28.240],
+  ["M9", 126.160, 28.240],
+  ["M9", 180.160, 28.240],
+  ["M9", 228.160, 28.240],
+  ["M9", 30.160, 78.240],
+  ["M9", 78.160, 78.240],
+  ["M9", 126.160, 78.240],
+  ["M9", 180.160, 78.240],
+  ["M9", 228.160, 78.240],
+  ["M9", 30.160, 128.240],
+  ["M9", 78.160, 128.240],
+  ["M9", 126.160, 128.240],
+  ["M9", 180.160, 128.240],
+  ["M9", 228.160, 128.240],
+  ["M9", 30.160, 178.240],
+  ["M9", 78.160, 178.240],
+  ["M9", 126.160, 178.240],
+  ["M9", 180.160, 178.240],
+  ["M9", 228.160, 178.240],
+  ["M9", 30.160, 228.240],
+  ["M9", 78.160, 228.240],
+  ["M9", 126.160, 228.240],
+  ["M9", 180.160, 228.240],
+  ["M9", 228.160, 228.240],
+  ["M9", 30.160, 278.240],
+  ["M9", 78.160, 278.240],
+  ["M9", 126.160, 278.240],
+  ["M9", 180.160, 278.240],
+  ["M9", 228.160, 278.240],
+  ["M9", 30.160, 328.240],
+  ["M9", 78.160, 328.240],
+  ["M9", 126.160, 328.240],
+  ["M9", 180.160, 328.240],
+  ["M9", 228.160, 328.240],
+  ["M9", 30.160, 378.240],
+  ["M9", 78.160, 378.240],
+  ["M9", 126.160, 378.240],
+  ["M9", 180.160, 378.240],
+  ["M9", 228.160, 378.240],
 ]
 sources.VSS = [
-  ["M9", 49.360, 53.240],
-  ["M9", 92.560, 53.240],
-  ["M9", 157.360, 53.240],
-  ["M9", 200.560, 53.240],
-  ["M9", 243.760, 53.240],
-  ["M9", 49.360, 103.240],
-  ["M9", 92.560, 103.240],
-  ["M9", 157.360, 103.240],
-  ["M9", 200.560, 103.240],
-  ["M9", 243.760, 103.240],
-  ["M9", 49.360, 153.240],
-  ["M9", 92.560, 153.240],
-  ["M9", 157.360, 153.240],
-  ["M9", 200.560, 153.240],
-  ["M9", 243.760, 153.240],
-  ["M9", 49.360, 203.240],
-  ["M9", 92.560, 203.240],
-  ["M9", 157.360, 203.240],
-  ["M9", 200.560, 203.240],
-  ["M9", 243.760, 203.240],
-  ["M9", 49.360, 253.240],
-  ["M9", 92.560, 253.240],
-  ["M9", 157.360, 253.240],
-  ["M9", 200.560, 253.240],
-  ["M9", 243.760, 253.240],
-  ["M9", 49.360, 303.240],
-  ["M9", 92.560, 303.240],
-  ["M9", 157.360, 303.240],
-  ["M9", 200.560, 303.240],
-  ["M9", 243.760, 303.240],
-  ["M9", 49.360, 353.240],
-  ["M9", 92.560, 353.240],
-  ["M9", 157.360, 353.240],
-  ["M9", 200.560, 353.240],
-  ["M9", 243.760, 353.240],
+  ["M9", 51.160, 53.240],
+  ["M9", 105.160, 53.240],
+  ["M9", 153.160, 53.240],
+  ["M9", 201.160, 53.240],
+  ["M9", 249.160, 53.240],
+  ["M9", 51.160, 103.240],
+  ["M9", 105.160, 103.240],
+  ["M9", 153.160, 103.240],
+  ["M9", 201.160, 103.240],
+  ["M9", 249.160, 103.240],
+  ["M9", 51.160, 153.240],
+  ["M9", 105.160, 153.240],
+  ["M9", 153.160, 153.240],
+  ["M9", 201.160, 153.240],
+  ["M9", 249.160, 153.240],
+  ["M9", 51.160, 203.240],
+  ["M9", 105.160, 203.240],
+  ["M9", 153.160, 203.240],
+  ["M9", 201.160, 203.240],
+  ["M9", 249.160, 203.240],
+  ["M9", 51.160, 253.240],
+  ["M9", 105.160, 253.240],
+  ["M9", 153.160, 253.240],
+  ["M9", 201.160, 253.240],
+  ["M9", 249.160, 253.240],
+  ["M9", 51.160, 303.240],
+  ["M9", 105.160, 303.240],
+  ["M9", 153.160, 303.240],
+  ["M9", 201.160, 303.240],
+  ["M9", 249.160, 303.240],
+  ["M9", 51.160, 353.240],
+  ["M9", 105.160, 353.240],
+  ["M9", 153.160, 353.240],
+  ["M9", 201.160, 353.240],
+  ["M9", 249.160, 353.240],
 ]
