@@ -132,8 +132,8 @@ cts: place
 # ----------------------------------------------------------------------------
 
 GRT_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing '$(CONFIG)@Clock tree' \
-  flow/global_route_pre.tcl flow/global_route_post.tcl flow/clock_trim.tcl \
-  flow/vt_swap.tcl $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+  flow/global_route_pre.tcl flow/global_route_post.tcl flow/vt_swap.tcl \
+  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),do-5_1_grt,$(RESULTS)/5_1_grt.odb)

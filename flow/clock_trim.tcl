@@ -156,42 +156,14 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
-# Wire estimate of the stage: placement before global routing, the global
-# routes after it, so that every pass times routed leaves there.
-proc trim_estimate {stage} {
-  if {$stage eq "placement"} {
-    estimate_parasitics -placement
-  } else {
-    estimate_parasitics -global_routing
-  }
-}
-
-# After global routing the cells and nets of a pass are made inside an
-# incremental route, then legalised and routed. Made before it, they were
-# unknown to the router, which stopped with a segmentation fault in
-# addDirtyNet when the placer moved the new cells (trial E7, and again on
-# the platform's gcd example).
-proc trim_begin {stage} {
-  if {$stage ne "placement"} {
-    global_route -start_incremental
-  }
-}
-
-proc trim_end {stage} {
-  if {$stage ne "placement"} {
-    detailed_placement
-    global_route -end_incremental
-  }
-}
-
 # Trims the leaves in a number of passes against the arrival that
 # target_share of the clock pins' leaves reach, so that only the late tail
 # of leaves is left above it. Leaves are lifted only where lift is set.
-proc trim_leaves {stage passes lift {target_share 0.9}} {
+proc trim_leaves {passes lift {target_share 0.9}} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   set pad_step 15.0
-  trim_estimate $stage
+  estimate_parasitics -placement
   set leaves [leaf_arrivals]
 
   set weighted {}
@@ -206,7 +178,7 @@ proc trim_leaves {stage passes lift {target_share 0.9}} {
   set weighted [lsort -real $weighted]
   set all [lsort -real $all]
   set target [lindex $weighted [expr {int($target_share * ([llength $weighted] - 1))}]]
-  utl::info FLW 950 "clock tree ($stage): [dict size $leaves] leaf nets, [llength $weighted] clock pins, arrivals [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps, target [format %.1f $target] ps at the slow corner"
+  utl::info FLW 950 "clock tree: [dict size $leaves] leaf nets, [llength $weighted] clock pins, arrivals [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps, target [format %.1f $target] ps at the slow corner"
 
   set pads [dict create]
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -223,7 +195,6 @@ proc trim_leaves {stage passes lift {target_share 0.9}} {
       set pad_step [lindex $steps [expr {[llength $steps] / 2}]]
     }
 
-    trim_begin $stage
     set added 0
     set removed 0
     set skipped 0
@@ -255,20 +226,19 @@ proc trim_leaves {stage passes lift {target_share 0.9}} {
       }
       dict set pads $name [dict create count [expr {$count + $change}] previous [list $leaf_mean $count]]
     }
-    trim_end $stage
 
-    trim_estimate $stage
+    estimate_parasitics -placement
     set leaves [leaf_arrivals]
     set all {}
     dict for {name times} $leaves {
       lappend all {*}$times
     }
     set all [lsort -real $all]
-    utl::info FLW 951 "clock tree ($stage): trim pass $pass, $added delay cells added, $removed taken off, $lifted leaves lifted, $skipped skipped, step [format %.1f $pad_step] ps, arrivals [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps"
+    utl::info FLW 951 "clock tree: trim pass $pass, $added delay cells added, $removed taken off, $lifted leaves lifted, $skipped skipped, step [format %.1f $pad_step] ps, arrivals [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps"
   }
   set total 0
   dict for {name entry} $pads {
     incr total [dict get $entry count]
   }
-  utl::info FLW 952 "clock tree ($stage): $total delay cells in front of leaf drivers"
+  utl::info FLW 952 "clock tree: $total delay cells in front of leaf drivers"
 }

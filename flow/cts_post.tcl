@@ -63,7 +63,7 @@ repair_clock_nets
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/clock_trim.tcl
-trim_leaves placement 3 1
+trim_leaves 3 1
 
 # ----------------------------------------------------------------------------
 # Clock gates

@@ -1,28 +1,18 @@
 # ============================================================================
-# global_route_post.tcl : clock balance and hold on global routes
+# global_route_post.tcl : setup and hold on the global routes
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Leaf balance on the routes
-# ----------------------------------------------------------------------------
 
 # In run R2p the routed tree spread the registers over 259 ps at SS against
 # 65 ps on the placement estimate. Trunk nets of the gated branches took
 # detours in global routing (clknet_3_3_0_clk: 76 um of half perimeter,
-# 246 um of guides, 56 fF in the sign-off extraction against 24 fF
-# estimated), and the leaves behind them came up to 170 ps late. The leaves
-# are therefore trimmed again on the global routes, which the detailed
-# router follows.
-source $::env(FLOW_DIR)/clock_trim.tcl
-trim_leaves global_routing 2 0
-
-# ----------------------------------------------------------------------------
-# Hold on the routes
-# ----------------------------------------------------------------------------
-
-# The new clock arrivals and the routed wires move setup and hold. Paths
-# short of setup take SLVT cells, and hold is repaired on the same
-# parasitics with the bounds of the tree stage.
+# 246 um of guides), and the leaves behind them came up to 170 ps late.
+# Trimming the leaves again here (trial E7) added 10,209 delay cells in its
+# first pass and left the arrivals at 726 to 880 ps, and its second pass
+# ended at 751 to 1,067 ps, so the trim stays at the tree stage.
+#
+# Setup and hold are taken up again on the routed clock and wires instead.
+# Paths short of setup take SLVT cells, and hold is repaired with the
+# bounds of the tree stage.
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/vt_swap.tcl
 slvt_swap global_routing 0 2
