@@ -132,7 +132,7 @@ cts: place
 # ----------------------------------------------------------------------------
 
 GRT_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing '$(CONFIG)@Clock tree' \
-  flow/global_route_pre.tcl flow/global_route_post.tcl flow/vt_swap.tcl \
+  flow/global_route_pre.tcl flow/global_route_post.tcl \
   $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 
 grt: cts

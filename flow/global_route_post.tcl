@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route_post.tcl : setup and hold on the global routes
+# global_route_post.tcl : hold repair on the global routes
 # ============================================================================
 
 # In run R2p the routed tree spread the registers over 259 ps at SS against
@@ -10,12 +10,11 @@
 # first pass and left the arrivals at 726 to 880 ps, and its second pass
 # ended at 751 to 1,067 ps, so the trim stays at the tree stage.
 #
-# Setup and hold are taken up again on the routed clock and wires instead.
-# Paths short of setup take SLVT cells, and hold is repaired with the
-# bounds of the tree stage.
+# Hold is repaired on the routed clock and wires instead, with the bounds
+# of the tree stage. The SLVT sweep is left out here: in E7 the resizer
+# stopped after it with EST-0104 (inconsistent parasitics state), since
+# the sweep changes masters outside the resizer.
 estimate_parasitics -global_routing
-source $::env(FLOW_DIR)/vt_swap.tcl
-slvt_swap global_routing 0 2
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) \
   -allow_setup_violations \
   -max_repairs_per_pass $::env(HOLD_REPAIR_PER_PASS) \

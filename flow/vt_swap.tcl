@@ -5,10 +5,10 @@
 # The resizer's setup repair visits one endpoint at a time and made two to
 # six moves a minute at this size (runs P9 to R3). Every logic cell on the
 # worst path to each endpoint short of the margin takes its SLVT twin here
-# in one sweep instead, which keeps the footprint and so the placement. On
-# the placement of run R3, four sweeps at a margin of 30 ps took WNS from
-# -212.2 to -149.6 ps and TNS from -264.5 to -82.4 ns, with SLVT cells
-# going from 13.6 to 19.3 % (the specification allows 35 %).
+# in one sweep instead, which keeps the footprint and so the placement. In
+# run R4, six sweeps at a margin of 30 ps after detailed placement took WNS
+# from -212.2 to -143.0 ps and TNS from -264.5 to -67.0 ns, with SLVT
+# cells going from 13.6 to 19.4 % (the specification allows 35 %).
 #
 # Flops and clock gates stay LVT, clock tree cells keep their delays, and
 # hold buffers keep theirs. A sweep stops short of max_share.

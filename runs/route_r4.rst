@@ -135,3 +135,46 @@ band and the VSS feed points: VDD, fed 8 um from the RAMs, comes to the
 bound. The flow now builds the denser mesh (``flow/pdn.tcl``); no run
 has gone through it yet, and the placement of the feed points against the
 die's bump grid stays as ``scripts/power_sources.py`` gives it.
+
+4 Trial E7: leaf trim on the global routes
+==========================================
+
+E7 ran the global-route step on a copy of R2's tree database at 4
+threads, with a post-route hook that trimmed the leaves again on the
+global-route parasitics (``flow/clock_trim.tcl`` and
+``flow/global_route_post.tcl`` of ``56a88e7``), then the SLVT sweep and
+hold repair. Its first attempt made the delay cells before
+``global_route -start_incremental``; the router then stopped with a
+segmentation fault in ``grt::GlobalRouter::addDirtyNet`` when detailed
+placement moved them. The same order crashed on the platform's gcd
+example, and cells made after the start were routed, and later removed,
+without a fault, which ``56a88e7`` then did. The second attempt ran the
+trim, then stopped in the hold repair that followed the SLVT sweep with
+``[ERROR EST-0104] inconsistent parasitics state``.
+
+.. code-block:: text
+
+   [INFO FLW-0950] clock tree (global_routing): 1961 leaf nets, 22818 clock pins, arrivals 658.9 to 881.4 ps, target 789.3 ps at the slow corner
+   [INFO FLW-0951] clock tree (global_routing): trim pass 1, 10209 delay cells added, 155 taken off, 0 leaves lifted, 0 skipped, step 15.0 ps, arrivals 726.1 to 880.3 ps
+   [INFO FLW-0951] clock tree (global_routing): trim pass 2, 51 delay cells added, 2528 taken off, 0 leaves lifted, 0 skipped, step 19.9 ps, arrivals 751.5 to 1066.7 ps
+   [INFO FLW-0952] clock tree (global_routing): 10847 delay cells in front of leaf drivers
+
+The clock arrivals on the global routes (658.9 to 881.4 ps) match
+sign-off's extraction of the routed R2p (626.8 to 874.7 ps), which
+confirms that the tree can be judged after global routing. The trim
+itself did not help: to bring the early leaves up to a target set by the
+late tail it added 10,209 delay cells, and after the placer had spread
+them its second pass left a spread of 315 ps. The leaf trim therefore
+stays at the tree stage. The late
+tail needs the trunk nets fixed where they detour, which no run has
+tried yet.
+
+E7's SLVT sweep on the global routes, on R2's database without setup
+repair, swapped 13,356 cells over two passes at -628.0 ps of WNS, and the
+resizer's hold repair then stopped at once with EST-0104. The sweep
+changes masters outside the resizer; at the tree stage of R4 the setup
+repair after it ran, on placement parasitics. The global-route step
+therefore keeps only the hold repair (``global_route_post.tcl`` after
+``c756c88``), which no run has yet gone through on this design: on the
+platform's gcd example the same hold repair on global-route parasitics,
+followed by an incremental route, ran without a fault.

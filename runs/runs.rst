@@ -381,8 +381,8 @@ does not reach are empty.
      -
      -
    * - R2p
-     - R2's global route with pins of legal width, detailed route, GDS, full sign-off
-     - sign-off
+     - R2's global route with pins of legal width, detailed route, GDS, full sign-off (twice, the second to its verdict)
+     - sign-off, SIGNOFF FAIL (21 checks pass)
      - -651.8 (sign-off)
      - -879.9
      - -204.8
@@ -425,6 +425,42 @@ does not reach are empty.
      -
      -
      - 119,726 cells
+   * - E7
+     - leaf trim and hold repair on the global routes of R2's tree (commit 56a88e7)
+     - global route, trim of two passes, then stopped in hold repair
+     - -628.0 (global routes)
+     -
+     -
+     -
+     -
+     - clock arrivals 658.9 to 881.4 ps, after the trim 751.5 to 1,066.7 ps, 10,847 delay cells
+   * - E9
+     - R2p's IR drop again with M8 and M9 resistance scaled
+     - sign-off's IR script, copied
+     -
+     -
+     -
+     -
+     -
+     - VSS 7.85 % (as built) to 3.29 % (4.5 times the metal)
+   * - E10
+     - floorplan with the denser M8 and M9 mesh (commit 7a7c0b0)
+     - floorplan, supply connectivity
+     -
+     -
+     -
+     -
+     -
+     - VDD and VSS connected over 23 macros and 12,318 taps
+   * - R4
+     - empty build; SLVT sweep after placement and the tree (commits 13a393a to 5a34f85)
+     - clock tree, in setup repair when the session ended
+     - -143.0 placed; -162.6 after the tree and sweep, -77.2 after 440 repair iterations (flow's view)
+     - -67.0 placed
+     -
+     -
+     -
+     - 19.4 % SLVT placed
 
 
 2 Records
@@ -444,3 +480,4 @@ does not reach are empty.
 * ``route_r2.rst``: run R2, the full pass on the frozen RTL and its outline, its detailed route with reshaped pins (R2p), the route ECO trial E6 and the first full sign-off run.
 * ``flow_p9.rst``: runs P8 to P11 and E1 to E3, the flow's setup view, setup repair after the tree and hold chains at every endpoint.
 * ``tree_e4.rst``: runs R3, E4 and E5, the clock gate split and the gate size threshold.
+* ``route_r4.rst``: run R4 and its SLVT sweep, the routed clock and IR drop of R2p, and trials E7, E9 and E10.
