@@ -20,13 +20,16 @@ reorder band at the bottom.
 testbench and the mutant bars, and is frozen at commit `cf954c5` (see
 below). Run R2 took the frozen RTL on its outline through scan, the clock
 tree, hold repair and global routing; run R2p routed its global-route
-database again with pins of a legal width, to a GDS, and ran the first
-full sign-off in both modes on it (`runs/route_r2.rst`). Sign-off fails
-on setup (-651.8 ps at SS), hold (-208.6 ps), slew, LVS shorts from the
-332 routing violations left, and port register skew; the misses stand in
-`signoff/pending` with their figures. The flow has since been changed for
-the causes found in R2 (`runs/flow_p9.rst`, `runs/tree_e4.rst`); no full
-run has gone through all of the changes.
+database again with pins of a legal width, to a GDS, and ran the full
+sign-off in both modes on it to its verdict, `SIGNOFF FAIL` with 21 checks
+passing (`runs/route_r2.rst`, sections 7 and 8). Routing (332 router
+violations), IR drop and clock skew fail, and setup, hold, slew, LVS
+shorts and DRC stay open; every miss stands in `signoff/pending` with its
+figure. The flow has since gained an SLVT sweep of the paths that miss
+setup, hold repair on the global routes and a denser M8 and M9 mesh
+(`runs/route_r4.rst`). Run R4 took the sweep through placement (WNS
+-212.2 to -143.0 ps) and into the tree stage; no run has yet gone through
+all of the changes to a GDS.
 
 ## RTL freeze
 
@@ -50,10 +53,11 @@ pins. `flow/config.mk` uses this outline since commit `8446376`.
 The targets of the specification are listed below against the measured
 figures. Bench, coverage and mutant figures come from `.ci/run` on a
 clean checkout of commit `0cd0d1a` (run U12, 36 minutes). Timing, skew,
-SLVT and utilisation figures are from the sign-off run, the clock report
-and the own checks on the final database of run R2p (the frozen RTL, flow
-of commit `4b58822` to global routing and of `2c575c6` after it), with
-sign-off's extracted parasitics.
+IR, SLVT and utilisation figures are from the complete sign-off run, the
+clock report and the own checks on the final database of run R2p (the
+frozen RTL, flow of commit `4b58822` to global routing and of `2c575c6`
+after it), with sign-off's extracted parasitics. `runs/signoff.csv` holds
+that run's figures, written by `signoff run --record`.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -64,11 +68,11 @@ sign-off's extracted parasitics.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns | run R2p, sign-off, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (placed, flow's view: -143.0 ps in run R4) | run R2p, sign-off, open |
 | Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs | run R2p, sign-off, open |
-| Port register skew at SS and FF | 5 % of the period or 30 ps | 46 to 62 ps (SS) and 45 to 53 ps (FF) on all four edges; register spread 259 ps (SS) | run R2p, `scripts/clock_report.tcl`, open |
+| Port register skew at SS and FF | 5 % of the period or 30 ps | 62.1 ps (SS) and 53.0 ps (FF) in sign-off; 46 to 62 ps and 45 to 53 ps on all four edges in the clock report; register spread 259 ps (SS) | run R2p, sign-off and `scripts/clock_report.tcl`, open |
 | SLVT share of cells | <= 35 % | 14.59 % | run R2p, `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 2 % | not reported: sign-off's IR check of run R2p had not finished when this was written (the flow's own report, with its default supply points, gave 6.37 %) | run R2p, open |
+| Static IR drop per rail | <= 2 % | VSS 7.85 %, VDD 3.88 %, at the slot map RAMs; 3.29 % and 2.01 % estimated for the denser M8 and M9 mesh | run R2p, sign-off; trial E9, open |
 | Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 | runs P6 and R2, open (sign-off's size bar of 1.5 times passes) |
 | Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % | run U12 |
 | Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) | run U12 |
@@ -118,35 +122,49 @@ Sign-off items that fail with a known cause are listed in `signoff/pending`
 with their figures. Beyond them, the following are open:
 
 - Setup misses by 651.8 ps at SS in sign-off (run R2p, TNS -879.9 ns).
-  The worst path is the arriving source's E, selected out of 128 and
-  incremented into `read_expected`, which three placements of the frozen
-  RTL put at -177 to -336 ps with an ideal clock; the clock gate enables
-  of the per-source state in `reorder_ctrl` are as deep. R2's tree stage
-  ran no setup repair. The flow now repairs the worst 1 % of failing
-  endpoints after the tree, but in run R3 that took 590 iterations over
-  2 hours 20 minutes to go from -258 to -116 ps in the flow's view and was
-  stopped, so setup repair after the tree still has no working bound.
-  Splitting the large clock gates (run E4) and gating only groups of 64
-  registers or more (run E5) did not help (`runs/tree_e4.rst`). Two RTL
-  steps for the E path and the free slot search were made after the
-  freeze and are not taken: one placement of them (run P8) gained 80 ps of
-  WNS and lost three times the TNS, and each leaves two mutants in control
-  logic that the bench does not catch.
+  R2's tree stage ran no setup repair. The binding paths are the drain
+  pick in `drain_sched` (ready flags to `pick_source`, `code` and `age`
+  through 22 cells), the arriving source's E selected out of 128 into
+  `read_expected`, and the clock gate enables of the per-source state in
+  `reorder_ctrl`. The flow now gives every logic cell on the worst path of
+  each failing endpoint its SLVT twin after placement and again after the
+  tree (`flow/vt_swap.tcl`); on R4's placement this took WNS from -212.2
+  to -143.0 ps and TNS from -264.5 to -67.0 ns, with 19.4 % SLVT cells.
+  The path left is SLVT from end to end. The resizer's setup repair after
+  the tree then went from -162.6 to -77.2 ps in 440 iterations (run R4)
+  at about four a minute, so it still has no working bound. Splitting the
+  large clock gates (run E4) and gating only groups of 64 registers or
+  more (run E5) did not help (`runs/tree_e4.rst`). Two RTL steps for the
+  E path and the free slot search were made after the freeze and are not
+  taken: one placement of them (run P8) gained 80 ps of WNS and lost three
+  times the TNS, and each leaves two mutants in control logic that the
+  bench does not catch.
 - Hold misses by 204.8 ps at FF in sign-off (run R2p), on scan inputs
   next to their launch registers. The clock spread over the registers was
-  65 ps in the placement estimate after the tree and is 259 ps (SS) and
-  228 ps (FF) on the routed tree, which has no routing rule of its own.
-  R2's hold repair was bounded; `flow/hold_ports.tcl` now chains delay
-  cells at every endpoint that repair leaves short (run E1), untried on a
-  routed tree. Port registers stand 45 to 62 ps from the mean arrival on
-  all four edges (bound 30 ps), and 8 clock pins miss their pulse width.
+  65 ps in the placement estimate after the tree and 259 ps (SS) on the
+  routed tree. Trunk nets of the gated branches took detours of up to
+  three times their half perimeter in global routing, and the global
+  routes already show the spread (658.9 to 881.4 ps in trial E7, 626.8 to
+  874.7 ps in sign-off's extraction). Trimming the leaves again on the
+  global routes (E7) added 10,209 delay cells and left a spread of 315 ps,
+  so it was not taken; the flow now repairs hold on the global routes
+  instead, untried on this design. The trunk detours themselves are not
+  fixed. Port registers stand up to 62.1 ps from the mean arrival in
+  sign-off (bound 47.05 ps), clock slew reaches 489.6 ps at TT on 710
+  pins, and 8 clock pins miss their pulse width.
+- Static IR drop is 7.85 % on VSS and 3.88 % on VDD at SS (run R2p), worst
+  at the three slot map RAMs in the south band, 33 um below the lowest VSS
+  feed row. Most of it lies in the M8 and M9 mesh (trial E9). The mesh
+  now has 4.5 times the metal, for an estimated 3.29 % on VSS and 2.01 %
+  on VDD, still over the bound on VSS; no run has been built with it.
 - Detailed routing of R2p left 332 violations after 12 iterations (121
-  shorts, 94 of them on M6), which give 63 shorts in sign-off's LVS. A
-  further round of the same router on the routed database (run E6) ran its
-  first iteration for 49 minutes and left the count at 332, so the flow
-  has no routing ECO stage yet. Global routing of R2 ended with 433 tracks
-  of overflow, 320 of them on M6. Slew is over 0.32 ns on 1,932 pins and
-  no repair runs on the routed database.
+  shorts, 94 of them on M6), which give 118 shorts in sign-off's routing
+  check and 63 in its LVS. A further round of the same router on the
+  routed database (run E6) ran its first iteration for 49 minutes and left
+  the count at 332, so the flow has no routing ECO stage yet. Global
+  routing of R2 ended with 433 tracks of overflow, 320 of them on M6.
+  Slew is over 0.32 ns on 1,932 pins and no repair runs on the routed
+  database.
 - R2p's clock delay cells drove nets named like the cells, which stopped
   sign-off's netlist reader; its final database had those nets renamed by
   `scripts/rename_pad_nets.tcl`, and the flow now names them apart. R2p's
