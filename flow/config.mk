@@ -151,11 +151,17 @@ export HOLD_REPAIR_BUFFER_PCT   = 12
 # first 340 iterations and to -108 ps after 890, at about six a minute by
 # then. The repair's iteration bound did not stop it in run P10, and run
 # P11, on the worst 5 % of the failing endpoints, was still at -95 ps after
-# 980 iterations and more than an hour. It now takes the worst 1 %, which
-# no full tree stage has run yet. flow/cts_post.tcl calls it directly,
-# since the flow's TNS_END_PERCENT would reach the floorplan's repair too.
+# 980 iterations and more than an hour. Run R4, after the SLVT sweep,
+# took the worst 1 % (21 of 2,143 endpoints) from -162.6 to -105.3 ps in
+# 170 iterations and to -74.3 ps in 510, at about four a minute, and was
+# stopped after 530. The bound on passes does hold: on the platform's gcd
+# example one pass made 52 iterations for its 52 endpoints where the
+# unbounded repair made 215. Eight passes over the worst 1 % come to about
+# 170 iterations here. flow/cts_post.tcl calls the repair directly, since
+# the flow's TNS_END_PERCENT would reach the floorplan's repair too.
 export SETUP_SLACK_MARGIN       = 0
 export SETUP_REPAIR_TNS_PERCENT = 1
+export SETUP_REPAIR_PASSES      = 8
 export SKIP_LAST_GASP           = 1
 
 # ----------------------------------------------------------------------------

@@ -101,7 +101,8 @@ source $::env(FLOW_DIR)/vt_swap.tcl
 slvt_swap placement 0 3
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
+  -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) \
+  -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp -verbose
 
 # Hold at both corners, shift paths included since scan_en is free in the
 # flow's constraints. The bounds come from config.mk.
