@@ -178,3 +178,42 @@ therefore keeps only the hold repair (``global_route_post.tcl`` after
 ``c756c88``), which no run has yet gone through on this design: on the
 platform's gcd example the same hold repair on global-route parasitics,
 followed by an incremental route, ran without a fault.
+
+5 Run R4
+========
+
+R4 is ``make grt`` at 8 threads on an empty build folder. Synthesis,
+floorplan and global placement ran at ``13a393a`` and are the same as
+R3's (the same WNS of -212.2 ps and TNS of -264.5 ns before the sweep);
+placement and the tree stage ran again at ``5a34f85`` after the sweep's
+estimate was fixed. Its floorplan has the earlier M8 and M9 mesh.
+
+The tree came out as R3's: 3,463 delay cells after three trim passes and
+the clock arrivals at 632.3 to 715.0 ps on the placement estimate. The
+SLVT sweep after the tree then ran three passes at a margin of 0 ps.
+
+.. code-block:: text
+
+   [INFO FLW-0960] vt swap: pass 1, 2854 endpoints within 0.0 ps, 1863 cells to SLVT, 26778 of 130948 SLVT, WNS -162.4 ps
+   [INFO FLW-0960] vt swap: pass 2, 2258 endpoints within 0.0 ps, 153 cells to SLVT, 26931 of 130948 SLVT, WNS -162.5 ps
+   [INFO FLW-0960] vt swap: pass 3, 2159 endpoints within 0.0 ps, 70 cells to SLVT, 27001 of 130948 SLVT, WNS -162.6 ps
+   [INFO RSZ-0094] Found 2143 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 21 out of 2143 (1.00%) violating endpoints...
+
+R3 had entered the same repair with 6,863 failing endpoints and a WNS of
+-258.4 ps. The repair of the worst 1 % went on at about four iterations a
+minute, as in the earlier runs.
+
+=========  ==========  ============  ============
+Iteration  WNS (ps)    TNS (ns)      Time
+=========  ==========  ============  ============
+0          -162.6      -145.4        0
+170        -105.3      -63.7         about 40 min
+510        -74.3       -41.2         about 2 h 20 min
+530        -77.4       -41.1         stopped
+=========  ==========  ============  ============
+
+R4 was stopped there, with its tree stage unfinished, and the repair is
+now bounded by passes instead (``6cdd0f9``): eight passes over the worst
+1 % should come to about 170 iterations. Hold repair, the hold chains
+and global routing did not run in R4.

@@ -454,8 +454,8 @@ does not reach are empty.
      - VDD and VSS connected over 23 macros and 12,318 taps
    * - R4
      - empty build; SLVT sweep after placement and the tree (commits 13a393a to 5a34f85)
-     - clock tree, in setup repair when the session ended
-     - -143.0 placed; -162.6 after the tree and sweep, -77.2 after 440 repair iterations (flow's view)
+     - clock tree, stopped in setup repair at iteration 530
+     - -143.0 placed; -162.6 after the tree and sweep, -77.4 at repair iteration 530 (flow's view)
      - -67.0 placed
      -
      -
