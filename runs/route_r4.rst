@@ -217,3 +217,15 @@ R4 was stopped there, with its tree stage unfinished, and the repair is
 now bounded by passes instead (``6cdd0f9``): eight passes over the worst
 1 % should come to about 170 iterations. Hold repair, the hold chains
 and global routing did not run in R4.
+
+6 Run R5
+========
+
+R5 is ``make grt`` at 8 threads in the worktree of trial E10, at
+``6cdd0f9``. Its synthesis and floorplan are E10's, with the denser M8
+and M9 mesh, and the content stamps kept them. Global and detailed
+placement with the SLVT sweep came out exactly as R4's (WNS -317.8 ps
+after global placement, -143.0 ps and -67.0 ns after the sweep, 24,185 of
+124,475 cells SLVT). Its tree stage, with the setup repair bounded to
+eight passes, was stopped unfinished; the placed database is kept for the
+next tree stage.

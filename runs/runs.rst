@@ -461,6 +461,15 @@ does not reach are empty.
      -
      -
      - 19.4 % SLVT placed
+   * - R5
+     - flow of 6cdd0f9 (denser M8 and M9 mesh, bounded setup repair) on E10's synthesis and floorplan
+     - detailed placement; the tree stage was stopped unfinished
+     - -143.0 placed
+     - -67.0 placed
+     -
+     -
+     -
+     - 19.4 % SLVT placed, the placement of R4
 
 
 2 Records

@@ -27,9 +27,9 @@ violations), IR drop and clock skew fail, and setup, hold, slew, LVS
 shorts and DRC stay open; every miss stands in `signoff/pending` with its
 figure. The flow has since gained an SLVT sweep of the paths that miss
 setup, hold repair on the global routes and a denser M8 and M9 mesh
-(`runs/route_r4.rst`). Run R4 took the sweep through placement (WNS
--212.2 to -143.0 ps) and into the tree stage; no run has yet gone through
-all of the changes to a GDS.
+(`runs/route_r4.rst`). Runs R4 and R5 took the sweep through placement
+(WNS -212.2 to -143.0 ps), R5 on the new mesh, and both were stopped in
+the tree stage; no run has yet gone through all of the changes to a GDS.
 
 ## RTL freeze
 
