@@ -64,6 +64,13 @@ parasitics. ``clknet_3_3_0_clk`` went from 23.6 fF estimated to 56.2 fF
 extracted. The leaf nets themselves (M2 and M3, about 20 um) differ by
 less than 2 ps.
 
+Over the whole tree, 554 of the non-leaf clock nets of R2's global
+routes have a half perimeter of 20 um or more. Summed over their guide
+boxes on M4 to M7, 154 of them run more than 1.5 times their half
+perimeter and 53 more than twice. The worst lie in channel 1 (x of 55 to
+95 um) and channel 2 (x near 180 um), among the channel registers and
+under the flit buses, where M4 takes most of their length.
+
 2 SLVT sweep of the failing paths
 =================================
 
