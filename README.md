@@ -131,8 +131,10 @@ with their figures. Beyond them, the following are open:
   tree (`flow/vt_swap.tcl`); on R4's placement this took WNS from -212.2
   to -143.0 ps and TNS from -264.5 to -67.0 ns, with 19.4 % SLVT cells.
   The path left is SLVT from end to end. The resizer's setup repair after
-  the tree then went from -162.6 to -77.2 ps in 440 iterations (run R4)
-  at about four a minute, so it still has no working bound. Splitting the
+  the tree then went from -162.6 to -74.3 ps in 510 iterations (run R4)
+  at about four a minute and was stopped; it is now bounded to eight
+  passes over the worst 1 % of failing endpoints, which no full tree
+  stage has run yet. Splitting the
   large clock gates (run E4) and gating only groups of 64 registers or
   more (run E5) did not help (`runs/tree_e4.rst`). Two RTL steps for the
   E path and the free slot search were made after the freeze and are not
