@@ -427,7 +427,7 @@ does not reach are empty.
      - 119,726 cells
    * - E7
      - leaf trim and hold repair on the global routes of R2's tree (commit 56a88e7)
-     - global route, trim of two passes, then stopped in hold repair
+     - global route and trim of two passes, then EST-0104 in hold repair
      - -628.0 (global routes)
      -
      -
