@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture \
         cts grt route final gds handoff clock-report signoff clean test ci-early \
-        model
+        model rtl-equiv
 
 all: place
 
@@ -245,3 +245,8 @@ ci-early: gplace
 
 model:
 	sh model/run.sh
+
+# Sequential equivalence of one unit against a revision, for changes that
+# keep its behaviour at the ports
+rtl-equiv:
+	sh scripts/rtl_equiv.sh $(REV) $(MODULE)

@@ -470,6 +470,33 @@ does not reach are empty.
      -
      -
      - 19.4 % SLVT placed, the placement of R4
+   * - P12
+     - ``make place`` of 97603d8 on an empty build folder
+     - detailed placement
+     - -143.0
+     - -67.0
+     -
+     -
+     -
+     - 111,537 cells, 19.4 % SLVT
+   * - Q1
+     - equivalence of the drain scheduler with a top code register against 97603d8
+     - proof
+     -
+     -
+     -
+     -
+     -
+     - 8,425 of 8,425 signals proven
+   * - P13
+     - P12 with the top code register of Q1
+     - detailed placement
+     - -251.1
+     - -64.8
+     -
+     -
+     -
+     - 116,339 cells, 22.4 % SLVT
 
 
 2 Records
@@ -490,3 +517,4 @@ does not reach are empty.
 * ``flow_p9.rst``: runs P8 to P11 and E1 to E3, the flow's setup view, setup repair after the tree and hold chains at every endpoint.
 * ``tree_e4.rst``: runs R3, E4 and E5, the clock gate split and the gate size threshold.
 * ``route_r4.rst``: run R4 and its SLVT sweep, the routed clock and IR drop of R2p, and trials E7, E9 and E10.
+* ``pick_p12.rst``: runs P12, Q1 and P13, the endpoints below 5 % of the period after placement and a top code register in the drain pick.

@@ -96,6 +96,7 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make signoff` | the flow to GDS, then sign-off, the clock report and the project's own checks |
 | `make own-checks` | the project's own checks: four-state reset, head-slot latency, SLVT share, outline, M7 reservation, scan shift |
 | `make model` | the two Murphi models of receive ordering (outside CI) |
+| `make rtl-equiv REV=... MODULE=...` | sequential equivalence of one unit against a revision (Yosys) |
 | `.ci/run` | what CI runs on every landing |
 
 Results go to `build/`, which each stage redoes when the content of its
@@ -134,7 +135,13 @@ with their figures. Beyond them, the following are open:
   the tree then went from -162.6 to -74.3 ps in 510 iterations (run R4)
   at about four a minute and was stopped; it is now bounded to eight
   passes over the worst 1 % of failing endpoints, which no full tree
-  stage has run yet. Splitting the
+  stage has run yet. After placement (run P12, `runs/pick_p12.rst`),
+  1,702 of the 1,712 endpoints below -47 ps are in the drain scheduler,
+  all behind the OR of the 128 ready codes, and 6 are `read_expected`
+  (-79.7 ps). A register of that OR (run P13), proven equivalent at the
+  ports by `scripts/rtl_equiv.sh`, made placement worse (-251.1 ps),
+  because its next value waits on the reorder control's ready candidates,
+  and was not taken. Splitting the
   large clock gates (run E4) and gating only groups of 64 registers or
   more (run E5) did not help (`runs/tree_e4.rst`). Two RTL steps for the
   E path and the free slot search were made after the freeze and are not
