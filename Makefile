@@ -249,4 +249,4 @@ model:
 # Sequential equivalence of one unit against a revision, for changes that
 # keep its behaviour at the ports
 rtl-equiv:
-	sh scripts/rtl_equiv.sh $(REV) $(MODULE)
+	sh scripts/rtl_equiv.sh $(REV) $(MODULE) "$(ASSUME)"

@@ -13,6 +13,7 @@
     "rtl/reroute.v",
     "rtl/mgmt.v",
     "rtl/rx_capture.v",
+    "rtl/increment.v",
     "rtl/reorder_ctrl.v",
     "rtl/slot_alloc.v",
     "rtl/drain_sched.v",

@@ -12,7 +12,8 @@ module drain_sched (
   input      [511:0] head_position,
 
   // Issue permission
-  input              drain_room,
+  input              drain_room_idle,
+  input              drain_room_pick,
   input              drain_hold,
 
   // Pick, cycle 0
@@ -63,6 +64,12 @@ module drain_sched (
   // --------------------------------------------------------------------------
   // Code bit k is set once the age has reached 2^k cycles. The code is kept
   // in flops, loaded from the next age, so that no decode sits in the pick.
+  // A granted source restarts one cycle late, from a register of the grant,
+  // so that the grant loads one flop per source rather than sixteen. Its
+  // stored age and code are masked until then.
+  reg  [1023:0] age_stored;
+  reg  [1023:0] code_stored;
+  reg  [127:0]  restart;
   reg  [1023:0] age;
   reg  [1023:0] code;
   reg  [1023:0] aged;
@@ -71,6 +78,8 @@ module drain_sched (
 
   always @* begin
     for (source = 0; source < 128; source = source + 1) begin
+      age[8*source +: 8] = age_stored[8*source +: 8] & {8{~restart[source]}};
+      code[8*source +: 8] = code_stored[8*source +: 8] & {8{~restart[source]}};
       age_now = age[8*source +: 8];
       if (!age_now[7])
         age_now = age_now + 8'd1;
@@ -84,6 +93,7 @@ module drain_sched (
   // Classes
   // --------------------------------------------------------------------------
   // Room and hold gate the grant at the end, off the search
+  wire          drain_room = pick_valid ? drain_room_pick : drain_room_idle;
   wire          allow = init_done & drain_room & ~drain_hold;
 
   // Class 0 holds every ready source and class k+1 those whose code bit k is
@@ -124,28 +134,24 @@ module drain_sched (
     top_class[8] = top_code[7];
   end
 
-  // A source is in the top class when its code covers the top code
-  reg  [127:0]  in_top;
-
-  always @* begin
-    for (source = 0; source < 128; source = source + 1)
-      in_top[source] = ready[source] & (&(code[8*source +: 8] | ~top_code));
-  end
-
   // --------------------------------------------------------------------------
-  // Round robin over groups
+  // Round robin, searched in every class
   // --------------------------------------------------------------------------
   // The pointer is kept as the mask of sources above the last grant. Sources
-  // above it are searched first, then all. Each class finds its first group
-  // of eight with a member, on the doubled vector of masked and open flags,
-  // and the top class then selects one of the nine results.
+  // above it are searched first, then all. Every class runs its own search,
+  // so that the top class, which waits on the widest OR, only selects one of
+  // nine finished results. Each class finds its first group of eight with a
+  // member, on the doubled vector of masked and open flags, and the first
+  // member of that group.
   reg  [143:0]  group_open;
   reg  [143:0]  group_masked;
   reg  [31:0]   group_search;
   reg  [31:0]   group_below;
   reg  [31:0]   group_first;
+  reg  [143:0]  class_group_masked;
+  reg  [143:0]  class_group_open;
   reg  [143:0]  class_group;
-  reg  [8:0]    class_use_masked;
+  reg  [143:0]  class_group_above;
 
   always @* begin
     for (class_index = 0; class_index < 9; class_index = class_index + 1) begin
@@ -158,97 +164,124 @@ module drain_sched (
       for (level = 0; level < 5; level = level + 1)
         group_below = group_below | (group_below << (1 << level));
       group_first = group_search & ~group_below;
+      class_group_masked[16*class_index +: 16] = group_first[15:0];
+      class_group_open[16*class_index +: 16] = group_first[31:16];
       class_group[16*class_index +: 16] = group_first[15:0] | group_first[31:16];
-      class_use_masked[class_index] = group_below[16];
+      // The chosen group lies below group g when a masked group does, or
+      // when none is masked and an open group does. Both come from the
+      // same prefix as the choice itself.
+      for (group = 0; group < 16; group = group + 1)
+        class_group_above[16*class_index + group] = group_below[group] | (~group_below[16] & group_below[16 + group]);
     end
   end
 
-  // The masked or open choice is taken per class and per group, so that no
-  // single select fans out to every source
-  reg  [15:0]   group_grant_masked;
-  reg  [15:0]   group_grant_open;
+  // First member of the group, masked or open. Only one of the 32 group
+  // flags of a class is set, so neither choice needs a class-wide select.
+  // The sources above the grant in its group are those with a member below
+  // them.
+  reg  [1151:0] open_below;
+  reg  [1151:0] masked_below;
+  reg  [1151:0] class_found;
+  reg  [1151:0] class_next_above;
+  reg           group_masked_taken;
+  reg           group_open_taken;
 
   always @* begin
-    group_grant_masked = 16'd0;
-    group_grant_open = 16'd0;
     for (class_index = 0; class_index < 9; class_index = class_index + 1) begin
-      group_grant_masked = group_grant_masked | (class_group[16*class_index +: 16] & {16{top_class[class_index] & class_use_masked[class_index]}});
-      group_grant_open = group_grant_open | (class_group[16*class_index +: 16] & {16{top_class[class_index] & ~class_use_masked[class_index]}});
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Round robin within the group
-  // --------------------------------------------------------------------------
-  // Both the masked and the open first member are found in every group, and
-  // the group grant of the class search picks one. The sources above the grant in its group are
-  // those with a member below them.
-  reg  [127:0]  open_below;
-  reg  [127:0]  masked_below;
-  reg  [127:0]  found;
-  reg  [127:0]  next_above;
-  reg  [15:0]   group_above;
-
-  always @* begin
-    for (group = 0; group < 16; group = group + 1) begin
-      open_below[8*group] = 1'b0;
-      masked_below[8*group] = 1'b0;
-      for (member = 1; member < 8; member = member + 1) begin
-        open_below[8*group + member] = open_below[8*group + member - 1] | in_top[8*group + member - 1];
-        masked_below[8*group + member] = masked_below[8*group + member - 1] | (in_top[8*group + member - 1] & above_last[8*group + member - 1]);
+      for (group = 0; group < 16; group = group + 1) begin
+        open_below[128*class_index + 8*group] = 1'b0;
+        masked_below[128*class_index + 8*group] = 1'b0;
+        for (member = 1; member < 8; member = member + 1) begin
+          open_below[128*class_index + 8*group + member] = open_below[128*class_index + 8*group + member - 1] | members[128*class_index + 8*group + member - 1];
+          masked_below[128*class_index + 8*group + member] = masked_below[128*class_index + 8*group + member - 1] | members_masked[128*class_index + 8*group + member - 1];
+        end
+      end
+      for (source = 0; source < 128; source = source + 1) begin
+        group_masked_taken = class_group_masked[16*class_index + source / 8];
+        group_open_taken = class_group_open[16*class_index + source / 8];
+        class_found[128*class_index + source] = (group_masked_taken & members_masked[128*class_index + source] & ~masked_below[128*class_index + source])
+                                              | (group_open_taken & members[128*class_index + source] & ~open_below[128*class_index + source]);
+        class_next_above[128*class_index + source] = class_group_above[16*class_index + source / 8]
+                                                   | (group_masked_taken & masked_below[128*class_index + source])
+                                                   | (group_open_taken & open_below[128*class_index + source]);
       end
     end
-    group_above[0] = 1'b0;
-    for (group = 1; group < 16; group = group + 1)
-      group_above[group] = group_above[group - 1] | group_grant_masked[group - 1] | group_grant_open[group - 1];
-    for (source = 0; source < 128; source = source + 1) begin
-      found[source] = (group_grant_masked[source / 8] & in_top[source] & above_last[source] & ~masked_below[source])
-                    | (group_grant_open[source / 8] & in_top[source] & ~open_below[source]);
-      next_above[source] = group_above[source / 8]
-                         | (group_grant_masked[source / 8] & masked_below[source])
-                         | (group_grant_open[source / 8] & open_below[source]);
+  end
+
+  // Source number of each class result, group from the group flags and
+  // member from the found flags
+  reg  [62:0]   class_source;
+
+  always @* begin
+    class_source = 63'd0;
+    for (class_index = 0; class_index < 9; class_index = class_index + 1) begin
+      for (source = 0; source < 128; source = source + 1)
+        class_source[7*class_index +: 3] = class_source[7*class_index +: 3] | (source[2:0] & {3{class_found[128*class_index + source]}});
+      for (group = 0; group < 16; group = group + 1)
+        class_source[7*class_index + 3 +: 4] = class_source[7*class_index + 3 +: 4] | (group[3:0] & {4{class_group[16*class_index + group]}});
     end
   end
 
-  wire         any_grant = allow & (|ready);
+  // --------------------------------------------------------------------------
+  // Top class select
+  // --------------------------------------------------------------------------
+  reg  [127:0] found;
+  reg  [127:0] next_above;
+  reg  [6:0]   top_source;
+
+  always @* begin
+    found = 128'd0;
+    next_above = 128'd0;
+    top_source = 7'd0;
+    for (class_index = 0; class_index < 9; class_index = class_index + 1) begin
+      found = found | (class_found[128*class_index +: 128] & {128{top_class[class_index]}});
+      next_above = next_above | (class_next_above[128*class_index +: 128] & {128{top_class[class_index]}});
+      top_source = top_source | (class_source[7*class_index +: 7] & {7{top_class[class_index]}});
+    end
+  end
+
+  wire         any_ready = |ready;
+  wire         any_grant = allow & any_ready;
 
   assign grant = found & {128{allow}};
 
   // --------------------------------------------------------------------------
-  // Source and position of the pick
+  // Position of the pick
   // --------------------------------------------------------------------------
   // The grant is encoded as a one-hot OR. With no ready source the last
   // source is named, as a first-set tree over an empty search would.
+  wire [6:0]   named_source = top_source | {7{~any_ready}};
   reg  [127:0] named;
-  reg  [6:0]   grant_source;
   reg  [3:0]   grant_position;
 
   always @* begin
     named = found;
-    named[127] = found[127] | ~(|ready);
-    grant_source = 7'd0;
+    named[127] = found[127] | ~any_ready;
     grant_position = 4'd0;
-    for (source = 0; source < 128; source = source + 1) begin
-      grant_source = grant_source | (source[6:0] & {7{named[source]}});
+    for (source = 0; source < 128; source = source + 1)
       grant_position = grant_position | (head_position[4*source +: 4] & {4{named[source]}});
-    end
   end
 
   // --------------------------------------------------------------------------
   // State update
   // --------------------------------------------------------------------------
-  // A picked source restarts at age 0 and a source that is not ready stays
-  // at 0, so the ages and codes need no reset
+  // A source that is not ready stays at age 0, so the ages and codes need
+  // no reset
   always @(posedge clk) begin
     for (source = 0; source < 128; source = source + 1) begin
-      if (grant[source] || !ready[source]) begin
-        age[8*source +: 8] <= 8'd0;
-        code[8*source +: 8] <= 8'd0;
+      if (!ready[source]) begin
+        age_stored[8*source +: 8] <= 8'd0;
+        code_stored[8*source +: 8] <= 8'd0;
       end else begin
-        age[8*source +: 8] <= aged[8*source +: 8];
-        code[8*source +: 8] <= aged_code[8*source +: 8];
+        age_stored[8*source +: 8] <= aged[8*source +: 8];
+        code_stored[8*source +: 8] <= aged_code[8*source +: 8];
       end
     end
+  end
+
+  // The grant is low through reset, so the restart register needs no reset
+  always @(posedge clk) begin
+    restart <= grant;
   end
 
   always @(posedge clk) begin
@@ -266,7 +299,7 @@ module drain_sched (
   end
 
   always @(posedge clk) begin
-    pick_source <= grant_source;
+    pick_source <= named_source;
     pick_position <= grant_position;
   end
 

@@ -85,7 +85,8 @@ module reorder_ctrl (
   wire [2047:0] present_all;
   wire [1919:0] epoch_all;
   wire [127:0]  synced_all;
-  wire [127:0]  releasing_all;
+  wire [127:0]  skip_here_all;
+  wire [127:0]  skip_later_all;
 
   // Arrival in the judge, which only clears the ready candidates
   reg          check_valid;
@@ -176,7 +177,8 @@ module reorder_ctrl (
       assign present_all[16*entry +: 16] = present;
       assign epoch_all[15*entry +: 15] = epoch;
       assign synced_all[entry] = synced;
-      assign releasing_all[entry] = releasing;
+      assign skip_here_all[entry] = releasing & synced & ~present[0] & (|present[15:1]);
+      assign skip_later_all[entry] = releasing & synced & ~present[1] & (|present[15:2]);
       assign skip[entry] = write ? write_skip : skip_here;
       assign ready_stay[entry] = keep & (write ? write_stay : (hit ? present[1] : present[0]));
       assign ready_step[entry] = keep & (write ? write_step : (hit ? present[2] : present[1]));
@@ -200,14 +202,16 @@ module reorder_ctrl (
   // --------------------------------------------------------------------------
   // One-hot select written as one OR reduction per state bit, so that it
   // maps to a balanced tree. Bits: E 15:0, map 31:16, epoch 46:32, sync 47,
-  // releasing 48.
-  wire [6271:0] arrival_bits;
-  wire [48:0]   current_state;
+  // release step now 48 and after the drain 49. The steps are formed per
+  // source ahead of the select, where the map is early, and the drain
+  // term is applied after it.
+  wire [6399:0] arrival_bits;
+  wire [49:0]   current_state;
 
   genvar state_bit;
   genvar member;
   generate
-    for (state_bit = 0; state_bit < 49; state_bit = state_bit + 1) begin : gen_arrival_bit
+    for (state_bit = 0; state_bit < 50; state_bit = state_bit + 1) begin : gen_arrival_bit
       for (member = 0; member < 128; member = member + 1) begin : gen_member
         if (state_bit < 16) begin : gen_expected
           assign arrival_bits[128*state_bit + member] = expected_all[16*member + state_bit] & arrival_select[member];
@@ -217,8 +221,10 @@ module reorder_ctrl (
           assign arrival_bits[128*state_bit + member] = epoch_all[15*member + state_bit - 32] & arrival_select[member];
         end else if (state_bit == 47) begin : gen_synced
           assign arrival_bits[128*state_bit + member] = synced_all[member] & arrival_select[member];
-        end else begin : gen_releasing
-          assign arrival_bits[128*state_bit + member] = releasing_all[member] & arrival_select[member];
+        end else if (state_bit == 48) begin : gen_skip_here
+          assign arrival_bits[128*state_bit + member] = skip_here_all[member] & arrival_select[member];
+        end else begin : gen_skip_later
+          assign arrival_bits[128*state_bit + member] = skip_later_all[member] & arrival_select[member];
         end
       end
       assign current_state[state_bit] = |arrival_bits[128*state_bit +: 128];
@@ -241,7 +247,6 @@ module reorder_ctrl (
   wire [15:0]  current_present   = read_written ? final_new_present   : current_state[31:16];
   wire [14:0]  current_epoch     = read_written ? final_new_epoch     : current_state[46:32];
   wire         current_synced    = read_written | current_state[47];
-  wire         current_releasing = read_written ? final_new_releasing : current_state[48];
 
   wire         open_epoch;
   wire [14:0]  base_epoch;
@@ -264,7 +269,7 @@ module reorder_ctrl (
   // Distance of the arrival in I1 from the E that the arrival judged now
   // starts from or sets, with and without the steps of both cycles, so
   // that the judge of the next cycle only selects one
-  wire [15:0]  current_next = plus_one(current_expected);
+  wire [15:0]  current_next;
   wire [15:0]  kept_gap_0;
   wire [15:0]  kept_gap_1;
   wire [15:0]  kept_gap_2;
@@ -274,9 +279,18 @@ module reorder_ctrl (
   wire         check_step;
 
   // Drain and release step on the read edge
+  increment current_increment (
+    .value  (current_expected),
+    .result (current_next)
+  );
+
   wire         read_hit = pick_applies & (pick_source == arrival_source);
-  wire         read_skip = current_releasing & current_synced & ~read_hit & ~current_present[0] & (|current_present[15:1]);
-  wire         read_skip_later = current_releasing & current_synced & read_hit & ~current_present[1] & (|current_present[15:2]);
+  // The select carries the release step conditions without the drain,
+  // which is this same pick and is applied after the select
+  wire         written_skip = final_new_releasing & ~final_new_present[0] & (|final_new_present[15:1]);
+  wire         written_skip_later = final_new_releasing & ~final_new_present[1] & (|final_new_present[15:2]);
+  wire         read_skip = ~read_hit & (read_written ? written_skip : current_state[48]);
+  wire         read_skip_later = read_hit & (read_written ? written_skip_later : current_state[49]);
   wire         read_step = read_hit | read_skip;
   wire         request_valid;
   wire         read_start = (request_valid & (release_request_source == arrival_source)) | (window_start & (final_source == arrival_source));
@@ -386,6 +400,7 @@ module reorder_ctrl (
 
   // Only one discard at a time
   wire         final_discard;
+  reg          final_hold;
   reg          discard_busy;
   wire         discard_running = discard_busy | final_discard;
 
@@ -475,6 +490,15 @@ module reorder_ctrl (
       final_valid <= 1'b0;
     else
       final_valid <= check_valid;
+  end
+
+  // Own copy of the discard start for the drain hold, which crosses to the
+  // scheduler and gates all of its grants
+  always @(posedge clk) begin
+    if (!rst_n)
+      final_hold <= 1'b0;
+    else
+      final_hold <= check_valid & outcome_discard;
   end
 
   always @(posedge clk) begin
@@ -686,7 +710,7 @@ module reorder_ctrl (
 
   // The pick of the start cycle is held, which frees the read port for the
   // discard's read of the old row on the next edge
-  assign drain_hold = final_discard;
+  assign drain_hold = final_hold;
 
   // --------------------------------------------------------------------------
   // Write port
@@ -939,20 +963,43 @@ module reorder_ctrl (
   // ==========================================================================
   // Counters
   // ==========================================================================
+  // Each count steps under an enable, so that the late event flags do not
+  // enter the carry chains
+  wire         release_both = release_request_valid & window_start;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       rx_duplicate_count <= 32'd0;
+    else if (final_valid & final_duplicate)
+      rx_duplicate_count <= rx_duplicate_count + 32'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
       rx_stale_count <= 32'd0;
+    else if (final_valid & final_stale)
+      rx_stale_count <= rx_stale_count + 32'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
       rx_window_count <= 32'd0;
+    else if (final_valid & final_window)
+      rx_window_count <= rx_window_count + 32'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
       rx_lost_count <= 32'd0;
-      release_count <= 32'd0;
-    end else begin
-      rx_duplicate_count <= rx_duplicate_count + {31'd0, final_valid & final_duplicate};
-      rx_stale_count <= rx_stale_count + {31'd0, final_valid & final_stale};
-      rx_window_count <= rx_window_count + {31'd0, final_valid & final_window};
+    else
       rx_lost_count <= rx_lost_count + {16'd0, final_lost} + {24'd0, skip_count};
-      release_count <= release_count + {31'd0, release_request_valid} + {31'd0, window_start};
-    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      release_count <= 32'd0;
+    else if (release_request_valid | window_start)
+      release_count <= release_both ? release_count + 32'd2 : release_count + 32'd1;
   end
 
 endmodule

@@ -142,7 +142,8 @@ module rru #(
   wire [127:0] ready_step;
   wire [511:0] head_position;
   wire         drain_hold;
-  wire         drain_room;
+  wire         drain_room_idle;
+  wire         drain_room_pick;
   wire [191:0] slotmap_row;
   wire         forward_valid;
   wire [11:0]  forward_entry;
@@ -463,7 +464,8 @@ module rru #(
     .ready_stay       (ready_stay),
     .ready_step       (ready_step),
     .head_position    (head_position),
-    .drain_room       (drain_room),
+    .drain_room_idle  (drain_room_idle),
+    .drain_room_pick  (drain_room_pick),
     .drain_hold       (drain_hold),
     .pick_valid       (pick_valid),
     .pick_source      (pick_source),
@@ -504,7 +506,8 @@ module rru #(
     .return_valid         (return_valid),
     .return_data          (return_data),
     .pick_valid           (pick_valid),
-    .drain_room           (drain_room),
+    .drain_room_idle      (drain_room_idle),
+    .drain_room_pick      (drain_room_pick),
     .drain_credit_valid   (issue_valid),
     .drain_credit_plane   (issue_plane),
     .discard_credit_valid (discard_credit_valid),

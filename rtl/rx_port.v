@@ -15,7 +15,8 @@ module rx_port (
   input              return_valid,
   input      [511:0] return_data,
   input              pick_valid,
-  output             drain_room,
+  output             drain_room_idle,
+  output             drain_room_pick,
 
   // Credit returns
   input              drain_credit_valid,
@@ -126,7 +127,13 @@ module rx_port (
       outstanding <= outstanding_next;
   end
 
-  assign drain_room = outstanding_next < DEPTH;
+  // The drain selects between the two with its own registered pick, so
+  // that the pick does not travel here and back in one cycle
+  wire [2:0]   outstanding_idle = outstanding - {2'd0, depart};
+  wire [2:0]   outstanding_pick = outstanding + 3'd1 - {2'd0, depart};
+
+  assign drain_room_idle = outstanding_idle < DEPTH;
+  assign drain_room_pick = outstanding_pick < DEPTH;
 
   // --------------------------------------------------------------------------
   // Ingress credits
