@@ -2288,7 +2288,163 @@ module rru_tb;
         if (wrong) fail($sformatf("heads that waited about 290 cycles did not leave before those that waited 80 to 95 (order%s)", order));
       end
     end
+
+    // Round robin within one class. Every source has a head, the source that
+    // fills the output buffer one behind its five flits, and the pointer
+    // stands in the middle, then at the top; the ages have saturated. Below
+    // saturation, the heads of each trial stay in one band of the code from
+    // the first pick to their own, with 63 below the pointer and two heads
+    // above it. Classes 1 and 2 hold too few cycles for three heads, so 63
+    // is picked there alone with a second flit behind it, and a head above
+    // 63 becomes ready one cycle later, in class 0 beside that flit. The
+    // filling source is picked at age 0, in class 0.
+    begin
+      int arrivals [$];
+      int expected [$];
+
+      // every source, pointer in the middle
+      for (int s = 127; s >= 0; s--) if (s != 76) arrivals.push_back(s);
+      for (int s = 77; s < 128; s++) expected.push_back(s);
+      for (int s = 0; s <= 76; s++) expected.push_back(s);
+      round_robin_trial(76, 1, arrivals, 140, expected, 8, -1);
+
+      // every source, pointer at the top
+      arrivals.delete();
+      expected.delete();
+      for (int s = 0; s < 128; s++) if (s != 126) arrivals.push_back(s);
+      expected.push_back(127);
+      for (int s = 0; s <= 126; s++) expected.push_back(s);
+      round_robin_trial(126, 1, arrivals, 140, expected, 8, -1);
+
+      // classes 7 to 3
+      arrivals = '{127, 123, 117, 110, 104, 101, 99, 96, 88, 80, 71, 64, 63, 62, 56, 47, 40, 31, 15, 7, 0};
+      expected = '{101, 104, 110, 117, 123, 127, 0, 7, 15, 31, 40, 47, 56, 62, 63, 64, 71, 80, 88, 96, 99};
+      round_robin_trial(100, 0, arrivals, 78, expected, 7, -1);
+
+      arrivals = '{120, 97, 91, 89, 70, 64, 63, 60, 38, 5};
+      expected = '{91, 97, 120, 5, 38, 60, 63, 64, 70, 89};
+      round_robin_trial(90, 0, arrivals, 40, expected, 6, -1);
+
+      arrivals = '{90, 81, 79, 70, 63, 10};
+      expected = '{81, 90, 10, 63, 70, 79};
+      round_robin_trial(80, 0, arrivals, 19, expected, 5, -1);
+
+      arrivals = '{100, 71, 63, 20};
+      expected = '{71, 100, 20, 63};
+      round_robin_trial(70, 0, arrivals, 9, expected, 4, -1);
+
+      arrivals = '{71, 100, 63};
+      expected = '{71, 100, 63};
+      round_robin_trial(70, 0, arrivals, 4, expected, 3, -1);
+
+      // classes 2 and 1, picked alone
+      arrivals = '{63, 63, -1, 90};
+      expected = '{63, 90, 63};
+      round_robin_trial(100, 0, arrivals, -1, expected, 2, 90);
+
+      arrivals = '{63, 63, 90};
+      expected = '{63, 90, 63};
+      round_robin_trial(100, 0, arrivals, -1, expected, 1, 90);
+    end
+
     wrap_up(8'h00, 0);
+  endtask
+
+  // Round robin after a stall. Five flits of last_pick fill the output
+  // buffer while the MAC stalls, so last_pick holds the pointer, and behind
+  // more wait after them. The flits in arrivals then come one per cycle, -1
+  // leaving a cycle empty, and the stall ends so that the last of them is
+  // last_age cycles old at the first pick. Each head in arrivals but fresh
+  // must be in class top from the first pick to its own; fresh must be
+  // picked in its first ready cycle.
+  task automatic round_robin_trial(input int last_pick, input int behind, input int arrivals [$], input int last_age,
+                                   input int expected [$], input int top, input int fresh);
+    // Edges from arrival to ready, and from pick to delivery
+    localparam int READY_LAG   = 5;
+    localparam int DELIVER_LAG = 6;
+    int     ids   [$];
+    int     heads [$];
+    bit     seen  [int];
+    longint start;
+    longint first;
+    longint low;
+    longint high;
+
+    wait_rx_idle(1000);
+    start      = now + 4;
+    first      = start + 7 + behind;
+    stall_from = start;
+    stall_to   = first + arrivals.size() - 1 + READY_LAG + last_age - 1;
+    low        = (top == 0) ? 0 : longint'(1) << (top - 1);
+    high       = (top == 8) ? NEVER : (longint'(1) << top) - 1;
+
+    // pointer at the last pick
+    for (int i = 0; i < 5 + behind; i++) ids.push_back(send_next(last_pick, i % PLANES, 6 + i));
+
+    // flits, one per cycle
+    foreach (arrivals[i]) begin
+      int s;
+      s = arrivals[i];
+      if (s >= 0) begin
+        ids.push_back(inject_at(s, source_next[s], restart_bit(s, source_next[s]), source_epoch[s], i % PLANES, first + i));
+        source_next[s] = source_next[s] + 16'd1;
+        if (!seen.exists(s) && s != fresh) heads.push_back(ids[ids.size() - 1]);
+        seen[s] = 1'b1;
+      end
+    end
+
+    order_source.delete();
+    order_edge.delete();
+    order_on = 1'b1;
+    foreach (ids[i]) wait_delivered(ids[i], 600);
+    order_on = 1'b0;
+
+    // delivery order
+    if (order_source.size() != 5 + expected.size()) begin
+      fail($sformatf("bench: %0d deliveries in the round-robin trial, expected %0d", order_source.size(), 5 + expected.size()));
+    end else begin
+      string order;
+      string want;
+      bit    wrong;
+      wrong = 1'b0;
+      for (int i = 0; i < 5; i++) want = {want, $sformatf(" %0d", last_pick)};
+      foreach (expected[i]) want = {want, $sformatf(" %0d", expected[i])};
+      foreach (order_source[i]) begin
+        order = {order, $sformatf(" %0d", order_source[i])};
+        if (i < 5 && order_source[i] != last_pick) wrong = 1'b1;
+        if (i >= 5 && order_source[i] != expected[i - 5]) wrong = 1'b1;
+      end
+      if (wrong) fail($sformatf("heads of class %0d not taken in round-robin order after source %0d (order%s, expected%s)",
+                                top, last_pick, order, want));
+    end
+
+    // ages at the picks
+    begin
+      longint first_pick;
+      first_pick = NEVER;
+      for (int i = 5 + behind; i < ids.size(); i++) begin
+        if (sent[ids[i]].t_rx - DELIVER_LAG < first_pick) first_pick = sent[ids[i]].t_rx - DELIVER_LAG;
+      end
+      foreach (heads[i]) begin
+        longint ready;
+        longint pick;
+        ready = sent[heads[i]].t_xbar + READY_LAG;
+        pick  = sent[heads[i]].t_rx - DELIVER_LAG;
+        if (first_pick - ready < low || pick - ready > high) begin
+          fail($sformatf("bench: head of source %0d %0d cycles old at the first pick and %0d at its own, outside class %0d",
+                         source_of(sent[heads[i]].data), first_pick - ready, pick - ready, top));
+        end
+      end
+      if (fresh >= 0) begin
+        foreach (ids[i]) begin
+          if (i >= 5 + behind && source_of(sent[ids[i]].data) == fresh) begin
+            longint age;
+            age = (sent[ids[i]].t_rx - DELIVER_LAG) - (sent[ids[i]].t_xbar + READY_LAG);
+            if (age != 0) fail($sformatf("bench: head of source %0d picked %0d cycles after it became ready, expected at once", fresh, age));
+          end
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
