@@ -441,8 +441,11 @@ that age: one bit more each time the age doubles (1, 2, 4, ..., 128 cycles).
 The OR of the codes of all ready sources gives the top class, and a
 round-robin pointer picks among the sources of that class (Claver et al.,
 "A New Hardware Efficient Link Scheduling Algorithm to Guarantee QoS on
-Clusters", section 4.1). The picked source's age restarts, so a long backlog
-of one source does not hold the port against older heads.
+Clusters", section 4.1). The pointer names the last picked source, and the
+pick takes the first source of the top class numbered above it, in
+ascending order, or else the lowest-numbered source of the class. After
+reset the pointer is below source 0. The picked source's age restarts, so a
+long backlog of one source does not hold the port against older heads.
 
 A flit is on ``mac_rx_data`` five cycles after its pick, for every bank.
 
