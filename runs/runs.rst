@@ -498,6 +498,168 @@ does not reach are empty.
      -
      - 116,339 cells, 22.4 % SLVT
 
+   * - P14
+     - the drain pick searched in every class, E plus one in a module of its own
+     - detailed placement
+     - -203.4
+     - -23.1
+     -
+     -
+     -
+     - 118,384 cells, 20.4 % SLVT
+   * - Q2
+     - equivalence of P14's ``drain_sched`` and ``reorder_ctrl`` against e3bc4dc
+     - proof
+     -
+     -
+     -
+     -
+     -
+     - 7,986 and 31,476 signals proven
+   * - P15
+     - pointer and source from the grant, restart by pick decode, release steps ahead of the select
+     - detailed placement
+     - -216.0
+     - -24.6
+     -
+     -
+     -
+     - 116,886 cells, 20.2 % SLVT
+   * - P16
+     - group halves kept apart, restart register, position by source number
+     - detailed placement
+     - -260.4
+     - -10.9
+     -
+     -
+     -
+     - 118,971 cells, 20.8 % SLVT
+   * - Q3
+     - equivalence of P16's ``reorder_ctrl``, assuming a select that matches its source
+     - proof
+     -
+     -
+     -
+     -
+     -
+     - 25,026 signals proven
+   * - P17
+     - P16 with the position from the grant and the room selected in the scheduler
+     - detailed placement
+     - -130.6
+     - -28.2
+     -
+     -
+     -
+     - 134,790 instances after placement (synthesis count not kept), 20.1 % SLVT
+   * - Q4
+     - equivalence of P17's ``drain_sched``, room select taken back to the old input
+     - proof
+     -
+     -
+     -
+     -
+     -
+     - 7,977 signals proven
+   * - P18
+     - per-class groups below the choice from its prefix, drain hold flop
+     - detailed placement
+     - -128.1
+     - -4.1
+     -
+     -
+     -
+     - 118,781 cells, 21.6 % SLVT
+   * - Q5
+     - equivalence of P18's ``drain_sched``, and of its ``reorder_ctrl`` under the select assumption
+     - proof
+     -
+     -
+     -
+     -
+     -
+     - 7,977 and 25,026 signals proven
+   * - P19
+     - P18 with the position selected per class (6 threads)
+     - detailed placement
+     - -241.9
+     - -34.2
+     -
+     -
+     -
+     - 125,188 cells
+   * - P20
+     - P18 with counters stepped under an enable and the release step split at the select
+     - detailed placement
+     - -114.0
+     - -0.9
+     -
+     -
+     -
+     - 121,357 cells, 20.8 % SLVT
+   * - Q6
+     - equivalence of P20's ``reorder_ctrl`` under the select assumption
+     - proof
+     -
+     -
+     -
+     -
+     -
+     - 25,026 signals proven
+   * - P21
+     - P20 with each group's member number formed before the group choice
+     - detailed placement
+     - -251.9
+     - -31.6
+     -
+     -
+     -
+     - 123,482 cells, 21.4 % SLVT
+   * - Q7
+     - equivalence of P21's ``drain_sched``
+     - proof
+     -
+     -
+     -
+     -
+     -
+     - 7,977 signals proven
+   * - P22
+     - P20 again, on its source number rewritten after P21
+     - detailed placement
+     - -114.0
+     - -0.9
+     -
+     -
+     -
+     - 121,357 cells, 20.8 % SLVT; same figures as P20
+   * - Q8
+     - equivalence of P22's ``drain_sched``
+     - proof
+     -
+     -
+     -
+     -
+     -
+     - 7,977 signals proven
+   * - Q9
+     - equivalence of P22's ``reorder_ctrl`` under the select assumption
+     - proof
+     -
+     -
+     -
+     -
+     -
+     - 25,026 signals proven
+   * - U13
+     - make test on the sources of P22 with the round-robin trials in every class
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 99.3 % lines, 98.8 % branches; 28 of 30, 18 of 20
 
 2 Records
 =========
@@ -518,3 +680,4 @@ does not reach are empty.
 * ``tree_e4.rst``: runs R3, E4 and E5, the clock gate split and the gate size threshold.
 * ``route_r4.rst``: run R4 and its SLVT sweep, the routed clock and IR drop of R2p, and trials E7, E9 and E10.
 * ``pick_p12.rst``: runs P12, Q1 and P13, the endpoints below 5 % of the period after placement and a top code register in the drain pick.
+* ``pick_p14.rst``: runs P14 to P22, Q2 to Q9 and U13, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, and the round-robin trials of the bench.

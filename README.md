@@ -48,6 +48,13 @@ of 249.048 x 373.680 um (`scripts/outline.py`), which gives:
 The die adds 2.16 um west and east and 3.24 um north and south for the
 pins. `flow/config.mk` uses this outline since commit `8446376`.
 
+After the freeze, the drain pick and parts of the reorder control were
+reworked on the evidence of placement reports (runs P14 to P22), and each
+changed unit was proven equivalent at its ports to the frozen RTL,
+except the receive port, whose room outputs changed. This added 9,820
+cells. The outline has not been recomputed for them, and the sign-off
+figures below are from the frozen RTL.
+
 ## Targets
 
 The targets of the specification are listed below against the measured
@@ -68,14 +75,14 @@ that run's figures, written by `signoff run --record`.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (placed, flow's view: -143.0 ps in run R4) | run R2p, sign-off, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (placed, flow's view: -143.0 ps in run R4 on the frozen RTL, -114.0 ps in run P20 with the reworked drain pick) | run R2p, sign-off, open |
 | Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs | run R2p, sign-off, open |
 | Port register skew at SS and FF | 5 % of the period or 30 ps | 62.1 ps (SS) and 53.0 ps (FF) in sign-off; 46 to 62 ps and 45 to 53 ps on all four edges in the clock report; register spread 259 ps (SS) | run R2p, sign-off and `scripts/clock_report.tcl`, open |
 | SLVT share of cells | <= 35 % | 14.59 % | run R2p, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | VSS 7.85 %, VDD 3.88 %, at the slot map RAMs; 3.29 % and 2.01 % estimated for the denser M8 and M9 mesh | run R2p, sign-off; trial E9, open |
-| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 | runs P6 and R2, open (sign-off's size bar of 1.5 times passes) |
-| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % | run U12 |
-| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) | run U12 |
+| Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 (frozen RTL); 121,357 with the reworked drain pick | runs P6 and R2; run P20, open (sign-off's size bar of 1.5 times passes) |
+| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % on the frozen RTL; 99.3 % / 98.8 % with the reworked drain pick | runs U12 and U13 |
+| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) on the frozen RTL; 93 % (28 of 30) / 90 % (18 of 20) with the reworked drain pick | runs U12 and U13 |
 
 ## Use
 
@@ -96,7 +103,7 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make signoff` | the flow to GDS, then sign-off, the clock report and the project's own checks |
 | `make own-checks` | the project's own checks: four-state reset, head-slot latency, SLVT share, outline, M7 reservation, scan shift |
 | `make model` | the two Murphi models of receive ordering (outside CI) |
-| `make rtl-equiv REV=... MODULE=...` | sequential equivalence of one unit against a revision (Yosys) |
+| `make rtl-equiv REV=... MODULE=... [ASSUME=...]` | sequential equivalence of one unit against a revision (Yosys), optionally under an assumption on its inputs |
 | `.ci/run` | what CI runs on every landing |
 
 Results go to `build/`, which each stage redoes when the content of its
@@ -141,7 +148,19 @@ with their figures. Beyond them, the following are open:
   (-79.7 ps). A register of that OR (run P13), proven equivalent at the
   ports by `scripts/rtl_equiv.sh`, made placement worse (-251.1 ps),
   because its next value waits on the reorder control's ready candidates,
-  and was not taken. Splitting the
+  and was not taken. Runs P14 to P22 (`runs/pick_p14.rst`) search every
+  age class in parallel with that OR, restart a granted source's age from
+  a register of the grant, select the receive room in the scheduler, give
+  the drain hold its own flop, carry the release step through the arrival
+  select and step the counters under an enable. Placement went to
+  WNS -114.0 ps and TNS -0.9 ns (run P20, placed again as P22), with 7
+  endpoints below -47 ps, the pick's source number and position. The
+  bound of 5 % of the period (-47 ps) is still missed. The units were proven
+  equivalent to the frozen RTL, the reorder control under the
+  assumption that its arrival select is the decode of the arriving
+  source; the receive port's room outputs changed and have no proof.
+  The drain scheduler grew from 14,579 to 24,743 cells, and the block to
+  121,357. Splitting the
   large clock gates (run E4) and gating only groups of 64 registers or
   more (run E5) did not help (`runs/tree_e4.rst`). Two RTL steps for the
   E path and the free slot search were made after the freeze and are not
@@ -212,7 +231,10 @@ with their figures. Beyond them, the following are open:
   (run U8). A survivor of U9 to U11 in `changed_next` of the reorder
   logic appears to change nothing at the ports, because it matters only
   when a resynchronised arrival is drained in its write cycle; that was
-  reasoned, not proved. The bank fill check of run U8 relies
+  reasoned, not proved. With the reworked drain pick (run U13), a
+  pointer bit of source 40 stuck at one in age class 4 survives: the
+  bench's round-robin trials below the saturated class put only source 63
+  below the pointer, so this is a miss of the bench. The bank fill check of run U8 relies
   on the allocator filling banks in turn from bank 0 after reset, which the
   interface does not state.
 
