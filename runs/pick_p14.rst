@@ -1,10 +1,10 @@
 ..  ============================================================================
-..  pick_p14.rst : runs P14 to P22, the drain pick searched per class
+..  pick_p14.rst : runs P14 to P24, the drain pick and its setup repair
 ..  ============================================================================
 
-==================================================
-Runs P14 to P22: the drain pick searched per class
-==================================================
+====================================================
+Runs P14 to P24: the drain pick and its setup repair
+====================================================
 
 1 Cause
 =======
@@ -144,7 +144,35 @@ The placement density of P22 is drawn in ``layout_place_p22.png`` (by
 .. image:: layout_place_p22.png
    :width: 300px
 
-7 Figures
+7 Runs P23 and P24: setup repair after the sweep
+================================================
+
+After the SLVT sweep of P22 only 32 endpoints missed setup, the seven
+worst in the pick's source number and position. These paths are logic
+depth on cells that the sweep had already made SLVT, so the flow now
+runs the resizer's setup repair after the sweep, on the worst endpoint
+of each pass only (``-repair_tns 0``, at most 200 passes), and legalizes
+the placement again (``flow/detail_place_post.tcl``). P23 is the place
+stage of P22 again with this step. The repair took under three minutes::
+
+    [INFO RSZ-0040] Inserted 11 buffers.
+    [INFO RSZ-0051] Resized 694 instances: 135 up, 0 up match, 0 down, 559 VT
+    [INFO RSZ-0043] Swapped pins on 18 instances.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    tns max -284.4
+    wns max -42.5
+
+P23 has WNS -42.5 ps and TNS -0.3 ns, no endpoint below -47 ps, and
+21.07 % SLVT cells (``scripts/slvt_share.py``). The repair also took 23
+flip-flops to SLVT, launch and capture registers of the pick (``ready``,
+``restart``, ``pick_source``), which the sweep leaves LVT. The
+specification bounds only the share of SLVT cells, so they were kept.
+P24 repeated the repair on P22's database with every register held
+(``set_dont_touch``). It stopped at WNS -49.6 ps with three endpoints
+below -47 ps and was not taken. P24 was run as a session script from a
+scratch folder, which is not part of the project.
+
+8 Figures
 =========
 
 The runs' figures are listed below. Cells are Yosys's after synthesis.
@@ -162,25 +190,25 @@ SLVT share of instances    19.4 %    20.4 %    20.2 %    20.8 %    20.1 %    21.
 
 The worst slack of each endpoint group, in ps, is listed below. The drain
 scheduler's ``age`` and ``code`` became ``age_stored`` and ``code_stored``
-in P16.
+in P16. P23 is P22 after the setup repair of section 7.
 
-=====================================  ========  ========  ========  ========  ========  ========
-Endpoint group                         P14       P16       P17       P18       P20       P21
-=====================================  ========  ========  ========  ========  ========  ========
-``drain_sched/pick_position``          -124.9    -260.4    -103.8    -128.1    -91.2     -251.9
-``drain_sched/pick_source``            -86.5     -98.2     -93.5     -84.2     -114.0    -93.0
-``drain_sched/ready``                  -80.0     -69.2     -93.4     -72.7     -20.1     -169.3
-``drain_sched/above_last``             -78.6     -123.3    -130.6    -41.1     +4.5      -188.8
-``drain_sched/restart``                          -39.8     -68.5     -40.5     -6.0      -139.6
-``drain_sched`` age and code           -145.8    +267.0    +265.7    +284.6    +239.0    +227.8
-``reorder_ctrl/read_expected``         -203.4    -5.4      -52.6     -55.5     +36.0     +18.5
-``reorder_ctrl/read_present``          -95.8     -10.0     -47.6     -37.9     +54.5     +27.7
-``reorder_ctrl/read_differs``          -66.4     +9.4      -15.9     -10.8     +41.7     -0.6
-``reorder_ctrl/chain_differs``         -40.8     +76.1     -25.2     -6.3      +22.0     -138.6
-Endpoints below -47 ps                 not read  not read  not read  19        7         305
-=====================================  ========  ========  ========  ========  ========  ========
+=====================================  ========  ========  ========  ========  ========  ========  ========
+Endpoint group                         P14       P16       P17       P18       P20       P21       P23
+=====================================  ========  ========  ========  ========  ========  ========  ========
+``drain_sched/pick_position``          -124.9    -260.4    -103.8    -128.1    -91.2     -251.9    -42.5
+``drain_sched/pick_source``            -86.5     -98.2     -93.5     -84.2     -114.0    -93.0     -38.8
+``drain_sched/ready``                  -80.0     -69.2     -93.4     -72.7     -20.1     -169.3    +17.8
+``drain_sched/above_last``             -78.6     -123.3    -130.6    -41.1     +4.5      -188.8    +1.8
+``drain_sched/restart``                          -39.8     -68.5     -40.5     -6.0      -139.6    +25.6
+``drain_sched`` age and code           -145.8    +267.0    +265.7    +284.6    +239.0    +227.8    +233.6
+``reorder_ctrl/read_expected``         -203.4    -5.4      -52.6     -55.5     +36.0     +18.5     +33.5
+``reorder_ctrl/read_present``          -95.8     -10.0     -47.6     -37.9     +54.5     +27.7     +49.4
+``reorder_ctrl/read_differs``          -66.4     +9.4      -15.9     -10.8     +41.7     -0.6      +40.4
+``reorder_ctrl/chain_differs``         -40.8     +76.1     -25.2     -6.3      +22.0     -138.6    +16.8
+Endpoints below -47 ps                 not read  not read  not read  19        7         305       0
+=====================================  ========  ========  ========  ========  ========  ========  ========
 
-8 Equivalence
+9 Equivalence
 =============
 
 ``scripts/rtl_equiv.sh`` now reads the other units that a module
@@ -213,8 +241,8 @@ outputs changed, so that unit has no proof; the bench covers it. The
 script was seen to fail on a copy whose increment used OR for XOR (exit 1,
 ``current_next`` unproven) and on the assumption ``1'b0`` (exit 2).
 
-9 Tests
-=======
+10 Tests
+========
 
 ``make test`` passed on P16 and on P17. For a surviving mutant of P16
 that set every pointer bit, the bench gained a round-robin check in the

@@ -651,6 +651,24 @@ does not reach are empty.
      -
      -
      - 25,026 signals proven
+   * - P23
+     - place stage of P22 with setup repair of the worst endpoint after the SLVT sweep
+     - detailed placement
+     - -42.5
+     - -0.3
+     -
+     -
+     -
+     - 121,357 cells, 21.07 % SLVT
+   * - P24
+     - P23's repair with every register held, on P22's database (scratch script)
+     - detailed placement
+     - -49.6
+     - -0.4
+     -
+     -
+     -
+     - 3 endpoints below -47 ps; not taken
    * - U13
      - make test on the sources of P22 with the round-robin trials in every class
      - sign-off bench, coverage, mutants
@@ -680,4 +698,4 @@ does not reach are empty.
 * ``tree_e4.rst``: runs R3, E4 and E5, the clock gate split and the gate size threshold.
 * ``route_r4.rst``: run R4 and its SLVT sweep, the routed clock and IR drop of R2p, and trials E7, E9 and E10.
 * ``pick_p12.rst``: runs P12, Q1 and P13, the endpoints below 5 % of the period after placement and a top code register in the drain pick.
-* ``pick_p14.rst``: runs P14 to P22, Q2 to Q9 and U13, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, and the round-robin trials of the bench.
+* ``pick_p14.rst``: runs P14 to P24, Q2 to Q9 and U13, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.

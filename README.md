@@ -75,7 +75,7 @@ that run's figures, written by `signoff run --record`.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (placed, flow's view: -143.0 ps in run R4 on the frozen RTL, -114.0 ps in run P20 with the reworked drain pick) | run R2p, sign-off, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (placed, flow's view: -143.0 ps in run R4 on the frozen RTL, -42.5 ps in run P23 with the reworked drain pick and the setup repair after placement) | run R2p, sign-off, open |
 | Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs | run R2p, sign-off, open |
 | Port register skew at SS and FF | 5 % of the period or 30 ps | 62.1 ps (SS) and 53.0 ps (FF) in sign-off; 46 to 62 ps and 45 to 53 ps on all four edges in the clock report; register spread 259 ps (SS) | run R2p, sign-off and `scripts/clock_report.tcl`, open |
 | SLVT share of cells | <= 35 % | 14.59 % | run R2p, `scripts/slvt_share.py` |
@@ -148,14 +148,16 @@ with their figures. Beyond them, the following are open:
   (-79.7 ps). A register of that OR (run P13), proven equivalent at the
   ports by `scripts/rtl_equiv.sh`, made placement worse (-251.1 ps),
   because its next value waits on the reorder control's ready candidates,
-  and was not taken. Runs P14 to P22 (`runs/pick_p14.rst`) search every
+  and was not taken. Runs P14 to P24 (`runs/pick_p14.rst`) search every
   age class in parallel with that OR, restart a granted source's age from
   a register of the grant, select the receive room in the scheduler, give
   the drain hold its own flop, carry the release step through the arrival
   select and step the counters under an enable. Placement went to
   WNS -114.0 ps and TNS -0.9 ns (run P20, placed again as P22), with 7
-  endpoints below -47 ps, the pick's source number and position. The
-  bound of 5 % of the period (-47 ps) is still missed. The units were proven
+  endpoints below -47 ps, the pick's source number and position. A setup
+  repair of the worst endpoint after the SLVT sweep then brought placement
+  to WNS -42.5 ps and TNS -0.3 ns (run P23), within 5 % of the period
+  (-47 ps), with 23 flip-flops of the pick taken to SLVT. The units were proven
   equivalent to the frozen RTL, the reorder control under the
   assumption that its arrival select is the decode of the arriving
   source; the receive port's room outputs changed and have no proof.
