@@ -2159,7 +2159,7 @@ module rru_tb;
   task automatic run_rx_stall();
     longint t;
     int     base;
-    watchdog = 9000;
+    watchdog = 10000;
     bring_up();
     for (int p = 0; p < PLANES; p++) begin
       fabric_delay_min[p] = 1;
@@ -2293,11 +2293,24 @@ module rru_tb;
     // fills the output buffer one behind its five flits, and the pointer
     // stands in the middle, then at the top; the ages have saturated. Below
     // saturation, the heads of each trial stay in one band of the code from
-    // the first pick to their own, with 63 below the pointer and two heads
-    // above it. Classes 1 and 2 hold too few cycles for three heads, so 63
-    // is picked there alone with a second flit behind it, and a head above
-    // 63 becomes ready one cycle later, in class 0 beside that flit. The
-    // filling source is picked at age 0, in class 0.
+    // the first pick to their own. The first trial of each class has 63
+    // below the pointer and at least two heads above it. Classes 1 and 2
+    // hold too few cycles for three heads, so 63 is picked there alone with
+    // a second flit behind it, and a head above 63 becomes ready one cycle
+    // later, in class 0 beside that flit. The filling source is picked at
+    // age 0, in class 0.
+    //
+    // A pointer bit left set after a grant shows only at a source below the
+    // granted one that is in the class of the next pick. Each class from 7
+    // to 3 therefore has a twin trial whose heads arrive in the order of
+    // their picks, so that all are picked at one age and the band of class
+    // k holds 2^(k-1) of them. The pointer stands at 125, and all heads but
+    // 126 and 127 lie below it, spread over the groups of eight and the
+    // member positions. The twins of classes 2 and 1 repeat the lone pick
+    // with a source in another group and member position, the fresh head
+    // above it in class 2 and below it in class 1. In classes 1 and 2 only
+    // the bit of the lone source is checked, and in classes 3 to 7 only the
+    // bits of the heads below the pointer.
     begin
       int arrivals [$];
       int expected [$];
@@ -2321,30 +2334,61 @@ module rru_tb;
       expected = '{101, 104, 110, 117, 123, 127, 0, 7, 15, 31, 40, 47, 56, 62, 63, 64, 71, 80, 88, 96, 99};
       round_robin_trial(100, 0, arrivals, 78, expected, 7, -1);
 
+      arrivals = '{126, 127};
+      for (int s = 1; s < 125; s += 2) arrivals.push_back(s);
+      expected = arrivals;
+      round_robin_trial(125, 0, arrivals, 64, expected, 7, -1);
+
       arrivals = '{120, 97, 91, 89, 70, 64, 63, 60, 38, 5};
       expected = '{91, 97, 120, 5, 38, 60, 63, 64, 70, 89};
       round_robin_trial(90, 0, arrivals, 40, expected, 6, -1);
+
+      arrivals = '{126, 127};
+      for (int s = 36; s < 125; s += 3) arrivals.push_back(s);
+      expected = arrivals;
+      round_robin_trial(125, 0, arrivals, 32, expected, 6, -1);
 
       arrivals = '{90, 81, 79, 70, 63, 10};
       expected = '{81, 90, 10, 63, 70, 79};
       round_robin_trial(80, 0, arrivals, 19, expected, 5, -1);
 
+      arrivals = '{126, 127};
+      for (int s = 5; s < 125; s += 9) arrivals.push_back(s);
+      expected = arrivals;
+      round_robin_trial(125, 0, arrivals, 16, expected, 5, -1);
+
       arrivals = '{100, 71, 63, 20};
       expected = '{71, 100, 20, 63};
       round_robin_trial(70, 0, arrivals, 9, expected, 4, -1);
 
+      arrivals = '{126, 127, 6, 23, 40, 57, 74, 91};
+      expected = arrivals;
+      round_robin_trial(125, 0, arrivals, 8, expected, 4, -1);
+
       arrivals = '{71, 100, 63};
       expected = '{71, 100, 63};
       round_robin_trial(70, 0, arrivals, 4, expected, 3, -1);
+
+      arrivals = '{126, 127, 12, 85};
+      expected = arrivals;
+      round_robin_trial(125, 0, arrivals, 4, expected, 3, -1);
 
       // classes 2 and 1, picked alone
       arrivals = '{63, 63, -1, 90};
       expected = '{63, 90, 63};
       round_robin_trial(100, 0, arrivals, -1, expected, 2, 90);
 
+      arrivals = '{9, 9, -1, 50};
+      expected = '{9, 50, 9};
+      round_robin_trial(100, 0, arrivals, -1, expected, 2, 50);
+
       arrivals = '{63, 63, 90};
       expected = '{63, 90, 63};
       round_robin_trial(100, 0, arrivals, -1, expected, 1, 90);
+
+      arrivals = '{114, 114, 30};
+      expected = '{114, 30, 114};
+      round_robin_trial(100, 0, arrivals, -1, expected, 1, 30);
     end
 
     wrap_up(8'h00, 0);
