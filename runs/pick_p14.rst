@@ -269,11 +269,32 @@ control logic. The survivors are listed below.
 ========  ==================================================================
 Mutant    Survivor and status
 ========  ==================================================================
-20        pointer bit of source 40 stuck at one in class 4
-          (``class_next_above``). The trials below the saturated class put
-          source 63 below the pointer, so a stuck bit of another source
-          there is not caught. Listed as a miss of the bench.
+20        pointer bit ``class_next_above[552]`` stuck at one (class 4,
+          source 40 by the RTL's numbering). The trials below the saturated
+          class held few heads below the pointer. See run U14.
 22        ``changed_next`` of the reorder control, as in runs U9 to U11
 94, 109   ``first_found`` and ``second_found`` of the allocator stuck at one,
           the kind of runs U8 to U11
 ========  ==================================================================
+
+Run U14 added a twin trial to each class from 7 to 1. In classes 7 to 3
+the heads arrive in the order of their picks, so that all are picked at
+one age and class k holds 2^(k-1) of them, with the pointer at 125 and
+every head but 126 and 127 below it (class 4 holds 6, 23, 40, 57, 74 and
+91). Classes 2 and 1 repeat the lone pick with sources 9 and 114. A
+scratch build that set any one pointer bit stuck at one and ran only
+``rx_stall`` caught 138 of the 7 x 128 bits of classes 1 to 7, against 31
+before, and 127 of 128 in classes 0 and 8 with either bench; source 127
+is never below a granted source. On an RTL copy with the bit of source 40
+in class 4 stuck at one the bench failed::
+
+    BENCH FAIL heads of class 4 not taken in round-robin order after source 125
+    (order 125 125 125 125 125 126 40 127 6 23 57 74 91,
+    expected 125 125 125 125 125 126 127 6 23 40 57 74 91)
+
+``make test`` on U14 passed with the same figures as U13 (99.3 % of lines,
+98.8 % of branches, 28 of 30 and 18 of 20 mutants), and mutant 20 still
+survived. Its ``rx_stall`` run, repeated alone with the mutant on, passes.
+The sign-off tool's bit number therefore need not be the RTL's (class,
+source) pair, and only a trial set that covers every source in every
+class can be relied on. Until then mutant 20 is a miss of the bench.

@@ -678,6 +678,15 @@ does not reach are empty.
      -
      -
      - 99.3 % lines, 98.8 % branches; 28 of 30, 18 of 20
+   * - U14
+     - make test with twin round-robin trials in classes 7 to 1
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 99.3 % lines, 98.8 % branches; 28 of 30, 18 of 20; mutant 20 still survives
 
 2 Records
 =========

@@ -233,10 +233,11 @@ with their figures. Beyond them, the following are open:
   (run U8). A survivor of U9 to U11 in `changed_next` of the reorder
   logic appears to change nothing at the ports, because it matters only
   when a resynchronised arrival is drained in its write cycle; that was
-  reasoned, not proved. With the reworked drain pick (run U13), a
-  pointer bit of source 40 stuck at one in age class 4 survives: the
-  bench's round-robin trials below the saturated class put only source 63
-  below the pointer, so this is a miss of the bench. The bank fill check of run U8 relies
+  reasoned, not proved. With the reworked drain pick (runs U13 and
+  U14), a round-robin pointer bit stuck at one in age class 4 survives
+  (mutant 20). The bench's trials check every pointer bit in classes 0 and
+  8 but only 138 of the 896 bits of classes 1 to 7, so this is a miss of
+  the bench. The bank fill check of run U8 relies
   on the allocator filling banks in turn from bank 0 after reset, which the
   interface does not state.
 
