@@ -669,6 +669,15 @@ does not reach are empty.
      -
      -
      - 3 endpoints below -47 ps; not taken
+   * - C1
+     - tree and global route of P23 (flow of 0c042cc)
+     - global route, stopped in its hold repair
+     - -151.1 after the tree; -931.5 at global route
+     -
+     - 3 port endpoints after the tree (flow)
+     - 2,875 after 15 passes
+     -
+     - 142,275 instances after the tree, 7,181 hold buffers
    * - U13
      - make test on the sources of P22 with the round-robin trials in every class
      - sign-off bench, coverage, mutants
@@ -707,4 +716,5 @@ does not reach are empty.
 * ``tree_e4.rst``: runs R3, E4 and E5, the clock gate split and the gate size threshold.
 * ``route_r4.rst``: run R4 and its SLVT sweep, the routed clock and IR drop of R2p, and trials E7, E9 and E10.
 * ``pick_p12.rst``: runs P12, Q1 and P13, the endpoints below 5 % of the period after placement and a top code register in the drain pick.
-* ``pick_p14.rst``: runs P14 to P24, Q2 to Q9 and U13, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.
+* ``pick_p14.rst``: runs P14 to P24, Q2 to Q9, U13 and U14, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.
+* ``tree_c1.rst``: run C1, the tree and global route of the reworked drain pick.

@@ -157,7 +157,12 @@ with their figures. Beyond them, the following are open:
   endpoints below -47 ps, the pick's source number and position. A setup
   repair of the worst endpoint after the SLVT sweep then brought placement
   to WNS -42.5 ps and TNS -0.3 ns (run P23), within 5 % of the period
-  (-47 ps), with 23 flip-flops of the pick taken to SLVT. The units were proven
+  (-47 ps), with 23 flip-flops of the pick taken to SLVT. Run C1 took
+  this placement through the tree and global routing
+  (`runs/tree_c1.rst`): after the tree the clock gate enables of the
+  reorder control bind (-151.1 ps), and global routing ended with 2,875
+  overflows, most on M6, and -931.5 ps, so the outline and the hold
+  buffers need work before the next routing pass. The units were proven
   equivalent to the frozen RTL, the reorder control under the
   assumption that its arrival select is the decode of the arriving
   source; the receive port's room outputs changed and have no proof.
