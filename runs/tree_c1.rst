@@ -52,6 +52,14 @@ frozen RTL, most on M6 over the bank array::
     Total         11131515       4406558           39.59%            11 /  9 / 2875
     [INFO FLW-0009] Clock clk slack -931.495
 
+Of the 2,211 congested spots in the final congestion report, 2,032 lie in
+x 25 to 100 um and y 100 to 225 um, the columns A and B and channel 1
+between them, and the nets named there are mostly the bank crossbar's.
+In the separate session of section 2, the write data registers of the
+channels were clocked up to 265 ps after the ingress capture registers that feed them
+at FF, which is where hold buffers go, but that reading is not resolved
+against the flow's.
+
 The design has 9,820 more cells than the frozen RTL in the same outline,
 and the tree added 7,181 hold buffers. The setup slack of -931.5 ps at
 global route comes from the detours of the congested nets. The outline,
