@@ -208,6 +208,7 @@ module rru_tb;
   bit        ready_ring         [8];
   longint    stall_from;
   longint    stall_to;
+  longint    stall_gap;
   int        stall_permil;
   int        rx_latency_max;
   longint    rx_last_edge;
@@ -1041,7 +1042,7 @@ module rru_tb;
     begin
       bit r;
       r = 1'b1;
-      if (now >= stall_from && now < stall_to) r = 1'b0;
+      if (now >= stall_from && now < stall_to && now != stall_gap) r = 1'b0;
       if (stall_permil > 0 && rng.below(1000) < stall_permil) r = 1'b0;
       ready_ring[now % 8] = r;
       mac_rx_ready        = r;
@@ -2159,7 +2160,7 @@ module rru_tb;
   task automatic run_rx_stall();
     longint t;
     int     base;
-    watchdog = 10000;
+    watchdog = 26000;
     bring_up();
     for (int p = 0; p < PLANES; p++) begin
       fabric_delay_min[p] = 1;
@@ -2389,6 +2390,45 @@ module rru_tb;
       arrivals = '{114, 114, 30};
       expected = '{114, 30, 114};
       round_robin_trial(100, 0, arrivals, -1, expected, 1, 30);
+
+      // Every pointer bit of classes 1 to 7. Source 126, then 127, is picked
+      // alone in the class, and the next pick waits until every source has
+      // a head in class 8, the granted one a second flit. After 126 all but
+      // 127 lie at or below the pointer, after 127 all of them, so a bit
+      // left set shows at the next pick, and after 126 so does a bit of 127
+      // left clear. The heads are taken in class 8 because one pointer
+      // serves every class and no lower class can hold all of them at once.
+      for (int k = 1; k < 8; k++) begin
+        for (int g = 126; g < 128; g++) begin
+          arrivals.delete();
+          expected.delete();
+          for (int s = 0; s < 128; s++) arrivals.push_back(s);
+          for (int s = g + 1; s < 128; s++) expected.push_back(s);
+          for (int s = 0; s <= g; s++) expected.push_back(s);
+          lone_pick_trial(63, g, (3 << k) / 4, k, arrivals, expected, 128, 8);
+        end
+      end
+
+      // A bit of the next source left clear after a grant shows when that
+      // source is the first above the pointer and another head beside it
+      // would be taken instead. In classes 2 to 7 every source in turn is
+      // picked one cycle after the one below it, each at the age where the
+      // next head has just reached the class and the one after it has not.
+      for (int k = 2; k < 8; k++) begin
+        arrivals.delete();
+        for (int s = 0; s < 128; s++) arrivals.push_back(s);
+        arrivals.push_back(0);
+        stream_trial(127, arrivals, (1 << (k - 1)) + 1, k);
+      end
+
+      // Class 1 holds one age, so the source below is picked there alone,
+      // and the source and the one above it follow in class 2.
+      for (int s = 1; s < 127; s++) begin
+        arrivals.delete();
+        arrivals.push_back(s);
+        arrivals.push_back(s + 1);
+        lone_pick_trial((s + 64) % 128, s - 1, 1, 1, arrivals, arrivals, 2, 2);
+      end
     end
 
     wrap_up(8'h00, 0);
@@ -2488,6 +2528,163 @@ module rru_tb;
           end
         end
       end
+    end
+  endtask
+
+  // Round robin after a lone pick. Five flits of filler fill the output
+  // buffer while the MAC stalls. The head of granted then waits lone_age
+  // cycles, and ready is high for one edge of the stall, so that granted is
+  // picked alone, in class top, and the buffer is full again. The heads come
+  // one per cycle after that pick, and the stall ends when the last is
+  // last_age cycles old. Each head must be in class next_top from the next
+  // pick to its own.
+  task automatic lone_pick_trial(input int filler, input int granted, input int lone_age, input int top,
+                                 input int heads [$], input int expected [$], input int last_age, input int next_top);
+    localparam int READY_LAG   = 5;
+    localparam int DELIVER_LAG = 6;
+    int     ids [$];
+    longint start;
+    longint first;
+    longint opening;
+    longint low;
+    longint high;
+
+    wait_rx_idle(1000);
+    start      = now + 4;
+    first      = start + 7;
+    opening    = first + READY_LAG + lone_age - 1;
+    stall_from = start;
+    stall_gap  = opening;
+    stall_to   = opening + heads.size() + READY_LAG + last_age - 1;
+    low        = (next_top == 0) ? 0 : longint'(1) << (next_top - 1);
+    high       = (next_top == 8) ? NEVER : (longint'(1) << next_top) - 1;
+
+    // pointer at the filler, then the lone head
+    for (int i = 0; i < 5; i++) ids.push_back(send_next(filler, i % PLANES, 6 + i));
+    ids.push_back(inject_at(granted, source_next[granted], restart_bit(granted, source_next[granted]), source_epoch[granted],
+                            0, first));
+    source_next[granted] = source_next[granted] + 16'd1;
+
+    // heads, one per cycle after the lone pick
+    foreach (heads[i]) begin
+      int s;
+      s = heads[i];
+      ids.push_back(inject_at(s, source_next[s], restart_bit(s, source_next[s]), source_epoch[s], i % PLANES, opening + 1 + i));
+      source_next[s] = source_next[s] + 16'd1;
+    end
+
+    order_source.delete();
+    order_edge.delete();
+    order_on = 1'b1;
+    foreach (ids[i]) wait_delivered(ids[i], 1000);
+    order_on  = 1'b0;
+    stall_gap = NEVER;
+
+    // delivery order
+    if (order_source.size() != 6 + expected.size()) begin
+      fail($sformatf("bench: %0d deliveries in the lone pick trial, expected %0d", order_source.size(), 6 + expected.size()));
+    end else begin
+      string order;
+      string want;
+      bit    wrong;
+      int    early;
+      wrong = 1'b0;
+      early = 0;
+      for (int i = 0; i < 5; i++) want = {want, $sformatf(" %0d", filler)};
+      want = {want, $sformatf(" %0d", granted)};
+      foreach (expected[i]) want = {want, $sformatf(" %0d", expected[i])};
+      foreach (order_source[i]) begin
+        order = {order, $sformatf(" %0d", order_source[i])};
+        if (i < 5 && order_source[i] != filler) wrong = 1'b1;
+        if (i == 5 && order_source[i] != granted) wrong = 1'b1;
+        if (i > 5 && order_source[i] != expected[i - 6]) wrong = 1'b1;
+        if (order_edge[i] < stall_to) early++;
+      end
+      if (wrong) fail($sformatf("heads of class %0d not taken in round-robin order after source %0d, picked in class %0d (order%s, expected%s)",
+                                next_top, granted, top, order, want));
+      if (early != 1) fail($sformatf("bench: %0d deliveries at the one-edge opening of the stall, expected 1", early));
+    end
+
+    // ages at the picks
+    begin
+      longint lone_ready;
+      longint first_pick;
+      lone_ready = sent[ids[5]].t_xbar + READY_LAG;
+      if (opening + 1 - lone_ready != lone_age) begin
+        fail($sformatf("bench: head of source %0d %0d cycles old at its lone pick, expected %0d", granted, opening + 1 - lone_ready, lone_age));
+      end
+      first_pick = NEVER;
+      for (int i = 6; i < ids.size(); i++) begin
+        if (sent[ids[i]].t_rx - DELIVER_LAG < first_pick) first_pick = sent[ids[i]].t_rx - DELIVER_LAG;
+      end
+      for (int i = 6; i < ids.size(); i++) begin
+        longint ready;
+        longint pick;
+        ready = sent[ids[i]].t_xbar + READY_LAG;
+        pick  = sent[ids[i]].t_rx - DELIVER_LAG;
+        if (first_pick - ready < low || pick - ready > high) begin
+          fail($sformatf("bench: head of source %0d %0d cycles old at the first pick and %0d at its own, outside class %0d",
+                         source_of(sent[ids[i]].data), first_pick - ready, pick - ready, next_top));
+        end
+      end
+    end
+  endtask
+
+  // Round robin in a stream. Five flits of filler fill the output buffer
+  // while the MAC stalls, the flits in arrivals come one per cycle, and the
+  // stall ends when the first is age cycles old, so that every head is
+  // picked at that age, in class top.
+  task automatic stream_trial(input int filler, input int arrivals [$], input int age, input int top);
+    localparam int READY_LAG   = 5;
+    localparam int DELIVER_LAG = 6;
+    int     ids [$];
+    longint start;
+    longint first;
+
+    wait_rx_idle(1000);
+    start      = now + 4;
+    first      = start + 7;
+    stall_from = start;
+    stall_to   = first + READY_LAG + age - 1;
+    for (int i = 0; i < 5; i++) ids.push_back(send_next(filler, i % PLANES, 6 + i));
+    foreach (arrivals[i]) begin
+      int s;
+      s = arrivals[i];
+      ids.push_back(inject_at(s, source_next[s], restart_bit(s, source_next[s]), source_epoch[s], i % PLANES, first + i));
+      source_next[s] = source_next[s] + 16'd1;
+    end
+
+    order_source.delete();
+    order_edge.delete();
+    order_on = 1'b1;
+    foreach (ids[i]) wait_delivered(ids[i], 600);
+    order_on = 1'b0;
+
+    // delivery order
+    if (order_source.size() != 5 + arrivals.size()) begin
+      fail($sformatf("bench: %0d deliveries in the stream trial, expected %0d", order_source.size(), 5 + arrivals.size()));
+    end else begin
+      string order;
+      string want;
+      bit    wrong;
+      wrong = 1'b0;
+      for (int i = 0; i < 5; i++) want = {want, $sformatf(" %0d", filler)};
+      foreach (arrivals[i]) want = {want, $sformatf(" %0d", arrivals[i])};
+      foreach (order_source[i]) begin
+        order = {order, $sformatf(" %0d", order_source[i])};
+        if (i < 5 && order_source[i] != filler) wrong = 1'b1;
+        if (i >= 5 && order_source[i] != arrivals[i - 5]) wrong = 1'b1;
+      end
+      if (wrong) fail($sformatf("heads of class %0d not taken in round-robin order after source %0d (order%s, expected%s)",
+                                top, filler, order, want));
+    end
+
+    // ages at the picks
+    for (int i = 5; i < ids.size(); i++) begin
+      longint held;
+      held = (sent[ids[i]].t_rx - DELIVER_LAG) - (sent[ids[i]].t_xbar + READY_LAG);
+      if (held != age) fail($sformatf("bench: head of source %0d picked %0d cycles old in the stream, expected %0d",
+                                      source_of(sent[ids[i]].data), held, age));
     end
   endtask
 
@@ -3376,6 +3573,7 @@ module rru_tb;
     single_next         = 0;
     stall_from          = NEVER;
     stall_to            = NEVER;
+    stall_gap           = NEVER;
     stall_permil        = 0;
     rx_latency_max      = 0;
     rx_last_edge        = 0;
