@@ -271,7 +271,7 @@ Mutant    Survivor and status
 ========  ==================================================================
 20        pointer bit ``class_next_above[552]`` stuck at one (class 4,
           source 40 by the RTL's numbering). The trials below the saturated
-          class held few heads below the pointer. See run U14.
+          class held few heads below the pointer. Caught in run U15.
 22        ``changed_next`` of the reorder control, as in runs U9 to U11
 94, 109   ``first_found`` and ``second_found`` of the allocator stuck at one,
           the kind of runs U8 to U11
@@ -297,4 +297,24 @@ in class 4 stuck at one the bench failed::
 survived. Its ``rx_stall`` run, repeated alone with the mutant on, passes.
 The sign-off tool's bit number therefore need not be the RTL's (class,
 source) pair, and only a trial set that covers every source in every
-class can be relied on. Until then mutant 20 is a miss of the bench.
+class can be relied on.
+
+Run U15 added such a set to the ``rx_stall`` run. A one-edge opening of
+the MAC stall lets source 126, then 127, be picked alone in each class
+from 1 to 7, and the next pick waits until every source has a head in
+class 8, so a pointer bit left set after a class-k grant changes that
+pick for every source (127 through its own second flit). Streams in
+classes 2 to 7 and lone class-1 picks of each source's lower neighbour
+check bits left clear. The scratch sweep caught every one of the 896
+bits of classes 1 to 7 held at one, and 889 of 896 held at zero; the
+seven left are source 0, which is never above a grant, so holding them
+at zero changes nothing. The ``rx_stall`` run grew from 9,184 to 23,420
+cycles and the twelve runs from 97,966 to 112,202. ``make test`` passed
+with 99.3 % of lines, 98.8 % of branches, and 29 of 30 and 18 of 20
+mutants; mutant 20 is now caught by ``rx_stall``. The survivors left are
+22, 94 and 109, of the kinds listed above.
+
+The lone pick is placed one edge after the opening, as a pick is at the
+end of a stall. The bench checks that exactly one flit leaves there, but
+it cannot see the pick's class itself; that each class's bits are
+reached is shown by the sweep.

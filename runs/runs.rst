@@ -696,6 +696,15 @@ does not reach are empty.
      -
      -
      - 99.3 % lines, 98.8 % branches; 28 of 30, 18 of 20; mutant 20 still survives
+   * - U15
+     - make test with lone-pick and stream trials for every pointer bit of classes 1 to 7
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
 
 2 Records
 =========
@@ -716,5 +725,5 @@ does not reach are empty.
 * ``tree_e4.rst``: runs R3, E4 and E5, the clock gate split and the gate size threshold.
 * ``route_r4.rst``: run R4 and its SLVT sweep, the routed clock and IR drop of R2p, and trials E7, E9 and E10.
 * ``pick_p12.rst``: runs P12, Q1 and P13, the endpoints below 5 % of the period after placement and a top code register in the drain pick.
-* ``pick_p14.rst``: runs P14 to P24, Q2 to Q9, U13 and U14, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.
+* ``pick_p14.rst``: runs P14 to P24, Q2 to Q9 and U13 to U15, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.
 * ``tree_c1.rst``: run C1, the tree and global route of the reworked drain pick.
