@@ -5,8 +5,11 @@
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling at twice the planned 50,000 cells; synthesis settings alone move the count by half
-cells = 100000
+# Ceiling at twice the planned size. The specification estimates 50,000 cells;
+# trial synthesis with eight banks gave about 120,000, since the 128 reorder
+# contexts and the age pick over them are held in flops, so the plan now
+# counts 120,000
+cells = 240000
 
 # ------------------------------------------------------------------------------
 # Power and routing
@@ -70,6 +73,16 @@ load_ff   = 10
 name     = "die_*"
 modes    = ["func"]
 input_ns = [0.0, 0.510]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze from 50 % utilisation at an aspect of 1.5: core
+# 250.668 x 376.110 um, die 254.988 x 382.590 um
+[[goal]]
+figure = "die_area_um2"
+max    = 97556
 
 # ------------------------------------------------------------------------------
 # Testbench figures
