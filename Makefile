@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture \
+.PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture track-budget \
         cts grt route final gds handoff clock-report signoff clean test ci-early \
         model rtl-equiv
 
@@ -107,6 +107,12 @@ check-grid: floorplan
 picture:
 	openroad -python -exit scripts/layout_png.py $(ODB) $(PNG)
 
+# Free signal tracks against crossing nets by region of the bank array
+track-budget:
+	TRACK_ODB=$(ODB) TRACK_OUT=$(WORK)/track_budget.txt \
+	  openroad -no_init -threads 1 -exit scripts/track_budget.tcl
+	cat $(WORK)/track_budget.txt
+
 # CI runs synthesis through global placement and holds the result to the
 # floorplan targets.
 ci-flow: gplace
@@ -123,9 +129,16 @@ CTS_INPUTS = $(COMMON_INPUTS) '$(CONFIG)@Clock tree' \
   constraints/rru.sdc \
   $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
 
+# The outline script reports the utilisation of every run that reaches the
+# tree. Its verdict against the band is the own check's on the final
+# database, so it does not stop the flow here.
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb)
 	@ln -sf results/asap7/rru/base/4_cts.odb $(WORK)/cts.odb
+	@openroad -python -exit -no_init -threads 1 scripts/outline.py $(RESULTS)/4_cts.odb \
+	  --band $(OWN_BAND) > $(WORK)/outline_cts.txt 2>&1; \
+	grep '^outline:' $(WORK)/outline_cts.txt || \
+	  { echo "cts: the outline script gave no report, see $(WORK)/outline_cts.txt"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -209,6 +209,64 @@ route on M1 to M7. An evenly spread third of M7 is kept free for port buses
 passing over, as routing blockages in stripes, and M8 and M9 carry only
 power.
 
+The regions are listed below. The south band is 125 um tall, because the
+reorder state, the drain and the allocator (about 10,000 um2 of cells) did
+not fit the earlier band of 95 um at the placement density and spilled into
+the channels (run C1), where they took the tracks of the crossbar.
+
+==============  ================  ==================  ==============================
+Region          x (um)            y (um)              Contents
+==============  ================  ==================  ==============================
+South band      2.2 to 252.8      3.2 to 128.2        reorder, drain, allocator, sweeper, context and slot map RAMs
+Column A        22.2 to 55.4      128.2 to 315.4      low halves of banks 0 to 3, mirrored
+Channel 1       55.4 to 94.2      128.2 to 315.4      write and return registers and read select of banks 0 to 3
+Columns B, C    94.2 to 160.7     128.2 to 315.4      high halves of banks 0 to 3, low halves of banks 4 to 7 (mirrored)
+Channel 2       160.7 to 199.6    128.2 to 315.4      write and return registers and read select of banks 4 to 7
+Column D        199.6 to 232.8    128.2 to 315.4      high halves of banks 4 to 7
+North band      2.2 to 252.8      315.4 to 379.4      transmit pipeline, spray tables, ``u_seq``
+==============  ================  ==================  ==============================
+
+7.1 Track budget
+----------------
+
+Over a flit macro the cells' layers M1 to M4 are blocked, so the words that
+cross the array from east to west have M6 alone, and within a channel the
+write and read words of four stacked banks run north and south on M3, M5
+and M7. The budget below counts, for each region, the free signal tracks
+that cross its middle line (after the supply straps, the macro blockages
+and the M7 reservation, and less the global router's reserve of 50 % on M2,
+35 % on M3 and 10 % above), against the nets whose pins lie on both sides
+of that line, each counted by the share of its extent that falls in the
+region. It is the output of ``scripts/track_budget.tcl`` on the placement of
+run P25. Horizontal tracks (H) cross a vertical line and carry east-west
+traffic, vertical tracks (V) the reverse.
+
+===========  ===  =====  ======  =====  ======  =====  ====  =====  ====
+Region       Dir  Lower  Middle  Upper  Supply  Write  Read  Other  Use
+===========  ===  =====  ======  =====  ======  =====  ====  =====  ====
+Column A     H    0      0       2,512  2,261   0      48    499    24 %
+Channel 1    V    1,078  759     339    1,689   292    519   733    91 %
+Column B     H    0      0       2,512  2,261   0      0     1,167  52 %
+Column C     H    0      0       2,512  2,261   0      0     1,113  49 %
+Channel 2    V    1,078  761     322    1,675   284    446   771    90 %
+Column D     H    0      0       2,512  2,261   105    0     383    22 %
+South band   V    6,963  4,895   2,173  10,887  18     0     3,704  34 %
+North band   H    688    632     856    1,683   20     0     825    50 %
+===========  ===  =====  ======  =====  ======  =====  ====  =====  ====
+
+Lower, middle and upper are the free tracks of M2, M4 and M6 in a
+horizontal row and of M3, M5 and M7 in a vertical one. Supply is their sum
+less the reserve. Other counts addresses and every remaining net, among
+them the repair buffers' nets, whose names no longer tell their word. A
+channel's middle line must be crossed by every write bit, which reaches the
+same pin of four stacked macros, and by every read bit, which gathers from
+them. That sets a floor of 1,024 crossings, and the rest of the channel's
+demand is the crossbar's buffered nets and the receive port's output
+buffer, which the placer puts in channel 1. Over the columns M6 carries
+about half of its free tracks. Global routing of that placement, before the
+tree, ended without overflow (run G25). With the 95 um band, global routing
+after the tree had ended with 2,875 overflows (run C1).
+
 8 Power
 =======
 

@@ -4,7 +4,7 @@
 
 # Height of the south band below the bank array, shared by the pin and
 # macro placement
-set ::array_south_band 95.0
+set ::array_south_band 125.0
 
 # The one instance of a master whose name matches a pattern. Hierarchy paths
 # may change, so macros are found by query and never by a full name.
