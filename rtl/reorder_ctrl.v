@@ -234,6 +234,7 @@ module reorder_ctrl (
   // The stored state lacks the arrival judged in the last cycle, which is
   // taken from the outcome register
   reg          final_valid;
+  reg  [127:0] final_select;
   reg  [6:0]   final_source;
   reg  [15:0]  final_new_expected;
   reg  [15:0]  final_next_expected;
@@ -492,6 +493,17 @@ module reorder_ctrl (
       final_valid <= check_valid;
   end
 
+  // The write of the judged state selects its source from a one-hot copy
+  // of the outcome's source. Decoded after the register, the select reached
+  // the per-source clock gate enables through 700 ps of decode and fanout
+  // (run C1, -107.7 ps at SS after the tree).
+  always @(posedge clk) begin
+    if (!rst_n)
+      final_select <= 128'd0;
+    else
+      final_select <= check_valid ? ({127'd0, 1'b1} << check_source) : 128'd0;
+  end
+
   // Own copy of the discard start for the drain hold, which crosses to the
   // scheduler and gates all of its grants
   always @(posedge clk) begin
@@ -554,7 +566,7 @@ module reorder_ctrl (
   wire         write_second = ~final_new_present[1] & (|final_new_present[15:2]);
   wire         write_moves = write_hit | write_skip;
 
-  assign write_select    = final_valid ? ({127'd0, 1'b1} << final_source) : 128'd0;
+  assign write_select    = final_select;
   assign write_skip      = final_new_releasing & ~write_hit & write_missing;
   assign write_expected  = write_moves ? final_next_expected : final_new_expected;
   assign write_present   = write_moves ? (final_new_present >> 1) : final_new_present;
@@ -571,7 +583,7 @@ module reorder_ctrl (
   // of the window with flits present
   assign window_start = final_valid & final_window;
   wire [127:0] request_bit = request_valid ? ({127'd0, 1'b1} << release_request_source) : 128'd0;
-  wire [127:0] window_bit = window_start ? ({127'd0, 1'b1} << final_source) : 128'd0;
+  wire [127:0] window_bit = final_window ? final_select : 128'd0;
 
   assign release_start = request_bit | window_bit;
 
