@@ -20,8 +20,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture \
-        cts grt route final gds handoff clock-report signoff clean test ci-early \
-        model rtl-equiv
+        pin-order check-pins cts grt route final gds handoff clock-report signoff \
+        clean test ci-early model rtl-equiv
 
 all: place
 
@@ -106,6 +106,15 @@ check-grid: floorplan
 
 picture:
 	openroad -python -exit scripts/layout_png.py $(ODB) $(PNG)
+
+# Pin order of a database against the committed order in doc/pins
+PINS_ODB ?= $(RESULTS)/2_floorplan.odb
+
+pin-order:
+	openroad -python -exit -no_init -threads 1 scripts/pin_order.py write $(PINS_ODB) doc/pins
+
+check-pins:
+	openroad -python -exit -no_init -threads 1 scripts/pin_order.py check $(PINS_ODB) doc/pins
 
 # CI runs synthesis through global placement and holds the result to the
 # floorplan targets.
