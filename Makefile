@@ -20,8 +20,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture \
-        pin-order check-pins cts grt route final gds handoff clock-report signoff \
-        clean test ci-early model rtl-equiv
+        pin-order check-pins cts grt route final gds handoff handoff-views \
+        abstract-check port-budget clock-report signoff clean test ci-early model \
+        rtl-equiv
 
 all: place
 
@@ -177,37 +178,89 @@ gds: final
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, abstract, a timing model for each corner (one session each), netlist,
-# SPEF, constraints by mode and the pin order, in one folder.
-HANDOFF := $(WORK)/handoff
+# Every view in one folder: GDS, abstract, a timing model and SPEF for each
+# corner (one session each), netlists, constraints by mode and the pin order.
+# HANDOFF_SPEF empty takes a placement estimate, for trials before routing.
+HANDOFF         ?= $(WORK)/handoff
+HANDOFF_ODB     ?= $(RESULTS)/6_final.odb
+HANDOFF_SPEF    ?= $(RESULTS)/6_final.spef
+HANDOFF_GDS     ?= $(RESULTS)/6_final.gds
+HANDOFF_CORNERS ?= slow typical fast
+HANDOFF_CORES    = 4
+
+HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+  HANDOFF_DIR=$(HANDOFF) RRU_SDC=$(CURDIR)/constraints/rru.sdc FLOW_HOME=$(FLOW_HOME)
 
 handoff: gds
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory abstract-check
+
+handoff-views:
 	@mkdir -p $(HANDOFF)
-	@status=0; for corner in slow fast; do \
-	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) RRU_SDC=$(CURDIR)/constraints/rru.sdc \
-	  FLOW_HOME=$(FLOW_HOME) openroad -threads $(NUM_CORES) -no_init -exit flow/handoff.tcl \
-	    > $(HANDOFF)/handoff_$$corner.log 2>&1 || status=1; \
-	  grep '^handoff:' $(HANDOFF)/handoff_$$corner.log || \
-	    { echo "handoff: no verdict at $$corner, see $(HANDOFF)/handoff_$$corner.log"; status=1; }; \
+	@status=0; spef=$(HANDOFF_SPEF); \
+	if [ -z "$$spef" ]; then \
+	  spef=$(HANDOFF)/rru_estimate.spef; \
+	  $(HANDOFF_ENV) HANDOFF_VIEW=estimate \
+	  openroad -threads $(HANDOFF_CORES) -no_init -exit flow/handoff.tcl \
+	    > $(HANDOFF)/estimate.log 2>&1 || status=1; \
+	  grep '^handoff:' $(HANDOFF)/estimate.log || status=1; \
+	fi; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) HANDOFF_SPEF=$$spef HANDOFF_VIEW=model HANDOFF_CORNER=$$corner \
+	  openroad -threads $(HANDOFF_CORES) -no_init -exit flow/handoff.tcl \
+	    > $(HANDOFF)/model_$$corner.log 2>&1 || status=1; \
+	  grep '^handoff:' $(HANDOFF)/model_$$corner.log || \
+	    { echo "handoff: no verdict at $$corner, see $(HANDOFF)/model_$$corner.log"; status=1; }; \
+	done; \
+	$(HANDOFF_ENV) HANDOFF_VIEW=layout \
+	openroad -threads $(HANDOFF_CORES) -no_init -exit flow/handoff.tcl \
+	  > $(HANDOFF)/layout.log 2>&1 || status=1; \
+	grep '^handoff:' $(HANDOFF)/layout.log || \
+	  { echo "handoff: no verdict for the layout views, see $(HANDOFF)/layout.log"; status=1; }; \
+	openroad -python -exit -no_init -threads 1 scripts/pin_order.py write $(HANDOFF_ODB) $(HANDOFF)/pins \
+	  | grep '^pin_order:' || status=1; \
+	exit $$status
+	cp constraints/rru.sdc $(HANDOFF)/rru_func.sdc
+	cp constraints/rru_shift.sdc $(HANDOFF)/rru_shift.sdc
+	@if [ -n "$(HANDOFF_GDS)" ]; then cp $(HANDOFF_GDS) $(HANDOFF)/rru.gds; \
+	else echo "handoff: no GDS in this hand-off, HANDOFF_GDS is empty"; fi
+
+# Each corner's model against the flat block, on the same database and
+# parasitics, in a session of its own
+abstract-check:
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  ARCS_ODB=$(HANDOFF_ODB) ARCS_SPEF=$(HANDOFF)/rru_$$corner.spef ARCS_CORNER=$$corner \
+	  ARCS_OUT=$(HANDOFF)/arcs_$$corner.csv \
+	  RRU_SDC=$(CURDIR)/constraints/rru.sdc FLOW_HOME=$(FLOW_HOME) \
+	  openroad -threads $(HANDOFF_CORES) -no_init -exit scripts/abstract_arcs.tcl \
+	    > $(HANDOFF)/arcs_$$corner.log 2>&1 || \
+	    { echo "abstract_check: FAIL no flat arcs at $$corner, see $(HANDOFF)/arcs_$$corner.log"; status=1; continue; }; \
+	  python3 scripts/abstract_check.py $(HANDOFF)/rru_$$corner.lib $(HANDOFF)/arcs_$$corner.csv \
+	    $$corner $(HANDOFF)/abstract_check_$$corner.rpt || status=1; \
 	done; exit $$status
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/rru.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/rru.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/rru.spef
-	cp constraints/rru.sdc constraints/rru_shift.sdc $(HANDOFF)/
+
+# Part of each port budget that the block uses, at SS in mode func
+PORT_ODB  ?= $(RESULTS)/6_final.odb
+PORT_SPEF ?= $(RESULTS)/6_final.spef
+
+port-budget:
+	PORT_ODB=$(PORT_ODB) PORT_SPEF=$(PORT_SPEF) PORT_CORNER=slow RRU_SDC=$(CURDIR)/constraints/rru.sdc \
+	FLOW_HOME=$(FLOW_HOME) openroad -threads $(HANDOFF_CORES) -no_init -exit scripts/port_budget.tcl
 
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
 
-# Insertion delay and port register skew at SS and FF, one corner a session.
-# After routing, CLOCK_SPEF names the extracted parasitics.
-CLOCK_ODB  ?= $(WORK)/cts.odb
-CLOCK_SPEF ?=
-CLOCK_OUT  ?= $(WORK)/clock
+# Insertion delay and port register skew at SS and FF, one corner a session,
+# and at TT for the hand-off (CLOCK_CORNERS). After routing, CLOCK_SPEF names
+# the extracted parasitics.
+CLOCK_ODB     ?= $(WORK)/cts.odb
+CLOCK_SPEF    ?=
+CLOCK_OUT     ?= $(WORK)/clock
+CLOCK_CORNERS ?= slow fast
 
 clock-report:
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
 	  CLOCK_REPORT=$(CLOCK_OUT)_$$corner.rpt \
 	  openroad -threads $(NUM_CORES) -no_init -exit scripts/clock_report.tcl \

@@ -1,109 +1,257 @@
 # ============================================================================
-# handoff.tcl : abstract, timing model and pin order of the block
+# handoff.tcl : timing model, parasitics, abstract and netlists of the block
 # ============================================================================
 
-# One corner a session. With both corners loaded, the fast model took the
-# slow corner's clock-to-output and would hide hold misses at the top.
+# Each corner's model is written in a session of its own. With several
+# corners loaded, the fast model took the slow corner's clock-to-output and
+# would hide hold misses at the top.
 proc fail {message} {
   puts "handoff: FAIL $message"
   exit 1
 }
 
-foreach name {HANDOFF_ODB HANDOFF_SPEF HANDOFF_CORNER HANDOFF_DIR RRU_SDC FLOW_HOME} {
+proc required {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
+  return $::env($name)
 }
-set corner $::env(HANDOFF_CORNER)
-set out    $::env(HANDOFF_DIR)
+
+set view     [required HANDOFF_VIEW]
+set odb_file [required HANDOFF_ODB]
+set out      [required HANDOFF_DIR]
+set platform [required FLOW_HOME]/platforms/asap7
+if {![file readable $odb_file]} {
+  fail "cannot read $odb_file"
+}
 file mkdir $out
-foreach file [list $::env(HANDOFF_ODB) $::env(HANDOFF_SPEF)] {
-  if {![file readable $file]} {
-    fail "cannot read $file"
+
+# ============================================================================
+# Timing model and parasitics of one corner
+# ============================================================================
+
+if {$view eq "model"} {
+  set corner   [required HANDOFF_CORNER]
+  set sdc_file [required RRU_SDC]
+
+  # ------------------------------------------------------------------------
+  # Libraries and design
+  # ------------------------------------------------------------------------
+
+  source [file join [file dirname [info script]] corner_libraries.tcl]
+  if {[catch {read_corner_libraries $platform $corner} message]} {
+    fail $message
   }
-}
+  read_db $odb_file
 
-# ----------------------------------------------------------------------------
-# Libraries of the corner
-# ----------------------------------------------------------------------------
+  # ------------------------------------------------------------------------
+  # Parasitics
+  # ------------------------------------------------------------------------
 
-switch $corner {
-  slow    { set process SS }
-  fast    { set process FF }
-  default { fail "corner $corner is neither slow nor fast" }
-}
+  # The kit has one set of extraction rules, so every corner gets the same
+  # parasitics, and the SPEF of the routed block serves each.
+  set spef_file [required HANDOFF_SPEF]
+  if {![file readable $spef_file]} {
+    fail "cannot read $spef_file"
+  }
+  read_spef $spef_file
+  file copy -force $spef_file $out/rru_$corner.spef
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-source $platform/liberty_suppressions.tcl
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {L R SL} {
-  foreach {group release} $releases {
-    set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${release}.*]
-    if {[llength $libraries] != 1} {
-      fail "found [llength $libraries] Liberty files for $group ${vt}VT $process"
+  # ------------------------------------------------------------------------
+  # Constraints without the port driver
+  # ------------------------------------------------------------------------
+
+  # write_timing_model would count the driving cell into every input arc.
+  set source [open $sdc_file]
+  set model_sdc $out/rru_model.sdc
+  set target [open $model_sdc w]
+  set dropped 0
+  foreach line [split [read $source] "\n"] {
+    if {[string match "set_driving_cell *" $line]} {
+      incr dropped
+      continue
     }
-    read_liberty [lindex $libraries 0]
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {$dropped != 1} {
+    fail "expected one set_driving_cell line in $sdc_file, found $dropped"
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+
+  # ------------------------------------------------------------------------
+  # Model
+  # ------------------------------------------------------------------------
+
+  # The model leaves out the derates and the clock uncertainty of the
+  # constraints (trial A1), so the die applies its own to it.
+  write_timing_model -library_name rru_$corner -cell_name rru $out/rru_$corner.lib
+  if {![file exists $out/rru_$corner.lib]} {
+    fail "no timing model written at $corner"
+  }
+  puts "handoff: wrote the $corner timing model, parasitics from $spef_file"
+  exit 0
+}
+
+# ============================================================================
+# Placement estimate for trials before routing
+# ============================================================================
+
+# The estimate goes through a SPEF file, so that the timing models and their
+# check read parasitics as they read the routed block's. An estimate kept in
+# the session and made before set_load left the 10 fF outputs 33 ps early
+# in trial A1.
+if {$view eq "estimate"} {
+  source [file join [file dirname [info script]] corner_libraries.tcl]
+  if {[catch {read_corner_libraries $platform slow} message]} {
+    fail $message
+  }
+  read_db $odb_file
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement -spef_file $out/rru_estimate.spef
+  puts "handoff: wrote the placement estimate $out/rru_estimate.spef"
+  exit 0
+}
+
+# ============================================================================
+# Abstract and netlists
+# ============================================================================
+
+if {$view ne "layout"} {
+  fail "view $view is not model, estimate or layout"
+}
+read_db $odb_file
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set die   [$block getDieArea]
+set unit  [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Supply pins on M8 and M9
+# ----------------------------------------------------------------------------
+
+# The flow makes the M9 straps the supply pins. The M8 straps join them here,
+# in this session only, so that the abstract shows both layers as pins.
+set m8 [$tech findLayer M8]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$net eq "NULL" || $bterm eq "NULL"} {
+    fail "no supply net and pin $net_name"
+  }
+  set straps 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m8} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m8 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+      $bpin setPlacementStatus FIRM
+      incr straps
+    }
+  }
+  if {$straps == 0} {
+    fail "$net_name has no M8 strap"
+  }
+  puts "handoff: $net_name takes $straps M8 straps as pins"
+}
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Every layer that the block uses is obstructed over the whole outline,
+# except the reserved stripes of M7, which stay open for the die's buses.
+set stripes {}
+set m7 [$tech findLayer M7]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7} {
+    lappend stripes [list [$box xMin] [$box xMax]]
   }
 }
-foreach library [glob $platform/lib/NLDM/fakeram7_*.lib $platform/lib/NLDM/fakeregfile_*.lib] {
-  read_liberty $library
+set stripes [lsort -integer -index 0 $stripes]
+if {[llength $stripes] < 2} {
+  fail "the M7 reservation has [llength $stripes] stripes"
 }
-read_db $::env(HANDOFF_ODB)
 
-# ----------------------------------------------------------------------------
-# Timing model
-# ----------------------------------------------------------------------------
+set m7_rects {}
+set x [$die xMin]
+foreach stripe $stripes {
+  lassign $stripe x0 x1
+  if {$x0 > $x} {
+    lappend m7_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+      [expr {double($x) / $unit}] [expr {double([$die yMin]) / $unit}] \
+      [expr {double($x0) / $unit}] [expr {double([$die yMax]) / $unit}]]
+  }
+  set x $x1
+}
+if {$x < [$die xMax]} {
+  lappend m7_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+    [expr {double($x) / $unit}] [expr {double([$die yMin]) / $unit}] \
+    [expr {double([$die xMax]) / $unit}] [expr {double([$die yMax]) / $unit}]]
+}
 
-# The model is written from the constraints without the port driver, which
-# write_timing_model would otherwise count into every input arc.
-set source [open $::env(RRU_SDC)]
-set model_sdc [open $out/rru_model_$corner.sdc w]
-set dropped 0
-foreach line [split [read $source] "\n"] {
-  if {[string match "set_driving_cell *" $line]} {
-    incr dropped
+write_abstract_lef -bloat_occupied_layers $out/rru_bloated.lef
+
+set source [open $out/rru_bloated.lef]
+set lines [split [read $source] "\n"]
+close $source
+set target [open $out/rru.lef w]
+set in_obstruction 0
+set replaced 0
+for {set i 0} {$i < [llength $lines]} {incr i} {
+  set line [lindex $lines $i]
+  if {[string trim $line] eq "OBS"} {
+    set in_obstruction 1
+  }
+  if {$in_obstruction && [string trim $line] eq "LAYER M7 ;"} {
+    puts $target $line
+    set next [string trim [lindex $lines [expr {$i + 1}]]]
+    set after [string trim [lindex $lines [expr {$i + 2}]]]
+    if {![regexp {^RECT\s} $next] || [regexp {^RECT\s} $after]} {
+      fail "the bloated abstract's M7 obstruction is not one rectangle"
+    }
+    foreach rect $m7_rects {
+      puts $target $rect
+    }
+    incr i
+    incr replaced
     continue
   }
-  puts $model_sdc $line
+  puts $target $line
 }
-close $source
-close $model_sdc
-if {$dropped != 1} {
-  fail "expected one set_driving_cell line in $::env(RRU_SDC), found $dropped"
+close $target
+file delete $out/rru_bloated.lef
+if {$replaced != 1} {
+  fail "found $replaced M7 obstructions in the abstract"
 }
-set ::clock_tree_built 1
-read_sdc $out/rru_model_$corner.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(HANDOFF_SPEF)
-write_timing_model -library_name rru_$corner $out/rru_$corner.lib
+puts "handoff: abstract with [llength $m7_rects] M7 obstructions around [llength $stripes] reserved stripes"
 
 # ----------------------------------------------------------------------------
-# Abstract and pin order, once
+# Netlists
 # ----------------------------------------------------------------------------
 
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/rru.lef
-
-  set block [ord::get_db_block]
-  set pins [open $out/rru_pins.csv w]
-  puts $pins "# Generated by flow/handoff.tcl from the final database"
-  puts $pins "port,direction,layer,x_um,y_um"
-  set unit [$block getDbUnitsPerMicron]
-  set rows {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
-        lappend rows [list [$bterm getName] [string tolower [$bterm getIoType]] \
-          [[$box getTechLayer] getName] $x $y]
+# Physical cells are the masters without a signal pin: taps, fill and decap.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+        break
       }
     }
+    if {!$signal} {
+      lappend physical [$master getName]
+    }
   }
-  foreach row [lsort -index 0 -dictionary $rows] {
-    lassign $row name direction layer x y
-    puts $pins [format "%s,%s,%s,%.3f,%.3f" $name $direction $layer $x $y]
-  }
-  close $pins
 }
-puts "handoff: wrote the $corner views in $out"
+write_verilog -remove_cells $physical $out/rru.v
+write_verilog -include_pwr_gnd $out/rru_physical.v
+puts "handoff: wrote the abstract and the netlists, [llength $physical] physical masters left out of rru.v"

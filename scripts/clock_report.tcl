@@ -34,8 +34,9 @@ foreach file [list $odb_file $sdc_file] {
 
 switch $corner {
   slow    { set process SS }
+  typical { set process TT }
   fast    { set process FF }
-  default { fail "corner $corner is neither slow nor fast" }
+  default { fail "corner $corner is not slow, typical or fast" }
 }
 
 set platform $flow_home/platforms/asap7

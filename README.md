@@ -98,8 +98,11 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make place` | the flow through detailed placement, with scan flops and chains |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing, and detailed routing with fill |
 | `make final`, `make gds` | the final database with per-corner timing, and the GDS |
-| `make handoff` | the hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF, SDC and pin order |
-| `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`) |
+| `make handoff` | the hand-off views in `build/rru/handoff`: GDS, abstract LEF, a timing model and SPEF at SS, TT and FF, netlists, SDC by mode and pin order, then `abstract-check` |
+| `make handoff-views`, `make abstract-check` | the views alone, and each corner's timing model against the flat block (`HANDOFF_ODB`, `HANDOFF_SPEF`, empty for placement estimates) |
+| `make check-pins`, `make pin-order` | the floorplan's pins against `doc/pins`, and the files written again (`PINS_ODB`) |
+| `make port-budget` | the part of each port budget that the block uses, at SS (`PORT_ODB`, `PORT_SPEF`) |
+| `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`, `CLOCK_CORNERS`) |
 | `make signoff` | the flow to GDS, then sign-off, the clock report and the project's own checks |
 | `make own-checks` | the project's own checks: four-state reset, head-slot latency, SLVT share, outline, M7 reservation, scan shift |
 | `make model` | the two Murphi models of receive ordering (outside CI) |
