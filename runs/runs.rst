@@ -705,6 +705,15 @@ does not reach are empty.
      -
      -
      - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
+   * - A1
+     - hand-off views at SS, TT and FF and the abstract check on C1's tree database, placement estimate (scripts of 323cf42); pin order from a new floorplan
+     - tree database, no stage run
+     -
+     -
+     -
+     -
+     -
+     - input arcs within 0.00 ps; clock to output off by up to 32.8 ps (latest) and 58.2 ps (earliest) at SS, check fails
 
 2 Records
 =========
@@ -727,3 +736,4 @@ does not reach are empty.
 * ``pick_p12.rst``: runs P12, Q1 and P13, the endpoints below 5 % of the period after placement and a top code register in the drain pick.
 * ``pick_p14.rst``: runs P14 to P24, Q2 to Q9 and U13 to U15, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.
 * ``tree_c1.rst``: run C1, the tree and global route of the reworked drain pick.
+* ``handoff_h1.rst``: run A1, the pin order files and their check, the hand-off views and the abstract check on the tree database of C1.

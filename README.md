@@ -208,6 +208,14 @@ with their figures. Beyond them, the following are open:
   `scripts/rename_pad_nets.tcl`, and the flow now names them apart. R2p's
   pins were reshaped on its global-route database by
   `scripts/reshape_pins.tcl`, as the floorplan now makes them.
+- The timing models of `make handoff` match the flat block's input arcs
+  to 0.00 ps, but miss its clock to output by up to 32.8 ps (latest) and
+  58.2 ps (earliest, for which the model has no arc of its own) at SS, in
+  trial A1 on run C1's tree database with placement parasitics
+  (`runs/handoff_h1.rst`). `make abstract-check` fails on them, so the
+  hand-off does not pass until the models carry the block's own
+  clock-to-output arcs. In the same trial some output buffers reach their
+  pins over 41 ps of wire at SS.
 - The flow's constraints drop the setup check on `scan_en`, which the
   flow leaves free for hold repair of the shift paths. Sign-off reads the
   same file without the flow's variable and holds `scan_en` at 0 in the
