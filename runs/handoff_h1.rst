@@ -124,8 +124,17 @@ more than 2 ps below the model and 209 more than 2 ps above it. The worst
 latest miss is ``mac_rx_data[31]``, rising: the flat path has 621.6 ps of
 clock, 150.6 ps through the flop, an inverter and the output buffer, and
 41.3 ps of wire from that buffer to the pin, 813.5 ps in all, where the
-model gives 780.7 ps. Its earliest flat path has 595.3 ps of clock. No
-port arc passes an SRAM, so no arc is marked as an estimate.
+model gives 780.7 ps. Its earliest flat path has 595.3 ps of clock. A
+flat session with 1.44 fF on that pin gives 799.8 ps, where the model's
+table starts at 770.9 ps, so the model is about 30 ps low at every load,
+most of the wire from the buffer to the pin. No port arc passes an SRAM,
+so no arc is marked as an estimate.
+
+A load set on a port after the first timing query changed nothing in the
+same session: ``mac_rx_data[31]`` stayed at 794.2 ps for 0, 1.44 and
+5.76 fF. The flat sessions of the check therefore set every load before
+they time anything, and the load figures above each come from a session
+of their own.
 
 A copy of the SS model with the rising setup value of ``xbar_in_data[100]``
 lowered by 10 ps (line 47888, -395.19247 to -405.19247) fails on that arc,

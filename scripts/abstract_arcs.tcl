@@ -44,6 +44,8 @@ read_db $odb_file
 # times every port from the clock at the pin with no external delay, so the
 # flat block is timed the same way here. The ports keep the loads of the
 # constraints, which are the loads the model's output tables are read at.
+# Every load is set before the first timing query, because a later set_load
+# on a port changed no arrival in the same session (trial A1).
 create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
