@@ -130,6 +130,17 @@ table starts at 770.9 ps, so the model is about 30 ps low at every load,
 most of the wire from the buffer to the pin. No port arc passes an SRAM,
 so no arc is marked as an estimate.
 
+A scratch model at SS from the same constraints without their
+``set_load`` lines lies below the block's latest clock to output on every
+arc, by 13.7 ps at the median and up to 52.0 ps, where the model of the
+hand-off lies 6.1 ps above at the median, with 32.8 ps below and 26.5 ps
+above at the extremes. The loads of the constraints therefore add to the
+model's tables, and the model leaves out part of the output wire whatever
+the loads. The wires are long: in C1's tree database the driver of an
+output stands a median 28.7 um and up to 102.2 um (``mac_rx_data[31]``)
+from its pin, measured along x and y, although each port is meant to be a
+pin, a short wire and one flip-flop.
+
 A load set on a port after the first timing query changed nothing in the
 same session: ``mac_rx_data[31]`` stayed at 794.2 ps for 0, 1.44 and
 5.76 fF. The flat sessions of the check therefore set every load before
@@ -182,7 +193,9 @@ those edges at every corner.
   32.8 ps (latest) and 58.2 ps (earliest) at SS, and the abstract check
   fails. The model needs the block's own earliest and latest clock to
   output before the hand-off can pass.
-* Output buffers of C1's tree database reach some pins over 41 ps of
-  wire at SS, although every port is registered next to its pins.
+* Output drivers of C1's tree database stand a median 28.7 um and up to
+  102.2 um from their pins, with up to 41 ps of wire at SS, although every
+  port is registered next to its pins. Shorter output wires would also
+  shrink the model's error.
 * Every figure here is a placement estimate after the tree. The routed
   figures come from ``make handoff`` on the final database.

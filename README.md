@@ -214,8 +214,9 @@ with their figures. Beyond them, the following are open:
   trial A1 on run C1's tree database with placement parasitics
   (`runs/handoff_h1.rst`). `make abstract-check` fails on them, so the
   hand-off does not pass until the models carry the block's own
-  clock-to-output arcs. In the same trial some output buffers reach their
-  pins over 41 ps of wire at SS.
+  clock-to-output arcs. In the same trial the output drivers stand a
+  median 28.7 um and up to 102.2 um from their pins, with up to 41 ps of
+  wire at SS.
 - The flow's constraints drop the setup check on `scan_en`, which the
   flow leaves free for hold repair of the shift paths. Sign-off reads the
   same file without the flow's variable and holds `scan_en` at 0 in the
