@@ -12,9 +12,9 @@ import csv
 import re
 import sys
 
-# The model is written from the same timing graph as the flat block, so an
-# arc may differ only where an output table is read between its load points
-# (linear between two of seven) and by rounding. 2 ps is several times that.
+# A model written from the same timing graph as the flat block should differ
+# from it only where an output table is read between two of its seven load
+# points, and by rounding, both well below 2 ps.
 TOLERANCE_PS = 2.0
 
 KINDS = {
@@ -162,7 +162,7 @@ def model_arcs(path):
 # Comparison
 # ----------------------------------------------------------------------------
 
-def compare(model_path, flat_path, corner):
+def compare(model_path, flat_path):
     arcs, clock_tree = model_arcs(model_path)
     rows = []
     with open(flat_path) as handle:
@@ -177,7 +177,8 @@ def compare(model_path, flat_path, corner):
         raise RuntimeError(f"{flat_path} holds no arcs")
 
     results = []
-    misses = []
+    unmatched = []
+    beyond = []
     used = set()
     for row in rows:
         port, kind, rf = row["port"], row["kind"], row["transition"]
@@ -185,11 +186,11 @@ def compare(model_path, flat_path, corner):
         flat = float(row["ps"]) if row["ps"] else None
         if key not in arcs:
             if flat is not None:
-                misses.append(f"{port} {KINDS[kind]} {rf}: {flat:.2f} ps in the block, no arc in the model")
+                unmatched.append(f"{port} {KINDS[kind]} {rf}: {flat:.2f} ps in the block, no arc in the model")
             continue
         used.add(key)
         if flat is None:
-            misses.append(f"{port} {KINDS[kind]} {rf}: arc in the model, no path in the block")
+            unmatched.append(f"{port} {KINDS[kind]} {rf}: arc in the model, no path in the block")
             continue
         index, values = arcs[key]
         model = values if index == "scalar" else interpolate(index, values, float(row["load_ff"]))
@@ -197,22 +198,21 @@ def compare(model_path, flat_path, corner):
         estimate = row["sram"] == "1"
         results.append((abs(difference), port, kind, rf, model, flat, estimate))
         if abs(difference) > TOLERANCE_PS:
-            misses.append(f"{abs(difference):08.2f} {port} {KINDS[kind]} {rf}: model {model:.2f} ps, block {flat:.2f} ps, "
-                          f"off by {difference:+.2f} ps{' (estimate, SRAM view)' if estimate else ''}")
+            beyond.append((abs(difference), f"{port} {KINDS[kind]} {rf}: model {model:.2f} ps, block {flat:.2f} ps, "
+                           f"off by {difference:+.2f} ps{' (estimate, SRAM view)' if estimate else ''}"))
     for key in sorted(set(arcs) - used):
-        misses.append(f"{key[0]} {key[1]} {key[2]}: arc in the model, not timed in the block")
+        unmatched.append(f"{key[0]} {key[1]} {key[2]}: arc in the model, not timed in the block")
 
     # Unmatched arcs first, then the largest differences
-    ranked = sorted((miss for miss in misses if not miss[0].isdigit()))
-    ranked += [miss[9:] for miss in sorted((miss for miss in misses if miss[0].isdigit()), reverse=True)]
-    return results, ranked, clock_tree
+    misses = sorted(unmatched) + [text for _, text in sorted(beyond, key=lambda item: (-item[0], item[1]))]
+    return results, misses, clock_tree
 
 
 def main():
     if len(sys.argv) not in (4, 5):
         raise RuntimeError("usage: abstract_check.py MODEL.lib FLAT.csv CORNER [REPORT]")
     model_path, flat_path, corner = sys.argv[1:4]
-    results, misses, clock_tree = compare(model_path, flat_path, corner)
+    results, misses, clock_tree = compare(model_path, flat_path)
 
     lines = [f"Timing model {model_path} against the flat block ({flat_path}) at {corner}, "
              f"tolerance {TOLERANCE_PS:.1f} ps.", ""]
