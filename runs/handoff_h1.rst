@@ -17,8 +17,9 @@ clock reports ran on a copy of run C1's tree database (``4_cts.odb``, flow
 of ``0c042cc``, whose tree stage has the same inputs as ``03803f6``),
 with placement parasitics, since there is no SPEF before routing. Every
 OpenROAD session ran at 4 threads or fewer, with the scripts of commit
-``323cf42``. Every figure below is therefore an estimate after the tree,
-not a routed figure.
+``323cf42``. A repeat of the views and the check with the scripts of
+``10a6e81`` wrote the same models, flat arcs and abstract, byte for byte.
+Every figure below is an estimate after the tree, not a routed figure.
 
 2 Pin order
 ===========
