@@ -162,7 +162,8 @@ A model cut off after 500 kB stops the check with exit 2::
 
 Since every corner already fails on its outputs, the check has not been
 seen to pass on a whole model. Its input arcs match to 0.00 ps at every
-corner.
+corner. No port arc reaches an SRAM, so the marking of estimates has had
+nothing to mark and has not been seen to work.
 
 6 Port budgets and clock
 ========================
