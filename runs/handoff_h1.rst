@@ -125,8 +125,11 @@ more than 2 ps below the model and 209 more than 2 ps above it. The worst
 latest miss is ``mac_rx_data[31]``, rising: the flat path has 621.6 ps of
 clock, 150.6 ps through the flop, an inverter and the output buffer, and
 41.3 ps of wire from that buffer to the pin, 813.5 ps in all, where the
-model gives 780.7 ps. Its earliest flat path has 595.3 ps of clock. A
-flat session with 1.44 fF on that pin gives 799.8 ps, where the model's
+model gives 780.7 ps. Its earliest flat path has 595.3 ps of clock,
+26.3 ps less without any derate, because the earliest path takes the low
+end of the kit's pin capacitance ranges (2.85 fF against 3.47 fF on the
+output of ``delaybuf_141_clk``, the first of ten delay buffers at the
+root). A flat session with 1.44 fF on that pin gives 799.8 ps, where the model's
 table starts at 770.9 ps, so the model is about 30 ps low at every load,
 most of the wire from the buffer to the pin. No port arc passes an SRAM,
 so no arc is marked as an estimate.
