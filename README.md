@@ -98,8 +98,11 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make place` | the flow through detailed placement, with scan flops and chains |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing, and detailed routing with fill |
 | `make final`, `make gds` | the final database with per-corner timing, and the GDS |
-| `make handoff` | the hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF, SDC and pin order |
-| `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`) |
+| `make handoff` | the hand-off views in `build/rru/handoff`: GDS, abstract LEF, a timing model and SPEF at SS, TT and FF, netlists, SDC by mode and pin order, then `abstract-check` |
+| `make handoff-views`, `make abstract-check` | the views alone, and each corner's timing model against the flat block (`HANDOFF_ODB`, `HANDOFF_SPEF`, empty for placement estimates) |
+| `make check-pins`, `make pin-order` | the floorplan's pins against `doc/pins`, and the files written again (`PINS_ODB`) |
+| `make port-budget` | the part of each port budget that the block uses, at SS (`PORT_ODB`, `PORT_SPEF`) |
+| `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`, `CLOCK_CORNERS`) |
 | `make signoff` | the flow to GDS, then sign-off, the clock report and the project's own checks |
 | `make own-checks` | the project's own checks: four-state reset, head-slot latency, SLVT share, outline, M7 reservation, scan shift |
 | `make model` | the two Murphi models of receive ordering (outside CI) |
@@ -205,6 +208,15 @@ with their figures. Beyond them, the following are open:
   `scripts/rename_pad_nets.tcl`, and the flow now names them apart. R2p's
   pins were reshaped on its global-route database by
   `scripts/reshape_pins.tcl`, as the floorplan now makes them.
+- The timing models of `make handoff` match the flat block's input arcs
+  to 0.00 ps, but miss its clock to output by up to 32.8 ps (latest) and
+  58.2 ps (earliest, for which the model has no arc of its own) at SS, in
+  trial A1 on run C1's tree database with placement parasitics
+  (`runs/handoff_h1.rst`). `make abstract-check` fails on them, so the
+  hand-off does not pass until the models carry the block's own
+  clock-to-output arcs. In the same trial the output drivers stand a
+  median 28.7 um and up to 102.2 um from their pins, with up to 41 ps of
+  wire at SS.
 - The flow's constraints drop the setup check on `scan_en`, which the
   flow leaves free for hold repair of the shift paths. Sign-off reads the
   same file without the flow's variable and holds `scan_en` at 0 in the
