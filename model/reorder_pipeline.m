@@ -20,14 +20,19 @@
 -- every head that was present in the cycle before must be pickable, which
 -- the design does not meet after a release step (review row V2).
 --
+-- REQUEST_DROP 2, the rule of the interface document, drops a release
+-- request when its source has moved on since the visit: an arrival judged
+-- since then has moved E or filled the head, or a release step has moved E.
+--
 -- The last five options break one rule each and must be found:
 -- DRAIN_CORRECTION 0 reads the arriving source without the drain that takes
 -- effect in the read cycle, READY_CANDIDATES 0 loads the ready flops without
 -- the grant, EPOCH_HOLDOFF 0 applies a pick of the old head to the window
 -- of a new epoch, OUTCOME_BYPASS 0 reads the arriving source from its own
 -- flops in the cycle in which the outcome register writes them, and
--- REQUEST_DROP 0 lets a release request through after an arrival judged
--- since its visit has moved E or filled the head.
+-- REQUEST_DROP 0 lets every release request through. REQUEST_DROP 1 watches
+-- the arrivals alone, as the RTL did before run M5 (review row V3), and
+-- must be found with the early send.
 
 const
   SOURCES          : 2;
@@ -46,7 +51,7 @@ const
   READY_CANDIDATES : 1;
   EPOCH_HOLDOFF    : 1;
   OUTCOME_BYPASS   : 1;
-  REQUEST_DROP     : 1;
+  REQUEST_DROP     : 2;
 
   DISCARD_IDLE     : 0;
   DISCARD_READ     : 1;
@@ -629,6 +634,7 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       write_skip     : boolean;
       request_valid  : boolean;
       watch_hit      : boolean;
+      watch_step     : boolean;
       read_written   : boolean;
       current_expected  : seq_t;
       current_present   : map_t;
@@ -744,7 +750,7 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
     end;
 
     -- Release request, dropped when an arrival judged since its visit has
-    -- moved E or filled the head
+    -- moved E or filled the head, or a release step has moved E
     watch_hit := false;
     if visited < SOURCES then
       watch_hit := final.valid & final.moved & final.source = visited;
@@ -752,7 +758,7 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       watch_hit := final.valid & final.moved & final.source = request;
     end;
     request_valid := request < SOURCES
-                     & !(REQUEST_DROP = 1 & (watch_moved | watch_hit));
+                     & !(REQUEST_DROP >= 1 & (watch_moved | watch_hit));
     cover "release request dropped after its source moved on"
       request < SOURCES & !request_valid;
 
@@ -784,6 +790,20 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       moves_later[s] := final.new_releasing & write_hit
                         & !bit(final.new_present, 1) & later(final.new_present, 2);
     end;
+
+    -- Release step of the visited source that its visit did not see, in the
+    -- visit cycle and the one after it. A step in the request cycle is the
+    -- step over the gap that the visit saw.
+    watch_step := false;
+    if sweep < SOURCES then
+      watch_step := written(sweep) ? write_skip : skip_here[sweep];
+    elsif visited < SOURCES then
+      watch_step := written(visited) ? write_skip : skip_here[visited];
+    end;
+    watch_step := REQUEST_DROP = 2 & watch_step;
+    -- Only a release of an arrival ahead of the window can run at a visit
+    cover "release step of a visited source before its request"
+      EARLY_SEND = 0 | watch_step;
 
     -- The request meets the gap that its visit saw
     if request_valid then
@@ -1297,13 +1317,13 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
     if visited < SOURCES then
       request := visited;
       visited := SOURCES;
-      watch_moved := watch_hit;
+      watch_moved := watch_moved | watch_hit | watch_step;
     end;
     if sweep < SOURCES then
       visited := sweep;
       visit_expected := (was_expected[sweep] + (hit(sweep) ? 1 : 0)) % SEQ_SPACE;
       visit_epoch := was_epoch[sweep];
-      watch_moved := false;
+      watch_moved := watch_step;
     end;
 
     -- Slot allocation (I0)

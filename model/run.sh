@@ -164,6 +164,7 @@ check ready-without-grant    reorder_pipeline "$absent" $small $two $lag READY_C
 check epoch-without-holdoff  reorder_pipeline "$owner" $small $lag SOURCES=1 WINDOW=3 SEQ_SPACE=12 CREDITS=3 BANKS=3 RESETS=1 EPOCH_HOLDOFF=0
 check read-without-outcome   reorder_pipeline "$judge" $small $two $lag OUTCOME_BYPASS=0
 check request-without-drop   reorder_pipeline "$gap" $small $two $lag REQUEST_DROP=0
+check request-arrivals-only  reorder_pipeline "$gap" $small $lag SOURCES=1 WINDOW=3 SEQ_SPACE=12 CREDITS=3 BANKS=3 EARLY_SEND=1 REQUEST_DROP=1
 
 # ----------------------------------------------------------------------------
 # Result
