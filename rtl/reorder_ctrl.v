@@ -580,18 +580,23 @@ module reorder_ctrl (
   // --------------------------------------------------------------------------
   // A request is based on the state at its visit. It is dropped when an
   // arrival judged since that visit has moved E of the source or filled its
-  // head, because the gap it was meant to release is gone. An arrival judged
-  // in the cycle of the request is handled in the judge and the stored state.
+  // head, or a release step has moved E, because the gap it was meant to
+  // release is gone. An arrival judged in the cycle of the request is
+  // handled in the judge and the stored state, and a step in that cycle is
+  // the step over the gap that the visit saw. The steps are watched from
+  // their registered bits, so the step of the visit cycle, which the visit
+  // does not see, is watched in the cycle after it (run M5).
   reg          watch_moved;
   reg  [6:0]   watch_source;
   wire         watch_hit = final_valid & final_moved & (final_source == watch_source);
+  wire         watch_step;
 
   always @(posedge clk) begin
     if (!rst_n)
       watch_moved <= 1'b0;
     else if (visit_valid)
       watch_moved <= 1'b0;
-    else if (watch_hit)
+    else if (watch_hit | watch_step)
       watch_moved <= 1'b1;
   end
 
@@ -600,7 +605,7 @@ module reorder_ctrl (
       watch_source <= visit_source;
   end
 
-  assign request_valid = release_request_valid & ~((watch_moved | watch_hit) & (release_request_source == watch_source));
+  assign request_valid = release_request_valid & ~((watch_moved | watch_hit | watch_step) & (release_request_source == watch_source));
 
   // Numbers stepped over, counted by an adder tree and registered before
   // RX_LOST. Node n adds nodes 2n+1 and 2n+2, the leaves are the step bits,
@@ -631,6 +636,9 @@ module reorder_ctrl (
       skip_count <= skip_tree[7:0];
     end
   end
+
+  // Release step of the watched source in the last cycle
+  assign watch_step = skip_seen[watch_source];
 
   // --------------------------------------------------------------------------
   // Sweeper visit
