@@ -462,9 +462,16 @@ RX_LOST. For one sweep after a local plane failure the post-failure setting
 applies. A flit that arrives after its gap was released is stale and is
 dropped.
 
-The release is decided on the state that the visit saw. It is dropped
-when an arrival judged after the visit has moved E[s] or made the head
-present, and it is still counted in RELEASES and in CONTEXT[39:24].
+The release is decided on the state that the visit saw, and it takes
+effect only while s is still in that state. It is dropped when, after the
+visit, an arrival judged has moved E[s] or made the head present, or a
+release step has moved E[s]. The step comes from a release at once for a
+flit ahead of the window (section 6.2) that the visit did not see. A
+dropped release is still counted in RELEASES and in CONTEXT[39:24]. It
+skips no number and drops no flit: RX_LOST does not grow for it, the flits
+of s from the present E[s] on are delivered in sequence as they arrive, and
+a later missing head is released only by the visits that see it, by the
+count above.
 
 6.5 Requests that meet on one resource
 --------------------------------------
@@ -498,6 +505,10 @@ second link-down during a pass            the pass restarts with both planes
                                           removed; one swap follows
 transfer in the first cycle after reset   not accepted: ready and credits are
                                           low until initialisation ends
+sweeper's release request and a move of   the request is dropped, counted in
+its source since the visit (an arrival    RELEASES and CONTEXT[39:24], and no
+that moves E[s] or fills the head, or a   number is skipped for it
+release step)
 two management requests outstanding       the second is dropped, RX_MGMT_DROP
 response and MAC flit in one cycle        response first
 ========================================  ====================================

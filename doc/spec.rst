@@ -263,7 +263,7 @@ throughput each way                            544 Gb/s
 
 The receive ordering protocol is checked in two Murphi models, which
 ``make model`` builds with rumur and runs, each configuration within five
-minutes. The figures of the last run are in the run records (run M4).
+minutes. The figures of the last run are in the run records (run M5).
 
 The message model has two sources and two planes, one or two ingress
 credits per plane, and a window of two to four with a sequence space four
@@ -300,7 +300,9 @@ two cycles later. Any such visit may lead to a request, because the visit
 count is left out. One visit and its request are in flight at a time, and a
 source is not visited again while the release of its last request runs,
 which the visit interval of 512 cycles guarantees. The request is dropped
-when an arrival judged since the visit has moved E or filled the head.
+when an arrival judged since the visit has moved E or filled the head, or
+a release step has moved E in the visit cycle or the one after it, which
+the reorder control watches from its registered step bits.
 
 Sources send within the end-to-end window and reset into a new epoch once
 their older flits have arrived. Planes reorder, lose and copy flits, and a
@@ -316,13 +318,16 @@ show each new meeting: an arrival judged while a drain of its source takes
 effect and in the cycle of its head's pick, q = E + W and a copy of the
 head at that drain, a new-epoch arrival at the pick of the old head and at
 its drain, a refused new epoch, a release step that waits for a drain, a
-dropped release request, a slot map write held by a read and a pick served
-from a waiting write. A release step waits for a drain only in a release
-of an arrival ahead of the window, so only the configuration with the early
-send is held to that point. An I1 read without the pending drain, an I1
-read that ignores the outcome register in its write cycle, a request that
-is let through after its source moved on, ready flops loaded without the
-grant and a pick of the old head applied to the new window each fail it.
+release step of a visited source before its request, a dropped release
+request, a slot map write held by a read and a pick served from a waiting
+write. A release step waits for a drain, and a visited source steps, only
+in a release of an arrival ahead of the window, so only the configuration
+with the early send is held to those points. An I1 read without the
+pending drain, an I1 read that ignores the outcome register in its write
+cycle, a request that is let through after its source moved on, a request
+watched for arrivals alone with the early send, ready flops loaded without
+the grant and a pick of the old head applied to the new window each fail
+it.
 
 Every rule reads the window only through the comparisons d < W and d below
 half the sequence space and through the first three positions of the map,
@@ -340,14 +345,17 @@ buffer beyond its room, the slot choice within a bank and the age classes
 above the first. Credits come back in the cycle of the free. With two
 sources it loses no flit and with one source it loses one.
 
-A release request also goes through when a release of an arrival ahead of
-the window has stepped E since the visit, because only arrivals are
-watched. The configuration pipeline-early-send finds this case and stays a
-miss until the design or the interface document settles it. With a window
-of 16 the request can then start while the new head is drained, and the
-release goes on over the next gap, which no visit has aged. The model's
-windows of two and three cannot hold the flit that this needs, so that
-step is reasoned from the RTL and not traced.
+While only arrivals were watched (run M4), a release request also went
+through when a release of an arrival ahead of the window had stepped E
+since the visit, and the configuration pipeline-early-send found it. With
+a window of 16 the request could then start while the new head was
+drained, and the release went on over the next gap, which no visit had
+aged (review row V3). The interface document now drops such a request, the
+reorder control watches the release steps, and the configuration passes
+(run M5); the configuration request-arrivals-only keeps the old watch and
+must find the case. The model's windows of two and three cannot hold the
+flit that the loss needs, so that step was traced on the RTL at a window
+of 16 with a bench outside the project's (run M5) and not in the model.
 
 The ready flops rise one cycle after a release step has brought a present
 flit to the head, and one cycle after an arrival of another epoch was
