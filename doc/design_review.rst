@@ -18,7 +18,8 @@ then stood. The receive pipeline was restructured later for timing (two
 stages of arrival check, the drain applied a cycle after the pick, ready
 flops in the scheduler). That change was reviewed once more, by a reviewer
 who had only the requirements, the specification and the interface, and
-checked in the pipeline model (rows V1 and V2).
+checked in the pipeline model (rows V1 and V2). Row V3 came from the
+pipeline model itself (run M4).
 
 2 Findings
 ==========
@@ -216,8 +217,16 @@ models.
        may then run past a later gap that no visit has aged, and a flit
        arriving there is dropped as stale.
      - minor
-     - None yet. It needs a source that breaks the end-to-end window, where
-       the interface document already allows loss. Whether the request
-       must also be dropped after a release step is open.
-     - pipeline model, configuration pipeline-early-send, run M4 (listed
-       miss)
+     - A sweeper's release request takes effect only while its source is
+       in the state that its visit saw. It is dropped when, since the
+       visit, an arrival has moved E or filled the head, or a release step
+       has moved E. The reorder control watches the steps of the visit
+       cycle and the next from its registered step bits. The dropped
+       request is counted in RELEASES and CONTEXT and skips nothing, so the
+       next gap waits for visits that see it.
+     - pipeline model, run M5, where pipeline-early-send passes and
+       request-arrivals-only, the watch of arrivals alone, finds the case.
+       At a window of 16 a scratch copy of the bench (run M5) saw the RTL
+       drop the flit at the unaged gap as stale before the fix and
+       deliver it after. The bench's own directed case is a separate
+       change.

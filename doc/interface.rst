@@ -468,10 +468,10 @@ visit, an arrival judged has moved E[s] or made the head present, or a
 release step has moved E[s]. The step comes from a release at once for a
 flit ahead of the window (section 6.2) that the visit did not see. A
 dropped release is still counted in RELEASES and in CONTEXT[39:24]. It
-skips no number and drops no flit: RX_LOST does not grow for it, the flits
-of s from the present E[s] on are delivered in sequence as they arrive, and
-a later missing head is released only by the visits that see it, by the
-count above.
+skips no number and drops no flit, so RX_LOST does not grow for it and
+the flits of s from the present E[s] on are delivered in sequence as they
+arrive. A later missing head is released only by the visits that see it,
+by the count above.
 
 6.5 Requests that meet on one resource
 --------------------------------------

@@ -352,7 +352,7 @@ a window of 16 the request could then start while the new head was
 drained, and the release went on over the next gap, which no visit had
 aged (review row V3). The interface document now drops such a request, the
 reorder control watches the release steps, and the configuration passes
-(run M5); the configuration request-arrivals-only keeps the old watch and
+(run M5). The configuration request-arrivals-only keeps the old watch and
 must find the case. The model's windows of two and three cannot hold the
 flit that the loss needs, so that step was traced on the RTL at a window
 of 16 with a bench outside the project's (run M5) and not in the model.

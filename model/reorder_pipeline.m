@@ -21,8 +21,9 @@
 -- the design does not meet after a release step (review row V2).
 --
 -- REQUEST_DROP 2, the rule of the interface document, drops a release
--- request when its source has moved on since the visit: an arrival judged
--- since then has moved E or filled the head, or a release step has moved E.
+-- request when its source has moved on since the visit, that is when an
+-- arrival judged since then has moved E or filled the head, or a release
+-- step has moved E.
 --
 -- The last five options break one rule each and must be found:
 -- DRAIN_CORRECTION 0 reads the arriving source without the drain that takes

@@ -53,7 +53,9 @@ reworked on the evidence of placement reports (runs P14 to P22), and each
 changed unit was proven equivalent at its ports to the frozen RTL,
 except the receive port, whose room outputs changed. This added 9,820
 cells. The outline has not been recomputed for them, and the sign-off
-figures below are from the frozen RTL.
+figures below are from the frozen RTL. The reorder control's watch of the
+sweeper's release requests was then extended to release steps, on the
+counterexample of model run M4 (review row V3, run M5).
 
 ## Targets
 
@@ -212,12 +214,12 @@ with their figures. Beyond them, the following are open:
   has its reason in the SDC and no proof or testbench assertion.
 - The cell count, above the 100,000 ceiling of the limits and about twice
   the plan, mostly in `reorder_ctrl`.
-- The pipeline model, which now follows the one-cycle-late write of the
-  judged state and the sweeper's visits (run M4), misses in the
-  configuration `pipeline-early-send`: after a release for a flit one past
-  the end-to-end window, a sweeper request can start on a head that the
-  release has already reached, a case the interface document does not
-  settle. `make model` fails on it until the design or the document does.
+- Review row V3 is fixed after the freeze, on the pipeline model's
+  counterexample of run M4. A sweeper's release request is now also
+  dropped when a release step has moved E of its source since the visit,
+  and `make model` passes every configuration (run M5). The bench has no
+  directed case for it yet. A separate bench change adds one, from the
+  scenario traced at a window of 16 in the record of run M5.
 - Review row V1 has a directed case in the bench's `window` run (run
   U10). It fails on the RTL before the fix only where the head is judged
   two cycles before the release request; the other five meetings, among
@@ -225,7 +227,9 @@ with their figures. Beyond them, the following are open:
   been seen to fail. The case places the request by offsets read from the
   RTL, since the sweep period is not programmable. A release at once for
   a flit ahead of the window may still step over the gap behind a present
-  head (review row V3).
+  head whose drain it meets, as the `window` run allows. Since run M5 a
+  sweeper request no longer follows such a release onto a present head
+  (review row V3).
 - The window run places arrivals of q = E + 14 to E + 16 and a new epoch
   two cycles before to two after the pick of their source's last present
   flit (run U11). For a new epoch judged up to the pick cycle the
