@@ -705,6 +705,24 @@ does not reach are empty.
      -
      -
      - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
+   * - M5
+     - pipeline model with the sweeper's request dropped after a release step (review row V3)
+     - model check
+     -
+     -
+     -
+     -
+     -
+     - 23 of 23 as expected, pipeline-early-send passes
+   * - U16
+     - bench, coverage and mutants with the release step watch of the sweeper's requests
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20; lock fails on the limits copy
 
 2 Records
 =========
@@ -727,3 +745,4 @@ does not reach are empty.
 * ``pick_p12.rst``: runs P12, Q1 and P13, the endpoints below 5 % of the period after placement and a top code register in the drain pick.
 * ``pick_p14.rst``: runs P14 to P24, Q2 to Q9 and U13 to U15, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.
 * ``tree_c1.rst``: run C1, the tree and global route of the reworked drain pick.
+* ``models_m5.rst``: run M5, the sweeper's request dropped after a release step (review row V3), its trace at a window of 16, and test run U16.

@@ -83,8 +83,8 @@ that run's figures, written by `signoff run --record`.
 | SLVT share of cells | <= 35 % | 14.59 % | run R2p, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | VSS 7.85 %, VDD 3.88 %, at the slot map RAMs; 3.29 % and 2.01 % estimated for the denser M8 and M9 mesh | run R2p, sign-off; trial E9, open |
 | Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 (frozen RTL); 121,357 with the reworked drain pick | runs P6 and R2; run P20, open (sign-off's size bar of 1.5 times passes) |
-| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % on the frozen RTL; 99.3 % / 98.8 % with the reworked drain pick | runs U12 and U15 |
-| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) on the frozen RTL; 97 % (29 of 30) / 90 % (18 of 20) with the reworked drain pick | runs U12 and U15 |
+| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % on the frozen RTL; 99.3 % / 98.8 % with the reworked drain pick, also with the V3 request watch | runs U12, U15 and U16 |
+| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) on the frozen RTL; 97 % (29 of 30) / 90 % (18 of 20) with the reworked drain pick, also with the V3 request watch | runs U12, U15 and U16 |
 
 ## Use
 
