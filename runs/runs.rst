@@ -714,6 +714,24 @@ does not reach are empty.
      -
      -
      - input arcs within 0.00 ps; clock to output off by up to 32.8 ps (latest) and 58.2 ps (earliest) at SS, check fails
+   * - M5
+     - pipeline model with the sweeper's request dropped after a release step (review row V3)
+     - model check
+     -
+     -
+     -
+     -
+     -
+     - 23 of 23 as expected, pipeline-early-send passes
+   * - U16
+     - bench, coverage and mutants with the release step watch of the sweeper's requests
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20 (lock failed there, on limits older than commit fb89e29)
 
 2 Records
 =========
@@ -737,3 +755,4 @@ does not reach are empty.
 * ``pick_p14.rst``: runs P14 to P24, Q2 to Q9 and U13 to U15, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.
 * ``tree_c1.rst``: run C1, the tree and global route of the reworked drain pick.
 * ``handoff_h1.rst``: run A1, the pin order files and their check, the hand-off views and the abstract check on the tree database of C1.
+* ``models_m5.rst``: run M5, the sweeper's request dropped after a release step (review row V3), its trace at a window of 16, and test run U16.
