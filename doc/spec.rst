@@ -369,3 +369,48 @@ The end-to-end window is read as "q - 16 has been delivered or released".
 The RTL is frozen at commit ``cf954c5``. After it, an RTL change needs a
 reason from a report, a review or a failing test, and is recorded with that
 reason.
+
+13 Testbench
+============
+
+The self-checking testbench drives the block through its ports only. It
+models the port MAC, the core with its egress credits, the fabric with the
+remote sources and the management agent, and it checks every output
+against the interface document. Each of its twelve runs is named by its
+``+test=`` argument and ends with ``BENCH PASS`` or at the first ``BENCH
+FAIL``. The figures that the runs print as ``FIGURE`` lines are listed
+below. A figure with a bound fails its run when the bound is missed, and
+the others are printed for the records.
+
+==================================  ============  ===================================  ==========================
+Figure                              Run           Content                              Bound
+==================================  ============  ===================================  ==========================
+``cycles``                          every run     edges simulated                      none
+``egress_gbps``, ``rx_gbps``        workload      throughput over a 2,048-cycle        none
+                                                  window
+``tx_to_egress_cycles``             workload      longest MAC to egress delay          none
+``same_dest_gap_cycles``            same_dest     largest egress gap between           none
+                                                  consecutive numbers of one
+                                                  destination
+``reroute_cycles``                  plane_fail    largest of the three delays from     idle from cycle 7, swap
+                                                  link-down: to the last flit on the   and full pool each within
+                                                  failed plane, to SWAP_TIME, and to   300 cycles
+                                                  the response of an EG_CREDIT read
+                                                  that returns the full pool
+``plane_latency_before_p<N>``       plane_fail    LAT_SUM / LAT_COUNT of plane N       counters equal to the
+                                                  before the link-down, then           arrivals, with one offset
+                                                  LAT_MAX, LAT_COUNT and LAT_SUM       of up to 3 cycles per flit
+``plane_latency_after_p<N>``        plane_fail    the same, 1,300 cycles after the     as above
+                                                  reroute pass
+``tx_to_egress_reroute_cycles``     plane_fail    longest MAC to egress delay from     none
+                                                  link-down to the end of the pass
+``rx_single_gbps``                  single_flit   receive throughput at 128            none
+                                                  single-flit sources
+==================================  ============  ===================================  ==========================
+
+The latency registers are read while no data flit is in the fabric, so
+the three counters of a plane belong to one set of arrivals. The testbench
+stamps a flit when it enters the fabric, so each latency includes the
+plane's fabric delay of 3 + 2p to 9 + 2p cycles and any wait for an
+ingress credit. The failed plane carries no data after its link-down, and
+its counters keep their values.

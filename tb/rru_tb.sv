@@ -148,6 +148,9 @@ module rru_tb;
   int         tx_latency_max;
   bit         tx_latency_on;
   int         tx_latency_bound;
+  bit         reroute_watch;
+  int         reroute_tx_max;
+  longint     reroute_tx_edge;
   longint     tx_last_edge;
   bit         ready_watch;
   int         ready_low_run;
@@ -740,6 +743,10 @@ module rru_tb;
         if (err != "") fail({"management flit from the MAC: ", err});
       end
       if (tx_latency_on && now - rec.t_tx > tx_latency_max) tx_latency_max = int'(now - rec.t_tx);
+      if (reroute_watch && now - rec.t_tx > reroute_tx_max) begin
+        reroute_tx_max  = int'(now - rec.t_tx);
+        reroute_tx_edge = now;
+      end
       if (now - rec.t_tx > tx_latency_bound) begin
         fail($sformatf("flit to %0d held %0d cycles between MAC and core", d, now - rec.t_tx));
       end
@@ -1413,6 +1420,28 @@ module rru_tb;
     end
   endtask
 
+  // LAT_SUM, LAT_COUNT and LAT_MAX of plane p against the arrivals, read
+  // while no data flit is in the fabric. The block samples the latency a
+  // few cycles after the bench, so every flit may carry the same offset.
+  task automatic read_latency(input int p, output bit [31:0] sum, output bit [31:0] count, output bit [31:0] most);
+    bit [63:0] v;
+    bit [31:0] excess;
+    int        offset;
+    if (fabric_size() != 0) fail("bench: latency counters read while data flits are in the fabric");
+    read_reg(reg_lat_count(p), v);
+    count = v[31:0];
+    read_reg(reg_lat_sum(p), v);
+    sum = v[31:0];
+    read_reg(reg_lat_max(p), v);
+    most = v[31:0];
+    if (count != 32'(latency_count[p])) fail($sformatf("LAT_COUNT[%0d] reads %0d, %0d data flits arrived", p, count, latency_count[p]));
+    excess = sum - latency_sum[p];
+    offset = int'(signed'(most - latency_max[p]));
+    if (offset < -3 || offset > 3 || excess != 32'(offset * latency_count[p])) begin
+      fail($sformatf("plane %0d latency sum %0d max %0d, arrivals give %0d and %0d", p, sum, most, latency_sum[p], latency_max[p]));
+    end
+  endtask
+
   // CONTEXT[s] against the receive model. Release counts are compared for
   // sources without an at-once release, whose count the map leaves open.
   // With idle_sweep set the block has been idle for a whole sweep, so the
@@ -1589,20 +1618,10 @@ module rru_tb;
     end
 
     for (int p = 0; p < PLANES; p++) begin
-      bit [63:0] sum;
-      bit [63:0] count;
-      bit [63:0] most;
-      bit [31:0] excess;
-      int        offset;
-      read_reg(reg_lat_count(p), count);
-      read_reg(reg_lat_sum(p), sum);
-      read_reg(reg_lat_max(p), most);
-      if (count != 64'(latency_count[p])) fail($sformatf("LAT_COUNT[%0d] reads %0d, %0d data flits arrived", p, count, latency_count[p]));
-      excess = sum[31:0] - latency_sum[p];
-      offset = int'(signed'(most[31:0] - latency_max[p]));
-      if (offset < -3 || offset > 3 || excess != 32'(offset * latency_count[p])) begin
-        fail($sformatf("plane %0d latency sum %0d max %0d, arrivals give %0d and %0d", p, sum, most, latency_sum[p], latency_max[p]));
-      end
+      bit [31:0] sum;
+      bit [31:0] count;
+      bit [31:0] most;
+      read_latency(p, sum, count, most);
       expect_reg(reg_timeouts(p), 64'd0, "TIMEOUTS");
     end
     window_report();
@@ -1648,12 +1667,36 @@ module rru_tb;
   // ==========================================================================
   // Run 3: link-down of one plane in mid-traffic
   // ==========================================================================
+  // Telemetry of every plane, read with the remote sources paused so that
+  // the three counters of a plane belong to one set of arrivals
+  task automatic latency_figures(input string phase, output bit [31:0] counts [PLANES]);
+    sources_on = 1'b0;
+    while (fabric_size() != 0) begin
+      if (now > watchdog - 100) fail("bench: fabric not empty for the latency reads");
+      @(tick);
+    end
+    cycles(12);
+    for (int p = 0; p < PLANES; p++) begin
+      bit [31:0] sum;
+      bit [31:0] most;
+      read_latency(p, sum, counts[p], most);
+      $display("FIGURE plane_latency_%s_p%0d %.2f max %0d count %0d sum %0d", phase, p,
+               (counts[p] == 0) ? 0.0 : real'(sum) / real'(counts[p]), most, counts[p], sum);
+    end
+    sources_on = 1'b1;
+  endtask
+
   task automatic run_plane_fail();
     bit [63:0] v;
     bit [63:0] swap;
     longint    down;
     longint    full_edge;
     longint    reroute;
+    longint    swap_cycles;
+    longint    idle_cycles;
+    longint    credit_cycles;
+    bit [31:0] counts_before [PLANES];
+    bit [31:0] counts_after  [PLANES];
     bit [63:0] custom;
     watchdog = 9000;
     bring_up();
@@ -1668,18 +1711,22 @@ module rru_tb;
     hold_returns[5] = 1'b1;
     cycles(500);
 
-    // six flits that will be lost on plane 5
+    // telemetry before the failure, after the last data flit on plane 5
     spray_planes = 8'hDF;
-    cycles(40);
+    latency_figures("before", counts_before);
+
+    // six flits that will be lost on plane 5
     for (int s = 0; s < 6; s++) begin
       if (window_open(s + 1) && source_on[s + 1]) void'(send_next(s + 1, 5, 40));
     end
     cycles(10);
     while (outstanding(5) < pool) begin
-      if (now > 2000) fail("bench: the pool of plane 5 is not out");
+      if (now > 3000) fail("bench: the pool of plane 5 is not out");
       @(tick);
     end
-    link_down[5] = 1'b1;
+    link_down[5]   = 1'b1;
+    reroute_watch  = 1'b1;
+    reroute_tx_max = 0;
     cycles(1);
     down = link_down_edge[5];
 
@@ -1694,6 +1741,7 @@ module rru_tb;
     read_reg(REG_STATUS, v);
     if (v[1]) fail("SPRAY write during the pass answered while the pass still runs");
     wait_pass_done(down + 1500);
+    reroute_watch = 1'b0;
     read_reg(REG_SWAP_TIME, swap);
     expect_reg(REG_REROUTES, 64'd1, "REROUTES after one failure");
     read_reg(REG_FAIL_TIME, v);
@@ -1702,12 +1750,27 @@ module rru_tb;
     expect_reg(reg_spray(50), custom, "SPRAY[50] written during the pass");
     read_reg(reg_spray(51), v);
     if (!entry_without(v, SPRAY_RESET, 8'h20)) fail($sformatf("SPRAY[51] reads %h after the reroute", v));
-    reroute = longint'(swap[31:0] - time_at(down));
-    if (last_egress[5] - down > reroute && last_egress[5] >= down) reroute = last_egress[5] - down;
-    if (full_edge - down > reroute) reroute = full_edge - down;
+
+    // Plane 5 idle, table swapped and credits back, each within 300 cycles
+    // of the link-down. The credits are known to be back by the response
+    // to the EG_CREDIT read issued on the edge after it.
+    swap_cycles   = longint'(swap[31:0] - time_at(down));
+    idle_cycles   = (last_egress[5] >= down) ? last_egress[5] - down : 0;
+    credit_cycles = full_edge - down;
     info($sformatf("swap %0d, last flit on plane 5 %0d, credits full %0d cycles after link-down",
-                   swap[31:0] - time_at(down), last_egress[5] - down, full_edge - down));
+                   swap_cycles, idle_cycles, credit_cycles));
+    info($sformatf("longest MAC to egress delay of the pass %0d cycles, %0d cycles after link-down",
+                   reroute_tx_max, reroute_tx_edge - down));
+    if (swap_cycles < 2 || swap_cycles > 300) fail($sformatf("table swapped %0d cycles after link-down, bound 300", swap_cycles));
+    if (idle_cycles > 6) fail($sformatf("flit on plane 5 %0d cycles after link-down, none from cycle 7 on", idle_cycles));
+    if (credit_cycles > 300) fail($sformatf("credits of plane 5 back %0d cycles after link-down, bound 300", credit_cycles));
+    reroute = swap_cycles;
+    if (idle_cycles > reroute) reroute = idle_cycles;
+    if (credit_cycles > reroute) reroute = credit_cycles;
     cycles(1300);
+
+    // telemetry after the failure, with plane 5 still failed
+    latency_figures("after", counts_after);
 
     // the clear waits for all 64 written-off credits
     link_down[5] = 1'b0;
@@ -1739,6 +1802,7 @@ module rru_tb;
     expect_reg(reg_eg_credit(5), 64'(pool), "EG_CREDIT[5] after the clear");
     wrap_up(8'h00, 1);
     $display("FIGURE reroute_cycles %0d", reroute);
+    $display("FIGURE tx_to_egress_reroute_cycles %0d", reroute_tx_max);
   endtask
 
   // ==========================================================================
@@ -3554,6 +3618,9 @@ module rru_tb;
     tx_drop_expected    = 0;
     tx_latency_max      = 0;
     tx_latency_on       = 1'b0;
+    reroute_watch       = 1'b0;
+    reroute_tx_max      = 0;
+    reroute_tx_edge     = NEVER;
     tx_last_edge        = 0;
     ready_watch         = 1'b0;
     ready_low_run       = 0;
