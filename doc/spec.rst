@@ -397,10 +397,10 @@ Figure                              Run           Content                       
                                                   failed plane, to SWAP_TIME, and to   300 cycles
                                                   the response of an EG_CREDIT read
                                                   that returns the full pool
-``plane_latency_before_p<N>``       plane_fail    LAT_SUM / LAT_COUNT of plane N       counters equal to the
-                                                  before the link-down, then           arrivals, with one offset
-                                                  LAT_MAX, LAT_COUNT and LAT_SUM       of up to 3 cycles per flit
-``plane_latency_after_p<N>``        plane_fail    the same, 1,300 cycles after the     as above
+``plane_latency_before_p<N>_*``     plane_fail    LAT_SUM, LAT_COUNT and LAT_MAX of    counters equal to the
+                                                  plane N before the link-down, as     arrivals, with one offset
+                                                  ``_sum``, ``_count`` and ``_max``    of up to 3 cycles per flit
+``plane_latency_after_p<N>_*``      plane_fail    the same, 1,300 cycles after the     as above
                                                   reroute pass
 ``tx_to_egress_reroute_cycles``     plane_fail    longest MAC to egress delay from     none
                                                   link-down to the end of the pass

@@ -1680,8 +1680,9 @@ module rru_tb;
       bit [31:0] sum;
       bit [31:0] most;
       read_latency(p, sum, counts[p], most);
-      $display("FIGURE plane_latency_%s_p%0d %.2f max %0d count %0d sum %0d", phase, p,
-               (counts[p] == 0) ? 0.0 : real'(sum) / real'(counts[p]), most, counts[p], sum);
+      $display("FIGURE plane_latency_%s_p%0d_sum %0d", phase, p, sum);
+      $display("FIGURE plane_latency_%s_p%0d_count %0d", phase, p, counts[p]);
+      $display("FIGURE plane_latency_%s_p%0d_max %0d", phase, p, most);
     end
     sources_on = 1'b1;
   endtask
@@ -1724,6 +1725,16 @@ module rru_tb;
       if (now > 3000) fail("bench: the pool of plane 5 is not out");
       @(tick);
     end
+
+    // Eight credits of plane 5 come back and the link goes down three edges
+    // after the first, so that flits picked for plane 5 are still on their
+    // way to the egress
+    return_budget[5] = 8;
+    while (die_credit[5] == 1'b0) begin
+      if (now > 3100) fail("bench: no credit of plane 5 returned");
+      @(tick);
+    end
+    cycles(3);
     link_down[5]   = 1'b1;
     reroute_watch  = 1'b1;
     reroute_tx_max = 0;
@@ -1772,7 +1783,7 @@ module rru_tb;
     // telemetry after the failure, with plane 5 still failed
     latency_figures("after", counts_after);
 
-    // the clear waits for all 64 written-off credits
+    // the clear waits for every written-off credit
     link_down[5] = 1'b0;
     cycles(5);
     write_reg(REG_FAILED, 64'h20);
