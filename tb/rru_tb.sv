@@ -73,6 +73,7 @@ module rru_tb;
   // Bench state
   // ==========================================================================
   string        test_name;
+  string        trial_name;
   longint       now;
   longint       watchdog;
   bit [31:0]    time_base;
@@ -290,6 +291,7 @@ module rru_tb;
     if (!failed || (keep_going && fail_count < 40)) begin
       failed     = 1'b1;
       fail_count = fail_count + 1;
+      if (trial_name != "") why = {why, " (", trial_name, ")"};
       $display("BENCH FAIL %s [test %s, edge %0d, die_time %0d]", why, test_name, now, time_at(now));
       if (!keep_going || fail_count >= 40) $finish;
     end
@@ -3093,6 +3095,7 @@ module rru_tb;
                      (sent[heads[i]].state == F_DELIVERED) ? "delivered, no release" : "dropped after the release"));
     end
     request_meetings();
+    release_past_gap();
 
     // post-failure setting for one sweep after a failure, normal one after
     wait_rx_idle(1000);
@@ -3159,6 +3162,87 @@ module rru_tb;
       read_reg(reg_context(40 + i), v);
       if (v[39:24] != 16'(rx_model.sweeper_releases[40 + i])) fail($sformatf("CONTEXT[%0d] counts %0d releases, expected %0d", 40 + i, v[39:24], rx_model.sweeper_releases[40 + i]));
     end
+  endtask
+
+  // A flit one past the window is judged in the cycle of the pick of its
+  // source's head, so its release at once starts as that drain takes
+  // effect and steps E over the gap at E + 1. The sweeper visits the source
+  // in the next cycle and sees that gap. Its request two cycles later finds
+  // E on a present flit whose drain then takes effect, and must not go on
+  // over the later gap at E + 3, which no visit has seen. The flit of that
+  // gap arrives afterwards and must be delivered.
+  //
+  // The sweeper visits source s on edge init_end + 4s of every sweep and
+  // requests two edges later, and a flit is picked five edges after it is
+  // on xbar_in_data and judged three edges after; the phase and these
+  // offsets are read from the RTL. The RTL counts a visit when E equals
+  // the E that the last visit stored, so the source holds E = 1 at the
+  // visit before and a new epoch brings E back to 1 by the case's visit.
+  // The interface document clears the count when E has moved since the
+  // last visit, so under its rule the request does not come at all, and
+  // RELEASES may grow by one or two.
+  task automatic release_past_gap();
+    localparam int S = 30;
+    int        head;
+    int        late;
+    int        ids          [$];
+    bit [63:0] start_counts [4];
+    bit [63:0] end_counts   [4];
+    bit [15:0] address      [4] = '{REG_RX_WINDOW, REG_RX_LOST, REG_RX_STALE, REG_RELEASES};
+    longint    visit;
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "release past a later gap";
+
+    // old epoch with E = 1 at the visit before the case
+    source_restart(S);
+    head = inject(S, 16'd0, 1'b1, source_epoch[S], 1, 3);
+    wait_delivered(head, 100);
+    visit = init_end + 4 * S;
+    while (visit < now + 8) visit = visit + SWEEP;
+    visit = visit + SWEEP;
+    foreach (address[i]) read_reg(address[i], start_counts[i]);
+    until_edge(visit - 40);
+
+    // new epoch: 2, 4 and 5 present, then the head and one past the window
+    source_restart(S);
+    ids.push_back(inject(S, 16'd2, 1'b1, source_epoch[S], 1, 3));
+    ids.push_back(inject(S, 16'd4, 1'b1, source_epoch[S], 2, 3));
+    ids.push_back(inject(S, 16'd5, 1'b1, source_epoch[S], 3, 3));
+    head = inject_at(S, 16'd0, 1'b1, source_epoch[S], 4, visit - 7);
+    void'(inject_at(S, 16'd16, 1'b0, source_epoch[S], 5, visit - 5));
+    late = inject_at(S, 16'd3, 1'b1, source_epoch[S], 6, visit + 12);
+    source_next[S] = 16'd6;
+
+    start = now;
+    while (sent[late].state != F_DELIVERED) begin
+      if (sent[late].state == F_DROP || sent[late].state == F_LATE || now - start > 400) begin
+        fail($sformatf("flit 3 of source %0d, in a gap that no visit had seen, not delivered", S));
+        break;
+      end
+      @(tick);
+    end
+    foreach (ids[i]) wait_delivered(ids[i], 300);
+    if (sent[head].t_rx != visit + 4) begin
+      fail($sformatf("bench: head of source %0d left on edge %0d, not %0d, so the pick meeting was missed", S, sent[head].t_rx, visit + 4));
+    end
+    wait_rx_idle(1000);
+
+    // The sweeper's request is counted in RELEASES whether or not it is let
+    // through, and only the gap at E + 1 is lost
+    foreach (address[i]) read_reg(address[i], end_counts[i]);
+    if (end_counts[0][31:0] - start_counts[0][31:0] != 32'd1) fail($sformatf("RX_WINDOW grew by %0d, expected 1", end_counts[0][31:0] - start_counts[0][31:0]));
+    if (end_counts[1][31:0] - start_counts[1][31:0] != 32'd1) fail($sformatf("RX_LOST grew by %0d, expected 1 for the gap at E + 1", end_counts[1][31:0] - start_counts[1][31:0]));
+    if (end_counts[2][31:0] - start_counts[2][31:0] != 32'd0) fail($sformatf("RX_STALE grew by %0d, expected 0", end_counts[2][31:0] - start_counts[2][31:0]));
+    if (end_counts[3][31:0] - start_counts[3][31:0] == 32'd2) begin
+      rx_model.releases            = rx_model.releases + 1;
+      rx_model.sweeper_releases[S] = rx_model.sweeper_releases[S] + 1;
+    end else if (end_counts[3][31:0] - start_counts[3][31:0] != 32'd1) begin
+      fail($sformatf("RELEASES grew by %0d, expected the release at once and at most one request", end_counts[3][31:0] - start_counts[3][31:0]));
+    end
+    info($sformatf("release past a later gap: flit 3 of source %0d delivered, RELEASES grew by %0d",
+                   S, end_counts[3][31:0] - start_counts[3][31:0]));
+    trial_name = "";
   endtask
 
   // Heads (sources 40 to 42) and new-epoch openers (44, 46, 48) judged two,
@@ -3698,6 +3782,7 @@ module rru_tb;
     delivered_count = 0;
     arrival_count   = 0;
     test_name       = "workload";
+    trial_name      = "";
     void'($value$plusargs("test=%s", test_name));
     time_base = 32'h0001_0000;
     for (int i = 0; i < test_name.len(); i++) time_base = time_base * 32'd31 + 32'(test_name[i]);
