@@ -705,6 +705,15 @@ does not reach are empty.
      -
      -
      - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
+   * - U16
+     - bench with the reroute bounds and plane telemetry of plane_fail and the V3 case in window (commits c06290f to 30ceb14)
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 11 of 12 runs, window fails on V3 (listed miss); with the request also dropped after a release step, on a scratch RTL: 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
 
 2 Records
 =========
@@ -727,3 +736,4 @@ does not reach are empty.
 * ``pick_p12.rst``: runs P12, Q1 and P13, the endpoints below 5 % of the period after placement and a top code register in the drain pick.
 * ``pick_p14.rst``: runs P14 to P24, Q2 to Q9 and U13 to U15, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.
 * ``tree_c1.rst``: run C1, the tree and global route of the reworked drain pick.
+* ``tests_u16.rst``: run U16, the plane failure figures and the RTL copies that fail them, mutant 22 and the directed case of review row V3.

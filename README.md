@@ -16,9 +16,12 @@ the bank array of sixteen flit macros in four columns under the M6 and M7
 buses of the read and write words, the transmit band at the top and the
 reorder band at the bottom.
 
-**Status: not signed off.** The RTL is at full size, passes its
-testbench and the mutant bars, and is frozen at commit `cf954c5` (see
-below). Run R2 took the frozen RTL on its outline through scan, the clock
+**Status: not signed off.** The RTL is at full size and is frozen at
+commit `cf954c5` (see below). It passes eleven of the twelve testbench
+runs. The `window` run fails on its directed case of review row V3, a
+listed miss (run U16, `runs/tests_u16.rst`), so `make test` fails and its
+coverage and mutant checks cannot be judged until the RTL settles that
+case. Run R2 took the frozen RTL on its outline through scan, the clock
 tree, hold repair and global routing; run R2p routed its global-route
 database again with pins of a legal width, to a GDS, and ran the full
 sign-off in both modes on it to its verdict, `SIGNOFF FAIL` with 21 checks
@@ -72,7 +75,7 @@ that run's figures, written by `signoff run --record`.
 | Receive throughput | >= 544 Gb/s | 544 | bench, run `workload` |
 | TX in to egress out | <= 6 cycles | 6 | bench, run `workload` |
 | Same destination, consecutive cycles | <= 1 cycle | 1 | bench, run `same_dest` |
-| Failed plane idle, table swapped, credits back | <= 300 cycles | 260 | bench, run `plane_fail` |
+| Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22) | bench, run `plane_fail` (run U16) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
 | Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (placed, flow's view: -143.0 ps in run R4 on the frozen RTL, -42.5 ps in run P23 with the reworked drain pick and the setup repair after placement) | run R2p, sign-off, open |
@@ -81,8 +84,8 @@ that run's figures, written by `signoff run --record`.
 | SLVT share of cells | <= 35 % | 14.59 % | run R2p, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | VSS 7.85 %, VDD 3.88 %, at the slot map RAMs; 3.29 % and 2.01 % estimated for the denser M8 and M9 mesh | run R2p, sign-off; trial E9, open |
 | Cells after synthesis | about 50,000 planned, 100,000 ceiling | 111,537 (frozen RTL); 121,357 with the reworked drain pick | runs P6 and R2; run P20, open (sign-off's size bar of 1.5 times passes) |
-| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % on the frozen RTL; 99.3 % / 98.8 % with the reworked drain pick | runs U12 and U15 |
-| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) on the frozen RTL; 97 % (29 of 30) / 90 % (18 of 20) with the reworked drain pick | runs U12 and U15 |
+| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % on the frozen RTL; 99.3 % / 98.8 % with the reworked drain pick; not judged with the bench of U16, whose window run fails (99.3 % / 98.8 % on a scratch RTL that drops the V3 request) | runs U12, U15 and U16 |
+| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) on the frozen RTL; 97 % (29 of 30) / 90 % (18 of 20) with the reworked drain pick; not judged with the bench of U16 (the same figures on that scratch RTL) | runs U12, U15 and U16 |
 
 ## Use
 
@@ -218,6 +221,18 @@ with their figures. Beyond them, the following are open:
   the end-to-end window, a sweeper request can start on a head that the
   release has already reached, a case the interface document does not
   settle. `make model` fails on it until the design or the document does.
+  The bench's `window` run places the case at a window of 16 (run U16).
+  On the current RTL the release steps over the gap at E + 3 and the late
+  flit of that gap is dropped, so the run fails, a listed miss. On a
+  scratch RTL that also drops the request after a release step of its
+  source since the visit, the run passes.
+- The RTL counts a sweeper visit when E equals the E that the last visit
+  stored, while the interface document clears the count when E has moved
+  since the last visit. A source whose E leaves that value and comes back,
+  as a new epoch can bring it, can therefore be released after fewer
+  visits than its setting. The
+  V3 case of run U16 needs this to raise its request; no directed case
+  tests it alone.
 - Review row V1 has a directed case in the bench's `window` run (run
   U10). It fails on the RTL before the fix only where the head is judged
   two cycles before the release request; the other five meetings, among
@@ -235,10 +250,14 @@ with their figures. Beyond them, the following are open:
 - Mutants of the allocator's bank search survive (two over all modules
   and one in control logic in run U11, two in control logic in run U15). They need more slots in use than
   the 384 ingress credits can hold and are argued equivalent at the ports
-  (run U8). A survivor of U9 to U11 and U15 in `changed_next` of the reorder
-  logic appears to change nothing at the ports, because it matters only
-  when a resynchronised arrival is drained in its write cycle; that was
-  reasoned, not proved. The bank fill check of run U8 relies
+  (run U8). Mutant 22, a survivor of U9 to U11, U15 and U16 in
+  `changed_next` of the reorder logic, reaches the per-source state only
+  when a resynchronising arrival's source drains in its write cycle. That
+  needs a pick of the source in the judge cycle, whose ready head the
+  judge would have seen, so the mutant changes nothing at the ports (run
+  U16). A scratch probe over all twelve runs found no outcome that sets E
+  and moves in its write cycle. This was reasoned and probed, not proved.
+  The bank fill check of run U8 relies
   on the allocator filling banks in turn from bank 0 after reset, which the
   interface does not state.
 
