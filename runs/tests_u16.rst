@@ -15,11 +15,11 @@ checks before and after them. Both sign-off runs are
 -j 4 --out build/signoff/test``, the first on commit ``03803f6`` and the
 second on commit ``30ceb14``. The lock check failed in both because the
 sign-off found the locked limits file missing or changed, although
-``signoff/rru.limits.toml`` has not changed since commit ``eacdc82``. The third
-run is the same command without the lock check on a scratch copy of
+``signoff/rru.limits.toml`` has not changed since commit ``eacdc82``. The
+third run is the same command without the lock check on a scratch copy of
 commit ``30ceb14`` outside the repository, whose reorder control also
-drops a sweeper's release request after a release step of its source since
-the visit.
+drops a sweeper's release request after a release step of its source
+since the visit.
 
 The broken and probed RTL copies of sections 3 and 4 were built with the
 sign-off's Verilator options at ``-O0`` in scratch folders outside the
@@ -48,10 +48,11 @@ EG_CREDIT[5] response with the full pool            22 cycles   300 cycles
 The credits are known to be back by the response to an EG_CREDIT read
 issued on the edge after the link-down, so 22 cycles is an upper bound.
 The longest MAC to egress delay of the pass, 8 cycles, came 523 cycles
-after the link-down, where the SPRAY write that waited for the pass takes
-its transmit cycle and its response goes ahead of the MAC's flit. Both
-waits are allowed by the interface document, sections 4.1 and 4.2, and
-the bench sets no bound on this figure.
+after the link-down, on the edge after the response to the SPRAY write
+that had waited for the end of the pass (the bench's transfer trace of
+edges 900 to 2,100). The write takes a transmit cycle and its response
+goes ahead of the MAC's flit, as the interface document allows in
+sections 4.1 and 4.2. The bench sets no bound on this figure.
 
 The latency counters of each plane, read with no data flit in the fabric,
 are listed below. The mean is LAT_SUM over LAT_COUNT. The bench stamps a
@@ -130,11 +131,11 @@ sequence makes the mutant visible at the ports, by this argument.
 
 A scratch copy of the RTL, with the request change of section 1 so that
 every run completes, counted the resynchronising outcomes in all twelve
-runs and those that moved in their write cycle. The window run made 3
-(source 11 and two trials of the pick meetings), none of them with bits 8
-to 0 at 17F or 1FF, and no outcome of any kind that sets E moved in its
-write cycle. The argument was not proved with a tool, and the mutant is
-listed as a weakness of the bench.
+runs and those that moved in their write cycle. The window run made 3 and
+the other runs none, none of the three with bits 8 to 0 at 17F or 1FF, and
+no outcome of any kind that sets E moved in its write cycle. The argument
+was not proved with a tool, and the mutant is listed as a weakness of the
+bench.
 
 5 Review row V3
 ===============
@@ -163,11 +164,14 @@ V + 4       the current RTL steps E over 3
 V + 12      flit 3 on ``xbar_in_data``
 ==========  ==========================================================================
 
-The RTL counts the visit because E equals the value that the visit
-before stored. Under the interface document's rule E has moved since the
-last visit (section 6.4), so the count would be cleared and no request
-would come. The case therefore needs the epoch that takes E back to 1,
-and it accepts RELEASES growing by one or two.
+The edges after V - 2 are read from the RTL and were not traced. The bench
+checks that head 0 leaves on edge V + 4, which places the pick, and the
+failure on the current RTL shows the step over 3. The RTL counts the visit
+because E equals the value that the visit before stored. Under the
+interface document's rule E has moved since the last visit (section 6.4),
+so the count would be cleared and no request would come. The case
+therefore needs the epoch that takes E back to 1, and it accepts RELEASES
+growing by one or two.
 
 On the current RTL the run fails with::
 
@@ -200,13 +204,16 @@ Time of the run           8.0 min           4.6 min           10.5 min
 ========================  ================  ================  ==================
 
 The coverage and mutant checks of the second run stopped with an error,
-because they need every run to pass without a mutant. The ``plane_fail``
+because they need every run to pass without a mutant. With the three rows
+of ``signoff/pending`` that name this miss, the same command on commit
+``d531672`` reported the bench, coverage and mutant checks open and only
+the lock check failed. The ``plane_fail``
 run grew from 4,864 to 5,476 cycles and the ``window`` run from 25,900 to
 26,932 where it completes. The sign-off put the simulation of all twelve
 runs at 4.7 s in the first run and 7.0 s in the third, on a shared
-machine. The same eight lines and seven branches stay uncovered, and the third
-run drew the same mutants as the first, with the same verdicts, though
-some are now first caught by another run.
+machine. The same eight lines and seven branches stay uncovered, and the
+third run drew the same mutants as the first, with the same verdicts,
+though some are now first caught by another run.
 
 7 Open
 ======
