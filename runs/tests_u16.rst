@@ -103,7 +103,10 @@ the credits came back ahead of the link-down, where the first copy read 0
 credits. The last copy is caught by the egress check of every run, which
 fails a flit on a plane from the seventh cycle after its link-down, so the
 bound of 6 cycles on the idle part of the figure has not been seen to fail
-on its own.
+on its own. The credit part is held by the EG_CREDIT read that must return
+the full pool, which failed on the first copy. Its bound of 300 cycles can
+only fail through a management response that takes that long, and has not
+been seen to fail.
 
 4 Mutant 22
 ===========
@@ -178,8 +181,17 @@ On the current RTL the run fails with::
     BENCH FAIL source 30 skipped from 3 to 4 with no release due (E unmoved 4 cycles)
     (release past a later gap) [test window, edge 3858, die_time 206367490]
 
-This is a listed miss. On the scratch copy whose request is also dropped
-after a release step, the run passes, head 0 leaves on edge V + 4 as
+This is a listed miss. The receive model's order check fails first. With
+``+keep_going`` the same bench on the current RTL also printed the case's
+own checks::
+
+    BENCH FAIL flit 3 of source 30, in a gap that no visit had seen, not delivered
+    BENCH FAIL RX_LOST grew by 2, expected 1 for the gap at E + 1
+    BENCH FAIL RX_STALE grew by 1, expected 0
+
+The checks of RX_WINDOW and of RELEASES have not been seen to fail. On
+the scratch copy whose request is also dropped after a release step, the
+run passes, head 0 leaves on edge V + 4 as
 placed, RX_LOST grows by 1 for the gap at E + 1, and RELEASES grows by 2,
 the release at once and the dropped request.
 
@@ -218,9 +230,9 @@ though some are now first caught by another run.
 7 Open
 ======
 
-* The ``window`` run fails on the current RTL (section 5), so ``make
-  test`` fails, and the coverage and mutant checks cannot be judged on the
-  repository until the RTL settles review row V3.
+* The ``window`` run fails on the current RTL (section 5), so the bench
+  check of ``make test`` is open, and its coverage and mutant checks
+  cannot be judged on the repository until the RTL settles review row V3.
 * The RTL counts a sweeper visit when E equals the E of the last visit,
   so a source whose E left that value and came back, as a new epoch can
   bring it, is released after fewer visits than its setting. No directed
@@ -229,4 +241,6 @@ though some are now first caught by another run.
   (section 4). Mutants 94 and 109 of the allocator stay as argued in run
   U8.
 * The bound on the last flit of a failed plane has been seen to fail only
-  through the egress check of every run (section 3).
+  through the egress check of every run (section 3). The bound of 300
+  cycles on the credits and the V3 case's checks of RX_WINDOW and
+  RELEASES have not been seen to fail.

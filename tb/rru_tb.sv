@@ -1671,7 +1671,7 @@ module rru_tb;
   // ==========================================================================
   // Telemetry of every plane, read with the remote sources paused so that
   // the three counters of a plane belong to one set of arrivals
-  task automatic latency_figures(input string phase, output bit [31:0] counts [PLANES]);
+  task automatic latency_figures(input string phase);
     sources_on = 1'b0;
     while (fabric_size() != 0) begin
       if (now > watchdog - 100) fail("bench: fabric not empty for the latency reads");
@@ -1680,10 +1680,11 @@ module rru_tb;
     cycles(12);
     for (int p = 0; p < PLANES; p++) begin
       bit [31:0] sum;
+      bit [31:0] count;
       bit [31:0] most;
-      read_latency(p, sum, counts[p], most);
+      read_latency(p, sum, count, most);
       $display("FIGURE plane_latency_%s_p%0d_sum %0d", phase, p, sum);
-      $display("FIGURE plane_latency_%s_p%0d_count %0d", phase, p, counts[p]);
+      $display("FIGURE plane_latency_%s_p%0d_count %0d", phase, p, count);
       $display("FIGURE plane_latency_%s_p%0d_max %0d", phase, p, most);
     end
     sources_on = 1'b1;
@@ -1698,8 +1699,6 @@ module rru_tb;
     longint    swap_cycles;
     longint    idle_cycles;
     longint    credit_cycles;
-    bit [31:0] counts_before [PLANES];
-    bit [31:0] counts_after  [PLANES];
     bit [63:0] custom;
     watchdog = 9000;
     bring_up();
@@ -1716,7 +1715,7 @@ module rru_tb;
 
     // telemetry before the failure, after the last data flit on plane 5
     spray_planes = 8'hDF;
-    latency_figures("before", counts_before);
+    latency_figures("before");
 
     // six flits that will be lost on plane 5
     for (int s = 0; s < 6; s++) begin
@@ -1783,7 +1782,7 @@ module rru_tb;
     cycles(1300);
 
     // telemetry after the failure, with plane 5 still failed
-    latency_figures("after", counts_after);
+    latency_figures("after");
 
     // the clear waits for every written-off credit
     link_down[5] = 1'b0;

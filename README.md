@@ -19,9 +19,9 @@ reorder band at the bottom.
 **Status: not signed off.** The RTL is at full size and is frozen at
 commit `cf954c5` (see below). It passes eleven of the twelve testbench
 runs. The `window` run fails on its directed case of review row V3, a
-listed miss (run U16, `runs/tests_u16.rst`), so `make test` fails and its
-coverage and mutant checks cannot be judged until the RTL settles that
-case. Run R2 took the frozen RTL on its outline through scan, the clock
+listed miss (run U16, `runs/tests_u16.rst`), so the bench check of `make
+test` is open (`signoff/pending`) and its coverage and mutant checks
+cannot be judged until the RTL settles that case. Run R2 took the frozen RTL on its outline through scan, the clock
 tree, hold repair and global routing; run R2p routed its global-route
 database again with pins of a legal width, to a GDS, and ran the full
 sign-off in both modes on it to its verdict, `SIGNOFF FAIL` with 21 checks
