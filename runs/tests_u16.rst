@@ -217,9 +217,9 @@ Time of the run           8.0 min           4.6 min           10.5 min
 
 The coverage and mutant checks of the second run stopped with an error,
 because they need every run to pass without a mutant. With the three rows
-of ``signoff/pending`` that name this miss, the same command on commit
-``d531672`` reported the bench, coverage and mutant checks open and only
-the lock check failed. The ``plane_fail``
+of ``signoff/pending`` that name this miss, the same command on commits
+``d531672`` and ``3cd8c17`` reported the bench, coverage and mutant checks
+open and only the lock check failed. The ``plane_fail``
 run grew from 4,864 to 5,476 cycles and the ``window`` run from 25,900 to
 26,932 where it completes. The sign-off put the simulation of all twelve
 runs at 4.7 s in the first run and 7.0 s in the third, on a shared
