@@ -732,6 +732,15 @@ does not reach are empty.
      -
      -
      - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20 (lock failed there, on limits older than commit fb89e29)
+   * - U17
+     - bench with the reroute bounds and plane telemetry of plane_fail and the V3 case in window (commits c06290f to 30ceb14)
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 11 of 12 runs on the RTL before the V3 fix, window fails on V3; with the fix (a scratch copy of the RTL of run M5): 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
 
 2 Records
 =========
@@ -756,3 +765,4 @@ does not reach are empty.
 * ``tree_c1.rst``: run C1, the tree and global route of the reworked drain pick.
 * ``handoff_h1.rst``: run A1, the pin order files and their check, the hand-off views and the abstract check on the tree database of C1.
 * ``models_m5.rst``: run M5, the sweeper's request dropped after a release step (review row V3), its trace at a window of 16, and test run U16.
+* ``tests_u17.rst``: run U17, the plane failure figures and the RTL copies that fail them, mutant 22 and the directed case of review row V3.

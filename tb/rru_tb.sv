@@ -73,6 +73,7 @@ module rru_tb;
   // Bench state
   // ==========================================================================
   string        test_name;
+  string        trial_name;
   longint       now;
   longint       watchdog;
   bit [31:0]    time_base;
@@ -148,6 +149,9 @@ module rru_tb;
   int         tx_latency_max;
   bit         tx_latency_on;
   int         tx_latency_bound;
+  bit         reroute_watch;
+  int         reroute_tx_max;
+  longint     reroute_tx_edge;
   longint     tx_last_edge;
   bit         ready_watch;
   int         ready_low_run;
@@ -287,6 +291,7 @@ module rru_tb;
     if (!failed || (keep_going && fail_count < 40)) begin
       failed     = 1'b1;
       fail_count = fail_count + 1;
+      if (trial_name != "") why = {why, " (", trial_name, ")"};
       $display("BENCH FAIL %s [test %s, edge %0d, die_time %0d]", why, test_name, now, time_at(now));
       if (!keep_going || fail_count >= 40) $finish;
     end
@@ -740,6 +745,10 @@ module rru_tb;
         if (err != "") fail({"management flit from the MAC: ", err});
       end
       if (tx_latency_on && now - rec.t_tx > tx_latency_max) tx_latency_max = int'(now - rec.t_tx);
+      if (reroute_watch && now - rec.t_tx > reroute_tx_max) begin
+        reroute_tx_max  = int'(now - rec.t_tx);
+        reroute_tx_edge = now;
+      end
       if (now - rec.t_tx > tx_latency_bound) begin
         fail($sformatf("flit to %0d held %0d cycles between MAC and core", d, now - rec.t_tx));
       end
@@ -1413,6 +1422,28 @@ module rru_tb;
     end
   endtask
 
+  // LAT_SUM, LAT_COUNT and LAT_MAX of plane p against the arrivals, read
+  // while no data flit is in the fabric. The block samples the latency a
+  // few cycles after the bench, so every flit may carry the same offset.
+  task automatic read_latency(input int p, output bit [31:0] sum, output bit [31:0] count, output bit [31:0] most);
+    bit [63:0] v;
+    bit [31:0] excess;
+    int        offset;
+    if (fabric_size() != 0) fail("bench: latency counters read while data flits are in the fabric");
+    read_reg(reg_lat_count(p), v);
+    count = v[31:0];
+    read_reg(reg_lat_sum(p), v);
+    sum = v[31:0];
+    read_reg(reg_lat_max(p), v);
+    most = v[31:0];
+    if (count != 32'(latency_count[p])) fail($sformatf("LAT_COUNT[%0d] reads %0d, %0d data flits arrived", p, count, latency_count[p]));
+    excess = sum - latency_sum[p];
+    offset = int'(signed'(most - latency_max[p]));
+    if (offset < -3 || offset > 3 || excess != 32'(offset * latency_count[p])) begin
+      fail($sformatf("plane %0d latency sum %0d max %0d, arrivals give %0d and %0d", p, sum, most, latency_sum[p], latency_max[p]));
+    end
+  endtask
+
   // CONTEXT[s] against the receive model. Release counts are compared for
   // sources without an at-once release, whose count the map leaves open.
   // With idle_sweep set the block has been idle for a whole sweep, so the
@@ -1589,20 +1620,10 @@ module rru_tb;
     end
 
     for (int p = 0; p < PLANES; p++) begin
-      bit [63:0] sum;
-      bit [63:0] count;
-      bit [63:0] most;
-      bit [31:0] excess;
-      int        offset;
-      read_reg(reg_lat_count(p), count);
-      read_reg(reg_lat_sum(p), sum);
-      read_reg(reg_lat_max(p), most);
-      if (count != 64'(latency_count[p])) fail($sformatf("LAT_COUNT[%0d] reads %0d, %0d data flits arrived", p, count, latency_count[p]));
-      excess = sum[31:0] - latency_sum[p];
-      offset = int'(signed'(most[31:0] - latency_max[p]));
-      if (offset < -3 || offset > 3 || excess != 32'(offset * latency_count[p])) begin
-        fail($sformatf("plane %0d latency sum %0d max %0d, arrivals give %0d and %0d", p, sum, most, latency_sum[p], latency_max[p]));
-      end
+      bit [31:0] sum;
+      bit [31:0] count;
+      bit [31:0] most;
+      read_latency(p, sum, count, most);
       expect_reg(reg_timeouts(p), 64'd0, "TIMEOUTS");
     end
     window_report();
@@ -1648,12 +1669,36 @@ module rru_tb;
   // ==========================================================================
   // Run 3: link-down of one plane in mid-traffic
   // ==========================================================================
+  // Telemetry of every plane, read with the remote sources paused so that
+  // the three counters of a plane belong to one set of arrivals
+  task automatic latency_figures(input string phase);
+    sources_on = 1'b0;
+    while (fabric_size() != 0) begin
+      if (now > watchdog - 100) fail("bench: fabric not empty for the latency reads");
+      @(tick);
+    end
+    cycles(12);
+    for (int p = 0; p < PLANES; p++) begin
+      bit [31:0] sum;
+      bit [31:0] count;
+      bit [31:0] most;
+      read_latency(p, sum, count, most);
+      $display("FIGURE plane_latency_%s_p%0d_sum %0d", phase, p, sum);
+      $display("FIGURE plane_latency_%s_p%0d_count %0d", phase, p, count);
+      $display("FIGURE plane_latency_%s_p%0d_max %0d", phase, p, most);
+    end
+    sources_on = 1'b1;
+  endtask
+
   task automatic run_plane_fail();
     bit [63:0] v;
     bit [63:0] swap;
     longint    down;
     longint    full_edge;
     longint    reroute;
+    longint    swap_cycles;
+    longint    idle_cycles;
+    longint    credit_cycles;
     bit [63:0] custom;
     watchdog = 9000;
     bring_up();
@@ -1668,18 +1713,32 @@ module rru_tb;
     hold_returns[5] = 1'b1;
     cycles(500);
 
-    // six flits that will be lost on plane 5
+    // telemetry before the failure, after the last data flit on plane 5
     spray_planes = 8'hDF;
-    cycles(40);
+    latency_figures("before");
+
+    // six flits that will be lost on plane 5
     for (int s = 0; s < 6; s++) begin
       if (window_open(s + 1) && source_on[s + 1]) void'(send_next(s + 1, 5, 40));
     end
     cycles(10);
     while (outstanding(5) < pool) begin
-      if (now > 2000) fail("bench: the pool of plane 5 is not out");
+      if (now > 3000) fail("bench: the pool of plane 5 is not out");
       @(tick);
     end
-    link_down[5] = 1'b1;
+
+    // Eight credits of plane 5 come back and the link goes down three edges
+    // after the first, so that flits picked for plane 5 are still on their
+    // way to the egress
+    return_budget[5] = 8;
+    while (die_credit[5] == 1'b0) begin
+      if (now > 3100) fail("bench: no credit of plane 5 returned");
+      @(tick);
+    end
+    cycles(3);
+    link_down[5]   = 1'b1;
+    reroute_watch  = 1'b1;
+    reroute_tx_max = 0;
     cycles(1);
     down = link_down_edge[5];
 
@@ -1694,6 +1753,7 @@ module rru_tb;
     read_reg(REG_STATUS, v);
     if (v[1]) fail("SPRAY write during the pass answered while the pass still runs");
     wait_pass_done(down + 1500);
+    reroute_watch = 1'b0;
     read_reg(REG_SWAP_TIME, swap);
     expect_reg(REG_REROUTES, 64'd1, "REROUTES after one failure");
     read_reg(REG_FAIL_TIME, v);
@@ -1702,14 +1762,29 @@ module rru_tb;
     expect_reg(reg_spray(50), custom, "SPRAY[50] written during the pass");
     read_reg(reg_spray(51), v);
     if (!entry_without(v, SPRAY_RESET, 8'h20)) fail($sformatf("SPRAY[51] reads %h after the reroute", v));
-    reroute = longint'(swap[31:0] - time_at(down));
-    if (last_egress[5] - down > reroute && last_egress[5] >= down) reroute = last_egress[5] - down;
-    if (full_edge - down > reroute) reroute = full_edge - down;
+
+    // Plane 5 idle, table swapped and credits back, each within 300 cycles
+    // of the link-down. The credits are known to be back by the response
+    // to the EG_CREDIT read issued on the edge after it.
+    swap_cycles   = longint'(swap[31:0] - time_at(down));
+    idle_cycles   = (last_egress[5] >= down) ? last_egress[5] - down : 0;
+    credit_cycles = full_edge - down;
     info($sformatf("swap %0d, last flit on plane 5 %0d, credits full %0d cycles after link-down",
-                   swap[31:0] - time_at(down), last_egress[5] - down, full_edge - down));
+                   swap_cycles, idle_cycles, credit_cycles));
+    info($sformatf("longest MAC to egress delay of the pass %0d cycles, %0d cycles after link-down",
+                   reroute_tx_max, reroute_tx_edge - down));
+    if (swap_cycles < 2 || swap_cycles > 300) fail($sformatf("table swapped %0d cycles after link-down, bound 300", swap_cycles));
+    if (idle_cycles > 6) fail($sformatf("flit on plane 5 %0d cycles after link-down, none from cycle 7 on", idle_cycles));
+    if (credit_cycles > 300) fail($sformatf("credits of plane 5 back %0d cycles after link-down, bound 300", credit_cycles));
+    reroute = swap_cycles;
+    if (idle_cycles > reroute) reroute = idle_cycles;
+    if (credit_cycles > reroute) reroute = credit_cycles;
     cycles(1300);
 
-    // the clear waits for all 64 written-off credits
+    // telemetry after the failure, with plane 5 still failed
+    latency_figures("after");
+
+    // the clear waits for every written-off credit
     link_down[5] = 1'b0;
     cycles(5);
     write_reg(REG_FAILED, 64'h20);
@@ -1739,6 +1814,7 @@ module rru_tb;
     expect_reg(reg_eg_credit(5), 64'(pool), "EG_CREDIT[5] after the clear");
     wrap_up(8'h00, 1);
     $display("FIGURE reroute_cycles %0d", reroute);
+    $display("FIGURE tx_to_egress_reroute_cycles %0d", reroute_tx_max);
   endtask
 
   // ==========================================================================
@@ -3018,6 +3094,7 @@ module rru_tb;
                      (sent[heads[i]].state == F_DELIVERED) ? "delivered, no release" : "dropped after the release"));
     end
     request_meetings();
+    release_past_gap();
 
     // post-failure setting for one sweep after a failure, normal one after
     wait_rx_idle(1000);
@@ -3084,6 +3161,87 @@ module rru_tb;
       read_reg(reg_context(40 + i), v);
       if (v[39:24] != 16'(rx_model.sweeper_releases[40 + i])) fail($sformatf("CONTEXT[%0d] counts %0d releases, expected %0d", 40 + i, v[39:24], rx_model.sweeper_releases[40 + i]));
     end
+  endtask
+
+  // A flit one past the window is judged in the cycle of the pick of its
+  // source's head, so its release at once starts as that drain takes
+  // effect and steps E over the gap at E + 1. The sweeper visits the source
+  // in the next cycle and sees that gap. Its request two cycles later finds
+  // E on a present flit whose drain then takes effect, and must not go on
+  // over the later gap at E + 3, which no visit has seen. The flit of that
+  // gap arrives afterwards and must be delivered.
+  //
+  // The sweeper visits source s on edge init_end + 4s of every sweep and
+  // requests two edges later, and a flit is picked five edges after it is
+  // on xbar_in_data and judged three edges after; the phase and these
+  // offsets are read from the RTL. The RTL counts a visit when E equals
+  // the E that the last visit stored, so the source holds E = 1 at the
+  // visit before and a new epoch brings E back to 1 by the case's visit.
+  // The interface document clears the count when E has moved since the
+  // last visit, so under its rule the request does not come at all, and
+  // RELEASES may grow by one or two.
+  task automatic release_past_gap();
+    localparam int S = 30;
+    int        head;
+    int        late;
+    int        ids          [$];
+    bit [63:0] start_counts [4];
+    bit [63:0] end_counts   [4];
+    bit [15:0] address      [4] = '{REG_RX_WINDOW, REG_RX_LOST, REG_RX_STALE, REG_RELEASES};
+    longint    visit;
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "release past a later gap";
+
+    // old epoch with E = 1 at the visit before the case
+    source_restart(S);
+    head = inject(S, 16'd0, 1'b1, source_epoch[S], 1, 3);
+    wait_delivered(head, 100);
+    visit = init_end + 4 * S;
+    while (visit < now + 8) visit = visit + SWEEP;
+    visit = visit + SWEEP;
+    foreach (address[i]) read_reg(address[i], start_counts[i]);
+    until_edge(visit - 40);
+
+    // new epoch: 2, 4 and 5 present, then the head and one past the window
+    source_restart(S);
+    ids.push_back(inject(S, 16'd2, 1'b1, source_epoch[S], 1, 3));
+    ids.push_back(inject(S, 16'd4, 1'b1, source_epoch[S], 2, 3));
+    ids.push_back(inject(S, 16'd5, 1'b1, source_epoch[S], 3, 3));
+    head = inject_at(S, 16'd0, 1'b1, source_epoch[S], 4, visit - 7);
+    void'(inject_at(S, 16'd16, 1'b0, source_epoch[S], 5, visit - 5));
+    late = inject_at(S, 16'd3, 1'b1, source_epoch[S], 6, visit + 12);
+    source_next[S] = 16'd6;
+
+    start = now;
+    while (sent[late].state != F_DELIVERED) begin
+      if (sent[late].state == F_DROP || sent[late].state == F_LATE || now - start > 400) begin
+        fail($sformatf("flit 3 of source %0d, in a gap that no visit had seen, not delivered", S));
+        break;
+      end
+      @(tick);
+    end
+    foreach (ids[i]) wait_delivered(ids[i], 300);
+    if (sent[head].t_rx != visit + 4) begin
+      fail($sformatf("bench: head of source %0d left on edge %0d, not %0d, so the pick meeting was missed", S, sent[head].t_rx, visit + 4));
+    end
+    wait_rx_idle(1000);
+
+    // The sweeper's request is counted in RELEASES whether or not it is let
+    // through, and only the gap at E + 1 is lost
+    foreach (address[i]) read_reg(address[i], end_counts[i]);
+    if (end_counts[0][31:0] - start_counts[0][31:0] != 32'd1) fail($sformatf("RX_WINDOW grew by %0d, expected 1", end_counts[0][31:0] - start_counts[0][31:0]));
+    if (end_counts[1][31:0] - start_counts[1][31:0] != 32'd1) fail($sformatf("RX_LOST grew by %0d, expected 1 for the gap at E + 1", end_counts[1][31:0] - start_counts[1][31:0]));
+    if (end_counts[2][31:0] - start_counts[2][31:0] != 32'd0) fail($sformatf("RX_STALE grew by %0d, expected 0", end_counts[2][31:0] - start_counts[2][31:0]));
+    if (end_counts[3][31:0] - start_counts[3][31:0] == 32'd2) begin
+      rx_model.releases            = rx_model.releases + 1;
+      rx_model.sweeper_releases[S] = rx_model.sweeper_releases[S] + 1;
+    end else if (end_counts[3][31:0] - start_counts[3][31:0] != 32'd1) begin
+      fail($sformatf("RELEASES grew by %0d, expected the release at once and at most one request", end_counts[3][31:0] - start_counts[3][31:0]));
+    end
+    info($sformatf("release past a later gap: flit 3 of source %0d delivered, RELEASES grew by %0d",
+                   S, end_counts[3][31:0] - start_counts[3][31:0]));
+    trial_name = "";
   endtask
 
   // Heads (sources 40 to 42) and new-epoch openers (44, 46, 48) judged two,
@@ -3554,6 +3712,9 @@ module rru_tb;
     tx_drop_expected    = 0;
     tx_latency_max      = 0;
     tx_latency_on       = 1'b0;
+    reroute_watch       = 1'b0;
+    reroute_tx_max      = 0;
+    reroute_tx_edge     = NEVER;
     tx_last_edge        = 0;
     ready_watch         = 1'b0;
     ready_low_run       = 0;
@@ -3620,6 +3781,7 @@ module rru_tb;
     delivered_count = 0;
     arrival_count   = 0;
     test_name       = "workload";
+    trial_name      = "";
     void'($value$plusargs("test=%s", test_name));
     time_base = 32'h0001_0000;
     for (int i = 0; i < test_name.len(); i++) time_base = time_base * 32'd31 + 32'(test_name[i]);
