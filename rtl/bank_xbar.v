@@ -10,7 +10,6 @@ module bank_xbar #(
 
   // Arrival write, data from the ingress stage and slot from the allocator
   input      [511:0] capture_data,
-  input              capture_data_valid,
   input              alloc_valid,
   input      [8:0]   alloc_slot,
 
@@ -44,11 +43,15 @@ module bank_xbar #(
       integer      pair;
 
       // Keep holds the two channel copies apart, which synthesis would
-      // otherwise merge as equal registers
+      // otherwise merge as equal registers. The copy loads in every cycle,
+      // because a bank writes only the word of the cycle before (the
+      // allocator's grant follows its request by one cycle). Loaded under
+      // the arrival's enable, the 1,024 registers hung behind one clock
+      // gate on the deepest branch of the tree and were clocked up to 95 ps
+      // after the capture registers that feed them (run C2).
       (* keep *)
       always @(posedge clk) begin
-        if (capture_data_valid)
-          write_data <= capture_data;
+        write_data <= capture_data;
       end
 
       // The macro holds its word until its next read, so the pair read on

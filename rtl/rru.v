@@ -487,7 +487,6 @@ module rru #(
     .rst_n              (rst_n),
     .test_enable        (scan_en),
     .capture_data       (capture_data),
-    .capture_data_valid (capture_data_valid),
     .alloc_valid        (alloc_valid),
     .alloc_slot         (alloc_slot),
     .issue_valid        (issue_valid),
