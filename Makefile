@@ -136,7 +136,7 @@ ci-flow: gplace
 CTS_INPUTS = $(COMMON_INPUTS) '$(CONFIG)@Clock tree' \
   flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl flow/gate_pads.tcl \
   flow/scan_restitch.tcl flow/vt_swap.tcl flow/hold_ports.tcl \
-  constraints/rru.sdc \
+  flow/shift_hold.tcl constraints/rru.sdc constraints/rru_shift.sdc \
   $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
 
 # The outline script reports the utilisation of every run that reaches the
@@ -156,6 +156,7 @@ cts: place
 
 GRT_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing '$(CONFIG)@Clock tree' \
   flow/global_route_pre.tcl flow/global_route_post.tcl \
+  flow/shift_hold.tcl constraints/rru.sdc constraints/rru_shift.sdc \
   $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 
 grt: cts

@@ -31,18 +31,9 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Test control
 # ----------------------------------------------------------------------------
 
-# The implementation flow sets RRU_SCAN_EN_FREE and leaves scan_en free, so
-# that repair also sees the shift paths. Sign-off reads this file without it.
-if {![info exists ::env(RRU_SCAN_EN_FREE)]} {
-  # Function mode: scan shift is off and is timed in its own mode
-  set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Left free, scan_en would put its 22,795 scan enable pins first among the
-  # setup misses at this clock, and placement and repair would work on them.
-  # It changes only between test phases, and the shift constraints time it
-  # at 10 ns, so the flow drops its setup check here and keeps its hold check.
-  set_false_path -setup -from [get_ports scan_en]
-}
+# Function mode: scan shift is off and is timed in its own mode, where the
+# flow also repairs hold of the shift paths
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Port drive and load

@@ -16,7 +16,7 @@ export PLATFORM                 = asap7
 export VERILOG_FILES            = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SDC_FILE                 = $(PROJECT_DIR)/constraints/rru.sdc
 export RRU_SDC                  = $(SDC_FILE)
-export RRU_SCAN_EN_FREE         = 1
+export RRU_SHIFT_SDC            = $(PROJECT_DIR)/constraints/rru_shift.sdc
 
 export SRAM_LEFS                = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                                   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \

@@ -78,6 +78,13 @@ detailed_placement
 
 source $::env(FLOW_DIR)/scan_restitch.tcl
 
+# With scan_en held by case analysis, the design repair after the restitch
+# stopped on a pin that the timer still held from before it (ORD-2018, run
+# P27), so the constraints are read again first. Port budgets count from
+# the mean arrival of the built tree from here on.
+set ::clock_tree_built 1
+read_sdc $::env(RRU_SDC)
+
 # The new chain order hangs scan inputs on functional outputs far away, and
 # the weak scan flops then drove up to 50 fF at 630 ps of slew (run R2), so
 # slew and load are repaired again here.
@@ -111,6 +118,11 @@ repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) \
   -max_repairs_per_pass $::env(HOLD_REPAIR_PER_PASS) \
   -max_passes $::env(HOLD_REPAIR_PASSES) \
   -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PCT) -verbose
+detailed_placement
+check_placement -verbose
+
+set shift_parasitics placement
+source $::env(FLOW_DIR)/shift_hold.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

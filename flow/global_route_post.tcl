@@ -20,6 +20,8 @@ repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) \
   -max_repairs_per_pass $::env(HOLD_REPAIR_PER_PASS) \
   -max_passes $::env(HOLD_REPAIR_PASSES) \
   -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PCT) -verbose
+set shift_parasitics global_routing
+source $::env(FLOW_DIR)/shift_hold.tcl
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
