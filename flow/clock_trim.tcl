@@ -156,6 +156,53 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
+# Leaf nets of the registers that capture input ports. The input budgets
+# count from the mean arrival with a minimum delay of 0, so a port register
+# clocked at the mean needs its hold time and the hold uncertainty in delay
+# cells on every bit (7,212 cells in run C1). Their leaves are trimmed
+# port_lead ahead of the target instead, well inside the port skew bound
+# (5 % of the period, 47 ps), since the input paths have over 400 ps of
+# setup slack.
+set ::port_lead 25.0
+
+# Registers are found through buffers and logic, up to a depth of eight
+# cells from the port.
+proc port_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth < 8 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[port_registers [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc input_port_leaves {} {
+  set clock_ports [lmap pin [get_property [lindex [all_clocks] 0] sources] {get_full_name $pin}]
+  set leaves [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports || [string match scan_* $name]} continue
+    foreach inst [port_registers [$bterm getNet] 0] {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL"} {
+        dict set leaves [$net getName] 1
+      }
+    }
+  }
+  return $leaves
+}
+
 # Trims the leaves in a number of passes against the arrival that
 # target_share of the clock pins' leaves reach, so that only the late tail
 # of leaves is left above it. Leaves are lifted only where lift is set.
@@ -178,6 +225,8 @@ proc trim_leaves {passes lift {target_share 0.9}} {
   set weighted [lsort -real $weighted]
   set all [lsort -real $all]
   set target [lindex $weighted [expr {int($target_share * ([llength $weighted] - 1))}]]
+  set port_leaves [input_port_leaves]
+  utl::info FLW 955 "clock tree: [dict size $port_leaves] leaf nets of input port registers, trimmed [format %.1f $::port_lead] ps early"
   utl::info FLW 950 "clock tree: [dict size $leaves] leaf nets, [llength $weighted] clock pins, arrivals [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps, target [format %.1f $target] ps at the slow corner"
 
   set pads [dict create]
@@ -211,8 +260,13 @@ proc trim_leaves {passes lift {target_share 0.9}} {
       } else {
         set count [pads_in_front $handle]
       }
-      set change [expr {int(round(($target - $leaf_mean) / $pad_step))}]
-      if {$lift && $pass == 1 && $change < -1 && [lift_leaf $handle]} {
+      # The lead only takes delay cells off. A lift for it moved 68 leaves in
+      # run P27, and the added load on their parents made the latest leaf
+      # 51 ps later.
+      set leaf_target [expr {[dict exists $port_leaves $name] ? $target - $::port_lead : $target}]
+      set change [expr {int(round(($leaf_target - $leaf_mean) / $pad_step))}]
+      set late [expr {int(round(($target - $leaf_mean) / $pad_step)) < -1}]
+      if {$lift && $pass == 1 && $late && [lift_leaf $handle]} {
         incr lifted
         set change 0
       } elseif {$change > 0} {
