@@ -157,6 +157,32 @@ There is one clock, ``clk``, shared with the port MAC, at 0.941 ns in mode
 Setup uncertainty is 28 ps and hold uncertainty 8 ps. The port MAC's lane
 rate is 106.25 Gb/s, a hundred times the clock.
 
+The tree is built from the ``clk`` pin in the middle of the north edge.
+The tree builder buffers it with BUFx12f cells under a BUFx16f root,
+sized against the resistance of M5, and global routing gives the clock
+M4 to M7. Each clock gate is moved to the centroid of its registers before
+the tree, so that its own subtree stays short, and the gates of the SRAM
+clocks sit at their macro's clock pin. The SRAM clock pins are kept off
+the builder's macro tree and join the register tree at the nearest leaf
+input after it is built.
+
+After the tree every leaf net, gated or free, is timed at SS and padded
+with BUFx2 delay cells in front of its driver up to a common target, the
+arrival that nine tenths of the clock pins reach. The leaves of the
+registers that capture input ports get a target 25 ps earlier, because
+the input budgets count from the mean arrival with a minimum delay of 0,
+so a port register clocked later than the mean needs delay cells on every
+bit. Output port registers stay at the target. Both stay inside the port
+skew bound of 5 % of the period. Delay cells shared by every leaf under a
+gate are moved in front of the gate.
+
+With the tree of run P27 the leaves arrived between 699 and 863 ps at SS
+after the trim (target 741 ps), which took 3,724 delay cells. The
+remaining spread is the late tail of leaves that the trim cannot move
+earlier, and it cost 9,580 hold buffers in the functional repair, 1,017
+in the shift repair and 8,546 delay cells in chains on port and other
+paths. A tree that closes that tail is open work.
+
 6.2 Reset
 ---------
 

@@ -111,8 +111,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) \
   -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp -verbose
 
-# Hold at both corners, shift paths included since scan_en is free in the
-# flow's constraints. The bounds come from config.mk.
+# Hold at both corners in the functional mode, with the bounds of
+# config.mk. The shift paths follow under their own constraints.
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) \
   -allow_setup_violations \
   -max_repairs_per_pass $::env(HOLD_REPAIR_PER_PASS) \

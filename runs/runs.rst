@@ -741,6 +741,96 @@ does not reach are empty.
      -
      -
      - 11 of 12 runs on the RTL before the V3 fix, window fails on V3; with the fix (a scratch copy of the RTL of run M5): 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
+   * - P25
+     - bank array 30 um higher, south band 125 um (RTL of 0c042cc)
+     - placement
+     - -9.6
+     -
+     -
+     -
+     -
+     - 133,686 instances
+   * - P25B
+     - P25 with partial placement blockages over the channels
+     - detailed placement, stopped (DPL-0036)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - G25
+     - global route of P25's placement before the tree (separate session)
+     - global route
+     - -55.2
+     - -0.5
+     -
+     - 0
+     -
+     -
+   * - C2
+     - tree of P25 and global route (flow of 0135ffb)
+     - global route, stopped in its hold repair
+     - -160.9 (grt), -39.6 (tree)
+     -
+     - -95.4 at grt
+     - 0
+     -
+     - 51.32 % utilisation
+   * - E11
+     - small clock gates driving their registers directly, on C1's tree (separate session)
+     - trial
+     -
+     -
+     -
+     -
+     -
+     - gated sinks at 140 to 250 ps of slew, not taken
+   * - E12
+     - leaf copies of small clock gates, on C1's tree (separate session)
+     - trial
+     - -144.0 (worst enable)
+     -
+     -
+     -
+     -
+     - not taken
+   * - Q10
+     - reorder control with the one-hot outcome select against 03803f6
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     - 31,800 cells proven
+   * - P27
+     - one-hot outcome select, V3 watch, scan_en at 0 in the flow, shift hold pass, port lead (RTL of 16e2b3b)
+     - global route, stopped in its hold repair
+     - -157.1 (grt), -90.1 (tree), -54.1 (placement)
+     - -3.0 (tree)
+     - 27 endpoints short after the tree
+     - 21
+     -
+     - 51.84 % utilisation
+   * - P28
+     - P27's flow with the channel write words loaded in every cycle (9690c70)
+     - placement
+     - -29.2
+     - -0.3
+     -
+     -
+     -
+     -
+   * - U18
+     - make test on a clean clone of 16e2b3b
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
 
 2 Records
 =========
@@ -766,3 +856,4 @@ does not reach are empty.
 * ``handoff_h1.rst``: run A1, the pin order files and their check, the hand-off views and the abstract check on the tree database of C1.
 * ``models_m5.rst``: run M5, the sweeper's request dropped after a release step (review row V3), its trace at a window of 16, and test run U16.
 * ``tests_u17.rst``: run U17, the plane failure figures and the RTL copies that fail them, mutant 22 and the directed case of review row V3.
+* ``floorplan_p25.rst``: runs P25 to P28, G25, C2, E11, E12, Q10 and U18, the south band, the track budget, the gate enables, the flow's scan mode and the channel write words.

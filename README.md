@@ -8,27 +8,25 @@ watches every plane and takes a failed one out of the spray tables while
 traffic runs. It is one flat ASAP7 block at 1.0625 GHz with 23 SRAM macros,
 moving one 512-bit flit each way per cycle (544 Gb/s).
 
-![Routed rru](runs/layout_route.png)
+![Placed rru after the tree, run P27](runs/layout_tree_p27.png)
 
-The picture shows the routed block of run R2p, its signal and clock wires
-without the supply straps (`runs/`, drawn by `scripts/layout_png.py`):
-the bank array of sixteen flit macros in four columns under the M6 and M7
-buses of the read and write words, the transmit band at the top and the
-reorder band at the bottom.
+The picture shows the placement density of run P27 after the clock tree
+(`runs/layout_tree_p27.png`, drawn by `scripts/layout_png.py`): the bank
+array of sixteen flit macros in four columns with its two channels, the
+transmit band at the top and the reorder band of 125 um at the bottom.
+The last routed database is that of run R2p (`runs/layout_route.png`).
 
-**Status: not signed off.** The RTL is at full size and is frozen at
-commit `cf954c5` (see below). Run R2 took the frozen RTL on its outline through scan, the clock
-tree, hold repair and global routing; run R2p routed its global-route
-database again with pins of a legal width, to a GDS, and ran the full
-sign-off in both modes on it to its verdict, `SIGNOFF FAIL` with 21 checks
-passing (`runs/route_r2.rst`, sections 7 and 8). Routing (332 router
-violations), IR drop and clock skew fail, and setup, hold, slew, LVS
-shorts and DRC stay open; every miss stands in `signoff/pending` with its
-figure. The flow has since gained an SLVT sweep of the paths that miss
-setup, hold repair on the global routes and a denser M8 and M9 mesh
-(`runs/route_r4.rst`). Runs R4 and R5 took the sweep through placement
-(WNS -212.2 to -143.0 ps), R5 on the new mesh, and both were stopped in
-the tree stage; no run has yet gone through all of the changes to a GDS.
+**Status: not signed off.** The last complete sign-off run is R2p, on the
+frozen RTL and the earlier floorplan, with the verdict `SIGNOFF FAIL`
+(`runs/route_r2.rst`); its misses stand in `signoff/pending`. Since then
+the south band has grown from 95 to 125 um, which took global routing
+after the tree from 2,875 overflows (run C1) to 0 (run C2) and 21 (run
+P27), and the reorder control's clock gate enables, the flow's scan mode
+and the hold of the port registers were reworked (`runs/floorplan_p25.rst`).
+Setup at global route is still -157.1 ps (run P27), beyond 5 % of the
+period, so no run of the current design has gone through detailed routing.
+Figures of this README come from commit `9690c70` and earlier, each with
+its run.
 
 ## RTL freeze
 
@@ -51,21 +49,24 @@ After the freeze, the drain pick and parts of the reorder control were
 reworked on the evidence of placement reports (runs P14 to P22), and each
 changed unit was proven equivalent at its ports to the frozen RTL,
 except the receive port, whose room outputs changed. This added 9,820
-cells. The outline has not been recomputed for them, and the sign-off
-figures below are from the frozen RTL. The reorder control's watch of the
-sweeper's release requests was then extended to release steps, on the
-counterexample of model run M4 (review row V3, run M5).
+cells, and the outline stays the frozen one (51.84 % after the tree in
+run P27). The reorder control's watch of the sweeper's release requests
+was then extended to release steps, on the counterexample of model run M4
+(review row V3, run M5). The outcome's source got a one-hot register for
+the state write, on the path report of run C1 (proven equivalent, run
+Q10), and the channel copies of the write word load in every cycle, on
+the hold report of run C2 (bench, no proof).
 
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Bench, coverage and mutant figures come from `.ci/run` on a
-clean checkout of commit `0cd0d1a` (run U12, 36 minutes). Timing, skew,
-IR, SLVT and utilisation figures are from the complete sign-off run, the
-clock report and the own checks on the final database of run R2p (the
-frozen RTL, flow of commit `4b58822` to global routing and of `2c575c6`
-after it), with sign-off's extracted parasitics. `runs/signoff.csv` holds
-that run's figures, written by `signoff run --record`.
+figures. Bench, coverage and mutant figures come from `make test` on a
+clean clone of commit `16e2b3b` (run U18). Sign-off figures are those of
+the complete sign-off run on the final database of run R2p (the frozen RTL
+and the earlier floorplan), with sign-off's extracted parasitics
+(`runs/signoff.csv`, written by `signoff run --record`). Figures of the
+current design come from the flow's own reports of run P27 (tree and
+global route) and are marked as the flow's view.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -76,14 +77,16 @@ that run's figures, written by `signoff run --record`.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22) | bench, run `plane_fail` (run U17) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (placed, flow's view: -143.0 ps in run R4 on the frozen RTL, -42.5 ps in run P23 with the reworked drain pick and the setup repair after placement) | run R2p, sign-off, open |
-| Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs | run R2p, sign-off, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (R2p, sign-off); flow's view of the current design: -54.1 ps placed, -90.1 ps after the tree, -157.1 ps at global route | runs R2p and P27, open |
+| Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs (R2p, sign-off); 27 endpoints short after the tree's repair and chains in the flow's view | runs R2p and P27, open |
 | Port register skew at SS and FF | 5 % of the period or 30 ps | 62.1 ps (SS) and 53.0 ps (FF) in sign-off; 46 to 62 ps and 45 to 53 ps on all four edges in the clock report; register spread 259 ps (SS) | run R2p, sign-off and `scripts/clock_report.tcl`, open |
-| SLVT share of cells | <= 35 % | 14.59 % | run R2p, `scripts/slvt_share.py` |
+| SLVT share of cells | <= 35 % | 14.59 % (R2p, `scripts/slvt_share.py`); 18.4 % at the tree stage of P27, before hold repair (flow's count) | runs R2p and P27 |
 | Static IR drop per rail | <= 2 % | VSS 7.85 %, VDD 3.88 %, at the slot map RAMs; 3.29 % and 2.01 % estimated for the denser M8 and M9 mesh | run R2p, sign-off; trial E9, open |
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 121,357, met (the plan's 50,000 was an estimate; the 128 per-source reorder contexts and the age pick over them are held in flops) | run P20 |
-| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 99.0 % on the frozen RTL; 99.3 % / 98.8 % with the reworked drain pick, also with the V3 request watch | runs U12, U15 and U16 |
-| Mutants caught (all / control) | 85 % / 70 % | 93 % (28 of 30) / 95 % (19 of 20) on the frozen RTL; 97 % (29 of 30) / 90 % (18 of 20) with the reworked drain pick, also with the V3 request watch | runs U12, U15 and U16 |
+| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 98.8 % (1,111 of 1,119 lines, 584 of 591 branches) | run U18 |
+| Mutants caught (all / control) | 85 % / 70 % | 97 % (29 of 30) / 90 % (18 of 20), survivors 22, 94 and 109 | run U18 |
+| Outline (die area goal) | <= 97,556 um2 | 97,556 um2, utilisation 51.84 % after the tree | run P27, `scripts/outline.py` |
+| Global route overflow | 0 | 21 (C1 on the 95 um band: 2,875) | run P27, open |
 
 ## Use
 
@@ -130,141 +133,38 @@ inputs changes.
 
 ## Open items
 
-Sign-off items that fail with a known cause are listed in `signoff/pending`
-with their figures. Beyond them, the following are open:
+Sign-off misses of run R2p stand in `signoff/pending`. The account of each
+item up to run P24 is in `runs/open_items.rst`. Open now:
 
-- Setup misses by 651.8 ps at SS in sign-off (run R2p, TNS -879.9 ns).
-  R2's tree stage ran no setup repair. The binding paths are the drain
-  pick in `drain_sched` (ready flags to `pick_source`, `code` and `age`
-  through 22 cells), the arriving source's E selected out of 128 into
-  `read_expected`, and the clock gate enables of the per-source state in
-  `reorder_ctrl`. The flow now gives every logic cell on the worst path of
-  each failing endpoint its SLVT twin after placement and again after the
-  tree (`flow/vt_swap.tcl`); on R4's placement this took WNS from -212.2
-  to -143.0 ps and TNS from -264.5 to -67.0 ns, with 19.4 % SLVT cells.
-  The path left is SLVT from end to end. The resizer's setup repair after
-  the tree then went from -162.6 to -74.3 ps in 510 iterations (run R4)
-  at about four a minute and was stopped; it is now bounded to eight
-  passes over the worst 1 % of failing endpoints, which no full tree
-  stage has run yet. After placement (run P12, `runs/pick_p12.rst`),
-  1,702 of the 1,712 endpoints below -47 ps are in the drain scheduler,
-  all behind the OR of the 128 ready codes, and 6 are `read_expected`
-  (-79.7 ps). A register of that OR (run P13), proven equivalent at the
-  ports by `scripts/rtl_equiv.sh`, made placement worse (-251.1 ps),
-  because its next value waits on the reorder control's ready candidates,
-  and was not taken. Runs P14 to P24 (`runs/pick_p14.rst`) search every
-  age class in parallel with that OR, restart a granted source's age from
-  a register of the grant, select the receive room in the scheduler, give
-  the drain hold its own flop, carry the release step through the arrival
-  select and step the counters under an enable. Placement went to
-  WNS -114.0 ps and TNS -0.9 ns (run P20, placed again as P22), with 7
-  endpoints below -47 ps, the pick's source number and position. A setup
-  repair of the worst endpoint after the SLVT sweep then brought placement
-  to WNS -42.5 ps and TNS -0.3 ns (run P23), within 5 % of the period
-  (-47 ps), with 23 flip-flops of the pick taken to SLVT. Run C1 took
-  this placement through the tree and global routing
-  (`runs/tree_c1.rst`): after the tree the clock gate enables of the
-  reorder control bind (-151.1 ps), and global routing ended with 2,875
-  overflows, most on M6, and -931.5 ps, so the outline and the hold
-  buffers need work before the next routing pass. The units were proven
-  equivalent to the frozen RTL, the reorder control under the
-  assumption that its arrival select is the decode of the arriving
-  source; the receive port's room outputs changed and have no proof.
-  The drain scheduler grew from 14,579 to 24,743 cells, and the block to
-  121,357. Splitting the
-  large clock gates (run E4) and gating only groups of 64 registers or
-  more (run E5) did not help (`runs/tree_e4.rst`). Two RTL steps for the
-  E path and the free slot search were made after the freeze and are not
-  taken: one placement of them (run P8) gained 80 ps of WNS and lost three
-  times the TNS, and each leaves two mutants in control logic that the
-  bench does not catch.
-- Hold misses by 204.8 ps at FF in sign-off (run R2p), on scan inputs
-  next to their launch registers. The clock spread over the registers was
-  65 ps in the placement estimate after the tree and 259 ps (SS) on the
-  routed tree. Trunk nets of the gated branches took detours of up to
-  three times their half perimeter in global routing, and the global
-  routes already show the spread (658.9 to 881.4 ps in trial E7, 626.8 to
-  874.7 ps in sign-off's extraction). Trimming the leaves again on the
-  global routes (E7) added 10,209 delay cells and left a spread of 315 ps,
-  so it was not taken; the flow now repairs hold on the global routes
-  instead, untried on this design. The trunk detours themselves are not
-  fixed. Port registers stand up to 62.1 ps from the mean arrival in
-  sign-off (bound 47.05 ps), clock slew reaches 489.6 ps at TT on 710
-  pins, and 8 clock pins miss their pulse width.
-- Static IR drop is 7.85 % on VSS and 3.88 % on VDD at SS (run R2p), worst
-  at the three slot map RAMs in the south band, 33 um below the lowest VSS
-  feed row. Most of it lies in the M8 and M9 mesh (trial E9). The mesh
-  now has 4.5 times the metal, for an estimated 3.29 % on VSS and 2.01 %
-  on VDD, still over the bound on VSS; no run has been built with it.
-- Detailed routing of R2p left 332 violations after 12 iterations (121
-  shorts, 94 of them on M6), which give 118 shorts in sign-off's routing
-  check and 63 in its LVS. A further round of the same router on the
-  routed database (run E6) ran its first iteration for 49 minutes and left
-  the count at 332, so the flow has no routing ECO stage yet. Global
-  routing of R2 ended with 433 tracks of overflow, 320 of them on M6.
-  Slew is over 0.32 ns on 1,932 pins and no repair runs on the routed
-  database.
-- R2p's clock delay cells drove nets named like the cells, which stopped
-  sign-off's netlist reader; its final database had those nets renamed by
-  `scripts/rename_pad_nets.tcl`, and the flow now names them apart. R2p's
-  pins were reshaped on its global-route database by
-  `scripts/reshape_pins.tcl`, as the floorplan now makes them.
-- The timing models of `make handoff` match the flat block's input arcs
-  to 0.00 ps, but miss its clock to output by up to 32.8 ps (latest) and
-  58.2 ps (earliest, for which the model has no arc of its own) at SS, in
-  trial A1 on run C1's tree database with placement parasitics
-  (`runs/handoff_h1.rst`). `make abstract-check` fails on them, so the
-  hand-off does not pass until the models carry the block's own
-  clock-to-output arcs. In the same trial the output drivers stand a
-  median 28.7 um and up to 102.2 um from their pins, with up to 41 ps of
-  wire at SS.
-- The flow's constraints drop the setup check on `scan_en`, which the
-  flow leaves free for hold repair of the shift paths. Sign-off reads the
-  same file without the flow's variable and holds `scan_en` at 0 in the
-  functional mode, and the shift mode times it at 10 ns. This exception
-  has its reason in the SDC and no proof or testbench assertion.
-- Review row V3 is fixed after the freeze, on the pipeline model's
-  counterexample of run M4. A sweeper's release request is now also
-  dropped when a release step has moved E of its source since the visit,
-  and `make model` passes every configuration (run M5). The bench's
-  `window` run places the case at a window of 16 and requires the late
-  flit of the later gap to be delivered (run U17). It failed on the RTL
-  before the fix, where the release stepped over the gap at E + 3.
-- The RTL counts a sweeper visit when E equals the E that the last visit
-  stored, while the interface document clears the count when E has moved
-  since the last visit. A source whose E leaves that value and comes back,
-  as a new epoch can bring it, can therefore be released after fewer
-  visits than its setting. The
-  V3 case of run U17 needs this to raise its request; no directed case
-  tests it alone.
-- Review row V1 has a directed case in the bench's `window` run (run
-  U10). It fails on the RTL before the fix only where the head is judged
-  two cycles before the release request; the other five meetings, among
-  them all three with a new epoch, pass on that RTL too, so they have not
-  been seen to fail. The case places the request by offsets read from the
-  RTL, since the sweep period is not programmable. A release at once for
-  a flit ahead of the window may still step over the gap behind a present
-  head whose drain it meets, as the `window` run allows. Since run M5 a
-  sweeper request no longer follows such a release onto a present head
-  (review row V3).
-- The window run places arrivals of q = E + 14 to E + 16 and a new epoch
-  two cycles before to two after the pick of their source's last present
-  flit (run U11). For a new epoch judged up to the pick cycle the
-  interface document does not say whether a discard starts, so only the
-  later cases are held to acceptance. A copy of the head being picked is
-  not placed.
-- Mutants of the allocator's bank search survive (two over all modules
-  and one in control logic in run U11, two in control logic in run U15). They need more slots in use than
-  the 384 ingress credits can hold and are argued equivalent at the ports
-  (run U8). Mutant 22, a survivor of U9 to U11, U15, U16 and U17 in
-  `changed_next` of the reorder logic, reaches the per-source state only
-  when a resynchronising arrival's source drains in its write cycle. That
-  needs a pick of the source in the judge cycle, whose ready head the
-  judge would have seen, so the mutant changes nothing at the ports (run
-  U17). A scratch probe over all twelve runs found no outcome that sets E
-  and moves in its write cycle. This was reasoned and probed, not proved.
-  The bank fill check of run U8 relies
-  on the allocator filling banks in turn from bank 0 after reset, which the
-  interface does not state.
+- Setup after the tree: -90.1 ps at SS in the flow's view, on the drain
+  pick and the reorder control's skip count (run P27), and -157.1 ps at
+  global route. Detailed routing waits for setup within 5 % of the period
+  at global route.
+- Hold: the tree's late tail (leaves up to 863 ps against a target of
+  741 ps, run P27) costs about 9,600 hold buffers and 8,500 chain cells.
+  Run P28 takes the channel write words off their clock gate; its tree
+  was not finished in this pass.
+- Clock slew, port skew and pulse width, IR drop, routing, DRC and LVS:
+  no run of the current design has reached them; R2p's figures stand.
+  The denser M8 and M9 mesh is estimated at 3.29 % and 2.01 % (trial E9)
+  and has not been built through.
+- The ECO stage on the routed database is not yet part of the flow.
+- The timing models of `make handoff` miss the flat block's clock to
+  output by up to 58.2 ps at SS (trial A1), so `make abstract-check`
+  fails.
+- Mutants 22 (`changed_next`, reasoned and probed to change nothing at
+  the ports, run U17) and 94 and 109 (the allocator's bank search, argued
+  equivalent, run U8) survive.
+- The RTL counts a sweeper visit when E equals the E of the last visit,
+  where the interface document clears the count whenever E has moved, so a
+  source whose E returns to that value can be released after fewer visits
+  (run U17). No directed case tests it alone.
+- Review rows V1 and the window cases of run U11 are partly seen to fail
+  (`runs/open_items.rst`). A release at once for a flit ahead of the window
+  may still step over the gap behind a present head whose drain it meets,
+  as the interface document allows for a source that breaks the
+  end-to-end window.
+- The channel write word change and the floorplan change have had one
+  review each (`doc/design_review.rst`).
 
 The design is flat, so there is no flat-timing script across a hierarchy.
