@@ -204,6 +204,42 @@ export DETAILED_ROUTE_END_ITERATION = 12
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# flow/eco.tcl repairs the routed database on extracted parasitics and routes
+# the changed nets again. Setup is judged at SS and hold at FF. It runs at
+# its own thread count so that it repeats exactly.
+export ECO_THREADS              = 4
+export ECO_SETUP_CORNER         = slow
+export ECO_HOLD_CORNER          = fast
+
+# Slew and load repair at the limits of the libraries and the constraints.
+# Clock drivers of failing clock pins step up one drive strength a pass.
+export ECO_SLEW_MARGIN          = 0
+export ECO_CAP_MARGIN           = 0
+export ECO_CLOCK_PASSES         = 3
+
+# Setup on the worst 1 % of failing endpoints in eight passes, as after the
+# tree. Hold runs in rounds of the tree stage's passes, again while the
+# count of failing endpoints falls. Its buffers are bounded at 2 % of the
+# cells (about 2,800), far below the tree stage's 12 %, since each of them
+# is legalised among fixed neighbours and routed on the finished wiring.
+export ECO_SETUP_MARGIN         = 0
+export ECO_SETUP_TNS_PERCENT    = 1
+export ECO_SETUP_PASSES         = 8
+export ECO_HOLD_MARGIN          = 0
+export ECO_HOLD_PER_PASS        = 100
+export ECO_HOLD_PASSES          = 400
+export ECO_HOLD_BUFFER_PCT      = 2
+export ECO_HOLD_ROUNDS          = 3
+
+# The router keeps the route stage's bound of 12 iterations, and runs again
+# at most twice after a stop on a pin without access point.
+export ECO_ROUTE_ITERATIONS     = 12
+export ECO_ROUTE_RETRIES        = 2
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 
