@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture track-budget \
-        cts grt route final gds handoff clock-report signoff clean test ci-early \
+        cts grt route eco final gds handoff clock-report signoff clean test ci-early \
         model rtl-equiv
 
 all: place
@@ -160,22 +160,41 @@ route: grt
 	@ln -sf results/asap7/rru/base/5_route.odb $(WORK)/routed.odb
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The ECO writes its database as 5_route.odb of the ORFS flow variant eco,
+# which the stock final stage then loads as it is. The route stage's own
+# database stays as the router left it, so an ECO can run again without
+# another detailed route of the whole block. flow/eco.tcl runs in two
+# sessions, the extraction before the repair in the first.
+ECO_RESULTS := $(WORK)/results/asap7/rru/eco
+ECO_INPUTS = $(COMMON_INPUTS) $(CONFIG)@ECO $(CONFIG)@Routing flow/eco.tcl \
+  flow/global_route_pre.tcl $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+ECO_RUN = FLOW_VARIANT=eco ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc \
+  ECO_DRC=$(WORK)/reports/asap7/rru/base/5_route_drc.rpt run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(ECO_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract && $(ORFS) $(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco,$(ECO_RESULTS)/5_route.odb)
+	@ln -sf results/asap7/rru/eco/5_route.odb $(WORK)/eco.odb
+
+# ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 
 FINAL_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Final \
   flow/final_pre.tcl flow/final_post.tcl \
-  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+  $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc
 
-final: route
-	$(call stage,final,$(FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(RESULTS)/6_final.odb)
-	@ln -sf results/asap7/rru/base/6_final.odb $(WORK)/final.odb
+final: eco
+	$(call stage,final,$(FINAL_INPUTS),FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(ECO_RESULTS)/6_final.odb)
+	@ln -sf results/asap7/rru/eco/6_final.odb $(WORK)/final.odb
 
 GDS_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Final \
-  $(RESULTS)/6_final.odb $(RESULTS)/6_final.def
+  $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def
 
 gds: final
-	$(call stage,gds,$(GDS_INPUTS),do-gds,$(RESULTS)/6_final.gds)
+	$(call stage,gds,$(GDS_INPUTS),FLOW_VARIANT=eco do-gds,$(ECO_RESULTS)/6_final.gds)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -188,16 +207,16 @@ HANDOFF := $(WORK)/handoff
 handoff: gds
 	@mkdir -p $(HANDOFF)
 	@status=0; for corner in slow fast; do \
-	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
+	  HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) RRU_SDC=$(CURDIR)/constraints/rru.sdc \
 	  FLOW_HOME=$(FLOW_HOME) openroad -threads $(NUM_CORES) -no_init -exit flow/handoff.tcl \
 	    > $(HANDOFF)/handoff_$$corner.log 2>&1 || status=1; \
 	  grep '^handoff:' $(HANDOFF)/handoff_$$corner.log || \
 	    { echo "handoff: no verdict at $$corner, see $(HANDOFF)/handoff_$$corner.log"; status=1; }; \
 	done; exit $$status
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/rru.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/rru.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/rru.spef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/rru.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/rru.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/rru.spef
 	cp constraints/rru.sdc constraints/rru_shift.sdc $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
@@ -226,13 +245,15 @@ clock-report:
 
 # The project's own checks come from scripts/own_checks.mk, which provides
 # the target own-checks. Without it sign-off is incomplete and fails.
+OWN_ODB     := $(ECO_RESULTS)/6_final.odb
+OWN_NETLIST := $(ECO_RESULTS)/6_final.v
 -include scripts/own_checks.mk
 
 signoff: gds
 	@status=0; \
 	signoff run signoff/rru.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
-	  CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_OUT=$(WORK)/clock_final || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO_RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_OUT=$(WORK)/clock_final || status=1; \
 	if [ -f scripts/own_checks.mk ]; then \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	else \

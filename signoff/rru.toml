@@ -15,8 +15,8 @@ patience = 3
 
 [files]
 synth = "build/rru/results/asap7/rru/base/1_2_yosys.v"
-odb   = "build/rru/results/asap7/rru/base/6_final.odb"
-gds   = "build/rru/results/asap7/rru/base/6_final.gds"
+odb   = "build/rru/results/asap7/rru/eco/6_final.odb"
+gds   = "build/rru/results/asap7/rru/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
