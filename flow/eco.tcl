@@ -58,11 +58,20 @@ proc failing_pins {check} {
   return [lsort -unique $pins]
 }
 
+# Reports name pins as the timer does, without the escapes of the database,
+# so a pin is found through the timer. A port gives NULL.
+proc db_iterm {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return NULL
+  }
+  sta::sta_to_db_pin $pin
+}
+
 # Pins on clock nets, ports left out
 proc clock_pins {pins} {
-  set block [ord::get_db_block]
   lmap pin $pins {
-    set iterm [$block findITerm $pin]
+    set iterm [db_iterm $pin]
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
@@ -192,8 +201,8 @@ set clock_resized 0
 for {set pass 1} {$pass <= $::env(ECO_CLOCK_PASSES)} {incr pass} {
   set drivers [dict create]
   set pulse [lmap pin [failing_pins min_pulse_width] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} continue
+    set iterm [db_iterm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set iterm
   }]
   foreach iterm [concat [clock_pins [failing_pins max_slew]] $pulse] {
@@ -215,11 +224,14 @@ for {set pass 1} {$pass <= $::env(ECO_CLOCK_PASSES)} {incr pass} {
   if {!$resized} break
 }
 
-# Pin swaps are left out. On the platform's gcd the repair's eight swaps
-# took its own WNS from -140.6 to -179.1 ps.
+# Pin swaps and buffer removal are left out. On the platform's gcd the
+# repair's eight swaps took its own WNS from -140.6 to -179.1 ps, and a
+# removed buffer stopped the global router (GRT-0013), which holds none of
+# the nets that were routed before the ECO.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns $::env(ECO_SETUP_TNS_PERCENT) \
-  -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp -skip_pin_swap -verbose
+  -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp -skip_pin_swap \
+  -skip_buffer_removal -verbose
 
 # Hold repair can leave endpoints behind in a round (RSZ-0064), so it runs
 # again, bounded, while the count of failing endpoints falls.
