@@ -116,10 +116,6 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-
 # ----------------------------------------------------------------------------
 # Record of the placement
 # ----------------------------------------------------------------------------
