@@ -705,6 +705,15 @@ does not reach are empty.
      -
      -
      - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
+   * - E13
+     - ECO stage (commits b39ac72 and 9c8c1ee) on the platform's gcd, routed at 40 % utilisation, clock 950 ps
+     - ECO on the routed database, not the block's
+     - -128.4 before, -127.5 after (gcd)
+     - -2.0 before, -2.1 after (gcd)
+     - -8.3 before, 0.0 after (gcd)
+     -
+     - 0 after
+     - 42 hold buffers; the same database in four runs at 4 and 2 cores
 
 2 Records
 =========
@@ -727,3 +736,4 @@ does not reach are empty.
 * ``pick_p12.rst``: runs P12, Q1 and P13, the endpoints below 5 % of the period after placement and a top code register in the drain pick.
 * ``pick_p14.rst``: runs P14 to P24, Q2 to Q9 and U13 to U15, the drain pick searched per class, the release steps ahead of the arrival select, the room and hold flags, the setup repair after the SLVT sweep, and the round-robin trials of the bench.
 * ``tree_c1.rst``: run C1, the tree and global route of the reworked drain pick.
+* ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.

@@ -97,7 +97,8 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make ci-early` | sign-off's early check of constraints and taps on the placed database |
 | `make place` | the flow through detailed placement, with scan flops and chains |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing, and detailed routing with fill |
-| `make final`, `make gds` | the final database with per-corner timing, and the GDS |
+| `make eco` | slew, load, clock pin, setup and hold repair on the routed database, legalisation of the changed cells and their nets routed again (flow variant `eco`) |
+| `make final`, `make gds` | the final database with per-corner timing, and the GDS, from the ECO's database |
 | `make handoff` | the hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF, SDC and pin order |
 | `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `make signoff` | the flow to GDS, then sign-off, the clock report and the project's own checks |
@@ -196,10 +197,14 @@ with their figures. Beyond them, the following are open:
   shorts, 94 of them on M6), which give 118 shorts in sign-off's routing
   check and 63 in its LVS. A further round of the same router on the
   routed database (run E6) ran its first iteration for 49 minutes and left
-  the count at 332, so the flow has no routing ECO stage yet. Global
-  routing of R2 ended with 433 tracks of overflow, 320 of them on M6.
-  Slew is over 0.32 ns on 1,932 pins and no repair runs on the routed
-  database.
+  the count at 332. Global routing of R2 ended with 433 tracks of
+  overflow, 320 of them on M6. Slew is over 0.32 ns on 1,932 pins. The
+  flow now has an ECO stage on the routed database (`flow/eco.tcl`),
+  which repairs slew, load, clock pins, setup and hold and routes the
+  changed nets again. It has run only on the platform's gcd example (run
+  E13, `runs/eco_e13.rst`), where it cleared hold and repeated exactly.
+  The block's own database has not been through it, its run time at this
+  size is unknown, and its design repair has no bound of its own.
 - R2p's clock delay cells drove nets named like the cells, which stopped
   sign-off's netlist reader; its final database had those nets renamed by
   `scripts/rename_pad_nets.tcl`, and the flow now names them apart. R2p's
