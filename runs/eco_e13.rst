@@ -140,7 +140,13 @@ from the ECO's own extraction.
      - 0
 
 In case A the hold repair cleared all 23 endpoints in one round, and the
-database holds 42 new hold buffers (RSZ-0032 reported 8). The setup repair
+database holds 42 new hold buffers (RSZ-0032 reported 8). They are 8.4 %
+of the example's 499 cells, so the bound of 2 % (``ECO_HOLD_BUFFER_PCT``)
+did not act here, and whether the resizer keeps a floor under it was not
+read. The repair works over both corners, and in this example hold was
+worse at SS than at FF. A separate session on the same SPEF read hold at
+SS as -33.8 ps before the ECO and -1.5 ps after it (one endpoint), figures
+that the ECO's own lines, which give hold at FF only, do not show. The setup repair
 visited one of 36 failing endpoints (1 %) and changed nothing. No other
 cell moved. The router began at 39 violations on the 83 changed nets and
 ended clean after its second iteration, and the antenna check found none.
@@ -250,6 +256,8 @@ router report was missing.
 * The setup repair on 1 % of the failing endpoints did not improve the
   example, and no case showed the clock step fixing a slew or pulse width
   miss.
+* The ECO's figures give hold at FF only, and the one endpoint left at
+  -1.5 ps at SS in case A was not repaired.
 * The ECO runs no power analysis, so the M8 and M9 resistance of the final
   stage's hook is not needed in it, and the final stage's hooks of the
   block were not run on the ECO's database.
