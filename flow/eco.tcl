@@ -159,8 +159,8 @@ foreach net [signal_nets $block] {
 # of the nets that have wires. Its incremental mode then follows every net
 # that the repair changes. Started on the saved guides alone instead, the
 # incremental mode stopped the global router with GRT-0228, after GRT-0304
-# on a buffer that the guides did not cover, and the resizer with RSZ-0074
-# (platform's gcd).
+# on a buffer that the guides did not cover, and the resizer with RSZ-0074,
+# on the platform's gcd.
 source_step_tcl PRE GLOBAL_ROUTE
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
@@ -169,6 +169,8 @@ foreach corner $::env(CORNERS) {
 }
 global_route -start_incremental
 
+# repair_design has no bound of its own. On gcd with an unreachable slew
+# limit of 40 ps it had not left its first iteration after 25 minutes.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # Clock pins
