@@ -831,6 +831,15 @@ does not reach are empty.
      -
      -
      - 99.3 % lines, 98.8 % branches; 29 of 30, 18 of 20
+   * - E13
+     - ECO stage (commits b39ac72 and 9c8c1ee) on the platform's gcd, routed at 40 % utilisation, clock 950 ps
+     - ECO on the routed database, not the block's
+     - -128.4 before, -127.5 after (gcd)
+     - -2.0 before, -2.1 after (gcd)
+     - -8.3 before, 0.0 after (gcd)
+     -
+     - 0 after
+     - 42 hold buffers; the same database in four runs at 4 and 2 cores
 
 2 Records
 =========
@@ -857,3 +866,4 @@ does not reach are empty.
 * ``models_m5.rst``: run M5, the sweeper's request dropped after a release step (review row V3), its trace at a window of 16, and test run U16.
 * ``tests_u17.rst``: run U17, the plane failure figures and the RTL copies that fail them, mutant 22 and the directed case of review row V3.
 * ``floorplan_p25.rst``: runs P25 to P28, G25, C2, E11, E12, Q10 and U18, the south band, the track budget, the gate enables, the flow's scan mode and the channel write words.
+* ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.

@@ -101,7 +101,8 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make ci-early` | sign-off's early check of constraints and taps on the placed database |
 | `make place` | the flow through detailed placement, with scan flops and chains |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing, and detailed routing with fill |
-| `make final`, `make gds` | the final database with per-corner timing, and the GDS |
+| `make eco` | slew, load, clock pin, setup and hold repair on the routed database, legalisation of the changed cells and their nets routed again (flow variant `eco`) |
+| `make final`, `make gds` | the final database with per-corner timing, and the GDS, from the ECO's database |
 | `make handoff` | the hand-off views in `build/rru/handoff`: GDS, abstract LEF, a timing model and SPEF at SS, TT and FF, netlists, SDC by mode and pin order, then `abstract-check` |
 | `make handoff-views`, `make abstract-check` | the views alone, and each corner's timing model against the flat block (`HANDOFF_ODB`, `HANDOFF_SPEF`, empty for placement estimates) |
 | `make check-pins`, `make pin-order` | the floorplan's pins against `doc/pins`, and the files written again (`PINS_ODB`) |
@@ -148,7 +149,9 @@ item up to run P24 is in `runs/open_items.rst`. Open now:
   no run of the current design has reached them; R2p's figures stand.
   The denser M8 and M9 mesh is estimated at 3.29 % and 2.01 % (trial E9)
   and has not been built through.
-- The ECO stage on the routed database is not yet part of the flow.
+- The ECO stage (`make eco`) was tried on the platform's gcd only (run
+  E13). Its design repair has no bound of its own, and its time at this
+  block's size is unknown.
 - The timing models of `make handoff` miss the flat block's clock to
   output by up to 58.2 ps at SS (trial A1), so `make abstract-check`
   fails.
