@@ -19,7 +19,10 @@ stages of arrival check, the drain applied a cycle after the pick, ready
 flops in the scheduler). That change was reviewed once more, by a reviewer
 who had only the requirements, the specification and the interface, and
 checked in the pipeline model (rows V1 and V2). Row V3 came from the
-pipeline model itself (run M4).
+pipeline model itself (run M4). The floorplan change that raised the bank
+array by 30 um and the channel write words that load in every cycle were
+reviewed once, by a reviewer who had only the specification, the interface
+and the change (rows W1 to W4).
 
 2 Findings
 ==========
@@ -230,3 +233,40 @@ models.
        drop the flit at the unaged gap as stale before the fix and
        deliver it after. The bench's own directed case is a separate
        change.
+   * - W1
+     - The transmit pins of the north band (514 west, 516 east, on M6)
+       have 63.2 um of edge, 987 M6 tracks, of which the straps leave
+       about 846. A free track between neighbours would need 1,031, so
+       about 90 pins on each edge stand on the track next to another.
+     - serious
+     - None yet. The pins stand 0.122 um apart, two tracks on average, and
+       no pin spacing rule of the kit is broken, but pin access has not
+       been seen in detailed routing. The candidate fix is to split each
+       transmit group over M4 and M6.
+     - detailed routing of the current floorplan, not yet run
+   * - W2
+     - About 800 um2 of the plane monitor was placed in the upper part of
+       channel 2, which the floorplan gives to the crossbar, although the
+       north band has room for it at 27 %. Its credit port registers there
+       sat on the tree's late tail (-145.1 ps of hold after the functional
+       repair of run P27).
+     - serious
+     - None yet. The candidate fix is a region for the north band's units
+       and the channels kept to the crossbar.
+     - runs P25 and P27 (cell areas by region, tree hold); global routing
+       after the tree had 0 (C2) and 21 (P27) overflows
+   * - W3
+     - The channel write words are clocked in every cycle, so 1,024 flops
+       switch in idle cycles that the clock gate stopped before.
+     - minor
+     - At full load nothing changes, so the IR-drop figure at the
+       workload's activity is not raised. The idle power has not been
+       computed.
+     - not measured
+   * - W4
+     - The specification's region table placed the plane monitor, reroute
+       and management in no region.
+     - minor
+     - The table now names every unit's region.
+     - specification, floorplan section
+

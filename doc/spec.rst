@@ -243,13 +243,15 @@ the channels (run C1), where they took the tracks of the crossbar.
 ==============  ================  ==================  ==============================
 Region          x (um)            y (um)              Contents
 ==============  ================  ==================  ==============================
-South band      2.2 to 252.8      3.2 to 128.2        reorder, drain, allocator, sweeper, context and slot map RAMs
+South band      2.2 to 252.8      3.2 to 128.2        reorder, drain, allocator, sweeper, context and slot map RAMs, ingress header capture
+West strip      2.2 to 22.2       128.2 to 315.4      receive port output registers
 Column A        22.2 to 55.4      128.2 to 315.4      low halves of banks 0 to 3, mirrored
-Channel 1       55.4 to 94.2      128.2 to 315.4      write and return registers and read select of banks 0 to 3
+Channel 1       55.4 to 94.2      128.2 to 315.4      write and return registers, read select and macro control of banks 0 to 3, receive port
 Columns B, C    94.2 to 160.7     128.2 to 315.4      high halves of banks 0 to 3, low halves of banks 4 to 7 (mirrored)
-Channel 2       160.7 to 199.6    128.2 to 315.4      write and return registers and read select of banks 4 to 7
+Channel 2       160.7 to 199.6    128.2 to 315.4      write and return registers, read select and macro control of banks 4 to 7
 Column D        199.6 to 232.8    128.2 to 315.4      high halves of banks 4 to 7
-North band      2.2 to 252.8      315.4 to 379.4      transmit pipeline, spray tables, ``u_seq``
+East strip      232.8 to 252.8    128.2 to 315.4      ingress data capture, allocator
+North band      2.2 to 252.8      315.4 to 379.4      transmit pipeline, spray, egress stamp, plane monitor, reroute, management, spray tables, ``u_seq``
 ==============  ================  ==================  ==============================
 
 7.1 Track budget
