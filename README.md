@@ -167,7 +167,10 @@ item up to run P24 is in `runs/open_items.rst`. Open now:
   may still step over the gap behind a present head whose drain it meets,
   as the interface document allows for a source that breaks the
   end-to-end window.
-- The channel write word change and the floorplan change have had one
-  review each (`doc/design_review.rst`).
+- The review of the raised bank array and the free-running write words
+  (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
+  the transmit pins of the shorter north band stand closer than one free
+  M6 track apart (W1), and part of the plane monitor was placed in
+  channel 2 (W2).
 
 The design is flat, so there is no flat-timing script across a hierarchy.
