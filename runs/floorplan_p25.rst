@@ -214,4 +214,30 @@ deepest gated branch, while the capture registers that feed them sit at
 the east edge on a free branch. The channel copies of the write word now
 load in every cycle, since a bank only writes the word of the cycle
 before, and the bench passes 15 of 15 on it. P28 placed at -29.2 ps with
-15 endpoints failing (P27: -54.1 ps, 26 endpoints).
+15 endpoints failing (P27: -54.1 ps, 26 endpoints). Its tree stage took
+47 minutes at 8 threads:
+
+=====================================  ==============  ==============
+Figure                                 P27             P28
+=====================================  ==============  ==============
+Leaf arrivals before the trim (ps)     498.6 to 809.7  531.2 to 737.9
+Trim target (ps)                       740.7           686.1
+Leaf arrivals after the trim (ps)      699.1 to 863.2  645.5 to 770.3
+Trim delay cells                       3,724           3,956
+Setup WNS after the tree repair (ps)   -90.1           -68.3
+Hold buffers, functional repair        9,580           10,644
+Hold buffers, shift repair             1,017           1,681
+Delay cells of the hold chains         8,546           6,054
+Endpoints left short of hold           27              10
+Utilisation after the tree             51.84 %         51.71 %
+=====================================  ==============  ==============
+
+Without the gate of 1,024 registers the tree is 55 ps earlier and its
+spread after the trim fell from 164 to 125 ps. The hold repair did not
+shrink with it. A count of the first loads of the hold buffers on P27's
+tree database puts most of them on the transmit skid registers (1,220
+data inputs and about 600 inputs of their hold multiplexers), the egress
+output register (884), the ingress capture (501) and the scan inputs of
+the reorder control (1,207): port registers and short register-to-register
+copies whose leaves stand apart by more than their clock-to-output. A
+tree that keeps those pairs on near leaves is the open work.

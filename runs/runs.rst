@@ -815,13 +815,13 @@ does not reach are empty.
      - 51.84 % utilisation
    * - P28
      - P27's flow with the channel write words loaded in every cycle (9690c70)
-     - placement
-     - -29.2
-     - -0.3
+     - tree
+     - -68.3 (tree), -29.2 (placement)
+     - -2.5 (tree)
+     - 10 endpoints short after the tree
      -
      -
-     -
-     -
+     - 51.71 % utilisation
    * - U18
      - make test on a clean clone of 16e2b3b
      - sign-off bench, coverage, mutants

@@ -26,7 +26,7 @@ and the hold of the port registers were reworked (`runs/floorplan_p25.rst`).
 Setup at global route is still -157.1 ps (run P27), beyond 5 % of the
 period, so no run of the current design has gone through detailed routing.
 Figures of this README come from commit `9690c70` and earlier, each with
-its run.
+its run; the flow of P28 is that of commit `5e23802`.
 
 ## RTL freeze
 
@@ -77,7 +77,7 @@ global route) and are marked as the flow's view.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22) | bench, run `plane_fail` (run U17) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (R2p, sign-off); flow's view of the current design: -54.1 ps placed, -90.1 ps after the tree, -157.1 ps at global route | runs R2p and P27, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (R2p, sign-off); flow's view of the current design: -29.2 ps placed and -68.3 ps after the tree (P28), -157.1 ps at global route (P27) | runs R2p, P27 and P28, open |
 | Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs (R2p, sign-off); 27 endpoints short after the tree's repair and chains in the flow's view | runs R2p and P27, open |
 | Port register skew at SS and FF | 5 % of the period or 30 ps | 62.1 ps (SS) and 53.0 ps (FF) in sign-off; 46 to 62 ps and 45 to 53 ps on all four edges in the clock report; register spread 259 ps (SS) | run R2p, sign-off and `scripts/clock_report.tcl`, open |
 | SLVT share of cells | <= 35 % | 14.59 % (R2p, `scripts/slvt_share.py`); 18.4 % at the tree stage of P27, before hold repair (flow's count) | runs R2p and P27 |
@@ -137,14 +137,15 @@ inputs changes.
 Sign-off misses of run R2p stand in `signoff/pending`. The account of each
 item up to run P24 is in `runs/open_items.rst`. Open now:
 
-- Setup after the tree: -90.1 ps at SS in the flow's view, on the drain
-  pick and the reorder control's skip count (run P27), and -157.1 ps at
-  global route. Detailed routing waits for setup within 5 % of the period
+- Setup after the tree: -68.3 ps at SS in the flow's view, on the drain
+  pick and the reorder control's skip count (run P28), and -157.1 ps at
+  global route (run P27). Detailed routing waits for setup within 5 % of the period
   at global route.
-- Hold: the tree's late tail (leaves up to 863 ps against a target of
-  741 ps, run P27) costs about 9,600 hold buffers and 8,500 chain cells.
-  Run P28 takes the channel write words off their clock gate; its tree
-  was not finished in this pass.
+- Hold: the tree spreads its leaves over 125 to 164 ps after the trim
+  (runs P28 and P27), and hold repair adds 11,000 to 12,000 buffers and
+  6,000 to 8,500 chain cells, most on the transmit skid registers, the
+  egress output register, the ingress capture and scan inputs. A tree
+  that keeps such register pairs on near leaves is open.
 - Clock slew, port skew and pulse width, IR drop, routing, DRC and LVS:
   no run of the current design has reached them; R2p's figures stand.
   The denser M8 and M9 mesh is estimated at 3.29 % and 2.01 % (trial E9)
