@@ -68,6 +68,9 @@ P28
     words loaded in every cycle (commit ``9690c70``, section 7).
 U18
     ``make test`` on a clean clone of commit ``16e2b3b``.
+G28
+    Global routing of P28's tree database in a separate session, as G25
+    (8 threads).
 
 3 South band
 ============
@@ -241,3 +244,11 @@ output register (884), the ingress capture (501) and the scan inputs of
 the reorder control (1,207): port registers and short register-to-register
 copies whose leaves stand apart by more than their clock-to-output. A
 tree that keeps those pairs on near leaves is the open work.
+
+G28 ended with 70 overflows (M6 31, M5 16, M7 15, M4 8) and a setup
+estimate of -181.0 ps (TNS -23.0 ns) on the global routes. The worst
+endpoints are the clock gate enables of the flit macros of bank 2
+(-181.0 and -174.6 ps), whose gates sit at their macro's clock pin,
+clocked early, with the enable from the drain's read select in the south
+band, and the write data of the context RAM (``u_gap_sweeper/u_context``,
+-115 to -130 ps). Both are the next setup work before detailed routing.

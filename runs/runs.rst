@@ -822,6 +822,15 @@ does not reach are empty.
      -
      -
      - 51.71 % utilisation
+   * - G28
+     - global route of P28's tree (separate session)
+     - global route
+     - -181.0
+     - -23.0
+     -
+     - 70
+     -
+     -
    * - U18
      - make test on a clean clone of 16e2b3b
      - sign-off bench, coverage, mutants
@@ -865,5 +874,5 @@ does not reach are empty.
 * ``handoff_h1.rst``: run A1, the pin order files and their check, the hand-off views and the abstract check on the tree database of C1.
 * ``models_m5.rst``: run M5, the sweeper's request dropped after a release step (review row V3), its trace at a window of 16, and test run U16.
 * ``tests_u17.rst``: run U17, the plane failure figures and the RTL copies that fail them, mutant 22 and the directed case of review row V3.
-* ``floorplan_p25.rst``: runs P25 to P28, G25, C2, E11, E12, Q10 and U18, the south band, the track budget, the gate enables, the flow's scan mode and the channel write words.
+* ``floorplan_p25.rst``: runs P25 to P28, G25, G28, C2, E11, E12, Q10 and U18, the south band, the track budget, the gate enables, the flow's scan mode and the channel write words.
 * ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.

@@ -86,7 +86,7 @@ global route) and are marked as the flow's view.
 | Coverage of lines / branches | 90 % / 90 % | 99.3 % / 98.8 % (1,111 of 1,119 lines, 584 of 591 branches) | run U18 |
 | Mutants caught (all / control) | 85 % / 70 % | 97 % (29 of 30) / 90 % (18 of 20), survivors 22, 94 and 109 | run U18 |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2, utilisation 51.84 % after the tree | run P27, `scripts/outline.py` |
-| Global route overflow | 0 | 21 (C1 on the 95 um band: 2,875) | run P27, open |
+| Global route overflow | 0 | 21 (P27), 70 (G28); C1 on the 95 um band: 2,875 | runs P27 and G28, open |
 
 ## Use
 
@@ -138,9 +138,10 @@ Sign-off misses of run R2p stand in `signoff/pending`. The account of each
 item up to run P24 is in `runs/open_items.rst`. Open now:
 
 - Setup after the tree: -68.3 ps at SS in the flow's view, on the drain
-  pick and the reorder control's skip count (run P28), and -157.1 ps at
-  global route (run P27). Detailed routing waits for setup within 5 % of the period
-  at global route.
+  pick and the reorder control's skip count (run P28). At global route
+  -157.1 ps (P27) and -181.0 ps with 70 overflows (G28), worst on the flit
+  macros' clock gate enables and the context RAM's write data. Detailed
+  routing waits for setup within 5 % of the period at global route.
 - Hold: the tree spreads its leaves over 125 to 164 ps after the trim
   (runs P28 and P27), and hold repair adds 11,000 to 12,000 buffers and
   6,000 to 8,500 chain cells, most on the transmit skid registers, the
