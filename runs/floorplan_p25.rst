@@ -1,9 +1,9 @@
 ..  ============================================================================
-..  floorplan_p25.rst : runs P25 to P27, the south band and the gate enables
+..  floorplan_p25.rst : runs P25 to P28, the south band and the gate enables
 ..  ============================================================================
 
 ===========================================================
-Runs P25 to P27: the south band, the gate enables and hold
+Runs P25 to P28: the south band, the gate enables and hold
 ===========================================================
 
 1 Cause
@@ -11,7 +11,9 @@ Runs P25 to P27: the south band, the gate enables and hold
 
 Global routing of run C1 ended with 2,875 overflows, 2,032 of its 2,211
 congested spots over columns A and B and channel 1. A count of the placed
-cells by region on C1's tree database showed why. The south band of 95 um
+cells by region on C1's tree database showed why (counted from the cell
+masters' areas by a scratch script in a separate session, which is not
+part of the project; the same count gives the P25 figures of section 3). The south band of 95 um
 holds the reorder control, the drain and the allocator, about 10,000 um2
 of cells, and at the placement density of 0.42 it could not take them all:
 
@@ -33,7 +35,8 @@ of its free area, had room to give.
 ======
 
 Every run below started from the synthesis of run C1 (commit ``0c042cc``
-RTL) unless it says otherwise, at 4 threads. Timing is the flow's
+RTL) unless it says otherwise. Placement ran at 4 threads, trees and
+global routes at 8. Timing is the flow's
 estimate at SS in mode ``func``.
 
 P25
@@ -49,10 +52,11 @@ G25
     OpenROAD session with the flow's layer adjustments
     (``flow/global_route_pre.tcl``) and 15 congestion passes.
 C2
-    ``make cts`` on P25 with the flow of commit ``0135ffb``.
+    ``make cts`` and ``make grt`` on P25 with the flow of commit
+    ``0135ffb``, global routing stopped in its hold repair.
 E11, E12
     Two changes to the small clock gates, tried on C1's tree database in
-    a separate session (section 4).
+    a separate session with scratch scripts that are not kept (section 4).
 Q10
     ``make rtl-equiv`` of the reorder control with the one-hot outcome
     select against the previous RTL.
@@ -61,8 +65,7 @@ P27
     RTL (the one-hot outcome select and the V3 request watch) with the
     functional constraints holding ``scan_en`` at 0, a hold pass under the
     shift constraints and the input port leaves trimmed early (sections 4
-    to 6), placement at 4 threads, tree and global route at 8. Global
-    routing was stopped in its hold repair.
+    to 6). Global routing was stopped in its hold repair.
 P28
     ``make place`` and ``make cts`` of P27's flow with the channel write
     words loaded in every cycle (commit ``9690c70``, section 7).
@@ -115,7 +118,9 @@ the tree), against -931.5 ps after C1's congested route.
 ====================
 
 The worst enable of C1 was re-timed with the flow's clock wire model (M5)
-in a session of its own at SS: -107.7 ps at ``u_reorder_ctrl/_83485_``.
+in a session of its own at SS: -107.7 ps at ``u_reorder_ctrl/_83485_``
+(C1's record gave -151.1 ps for it, read with the platform's clock wire
+estimate of 51 ohm/um).
 The gate is clocked at 418 ps, 243 ps before the register that launches
 its enable (``final_source``, 661.6 ps), because the tree builder gives a
 gate of 32 registers three buffer levels of its own (about 120 ps) and
