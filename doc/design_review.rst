@@ -239,8 +239,8 @@ models.
        about 846. A free track between neighbours would need 1,031, so
        about 90 pins on each edge stand on the track next to another.
      - serious
-     - None yet. The pins stand 0.122 um apart, two tracks on average, and
-       no pin spacing rule of the kit is broken, but pin access has not
+     - None yet. The pins stand 0.064 to 0.128 um apart, one or two
+       tracks (pin order files of the floorplan), but pin access has not
        been seen in detailed routing. The candidate fix is to split each
        transmit group over M4 and M6.
      - detailed routing of the current floorplan, not yet run
