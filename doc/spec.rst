@@ -327,6 +327,12 @@ sequence bypass loop, the allocator's bank choice against the drain's read
 bank, and the flit data transport across the bank array. SLVT cells are
 kept to at most 35 % of all cells.
 
+The flow and sign-off read the same constraint files. Mode ``func`` holds
+``scan_en`` at 0 by case analysis and mode ``shift`` holds it at 1 at a
+period of 10 ns. There is no false or multicycle path. The flow repairs
+setup and hold in ``func`` and then hold again under the ``shift``
+constraints, at the tree and on the global routes.
+
 10 Targets
 ==========
 
