@@ -257,3 +257,18 @@ endpoints are the clock gate enables of the flit macros of bank 2
 clocked early, with the enable from the drain's read select in the south
 band, and the write data of the context RAM (``u_gap_sweeper/u_context``,
 -115 to -130 ps). Both are the next setup work before detailed routing.
+The worst path shows the cause of the first::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+         9   81.3  387.2  142.5 1010.6 v u_bank_xbar/place42457/Y (BUFx2_ASAP7_75t_L)
+         1   12.8  129.1  472.7 1483.3 v u_bank_xbar/gen_bank[2].u_bank/_32_/Y (OR4x1_ASAP7_75t_SL)
+                          571.9 1512.9   clock network delay (propagated)
+                                -181.0   slack (VIOLATED)
+
+A placement repair buffer of drive 2 carries the drain's read slot
+(``issue_slot[6]``) to nine loads up the array, 81.3 fF on the global
+routes, and its 387 ps slew costs the OR4 of the bank's select 473 ps.
+The gate itself is clocked 111 ps before the register that launches the
+path. The flow skips the design repair on the global routes
+(SKIP_INCREMENTAL_REPAIR, for its time at this size), so nothing resizes
+that buffer before detailed routing.

@@ -849,6 +849,15 @@ does not reach are empty.
      -
      - 0 after
      - 42 hold buffers; the same database in four runs at 4 and 2 cores
+   * - U19
+     - .ci/run on a clean clone of 18a1663 (empty HOME)
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - passed in 21 min 3 s
 
 2 Records
 =========
