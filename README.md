@@ -23,8 +23,9 @@ the south band has grown from 95 to 125 um, which took global routing
 after the tree from 2,875 overflows (run C1) to 0 (run C2) and 21 (run
 P27), and the reorder control's clock gate enables, the flow's scan mode
 and the hold of the port registers were reworked (`runs/floorplan_p25.rst`).
-Setup at global route is still -157.1 ps (run P27), beyond 5 % of the
-period, so no run of the current design has gone through detailed routing.
+Setup at global route is still -157.1 ps (run P27), and -181.0 ps with
+70 overflows on the tree of run P28 (G28), beyond 5 % of the period, so
+no run of the current design has gone through detailed routing.
 Figures of this README come from commit `9690c70` and earlier, each with
 its run; the flow of P28 is that of commit `5e23802`.
 
