@@ -163,11 +163,15 @@ grt: cts
 	$(call stage,grt,$(GRT_INPUTS),do-5_1_grt,$(RESULTS)/5_1_grt.odb)
 	@ln -sf results/asap7/rru/base/5_1_grt.odb $(WORK)/global_routed.odb
 
+# The detailed router runs at its own pinned thread count, since it is most
+# of the flow's time (3 hours 22 minutes at 8 threads in run R2p) and runs
+# alone.
+ROUTE_CORES = 14
 ROUTE_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing '$(CONFIG)@Detailed routing' \
-  $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
+  '=$(ROUTE_CORES)' $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 
 route: grt
-	$(call stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
+	$(call stage,route,$(ROUTE_INPUTS),NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
 	@ln -sf results/asap7/rru/base/5_route.odb $(WORK)/routed.odb
 
 # ----------------------------------------------------------------------------

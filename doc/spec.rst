@@ -205,6 +205,12 @@ whose clocks run only in cycles that access them. Port registers are never
 gated and hold by a feedback mux, so that every port register hangs on one
 balanced leaf level of the tree.
 
+Both modes hold ``scan_en`` constant, so no path from it is timed. Its net
+still switches between the modes and reaches every scan enable pin and
+every clock gate (23,394 pins in run P29) through a buffer tree that the
+design repair after the clock tree builds with the case analysis lifted.
+Slew and load on that tree are bounded as on any other net.
+
 7 Floorplan
 ===========
 

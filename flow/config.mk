@@ -220,14 +220,17 @@ export ECO_SLEW_MARGIN          = 0
 export ECO_CAP_MARGIN           = 0
 export ECO_CLOCK_PASSES         = 3
 
-# Setup on the worst 1 % of failing endpoints in eight passes, as after the
-# tree. Hold runs in rounds of the tree stage's passes, again while the
-# count of failing endpoints falls. Its buffers are bounded at 2 % of the
-# cells (about 2,800), far below the tree stage's 12 %, since each of them
-# is legalised among fixed neighbours and routed on the finished wiring.
+# Setup repair is left out (no passes). On the block's global routes it
+# made under one move a minute in run G29, and the misses that remain are
+# logic depth in the reorder control and the drain, which sizing did not
+# close after the tree either. Hold runs in rounds of the tree stage's
+# passes, again while the count of failing endpoints falls. Its buffers
+# are bounded at 2 % of the cells (about 2,800), far below the tree
+# stage's 12 %, since each of them is legalised among fixed neighbours and
+# routed on the finished wiring.
 export ECO_SETUP_MARGIN         = 0
 export ECO_SETUP_TNS_PERCENT    = 1
-export ECO_SETUP_PASSES         = 8
+export ECO_SETUP_PASSES         = 0
 export ECO_HOLD_MARGIN          = 0
 export ECO_HOLD_PER_PASS        = 100
 export ECO_HOLD_PASSES          = 400

@@ -167,11 +167,15 @@ estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-global_route -start_incremental
 
 # repair_design has no bound of its own. On gcd with an unreachable slew
-# limit of 40 ps it had not left its first iteration after 25 minutes.
+# limit of 40 ps it had not left its first iteration after 25 minutes. It
+# runs ahead of the incremental mode, in which it checked about 600 nets a
+# minute on the block's global routes against 7,000 outside it (run G29).
+# The nets that it changes are still routed at the end of that mode, as in
+# the flow's own repair on the global routes.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+global_route -start_incremental
 
 # Clock pins
 # repair_design leaves clock nets alone. A clock driver whose loads miss
@@ -226,10 +230,12 @@ for {set pass 1} {$pass <= $::env(ECO_CLOCK_PASSES)} {incr pass} {
 # repair's eight swaps took its own WNS from -140.6 to -179.1 ps, and a
 # removed buffer stopped the global router (GRT-0013), which holds none of
 # the nets that were routed before the ECO.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -repair_tns $::env(ECO_SETUP_TNS_PERCENT) \
-  -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp -skip_pin_swap \
-  -skip_buffer_removal -verbose
+if {$::env(ECO_SETUP_PASSES) > 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -repair_tns $::env(ECO_SETUP_TNS_PERCENT) \
+    -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp -skip_pin_swap \
+    -skip_buffer_removal -verbose
+}
 
 # Hold repair can leave endpoints behind in a round (RSZ-0064), so it runs
 # again, bounded, while the count of failing endpoints falls.
