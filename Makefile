@@ -164,9 +164,9 @@ grt: cts
 	@ln -sf results/asap7/rru/base/5_1_grt.odb $(WORK)/global_routed.odb
 
 # The detailed router runs at its own pinned thread count, since it is most
-# of the flow's time (3 hours 22 minutes at 8 threads in run R2p) and runs
-# alone.
-ROUTE_CORES = 14
+# of the flow's time (3 hours 22 minutes at 8 threads in run R2p). Twelve
+# leave three cores for reports beside it.
+ROUTE_CORES = 12
 ROUTE_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing '$(CONFIG)@Detailed routing' \
   '=$(ROUTE_CORES)' $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 

@@ -858,6 +858,33 @@ does not reach are empty.
      -
      -
      - passed in 21 min 3 s
+   * - G29
+     - global route of P28's tree, then design repair and setup repair on the global routes (separate session, stopped in the setup repair)
+     - global route and its design repair
+     - -227.8 (one endpoint), -104.3 next; -181.0 before the repair
+     - -19.2
+     -
+     - 70
+     -
+     - 481 buffers in 260 nets; scan_en unbuffered (474 ns at 23,394 pins)
+   * - P29
+     - P28's placement with the scan enable's buffer tree and the design repair on the global routes (fe9d5c6)
+     - global route
+     - -134.9 (grt), -68.4 (tree)
+     - -23.6 (grt)
+     - -136.3 at FF (grt), 4,298 endpoints
+     - 45
+     -
+     - 52.02 % utilisation; 487 buffers in 265 nets at grt
+   * - U20
+     - .ci/run on a clean clone of fe9d5c6 (empty HOME)
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - passed in 18 min 56 s
 
 2 Records
 =========
@@ -884,4 +911,5 @@ does not reach are empty.
 * ``models_m5.rst``: run M5, the sweeper's request dropped after a release step (review row V3), its trace at a window of 16, and test run U16.
 * ``tests_u17.rst``: run U17, the plane failure figures and the RTL copies that fail them, mutant 22 and the directed case of review row V3.
 * ``floorplan_p25.rst``: runs P25 to P28, G25, G28, C2, E11, E12, Q10 and U18, the south band, the track budget, the gate enables, the flow's scan mode and the channel write words.
+* ``route_p29.rst``: runs G29 and P29, the slews of the global routes against the placement estimate, the scan enable's tree, the design repair on the global routes and the first detailed route of the current RTL.
 * ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.

@@ -4,7 +4,8 @@
 
 # Run as: openroad -python -exit scripts/layout_png.py DATABASE PICTURE.png [routed]
 # Macros show as outlines and standard cells as the placement density map.
-# With "routed", the density map gives way to the signal and clock wires.
+# With "routed", the density map gives way to the signal and clock wires,
+# and with "congestion" to the global router's congestion map.
 
 import os
 import sys
@@ -39,13 +40,26 @@ gui::set_display_controls "Misc/Scale bar" visible true
 save_image -width {width} {picture}
 """
 
+CONGESTION = """
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+save_image -width {width} {picture}
+"""
+
+VIEWS = {"routed": ROUTED, "congestion": CONGESTION}
+
 
 def main():
-    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "routed"):
-        print("usage: layout_png.py DATABASE PICTURE.png [routed]")
+    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] not in VIEWS):
+        print("usage: layout_png.py DATABASE PICTURE.png [routed|congestion]")
         return 2
     database, picture = sys.argv[1:3]
-    view = ROUTED if len(sys.argv) == 4 else VIEW
+    view = VIEWS[sys.argv[3]] if len(sys.argv) == 4 else VIEW
     if not os.path.isfile(database):
         print(f"layout_png: no database {database}")
         return 2
