@@ -183,6 +183,15 @@ earlier, and it cost 9,580 hold buffers in the functional repair, 1,017
 in the shift repair and 8,546 delay cells in chains on port and other
 paths. A tree that closes that tail is open work.
 
+The placement estimate understates the tree. On P29's tree the register
+clock pins arrive between 605 and 719 ps at SS on that estimate, and
+between 678 and 896 ps on the global routes (98 % of them between 698 and
+888 ps), where the clock nets run up to two and a half times their half
+perimeter. The flit macros of banks 4 and 5 are clocked 100 to 125 ps
+after the mean there. That spread, not the estimate's, is what hold repair
+must meet after routing (4,298 failing endpoints at FF on P29's global
+routes, worst -136.3 ps).
+
 6.2 Reset
 ---------
 
