@@ -178,11 +178,12 @@ export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route_post.tcl
 # antennas are checked again after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# The flow's repair on global-route parasitics is left out. In run R1 its
-# design repair went through 146,758 nets at about 2,000 a minute and had
-# buffered 189 of them after 75,000, and the timing repair after it has
-# nothing to do with the margins of the tree stage. Slew and load misses
-# left by the router go to the ECO on the routed database.
+# The flow's own repair on global-route parasitics is left out. It runs
+# the design repair inside incremental routing, where it checked about 600
+# nets a minute in run G29, and its setup repair made under one move a
+# minute there. flow/global_route_post.tcl repairs slew and load on the
+# global routes outside incremental routing instead, and setup and hold go
+# to the ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR  = 1
 
 # The first full pass must reach the GDS however dirty, so global routing

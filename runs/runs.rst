@@ -885,6 +885,24 @@ does not reach are empty.
      -
      -
      - passed in 18 min 56 s
+   * - P29 route
+     - make route of P29's global route (12 threads), then the ECO's extraction session (OpenRCX, flow's figures)
+     - detailed route; ECO repair running
+     - -179.0 (extracted)
+     - -36.7 (extracted)
+     - -155.8 at FF (extracted)
+     -
+     - 54 router violations (20 shorts), 0 antenna
+     - 345 slew (6 clock pins), 0 capacitance, 0 pulse width; route 57 min
+   * - P30
+     - P29's placement, every SRAM Liberty clock pin off the macro tree (28 pins), ORFS steps at 4 threads in a separate folder
+     - global route
+     - -147.8 (grt), -70.8 (tree)
+     - -15.0 (grt)
+     - -198.5 at FF (grt)
+     - 72
+     -
+     - context RAM write data -92.6 (P29: -134.9)
 
 2 Records
 =========
@@ -911,5 +929,5 @@ does not reach are empty.
 * ``models_m5.rst``: run M5, the sweeper's request dropped after a release step (review row V3), its trace at a window of 16, and test run U16.
 * ``tests_u17.rst``: run U17, the plane failure figures and the RTL copies that fail them, mutant 22 and the directed case of review row V3.
 * ``floorplan_p25.rst``: runs P25 to P28, G25, G28, C2, E11, E12, Q10 and U18, the south band, the track budget, the gate enables, the flow's scan mode and the channel write words.
-* ``route_p29.rst``: runs G29 and P29, the slews of the global routes against the placement estimate, the scan enable's tree, the design repair on the global routes and the first detailed route of the current RTL.
+* ``route_p29.rst``: runs G29, P29 and P30, the slews of the global routes against the placement estimate, the scan enable's tree, the design repair on the global routes, the SRAM write clocks and the first detailed route of the current RTL.
 * ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.
