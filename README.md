@@ -8,26 +8,27 @@ watches every plane and takes a failed one out of the spray tables while
 traffic runs. It is one flat ASAP7 block at 1.0625 GHz with 23 SRAM macros,
 moving one 512-bit flit each way per cycle (544 Gb/s).
 
-![Placed rru after the tree, run P27](runs/layout_tree_p27.png)
+![Routed rru, run P29](runs/layout_route_p29.png)
 
-The picture shows the placement density of run P27 after the clock tree
-(`runs/layout_tree_p27.png`, drawn by `scripts/layout_png.py`): the bank
-array of sixteen flit macros in four columns with its two channels, the
-transmit band at the top and the reorder band of 125 um at the bottom.
-The last routed database is that of run R2p (`runs/layout_route.png`).
+The picture shows the detailed route of run P29 (`runs/layout_route_p29.png`,
+drawn by `scripts/layout_png.py`): the bank array of sixteen flit macros in
+four columns with its two channels, the transmit band at the top and the
+reorder band of 125 um at the bottom. Its global router's congestion map is
+`runs/congestion_p29.png`.
 
 **Status: not signed off.** The last complete sign-off run is R2p, on the
 frozen RTL and the earlier floorplan, with the verdict `SIGNOFF FAIL`
-(`runs/route_r2.rst`); its misses stand in `signoff/pending`. Since then
-the south band has grown from 95 to 125 um, which took global routing
-after the tree from 2,875 overflows (run C1) to 0 (run C2) and 21 (run
-P27), and the reorder control's clock gate enables, the flow's scan mode
-and the hold of the port registers were reworked (`runs/floorplan_p25.rst`).
-Setup at global route is still -157.1 ps (run P27), and -181.0 ps with
-70 overflows on the tree of run P28 (G28), beyond 5 % of the period, so
-no run of the current design has gone through detailed routing.
-Figures of this README come from commit `9690c70` and earlier, each with
-its run; the flow of P28 is that of commit `5e23802`.
+(`runs/route_r2.rst`); its misses stand in `signoff/pending`. The current
+design has been through detailed routing once (run P29, flow of commit
+`fe9d5c6`, `runs/route_p29.rst`): 54 router violations after 12
+iterations and no antenna violation. On the flow's own extraction of that
+route, before the ECO's repair, setup is -179.0 ps at SS and hold -155.8 ps
+at FF, with 345 slew and no pulse width violations. Setup at global route
+was -134.9 ps, beyond 5 % of the period; routing went ahead because setup
+had missed after more than three attempts (runs P14 to P28) and the
+classes after it can only be measured on a routed database. The ECO's
+repair, the final database and a sign-off run of this route are not yet
+done. Figures below name their run and commit.
 
 ## RTL freeze
 
@@ -66,8 +67,9 @@ clean clone of commit `16e2b3b` (run U18). Sign-off figures are those of
 the complete sign-off run on the final database of run R2p (the frozen RTL
 and the earlier floorplan), with sign-off's extracted parasitics
 (`runs/signoff.csv`, written by `signoff run --record`). Figures of the
-current design come from the flow's own reports of run P27 (tree and
-global route) and are marked as the flow's view.
+current design come from the flow's own reports of run P29 (tree, global
+and detailed route, the ECO's extraction) and are marked as the flow's
+view.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -78,16 +80,18 @@ global route) and are marked as the flow's view.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22) | bench, run `plane_fail` (run U17) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (R2p, sign-off); flow's view of the current design: -29.2 ps placed and -68.3 ps after the tree (P28), -157.1 ps at global route (P27) | runs R2p, P27 and P28, open |
-| Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs (R2p, sign-off); 27 endpoints short after the tree's repair and chains in the flow's view | runs R2p and P27, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (R2p, sign-off); current design in the flow's view: -68.4 ps after the tree, -134.9 ps at global route, -179.0 ps (TNS -36.7 ns) on the routed database's extraction (P29, commit `fe9d5c6`) | runs R2p and P29, open |
+| Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs (R2p, sign-off); current design in the flow's view: 10 endpoints short after the tree, -136.3 ps at global route (4,298 endpoints), -155.8 ps (TNS -197.7 ns) on the routed extraction (P29) | runs R2p and P29, open |
 | Port register skew at SS and FF | 5 % of the period or 30 ps | 62.1 ps (SS) and 53.0 ps (FF) in sign-off; 46 to 62 ps and 45 to 53 ps on all four edges in the clock report; register spread 259 ps (SS) | run R2p, sign-off and `scripts/clock_report.tcl`, open |
 | SLVT share of cells | <= 35 % | 14.59 % (R2p, `scripts/slvt_share.py`); 18.4 % at the tree stage of P27, before hold repair (flow's count) | runs R2p and P27 |
 | Static IR drop per rail | <= 2 % | VSS 7.85 %, VDD 3.88 %, at the slot map RAMs; 3.29 % and 2.01 % estimated for the denser M8 and M9 mesh | run R2p, sign-off; trial E9, open |
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 121,357, met (the plan's 50,000 was an estimate; the 128 per-source reorder contexts and the age pick over them are held in flops) | run P20 |
 | Coverage of lines / branches | 90 % / 90 % | 99.3 % / 98.8 % (1,111 of 1,119 lines, 584 of 591 branches) | run U18 |
 | Mutants caught (all / control) | 85 % / 70 % | 97 % (29 of 30) / 90 % (18 of 20), survivors 22, 94 and 109 | run U18 |
-| Outline (die area goal) | <= 97,556 um2 | 97,556 um2, utilisation 51.84 % after the tree | run P27, `scripts/outline.py` |
-| Global route overflow | 0 | 21 (P27), 70 (G28); C1 on the 95 um band: 2,875 | runs P27 and G28, open |
+| Outline (die area goal) | <= 97,556 um2 | 97,556 um2, utilisation 52.02 % after the tree | run P29, `scripts/outline.py` |
+| Global route overflow | 0 | 45 (P29), 72 (P30); C1 on the 95 um band: 2,875 | runs P29 and P30, open |
+| Detailed route violations | 0 | 54 after 12 iterations (20 shorts), no antenna violation (P29, flow's check); R2p: 332 | run P29, open |
+| Slew and pulse width on the routed database | 0 | 345 slew (6 clock pins), 0 capacitance, 0 pulse width (P29, flow's extraction, before the ECO); R2p in sign-off: 1,932 slew, 8 pulse width | runs P29 and R2p, open |
 
 ## Use
 
@@ -101,8 +105,8 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make ci-flow` | synthesis, floorplan and global placement, then the supply connectivity and floorplan checks |
 | `make ci-early` | sign-off's early check of constraints and taps on the placed database |
 | `make place` | the flow through detailed placement, with scan flops and chains |
-| `make cts`, `make grt`, `make route` | the clock tree, global routing, and detailed routing with fill |
-| `make eco` | slew, load, clock pin, setup and hold repair on the routed database, legalisation of the changed cells and their nets routed again (flow variant `eco`) |
+| `make cts`, `make grt`, `make route` | the clock tree, global routing with slew repair on its routes, and detailed routing with fill (12 threads) |
+| `make eco` | slew, load, clock pin and hold repair on the routed database (setup repair is off), legalisation of the changed cells and their nets routed again (flow variant `eco`) |
 | `make final`, `make gds` | the final database with per-corner timing, and the GDS, from the ECO's database |
 | `make handoff` | the hand-off views in `build/rru/handoff`: GDS, abstract LEF, a timing model and SPEF at SS, TT and FF, netlists, SDC by mode and pin order, then `abstract-check` |
 | `make handoff-views`, `make abstract-check` | the views alone, and each corner's timing model against the flat block (`HANDOFF_ODB`, `HANDOFF_SPEF`, empty for placement estimates) |
@@ -138,26 +142,29 @@ inputs changes.
 Sign-off misses of run R2p stand in `signoff/pending`. The account of each
 item up to run P24 is in `runs/open_items.rst`. Open now:
 
-- Setup after the tree: -68.3 ps at SS in the flow's view, on the drain
-  pick and the reorder control's skip count (run P28). At global route
-  -157.1 ps (P27) and -181.0 ps with 70 overflows (G28), worst on the flit
-  macros' clock gate enables and the context RAM's write data. Detailed
-  routing waits for setup within 5 % of the period at global route.
-- Hold: the tree spreads its leaves over 125 to 164 ps after the trim
-  (runs P28 and P27), and hold repair adds 11,000 to 12,000 buffers and
-  6,000 to 8,500 chain cells, most on the transmit skid registers, the
-  egress output register, the ingress capture and scan inputs. A tree
-  that keeps such register pairs on near leaves is open.
-- Clock slew, port skew and pulse width, IR drop, routing, DRC and LVS:
-  no run of the current design has reached them; R2p's figures stand.
-  The denser M8 and M9 mesh is estimated at 3.29 % and 2.01 % (trial E9)
-  and has not been built through.
-- The ECO stage (`make eco`) was tried on the platform's gcd only (run
-  E13). Its design repair has no bound of its own, and its time at this
-  block's size is unknown.
+- Setup: -68.4 ps after the tree on the drain pick and the reorder
+  control's skip count and visit state, -134.9 ps at global route and
+  -179.0 ps on the routed extraction (P29). The routes of the bank
+  array's nets run three to four times their half perimeter, so their
+  slews read three to eight times the placement estimate (run G29); the
+  flow now repairs slew on the global routes. Holding every SRAM clock
+  pin off the macro tree took the context RAM's write data from -134.9
+  to -92.6 ps (P30).
+- Hold and the tree: the registers' clock arrivals spread over 114 ps on
+  the placement estimate and about 190 ps on P29's global routes, so
+  hold repair adds about 12,000 buffers and 6,000 chain cells after the
+  tree and still leaves 4,298 endpoints at global route. A tree whose
+  routed spread is close to its estimate is open.
+- The ECO's repair on P29's route, the final database, clock slew, port
+  skew, IR drop with the denser M8 and M9 mesh, DRC and LVS have not yet
+  been measured on the current design; R2p's figures stand.
+- `make signoff` has not been run from a clean checkout on the current
+  flow. Its stage times so far are about 7 minutes of synthesis, 36 of
+  placement, 38 to 47 of the tree, 40 to 46 of global routing and 57 of
+  detailed routing at 12 threads.
 - The timing models of `make handoff` miss the flat block's clock to
   output by up to 58.2 ps at SS (trial A1), so `make abstract-check`
-  fails.
+  fails. No view has been built from a routed database yet.
 - Mutants 22 (`changed_next`, reasoned and probed to change nothing at
   the ports, run U17) and 94 and 109 (the allocator's bank search, argued
   equivalent, run U8) survive.
