@@ -903,6 +903,15 @@ does not reach are empty.
      - 72
      -
      - context RAM write data -92.6 (P29: -134.9)
+   * - U21
+     - .ci/run on a clean clone of cd9d51f (empty HOME)
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - passed in 17 min 34 s
 
 2 Records
 =========
