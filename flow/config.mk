@@ -210,8 +210,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # flow/eco.tcl repairs the routed database on extracted parasitics and routes
 # the changed nets again. Setup is judged at SS and hold at FF. It runs at
-# its own thread count so that it repeats exactly.
-export ECO_THREADS              = 4
+# its own thread count so that it repeats exactly. At 4 threads its router
+# took about 35 minutes an iteration over the 18,494 nets that the repair of
+# run P29's route changed, so it runs at the route stage's 12.
+export ECO_THREADS              = 12
 export ECO_SETUP_CORNER         = slow
 export ECO_HOLD_CORNER          = fast
 
