@@ -215,8 +215,9 @@ gds: final
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Every view in one folder: GDS, abstract, a timing model and SPEF for each
-# corner (one session each), netlists, constraints by mode and the pin order.
+# Every view in one folder: GDS, abstract, early and late libraries and SPEF
+# for each corner (one session each), netlists, constraints by mode and the
+# pin order.
 # HANDOFF_SPEF empty takes a placement estimate, for trials before routing.
 HANDOFF         ?= $(WORK)/handoff
 HANDOFF_ODB     ?= $(ECO_RESULTS)/6_final.odb
@@ -233,7 +234,7 @@ handoff: gds
 	$(MAKE) --no-print-directory abstract-check
 
 handoff-views:
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF)/work
 	@status=0; spef=$(HANDOFF_SPEF); \
 	if [ -z "$$spef" ]; then \
 	  spef=$(HANDOFF)/rru_estimate.spef; \
@@ -242,12 +243,18 @@ handoff-views:
 	    > $(HANDOFF)/estimate.log 2>&1 || status=1; \
 	  grep '^handoff:' $(HANDOFF)/estimate.log || status=1; \
 	fi; \
+	python3 flow/output_parasitics.py $$spef $(HANDOFF)/work/rru_outputs.spef || status=1; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_ENV) HANDOFF_SPEF=$$spef HANDOFF_VIEW=model HANDOFF_CORNER=$$corner \
+	  rm -f $(HANDOFF)/rru_$${corner}_early.lib $(HANDOFF)/rru_$${corner}_late.lib \
+	    $(HANDOFF)/work/rru_$${corner}_model.lib $(HANDOFF)/work/rru_$${corner}_outputs.csv; \
+	  $(HANDOFF_ENV) HANDOFF_SPEF=$$spef HANDOFF_OUTPUT_SPEF=$(HANDOFF)/work/rru_outputs.spef \
+	  HANDOFF_VIEW=model HANDOFF_CORNER=$$corner \
 	  openroad -threads $(HANDOFF_CORES) -no_init -exit flow/handoff.tcl \
 	    > $(HANDOFF)/model_$$corner.log 2>&1 || status=1; \
 	  grep '^handoff:' $(HANDOFF)/model_$$corner.log || \
 	    { echo "handoff: no verdict at $$corner, see $(HANDOFF)/model_$$corner.log"; status=1; }; \
+	  python3 flow/handoff_libraries.py $(HANDOFF)/work/rru_$${corner}_model.lib \
+	    $(HANDOFF)/work/rru_$${corner}_outputs.csv $$corner $(HANDOFF) || status=1; \
 	done; \
 	$(HANDOFF_ENV) HANDOFF_VIEW=layout \
 	openroad -threads $(HANDOFF_CORES) -no_init -exit flow/handoff.tcl \

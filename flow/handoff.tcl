@@ -89,11 +89,75 @@ if {$view eq "model"} {
 
   # The model leaves out the derates and the clock uncertainty of the
   # constraints (trial A1), so the die applies its own to it.
-  write_timing_model -library_name rru_$corner -cell_name rru $out/rru_$corner.lib
-  if {![file exists $out/rru_$corner.lib]} {
+  file mkdir $out/work
+  set model_file $out/work/rru_${corner}_model.lib
+  write_timing_model -library_name rru_$corner -cell_name rru $model_file
+  if {![file exists $model_file]} {
     fail "no timing model written at $corner"
   }
-  puts "handoff: wrote the $corner timing model, parasitics from $spef_file"
+
+  # ------------------------------------------------------------------------
+  # Flat clock to output at the model's loads
+  # ------------------------------------------------------------------------
+
+  # The model holds only the latest clock to output, and OpenSTA reads it
+  # 9.7 to 28.1 ps above the flat block's at SS (run A2). Every output is
+  # therefore timed again on the flat block at each load of the model's
+  # tables, earliest and latest and without derates, and
+  # handoff_libraries.py puts these figures into the early and late
+  # libraries.
+  set source [open $model_file]
+  set text [read $source]
+  close $source
+  set loads {}
+  foreach {match index} [regexp -all -inline {index_1\("([^"]*)"\)} $text] {
+    foreach load [split $index ", "] {
+      if {$load ne "" && [lsearch -real $loads $load] < 0} {
+        lappend loads $load
+      }
+    }
+  }
+  set loads [lsort -real $loads]
+  if {[llength $loads] < 2} {
+    fail "the $corner model has [llength $loads] output loads"
+  }
+
+  set output_spef [required HANDOFF_OUTPUT_SPEF]
+  if {![file readable $output_spef]} {
+    fail "cannot read $output_spef"
+  }
+  unset_timing_derate
+  set outputs [all_outputs]
+  set started [clock seconds]
+  set target [open $out/work/rru_${corner}_outputs.csv w]
+  puts $target "port,delay,transition,load_ff,arrival_ps,slew_ps"
+
+  # A load set after the first timing query reaches the delay calculator
+  # only once the net's parasitics are read again (run A2). The output nets
+  # alone are read again after every set_load, which leaves the other nets
+  # as they are.
+  foreach load $loads {
+    set_load $load $outputs
+    read_spef $output_spef
+    foreach port $outputs {
+      set name [get_full_name $port]
+      foreach delay {max min} {
+        foreach transition {rise fall} {
+          set paths [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 1]
+          if {![llength $paths]} {
+            puts $target "$name,$delay,$transition,$load,,"
+            continue
+          }
+          set point [lindex [get_property [lindex $paths 0] points] end]
+          puts $target [format "%s,%s,%s,%s,%.3f,%.3f" $name $delay $transition $load \
+            [get_property $point arrival] [get_property $port slew_${delay}_$transition]]
+        }
+      }
+    }
+  }
+  close $target
+  puts "handoff: timed [llength $outputs] outputs of the flat $corner block at [llength $loads] loads\
+    in [expr {[clock seconds] - $started}] s"
   exit 0
 }
 
