@@ -269,8 +269,8 @@ handoff-views:
 	@if [ -n "$(HANDOFF_GDS)" ]; then cp $(HANDOFF_GDS) $(HANDOFF)/rru.gds; \
 	else echo "handoff: no GDS in this hand-off, HANDOFF_GDS is empty"; fi
 
-# Each corner's model against the flat block, on the same database and
-# parasitics, in a session of its own
+# Each corner's early and late libraries against the flat block, on the
+# same database and parasitics, in a session of its own
 abstract-check:
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
 	  ARCS_ODB=$(HANDOFF_ODB) ARCS_SPEF=$(HANDOFF)/rru_$$corner.spef ARCS_CORNER=$$corner \
@@ -279,8 +279,8 @@ abstract-check:
 	  openroad -threads $(HANDOFF_CORES) -no_init -exit scripts/abstract_arcs.tcl \
 	    > $(HANDOFF)/arcs_$$corner.log 2>&1 || \
 	    { echo "abstract_check: FAIL no flat arcs at $$corner, see $(HANDOFF)/arcs_$$corner.log"; status=1; continue; }; \
-	  python3 scripts/abstract_check.py $(HANDOFF)/rru_$$corner.lib $(HANDOFF)/arcs_$$corner.csv \
-	    $$corner $(HANDOFF)/abstract_check_$$corner.rpt || status=1; \
+	  python3 scripts/abstract_check.py $(HANDOFF)/rru_$${corner}_early.lib $(HANDOFF)/rru_$${corner}_late.lib \
+	    $(HANDOFF)/arcs_$$corner.csv $$corner $(HANDOFF)/abstract_check_$$corner.rpt || status=1; \
 	done; exit $$status
 
 # Part of each port budget that the block uses, at SS in mode func

@@ -1,18 +1,18 @@
 # ============================================================================
-# abstract_check.py : timing model against the flat block's port arcs
+# abstract_check.py : early and late libraries against the flat block
 # ============================================================================
 
-# Run as: python3 scripts/abstract_check.py MODEL.lib FLAT.csv CORNER [REPORT]
+# Run as: python3 scripts/abstract_check.py EARLY.lib LATE.lib FLAT.csv CORNER [REPORT]
 # FLAT.csv comes from abstract_arcs.tcl at the same corner, on the database
-# and parasitics that the model was written from. Exit 0 on a pass, 1 on a
-# miss, 2 when the check cannot decide.
+# and parasitics that the libraries were written from. Exit 0 on a pass, 1
+# on a miss, 2 when the check cannot decide.
 
 import bisect
 import csv
 import re
 import sys
 
-# A model written from the same timing graph as the flat block should differ
+# Libraries whose tables were timed on the same flat block should differ
 # from it only where an output table is read between two of its seven load
 # points, and by rounding, both well below 2 ps.
 TOLERANCE_PS = 2.0
@@ -22,6 +22,14 @@ KINDS = {
     "hold": "input hold",
     "max": "clock to output, latest",
     "min": "clock to output, earliest",
+}
+
+# Each library is held against the flat arcs it stands for: both against
+# setup and hold, the early one against the earliest clock to output and the
+# late one against the latest.
+SIDES = {
+    "early": ("setup", "hold", "min"),
+    "late": ("setup", "hold", "max"),
 }
 
 
@@ -134,6 +142,7 @@ def model_arcs(path):
     pins += [pin for group in cells[0][3] if group[0] == "bus" for pin in group[3] if pin[0] == "pin"]
     for name, args, attributes, groups in pins:
         port = args[0]
+        capacitance = numbers(attributes.get("capacitance", "0"))[0] if attributes.get("direction") == "output" else 0.0
         for timing in (group for group in groups if group[0] == "timing"):
             kind = timing[2].get("timing_type")
             tables = {group[0]: group for group in timing[3]}
@@ -148,11 +157,11 @@ def model_arcs(path):
                         index, value = table(tables[f"{rf}_constraint"])
                         if index is not None:
                             raise RuntimeError(f"pin {port} has a constraint table, not a scalar")
-                        arcs[(port, kind.split("_")[0], rf)] = ("scalar", value)
+                        arcs[(port, kind.split("_")[0], rf)] = ("scalar", value, 0.0)
             elif kind == "rising_edge":
                 for rf in ("rise", "fall"):
                     if f"cell_{rf}" in tables:
-                        arcs[(port, "output", rf)] = table(tables[f"cell_{rf}"])
+                        arcs[(port, "output", rf)] = (*table(tables[f"cell_{rf}"]), capacitance)
             else:
                 raise RuntimeError(f"pin {port} has an arc of type {kind}")
     return arcs, clock_tree
@@ -162,8 +171,7 @@ def model_arcs(path):
 # Comparison
 # ----------------------------------------------------------------------------
 
-def compare(model_path, flat_path):
-    arcs, clock_tree = model_arcs(model_path)
+def read_flat(flat_path):
     rows = []
     with open(flat_path) as handle:
         reader = csv.DictReader(handle)
@@ -175,67 +183,88 @@ def compare(model_path, flat_path):
             rows.append(row)
     if not rows:
         raise RuntimeError(f"{flat_path} holds no arcs")
+    return rows
 
+
+def compare(side, arcs, rows):
     results = []
     unmatched = []
     beyond = []
     used = set()
     for row in rows:
         port, kind, rf = row["port"], row["kind"], row["transition"]
+        if kind not in SIDES[side]:
+            continue
         key = (port, "output" if kind in ("max", "min") else kind, rf)
         flat = float(row["ps"]) if row["ps"] else None
         if key not in arcs:
             if flat is not None:
-                unmatched.append(f"{port} {KINDS[kind]} {rf}: {flat:.2f} ps in the block, no arc in the model")
+                unmatched.append(f"{side} {port} {KINDS[kind]} {rf}: {flat:.2f} ps in the block, no arc in the library")
             continue
         used.add(key)
         if flat is None:
-            unmatched.append(f"{port} {KINDS[kind]} {rf}: arc in the model, no path in the block")
+            unmatched.append(f"{side} {port} {KINDS[kind]} {rf}: arc in the library, no path in the block")
             continue
-        index, values = arcs[key]
-        model = values if index == "scalar" else interpolate(index, values, float(row["load_ff"]))
+        # OpenSTA reads an output table at the load on the pin plus the
+        # capacitance that the library gives the pin itself (run A2).
+        index, values, capacitance = arcs[key]
+        model = values if index == "scalar" else interpolate(index, values, float(row["load_ff"]) + capacitance)
         difference = model - flat
         estimate = row["sram"] == "1"
-        results.append((abs(difference), port, kind, rf, model, flat, estimate))
+        results.append((abs(difference), port, kind, rf, model, flat, estimate, side))
         if abs(difference) > TOLERANCE_PS:
-            beyond.append((abs(difference), f"{port} {KINDS[kind]} {rf}: model {model:.2f} ps, block {flat:.2f} ps, "
-                           f"off by {difference:+.2f} ps{' (estimate, SRAM view)' if estimate else ''}"))
+            beyond.append((abs(difference), f"{side} {port} {KINDS[kind]} {rf}: library {model:.2f} ps, "
+                           f"block {flat:.2f} ps, off by {difference:+.2f} ps"
+                           f"{' (estimate, SRAM view)' if estimate else ''}"))
     for key in sorted(set(arcs) - used):
-        unmatched.append(f"{key[0]} {key[1]} {key[2]}: arc in the model, not timed in the block")
-
-    # Unmatched arcs first, then the largest differences
-    misses = sorted(unmatched) + [text for _, text in sorted(beyond, key=lambda item: (-item[0], item[1]))]
-    return results, misses, clock_tree
+        unmatched.append(f"{side} {key[0]} {key[1]} {key[2]}: arc in the library, not timed in the block")
+    return results, unmatched, beyond
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        raise RuntimeError("usage: abstract_check.py MODEL.lib FLAT.csv CORNER [REPORT]")
-    model_path, flat_path, corner = sys.argv[1:4]
-    results, misses, clock_tree = compare(model_path, flat_path)
+    if len(sys.argv) not in (5, 6):
+        raise RuntimeError("usage: abstract_check.py EARLY.lib LATE.lib FLAT.csv CORNER [REPORT]")
+    paths = dict(zip(SIDES, sys.argv[1:3]))
+    flat_path, corner = sys.argv[3:5]
+    libraries = {side: model_arcs(path) for side, path in paths.items()}
+    rows = read_flat(flat_path)
 
-    lines = [f"Timing model {model_path} against the flat block ({flat_path}) at {corner}, "
-             f"tolerance {TOLERANCE_PS:.1f} ps.", ""]
-    lines.append(f"{'arc':28} {'count':>7} {'worst ps':>9} {'estimates':>10}  worst port")
-    for kind, title in KINDS.items():
-        chosen = [result for result in results if result[2] == kind]
-        if not chosen:
-            lines.append(f"{title:28} {0:7d} {'-':>9} {'-':>10}")
-            continue
-        worst = max(chosen)
-        estimates = sum(1 for result in chosen if result[6])
-        lines.append(f"{title:28} {len(chosen):7d} {worst[0]:9.2f} {estimates:10d}  "
-                     f"{worst[1]} {worst[3]} (model {worst[4]:.2f}, block {worst[5]:.2f})")
-    if clock_tree:
-        lines.append("")
+    results = []
+    unmatched = []
+    beyond = []
+    for side, (arcs, _) in libraries.items():
+        side_results, side_unmatched, side_beyond = compare(side, arcs, rows)
+        results += side_results
+        unmatched += side_unmatched
+        beyond += side_beyond
+
+    # Unmatched arcs first, then the largest differences
+    misses = sorted(unmatched) + [text for _, text in sorted(beyond, key=lambda item: (-item[0], item[1]))]
+
+    lines = [f"Libraries {paths['early']} (early) and {paths['late']} (late) against the flat block "
+             f"({flat_path}) at {corner}, tolerance {TOLERANCE_PS:.1f} ps.", ""]
+    lines.append(f"{'library':8} {'arc':28} {'count':>7} {'worst ps':>9} {'estimates':>10}  worst port")
+    for side, kinds in SIDES.items():
+        for kind in kinds:
+            title = KINDS[kind]
+            chosen = [result for result in results if result[7] == side and result[2] == kind]
+            if not chosen:
+                lines.append(f"{side:8} {title:28} {0:7d} {'-':>9} {'-':>10}")
+                continue
+            worst = max(chosen)
+            estimates = sum(1 for result in chosen if result[6])
+            lines.append(f"{side:8} {title:28} {len(chosen):7d} {worst[0]:9.2f} {estimates:10d}  "
+                         f"{worst[1]} {worst[3]} (library {worst[4]:.2f}, block {worst[5]:.2f})")
+    lines.append("")
+    for side, (_, clock_tree) in libraries.items():
         for kind, values in sorted(clock_tree.items()):
-            lines.append(f"model {kind.replace('_', ' ')}: rise {values['rise']:.2f} ps, fall {values['fall']:.2f} ps")
+            lines.append(f"{side} {kind.replace('_', ' ')}: rise {values['rise']:.2f} ps, fall {values['fall']:.2f} ps")
     lines.append("")
     lines.append(f"{len(misses)} arcs beyond the tolerance or unmatched" + (":" if misses else "."))
     lines.extend(f"  {miss}" for miss in misses)
     text = "\n".join(lines) + "\n"
-    if len(sys.argv) == 5:
-        with open(sys.argv[4], "w") as handle:
+    if len(sys.argv) == 6:
+        with open(sys.argv[5], "w") as handle:
             handle.write(text)
     shown = lines if len(misses) <= 20 else lines[:-len(misses) + 20] + [f"  ... {len(misses) - 20} more"]
     print("\n".join(shown))
@@ -245,9 +274,11 @@ def main():
         print(f"abstract_check: FAIL {corner}, {len(misses)} of {len(results)} arcs off by more than "
               f"{TOLERANCE_PS:.1f} ps or unmatched, {estimates} estimates")
         return 1
+    if not results:
+        raise RuntimeError("no arc compared")
     worst = max(results)
     print(f"abstract_check: PASS {corner}, {len(results)} arcs within {TOLERANCE_PS:.1f} ps, worst "
-          f"{worst[0]:.2f} ps ({worst[1]} {KINDS[worst[2]]} {worst[3]}), {estimates} estimates")
+          f"{worst[0]:.2f} ps ({worst[7]} {worst[1]} {KINDS[worst[2]]} {worst[3]}), {estimates} estimates")
     return 0
 
 
