@@ -52,6 +52,8 @@ def read_outputs(path):
     with open(path) as handle:
         reader = csv.DictReader(handle)
         expected = ["port", "delay", "transition", "load_ff", "arrival_ps", "slew_ps"]
+        if reader.fieldnames is None:
+            fail(f"{path} is empty")
         if reader.fieldnames != expected:
             fail(f"{path} has the columns {reader.fieldnames}")
         for row in reader:

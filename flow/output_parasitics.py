@@ -4,7 +4,8 @@
 
 # Run as: python3 flow/output_parasitics.py BLOCK.spef OUTPUTS.spef
 # Keeps the header, the port list and every net whose connections name an
-# output port, with the name map entries that those nets use. Exit 0 when
+# output port, with the name map entries that those nets use. A SPEF without
+# a name map, such as the placement estimate, gets none. Exit 0 when
 # written, 2 otherwise.
 
 import os
@@ -69,9 +70,10 @@ def main():
 
     with open(target_path + ".part", "w") as target:
         target.writelines(header)
-        target.write("*NAME_MAP\n")
-        target.writelines(names[index] for index in sorted(used, key=int))
-        target.write("\n")
+        if used:
+            target.write("*NAME_MAP\n")
+            target.writelines(names[index] for index in sorted(used, key=int))
+            target.write("\n")
         target.writelines(ports)
         for lines in nets:
             target.writelines(lines)
