@@ -108,8 +108,8 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make cts`, `make grt`, `make route` | the clock tree, global routing with slew repair on its routes, and detailed routing with fill (12 threads) |
 | `make eco` | slew, load, clock pin and hold repair on the routed database (setup repair is off), legalisation of the changed cells and their nets routed again (flow variant `eco`) |
 | `make final`, `make gds` | the final database with per-corner timing, and the GDS, from the ECO's database |
-| `make handoff` | the hand-off views in `build/rru/handoff`: GDS, abstract LEF, a timing model and SPEF at SS, TT and FF, netlists, SDC by mode and pin order, then `abstract-check` |
-| `make handoff-views`, `make abstract-check` | the views alone, and each corner's timing model against the flat block (`HANDOFF_ODB`, `HANDOFF_SPEF`, empty for placement estimates) |
+| `make handoff` | the hand-off views in `build/rru/handoff`: GDS, abstract LEF, an early and a late timing library and SPEF at SS, TT and FF, netlists, SDC by mode and pin order, then `abstract-check` |
+| `make handoff-views`, `make abstract-check` | the views alone, and each corner's early and late libraries against the flat block (`HANDOFF_ODB`, `HANDOFF_SPEF`, empty for placement estimates) |
 | `make check-pins`, `make pin-order` | the floorplan's pins against `doc/pins`, and the files written again (`PINS_ODB`) |
 | `make port-budget` | the part of each port budget that the block uses, at SS (`PORT_ODB`, `PORT_SPEF`) |
 | `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`, `CLOCK_CORNERS`) |
