@@ -912,6 +912,60 @@ does not reach are empty.
      -
      -
      - passed in 17 min 34 s
+   * - E14
+     - ECO on P29's route with hold repair (make signoff, ECO of commit a36033b at 12 threads): 240 slew buffers, 5,521 hold endpoints to 0 with about 10,450 buffers, 18,494 nets to route again
+     - ECO router, iteration 0
+     -
+     -
+     - 0 at FF before the route (ECO's view)
+     -
+     - 99,833 at 90 % of iteration 0
+     - killed out of memory (34.9 GB), the router routes every net again
+   * - E15
+     - as E14 without hold repair (ECO_HOLD_ROUNDS=0, ECO_THREADS=8 on make's command line): 254 cells, 410 nets to route again
+     - ECO router, iteration 1
+     -
+     -
+     -
+     -
+     - 67,179 after iteration 0
+     - killed out of memory (33.4 GB) in iteration 1
+   * - P31
+     - hold repair on the global routes of P30 (trial branch, commit ca6b0ce, do-5_1_grt at 4 threads)
+     - global route, start of hold repair
+     -
+     -
+     - -197.3 at FF, 9,269 endpoints, TNS -642.3 ns
+     - 72
+     -
+     - stopped after 61 min to free memory for E15; not taken into the flow
+   * - A2
+     - early and late libraries per corner, clock to output timed on the flat block at the model's loads; abstract check per library, tables read as OpenSTA reads them; P29's routed database with the flow's extraction before the ECO (commit bd1901a)
+     - routed database, no stage run
+     -
+     -
+     -
+     -
+     -
+     - check passes at SS, TT and FF, worst 0.39 / 0.21 / 0.16 ps; hand-off and check 15 min at 4 threads
+   * - R5
+     - final, GDS and sign-off of P29's route as the router left it, no ECO (ORFS final and GDS steps, flow variant eco, 8 threads; signoff run -j 8 --record; clock report at SS, TT and FF; own checks)
+     - sign-off
+     - -179.0 (sign-off)
+     - -36.56
+     - -155.8 at FF (5,418 endpoints)
+     - 45 (P29)
+     - 54 router, 20 shorts, 15 LVS shorts
+     - SIGNOFF FAIL (slack and electrical on two stale pending rows, the rest open); IR 2.10 / 2.07 %, port skew 72.6 ps, clock slew 97.6 ps; own checks pass; 99 min of sign-off
+   * - A3
+     - make handoff-views and abstract-check (scripts of bd1901a) on R5's final database, make check-pins and port-budget on it
+     - final database, no stage run
+     -
+     -
+     -
+     -
+     -
+     - check passes at SS, TT and FF, worst 0.39 / 0.21 / 0.16 ps; pins match doc/pins; every port group within budget; views 14 min at 4 threads
 
 2 Records
 =========
@@ -940,3 +994,5 @@ does not reach are empty.
 * ``floorplan_p25.rst``: runs P25 to P28, G25, G28, C2, E11, E12, Q10 and U18, the south band, the track budget, the gate enables, the flow's scan mode and the channel write words.
 * ``route_p29.rst``: runs G29, P29 and P30, the slews of the global routes against the placement estimate, the scan enable's tree, the design repair on the global routes, the SRAM write clocks and the first detailed route of the current RTL.
 * ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.
+* ``handoff_a2.rst``: run A2, the early and late libraries of each corner and the abstract check on P29's route.
+* ``signoff_r5.rst``: runs E14, E15, R5 and P31, the ECO on P29's route, the sign-off of that route, hold on the global routes and where the late clock arrives.
