@@ -8,68 +8,52 @@ watches every plane and takes a failed one out of the spray tables while
 traffic runs. It is one flat ASAP7 block at 1.0625 GHz with 23 SRAM macros,
 moving one 512-bit flit each way per cycle (544 Gb/s).
 
-![Routed rru, run P29](runs/layout_route_p29.png)
+![Final database of run R5](runs/layout_final_r5.png)
 
-The picture shows the detailed route of run P29 (`runs/layout_route_p29.png`,
-drawn by `scripts/layout_png.py`): the bank array of sixteen flit macros in
-four columns with its two channels, the transmit band at the top and the
-reorder band of 125 um at the bottom. Its global router's congestion map is
-`runs/congestion_p29.png`.
+The picture shows the final database of run R5 (`runs/layout_final_r5.png`,
+drawn by `scripts/layout_png.py`): the bank array of sixteen flit macros
+in four columns with its two channels, the transmit band at the top and
+the reorder band of 125 um at the bottom. The global router's congestion
+map of the same route is `runs/congestion_p29.png`.
 
-**Status: not signed off.** The last complete sign-off run is R2p, on the
-frozen RTL and the earlier floorplan, with the verdict `SIGNOFF FAIL`
-(`runs/route_r2.rst`); its misses stand in `signoff/pending`. The current
-design has been through detailed routing once (run P29, flow of commit
-`fe9d5c6`, `runs/route_p29.rst`): 54 router violations after 12
-iterations and no antenna violation. On the flow's own extraction of that
-route, before the ECO's repair, setup is -179.0 ps at SS and hold -155.8 ps
-at FF, with 345 slew and no pulse width violations. Setup at global route
-was -134.9 ps, beyond 5 % of the period; routing went ahead because setup
-had missed after more than three attempts (runs P14 to P28) and the
-classes after it can only be measured on a routed database. The ECO's
-repair, the final database and a sign-off run of this route are not yet
-done. Figures below name their run and commit.
+**Status: not signed off.** The last complete sign-off run is R5
+(`runs/signoff_r5.rst`), on the current RTL: the detailed route of run
+P29 (flow of commit `fe9d5c6`) as the router left it, with fill and no
+ECO, since the ECO's router ran out of memory on this machine in both
+attempts (runs E14 and E15). Its verdict is
 
-## RTL freeze
+    SIGNOFF FAIL rru (not signed off): 21 passed; failed: slack, electrical; open: routing, ir, drc, lvs, clocks
 
-The RTL is frozen at commit `cf954c5`, the RTL of run P6. After it, an RTL
-change needs a reason from a report, a review or a failing test. The
-outline then follows from 50 % utilisation, counting cells, taps and
-macros over the core after scan, the clock tree and hold repair, at an
-aspect of 1.5. Run P6 on the frozen RTL fills 50.63 % of the earlier core
-of 249.048 x 373.680 um (`scripts/outline.py`), which gives:
+Slack and electrical fail only on two pending rows of the earlier run
+R2p that had nothing left to hold (pulse width and capacitance); every
+measured miss stood under a pending row. `signoff/pending` now holds R5's
+misses. The project's own checks pass on its final database, and the
+clock report fails on the port registers.
+The hand-off views of `make handoff` were built from it and the abstract
+check passes at SS, TT and FF (run A3). No release has been made.
 
-| | Width | Height | Area |
-|---|---|---|---|
-| Core | 250.668 um | 376.110 um | 94,279 um2 |
-| Die | 254.988 um | 382.590 um | 97,556 um2 |
+## RTL and outline
 
-The die adds 2.16 um west and east and 3.24 um north and south for the
-pins. `flow/config.mk` uses this outline since commit `8446376`.
-
-After the freeze, the drain pick and parts of the reorder control were
-reworked on the evidence of placement reports (runs P14 to P22), and each
-changed unit was proven equivalent at its ports to the frozen RTL,
-except the receive port, whose room outputs changed. This added 9,820
-cells, and the outline stays the frozen one (51.84 % after the tree in
-run P27). The reorder control's watch of the sweeper's release requests
-was then extended to release steps, on the counterexample of model run M4
-(review row V3, run M5). The outcome's source got a one-hot register for
-the state write, on the path report of run C1 (proven equivalent, run
-Q10), and the channel copies of the write word load in every cycle, on
-the hold report of run C2 (bench, no proof).
+The RTL was frozen at commit `cf954c5`, and the outline follows from it at
+50 % utilisation and an aspect of 1.5: core 250.668 x 376.110 um, die
+254.988 x 382.590 um (97,556 um2), used since commit `8446376`. After the
+freeze, the drain pick and parts of the reorder control were reworked on
+the evidence of placement reports (runs P14 to P22), each changed unit
+proven equivalent at its ports except the receive port's room outputs.
+The reorder control's watch of the sweeper's release requests was
+extended to release steps (model run M4, review row V3, run M5), the
+outcome's source got a one-hot register for the state write (run C1,
+proven equivalent in run Q10), and the channel copies of the write word
+load in every cycle (run C2, bench, no proof). The outline stays the
+frozen one.
 
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Bench, coverage and mutant figures come from `make test` on a
-clean clone of commit `16e2b3b` (run U18). Sign-off figures are those of
-the complete sign-off run on the final database of run R2p (the frozen RTL
-and the earlier floorplan), with sign-off's extracted parasitics
-(`runs/signoff.csv`, written by `signoff run --record`). Figures of the
-current design come from the flow's own reports of run P29 (tree, global
-and detailed route, the ECO's extraction) and are marked as the flow's
-view.
+figures. Sign-off figures come from run R5, with sign-off's own extraction
+and analysis (`runs/signoff.csv`, written by `signoff run --record`). Its
+RTL, constraints, bench and sign-off configuration are those of commit
+`a36033b`.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -77,21 +61,24 @@ view.
 | Receive throughput | >= 544 Gb/s | 544 | bench, run `workload` |
 | TX in to egress out | <= 6 cycles | 6 | bench, run `workload` |
 | Same destination, consecutive cycles | <= 1 cycle | 1 | bench, run `same_dest` |
-| Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22) | bench, run `plane_fail` (run U17) |
+| Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R5) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
-| Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py` |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -651.8 ps in `func`, 7,745 endpoints, TNS -879.9 ns (R2p, sign-off); current design in the flow's view: -68.4 ps after the tree, -134.9 ps at global route, -179.0 ps (TNS -36.7 ns) on the routed database's extraction (P29, commit `fe9d5c6`) | runs R2p and P29, open |
-| Hold at FF | >= 0 ps | -204.8 ps, 5,534 endpoints, TNS -249.6 ns, on scan inputs (R2p, sign-off); current design in the flow's view: 10 endpoints short after the tree, -136.3 ps at global route (4,298 endpoints), -155.8 ps (TNS -197.7 ns) on the routed extraction (P29) | runs R2p and P29, open |
-| Port register skew at SS and FF | 5 % of the period or 30 ps | 62.1 ps (SS) and 53.0 ps (FF) in sign-off; 46 to 62 ps and 45 to 53 ps on all four edges in the clock report; register spread 259 ps (SS) | run R2p, sign-off and `scripts/clock_report.tcl`, open |
-| SLVT share of cells | <= 35 % | 14.59 % (R2p, `scripts/slvt_share.py`); 18.4 % at the tree stage of P27, before hold repair (flow's count) | runs R2p and P27 |
-| Static IR drop per rail | <= 2 % | VSS 7.85 %, VDD 3.88 %, at the slot map RAMs; 3.29 % and 2.01 % estimated for the denser M8 and M9 mesh | run R2p, sign-off; trial E9, open |
-| Cells after synthesis | about 120,000 planned, 240,000 ceiling | 121,357, met (the plan's 50,000 was an estimate; the 128 per-source reorder contexts and the age pick over them are held in flops) | run P20 |
-| Coverage of lines / branches | 90 % / 90 % | 99.3 % / 98.8 % (1,111 of 1,119 lines, 584 of 591 branches) | run U18 |
-| Mutants caught (all / control) | 85 % / 70 % | 97 % (29 of 30) / 90 % (18 of 20), survivors 22, 94 and 109 | run U18 |
-| Outline (die area goal) | <= 97,556 um2 | 97,556 um2, utilisation 52.02 % after the tree | run P29, `scripts/outline.py` |
-| Global route overflow | 0 | 45 (P29), 72 (P30); C1 on the 95 um band: 2,875 | runs P29 and P30, open |
-| Detailed route violations | 0 | 54 after 12 iterations (20 shorts), no antenna violation (P29, flow's check); R2p: 332 | run P29, open |
-| Slew and pulse width on the routed database | 0 | 345 slew (6 clock pins), 0 capacitance, 0 pulse width (P29, flow's extraction, before the ECO); R2p in sign-off: 1,932 slew, 8 pulse width | runs P29 and R2p, open |
+| Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R5 |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -179.0 ps in `func`, 889 of 51,346 endpoints, TNS -36.56 ns, on the drain pick | run R5, sign-off, open |
+| Hold at FF | >= 0 ps | -155.8 ps, 5,418 endpoints, TNS -197.7 ns (SS -115.7 ps, TT -138.4 ps), on channel 2 return words and bank 5 flit write data | run R5, sign-off, open |
+| Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 72.6 / 59.5 / 54.6 ps against sign-off's 47.05 ps; 42 to 73 ps on all four edges in the clock report at SS; register spread 233.0 ps | run R5, sign-off and `scripts/clock_report.tcl`, open |
+| Clock slew at TT | <= 60 ps | 97.6 ps on 86 of 23,052 clock pins | run R5, sign-off, open |
+| SLVT share of cells | <= 35 % | 23.52 % | run R5, `scripts/slvt_share.py` |
+| Static IR drop per rail | <= 2 % | VSS 2.10 %, VDD 2.07 %, at the slot map RAMs; 109.9 mW at SS | run R5, sign-off, open |
+| Cells after synthesis | about 120,000 planned, 240,000 ceiling | 122,571 in sign-off's count, met (the plan's 50,000 was an estimate; the 128 per-source reorder contexts and the age pick over them are held in flops) | run R5, sign-off |
+| Coverage of lines / branches | 90 % / 90 % | 99.28 % / 98.81 % (1,110 of 1,118 lines, 582 of 589 branches) | run R5, sign-off |
+| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 22, 94 and 109 | run R5, sign-off |
+| Outline (die area goal) | <= 97,556 um2 | 97,556 um2, utilisation 52.15 % | run R5, `scripts/outline.py` |
+| Global route overflow | 0 | 45 (P29) | run P29, open |
+| Detailed route violations | 0 | 54 after 12 iterations (20 shorts), no antenna violation (flow's check); 20 shorts and 15 rule groups in sign-off | runs P29 and R5, open |
+| Slew, capacitance and pulse width | 0 | 342 slew pins at SS (worst 0.836 ns against 0.32 ns), no capacitance or pulse width miss | run R5, sign-off, open |
+| DRC and LVS | no class beyond a stock block's | DRC: M5.S.2 (2) and V6.S.1-2-3 (1) in 203 of 1,014 windows; LVS: 15 shorts | run R5, sign-off, open |
+| Timing abstract against the flat block | 2 ps | 0.39 ps (SS), 0.21 ps (TT), 0.16 ps (FF), early and late libraries | run A3, `make abstract-check` |
 
 ## Use
 
@@ -139,44 +126,39 @@ inputs changes.
 
 ## Open items
 
-Sign-off misses of run R2p stand in `signoff/pending`. The account of each
-item up to run P24 is in `runs/open_items.rst`. Open now:
+The misses of run R5 stand in `signoff/pending` with their figures and
+causes, and `runs/signoff_r5.rst` gives the account. Open now:
 
-- Setup: -68.4 ps after the tree on the drain pick and the reorder
-  control's skip count and visit state, -134.9 ps at global route and
-  -179.0 ps on the routed extraction (P29). The routes of the bank
-  array's nets run three to four times their half perimeter, so their
-  slews read three to eight times the placement estimate (run G29); the
-  flow now repairs slew on the global routes. Holding every SRAM clock
-  pin off the macro tree took the context RAM's write data from -134.9
-  to -92.6 ps (P30).
-- Hold and the tree: the registers' clock arrivals spread over 114 ps on
-  the placement estimate and about 190 ps on P29's global routes, so
-  hold repair adds about 12,000 buffers and 6,000 chain cells after the
-  tree and still leaves 4,298 endpoints at global route. A tree whose
-  routed spread is close to its estimate is open.
-- The ECO's repair on P29's route, the final database, clock slew, port
-  skew, IR drop with the denser M8 and M9 mesh, DRC and LVS have not yet
-  been measured on the current design; R2p's figures stand.
-- `make signoff` has not been run from a clean checkout on the current
-  flow. Its stage times so far are about 7 minutes of synthesis, 36 of
-  placement, 38 to 47 of the tree, 40 to 46 of global routing and 57 of
-  detailed routing at 12 threads.
-- The timing models of `make handoff` miss the flat block's clock to
-  output by up to 58.2 ps at SS (trial A1), so `make abstract-check`
-  fails. No view has been built from a routed database yet.
+- Hold and the tree. The routed tree's arrivals spread over 233 ps at SS.
+  The gated branches of the channel return words hang from one gate each
+  in the middle of their channel, and the flit macros of banks 4 and 5
+  stand 107 to 137 ps after the mean. Hold at FF misses by 155.8 ps on
+  5,418 endpoints, and port register skew by up to 25.6 ps. A tree with
+  its large gates cloned at the leaf level is the next attempt.
+- Setup misses by 179.0 ps at SS on the drain pick and the context RAM's
+  write data (889 endpoints).
+- The ECO's router routes the whole block again and ran out of memory on
+  this 47 GB machine at 12 and at 8 threads (runs E14 and E15), so no
+  repair has run on a routed database. Hold repair on the global routes
+  would need about 20,000 buffers (run P31).
+- The 54 router violations of P29 give 20 shorts and 15 rule groups in
+  sign-off, 15 LVS shorts and three DRC markers.
+- IR drop misses the 2 % bound by 0.10 (VSS) and 0.07 (VDD) percentage
+  points with the denser M8 and M9 mesh.
+- `make signoff` has not run from a clean checkout on the current flow.
+  Its stage times so far are about 7 minutes of synthesis, 36 of
+  placement, 38 to 47 of the tree, 40 to 46 of global routing, 57 of
+  detailed routing at 12 threads, 14 of the final and GDS steps, and
+  99 minutes of sign-off at 8 jobs.
+- No release has been made, and no version is tagged.
 - Mutants 22 (`changed_next`, reasoned and probed to change nothing at
   the ports, run U17) and 94 and 109 (the allocator's bank search, argued
   equivalent, run U8) survive.
 - The RTL counts a sweeper visit when E equals the E of the last visit,
-  where the interface document clears the count whenever E has moved, so a
-  source whose E returns to that value can be released after fewer visits
-  (run U17). No directed case tests it alone.
-- Review rows V1 and the window cases of run U11 are partly seen to fail
-  (`runs/open_items.rst`). A release at once for a flit ahead of the window
-  may still step over the gap behind a present head whose drain it meets,
-  as the interface document allows for a source that breaks the
-  end-to-end window.
+  where the interface document clears the count whenever E has moved, so
+  a source whose E returns to that value can be released after fewer
+  visits (run U17). A release at once for a flit ahead of the window may
+  still step over the gap behind a present head whose drain it meets.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
