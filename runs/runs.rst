@@ -966,6 +966,15 @@ does not reach are empty.
      -
      -
      - check passes at SS, TT and FF, worst 0.39 / 0.21 / 0.16 ps; pins match doc/pins; every port group within budget; views 14 min at 4 threads
+   * - U23
+     - .ci/run on a clean clone of 9ca0319 (empty HOME)
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - passed in 22 min 45 s
 
 2 Records
 =========
