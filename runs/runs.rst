@@ -975,6 +975,24 @@ does not reach are empty.
      -
      -
      - passed in 22 min 45 s
+   * - U22
+     - directed bench trials of the visit count after E came back (run window) and of a release at once at a present head (run single_flit, review row V3), commit f4bf12c on a side branch, sign-off's bench check
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - both fail on the current RTL: window releases source 31 by the visit of edge 28426, which saw E back at the value stored before E moved; single_flit does not deliver e + 1 behind a present head
+   * - U24
+     - the trials of U22 on the main line with pending rows for both runs, make test's checks
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - bench open on the two rows, but coverage and mutants stop: both need every run to pass on the unmutated RTL; the trials were not landed
 
 2 Records
 =========

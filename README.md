@@ -157,8 +157,12 @@ causes, and `runs/signoff_r5.rst` gives the account. Open now:
 - The RTL counts a sweeper visit when E equals the E of the last visit,
   where the interface document clears the count whenever E has moved, so
   a source whose E returns to that value can be released after fewer
-  visits (run U17). A release at once for a flit ahead of the window may
-  still step over the gap behind a present head whose drain it meets.
+  visits (run U17). A release at once for a flit ahead of the window
+  steps over e + 1 behind a present head whose drain it meets. Directed
+  bench trials of both fail on the current RTL (run U22, commit
+  `f4bf12c` on a side branch). They are not in the bench yet, because
+  sign-off's coverage and mutant checks need every run to pass on the
+  unmutated RTL (run U24); they land with the RTL fix.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
