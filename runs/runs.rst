@@ -993,6 +993,15 @@ does not reach are empty.
      -
      -
      - bench open on the two rows, but coverage and mutants stop: both need every run to pass on the unmutated RTL; the trials were not landed
+   * - U25
+     - .ci/run on a clean clone of 70b63c5 (empty HOME)
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - passed in 24 min 36 s
 
 2 Records
 =========
