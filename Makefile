@@ -189,8 +189,33 @@ ECO_INPUTS = $(COMMON_INPUTS) $(CONFIG)@ECO $(CONFIG)@Routing flow/eco.tcl \
 ECO_RUN = FLOW_VARIANT=eco ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc \
   ECO_DRC=$(WORK)/reports/asap7/rru/base/5_route_drc.rpt run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
+#
+# The repair and its route run only with ECO_REPAIR = 1. The ECO's router
+# routes every net of the block again, not only the changed ones, and was
+# killed out of memory on this 47 GB machine with hold repair (run E14,
+# 34.9 GB) and without it (run E15, 33.4 GB). Until it routes only the
+# changed nets, the stage passes the route stage's database and constraints
+# on unchanged (as in run R5), and the misses stay under signoff/pending.
+ECO_REPAIR ?= 0
+ECO_PASS = mkdir -p $(ECO_RESULTS) && \
+  cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb && \
+  cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+  echo "eco: ECO_REPAIR is 0, the route stage's database is passed on unchanged"
+
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(ECO_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract && $(ORFS) $(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco,$(ECO_RESULTS)/5_route.odb)
+ifeq ($(ECO_REPAIR),1)
+	$(call stage,eco,$(ECO_INPUTS) '=repair',$(ECO_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract && $(ORFS) $(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco,$(ECO_RESULTS)/5_route.odb)
+else
+	@status=0; scripts/stamp.sh check $(STAMPS)/eco '=pass' $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc || status=$$?; \
+	if [ $$status -eq 0 ] && [ ! -f $(ECO_RESULTS)/5_route.odb ]; then status=1; fi; \
+	if [ $$status -eq 0 ]; then \
+	  echo "eco: inputs unchanged, result kept"; \
+	elif [ $$status -eq 1 ]; then \
+	  $(ECO_PASS) && scripts/stamp.sh keep $(STAMPS)/eco; \
+	else \
+	  exit $$status; \
+	fi
+endif
 	@ln -sf results/asap7/rru/eco/5_route.odb $(WORK)/eco.odb
 
 # ----------------------------------------------------------------------------
@@ -323,9 +348,12 @@ OWN_ODB     := $(ECO_RESULTS)/6_final.odb
 OWN_NETLIST := $(ECO_RESULTS)/6_final.v
 -include scripts/own_checks.mk
 
+# SIGNOFF_ARGS passes more options to the sign-off run, such as --record.
+SIGNOFF_ARGS ?=
+
 signoff: gds
 	@status=0; \
-	signoff run signoff/rru.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	signoff run signoff/rru.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_OUT=$(WORK)/clock_final || status=1; \
 	if [ -f scripts/own_checks.mk ]; then \

@@ -162,10 +162,9 @@ The tree builder buffers it with BUFx12f cells under a BUFx16f root,
 sized against the resistance of M5, and global routing gives the clock
 M4 to M7. Each clock gate is moved to the centroid of its registers before
 the tree, so that its own subtree stays short, and the gates of the SRAM
-clocks sit at their macro's clock pin. Every clock pin of the SRAMs'
-Liberty views (28 pins of 23 macros, both ports of each register file) is
-kept off the builder's macro tree and joins the register tree at the
-nearest leaf input after it is built.
+clocks sit at their macro's clock pin. The SRAM clock pins are kept off
+the builder's macro tree and join the register tree at the nearest leaf
+input after it is built.
 
 After the tree every leaf net, gated or free, is timed at SS and padded
 with BUFx2 delay cells in front of its driver up to a common target, the

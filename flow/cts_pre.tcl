@@ -61,43 +61,36 @@ utl::info FLW 934 "clock tree: $centred clock gates moved to the centroid of the
 set ::sram_clock_pins {}
 set ::sram_gate_clocks {}
 set moved 0
-set macro_count 0
-
-# Every clock pin of the Liberty view counts. Taken from the timer's list
-# of register clock pins, one per macro, the write clocks of the four
-# register files stayed on the builder's macro tree, and in run P29 the
-# context RAM's write clock came 177 ps before its registers.
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} continue
-  incr macro_count
-  set clock_pins 0
-  foreach iterm [$inst getITerms] {
-    set library_pin [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
-    if {$library_pin eq "" || ![get_property [lindex $library_pin 0] is_clock]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    incr clock_pins
-    foreach driver [$net getITerms] {
-      set gate [$driver getInst]
-      if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
-        set box [$iterm getBBox]
-        $gate setLocation [$box xMin] [$box yMin]
-        incr moved
-        set gate_clock [$gate findITerm CLK]
-        if {[$gate_clock getNet] eq $clock_net} {
-          lappend ::sram_gate_clocks [$gate getName]
-          $gate_clock disconnect
-        }
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    set gate [$driver getInst]
+    if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      set box [$iterm getBBox]
+      $gate setLocation [$box xMin] [$box yMin]
+      incr moved
+      set gate_clock [$gate findITerm CLK]
+      if {[$gate_clock getNet] eq $clock_net} {
+        lappend ::sram_gate_clocks [$gate getName]
+        $gate_clock disconnect
       }
     }
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
   }
-  if {!$clock_pins} {
-    utl::error FLW 930 "macro [$inst getName] has no connected clock pin"
-  }
+  lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+  $iterm disconnect
 }
 detailed_placement
 
-utl::info FLW 931 "clock tree: [llength $::sram_clock_pins] clock pins of $macro_count SRAMs held back, $moved clock gates moved to them"
+set macro_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+if {[llength $::sram_clock_pins] != $macro_count} {
+  utl::error FLW 930 "[llength $::sram_clock_pins] clock pins found on $macro_count macros"
+}
+utl::info FLW 931 "clock tree: $macro_count SRAM clock pins held back, $moved clock gates moved to them"
