@@ -1002,6 +1002,24 @@ does not reach are empty.
      -
      -
      - passed in 24 min 36 s
+   * - P32
+     - R6's placement, every leaf buffer under a clock gate behind its own copy of the gate, clocked from the nearest leaf input of the register tree (side branch, tree stage at 8 threads)
+     - tree stage, leaf trim
+     -
+     -
+     -
+     -
+     -
+     - 1,451 copies; arrivals 449.9 to 1,039.9 ps before the trim and 20,736 delay cells (R6: 531.2 to 737.9 ps, 3,956); stopped
+   * - P33
+     - R6's placement, clock gates split before the tree into copies of at most 32 registers within 50 um (side branch, tree stage at 8 threads)
+     - tree stage, design repair after the scan restitch
+     -
+     -
+     -
+     -
+     -
+     - 1,212 gates; arrivals 510.6 to 658.3 ps before the trim, 555.0 to 690.8 ps after (R6: 645.5 to 770.3 ps); resizer stopped with signal 11, as in E4
 
 2 Records
 =========
@@ -1032,3 +1050,4 @@ does not reach are empty.
 * ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.
 * ``handoff_a2.rst``: run A2, the early and late libraries of each corner and the abstract check on P29's route.
 * ``signoff_r5.rst``: runs E14, E15, R5 and P31, the ECO on P29's route, the sign-off of that route, hold on the global routes and where the late clock arrives.
+* ``tree_p33.rst``: runs P32 and P33, clock gate copies at the leaf inputs and split by register group before the tree.
