@@ -1020,6 +1020,15 @@ does not reach are empty.
      -
      -
      - 1,212 gates; arrivals 510.6 to 658.3 ps before the trim, 555.0 to 690.8 ps after (R6: 645.5 to 770.3 ps); resizer stopped with signal 11, as in E4
+   * - P34
+     - leaf trim of the tree stage again on R6's global routes (side branch); in the global route stage it stopped with EST-0005, then judged in one session on R6's 5_1_grt.odb at SS
+     - global route, trim only
+     - -145.5 at SS (-139.0 before)
+     -
+     - -92.7 at SS, 1,081 endpoints (-69.1, 1,751 before)
+     - 46 (R6)
+     -
+     - spread 193.2 to 165.8 ps, 8,195 delay cells (3,956 before); not taken into the flow
 
 2 Records
 =========
@@ -1050,4 +1059,4 @@ does not reach are empty.
 * ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.
 * ``handoff_a2.rst``: run A2, the early and late libraries of each corner and the abstract check on P29's route.
 * ``signoff_r5.rst``: runs E14, E15, R5 and P31, the ECO on P29's route, the sign-off of that route, hold on the global routes and where the late clock arrives.
-* ``tree_p33.rst``: runs P32 and P33, clock gate copies at the leaf inputs and split by register group before the tree.
+* ``tree_p33.rst``: runs P32 to P34, clock gate copies at the leaf inputs and split by register group before the tree, and the leaf trim on the global routes.

@@ -1,10 +1,10 @@
 ..  ============================================================================
-..  tree_p33.rst : clock gate copies at the leaves and before the tree
+..  tree_p33.rst : clock gate copies, and the leaf trim on the global routes
 ..  ============================================================================
 
-==============================================================
-Runs P32 and P33: clock gate copies at the leaves and by group
-==============================================================
+=======================================================================
+Runs P32 to P34: clock gate copies and the leaf trim on the global routes
+=======================================================================
 
 1 Cause
 =======
@@ -83,11 +83,50 @@ stage's repair in this OpenROAD build. With E4 these are three attempts
 on the gated branches. The trial scripts (``gate_clones.tcl`` and
 ``gate_split.tcl``) stay on a side branch and are not in the flow. The routed spread of
 R5 (233 ps) is also larger than any trim figure here (125 to 136 ps),
-so the next step is to read the late leaves on the global routes of R6
-and P33's style of tree alike, rather than at the placement estimate.
+so the late leaves were read on R6's global routes next (section 4).
 
-4 Not run
+4 Leaf trim on the global routes (P34)
+======================================
+
+On R6's global routes the arrivals at SS spread from 676.3 to 869.5 ps
+(192 ps, read with ``estimate_parasitics -global_routing`` in a session
+on ``5_1_grt.odb``). The latest leaves are the 18 leaves of the channel 2
+return word's gate (mean 846.3 ps, latest 869.5 ps), then the plane
+monitor's gates in channel 2, the flit macros of banks 4 to 6, and the
+free leaves at the west edge (x under 12 um, y 196 to 253 um). The
+earliest are free leaves on the east edge and in the south band.
+
+P34 put the tree stage's leaf trim into the global route stage, after
+the design repair on the routes. In the stage itself the trim stopped at
+its first estimate, since the global router's incremental mode refuses
+``estimate_parasitics -global_routing`` (EST-0005), 42 minutes in. The
+same trim was then judged in a session on R6's ``5_1_grt.odb``, with the
+new delay cells' nets on the placement estimate and the rest on their
+global routes, at SS::
+
+    [INFO FLW-0950] clock tree: 2011 leaf nets, 23075 clock pins, arrivals 676.3 to 869.5 ps, target 803.6 ps at the slow corner
+    [INFO FLW-0951] clock tree: trim pass 1, 7355 delay cells added, 10 taken off, 29 leaves lifted, 0 skipped, step 15.0 ps, arrivals 653.3 to 1015.5 ps
+    [INFO FLW-0951] clock tree: trim pass 2, 352 delay cells added, 1734 taken off, 0 leaves lifted, 0 skipped, step 19.7 ps, arrivals 668.0 to 833.8 ps
+
+The table gives the session's own figures before and after, at SS.
+
+==================================  ==============  ==============
+Figure                              Before          After
+==================================  ==============  ==============
+arrival spread                      193.2 ps        165.8 ps
+delay cells in front of leaves      3,956           8,195
+setup WNS / failing endpoints       -139.0 / 903    -145.5 / 1,204
+hold WNS / failing endpoints        -69.1 / 1,751   -92.7 / 1,081
+==================================  ==============  ==============
+
+The trim narrows the spread by 27 ps and takes a third of the hold
+misses at SS, but the lifted leaves make the worst hold and setup worse,
+and it doubles the delay cells. It does not enter the flow.
+
+5 Not run
 =========
 
-Neither run reached global routing, so no hold, setup or overflow figure
-exists for them. The resizer's fault was not reduced to a small case.
+P32 and P33 did not reach global routing, so no hold, setup or overflow
+figure exists for them, and P34's figures come from one session at SS,
+not from a routed database. The resizer's fault was not reduced to a
+small case.
