@@ -1029,6 +1029,33 @@ does not reach are empty.
      - 46 (R6)
      -
      - spread 193.2 to 165.8 ps, 8,195 delay cells (3,956 before); not taken into the flow
+   * - R6
+     - make signoff SIGNOFF_ARGS=--record on a clean clone of da52648, empty build/ and HOME (stages at 8 threads, router at 12, sign-off -j 8); ECO passed on; 5 h 13 min
+     - sign-off
+     - -170.3 (sign-off)
+     - -42.44
+     - -118.0 at FF (5,278 endpoints)
+     - 46
+     - 14 router (2 shorts), 2 LVS shorts, no DRC rule
+     - SIGNOFF FAIL (drc on a stale pending row, slack on 0.5 ps of output hold at scan_out[14]; the rest open); IR 2.10 / 2.07 %, port skew 74.6 ps, clock slew 95.2 ps; own checks pass; utilisation 52.13 %
+   * - A4
+     - make handoff in R6's clean checkout after its GDS (4 threads, 16 min beside sign-off); make port-budget and the clock report at TT on the same database
+     - final database, no stage run
+     -
+     -
+     -
+     -
+     -
+     - abstract check passes, worst 0.40 / 0.23 / 0.14 ps at SS, TT and FF; 2,151 pins; every port group within budget (least slack 35.4 ps, mac_tx_data[481])
+   * - R6r
+     - signoff run --release -j 6 on R6's final database in its checkout (started beside R6's sign-off)
+     - sign-off, release bars
+     -
+     -
+     -
+     -
+     -
+     - @@R6R@@
 
 2 Records
 =========
@@ -1060,3 +1087,4 @@ does not reach are empty.
 * ``handoff_a2.rst``: run A2, the early and late libraries of each corner and the abstract check on P29's route.
 * ``signoff_r5.rst``: runs E14, E15, R5 and P31, the ECO on P29's route, the sign-off of that route, hold on the global routes and where the late clock arrives.
 * ``tree_p33.rst``: runs P32 to P34, clock gate copies at the leaf inputs and split by register group before the tree, and the leaf trim on the global routes.
+* ``signoff_r6.rst``: runs R6, A4 and R6r, ``make signoff`` from a clean checkout, its hand-off and the release run.

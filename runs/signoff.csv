@@ -55,15 +55,15 @@ rru,bench_rx_single_gbps,544
 rru,bench_same_dest_gap_cycles,1
 rru,bench_tx_to_egress_cycles,6
 rru,bench_tx_to_egress_reroute_cycles,8
-rru,cell_area_um2,21784.9
+rru,cell_area_um2,21768.2
 rru,core_area_um2,94278.7
 rru,die_area_um2,97555.9
 rru,excepted_endpoints,0
 rru,exceptions,2
-rru,hold_slack_ns,-0.155795
+rru,hold_slack_ns,-0.118012
 rru,period_ns,0.941
-rru,power_mw,109.916
-rru,setup_slack_ns,-0.178964
+rru,power_mw,109.867
+rru,setup_slack_ns,-0.170344
 rru,synth_cells,122571
 rru,timed_endpoints,104800
-rru,wire_length_um,2.30595e+06
+rru,wire_length_um,2.30154e+06

@@ -8,29 +8,35 @@ watches every plane and takes a failed one out of the spray tables while
 traffic runs. It is one flat ASAP7 block at 1.0625 GHz with 23 SRAM macros,
 moving one 512-bit flit each way per cycle (544 Gb/s).
 
-![Final database of run R5](runs/layout_final_r5.png)
+![Final database of run R6](runs/layout_final_r6.png)
 
-The picture shows the final database of run R5 (`runs/layout_final_r5.png`,
+The picture shows the final database of run R6 (`runs/layout_final_r6.png`,
 drawn by `scripts/layout_png.py`): the bank array of sixteen flit macros
 in four columns with its two channels, the transmit band at the top and
-the reorder band of 125 um at the bottom. The global router's congestion
-map of the same route is `runs/congestion_p29.png`.
+the reorder band of 125 um at the bottom. The flow's congestion map of
+the same route is `runs/congestion_r6.png`, written by the flow's final
+report.
 
-**Status: not signed off.** The last complete sign-off run is R5
-(`runs/signoff_r5.rst`), on the current RTL: the detailed route of run
-P29 (flow of commit `fe9d5c6`) as the router left it, with fill and no
-ECO, since the ECO's router ran out of memory on this machine in both
-attempts (runs E14 and E15). Its verdict is
+**Release 1.0, not signed off.** Release 1.0 is commit `da52648` with the
+records of its run R6 (tag `v1.0`). R6 is `make signoff` from a clean
+checkout of that commit with an empty `build/`, 5 hours 13 minutes on this
+15-core machine (`runs/signoff_r6.rst`). The routed database goes to the
+final stage as the router left it, since the ECO's route of the block has
+not finished in this machine's memory (runs E14, E15 and E17). Its verdict
+is
 
-    SIGNOFF FAIL rru (not signed off): 21 passed; failed: slack, electrical; open: routing, ir, drc, lvs, clocks
+    SIGNOFF FAIL rru (not signed off): 20 passed; failed: drc, slack; open: routing, ir, lvs, clocks, electrical
 
-Slack and electrical fail only on two pending rows of the earlier run
-R2p that had nothing left to hold (pulse width and capacitance); every
-measured miss stood under a pending row. `signoff/pending` now holds R5's
-misses. The project's own checks pass on its final database, and the
-clock report fails on the port registers.
-The hand-off views of `make handoff` were built from it and the abstract
-check passes at SS, TT and FF (run A3). No release has been made.
+DRC fails only on the pending row of run R5 that had nothing left to
+hold, since the deck found no rule beyond a stock block's, and slack fails
+on a miss that the pending list of R5 did not name, 0.5 ps of output hold
+at `scan_out[14]` at FF. Every other miss stood under a pending row.
+`signoff/pending` now holds R6's misses. The release bars of
+`signoff run --release` on the same database give
+@@RELEASE_VERDICT@@
+The project's own checks pass, and the clock report fails on the port
+registers. The hand-off views of `make handoff` were built in the same
+checkout and the abstract check passes at SS, TT and FF (run A4).
 
 ## RTL and outline
 
@@ -50,10 +56,9 @@ frozen one.
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Sign-off figures come from run R5, with sign-off's own extraction
-and analysis (`runs/signoff.csv`, written by `signoff run --record`). Its
-RTL, constraints, bench and sign-off configuration are those of commit
-`a36033b`.
+figures. Sign-off figures come from run R6, `make signoff` from a clean
+checkout of commit `da52648`, with sign-off's own extraction and analysis
+(`runs/signoff.csv`, written by `signoff run --record`).
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -61,24 +66,24 @@ RTL, constraints, bench and sign-off configuration are those of commit
 | Receive throughput | >= 544 Gb/s | 544 | bench, run `workload` |
 | TX in to egress out | <= 6 cycles | 6 | bench, run `workload` |
 | Same destination, consecutive cycles | <= 1 cycle | 1 | bench, run `same_dest` |
-| Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R5) |
+| Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R6) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
-| Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R5 |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -179.0 ps in `func`, 889 of 51,346 endpoints, TNS -36.56 ns, on the drain pick | run R5, sign-off, open |
-| Hold at FF | >= 0 ps | -155.8 ps, 5,418 endpoints, TNS -197.7 ns (SS -115.7 ps, TT -138.4 ps), on channel 2 return words and bank 5 flit write data | run R5, sign-off, open |
-| Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 72.6 / 59.5 / 54.6 ps against sign-off's 47.05 ps; 42 to 73 ps on all four edges in the clock report at SS; register spread 233.0 ps | run R5, sign-off and `scripts/clock_report.tcl`, open |
-| Clock slew at TT | <= 60 ps | 97.6 ps on 86 of 23,052 clock pins | run R5, sign-off, open |
-| SLVT share of cells | <= 35 % | 23.52 % | run R5, `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 2 % | VSS 2.10 %, VDD 2.07 %, at the slot map RAMs; 109.9 mW at SS | run R5, sign-off, open |
-| Cells after synthesis | about 120,000 planned, 240,000 ceiling | 122,571 in sign-off's count, met (the plan's 50,000 was an estimate; the 128 per-source reorder contexts and the age pick over them are held in flops) | run R5, sign-off |
-| Coverage of lines / branches | 90 % / 90 % | 99.28 % / 98.81 % (1,110 of 1,118 lines, 582 of 589 branches) | run R5, sign-off |
-| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 22, 94 and 109 | run R5, sign-off |
-| Outline (die area goal) | <= 97,556 um2 | 97,556 um2, utilisation 52.15 % | run R5, `scripts/outline.py` |
-| Global route overflow | 0 | 45 (P29) | run P29, open |
-| Detailed route violations | 0 | 54 after 12 iterations (20 shorts), no antenna violation (flow's check); 20 shorts and 15 rule groups in sign-off | runs P29 and R5, open |
-| Slew, capacitance and pulse width | 0 | 342 slew pins at SS (worst 0.836 ns against 0.32 ns), no capacitance or pulse width miss | run R5, sign-off, open |
-| DRC and LVS | no class beyond a stock block's | DRC: M5.S.2 (2) and V6.S.1-2-3 (1) in 203 of 1,014 windows; LVS: 15 shorts | run R5, sign-off, open |
-| Timing abstract against the flat block | 2 ps | 0.39 ps (SS), 0.21 ps (TT), 0.16 ps (FF), early and late libraries | run A3, `make abstract-check` |
+| Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R6 |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -170.3 ps in `func`, 947 of 51,346 endpoints, TNS -42.44 ns, on the reset pipeline's fanout to the per-source flags and the drain pick | run R6, sign-off, open |
+| Hold at FF | >= 0 ps | -118.0 ps, 5,278 endpoints, TNS -181.5 ns (SS -87.0 ps, TT -98.3 ps), on channel 2 return words and bank 3 flit write data; output hold -0.5 ps at `scan_out[14]` | run R6, sign-off, open |
+| Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 74.6 / 66.4 / 66.3 ps against sign-off's 47.05 ps; 47 to 75 ps on all four edges in the clock report at SS; register spread 205.1 ps | run R6, sign-off and `scripts/clock_report.tcl`, open |
+| Clock slew at TT | <= 60 ps | 95.2 ps on 111 of 23,052 clock pins | run R6, sign-off, open |
+| SLVT share of cells | <= 35 % | 23.54 % | run R6, `scripts/slvt_share.py` |
+| Static IR drop per rail | <= 2 % | VSS 2.10 %, VDD 2.07 %, at the slot map RAMs; 109.9 mW at SS | run R6, sign-off, open |
+| Cells after synthesis | about 120,000 planned, 240,000 ceiling | 122,571 in sign-off's count, met (the plan's 50,000 was an estimate; the 128 per-source reorder contexts and the age pick over them are held in flops) | run R6, sign-off |
+| Coverage of lines / branches | 90 % / 90 % | 99.28 % / 98.81 % | run R6, sign-off |
+| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 22, 94 and 109 | run R6, sign-off |
+| Outline (die area goal) | <= 97,556 um2 | 97,556 um2, utilisation 52.13 % | run R6, `scripts/outline.py` |
+| Global route overflow | 0 | 46 | run R6, open |
+| Detailed route violations | 0 | 14 after 12 iterations (12 M4 spacing, 2 M6 shorts), no antenna violation (flow's check); 2 rule groups and 2 shorts in sign-off | run R6, open |
+| Slew, capacitance and pulse width | 0 | 190 slew pins at SS (worst 1.048 ns against 0.32 ns), no capacitance or pulse width miss | run R6, sign-off, open |
+| DRC and LVS | no class beyond a stock block's | DRC: none in 203 of 1,014 windows; LVS: 2 shorts | run R6, sign-off, LVS open |
+| Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
 
 ## Use
 
@@ -93,14 +98,14 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make ci-early` | sign-off's early check of constraints and taps on the placed database |
 | `make place` | the flow through detailed placement, with scan flops and chains |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing with slew repair on its routes, and detailed routing with fill (12 threads) |
-| `make eco` | slew, load, clock pin and hold repair on the routed database (setup repair is off), legalisation of the changed cells and their nets routed again (flow variant `eco`) |
+| `make eco` | passes the routed database on unchanged; with `ECO_REPAIR=1`, slew, load, clock pin and hold repair on it (setup repair is off), legalisation of the changed cells and their nets routed again (flow variant `eco`) |
 | `make final`, `make gds` | the final database with per-corner timing, and the GDS, from the ECO's database |
 | `make handoff` | the hand-off views in `build/rru/handoff`: GDS, abstract LEF, an early and a late timing library and SPEF at SS, TT and FF, netlists, SDC by mode and pin order, then `abstract-check` |
 | `make handoff-views`, `make abstract-check` | the views alone, and each corner's early and late libraries against the flat block (`HANDOFF_ODB`, `HANDOFF_SPEF`, empty for placement estimates) |
 | `make check-pins`, `make pin-order` | the floorplan's pins against `doc/pins`, and the files written again (`PINS_ODB`) |
 | `make port-budget` | the part of each port budget that the block uses, at SS (`PORT_ODB`, `PORT_SPEF`) |
 | `make clock-report` | insertion delay and port register skew at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`, `CLOCK_CORNERS`) |
-| `make signoff` | the flow to GDS, then sign-off, the clock report and the project's own checks |
+| `make signoff` | the flow to GDS, then sign-off (`SIGNOFF_ARGS`, such as `--record`), the clock report and the project's own checks |
 | `make own-checks` | the project's own checks: four-state reset, head-slot latency, SLVT share, outline, M7 reservation, scan shift |
 | `make model` | the two Murphi models of receive ordering (outside CI) |
 | `make rtl-equiv REV=... MODULE=... [ASSUME=...]` | sequential equivalence of one unit against a revision (Yosys), optionally under an assumption on its inputs |
@@ -126,31 +131,25 @@ inputs changes.
 
 ## Open items
 
-The misses of run R5 stand in `signoff/pending` with their figures and
-causes, and `runs/signoff_r5.rst` gives the account. Open now:
+The misses of run R6 stand in `signoff/pending` with their figures and
+causes, and `runs/signoff_r6.rst` gives the account. Open now:
 
-- Hold and the tree. The routed tree's arrivals spread over 233 ps at SS.
-  The gated branches of the channel return words hang from one gate each
-  in the middle of their channel, and the flit macros of banks 4 and 5
-  stand 107 to 137 ps after the mean. Hold at FF misses by 155.8 ps on
-  5,418 endpoints, and port register skew by up to 25.6 ps. A tree with
-  its large gates cloned at the leaf level is the next attempt.
-- Setup misses by 179.0 ps at SS on the drain pick and the context RAM's
-  write data (889 endpoints).
-- The ECO's router routes the whole block again and ran out of memory on
-  this 47 GB machine at 12 and at 8 threads (runs E14 and E15), so no
-  repair has run on a routed database. Hold repair on the global routes
-  would need about 20,000 buffers (run P31).
-- The 54 router violations of P29 give 20 shorts and 15 rule groups in
-  sign-off, 15 LVS shorts and three DRC markers.
+- Hold and the tree. The routed tree's arrivals spread over 205 ps at SS.
+  The channel 2 return word's gate feeds 18 leaves over its channel from
+  one point, and the flit macros of banks 4 to 6 stand late. Hold at FF
+  misses by 118.0 ps on 5,278 endpoints, and port register skew by up to
+  27.6 ps. Gate copies at the leaf inputs, a split of the gates before the
+  tree and a second leaf trim on the global routes did not help (runs P32
+  to P34, with E4 before them).
+- Setup misses by 170.3 ps at SS on the reset pipeline's fanout to the
+  per-source flags and on the drain pick (947 endpoints).
+- No repair has run on a routed database. The ECO stage passes the route
+  on unchanged (`ECO_REPAIR = 0`), since its router ran out of memory
+  (runs E14 and E15).
+- The router's 14 violations give 2 rule groups and 2 shorts in sign-off
+  and 2 LVS shorts.
 - IR drop misses the 2 % bound by 0.10 (VSS) and 0.07 (VDD) percentage
-  points with the denser M8 and M9 mesh.
-- `make signoff` has not run from a clean checkout on the current flow.
-  Its stage times so far are about 7 minutes of synthesis, 36 of
-  placement, 38 to 47 of the tree, 40 to 46 of global routing, 57 of
-  detailed routing at 12 threads, 14 of the final and GDS steps, and
-  99 minutes of sign-off at 8 jobs.
-- No release has been made, and no version is tagged.
+  points.
 - Mutants 22 (`changed_next`, reasoned and probed to change nothing at
   the ports, run U17) and 94 and 109 (the allocator's bank search, argued
   equivalent, run U8) survive.
@@ -158,11 +157,8 @@ causes, and `runs/signoff_r5.rst` gives the account. Open now:
   where the interface document clears the count whenever E has moved, so
   a source whose E returns to that value can be released after fewer
   visits (run U17). A release at once for a flit ahead of the window
-  steps over e + 1 behind a present head whose drain it meets. Directed
-  bench trials of both fail on the current RTL (run U22, commit
-  `f4bf12c` on a side branch). They are not in the bench yet, because
-  sign-off's coverage and mutant checks need every run to pass on the
-  unmutated RTL (run U24); they land with the RTL fix.
+  steps over e + 1 behind a present head whose drain it meets. Both are
+  defects of release 1.0.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
