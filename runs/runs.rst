@@ -1055,7 +1055,25 @@ does not reach are empty.
      -
      -
      -
-     - @@R6R@@
+     - SIGNOFF FAIL under the release bars (routing, ir, drc, lvs, slack, clocks, electrical; 21 passed); 1 h 43 min
+   * - U28
+     - .ci/run on a clean clone of 508e6f3 (empty HOME): RTL fix U27 merged on the records of P32 and P33
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - passed in 23 min 54 s
+   * - U29
+     - .ci/run on a clean clone of c03d5ef (empty HOME): R6's records and pending list with the RTL fix U27 and the ECO of E16
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - passed in 23 min 32 s
 
 2 Records
 =========

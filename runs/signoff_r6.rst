@@ -157,7 +157,16 @@ group within its budget. The least slack is 35.4 ps at
 6 Release run R6r
 =================
 
-@@RELEASE@@
+``signoff run signoff/rru.toml --release -j 6`` ran on R6's final
+database in its checkout, from 02:50, beside R6's own sign-off, and took
+1 hour 43 minutes. Under the release bars every open item fails, so each
+group that R6 left open fails here::
+
+    SIGNOFF FAIL rru (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its items and figures are those of R6. The runs differ only in the
+treatment of the pending list and in ``record``, which the release run
+does not write.
 
 7 Open
 ======

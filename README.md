@@ -17,8 +17,8 @@ the reorder band of 125 um at the bottom. The flow's congestion map of
 the same route is `runs/congestion_r6.png`, written by the flow's final
 report.
 
-**Release 1.0, not signed off.** Release 1.0 is commit `da52648` with the
-records of its run R6 (tag `v1.0`). R6 is `make signoff` from a clean
+**Release 1.0, not signed off.** Release 1.0 is the design of commit
+`da52648` with the records of its run R6, tagged `v1.0`. R6 is `make signoff` from a clean
 checkout of that commit with an empty `build/`, 5 hours 13 minutes on this
 15-core machine (`runs/signoff_r6.rst`). The routed database goes to the
 final stage as the router left it, since the ECO's route of the block has
@@ -32,8 +32,11 @@ hold, since the deck found no rule beyond a stock block's, and slack fails
 on a miss that the pending list of R5 did not name, 0.5 ps of output hold
 at `scan_out[14]` at FF. Every other miss stood under a pending row.
 `signoff/pending` now holds R6's misses. The release bars of
-`signoff run --release` on the same database give
-@@RELEASE_VERDICT@@
+`signoff run --release` on the same database, under which every open
+item fails, give (run R6r)
+
+    SIGNOFF FAIL rru (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 The project's own checks pass, and the clock report fails on the port
 registers. The hand-off views of `make handoff` were built in the same
 checkout and the abstract check passes at SS, TT and FF (run A4).
