@@ -2818,21 +2818,25 @@ module rru_tb;
 
   // Release beside a drain, for every source. Source s holds e + 2, its
   // head e arrives, and a flit far ahead of the window follows on the next
-  // edge, so that the release at once meets the drain of e. Which of the
-  // two the block applies first is not given by the interface, so e + 2 may
-  // follow e at once with e + 1 lost, or wait for e + 1. The outcome of a
-  // meeting is fixed, so every source must give the one that source 0
-  // gives. The sweeper is off, so nothing else moves E.
+  // edge. That flit is judged with e present, one cycle before the pick of
+  // e, so its release at once finds the head present and skips nothing,
+  // and the drain of e, which takes effect as the release would start,
+  // leaves the gap at e + 1 to the sweeper. The sweeper is off, so e + 2
+  // must wait for e + 1, which arrives later and must be delivered. A flit
+  // is picked five edges after it is on xbar_in_data and seen on
+  // mac_rx_data six edges after its pick, as read from the RTL, so the
+  // head leaving eleven edges after it arrived places the meeting.
   task automatic release_beside_drain();
-    int     tails  [ENDPOINTS];
-    int     heads  [ENDPOINTS];
-    bit     prompt [ENDPOINTS];
-    int     late   [$];
-    string  odd;
-    string  outcome;
+    int     tails [ENDPOINTS];
+    int     heads [ENDPOINTS];
+    int     fars  [ENDPOINTS];
+    int     late  [ENDPOINTS];
+    string  prompt;
+    string  lost;
     longint start;
     wait_rx_idle(1000);
     write_reg(REG_RELEASE, 64'h0000);
+    trial_name = "release beside a drain";
     for (int s = 0; s < ENDPOINTS; s++) begin
       tails[s] = inject(s, source_next[s] + 16'd2, restart_bit(s, source_next[s] + 16'd2), source_epoch[s], s % PLANES, 3);
     end
@@ -2843,22 +2847,27 @@ module rru_tb;
       e        = source_next[s];
       p        = (s + 3) % PLANES;
       heads[s] = inject_at(s, e, restart_bit(s, e), source_epoch[s], p, start + 24 * s);
-      void'(inject_at(s, e + 16'd40, 1'b0, source_epoch[s], p, start + 24 * s + 1));
+      fars[s]  = inject_at(s, e + 16'd40, 1'b0, source_epoch[s], p, start + 24 * s + 1);
     end
     until_edge(start + 24 * ENDPOINTS + 40);
 
     for (int s = 0; s < ENDPOINTS; s++) begin
       if (sent[heads[s]].state != F_DELIVERED) fail($sformatf("head of source %0d not delivered beside the release", s));
-      prompt[s] = sent[tails[s]].state == F_DELIVERED && sent[tails[s]].t_rx - sent[heads[s]].t_rx <= 12;
-      if (prompt[s] != prompt[0]) odd = {odd, $sformatf(" %0d", s)};
-      if (!prompt[s]) late.push_back(inject(s, source_next[s] + 16'd1, restart_bit(s, source_next[s] + 16'd1), source_epoch[s], 0, 3));
+      if (sent[heads[s]].t_rx - sent[heads[s]].t_xbar != 11 || sent[fars[s]].t_xbar != sent[heads[s]].t_xbar + 1) begin
+        fail($sformatf("bench: head of source %0d on xbar_in_data at edge %0d and on mac_rx_data at %0d, the flit ahead at %0d, so the meeting was missed",
+                       s, sent[heads[s]].t_xbar, sent[heads[s]].t_rx, sent[fars[s]].t_xbar));
+      end
+      if (sent[tails[s]].state == F_DELIVERED) prompt = {prompt, $sformatf(" %0d", s)};
+      late[s]        = inject(s, source_next[s] + 16'd1, restart_bit(s, source_next[s] + 16'd1), source_epoch[s], 0, 3);
       source_next[s] = source_next[s] + 16'd3;
     end
-    outcome = prompt[0] ? "followed e at once" : "waited for e + 1";
-    if (odd != "") fail($sformatf("release beside a drain: e + 2 %s for source 0 and not for sources%s", outcome, odd));
-    info($sformatf("release beside a drain: e + 2 %s in every source", outcome));
-    foreach (late[i]) wait_delivered(late[i], 300);
+    if (prompt != "") fail($sformatf("release at once beside the drain of a present head stepped over e + 1 in sources%s", prompt));
+    until_edge(now + 300);
+    foreach (late[s]) if (sent[late[s]].state != F_DELIVERED) lost = {lost, $sformatf(" %0d", s)};
+    if (lost != "") fail($sformatf("e + 1 behind the drained head not delivered in sources%s", lost));
     foreach (tails[s]) wait_delivered(tails[s], 300);
+    info("release beside a drain: e + 2 waited for e + 1 in every source");
+    trial_name = "";
   endtask
 
   // ==========================================================================
@@ -3095,6 +3104,7 @@ module rru_tb;
     end
     request_meetings();
     release_past_gap();
+    visit_after_return();
 
     // post-failure setting for one sweep after a failure, normal one after
     wait_rx_idle(1000);
@@ -3163,37 +3173,36 @@ module rru_tb;
     end
   endtask
 
-  // A flit one past the window is judged in the cycle of the pick of its
-  // source's head, so its release at once starts as that drain takes
-  // effect and steps E over the gap at E + 1. The sweeper visits the source
-  // in the next cycle and sees that gap. Its request two cycles later finds
-  // E on a present flit whose drain then takes effect, and must not go on
-  // over the later gap at E + 3, which no visit has seen. The flit of that
-  // gap arrives afterwards and must be delivered.
+  // Source 30 holds E = 1 with nothing present at one visit and with its
+  // head missing and flits 2 and 4 present at the next, so that visit
+  // counts and the sweeper requests a release two edges later. A flit one
+  // past the window releases the source at once, and its step over the
+  // head falls in the cycle of the visit, which does not see it. E is then
+  // on flit 2, whose drain takes effect while the request would start. The
+  // request must be dropped and must not go on over the later gap at 3,
+  // which no visit has seen. Flit 3 arrives afterwards and must be
+  // delivered.
   //
   // The sweeper visits source s on edge init_end + 4s of every sweep and
-  // requests two edges later, and a flit is picked five edges after it is
-  // on xbar_in_data and judged three edges after; the phase and these
-  // offsets are read from the RTL. The RTL counts a visit when E equals
-  // the E that the last visit stored, so the source holds E = 1 at the
-  // visit before and a new epoch brings E back to 1 by the case's visit.
-  // The interface document clears the count when E has moved since the
-  // last visit, so under its rule the request does not come at all, and
-  // RELEASES may grow by one or two.
+  // requests two edges later. A flit is judged three edges after it is on
+  // xbar_in_data, a release at once steps two edges after its judge, and
+  // the head that a step reaches is seen on mac_rx_data eight edges after
+  // the step. These offsets are read from the RTL.
   task automatic release_past_gap();
     localparam int S = 30;
     int        head;
-    int        late;
+    int        later;
     int        ids          [$];
     bit [63:0] start_counts [4];
     bit [63:0] end_counts   [4];
     bit [15:0] address      [4] = '{REG_RX_WINDOW, REG_RX_LOST, REG_RX_STALE, REG_RELEASES};
+    bit [63:0] v;
     longint    visit;
     longint    start;
     wait_rx_idle(1000);
     trial_name = "release past a later gap";
 
-    // old epoch with E = 1 at the visit before the case
+    // E = 1 with nothing present at the visit before the case
     source_restart(S);
     head = inject(S, 16'd0, 1'b1, source_epoch[S], 1, 3);
     wait_delivered(head, 100);
@@ -3203,44 +3212,101 @@ module rru_tb;
     foreach (address[i]) read_reg(address[i], start_counts[i]);
     until_edge(visit - 40);
 
-    // new epoch: 2, 4 and 5 present, then the head and one past the window
-    source_restart(S);
+    // 2 and 4 present, 1 never sent, then one past the window and the late 3
     ids.push_back(inject(S, 16'd2, 1'b1, source_epoch[S], 1, 3));
     ids.push_back(inject(S, 16'd4, 1'b1, source_epoch[S], 2, 3));
-    ids.push_back(inject(S, 16'd5, 1'b1, source_epoch[S], 3, 3));
-    head = inject_at(S, 16'd0, 1'b1, source_epoch[S], 4, visit - 7);
-    void'(inject_at(S, 16'd16, 1'b0, source_epoch[S], 5, visit - 5));
-    late = inject_at(S, 16'd3, 1'b1, source_epoch[S], 6, visit + 12);
-    source_next[S] = 16'd6;
+    void'(inject_at(S, 16'd17, 1'b0, source_epoch[S], 5, visit - 5));
+    later = inject_at(S, 16'd3, 1'b1, source_epoch[S], 6, visit + 12);
+    source_next[S] = 16'd5;
 
     start = now;
-    while (sent[late].state != F_DELIVERED) begin
-      if (sent[late].state == F_DROP || sent[late].state == F_LATE || now - start > 400) begin
+    while (sent[later].state != F_DELIVERED) begin
+      if (sent[later].state == F_DROP || sent[later].state == F_LATE || now - start > 400) begin
         fail($sformatf("flit 3 of source %0d, in a gap that no visit had seen, not delivered", S));
         break;
       end
       @(tick);
     end
     foreach (ids[i]) wait_delivered(ids[i], 300);
-    if (sent[head].t_rx != visit + 4) begin
-      fail($sformatf("bench: head of source %0d left on edge %0d, not %0d, so the pick meeting was missed", S, sent[head].t_rx, visit + 4));
+    if (sent[ids[0]].t_rx != visit + 8) begin
+      fail($sformatf("bench: flit 2 of source %0d left on edge %0d, not %0d, so the step was not in the visit cycle", S, sent[ids[0]].t_rx, visit + 8));
     end
     wait_rx_idle(1000);
 
-    // The sweeper's request is counted in RELEASES whether or not it is let
-    // through, and only the gap at E + 1 is lost
+    // The visit counted, so the request came and was dropped. It is
+    // counted in RELEASES and CONTEXT, and only the gap at 1 is lost.
+    rx_model.releases            = rx_model.releases + 1;
+    rx_model.sweeper_releases[S] = rx_model.sweeper_releases[S] + 1;
     foreach (address[i]) read_reg(address[i], end_counts[i]);
     if (end_counts[0][31:0] - start_counts[0][31:0] != 32'd1) fail($sformatf("RX_WINDOW grew by %0d, expected 1", end_counts[0][31:0] - start_counts[0][31:0]));
-    if (end_counts[1][31:0] - start_counts[1][31:0] != 32'd1) fail($sformatf("RX_LOST grew by %0d, expected 1 for the gap at E + 1", end_counts[1][31:0] - start_counts[1][31:0]));
+    if (end_counts[1][31:0] - start_counts[1][31:0] != 32'd1) fail($sformatf("RX_LOST grew by %0d, expected 1 for the gap at 1", end_counts[1][31:0] - start_counts[1][31:0]));
     if (end_counts[2][31:0] - start_counts[2][31:0] != 32'd0) fail($sformatf("RX_STALE grew by %0d, expected 0", end_counts[2][31:0] - start_counts[2][31:0]));
-    if (end_counts[3][31:0] - start_counts[3][31:0] == 32'd2) begin
-      rx_model.releases            = rx_model.releases + 1;
-      rx_model.sweeper_releases[S] = rx_model.sweeper_releases[S] + 1;
-    end else if (end_counts[3][31:0] - start_counts[3][31:0] != 32'd1) begin
-      fail($sformatf("RELEASES grew by %0d, expected the release at once and at most one request", end_counts[3][31:0] - start_counts[3][31:0]));
+    if (end_counts[3][31:0] - start_counts[3][31:0] != 32'd2) fail($sformatf("RELEASES grew by %0d, expected the release at once and the dropped request", end_counts[3][31:0] - start_counts[3][31:0]));
+    read_reg(reg_context(S), v);
+    if (v[39:24] != 16'(rx_model.sweeper_releases[S])) fail($sformatf("CONTEXT[%0d] counts %0d releases, expected %0d", S, v[39:24], rx_model.sweeper_releases[S]));
+    info($sformatf("release past a later gap: the request after the step was dropped and flit 3 of source %0d delivered", S));
+    trial_name = "";
+  endtask
+
+  // Sources 31 and 32 hold E = 1 with nothing present at one visit. Before
+  // the next, source 31 opens a new epoch with its restart flits 0 and 2,
+  // and source 32 resynchronises four times, the last time to 0, and then
+  // holds 2. Both drain 0, so the next visit finds E back at 1 with the
+  // head missing. E has moved since the last visit, so that visit must not
+  // count, and a setting of one visit must not release either source. Flit
+  // 1 of each arrives after that visit and must be delivered.
+  task automatic visit_after_return();
+    int        late  [2];
+    int        tails [2];
+    int        ids   [$];
+    bit [63:0] v;
+    longint    visit;
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "visit after E came back";
+    for (int s = 31; s <= 32; s++) begin
+      source_restart(s);
+      ids.push_back(inject(s, 16'd0, 1'b1, source_epoch[s], s % PLANES, 3));
     end
-    info($sformatf("release past a later gap: flit 3 of source %0d delivered, RELEASES grew by %0d",
-                   S, end_counts[3][31:0] - start_counts[3][31:0]));
+    foreach (ids[i]) wait_delivered(ids[i], 100);
+    visit = init_end + 4 * 31;
+    while (visit < now + 8) visit = visit + SWEEP;
+    until_edge(visit + 60);
+
+    // new epoch of 31 and resynchronisations of 32, each drained before the next
+    source_restart(31);
+    void'(inject(31, 16'd0, 1'b1, source_epoch[31], 1, 3));
+    tails[0] = inject(31, 16'd2, 1'b1, source_epoch[31], 2, 6);
+    void'(inject(32, 16'd20001, 1'b0, source_epoch[32], 3, 3));
+    void'(inject(32, 16'd40001, 1'b0, source_epoch[32], 3, 23));
+    void'(inject(32, 16'd60001, 1'b0, source_epoch[32], 3, 43));
+    void'(inject(32, 16'd0, 1'b0, source_epoch[32], 3, 63));
+    tails[1] = inject(32, 16'd2, 1'b0, source_epoch[32], 3, 83);
+    late[0]  = inject_at(31, 16'd1, 1'b1, source_epoch[31], 4, visit + SWEEP + 40);
+    late[1]  = inject_at(32, 16'd1, 1'b0, source_epoch[32], 5, visit + SWEEP + 44);
+    source_next[31] = 16'd3;
+    source_next[32] = 16'd3;
+
+    // the visit must have cleared the count, not released
+    until_edge(visit + SWEEP + 12);
+    for (int i = 0; i < 2; i++) begin
+      read_reg(reg_context(31 + i), v);
+      if (v[15:0] != 16'd1 || v[23:16] != 8'd0) begin
+        fail($sformatf("CONTEXT[%0d] holds E = %0d and %0d visits after the visit that found E back at 1, expected E = 1 and none", 31 + i, v[15:0], v[23:16]));
+      end
+    end
+    start = now;
+    for (int i = 0; i < 2; i++) begin
+      while (sent[late[i]].state != F_DELIVERED) begin
+        if (sent[late[i]].state == F_DROP || sent[late[i]].state == F_LATE || now - start > 400) begin
+          fail($sformatf("flit 1 of source %0d, whose E came back to the value of the last visit, not delivered", 31 + i));
+          break;
+        end
+        @(tick);
+      end
+      wait_delivered(tails[i], 100);
+    end
+    info("visit after E came back: no count and no release for sources 31 and 32, flit 1 of each delivered");
     trial_name = "";
   endtask
 
