@@ -26,6 +26,7 @@ module gap_sweeper (
   input      [15:0]  visit_expected,
   input              visit_head_missing,
   input              visit_later_present,
+  input              visit_expected_set,
 
   // Releases
   output reg         release_request_valid,
@@ -97,7 +98,7 @@ module gap_sweeper (
   wire [15:0]  stored_releases = stored_word[39:24];
   wire [7:0]   setting         = fail_active ? release_fail : release_normal;
 
-  wire         stuck           = visit_head_missing & visit_later_present & (visit_expected == stored_expected);
+  wire         stuck           = visit_head_missing & visit_later_present & ~visit_expected_set & (visit_expected == stored_expected);
   wire [7:0]   visits          = stuck ? (stored_visits + {7'd0, stored_visits != 8'hFF}) : 8'd0;
   wire         visit_release   = stuck & (setting != 8'd0) & (visits >= setting);
   wire [15:0]  visit_releases  = stored_releases + {15'd0, visit_release};

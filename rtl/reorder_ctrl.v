@@ -35,6 +35,7 @@ module reorder_ctrl (
   output reg [15:0]  visit_expected,
   output reg         visit_head_missing,
   output reg         visit_later_present,
+  output reg         visit_expected_set,
   input              release_request_valid,
   input      [6:0]   release_request_source,
 
@@ -87,6 +88,7 @@ module reorder_ctrl (
   wire [127:0]  synced_all;
   wire [127:0]  skip_here_all;
   wire [127:0]  skip_later_all;
+  wire [127:0]  set_all;
 
   // Arrival in the judge, which only clears the ready candidates
   reg          check_valid;
@@ -104,6 +106,7 @@ module reorder_ctrl (
   wire         write_skip;
   wire         write_stay;
   wire         write_step;
+  reg          final_changed;
 
   // Drain of the registered pick, held off a window that a new epoch has
   // just replaced. Both decodes run in parallel, off the source compare.
@@ -114,8 +117,12 @@ module reorder_ctrl (
   wire [127:0] opened_mark = final_opened ? ({127'd0, 1'b1} << opened_source) : 128'd0;
   wire [127:0] pick_hit = pick_mark & ~opened_mark;
 
+  // Sweeper visit
+  wire [127:0] visit_select;
+
   // Release starts
   wire         window_start;
+  wire         window_release;
   wire [127:0] release_start;
   wire [127:0] skip;
 
@@ -127,6 +134,7 @@ module reorder_ctrl (
       reg  [14:0] epoch;
       reg         synced;
       reg         releasing;
+      reg         set_since_visit;
 
       wire        arrive = check_select[entry];
       wire        write = write_select[entry];
@@ -169,6 +177,17 @@ module reorder_ctrl (
         end
       end
 
+      // E set by an outcome since the last visit. Steps alone cannot bring
+      // E back to the value that the visit stored within one sweep.
+      always @(posedge clk) begin
+        if (!rst_n)
+          set_since_visit <= 1'b0;
+        else if (visit_valid & visit_select[entry])
+          set_since_visit <= 1'b0;
+        else if (write & final_changed)
+          set_since_visit <= 1'b1;
+      end
+
       // An arrival of another epoch may take the head away in its judge
       // cycle, so it clears both candidates then
       wire        keep = (synced | write) & ~(arrive & new_epoch_seen);
@@ -177,6 +196,7 @@ module reorder_ctrl (
       assign present_all[16*entry +: 16] = present;
       assign epoch_all[15*entry +: 15] = epoch;
       assign synced_all[entry] = synced;
+      assign set_all[entry] = set_since_visit;
       assign skip_here_all[entry] = releasing & synced & ~present[0] & (|present[15:1]);
       assign skip_later_all[entry] = releasing & synced & ~present[1] & (|present[15:2]);
       assign skip[entry] = write ? write_skip : skip_here;
@@ -294,7 +314,7 @@ module reorder_ctrl (
   wire         read_skip_later = read_hit & (read_written ? written_skip_later : current_state[49]);
   wire         read_step = read_hit | read_skip;
   wire         request_valid;
-  wire         read_start = (request_valid & (release_request_source == arrival_source)) | (window_start & (final_source == arrival_source));
+  wire         read_start = (request_valid & (release_request_source == arrival_source)) | (window_release & (final_source == arrival_source));
 
   reg  [15:0]  check_sequence;
   reg  [11:0]  check_high_less;
@@ -349,7 +369,6 @@ module reorder_ctrl (
   // Correction for the arrival judged in between
   // --------------------------------------------------------------------------
   reg          bypass;
-  reg          final_changed;
   reg          final_stepped;
 
   always @(posedge clk) begin
@@ -369,7 +388,7 @@ module reorder_ctrl (
   wire         check_skip = base_releasing & base_synced & ~check_hit & ~base_present[0] & (|base_present[15:1]);
   wire         check_skip_later = base_releasing & base_synced & check_hit & ~base_present[1] & (|base_present[15:2]);
   assign       check_step = check_hit | check_skip;
-  wire         check_start = (request_valid & (release_request_source == check_source)) | (window_start & (final_source == check_source));
+  wire         check_start = (request_valid & (release_request_source == check_source)) | (window_release & (final_source == check_source));
   wire [15:0]  map = check_step ? (base_present >> 1) : base_present;
   wire [15:0]  base_next = plus_one(base_expected);
   wire [3:0]   low = check_step ? base_next[3:0] : base_expected[3:0];
@@ -571,7 +590,7 @@ module reorder_ctrl (
   assign write_expected  = write_moves ? final_next_expected : final_new_expected;
   assign write_present   = write_moves ? (final_new_present >> 1) : final_new_present;
   assign write_epoch     = final_new_epoch;
-  assign write_releasing = (request_valid & (release_request_source == final_source)) | window_start | write_skip
+  assign write_releasing = (request_valid & (release_request_source == final_source)) | window_release | write_skip
                          | (final_new_releasing & write_hit & write_second);
   assign write_stay      = write_hit ? final_new_present[1] : final_new_present[0];
   assign write_step      = write_hit ? final_new_present[2] : final_new_present[1];
@@ -582,6 +601,11 @@ module reorder_ctrl (
   // A release starts on the sweeper's request or at once for a flit ahead
   // of the window with flits present
   assign window_start = final_valid & final_window;
+
+  // A release at once whose judged head is present skips nothing. It sets
+  // no release flag, because a drain of that head from a later pick would
+  // otherwise take the flag on over the gap behind it.
+  assign window_release = window_start & ~final_new_present[0];
   wire [127:0] request_bit = request_valid ? ({127'd0, 1'b1} << release_request_source) : 128'd0;
   wire [127:0] window_bit = final_window ? final_select : 128'd0;
 
@@ -655,13 +679,13 @@ module reorder_ctrl (
   // --------------------------------------------------------------------------
   // Sweeper visit
   // --------------------------------------------------------------------------
-  wire [127:0] visit_select = {127'd0, 1'b1} << visit_source;
+  assign visit_select = {127'd0, 1'b1} << visit_source;
 
-  wire [2559:0] visit_bits;
-  wire [19:0]   side_state;
+  wire [2687:0] visit_bits;
+  wire [20:0]   side_state;
 
   generate
-    for (state_bit = 0; state_bit < 20; state_bit = state_bit + 1) begin : gen_visit_bit
+    for (state_bit = 0; state_bit < 21; state_bit = state_bit + 1) begin : gen_visit_bit
       for (member = 0; member < 128; member = member + 1) begin : gen_member
         if (state_bit < 16) begin : gen_expected
           assign visit_bits[128*state_bit + member] = expected_all[16*member + state_bit] & visit_select[member];
@@ -671,8 +695,10 @@ module reorder_ctrl (
           assign visit_bits[128*state_bit + member] = present_all[16*member + 1] & visit_select[member];
         end else if (state_bit == 18) begin : gen_later
           assign visit_bits[128*state_bit + member] = (|present_all[16*member + 2 +: 14]) & visit_select[member];
-        end else begin : gen_synced
+        end else if (state_bit == 19) begin : gen_synced
           assign visit_bits[128*state_bit + member] = synced_all[member] & visit_select[member];
+        end else begin : gen_set
+          assign visit_bits[128*state_bit + member] = set_all[member] & visit_select[member];
         end
       end
       assign side_state[state_bit] = |visit_bits[128*state_bit +: 128];
@@ -681,7 +707,7 @@ module reorder_ctrl (
 
   // A source in its write cycle is seen through the outcome register
   wire         side_written  = final_valid & (final_source == visit_source);
-  wire [19:0]  side_current = side_written ? {1'b1, |final_new_present[15:2], final_new_present[1:0], final_new_expected} : side_state;
+  wire [19:0]  side_current = side_written ? {1'b1, |final_new_present[15:2], final_new_present[1:0], final_new_expected} : side_state[19:0];
 
   // A pending drain of the visited source is applied here, so the sweeper
   // sees the state that the next arrival is judged against
@@ -690,6 +716,7 @@ module reorder_ctrl (
   wire         side_head     = side_hit ? side_current[17] : side_current[16];
   wire         side_later    = side_current[18] | (~side_hit & side_current[17]);
   wire         side_synced   = side_current[19];
+  wire         side_set      = side_state[20] | (side_written & final_changed);
 
   // E of a source that was never synchronised has no reset value, so the
   // sweeper sees 0 for it
@@ -698,6 +725,7 @@ module reorder_ctrl (
       visit_expected <= side_synced ? side_expected : 16'd0;
       visit_head_missing <= side_synced & ~side_head;
       visit_later_present <= side_synced & side_later;
+      visit_expected_set <= side_synced & side_set;
     end
   end
 

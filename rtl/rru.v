@@ -159,6 +159,7 @@ module rru #(
   wire [15:0]  visit_expected;
   wire         visit_head_missing;
   wire         visit_later_present;
+  wire         visit_expected_set;
   wire         release_request_valid;
   wire [6:0]   release_request_source;
   wire         release_free_valid;
@@ -425,6 +426,7 @@ module rru #(
     .visit_expected         (visit_expected),
     .visit_head_missing     (visit_head_missing),
     .visit_later_present    (visit_later_present),
+    .visit_expected_set     (visit_expected_set),
     .release_request_valid  (release_request_valid),
     .release_request_source (release_request_source),
     .release_free_valid     (release_free_valid),
@@ -537,6 +539,7 @@ module rru #(
     .visit_expected         (visit_expected),
     .visit_head_missing     (visit_head_missing),
     .visit_later_present    (visit_later_present),
+    .visit_expected_set     (visit_expected_set),
     .release_request_valid  (release_request_valid),
     .release_request_source (release_request_source)
   );
