@@ -261,12 +261,19 @@ package rru_ref;
     int discarded_ids [$];
     int late_ids      [$];
 
-    // An at-once release that finds the head present may meet the drain of
-    // the present heads and go on past them. For a short time after the
-    // judge, a skip from the first missing position is taken as that
-    // release.
-    bit [15:0] open_from  [ENDPOINTS];
-    longint    open_until [ENDPOINTS];
+    // A release at once skips nothing when its head is present. The block
+    // judges a flit three edges after xbar_in_data against the drains
+    // picked up to the edge before, and a picked flit reaches the bench six
+    // edges after its pick (offsets read from the RTL). The model drains at
+    // the MAC, so heads that it still holds at the judge may be gone in the
+    // block's. A skip from the first missing position behind them is taken
+    // as the release at once only when the last of them left by edge
+    // judge + 8, and for a short time after that.
+    localparam int JUDGED_DRAIN = 8;
+
+    bit [15:0] open_from    [ENDPOINTS];
+    longint    open_until   [ENDPOINTS];
+    bit        open_drained [ENDPOINTS];
 
     function new();
       release_setting = 1;
@@ -285,6 +292,7 @@ package rru_ref;
         instant_releases[s] = 0;
         open_from[s]        = '0;
         open_until[s]       = -1;
+        open_drained[s]     = 1'b0;
       end
       held.delete();
       maybe.delete();
@@ -396,8 +404,9 @@ package rru_ref;
           int run;
           run = 0;
           while (run < WINDOW && held.exists(key(s, expected[s] + 16'(run)))) run = run + 1;
-          open_from[s]  = expected[s] + 16'(run);
-          open_until[s] = now + 24;
+          open_from[s]    = expected[s] + 16'(run);
+          open_until[s]   = now + JUDGED_DRAIN;
+          open_drained[s] = 1'b0;
         end
         lost        = lost + first_held(s);
         expected[s] = expected[s] + 16'(first_held(s));
@@ -449,7 +458,7 @@ package rru_ref;
             stale         = stale + 1;
           end
         end
-        if (now <= open_until[s] && expected[s] == open_from[s]) begin
+        if (open_drained[s] && now <= open_until[s] + 24 && expected[s] == open_from[s]) begin
           lost = lost + int'(skip);
         end else begin
           if (!release_possible(s, now)) begin
@@ -461,7 +470,12 @@ package rru_ref;
           sweeper_releases[s] = sweeper_releases[s] + 1;
         end
       end
-      if ((q - open_from[s]) < 16'h8000) open_until[s] = -1;
+      if (open_until[s] >= 0 && q + 16'd1 == open_from[s]) begin
+        open_drained[s] = now <= open_until[s];
+      end else if ((q - open_from[s]) < 16'h8000) begin
+        open_until[s]   = -1;
+        open_drained[s] = 1'b0;
+      end
       if (is_sure) begin
         held.delete(key(s, q));
         surely_held[s] = surely_held[s] - 1;

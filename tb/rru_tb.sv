@@ -2867,6 +2867,27 @@ module rru_tb;
     if (lost != "") fail($sformatf("e + 1 behind the drained head not delivered in sources%s", lost));
     foreach (tails[s]) wait_delivered(tails[s], 300);
     info("release beside a drain: e + 2 waited for e + 1 in every source");
+
+    // With the head missing, the release at once steps over it, in every
+    // source, while the sweeper is still off
+    trial_name = "release at once over a missing head";
+    start      = now + 20;
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      bit [15:0] e;
+      int        p;
+      e              = source_next[s];
+      p              = (s + 5) % PLANES;
+      tails[s]       = inject_at(s, e + 16'd1, restart_bit(s, e + 16'd1), source_epoch[s], p, start + 8 * s);
+      fars[s]        = inject_at(s, e + 16'd40, 1'b0, source_epoch[s], p, start + 8 * s + 2);
+      source_next[s] = e + 16'd2;
+    end
+    until_edge(start + 8 * ENDPOINTS + 40);
+    foreach (tails[s]) begin
+      if (sent[tails[s]].state != F_DELIVERED || sent[tails[s]].t_rx > sent[fars[s]].t_xbar + 20) begin
+        fail($sformatf("e + 1 of source %0d not delivered within 20 cycles of the flit ahead of the window", s));
+      end
+    end
+    info("release at once over a missing head: e + 1 delivered in every source");
     trial_name = "";
   endtask
 
