@@ -19,7 +19,8 @@ stages of arrival check, the drain applied a cycle after the pick, ready
 flops in the scheduler). That change was reviewed once more, by a reviewer
 who had only the requirements, the specification and the interface, and
 checked in the pipeline model (rows V1 and V2). Row V3 came from the
-pipeline model itself (run M4). The floorplan change that raised the bank
+pipeline model itself (run M4), and row V4 from a reading of the RTL
+against the interface document (run U17). The floorplan change that raised the bank
 array by 30 um and the channel write words that load in every cycle were
 reviewed once, by a reviewer who had only the specification, the interface
 and the change (rows W1 to W4).
@@ -218,7 +219,10 @@ models.
        steps E onto a present flit, and the request two cycles later starts
        a release on a head that is present. At a window of 16 the release
        may then run past a later gap that no visit has aged, and a flit
-       arriving there is dropped as stale.
+       arriving there is dropped as stale. A release at once judged with
+       its head present likewise kept its release flag while the drain of
+       that head, picked in the cycle of the arrival or the next, took
+       effect, and then stepped over e + 1 behind it.
      - minor
      - A sweeper's release request takes effect only while its source is
        in the state that its visit saw. It is dropped when, since the
@@ -226,13 +230,38 @@ models.
        has moved E. The reorder control watches the steps of the visit
        cycle and the next from its registered step bits. The dropped
        request is counted in RELEASES and CONTEXT and skips nothing, so the
-       next gap waits for visits that see it.
+       next gap waits for visits that see it. A release at once moves E
+       only to the first position present in the judged state, so it
+       skips nothing when the head is present there (interface document,
+       section 6.4), and it then sets no release flag.
      - pipeline model, run M5, where pipeline-early-send passes and
-       request-arrivals-only, the watch of arrivals alone, finds the case.
-       At a window of 16 a scratch copy of the bench (run M5) saw the RTL
-       drop the flit at the unaged gap as stale before the fix and
-       deliver it after. The bench's own directed case is a separate
-       change.
+       request-arrivals-only, the watch of arrivals alone, finds the case;
+       since run U27 the model fails a release that goes on behind a
+       drained head, and release-on-present, the flag set on a present
+       head, finds one.
+       Run window holds E unmoved over a counting visit, steps over the
+       head in the visit cycle with a release at once, and requires the
+       flit of the later gap to be delivered; it fails on an RTL copy
+       without the watch of steps (run U27). Run single_flit judges a flit
+       far ahead of the window one cycle before the pick of each source's
+       present head and requires e + 1 to be delivered; it failed on the
+       RTL before the fix (run U26) and passes after it (run U27).
+   * - V4
+     - A source holds E = 1 at one sweeper visit. Before the next visit a
+       new epoch, or a chain of resynchronisations, sets E again, and a
+       drain brings it back to 1 with the head missing. The sweeper
+       compared E only with the value that the last visit stored, so it
+       counted the visit, a setting of one visit released the source, and
+       flit 1, still in the fabric, was dropped as stale.
+     - minor
+     - The reorder control keeps a flag per source that an arrival setting
+       E raises and the visit of the source clears. A visit counts only
+       while the flag is low and E equals the stored value. Steps alone
+       cannot bring E back to that value within one sweep.
+     - run window, sources 31 (a new epoch) and 32 (four
+       resynchronisations): CONTEXT must read no count after the visit and
+       flit 1 must be delivered. Both failed on the RTL before the fix (run
+       U26) and pass after it (run U27).
    * - W1
      - The transmit pins of the north band (514 west, 516 east, on M6)
        have 63.2 um of edge, 987 M6 tracks, of which the straps leave

@@ -145,7 +145,9 @@ die.
 ------------------------------------------------
 
 The block relies on the properties below. It recovers without management
-when they are broken (section 6), but then flits may be dropped.
+when they are broken (section 6), but then flits may be dropped. These are
+the flits that the rules of section 6.2 drop and the late flits of the
+positions that a release steps over (section 6.4).
 
 1. Each plane delivers the flits bound to one destination port in the order
    in which they entered the core, whatever their source. This order holds
@@ -456,11 +458,19 @@ The sweeper visits one source every fourth cycle, in the order 0, 1, ...,
 127 from the end of initialisation, so each source once in 512 cycles. A
 visit counts while the head of s is missing, a later flit of s is present
 and E[s] has not moved since the last visit; otherwise the count is
-cleared. When the count reaches the release setting, s is released: E[s]
-moves to the next present position, and the numbers skipped are counted in
-RX_LOST. For one sweep after a local plane failure the post-failure setting
-applies. A flit that arrives after its gap was released is stale and is
-dropped.
+cleared. An arrival that sets E[s] (section 6.2) moves it, even to the
+value that it had at the last visit. When the count reaches the release
+setting, s is released: E[s] moves to the next present position, and the
+numbers skipped are counted in RX_LOST. For one sweep after a local plane
+failure the post-failure setting applies. A flit that arrives after its gap
+was released is stale and is dropped.
+
+A release at once moves E[s] to the first position present in the state
+that its flit was judged against, so it skips nothing when the head is
+present there. A drain of that head whose pick comes in the cycle of the
+arrival or later takes effect after the arrival and moves E[s] by one as
+usual, and a gap behind the head is then released only by the visits that
+see it.
 
 The release is decided on the state that the visit saw, and it takes
 effect only while s is still in that state. It is dropped when, after the
@@ -542,8 +552,7 @@ to choose.
   not yet set as present.
 * A release steps E one position per cycle until the head is present, and
   each step adds one to RX_LOST. An arrival during the steps is judged
-  after the step of its cycle. A step waits one cycle when a drain of the
-  same source takes effect in that cycle.
+  after the step of its cycle.
 * RELEASES counts every release request of the sweeper and every release at
   once; CONTEXT[39:24] counts only the sweeper's. The sweeper's visit count
   saturates at 255, and a post-failure sweep lasts 128 visits and restarts

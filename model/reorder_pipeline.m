@@ -33,7 +33,9 @@
 -- flops in the cycle in which the outcome register writes them, and
 -- REQUEST_DROP 0 lets every release request through. REQUEST_DROP 1 watches
 -- the arrivals alone, as the RTL did before run M5 (review row V3), and
--- must be found with the early send.
+-- must be found with the early send. WINDOW_RELEASE 0 lets a release at once
+-- set the release flag on a present head, as the RTL did before run U27
+-- (review row V3), and must be found with the early send.
 
 const
   SOURCES          : 2;
@@ -53,6 +55,7 @@ const
   EPOCH_HOLDOFF    : 1;
   OUTCOME_BYPASS   : 1;
   REQUEST_DROP     : 2;
+  WINDOW_RELEASE   : 1;
 
   DISCARD_IDLE     : 0;
   DISCARD_READ     : 1;
@@ -765,7 +768,10 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
 
     -- Drain and release step of every source on this edge
     held := pick_held();
-    window_start := final.valid & final.window;
+    -- A release at once whose judged head is present skips nothing and
+    -- sets no release flag
+    window_start := final.valid & final.window
+                    & (WINDOW_RELEASE = 0 | !final.new_present[0]);
     final_discard := final.valid & final.discard_start;
     for j : source_t do
       skip_here[j] := releasing[j] & synced[j] & !hit(j)
@@ -1027,12 +1033,13 @@ ruleset landing : choice_t; lane : pos_t; sweep : choice_t; room : boolean;
       else
         ready[j] := ready_stay[j];
       end;
-      -- A step behind a drained head needs a flit two past it. A release
-      -- that a request starts never meets a drain of its head, because the
-      -- head is missing at the visit and a fill drops the request, so only
-      -- the release of an arrival ahead of the window gets there.
-      cover "release step waits for a drain of its source"
-        WINDOW < 3 | EARLY_SEND = 0 | moves_later[j];
+      -- A release steps only over positions that were missing when it was
+      -- decided. A request's release starts on a missing head, because a
+      -- fill drops the request, and a release at once whose head is present
+      -- sets no flag, so no release meets a drain of its head.
+      if moves_later[j] then
+        error "a release goes on behind a drained head";
+      end;
     end;
 
     -- Slot map write port (I3)

@@ -158,6 +158,7 @@ judge='the judge sees another state than the source holds'
 absent='invariant "a ready flop never names an absent head" failed'
 owner='invariant "a slot in use is held by exactly one flit, a free one by none" failed'
 gap='a release request meets another gap than its visit saw'
+carried='a release goes on behind a drained head'
 check ready-strict           reorder_pipeline "$strict" $small $two READY_LAG=0
 check drain-uncorrected      reorder_pipeline "$judge" $small $two $lag DRAIN_CORRECTION=0
 check ready-without-grant    reorder_pipeline "$absent" $small $two $lag READY_CANDIDATES=0
@@ -165,6 +166,7 @@ check epoch-without-holdoff  reorder_pipeline "$owner" $small $lag SOURCES=1 WIN
 check read-without-outcome   reorder_pipeline "$judge" $small $two $lag OUTCOME_BYPASS=0
 check request-without-drop   reorder_pipeline "$gap" $small $two $lag REQUEST_DROP=0
 check request-arrivals-only  reorder_pipeline "$gap" $small $lag SOURCES=1 WINDOW=3 SEQ_SPACE=12 CREDITS=3 BANKS=3 EARLY_SEND=1 REQUEST_DROP=1
+check release-on-present     reorder_pipeline "$carried" $small $lag SOURCES=1 WINDOW=3 SEQ_SPACE=12 CREDITS=3 BANKS=3 EARLY_SEND=1 WINDOW_RELEASE=0
 
 # ----------------------------------------------------------------------------
 # Result
