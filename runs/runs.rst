@@ -1002,6 +1002,24 @@ does not reach are empty.
      -
      -
      - passed in 24 min 36 s
+   * - U26
+     - directed bench cases of the visit count after E came back (run window, sources 31 and 32) and of a release at once beside the drain of a present head (run single_flit, every source), commit 9eb1d99 on the RTL of da52648; the narrowed reference model of commit 058b206 on the same RTL; a mutant check on da52648
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - both cases fail on the RTL before the fix: window skips source 31 from 1 to 2 with E unmoved 449 cycles, single_flit steps over e + 1 in all 128 sources; the same mutant draw as U27 catches mutants 91 and 97 in single_flit
+   * - U27
+     - RTL fix (commit 2f6c9d4): a per-source flag of E set since the visit, and no release flag for a release at once whose judged head is present; bench of commit 058b206, signoff --only bench,coverage,mutants -j 4; make model
+     - bench, coverage, mutants, protocol models
+     -
+     -
+     -
+     -
+     -
+     - bench 12 of 12; lines 99.29 % (1,118 of 1,126), branches 98.82 % (586 of 593); mutants 96.7 % all, 85 % control (17 of 20), survivors 22, 91, 94 and 109 (91 new, in logic the fix left unreachable); make model passes 24 configurations
 
 2 Records
 =========
@@ -1032,3 +1050,4 @@ does not reach are empty.
 * ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.
 * ``handoff_a2.rst``: run A2, the early and late libraries of each corner and the abstract check on P29's route.
 * ``signoff_r5.rst``: runs E14, E15, R5 and P31, the ECO on P29's route, the sign-off of that route, hold on the global routes and where the late clock arrives.
+* ``tests_u26.rst``: runs U26 and U27, the sweeper's visit count after E came back and the release at once beside the drain of a present head (review rows V3 and V4), their directed cases, the RTL fix and the mutant it left unreachable.

@@ -17,7 +17,7 @@ the reorder band of 125 um at the bottom. The global router's congestion
 map of the same route is `runs/congestion_p29.png`.
 
 **Status: not signed off.** The last complete sign-off run is R5
-(`runs/signoff_r5.rst`), on the current RTL: the detailed route of run
+(`runs/signoff_r5.rst`), on the RTL before run U27: the detailed route of run
 P29 (flow of commit `fe9d5c6`) as the router left it, with fill and no
 ECO, since the ECO's router ran out of memory on this machine in both
 attempts (runs E14 and E15). Its verdict is
@@ -44,8 +44,12 @@ The reorder control's watch of the sweeper's release requests was
 extended to release steps (model run M4, review row V3, run M5), the
 outcome's source got a one-hot register for the state write (run C1,
 proven equivalent in run Q10), and the channel copies of the write word
-load in every cycle (run C2, bench, no proof). The outline stays the
-frozen one.
+load in every cycle (run C2, bench, no proof). Run U27 changed the
+reorder control and the gap sweeper after R5: a visit counts only when no
+arrival has set E since the last visit, and a release at once whose
+judged head is present sets no release flag (review rows V3 and V4,
+`runs/tests_u26.rst`). No flow stage has run on that RTL yet. The outline
+stays the frozen one.
 
 ## Targets
 
@@ -152,17 +156,12 @@ causes, and `runs/signoff_r5.rst` gives the account. Open now:
   99 minutes of sign-off at 8 jobs.
 - No release has been made, and no version is tagged.
 - Mutants 22 (`changed_next`, reasoned and probed to change nothing at
-  the ports, run U17) and 94 and 109 (the allocator's bank search, argued
-  equivalent, run U8) survive.
-- The RTL counts a sweeper visit when E equals the E of the last visit,
-  where the interface document clears the count whenever E has moved, so
-  a source whose E returns to that value can be released after fewer
-  visits (run U17). A release at once for a flit ahead of the window
-  steps over e + 1 behind a present head whose drain it meets. Directed
-  bench trials of both fail on the current RTL (run U22, commit
-  `f4bf12c` on a side branch). They are not in the bench yet, because
-  sign-off's coverage and mutant checks need every run to pass on the
-  unmutated RTL (run U24); they land with the RTL fix.
+  the ports, run U17), 94 and 109 (the allocator's bank search, argued
+  equivalent, run U8) and 91 survive. Mutant 91 sits in the step that
+  carried a running release over a drain of its head, which the fix of
+  run U27 left unreachable (reasoned, and an error in the pipeline model
+  that no configuration reaches, not proved on the RTL); it was caught
+  before that fix. Control mutants are 85 % caught (17 of 20, run U27).
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
