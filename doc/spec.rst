@@ -370,7 +370,7 @@ throughput each way                            544 Gb/s
 
 The receive ordering protocol is checked in two Murphi models, which
 ``make model`` builds with rumur and runs, each configuration within five
-minutes. The figures of the last run are in the run records (run M5).
+minutes. The figures of the last run are in the run records (run U27).
 
 The message model has two sources and two planes, one or two ingress
 credits per plane, and a window of two to four with a sequence space four
@@ -420,21 +420,22 @@ and read in one cycle, that the judge sees the state that the source holds,
 that E moves only forward within an epoch, that a ready flop never names an
 absent head, that a head present in the cycle before is ready, that a
 release request which is let through meets the epoch, E and missing head
-that its visit saw, and that some flit can always move. Cover points must
+that its visit saw, that no release goes on behind a drained head, and
+that some flit can always move. Cover points must
 show each new meeting: an arrival judged while a drain of its source takes
 effect and in the cycle of its head's pick, q = E + W and a copy of the
 head at that drain, a new-epoch arrival at the pick of the old head and at
-its drain, a refused new epoch, a release step that waits for a drain, a
-release step of a visited source before its request, a dropped release
-request, a slot map write held by a read and a pick served from a waiting
-write. A release step waits for a drain, and a visited source steps, only
-in a release of an arrival ahead of the window, so only the configuration
-with the early send is held to those points. An I1 read without the
+its drain, a refused new epoch, a release step of a visited source before
+its request, a dropped release request, a slot map write held by a read
+and a pick served from a waiting write. A visited source steps only in a
+release of an arrival ahead of the window, so only the configuration with
+the early send is held to that point. An I1 read without the
 pending drain, an I1 read that ignores the outcome register in its write
 cycle, a request that is let through after its source moved on, a request
 watched for arrivals alone with the early send, ready flops loaded without
-the grant and a pick of the old head applied to the new window each fail
-it.
+the grant, a pick of the old head applied to the new window and, with the
+early send, a release at once that sets its flag on a present head each
+fail it.
 
 Every rule reads the window only through the comparisons d < W and d below
 half the sequence space and through the first three positions of the map,
@@ -463,6 +464,13 @@ reorder control watches the release steps, and the configuration passes
 must find the case. The model's windows of two and three cannot hold the
 flit that the loss needs, so that step was traced on the RTL at a window
 of 16 with a bench outside the project's (run M5) and not in the model.
+
+A release at once judged with its head present also set the release flag,
+and a drain of that head then let the release go on over the gap behind
+it. The interface document now leaves that gap to the sweeper, the
+pipeline model sets no flag for such a release and fails a release that
+goes on behind a drained head, and the configuration release-on-present
+keeps the old start and must find it (run U27).
 
 The ready flops rise one cycle after a release step has brought a present
 flit to the head, and one cycle after an arrival of another epoch was

@@ -92,7 +92,7 @@ The case of row V3's request drop in the ``window`` run relied on the old
 visit count, which let a new epoch bring E back to the stored value. It
 now holds E = 1 of source 30 with nothing present over one visit and with
 the head missing and 2 and 4 present at the next, which counts. Flit 17 is
-judged three edges before that visit, its release at once steps over 1 in
+judged two edges before that visit, its release at once steps over 1 in
 the visit cycle, and the request two edges later must be dropped. Flit 2
 must leave on the visit's edge plus 8, RELEASES must grow by 2, and flit 3,
 which arrives 12 edges after the visit, must be delivered.
