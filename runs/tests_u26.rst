@@ -154,7 +154,9 @@ Mutants, control logic      90 % (18 of 20)         85 % (17 of 20)
 Survivors                   22, 94, 109             22, 91, 94, 109
 ==========================  ======================  ======================
 
-The same eight lines and seven branches stay uncovered. A mutant check of
+The checks of ``make test`` at four jobs, lock and design included, on
+commit ``da7331f`` (folder ``fv_6``) passed with the same figures. The
+same eight lines and seven branches stay uncovered. A mutant check of
 run U26 on ``da52648`` (folder ``fv_base``) drew the same 52 mutants as run
 U27, the one proved equivalent and the one set aside included, and gave
 the figures of R5. Only mutant 91 has another verdict. It and mutant 97
