@@ -323,45 +323,138 @@ proc destroy_wires {nets} {
 }
 
 destroy_wires [dict values $changed_nets]
-utl::info FLW 976 "eco: [llength $changed_cells] cells new or changed, $removed_cells removed, $clock_resized clock drivers resized, [dict size $changed_nets] nets to route again"
 
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$access_args
+
+# Held nets
+# global_route -end_incremental destroys the wires of every net, not only
+# those that it routed (all 463 other nets of the platform's gcd), and the
+# router then routed the whole block again (runs E14 and E15). The wires of
+# the nets that keep their routing are therefore detached around it.
+set held [dict create]
+foreach net [signal_nets $block] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    dict set held $net $wire
+  }
+}
 global_route -end_incremental
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-set route_args $access_args
+# Every net without wires is routed, also one that the repair changed
+# without a change of pins.
+set routed_nets [lmap net [signal_nets $block] {
+  if {[dict exists $held $net] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  $net getName
+}]
+set stream [open $::env(REPORTS_DIR)/5_4_eco_nets.txt w]
+puts $stream [join [lsort $routed_nets] \n]
+close $stream
+utl::info FLW 976 "eco: [llength $changed_cells] cells new or changed, $removed_cells removed, $clock_resized clock drivers resized, [llength $routed_nets] nets to route, [dict size $held] held"
+
+# During the route a held net is a special net whose special wires copy
+# its detached wire. The router neither routes nor moves special wires,
+# but keeps its spacing to them. The wires are ROUTED, since the router
+# stalls on FIXED wires. Its guides would stop the router (DRT-0218), so
+# they are kept aside as well. The router writes the special wires back as
+# the net's own wire, and that copy is dropped for the detached original.
+proc hold_net {net wire} {
+  set guides [lmap guide [$net getGuides] {
+    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]
+  }]
+  $net clearGuides
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        odb::dbSBox_create $swire $via \
+          [expr {[$box xMin] - [$via_box xMin]}] [expr {[$box yMin] - [$via_box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  $net setSpecial
+  return $guides
+}
+
+proc release_net {net wire guides} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  destroy_wires [list $net]
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper to_term
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $to_term
+  }
+}
+
+set held_guides [dict create]
+dict for {net wire} $held {
+  dict set held_guides $net [hold_net $net $wire]
+}
+
+# With its own pin access the router stopped with signal 11 as it wrote the
+# access points of the special nets to the database, so it reads those of
+# the pin_access above.
+set route_args [concat $access_args -no_pin_access]
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -output_drc $drc_report -verbose 1
 
-# An ECO route can stop with DRT-1231 on a pin without access point, also
-# on nets that were not touched. Those nets lose their wires as well and
-# keep their guides, and the route runs again a bounded number of times.
+# An ECO route can stop with DRT-1231 on a pin without access point. A held
+# net named in the stop is released, loses its wires and is routed with
+# the rest, and the route runs again a bounded number of times.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} break
   if {![string match *DRT-1231* $message] || $attempt > $::env(ECO_ROUTE_RETRIES)} {
     error $message
   }
-  set nets {}
+  set released 0
   foreach {-> pin} [regexp -all -inline {(\S+/\S+) \(} $message] {
     set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $held $net]} continue
+    release_net $net [dict get $held $net] [dict get $held_guides $net]
+    destroy_wires [list $net]
+    dict unset held $net
+    incr released
   }
-  if {![llength $nets]} {
-    utl::error FLW 977 "eco: no net found in the router's stop: $message"
+  if {!$released} {
+    utl::error FLW 977 "eco: no held net found in the router's stop: $message"
   }
-  utl::warn FLW 978 "eco: DRT-1231, [llength $nets] nets lose their wires, route attempt [expr {$attempt + 1}]"
-  destroy_wires $nets
+  utl::warn FLW 978 "eco: DRT-1231, $released held nets released, route attempt [expr {$attempt + 1}]"
+}
+
+dict for {net wire} $held {
+  release_net $net $wire [dict get $held_guides $net]
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
@@ -373,8 +466,11 @@ if {![design_is_routed]} {
 # Result
 # ----------------------------------------------------------------------------
 
-extract_corners $spef
-report_figures after $drc_report
-
+# The database is written ahead of the extraction, which rewrites the
+# wires that it reads. The router's check read 6,030 violations on the
+# platform's gcd after an extraction and 11 before it, on the same shapes.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/5_route.sdc
+
+extract_corners $spef
+report_figures after $drc_report
