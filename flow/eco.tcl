@@ -394,15 +394,21 @@ proc hold_net {net wire} {
       }
     }
   }
+  set special [$net isSpecial]
   $net setSpecial
-  return $guides
+  list $guides [$swire getId] $special
 }
 
-proc release_net {net wire guides} {
+proc release_net {net wire hold} {
+  lassign $hold guides swire_id special
   foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
+    if {!$special || [$swire getId] == $swire_id} {
+      odb::dbSWire_destroy $swire
+    }
   }
-  $net clearSpecial
+  if {!$special} {
+    $net clearSpecial
+  }
   destroy_wires [list $net]
   $wire attach $net
   foreach guide $guides {
@@ -413,9 +419,9 @@ proc release_net {net wire guides} {
   }
 }
 
-set held_guides [dict create]
+set holds [dict create]
 dict for {net wire} $held {
-  dict set held_guides $net [hold_net $net $wire]
+  dict set holds $net [hold_net $net $wire]
 }
 
 # With its own pin access the router stopped with signal 11 as it wrote the
@@ -442,7 +448,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || ![dict exists $held $net]} continue
-    release_net $net [dict get $held $net] [dict get $held_guides $net]
+    release_net $net [dict get $held $net] [dict get $holds $net]
     destroy_wires [list $net]
     dict unset held $net
     incr released
@@ -454,7 +460,7 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 dict for {net wire} $held {
-  release_net $net $wire [dict get $held_guides $net]
+  release_net $net $wire [dict get $holds $net]
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

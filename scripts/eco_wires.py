@@ -17,9 +17,16 @@ import odb
 
 def union(rectangles):
     edges = sorted({y for rectangle in rectangles for y in (rectangle[1], rectangle[3])})
+    pending = sorted(rectangles, key=lambda rectangle: rectangle[1])
+    active = []
     slabs = []
+    next_rectangle = 0
     for bottom, top in zip(edges, edges[1:]):
-        spans = sorted((r[0], r[2]) for r in rectangles if r[1] <= bottom and r[3] >= top)
+        while next_rectangle < len(pending) and pending[next_rectangle][1] <= bottom:
+            active.append(pending[next_rectangle])
+            next_rectangle += 1
+        active = [rectangle for rectangle in active if rectangle[3] > bottom]
+        spans = sorted((r[0], r[2]) for r in active if r[3] >= top)
         merged = []
         for left, right in spans:
             if merged and left <= merged[-1][1]:
