@@ -190,11 +190,12 @@ ECO_RUN = FLOW_VARIANT=eco ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_r
   ECO_DRC=$(WORK)/reports/asap7/rru/base/5_route_drc.rpt run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 #
-# The repair and its route run only with ECO_REPAIR = 1. The ECO's router
-# routes every net of the block again, not only the changed ones, and was
-# killed out of memory on this 47 GB machine with hold repair (run E14,
-# 34.9 GB) and without it (run E15, 33.4 GB). Until it routes only the
-# changed nets, the stage passes the route stage's database and constraints
+# The repair and its route run only with ECO_REPAIR = 1. Its router routed
+# every net of the block again and was killed out of memory in runs E14 and
+# E15, since the global router had destroyed every wire. It now routes only
+# the changed nets (run E16), but the session held about 20 GB on the block
+# as it began to route, and that route has not yet finished (run E17).
+# Until it has, the stage passes the route stage's database and constraints
 # on unchanged (as in run R5), and the misses stay under signoff/pending.
 ECO_REPAIR ?= 0
 ECO_PASS = mkdir -p $(ECO_RESULTS) && \

@@ -209,10 +209,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # ----------------------------------------------------------------------------
 
 # flow/eco.tcl repairs the routed database on extracted parasitics and routes
-# the changed nets again. Setup is judged at SS and hold at FF. It runs at
-# its own thread count so that it repeats exactly. At 4 threads its router
-# took about 35 minutes an iteration over the 18,494 nets that the repair of
-# run P29's route changed, so it runs at the route stage's 12.
+# the changed nets again. Every other net keeps its wires, which stand as
+# special wires during the route (run E16). Setup is judged at SS and hold
+# at FF. It runs at its own thread count so that it repeats exactly. On the
+# block the session held 17.6 GB before its router routed a net (run E17,
+# 4 threads), and the route of the changed nets has not yet been timed
+# there, so it stays at the route stage's 12.
 export ECO_THREADS              = 12
 export ECO_SETUP_CORNER         = slow
 export ECO_HOLD_CORNER          = fast
@@ -241,7 +243,8 @@ export ECO_HOLD_BUFFER_PCT      = 2
 export ECO_HOLD_ROUNDS          = 3
 
 # The router keeps the route stage's bound of 12 iterations, and runs again
-# at most twice after a stop on a pin without access point.
+# at most twice after a stop on a pin without access point, with the held
+# nets named in the stop routed as well.
 export ECO_ROUTE_ITERATIONS     = 12
 export ECO_ROUTE_RETRIES        = 2
 

@@ -1002,6 +1002,24 @@ does not reach are empty.
      -
      -
      - passed in 24 min 36 s
+   * - E16
+     - ECO route limited to the changed nets on the platform's gcd (case B of E13, flow/eco.tcl of e950ad6, 4 threads): held nets kept as special wires, global router no longer destroys their wires
+     - ECO, written database
+     -
+     -
+     -
+     -
+     - router 0; check_drc 11, as the routed input
+     - 66 nets routed (108 with hold repair), 463 held nets with unchanged shapes (eco_wires.py PASS); old route changed 165 of them; route 48 s, 2.86 GB
+   * - E17
+     - E16's ECO on the block's route of the clean full-flow run without hold repair (ECO_HOLD_ROUNDS=0, 4 threads)
+     - ECO router, iteration 0
+     -
+     -
+     -
+     -
+     - 14 before (route stage)
+     - 215 slew buffers, 2 clock drivers, 360 nets to route, 165,198 held; pin access 11.5 min; stopped at 20.7 GB with 4.0 GB left on the machine
 
 2 Records
 =========
@@ -1032,3 +1050,4 @@ does not reach are empty.
 * ``eco_e13.rst``: run E13, the ECO stage on the platform's gcd, its before and after figures and the tool stops that shaped it.
 * ``handoff_a2.rst``: run A2, the early and late libraries of each corner and the abstract check on P29's route.
 * ``signoff_r5.rst``: runs E14, E15, R5 and P31, the ECO on P29's route, the sign-off of that route, hold on the global routes and where the late clock arrives.
+* ``eco_e16.rst``: runs E16 and E17, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the trial on the block.
