@@ -41,8 +41,8 @@ signal nets, 484 of them with wires).
 every net, also of those that it did not route. The router therefore
 routed all 529 nets again. With ``flow/eco.tcl`` of commit ``da52648`` on
 the same inputs, 165 nets that the ECO had not changed came out of the
-route with other shapes than before, and the other 308 got back the same
-shapes by chance of the guides.
+route with other shapes than before, and the other 308 came out with the
+same shapes.
 
 2 Method
 ========
@@ -68,6 +68,10 @@ The route of the ECO now runs as follows (commits ``f4185fb`` and
    net again, the copy that the router wrote as its wire is destroyed, and
    the detached original wire and the guides are attached again.
 
+In a trial that kept the router's copies instead of the originals, the
+copies of all 463 held nets of case B0 (section 3) had exactly the shapes
+of the routed input, so the router did not move a held wire.
+
 The database is now written before the ECO's closing extraction. The
 extraction rewrites the wires that it reads, and on the routed ``gcd``
 without any ECO the router's ``check_drc`` then reported 6,030 violations
@@ -84,8 +88,9 @@ listed) and on a missing database, and passed on E16.
 3 Run E16 on the platform's gcd
 ===============================
 
-E16 used the routed ``gcd`` of run E13 (``CORNER = WC``, corners slow and
-fast, core utilisation 40 %, ``NUM_CORES=4``) and case B of E13, whose SDC
+E16 used the platform's ``gcd`` routed with the settings of run E13
+(``CORNER = WC``, corners slow and fast, core utilisation 40 %,
+``NUM_CORES=4``) in a scratch folder, and case B of E13, whose SDC
 adds a clock of 950 ps, a hold uncertainty of 45 ps, a slew limit of 60 ps
 and a minimum pulse width of 474 ps. ``ECO_THREADS`` was 4. Case B0 left
 hold repair out (``ECO_HOLD_ROUNDS=0``) and case BH kept its three rounds.
@@ -113,8 +118,8 @@ The tool's lines for case B0 are::
 
 The figures of the three routes are listed below. The old route is
 commit ``da52648`` on the inputs of case B0. Times are wall clock at 4
-threads, and memory is the peak resident size of the repair session
-(``/usr/bin/time -v``).
+threads, with the full flow of another run on the machine, and memory is
+the peak resident size of the repair session (``/usr/bin/time -v``).
 
 .. list-table::
    :header-rows: 1
@@ -150,11 +155,11 @@ threads, and memory is the peak resident size of the repair session
      - 11, as the input
    * - Detailed route
      - 34 s
-     - 48 s
+     - 57 s
      - 56 s
    * - Repair session
      - 52 s, 1.27 GB
-     - 58 s, 2.86 GB
+     - 69 s, 2.82 GB
      - 67 s, 2.80 GB
 
 The router's ``check_drc`` found the same 11 violations, line for line, in
@@ -172,8 +177,7 @@ violations, took 19 s and about 2.2 GB at 4 threads.
 Two other routes on the same ECO show why the held nets are made special
 rather than only kept. With the wires kept through the global router but
 the held nets left as plain nets, the router ended at 0 violations and
-changed 2 nets outside the list (``_209_`` and ``net183``), which it moved
-to clear violations of new wires. A plain ``detailed_route`` on the
+changed the shapes of 2 nets outside the list (``_209_`` and ``net183``). A plain ``detailed_route`` on the
 unchanged routed ``gcd`` changed the shapes of ``clknet_0_clk``. Removing
 the guides of the held nets instead made the router remove their wires.
 
