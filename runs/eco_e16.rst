@@ -229,8 +229,12 @@ The steps of the repair session took the times and memory listed below
      - 20.7 GB
 
 At 02:24:04 the available memory was 3.99 GB, with the other run beside
-the trial, and the watcher stopped it. The route of the 360 nets therefore
-has no figures, and no block database has been written by the limited
+the trial, and the watcher stopped it. A second repair session on the same
+SPEF, started at 02:27 with 28 GB available, gave the same line FLW-0976,
+took 11 min 30 s in ``pin_access`` again, reached 17.6 GB at the router's
+read and 19.3 GB after track assignment, and was stopped at 02:47:14 at
+20.2 GB, with 4.9 GB left, again before the first tenth of iteration 0.
+The route of the 360 nets therefore has no figures, and no block database has been written by the limited
 route. Before the router routed a net the session already held 17.6 GB:
 10.1 GB of database, timing and pin access, and 7.5 GB of the router's own
 copy of the block's shapes. The route stage peaked at 26.7 GB at 12 threads

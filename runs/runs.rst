@@ -1019,7 +1019,7 @@ does not reach are empty.
      -
      -
      - 14 before (route stage)
-     - 215 slew buffers, 2 clock drivers, 360 nets to route, 165,198 held; pin access 11.5 min; stopped at 20.7 GB with 4.0 GB left on the machine
+     - 215 slew buffers, 2 clock drivers, 360 nets to route, 165,198 held; pin access 11.5 min; stopped twice early in iteration 0 (20.7 and 20.2 GB, under 5 GB left beside another run)
 
 2 Records
 =========
