@@ -1047,6 +1047,24 @@ does not reach are empty.
      -
      -
      - bench 12 of 12; lines 99.29 % (1,118 of 1,126), branches 98.82 % (586 of 593); mutants 96.7 % all, 85 % control (17 of 20), survivors 22, 91, 94 and 109 (91 new, in logic the fix left unreachable); make model passes 24 configurations
+   * - E16
+     - ECO route limited to the changed nets on the platform's gcd (case B of E13, flow/eco.tcl of e950ad6, 4 threads): held nets kept as special wires, global router no longer destroys their wires
+     - ECO, written database
+     -
+     -
+     -
+     -
+     - router 0; check_drc 11, as the routed input
+     - 66 nets routed (108 with hold repair), 463 held nets with unchanged shapes (eco_wires.py PASS); old route changed 165 of them; route 48 s, 2.86 GB
+   * - E17
+     - E16's ECO on the route of run R6 without hold repair (ECO_HOLD_ROUNDS=0, 4 threads)
+     - ECO router, iteration 0
+     -
+     -
+     -
+     -
+     - 14 before (route stage)
+     - 215 slew buffers, 2 clock drivers, 360 nets to route, 165,198 held; pin access 11.5 min; stopped twice early in iteration 0 (20.7 and 20.2 GB, under 5 GB left beside another run)
 
 2 Records
 =========
@@ -1079,3 +1097,4 @@ does not reach are empty.
 * ``signoff_r5.rst``: runs E14, E15, R5 and P31, the ECO on P29's route, the sign-off of that route, hold on the global routes and where the late clock arrives.
 * ``tree_p33.rst``: runs P32 to P34, clock gate copies at the leaf inputs and split by register group before the tree, and the leaf trim on the global routes.
 * ``tests_u26.rst``: runs U26 and U27, the sweeper's visit count after E came back and the release at once beside the drain of a present head (review rows V3 and V4), their directed cases, the RTL fix and the mutant it left unreachable.
+* ``eco_e16.rst``: runs E16 and E17, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the trial on the block.
