@@ -1056,6 +1056,42 @@ does not reach are empty.
      -
      -
      - SIGNOFF FAIL under the release bars (routing, ir, drc, lvs, slack, clocks, electrical; 21 passed); 1 h 43 min
+   * - U26
+     - directed bench cases of the visit count after E came back (run window, sources 31 and 32) and of a release at once beside the drain of a present head (run single_flit, every source), commit 9eb1d99 on the RTL of da52648; the narrowed reference model of commit 058b206 on the same RTL; a mutant check on da52648
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - both cases fail on the RTL before the fix: window skips source 31 from 1 to 2 with E unmoved 449 cycles, single_flit steps over e + 1 in all 128 sources; the same mutant draw as U27 catches mutants 91 and 97 in single_flit
+   * - U27
+     - RTL fix (commit 2f6c9d4): a per-source flag of E set since the visit, and no release flag for a release at once whose judged head is present; bench of commit 058b206, signoff --only bench,coverage,mutants -j 4; make model
+     - bench, coverage, mutants, protocol models
+     -
+     -
+     -
+     -
+     -
+     - bench 12 of 12; lines 99.29 % (1,118 of 1,126), branches 98.82 % (586 of 593); mutants 96.7 % all, 85 % control (17 of 20), survivors 22, 91, 94 and 109 (91 new, in logic the fix left unreachable); make model passes 24 configurations
+   * - E16
+     - ECO route limited to the changed nets on the platform's gcd (case B of E13, flow/eco.tcl of e950ad6, 4 threads): held nets kept as special wires, global router no longer destroys their wires
+     - ECO, written database
+     -
+     -
+     -
+     -
+     - router 0; check_drc 11, as the routed input
+     - 66 nets routed (108 with hold repair), 463 held nets with unchanged shapes (eco_wires.py PASS); old route changed 165 of them; route 48 s, 2.86 GB
+   * - E17
+     - E16's ECO on the route of run R6 without hold repair (ECO_HOLD_ROUNDS=0, 4 threads)
+     - ECO router, iteration 0
+     -
+     -
+     -
+     -
+     - 14 before (route stage)
+     - 215 slew buffers, 2 clock drivers, 360 nets to route, 165,198 held; pin access 11.5 min; stopped twice early in iteration 0 (20.7 and 20.2 GB, under 5 GB left beside another run)
    * - U28
      - .ci/run on a clean clone of 508e6f3 (empty HOME): RTL fix U27 merged on the records of P32 and P33
      - CI: make test, make ci-flow, check-pins, make ci-early
@@ -1106,3 +1142,5 @@ does not reach are empty.
 * ``signoff_r5.rst``: runs E14, E15, R5 and P31, the ECO on P29's route, the sign-off of that route, hold on the global routes and where the late clock arrives.
 * ``tree_p33.rst``: runs P32 to P34, clock gate copies at the leaf inputs and split by register group before the tree, and the leaf trim on the global routes.
 * ``signoff_r6.rst``: runs R6, A4 and R6r, ``make signoff`` from a clean checkout, its hand-off and the release run.
+* ``tests_u26.rst``: runs U26 and U27, the sweeper's visit count after E came back and the release at once beside the drain of a present head (review rows V3 and V4), their directed cases, the RTL fix and the mutant it left unreachable.
+* ``eco_e16.rst``: runs E16 and E17, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the trial on the block.

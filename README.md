@@ -41,6 +41,20 @@ The project's own checks pass, and the clock report fails on the port
 registers. The hand-off views of `make handoff` were built in the same
 checkout and the abstract check passes at SS, TT and FF (run A4).
 
+**Since release 1.0.** Main holds two changes after the release that no
+flow stage has run on yet. The reorder control and the gap sweeper count
+a sweeper visit only when no arrival has set E since the last visit, and
+a release at once whose judged head is present sets no release flag
+(review rows V3 and V4, runs U26 and U27, `runs/tests_u26.rst`). The
+bench has a directed case of each, and both fail on release 1.0. On
+main's RTL the bench, coverage (99.29 % of lines, 98.82 % of branches)
+and mutant checks (96.7 % of all, 85 % of control mutants) pass, with
+mutant 91 a new survivor. The ECO now routes only the changed nets and
+holds every other net's wires (run E16 on the platform's gcd), but on the
+block its session held 20 GB before its first routing iteration and was
+stopped beside another run (E17, `runs/eco_e16.rst`), so `ECO_REPAIR`
+stays 0.
+
 ## RTL and outline
 
 The RTL was frozen at commit `cf954c5`, and the outline follows from it at
@@ -146,22 +160,26 @@ causes, and `runs/signoff_r6.rst` gives the account. Open now:
   to P34, with E4 before them).
 - Setup misses by 170.3 ps at SS on the reset pipeline's fanout to the
   per-source flags and on the drain pick (947 endpoints).
-- No repair has run on a routed database. The ECO stage passes the route
-  on unchanged (`ECO_REPAIR = 0`), since its router ran out of memory
-  (runs E14 and E15).
+- The ECO stage passes the route on unchanged (`ECO_REPAIR = 0`), since
+  its router ran out of memory on the block (runs E14 and E15).
 - The router's 14 violations give 2 rule groups and 2 shorts in sign-off
   and 2 LVS shorts.
 - IR drop misses the 2 % bound by 0.10 (VSS) and 0.07 (VDD) percentage
   points.
 - Mutants 22 (`changed_next`, reasoned and probed to change nothing at
   the ports, run U17) and 94 and 109 (the allocator's bank search, argued
-  equivalent, run U8) survive.
-- The RTL counts a sweeper visit when E equals the E of the last visit,
-  where the interface document clears the count whenever E has moved, so
-  a source whose E returns to that value can be released after fewer
-  visits (run U17). A release at once for a flit ahead of the window
-  steps over e + 1 behind a present head whose drain it meets. Both are
-  defects of release 1.0.
+  equivalent, run U8) survive. On main, mutant 91 survives too. It sits
+  in the step that carried a running release over a drain of its head,
+  which the fix of run U27 leaves unreachable (reasoned, and an error that
+  no configuration of the pipeline model reaches, not proved on the RTL).
+- No repair has run on a routed database. The ECO's limited route (run
+  E16) has not finished on the block, whose session needs about 21 GB
+  (run E17).
+- Release 1.0 counts a sweeper visit when E equals the E of the last
+  visit, where the interface document clears the count whenever E has
+  moved, and its release at once for a flit ahead of the window steps
+  over e + 1 behind a present head whose drain it meets. Main fixes both
+  (run U27), but the fix has not been through synthesis or the flow.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
