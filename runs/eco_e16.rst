@@ -1,9 +1,9 @@
 ..  ============================================================================
-..  eco_e16.rst : runs E16 and E17, the ECO route limited to changed nets
+..  eco_e16.rst : runs E16 to E18, the ECO route limited to changed nets
 ..  ============================================================================
 
 ==============================================================
-Runs E16 and E17: the ECO route limited to the changed nets
+Runs E16 to E18: the ECO route limited to the changed nets
 ==============================================================
 
 1 Cause
@@ -242,7 +242,55 @@ copy of the block's shapes. The route stage peaked at 26.7 GB at 12 threads
 the floor of the ECO's memory much, and the repair session needs about
 21 GB or more beside whatever else runs on the machine.
 
-5 Not checked
+5 Run E18, the same repair with more memory
+===========================================
+
+E18 repeated E17's repair session (same SPEF, same commands, 4 threads,
+``ECO_HOLD_ROUNDS=0``) with only a global route stage of run R7 beside it,
+which held about 8.5 GB. It gave the same line FLW-0976 (220 cells new or
+changed, 360 nets to route, 165,198 held) and went further than E17 before
+the watcher stopped it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18
+
+   * - Step
+     - Ends at
+     - Memory of the session
+   * - read, global route, repair, legalisation
+     - 05:14
+     - 10.2 GB
+   * - ``pin_access`` (14 min 1 s at 4 threads)
+     - 05:28
+     - 10.2 GB
+   * - router's read of the design, track assignment (24 s)
+     - 05:31
+     - 19.4 GB, peak 19.9 GB
+   * - iteration 0, first tenth with 0 violations (2 min 30 s)
+     - 05:33
+     - 30.5 GB
+   * - stopped by the watcher (4.9 GB left)
+     - 05:33:48
+     - 36.2 GB
+
+The router's own line at the first tenth::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:02:30, memory = 30505.86 (MB).
+
+The route stage of run R6 routed the whole block at 12 threads in 27.6 GB.
+The limited route, with 165,198 nets held as special wires, grew past that
+in the first tenth of its first iteration, at about 5 GB a minute. Holding
+the unchanged nets as special wires therefore costs the router more memory
+than routing them, and the ECO route of the block cannot finish on this
+machine's 47 GB in this form. The repairs that the ECO was meant to make
+after the route (slew, load and hold) are made on the global routes instead
+from run R7 on (``flow/global_route_post.tcl``), with margins for the step
+to the detailed routes.
+
+6 Not checked
 =============
 
 * The limited route has not finished on the block, so its time, its

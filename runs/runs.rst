@@ -1092,6 +1092,15 @@ does not reach are empty.
      -
      - 14 before (route stage)
      - 215 slew buffers, 2 clock drivers, 360 nets to route, 165,198 held; pin access 11.5 min; stopped twice early in iteration 0 (20.7 and 20.2 GB, under 5 GB left beside another run)
+   * - E18
+     - E17 again with only R7's global route beside it (8.5 GB)
+     - ECO router, iteration 0
+     -
+     -
+     -
+     -
+     - 0 at the first tenth of iteration 0
+     - same 360 nets and 165,198 held; pin access 14 min; 30.5 GB at the first tenth of iteration 0 (2.5 min), stopped at 36.2 GB with 4.9 GB left; the limited route needs more memory than the full route stage (27.6 GB), so repair moves to the global routes (R7)
    * - U28
      - .ci/run on a clean clone of 508e6f3 (empty HOME): RTL fix U27 merged on the records of P32 and P33
      - CI: make test, make ci-flow, check-pins, make ci-early
@@ -1143,4 +1152,4 @@ does not reach are empty.
 * ``tree_p33.rst``: runs P32 to P34, clock gate copies at the leaf inputs and split by register group before the tree, and the leaf trim on the global routes.
 * ``signoff_r6.rst``: runs R6, A4 and R6r, ``make signoff`` from a clean checkout, its hand-off and the release run.
 * ``tests_u26.rst``: runs U26 and U27, the sweeper's visit count after E came back and the release at once beside the drain of a present head (review rows V3 and V4), their directed cases, the RTL fix and the mutant it left unreachable.
-* ``eco_e16.rst``: runs E16 and E17, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the trial on the block.
+* ``eco_e16.rst``: runs E16 to E18, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the two trials on the block.
