@@ -4,6 +4,7 @@
 module plane_monitor (
   input             clk,
   input             rst_n,
+  input      [7:0]  plane_rst_n,
 
   input      [7:0]  die_credit,
   input      [7:0]  die_link_down,
@@ -151,30 +152,33 @@ module plane_monitor (
     end
   end
 
-  // Counters and mask
+  // Failure event
   always @(posedge clk) begin
-    if (!rst_n) begin
-      failed_mask        <= 8'd0;
-      clear_pending      <= 8'd0;
-      link_previous      <= 8'd0;
-      timer_expired      <= 8'd0;
+    if (!rst_n)
       plane_failed_event <= 1'b0;
-      sent               <= 8'd0;
-      for (plane = 0; plane < 8; plane = plane + 1) begin
-        outstanding[plane] <= 7'd0;
-        written_off[plane] <= 7'd0;
-        timer[plane]       <= 16'd0;
-      end
-    end else begin
-      if (init_done)
-        link_previous <= link_port;
-
+    else
       plane_failed_event <= |new_fail;
+  end
 
-      failed_mask <= (failed_mask | new_fail) & ~clear_now;
-      sent        <= plane_send;
+  // Counters and mask, each plane on its own reset copy
+  always @(posedge clk) begin
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      if (!plane_rst_n[plane]) begin
+        failed_mask[plane]   <= 1'b0;
+        clear_pending[plane] <= 1'b0;
+        link_previous[plane] <= 1'b0;
+        timer_expired[plane] <= 1'b0;
+        sent[plane]          <= 1'b0;
+        outstanding[plane]   <= 7'd0;
+        written_off[plane]   <= 7'd0;
+        timer[plane]         <= 16'd0;
+      end else begin
+        if (init_done)
+          link_previous[plane] <= link_port[plane];
 
-      for (plane = 0; plane < 8; plane = plane + 1) begin
+        failed_mask[plane] <= (failed_mask[plane] | new_fail[plane]) & ~clear_now[plane];
+        sent[plane]        <= plane_send[plane];
+
         // Write-off at failure, of every credit out including the last picks,
         // and late returns matched against it while failed. A plane that is
         // not failed has nothing written off, so the write-off at failure is
@@ -219,8 +223,8 @@ module plane_monitor (
 
   always @(posedge clk) begin
     for (plane = 0; plane < 8; plane = plane + 1) begin
-      if (!rst_n | timeout_fire[plane])
-        timeouts[plane] <= rst_n ? increment(timeouts[plane]) : 32'd0;
+      if (!plane_rst_n[plane] | timeout_fire[plane])
+        timeouts[plane] <= plane_rst_n[plane] ? increment(timeouts[plane]) : 32'd0;
     end
   end
 

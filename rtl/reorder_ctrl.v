@@ -4,6 +4,7 @@
 module reorder_ctrl (
   input              clk,
   input              rst_n,
+  input      [7:0]   group_rst_n,
   input              test_enable,
 
   // Data flit header, decode stage
@@ -89,6 +90,7 @@ module reorder_ctrl (
   wire [127:0]  skip_here_all;
   wire [127:0]  skip_later_all;
   wire [127:0]  set_all;
+  wire [127:0]  source_rst_n;
 
   // Arrival in the judge, which only clears the ready candidates
   reg          check_valid;
@@ -136,6 +138,9 @@ module reorder_ctrl (
       reg         releasing;
       reg         set_since_visit;
 
+      // Reset copy of the group of 16
+      assign source_rst_n[entry] = group_rst_n[entry / 16];
+
       wire        arrive = check_select[entry];
       wire        write = write_select[entry];
       wire        hit = pick_hit[entry];
@@ -167,7 +172,7 @@ module reorder_ctrl (
       end
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!source_rst_n[entry]) begin
           synced <= 1'b0;
           releasing <= 1'b0;
         end else begin
@@ -180,7 +185,7 @@ module reorder_ctrl (
       // E set by an outcome since the last visit. Steps alone cannot bring
       // E back to the value that the visit stored within one sweep.
       always @(posedge clk) begin
-        if (!rst_n)
+        if (!source_rst_n[entry])
           set_since_visit <= 1'b0;
         else if (visit_valid & visit_select[entry])
           set_since_visit <= 1'b0;
@@ -516,12 +521,8 @@ module reorder_ctrl (
   // of the outcome's source. Decoded after the register, the select reached
   // the per-source clock gate enables through 700 ps of decode and fanout
   // (run C1, -107.7 ps at SS after the tree).
-  always @(posedge clk) begin
-    if (!rst_n)
-      final_select <= 128'd0;
-    else
-      final_select <= check_valid ? ({127'd0, 1'b1} << check_source) : 128'd0;
-  end
+  always @(posedge clk)
+    final_select <= (check_valid ? ({127'd0, 1'b1} << check_source) : 128'd0) & source_rst_n;
 
   // Own copy of the discard start for the drain hold, which crosses to the
   // scheduler and gates all of its grants
@@ -663,14 +664,14 @@ module reorder_ctrl (
     end
   endgenerate
 
+  always @(posedge clk)
+    skip_seen <= skip & source_rst_n;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      skip_seen <= 128'd0;
+    if (!rst_n)
       skip_count <= 8'd0;
-    end else begin
-      skip_seen <= skip;
+    else
       skip_count <= skip_tree[7:0];
-    end
   end
 
   // Release step of the watched source in the last cycle

@@ -39,10 +39,20 @@ module rru #(
   // Reset and time
   // ==========================================================================
 
-  wire        rst_n;
-  wire [31:0] time_now;
+  // Reset copies: one per unit, then one per group of 16 sources in the
+  // reorder control, per bank in the allocator and per plane in the monitor
+  localparam UNIT_RESETS  = 13;
+  localparam GROUP_RESETS = UNIT_RESETS;
+  localparam BANK_RESETS  = GROUP_RESETS + 8;
+  localparam PLANE_RESETS = BANK_RESETS + BANKS;
+  localparam RESET_COPIES = PLANE_RESETS + 8;
 
-  reset_pipe u_reset_pipe (
+  wire [RESET_COPIES-1:0] rst_n;
+  wire [31:0]             time_now;
+
+  reset_pipe #(
+    .COPIES (RESET_COPIES)
+  ) u_reset_pipe (
     .clk       (clk),
     .die_rst_n (die_rst_n),
     .rst_n     (rst_n)
@@ -189,7 +199,7 @@ module rru #(
 
   tx_port u_tx_port (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n[0]),
     .mac_tx_valid   (mac_tx_valid),
     .mac_tx_data    (mac_tx_data),
     .mac_tx_ready   (mac_tx_ready),
@@ -207,7 +217,7 @@ module rru #(
 
   spray u_spray (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n[1]),
     .test_enable       (scan_en),
     .t0_valid          (t0_valid),
     .t0_header         (t0_header),
@@ -241,7 +251,7 @@ module rru #(
 
   egress_stamp u_egress_stamp (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n[2]),
     .result_valid    (result_valid),
     .result_plane    (result_plane),
     .result_sequence (result_sequence),
@@ -261,7 +271,8 @@ module rru #(
 
   plane_monitor u_plane_monitor (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n[3]),
+    .plane_rst_n        (rst_n[PLANE_RESETS +: 8]),
     .die_credit         (die_credit),
     .die_link_down      (die_link_down),
     .die_time           (die_time),
@@ -288,7 +299,7 @@ module rru #(
 
   reroute u_reroute (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n[4]),
     .failed_mask        (failed_mask),
     .plane_failed_event (plane_failed_event),
     .time_now           (time_now),
@@ -310,7 +321,7 @@ module rru #(
 
   mgmt u_mgmt (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (rst_n[5]),
     .time_now             (time_now[14:0]),
     .init_active          (init_active),
     .init_address         (init_address),
@@ -368,7 +379,7 @@ module rru #(
 
   rx_capture u_rx_capture (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (rst_n[6]),
     .init_done            (init_done),
     .xbar_in_valid        (xbar_in_valid),
     .xbar_in_plane        (xbar_in_plane),
@@ -400,7 +411,8 @@ module rru #(
 
   reorder_ctrl u_reorder_ctrl (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (rst_n[7]),
+    .group_rst_n            (rst_n[GROUP_RESETS +: 8]),
     .test_enable            (scan_en),
     .arrival_valid          (arrival_valid),
     .arrival_source         (arrival_source),
@@ -447,7 +459,8 @@ module rru #(
     .BANKS (BANKS)
   ) u_slot_alloc (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n[8]),
+    .bank_rst_n         (rst_n[BANK_RESETS +: BANKS]),
     .alloc_request      (capture_data_valid),
     .drain_read_valid   (drain_read_valid),
     .drain_read_pair    (drain_read_pair),
@@ -461,7 +474,7 @@ module rru #(
 
   drain_sched u_drain_sched (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n[9]),
     .init_done        (init_done),
     .ready_stay       (ready_stay),
     .ready_step       (ready_step),
@@ -486,7 +499,7 @@ module rru #(
     .BANKS (BANKS)
   ) u_bank_xbar (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n[10]),
     .test_enable        (scan_en),
     .capture_data       (capture_data),
     .alloc_valid        (alloc_valid),
@@ -499,7 +512,7 @@ module rru #(
 
   rx_port u_rx_port (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (rst_n[11]),
     .init_done            (init_done),
     .mac_rx_ready         (mac_rx_ready),
     .mac_rx_valid         (mac_rx_valid),
@@ -522,7 +535,7 @@ module rru #(
 
   gap_sweeper u_gap_sweeper (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (rst_n[12]),
     .test_enable            (scan_en),
     .init_active            (init_active),
     .init_address           (init_address),

@@ -4,26 +4,27 @@
 module slot_alloc #(
   parameter BANKS = 8
 ) (
-  input            clk,
-  input            rst_n,
+  input                  clk,
+  input                  rst_n,
+  input      [BANKS-1:0] bank_rst_n,
 
   // Arrival in the ingress stage
-  input            alloc_request,
+  input                  alloc_request,
 
   // Macro pair that the drain reads in the next macro cycle
-  input            drain_read_valid,
-  input      [2:0] drain_read_pair,
+  input                  drain_read_valid,
+  input      [2:0]       drain_read_pair,
 
   // Drain free, on the read edge
-  input            drain_free_valid,
-  input      [8:0] drain_free_slot,
+  input                  drain_free_valid,
+  input      [8:0]       drain_free_slot,
 
   // Second free port, for refused arrivals and discards
-  input            release_free_valid,
-  input      [8:0] release_free_slot,
+  input                  release_free_valid,
+  input      [8:0]       release_free_slot,
 
-  output reg       alloc_valid,
-  output reg [8:0] alloc_slot
+  output reg             alloc_valid,
+  output reg [8:0]       alloc_slot
 );
 
   localparam BANK_BITS  = (BANKS == 8) ? 3 : 2;
@@ -42,13 +43,19 @@ module slot_alloc #(
   wire [511:0] next_map         = (free_map | drain_free_bit | release_free_bit) & ~alloc_clear_bit;
 
   // The allocation register clears its slot on the next edge. A refused
-  // arrival gives its slot back through the second free port.
-  always @(posedge clk) begin
-    if (!rst_n)
-      free_map <= {512{1'b1}};
-    else
-      free_map <= next_map;
-  end
+  // arrival gives its slot back through the second free port. Each bank's
+  // slots take their own reset copy.
+  genvar reset_bank;
+  generate
+    for (reset_bank = 0; reset_bank < BANKS; reset_bank = reset_bank + 1) begin : gen_free_bank
+      always @(posedge clk) begin
+        if (!bank_rst_n[reset_bank])
+          free_map[reset_bank*BANK_SLOTS +: BANK_SLOTS] <= {BANK_SLOTS{1'b1}};
+        else
+          free_map[reset_bank*BANK_SLOTS +: BANK_SLOTS] <= next_map[reset_bank*BANK_SLOTS +: BANK_SLOTS];
+      end
+    end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Candidates per bank
