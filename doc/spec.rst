@@ -196,12 +196,27 @@ routes, worst -136.3 ps).
 ---------
 
 ``die_rst_n`` is synchronous and active low. It is registered at the north
-edge and distributed by a two-stage pipeline to control state only; datapath
-registers have no reset. After the reset `mgmt` initialises the sequence
-RAM, both spray tables and the context RAM in 128 cycles. Until that ends no
-port accepts a transfer. The reset is the block's only reset, so there is no
-reset of one part alone. Its effect at the ports is given in the interface
-document, section 1.2.
+edge and distributed by a two-stage pipeline to control state only. Datapath
+registers have no reset.
+
+The last stage of the pipeline is a set of equal registers, each driving
+one group of reset loads. Every unit has its own copy for its shared
+state, and ``reorder_ctrl``, ``slot_alloc`` and ``plane_monitor`` have one
+more for each group of 16 sources, each bank's slots and each plane. The
+37 copies are loaded from the same stage, so the whole block leaves reset
+in the same cycle, three edges after the pin. They are ordinary scan
+flops, and the keep attribute stops synthesis from merging them. In the
+synthesis of run S4 the largest copy drives 258 reset loads
+(``drain_sched``) and each group copy 45 to 65, where the single last
+stage of the RTL before drove 2,319. In run R6 that stage reached its
+loads through seven buffer levels across the die, and its paths failed
+setup by up to 170.3 ps at SS.
+
+After the reset `mgmt` initialises the sequence RAM, both spray tables and
+the context RAM in 128 cycles. Until that ends no port accepts a transfer.
+The reset is the block's only reset, so there is no reset of one part
+alone. Its effect at the ports is given in the interface document, section
+1.2.
 
 6.3 Test
 --------
