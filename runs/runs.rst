@@ -1110,6 +1110,15 @@ does not reach are empty.
      -
      -
      - passed in 23 min 32 s
+   * - S4
+     - copies of the reset pipeline's last stage, one per unit and one per 16 sources, bank and plane in the reorder control, allocator and plane monitor (37, commit 43f00f6), against run R6's setup of -170.3 ps from reset_out; make synth at one thread; signoff --only lock,design,bench, coverage and mutants at -j 2
+     - synthesis, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 122,499 cells, 42,446.8 um2; 37 copies in the netlist, largest reset net 258 loads (697 before), 65 per group of 16 sources; bench 15 of 15; lines 99.29 %, branches 98.82 %; mutants 96.7 % all, 90 % control (18 of 20, another draw than U27's), survivors 22, 91, 94
 
 2 Records
 =========
@@ -1144,3 +1153,4 @@ does not reach are empty.
 * ``signoff_r6.rst``: runs R6, A4 and R6r, ``make signoff`` from a clean checkout, its hand-off and the release run.
 * ``tests_u26.rst``: runs U26 and U27, the sweeper's visit count after E came back and the release at once beside the drain of a present head (review rows V3 and V4), their directed cases, the RTL fix and the mutant it left unreachable.
 * ``eco_e16.rst``: runs E16 and E17, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the trial on the block.
+* ``reset_s4.rst``: run S4, the reset pipeline's last stage copied per unit and per group of loads, its synthesis, reset loads per copy and checks.
