@@ -1110,6 +1110,15 @@ does not reach are empty.
      -
      -
      - passed in 23 min 32 s
+   * - U30
+     - proofs of the four surviving mutants (formal/prove.sh of 5edf5c5, SymbiYosys, one solver each): the reorder control with its drain pick and sweeper for 91 and 22, the slot allocator against a mutated copy under the 384 held slots of the ingress credits for 94 and 109; signoff --only lock,design,bench and --only mutants at -j 2 on 5edf5c5
+     - bench, mutants, proofs
+     -
+     -
+     -
+     -
+     -
+     - 91 and 22 proved unreachable (PDR, 352 s and 2,713 s), 94 and 109 proved equivalent under the bound (k-induction, 97 s and 105 s); each proof fails on a copy that changes the ports; bench 15 of 15; mutants 96.7 % / 85 %, sign-off still lists 22, 91, 94 and 109
 
 2 Records
 =========
@@ -1144,3 +1153,4 @@ does not reach are empty.
 * ``signoff_r6.rst``: runs R6, A4 and R6r, ``make signoff`` from a clean checkout, its hand-off and the release run.
 * ``tests_u26.rst``: runs U26 and U27, the sweeper's visit count after E came back and the release at once beside the drain of a present head (review rows V3 and V4), their directed cases, the RTL fix and the mutant it left unreachable.
 * ``eco_e16.rst``: runs E16 and E17, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the trial on the block.
+* ``tests_u30.rst``: run U30, the proofs that the four surviving mutants cannot change the ports, the copies on which the proofs and the bench fail, and the bound on held slots that the allocator proofs assume.
