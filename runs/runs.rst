@@ -1128,6 +1128,15 @@ does not reach are empty.
      -
      -
      - 122,499 cells, 42,446.8 um2; 37 copies in the netlist, largest reset net 258 loads (697 before), 65 per group of 16 sources; bench 15 of 15; lines 99.29 %, branches 98.82 %; mutants 96.7 % all, 90 % control (18 of 20, another draw than U27's), survivors 22, 91, 94
+   * - U30
+     - proofs of the four surviving mutants (formal/prove.sh of 5edf5c5, SymbiYosys, one solver each): the reorder control with its drain pick and sweeper for 91 and 22, the slot allocator against a mutated copy under the 384 held slots of the ingress credits for 94 and 109; signoff --only lock,design,bench and --only mutants at -j 2 on 5edf5c5
+     - bench, mutants, proofs
+     -
+     -
+     -
+     -
+     -
+     - 91 and 22 proved unreachable (PDR, 352 s and 2,713 s), 94 and 109 proved equivalent under the bound (k-induction, 97 s and 105 s); each proof fails on a copy that changes the ports; bench 15 of 15; mutants 96.7 % / 85 %, sign-off still lists 22, 91, 94 and 109
 
 2 Records
 =========
@@ -1163,3 +1172,4 @@ does not reach are empty.
 * ``tests_u26.rst``: runs U26 and U27, the sweeper's visit count after E came back and the release at once beside the drain of a present head (review rows V3 and V4), their directed cases, the RTL fix and the mutant it left unreachable.
 * ``eco_e16.rst``: runs E16 to E18, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the two trials on the block.
 * ``reset_s4.rst``: run S4, the reset pipeline's last stage copied per unit and per group of loads, its synthesis, reset loads per copy and checks.
+* ``tests_u30.rst``: run U30, the proofs that the four surviving mutants cannot change the ports, the copies on which the proofs and the bench fail, and the bound on held slots that the allocator proofs assume.
