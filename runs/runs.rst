@@ -1119,6 +1119,51 @@ does not reach are empty.
      -
      -
      - passed in 23 min 32 s
+   * - R7a
+     - global route stage on R6's tree (branch r7, d32eb9b): slew repair at 20/10 % margins, resizer hold repair at 15 ps on the global routes
+     - global route, hold repair
+     -
+     -
+     - -186.7
+     - 46
+     -
+     - 10 iterations in about 2 min (each re-estimates every global route), stopped
+   * - R7b
+     - as R7a with the chains of hold_ports.tcl on the global routes (d67a336)
+     - global route, hold chains
+     -
+     -
+     - -186.7
+     - 46
+     -
+     - stopped in round 1 on STA-2204 (get_property NULL)
+   * - R7
+     - as R7a with own hold chains to 10 ps (ed6c49c)
+     - global route, incremental route
+     - -122.5
+     - -23.10
+     - -77.7
+     - 46
+     -
+     - 43,319 chain buffers on 8,112 loads, 202,883 cells; -end_incremental stopped with signal 11
+   * - P35
+     - make grt (4 threads) of main d042b5c (U27 fix, reset copies S4) with R7's flow (e9a85cf)
+     - global route, incremental route
+     - -145.7
+     - -9.65
+     - -12.8
+     - 91
+     -
+     - placement WNS -42.8 ps (R6 -79.8); hold -81.5 ps before 8,817 chain buffers; -end_incremental stopped with signal 11
+   * - U31
+     - .ci/run on a clean clone of d042b5c (empty HOME): reset copies S4 merged
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 0 in 21 min 5 s
    * - S4
      - copies of the reset pipeline's last stage, one per unit and one per 16 sources, bank and plane in the reorder control, allocator and plane monitor (37, commit 43f00f6), against run R6's setup of -170.3 ps from reset_out; make synth at one thread; signoff --only lock,design,bench, coverage and mutants at -j 2
      - synthesis, bench, coverage, mutants
@@ -1173,3 +1218,4 @@ does not reach are empty.
 * ``eco_e16.rst``: runs E16 to E18, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the two trials on the block.
 * ``reset_s4.rst``: run S4, the reset pipeline's last stage copied per unit and per group of loads, its synthesis, reset loads per copy and checks.
 * ``tests_u30.rst``: run U30, the proofs that the four surviving mutants cannot change the ports, the copies on which the proofs and the bench fail, and the bound on held slots that the allocator proofs assume.
+* ``grt_r7.rst``: runs R7a, R7b, R7 and P35, hold chains and slew margins on the global routes, and the incremental route that stopped after them.

@@ -41,19 +41,33 @@ The project's own checks pass, and the clock report fails on the port
 registers. The hand-off views of `make handoff` were built in the same
 checkout and the abstract check passes at SS, TT and FF (run A4).
 
-**Since release 1.0.** Main holds two changes after the release that no
-flow stage has run on yet. The reorder control and the gap sweeper count
-a sweeper visit only when no arrival has set E since the last visit, and
-a release at once whose judged head is present sets no release flag
-(review rows V3 and V4, runs U26 and U27, `runs/tests_u26.rst`). The
-bench has a directed case of each, and both fail on release 1.0. On
-main's RTL the bench, coverage (99.29 % of lines, 98.82 % of branches)
-and mutant checks (96.7 % of all, 85 % of control mutants) pass, with
-mutant 91 a new survivor. The ECO now routes only the changed nets and
-holds every other net's wires (run E16 on the platform's gcd), but on the
-block its session held 20 GB before its first routing iteration and was
-stopped beside another run (E17, `runs/eco_e16.rst`), so `ECO_REPAIR`
-stays 0.
+**Since release 1.0.** Main holds changes after the release that no
+complete flow run has been through yet.
+
+- The reorder control and the gap sweeper count a sweeper visit only when
+  no arrival has set E since the last visit, and a release at once whose
+  judged head is present sets no release flag (review rows V3 and V4, runs
+  U26 and U27, `runs/tests_u26.rst`). The bench has a directed case of
+  each, and both fail on release 1.0.
+- The reset pipeline's last stage is copied 37 times with the same
+  latency, one copy per unit and one per group of 16 sources, bank or
+  plane (run S4, `runs/reset_s4.rst`). The largest reset net falls from
+  2,319 loads to 258. With it, the placement's worst setup after the SLVT
+  passes rose from -79.8 to -42.8 ps (run P35, `runs/grt_r7.rst`).
+- `formal/prove.sh` (SymbiYosys) proves that mutants 22 and 91 never reach
+  the reorder control's state and that mutants 94 and 109 leave the slot
+  allocator's ports unchanged under the bound of 384 held slots, which
+  follows from the ingress credits by reasoning (run U30,
+  `runs/tests_u30.rst`). Sign-off still counts the four as survivors.
+- On main's RTL the bench, coverage (99.29 % of lines, 98.82 % of
+  branches) and mutant checks (96.7 % of all, 85 % of control mutants)
+  pass. CI passed on commit `d042b5c` (run U31).
+- The ECO's limited route held 36 GB on the block in the first tenth of
+  its first iteration, more than the full route stage (run E18,
+  `runs/eco_e16.rst`), so `ECO_REPAIR` stays 0. Hold and slew repair on
+  the global routes (branch `r7`, runs R7 and P35) is not on main: its
+  chains took 43,319 buffers on release 1.0's tree and 8,817 on main's,
+  and the incremental route after them stopped with signal 11.
 
 ## RTL and outline
 
@@ -106,7 +120,8 @@ checkout of commit `da52648`, with sign-off's own extraction and analysis
 
 The tools needed are the installed `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus
-Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
+Verilog, KLayout and, for the protocol models only, Debian's `rumur`, and
+for the mutant proofs only, SymbiYosys with ABC and Yices.
 
 | Command | What it does |
 |---|---|
@@ -125,6 +140,7 @@ Verilog, KLayout and, for the protocol models only, Debian's `rumur`.
 | `make signoff` | the flow to GDS, then sign-off (`SIGNOFF_ARGS`, such as `--record`), the clock report and the project's own checks |
 | `make own-checks` | the project's own checks: four-state reset, head-slot latency, SLVT share, outline, M7 reservation, scan shift |
 | `make model` | the two Murphi models of receive ordering (outside CI) |
+| `formal/prove.sh PROPERTY OUT` | one of the proofs of run U30 on mutants 22, 91, 94 and 109 (outside CI) |
 | `make rtl-equiv REV=... MODULE=... [ASSUME=...]` | sequential equivalence of one unit against a revision (Yosys), optionally under an assumption on its inputs |
 | `.ci/run` | what CI runs on every landing |
 
@@ -159,27 +175,29 @@ causes, and `runs/signoff_r6.rst` gives the account. Open now:
   tree and a second leaf trim on the global routes did not help (runs P32
   to P34, with E4 before them).
 - Setup misses by 170.3 ps at SS on the reset pipeline's fanout to the
-  per-source flags and on the drain pick (947 endpoints).
+  per-source flags and on the drain pick (947 endpoints). Main copies the
+  reset stage (run S4); on main's global routes the drain pick then binds
+  (run P35, -145.7 ps after the hold chains).
 - The ECO stage passes the route on unchanged (`ECO_REPAIR = 0`), since
-  its router ran out of memory on the block (runs E14 and E15).
+  its router ran out of memory on the block (runs E14, E15 and E18).
 - The router's 14 violations give 2 rule groups and 2 shorts in sign-off
   and 2 LVS shorts.
 - IR drop misses the 2 % bound by 0.10 (VSS) and 0.07 (VDD) percentage
   points.
-- Mutants 22 (`changed_next`, reasoned and probed to change nothing at
-  the ports, run U17) and 94 and 109 (the allocator's bank search, argued
-  equivalent, run U8) survive. On main, mutant 91 survives too. It sits
-  in the step that carried a running release over a drain of its head,
-  which the fix of run U27 leaves unreachable (reasoned, and an error that
-  no configuration of the pipeline model reaches, not proved on the RTL).
-- No repair has run on a routed database. The ECO's limited route (run
-  E16) has not finished on the block, whose session needs about 21 GB
-  (run E17).
+- Mutants 22, 91, 94 and 109 survive sign-off's mutant check. Run U30
+  proves 22 and 91 unreachable and 94 and 109 equivalent at the
+  allocator's ports under the bound of 384 held slots, a bound that is
+  reasoned from the ingress credits and not proved.
+- No repair has run on a routed database. The ECO's limited route held
+  36 GB on the block before its first iteration ended (run E18), and the
+  repair on the global routes of branch `r7` stopped in its incremental
+  route (runs R7 and P35).
 - Release 1.0 counts a sweeper visit when E equals the E of the last
   visit, where the interface document clears the count whenever E has
   moved, and its release at once for a flit ahead of the window steps
   over e + 1 behind a present head whose drain it meets. Main fixes both
-  (run U27), but the fix has not been through synthesis or the flow.
+  (run U27). The fix has been through the flow up to the global route
+  (run P35), not through the detailed route or sign-off.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
