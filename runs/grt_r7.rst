@@ -176,9 +176,20 @@ R7, so neither run wrote a global-route database.
 The chains are made in the database, and the incremental route stopped on
 their pins' access points, where the resizer's slew buffers, made the same
 way before ``-start_incremental``, routed without fault in R6. Commit
-``6c822fe`` of branch ``r7`` enters the incremental mode before the chains
-are made. It is being tried on R7's and P35's tree databases (runs R7c
-and P35b).
+``6c822fe`` of branch ``r7`` entered the incremental mode before the chains
+were made, and was tried on R7's tree (run R7c, 6 threads) and on P35's
+(run P35b, 8 threads). Both stopped at the chains' first estimate, after
+59 and 61 minutes of the stage::
+
+    [INFO RSZ-0038] Inserted 724 buffers in 385 nets.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+This is the stop of run P34 inside the incremental mode. The chains
+therefore cannot be made inside that mode with estimates from the global
+routes, and made ahead of it they stop its end. The next step is a second
+full global route after the chains (about 22 minutes on this block) in
+place of the incremental one, which no run has tried yet. The flow on main
+keeps R6's global route stage, and the chains stay on branch ``r7``.
 
 6 Not run
 =========

@@ -1155,6 +1155,24 @@ does not reach are empty.
      - 91
      -
      - placement WNS -42.8 ps (R6 -79.8); hold -81.5 ps before 8,817 chain buffers; -end_incremental stopped with signal 11
+   * - R7c
+     - R7 with the incremental mode entered before the chains (branch r7, 6c822fe), 6 threads
+     - global route, hold chains
+     -
+     -
+     -
+     - 46
+     -
+     - stopped at the chains' first estimate: EST-0005 (no global route in the incremental mode), 59 min
+   * - P35b
+     - P35's tree with the flow of R7c (bfd0a7e), 8 threads
+     - global route, hold chains
+     -
+     -
+     -
+     - 91
+     -
+     - stopped the same way (EST-0005), 61 min
    * - U31
      - .ci/run on a clean clone of d042b5c (empty HOME): reset copies S4 merged
      - CI: make test, make ci-flow, check-pins, make ci-early
@@ -1218,4 +1236,4 @@ does not reach are empty.
 * ``eco_e16.rst``: runs E16 to E18, why the ECO's router routed the whole block, the held nets that limit it to the changed nets, and the two trials on the block.
 * ``reset_s4.rst``: run S4, the reset pipeline's last stage copied per unit and per group of loads, its synthesis, reset loads per copy and checks.
 * ``tests_u30.rst``: run U30, the proofs that the four surviving mutants cannot change the ports, the copies on which the proofs and the bench fail, and the bound on held slots that the allocator proofs assume.
-* ``grt_r7.rst``: runs R7a, R7b, R7 and P35, hold chains and slew margins on the global routes, and the incremental route that stopped after them.
+* ``grt_r7.rst``: runs R7a to R7c, P35 and P35b, hold chains and slew margins on the global routes, and the incremental route that stopped after them.

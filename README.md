@@ -67,7 +67,8 @@ complete flow run has been through yet.
   `runs/eco_e16.rst`), so `ECO_REPAIR` stays 0. Hold and slew repair on
   the global routes (branch `r7`, runs R7 and P35) is not on main: its
   chains took 43,319 buffers on release 1.0's tree and 8,817 on main's,
-  and the incremental route after them stopped with signal 11.
+  and the incremental route after them stopped with signal 11, or with
+  EST-0005 when the chains were made inside it (runs R7c and P35b).
 
 ## RTL and outline
 
