@@ -1182,6 +1182,15 @@ does not reach are empty.
      -
      -
      - CI EXIT 0 in 21 min 5 s
+   * - U32
+     - .ci/run on a clean clone of 0303719 (empty HOME): U30's proofs and the records of R7 and P35 merged
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 0 in 23 min 3 s
    * - S4
      - copies of the reset pipeline's last stage, one per unit and one per 16 sources, bank and plane in the reorder control, allocator and plane monitor (37, commit 43f00f6), against run R6's setup of -170.3 ps from reset_out; make synth at one thread; signoff --only lock,design,bench, coverage and mutants at -j 2
      - synthesis, bench, coverage, mutants

@@ -61,7 +61,7 @@ complete flow run has been through yet.
   `runs/tests_u30.rst`). Sign-off still counts the four as survivors.
 - On main's RTL the bench, coverage (99.29 % of lines, 98.82 % of
   branches) and mutant checks (96.7 % of all, 85 % of control mutants)
-  pass. CI passed on commit `d042b5c` (run U31).
+  pass. CI passed on commits `d042b5c` and `0303719` (runs U31 and U32).
 - The ECO's limited route held 36 GB on the block in the first tenth of
   its first iteration, more than the full route stage (run E18,
   `runs/eco_e16.rst`), so `ECO_REPAIR` stays 0. Hold and slew repair on
