@@ -37,9 +37,8 @@ during the 128-cycle initialisation that follows it, the block
 
 After initialisation the sequence RAM is zero, both spray tables hold
 "all planes live, weight 1" for every destination, every source is
-unsynchronised and every counter is zero. The reset epoch (section 3.3) is
-taken from ``die_time[14:0]`` in the first cycle of initialisation. There is
-one clock domain, so this reset is the only reset of the block.
+unsynchronised and every counter is zero. There is one clock domain, so this
+reset is the only reset of the block.
 
 The first transfers after reset happen in this order:
 
@@ -50,6 +49,10 @@ The first transfers after reset happen in this order:
    written (section 4.2). Until then the port accepts no flit from the MAC,
    because the block has no source number to put into it. Management
    requests are served from the end of initialisation.
+
+Counted from the first edge at which ``die_rst_n`` is sampled high as edge 0,
+the reset epoch (section 3.3) is ``die_time`` sampled at edge 3, and
+``xbar_in_credit`` is 8'hFF at edges 132 to 179.
 
 2 Ports
 =======
@@ -296,7 +299,8 @@ Address    Name             Access  Reset     Content
 0x000F     FAIL_TIME        RO      0         ``die_time`` when a plane last
                                               failed
 0x0010+p   EG_CREDIT[p]     RO      64        credits of plane p held now
-0x0020+4p  LAT_SUM[p]       RO      0         sum of ingress latencies on p
+0x0020+4p  LAT_SUM[p]       RO      0         [63:0] sum of ingress latencies
+                                              on p
 0x0021+4p  LAT_COUNT[p]     RO      0         data flits received on p
 0x0022+4p  LAT_MAX[p]       RO      0         [31:0] largest latency on p
 0x0023+4p  TIMEOUTS[p]      RO      0         credit timeouts of p
@@ -349,6 +353,10 @@ port. Management flits do not change c or k.
 
 Two data flits to one destination on consecutive cycles get consecutive
 sequence numbers with no cycle lost between them.
+
+The plane is picked in the cycle that ends four edges before the flit's
+egress edge, and a credit returned at edge r can be used by a pick from the
+cycle that ends at edge r + 2.
 
 5.3 Failure
 -----------
