@@ -372,19 +372,22 @@ Cycle      Action
 2          failed mask set; no later flit picks p; the credits of p that were
            out are written off, so EG_CREDIT[p] is the full pool again
 2 to 300   the last flits already past the plane choice leave on p (by
-           cycle 6); ``reroute`` rewrites the shadow table without p and swaps
-           it in between two flits; SWAP_TIME records the swap
+           cycle 6); ``reroute`` rewrites the shadow table without p (its
+           live bit cleared, its weight kept) and swaps it in between two
+           flits; SWAP_TIME records the swap
 after      the new shadow table is rewritten the same way
 =========  =================================================================
 
-The block sends no flit on p from cycle 7 on, and the swap happens within
-300 cycles. A second failure during a pass restarts it with both planes
-removed. Credits of p that come back while p is failed are matched against
-the ones written off and do not add to the pool. A failed plane returns only
-when management clears it in FAILED. The clear takes effect once every
-written-off credit has come back, or at once for a plane named in the second
-field of the same write. The spray entries keep p removed until management
-rewrites them.
+The block sends no flit on p from cycle 7 on. A failure while a pass runs
+restarts it from the first entry with every failed plane removed. The swap
+then comes within 300 cycles of the later failure, and a failure after the
+swap gives a second swap. A pass runs until the new shadow table has been
+rewritten, about 520 cycles. Credits of p that come back while p is failed
+are matched against the ones written off and do not add to the pool. A failed
+plane returns only when management clears it in FAILED. The clear takes
+effect once every written-off credit has come back, or at once for a plane
+named in the second field of the same write. The spray entries keep p removed
+until management rewrites them.
 
 6 Receive ordering
 ==================
@@ -519,8 +522,12 @@ of the active table                       transmit flit reads one cycle later
                                           and sees the new entry
 management write during a reroute pass    waits until both tables agree, then
                                           goes to both
-second link-down during a pass            the pass restarts with both planes
-                                          removed; one swap follows
+plane failure while a pass runs           the pass restarts from the first
+                                          entry with every failed plane
+                                          removed; the swap comes within 300
+                                          cycles of the later failure, and a
+                                          failure after the swap gives a
+                                          second swap (section 5.3)
 transfer in the first cycle after reset   not accepted: ready and credits are
                                           low until initialisation ends
 sweeper's release request and a move of   the request is dropped, counted in
