@@ -425,10 +425,11 @@ d >= 2^15                              stale, dropped, RX_STALE
 =====================================  =======================================
 
 Every dropped flit returns its credit at once. Only one discard of a new
-epoch runs at a time. A new-epoch flit that would start a second while one
-runs is dropped and counted in RX_STALE, and the next flit of that epoch
-opens it. A new-epoch flit of a source with no flit present needs no discard
-and is accepted at once.
+epoch runs at a time. A discard of n flits refuses a new-epoch flit of another
+source captured up to n + 3 edges after the flit that started it. A new-epoch
+flit that would start a second while one runs is dropped and counted in
+RX_STALE, and the next flit of that epoch opens it. A new-epoch flit of a
+source with no flit present needs no discard and is accepted at once.
 
 Because of requirement 6 of section 2.7, a flit whose epoch differs from the
 stored one is always from a newer epoch. Where the requirement is broken, an
@@ -448,17 +449,18 @@ E[s] is sent to the MAC, after which E[s] grows by one. Flits of one source
 leave in sequence order. The order among sources is free, within the rule
 below.
 
-The pick is by age. The age of a ready source counts the cycles since it
-became ready or was last picked, and its priority is the temperature code of
-that age: one bit more each time the age doubles (1, 2, 4, ..., 128 cycles).
-The OR of the codes of all ready sources gives the top class, and a
-round-robin pointer picks among the sources of that class (Claver et al.,
-"A New Hardware Efficient Link Scheduling Algorithm to Guarantee QoS on
-Clusters", section 4.1). The pointer names the last picked source, and the
-pick takes the first source of the top class numbered above it, in
-ascending order, or else the lowest-numbered source of the class. After
-reset the pointer is below source 0. The picked source's age restarts, so a
-long backlog of one source does not hold the port against older heads.
+The pick is by age. The age is 0 in the first cycle in which a source is
+ready and in the cycle after each of its picks, and grows by one in every
+later cycle. The priority of a ready source is the temperature code of its
+age, and its class is the number of the thresholds 1, 2, 4, ..., 128 that the
+age has reached. The OR of the codes of all ready sources gives the top
+class, and a round-robin pointer picks among the sources of that class
+(Claver et al., "A New Hardware Efficient Link Scheduling Algorithm to
+Guarantee QoS on Clusters", section 4.1). The pointer names the last picked
+source, and the pick takes the first source of the top class numbered above
+it, in ascending order, or else the lowest-numbered source of the class.
+After reset the pointer is below source 0. The picked source's age restarts,
+so a long backlog of one source does not hold the port against older heads.
 
 A flit is on ``mac_rx_data`` five cycles after its pick, for every bank.
 
@@ -466,15 +468,16 @@ A flit is on ``mac_rx_data`` five cycles after its pick, for every bank.
 -----------
 
 The sweeper visits one source every fourth cycle, in the order 0, 1, ...,
-127 from the end of initialisation, so each source once in 512 cycles. A
-visit counts while the head of s is missing, a later flit of s is present
-and E[s] has not moved since the last visit; otherwise the count is
-cleared. An arrival that sets E[s] (section 6.2) moves it, even to the
-value that it had at the last visit. When the count reaches the release
-setting, s is released: E[s] moves to the next present position, and the
-numbers skipped are counted in RX_LOST. For one sweep after a local plane
-failure the post-failure setting applies. A flit that arrives after its gap
-was released is stale and is dropped.
+127, so each source once in 512 cycles. Source s is visited in the cycle that
+ends at edge I + 4s + 512k, where I is the first edge after reset at which
+``xbar_in_credit`` is 8'hFF and k counts the sweeps from 0. A visit counts
+while the head of s is missing, a later flit of s is present and E[s] has not
+moved since the last visit; otherwise the count is cleared. An arrival that
+sets E[s] (section 6.2) moves it, even to the value that it had at the last
+visit. When the count reaches the release setting, s is released: E[s] moves
+to the next present position, and the numbers skipped are counted in RX_LOST.
+For one sweep after a local plane failure the post-failure setting applies. A
+flit that arrives after its gap was released is stale and is dropped.
 
 A release at once moves E[s] to the first position present in the state
 that its flit was judged against, so it skips nothing when the head is
@@ -483,21 +486,25 @@ arrival or later takes effect after the arrival and moves E[s] by one as
 usual, and a gap behind the head is then released only by the visits that
 see it.
 
-The release is decided on the state that the visit saw, and it takes
-effect only while s is still in that state. It is dropped when, after the
-visit, an arrival judged has moved E[s] or made the head present, or a
-release step has moved E[s]. The step comes from a release at once for a
-flit ahead of the window (section 6.2) that the visit did not see. A
-dropped release is still counted in RELEASES and in CONTEXT[39:24]. It
-skips no number and drops no flit, so RX_LOST does not grow for it and
-the flits of s from the present E[s] on are delivered in sequence as they
-arrive. A later missing head is released only by the visits that see it,
-by the count above.
+The release is decided on the state that the visit saw, and it takes effect
+only while s is still in that state. It is dropped when, after the visit, an
+arrival judged has moved E[s] or made the head present, or a release step has
+moved E[s]. The step comes from a release at once for a flit ahead of the
+window (section 6.2) that the visit did not see. The release of a visit takes
+effect in the third cycle after the visit, so an arrival judged in the
+visit's cycle or in either of the two after it drops the request. A dropped
+release is still counted in RELEASES and in CONTEXT[39:24]. It skips no
+number and drops no flit, so RX_LOST does not grow for it and the flits of s
+from the present E[s] on are delivered in sequence as they arrive. A later
+missing head is released only by the visits that see it, by the count above.
 
 6.5 Requests that meet on one resource
 --------------------------------------
 
-The outcome is fixed wherever two requests meet, as listed below.
+An ingress flit captured at edge n is judged in the cycle that ends at edge
+n + 3, and a flit picked in the cycle that ends at edge m is taken by the MAC
+at edge m + 6 unless ``mac_rx_ready`` holds it back. The outcome is fixed
+wherever two requests meet, as listed below.
 
 ========================================  ====================================
 Requests                                  Outcome
