@@ -555,16 +555,21 @@ to choose.
   ``xbar_eg_data``. The reset epoch is taken in the first cycle after the
   internal reset is released.
 * FAIL_TIME is ``die_time`` of the cycle in which ``die_link_down[p]`` was
-  first high, or of the timeout. SWAP_TIME is ``die_time`` of the first
-  cycle in which the new table is active.
+  first high, or of the timeout. For a link that is already down when
+  initialisation ends, FAIL_TIME is ``die_time`` of the last cycle of
+  initialisation. SWAP_TIME is ``die_time`` of the first cycle in which the
+  new table is active.
 * ``die_link_down`` and ``die_credit`` are ignored until initialisation
   ends. A link that is already down then fails its plane at once.
 * A rising link-down on a plane that is already failed cancels a clear that
   waits for credits. A bit of FAILED[15:8] zeroes that plane's written-off
   count even without the clear bit.
 * EG_CREDITS takes effect in the next cycle; a write of 0 stores 1, and a
-  write above 64 stores 64.
+  write above 64 stores 64. EG_CREDIT[p] then reads the new pool less the
+  credits out, or 0 while more than the new pool are out.
 * A credit timeout fails its plane one cycle after the count is reached.
+  With one credit of p out, a return sampled CREDIT_TIMEOUT - 3 or more edges
+  after the flit's egress edge comes too late, and the plane fails.
 * A write to a read-only address is ignored and answered without the error
   bit. SPRAY reads wait, like writes, while a reroute pass runs.
 * A data flit dropped for want of a surviving plane takes no sequence
@@ -574,7 +579,9 @@ to choose.
   not yet set as present.
 * A release steps E one position per cycle until the head is present, and
   each step adds one to RX_LOST. An arrival during the steps is judged
-  after the step of its cycle.
+  after the step of its cycle. The first step of a release at once comes two
+  cycles after its flit is judged, so a flit of the same source judged in the
+  cycle between sees E unmoved.
 * RELEASES counts every release request of the sweeper and every release at
   once; CONTEXT[39:24] counts only the sweeper's. The sweeper's visit count
   saturates at 255, and a post-failure sweep lasts 128 visits and restarts
