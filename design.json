@@ -20,6 +20,7 @@
     "rtl/bank_xbar.v",
     "rtl/bank.v",
     "rtl/rx_port.v",
+    "rtl/plane_hold.v",
     "rtl/gap_sweeper.v",
     "rtl/rru.v"
   ],

@@ -26,8 +26,11 @@ All ports are synchronous to the rising edge of ``clk`` (1.0625 GHz, period
 
 ``die_rst_n`` is synchronous and active low. It must be held low for at least
 four cycles. The block sees it three edges late (one port register and a
-two-stage distribution pipeline). While the internal reset is active and
-during the 128-cycle initialisation that follows it, the block
+two-stage distribution pipeline), and the port handshakes see it one edge
+earlier than the logic behind them. Counted from the first edge at which
+``die_rst_n`` is sampled low as edge A, the internal reset is active in the
+cycle that ends at edge A + 3. From that cycle until initialisation ends,
+the block
 
 * holds ``mac_tx_ready``, ``mac_rx_valid`` and ``xbar_eg_valid`` low and grants
   no ingress credit on ``xbar_in_credit``;
@@ -277,10 +280,11 @@ Address    Name             Access  Reset     Content
 0x0004     CREDIT_TIMEOUT   RW      1024      [15:0] cycles without a credit
                                               return while credits are out;
                                               0 disables
-0x0005     RELEASE          RW      0x0104    [7:0] release after this many
-                                              sweeper visits (0 disables);
-                                              [15:8] the same for one sweep
-                                              after a local plane failure
+0x0005     RELEASE          RW      0x0104    [7:0] release when the visit
+                                              count of a gap reaches this
+                                              (0 disables); [15:8] the same
+                                              for one sweep after a local
+                                              plane failure
 0x0006     TX_DROP          RO      0         transmit flits dropped: no
                                               surviving plane, or type 3
 0x0007     RX_DUPLICATE     RO      0         duplicates dropped
@@ -307,8 +311,10 @@ Address    Name             Access  Reset     Content
 0x0100+d   SPRAY[d]         RW      see 5.1   spray entry of destination d
 0x0200+s   CONTEXT[s]       RO      0         [15:0] expected sequence at the
                                               sweeper's last visit;
-                                              [23:16] visits with the head
-                                              missing; [39:24] releases of s
+                                              [23:16] visit count of the
+                                              gap; [39:24] releases of s;
+                                              [40] gap found at the last
+                                              visit
 =========  ===============  ======  ========  ==================================
 
 An ingress latency is ``die_time`` at ingress capture minus the time stamp
@@ -470,14 +476,31 @@ A flit is on ``mac_rx_data`` five cycles after its pick, for every bank.
 The sweeper visits one source every fourth cycle, in the order 0, 1, ...,
 127, so each source once in 512 cycles. Source s is visited in the cycle that
 ends at edge I + 4s + 512k, where I is the first edge after reset at which
-``xbar_in_credit`` is 8'hFF and k counts the sweeps from 0. A visit counts
-while the head of s is missing, a later flit of s is present and E[s] has not
-moved since the last visit; otherwise the count is cleared. An arrival that
-sets E[s] (section 6.2) moves it, even to the value that it had at the last
-visit. When the count reaches the release setting, s is released: E[s] moves
-to the next present position, and the numbers skipped are counted in RX_LOST.
-For one sweep after a local plane failure the post-failure setting applies. A
-flit that arrives after its gap was released is stale and is dropped.
+``xbar_in_credit`` is 8'hFF and k counts the sweeps from 0. A visit finds a
+gap when the head of s is missing and a later flit of s is present. The
+first visit that finds a gap sets the count to 0. A later visit that finds
+the gap again, with E[s] unmoved since the last visit, adds one to the
+count, unless the block may be keeping the head out (below). Any other visit
+clears the count. An arrival that sets E[s] (section 6.2) moves it, even to
+the value that it had at the last visit. When the count reaches the release
+setting N, s is released: E[s] moves to the next present position, and the
+numbers skipped are counted in RX_LOST. A gap is therefore released at the
+earliest N sweeps after the first visit that found it. For one sweep after a
+local plane failure the post-failure setting applies. A flit that arrives
+after its gap was released is stale and is dropped.
+
+A plane is full while the core holds none of its ingress credits and none
+is about to be granted, so no flit can arrive on it. Each plane delivers in
+order (section 2.7), so the head of s can wait behind a full plane only if s
+holds no flit in the window that came on that plane. A visit that finds the
+same gap while a plane is full that has not failed and of which s holds no
+flit keeps the count as it is. This covers heads that wait behind flits
+held for the MAC, and heads that wait behind flits whose own heads were lost
+on a failed plane, which the sweeper releases first. A full plane no longer
+keeps counts once it has stayed full through more than RELEASE[7:0] + 1
+whole sweeps, counted at the visit of source 127, in none of which the
+receive buffer was full. Its flits then all wait for heads that no plane
+will bring, and their sources are released by the count to free it.
 
 A release at once moves E[s] to the first position present in the state
 that its flit was judged against, so it skips nothing when the head is

@@ -50,6 +50,8 @@ Unit                Function
 ``bank_xbar``       write fanout and read return mux
 ``bank``            macro control of one bank
 ``rx_port``         read return, elastic output buffer, ingress credits
+``plane_hold``      held flits per source and plane, full planes that
+                    may keep a head out
 ``gap_sweeper``     context RAM, release of gaps that will never fill
 ``mgmt``            register access, table writes, initialisation
 ==================  ==========================================================
@@ -145,6 +147,21 @@ alone is not enough: two groups of sources whose heads sit on different
 planes behind each other's later flits can hold all credits of both planes.
 When a requirement is broken, the age-based release recovers the window and
 the credits, at the price of dropped flits.
+
+A head can also be held out by the block itself, while it holds every
+ingress credit of the head's plane. That happens when the MAC stops taking
+flits, and when flits wait for heads that were lost on a failed plane,
+which requirement 3 allows. Ageing such a gap by time would release a head
+that is still coming and drop it as stale. ``plane_hold`` therefore counts,
+per source and plane, the flits that each source holds in the window, and
+the sweeper keeps the count of a gap unchanged while a plane that has not
+failed is full and the source holds none of its flits, since by per-plane
+order its head can only wait behind such a plane. The sources whose flits
+fill the plane still age, so heads lost on a failed plane are released and
+free it. A plane that stays full, with the receive buffer never full,
+through more sweeps than the release setting plus one keeps no counts, so
+that two planes filled by flits that wait for each other's lost heads are
+freed as well (interface document, section 6.4).
 
 6 Clock, reset and test
 =======================

@@ -31,7 +31,8 @@ module drain_sched (
   // Bank read issue, cycle 2
   output reg         issue_valid,
   output reg [8:0]   issue_slot,
-  output reg [2:0]   issue_plane
+  output reg [2:0]   issue_plane,
+  output reg [6:0]   issue_source
 );
 
   integer source;
@@ -310,6 +311,7 @@ module drain_sched (
   // still held by the reorder control comes from the forward entry.
   reg          read_valid;
   reg  [3:0]   read_position;
+  reg  [6:0]   read_source;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -320,6 +322,7 @@ module drain_sched (
 
   always @(posedge clk) begin
     read_position <= pick_position;
+    read_source <= pick_source;
   end
 
   wire [11:0]  row_entry  = slotmap_row[12*read_position +: 12];
@@ -341,6 +344,7 @@ module drain_sched (
   always @(posedge clk) begin
     issue_slot <= head_entry[8:0];
     issue_plane <= head_entry[11:9];
+    issue_source <= read_source;
   end
 
 endmodule

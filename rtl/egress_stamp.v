@@ -4,6 +4,7 @@
 module egress_stamp (
   input          clk,
   input          rst_n,
+  input          port_rst_n,
 
   input          result_valid,
   input  [2:0]   result_plane,
@@ -51,12 +52,17 @@ module egress_stamp (
     if (!rst_n) begin
       header_valid    <= 1'b0;
       transport_valid <= 1'b0;
-      egress_valid    <= 1'b0;
     end else begin
       header_valid    <= result_valid;
       transport_valid <= header_valid;
-      egress_valid    <= transport_valid;
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      egress_valid <= 1'b0;
+    else
+      egress_valid <= transport_valid;
   end
 
   // T2

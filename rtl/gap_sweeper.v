@@ -27,6 +27,8 @@ module gap_sweeper (
   input              visit_head_missing,
   input              visit_later_present,
   input              visit_expected_set,
+  input              visit_kept_out,
+  output             sweep_end,
 
   // Releases
   output reg         release_request_valid,
@@ -61,6 +63,7 @@ module gap_sweeper (
 
   assign visit_valid = phase_visit;
   assign visit_source = source;
+  assign sweep_end = phase_write & (source == 7'd127);
 
   // --------------------------------------------------------------------------
   // Post-failure sweep
@@ -86,23 +89,30 @@ module gap_sweeper (
   // Visit
   // --------------------------------------------------------------------------
   wire [63:0]  ram_word;
-  reg  [39:0]  stored_word;
+  reg  [40:0]  stored_word;
 
   always @(posedge clk) begin
     if (phase_visit)
-      stored_word <= ram_word[39:0];
+      stored_word <= ram_word[40:0];
   end
 
   wire [15:0]  stored_expected = stored_word[15:0];
   wire [7:0]   stored_visits   = stored_word[23:16];
   wire [15:0]  stored_releases = stored_word[39:24];
+  wire         stored_seen     = stored_word[40];
   wire [7:0]   setting         = fail_active ? release_fail : release_normal;
 
-  wire         stuck           = visit_head_missing & visit_later_present & ~visit_expected_set & (visit_expected == stored_expected);
-  wire [7:0]   visits          = stuck ? (stored_visits + {7'd0, stored_visits != 8'hFF}) : 8'd0;
+  // A visit counts only when the last visit saw the same gap, so the first
+  // visit that finds a gap starts its age at zero. A gap whose head may
+  // wait behind a plane that the block has filled keeps its count.
+  wire         gap             = visit_head_missing & visit_later_present;
+  wire         same_gap        = gap & stored_seen & ~visit_expected_set & (visit_expected == stored_expected);
+  wire         stuck           = same_gap & ~visit_kept_out;
+  wire [7:0]   counted         = stored_visits + {7'd0, stored_visits != 8'hFF};
+  wire [7:0]   visits          = stuck ? counted : same_gap ? stored_visits : 8'd0;
   wire         visit_release   = stuck & (setting != 8'd0) & (visits >= setting);
   wire [15:0]  visit_releases  = stored_releases + {15'd0, visit_release};
-  wire [63:0]  visit_word      = {24'd0, visit_releases, visits, visit_expected};
+  wire [63:0]  visit_word      = {23'd0, gap, visit_releases, visits, visit_expected};
 
   // --------------------------------------------------------------------------
   // Release requests

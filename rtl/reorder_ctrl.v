@@ -47,6 +47,10 @@ module reorder_ctrl (
   output     [2:0]   drop_credit_plane,
   output reg         discard_credit_valid,
   output reg [2:0]   discard_credit_plane,
+  output reg [6:0]   discard_credit_source,
+  output             accept_valid,
+  output     [6:0]   accept_source,
+  output     [2:0]   accept_plane,
 
   // Counters
   output reg [31:0]  rx_duplicate_count,
@@ -1004,10 +1008,15 @@ module reorder_ctrl (
   always @(posedge clk) begin
     release_free_slot <= undo ? final_slot : free_entry[8:0];
     discard_credit_plane <= free_entry[11:9];
+    discard_credit_source <= discard_source;
   end
 
   assign drop_credit_valid = final_dropped;
   assign drop_credit_plane = final_plane;
+
+  assign accept_valid  = final_accepted;
+  assign accept_source = final_source;
+  assign accept_plane  = final_plane;
 
   // ==========================================================================
   // Counters

@@ -6,16 +6,27 @@ module reset_pipe #(
 ) (
   input               clk,
   input               die_rst_n,
+  output              port_rst_n,
   output [COPIES-1:0] rst_n
 );
 
   reg reset_port;
   reg reset_stage;
+  reg reset_early;
 
   always @(posedge clk) begin
     reset_port  <= die_rst_n;
     reset_stage <= reset_port;
   end
+
+  // Port handshakes take the reset one edge ahead of the logic behind them,
+  // so that no port accepts a transfer in the first cycle of the internal
+  // reset. The copy keeps this small net off the distribution stage.
+  (* keep *)
+  always @(posedge clk)
+    reset_early <= reset_port;
+
+  assign port_rst_n = reset_early;
 
   // Last stage, one copy per group of loads. In run R6 a single last stage
   // drove thousands of reset pins across the die through seven buffer

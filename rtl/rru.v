@@ -41,21 +41,23 @@ module rru #(
 
   // Reset copies: one per unit, then one per group of 16 sources in the
   // reorder control, per bank in the allocator and per plane in the monitor
-  localparam UNIT_RESETS  = 13;
+  localparam UNIT_RESETS  = 14;
   localparam GROUP_RESETS = UNIT_RESETS;
   localparam BANK_RESETS  = GROUP_RESETS + 8;
   localparam PLANE_RESETS = BANK_RESETS + BANKS;
   localparam RESET_COPIES = PLANE_RESETS + 8;
 
   wire [RESET_COPIES-1:0] rst_n;
+  wire                    port_rst_n;
   wire [31:0]             time_now;
 
   reset_pipe #(
     .COPIES (RESET_COPIES)
   ) u_reset_pipe (
     .clk       (clk),
-    .die_rst_n (die_rst_n),
-    .rst_n     (rst_n)
+    .die_rst_n  (die_rst_n),
+    .port_rst_n (port_rst_n),
+    .rst_n      (rst_n)
   );
 
   // ==========================================================================
@@ -178,6 +180,16 @@ module rru #(
   wire [2:0]   drop_credit_plane;
   wire         discard_credit_valid;
   wire [2:0]   discard_credit_plane;
+  wire [6:0]   discard_credit_source;
+  wire         accept_valid;
+  wire [6:0]   accept_source;
+  wire [2:0]   accept_plane;
+  wire [6:0]   issue_source;
+  wire         ingress_valid;
+  wire [2:0]   ingress_plane;
+  wire [7:0]   plane_full;
+  wire         visit_kept_out;
+  wire         sweep_end;
   wire         mgmt_credit_valid;
   wire [2:0]   mgmt_credit_plane;
 
@@ -200,6 +212,7 @@ module rru #(
   tx_port u_tx_port (
     .clk            (clk),
     .rst_n          (rst_n[0]),
+    .port_rst_n     (port_rst_n),
     .mac_tx_valid   (mac_tx_valid),
     .mac_tx_data    (mac_tx_data),
     .mac_tx_ready   (mac_tx_ready),
@@ -252,6 +265,7 @@ module rru #(
   egress_stamp u_egress_stamp (
     .clk             (clk),
     .rst_n           (rst_n[2]),
+    .port_rst_n      (port_rst_n),
     .result_valid    (result_valid),
     .result_plane    (result_plane),
     .result_sequence (result_sequence),
@@ -387,6 +401,8 @@ module rru #(
     .time_now             (time_now),
     .capture_data         (capture_data),
     .capture_data_valid   (capture_data_valid),
+    .ingress_valid        (ingress_valid),
+    .ingress_plane        (ingress_plane),
     .arrival_valid        (arrival_valid),
     .arrival_source       (arrival_source),
     .arrival_select       (arrival_select),
@@ -447,6 +463,10 @@ module rru #(
     .drop_credit_plane      (drop_credit_plane),
     .discard_credit_valid   (discard_credit_valid),
     .discard_credit_plane   (discard_credit_plane),
+    .discard_credit_source  (discard_credit_source),
+    .accept_valid           (accept_valid),
+    .accept_source          (accept_source),
+    .accept_plane           (accept_plane),
     .rx_duplicate_count     (rx_duplicate_count),
     .rx_stale_count         (rx_stale_count),
     .rx_window_count        (rx_window_count),
@@ -492,7 +512,8 @@ module rru #(
     .drain_read_pair  (drain_read_pair),
     .issue_valid      (issue_valid),
     .issue_slot       (issue_slot),
-    .issue_plane      (issue_plane)
+    .issue_plane      (issue_plane),
+    .issue_source     (issue_source)
   );
 
   bank_xbar #(
@@ -513,6 +534,7 @@ module rru #(
   rx_port u_rx_port (
     .clk                  (clk),
     .rst_n                (rst_n[11]),
+    .port_rst_n           (port_rst_n),
     .init_done            (init_done),
     .mac_rx_ready         (mac_rx_ready),
     .mac_rx_valid         (mac_rx_valid),
@@ -530,7 +552,10 @@ module rru #(
     .drop_credit_plane    (drop_credit_plane),
     .mgmt_credit_valid    (mgmt_credit_valid),
     .mgmt_credit_plane    (mgmt_credit_plane),
-    .xbar_in_credit       (xbar_in_credit)
+    .xbar_in_credit       (xbar_in_credit),
+    .ingress_valid        (ingress_valid),
+    .ingress_plane        (ingress_plane),
+    .plane_full           (plane_full)
   );
 
   gap_sweeper u_gap_sweeper (
@@ -553,8 +578,34 @@ module rru #(
     .visit_head_missing     (visit_head_missing),
     .visit_later_present    (visit_later_present),
     .visit_expected_set     (visit_expected_set),
+    .visit_kept_out         (visit_kept_out),
+    .sweep_end              (sweep_end),
     .release_request_valid  (release_request_valid),
     .release_request_source (release_request_source)
+  );
+
+  plane_hold u_plane_hold (
+    .clk             (clk),
+    .rst_n           (rst_n[13]),
+    .init_active     (init_active),
+    .init_address    (init_address),
+    .release_normal  (release_normal),
+    .accept_valid    (accept_valid),
+    .accept_source   (accept_source),
+    .accept_plane    (accept_plane),
+    .issue_valid     (issue_valid),
+    .issue_source    (issue_source),
+    .issue_plane     (issue_plane),
+    .discard_valid   (discard_credit_valid),
+    .discard_source  (discard_credit_source),
+    .discard_plane   (discard_credit_plane),
+    .plane_full      (plane_full),
+    .failed_mask     (failed_mask),
+    .drain_room_idle (drain_room_idle),
+    .sweep_end       (sweep_end),
+    .visit_valid     (visit_valid),
+    .visit_source    (visit_source),
+    .visit_kept_out  (visit_kept_out)
   );
 
 endmodule

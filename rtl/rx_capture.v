@@ -15,6 +15,8 @@ module rx_capture (
   // Captured flit, ingress stage
   output     [511:0] capture_data,
   output             capture_data_valid,
+  output             ingress_valid,
+  output     [2:0]   ingress_plane,
 
   // Data flit header, decode stage
   output reg         arrival_valid,
@@ -78,6 +80,8 @@ module rx_capture (
 
   assign capture_data = in_data;
   assign capture_data_valid = is_data;
+  assign ingress_valid = flit_valid;
+  assign ingress_plane = in_plane;
 
   // Data flit header
   always @(posedge clk) begin

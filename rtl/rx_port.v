@@ -4,6 +4,7 @@
 module rx_port (
   input              clk,
   input              rst_n,
+  input              port_rst_n,
   input              init_done,
 
   // Receive port
@@ -28,8 +29,11 @@ module rx_port (
   input              mgmt_credit_valid,
   input      [2:0]   mgmt_credit_plane,
 
-  // Ingress credit port
-  output reg [7:0]   xbar_in_credit
+  // Ingress credit port and captured flits
+  output reg [7:0]   xbar_in_credit,
+  input              ingress_valid,
+  input      [2:0]   ingress_plane,
+  output reg [7:0]   plane_full
 );
 
   localparam DEPTH          = 5;
@@ -102,7 +106,7 @@ module rx_port (
   // --------------------------------------------------------------------------
   // Port registers are never clock gated and hold through their own mux
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || !port_rst_n)
       mac_rx_valid <= 1'b0;
     else
       mac_rx_valid <= depart;
@@ -166,12 +170,46 @@ module rx_port (
     if (!rst_n) begin
       init_seen <= 1'b0;
       owed <= 48'd0;
-      xbar_in_credit <= 8'd0;
     end else begin
       init_seen <= init_done;
       if (init_done)
         owed <= owed_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      xbar_in_credit <= 8'd0;
+    else
       xbar_in_credit <= grant;
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits held by the core
+  // --------------------------------------------------------------------------
+  // A plane is full when the core holds none of its credits and none is
+  // owed, so nothing more can arrive on it until the block frees a flit.
+  // The gap sweeper does not age a head that may wait behind such a plane.
+  reg  [47:0]  core_held;
+  reg  [47:0]  core_next;
+  reg  [7:0]   full_next;
+
+  always @* begin
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      core_next[6*plane +: 6] = core_held[6*plane +: 6]
+                              + {5'd0, xbar_in_credit[plane]}
+                              - {5'd0, ingress_valid & (ingress_plane == plane[2:0])};
+      full_next[plane] = init_seen & (core_next[6*plane +: 6] == 6'd0) & (owed_next[6*plane +: 6] == 6'd0);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_held <= 48'd0;
+      plane_full <= 8'd0;
+    end else begin
+      core_held <= core_next;
+      plane_full <= full_next;
     end
   end
 

@@ -4,6 +4,7 @@
 module tx_port (
   input          clk,
   input          rst_n,
+  input          port_rst_n,
 
   input          mac_tx_valid,
   input  [511:0] mac_tx_data,
@@ -93,8 +94,14 @@ module tx_port (
   wire room_left = ({1'b0, count_left} + {2'd0, ready}) <= 3'd2;
 
   always @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      ready <= 1'b0;
+    else
+      ready <= init_done & endpoint_valid & (t1_leave ? room_left : room_kept);
+  end
+
+  always @(posedge clk) begin
     if (!rst_n) begin
-      ready         <= 1'b0;
       ready_before  <= 1'b0;
       buffer_count  <= 2'd0;
       write_pointer <= 2'd0;
@@ -102,7 +109,6 @@ module tx_port (
       t1_mac        <= 1'b0;
       t1_response   <= 1'b0;
     end else begin
-      ready        <= init_done & endpoint_valid & (t1_leave ? room_left : room_kept);
       ready_before <= ready;
       buffer_count <= t1_leave ? count_left : count_kept;
 

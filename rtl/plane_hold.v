@@ -1,0 +1,135 @@
+// ============================================================================
+// plane_hold.v : held flits per source and plane, heads kept out
+// ============================================================================
+module plane_hold (
+  input              clk,
+  input              rst_n,
+
+  // Initialisation and settings
+  input              init_active,
+  input      [6:0]   init_address,
+  input      [7:0]   release_normal,
+
+  // Flits taken into the window and flits that leave it
+  input              accept_valid,
+  input      [6:0]   accept_source,
+  input      [2:0]   accept_plane,
+  input              issue_valid,
+  input      [6:0]   issue_source,
+  input      [2:0]   issue_plane,
+  input              discard_valid,
+  input      [6:0]   discard_source,
+  input      [2:0]   discard_plane,
+
+  // Plane state
+  input      [7:0]   plane_full,
+  input      [7:0]   failed_mask,
+  input              drain_room_idle,
+  input              sweep_end,
+
+  // Visit
+  input              visit_valid,
+  input      [6:0]   visit_source,
+  output reg         visit_kept_out
+);
+
+  integer plane;
+  integer member;
+
+  // --------------------------------------------------------------------------
+  // Held flits
+  // --------------------------------------------------------------------------
+  // Each source counts, per plane, the flits that it holds in the window.
+  // The count runs modulo 16. It is read only for a source whose head is
+  // missing, which holds at most 15 flits, so a zero is exact there. The
+  // counts are cleared during initialisation, one source per cycle.
+  wire [127:0] accept_select  = accept_valid  ? ({127'd0, 1'b1} << accept_source)  : 128'd0;
+  wire [127:0] issue_select   = issue_valid   ? ({127'd0, 1'b1} << issue_source)   : 128'd0;
+  wire [127:0] discard_select = discard_valid ? ({127'd0, 1'b1} << discard_source) : 128'd0;
+  wire [127:0] init_select    = init_active   ? ({127'd0, 1'b1} << init_address)   : 128'd0;
+  wire [127:0] visit_select   = {127'd0, 1'b1} << visit_source;
+
+  wire [1023:0] holds;
+
+  genvar source;
+  genvar lane;
+  generate
+    for (source = 0; source < 128; source = source + 1) begin : gen_source
+      for (lane = 0; lane < 8; lane = lane + 1) begin : gen_plane
+        reg  [3:0] held;
+
+        wire       up       = accept_select[source] & (accept_plane == lane);
+        wire       drained  = issue_select[source] & (issue_plane == lane);
+        wire       dropped  = discard_select[source] & (discard_plane == lane);
+
+        always @(posedge clk) begin
+          if (init_select[source])
+            held <= 4'd0;
+          else if (up | drained | dropped)
+            held <= held + {3'd0, up} - {3'd0, drained} - {3'd0, dropped};
+        end
+
+        assign holds[8*source + lane] = held != 4'd0;
+      end
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Planes that keep heads out
+  // --------------------------------------------------------------------------
+  // A full plane keeps out any head that may still come on it. It stops
+  // doing so once it has stayed full for more sweeps than the release
+  // setting plus one while the drain had room, because then every flit on
+  // it waits for a head that no plane will bring, and its sources must be
+  // released to free it.
+  reg  [7:0]   progress;
+  reg  [63:0]  stall;
+  reg  [7:0]   stalled;
+
+  wire [7:0]   progress_now = progress | ~plane_full | {8{~drain_room_idle}};
+  wire [8:0]   stall_limit  = {1'b0, release_normal} + 9'd1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      progress <= 8'd0;
+      stall <= 64'd0;
+    end else if (sweep_end) begin
+      progress <= 8'd0;
+      for (plane = 0; plane < 8; plane = plane + 1) begin
+        if (progress_now[plane])
+          stall[8*plane +: 8] <= 8'd0;
+        else if (stall[8*plane +: 8] != 8'hFF)
+          stall[8*plane +: 8] <= stall[8*plane +: 8] + 8'd1;
+      end
+    end else
+      progress <= progress_now;
+  end
+
+  always @* begin
+    for (plane = 0; plane < 8; plane = plane + 1)
+      stalled[plane] = {1'b0, stall[8*plane +: 8]} > stall_limit;
+  end
+
+  wire [7:0]   keeping = plane_full & ~failed_mask & ~stalled;
+
+  // --------------------------------------------------------------------------
+  // Visit
+  // --------------------------------------------------------------------------
+  // Each plane preserves the order of its flits, so a head can wait behind
+  // a full plane only if its source holds no flit of that plane
+  reg  [7:0]   visit_holds;
+
+  always @* begin
+    visit_holds = 8'd0;
+    for (member = 0; member < 128; member = member + 1)
+      visit_holds = visit_holds | (holds[8*member +: 8] & {8{visit_select[member]}});
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      visit_kept_out <= 1'b0;
+    else if (visit_valid)
+      visit_kept_out <= |(keeping & ~visit_holds);
+  end
+
+endmodule
