@@ -28,13 +28,6 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # ----------------------------------------------------------------------------
-# Test control
-# ----------------------------------------------------------------------------
-
-# Shift mode: every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Port drive and load
 # ----------------------------------------------------------------------------
 

@@ -246,11 +246,12 @@ whose clocks run only in cycles that access them. Port registers are never
 gated and hold by a feedback mux, so that every port register hangs on one
 balanced leaf level of the tree.
 
-Both modes hold ``scan_en`` constant, so no path from it is timed. Its net
-still switches between the modes and reaches every scan enable pin and
-every clock gate (23,394 pins in run P29) through a buffer tree that the
-design repair after the clock tree builds with the case analysis lifted.
-Slew and load on that tree are bounded as on any other net.
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` times it as an input
+with the tester's budget of 2 ns, so its paths to every scan enable pin and
+to the test enable of every clock gate (23,394 pins in run P29) are checked
+for setup and hold, and the clock gates' enable check covers it. The
+design repair after the clock tree builds its buffer tree, and the shift
+hold repair runs under these constraints.
 
 7 Floorplan
 ===========
@@ -375,8 +376,8 @@ bank, and the flit data transport across the bank array. SLVT cells are
 kept to at most 35 % of all cells.
 
 The flow and sign-off read the same constraint files. Mode ``func`` holds
-``scan_en`` at 0 by case analysis and mode ``shift`` holds it at 1 at a
-period of 10 ns. There is no false or multicycle path. The flow repairs
+``scan_en`` at 0 by case analysis, and mode ``shift`` runs at a period of
+10 ns with ``scan_en`` timed as an input. There is no false or multicycle path. The flow repairs
 setup and hold in ``func`` and then hold again under the ``shift``
 constraints, at the tree and on the global routes.
 

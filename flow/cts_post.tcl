@@ -89,10 +89,11 @@ read_sdc $::env(RRU_SDC)
 # the weak scan flops then drove up to 50 fF at 630 ps of slew (run R2), so
 # slew and load are repaired again here.
 #
-# Both modes hold scan_en by case analysis, and the resizer skips a constant
-# net, so the port drove all 23,394 scan enable pins unbuffered (474 ns of
-# slew at global route, run G29). The case is lifted for this one repair,
-# which then builds the enable's buffer tree.
+# The functional constraints hold scan_en by case analysis, and the resizer
+# skips a constant net, so the port drove all 23,394 scan enable pins
+# unbuffered (474 ns of slew at global route, run G29). The case is lifted
+# for this one repair, which then builds the enable's buffer tree. Its
+# setup and hold are timed in the shift mode, whose hold repair follows.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design_helper

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Registers on the timing paths that start or end at a port, as a dict of
-# edge and instance names. scan_en is held by case analysis in every mode
-# and clocks are no data ports.
+# edge and instance names. scan_en is held by case analysis in the
+# functional mode, reaches every scan flop in shift, and has no port
+# register; clocks are no data ports.
 proc port_registers_by_edge {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]

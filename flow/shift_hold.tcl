@@ -3,7 +3,8 @@
 # ============================================================================
 
 # The functional constraints hold scan_en at 0, as sign-off does, so the
-# repair in that mode never sees the paths from one scan flop to the next.
+# repair in that mode never sees the paths from one scan flop to the next,
+# nor those from scan_en to the scan enable and clock gate pins.
 # They are repaired here under the shift mode's own constraints, and the
 # functional constraints are read again after. shift_parasitics names the
 # estimate, placement or global_routing.
