@@ -514,7 +514,7 @@ only while s is still in that state. It is dropped when, after the visit, an
 arrival judged has moved E[s] or made the head present, or a release step has
 moved E[s]. The step comes from a release at once for a flit ahead of the
 window (section 6.2) that the visit did not see. The release of a visit takes
-effect in the third cycle after the visit, so an arrival judged in the
+effect in the third cycle after the visit, so such an arrival judged in the
 visit's cycle or in either of the two after it drops the request. A dropped
 release is still counted in RELEASES and in CONTEXT[39:24]. It skips no
 number and drops no flit, so RX_LOST does not grow for it and the flits of s
