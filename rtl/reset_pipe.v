@@ -12,7 +12,6 @@ module reset_pipe #(
 
   reg reset_port;
   reg reset_stage;
-  reg reset_early;
 
   always @(posedge clk) begin
     reset_port  <= die_rst_n;
@@ -21,12 +20,8 @@ module reset_pipe #(
 
   // Port handshakes take the reset one edge ahead of the logic behind them,
   // so that no port accepts a transfer in the first cycle of the internal
-  // reset. The copy keeps this small net off the distribution stage.
-  (* keep *)
-  always @(posedge clk)
-    reset_early <= reset_port;
-
-  assign port_rst_n = reset_early;
+  // reset
+  assign port_rst_n = reset_stage;
 
   // Last stage, one copy per group of loads. In run R6 a single last stage
   // drove thousands of reset pins across the die through seven buffer
