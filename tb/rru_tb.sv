@@ -1584,6 +1584,8 @@ module rru_tb;
   // Run 1: sustained workload
   // ==========================================================================
   task automatic run_workload();
+    realtime power_from_ns;
+    realtime power_to_ns;
     watchdog = 9000;
     bring_up();
     use_sources(0, 96);
@@ -1607,6 +1609,13 @@ module rru_tb;
     window_to   = window_from + 2048;
     stall_from  = window_from - 50;
     stall_to    = window_from - 10;
+
+    // The throughput window is also the one for power, so its bounds are
+    // printed in simulation time, each at the step that opens its cycle
+    until_edge(window_from);
+    power_from_ns = $realtime;
+    until_edge(window_to);
+    power_to_ns = $realtime;
     until_edge(window_to + 1);
     tx_latency_on = 1'b0;
     wrap_up(8'h00, 0);
@@ -1630,6 +1639,8 @@ module rru_tb;
     $display("FIGURE egress_gbps %s", gbps(window_egress, window_to - window_from));
     $display("FIGURE rx_gbps %s", gbps(window_rx, window_to - window_from));
     $display("FIGURE tx_to_egress_cycles %0d", tx_latency_max);
+    $display("FIGURE power_from_ns %0d", longint'($floor(power_from_ns)));
+    $display("FIGURE power_to_ns %0d", longint'($floor(power_to_ns)));
   endtask
 
   // ==========================================================================
@@ -1700,7 +1711,7 @@ module rru_tb;
     longint    idle_cycles;
     longint    credit_cycles;
     bit [63:0] custom;
-    watchdog = 9000;
+    watchdog = 9000 + 24 * SWEEP;
     bring_up();
     write_reg(REG_RELEASE, 64'h0101);
     use_sources(0, 24);
@@ -1812,9 +1823,83 @@ module rru_tb;
       @(tick);
     end
     expect_reg(reg_eg_credit(5), 64'(pool), "EG_CREDIT[5] after the clear");
-    wrap_up(8'h00, 1);
+    heads_lost_ahead();
+    wrap_up(8'h40, 2);
     $display("FIGURE reroute_cycles %0d", reroute);
     $display("FIGURE tx_to_egress_reroute_cycles %0d", reroute_tx_max);
+  endtask
+
+  // RELEASE is 0x0404, so the post-failure setting plays no part and the MAC
+  // is always ready. Forty sources from 64 up each send flit 0 on plane 6,
+  // where it is still in flight when the plane fails, and flits 1 to 3 on
+  // plane 0. Forty-eight of those take every ingress credit of plane 0 and
+  // wait for their lost heads. Source 1 sends flit 0 on plane 0 behind them
+  // and flit 1 on plane 3. Only the forty lost heads leave gaps that will
+  // never fill, so those gaps must be released and their flits delivered,
+  // while source 1 keeps its gap until flit 0 gets through. Management
+  // requests take plane 2 meanwhile, since plane 0 is blocked.
+  task automatic heads_lost_ahead();
+    localparam int FIRST = 64;
+    localparam int COUNT = 40;
+    localparam int S     = 1;
+    localparam int LIMIT = 24 * SWEEP;
+    int        tails [$];
+    int        gap   [2];
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    start;
+    int        waiting;
+    sources_on = 1'b0;
+    wait_rx_idle(1000);
+    trial_name = "heads lost ahead of a held plane";
+    write_reg(REG_RELEASE, 64'h0404);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    mgmt_plane = 2;
+    start      = now + 4;
+    for (int s = FIRST; s < FIRST + COUNT; s++) begin
+      source_restart(s);
+      void'(inject_at(s, 16'd0, 1'b1, source_epoch[s], 6, start + 400));
+      for (int q = 1; q < 4; q++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 0, start));
+      source_next[s] = 16'd4;
+    end
+    source_restart(S);
+    gap[0]         = inject_at(S, 16'd0, 1'b1, source_epoch[S], 0, start);
+    gap[1]         = inject_at(S, 16'd1, 1'b1, source_epoch[S], 3, start + 70);
+    source_next[S] = 16'd2;
+    until_edge(start + 100);
+    link_down[6] = 1'b1;
+    cycles(1);
+    if (in_credit[0] != 0 || sent[gap[1]].t_xbar == NEVER) begin
+      fail($sformatf("bench: %0d ingress credits of plane 0 left at the failure of plane 6, so flit 0 of source %0d was not kept out", in_credit[0], S));
+    end
+
+    // the forty gaps are released and source 1's head gets through
+    do begin
+      @(tick);
+      if (sent[gap[0]].state == F_DROP || sent[gap[0]].state == F_LATE) begin
+        fail($sformatf("flit 0 of source %0d not delivered: it waited on plane 0 behind flits that held every ingress credit for heads lost on plane 6", S));
+        break;
+      end
+      waiting = 0;
+      foreach (tails[i]) if (sent[tails[i]].state != F_DELIVERED) waiting++;
+      if (now > start + LIMIT) begin
+        fail($sformatf("%0d flits of the %0d sources whose heads were lost on plane 6 not delivered within %0d cycles", waiting, COUNT, LIMIT));
+        break;
+      end
+    end while (waiting > 0 || sent[gap[0]].state != F_DELIVERED);
+    wait_delivered(gap[1], 200);
+    if (sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", S));
+    wait_rx_idle(1000);
+    mgmt_plane = 0;
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'(COUNT)) fail($sformatf("RX_LOST grew by %0d, expected %0d for the heads lost on plane 6", v[31:0] - lost[31:0], COUNT));
+    info($sformatf("heads lost ahead of a held plane: %0d gaps released, flit 0 of source %0d delivered %0d cycles after the failure",
+                   COUNT, S, sent[gap[0]].t_rx - link_down_edge[6]));
+    trial_name = "";
   endtask
 
   // ==========================================================================
@@ -2128,6 +2213,34 @@ module rru_tb;
   // ==========================================================================
   // Run 6: reset in mid-traffic
   // ==========================================================================
+  function automatic string live_handshakes();
+    string live;
+    live = "";
+    if (mac_tx_ready) live = {live, " mac_tx_ready"};
+    if (mac_rx_valid) live = {live, " mac_rx_valid"};
+    if (xbar_eg_valid) live = {live, " xbar_eg_valid"};
+    if (xbar_in_credit != 0) live = {live, $sformatf(" xbar_in_credit=%h", xbar_in_credit)};
+    return live;
+  endfunction
+
+  // die_rst_n is first low at edge reset_fall. The internal reset is active
+  // in the cycle that ends three edges later, and no port may hand over a
+  // flit or a credit from that edge on. The traffic runs at full rate both
+  // ways, so every handshake is still live one edge earlier.
+  task automatic reset_quiet_ports();
+    string live;
+    until_edge(reset_fall + 2);
+    live = live_handshakes();
+    if (!mac_tx_ready || !mac_rx_valid || !xbar_eg_valid || xbar_in_credit == 0) begin
+      fail($sformatf("bench: traffic not at full rate both ways at the reset, live at edge A + 2:%s", live));
+    end
+    for (int k = 3; k < 5; k++) begin
+      until_edge(reset_fall + k);
+      live = live_handshakes();
+      if (live != "") fail($sformatf("port handshake at edge A + %0d, die_rst_n first low at edge A:%s", k, live));
+    end
+  endtask
+
   task automatic run_reset();
     int        w;
     bit [14:0] old_epoch;
@@ -2148,6 +2261,7 @@ module rru_tb;
     credit_noise = 1'b1;
     reset_hold   = 6;
     cycles(1);
+    reset_quiet_ports();
     until_edge(reset_fall + 5);
 
     // a transfer in the first cycle after reset ends
@@ -2236,7 +2350,7 @@ module rru_tb;
   task automatic run_rx_stall();
     longint t;
     int     base;
-    watchdog = 26000;
+    watchdog = 30000;
     bring_up();
     for (int p = 0; p < PLANES; p++) begin
       fabric_delay_min[p] = 1;
@@ -2507,7 +2621,70 @@ module rru_tb;
       end
     end
 
+    head_behind_stall();
     wrap_up(8'h00, 0);
+  endtask
+
+  // Default settings. The MAC holds mac_rx_ready low for 3,600 cycles.
+  // Sixty flits of four sources, fifteen each and in order, come on plane 5
+  // and take every ingress credit of the plane while they wait for the MAC.
+  // Flit 0 of source 91 follows them on plane 5, and flit 1 comes on plane 0
+  // about 100 cycles later. That head is kept out by the block itself and
+  // will arrive once the MAC drains, so its gap must not be released however
+  // long the stall lasts. Flit 0 must be delivered ahead of flit 1, with
+  // nothing counted as stale or lost.
+  task automatic head_behind_stall();
+    localparam int S     = 91;
+    localparam int STALL = 3600;
+    int        ids   [$];
+    int        gap   [2];
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "head behind a receive stall";
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    start      = now + 4;
+    stall_from = start;
+    stall_to   = start + STALL;
+    for (int s = 92; s < 96; s++) begin
+      for (int j = 0; j < 15; j++) begin
+        ids.push_back(inject_at(s, source_next[s] + 16'(j), restart_bit(s, source_next[s] + 16'(j)), source_epoch[s], 5, start + 2));
+      end
+      source_next[s] = source_next[s] + 16'd15;
+    end
+    source_restart(S);
+    gap[0]         = inject_at(S, 16'd0, 1'b1, source_epoch[S], 5, start + 2);
+    gap[1]         = inject_at(S, 16'd1, 1'b1, source_epoch[S], 0, start + 160);
+    source_next[S] = 16'd2;
+
+    until_edge(start + 200);
+    if (in_credit[5] != 0 || sent[gap[0]].t_xbar != NEVER || sent[gap[1]].t_xbar == NEVER) begin
+      fail($sformatf("bench: %0d ingress credits of plane 5 left during the stall, so flit 0 of source %0d was not kept out", in_credit[5], S));
+    end
+    until_edge(stall_to);
+    if (sent[gap[0]].t_xbar != NEVER) fail($sformatf("bench: flit 0 of source %0d captured during the stall", S));
+
+    while (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) begin
+      if (now > stall_to + 1000) break;
+      @(tick);
+    end
+    if (sent[gap[0]].state != F_DELIVERED) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane 5 behind flits that held every ingress credit during a stall of %0d cycles",
+                     S, STALL));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", S));
+    foreach (ids[i]) wait_delivered(ids[i], 1000);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d over the stall, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d over the stall, expected 0", v[31:0] - lost[31:0]));
+    info($sformatf("head behind a receive stall: flits 0 and 1 of source %0d delivered in order after %0d cycles", S, STALL));
+    trial_name = "";
   endtask
 
   // Round robin after a stall. Five flits of last_pick fill the output
@@ -3175,6 +3352,7 @@ module rru_tb;
                      sent[id].t_rx - link_down_edge[6], link_down_edge[6] - down));
     end
     wait_pass_done(now + 1500);
+    young_gap_after_failure();
 
     for (int s = 40; s < 49; s++) begin
       source_left[s] = 20;
@@ -3186,12 +3364,73 @@ module rru_tb;
     end
     sources_on = 1'b1;
     cycles(200);
-    wrap_up(8'hC0, 2);
+    wrap_up(8'hD0, 3);
     for (int i = 0; i < 9; i++) begin
       bit [63:0] v;
       read_reg(reg_context(40 + i), v);
       if (v[39:24] != 16'(rx_model.sweeper_releases[40 + i])) fail($sformatf("CONTEXT[%0d] counts %0d releases, expected %0d", 40 + i, v[39:24], rx_model.sweeper_releases[40 + i]));
     end
+  endtask
+
+  // Default settings, so the post-failure setting is one visit. Source 112
+  // has E = 1 and nothing present at one visit, plane 4 fails 294 edges
+  // later, and at the next visit, in the post-failure sweep, flit 2 has
+  // been present for a few cycles with flit 1 still on its way. That gap has
+  // been seen by no earlier visit and will fill, so it must not be released.
+  // Flit 1 comes eight edges after flit 2 on another plane and must be
+  // delivered first, with nothing counted as stale or lost.
+  //
+  // The sweeper visits source s on edge init_end + 4s of every sweep, as
+  // read from the RTL.
+  task automatic young_gap_after_failure();
+    localparam int S = 112;
+    int        head;
+    int        gap   [3];
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    visit;
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "young gap after a failure";
+    write_reg(REG_RELEASE, 64'h0104);
+    source_restart(S);
+    head = inject(S, 16'd0, 1'b1, source_epoch[S], 1, 3);
+    wait_delivered(head, 100);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    visit = init_end + 4 * S;
+    while (visit < now + 8) visit = visit + SWEEP;
+
+    gap[2]         = inject_at(S, 16'd2, 1'b1, source_epoch[S], 2, visit + SWEEP - 6);
+    gap[1]         = inject_at(S, 16'd1, 1'b1, source_epoch[S], 3, visit + SWEEP + 2);
+    source_next[S] = 16'd3;
+    until_edge(visit + 293);
+    link_down[4] = 1'b1;
+    cycles(1);
+    if (link_down_edge[4] != visit + 294) fail("bench: plane 4 did not fail 294 edges after the visit");
+
+    start = now;
+    while (sent[gap[1]].state != F_DELIVERED || sent[gap[2]].state != F_DELIVERED) begin
+      if (sent[gap[1]].state == F_DROP || sent[gap[1]].state == F_LATE || now - start > SWEEP + 100) break;
+      @(tick);
+    end
+    if (sent[gap[2]].t_xbar != visit + SWEEP - 6 || sent[gap[1]].t_xbar != visit + SWEEP + 2) begin
+      fail($sformatf("bench: flits 2 and 1 of source %0d on xbar_in_data at edges %0d and %0d, not %0d and %0d, so the visit was missed",
+                     S, sent[gap[2]].t_xbar, sent[gap[1]].t_xbar, visit + SWEEP - 6, visit + SWEEP + 2));
+    end
+    if (sent[gap[1]].state != F_DELIVERED) begin
+      fail($sformatf("flit 1 of source %0d not delivered: its gap was 6 cycles old at the first visit that saw it, in the sweep after a failure", S));
+    end else if (sent[gap[2]].state != F_DELIVERED || sent[gap[2]].t_rx <= sent[gap[1]].t_rx) begin
+      fail($sformatf("flit 2 of source %0d not delivered after flit 1", S));
+    end
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d over the young gap of source %0d, expected 0", v[31:0] - stale[31:0], S));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d over the young gap of source %0d, expected 0", v[31:0] - lost[31:0], S));
+    wait_pass_done(now + 1500);
+    info($sformatf("young gap after a failure: flits 1 and 2 of source %0d delivered in order", S));
+    trial_name = "";
   endtask
 
   // Source 30 holds E = 1 with nothing present at one visit and with its
