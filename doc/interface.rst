@@ -485,22 +485,29 @@ clears the count. An arrival that sets E[s] (section 6.2) moves it, even to
 the value that it had at the last visit. When the count reaches the release
 setting N, s is released: E[s] moves to the next present position, and the
 numbers skipped are counted in RX_LOST. A gap is therefore released at the
-earliest N sweeps after the first visit that found it. For one sweep after a
-local plane failure the post-failure setting applies. A flit that arrives
-after its gap was released is stale and is dropped.
+earliest N sweeps after the first visit that found it. For RELEASE[15:8] + 1
+sweeps after a local plane failure the post-failure setting applies, so a
+gap that the first of them finds can still be released under it. A flit
+that arrives after its gap was released is stale and is dropped.
 
 A plane is full while the core holds none of its ingress credits and none
 is about to be granted, so no flit can arrive on it. Each plane delivers in
 order (section 2.7), so the head of s can wait behind a full plane only if s
 holds no flit in the window that came on that plane. A visit that finds the
-same gap while a plane is full that has not failed and of which s holds no
-flit keeps the count as it is. This covers heads that wait behind flits
-held for the MAC, and heads that wait behind flits whose own heads were lost
-on a failed plane, which the sweeper releases first. A full plane no longer
-keeps counts once it has stayed full through more than RELEASE[7:0] + 1
-whole sweeps, counted at the visit of source 127, in none of which the
-receive buffer was full. Its flits then all wait for heads that no plane
-will bring, and their sources are released by the count to free it.
+same gap keeps the count as it is when some plane that has not failed was
+full in any cycle since the start of the last sweep and s holds none of its
+flits, counting a flit judged in the visit's cycle. This covers heads that
+wait behind flits held for the MAC, and heads that wait behind flits whose
+own heads were lost on a failed plane, which the sweeper releases first.
+
+A plane stalls when it has stayed full through more than RELEASE[7:0] + 1
+whole sweeps. A sweep in which the receive buffer was full in every cycle
+is not counted, and any cycle in which the plane is not full starts the
+count again. The flits of a stalled plane wait for heads that no plane will
+bring, so its own sources age even while another plane keeps their heads
+out, and are released to free it. A stalled plane still keeps the count of
+a source that holds none of its flits. Sweeps end at the write of source
+127's context, one cycle after its visit.
 
 A release at once moves E[s] to the first position present in the state
 that its flit was judged against, so it skips nothing when the head is
@@ -607,8 +614,8 @@ to choose.
   cycle between sees E unmoved.
 * RELEASES counts every release request of the sweeper and every release at
   once; CONTEXT[39:24] counts only the sweeper's. The sweeper's visit count
-  saturates at 255, and a post-failure sweep lasts 128 visits and restarts
-  on a new failure.
+  saturates at 255, and the post-failure setting lasts 128 x
+  (RELEASE[15:8] + 1) visits and restarts on a new failure.
 * The receive output buffer holds five flits; the drain picks only while
   fewer than five picked flits are unsent. Ages saturate at 128 cycles, and
   one round-robin pointer serves every class.

@@ -155,13 +155,16 @@ which requirement 3 allows. Ageing such a gap by time would release a head
 that is still coming and drop it as stale. ``plane_hold`` therefore counts,
 per source and plane, the flits that each source holds in the window, and
 the sweeper keeps the count of a gap unchanged while a plane that has not
-failed is full and the source holds none of its flits, since by per-plane
-order its head can only wait behind such a plane. The sources whose flits
-fill the plane still age, so heads lost on a failed plane are released and
-free it. A plane that stays full, with the receive buffer never full,
-through more sweeps than the release setting plus one keeps no counts, so
-that two planes filled by flits that wait for each other's lost heads are
-freed as well (interface document, section 6.4).
+failed has been full since the last sweep began and the source holds none
+of its flits, since by per-plane order its head can only wait behind such
+a plane. The sources whose flits fill the plane still age, so heads lost on
+a failed plane are released and free it. Two planes can still be filled by
+flits that wait for heads lost on a third, each plane's sources kept out by
+the other. A plane that stays full through more sweeps than the release
+setting plus one, not counting sweeps in which the MAC held the receive
+buffer full throughout, therefore stalls, and the sources that hold its
+flits then age regardless of other full planes, while the sources that
+hold none of them stay kept out (interface document, section 6.4).
 
 6 Clock, reset and test
 =======================
@@ -220,8 +223,12 @@ The last stage of the pipeline is a set of equal registers, each driving
 one group of reset loads. Every unit has its own copy for its shared
 state, and ``reorder_ctrl``, ``slot_alloc`` and ``plane_monitor`` have one
 more for each group of 16 sources, each bank's slots and each plane. The
-37 copies are loaded from the same stage, so the whole block leaves reset
-in the same cycle, three edges after the pin. They are ordinary scan
+38 copies are loaded from the same stage, so the whole block leaves reset
+in the same cycle, three edges after the pin. The port handshake registers
+(``mac_tx_ready``, ``mac_rx_valid``, ``xbar_in_credit`` and
+``xbar_eg_valid``, and the egress plane and data loads) also take the
+stage itself, so they are quiet from the first cycle of the internal reset.
+The copies are ordinary scan
 flops, and the keep attribute stops synthesis from merging them. In the
 synthesis of run S4 the largest copy drives 258 reset loads
 (``drain_sched``) and each group copy 45 to 65, where the single last

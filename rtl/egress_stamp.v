@@ -88,12 +88,12 @@ module egress_stamp (
   always @(posedge clk) begin
     if (!rst_n)
       egress_plane <= 3'd0;
-    else if (transport_valid)
+    else if (transport_valid && port_rst_n)
       egress_plane <= transport_plane;
   end
 
   always @(posedge clk) begin
-    if (transport_valid)
+    if (transport_valid && port_rst_n)
       egress_data <= ~transport_inverted;
   end
 

@@ -66,21 +66,25 @@ module gap_sweeper (
   assign sweep_end = phase_write & (source == 7'd127);
 
   // --------------------------------------------------------------------------
-  // Post-failure sweep
+  // Post-failure sweeps
   // --------------------------------------------------------------------------
+  // The post-failure setting lasts one sweep more than its own value, so a
+  // gap that the first of these sweeps finds can still reach it
   reg          fail_active;
-  reg  [6:0]   fail_visits;
+  reg  [14:0]  fail_visits;
+
+  wire [14:0]  fail_last = {release_fail, 7'h7F};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       fail_active <= 1'b0;
-      fail_visits <= 7'd0;
+      fail_visits <= 15'd0;
     end else if (plane_failed_event) begin
       fail_active <= 1'b1;
-      fail_visits <= 7'd0;
+      fail_visits <= 15'd0;
     end else if (phase_write && fail_active) begin
-      fail_visits <= fail_visits + 7'd1;
-      if (fail_visits == 7'd127)
+      fail_visits <= fail_visits + 15'd1;
+      if (fail_visits == fail_last)
         fail_active <= 1'b0;
     end
   end

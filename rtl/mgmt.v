@@ -264,7 +264,7 @@ module mgmt (
     end else if (state == TABLE_READ)
       reply_data <= table_read_data;
     else if ((state == CONTEXT) & context_read_done)
-      reply_data <= {24'd0, context_read_data[39:0]};
+      reply_data <= {23'd0, context_read_data[40:0]};
   end
 
   // ==========================================================================

@@ -77,59 +77,93 @@ module plane_hold (
   // --------------------------------------------------------------------------
   // Planes that keep heads out
   // --------------------------------------------------------------------------
-  // A full plane keeps out any head that may still come on it. It stops
-  // doing so once it has stayed full for more sweeps than the release
-  // setting plus one while the drain had room, because then every flit on
-  // it waits for a head that no plane will bring, and its sources must be
-  // released to free it.
+  // A plane counts as full for a visit when it was full in any cycle since
+  // the start of the last sweep, which covers the time since the source's
+  // last visit, so a credit window that opens only in the visit's cycle
+  // does not let the gap age.
+  reg  [7:0]   full_this_sweep;
+  reg  [7:0]   full_last_sweep;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      full_this_sweep <= 8'd0;
+      full_last_sweep <= 8'd0;
+    end else if (sweep_end) begin
+      full_this_sweep <= 8'd0;
+      full_last_sweep <= full_this_sweep | plane_full;
+    end else
+      full_this_sweep <= full_this_sweep | plane_full;
+  end
+
+  wire [7:0]   full_recent = full_this_sweep | full_last_sweep | plane_full;
+
+  // A plane stalls when it stays full through more sweeps than the release
+  // setting plus one. Its flits then wait for heads that no plane will
+  // bring, and only their sources may age to free it. A sweep in which the
+  // receive buffer was full in every cycle neither counts nor clears, since
+  // then the MAC, not a lost head, holds the flits.
   reg  [7:0]   progress;
-  reg  [63:0]  stall;
+  reg          buffer_held;
+  reg  [71:0]  stall;
   reg  [7:0]   stalled;
 
-  wire [7:0]   progress_now = progress | ~plane_full | {8{~drain_room_idle}};
+  wire [7:0]   progress_now = progress | ~plane_full;
+  wire         held_now     = buffer_held & ~drain_room_idle;
   wire [8:0]   stall_limit  = {1'b0, release_normal} + 9'd1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       progress <= 8'd0;
-      stall <= 64'd0;
+      buffer_held <= 1'b1;
+      stall <= 72'd0;
     end else if (sweep_end) begin
       progress <= 8'd0;
+      buffer_held <= 1'b1;
       for (plane = 0; plane < 8; plane = plane + 1) begin
         if (progress_now[plane])
-          stall[8*plane +: 8] <= 8'd0;
-        else if (stall[8*plane +: 8] != 8'hFF)
-          stall[8*plane +: 8] <= stall[8*plane +: 8] + 8'd1;
+          stall[9*plane +: 9] <= 9'd0;
+        else if (!held_now && (stall[9*plane +: 9] != 9'h1FF))
+          stall[9*plane +: 9] <= stall[9*plane +: 9] + 9'd1;
       end
-    end else
+    end else begin
       progress <= progress_now;
+      buffer_held <= held_now;
+    end
   end
 
   always @* begin
     for (plane = 0; plane < 8; plane = plane + 1)
-      stalled[plane] = {1'b0, stall[8*plane +: 8]} > stall_limit;
+      stalled[plane] = stall[9*plane +: 9] > stall_limit;
   end
 
-  wire [7:0]   keeping = plane_full & ~failed_mask & ~stalled;
+  wire [7:0]   keeping = full_recent & ~failed_mask;
 
   // --------------------------------------------------------------------------
   // Visit
   // --------------------------------------------------------------------------
   // Each plane preserves the order of its flits, so a head can wait behind
-  // a full plane only if its source holds no flit of that plane
+  // a full plane only if its source holds no flit of that plane. A flit
+  // accepted in the visit's cycle counts already.
   reg  [7:0]   visit_holds;
 
   always @* begin
     visit_holds = 8'd0;
     for (member = 0; member < 128; member = member + 1)
       visit_holds = visit_holds | (holds[8*member +: 8] & {8{visit_select[member]}});
+    if (accept_valid && (accept_source == visit_source))
+      visit_holds = visit_holds | (8'd1 << accept_plane);
   end
+
+  // A plane that has not stalled may still bring the head. A stalled one
+  // keeps the head out only for sources that hold none of its flits.
+  wire         kept_live    = |(keeping & ~stalled & ~visit_holds);
+  wire         kept_stalled = |(keeping & stalled & ~visit_holds) & ~|(stalled & visit_holds);
 
   always @(posedge clk) begin
     if (!rst_n)
       visit_kept_out <= 1'b0;
     else if (visit_valid)
-      visit_kept_out <= |(keeping & ~visit_holds);
+      visit_kept_out <= kept_live | kept_stalled;
   end
 
 endmodule

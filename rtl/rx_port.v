@@ -194,12 +194,18 @@ module rx_port (
   reg  [47:0]  core_next;
   reg  [7:0]   full_next;
 
+  // A flit sent without a credit breaks the interface; the count then stays
+  // at zero rather than wrap.
+  reg  [5:0]   core_granted;
+
   always @* begin
     for (plane = 0; plane < 8; plane = plane + 1) begin
-      core_next[6*plane +: 6] = core_held[6*plane +: 6]
-                              + {5'd0, xbar_in_credit[plane]}
-                              - {5'd0, ingress_valid & (ingress_plane == plane[2:0])};
-      full_next[plane] = init_seen & (core_next[6*plane +: 6] == 6'd0) & (owed_next[6*plane +: 6] == 6'd0);
+      core_granted = core_held[6*plane +: 6] + {5'd0, xbar_in_credit[plane]};
+      if (ingress_valid && (ingress_plane == plane[2:0]) && (core_granted != 6'd0))
+        core_next[6*plane +: 6] = core_granted - 6'd1;
+      else
+        core_next[6*plane +: 6] = core_granted;
+      full_next[plane] = init_seen & (core_next[6*plane +: 6] == 6'd0) & (owed_next[6*plane +: 6] == 6'd0) & ~grant[plane];
     end
   end
 
