@@ -1447,16 +1447,18 @@ module rru_tb;
   // CONTEXT[s] against the receive model. Release counts are compared for
   // sources without an at-once release, whose count the map leaves open.
   // With idle_sweep set the block has been idle for a whole sweep, so the
-  // visit count is zero and a synchronised source shows its E[s].
+  // visit count and the gap bit are zero and a synchronised source shows its
+  // E[s].
   task automatic check_context(input int s, input bit idle_sweep);
     bit [63:0] v;
     read_reg(reg_context(s), v);
     if (rx_model.instant_releases[s] == 0 && v[39:24] != 16'(rx_model.sweeper_releases[s])) begin
       fail($sformatf("CONTEXT[%0d] counts %0d releases, expected %0d", s, v[39:24], rx_model.sweeper_releases[s]));
     end
-    if (v[63:40] != 0) fail($sformatf("CONTEXT[%0d] reads %h, bits 63:40 are not 0", s, v));
+    if (v[63:41] != 0) fail($sformatf("CONTEXT[%0d] reads %h, bits 63:41 are not 0", s, v));
     if (idle_sweep) begin
       if (v[23:16] != 0) fail($sformatf("CONTEXT[%0d] counts %0d visits with no flit held", s, v[23:16]));
+      if (v[40]) fail($sformatf("CONTEXT[%0d] shows a gap at the last visit with no flit held", s));
       if (rx_model.synced[s] && v[15:0] != rx_model.expected[s]) begin
         fail($sformatf("CONTEXT[%0d] holds expected sequence %0d, E is %0d", s, v[15:0], rx_model.expected[s]));
       end
@@ -3274,11 +3276,12 @@ module rru_tb;
 
     // late heads landing around the release, one source per offset
     // The visit of source 40 follows the one of source 20 by 80 cycles in
-    // every sweep. Its gap opens 60 cycles ahead, so that visit releases it.
+    // every sweep. Its gap opens one sweep and 60 cycles ahead, so that the
+    // visit before finds it at a count of 0 and that visit releases it.
     offsets = '{-6, -2, 2, 4, 5, 6, 7, 8, 12};
     turn    = t_release + 4 * (40 - 20) - lag;
-    while (turn < now + 80) turn = turn + SWEEP;
-    until_edge(turn - 60);
+    while (turn < now + SWEEP + 80) turn = turn + SWEEP;
+    until_edge(turn - SWEEP - 60);
     for (int i = 0; i < 9; i++) begin
       int g;
       g = 40 + i;
@@ -3304,14 +3307,16 @@ module rru_tb;
     release_past_gap();
     visit_after_return();
 
-    // post-failure setting for one sweep after a failure, normal one after
+    // post-failure setting for one sweep after a failure, normal one after;
+    // the gap of source 11 is a sweep old at the failure, so a visit has
+    // found it and the next one counts
     wait_rx_idle(1000);
     write_reg(REG_RELEASE, 64'h0104);
     cycles(SWEEP + 8);
     e               = source_next[11];
     id              = inject(11, e + 16'd1, restart_bit(11, e + 16'd1), source_epoch[11], 1, 3);
     source_next[11] = e + 16'd2;
-    cycles(20);
+    cycles(SWEEP + 20);
     link_down[7] = 1'b1;
     cycles(1);
     down = link_down_edge[7];
@@ -3323,23 +3328,24 @@ module rru_tb;
     e               = source_next[13];
     id              = inject(13, e + 16'd1, restart_bit(13, e + 16'd1), source_epoch[13], 2, 3);
     source_next[13] = e + 16'd2;
-    wait_delivered(id, 4 * SWEEP + 200);
+    wait_delivered(id, 5 * SWEEP + 200);
     lag = sent[id].t_rx - sent[id].t_xbar;
     info($sformatf("release of source 11 %0d cycles after the failure, of source 13 %0d cycles after its gap",
                    after_fail, lag));
-    if (lag < 3 * SWEEP - 8 || lag > 4 * SWEEP + 64) fail($sformatf("gap of source 13 released after %0d cycles with a setting of 4 visits", lag));
+    if (lag < 4 * SWEEP - 8 || lag > 5 * SWEEP + 64) fail($sformatf("gap of source 13 released after %0d cycles with a setting of 4 visits", lag));
     wait_pass_done(now + 1500);
     same_cycle_meetings();
     pick_meetings();
 
     // A second failure, of plane 6, on an edge of the other parity than the
     // first, so that the post-failure setting is tried from both parities of
-    // the sweeper's four-cycle frame
+    // the sweeper's four-cycle frame. The gap of source 12 is again a sweep
+    // old at the failure.
     wait_rx_idle(1000);
     e               = source_next[12];
     id              = inject(12, e + 16'd1, restart_bit(12, e + 16'd1), source_epoch[12], 1, 3);
     source_next[12] = e + 16'd2;
-    cycles(8);
+    cycles(SWEEP + 8);
     if (now % 2 != down % 2) cycles(1);
     link_down[6] = 1'b1;
     cycles(1);
@@ -3433,13 +3439,13 @@ module rru_tb;
     trial_name = "";
   endtask
 
-  // Source 30 holds E = 1 with nothing present at one visit and with its
-  // head missing and flits 2 and 4 present at the next, so that visit
-  // counts and the sweeper requests a release two edges later. A flit one
-  // past the window releases the source at once, and its step over the
-  // head falls in the cycle of the visit, which does not see it. E is then
-  // on flit 2, whose drain takes effect while the request would start. The
-  // request must be dropped and must not go on over the later gap at 3,
+  // Source 30 holds E = 1 with its head missing and flits 2 and 4 present
+  // at two visits in a row. The first finds the gap at a count of 0, the
+  // second counts and the sweeper requests a release two edges later. A
+  // flit one past the window releases the source at once, and its step over
+  // the head falls in the cycle of the visit, which does not see it. E is
+  // then on flit 2, whose drain takes effect while the request would start.
+  // The request must be dropped and must not go on over the later gap at 3,
   // which no visit has seen. Flit 3 arrives afterwards and must be
   // delivered.
   //
@@ -3462,15 +3468,15 @@ module rru_tb;
     wait_rx_idle(1000);
     trial_name = "release past a later gap";
 
-    // E = 1 with nothing present at the visit before the case
+    // E = 1, with the gap found by the visit a sweep before the case
     source_restart(S);
     head = inject(S, 16'd0, 1'b1, source_epoch[S], 1, 3);
     wait_delivered(head, 100);
     visit = init_end + 4 * S;
     while (visit < now + 8) visit = visit + SWEEP;
-    visit = visit + SWEEP;
+    visit = visit + 2 * SWEEP;
     foreach (address[i]) read_reg(address[i], start_counts[i]);
-    until_edge(visit - 40);
+    until_edge(visit - SWEEP - 40);
 
     // 2 and 4 present, 1 never sent, then one past the window and the late 3
     ids.push_back(inject(S, 16'd2, 1'b1, source_epoch[S], 1, 3));
@@ -3478,6 +3484,7 @@ module rru_tb;
     void'(inject_at(S, 16'd17, 1'b0, source_epoch[S], 5, visit - 5));
     later = inject_at(S, 16'd3, 1'b1, source_epoch[S], 6, visit + 12);
     source_next[S] = 16'd5;
+    until_edge(visit - 40);
 
     start = now;
     while (sent[later].state != F_DELIVERED) begin
@@ -3508,13 +3515,15 @@ module rru_tb;
     trial_name = "";
   endtask
 
-  // Sources 31 and 32 hold E = 1 with nothing present at one visit. Before
-  // the next, source 31 opens a new epoch with its restart flits 0 and 2,
-  // and source 32 resynchronises four times, the last time to 0, and then
-  // holds 2. Both drain 0, so the next visit finds E back at 1 with the
-  // head missing. E has moved since the last visit, so that visit must not
-  // count, and a setting of one visit must not release either source. Flit
-  // 1 of each arrives after that visit and must be delivered.
+  // Sources 31 and 32 hold E = 1 with flit 2 present at one visit, which
+  // finds the gap. Before the next, source 31 opens a new epoch with its
+  // restart flits 0 and 2, and source 32 is released at once onto 2, drains
+  // it, resynchronises four times, the last time to 0, and then holds 2.
+  // Both drain 0, so the next visit finds E back at 1 with the head missing
+  // and a later flit present, as the last one did. E has moved since the
+  // last visit, so that visit must not count, and a setting of one visit
+  // must not release either source. Flit 1 of each arrives after that visit
+  // and must be delivered.
   task automatic visit_after_return();
     int        late  [2];
     int        tails [2];
@@ -3530,18 +3539,25 @@ module rru_tb;
     end
     foreach (ids[i]) wait_delivered(ids[i], 100);
     visit = init_end + 4 * 31;
-    while (visit < now + 8) visit = visit + SWEEP;
+    while (visit < now + 48) visit = visit + SWEEP;
+    until_edge(visit - 40);
+
+    // the gap at 1 that the first visit finds
+    void'(inject(31, 16'd2, 1'b1, source_epoch[31], 2, 3));
+    void'(inject(32, 16'd2, 1'b1, source_epoch[32], 3, 3));
     until_edge(visit + 60);
 
-    // new epoch of 31 and resynchronisations of 32, each drained before the next
+    // new epoch of 31, and release at once and resynchronisations of 32,
+    // each drained before the next
     source_restart(31);
     void'(inject(31, 16'd0, 1'b1, source_epoch[31], 1, 3));
     tails[0] = inject(31, 16'd2, 1'b1, source_epoch[31], 2, 6);
-    void'(inject(32, 16'd20001, 1'b0, source_epoch[32], 3, 3));
-    void'(inject(32, 16'd40001, 1'b0, source_epoch[32], 3, 23));
-    void'(inject(32, 16'd60001, 1'b0, source_epoch[32], 3, 43));
-    void'(inject(32, 16'd0, 1'b0, source_epoch[32], 3, 63));
-    tails[1] = inject(32, 16'd2, 1'b0, source_epoch[32], 3, 83);
+    void'(inject(32, 16'd17, 1'b0, source_epoch[32], 3, 3));
+    void'(inject(32, 16'd20001, 1'b0, source_epoch[32], 3, 23));
+    void'(inject(32, 16'd40001, 1'b0, source_epoch[32], 3, 43));
+    void'(inject(32, 16'd60001, 1'b0, source_epoch[32], 3, 63));
+    void'(inject(32, 16'd0, 1'b0, source_epoch[32], 3, 83));
+    tails[1] = inject(32, 16'd2, 1'b0, source_epoch[32], 3, 103);
     late[0]  = inject_at(31, 16'd1, 1'b1, source_epoch[31], 4, visit + SWEEP + 40);
     late[1]  = inject_at(32, 16'd1, 1'b0, source_epoch[32], 5, visit + SWEEP + 44);
     source_next[31] = 16'd3;
@@ -3574,9 +3590,11 @@ module rru_tb;
   // one and zero edges ahead of the sweeper's request for their source, with
   // later flits present and a second gap behind. A flit is judged three edges
   // after it is on xbar_in_data, and the request of source s starts two edges
-  // after init_end + 4s, as read from the RTL. The head of source 43 is
-  // judged one edge after its request and must be released, which proves
-  // that the others were placed on the meeting.
+  // after init_end + 4s, as read from the RTL. The later flits arrive one
+  // sweep and 60 cycles ahead of the request, so that the visit before it
+  // finds each gap at a count of 0 and the visit of the request counts one.
+  // The head of source 43 is judged one edge after its request and must be
+  // released, which proves that the others were placed on the meeting.
   task automatic request_meetings();
     int        sources [7] = '{40, 41, 42, 43, 44, 46, 48};
     int        ahead   [7] = '{2, 1, 0, -1, 2, 1, 0};
@@ -3591,7 +3609,7 @@ module rru_tb;
     read_reg(REG_RX_STALE, stale);
     request = init_end + 2 + 4 * 40;
     while (request < now + SWEEP + 100) request = request + SWEEP;
-    until_edge(request - 60);
+    until_edge(request - SWEEP - 60);
 
     for (int i = 0; i < 7; i++) begin
       int        g;
@@ -3620,6 +3638,7 @@ module rru_tb;
         source_next[g] = 16'd3;
       end
     end
+    until_edge(request - 60);
     foreach (ids[i]) wait_delivered(ids[i], 600);
     wait_rx_idle(1000);
 
