@@ -2317,7 +2317,10 @@ module rru_tb;
     end
 
     // restart of a peer whose sixteen restart flits were all lost: its first
-    // plain flit of the new epoch opens the epoch at its own number
+    // plain flit of the new epoch opens the epoch at its own number. The
+    // other sources keep the planes busy, so flits 17 to 19 are sent only
+    // once flit 16 is on xbar_in_data, to avoid an arrival order in which
+    // 17 opens the epoch and 16 is stale.
     w = 78;
     source_midstream(w, 16'd7000);
     ids.delete();
@@ -2328,7 +2331,19 @@ module rru_tb;
     source_restart(w);
     if (source_epoch[w] == old_epoch) fail("bench: restarted peer kept its epoch");
     ids.delete();
-    for (int i = 0; i < 4; i++) ids.push_back(inject(w, 16'(16 + i), 1'b0, source_epoch[w], 1 + i % 3, 3));
+    ids.push_back(inject(w, 16'd16, 1'b0, source_epoch[w], 1, 3));
+    begin
+      longint start;
+      start = now;
+      while (sent[ids[0]].t_xbar == NEVER) begin
+        if (sent[ids[0]].state != F_FABRIC || now - start > 300) begin
+          fail("flit 16 of the restarted peer not on xbar_in_data within 300 cycles");
+          break;
+        end
+        @(tick);
+      end
+    end
+    for (int i = 1; i < 4; i++) ids.push_back(inject(w, 16'(16 + i), 1'b0, source_epoch[w], 1 + i % 3, 3));
     source_next[w] = 16'd20;
     foreach (ids[i]) wait_delivered(ids[i], 300);
     for (int i = 1; i < ids.size(); i++) begin
