@@ -3322,9 +3322,12 @@ module rru_tb;
     release_past_gap();
     visit_after_return();
 
-    // post-failure setting for one sweep after a failure, normal one after;
-    // the gap of source 11 is a sweep old at the failure, so a visit has
-    // found it and the next one counts
+    // Post-failure setting for RELEASE[15:8] + 1 sweeps after a failure,
+    // normal one after. The gap of source 11 is a sweep old at the failure,
+    // so a visit has found it and the next one counts. The gap of source 13
+    // opens in the second post-failure sweep, so the visit under that
+    // setting finds it at a count of 0 and only the normal setting of 4
+    // releases it.
     wait_rx_idle(1000);
     write_reg(REG_RELEASE, 64'h0104);
     cycles(SWEEP + 8);
@@ -3582,8 +3585,9 @@ module rru_tb;
     until_edge(visit + SWEEP + 12);
     for (int i = 0; i < 2; i++) begin
       read_reg(reg_context(31 + i), v);
-      if (v[15:0] != 16'd1 || v[23:16] != 8'd0) begin
-        fail($sformatf("CONTEXT[%0d] holds E = %0d and %0d visits after the visit that found E back at 1, expected E = 1 and none", 31 + i, v[15:0], v[23:16]));
+      if (v[15:0] != 16'd1 || v[23:16] != 8'd0 || !v[40]) begin
+        fail($sformatf("CONTEXT[%0d] holds E = %0d, %0d visits and gap bit %0d after the visit that found E back at 1, expected E = 1, none and 1",
+                       31 + i, v[15:0], v[23:16], v[40]));
       end
     end
     start = now;
