@@ -2367,7 +2367,7 @@ module rru_tb;
   task automatic run_rx_stall();
     longint t;
     int     base;
-    watchdog = 30000;
+    watchdog = 64000;
     bring_up();
     for (int p = 0; p < PLANES; p++) begin
       fabric_delay_min[p] = 1;
@@ -2639,6 +2639,9 @@ module rru_tb;
     end
 
     head_behind_stall();
+    discard_sweep();
+    kept_out_map();
+    stalled_plane_pair();
     wrap_up(8'h00, 0);
   endtask
 
@@ -2701,6 +2704,263 @@ module rru_tb;
     read_reg(REG_RX_LOST, v);
     if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d over the stall, expected 0", v[31:0] - lost[31:0]));
     info($sformatf("head behind a receive stall: flits 0 and 1 of source %0d delivered in order after %0d cycles", S, STALL));
+    trial_name = "";
+  endtask
+
+  // ==========================================================================
+  // Heads kept out by a full plane
+  // ==========================================================================
+  // The sweeper visits source s on edge init_end + 4s of every sweep, and a
+  // sweep ends one edge after the visit of source 127.
+  function automatic longint visit_after(int s, longint t);
+    longint v;
+    v = init_end + 4 * s;
+    if (v <= t) v = v + SWEEP * ((t - v) / SWEEP + 1);
+    return v;
+  endfunction
+
+  function automatic longint sweep_end_after(longint t);
+    return visit_after(ENDPOINTS - 1, t - 1) + 1;
+  endfunction
+
+  // Every source holds flits 1 to 8 past E on planes 0 to 7, with its head
+  // missing, and then opens a new epoch, which discards all eight. The
+  // sources go in batches of 32, so that no plane runs out of credits, and
+  // their new-epoch flits come 16 edges apart, so that no discard meets
+  // another. The count of held flits of every source and plane is then back
+  // at zero, which the kept-out rounds below rely on.
+  task automatic discard_sweep();
+    int held    [$];
+    int openers [$];
+    wait_rx_idle(1000);
+    trial_name = "discards of every source and plane";
+    for (int first = 0; first < ENDPOINTS; first += 32) begin
+      held.delete();
+      openers.delete();
+      for (int s = first; s < first + 32; s++) begin
+        bit [15:0] e;
+        e = source_next[s];
+        for (int j = 1; j <= PLANES; j++) held.push_back(inject(s, e + 16'(j), restart_bit(s, e + 16'(j)), source_epoch[s], j - 1, 3));
+      end
+      while (fabric_size() > 0) @(tick);
+      for (int s = first; s < first + 32; s++) begin
+        source_restart(s);
+        openers.push_back(inject(s, 16'd0, 1'b1, source_epoch[s], s % PLANES, 4 + 16 * (s - first)));
+        source_next[s] = 16'd1;
+      end
+      foreach (openers[i]) wait_delivered(openers[i], 1000);
+      foreach (held[i]) begin
+        if (sent[held[i]].state != F_DISCARDED) begin
+          fail($sformatf("flit of source %0d held ahead of a new epoch was not discarded", source_of(sent[held[i]].data)));
+        end
+      end
+    end
+    wait_rx_idle(1000);
+    trial_name = "";
+  endtask
+
+  // Setting of one visit. Plane p is held full while the MAC stalls: the
+  // holders, the 16 sources two above p modulo 8, each hold flits 1 to 3
+  // past E on plane p with the head missing, and their flits 4 wait behind.
+  // Every other source holds flit 1 on another plane with its head missing.
+  // A holder's gap must age, so it is released at the second visit that
+  // finds it, and its head, sent after that visit, is stale. Every other
+  // source holds none of the full plane's flits, so its count stays at 0
+  // and its head, sent after the same visit, must be delivered. The MAC
+  // stall keeps plane p full after the releases.
+  task automatic kept_out_round(input int p);
+    int        later  [ENDPOINTS];
+    int        heads  [ENDPOINTS];
+    bit        holder [ENDPOINTS];
+    bit [15:0] e      [ENDPOINTS];
+    bit [63:0] lost;
+    bit [63:0] stale;
+    bit [63:0] v;
+    longint    t0;
+    longint    send;
+    longint    start;
+    read_reg(REG_RX_LOST, lost);
+    read_reg(REG_RX_STALE, stale);
+    t0         = now + 4;
+    stall_from = t0;
+    stall_to   = NEVER;
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      e[s]      = source_next[s];
+      holder[s] = (s + PLANES - p) % PLANES == 2;
+      if (holder[s]) begin
+        later[s] = inject_at(s, e[s] + 16'd1, restart_bit(s, e[s] + 16'd1), source_epoch[s], p, t0);
+        for (int j = 2; j < 4; j++) void'(inject_at(s, e[s] + 16'(j), restart_bit(s, e[s] + 16'(j)), source_epoch[s], p, t0));
+      end else begin
+        later[s] = inject_at(s, e[s] + 16'd1, restart_bit(s, e[s] + 16'd1), source_epoch[s], (p + 1 + s % 7) % PLANES, t0);
+      end
+    end
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      if (holder[s]) void'(inject_at(s, e[s] + 16'd4, restart_bit(s, e[s] + 16'd4), source_epoch[s], p, t0));
+    end
+
+    // heads once every source has had the visit after the one that found its gap
+    send  = 0;
+    start = now;
+    while (in_credit[p] != 0 && now - start < 400) @(tick);
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      while (sent[later[s]].t_xbar == NEVER && now - start < 400) @(tick);
+      if (sent[later[s]].t_xbar == NEVER) begin
+        fail($sformatf("bench: flit 1 of source %0d not on xbar_in_data in the kept-out round of plane %0d", s, p));
+        return;
+      end
+      if (visit_after(s, sent[later[s]].t_xbar + 8) + SWEEP + 8 > send) send = visit_after(s, sent[later[s]].t_xbar + 8) + SWEEP + 8;
+    end
+    if (in_credit[p] != 0) fail($sformatf("bench: plane %0d not full in its kept-out round", p));
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      heads[s] = inject_at(s, e[s], restart_bit(s, e[s]), source_epoch[s], holder[s] ? (p + 1) % PLANES : (p + 1 + s % 7) % PLANES, send);
+    end
+    until_edge(send);
+    stall_to = now + 1;
+
+    start = now;
+    for (int s = 0; s < ENDPOINTS; s++) begin
+      while (sent[heads[s]].state == F_FABRIC || sent[heads[s]].state == F_ACCEPT || sent[heads[s]].state == F_EITHER) begin
+        if (now - start > 1000) break;
+        @(tick);
+      end
+      if (holder[s] && sent[heads[s]].state == F_DELIVERED) begin
+        fail($sformatf("gap of source %0d not released while it held flits of the full plane %0d", s, p));
+      end else if (!holder[s] && sent[heads[s]].state != F_DELIVERED) begin
+        fail($sformatf("head of source %0d not delivered: its gap was released while plane %0d was full and it held none of its flits", s, p));
+      end
+      source_next[s] = holder[s] ? e[s] + 16'd5 : e[s] + 16'd2;
+    end
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'd16) fail($sformatf("RX_LOST grew by %0d in the kept-out round of plane %0d, expected 16", v[31:0] - lost[31:0], p));
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] - stale[31:0] != 32'd16) fail($sformatf("RX_STALE grew by %0d in the kept-out round of plane %0d, expected 16", v[31:0] - stale[31:0], p));
+  endtask
+
+  // One round per plane, so that every source is tried as a holder of one
+  // plane and as a source kept out by the other seven. A plane keeps counts
+  // through the sweep after the one in which it was last full, so each
+  // round starts no earlier than a sweep end after the last one drained.
+  task automatic kept_out_map();
+    wait_rx_idle(1000);
+    write_reg(REG_RELEASE, 64'h0101);
+    for (int p = 0; p < PLANES; p++) begin
+      trial_name = $sformatf("kept-out round of plane %0d", p);
+      kept_out_round(p);
+      until_edge(sweep_end_after(now) + 8);
+    end
+    info("kept-out map: on each plane in turn, the 16 holders released and the 112 other gaps kept");
+    trial_name = "";
+  endtask
+
+  // Setting of one visit. Plane 2 is held full by sources 64 to 79, three
+  // flits each, and plane 5 by sources 80 to 93 and 121 (source 121 holds
+  // eight flits), with every head missing and never sent, so each plane
+  // keeps out the gaps of the other's sources. Source 80 then opens a new
+  // epoch in the middle of the second sweep after plane 2 filled, and the
+  // three flits of source 94 take the credits of its discard, so plane 5
+  // is not full for a few cycles and its count starts again. Plane 2
+  // stalls after three whole sweeps full and plane 5 two sweeps later, and
+  // only then do the gaps age: every holder must be released at its first
+  // visit after plane 5 stalls, and none earlier.
+  task automatic stalled_plane_pair();
+    localparam int FIRST = 2;
+    localparam int LATE  = 5;
+    localparam int X     = 80;
+    localparam int Y     = 94;
+    int        sources [$];
+    int        counts  [$];
+    int        later   [$];
+    int        holders [$];
+    int        refill  [$];
+    int        opener;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    t0;
+    longint    fill;
+    longint    stall_first;
+    longint    stall_late;
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "two planes full of flits whose heads were lost";
+    write_reg(REG_RELEASE, 64'h0101);
+    read_reg(REG_RX_LOST, lost);
+    for (int s = 64; s < 80; s++) begin
+      sources.push_back(s);
+      counts.push_back(3);
+    end
+    sources.push_back(121);
+    counts.push_back(8);
+    for (int s = 80; s < 93; s++) begin
+      sources.push_back(s);
+      counts.push_back(3);
+    end
+    sources.push_back(93);
+    counts.push_back(1);
+    sources.push_back(Y);
+    counts.push_back(3);
+
+    // both planes fill in the middle of a sweep
+    t0 = sweep_end_after(now + 8) + 100;
+    foreach (sources[i]) begin
+      int        s;
+      bit [15:0] e;
+      s = sources[i];
+      e = source_next[s];
+      for (int j = 1; j <= counts[i]; j++) begin
+        int id;
+        id = inject_at(s, e + 16'(j), restart_bit(s, e + 16'(j)), source_epoch[s], (s < 80) ? FIRST : LATE, t0);
+        if (j == 1 && s != X) begin
+          later.push_back(id);
+          holders.push_back(s);
+        end
+        if (s == Y) refill.push_back(id);
+      end
+      source_next[s] = e + 16'(counts[i] + 1);
+    end
+    until_edge(t0);
+    start = now;
+    while (in_credit[FIRST] != 0 || in_credit[LATE] != 0) begin
+      if (now - start > 400) break;
+      @(tick);
+    end
+    fill = now;
+    if (in_credit[FIRST] != 0 || in_credit[LATE] != 0 || sweep_end_after(fill) - fill < 16 || sweep_end_after(fill) - fill > SWEEP - 16) begin
+      fail($sformatf("bench: planes %0d and %0d not full in the middle of a sweep (edge %0d)", FIRST, LATE, fill));
+    end
+    stall_first = sweep_end_after(fill) + 3 * SWEEP;
+
+    // the discard of source 80 frees plane 5 for a few cycles
+    source_restart(X);
+    opener         = inject_at(X, 16'd0, 1'b1, source_epoch[X], 0, sweep_end_after(fill) + SWEEP + SWEEP / 2);
+    source_next[X] = 16'd1;
+    wait_delivered(opener, 3 * SWEEP);
+    foreach (refill[i]) while (sent[refill[i]].t_xbar == NEVER && now < fill + 4 * SWEEP) @(tick);
+    if (in_credit[LATE] != 0 || sent[refill[2]].t_xbar == NEVER) fail($sformatf("bench: plane %0d not refilled after the discard", LATE));
+    stall_late = sweep_end_after(sent[refill[2]].t_xbar) + 3 * SWEEP;
+    if (stall_late < stall_first + 2 * SWEEP) fail("bench: plane 5 did not become full again two sweeps after plane 2");
+
+    // every gap released at its first visit after both planes stalled
+    start = now;
+    foreach (later[i]) begin
+      int     s;
+      longint visit;
+      s     = holders[i];
+      visit = visit_after(s, stall_late);
+      while (sent[later[i]].state != F_DELIVERED && now < stall_late + SWEEP + 100) @(tick);
+      if (sent[later[i]].state != F_DELIVERED) begin
+        fail($sformatf("gap of source %0d not released at its first visit after planes %0d and %0d had both stalled", s, FIRST, LATE));
+      end else if (sent[later[i]].t_rx <= visit || sent[later[i]].t_rx > visit + 40) begin
+        fail($sformatf("gap of source %0d released on edge %0d, its first visit after plane %0d stalled (edge %0d) is edge %0d",
+                       s, sent[later[i]].t_rx, LATE, stall_late, visit));
+      end
+    end
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'(later.size())) fail($sformatf("RX_LOST grew by %0d, expected %0d", v[31:0] - lost[31:0], later.size()));
+    info($sformatf("two full planes: plane %0d stalled on edge %0d, plane %0d on edge %0d, %0d gaps released after both",
+                   FIRST, stall_first, LATE, stall_late, later.size()));
+    write_reg(REG_RELEASE, 64'h0104);
     trial_name = "";
   endtask
 
