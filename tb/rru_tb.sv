@@ -2640,6 +2640,7 @@ module rru_tb;
 
     head_behind_stall();
     discard_sweep();
+    stream_bursts();
     kept_out_map();
     stalled_plane_pair();
     wrap_up(8'h00, 0);
@@ -2753,6 +2754,27 @@ module rru_tb;
         if (sent[held[i]].state != F_DISCARDED) begin
           fail($sformatf("flit of source %0d held ahead of a new epoch was not discarded", source_of(sent[held[i]].data)));
         end
+      end
+    end
+    wait_rx_idle(1000);
+    trial_name = "";
+  endtask
+
+  // Every source streams two bursts, of eight flits and then of seven, on
+  // plane s modulo 8, one source at a time. Each flit of a burst arrives
+  // one edge after the last while the earlier ones drain, so that arrivals
+  // and drains of one source and plane meet in one cycle all through the
+  // burst, whatever the drain's latency. The count of held flits must still
+  // return to zero, which the kept-out round of that plane checks, since
+  // there the source holds none of the plane's flits.
+  task automatic stream_bursts();
+    wait_rx_idle(1000);
+    trial_name = "bursts of one source on one plane";
+    for (int length = 8; length > 6; length--) begin
+      for (int s = 0; s < ENDPOINTS; s++) begin
+        int last;
+        for (int j = 0; j < length; j++) last = send_next(s, s % PLANES, 3);
+        wait_delivered(last, 100);
       end
     end
     wait_rx_idle(1000);
