@@ -23,7 +23,11 @@ pipeline model itself (run M4), and row V4 from a reading of the RTL
 against the interface document (run U17). The floorplan change that raised the bank
 array by 30 um and the channel write words that load in every cycle were
 reviewed once, by a reviewer who had only the specification, the interface
-and the change (rows W1 to W4).
+and the change (rows W1 to W4). Rows X1 to X3 are faults seen at the ports
+after release 1.0, in the gap sweeper's count and in the port handshakes
+at reset entry. Their repair adds the unit ``plane_hold`` and was reviewed
+once, by a reviewer who had only the requirements, the specification, the
+interface and the change, working cases on paper (rows X4 to X10).
 
 2 Findings
 ==========
@@ -298,4 +302,96 @@ models.
      - minor
      - The table now names every unit's region.
      - specification, floorplan section
-
+   * - X1
+     - RELEASE = 0x0104. Source 112 is idle for a sweep, a plane fails, flit
+       2 of the source arrives six cycles before its visit and flit 1 eight
+       edges after it. The visit counted the gap at once because E was
+       unchanged since the last visit, the post-failure setting of 1
+       released it, and flit 1 was dropped as stale.
+     - serious
+     - A visit counts only when the last visit found the same gap (bit 40
+       of the context word), so a gap is released at the earliest N sweeps
+       after it was first found.
+     - run window, young gap after a failure; fails on release 1.0's count
+   * - X2
+     - The MAC stops for 3,600 cycles while 48 flits of four sources hold
+       every credit of plane 5, and flit 0 of source 91 waits behind them
+       with flit 1 present. Or 40 sources lose their heads on a failed
+       plane while their later flits hold every credit of plane 0, and the
+       head of source 1 waits behind them. The sweeper aged both gaps by
+       time and dropped the heads as stale when they came.
+     - serious
+     - ``plane_hold`` counts each source's held flits per plane, and
+       ``rx_port`` flags a plane as full when the core holds none of its
+       credits. A visit keeps the count while a full plane that has not
+       failed may hold the head, that is, while the source holds none of
+       its flits.
+     - runs rx_stall, head behind a receive stall, and plane_fail, heads
+       lost ahead of a held plane; both fail before the repair
+   * - X3
+     - ``die_rst_n`` is first sampled low at edge A. At edge A + 3 the MAC's
+       flit was taken into a transmit port whose state was cleared on the
+       same edge, and an ingress credit was granted that the block then
+       forgot.
+     - serious
+     - The port handshake registers take the reset from the distribution
+       stage, one edge before the logic behind them, and are quiet from
+       edge A + 3.
+     - run reset, quiet ports at reset entry; fails before the repair
+   * - X4
+     - A slow MAC lets a plane's credit window open only in the cycle of a
+       source's visit, so every visit counts and the head, still behind
+       the plane, is released.
+     - serious
+     - A plane counts as full for a visit when it was full in any cycle
+       since the last sweep began.
+     - reasoned; no bench case
+   * - X5
+     - Two planes are full of flits that wait for heads lost on a third,
+       each plane's sources kept out by the other, so nothing ever ages.
+       The first rule that freed such stalled planes released every kept
+       count, also that of a head queued behind them on a live plane, and
+       a receive buffer that filled once in each sweep from other traffic
+       kept the planes from ever stalling.
+     - serious
+     - A plane stalls after more than RELEASE[7:0] + 1 sweeps full,
+       counting only sweeps in which the receive buffer was not full in
+       every cycle. Only the sources that hold a stalled plane's flits
+       then age; a source that holds none stays kept out.
+     - reasoned; no bench case
+   * - X6
+     - RELEASE[7:0] of 254 or 255 never reached the stall limit with an
+       8-bit stall count.
+     - serious
+     - The stall count is 9 bits.
+     - reasoned; no bench case
+   * - X7
+     - With the new count, a post-failure setting of 1 needs two visits,
+       but the post-failure sweep lasted one sweep, so it released only
+       gaps found before the failure.
+     - minor
+     - The post-failure setting lasts RELEASE[15:8] + 1 sweeps.
+     - reasoned; no bench case
+   * - X8
+     - A management read of CONTEXT[s] returned bits 39 to 0 only, so the
+       new bit 40 read 0.
+     - minor
+     - The reply carries bit 40.
+     - reasoned; no bench case
+   * - X9
+     - A plane read as full in the cycle of a credit grant, and a flit
+       accepted in the visit's cycle reached the held counts one edge
+       later, so a visit could keep a count that the rule lets age. A flit
+       sent without a credit made the core's credit count wrap.
+     - minor
+     - The full flag excludes the grant cycle, the visit takes an accept
+       of its source in the same cycle, and the credit count stays at
+       zero.
+     - reasoned; no bench case
+   * - X10
+     - In the first cycle of the internal reset the egress plane and data
+       still loaded the flit whose valid the early reset had cleared, so
+       they changed while ``xbar_eg_valid`` was low.
+     - minor
+     - The egress plane and data loads take the early reset too.
+     - reasoned; no bench case
