@@ -551,6 +551,10 @@ Figure                              Run           Content                       
 ``cycles``                          every run     edges simulated                      none
 ``egress_gbps``, ``rx_gbps``        workload      throughput over a 2,048-cycle        none
                                                   window
+``power_from_ns``, ``power_to_ns``  workload      start and end of that window in      none
+                                                  simulated time, from which
+                                                  sign-off takes the activity for
+                                                  power and IR drop
 ``tx_to_egress_cycles``             workload      longest MAC to egress delay          none
 ``same_dest_gap_cycles``            same_dest     largest egress gap between           none
                                                   consecutive numbers of one
