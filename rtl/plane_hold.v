@@ -43,11 +43,49 @@ module plane_hold (
   // The count runs modulo 16. It is read only for a source whose head is
   // missing, which holds at most 15 flits, so a zero is exact there. The
   // counts are cleared during initialisation, one source per cycle.
-  wire [127:0] accept_select  = accept_valid  ? ({127'd0, 1'b1} << accept_source)  : 128'd0;
-  wire [127:0] issue_select   = issue_valid   ? ({127'd0, 1'b1} << issue_source)   : 128'd0;
-  wire [127:0] discard_select = discard_valid ? ({127'd0, 1'b1} << discard_source) : 128'd0;
-  wire [127:0] init_select    = init_active   ? ({127'd0, 1'b1} << init_address)   : 128'd0;
-  wire [127:0] visit_select   = {127'd0, 1'b1} << visit_source;
+  //
+  // The events are registered before their decode, which keeps the 1,024
+  // counters off the reorder control's outcome register. A count thus
+  // moves two edges after its event; the visit covers the accepts still in
+  // flight from their registers.
+  reg          accept_held;
+  reg  [6:0]   accept_held_source;
+  reg  [2:0]   accept_held_plane;
+  reg          issue_held;
+  reg  [6:0]   issue_held_source;
+  reg  [2:0]   issue_held_plane;
+  reg          discard_held;
+  reg  [6:0]   discard_held_source;
+  reg  [2:0]   discard_held_plane;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      accept_held <= 1'b0;
+      issue_held <= 1'b0;
+      discard_held <= 1'b0;
+    end else begin
+      accept_held <= accept_valid;
+      issue_held <= issue_valid;
+      discard_held <= discard_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    accept_held_source <= accept_source;
+    accept_held_plane <= accept_plane;
+    issue_held_source <= issue_source;
+    issue_held_plane <= issue_plane;
+    discard_held_source <= discard_source;
+    discard_held_plane <= discard_plane;
+  end
+
+  wire [127:0] accept_select  = accept_held  ? ({127'd0, 1'b1} << accept_held_source)  : 128'd0;
+  wire [127:0] issue_select   = issue_held   ? ({127'd0, 1'b1} << issue_held_source)   : 128'd0;
+  wire [127:0] discard_select = discard_held ? ({127'd0, 1'b1} << discard_held_source) : 128'd0;
+  wire [127:0] init_select    = init_active  ? ({127'd0, 1'b1} << init_address)        : 128'd0;
+  wire [7:0]   accept_lane    = 8'd1 << accept_held_plane;
+  wire [7:0]   issue_lane     = 8'd1 << issue_held_plane;
+  wire [7:0]   discard_lane   = 8'd1 << discard_held_plane;
 
   wire [1023:0] holds;
 
@@ -58,9 +96,9 @@ module plane_hold (
       for (lane = 0; lane < 8; lane = lane + 1) begin : gen_plane
         reg  [3:0] held;
 
-        wire       up       = accept_select[source] & (accept_plane == lane);
-        wire       drained  = issue_select[source] & (issue_plane == lane);
-        wire       dropped  = discard_select[source] & (discard_plane == lane);
+        wire       up       = accept_select[source] & accept_lane[lane];
+        wire       drained  = issue_select[source] & issue_lane[lane];
+        wire       dropped  = discard_select[source] & discard_lane[lane];
 
         always @(posedge clk) begin
           if (init_select[source])
@@ -142,14 +180,39 @@ module plane_hold (
   // Visit
   // --------------------------------------------------------------------------
   // Each plane preserves the order of its flits, so a head can wait behind
-  // a full plane only if its source holds no flit of that plane. A flit
-  // accepted in the visit's cycle counts already.
+  // a full plane only if its source holds no flit of that plane. The sweeper
+  // holds its source for three cycles up to the visit, so the row of the
+  // visited source is selected and read in the two cycles before it. The
+  // accepts of the visit's cycle and the two before it, which the counts do
+  // not hold yet, are added from their registers.
+  reg  [127:0] row_select;
+  reg  [6:0]   row_source;
+  reg  [7:0]   row_holds;
+
+  always @(posedge clk) begin
+    row_select <= {127'd0, 1'b1} << visit_source;
+    row_source <= visit_source;
+  end
+
+  reg  [7:0]   row_now;
+
+  always @* begin
+    row_now = 8'd0;
+    for (member = 0; member < 128; member = member + 1)
+      row_now = row_now | (holds[8*member +: 8] & {8{row_select[member]}});
+    if (accept_held && (accept_held_source == row_source))
+      row_now = row_now | accept_lane;
+  end
+
+  always @(posedge clk)
+    row_holds <= row_now;
+
   reg  [7:0]   visit_holds;
 
   always @* begin
-    visit_holds = 8'd0;
-    for (member = 0; member < 128; member = member + 1)
-      visit_holds = visit_holds | (holds[8*member +: 8] & {8{visit_select[member]}});
+    visit_holds = row_holds;
+    if (accept_held && (accept_held_source == visit_source))
+      visit_holds = visit_holds | accept_lane;
     if (accept_valid && (accept_source == visit_source))
       visit_holds = visit_holds | (8'd1 << accept_plane);
   end

@@ -195,7 +195,9 @@ module rx_port (
   reg  [7:0]   full_next;
 
   // A flit sent without a credit breaks the interface; the count then stays
-  // at zero rather than wrap.
+  // at zero rather than wrap. The flag is formed from registers only, so it
+  // names the state of the cycle before: no credit held by the core, none on
+  // xbar_in_credit and none owed.
   reg  [5:0]   core_granted;
 
   always @* begin
@@ -205,7 +207,7 @@ module rx_port (
         core_next[6*plane +: 6] = core_granted - 6'd1;
       else
         core_next[6*plane +: 6] = core_granted;
-      full_next[plane] = init_seen & (core_next[6*plane +: 6] == 6'd0) & (owed_next[6*plane +: 6] == 6'd0) & ~grant[plane];
+      full_next[plane] = init_seen & (core_held[6*plane +: 6] == 6'd0) & ~xbar_in_credit[plane] & (owed[6*plane +: 6] == 6'd0);
     end
   end
 
