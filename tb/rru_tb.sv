@@ -1880,29 +1880,38 @@ module rru_tb;
     // the forty gaps are released and source 1's head gets through
     do begin
       @(tick);
-      if (sent[gap[0]].state == F_DROP || sent[gap[0]].state == F_LATE) begin
-        fail($sformatf("flit 0 of source %0d not delivered: it waited on plane 0 behind flits that held every ingress credit for heads lost on plane 6", S));
-        break;
-      end
       waiting = 0;
       foreach (tails[i]) if (sent[tails[i]].state != F_DELIVERED) waiting++;
-      if (now > start + LIMIT) begin
-        fail($sformatf("%0d flits of the %0d sources whose heads were lost on plane 6 not delivered within %0d cycles", waiting, COUNT, LIMIT));
-        break;
-      end
-    end while (waiting > 0 || sent[gap[0]].state != F_DELIVERED);
+      if (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) waiting++;
+    end while (waiting > 0 && now < start + LIMIT);
+    if (sent[gap[0]].state == F_DROP || sent[gap[0]].state == F_LATE) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane 0 behind flits that held every ingress credit for heads lost on plane 6", S));
+    end
+    if (waiting > 0) begin
+      fail($sformatf("%0d flits of source %0d and of the %0d sources whose heads were lost on plane 6 not delivered within %0d cycles",
+                     waiting, S, COUNT, LIMIT));
+    end
     wait_delivered(gap[1], 200);
-    if (sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", S));
+    if (sent[gap[0]].state == F_DELIVERED && sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", S));
     wait_rx_idle(1000);
     mgmt_plane = 0;
     read_reg(REG_RX_STALE, v);
     if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
     read_reg(REG_RX_LOST, v);
     if (v[31:0] - lost[31:0] != 32'(COUNT)) fail($sformatf("RX_LOST grew by %0d, expected %0d for the heads lost on plane 6", v[31:0] - lost[31:0], COUNT));
-    info($sformatf("heads lost ahead of a held plane: %0d gaps released, flit 0 of source %0d delivered %0d cycles after the failure",
-                   COUNT, S, sent[gap[0]].t_rx - link_down_edge[6]));
+    if (sent[gap[0]].state == F_DELIVERED) begin
+      info($sformatf("heads lost ahead of a held plane: the last of the %0d sources delivered and flit 0 of source %0d %0d and %0d cycles after the failure",
+                     COUNT, S, last_tail(tails) - link_down_edge[6], sent[gap[0]].t_rx - link_down_edge[6]));
+    end
     trial_name = "";
   endtask
+
+  function automatic longint last_tail(int ids [$]);
+    longint last;
+    last = 0;
+    foreach (ids[i]) if (sent[ids[i]].t_rx != NEVER && sent[ids[i]].t_rx > last) last = sent[ids[i]].t_rx;
+    return last;
+  endfunction
 
   // ==========================================================================
   // Run 4: credit timeout
@@ -2704,7 +2713,7 @@ module rru_tb;
     if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d over the stall, expected 0", v[31:0] - stale[31:0]));
     read_reg(REG_RX_LOST, v);
     if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d over the stall, expected 0", v[31:0] - lost[31:0]));
-    info($sformatf("head behind a receive stall: flits 0 and 1 of source %0d delivered in order after %0d cycles", S, STALL));
+    if (sent[gap[0]].state == F_DELIVERED) info($sformatf("head behind a receive stall: flits 0 and 1 of source %0d delivered in order after %0d cycles", S, STALL));
     trial_name = "";
   endtask
 
@@ -3690,8 +3699,7 @@ module rru_tb;
   // read from the RTL.
   task automatic young_gap_after_failure();
     localparam int S = 112;
-    int        head;
-    int        gap   [3];
+    int        flits [3];
     bit [63:0] stale;
     bit [63:0] lost;
     bit [63:0] v;
@@ -3701,15 +3709,15 @@ module rru_tb;
     trial_name = "young gap after a failure";
     write_reg(REG_RELEASE, 64'h0104);
     source_restart(S);
-    head = inject(S, 16'd0, 1'b1, source_epoch[S], 1, 3);
-    wait_delivered(head, 100);
+    flits[0] = inject(S, 16'd0, 1'b1, source_epoch[S], 1, 3);
+    wait_delivered(flits[0], 100);
     read_reg(REG_RX_STALE, stale);
     read_reg(REG_RX_LOST, lost);
     visit = init_end + 4 * S;
     while (visit < now + 8) visit = visit + SWEEP;
 
-    gap[2]         = inject_at(S, 16'd2, 1'b1, source_epoch[S], 2, visit + SWEEP - 6);
-    gap[1]         = inject_at(S, 16'd1, 1'b1, source_epoch[S], 3, visit + SWEEP + 2);
+    flits[2]       = inject_at(S, 16'd2, 1'b1, source_epoch[S], 2, visit + SWEEP - 6);
+    flits[1]       = inject_at(S, 16'd1, 1'b1, source_epoch[S], 3, visit + SWEEP + 2);
     source_next[S] = 16'd3;
     until_edge(visit + 293);
     link_down[4] = 1'b1;
@@ -3717,17 +3725,17 @@ module rru_tb;
     if (link_down_edge[4] != visit + 294) fail("bench: plane 4 did not fail 294 edges after the visit");
 
     start = now;
-    while (sent[gap[1]].state != F_DELIVERED || sent[gap[2]].state != F_DELIVERED) begin
-      if (sent[gap[1]].state == F_DROP || sent[gap[1]].state == F_LATE || now - start > SWEEP + 100) break;
+    while (sent[flits[1]].state != F_DELIVERED || sent[flits[2]].state != F_DELIVERED) begin
+      if (sent[flits[1]].state == F_DROP || sent[flits[1]].state == F_LATE || now - start > SWEEP + 100) break;
       @(tick);
     end
-    if (sent[gap[2]].t_xbar != visit + SWEEP - 6 || sent[gap[1]].t_xbar != visit + SWEEP + 2) begin
+    if (sent[flits[2]].t_xbar != visit + SWEEP - 6 || sent[flits[1]].t_xbar != visit + SWEEP + 2) begin
       fail($sformatf("bench: flits 2 and 1 of source %0d on xbar_in_data at edges %0d and %0d, not %0d and %0d, so the visit was missed",
-                     S, sent[gap[2]].t_xbar, sent[gap[1]].t_xbar, visit + SWEEP - 6, visit + SWEEP + 2));
+                     S, sent[flits[2]].t_xbar, sent[flits[1]].t_xbar, visit + SWEEP - 6, visit + SWEEP + 2));
     end
-    if (sent[gap[1]].state != F_DELIVERED) begin
+    if (sent[flits[1]].state != F_DELIVERED) begin
       fail($sformatf("flit 1 of source %0d not delivered: its gap was 6 cycles old at the first visit that saw it, in the sweep after a failure", S));
-    end else if (sent[gap[2]].state != F_DELIVERED || sent[gap[2]].t_rx <= sent[gap[1]].t_rx) begin
+    end else if (sent[flits[2]].state != F_DELIVERED || sent[flits[2]].t_rx <= sent[flits[1]].t_rx) begin
       fail($sformatf("flit 2 of source %0d not delivered after flit 1", S));
     end
     read_reg(REG_RX_STALE, v);
@@ -3735,7 +3743,7 @@ module rru_tb;
     read_reg(REG_RX_LOST, v);
     if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d over the young gap of source %0d, expected 0", v[31:0] - lost[31:0], S));
     wait_pass_done(now + 1500);
-    info($sformatf("young gap after a failure: flits 1 and 2 of source %0d delivered in order", S));
+    if (sent[flits[1]].state == F_DELIVERED) info($sformatf("young gap after a failure: flits 1 and 2 of source %0d delivered in order", S));
     trial_name = "";
   endtask
 
