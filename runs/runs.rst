@@ -1209,6 +1209,42 @@ does not reach are empty.
      -
      -
      - 91 and 22 proved unreachable (PDR, 352 s and 2,713 s), 94 and 109 proved equivalent under the bound (k-induction, 97 s and 105 s); each proof fails on a copy that changes the ports; bench 15 of 15; mutants 96.7 % / 85 %, sign-off still lists 22, 91, 94 and 109
+   * - R8a
+     - make signoff from a clean clone of 47b4138 (release count, held flits per plane, early port reset, scan_en timed in shift)
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - FLW-0922 in the scan stitch after 9 min 32 s: the early reset flop merged with reset_stage in synthesis
+   * - R8b
+     - make signoff from a clean clone of c06e8f9 (R8a with the reset fix and the review's mends)
+     - detailed placement, stopped in the SLVT passes
+     - -253.8 before SLVT, -117.8 after six passes
+     -
+     -
+     -
+     -
+     - 156,934 cells after synthesis; the new logic on the worst paths (sweeper source to the kept-out flag, outcome register into the counts)
+   * - U33
+     - signoff --only lock,design,bench,coverage,mutants -j 6 on 97f4b50 (the release repair with its directed cases and the bench brought to the new count)
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - bench 15 of 15; lines 99.35 %, branches 98.90 %; mutants 96.7 % all, 90 % control, survivors 25, 92, 95; the four directed cases fail on 5a168b6
+   * - R8
+     - make signoff from a clean clone of 9fa1f73 (R8b with the counts off the outcome register and the full flag from registers), bench brought to 97f4b50 before sign-off
+     - R8_STAGE
+     - -129.5 before SLVT, -74.6 after six passes, -20.6 after placement repair
+     - -0.14 after placement repair
+     -
+     -
+     -
+     - 159,276 cells, 47,019 um2 after synthesis; 36,723 of 171,733 placed cells SLVT; R8_MORE
 
 2 Records
 =========
@@ -1246,3 +1282,4 @@ does not reach are empty.
 * ``reset_s4.rst``: run S4, the reset pipeline's last stage copied per unit and per group of loads, its synthesis, reset loads per copy and checks.
 * ``tests_u30.rst``: run U30, the proofs that the four surviving mutants cannot change the ports, the copies on which the proofs and the bench fail, and the bound on held slots that the allocator proofs assume.
 * ``grt_r7.rst``: runs R7a to R7c, P35 and P35b, hold chains and slew margins on the global routes, and the incremental route that stopped after them.
+* ``release_u33.rst``: runs U33, R8a, R8b and R8, the directed cases of the release count, the held flits per plane and the reset handshakes, their repair and its review, and the flow runs of the repaired RTL.

@@ -44,6 +44,33 @@ checkout and the abstract check passes at SS, TT and FF (run A4).
 **Since release 1.0.** Main holds changes after the release that no
 complete flow run has been through yet.
 
+- The gap sweeper counts a visit only when the last visit found the same
+  gap, so a release setting N releases a gap at the earliest N sweeps
+  after it was first found, and the post-failure setting lasts
+  RELEASE[15:8] + 1 sweeps (review rows X1 and X7).
+- A new unit, `plane_hold`, counts each source's held flits per plane, and
+  the receive port flags a plane as full when the core holds none of its
+  ingress credits. The sweeper keeps the count of a gap whose head may wait
+  behind a full plane of which the source holds no flit, so a receive
+  stall or heads lost on a failed plane no longer release heads that are
+  still coming. A plane that stays full for more than RELEASE[7:0] + 1
+  sweeps stalls, and only its own sources then age (review rows X2 and X4
+  to X6). The design grows to 159,276 cells after synthesis (run R8),
+  against 122,499 in run S4, most of it the unit's 1,024 counters.
+- The port handshakes (`mac_tx_ready`, `mac_rx_valid`, `xbar_in_credit`,
+  `xbar_eg_valid`) are quiet from edge A + 3 when `die_rst_n` is first
+  sampled low at edge A, one edge earlier than before (review row X3).
+- Directed cases in the bench runs `window`, `rx_stall`, `plane_fail` and
+  `reset` fail on commit `5a168b6` and pass on main (run U33,
+  `runs/release_u33.rst`).
+- Sign-off takes power and IR drop from the workload's sustained window,
+  which the bench prints as `power_from_ns` and `power_to_ns` (648 to
+  2,577 ns). Release 1.0's 109.9 mW and IR drop of 2.10 % and 2.07 % were
+  averaged over the whole workload run, bring-up and idle tail included,
+  so they are low; no run has measured the window yet.
+- Mode `shift` now times `scan_en` against the tester's 2 ns budget at
+  every scan enable and clock gate test enable pin. Release 1.0 timed no
+  path from `scan_en` in any mode.
 - The reorder control and the gap sweeper count a sweeper visit only when
   no arrival has set E since the last visit, and a release at once whose
   judged head is present sets no release flag (review rows V3 and V4, runs
@@ -193,6 +220,10 @@ causes, and `runs/signoff_r6.rst` gives the account. Open now:
   36 GB on the block before its first iteration ended (run E18), and the
   repair on the global routes of branch `r7` stopped in its incremental
   route (runs R7 and P35).
+- Run R8, `make signoff` from a clean clone of main's RTL with the release
+  repair, had not finished at the time of this commit; its stage and
+  figures are in `runs/release_u33.rst`. The misses in `signoff/pending`
+  and the targets above are still those of run R6.
 - Release 1.0 counts a sweeper visit when E equals the E of the last
   visit, where the interface document clears the count whenever E has
   moved, and its release at once for a flit ahead of the window steps
