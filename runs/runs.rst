@@ -1245,6 +1245,15 @@ does not reach are empty.
      -
      -
      - 159,276 cells, 47,019 um2 after synthesis; 36,723 of 171,733 placed cells SLVT; the run goes on outside this record
+   * - U34
+     - .ci/run on a clean clone of 97f4b50 (empty HOME): the release repair, its directed cases, scan_en timed in shift, the power window; beside run R8's clock tree
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 0 in 27 min 47 s
 
 2 Records
 =========
