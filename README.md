@@ -78,17 +78,19 @@ complete flow run has been through yet.
   each, and both fail on release 1.0.
 - The reset pipeline's last stage is copied 37 times with the same
   latency, one copy per unit and one per group of 16 sources, bank or
-  plane (run S4, `runs/reset_s4.rst`). The largest reset net falls from
+  plane (run S4, `runs/reset_s4.rst`), 38 with `plane_hold`'s. The largest reset net falls from
   2,319 loads to 258. With it, the placement's worst setup after the SLVT
   passes rose from -79.8 to -42.8 ps (run P35, `runs/grt_r7.rst`).
 - `formal/prove.sh` (SymbiYosys) proves that mutants 22 and 91 never reach
   the reorder control's state and that mutants 94 and 109 leave the slot
   allocator's ports unchanged under the bound of 384 held slots, which
   follows from the ingress credits by reasoning (run U30,
-  `runs/tests_u30.rst`). Sign-off still counts the four as survivors.
-- On main's RTL the bench, coverage (99.29 % of lines, 98.82 % of
-  branches) and mutant checks (96.7 % of all, 85 % of control mutants)
-  pass. CI passed on commits `d042b5c` and `0303719` (runs U31 and U32).
+  `runs/tests_u30.rst`). On main's RTL sign-off's draw now leaves 25, 92
+  and 95, which match properties of that script; the proofs were not run
+  again on this RTL.
+- On main's RTL the bench, coverage (99.35 % of lines, 98.90 % of
+  branches) and mutant checks (96.7 % of all, 90 % of control mutants)
+  pass (run U33). CI passed on commit `97f4b50` (run U34).
 - The ECO's limited route held 36 GB on the block in the first tenth of
   its first iteration, more than the full route stage (run E18,
   `runs/eco_e16.rst`), so `ECO_REPAIR` stays 0. Hold and slew repair on
