@@ -186,6 +186,47 @@ WNS after placement repair                          -20.6 ps (8 endpoints)
 SLVT cells                     44,009 of 172,063    36,723 of 171,733
 =============================  ===================  ===================
 
+R8's clock tree stage took 56 min 29 s (6.7 GB). The tree has 27,698
+clock pins on 2,283 leaf nets (R6 23,052), the 4,096 count flops of
+``plane_hold`` among them, and its arrivals spread from 470.2 to 744.1 ps
+before the leaf trim and from 607.7 to 880.1 ps after three trim passes
+(target 648.9 ps at SS). The repairs after it report::
+
+    [INFO FLW-0960] vt swap: pass 3, 198 endpoints within 0.0 ps, 94 cells to SLVT, 39872 of 180449 SLVT, WNS -187.9 ps
+    [INFO RSZ-0032] Inserted 11940 hold buffers.
+    [INFO RSZ-0032] Inserted 8961 hold buffers.
+    worst slack min -235.2
+    [INFO FLW-0943] hold_ports: 2999 of 3081 endpoints fixed, 6226 buffers added, worst hold -103.2 ps and setup -422.7 ps on them, 215 limited by setup
+    [WARNING FLW-0944] hold_ports: FAIL, 84 endpoints miss hold, 27 touched endpoints lost setup
+
+The second hold repair is the one under the shift constraints, which now
+time ``scan_en`` as an input. It ended at -235.2 ps, worst at the scan
+input of ``u_spray/state_hold[22]``. The stage ended with 206,068 cells.
+
+An own STA session on ``4_1_cts.odb`` (FF libraries, placement
+parasitics, propagated clock) counts the failing hold endpoints below, by
+pin, in mode ``shift``. Mode ``func`` gives the same worst slack, -529.4
+ps, with TNS -541.1 ns against -549.2 ns in ``shift``.
+
+==========================  =========  ============
+Endpoint pin                Endpoints  Worst (ps)
+==========================  =========  ============
+D                           3,143      -529.4
+SI                          998        -369.9
+SE, from ``scan_en``        251        -110.0
+==========================  =========  ============
+
+The worst D path is ``die_link_down[1]`` into
+``u_plane_monitor/link_port[1]``, whose clock arrives at 1,164.7 ps
+against the mean of 443.7 ps: its leaf buffer ``clkbuf_leaf_150_clk_regs``
+stands at (101.8, 375.3) um, 169 um of Manhattan distance from its parent
+``clkbuf_5_23_0_clk_regs`` at (165.5, 269.2) um, whose net drives 34
+loads and 141.6 fF, and the estimate gives 721.1 ps from that parent to
+the leaf's output. The
+``scan_en`` paths reach their scan enable pins 19.1 ps after the port,
+so a scan flop whose clock comes more than that after the mean misses
+hold in ``shift``. Neither finding was followed further in this run.
+
 7 Not done
 ==========
 
