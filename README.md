@@ -222,16 +222,26 @@ causes, and `runs/signoff_r6.rst` gives the account. Open now:
   36 GB on the block before its first iteration ended (run E18), and the
   repair on the global routes of branch `r7` stopped in its incremental
   route (runs R7 and P35).
-- Run R8, `make signoff` from a clean clone of main's RTL with the release
-  repair, had not finished at the time of this commit; its stage and
-  figures are in `runs/release_u33.rst`. The misses in `signoff/pending`
-  and the targets above are still those of run R6.
+- The release repair (review rows X1 to X10), the power window and the
+  timing of `scan_en` in shift have not been through sign-off. Run R8,
+  `make signoff` from a clean clone of main's RTL, had not finished at the
+  time of this commit; its stage and figures are in
+  `runs/release_u33.rst`. The misses in `signoff/pending` and the targets
+  above are still those of run R6. On R8's clock tree an own STA reading
+  at FF finds 251 scan enable pins that miss hold from `scan_en` in
+  shift, by up to 110.0 ps, and hold misses of up to 529.4 ps in both
+  modes behind a leaf buffer placed 169 um from its parent.
+- The bench has no directed case for the review's rules of rows X4 to X9
+  (a receive buffer full through a sweep, a stall count past 255, an
+  accept in the visit's own cycle, a plane in its grant cycle, a
+  post-failure setting above 1), and its reference model releases by
+  elapsed time, so its random runs cannot see a young gap or a head that
+  the block keeps out.
 - Release 1.0 counts a sweeper visit when E equals the E of the last
   visit, where the interface document clears the count whenever E has
   moved, and its release at once for a flit ahead of the window steps
   over e + 1 behind a present head whose drain it meets. Main fixes both
-  (run U27). The fix has been through the flow up to the global route
-  (run P35), not through the detailed route or sign-off.
+  (run U27), and run R8 takes the fix through the flow.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
