@@ -214,10 +214,11 @@ causes, and `runs/signoff_r6.rst` gives the account. Open now:
   and 2 LVS shorts.
 - IR drop misses the 2 % bound by 0.10 (VSS) and 0.07 (VDD) percentage
   points.
-- Mutants 22, 91, 94 and 109 survive sign-off's mutant check. Run U30
-  proves 22 and 91 unreachable and 94 and 109 equivalent at the
+- Mutants 22, 91, 94 and 109 survive sign-off's mutant check of run R6.
+  Run U30 proves 22 and 91 unreachable and 94 and 109 equivalent at the
   allocator's ports under the bound of 384 held slots, a bound that is
-  reasoned from the ingress credits and not proved.
+  reasoned from the ingress credits and not proved. On main's RTL the draw
+  leaves 25, 92 and 95 (run U33), with no proof run on this RTL.
 - No repair has run on a routed database. The ECO's limited route held
   36 GB on the block before its first iteration ended (run E18), and the
   repair on the global routes of branch `r7` stopped in its incremental
