@@ -227,6 +227,25 @@ the leaf's output. The
 so a scan flop whose clock comes more than that after the mean misses
 hold in ``shift``. Neither finding was followed further in this run.
 
+R8's global route (38 min 13 s in the router, after 8 min of pin access)
+ended with congestion::
+
+    Total         11107403       4632624           41.71%             9 /  2 / 689
+    [INFO FLW-0009] Clock clk slack -748.111
+
+The overflow is 689 (R6 46), 532 of it on M6 and 129 on M4. Of the 588
+overflow boxes in the flow's report, 431 lie in x 150 to 250 um and y
+200 to 250 um, channel 2 and the east bank columns, and the boxes name
+``u_bank_xbar`` nets 2,924 times and ``u_plane_hold`` nets 693 times. The
+35,856 cells of ``plane_hold`` have no region: after the clock tree they
+spread over x 85 to 249 um and y 16 to 378 um, with their median at
+(191.3, 253.5) um, in channel 2 and the bank array rather than beside the
+reorder control in the south band. The slack of -748.1 ps is the flow's
+reading before its repair on the global routes. A region for
+``plane_hold`` away from the channels is the next change; the floorplan
+and the specification's region table have none yet, and no run has been
+made with one.
+
 7 Not done
 ==========
 

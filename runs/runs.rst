@@ -1238,13 +1238,13 @@ does not reach are empty.
      - bench 15 of 15; lines 99.35 %, branches 98.90 %; mutants 96.7 % all, 90 % control, survivors 25, 92, 95; the four directed cases fail on 5a168b6
    * - R8
      - make signoff from a clean clone of 9fa1f73 (R8b with the counts off the outcome register and the full flag from registers), bench brought to 97f4b50 before sign-off
-     - clock tree, running at this commit
-     - -129.5 before SLVT, -74.6 after six passes, -20.6 after placement repair
+     - global route with its repair on the routes, running at this commit
+     - -129.5 before SLVT, -74.6 after six passes, -20.6 after placement repair, -748.1 at global route before its repair
      - -0.14 after placement repair
+     - -235.2 left by the shift hold repair at the tree (flow's view)
+     - 689
      -
-     -
-     -
-     - 159,276 cells, 47,019 um2 after synthesis; 36,723 of 171,733 placed cells SLVT; the run goes on outside this record
+     - 159,276 cells, 47,019 um2 after synthesis; 36,723 of 171,733 placed cells SLVT; 206,068 cells after the tree; overflow in channel 2, where plane_hold's cells spread without a region
    * - U34
      - .ci/run on a clean clone of 97f4b50 (empty HOME): the release repair, its directed cases, scan_en timed in shift, the power window; beside run R8's clock tree
      - CI: make test, make ci-flow, check-pins, make ci-early

@@ -231,7 +231,10 @@ causes, and `runs/signoff_r6.rst` gives the account. Open now:
   above are still those of run R6. On R8's clock tree an own STA reading
   at FF finds 251 scan enable pins that miss hold from `scan_en` in
   shift, by up to 110.0 ps, and hold misses of up to 529.4 ps in both
-  modes behind a leaf buffer placed 169 um from its parent.
+  modes behind a leaf buffer placed 169 um from its parent. R8's global
+  route ends with an overflow of 689 (R6 46), mostly in channel 2, where
+  the 35,856 cells of `plane_hold`, which has no region, were placed; a
+  region for it is the next change.
 - The bench has no directed case for the review's rules of rows X4 to X9
   (a receive buffer full through a sweep, a stall count past 255, an
   accept in the visit's own cycle, a plane in its grant cycle, a
