@@ -27,7 +27,8 @@ and the change (rows W1 to W4). Rows X1 to X3 are faults seen at the ports
 after release 1.0, in the gap sweeper's count and in the port handshakes
 at reset entry. Their repair adds the unit ``plane_hold`` and was reviewed
 once, by a reviewer who had only the requirements, the specification, the
-interface and the change, working cases on paper (rows X4 to X10).
+interface and the change, working cases on paper (rows X4 to X10). Row
+X11 came from the first global route of the repaired block.
 
 2 Findings
 ==========
@@ -395,3 +396,12 @@ models.
      - minor
      - The egress plane and data loads take the early reset too.
      - reasoned; no bench case
+   * - X11
+     - ``plane_hold`` is in no region of the floorplan. Its 35,856 cells
+       spread over the east half of the core, into channel 2 and the bank
+       array, and the global route of run R8 ended with an overflow of
+       689 tracks, most of it in channel 2.
+     - serious
+     - None yet. The candidate fix is a region for ``plane_hold`` beside
+       the reorder control, away from the channels.
+     - run R8, global route
