@@ -1254,6 +1254,15 @@ does not reach are empty.
      -
      -
      - CI EXIT 0 in 27 min 47 s
+   * - U35
+     - .ci/run on a clean clone of dd9e291 (empty HOME): U34's design with the records of R8 and the review rows; beside run R8's global route
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 0 in 27 min 17 s
 
 2 Records
 =========

@@ -90,7 +90,8 @@ complete flow run has been through yet.
   again on this RTL.
 - On main's RTL the bench, coverage (99.35 % of lines, 98.90 % of
   branches) and mutant checks (96.7 % of all, 90 % of control mutants)
-  pass (run U33). CI passed on commit `97f4b50` (run U34).
+  pass (run U33). CI passed on commits `97f4b50` and `dd9e291` (runs U34
+  and U35).
 - The ECO's limited route held 36 GB on the block in the first tenth of
   its first iteration, more than the full route stage (run E18,
   `runs/eco_e16.rst`), so `ECO_REPAIR` stays 0. Hold and slew repair on
