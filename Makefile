@@ -77,7 +77,7 @@ floorplan: synth
 # ----------------------------------------------------------------------------
 
 GPLACE_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Placement flow/place_report.tcl \
-  flow/global_place_post.tcl flow/scan_stitch.tcl \
+  flow/global_place_pre.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
   $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc
 
 gplace: floorplan

@@ -7,7 +7,7 @@
 # built without it. Each leaf net, free or gated, is timed at the slow
 # corner, and a leaf early against the target gets BUFx2 delay cells in
 # front of its driver. A leaf more than a step late moves one stage up
-# first. Each pass trims the count against the measured arrivals. A net
+# first, where its new parent is near. Each pass trims the count against the measured arrivals. A net
 # that also feeds other clock cells is left as it is.
 
 set ::pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -130,7 +130,13 @@ proc remove_pads {handle count} {
 
 # Moves a late leaf's driver up to the input net of the cell that drives
 # it, one stage earlier, and takes off that cell once nothing else hangs on
-# it. Returns 0 where the leaf hangs on the root or a gate.
+# it. Returns 0 where the leaf hangs on the root or a gate, or where the
+# leaf's driver stands more than lift_reach from the cell that drives the
+# upstream net: in run R8 a lift hung a leaf 169 um from its new parent,
+# and the wire made it the latest leaf of the tree (arrivals 744 ps before
+# the trim, 880 ps after it, at the slow corner).
+set ::lift_reach 40.0
+
 proc lift_leaf {handle} {
   set net [$handle getNet]
   set parent ""
@@ -143,6 +149,22 @@ proc lift_leaf {handle} {
     return 0
   }
   set upstream [[$parent findITerm A] getNet]
+  set source ""
+  foreach iterm [$upstream getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq ""} {
+    return 0
+  }
+  lassign [[$handle getInst] getLocation] leaf_x leaf_y
+  lassign [$source getLocation] source_x source_y
+  set reach [expr {(abs($leaf_x - $source_x) + abs($leaf_y - $source_y)) / \
+                   double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {$reach > $::lift_reach} {
+    return 0
+  }
   $handle disconnect
   $handle connect $upstream
   if {[llength [$net getITerms]] == 1} {

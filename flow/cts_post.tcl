@@ -134,5 +134,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+set hold_ports_mode func
 source $::env(FLOW_DIR)/hold_ports.tcl
 check_placement -verbose

@@ -8,7 +8,14 @@
 # more than a few stages' delay is left short. Delay is added here in series
 # at the failing loads, one chain for the loads that share a net, sized from
 # the hold shortfall at the fast corner and the setup slack at the slow one.
+# The caller names the mode whose constraints are loaded in hold_ports_mode:
+# func after the functional repair, shift inside shift_hold.tcl, where the
+# same chains mend the scan enable and scan input pins that the shift repair
+# leaves short.
 
+if {![info exists hold_ports_mode] || $hold_ports_mode ni {func shift}} {
+  utl::error FLW 946 "hold_ports: hold_ports_mode must be func or shift"
+}
 set hold_target      5.0
 set setup_floor      10.0
 set delay_cell       BUFx2_ASAP7_75t_SL
@@ -127,7 +134,7 @@ foreach scope {ports all} {
       }
     }
     estimate_parasitics -placement
-    utl::info FLW 942 "hold_ports: $scope, round $round, [llength $failures] endpoints, [llength $chains] chains"
+    utl::info FLW 942 "hold_ports $hold_ports_mode: $scope, round $round, [llength $failures] endpoints, [llength $chains] chains"
   }
 }
 
@@ -158,14 +165,14 @@ foreach failure $remaining {
   }
 }
 
-utl::info FLW 943 [format "hold_ports: %d of %d endpoints fixed, %d buffers added, worst hold %.1f ps and setup %.1f ps on them, %d limited by setup" \
-  $fixed [llength $touched] $added \
+utl::info FLW 943 [format "hold_ports %s: %d of %d endpoints fixed, %d buffers added, worst hold %.1f ps and setup %.1f ps on them, %d limited by setup" \
+  $hold_ports_mode $fixed [llength $touched] $added \
   [expr {[llength $touched] ? $worst_hold : 0.0}] [expr {[llength $touched] ? $worst_setup : 0.0}] \
   [dict size $setup_limited]]
 
 # The hold search covers the fast corner. Setup is read over both corners.
 if {[llength $remaining] || [llength $setup_broken]} {
-  utl::warn FLW 944 "hold_ports: FAIL, [llength $remaining] endpoints miss hold, [llength $setup_broken] touched endpoints lost setup"
+  utl::warn FLW 944 "hold_ports $hold_ports_mode: FAIL, [llength $remaining] endpoints miss hold, [llength $setup_broken] touched endpoints lost setup"
 } else {
-  utl::info FLW 945 "hold_ports: pass, no endpoint misses hold at the fast corner"
+  utl::info FLW 945 "hold_ports $hold_ports_mode: pass, no endpoint misses hold at the fast corner"
 }
