@@ -131,10 +131,8 @@ proc remove_pads {handle count} {
 # Moves a late leaf's driver up to the input net of the cell that drives
 # it, one stage earlier, and takes off that cell once nothing else hangs on
 # it. Returns 0 where the leaf hangs on the root or a gate, or where the
-# leaf's driver stands more than lift_reach from the cell that drives the
-# upstream net: in run R8 a lift hung a leaf 169 um from its new parent,
-# and the wire made it the latest leaf of the tree (arrivals 744 ps before
-# the trim, 880 ps after it, at the slow corner).
+# upstream driver is farther than lift_reach, since the long wire would
+# make the leaf later instead.
 set ::lift_reach 40.0
 
 proc lift_leaf {handle} {

@@ -102,9 +102,7 @@ export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 0
 
 # Partial blockages over the channels, the strips and the north band steer
-# plane_hold into the south band during global placement (run R8's overflow
-# of 689 came from its cells in channel 2); global_place_post.tcl removes
-# them, see global_place_pre.tcl.
+# plane_hold into the south band during global placement only.
 export PRE_GLOBAL_PLACE_TCL     = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL    = $(FLOW_DIR)/detail_place_post.tcl

@@ -2,24 +2,13 @@
 # global_place_pre.tcl : partial blockages that steer the global placement
 # ============================================================================
 
-# plane_hold (about 4,700 um2 of cells, most of them its 4,096 counter
-# flops and their decode) has only some 80 nets to the rest of the block,
-# all to the reorder control, the drain and the sweeper in the south band.
-# The placer put it wherever the target density left room: in run R8 its
-# cells lay in channel 2, the east strip and the north band, its inner
-# nets crossed the array on M6, and global routing overflowed 689 times,
-# mostly in channel 2. The same placement from run R8's netlist, with the
-# partial blockages below, kept 93 % of plane_hold's area in the south
-# band and left the channels at 17 % cell density (without them: ch2 39 %
-# and 38 % of plane_hold in it).
-#
-# Each blockage caps the cell density of a region for the global placer
-# alone: the channels, where the crossbar's registers stand fixed and the
-# bank words need the tracks, at 30 %; the west and east strips and the
-# north band, whose own units fill less than that, at 40 %. The placer
-# counts the blocked share as fixed area, so its target density rises
-# with them (0.57 in that trial). global_place_post.tcl takes them off
-# again, so that later legalisation and repair place cells freely.
+# plane_hold has few nets to the rest of the block, all into the south
+# band, so the placer puts it wherever the target density leaves room, and
+# its inner nets then cross the array. These blockages cap the density of
+# the channels and of the regions around the array for the global placer
+# alone, which fills the south band first. The placer counts the blocked
+# share as fixed area and raises its target density to match.
+# global_place_post.tcl removes them again.
 
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -43,7 +32,7 @@ if {[llength $columns] != 4} {
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo [to_dbu $halo_x]
 
-# Region, x0 x1 y0 y1 in database units, and the highest cell density in %
+# Region, x0 x1 y0 y1 (dbu), highest density (%)
 set steer_regions [list \
   channel_1 [expr {[lindex $columns 0 1] + $halo}] [expr {[lindex $columns 1 0] - $halo}] $array_y0 $array_y1 30 \
   channel_2 [expr {[lindex $columns 2 1] + $halo}] [expr {[lindex $columns 3 0] - $halo}] $array_y0 $array_y1 30 \

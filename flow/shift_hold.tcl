@@ -18,12 +18,9 @@ repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) \
   -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PCT) -verbose
 report_worst_slack -min -digits 1
 
-# The repair adds one buffer a stage and stalled on a single scan input for
-# over 2,000 passes in run R8, leaving paths from scan_en to the scan enable
-# pins up to 110 ps short at the fast corner (leaves clocked late against the
-# mean arrival that the port budget counts from). Delay chains at the
-# failing loads, sized from the shortfall, finish them under the same
-# constraints.
+# The repair adds one buffer a stage and can stall on a single endpoint,
+# so delay chains sized from the shortfall finish the scan enable and scan
+# input pins.
 set hold_ports_mode shift
 source $::env(FLOW_DIR)/hold_ports.tcl
 read_sdc $::env(RRU_SDC)
