@@ -402,6 +402,9 @@ models.
        array, and the global route of run R8 ended with an overflow of
        689 tracks, most of it in channel 2.
      - serious
-     - None yet. The candidate fix is a region for ``plane_hold`` beside
-       the reorder control, away from the channels.
-     - run R8, global route
+     - Partial blockages over the channels (30 %), the strips and the
+       north band (40 %) hold the global placer to the south band for
+       ``plane_hold``, and are removed before legalisation. A trial on
+       run R8's netlist kept 93 % of its area there and the channels at
+       17 % cell density.
+     - run P36 (global placement); run R9

@@ -258,7 +258,9 @@ with the tester's budget of 2 ns, so its paths to every scan enable pin and
 to the test enable of every clock gate (23,394 pins in run P29) are checked
 for setup and hold, and the clock gates' enable check covers it. The
 design repair after the clock tree builds its buffer tree, and the shift
-hold repair runs under these constraints.
+hold repair runs under these constraints. Delay chains at the failing
+loads, sized from the shortfall at the fast corner, then finish the paths
+that the repair leaves short, those from ``scan_en`` among them.
 
 7 Floorplan
 ===========
@@ -278,8 +280,8 @@ channel 2 between C and D serves banks 4 to 7, each with the low half of a
 bank in the west column and the high half in the east one. Each channel
 holds its banks' write registers, macro control and read return mux. The
 transmit pipeline runs west to east in the north band with the spray tables
-and ``u_seq``. The reorder state, the allocator, the drain and the context
-and slot map RAMs sit in the south band. The seven small RAMs are spread so
+and ``u_seq``. The reorder state, the allocator, the drain, ``plane_hold``
+and the context and slot map RAMs sit in the south band. The seven small RAMs are spread so
 that no two share a 50 um bump cell, because each one clocked in every cycle
 draws about 6 mW of Liberty clock power beside the specification's figure.
 
@@ -298,7 +300,7 @@ the channels (run C1), where they took the tracks of the crossbar.
 ==============  ================  ==================  ==============================
 Region          x (um)            y (um)              Contents
 ==============  ================  ==================  ==============================
-South band      2.2 to 252.8      3.2 to 128.2        reorder, drain, allocator, sweeper, context and slot map RAMs, ingress header capture
+South band      2.2 to 252.8      3.2 to 128.2        reorder, drain, allocator, sweeper, ``plane_hold``, context and slot map RAMs, ingress header capture
 West strip      2.2 to 22.2       128.2 to 315.4      receive port output registers
 Column A        22.2 to 55.4      128.2 to 315.4      low halves of banks 0 to 3, mirrored
 Channel 1       55.4 to 94.2      128.2 to 315.4      write and return registers, read select and macro control of banks 0 to 3, receive port
@@ -308,6 +310,15 @@ Column D        199.6 to 232.8    128.2 to 315.4      high halves of banks 4 to 
 East strip      232.8 to 252.8    128.2 to 315.4      ingress data capture, allocator
 North band      2.2 to 252.8      315.4 to 379.4      transmit pipeline, spray, egress stamp, plane monitor, reroute, management, spray tables, ``u_seq``
 ==============  ================  ==================  ==============================
+
+``plane_hold`` (about 4,700 um2) has only about 80 nets to other units, all
+of them in the south band, so the global placer alone does not keep it
+there. During global placement, partial blockages cap the cell density at
+30 % in both channels and at 40 % in the west and east strips and the north
+band. The placer counts the blocked share as fixed area and raises its
+target density from 0.42 to about 0.57 (run P36), which fills the south band first.
+The blockages are removed before legalisation, so repair and clock cells
+place freely.
 
 7.1 Track budget
 ----------------
