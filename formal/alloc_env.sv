@@ -23,6 +23,7 @@ module alloc_env (
   slot_alloc #(.BANKS(8)) u_unit (
     .clk                (clk),
     .rst_n              (rst_n),
+    .bank_rst_n         ({8{rst_n}}),
     .alloc_request      (alloc_request),
     .drain_read_valid   (drain_read_valid),
     .drain_read_pair    (drain_read_pair),
@@ -37,6 +38,7 @@ module alloc_env (
   slot_alloc_mutant #(.BANKS(8)) u_mutant (
     .clk                (clk),
     .rst_n              (rst_n),
+    .bank_rst_n         ({8{rst_n}}),
     .alloc_request      (alloc_request),
     .drain_read_valid   (drain_read_valid),
     .drain_read_pair    (drain_read_pair),

@@ -28,7 +28,10 @@ module reorder_env (
   input  [7:0]   release_fail,
   input          plane_failed_event,
   input          context_read_valid,
-  input  [6:0]   context_read_address
+  input  [6:0]   context_read_address,
+
+  // Held-flit verdict of plane_hold, left free
+  input          visit_kept_out
 );
 
   // Reset on the first edge
@@ -86,6 +89,7 @@ module reorder_env (
   reorder_ctrl u_reorder_ctrl (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .group_rst_n            ({8{rst_n}}),
     .test_enable            (1'b0),
     .arrival_valid          (arrival_valid),
     .arrival_source         (arrival_source),
@@ -170,6 +174,8 @@ module reorder_env (
     .visit_head_missing     (visit_head_missing),
     .visit_later_present    (visit_later_present),
     .visit_expected_set     (visit_expected_set),
+    .visit_kept_out         (visit_kept_out),
+    .sweep_end              (),
     .release_request_valid  (release_request_valid),
     .release_request_source (release_request_source)
   );
