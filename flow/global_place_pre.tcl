@@ -29,8 +29,27 @@ set columns [lsort -unique -integer -index 0 $columns]
 if {[llength $columns] != 4} {
   utl::error FLW 956 "found [llength $columns] flit macro columns, not four"
 }
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set halo [to_dbu $halo_x]
+# The macro halo, from the hard blockage that macros.tcl puts around each
+# flit macro (the stage does not see MACRO_PLACE_HALO)
+set first_macro ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set first_macro [$inst getBBox]
+    break
+  }
+}
+set halo ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] < [$first_macro xMin] && [$box xMax] > [$first_macro xMax] &&
+      [$box yMin] < [$first_macro yMin] && [$box yMax] > [$first_macro yMax]} {
+    set halo [expr {[$first_macro xMin] - [$box xMin]}]
+    break
+  }
+}
+if {$halo eq ""} {
+  utl::error FLW 960 "no halo blockage around a flit macro"
+}
 
 # Region, x0 x1 y0 y1 (dbu), highest density (%)
 set steer_regions [list \
