@@ -1272,9 +1272,18 @@ does not reach are empty.
      -
      -
      - fence stopped (GPL-0302, negative utilisation); caps of 30 % on the channels and 40 % on the strips and north band keep 4,327 of 4,662 um2 of plane_hold in the south band at a target of 0.57, channels 17 % cells (R8 39 %)
+   * - U36
+     - formal/prove.sh on main's RTL: first as written (13f934a), then with the reset copies tied to rst_n and plane_hold's verdict free (2847fd7)
+     - proofs
+     -
+     -
+     -
+     -
+     -
+     - as written, changed_next and first_found failed at steps 3 and 2 (reset copies left free); fixed: mutants 92 and 25 unreachable (PDR, 330 s and 2,524 s), 95 equivalent (k-induction, 86 s); first_found_low fails as intended
    * - R9
-     - make signoff from a clean clone of 7568c90 (main's RTL with the steering caps of P36, hold chains in shift after the shift repair, leaf lifts within 40 um)
-     - started at this commit
+     - make signoff from a clean clone of 7568c90, fast-forwarded to 16237c6 after the placement hook stopped on MACRO_PLACE_HALO (main's RTL with the steering caps of P36, hold chains in shift after the shift repair, leaf lifts within 40 um)
+     - clock tree, running at this commit
      -
      -
      -
@@ -1318,5 +1327,6 @@ does not reach are empty.
 * ``reset_s4.rst``: run S4, the reset pipeline's last stage copied per unit and per group of loads, its synthesis, reset loads per copy and checks.
 * ``tests_u30.rst``: run U30, the proofs that the four surviving mutants cannot change the ports, the copies on which the proofs and the bench fail, and the bound on held slots that the allocator proofs assume.
 * ``grt_r7.rst``: runs R7a to R7c, P35 and P35b, hold chains and slew margins on the global routes, and the incremental route that stopped after them.
+* ``tests_u36.rst``: run U36, the mutant proofs on the repaired RTL and the reset copies in their environments.
 * ``placement_p36.rst``: run P36, the global placement trials that keep plane_hold in the south band.
 * ``release_u33.rst``: runs U33, R8a, R8b and R8, the directed cases of the release count, the held flits per plane and the reset handshakes, their repair and its review, and the flow runs of the repaired RTL.

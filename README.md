@@ -85,9 +85,10 @@ complete flow run has been through yet.
   the reorder control's state and that mutants 94 and 109 leave the slot
   allocator's ports unchanged under the bound of 384 held slots, which
   follows from the ingress credits by reasoning (run U30,
-  `runs/tests_u30.rst`). On main's RTL sign-off's draw now leaves 25, 92
-  and 95, which match properties of that script; the proofs were not run
-  again on this RTL.
+  `runs/tests_u30.rst`). On main's RTL sign-off's draw leaves 25, 92
+  and 95. With the reset copies tied in its environments, the script
+  proves 92 and 25 unreachable and 95 equivalent on this RTL (run U36,
+  `runs/tests_u36.rst`).
 - On main's RTL the bench, coverage (99.35 % of lines, 98.90 % of
   branches) and mutant checks (96.7 % of all, 90 % of control mutants)
   pass (run U33). CI passed on commits `97f4b50` and `dd9e291` (runs U34
