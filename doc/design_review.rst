@@ -28,7 +28,9 @@ after release 1.0, in the gap sweeper's count and in the port handshakes
 at reset entry. Their repair adds the unit ``plane_hold`` and was reviewed
 once, by a reviewer who had only the requirements, the specification, the
 interface and the change, working cases on paper (rows X4 to X10). Row
-X11 came from the first global route of the repaired block.
+X11 came from the first global route of the repaired block, and rows X12
+and X13 from directed bench cases written from the interface for rows X4
+to X10 (run U37).
 
 2 Findings
 ==========
@@ -346,7 +348,8 @@ models.
      - serious
      - A plane counts as full for a visit when it was full in any cycle
        since the last sweep began.
-     - reasoned; no bench case
+     - run rx_stall, head behind a slow MAC; fails on a copy that reads
+       only the present full flag
    * - X5
      - Two planes are full of flits that wait for heads lost on a third,
        each plane's sources kept out by the other, so nothing ever ages.
@@ -359,26 +362,31 @@ models.
        counting only sweeps in which the receive buffer was not full in
        every cycle. Only the sources that hold a stalled plane's flits
        then age; a source that holds none stays kept out.
-     - reasoned; no bench case
+     - run rx_stall, stall past a held receive buffer; fails on copies
+       that count every sweep, restart on any cycle without room, or let
+       a stalled plane keep no source
    * - X6
      - RELEASE[7:0] of 254 or 255 never reached the stall limit with an
        8-bit stall count.
      - serious
      - The stall count is 9 bits.
-     - reasoned; no bench case
+     - run rx_stall, stall at a setting of 255; fails on a count that
+       saturates at 255
    * - X7
      - With the new count, a post-failure setting of 1 needs two visits,
        but the post-failure sweep lasted one sweep, so it released only
        gaps found before the failure.
      - minor
      - The post-failure setting lasts RELEASE[15:8] + 1 sweeps.
-     - reasoned; no bench case
+     - run window, post-failure settings of one and two visits; fails on
+       a post-failure setting that lasts one sweep
    * - X8
      - A management read of CONTEXT[s] returned bits 39 to 0 only, so the
        new bit 40 read 0.
      - minor
      - The reply carries bit 40.
-     - reasoned; no bench case
+     - run window, visit after a return (CONTEXT[31] and [32] bit 40);
+       fails on a reply of bits 39 to 0
    * - X9
      - A plane read as full in the cycle of a credit grant, and a flit
        accepted in the visit's cycle reached the held counts one edge
@@ -388,14 +396,17 @@ models.
      - The full flag excludes the grant cycle, the visit takes an accept
        of its source in the same cycle, and the credit count stays at
        zero.
-     - reasoned; no bench case
+     - run rx_stall, flits judged around the visit and flit without a
+       credit; each fails on a copy without its mend. The grant cycle has
+       no case, since the interface fixes no port-level edge for it
    * - X10
      - In the first cycle of the internal reset the egress plane and data
        still loaded the flit whose valid the early reset had cleared, so
        they changed while ``xbar_eg_valid`` was low.
      - minor
      - The egress plane and data loads take the early reset too.
-     - reasoned; no bench case
+     - run reset, egress held at reset entry; fails on a copy whose loads
+       ignore the early reset
    * - X11
      - ``plane_hold`` is in no region of the floorplan. Its 35,856 cells
        spread over the east half of the core, into channel 2 and the bank
@@ -408,3 +419,26 @@ models.
        run R8's netlist kept 93 % of its area there and the channels at
        17 % cell density.
      - run P36 (global placement); run R9
+   * - X12
+     - The interface said that a flit judged in the visit's cycle counts
+       as held at that visit. The design counts a flit from the reorder
+       control's accept, one cycle after the judgement, so flit 2 of
+       source 20, judged at the visit's edge 195806 on a recently full
+       plane, did not count, and the gap was released a sweep later (flit
+       1 delivered at edge 196329 against about 195817).
+     - minor
+     - The interface states the design's boundary: a flit counts from the
+       cycle after its judgement. The later release loses no flit.
+     - run rx_stall, flits judged around the visit (offsets -2, -1, 0
+       and 1)
+   * - X13
+     - The core sends one flit on plane 2 without a credit. The block's
+       count of the core's credits stays at zero, but the flit's slot
+       returns a credit, so the core then holds one more than the block
+       counts, the plane never reads as full again until reset, and a head
+       behind it can be released and dropped (source 16 in a probe).
+     - minor
+     - None. A flit without a credit breaks the ingress rule of the
+       interface (section 2.5), after which drops are allowed, and a reset
+       restores the count.
+     - probe only; no bench case

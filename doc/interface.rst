@@ -496,9 +496,11 @@ order (section 2.7), so the head of s can wait behind a full plane only if s
 holds no flit in the window that came on that plane. A visit that finds the
 same gap keeps the count as it is when some plane that has not failed was
 full in any cycle since the start of the last sweep and s holds none of its
-flits, counting a flit judged in the visit's cycle. This covers heads that
-wait behind flits held for the MAC, and heads that wait behind flits whose
-own heads were lost on a failed plane, which the sweeper releases first.
+flits. A flit counts as held from the cycle after the one in which it is
+judged, so a flit judged in the visit's cycle counts only from the next
+visit. This covers heads that wait behind flits held for the MAC, and heads
+that wait behind flits whose own heads were lost on a failed plane, which
+the sweeper releases first.
 
 A plane stalls when it has stayed full through more than RELEASE[7:0] + 1
 whole sweeps. A sweep in which the receive buffer was full in every cycle
