@@ -2652,6 +2652,7 @@ module rru_tb;
     stream_bursts();
     kept_out_map();
     stalled_plane_pair();
+    head_behind_slow_mac();
     wrap_up(8'h00, 0);
   endtask
 
@@ -2992,6 +2993,105 @@ module rru_tb;
     info($sformatf("two full planes: plane %0d stalled on edge %0d, plane %0d on edge %0d, %0d gaps released after both",
                    FIRST, stall_first, LATE, stall_late, later.size()));
     write_reg(REG_RELEASE, 64'h0104);
+    trial_name = "";
+  endtask
+
+  // Plane P fills while the MAC stalls: sixty flits of sources 100 to 103,
+  // in order, take every ingress credit of the plane and the last of them
+  // wait in the fabric. Returns once the core has held no credit of P for
+  // 40 cycles.
+  task automatic fill_plane(input int p, input longint when, output int ids [$]);
+    longint full_since;
+    for (int s = 100; s < 104; s++) begin
+      for (int j = 0; j < 15; j++) begin
+        ids.push_back(inject_at(s, source_next[s] + 16'(j), restart_bit(s, source_next[s] + 16'(j)), source_epoch[s], p, when));
+      end
+      source_next[s] = source_next[s] + 16'd15;
+    end
+    until_edge(when);
+    full_since = NEVER;
+    while (now < when + 400) begin
+      @(tick);
+      if (in_credit[p] != 0) full_since = NEVER;
+      else if (full_since == NEVER) full_since = now;
+      if (full_since != NEVER && now - full_since >= 40) break;
+    end
+    if (full_since == NEVER || now - full_since < 40) fail($sformatf("bench: plane %0d not full 400 cycles into the MAC stall", p));
+  endtask
+
+  // Setting of one visit. Plane 3 fills while the MAC stalls, flit 1 of
+  // source 12 comes on plane 0, and flit 0 waits on plane 3 behind the
+  // fillers. In each of three sweeps the MAC takes one flit, 40 edges
+  // before the visit of source 12, and the core keeps the credit that this
+  // frees until four edges after the visit. The plane is thus open through
+  // each visit and full through the rest of the sweep, so every visit must
+  // keep the count, and flit 0 must be delivered ahead of flit 1 once the
+  // MAC drains.
+  task automatic head_behind_slow_mac();
+    localparam int S      = 12;
+    localparam int P      = 3;
+    localparam int ROUNDS = 3;
+    int        fillers [$];
+    int        gap     [2];
+    bit [15:0] e;
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    start;
+    longint    found;
+    longint    visit   [ROUNDS];
+    wait_rx_idle(1000);
+    trial_name = "head behind a slow MAC";
+    write_reg(REG_RELEASE, 64'h0101);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    start          = now + 4;
+    stall_from     = start;
+    stall_to       = NEVER;
+    e              = source_next[S];
+    gap[1]         = inject_at(S, e + 16'd1, restart_bit(S, e + 16'd1), source_epoch[S], 0, start + 2);
+    fill_plane(P, start + 2, fillers);
+    gap[0]         = inject_at(S, e, restart_bit(S, e), source_epoch[S], P, start + 2);
+    source_next[S] = e + 16'd2;
+    if (sent[gap[1]].t_xbar == NEVER || fabric[P].size() <= ROUNDS) begin
+      fail($sformatf("bench: %0d flits wait for plane %0d, flit 1 of source %0d %s", fabric[P].size(), P, S,
+                     (sent[gap[1]].t_xbar == NEVER) ? "not sent" : "sent"));
+    end
+
+    // one flit held back for each round, the rest until the MAC drains
+    found = visit_after(S, sent[gap[1]].t_xbar + 3);
+    visit[0] = visit_after(S, (found > now + 60) ? found : now + 60);
+    for (int k = 1; k < ROUNDS; k++) visit[k] = visit[k - 1] + SWEEP;
+    foreach (fabric[P][i]) fabric[P][i].ready = (i < ROUNDS) ? visit[i] + 4 : visit[ROUNDS - 1] + 60;
+    fabric_last[P] = visit[ROUNDS - 1] + 60;
+
+    for (int k = 0; k < ROUNDS; k++) begin
+      until_edge(visit[k] - 41);
+      if (in_credit[P] != 0) fail($sformatf("bench: plane %0d not full ahead of round %0d", P, k));
+      stall_gap = visit[k] - 40;
+      until_edge(visit[k]);
+      if (in_credit[P] <= 0) fail($sformatf("bench: no credit of plane %0d with the core at the visit of source %0d in round %0d", P, S, k));
+    end
+    until_edge(visit[ROUNDS - 1] + 60);
+    stall_gap = NEVER;
+    stall_to  = now + 1;
+
+    while (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) begin
+      if (now > visit[ROUNDS - 1] + 1000) break;
+      @(tick);
+    end
+    if (sent[gap[0]].state != F_DELIVERED) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane %0d, which the MAC opened only around each visit", S, P));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", S));
+    foreach (fillers[i]) wait_delivered(fillers[i], 500);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d behind the slow MAC, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d behind the slow MAC, expected 0", v[31:0] - lost[31:0]));
+    if (sent[gap[0]].state == F_DELIVERED) info($sformatf("head behind a slow MAC: flits 0 and 1 of source %0d delivered in order after %0d rounds", S, ROUNDS));
     trial_name = "";
   endtask
 
