@@ -2653,6 +2653,7 @@ module rru_tb;
     kept_out_map();
     stalled_plane_pair();
     head_behind_slow_mac();
+    stall_past_held_buffer();
     wrap_up(8'h00, 0);
   endtask
 
@@ -3092,6 +3093,117 @@ module rru_tb;
     read_reg(REG_RX_LOST, v);
     if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d behind the slow MAC, expected 0", v[31:0] - lost[31:0]));
     if (sent[gap[0]].state == F_DELIVERED) info($sformatf("head behind a slow MAC: flits 0 and 1 of source %0d delivered in order after %0d rounds", S, ROUNDS));
+    trial_name = "";
+  endtask
+
+  // Eight flits of source 120 fill the receive buffer while the MAC stalls
+  task automatic buffer_episode(input longint from, input int length);
+    localparam int Z = 120;
+    int ids [$];
+    until_edge(from - 4);
+    stall_from = from;
+    stall_to   = from + length;
+    for (int j = 0; j < 8; j++) ids.push_back(send_next(Z, 0, 6));
+    until_edge(from + length);
+    foreach (ids[i]) wait_delivered(ids[i], 100);
+  endtask
+
+  // Setting of one visit. Planes 3 and 6 are held full by sources 64 to 79
+  // and 80 to 95, three flits each, with every head missing and never sent,
+  // so each plane keeps out the other's sources. Flit 1 of source 10 comes
+  // on plane 0, and its flit 0 waits on plane 3 behind the holders. In each
+  // whole sweep after the fill, eight flits of source 120 fill the receive
+  // buffer during a MAC stall of 30 cycles, except in the second sweep,
+  // through all of which the MAC stalls and the buffer stays full. That
+  // sweep is not counted, so both planes stall at the fourth sweep end after
+  // the fill, not the third, and every holder must be released at its first
+  // visit after it. Source 10 holds no flit of either plane and stays kept
+  // out, so its flit 0 must be delivered ahead of flit 1 once plane 3 drains.
+  task automatic stall_past_held_buffer();
+    localparam int FIRST  = 3;
+    localparam int SECOND = 6;
+    localparam int W      = 10;
+    int        later   [$];
+    int        holders [$];
+    int        gap     [2];
+    bit [15:0] e;
+    bit [63:0] lost;
+    bit [63:0] stale;
+    bit [63:0] v;
+    longint    t0;
+    longint    fill;
+    longint    ends    [5];
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "stall past a sweep of held receive buffer";
+    write_reg(REG_RELEASE, 64'h0101);
+    read_reg(REG_RX_LOST, lost);
+    read_reg(REG_RX_STALE, stale);
+    t0 = sweep_end_after(now + 8) + 100;
+    for (int s = 64; s < 96; s++) begin
+      e = source_next[s];
+      for (int j = 1; j <= 3; j++) begin
+        int id;
+        id = inject_at(s, e + 16'(j), restart_bit(s, e + 16'(j)), source_epoch[s], (s < 80) ? FIRST : SECOND, t0);
+        if (j == 1) begin
+          later.push_back(id);
+          holders.push_back(s);
+        end
+      end
+      source_next[s] = e + 16'd4;
+    end
+    e              = source_next[W];
+    gap[1]         = inject_at(W, e + 16'd1, restart_bit(W, e + 16'd1), source_epoch[W], 0, t0);
+    gap[0]         = inject_at(W, e, restart_bit(W, e), source_epoch[W], FIRST, t0);
+    source_next[W] = e + 16'd2;
+    until_edge(t0);
+    start = now;
+    while (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) begin
+      if (now - start > 400) break;
+      @(tick);
+    end
+    fill = now;
+    if (in_credit[FIRST] != 0 || in_credit[SECOND] != 0 || sweep_end_after(fill) - fill < 16) begin
+      fail($sformatf("bench: planes %0d and %0d not full in the middle of a sweep (edge %0d)", FIRST, SECOND, fill));
+    end
+    ends[0] = sweep_end_after(fill);
+    for (int k = 1; k < 5; k++) ends[k] = ends[k - 1] + SWEEP;
+
+    // the buffer full in part of sweeps 1, 3 and 4 and through sweep 2
+    buffer_episode(ends[0] + 200, 30);
+    buffer_episode(ends[1] - 60, SWEEP + 120);
+    buffer_episode(ends[2] + 200, 30);
+    buffer_episode(ends[3] + 200, 30);
+
+    // every holder released at its first visit after the stall, source 10 kept
+    foreach (later[i]) begin
+      longint visit;
+      visit = visit_after(holders[i], ends[4]);
+      while (sent[later[i]].state != F_DELIVERED && now < ends[4] + SWEEP + 100) @(tick);
+      if (sent[later[i]].state != F_DELIVERED) begin
+        fail($sformatf("gap of source %0d not released at its first visit after planes %0d and %0d stalled", holders[i], FIRST, SECOND));
+      end else if (sent[later[i]].t_rx <= visit || sent[later[i]].t_rx > visit + 40) begin
+        fail($sformatf("gap of source %0d released on edge %0d, its first visit after the stall on edge %0d is edge %0d",
+                       holders[i], sent[later[i]].t_rx, ends[4], visit));
+      end
+    end
+    while (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) begin
+      if (now > ends[4] + 2 * SWEEP) break;
+      @(tick);
+    end
+    if (sent[gap[0]].state != F_DELIVERED) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane %0d, stalled, while the source held no flit of either stalled plane", W, FIRST));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", W));
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'(later.size())) fail($sformatf("RX_LOST grew by %0d, expected %0d", v[31:0] - lost[31:0], later.size()));
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    info($sformatf("stall past a held buffer: planes %0d and %0d stalled on edge %0d, %0d gaps released, source %0d kept",
+                   FIRST, SECOND, ends[4], later.size(), W));
+    write_reg(REG_RELEASE, 64'h0104);
     trial_name = "";
   endtask
 
