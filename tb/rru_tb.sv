@@ -3880,6 +3880,8 @@ module rru_tb;
     end
     wait_pass_done(now + 1500);
     young_gap_after_failure();
+    post_failure_trial(5, 64'h0104, 50, 52);
+    post_failure_trial(3, 64'h0204, 54, 56);
 
     for (int s = 40; s < 49; s++) begin
       source_left[s] = 20;
@@ -3891,7 +3893,7 @@ module rru_tb;
     end
     sources_on = 1'b1;
     cycles(200);
-    wrap_up(8'hD0, 3);
+    wrap_up(8'hF8, 5);
     for (int i = 0; i < 9; i++) begin
       bit [63:0] v;
       read_reg(reg_context(40 + i), v);
@@ -3956,6 +3958,74 @@ module rru_tb;
     if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d over the young gap of source %0d, expected 0", v[31:0] - lost[31:0], S));
     wait_pass_done(now + 1500);
     if (sent[flits[1]].state == F_DELIVERED) info($sformatf("young gap after a failure: flits 1 and 2 of source %0d delivered in order", S));
+    trial_name = "";
+  endtask
+
+  // The post-failure setting lasts RELEASE[15:8] + 1 sweeps from the
+  // failure of plane p. Flit 1 of source young comes twenty edges after the
+  // failure, with its head never sent, so the first visit after the failure
+  // finds the gap, and the visit RELEASE[15:8] sweeps later, the last under
+  // the post-failure setting, must release it. Flit 1 of source late comes
+  // after its first visit, so its gap is found a sweep later, and its visit
+  // RELEASE[15:8] + 1 sweeps after that falls under the normal setting of 4
+  // and must keep the gap. Its head comes after that visit and must be
+  // delivered.
+  task automatic post_failure_trial(input int p, input bit [63:0] setting, input int young, input int late);
+    int        visits;
+    int        tails [2];
+    int        head;
+    bit [63:0] lost;
+    bit [63:0] stale;
+    bit [63:0] v;
+    longint    down;
+    longint    first;
+    longint    due;
+    longint    keep;
+    wait_rx_idle(1000);
+    visits     = int'(setting[15:8]);
+    trial_name = $sformatf("post-failure setting of %0d visits", visits);
+    write_reg(REG_RELEASE, setting);
+    read_reg(REG_RX_LOST, lost);
+    read_reg(REG_RX_STALE, stale);
+    down = visit_after(young, now + 200) - 100;
+    until_edge(down - 1);
+    link_down[p] = 1'b1;
+    cycles(1);
+    if (link_down_edge[p] != down) fail($sformatf("bench: plane %0d failed on edge %0d, not %0d", p, link_down_edge[p], down));
+
+    source_restart(young);
+    source_restart(late);
+    first    = visit_after(young, down);
+    due      = first + visits * SWEEP;
+    keep     = visit_after(late, down) + (visits + 1) * SWEEP;
+    tails[0] = inject_at(young, 16'd1, 1'b1, source_epoch[young], 1, down + 20);
+    tails[1] = inject_at(late, 16'd1, 1'b1, source_epoch[late], 2, visit_after(late, down) + 40);
+    source_next[young] = 16'd2;
+    source_next[late]  = 16'd2;
+
+    while (sent[tails[0]].state != F_DELIVERED && now < due + 100) @(tick);
+    if (sent[tails[0]].state != F_DELIVERED) begin
+      fail($sformatf("gap of source %0d, found by its first visit after the failure of plane %0d, not released %0d sweeps later",
+                     young, p, visits));
+    end else if (sent[tails[0]].t_rx <= due || sent[tails[0]].t_rx > due + 40) begin
+      fail($sformatf("gap of source %0d released on edge %0d, the visit %0d sweeps after the one that found it is edge %0d",
+                     young, sent[tails[0]].t_rx, visits, due));
+    end
+
+    head = inject_at(late, 16'd0, 1'b1, source_epoch[late], 2, keep + 20);
+    wait_delivered(tails[1], keep + 300 - now);
+    if (sent[head].state != F_DELIVERED || sent[tails[1]].t_rx <= sent[head].t_rx) begin
+      fail($sformatf("head of source %0d not delivered ahead of flit 1: its gap was released on edge %0d, under the normal setting",
+                     late, keep));
+    end
+    wait_pass_done(now + 1500);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'd1) fail($sformatf("RX_LOST grew by %0d, expected 1 for the head of source %0d", v[31:0] - lost[31:0], young));
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    info($sformatf("post-failure setting of %0d visits: source %0d released on edge %0d, %0d edges after the failure; source %0d kept",
+                   visits, young, sent[tails[0]].t_rx, sent[tails[0]].t_rx - down, late));
     trial_name = "";
   endtask
 
