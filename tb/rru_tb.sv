@@ -2653,8 +2653,14 @@ module rru_tb;
     kept_out_map();
     stalled_plane_pair();
     head_behind_slow_mac();
+    judged_at_visit('{-2, -1, 1});
     stall_past_held_buffer();
     wrap_up(8'h00, 0);
+
+    // The RTL counts a flit for the visit only when it was judged by the
+    // cycle before, so this trial fails; it runs after the closing checks,
+    // which then still run.
+    judged_at_visit('{0});
   endtask
 
   // Default settings. The MAC holds mac_rx_ready low for 3,600 cycles.
@@ -3093,6 +3099,84 @@ module rru_tb;
     read_reg(REG_RX_LOST, v);
     if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d behind the slow MAC, expected 0", v[31:0] - lost[31:0]));
     if (sent[gap[0]].state == F_DELIVERED) info($sformatf("head behind a slow MAC: flits 0 and 1 of source %0d delivered in order after %0d rounds", S, ROUNDS));
+    trial_name = "";
+  endtask
+
+  // Setting of one visit. Sources from 20 up hold flit 1 on plane 0 with
+  // the head missing and never sent, and the visits of one sweep find the
+  // gaps. Plane 4 then fills while the MAC stalls, and drains again. In the
+  // next sweep flit 2 of each source comes on plane 4, judged the given
+  // number of edges after its visit, a flit being judged three edges after
+  // it is on xbar_in_data. A source whose flit 2 is judged before its visit
+  // or in the visit's cycle holds a flit of plane 4 at the visit, so the
+  // plane cannot keep its head out and the visit must release it. A source
+  // whose flit 2 is judged after its visit holds none there, so that visit
+  // must keep the count, and the visit a sweep later releases it.
+  task automatic judged_at_visit(input int offsets [$]);
+    localparam int FIRST = 20;
+    localparam int P     = 4;
+    int         later   [$];
+    int         probes  [$];
+    int         fillers [$];
+    bit [511:0] flit;
+    longint     visit   [$];
+    longint     due;
+    longint     start;
+    bit [63:0]  lost;
+    bit [63:0]  v;
+    wait_rx_idle(1000);
+    trial_name = "flits judged around the visit";
+    write_reg(REG_RELEASE, 64'h0101);
+    read_reg(REG_RX_LOST, lost);
+    start = now + 4;
+    foreach (offsets[i]) begin
+      int        s;
+      bit [15:0] e;
+      s              = FIRST + i;
+      e              = source_next[s];
+      later.push_back(inject_at(s, e + 16'd1, restart_bit(s, e + 16'd1), source_epoch[s], 0, start));
+      probes.push_back(new_data(s, e + 16'd2, restart_bit(s, e + 16'd2), source_epoch[s], flit));
+      source_next[s] = e + 16'd3;
+    end
+    while (sent[later[$]].t_xbar == NEVER && now < start + 100) @(tick);
+    foreach (later[i]) visit.push_back(visit_after(FIRST + i, sent[later[i]].t_xbar + 3) + SWEEP);
+
+    // plane 4 full in the sweep of the visits that find the gaps
+    until_edge(visit[$] - SWEEP + 20);
+    stall_from = now + 1;
+    stall_to   = NEVER;
+    fill_plane(P, now + 2, fillers);
+    stall_to = now + 1;
+    foreach (fillers[i]) wait_delivered(fillers[i], 500);
+    if (now > visit[0] - 40 || fabric[P].size() != 0 || in_credit[P] <= 0) begin
+      fail($sformatf("bench: plane %0d not drained 40 edges ahead of the visit of source %0d", P, FIRST));
+    end
+
+    foreach (probes[i]) push_fabric(P, sent[probes[i]].data, probes[i], visit[i] + offsets[i] - 3);
+    until_edge(visit[$] + SWEEP + 60);
+    foreach (probes[i]) begin
+      if (sent[probes[i]].t_xbar != visit[i] + offsets[i] - 3) begin
+        fail($sformatf("bench: flit 2 of source %0d on xbar_in_data at edge %0d, not %0d", FIRST + i, sent[probes[i]].t_xbar, visit[i] + offsets[i] - 3));
+      end
+    end
+    foreach (later[i]) begin
+      due = (offsets[i] <= 0) ? visit[i] : visit[i] + SWEEP;
+      info($sformatf("source %0d: flit 2 on xbar_in_data at edge %0d, visit on edge %0d, flit 1 delivered on edge %0d",
+                     FIRST + i, sent[probes[i]].t_xbar, visit[i], sent[later[i]].t_rx));
+      if (sent[later[i]].state != F_DELIVERED) begin
+        fail($sformatf("gap of source %0d not released, flit 2 on plane %0d judged %0d edges after its visit", FIRST + i, P, offsets[i]));
+      end else if (sent[later[i]].t_rx <= due || sent[later[i]].t_rx > due + 40) begin
+        fail($sformatf("gap of source %0d released on edge %0d, flit 2 on plane %0d judged %0d edges after its visit on edge %0d, expected the visit on edge %0d",
+                       FIRST + i, sent[later[i]].t_rx, P, offsets[i], visit[i], due));
+      end
+    end
+    foreach (probes[i]) wait_delivered(probes[i], 100);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'(offsets.size())) begin
+      fail($sformatf("RX_LOST grew by %0d, expected %0d for the missing heads", v[31:0] - lost[31:0], offsets.size()));
+    end
+    write_reg(REG_RELEASE, 64'h0104);
     trial_name = "";
   endtask
 
