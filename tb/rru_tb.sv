@@ -191,6 +191,7 @@ module rru_tb;
   int            fabric_turn;
   int            in_credit        [PLANES];
   int            in_held          [PLANES];
+  int            uncredited       [PLANES];
   bit [7:0]      spray_planes;
   bit            sources_on;
   int            sends_per_cycle;
@@ -843,6 +844,7 @@ module rru_tb;
       fabric_last[p] = 0;
       in_credit[p]   = 0;
       in_held[p]     = 0;
+      uncredited[p]  = 0;
       sent_count[p]  = 0;
       returned[p]   = 0;
       discarded[p]  = 0;
@@ -989,8 +991,9 @@ module rru_tb;
       for (int i = 0; i < PLANES; i++) begin
         int p;
         p = (fabric_turn + i) % PLANES;
-        if (fabric[p].size() > 0 && fabric[p][0].ready <= now && in_credit[p] > 0) begin
+        if (fabric[p].size() > 0 && fabric[p][0].ready <= now && (in_credit[p] > 0 || uncredited[p] > 0)) begin
           fabric_entry_t e;
+          if (in_credit[p] <= 0) uncredited[p] = uncredited[p] - 1;
           e             = fabric[p].pop_front();
           xbar_in_valid = 1'b1;
           xbar_in_plane = 3'(p);
@@ -2655,6 +2658,7 @@ module rru_tb;
     head_behind_slow_mac();
     judged_at_visit('{-2, -1, 1});
     stall_past_held_buffer();
+    flit_without_credit();
     wrap_up(8'h00, 0);
 
     // The RTL counts a flit for the visit only when it was judged by the
@@ -3287,6 +3291,65 @@ module rru_tb;
     if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
     info($sformatf("stall past a held buffer: planes %0d and %0d stalled on edge %0d, %0d gaps released, source %0d kept",
                    FIRST, SECOND, ends[4], later.size(), W));
+    write_reg(REG_RELEASE, 64'h0104);
+    trial_name = "";
+  endtask
+
+  // Setting of one visit. Plane 2 fills while the MAC stalls, and the core
+  // then sends one of the flits that wait without a credit, which breaks
+  // the interface. Flit 1 of source 14 comes on plane 0, and flit 0 waits on
+  // plane 2 behind the fillers. The core holds no credit of plane 2 through
+  // three more visits of source 14, so the plane stays full and the gap
+  // must be kept; flit 0 must be delivered ahead of flit 1 once the MAC
+  // drains.
+  task automatic flit_without_credit();
+    localparam int S = 14;
+    localparam int P = 2;
+    int        fillers [$];
+    int        gap     [2];
+    bit [15:0] e;
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    start;
+    longint    overdrawn;
+    wait_rx_idle(1000);
+    trial_name = "flit sent without a credit";
+    write_reg(REG_RELEASE, 64'h0101);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    start          = now + 4;
+    stall_from     = start;
+    stall_to       = NEVER;
+    e              = source_next[S];
+    gap[1]         = inject_at(S, e + 16'd1, restart_bit(S, e + 16'd1), source_epoch[S], 0, start + 2);
+    fill_plane(P, start + 2, fillers);
+    gap[0]         = inject_at(S, e, restart_bit(S, e), source_epoch[S], P, start + 2);
+    source_next[S] = e + 16'd2;
+
+    uncredited[P] = 1;
+    while (uncredited[P] != 0 && now < start + 500) @(tick);
+    overdrawn = now;
+    if (uncredited[P] != 0 || in_credit[P] != -1) fail($sformatf("bench: no flit sent on plane %0d without a credit", P));
+    until_edge(visit_after(S, overdrawn) + 2 * SWEEP + 40);
+    stall_to = now + 1;
+
+    while (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) begin
+      if (now > stall_to + 1000) break;
+      @(tick);
+    end
+    if (sent[gap[0]].state != F_DELIVERED) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane %0d, full, after the core sent a flit there without a credit", S, P));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", S));
+    foreach (fillers[i]) wait_delivered(fillers[i], 500);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d, expected 0", v[31:0] - lost[31:0]));
+    if (sent[gap[0]].state == F_DELIVERED) info($sformatf("flit without a credit: flits 0 and 1 of source %0d delivered in order", S));
     write_reg(REG_RELEASE, 64'h0104);
     trial_name = "";
   endtask
