@@ -2255,6 +2255,39 @@ module rru_tb;
     end
   endtask
 
+  // The flit on the egress port at edge A + 2 is the last one before the
+  // reset. From edge A + 3 until the first flit after it, xbar_eg_data must
+  // keep that flit's data, and xbar_eg_plane its plane until the plane
+  // reads 0 from the reset on.
+  task automatic reset_egress_hold();
+    int         plane;
+    bit [511:0] data;
+    bit         cleared;
+    until_edge(reset_fall + 2);
+    if (!xbar_eg_valid) begin
+      fail("bench: no egress flit at edge A + 2");
+      return;
+    end
+    plane   = int'(xbar_eg_plane);
+    data    = xbar_eg_data;
+    cleared = 1'b0;
+    forever begin
+      @(tick);
+      if (xbar_eg_valid || now > reset_fall + 2000) break;
+      if (xbar_eg_data != data) begin
+        fail($sformatf("xbar_eg_data changed at edge A + %0d while xbar_eg_valid was low, die_rst_n first low at edge A", now - reset_fall));
+        break;
+      end
+      if (xbar_eg_plane == 0) begin
+        cleared = 1'b1;
+      end else if (cleared || int'(xbar_eg_plane) != plane) begin
+        fail($sformatf("xbar_eg_plane changed to %0d at edge A + %0d while xbar_eg_valid was low, the last flit was on plane %0d",
+                       xbar_eg_plane, now - reset_fall, plane));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_reset();
     int        w;
     bit [14:0] old_epoch;
@@ -2275,6 +2308,9 @@ module rru_tb;
     credit_noise = 1'b1;
     reset_hold   = 6;
     cycles(1);
+    fork
+      reset_egress_hold();
+    join_none
     reset_quiet_ports();
     until_edge(reset_fall + 5);
 
