@@ -2695,6 +2695,7 @@ module rru_tb;
     judged_at_visit('{-2, -1, 1});
     stall_past_held_buffer();
     flit_without_credit();
+    stall_at_setting_255();
     wrap_up(8'h00, 0);
 
     // The RTL counts a flit for the visit only when it was judged by the
@@ -3386,6 +3387,72 @@ module rru_tb;
     read_reg(REG_RX_LOST, v);
     if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d, expected 0", v[31:0] - lost[31:0]));
     if (sent[gap[0]].state == F_DELIVERED) info($sformatf("flit without a credit: flits 0 and 1 of source %0d delivered in order", S));
+    write_reg(REG_RELEASE, 64'h0104);
+    trial_name = "";
+  endtask
+
+  // RELEASE[7:0] is 255, so a plane stalls only after 257 whole sweeps
+  // full, which needs a stall count of nine bits. Planes 3 and 6 are held
+  // full as in stall_past_held_buffer, and the receive buffer stays free.
+  // Holders 64 and 95 must show a visit count of 0 at their last visit
+  // before the stall, and 1 and then 2 at the two visits after it. A
+  // setting of one visit then releases every holder.
+  task automatic stall_at_setting_255();
+    localparam int FIRST  = 3;
+    localparam int SECOND = 6;
+    int        later   [$];
+    int        checked [2] = '{64, 95};
+    bit [15:0] e       [int];
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    t0;
+    longint    fill;
+    longint    stall_at;
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "stall count at a setting of 255";
+    if (watchdog < now + 262 * SWEEP + 6000) watchdog = now + 262 * SWEEP + 6000;
+    write_reg(REG_RELEASE, 64'h01FF);
+    read_reg(REG_RX_LOST, lost);
+    t0 = sweep_end_after(now + 8) + 100;
+    for (int s = 64; s < 96; s++) begin
+      e[s] = source_next[s];
+      for (int j = 1; j <= 3; j++) begin
+        int id;
+        id = inject_at(s, e[s] + 16'(j), restart_bit(s, e[s] + 16'(j)), source_epoch[s], (s < 80) ? FIRST : SECOND, t0);
+        if (j == 1) later.push_back(id);
+      end
+      source_next[s] = e[s] + 16'd4;
+    end
+    until_edge(t0);
+    start = now;
+    while (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) begin
+      if (now - start > 400) break;
+      @(tick);
+    end
+    fill = now;
+    if (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) fail($sformatf("bench: planes %0d and %0d not full", FIRST, SECOND));
+    stall_at = sweep_end_after(fill) + 257 * SWEEP;
+
+    for (int k = -1; k < 2; k++) begin
+      foreach (checked[i]) begin
+        int s;
+        s = checked[i];
+        until_edge(visit_after(s, stall_at + k * SWEEP) + 8);
+        read_reg(reg_context(s), v);
+        if (v[23:16] != 8'(k + 1) || !v[40] || v[15:0] != e[s]) begin
+          fail($sformatf("CONTEXT[%0d] holds E = %0d, %0d visits and gap bit %0d at visit %0d from the stall, expected E = %0d, %0d and 1",
+                         s, v[15:0], v[23:16], v[40], k + 1, e[s], k + 1));
+        end
+      end
+    end
+
+    write_reg(REG_RELEASE, 64'h0101);
+    foreach (later[i]) wait_delivered(later[i], 2 * SWEEP);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'(later.size())) fail($sformatf("RX_LOST grew by %0d, expected %0d", v[31:0] - lost[31:0], later.size()));
+    info($sformatf("stall at a setting of 255: planes %0d and %0d stalled on edge %0d, %0d sweeps after the fill", FIRST, SECOND, stall_at, (stall_at - fill) / SWEEP));
     write_reg(REG_RELEASE, 64'h0104);
     trial_name = "";
   endtask
