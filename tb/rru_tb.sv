@@ -2698,9 +2698,7 @@ module rru_tb;
     stall_at_setting_255();
     wrap_up(8'h00, 0);
 
-    // The RTL counts a flit for the visit only when it was judged by the
-    // cycle before, so this trial fails; it runs after the closing checks,
-    // which then still run.
+    // Run after the closing checks, on a source of the trial above
     judged_at_visit('{0});
   endtask
 
@@ -3148,11 +3146,12 @@ module rru_tb;
   // gaps. Plane 4 then fills while the MAC stalls, and drains again. In the
   // next sweep flit 2 of each source comes on plane 4, judged the given
   // number of edges after its visit, a flit being judged three edges after
-  // it is on xbar_in_data. A source whose flit 2 is judged before its visit
-  // or in the visit's cycle holds a flit of plane 4 at the visit, so the
-  // plane cannot keep its head out and the visit must release it. A source
-  // whose flit 2 is judged after its visit holds none there, so that visit
-  // must keep the count, and the visit a sweep later releases it.
+  // it is on xbar_in_data. A source whose flit 2 is judged in the cycle
+  // before its visit or earlier holds a flit of plane 4 at the visit, so
+  // the plane cannot keep its head out and the visit must release it. A
+  // source whose flit 2 is judged in the visit's cycle or later holds none
+  // there, so that visit must keep the count, and the visit a sweep later
+  // releases it.
   task automatic judged_at_visit(input int offsets [$]);
     localparam int FIRST = 20;
     localparam int P     = 4;
@@ -3201,7 +3200,7 @@ module rru_tb;
       end
     end
     foreach (later[i]) begin
-      due = (offsets[i] <= 0) ? visit[i] : visit[i] + SWEEP;
+      due = (offsets[i] < 0) ? visit[i] : visit[i] + SWEEP;
       info($sformatf("source %0d: flit 2 on xbar_in_data at edge %0d, visit on edge %0d, flit 1 delivered on edge %0d",
                      FIRST + i, sent[probes[i]].t_xbar, visit[i], sent[later[i]].t_rx));
       if (sent[later[i]].state != F_DELIVERED) begin
