@@ -191,6 +191,7 @@ module rru_tb;
   int            fabric_turn;
   int            in_credit        [PLANES];
   int            in_held          [PLANES];
+  int            uncredited       [PLANES];
   bit [7:0]      spray_planes;
   bit            sources_on;
   int            sends_per_cycle;
@@ -843,6 +844,7 @@ module rru_tb;
       fabric_last[p] = 0;
       in_credit[p]   = 0;
       in_held[p]     = 0;
+      uncredited[p]  = 0;
       sent_count[p]  = 0;
       returned[p]   = 0;
       discarded[p]  = 0;
@@ -989,8 +991,9 @@ module rru_tb;
       for (int i = 0; i < PLANES; i++) begin
         int p;
         p = (fabric_turn + i) % PLANES;
-        if (fabric[p].size() > 0 && fabric[p][0].ready <= now && in_credit[p] > 0) begin
+        if (fabric[p].size() > 0 && fabric[p][0].ready <= now && (in_credit[p] > 0 || uncredited[p] > 0)) begin
           fabric_entry_t e;
+          if (in_credit[p] <= 0) uncredited[p] = uncredited[p] - 1;
           e             = fabric[p].pop_front();
           xbar_in_valid = 1'b1;
           xbar_in_plane = 3'(p);
@@ -2252,6 +2255,39 @@ module rru_tb;
     end
   endtask
 
+  // The flit on the egress port at edge A + 2 is the last one before the
+  // reset. From edge A + 3 until the first flit after it, xbar_eg_data must
+  // keep that flit's data, and xbar_eg_plane its plane until the plane
+  // reads 0 from the reset on.
+  task automatic reset_egress_hold();
+    int         plane;
+    bit [511:0] data;
+    bit         cleared;
+    until_edge(reset_fall + 2);
+    if (!xbar_eg_valid) begin
+      fail("bench: no egress flit at edge A + 2");
+      return;
+    end
+    plane   = int'(xbar_eg_plane);
+    data    = xbar_eg_data;
+    cleared = 1'b0;
+    forever begin
+      @(tick);
+      if (xbar_eg_valid || now > reset_fall + 2000) break;
+      if (xbar_eg_data != data) begin
+        fail($sformatf("xbar_eg_data changed at edge A + %0d while xbar_eg_valid was low, die_rst_n first low at edge A", now - reset_fall));
+        break;
+      end
+      if (xbar_eg_plane == 0) begin
+        cleared = 1'b1;
+      end else if (cleared || int'(xbar_eg_plane) != plane) begin
+        fail($sformatf("xbar_eg_plane changed to %0d at edge A + %0d while xbar_eg_valid was low, the last flit was on plane %0d",
+                       xbar_eg_plane, now - reset_fall, plane));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_reset();
     int        w;
     bit [14:0] old_epoch;
@@ -2272,6 +2308,9 @@ module rru_tb;
     credit_noise = 1'b1;
     reset_hold   = 6;
     cycles(1);
+    fork
+      reset_egress_hold();
+    join_none
     reset_quiet_ports();
     until_edge(reset_fall + 5);
 
@@ -2652,7 +2691,15 @@ module rru_tb;
     stream_bursts();
     kept_out_map();
     stalled_plane_pair();
+    head_behind_slow_mac();
+    judged_at_visit('{-2, -1, 1});
+    stall_past_held_buffer();
+    flit_without_credit();
+    stall_at_setting_255();
     wrap_up(8'h00, 0);
+
+    // Run after the closing checks, on a source of the trial above
+    judged_at_visit('{0});
   endtask
 
   // Default settings. The MAC holds mac_rx_ready low for 3,600 cycles.
@@ -2991,6 +3038,420 @@ module rru_tb;
     if (v[31:0] - lost[31:0] != 32'(later.size())) fail($sformatf("RX_LOST grew by %0d, expected %0d", v[31:0] - lost[31:0], later.size()));
     info($sformatf("two full planes: plane %0d stalled on edge %0d, plane %0d on edge %0d, %0d gaps released after both",
                    FIRST, stall_first, LATE, stall_late, later.size()));
+    write_reg(REG_RELEASE, 64'h0104);
+    trial_name = "";
+  endtask
+
+  // Plane P fills while the MAC stalls: sixty flits of sources 100 to 103,
+  // in order, take every ingress credit of the plane and the last of them
+  // wait in the fabric. Returns once the core has held no credit of P for
+  // 40 cycles.
+  task automatic fill_plane(input int p, input longint when, output int ids [$]);
+    longint full_since;
+    for (int s = 100; s < 104; s++) begin
+      for (int j = 0; j < 15; j++) begin
+        ids.push_back(inject_at(s, source_next[s] + 16'(j), restart_bit(s, source_next[s] + 16'(j)), source_epoch[s], p, when));
+      end
+      source_next[s] = source_next[s] + 16'd15;
+    end
+    until_edge(when);
+    full_since = NEVER;
+    while (now < when + 400) begin
+      @(tick);
+      if (in_credit[p] != 0) full_since = NEVER;
+      else if (full_since == NEVER) full_since = now;
+      if (full_since != NEVER && now - full_since >= 40) break;
+    end
+    if (full_since == NEVER || now - full_since < 40) fail($sformatf("bench: plane %0d not full 400 cycles into the MAC stall", p));
+  endtask
+
+  // Setting of one visit. Plane 3 fills while the MAC stalls, flit 1 of
+  // source 12 comes on plane 0, and flit 0 waits on plane 3 behind the
+  // fillers. In each of three sweeps the MAC takes one flit, 40 edges
+  // before the visit of source 12, and the core keeps the credit that this
+  // frees until four edges after the visit. The plane is thus open through
+  // each visit and full through the rest of the sweep, so every visit must
+  // keep the count, and flit 0 must be delivered ahead of flit 1 once the
+  // MAC drains.
+  task automatic head_behind_slow_mac();
+    localparam int S      = 12;
+    localparam int P      = 3;
+    localparam int ROUNDS = 3;
+    int        fillers [$];
+    int        gap     [2];
+    bit [15:0] e;
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    start;
+    longint    found;
+    longint    visit   [ROUNDS];
+    wait_rx_idle(1000);
+    trial_name = "head behind a slow MAC";
+    write_reg(REG_RELEASE, 64'h0101);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    start          = now + 4;
+    stall_from     = start;
+    stall_to       = NEVER;
+    e              = source_next[S];
+    gap[1]         = inject_at(S, e + 16'd1, restart_bit(S, e + 16'd1), source_epoch[S], 0, start + 2);
+    fill_plane(P, start + 2, fillers);
+    gap[0]         = inject_at(S, e, restart_bit(S, e), source_epoch[S], P, start + 2);
+    source_next[S] = e + 16'd2;
+    if (sent[gap[1]].t_xbar == NEVER || fabric[P].size() <= ROUNDS) begin
+      fail($sformatf("bench: %0d flits wait for plane %0d, flit 1 of source %0d %s", fabric[P].size(), P, S,
+                     (sent[gap[1]].t_xbar == NEVER) ? "not sent" : "sent"));
+    end
+
+    // one flit held back for each round, the rest until the MAC drains
+    found = visit_after(S, sent[gap[1]].t_xbar + 3);
+    visit[0] = visit_after(S, (found > now + 60) ? found : now + 60);
+    for (int k = 1; k < ROUNDS; k++) visit[k] = visit[k - 1] + SWEEP;
+    foreach (fabric[P][i]) fabric[P][i].ready = (i < ROUNDS) ? visit[i] + 4 : visit[ROUNDS - 1] + 60;
+    fabric_last[P] = visit[ROUNDS - 1] + 60;
+
+    for (int k = 0; k < ROUNDS; k++) begin
+      until_edge(visit[k] - 41);
+      if (in_credit[P] != 0) fail($sformatf("bench: plane %0d not full ahead of round %0d", P, k));
+      stall_gap = visit[k] - 40;
+      until_edge(visit[k]);
+      if (in_credit[P] <= 0) fail($sformatf("bench: no credit of plane %0d with the core at the visit of source %0d in round %0d", P, S, k));
+    end
+    until_edge(visit[ROUNDS - 1] + 60);
+    stall_gap = NEVER;
+    stall_to  = now + 1;
+
+    while (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) begin
+      if (now > visit[ROUNDS - 1] + 1000) break;
+      @(tick);
+    end
+    if (sent[gap[0]].state != F_DELIVERED) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane %0d, which the MAC opened only around each visit", S, P));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", S));
+    foreach (fillers[i]) wait_delivered(fillers[i], 500);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d behind the slow MAC, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d behind the slow MAC, expected 0", v[31:0] - lost[31:0]));
+    if (sent[gap[0]].state == F_DELIVERED) info($sformatf("head behind a slow MAC: flits 0 and 1 of source %0d delivered in order after %0d rounds", S, ROUNDS));
+    trial_name = "";
+  endtask
+
+  // Setting of one visit. Sources from 20 up hold flit 1 on plane 0 with
+  // the head missing and never sent, and the visits of one sweep find the
+  // gaps. Plane 4 then fills while the MAC stalls, and drains again. In the
+  // next sweep flit 2 of each source comes on plane 4, judged the given
+  // number of edges after its visit, a flit being judged three edges after
+  // it is on xbar_in_data. A source whose flit 2 is judged in the cycle
+  // before its visit or earlier holds a flit of plane 4 at the visit, so
+  // the plane cannot keep its head out and the visit must release it. A
+  // source whose flit 2 is judged in the visit's cycle or later holds none
+  // there, so that visit must keep the count, and the visit a sweep later
+  // releases it.
+  task automatic judged_at_visit(input int offsets [$]);
+    localparam int FIRST = 20;
+    localparam int P     = 4;
+    int         later   [$];
+    int         probes  [$];
+    int         fillers [$];
+    bit [511:0] flit;
+    longint     visit   [$];
+    longint     due;
+    longint     start;
+    bit [63:0]  lost;
+    bit [63:0]  v;
+    wait_rx_idle(1000);
+    trial_name = "flits judged around the visit";
+    write_reg(REG_RELEASE, 64'h0101);
+    read_reg(REG_RX_LOST, lost);
+    start = now + 4;
+    foreach (offsets[i]) begin
+      int        s;
+      bit [15:0] e;
+      s              = FIRST + i;
+      e              = source_next[s];
+      later.push_back(inject_at(s, e + 16'd1, restart_bit(s, e + 16'd1), source_epoch[s], 0, start));
+      probes.push_back(new_data(s, e + 16'd2, restart_bit(s, e + 16'd2), source_epoch[s], flit));
+      source_next[s] = e + 16'd3;
+    end
+    while (sent[later[$]].t_xbar == NEVER && now < start + 100) @(tick);
+    foreach (later[i]) visit.push_back(visit_after(FIRST + i, sent[later[i]].t_xbar + 3) + SWEEP);
+
+    // plane 4 full in the sweep of the visits that find the gaps
+    until_edge(visit[$] - SWEEP + 20);
+    stall_from = now + 1;
+    stall_to   = NEVER;
+    fill_plane(P, now + 2, fillers);
+    stall_to = now + 1;
+    foreach (fillers[i]) wait_delivered(fillers[i], 500);
+    if (now > visit[0] - 40 || fabric[P].size() != 0 || in_credit[P] <= 0) begin
+      fail($sformatf("bench: plane %0d not drained 40 edges ahead of the visit of source %0d", P, FIRST));
+    end
+
+    foreach (probes[i]) push_fabric(P, sent[probes[i]].data, probes[i], visit[i] + offsets[i] - 3);
+    until_edge(visit[$] + SWEEP + 60);
+    foreach (probes[i]) begin
+      if (sent[probes[i]].t_xbar != visit[i] + offsets[i] - 3) begin
+        fail($sformatf("bench: flit 2 of source %0d on xbar_in_data at edge %0d, not %0d", FIRST + i, sent[probes[i]].t_xbar, visit[i] + offsets[i] - 3));
+      end
+    end
+    foreach (later[i]) begin
+      due = (offsets[i] < 0) ? visit[i] : visit[i] + SWEEP;
+      info($sformatf("source %0d: flit 2 on xbar_in_data at edge %0d, visit on edge %0d, flit 1 delivered on edge %0d",
+                     FIRST + i, sent[probes[i]].t_xbar, visit[i], sent[later[i]].t_rx));
+      if (sent[later[i]].state != F_DELIVERED) begin
+        fail($sformatf("gap of source %0d not released, flit 2 on plane %0d judged %0d edges after its visit", FIRST + i, P, offsets[i]));
+      end else if (sent[later[i]].t_rx <= due || sent[later[i]].t_rx > due + 40) begin
+        fail($sformatf("gap of source %0d released on edge %0d, flit 2 on plane %0d judged %0d edges after its visit on edge %0d, expected the visit on edge %0d",
+                       FIRST + i, sent[later[i]].t_rx, P, offsets[i], visit[i], due));
+      end
+    end
+    foreach (probes[i]) wait_delivered(probes[i], 100);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'(offsets.size())) begin
+      fail($sformatf("RX_LOST grew by %0d, expected %0d for the missing heads", v[31:0] - lost[31:0], offsets.size()));
+    end
+    write_reg(REG_RELEASE, 64'h0104);
+    trial_name = "";
+  endtask
+
+  // Eight flits of source 120 fill the receive buffer while the MAC stalls
+  task automatic buffer_episode(input longint from, input int length);
+    localparam int Z = 120;
+    int ids [$];
+    until_edge(from - 4);
+    stall_from = from;
+    stall_to   = from + length;
+    for (int j = 0; j < 8; j++) ids.push_back(send_next(Z, 0, 6));
+    until_edge(from + length);
+    foreach (ids[i]) wait_delivered(ids[i], 100);
+  endtask
+
+  // Setting of one visit. Planes 3 and 6 are held full by sources 64 to 79
+  // and 80 to 95, three flits each, with every head missing and never sent,
+  // so each plane keeps out the other's sources. Flit 1 of source 10 comes
+  // on plane 0, and its flit 0 waits on plane 3 behind the holders. In each
+  // whole sweep after the fill, eight flits of source 120 fill the receive
+  // buffer during a MAC stall of 30 cycles, except in the second sweep,
+  // through all of which the MAC stalls and the buffer stays full. That
+  // sweep is not counted, so both planes stall at the fourth sweep end after
+  // the fill, not the third, and every holder must be released at its first
+  // visit after it. Source 10 holds no flit of either plane and stays kept
+  // out, so its flit 0 must be delivered ahead of flit 1 once plane 3 drains.
+  task automatic stall_past_held_buffer();
+    localparam int FIRST  = 3;
+    localparam int SECOND = 6;
+    localparam int W      = 10;
+    int        later   [$];
+    int        holders [$];
+    int        gap     [2];
+    bit [15:0] e;
+    bit [63:0] lost;
+    bit [63:0] stale;
+    bit [63:0] v;
+    longint    t0;
+    longint    fill;
+    longint    ends    [5];
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "stall past a sweep of held receive buffer";
+    write_reg(REG_RELEASE, 64'h0101);
+    read_reg(REG_RX_LOST, lost);
+    read_reg(REG_RX_STALE, stale);
+    t0 = sweep_end_after(now + 8) + 100;
+    for (int s = 64; s < 96; s++) begin
+      e = source_next[s];
+      for (int j = 1; j <= 3; j++) begin
+        int id;
+        id = inject_at(s, e + 16'(j), restart_bit(s, e + 16'(j)), source_epoch[s], (s < 80) ? FIRST : SECOND, t0);
+        if (j == 1) begin
+          later.push_back(id);
+          holders.push_back(s);
+        end
+      end
+      source_next[s] = e + 16'd4;
+    end
+    e              = source_next[W];
+    gap[1]         = inject_at(W, e + 16'd1, restart_bit(W, e + 16'd1), source_epoch[W], 0, t0);
+    gap[0]         = inject_at(W, e, restart_bit(W, e), source_epoch[W], FIRST, t0);
+    source_next[W] = e + 16'd2;
+    until_edge(t0);
+    start = now;
+    while (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) begin
+      if (now - start > 400) break;
+      @(tick);
+    end
+    fill = now;
+    if (in_credit[FIRST] != 0 || in_credit[SECOND] != 0 || sweep_end_after(fill) - fill < 16) begin
+      fail($sformatf("bench: planes %0d and %0d not full in the middle of a sweep (edge %0d)", FIRST, SECOND, fill));
+    end
+    ends[0] = sweep_end_after(fill);
+    for (int k = 1; k < 5; k++) ends[k] = ends[k - 1] + SWEEP;
+
+    // the buffer full in part of sweeps 1, 3 and 4 and through sweep 2
+    buffer_episode(ends[0] + 200, 30);
+    buffer_episode(ends[1] - 60, SWEEP + 120);
+    buffer_episode(ends[2] + 200, 30);
+    buffer_episode(ends[3] + 200, 30);
+
+    // every holder released at its first visit after the stall, source 10 kept
+    foreach (later[i]) begin
+      longint visit;
+      visit = visit_after(holders[i], ends[4]);
+      while (sent[later[i]].state != F_DELIVERED && now < ends[4] + SWEEP + 100) @(tick);
+      if (sent[later[i]].state != F_DELIVERED) begin
+        fail($sformatf("gap of source %0d not released at its first visit after planes %0d and %0d stalled", holders[i], FIRST, SECOND));
+      end else if (sent[later[i]].t_rx <= visit || sent[later[i]].t_rx > visit + 40) begin
+        fail($sformatf("gap of source %0d released on edge %0d, its first visit after the stall on edge %0d is edge %0d",
+                       holders[i], sent[later[i]].t_rx, ends[4], visit));
+      end
+    end
+    while (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) begin
+      if (now > ends[4] + 2 * SWEEP) break;
+      @(tick);
+    end
+    if (sent[gap[0]].state != F_DELIVERED) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane %0d, stalled, while the source held no flit of either stalled plane", W, FIRST));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", W));
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'(later.size())) fail($sformatf("RX_LOST grew by %0d, expected %0d", v[31:0] - lost[31:0], later.size()));
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    info($sformatf("stall past a held buffer: planes %0d and %0d stalled on edge %0d, %0d gaps released, source %0d kept",
+                   FIRST, SECOND, ends[4], later.size(), W));
+    write_reg(REG_RELEASE, 64'h0104);
+    trial_name = "";
+  endtask
+
+  // Setting of one visit. Plane 2 fills while the MAC stalls, and the core
+  // then sends one of the flits that wait without a credit, which breaks
+  // the interface. Flit 1 of source 14 comes on plane 0, and flit 0 waits on
+  // plane 2 behind the fillers. The core holds no credit of plane 2 through
+  // three more visits of source 14, so the plane stays full and the gap
+  // must be kept; flit 0 must be delivered ahead of flit 1 once the MAC
+  // drains.
+  task automatic flit_without_credit();
+    localparam int S = 14;
+    localparam int P = 2;
+    int        fillers [$];
+    int        gap     [2];
+    bit [15:0] e;
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    start;
+    longint    overdrawn;
+    wait_rx_idle(1000);
+    trial_name = "flit sent without a credit";
+    write_reg(REG_RELEASE, 64'h0101);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    start          = now + 4;
+    stall_from     = start;
+    stall_to       = NEVER;
+    e              = source_next[S];
+    gap[1]         = inject_at(S, e + 16'd1, restart_bit(S, e + 16'd1), source_epoch[S], 0, start + 2);
+    fill_plane(P, start + 2, fillers);
+    gap[0]         = inject_at(S, e, restart_bit(S, e), source_epoch[S], P, start + 2);
+    source_next[S] = e + 16'd2;
+
+    uncredited[P] = 1;
+    while (uncredited[P] != 0 && now < start + 500) @(tick);
+    overdrawn = now;
+    if (uncredited[P] != 0 || in_credit[P] != -1) fail($sformatf("bench: no flit sent on plane %0d without a credit", P));
+    until_edge(visit_after(S, overdrawn) + 2 * SWEEP + 40);
+    stall_to = now + 1;
+
+    while (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) begin
+      if (now > stall_to + 1000) break;
+      @(tick);
+    end
+    if (sent[gap[0]].state != F_DELIVERED) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane %0d, full, after the core sent a flit there without a credit", S, P));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", S));
+    foreach (fillers[i]) wait_delivered(fillers[i], 500);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d, expected 0", v[31:0] - lost[31:0]));
+    if (sent[gap[0]].state == F_DELIVERED) info($sformatf("flit without a credit: flits 0 and 1 of source %0d delivered in order", S));
+    write_reg(REG_RELEASE, 64'h0104);
+    trial_name = "";
+  endtask
+
+  // RELEASE[7:0] is 255, so a plane stalls only after 257 whole sweeps
+  // full, which needs a stall count of nine bits. Planes 3 and 6 are held
+  // full as in stall_past_held_buffer, and the receive buffer stays free.
+  // Holders 64 and 95 must show a visit count of 0 at their last visit
+  // before the stall, and 1 and then 2 at the two visits after it. A
+  // setting of one visit then releases every holder.
+  task automatic stall_at_setting_255();
+    localparam int FIRST  = 3;
+    localparam int SECOND = 6;
+    int        later   [$];
+    int        checked [2] = '{64, 95};
+    bit [15:0] e       [int];
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    t0;
+    longint    fill;
+    longint    stall_at;
+    longint    start;
+    wait_rx_idle(1000);
+    trial_name = "stall count at a setting of 255";
+    if (watchdog < now + 262 * SWEEP + 6000) watchdog = now + 262 * SWEEP + 6000;
+    write_reg(REG_RELEASE, 64'h01FF);
+    read_reg(REG_RX_LOST, lost);
+    t0 = sweep_end_after(now + 8) + 100;
+    for (int s = 64; s < 96; s++) begin
+      e[s] = source_next[s];
+      for (int j = 1; j <= 3; j++) begin
+        int id;
+        id = inject_at(s, e[s] + 16'(j), restart_bit(s, e[s] + 16'(j)), source_epoch[s], (s < 80) ? FIRST : SECOND, t0);
+        if (j == 1) later.push_back(id);
+      end
+      source_next[s] = e[s] + 16'd4;
+    end
+    until_edge(t0);
+    start = now;
+    while (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) begin
+      if (now - start > 400) break;
+      @(tick);
+    end
+    fill = now;
+    if (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) fail($sformatf("bench: planes %0d and %0d not full", FIRST, SECOND));
+    stall_at = sweep_end_after(fill) + 257 * SWEEP;
+
+    for (int k = -1; k < 2; k++) begin
+      foreach (checked[i]) begin
+        int s;
+        s = checked[i];
+        until_edge(visit_after(s, stall_at + k * SWEEP) + 8);
+        read_reg(reg_context(s), v);
+        if (v[23:16] != 8'(k + 1) || !v[40] || v[15:0] != e[s]) begin
+          fail($sformatf("CONTEXT[%0d] holds E = %0d, %0d visits and gap bit %0d at visit %0d from the stall, expected E = %0d, %0d and 1",
+                         s, v[15:0], v[23:16], v[40], k + 1, e[s], k + 1));
+        end
+      end
+    end
+
+    write_reg(REG_RELEASE, 64'h0101);
+    foreach (later[i]) wait_delivered(later[i], 2 * SWEEP);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'(later.size())) fail($sformatf("RX_LOST grew by %0d, expected %0d", v[31:0] - lost[31:0], later.size()));
+    info($sformatf("stall at a setting of 255: planes %0d and %0d stalled on edge %0d, %0d sweeps after the fill", FIRST, SECOND, stall_at, (stall_at - fill) / SWEEP));
     write_reg(REG_RELEASE, 64'h0104);
     trial_name = "";
   endtask
@@ -3668,6 +4129,8 @@ module rru_tb;
     end
     wait_pass_done(now + 1500);
     young_gap_after_failure();
+    post_failure_trial(5, 64'h0104, 50, 52);
+    post_failure_trial(3, 64'h0204, 54, 56);
 
     for (int s = 40; s < 49; s++) begin
       source_left[s] = 20;
@@ -3679,7 +4142,7 @@ module rru_tb;
     end
     sources_on = 1'b1;
     cycles(200);
-    wrap_up(8'hD0, 3);
+    wrap_up(8'hF8, 5);
     for (int i = 0; i < 9; i++) begin
       bit [63:0] v;
       read_reg(reg_context(40 + i), v);
@@ -3744,6 +4207,74 @@ module rru_tb;
     if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d over the young gap of source %0d, expected 0", v[31:0] - lost[31:0], S));
     wait_pass_done(now + 1500);
     if (sent[flits[1]].state == F_DELIVERED) info($sformatf("young gap after a failure: flits 1 and 2 of source %0d delivered in order", S));
+    trial_name = "";
+  endtask
+
+  // The post-failure setting lasts RELEASE[15:8] + 1 sweeps from the
+  // failure of plane p. Flit 1 of source young comes twenty edges after the
+  // failure, with its head never sent, so the first visit after the failure
+  // finds the gap, and the visit RELEASE[15:8] sweeps later, the last under
+  // the post-failure setting, must release it. Flit 1 of source late comes
+  // after its first visit, so its gap is found a sweep later, and its visit
+  // RELEASE[15:8] + 1 sweeps after that falls under the normal setting of 4
+  // and must keep the gap. Its head comes after that visit and must be
+  // delivered.
+  task automatic post_failure_trial(input int p, input bit [63:0] setting, input int young, input int late);
+    int        visits;
+    int        tails [2];
+    int        head;
+    bit [63:0] lost;
+    bit [63:0] stale;
+    bit [63:0] v;
+    longint    down;
+    longint    first;
+    longint    due;
+    longint    keep;
+    wait_rx_idle(1000);
+    visits     = int'(setting[15:8]);
+    trial_name = $sformatf("post-failure setting of %0d visits", visits);
+    write_reg(REG_RELEASE, setting);
+    read_reg(REG_RX_LOST, lost);
+    read_reg(REG_RX_STALE, stale);
+    down = visit_after(young, now + 200) - 100;
+    until_edge(down - 1);
+    link_down[p] = 1'b1;
+    cycles(1);
+    if (link_down_edge[p] != down) fail($sformatf("bench: plane %0d failed on edge %0d, not %0d", p, link_down_edge[p], down));
+
+    source_restart(young);
+    source_restart(late);
+    first    = visit_after(young, down);
+    due      = first + visits * SWEEP;
+    keep     = visit_after(late, down) + (visits + 1) * SWEEP;
+    tails[0] = inject_at(young, 16'd1, 1'b1, source_epoch[young], 1, down + 20);
+    tails[1] = inject_at(late, 16'd1, 1'b1, source_epoch[late], 2, visit_after(late, down) + 40);
+    source_next[young] = 16'd2;
+    source_next[late]  = 16'd2;
+
+    while (sent[tails[0]].state != F_DELIVERED && now < due + 100) @(tick);
+    if (sent[tails[0]].state != F_DELIVERED) begin
+      fail($sformatf("gap of source %0d, found by its first visit after the failure of plane %0d, not released %0d sweeps later",
+                     young, p, visits));
+    end else if (sent[tails[0]].t_rx <= due || sent[tails[0]].t_rx > due + 40) begin
+      fail($sformatf("gap of source %0d released on edge %0d, the visit %0d sweeps after the one that found it is edge %0d",
+                     young, sent[tails[0]].t_rx, visits, due));
+    end
+
+    head = inject_at(late, 16'd0, 1'b1, source_epoch[late], 2, keep + 20);
+    wait_delivered(tails[1], keep + 300 - now);
+    if (sent[head].state != F_DELIVERED || sent[tails[1]].t_rx <= sent[head].t_rx) begin
+      fail($sformatf("head of source %0d not delivered ahead of flit 1: its gap was released on edge %0d, under the normal setting",
+                     late, keep));
+    end
+    wait_pass_done(now + 1500);
+    wait_rx_idle(1000);
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'd1) fail($sformatf("RX_LOST grew by %0d, expected 1 for the head of source %0d", v[31:0] - lost[31:0], young));
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    info($sformatf("post-failure setting of %0d visits: source %0d released on edge %0d, %0d edges after the failure; source %0d kept",
+                   visits, young, sent[tails[0]].t_rx, sent[tails[0]].t_rx - down, late));
     trial_name = "";
   endtask
 
