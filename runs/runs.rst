@@ -1238,7 +1238,7 @@ does not reach are empty.
      - bench 15 of 15; lines 99.35 %, branches 98.90 %; mutants 96.7 % all, 90 % control, survivors 25, 92, 95; the four directed cases fail on 5a168b6
    * - R8
      - make signoff from a clean clone of 9fa1f73 (R8b with the counts off the outcome register and the full flag from registers), bench brought to 97f4b50 before sign-off
-     - global route with its repair on the routes, running at this commit
+     - detailed route, running at this commit (resumed from its stamps after the stop: global route again, the same overflow of 689)
      - -129.5 before SLVT, -74.6 after six passes, -20.6 after placement repair, -748.1 at global route before its repair
      - -0.14 after placement repair
      - -235.2 left by the shift hold repair at the tree (flow's view)
@@ -1281,15 +1281,33 @@ does not reach are empty.
      -
      -
      - as written, changed_next and first_found failed at steps 3 and 2 (reset copies left free); fixed: mutants 92 and 25 unreachable (PDR, 330 s and 2,524 s), 95 equivalent (k-induction, 86 s); first_found_low fails as intended
+   * - U37
+     - .ci/run on a clean clone of d3f4128 (empty HOME): the steering caps in the CI flow's global placement, the proof environments
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 0 in 26 min 32 s
+   * - U38
+     - .ci/run on a clean clone of e9a21c9 (empty HOME): the bench cases of review rows X4 to X10 and the interface's held-flit boundary (row X12)
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 0 in 32 min 2 s; bench 15 of 15, lines 99.35 %, branches 98.90 %, mutants 96.7 % / 90 %, survivors 25, 92, 95; longest bench run 196,398 cycles, RTL simulation 19.6 s
    * - R9
      - make signoff from a clean clone of 7568c90, fast-forwarded to 16237c6 after the placement hook stopped on MACRO_PLACE_HALO (main's RTL with the steering caps of P36, hold chains in shift after the shift repair, leaf lifts within 40 um)
-     - clock tree, running at this commit
+     - global route, running at this commit
+     - -96.0 before SLVT, -85.6 after six passes, -10.5 after placement repair; -75.8 after the tree's SLVT passes
+     - -0.02 after placement repair
+     - shift: 2,773 endpoints short after the shift repair (6,086 buffers), all mended by 3,575 chain buffers; func: 59 endpoints after 7,788 buffers, all mended by chains (flow's view, placement parasitics)
+     - 91 (R8 689)
      -
-     -
-     -
-     -
-     -
-     -
+     - 4,538 of 4,757 um2 of plane_hold in the south band after global placement (R8 721 of 4,860); 31,544 of 167,026 placed cells SLVT; clock arrivals 524.3 to 688.6 ps at SS after trim, no leaf lifted (R8 607.7 to 880.1); utilisation 57.13 % after the tree, outside the own check's band of 45 to 55 % (R8 58.23 %)
 
 2 Records
 =========
