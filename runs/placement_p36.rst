@@ -67,11 +67,19 @@ whose caps are removed again in ``global_place_post.tcl``: 93 % of
 ``plane_hold``'s area stays in the south band, and the channels carry 17 %
 of their area in cells (R8 39 %).
 
+The placement density of the detailed placements of runs R8 and R9, the
+latter with trial 5's caps, is drawn in ``placement_r8.png`` and
+``placement_r9.png`` (``scripts/layout_png.py`` on each run's
+``3_place.odb``). In R9 the south band is evenly dense and the channels
+and the north band are light. R9's global route ended with an overflow of
+91, against 689 in R8.
+
 3 Open
 ======
 
 The south band holds about 15,000 um2 of cells at a target density of
 0.57, against 0.42 in R8. In run F1 the reorder cluster between the slot
 map RAMs overflowed at a density of 0.50 on an earlier floorplan. Run R9
-(``make signoff`` with this setting) shows whether the band routes. The
-trials were neither timing driven nor legalised, so they give no timing.
+(``make signoff`` with this setting) routes it globally with 91
+overflows. The trials were neither timing driven nor legalised, so they
+give no timing.
