@@ -1237,14 +1237,14 @@ does not reach are empty.
      -
      - bench 15 of 15; lines 99.35 %, branches 98.90 %; mutants 96.7 % all, 90 % control, survivors 25, 92, 95; the four directed cases fail on 5a168b6
    * - R8
-     - make signoff from a clean clone of 9fa1f73 (R8b with the counts off the outcome register and the full flag from registers), bench brought to 97f4b50 before sign-off
-     - detailed route, running at this commit (resumed from its stamps after the stop: global route again, the same overflow of 689)
-     - -129.5 before SLVT, -74.6 after six passes, -20.6 after placement repair, -748.1 at global route before its repair
-     - -0.14 after placement repair
-     - -235.2 left by the shift hold repair at the tree (flow's view)
+     - make signoff from a clean clone of 9fa1f73 (R8b with the counts off the outcome register and the full flag from registers), resumed from its stamps after a stop, bench of 97f4b50
+     - sign-off, running at this commit (slack, electrical and drc ended)
+     - -20.6 after placement repair, -748.1 at global route before its repair, -615.6 in sign-off (4,632 endpoints)
+     - -338.85 in sign-off
+     - -250.0 at FF in sign-off (8,649 endpoints, TNS -737.92 ns); shift -250.0 (8 from scan_en, 531 scan inputs)
      - 689
-     -
-     - 159,276 cells, 47,019 um2 after synthesis; 36,723 of 171,733 placed cells SLVT; 206,068 cells after the tree; overflow in channel 2, where plane_hold's cells spread without a region
+     - 912 router violations; sign-off drc 3 of 11 items
+     - 159,276 cells, 47,019 um2 after synthesis; 206,068 cells after the tree; utilisation 58.23 % after the tree; 470 slew pins at SS (worst 1.011 ns)
    * - U34
      - .ci/run on a clean clone of 97f4b50 (empty HOME): the release repair, its directed cases, scan_en timed in shift, the power window; beside run R8's clock tree
      - CI: make test, make ci-flow, check-pins, make ci-early
@@ -1301,12 +1301,12 @@ does not reach are empty.
      - CI EXIT 0 in 32 min 2 s; bench 15 of 15, lines 99.35 %, branches 98.90 %, mutants 96.7 % / 90 %, survivors 25, 92, 95; longest bench run 196,398 cycles, RTL simulation 19.6 s
    * - R9
      - make signoff from a clean clone of 7568c90, fast-forwarded to 16237c6 after the placement hook stopped on MACRO_PLACE_HALO (main's RTL with the steering caps of P36, hold chains in shift after the shift repair, leaf lifts within 40 um)
-     - global route, running at this commit
-     - -96.0 before SLVT, -85.6 after six passes, -10.5 after placement repair; -75.8 after the tree's SLVT passes
+     - final report, running at this commit (detailed route killed once for memory beside R8's sign-off, started again from its stamps)
+     - -96.0 before SLVT, -85.6 after six passes, -10.5 after placement repair; -75.8 after the tree's SLVT passes; -269.6 at global route after its repair (drain pick, context write word)
      - -0.02 after placement repair
      - shift: 2,773 endpoints short after the shift repair (6,086 buffers), all mended by 3,575 chain buffers; func: 59 endpoints after 7,788 buffers, all mended by chains (flow's view, placement parasitics)
      - 91 (R8 689)
-     -
+     - 12 router violations after 12 iterations (R8 912)
      - 4,538 of 4,757 um2 of plane_hold in the south band after global placement (R8 721 of 4,860); 31,544 of 167,026 placed cells SLVT; clock arrivals 524.3 to 688.6 ps at SS after trim, no leaf lifted (R8 607.7 to 880.1); utilisation 57.13 % after the tree, outside the own check's band of 45 to 55 % (R8 58.23 %)
 
 2 Records
@@ -1346,5 +1346,6 @@ does not reach are empty.
 * ``tests_u30.rst``: run U30, the proofs that the four surviving mutants cannot change the ports, the copies on which the proofs and the bench fail, and the bound on held slots that the allocator proofs assume.
 * ``grt_r7.rst``: runs R7a to R7c, P35 and P35b, hold chains and slew margins on the global routes, and the incremental route that stopped after them.
 * ``tests_u36.rst``: run U36, the mutant proofs on the repaired RTL and the reset copies in their environments.
+* ``signoff_r8.rst``: runs R8 and R9 on main's RTL, the flow figures of both, and the checks of R8's sign-off that had ended.
 * ``placement_p36.rst``: run P36, the global placement trials that keep plane_hold in the south band.
 * ``release_u33.rst``: runs U33, R8a, R8b and R8, the directed cases of the release count, the held flits per plane and the reset handshakes, their repair and its review, and the flow runs of the repaired RTL.
