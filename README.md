@@ -67,10 +67,27 @@ complete flow run has been through yet.
   which the bench prints as `power_from_ns` and `power_to_ns` (648 to
   2,577 ns). Release 1.0's 109.9 mW and IR drop of 2.10 % and 2.07 % were
   averaged over the whole workload run, bring-up and idle tail included,
-  so they are low; no run has measured the window yet.
+  so they are low; no finished sign-off has measured the window yet.
 - Mode `shift` now times `scan_en` against the tester's 2 ns budget at
   every scan enable and clock gate test enable pin. Release 1.0 timed no
-  path from `scan_en` in any mode.
+  path from `scan_en` in any mode. In run R8, shift setup is met (3.75 ns
+  at SS) and 8 paths from `scan_en` miss hold at FF.
+- Partial blockages over the channels, the strips and the north band hold
+  the global placer to the south band for `plane_hold` (run P36,
+  `runs/placement_p36.rst`). Without them its cells spread into channel 2
+  and the global route overflowed 689 times (run R8); with them, 91 (run
+  R9), and the detailed route ends with 12 violations.
+- Delay chains finish the shift paths that the shift hold repair leaves
+  short, and the leaf trim lifts a late leaf only to a driver within
+  40 um. On R9's tree every short endpoint was mended in both modes, and
+  the latest clock arrival at SS fell from 880.1 ps (R8) to 688.6 ps.
+- The bench has directed cases for review rows X4 to X10, each seen to
+  fail on an RTL copy without its mend (run U38). One of them showed that
+  the interface counted a flit judged in the visit's own cycle, where the
+  design counts it from the next cycle; the interface now gives the
+  design's boundary (review row X12). A probe showed that a flit sent
+  without a credit leaves the block's count of the core's credits one low
+  until reset (row X13, no fix, since that breaks the ingress rule).
 - The reorder control and the gap sweeper count a sweeper visit only when
   no arrival has set E since the last visit, and a release at once whose
   judged head is present sets no release flag (review rows V3 and V4, runs
@@ -119,9 +136,14 @@ frozen one.
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Sign-off figures come from run R6, `make signoff` from a clean
-checkout of commit `da52648`, with sign-off's own extraction and analysis
-(`runs/signoff.csv`, written by `signoff run --record`).
+figures. Rows that name run R8 come from `make signoff` of main's RTL and
+constraints with commit `9fa1f73`'s flow, which lacks the steering caps
+(`runs/signoff_r8.rst`); its sign-off had not ended LVS, IR drop, power,
+the clock checks and the routing checks when this table was written. Rows
+that name run R9 come from the same RTL with main's flow, whose sign-off
+has not run yet. Rows that name run R6 are release 1.0's, from `make
+signoff` of commit `da52648` (`runs/signoff.csv`, written by `signoff run
+--record`), and have not been measured on main's RTL.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -132,20 +154,20 @@ checkout of commit `da52648`, with sign-off's own extraction and analysis
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R6) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R6 |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -170.3 ps in `func`, 947 of 51,346 endpoints, TNS -42.44 ns, on the reset pipeline's fanout to the per-source flags and the drain pick | run R6, sign-off, open |
-| Hold at FF | >= 0 ps | -118.0 ps, 5,278 endpoints, TNS -181.5 ns (SS -87.0 ps, TT -98.3 ps), on channel 2 return words and bank 3 flit write data; output hold -0.5 ps at `scan_out[14]` | run R6, sign-off, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -615.6 ps in `func`, 4,632 of 61,648 endpoints, TNS -338.85 ns, worst from the spray's header register to the transmit port behind a long-wire clock buffer; release 1.0: -170.3 ps | run R8, sign-off, open |
+| Hold at FF | >= 0 ps | -250.0 ps in `func`, 8,649 endpoints, TNS -737.92 ns (SS -243.1 ps, TT -240.0 ps); `shift` -250.0 ps, of which 8 endpoints from `scan_en` and 531 scan inputs; release 1.0: -118.0 ps | run R8, sign-off, open |
 | Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 74.6 / 66.4 / 66.3 ps against sign-off's 47.05 ps; 47 to 75 ps on all four edges in the clock report at SS; register spread 205.1 ps | run R6, sign-off and `scripts/clock_report.tcl`, open |
 | Clock slew at TT | <= 60 ps | 95.2 ps on 111 of 23,052 clock pins | run R6, sign-off, open |
 | SLVT share of cells | <= 35 % | 23.54 % | run R6, `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 2 % | VSS 2.10 %, VDD 2.07 %, at the slot map RAMs; 109.9 mW at SS | run R6, sign-off, open |
-| Cells after synthesis | about 120,000 planned, 240,000 ceiling | 122,571 in sign-off's count, met (the plan's 50,000 was an estimate; the 128 per-source reorder contexts and the age pick over them are held in flops) | run R6, sign-off |
-| Coverage of lines / branches | 90 % / 90 % | 99.28 % / 98.81 % | run R6, sign-off |
-| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 22, 94 and 109 | run R6, sign-off |
-| Outline (die area goal) | <= 97,556 um2 | 97,556 um2, utilisation 52.13 % | run R6, `scripts/outline.py` |
-| Global route overflow | 0 | 46 | run R6, open |
-| Detailed route violations | 0 | 14 after 12 iterations (12 M4 spacing, 2 M6 shorts), no antenna violation (flow's check); 2 rule groups and 2 shorts in sign-off | run R6, open |
-| Slew, capacitance and pulse width | 0 | 190 slew pins at SS (worst 1.048 ns against 0.32 ns), no capacitance or pulse width miss | run R6, sign-off, open |
-| DRC and LVS | no class beyond a stock block's | DRC: none in 203 of 1,014 windows; LVS: 2 shorts | run R6, sign-off, LVS open |
+| Static IR drop per rail | <= 2 % | VSS 2.10 %, VDD 2.07 %, at the slot map RAMs; 109.9 mW at SS; both averaged over the whole workload run, which is low, and not yet measured over the sustained window that sign-off now takes | run R6, sign-off, open |
+| Cells after synthesis | about 120,000 planned, 240,000 ceiling | 159,276 after synthesis (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R8, flow |
+| Coverage of lines / branches | 90 % / 90 % | 99.35 % / 98.90 % | run U38, sign-off (CI) |
+| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 25, 92 and 95, which `formal/prove.sh` proves unreachable (25, 92) or equivalent at the ports (95) | runs U38 and U36 |
+| Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.23 % (R8) and 57.13 % (R9), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %) | runs R8 and R9, `scripts/outline.py`, open |
+| Global route overflow | 0 | 91 with main's flow (run R9), 689 without the steering caps (run R8); release 1.0: 46 | runs R9 and R8, open |
+| Detailed route violations | 0 | 12 after 12 iterations with main's flow (run R9), 912 in run R8; release 1.0: 14 | runs R9 and R8, open |
+| Slew, capacitance and pulse width | 0 | 470 slew pins at SS (worst 1.011 ns at clock leaf inputs), no capacitance or fanout miss | run R8, sign-off, open |
+| DRC and LVS | no class beyond a stock block's | DRC: 3 of 11 items pass in run R8 (192,309 markers from the router's 912 violations); LVS of R8 had not ended; release 1.0: DRC clean, 2 LVS shorts | run R8, sign-off, open |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
 
 ## Use
@@ -196,62 +218,40 @@ inputs changes.
 
 ## Open items
 
-The misses of run R6 stand in `signoff/pending` with their figures and
-causes, and `runs/signoff_r6.rst` gives the account. Open now:
+`signoff/pending` holds the misses with their figures: run R8's for
+setup, hold and slew, which its sign-off has measured on main's RTL, and
+release 1.0's (run R6) for the checks that R8's sign-off had not ended.
+Open now:
 
-- Hold and the tree. The routed tree's arrivals spread over 205 ps at SS.
-  The channel 2 return word's gate feeds 18 leaves over its channel from
-  one point, and the flit macros of banks 4 to 6 stand late. Hold at FF
-  misses by 118.0 ps on 5,278 endpoints, and port register skew by up to
-  27.6 ps. Gate copies at the leaf inputs, a split of the gates before the
-  tree and a second leaf trim on the global routes did not help (runs P32
-  to P34, with E4 before them).
-- Setup misses by 170.3 ps at SS on the reset pipeline's fanout to the
-  per-source flags and on the drain pick (947 endpoints). Main copies the
-  reset stage (run S4); on main's global routes the drain pick then binds
-  (run P35, -145.7 ps after the hold chains).
+- No sign-off of main's flow yet. Run R9 (main's RTL and flow) has routed
+  with 12 violations and was in its final report when this was written;
+  its sign-off, with power and IR drop over the sustained window, hold at
+  FF, clock slew and port skew, has not run (`runs/signoff_r8.rst`).
+- Setup misses by 615.6 ps at SS in run R8, worst on a path whose launch
+  clock passes a repair buffer on a long wire in the congested layout. On
+  R9's global routes the drain pick (-269.6 ps) and the sweeper's context
+  write word (-246.5 ps) lead.
+- Hold misses by 250.0 ps at FF in run R8 (8,649 endpoints), whose tree
+  had leaves lifted far from their parents. R9's tree lifts none.
+- The utilisation (57 to 58 % after the tree) lies above the own check's
+  band of 45 to 55 %, because `plane_hold` came after the outline was
+  fixed at RTL freeze. The outline has not been redrawn.
 - The ECO stage passes the route on unchanged (`ECO_REPAIR = 0`), since
-  its router ran out of memory on the block (runs E14, E15 and E18).
-- The router's 14 violations give 2 rule groups and 2 shorts in sign-off
-  and 2 LVS shorts.
-- IR drop misses the 2 % bound by 0.10 (VSS) and 0.07 (VDD) percentage
-  points.
-- Mutants 22, 91, 94 and 109 survive sign-off's mutant check of run R6.
-  Run U30 proves 22 and 91 unreachable and 94 and 109 equivalent at the
-  allocator's ports under the bound of 384 held slots, a bound that is
-  reasoned from the ingress credits and not proved. On main's RTL the draw
-  leaves 25, 92 and 95 (run U33), with no proof run on this RTL.
-- No repair has run on a routed database. The ECO's limited route held
-  36 GB on the block before its first iteration ended (run E18), and the
-  repair on the global routes of branch `r7` stopped in its incremental
-  route (runs R7 and P35).
-- The release repair (review rows X1 to X10), the power window and the
-  timing of `scan_en` in shift have not been through sign-off. Run R8,
-  `make signoff` from a clean clone of main's RTL, had not finished at the
-  time of this commit; its stage and figures are in
-  `runs/release_u33.rst`. The misses in `signoff/pending` and the targets
-  above are still those of run R6. On R8's clock tree an own STA reading
-  at FF finds 251 scan enable pins that miss hold from `scan_en` in
-  shift, by up to 110.0 ps, and hold misses of up to 529.4 ps in both
-  modes behind a leaf buffer placed 169 um from its parent. R8's global
-  route ends with an overflow of 689 (R6 46), mostly in channel 2, where
-  the 35,856 cells of `plane_hold`, which has no region, were placed; a
-  region for it is the next change.
-- The bench has no directed case for the review's rules of rows X4 to X9
-  (a receive buffer full through a sweep, a stall count past 255, an
-  accept in the visit's own cycle, a plane in its grant cycle, a
-  post-failure setting above 1), and its reference model releases by
-  elapsed time, so its random runs cannot see a young gap or a head that
-  the block keeps out.
-- Release 1.0 counts a sweeper visit when E equals the E of the last
-  visit, where the interface document clears the count whenever E has
-  moved, and its release at once for a flit ahead of the window steps
-  over e + 1 behind a present head whose drain it meets. Main fixes both
-  (run U27), and run R8 takes the fix through the flow.
+  its router ran out of memory on the block (runs E14, E15 and E18), so
+  no repair has run on a routed database. The repair on the global
+  routes of branch `r7` stopped in its incremental route (runs R7 and
+  P35).
+- Two of the review's rules have no port-level case: the grant cycle of
+  row X9, for which the interface fixes no edge, and row X13, a flit sent
+  without a credit. The bench's reference model releases by elapsed time,
+  so its random runs cannot see a young gap or a head that the block
+  keeps out.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
   M6 track apart (W1), and part of the plane monitor was placed in
   channel 2 (W2).
+- The allocator proof of mutant 95 assumes a bound of 384 held slots,
+  reasoned from the ingress credits and not proved.
 
 The design is flat, so there is no flat-timing script across a hierarchy.
