@@ -81,14 +81,16 @@ electrical      FAIL    470 pins over 0.32 ns of slew at SS (205 at
 drc             FAIL    3 of 11 items pass; 192,309 markers, from the
                         router's 912 violations in the congested
                         channels
+placement       PASS    4 of 4 items
+lvs             OPEN    6 of 7 items pass; the shorts item stands
+                        under its pending row
 ==============  ======  ===============================================
 
 The worst setup path runs from the spray's header register to the
 transmit port (``u_spray/t1_header[8]`` to ``u_tx_port/t1_mac``). Its
 launch clock passes a repair buffer on a long wire (``wire56108``, 213.6
-ps at SS). LVS, IR
-drop, power over the workload's sustained window, the clock checks and
-the routing checks had not ended at the time of these records, so the
+ps at SS). IR drop, power over the workload's sustained window, the
+clock checks and the routing checks had not ended at the time of these records, so the
 verdict line of R8 is not given here.
 
 4 Open

@@ -138,8 +138,8 @@ frozen one.
 The targets of the specification are listed below against the measured
 figures. Rows that name run R8 come from `make signoff` of main's RTL and
 constraints with commit `9fa1f73`'s flow, which lacks the steering caps
-(`runs/signoff_r8.rst`); its sign-off had not ended LVS, IR drop, power,
-the clock checks and the routing checks when this table was written. Rows
+(`runs/signoff_r8.rst`); its sign-off had not ended IR drop, power, the
+clock checks and the routing checks when this table was written. Rows
 that name run R9 come from the same RTL with main's flow, whose sign-off
 has not run yet. Rows that name run R6 are release 1.0's, from `make
 signoff` of commit `da52648` (`runs/signoff.csv`, written by `signoff run
@@ -167,7 +167,7 @@ signoff` of commit `da52648` (`runs/signoff.csv`, written by `signoff run
 | Global route overflow | 0 | 91 with main's flow (run R9), 689 without the steering caps (run R8); release 1.0: 46 | runs R9 and R8, open |
 | Detailed route violations | 0 | 12 after 12 iterations with main's flow (run R9), 912 in run R8; release 1.0: 14 | runs R9 and R8, open |
 | Slew, capacitance and pulse width | 0 | 470 slew pins at SS (worst 1.011 ns at clock leaf inputs), no capacitance or fanout miss | run R8, sign-off, open |
-| DRC and LVS | no class beyond a stock block's | DRC: 3 of 11 items pass in run R8 (192,309 markers from the router's 912 violations); LVS of R8 had not ended; release 1.0: DRC clean, 2 LVS shorts | run R8, sign-off, open |
+| DRC and LVS | no class beyond a stock block's | DRC: 3 of 11 items pass in run R8 (192,309 markers from the router's 912 violations); LVS: 6 of 7 items pass in run R8, the shorts item open; release 1.0: DRC clean, 2 LVS shorts | run R8, sign-off, open |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
 
 ## Use
