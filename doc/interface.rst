@@ -505,11 +505,15 @@ the sweeper releases first.
 A plane stalls when it has stayed full through more than RELEASE[7:0] + 1
 whole sweeps. A sweep in which the receive buffer was full in every cycle
 is not counted, and any cycle in which the plane is not full starts the
-count again. The flits of a stalled plane wait for heads that no plane will
-bring, so its own sources age even while another plane keeps their heads
-out, and are released to free it. A stalled plane still keeps the count of
-a source that holds none of its flits. Sweeps end at the write of source
-127's context, one cycle after its visit.
+count again. Sweeps end at the write of source 127's context, one cycle
+after its visit. Of two planes that are full, the older is the one that has
+been full since the earlier cycle, and of two that became full in the same
+cycle, the lower-numbered one. A stalled plane does not keep the count of a
+source that holds a flit of an older stalled plane. Every other plane keeps
+it as above. The sources whose flits fill the oldest stalled plane
+therefore age and are released, which frees that plane, while the sources
+that hold flits only of later planes keep their counts as long as an older
+full plane may hold their heads.
 
 A release at once moves E[s] to the first position present in the state
 that its flit was judged against, so it skips nothing when the head is

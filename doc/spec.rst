@@ -162,9 +162,25 @@ a failed plane are released and free it. Two planes can still be filled by
 flits that wait for heads lost on a third, each plane's sources kept out by
 the other. A plane that stays full through more sweeps than the release
 setting plus one, not counting sweeps in which the MAC held the receive
-buffer full throughout, therefore stalls, and the sources that hold its
-flits then age regardless of other full planes, while the sources that
-hold none of them stay kept out (interface document, section 6.4).
+buffer full throughout, therefore stalls. Among stalled planes, the one
+that became full first is freed first: a source that holds a flit of it is
+not kept out by a stalled plane that became full later, and every other
+source keeps its count while a full plane may hold its head (interface
+document, section 6.4).
+
+The order rests on per-plane order. A head that waits behind a full plane
+entered the core after every flit that the plane holds, and the later flits
+of its source entered after the head. If such a source also holds a flit
+of a plane that had become full earlier, that flit entered the core after
+the last flit that filled the later plane, yet arrived before the earlier
+plane became full. Its transit was then shorter than that flit's by more
+than the time between the two planes becoming full. Where the planes'
+transit times differ by less than that, the plane that became full first
+holds no flit whose head waits behind a later one, and the gaps of its
+sources are gaps of lost heads. Two planes that
+become full closer together than the difference of their transit times
+can be freed in the wrong order, and a head that is still coming is then
+dropped as stale.
 
 6 Clock, reset and test
 =======================

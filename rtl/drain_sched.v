@@ -63,16 +63,14 @@ module drain_sched (
   // --------------------------------------------------------------------------
   // Age and temperature code
   // --------------------------------------------------------------------------
-  // Code bit k is set once the age has reached 2^k cycles. The code is kept
-  // in flops, loaded from the next age, so that no decode sits in the pick.
-  // A granted source restarts one cycle late, from a register of the grant,
-  // so that the grant loads one flop per source rather than sixteen. Its
-  // stored age and code are masked until then.
+  // Code bit k is set once the age has reached 2^k cycles. A granted source
+  // restarts its age one cycle late, from a register of the grant, and its
+  // stored age is masked until then. The code is kept in flops already
+  // combined with the ready flag and the grant, as the class membership of
+  // the next cycle, so that the pick starts from flops.
   reg  [1023:0] age_stored;
-  reg  [1023:0] code_stored;
   reg  [127:0]  restart;
   reg  [1023:0] age;
-  reg  [1023:0] code;
   reg  [1023:0] aged;
   reg  [1023:0] aged_code;
   reg  [7:0]    age_now;
@@ -80,7 +78,6 @@ module drain_sched (
   always @* begin
     for (source = 0; source < 128; source = source + 1) begin
       age[8*source +: 8] = age_stored[8*source +: 8] & {8{~restart[source]}};
-      code[8*source +: 8] = code_stored[8*source +: 8] & {8{~restart[source]}};
       age_now = age[8*source +: 8];
       if (!age_now[7])
         age_now = age_now + 8'd1;
@@ -101,6 +98,7 @@ module drain_sched (
   // set. Codes are thermometers, so the top class is the highest one that is
   // not empty, and each class is searched on its own before the top is known.
   reg  [127:0]  above_last;
+  reg  [1023:0] member_code;
   reg  [1151:0] members;
   reg  [1151:0] members_masked;
 
@@ -110,7 +108,7 @@ module drain_sched (
         if (class_index == 0)
           members[128*class_index + source] = ready[source];
         else
-          members[128*class_index + source] = ready[source] & code[8*source + class_index - 1];
+          members[128*class_index + source] = member_code[8*source + class_index - 1];
         members_masked[128*class_index + source] = members[128*class_index + source] & above_last[source];
       end
     end
@@ -249,34 +247,44 @@ module drain_sched (
   // --------------------------------------------------------------------------
   // Position of the pick
   // --------------------------------------------------------------------------
-  // The grant is encoded as a one-hot OR. With no ready source the last
+  // Each class encodes the head position of its own result, so that the top
+  // class only selects one of nine positions. With no ready source the last
   // source is named, as a first-set tree over an empty search would.
   wire [6:0]   named_source = top_source | {7{~any_ready}};
-  reg  [127:0] named;
+  reg  [35:0]  class_position;
   reg  [3:0]   grant_position;
 
   always @* begin
-    named = found;
-    named[127] = found[127] | ~any_ready;
-    grant_position = 4'd0;
-    for (source = 0; source < 128; source = source + 1)
-      grant_position = grant_position | (head_position[4*source +: 4] & {4{named[source]}});
+    class_position = 36'd0;
+    for (class_index = 0; class_index < 9; class_index = class_index + 1)
+      for (source = 0; source < 128; source = source + 1)
+        class_position[4*class_index +: 4] = class_position[4*class_index +: 4] | (head_position[4*source +: 4] & {4{class_found[128*class_index + source]}});
+    grant_position = head_position[4*127 +: 4] & {4{~any_ready}};
+    for (class_index = 0; class_index < 9; class_index = class_index + 1)
+      grant_position = grant_position | (class_position[4*class_index +: 4] & {4{top_class[class_index]}});
   end
 
   // --------------------------------------------------------------------------
   // State update
   // --------------------------------------------------------------------------
-  // A source that is not ready stays at age 0, so the ages and codes need
-  // no reset
+  // A source that is not ready stays at age 0, and its class membership is
+  // cleared, so neither needs a reset. A granted source is in class 0 alone
+  // in the next cycle, as its age restarts.
   always @(posedge clk) begin
     for (source = 0; source < 128; source = source + 1) begin
-      if (!ready[source]) begin
+      if (!ready[source])
         age_stored[8*source +: 8] <= 8'd0;
-        code_stored[8*source +: 8] <= 8'd0;
-      end else begin
+      else
         age_stored[8*source +: 8] <= aged[8*source +: 8];
-        code_stored[8*source +: 8] <= aged_code[8*source +: 8];
-      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (source = 0; source < 128; source = source + 1) begin
+      if (!ready[source] || grant[source])
+        member_code[8*source +: 8] <= 8'd0;
+      else
+        member_code[8*source +: 8] <= aged_code[8*source +: 8] & {8{ready_stay[source]}};
     end
   end
 

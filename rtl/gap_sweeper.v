@@ -104,7 +104,6 @@ module gap_sweeper (
   wire [7:0]   stored_visits   = stored_word[23:16];
   wire [15:0]  stored_releases = stored_word[39:24];
   wire         stored_seen     = stored_word[40];
-  wire [7:0]   setting         = fail_active ? release_fail : release_normal;
 
   // A visit counts only when the last visit saw the same gap, so the first
   // visit that finds a gap starts its age at zero. A gap whose head may
@@ -114,8 +113,14 @@ module gap_sweeper (
   wire         stuck           = same_gap & ~visit_kept_out;
   wire [7:0]   counted         = stored_visits + {7'd0, stored_visits != 8'hFF};
   wire [7:0]   visits          = stuck ? counted : same_gap ? stored_visits : 8'd0;
-  wire         visit_release   = stuck & (setting != 8'd0) & (visits >= setting);
-  wire [15:0]  visit_releases  = stored_releases + {15'd0, visit_release};
+
+  // Both settings are compared with the counted value, and the post-failure
+  // flag only selects, so that it stays off the compare
+  wire         due_normal      = (release_normal != 8'd0) & (counted >= release_normal);
+  wire         due_fail        = (release_fail != 8'd0) & (counted >= release_fail);
+  wire         visit_release   = stuck & (fail_active ? due_fail : due_normal);
+  wire [15:0]  releases_next   = stored_releases + 16'd1;
+  wire [15:0]  visit_releases  = visit_release ? releases_next : stored_releases;
   wire [63:0]  visit_word      = {23'd0, gap, visit_releases, visits, visit_expected};
 
   // --------------------------------------------------------------------------

@@ -176,6 +176,36 @@ module plane_hold (
 
   wire [7:0]   keeping = full_recent & ~failed_mask;
 
+  // Order in which the full planes filled. older[8*p + q] is set while
+  // planes p and q are both full and p has been full since before q filled.
+  // Of two planes that fill in the same cycle, the lower-numbered one counts
+  // as the older. A flit that waits behind a full plane entered the core
+  // after every flit that the plane holds (per-plane order), so the flits of
+  // the plane that filled first are the oldest, and their heads are the ones
+  // that other full planes cannot be holding back.
+  reg  [7:0]   full_before;
+  reg  [63:0]  older;
+  integer      later;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      full_before <= 8'd0;
+      older <= 64'd0;
+    end else begin
+      full_before <= plane_full;
+      for (plane = 0; plane < 8; plane = plane + 1) begin
+        for (later = 0; later < 8; later = later + 1) begin
+          if ((plane == later) || !plane_full[plane] || !plane_full[later])
+            older[8*plane + later] <= 1'b0;
+          else if (full_before[plane] && !full_before[later])
+            older[8*plane + later] <= 1'b1;
+          else if (!full_before[plane] && !full_before[later])
+            older[8*plane + later] <= plane < later;
+        end
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Visit
   // --------------------------------------------------------------------------
@@ -217,16 +247,29 @@ module plane_hold (
       visit_holds = visit_holds | (8'd1 << accept_plane);
   end
 
-  // A plane that has not stalled may still bring the head. A stalled one
-  // keeps the head out only for sources that hold none of its flits.
-  wire         kept_live    = |(keeping & ~stalled & ~visit_holds);
-  wire         kept_stalled = |(keeping & stalled & ~visit_holds) & ~|(stalled & visit_holds);
+  // A full plane of which the source holds no flit may be holding its head
+  // back. A stalled plane is passed over only for a source that holds a flit
+  // of a stalled plane that filled before it: that flit entered the core
+  // before the stalled plane's own flits, so its head is not behind them.
+  // The sources of the stalled plane that filled first therefore age, and
+  // release frees that plane before any later one.
+  reg  [7:0]   older_held;
+
+  always @* begin
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      older_held[plane] = 1'b0;
+      for (later = 0; later < 8; later = later + 1)
+        older_held[plane] = older_held[plane] | (stalled[later] & visit_holds[later] & older[8*later + plane]);
+    end
+  end
+
+  wire [7:0]   keeping_head = keeping & ~visit_holds & ~(stalled & older_held);
 
   always @(posedge clk) begin
     if (!rst_n)
       visit_kept_out <= 1'b0;
     else if (visit_valid)
-      visit_kept_out <= kept_live | kept_stalled;
+      visit_kept_out <= |keeping_head;
   end
 
 endmodule
