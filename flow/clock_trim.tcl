@@ -226,11 +226,12 @@ proc input_port_leaves {} {
 # Trims the leaves in a number of passes against the arrival that
 # target_share of the clock pins' leaves reach, so that only the late tail
 # of leaves is left above it. Leaves are lifted only where lift is set.
-proc trim_leaves {passes lift {target_share 0.9}} {
+# parasitics names the estimate, placement or global_routing.
+proc trim_leaves {passes lift {target_share 0.9} {parasitics placement}} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   set pad_step 15.0
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
   set leaves [leaf_arrivals]
 
   set weighted {}
@@ -301,7 +302,7 @@ proc trim_leaves {passes lift {target_share 0.9}} {
       dict set pads $name [dict create count [expr {$count + $change}] previous [list $leaf_mean $count]]
     }
 
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set leaves [leaf_arrivals]
     set all {}
     dict for {name times} $leaves {

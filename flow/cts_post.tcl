@@ -54,9 +54,12 @@ foreach entry $::sram_clock_pins {
 utl::info FLW 933 "clock tree: [llength $::sram_clock_pins] SRAM clock pins joined"
 
 # A clock gate can sit far from its SRAM, and the tree builder never saw
-# that wire, so long ones get buffers here.
+# that wire, so long ones get buffers here. The bound is 60 um, not the
+# resizer's 151 um: the global routes of run R9 took some clock nets on
+# detours of two to three times their length, and a net of 100 um or more
+# then read up to 210 ps at sign-off against 27 ps on the estimate.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 60
 
 # ----------------------------------------------------------------------------
 # Leaf balance
@@ -135,5 +138,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 set hold_ports_mode func
+set hold_ports_parasitics placement
 source $::env(FLOW_DIR)/hold_ports.tcl
 check_placement -verbose
