@@ -100,6 +100,42 @@ read_sdc $::env(RRU_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design_helper
+
+# The repair leaves some scan enable pins on the port's own net, which
+# sign-off's port check fails (run R9). Every load moves behind one port
+# buffer of the master that the other inputs have, on the core edge below
+# the port.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set port_master ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set port_master [[[lindex $loads 0] getInst] getMaster]
+    break
+  }
+}
+if {$port_master eq ""} {
+  utl::error FLW 961 "no input port has a port buffer to copy for scan_en"
+}
+set scan_en_buffer [odb::dbInst_create $block $port_master scan_en_port_buffer]
+set scan_en_loads [odb::dbNet_create $block scan_en_port_loads]
+set moved [$scan_en_net getITerms]
+foreach iterm $moved {
+  $iterm disconnect
+  $iterm connect $scan_en_loads
+}
+foreach iterm [$scan_en_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $scan_en_net
+  } elseif {[$iterm isOutputSignal]} {
+    $iterm connect $scan_en_loads
+  }
+}
+set port_box [[$block findBTerm scan_en] getBBox]
+$scan_en_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [[$block getCoreArea] yMin]
+$scan_en_buffer setPlacementStatus PLACED
+utl::info FLW 962 "scan_en: [llength $moved] pins behind its port buffer"
 detailed_placement
 
 # ----------------------------------------------------------------------------
