@@ -30,7 +30,9 @@ once, by a reviewer who had only the requirements, the specification, the
 interface and the change, working cases on paper (rows X4 to X10). Row
 X11 came from the first global route of the repaired block, and rows X12
 and X13 from directed bench cases written from the interface for rows X4
-to X10 (run U37).
+to X10 (run U37). Rows X14 and X15 are faults of the stall rule of
+``plane_hold`` seen at the ports, and row X16 is the limit of its repair,
+found by reasoning.
 
 2 Findings
 ==========
@@ -442,3 +444,34 @@ models.
        interface (section 2.5), after which drops are allowed, and a reset
        restores the count.
      - probe only; no bench case
+   * - X14
+     - A MAC that takes one flit in 64 cycles holds planes 0 and 7 full
+       for thousands of cycles without any loss. Both stall, and source
+       120, which holds flits of plane 7, ages while its head waits behind
+       plane 0. It is released, and its head is dropped as stale when
+       plane 0 drains.
+     - serious
+     - A plane stalls only while no source that holds one of its flits
+       is ready. The flits of plane 0 wait for the drain behind ready
+       heads, so plane 0 never stalls and keeps source 120's count.
+     - TESTS_X14
+   * - X15
+     - Plane 5 fails with 32 heads on it. Their later flits fill planes 2
+       and 3, and source 22 holds a flit of plane 3 while its head waits
+       behind plane 2. Both planes stall, source 22 ages with the sources
+       of lost heads, and it is released before plane 2 drains.
+     - serious
+     - A stalled plane passes over a source only when the source holds a
+       flit of a stalled plane that became full before it. Plane 2 became
+       full first, so its sources age and are released, and source 22
+       keeps its count until plane 2 drains and its head arrives.
+     - TESTS_X15
+   * - X16
+     - The order of the stalled planes stands for the order in which their
+       flits entered the core. Two planes that become full closer together
+       than the difference of their transit times can be freed in the
+       wrong order, and a head that is still coming is then dropped.
+     - minor
+     - None. The block sees no transit time, and freeing neither plane
+       would hold both until reset.
+     - reasoning only; no bench case

@@ -162,7 +162,10 @@ a failed plane are released and free it. Two planes can still be filled by
 flits that wait for heads lost on a third, each plane's sources kept out by
 the other. A plane that stays full through more sweeps than the release
 setting plus one, not counting sweeps in which the MAC held the receive
-buffer full throughout, therefore stalls. Among stalled planes, the one
+buffer full throughout, therefore stalls, provided that no source that
+holds one of its flits is ready. A plane that holds a flit of a ready
+source waits for the drain, however slowly the MAC takes flits, and
+never stalls. Among stalled planes, the one
 that became full first is freed first: a source that holds a flit of it is
 not kept out by a stalled plane that became full later, and every other
 source keeps its count while a full plane may hold its head (interface

@@ -16,6 +16,9 @@ module drain_sched (
   input              drain_room_pick,
   input              drain_hold,
 
+  // Ready sources, for the stall rule
+  output     [127:0] source_ready,
+
   // Pick, cycle 0
   output reg         pick_valid,
   output reg [6:0]   pick_source,
@@ -59,6 +62,8 @@ module drain_sched (
     else
       ready <= (grant & ready_step) | (~grant & ready_stay);
   end
+
+  assign source_ready = ready;
 
   // --------------------------------------------------------------------------
   // Age and temperature code

@@ -23,6 +23,7 @@ module plane_hold (
 
   // Plane state
   input      [7:0]   plane_full,
+  input      [127:0] source_ready,
   input      [7:0]   failed_mask,
   input              drain_room_idle,
   input              sweep_end,
@@ -136,16 +137,28 @@ module plane_hold (
   wire [7:0]   full_recent = full_this_sweep | full_last_sweep | plane_full;
 
   // A plane stalls when it stays full through more sweeps than the release
-  // setting plus one. Its flits then wait for heads that no plane will
-  // bring, and only their sources may age to free it. A sweep in which the
+  // setting plus one while no source that holds one of its flits is ready.
+  // Its flits then wait for heads that no plane will bring, and only their
+  // sources may age to free it. A plane with a flit of a ready source waits
+  // for the drain instead, however slow the MAC. A sweep in which the
   // receive buffer was full in every cycle neither counts nor clears, since
   // then the MAC, not a lost head, holds the flits.
+  reg  [7:0]   drainable;
+
+  always @* begin
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      drainable[plane] = 1'b0;
+      for (member = 0; member < 128; member = member + 1)
+        drainable[plane] = drainable[plane] | (holds[8*member + plane] & source_ready[member]);
+    end
+  end
+
   reg  [7:0]   progress;
   reg          buffer_held;
   reg  [71:0]  stall;
   reg  [7:0]   stalled;
 
-  wire [7:0]   progress_now = progress | ~plane_full;
+  wire [7:0]   progress_now = progress | ~plane_full | drainable;
   wire         held_now     = buffer_held & ~drain_room_idle;
   wire [8:0]   stall_limit  = {1'b0, release_normal} + 9'd1;
 

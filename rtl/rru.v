@@ -151,6 +151,7 @@ module rru #(
   wire [6:0]   pick_source;
   wire [3:0]   pick_position;
   wire [127:0] ready_stay;
+  wire [127:0] source_ready;
   wire [127:0] ready_step;
   wire [511:0] head_position;
   wire         drain_hold;
@@ -502,6 +503,7 @@ module rru #(
     .drain_room_idle  (drain_room_idle),
     .drain_room_pick  (drain_room_pick),
     .drain_hold       (drain_hold),
+    .source_ready     (source_ready),
     .pick_valid       (pick_valid),
     .pick_source      (pick_source),
     .pick_position    (pick_position),
@@ -600,6 +602,7 @@ module rru #(
     .discard_source  (discard_credit_source),
     .discard_plane   (discard_credit_plane),
     .plane_full      (plane_full),
+    .source_ready    (source_ready),
     .failed_mask     (failed_mask),
     .drain_room_idle (drain_room_idle),
     .sweep_end       (sweep_end),
