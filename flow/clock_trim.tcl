@@ -226,12 +226,11 @@ proc input_port_leaves {} {
 # Trims the leaves in a number of passes against the arrival that
 # target_share of the clock pins' leaves reach, so that only the late tail
 # of leaves is left above it. Leaves are lifted only where lift is set.
-# parasitics names the estimate, placement or global_routing.
-proc trim_leaves {passes lift {target_share 0.9} {parasitics placement}} {
+proc trim_leaves {passes lift {target_share 0.9}} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   set pad_step 15.0
-  estimate_parasitics -$parasitics
+  estimate_parasitics -placement
   set leaves [leaf_arrivals]
 
   set weighted {}
@@ -302,7 +301,7 @@ proc trim_leaves {passes lift {target_share 0.9} {parasitics placement}} {
       dict set pads $name [dict create count [expr {$count + $change}] previous [list $leaf_mean $count]]
     }
 
-    estimate_parasitics -$parasitics
+    estimate_parasitics -placement
     set leaves [leaf_arrivals]
     set all {}
     dict for {name times} $leaves {

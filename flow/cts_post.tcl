@@ -174,6 +174,5 @@ check_placement -verbose
 estimate_parasitics -placement
 
 set hold_ports_mode func
-set hold_ports_parasitics placement
 source $::env(FLOW_DIR)/hold_ports.tcl
 check_placement -verbose

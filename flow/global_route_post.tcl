@@ -18,27 +18,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Clock leaves on the global routes
-# ----------------------------------------------------------------------------
-
-# The tree stage trims the leaves on the placement estimate, which knows
-# nothing of the routes' detours. In run R9 a few clock nets were routed at
-# two to three times their Steiner length: sign-off put the leaves behind
-# clkbuf_6_54_0 at 902 ps against the tree stage's 613 ps, and the drain
-# pick's launch 268 ps after its capture. The arrivals on the global routes
-# came within 40 ps of sign-off's for every clock pin, so the leaves are
-# trimmed again on them. The global router's incremental mode refuses the
-# estimate (EST-0005, run P34), and cells made outside it stopped its end
-# (signal 11, run R7), so the block is routed again in full after the trim.
-set ::clock_tree_built 1
-read_sdc $::env(RRU_SDC)
-source $::env(FLOW_DIR)/clock_trim.tcl
-trim_leaves 1 0 0.9 global_routing
-detailed_placement
-check_placement -verbose
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 1

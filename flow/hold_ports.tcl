@@ -16,9 +16,6 @@
 if {![info exists hold_ports_mode] || $hold_ports_mode ni {func shift}} {
   utl::error FLW 946 "hold_ports: hold_ports_mode must be func or shift"
 }
-if {![info exists hold_ports_parasitics]} {
-  set hold_ports_parasitics placement
-}
 set hold_target      5.0
 set setup_floor      10.0
 set delay_cell       BUFx2_ASAP7_75t_SL
@@ -136,13 +133,13 @@ foreach scope {ports all} {
         $load connect $input_net
       }
     }
-    estimate_parasitics -$hold_ports_parasitics
+    estimate_parasitics -placement
     utl::info FLW 942 "hold_ports $hold_ports_mode: $scope, round $round, [llength $failures] endpoints, [llength $chains] chains"
   }
 }
 
 detailed_placement
-estimate_parasitics -$hold_ports_parasitics
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Result

@@ -22,7 +22,6 @@ report_worst_slack -min -digits 1
 # so delay chains sized from the shortfall finish the scan enable and scan
 # input pins.
 set hold_ports_mode shift
-set hold_ports_parasitics $shift_parasitics
 source $::env(FLOW_DIR)/hold_ports.tcl
 read_sdc $::env(RRU_SDC)
 estimate_parasitics -$shift_parasitics
