@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: all synth floorplan gplace place ci-flow check-floorplan check-grid picture \
         track-budget pin-order check-pins cts grt route eco final gds handoff handoff-views \
         abstract-check port-budget clock-report signoff clean test ci-early model \
-        rtl-equiv
+        rtl-equiv rtl-cosim
 
 all: place
 
@@ -387,3 +387,6 @@ model:
 # keep its behaviour at the ports
 rtl-equiv:
 	sh scripts/rtl_equiv.sh $(REV) $(MODULE) "$(ASSUME)"
+
+rtl-cosim:
+	sh scripts/rtl_cosim.sh $(REV)
