@@ -192,6 +192,7 @@ module rru_tb;
   int            in_credit        [PLANES];
   int            in_held          [PLANES];
   int            uncredited       [PLANES];
+  longint        full_from        [PLANES];
   bit [7:0]      spray_planes;
   bit            sources_on;
   int            sends_per_cycle;
@@ -215,6 +216,7 @@ module rru_tb;
   longint    stall_to;
   longint    stall_gap;
   int        stall_permil;
+  int        rx_pace;
   int        rx_latency_max;
   longint    rx_last_edge;
   bit        starve_on;
@@ -845,6 +847,7 @@ module rru_tb;
       in_credit[p]   = 0;
       in_held[p]     = 0;
       uncredited[p]  = 0;
+      full_from[p]   = NEVER;
       sent_count[p]  = 0;
       returned[p]   = 0;
       discarded[p]  = 0;
@@ -1031,6 +1034,10 @@ module rru_tb;
           in_held[p]   = in_held[p] - 1;
           if (in_held[p] < 0) fail($sformatf("ingress credit of plane %0d returned with no flit held", p));
         end
+
+        // last credit taken, for the order in which planes filled
+        if (in_credit[p] > 0) full_from[p] = NEVER;
+        else if (full_from[p] == NEVER) full_from[p] = now;
       end
     end
 
@@ -1056,6 +1063,7 @@ module rru_tb;
       r = 1'b1;
       if (now >= stall_from && now < stall_to && now != stall_gap) r = 1'b0;
       if (stall_permil > 0 && rng.below(1000) < stall_permil) r = 1'b0;
+      if (rx_pace > 0 && (now - init_end) % rx_pace != 0) r = 1'b0;
       ready_ring[now % 8] = r;
       mac_rx_ready        = r;
     end
@@ -1716,7 +1724,7 @@ module rru_tb;
     longint    idle_cycles;
     longint    credit_cycles;
     bit [63:0] custom;
-    watchdog = 9000 + 24 * SWEEP;
+    watchdog = 9000 + 52 * SWEEP;
     bring_up();
     write_reg(REG_RELEASE, 64'h0101);
     use_sources(0, 24);
@@ -1828,8 +1836,9 @@ module rru_tb;
       @(tick);
     end
     expect_reg(reg_eg_credit(5), 64'(pool), "EG_CREDIT[5] after the clear");
+    two_planes_after_failure();
     heads_lost_ahead();
-    wrap_up(8'h40, 2);
+    wrap_up(8'h40, 3);
     $display("FIGURE reroute_cycles %0d", reroute);
     $display("FIGURE tx_to_egress_reroute_cycles %0d", reroute_tx_max);
   endtask
@@ -1915,6 +1924,105 @@ module rru_tb;
     foreach (ids[i]) if (sent[ids[i]].t_rx != NEVER && sent[ids[i]].t_rx > last) last = sent[ids[i]].t_rx;
     return last;
   endfunction
+
+  function automatic longint first_delivery(int ids [$]);
+    longint first;
+    first = NEVER;
+    foreach (ids[i]) if (sent[ids[i]].t_rx < first) first = sent[ids[i]].t_rx;
+    return first;
+  endfunction
+
+  // RELEASE is 0x0404 and the MAC is always ready. Sources 80 to 95 each
+  // send flit 0 on plane 5, where it is held up in the fabric, and flits 1
+  // to 3 on plane 2, which take every ingress credit of plane 2. Flit 0 of
+  // source 22 waits on plane 2 behind them, and its flit 1 comes early on
+  // plane 3. Sources 64 to 79 then send flit 0 on plane 5 and flits 1 to 3
+  // on plane 3, of which 47 are captured and take the rest of the credits
+  // of plane 3. Plane 5 fails and loses the 32 heads. Plane 2 has been full
+  // since the earlier cycle, so once both planes stall its sources age and
+  // are released, which frees it, while source 22 holds a flit of plane 3
+  // only and must keep its count. Flit 0 of source 22 must be delivered
+  // ahead of flit 1, and RX_LOST must grow by exactly the 32 lost heads.
+  // Plane 5 is cleared afterwards, as in the first part of this run.
+  task automatic two_planes_after_failure();
+    localparam int S     = 22;
+    localparam int LIMIT = 28 * SWEEP;
+    int        tails [$];
+    int        gap   [2];
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    start;
+    longint    down;
+    int        waiting;
+    sources_on = 1'b0;
+    wait_rx_idle(1000);
+    trial_name = "two planes full after a plane failure";
+    write_reg(REG_RELEASE, 64'h0404);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    start = now + 4;
+    for (int s = 80; s < 96; s++) begin
+      source_restart(s);
+      void'(inject_at(s, 16'd0, 1'b1, source_epoch[s], 5, start + 400));
+      for (int q = 1; q < 4; q++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 2, start));
+      source_next[s] = 16'd4;
+    end
+    source_restart(S);
+    gap[0]         = inject_at(S, 16'd0, 1'b1, source_epoch[S], 2, start);
+    gap[1]         = inject_at(S, 16'd1, 1'b1, source_epoch[S], 3, start);
+    source_next[S] = 16'd2;
+    for (int s = 64; s < 80; s++) begin
+      source_restart(s);
+      void'(inject_at(s, 16'd0, 1'b1, source_epoch[s], 5, start + 400));
+      for (int q = 1; q < 4; q++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 3, start + 80));
+      source_next[s] = 16'd4;
+    end
+    until_edge(start + 160);
+    if (in_credit[2] != 0 || in_credit[3] != 0 || full_from[2] >= full_from[3] || fabric[3].size() != 1
+        || sent[gap[1]].t_xbar == NEVER || sent[gap[0]].t_xbar != NEVER) begin
+      fail($sformatf("bench: planes 2 and 3 not full in that order with flit 0 of source %0d kept out (%0d and %0d credits left)",
+                     S, in_credit[2], in_credit[3]));
+    end
+    link_down[5] = 1'b1;
+    cycles(1);
+    down = link_down_edge[5];
+
+    do begin
+      @(tick);
+      waiting = 0;
+      foreach (tails[i]) if (sent[tails[i]].state != F_DELIVERED) waiting++;
+      if (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) waiting++;
+    end while (waiting > 0 && now < down + LIMIT);
+    if (sent[gap[0]].state == F_DROP || sent[gap[0]].state == F_LATE) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane 2 behind flits whose heads were lost on plane 5, and the source held a flit of the later full plane 3 only",
+                     S));
+    end
+    if (waiting > 0) begin
+      fail($sformatf("%0d flits of sources 64 to 95 and %0d not delivered within %0d cycles of the failure of plane 5", waiting, S, LIMIT));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[0]].state == F_DELIVERED && sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", S));
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'd32) fail($sformatf("RX_LOST grew by %0d, expected 32 for the heads lost on plane 5", v[31:0] - lost[31:0]));
+    if (sent[gap[0]].state == F_DELIVERED) begin
+      info($sformatf("two planes full after a failure: flit 0 of source %0d delivered %0d cycles and the last of the 96 held flits %0d cycles after the failure",
+                     S, sent[gap[0]].t_rx - down, last_tail(tails) - down));
+    end
+
+    // clear plane 5 again
+    wait_pass_done(now + 1500);
+    link_down[5] = 1'b0;
+    cycles(5);
+    write_reg(REG_FAILED, 64'h20);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after clearing plane 5 with no credit out", v));
+    write_reg(REG_RELEASE, 64'h0101);
+    trial_name = "";
+  endtask
 
   // ==========================================================================
   // Run 4: credit timeout
@@ -2415,7 +2523,7 @@ module rru_tb;
   task automatic run_rx_stall();
     longint t;
     int     base;
-    watchdog = 64000;
+    watchdog = 72000;
     bring_up();
     for (int p = 0; p < PLANES; p++) begin
       fabric_delay_min[p] = 1;
@@ -2931,6 +3039,54 @@ module rru_tb;
     trial_name = "";
   endtask
 
+  // Releases from two stalled planes at a setting of one visit. The older
+  // plane is the one full since the earlier cycle. A holder of the older
+  // plane whose visit comes while that plane is still full is released at
+  // that visit. The first credit that these releases return, granted at
+  // edge older_back, ends the older plane's stall, so from that cycle the
+  // later plane keeps the remaining holders of the older one. The holders
+  // of the later plane are kept through the sweep after the one in which
+  // the older plane was last full and are released at their next visit.
+  // The rest of the older plane's holders follow in the same way two
+  // sweeps after the later plane was last full.
+  task automatic pair_releases(input int holders [$], input int later [$], input int planes [$], input int older,
+                               input int younger, input longint stall);
+    longint older_back;
+    longint younger_back;
+    longint due;
+    int     waiting;
+    older_back   = NEVER;
+    younger_back = NEVER;
+    do begin
+      @(tick);
+      if (older_back == NEVER && now >= stall && in_credit[older] > 0) older_back = now;
+      if (younger_back == NEVER && now >= stall && in_credit[younger] > 0) younger_back = now;
+      waiting = 0;
+      foreach (later[i]) if (sent[later[i]].state != F_DELIVERED) waiting++;
+    end while (waiting > 0 && now < stall + 5 * SWEEP + 100);
+    if (older_back == NEVER || younger_back == NEVER) begin
+      fail($sformatf("no credit of plane %0d or %0d returned within five sweeps of their stall on edge %0d", older, younger, stall));
+      return;
+    end
+
+    foreach (later[i]) begin
+      int s;
+      s   = holders[i];
+      due = visit_after(s, stall);
+      if (planes[i] == older && due >= older_back) due = visit_after(s, sweep_end_after(younger_back - 2) + SWEEP);
+      if (planes[i] == younger) due = visit_after(s, sweep_end_after(older_back - 2) + SWEEP);
+      if (sent[later[i]].state != F_DELIVERED) begin
+        fail($sformatf("gap of source %0d on plane %0d not released, expected at its visit on edge %0d (planes %0d and %0d stalled on edge %0d, credits back on edges %0d and %0d)",
+                       s, planes[i], due, older, younger, stall, older_back, younger_back));
+      end else if (sent[later[i]].t_rx <= due || sent[later[i]].t_rx > due + 40) begin
+        fail($sformatf("gap of source %0d on plane %0d released on edge %0d, expected at its visit on edge %0d (planes %0d and %0d stalled on edge %0d, credits back on edges %0d and %0d)",
+                       s, planes[i], sent[later[i]].t_rx, due, older, younger, stall, older_back, younger_back));
+      end
+    end
+    info($sformatf("planes %0d and %0d stalled on edge %0d: older plane %0d took a credit back on edge %0d, plane %0d on edge %0d",
+                   older, younger, stall, older, older_back, younger, younger_back));
+  endtask
+
   // Setting of one visit. Plane 2 is held full by sources 64 to 79, three
   // flits each, and plane 5 by sources 80 to 93 and 121 (source 121 holds
   // eight flits), with every head missing and never sent, so each plane
@@ -2939,8 +3095,9 @@ module rru_tb;
   // three flits of source 94 take the credits of its discard, so plane 5
   // is not full for a few cycles and its count starts again. Plane 2
   // stalls after three whole sweeps full and plane 5 two sweeps later, and
-  // only then do the gaps age: every holder must be released at its first
-  // visit after plane 5 stalls, and none earlier.
+  // no gap ages before then. From then on plane 2 is the older stalled
+  // plane, so its holders are released first and those of plane 5 only
+  // once plane 2 has drained (pair_releases).
   task automatic stalled_plane_pair();
     localparam int FIRST = 2;
     localparam int LATE  = 5;
@@ -2950,6 +3107,7 @@ module rru_tb;
     int        counts  [$];
     int        later   [$];
     int        holders [$];
+    int        planes  [$];
     int        refill  [$];
     int        opener;
     bit [63:0] lost;
@@ -3017,26 +3175,14 @@ module rru_tb;
     if (in_credit[LATE] != 0 || sent[refill[2]].t_xbar == NEVER) fail($sformatf("bench: plane %0d not refilled after the discard", LATE));
     stall_late = sweep_end_after(sent[refill[2]].t_xbar) + 3 * SWEEP;
     if (stall_late < stall_first + 2 * SWEEP) fail("bench: plane 5 did not become full again two sweeps after plane 2");
+    if (full_from[FIRST] >= full_from[LATE]) fail($sformatf("bench: plane %0d not full since before plane %0d", FIRST, LATE));
 
-    // every gap released at its first visit after both planes stalled
-    start = now;
-    foreach (later[i]) begin
-      int     s;
-      longint visit;
-      s     = holders[i];
-      visit = visit_after(s, stall_late);
-      while (sent[later[i]].state != F_DELIVERED && now < stall_late + SWEEP + 100) @(tick);
-      if (sent[later[i]].state != F_DELIVERED) begin
-        fail($sformatf("gap of source %0d not released at its first visit after planes %0d and %0d had both stalled", s, FIRST, LATE));
-      end else if (sent[later[i]].t_rx <= visit || sent[later[i]].t_rx > visit + 40) begin
-        fail($sformatf("gap of source %0d released on edge %0d, its first visit after plane %0d stalled (edge %0d) is edge %0d",
-                       s, sent[later[i]].t_rx, LATE, stall_late, visit));
-      end
-    end
+    foreach (holders[i]) planes.push_back((holders[i] < 80) ? FIRST : LATE);
+    pair_releases(holders, later, planes, FIRST, LATE, stall_late);
     wait_rx_idle(1000);
     read_reg(REG_RX_LOST, v);
     if (v[31:0] - lost[31:0] != 32'(later.size())) fail($sformatf("RX_LOST grew by %0d, expected %0d", v[31:0] - lost[31:0], later.size()));
-    info($sformatf("two full planes: plane %0d stalled on edge %0d, plane %0d on edge %0d, %0d gaps released after both",
+    info($sformatf("two full planes: plane %0d stalled on edge %0d, plane %0d on edge %0d, %0d gaps released",
                    FIRST, stall_first, LATE, stall_late, later.size()));
     write_reg(REG_RELEASE, 64'h0104);
     trial_name = "";
@@ -3240,15 +3386,18 @@ module rru_tb;
   // buffer during a MAC stall of 30 cycles, except in the second sweep,
   // through all of which the MAC stalls and the buffer stays full. That
   // sweep is not counted, so both planes stall at the fourth sweep end after
-  // the fill, not the third, and every holder must be released at its first
-  // visit after it. Source 10 holds no flit of either plane and stays kept
-  // out, so its flit 0 must be delivered ahead of flit 1 once plane 3 drains.
+  // the fill, not the third, and no holder may be released before it. The
+  // holders are then released in the order of pair_releases. Source 10
+  // holds no flit of either plane and stays kept out, so its flit 0 must be
+  // delivered ahead of flit 1 once plane 3 drains.
   task automatic stall_past_held_buffer();
     localparam int FIRST  = 3;
     localparam int SECOND = 6;
     localparam int W      = 10;
     int        later   [$];
     int        holders [$];
+    int        planes  [$];
+    int        older;
     int        gap     [2];
     bit [15:0] e;
     bit [63:0] lost;
@@ -3272,6 +3421,7 @@ module rru_tb;
         if (j == 1) begin
           later.push_back(id);
           holders.push_back(s);
+          planes.push_back((s < 80) ? FIRST : SECOND);
         end
       end
       source_next[s] = e + 16'd4;
@@ -3290,6 +3440,7 @@ module rru_tb;
     if (in_credit[FIRST] != 0 || in_credit[SECOND] != 0 || sweep_end_after(fill) - fill < 16) begin
       fail($sformatf("bench: planes %0d and %0d not full in the middle of a sweep (edge %0d)", FIRST, SECOND, fill));
     end
+    older   = (full_from[FIRST] <= full_from[SECOND]) ? FIRST : SECOND;
     ends[0] = sweep_end_after(fill);
     for (int k = 1; k < 5; k++) ends[k] = ends[k - 1] + SWEEP;
 
@@ -3299,20 +3450,10 @@ module rru_tb;
     buffer_episode(ends[2] + 200, 30);
     buffer_episode(ends[3] + 200, 30);
 
-    // every holder released at its first visit after the stall, source 10 kept
-    foreach (later[i]) begin
-      longint visit;
-      visit = visit_after(holders[i], ends[4]);
-      while (sent[later[i]].state != F_DELIVERED && now < ends[4] + SWEEP + 100) @(tick);
-      if (sent[later[i]].state != F_DELIVERED) begin
-        fail($sformatf("gap of source %0d not released at its first visit after planes %0d and %0d stalled", holders[i], FIRST, SECOND));
-      end else if (sent[later[i]].t_rx <= visit || sent[later[i]].t_rx > visit + 40) begin
-        fail($sformatf("gap of source %0d released on edge %0d, its first visit after the stall on edge %0d is edge %0d",
-                       holders[i], sent[later[i]].t_rx, ends[4], visit));
-      end
-    end
+    // holders released from the stall on, source 10 kept
+    pair_releases(holders, later, planes, older, FIRST + SECOND - older, ends[4]);
     while (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) begin
-      if (now > ends[4] + 2 * SWEEP) break;
+      if (now > ends[4] + 5 * SWEEP + 200) break;
       @(tick);
     end
     if (sent[gap[0]].state != F_DELIVERED) begin
@@ -3394,13 +3535,18 @@ module rru_tb;
   // full, which needs a stall count of nine bits. Planes 3 and 6 are held
   // full as in stall_past_held_buffer, and the receive buffer stays free.
   // Holders 64 and 95 must show a visit count of 0 at their last visit
-  // before the stall, and 1 and then 2 at the two visits after it. A
-  // setting of one visit then releases every holder.
+  // before the stall. At the two visits after it the holder of the older
+  // plane must show 1 and then 2, and the holder of the later plane 0,
+  // since the older stalled plane keeps its count. A setting of one visit
+  // then releases every holder, the later plane's only after the older
+  // plane has drained, so up to six sweeps are allowed for it.
   task automatic stall_at_setting_255();
     localparam int FIRST  = 3;
     localparam int SECOND = 6;
     int        later   [$];
     int        checked [2] = '{64, 95};
+    int        older;
+    int        count;
     bit [15:0] e       [int];
     bit [63:0] lost;
     bit [63:0] v;
@@ -3431,23 +3577,26 @@ module rru_tb;
     end
     fill = now;
     if (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) fail($sformatf("bench: planes %0d and %0d not full", FIRST, SECOND));
+    older    = (full_from[FIRST] <= full_from[SECOND]) ? FIRST : SECOND;
     stall_at = sweep_end_after(fill) + 257 * SWEEP;
 
     for (int k = -1; k < 2; k++) begin
       foreach (checked[i]) begin
         int s;
-        s = checked[i];
+        s     = checked[i];
+        count = (((s < 80) ? FIRST : SECOND) == older) ? k + 1 : 0;
         until_edge(visit_after(s, stall_at + k * SWEEP) + 8);
         read_reg(reg_context(s), v);
-        if (v[23:16] != 8'(k + 1) || !v[40] || v[15:0] != e[s]) begin
-          fail($sformatf("CONTEXT[%0d] holds E = %0d, %0d visits and gap bit %0d at visit %0d from the stall, expected E = %0d, %0d and 1",
-                         s, v[15:0], v[23:16], v[40], k + 1, e[s], k + 1));
+        if (v[23:16] != 8'(count) || !v[40] || v[15:0] != e[s]) begin
+          fail($sformatf("CONTEXT[%0d] holds E = %0d, %0d visits and gap bit %0d at visit %0d from the stall, expected E = %0d, %0d and 1 (plane %0d older)",
+                         s, v[15:0], v[23:16], v[40], k + 1, e[s], count, older));
         end
       end
     end
 
     write_reg(REG_RELEASE, 64'h0101);
-    foreach (later[i]) wait_delivered(later[i], 2 * SWEEP);
+    start = now;
+    foreach (later[i]) wait_delivered(later[i], int'(start + 6 * SWEEP - now));
     wait_rx_idle(1000);
     read_reg(REG_RX_LOST, v);
     if (v[31:0] - lost[31:0] != 32'(later.size())) fail($sformatf("RX_LOST grew by %0d, expected %0d", v[31:0] - lost[31:0], later.size()));
@@ -3882,10 +4031,128 @@ module rru_tb;
     wait_rx_idle(500);
   endtask
 
+  // Default settings. The MAC takes one flit in 64 cycles: mac_rx_ready is
+  // high only on the edges init_end + 64k, eight at the same offsets in
+  // every sweep, so no sweep goes uncounted for a full receive buffer.
+  // Sources 0 to 100 each send flits 0 and 1 on planes 1 to 6, at most 34 a
+  // plane, so none of those planes fills, and their ages saturate. Once the
+  // round robin has passed source 100 with their first flits, sources 104
+  // to 107 send flits 0 to 14 on plane 0. Of these 48 are captured and 12
+  // wait. Sources 120 to 123 send flit 0 on plane 0 behind them and flits 1
+  // to 12 on plane 7, which take every credit of plane 7. The second flits
+  // of sources 0 to 100 then leave first, so no flit of plane 0 is picked
+  // before both planes have stalled and sources 120 to 123 have had four
+  // visits since. Plane 0 has been full since the earlier cycle, so it
+  // keeps their counts, and their heads must be delivered ahead of flit 1
+  // once plane 0 drains, with nothing counted as stale or lost and no plane
+  // failed.
+  //
+  // Plane 0 is sent only after the first pass of the round robin because
+  // each credit that it takes back ends its stall and, once it refills,
+  // makes it the later plane. A later stalled plane does not keep these
+  // counts, so the heads must arrive within about six sweeps of the first
+  // pick from plane 0. Sent at the start, plane 0 would give one credit per
+  // pass over sources 0 to 100, about 6,500 cycles apart, and the heads
+  // would be released before they arrive.
+  //
+  // Picks run five flits ahead of the MAC, so source 100 is picked as the
+  // first flit of source 95 leaves, and plane 0 is sent then.
+  task automatic two_planes_behind_slow_mac();
+    localparam int PACE  = 64;
+    localparam int LIMIT = 23000;
+    int        early  [$];
+    int        held   [$];
+    int        heads  [$];
+    int        firsts [$];
+    int        tails  [$];
+    int        waiting;
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    start;
+    longint    filled [2];
+    longint    stall;
+    longint    fourth;
+    longint    back;
+    wait_rx_idle(1000);
+    trial_name = "two planes full behind a slow MAC";
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    start   = now + 4;
+    rx_pace = PACE;
+    for (int s = 0; s <= 100; s++) begin
+      source_restart(s);
+      for (int q = 0; q < 2; q++) early.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 1 + (2 * s + q) % 6, start));
+      source_next[s] = 16'd2;
+    end
+    while (sent[early[190]].state != F_DELIVERED && sent[early[191]].state != F_DELIVERED && now < start + 8000) @(tick);
+
+    // plane 0, then plane 7
+    for (int s = 104; s < 108; s++) source_restart(s);
+    for (int q = 0; q < 15; q++) begin
+      for (int s = 104; s < 108; s++) held.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 0, now + 4));
+    end
+    for (int s = 104; s < 108; s++) source_next[s] = 16'd15;
+    for (int i = 0; i < 4; i++) begin
+      int s;
+      s = 120 + i;
+      source_restart(s);
+      heads.push_back(inject_at(s, 16'd0, 1'b1, source_epoch[s], 0, now + 4));
+      for (int q = 1; q < 13; q++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 7, now + 80));
+      firsts.push_back(tails[$ - 11]);
+      source_next[s] = 16'd13;
+    end
+    foreach (tails[i]) while (sent[tails[i]].t_xbar == NEVER && now < start + 9000) @(tick);
+    cycles(2);
+    filled[0] = full_from[0];
+    filled[1] = full_from[7];
+    if (sent[early[$]].t_xbar == NEVER || sent[tails[$]].t_xbar == NEVER || filled[0] == NEVER || filled[1] == NEVER
+        || filled[0] >= filled[1] || fabric[0].size() != 16) begin
+      fail($sformatf("bench: planes 0 and 7 not full in that order with 16 flits waiting on plane 0 (%0d waiting, %0d and %0d credits left)",
+                     fabric[0].size(), in_credit[0], in_credit[7]));
+    end
+    stall  = sweep_end_after(filled[1]) + 6 * SWEEP;
+    fourth = visit_after(123, stall) + 3 * SWEEP;
+
+    back = NEVER;
+    do begin
+      @(tick);
+      if (back == NEVER && in_credit[0] > 0) back = now;
+      waiting = 0;
+      foreach (early[i]) if (sent[early[i]].state != F_DELIVERED) waiting++;
+      foreach (held[i]) if (sent[held[i]].state != F_DELIVERED) waiting++;
+      foreach (tails[i]) if (sent[tails[i]].state != F_DELIVERED) waiting++;
+      foreach (heads[i]) if (sent[heads[i]].state == F_FABRIC || sent[heads[i]].state == F_ACCEPT || sent[heads[i]].state == F_EITHER) waiting++;
+    end while (waiting > 0 && now < start + LIMIT);
+    rx_pace = 0;
+    if (back <= fourth || last_tail(early) >= first_delivery(held)) begin
+      fail($sformatf("bench: plane 0 took a credit back on edge %0d, the fourth visit of source 123 after both planes stalled is edge %0d, and the first flits of sources 104 to 107 and the last of sources 0 to 100 left on edges %0d and %0d",
+                     back, fourth, first_delivery(held), last_tail(early)));
+    end
+    foreach (heads[i]) begin
+      if (sent[heads[i]].state == F_DROP || sent[heads[i]].state == F_LATE) begin
+        fail($sformatf("flit 0 of source %0d not delivered: it waited on plane 0, full since before plane 7, which held its flits 1 to 12", 120 + i));
+      end else if (sent[heads[i]].state == F_DELIVERED && sent[firsts[i]].t_rx <= sent[heads[i]].t_rx) begin
+        fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", 120 + i));
+      end
+    end
+    if (waiting > 0) fail($sformatf("%0d flits of sources 0 to 107 and 120 to 123 not delivered within %0d cycles", waiting, LIMIT));
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d, expected 0", v[31:0] - lost[31:0]));
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0) fail($sformatf("STATUS %h, a plane failed behind the slow MAC", v));
+    info($sformatf("two planes behind a slow MAC: planes 0 and 7 full from edges %0d and %0d and stalled on edge %0d, the last flit of sources 0 to 100 left on edge %0d, plane 0 took a credit back on edge %0d, heads of sources 120 to 123 delivered from edge %0d",
+                   filled[0], filled[1], stall, last_tail(early), back, first_delivery(heads)));
+    trial_name = "";
+  endtask
+
   task automatic run_incast();
     int ids   [$];
     int heads [$];
-    watchdog = 16000;
+    watchdog = 42000;
     bring_up();
     bank_fill();
 
@@ -3924,6 +4191,7 @@ module rru_tb;
       info($sformatf("round %0d: 512 flits delivered %0d cycles after the first was sent", round, now - start));
       wait_drained(500);
     end
+    two_planes_behind_slow_mac();
     use_sources(64, 32);
     use_destinations(0, 20);
     tx_on      = 1'b1;
@@ -4921,6 +5189,7 @@ module rru_tb;
     stall_to            = NEVER;
     stall_gap           = NEVER;
     stall_permil        = 0;
+    rx_pace             = 0;
     rx_latency_max      = 0;
     rx_last_edge        = 0;
     starve_on           = 1'b0;
