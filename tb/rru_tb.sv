@@ -1925,13 +1925,6 @@ module rru_tb;
     return last;
   endfunction
 
-  function automatic longint first_delivery(int ids [$]);
-    longint first;
-    first = NEVER;
-    foreach (ids[i]) if (sent[ids[i]].t_rx < first) first = sent[ids[i]].t_rx;
-    return first;
-  endfunction
-
   // RELEASE is 0x0404 and the MAC is always ready. Sources 80 to 95 each
   // send flit 0 on plane 5, where it is held up in the fabric, and flits 1
   // to 3 on plane 2, which take every ingress credit of plane 2. Flit 0 of
@@ -1939,11 +1932,12 @@ module rru_tb;
   // plane 3. Sources 64 to 79 then send flit 0 on plane 5 and flits 1 to 3
   // on plane 3, of which 47 are captured and take the rest of the credits
   // of plane 3. Plane 5 fails and loses the 32 heads. Plane 2 has been full
-  // since the earlier cycle, so once both planes stall its sources age and
-  // are released, which frees it, while source 22 holds a flit of plane 3
-  // only and must keep its count. Flit 0 of source 22 must be delivered
-  // ahead of flit 1, and RX_LOST must grow by exactly the 32 lost heads.
-  // Plane 5 is cleared afterwards, as in the first part of this run.
+  // since the earlier cycle, so once both planes stall its sources age
+  // until the first of them are released, which frees it, while source 22
+  // holds a flit of plane 3 only and must keep its count. Flit 0 of source
+  // 22 must be delivered ahead of flit 1, and RX_LOST must grow by exactly
+  // the 32 lost heads. Plane 5 is cleared afterwards, as in the first part
+  // of this run.
   task automatic two_planes_after_failure();
     localparam int S     = 22;
     localparam int LIMIT = 28 * SWEEP;
@@ -3040,32 +3034,43 @@ module rru_tb;
   endtask
 
   // Releases from two stalled planes at a setting of one visit. The older
-  // plane is the one full since the earlier cycle. A holder of the older
-  // plane whose visit comes while that plane is still full is released at
-  // that visit. The first credit that these releases return, granted at
-  // edge older_back, ends the older plane's stall, so from that cycle the
-  // later plane keeps the remaining holders of the older one. The holders
-  // of the later plane are kept through the sweep after the one in which
-  // the older plane was last full and are released at their next visit.
-  // The rest of the older plane's holders follow in the same way two
-  // sweeps after the later plane was last full.
+  // plane is the one full since the earlier cycle. Its holders age from the
+  // stall on, and the first of them visited is released. Its release takes
+  // effect three edges after the visit and its flit 1 is ready two edges
+  // later, which ends the older plane's stall, so a holder visited four
+  // edges after the first is released too and every later one is kept by
+  // the later plane, now the only stalled one. The holders of the later
+  // plane are kept through the sweep after the one in which the older plane
+  // was last full and are released at their next visit. The rest of the
+  // older plane's holders follow in the same way two sweeps after the later
+  // plane was last full.
   task automatic pair_releases(input int holders [$], input int later [$], input int planes [$], input int older,
                                input int younger, input longint stall);
-    longint older_back;
-    longint younger_back;
+    localparam int READY_LAG = 5;
+    longint older_free;
+    longint younger_free;
+    longint first;
     longint due;
     int     waiting;
-    older_back   = NEVER;
-    younger_back = NEVER;
+    older_free   = NEVER;
+    younger_free = NEVER;
+    first        = NEVER;
+    foreach (holders[i]) if (planes[i] == older && visit_after(holders[i], stall) < first) first = visit_after(holders[i], stall);
+
+    // edges from which each plane has held a credit for good
     do begin
       @(tick);
-      if (older_back == NEVER && now >= stall && in_credit[older] > 0) older_back = now;
-      if (younger_back == NEVER && now >= stall && in_credit[younger] > 0) younger_back = now;
+      if (now >= stall) begin
+        if (in_credit[older] <= 0) older_free = NEVER;
+        else if (older_free == NEVER) older_free = now;
+        if (in_credit[younger] <= 0) younger_free = NEVER;
+        else if (younger_free == NEVER) younger_free = now;
+      end
       waiting = 0;
       foreach (later[i]) if (sent[later[i]].state != F_DELIVERED) waiting++;
-    end while (waiting > 0 && now < stall + 5 * SWEEP + 100);
-    if (older_back == NEVER || younger_back == NEVER) begin
-      fail($sformatf("no credit of plane %0d or %0d returned within five sweeps of their stall on edge %0d", older, younger, stall));
+    end while (waiting > 0 && now < stall + 6 * SWEEP);
+    if (older_free == NEVER || younger_free == NEVER) begin
+      fail($sformatf("planes %0d and %0d not both drained within six sweeps of their stall on edge %0d", older, younger, stall));
       return;
     end
 
@@ -3073,18 +3078,18 @@ module rru_tb;
       int s;
       s   = holders[i];
       due = visit_after(s, stall);
-      if (planes[i] == older && due >= older_back) due = visit_after(s, sweep_end_after(younger_back - 2) + SWEEP);
-      if (planes[i] == younger) due = visit_after(s, sweep_end_after(older_back - 2) + SWEEP);
+      if (planes[i] == older && due >= first + READY_LAG) due = visit_after(s, sweep_end_after(younger_free - 2) + SWEEP);
+      if (planes[i] == younger) due = visit_after(s, sweep_end_after(older_free - 2) + SWEEP);
       if (sent[later[i]].state != F_DELIVERED) begin
-        fail($sformatf("gap of source %0d on plane %0d not released, expected at its visit on edge %0d (planes %0d and %0d stalled on edge %0d, credits back on edges %0d and %0d)",
-                       s, planes[i], due, older, younger, stall, older_back, younger_back));
+        fail($sformatf("gap of source %0d on plane %0d not released, expected at its visit on edge %0d (planes %0d and %0d stalled on edge %0d, first release at the visit on edge %0d, free from edges %0d and %0d)",
+                       s, planes[i], due, older, younger, stall, first, older_free, younger_free));
       end else if (sent[later[i]].t_rx <= due || sent[later[i]].t_rx > due + 40) begin
-        fail($sformatf("gap of source %0d on plane %0d released on edge %0d, expected at its visit on edge %0d (planes %0d and %0d stalled on edge %0d, credits back on edges %0d and %0d)",
-                       s, planes[i], sent[later[i]].t_rx, due, older, younger, stall, older_back, younger_back));
+        fail($sformatf("gap of source %0d on plane %0d released on edge %0d, expected at its visit on edge %0d (planes %0d and %0d stalled on edge %0d, first release at the visit on edge %0d, free from edges %0d and %0d)",
+                       s, planes[i], sent[later[i]].t_rx, due, older, younger, stall, first, older_free, younger_free));
       end
     end
-    info($sformatf("planes %0d and %0d stalled on edge %0d: older plane %0d took a credit back on edge %0d, plane %0d on edge %0d",
-                   older, younger, stall, older, older_back, younger, younger_back));
+    info($sformatf("planes %0d and %0d stalled on edge %0d: first release at the visit on edge %0d, plane %0d free from edge %0d, plane %0d from edge %0d",
+                   older, younger, stall, first, older, older_free, younger, younger_free));
   endtask
 
   // Setting of one visit. Plane 2 is held full by sources 64 to 79, three
@@ -3096,8 +3101,8 @@ module rru_tb;
   // is not full for a few cycles and its count starts again. Plane 2
   // stalls after three whole sweeps full and plane 5 two sweeps later, and
   // no gap ages before then. From then on plane 2 is the older stalled
-  // plane, so its holders are released first and those of plane 5 only
-  // once plane 2 has drained (pair_releases).
+  // plane, so the first of its holders visited are released, and the rest
+  // follow in the order of pair_releases.
   task automatic stalled_plane_pair();
     localparam int FIRST = 2;
     localparam int LATE  = 5;
@@ -3538,12 +3543,14 @@ module rru_tb;
   // before the stall. At the two visits after it the holder of the older
   // plane must show 1 and then 2, and the holder of the later plane 0,
   // since the older stalled plane keeps its count. A setting of one visit
-  // then releases every holder, the later plane's only after the older
-  // plane has drained, so up to six sweeps are allowed for it.
+  // then releases every holder in the order of pair_releases, counted from
+  // the response to the write.
   task automatic stall_at_setting_255();
     localparam int FIRST  = 3;
     localparam int SECOND = 6;
     int        later   [$];
+    int        holders [$];
+    int        planes  [$];
     int        checked [2] = '{64, 95};
     int        older;
     int        count;
@@ -3565,7 +3572,11 @@ module rru_tb;
       for (int j = 1; j <= 3; j++) begin
         int id;
         id = inject_at(s, e[s] + 16'(j), restart_bit(s, e[s] + 16'(j)), source_epoch[s], (s < 80) ? FIRST : SECOND, t0);
-        if (j == 1) later.push_back(id);
+        if (j == 1) begin
+          later.push_back(id);
+          holders.push_back(s);
+          planes.push_back((s < 80) ? FIRST : SECOND);
+        end
       end
       source_next[s] = e[s] + 16'd4;
     end
@@ -3595,8 +3606,7 @@ module rru_tb;
     end
 
     write_reg(REG_RELEASE, 64'h0101);
-    start = now;
-    foreach (later[i]) wait_delivered(later[i], int'(start + 6 * SWEEP - now));
+    pair_releases(holders, later, planes, older, FIRST + SECOND - older, mgmt_response_edge);
     wait_rx_idle(1000);
     read_reg(REG_RX_LOST, v);
     if (v[31:0] - lost[31:0] != 32'(later.size())) fail($sformatf("RX_LOST grew by %0d, expected %0d", v[31:0] - lost[31:0], later.size()));
@@ -4035,36 +4045,26 @@ module rru_tb;
   // high only on the edges init_end + 64k, eight at the same offsets in
   // every sweep, so no sweep goes uncounted for a full receive buffer.
   // Sources 0 to 100 each send flits 0 and 1 on planes 1 to 6, at most 34 a
-  // plane, so none of those planes fills, and their ages saturate. Once the
-  // round robin has passed source 100 with their first flits, sources 104
-  // to 107 send flits 0 to 14 on plane 0. Of these 48 are captured and 12
-  // wait. Sources 120 to 123 send flit 0 on plane 0 behind them and flits 1
-  // to 12 on plane 7, which take every credit of plane 7. The second flits
-  // of sources 0 to 100 then leave first, so no flit of plane 0 is picked
-  // before both planes have stalled and sources 120 to 123 have had four
-  // visits since. Plane 0 has been full since the earlier cycle, so it
-  // keeps their counts, and their heads must be delivered ahead of flit 1
-  // once plane 0 drains, with nothing counted as stale or lost and no plane
-  // failed.
-  //
-  // Plane 0 is sent only after the first pass of the round robin because
-  // each credit that it takes back ends its stall and, once it refills,
-  // makes it the later plane. A later stalled plane does not keep these
-  // counts, so the heads must arrive within about six sweeps of the first
-  // pick from plane 0. Sent at the start, plane 0 would give one credit per
-  // pass over sources 0 to 100, about 6,500 cycles apart, and the heads
-  // would be released before they arrive.
-  //
-  // Picks run five flits ahead of the MAC, so source 100 is picked as the
-  // first flit of source 95 leaves, and plane 0 is sent then.
+  // plane, so none of those planes fills. Right after them sources 104 to
+  // 107 send flits 0 to 14 on plane 0, of which 48 are captured and 12
+  // wait, and sources 120 to 123 send flit 0 on plane 0 behind those and
+  // flits 1 to 12 on plane 7, which take every credit of plane 7. Plane 0
+  // takes a credit back only when the MAC takes one of its flits, so the
+  // heads of sources 120 to 123 reach the core only after more than 200
+  // flits have left, long after plane 7 has stalled. Every flit held on
+  // plane 0 belongs to a ready source, so plane 0 never stalls and keeps
+  // the counts of sources 120 to 123. Their heads must be delivered ahead
+  // of flit 1, with nothing counted as stale or lost and no plane failed.
+  // The MAC takes a flit in every cycle once the heads have left.
   task automatic two_planes_behind_slow_mac();
     localparam int PACE  = 64;
-    localparam int LIMIT = 23000;
+    localparam int LIMIT = 17000;
     int        early  [$];
     int        held   [$];
     int        heads  [$];
     int        firsts [$];
     int        tails  [$];
+    int        rest   [$];
     int        waiting;
     bit [63:0] stale;
     bit [63:0] lost;
@@ -4074,6 +4074,7 @@ module rru_tb;
     longint    stall;
     longint    fourth;
     longint    back;
+    longint    paced;
     wait_rx_idle(1000);
     trial_name = "two planes full behind a slow MAC";
     read_reg(REG_RX_STALE, stale);
@@ -4085,58 +4086,69 @@ module rru_tb;
       for (int q = 0; q < 2; q++) early.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 1 + (2 * s + q) % 6, start));
       source_next[s] = 16'd2;
     end
-    while (sent[early[190]].state != F_DELIVERED && sent[early[191]].state != F_DELIVERED && now < start + 8000) @(tick);
+    foreach (early[i]) while (sent[early[i]].t_xbar == NEVER && now < start + 400) @(tick);
+    if (sent[early[$]].t_xbar == NEVER) fail("bench: flits of sources 0 to 100 not on xbar_in_data within 400 cycles");
 
     // plane 0, then plane 7
     for (int s = 104; s < 108; s++) source_restart(s);
     for (int q = 0; q < 15; q++) begin
-      for (int s = 104; s < 108; s++) held.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 0, now + 4));
+      for (int s = 104; s < 108; s++) held.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 0, now + 1));
     end
     for (int s = 104; s < 108; s++) source_next[s] = 16'd15;
     for (int i = 0; i < 4; i++) begin
       int s;
       s = 120 + i;
       source_restart(s);
-      heads.push_back(inject_at(s, 16'd0, 1'b1, source_epoch[s], 0, now + 4));
-      for (int q = 1; q < 13; q++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 7, now + 80));
+      heads.push_back(inject_at(s, 16'd0, 1'b1, source_epoch[s], 0, now + 1));
+      for (int q = 1; q < 13; q++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 7, now + 1));
       firsts.push_back(tails[$ - 11]);
       source_next[s] = 16'd13;
     end
-    foreach (tails[i]) while (sent[tails[i]].t_xbar == NEVER && now < start + 9000) @(tick);
+    foreach (tails[i]) while (sent[tails[i]].t_xbar == NEVER && now < start + 800) @(tick);
     cycles(2);
     filled[0] = full_from[0];
     filled[1] = full_from[7];
-    if (sent[early[$]].t_xbar == NEVER || sent[tails[$]].t_xbar == NEVER || filled[0] == NEVER || filled[1] == NEVER
-        || filled[0] >= filled[1] || fabric[0].size() != 16) begin
-      fail($sformatf("bench: planes 0 and 7 not full in that order with 16 flits waiting on plane 0 (%0d waiting, %0d and %0d credits left)",
+    if (sent[tails[$]].t_xbar == NEVER || filled[0] == NEVER || filled[1] == NEVER || fabric[0].size() != 16) begin
+      fail($sformatf("bench: planes 0 and 7 not full with 16 flits waiting on plane 0 (%0d waiting, %0d and %0d credits left)",
                      fabric[0].size(), in_credit[0], in_credit[7]));
     end
+
+    // plane 7 stalls after six whole sweeps at the default setting of four
     stall  = sweep_end_after(filled[1]) + 6 * SWEEP;
     fourth = visit_after(123, stall) + 3 * SWEEP;
 
+    // the heads, at one flit in 64 cycles
     back = NEVER;
     do begin
       @(tick);
       if (back == NEVER && in_credit[0] > 0) back = now;
       waiting = 0;
-      foreach (early[i]) if (sent[early[i]].state != F_DELIVERED) waiting++;
-      foreach (held[i]) if (sent[held[i]].state != F_DELIVERED) waiting++;
-      foreach (tails[i]) if (sent[tails[i]].state != F_DELIVERED) waiting++;
       foreach (heads[i]) if (sent[heads[i]].state == F_FABRIC || sent[heads[i]].state == F_ACCEPT || sent[heads[i]].state == F_EITHER) waiting++;
     end while (waiting > 0 && now < start + LIMIT);
+    paced   = now;
     rx_pace = 0;
-    if (back <= fourth || last_tail(early) >= first_delivery(held)) begin
-      fail($sformatf("bench: plane 0 took a credit back on edge %0d, the fourth visit of source 123 after both planes stalled is edge %0d, and the first flits of sources 104 to 107 and the last of sources 0 to 100 left on edges %0d and %0d",
-                     back, fourth, first_delivery(held), last_tail(early)));
+    if (sent[heads[0]].t_xbar != NEVER && sent[heads[0]].t_xbar <= fourth) begin
+      fail($sformatf("bench: flit 0 of source 120 on xbar_in_data at edge %0d, not after the fourth visit of source 123 since plane 7 stalled (edge %0d)",
+                     sent[heads[0]].t_xbar, fourth));
     end
     foreach (heads[i]) begin
       if (sent[heads[i]].state == F_DROP || sent[heads[i]].state == F_LATE) begin
-        fail($sformatf("flit 0 of source %0d not delivered: it waited on plane 0, full since before plane 7, which held its flits 1 to 12", 120 + i));
-      end else if (sent[heads[i]].state == F_DELIVERED && sent[firsts[i]].t_rx <= sent[heads[i]].t_rx) begin
-        fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", 120 + i));
+        fail($sformatf("flit 0 of source %0d not delivered: it waited on plane 0, full of flits of ready sources, while plane 7 held its flits 1 to 12", 120 + i));
       end
     end
-    if (waiting > 0) fail($sformatf("%0d flits of sources 0 to 107 and 120 to 123 not delivered within %0d cycles", waiting, LIMIT));
+    if (waiting > 0) fail($sformatf("%0d heads of sources 120 to 123 not delivered within %0d cycles", waiting, LIMIT));
+
+    // the rest at full rate
+    rest = {early, held, tails};
+    do begin
+      @(tick);
+      waiting = 0;
+      foreach (rest[i]) if (sent[rest[i]].state != F_DELIVERED) waiting++;
+    end while (waiting > 0 && now < paced + 1000);
+    if (waiting > 0) fail($sformatf("%0d flits of sources 0 to 107 and 120 to 123 not delivered within 1000 cycles of the last head", waiting));
+    foreach (heads[i]) begin
+      if (sent[heads[i]].state == F_DELIVERED && sent[firsts[i]].t_rx <= sent[heads[i]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", 120 + i));
+    end
     wait_rx_idle(1000);
     read_reg(REG_RX_STALE, v);
     if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
@@ -4144,15 +4156,15 @@ module rru_tb;
     if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d, expected 0", v[31:0] - lost[31:0]));
     read_reg(REG_STATUS, v);
     if (v[15:8] != 0) fail($sformatf("STATUS %h, a plane failed behind the slow MAC", v));
-    info($sformatf("two planes behind a slow MAC: planes 0 and 7 full from edges %0d and %0d and stalled on edge %0d, the last flit of sources 0 to 100 left on edge %0d, plane 0 took a credit back on edge %0d, heads of sources 120 to 123 delivered from edge %0d",
-                   filled[0], filled[1], stall, last_tail(early), back, first_delivery(heads)));
+    info($sformatf("two planes behind a slow MAC: planes 0 and 7 full from edges %0d and %0d, plane 7 stalled on edge %0d, plane 0 took a credit back on edge %0d, heads of sources 120 to 123 on xbar_in_data from edge %0d and delivered by edge %0d, %0d cycles after the start",
+                   filled[0], filled[1], stall, back, sent[heads[0]].t_xbar, paced, paced - start));
     trial_name = "";
   endtask
 
   task automatic run_incast();
     int ids   [$];
     int heads [$];
-    watchdog = 42000;
+    watchdog = 30000;
     bring_up();
     bank_fill();
 
