@@ -182,9 +182,11 @@ module plane_hold (
     end
   end
 
+  // A cycle that starts the count again ends the stall at once, not at the
+  // end of the sweep
   always @* begin
     for (plane = 0; plane < 8; plane = plane + 1)
-      stalled[plane] = stall[9*plane +: 9] > stall_limit;
+      stalled[plane] = (stall[9*plane +: 9] > stall_limit) & ~progress_now[plane];
   end
 
   wire [7:0]   keeping = full_recent & ~failed_mask;
