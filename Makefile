@@ -195,9 +195,17 @@ ECO_RUN = FLOW_VARIANT=eco ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_r
 # E15, since the global router had destroyed every wire. It now routes only
 # the changed nets (run E16), but the session held about 20 GB on the block
 # as it began to route, and that route has not yet finished (run E17).
-# Until it has, the stage passes the route stage's database and constraints
-# on unchanged (as in run R5), and the misses stay under signoff/pending.
-ECO_REPAIR ?= 0
+# With ECO_REPAIR = 0 the stage passes the route stage's database and
+# constraints on unchanged (as in run R5).
+#
+# ECO_REPAIR = vt swaps cells on the paths that miss setup to their SLVT
+# twins, which keep the footprint, so no wire changes and nothing is routed
+# again (flow/eco_vt.tcl, two sessions as for the repair).
+ECO_REPAIR ?= vt
+ECO_VT_INPUTS = $(COMMON_INPUTS) $(CONFIG)@ECO flow/eco_vt.tcl flow/vt_swap.tcl \
+  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+ECO_VT_RUN = FLOW_VARIANT=eco ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc \
+  run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl
 ECO_PASS = mkdir -p $(ECO_RESULTS) && \
   cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb && \
   cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
@@ -206,6 +214,8 @@ ECO_PASS = mkdir -p $(ECO_RESULTS) && \
 eco: route
 ifeq ($(ECO_REPAIR),1)
 	$(call stage,eco,$(ECO_INPUTS) '=repair',$(ECO_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract && $(ORFS) $(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco,$(ECO_RESULTS)/5_route.odb)
+else ifeq ($(ECO_REPAIR),vt)
+	$(call stage,eco,$(ECO_VT_INPUTS) '=vt',$(ECO_VT_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_vt_extract && $(ORFS) $(ECO_VT_RUN) ECO_STEP=swap RUN_LOG_NAME_STEM=5_4_eco_vt,$(ECO_RESULTS)/5_route.odb)
 else
 	@status=0; scripts/stamp.sh check $(STAMPS)/eco '=pass' $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc || status=$$?; \
 	if [ $$status -eq 0 ] && [ ! -f $(ECO_RESULTS)/5_route.odb ]; then status=1; fi; \

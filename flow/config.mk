@@ -251,6 +251,15 @@ export ECO_HOLD_ROUNDS          = 3
 export ECO_ROUTE_ITERATIONS     = 12
 export ECO_ROUTE_RETRIES        = 2
 
+# The SLVT swap (ECO_REPAIR = vt, flow/eco_vt.tcl) keeps every wire. It
+# sweeps the paths within the margin at SS, keeps a cell whose output has
+# less than the guard of hold slack, and stops at 30 % SLVT (the
+# specification allows 35 %).
+export ECO_VT_MARGIN            = 0
+export ECO_VT_HOLD_GUARD        = 10
+export ECO_VT_PASSES            = 4
+export ECO_VT_MAX_SHARE         = 0.30
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------

@@ -1,0 +1,129 @@
+# ============================================================================
+# eco_vt.tcl : SLVT swap on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set_thread_count $::env(ECO_THREADS)
+
+# ----------------------------------------------------------------------------
+# Design and corners
+# ----------------------------------------------------------------------------
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+proc report_figures {stage} {
+  set setup [sta::find_scene $::env(ECO_SETUP_CORNER)]
+  set hold [sta::find_scene $::env(ECO_HOLD_CORNER)]
+  utl::info FLW 990 [format "eco vt %s: setup WNS %.1f ps TNS %.1f ns at %s, hold WNS %.1f ps TNS %.1f ns at %s" \
+    $stage \
+    [expr {min([sta::worst_slack_scene $setup max], 0.0) * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $setup max] * 1e9}] $::env(ECO_SETUP_CORNER) \
+    [expr {min([sta::worst_slack_scene $hold min], 0.0) * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $hold min] * 1e9}] $::env(ECO_HOLD_CORNER)]
+}
+
+# Extraction session
+# The extractor rewrites the wires that it reads, so the swap reads its
+# SPEF in a session of its own and writes a database that no extraction
+# has touched.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_figures before
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# An SLVT twin has the footprint and pins of its cell, so the wires stay as
+# routed. Every logic cell on the worst path to each endpoint short of the
+# margin at the slow corner takes its twin, as in the placement stage's
+# sweeps, unless it lies on the worst hold path to an endpoint within the
+# guard at FF, since the faster cell takes hold slack there. In run E19 on run
+# R9's routed database and sign-off's parasitics, three sweeps took setup
+# from -314.1 to -270.2 ps and TNS from -98.1 to -41.1 ns.
+source $::env(FLOW_DIR)/vt_swap.tcl
+
+set db [ord::get_db]
+for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+  lassign [slvt_share] slvt total
+  set limit [expr {int($::env(ECO_VT_MAX_SHARE) * $total)}]
+
+  # Cells on the worst hold path to each endpoint within the guard at FF
+  set held [dict create]
+  foreach path_end [find_timing_paths -path_delay min -corner $::env(ECO_HOLD_CORNER) \
+                      -slack_max $::env(ECO_VT_HOLD_GUARD) \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      dict set held [[$iterm getInst] getName] 1
+    }
+  }
+
+  # Path objects do not survive a new master, so the cells are gathered
+  # first and swapped after.
+  set candidates {}
+  set seen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner $::env(ECO_SETUP_CORNER) \
+                      -slack_max $::env(ECO_VT_MARGIN) \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      lappend candidates $inst
+    }
+  }
+
+  set swapped 0
+  set guarded 0
+  foreach inst $candidates {
+    if {![swappable $inst]} continue
+    if {$slvt + $swapped >= $limit} break
+    regsub {_(L|R)$} [[$inst getMaster] getName] {_SL} twin
+    set twin_master [$db findMaster $twin]
+    if {$twin_master eq "NULL"} continue
+    if {[dict exists $held [$inst getName]]} {
+      incr guarded
+      continue
+    }
+    $inst swapMaster $twin_master
+    incr swapped
+  }
+  # A new master drops the parasitics of the nets on its pins, so the
+  # SPEF is read again.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 991 "eco vt: pass $pass, $swapped cells to SLVT, $guarded kept for hold, [expr {$slvt + $swapped}] of $total SLVT"
+  report_figures "pass $pass"
+  if {$swapped == 0} break
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/5_route.sdc
