@@ -454,7 +454,8 @@ models.
      - A plane stalls only while no source that holds one of its flits
        is ready. The flits of plane 0 wait for the drain behind ready
        heads, so plane 0 never stalls and keeps source 120's count.
-     - TESTS_X14
+     - run incast, two planes behind a slow MAC; fails on commit
+       ``76b3837`` (run U39)
    * - X15
      - Plane 5 fails with 32 heads on it. Their later flits fill planes 2
        and 3, and source 22 holds a flit of plane 3 while its head waits
@@ -465,7 +466,8 @@ models.
        flit of a stalled plane that became full before it. Plane 2 became
        full first, so its sources age and are released, and source 22
        keeps its count until plane 2 drains and its head arrives.
-     - TESTS_X15
+     - run plane_fail, two planes filled after a failure; fails on
+       commit ``76b3837`` (run U39)
    * - X16
      - The order of the stalled planes stands for the order in which their
        flits entered the core. Two planes that become full closer together

@@ -506,9 +506,9 @@ A plane stalls when it has stayed full through more than RELEASE[7:0] + 1
 whole sweeps while no source that holds one of its flits was ready
 (section 6.3). A sweep in which the receive buffer was full in every cycle
 is not counted. Any cycle in which the plane is not full, or in which a
-source that holds one of its flits is ready, starts the count again. For
-this rule a flit counts as held from the second cycle after its
-judgement. Sweeps end at the write of source 127's context, one cycle
+source that holds one of its flits is ready, ends a stall and starts the
+count again. For this rule a flit counts as held from the third cycle
+after the one in which it is judged. Sweeps end at the write of source 127's context, one cycle
 after its visit. Of two planes that are full, the older is the one that has
 been full since the earlier cycle, and of two that became full in the same
 cycle, the lower-numbered one. A stalled plane does not keep the count of a

@@ -1308,6 +1308,69 @@ does not reach are empty.
      - 91 (R8 689)
      - 12 router violations after 12 iterations (R8 912)
      - 4,538 of 4,757 um2 of plane_hold in the south band after global placement (R8 721 of 4,860); 31,544 of 167,026 placed cells SLVT; clock arrivals 524.3 to 688.6 ps at SS after trim, no leaf lifted (R8 607.7 to 880.1); utilisation 57.13 % after the tree, outside the own check's band of 45 to 55 % (R8 58.23 %)
+   * - R9t
+     - sign-off's timing and electrical groups alone on R9's final database (``signoff run --only timing,electrical -j 6``)
+     - sign-off, timing and electrical
+     - -314.1 at SS (drain pick; 268 ps of it clock skew); -50.6 at TT
+     - -98.12
+     - -209.0 at FF (2,825 endpoints); shift -209.0 (52 from scan_en)
+     -
+     -
+     - 189 slew pins at SS, 7 pulse width pins, scan_en without a port buffer; clock leaves up to 290 ps later than the tree stage's estimate, on clock nets routed at two to three times their length (``clock_r9.rst``)
+   * - R9d
+     - sign-off's drc and routing groups alone on R9's final database (``-j 4``)
+     - sign-off, drc and routing
+     -
+     -
+     -
+     -
+     - DRC had not ended at this commit
+     - routing: 12 M4 spacing violations at flit macro pins, no short
+   * - P37
+     - leaf trim on R9's global routes with the global-route estimate, then a second full global route (session, 4 threads)
+     - global route
+     - -264.7 before, -227.0 after the trim, -315.5 after the second route
+     -
+     - -149.2 before, -150.7 after the second route
+     -
+     -
+     - 4,184 delay cells added, 49 taken off; arrivals 549.5 to 819.5 ps before, 570.9 to 831.0 ps after the second route; not in the flow
+   * - P38
+     - full global route of R9's tree database with clock routes on M3 to M7 against M4 to M7 (sessions, 4 threads each)
+     - global route, before design repair
+     - -443.2 (M4 to M7: -381.2)
+     -
+     - -200.7 (M4 to M7: -285.1)
+     -
+     -
+     - clock nets over 50 ps on the global routes: 30 (M4 to M7: 18), over 100 ps: 9 (6); not in the flow
+   * - E19
+     - SLVT swap on R9's final database with sign-off's SPEF, three sweeps (session, 4 threads)
+     - ECO trial
+     - -314.1 before, -270.2 after
+     - -98.12 before, -41.14 after
+     - not read
+     -
+     -
+     - 3,876 cells to SLVT
+   * - E20
+     - ``flow/eco_vt.tcl`` on R9's routed database with the flow's extraction (4 threads)
+     - ECO stage
+     - -314.1 before, -276.5 after two sweeps
+     - -98.1 before, -44.4 after
+     - -209.0 before and after
+     -
+     -
+     - 3,611 cells to SLVT, 22 kept for hold; the flow's extraction read the same setup and hold as sign-off
+   * - U39
+     - bench cases of the slow MAC and of two planes filled after a failure, the stalled-plane cases after the new order, on commit ``5308a5f``; ``rtl-cosim`` and ``rtl-equiv`` against ``76b3837``
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - bench 15 of 15 (12 of 15 on ``76b3837``); co-simulation 400,000 cycles with no difference; gap_sweeper proven, drain_sched not matched by name (``release_u39.rst``)
 
 2 Records
 =========
@@ -1349,3 +1412,5 @@ does not reach are empty.
 * ``signoff_r8.rst``: runs R8 and R9 on main's RTL, the flow figures of both, and the checks of R8's sign-off that had ended.
 * ``placement_p36.rst``: run P36, the global placement trials that keep plane_hold in the south band.
 * ``release_u33.rst``: runs U33, R8a, R8b and R8, the directed cases of the release count, the held flits per plane and the reset handshakes, their repair and its review, and the flow runs of the repaired RTL.
+* ``clock_r9.rst``: runs R9t and R9d, sign-off's timing, electrical, drc and routing groups on R9, the clock arrivals against the estimates, and trials P37, P38, E19 and E20.
+* ``release_u39.rst``: run U39, the stall rule of plane_hold and its bench cases, and the shorter drain pick with its co-simulation.

@@ -54,9 +54,22 @@ complete flow run has been through yet.
   behind a full plane of which the source holds no flit, so a receive
   stall or heads lost on a failed plane no longer release heads that are
   still coming. A plane that stays full for more than RELEASE[7:0] + 1
-  sweeps stalls, and only its own sources then age (review rows X2 and X4
-  to X6). The design grows to 159,276 cells after synthesis (run R8),
+  sweeps while no source that holds one of its flits is ready stalls, and
+  a stalled plane passes over only the sources of a stalled plane that
+  became full before it, so the plane that filled first is freed first
+  (review rows X2, X4 to X6, X14 and X15; row X16 gives the limit of that
+  order). The design grows to 159,276 cells after synthesis (run R8),
   against 122,499 in run S4, most of it the unit's 1,024 counters.
+- Bench cases of a MAC that takes one flit in 64 cycles (run `incast`)
+  and of two planes filled after a plane failure (run `plane_fail`) fail
+  on commit `76b3837` and pass on main, and the stalled-plane cases of run
+  `rx_stall` follow the new order (run U39, `runs/release_u39.rst`).
+- The drain pick keeps next cycle's class membership in flops and encodes
+  a head position per class, and the sweeper compares both release
+  settings ahead of the post-failure select. `make rtl-cosim` runs both
+  units beside commit `76b3837`'s on 400,000 random cycles with no
+  difference; `make rtl-equiv` proves the sweeper and cannot match the
+  drain pick's new flops (run U39).
 - The port handshakes (`mac_tx_ready`, `mac_rx_valid`, `xbar_in_credit`,
   `xbar_eg_valid`) are quiet from edge A + 3 when `die_rst_n` is first
   sampled low at edge A, one edge earlier than before (review row X3).
@@ -80,7 +93,21 @@ complete flow run has been through yet.
 - Delay chains finish the shift paths that the shift hold repair leaves
   short, and the leaf trim lifts a late leaf only to a driver within
   40 um. On R9's tree every short endpoint was mended in both modes, and
-  the latest clock arrival at SS fell from 880.1 ps (R8) to 688.6 ps.
+  the latest clock arrival at SS fell from 880.1 ps (R8) to 688.6 ps on
+  the tree stage's estimate.
+- Sign-off of R9's final database (run R9t, timing and electrical groups)
+  put a few leaf groups up to 290 ps later than that estimate, on clock
+  nets that the router took at two to three times their length; the
+  global-route estimate came within 40 ps of sign-off at every clock pin
+  (`runs/clock_r9.rst`). The tree stage now bounds clock wires at 60 um
+  (151 um before), and puts every load of `scan_en` behind one port
+  buffer. A leaf trim on the global routes followed by a second global
+  route moved the detours elsewhere and made setup worse (trial P37), and
+  is not in the flow.
+- The ECO stage swaps cells on the paths that miss setup to their SLVT
+  twins, which keep every wire (`ECO_REPAIR = vt`, `flow/eco_vt.tcl`). On
+  R9's routed database and sign-off's parasitics this took setup from
+  -314.1 to -270.2 ps and TNS from -98.1 to -41.1 ns (trial E19).
 - The bench has directed cases for review rows X4 to X10, each seen to
   fail on an RTL copy without its mend (run U38). One of them showed that
   the interface counted a flit judged in the visit's own cycle, where the
@@ -136,14 +163,16 @@ frozen one.
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Rows that name run R8 come from `make signoff` of main's RTL and
-constraints with commit `9fa1f73`'s flow, which lacks the steering caps
-(`runs/signoff_r8.rst`); its sign-off had not ended IR drop, power, the
-clock checks and the routing checks when this table was written. Rows
-that name run R9 come from the same RTL with main's flow, whose sign-off
-has not run yet. Rows that name run R6 are release 1.0's, from `make
-signoff` of commit `da52648` (`runs/signoff.csv`, written by `signoff run
---record`), and have not been measured on main's RTL.
+figures. Rows that name run R9t or R9d come from sign-off's timing,
+electrical, drc and routing groups, run on their own on the final
+database of run R9: main's RTL before the changes of run U39, with main's
+flow before the 60 um bound on clock wires, the port buffer of `scan_en`
+and the SLVT swap of the ECO stage (`runs/clock_r9.rst`). Rows that name
+run R8 come from `make signoff` of the same RTL with commit `9fa1f73`'s
+flow, which lacks the steering caps (`runs/signoff_r8.rst`). Rows that
+name run R6 are release 1.0's, from `make signoff` of commit `da52648`
+(`runs/signoff.csv`, written by `signoff run --record`), and have not been
+measured on main's RTL.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -154,8 +183,8 @@ signoff` of commit `da52648` (`runs/signoff.csv`, written by `signoff run
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R6) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R6 |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -615.6 ps in `func`, 4,632 of 61,648 endpoints, TNS -338.85 ns, worst from the spray's header register to the transmit port behind a long-wire clock buffer; release 1.0: -170.3 ps | run R8, sign-off, open |
-| Hold at FF | >= 0 ps | -250.0 ps in `func`, 8,649 endpoints, TNS -737.92 ns (SS -243.1 ps, TT -240.0 ps); `shift` -250.0 ps, of which 8 endpoints from `scan_en` and 531 scan inputs; release 1.0: -118.0 ps | run R8, sign-off, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -314.1 ps in `func`, 1,827 of 60,593 endpoints, TNS -98.12 ns, worst in the drain pick, 268 ps of it from late clock leaves on detoured clock nets; -270.2 ps after the SLVT swap of the ECO stage on the same database (trial E19); release 1.0: -170.3 ps | run R9t, sign-off (timing group), open |
+| Hold at FF | >= 0 ps | -209.0 ps in `func`, 2,825 endpoints, TNS -62.83 ns (SS -195.5 ps, TT -205.2 ps); `shift` -209.0 ps, of which 52 endpoints from `scan_en` and 425 scan inputs; release 1.0: -118.0 ps | run R9t, sign-off (timing group), open |
 | Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 74.6 / 66.4 / 66.3 ps against sign-off's 47.05 ps; 47 to 75 ps on all four edges in the clock report at SS; register spread 205.1 ps | run R6, sign-off and `scripts/clock_report.tcl`, open |
 | Clock slew at TT | <= 60 ps | 95.2 ps on 111 of 23,052 clock pins | run R6, sign-off, open |
 | SLVT share of cells | <= 35 % | 23.54 % | run R6, `scripts/slvt_share.py` |
@@ -165,8 +194,8 @@ signoff` of commit `da52648` (`runs/signoff.csv`, written by `signoff run
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 25, 92 and 95, which `formal/prove.sh` proves unreachable (25, 92) or equivalent at the ports (95) | runs U38 and U36 |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.23 % (R8) and 57.13 % (R9), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %) | runs R8 and R9, `scripts/outline.py`, open |
 | Global route overflow | 0 | 91 with main's flow (run R9), 689 without the steering caps (run R8); release 1.0: 46 | runs R9 and R8, open |
-| Detailed route violations | 0 | 12 after 12 iterations with main's flow (run R9), 912 in run R8; release 1.0: 14 | runs R9 and R8, open |
-| Slew, capacitance and pulse width | 0 | 470 slew pins at SS (worst 1.011 ns at clock leaf inputs), no capacitance or fanout miss | run R8, sign-off, open |
+| Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short (run R9, routing group alone, run R9d), 912 in run R8; release 1.0: 14 with 2 shorts | runs R9d and R8, open |
+| Slew, capacitance and pulse width | 0 | 189 slew pins at SS (worst 1.191 ns at a flit macro's select buffer, then delay cells on a detoured clock net), no capacitance or fanout miss, 7 clock pins short of pulse width at SS; `scan_en` without a port buffer; release 1.0: 190 slew pins | run R9t, sign-off (electrical and timing groups), open |
 | DRC and LVS | no class beyond a stock block's | DRC: 3 of 11 items pass in run R8 (192,309 markers from the router's 912 violations); LVS: 6 of 7 items pass in run R8, the shorts item open; release 1.0: DRC clean, 2 LVS shorts | run R8, sign-off, open |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
 
@@ -184,7 +213,7 @@ for the mutant proofs only, SymbiYosys with ABC and Yices.
 | `make ci-early` | sign-off's early check of constraints and taps on the placed database |
 | `make place` | the flow through detailed placement, with scan flops and chains |
 | `make cts`, `make grt`, `make route` | the clock tree, global routing with slew repair on its routes, and detailed routing with fill (12 threads) |
-| `make eco` | passes the routed database on unchanged; with `ECO_REPAIR=1`, slew, load, clock pin and hold repair on it (setup repair is off), legalisation of the changed cells and their nets routed again (flow variant `eco`) |
+| `make eco` | swaps cells on the paths that miss setup to their SLVT twins on the routed database, with no wire changed (`ECO_REPAIR=vt`, the default); with `ECO_REPAIR=1`, slew, load, clock pin and hold repair, legalisation of the changed cells and their nets routed again; with `ECO_REPAIR=0`, the routed database unchanged (flow variant `eco`) |
 | `make final`, `make gds` | the final database with per-corner timing, and the GDS, from the ECO's database |
 | `make handoff` | the hand-off views in `build/rru/handoff`: GDS, abstract LEF, an early and a late timing library and SPEF at SS, TT and FF, netlists, SDC by mode and pin order, then `abstract-check` |
 | `make handoff-views`, `make abstract-check` | the views alone, and each corner's early and late libraries against the flat block (`HANDOFF_ODB`, `HANDOFF_SPEF`, empty for placement estimates) |
@@ -196,6 +225,7 @@ for the mutant proofs only, SymbiYosys with ABC and Yices.
 | `make model` | the two Murphi models of receive ordering (outside CI) |
 | `formal/prove.sh PROPERTY OUT` | one of the proofs of run U30 on mutants 22, 91, 94 and 109 (outside CI) |
 | `make rtl-equiv REV=... MODULE=... [ASSUME=...]` | sequential equivalence of one unit against a revision (Yosys), optionally under an assumption on its inputs |
+| `make rtl-cosim REV=...` | the drain pick and the gap sweeper beside a revision's on 400,000 random cycles (Verilator) |
 | `.ci/run` | what CI runs on every landing |
 
 Results go to `build/`, which each stage redoes when the content of its
@@ -218,29 +248,33 @@ inputs changes.
 
 ## Open items
 
-`signoff/pending` holds the misses with their figures: run R8's for
-setup, hold and slew, which its sign-off has measured on main's RTL, and
-release 1.0's (run R6) for the checks that R8's sign-off had not ended.
-Open now:
+`signoff/pending` holds the misses with their figures: run R9's for
+setup, hold, slew, pulse width, the port buffer of `scan_en`, routing
+and DRC, which sign-off's groups have measured on R9's final database,
+and release 1.0's (run R6) for IR drop, the clock checks and LVS, which
+no later run has measured. Open now:
 
-- No sign-off of main's flow yet. Run R9 (main's RTL and flow) has routed
-  with 12 violations and was in its final report when this was written;
-  its sign-off, with power and IR drop over the sustained window, hold at
-  FF, clock slew and port skew, has not run (`runs/signoff_r8.rst`).
-- Setup misses by 615.6 ps at SS in run R8, worst on a path whose launch
-  clock passes a repair buffer on a long wire in the congested layout. On
-  R9's global routes the drain pick (-269.6 ps) and the sweeper's context
-  write word (-246.5 ps) lead.
-- Hold misses by 250.0 ps at FF in run R8 (8,649 endpoints), whose tree
-  had leaves lifted far from their parents. R9's tree lifts none.
-- The utilisation (57 to 58 % after the tree) lies above the own check's
-  band of 45 to 55 %, because `plane_hold` came after the outline was
-  fixed at RTL freeze. The outline has not been redrawn.
-- The ECO stage passes the route on unchanged (`ECO_REPAIR = 0`), since
-  its router ran out of memory on the block (runs E14, E15 and E18), so
-  no repair has run on a routed database. The repair on the global
-  routes of branch `r7` stopped in its incremental route (runs R7 and
-  P35).
+- No layout of main's RTL and flow has been signed off. Run R10 (main's
+  RTL with the stall rule and the shorter drain pick, the 60 um bound on
+  clock wires, the port buffer of `scan_en` and the SLVT swap) was in its
+  flow when this was written. The layout of the receive repairs must reach
+  release 1.0's figures or the targets: setup -170.3 ps, hold -118.0 ps,
+  190 slew pins, 14 router violations with 2 shorts and a clean DRC.
+- Setup misses by 314.1 ps at SS in R9, 268 ps of it from clock leaves
+  that the router's detours made later than the tree stage's estimate
+  (`runs/clock_r9.rst`). Hold misses by 209.0 ps at FF on paths into the
+  same late leaves. The tree stage times the clock on the placement
+  estimate, and a trim on the global routes (trial P37) moved the detours
+  rather than curing them. No hold repair runs after the tree stage.
+- Power and IR drop over the workload's sustained window, the clock
+  checks and LVS have not run on main's RTL.
+- The utilisation (57 to 58 % after the tree in runs R8 and R9) lies above
+  the own check's band of 45 to 55 %, because `plane_hold` came after the
+  outline was fixed at RTL freeze. The outline has not been redrawn.
+- The stall order frees the plane that became full first. Two planes that
+  become full closer together than the difference of their transit times
+  can be freed in the wrong order, and a head that is still coming is
+  then dropped (review row X16, no case).
 - Two of the review's rules have no port-level case: the grant cycle of
   row X9, for which the interface fixes no edge, and row X13, a flit sent
   without a credit. The bench's reference model releases by elapsed time,
