@@ -194,10 +194,7 @@ module plane_hold (
   // Order in which the full planes filled. older[8*p + q] is set while
   // planes p and q are both full and p has been full since before q filled.
   // Of two planes that fill in the same cycle, the lower-numbered one counts
-  // as the older. A flit that waits behind a full plane entered the core
-  // after every flit that the plane holds (per-plane order), so the flits of
-  // the plane that filled first are the oldest, and their heads are the ones
-  // that other full planes cannot be holding back.
+  // as the older.
   reg  [7:0]   full_before;
   reg  [63:0]  older;
   integer      later;
@@ -263,11 +260,13 @@ module plane_hold (
   end
 
   // A full plane of which the source holds no flit may be holding its head
-  // back. A stalled plane is passed over only for a source that holds a flit
-  // of a stalled plane that filled before it: that flit entered the core
-  // before the stalled plane's own flits, so its head is not behind them.
-  // The sources of the stalled plane that filled first therefore age, and
-  // release frees that plane before any later one.
+  // back. A stalled plane passes over a source that holds a flit of an older
+  // stalled plane. A head behind a full plane entered the core after every
+  // flit that the plane holds, so a flit that arrived before that plane
+  // filled can belong to such a head's source only if its transit was
+  // shorter by more than the time between the two fills. The plane that
+  // filled first is therefore freed first. Planes that fill closer together
+  // than their transit times differ can be freed in the wrong order.
   reg  [7:0]   older_held;
 
   always @* begin
