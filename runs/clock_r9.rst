@@ -35,6 +35,10 @@ slew                        189 pins over 0.32 ns at SS (75 at TT, 72 at
                             ``clkbuf_6_54_0``
 port buffers                ``scan_en`` drives seven scan enable pins
                             and two repair buffers directly
+routing (R9d)               12 M4 spacing violations between a flit
+                            macro and its first ``pair_data`` pin, no
+                            short
+drc (R9d)                   every item passes, 3,725 s at ``-j 4``
 ==========================  =============================================
 
 The worst setup path is the drain pick, from ``code_stored[360]`` to

@@ -1324,7 +1324,7 @@ does not reach are empty.
      -
      -
      -
-     - DRC had not ended at this commit
+     - pass (every item; the pending row of R8 had nothing left to hold)
      - routing: 12 M4 spacing violations at flit macro pins, no short
    * - P37
      - leaf trim on R9's global routes with the global-route estimate, then a second full global route (session, 4 threads)

@@ -196,7 +196,7 @@ measured on main's RTL.
 | Global route overflow | 0 | 91 with main's flow (run R9), 689 without the steering caps (run R8); release 1.0: 46 | runs R9 and R8, open |
 | Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short (run R9, routing group alone, run R9d), 912 in run R8; release 1.0: 14 with 2 shorts | runs R9d and R8, open |
 | Slew, capacitance and pulse width | 0 | 189 slew pins at SS (worst 1.191 ns at a flit macro's select buffer, then delay cells on a detoured clock net), no capacitance or fanout miss, 7 clock pins short of pulse width at SS; `scan_en` without a port buffer; release 1.0: 190 slew pins | run R9t, sign-off (electrical and timing groups), open |
-| DRC and LVS | no class beyond a stock block's | DRC: 3 of 11 items pass in run R8 (192,309 markers from the router's 912 violations); LVS: 6 of 7 items pass in run R8, the shorts item open; release 1.0: DRC clean, 2 LVS shorts | run R8, sign-off, open |
+| DRC and LVS | no class beyond a stock block's | DRC: every item passes on R9's GDS, no marker beyond a stock block's (run R9d; R8 with 912 router violations failed 8 of 11); LVS: not run on R9, 6 of 7 items pass in run R8, the shorts item open; release 1.0: DRC clean, 2 LVS shorts | runs R9d and R8, LVS open |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
 
 ## Use
@@ -249,8 +249,9 @@ inputs changes.
 ## Open items
 
 `signoff/pending` holds the misses with their figures: run R9's for
-setup, hold, slew, pulse width, the port buffer of `scan_en`, routing
-and DRC, which sign-off's groups have measured on R9's final database,
+setup, hold, slew, pulse width, the port buffer of `scan_en` and the
+routing rules, which sign-off's groups have measured on R9's final
+database (its DRC passes),
 and release 1.0's (run R6) for IR drop, the clock checks and LVS, which
 no later run has measured. Open now:
 
