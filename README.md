@@ -8,14 +8,17 @@ watches every plane and takes a failed one out of the spray tables while
 traffic runs. It is one flat ASAP7 block at 1.0625 GHz with 23 SRAM macros,
 moving one 512-bit flit each way per cycle (544 Gb/s).
 
-![Final database of run R6](runs/layout_final_r6.png)
+![Final database of run R9](runs/layout_final_r9.png)
 
-The picture shows the final database of run R6 (`runs/layout_final_r6.png`,
-drawn by `scripts/layout_png.py`): the bank array of sixteen flit macros
-in four columns with its two channels, the transmit band at the top and
-the reorder band of 125 um at the bottom. The flow's congestion map of
-the same route is `runs/congestion_r6.png`, written by the flow's final
-report.
+The picture shows the routed wires of run R9's final database
+(`runs/layout_final_r9.png`, drawn by `scripts/layout_png.py` with
+`routed`): the bank array of sixteen flit macros in four columns with its
+two channels, the transmit band at the top and the reorder band of 125 um
+at the bottom, where `plane_hold` sits in the south band. R9 is main's
+RTL before the changes of run U39, with main's flow before the 60 um bound
+on clock wires and the ECO's SLVT swap. Release 1.0's picture and
+congestion map are `runs/layout_final_r6.png` and
+`runs/congestion_r6.png`.
 
 **Release 1.0, not signed off.** Release 1.0 is the design of commit
 `da52648` with the records of its run R6, tagged `v1.0`. R6 is `make signoff` from a clean
