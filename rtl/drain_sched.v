@@ -252,21 +252,18 @@ module drain_sched (
   // --------------------------------------------------------------------------
   // Position of the pick
   // --------------------------------------------------------------------------
-  // Each class encodes the head position of its own result, so that the top
-  // class only selects one of nine positions. With no ready source the last
+  // The grant is encoded as a one-hot OR. With no ready source the last
   // source is named, as a first-set tree over an empty search would.
   wire [6:0]   named_source = top_source | {7{~any_ready}};
-  reg  [35:0]  class_position;
+  reg  [127:0] named;
   reg  [3:0]   grant_position;
 
   always @* begin
-    class_position = 36'd0;
-    for (class_index = 0; class_index < 9; class_index = class_index + 1)
-      for (source = 0; source < 128; source = source + 1)
-        class_position[4*class_index +: 4] = class_position[4*class_index +: 4] | (head_position[4*source +: 4] & {4{class_found[128*class_index + source]}});
-    grant_position = head_position[4*127 +: 4] & {4{~any_ready}};
-    for (class_index = 0; class_index < 9; class_index = class_index + 1)
-      grant_position = grant_position | (class_position[4*class_index +: 4] & {4{top_class[class_index]}});
+    named = found;
+    named[127] = found[127] | ~any_ready;
+    grant_position = 4'd0;
+    for (source = 0; source < 128; source = source + 1)
+      grant_position = grant_position | (head_position[4*source +: 4] & {4{named[source]}});
   end
 
   // --------------------------------------------------------------------------
