@@ -97,10 +97,16 @@ path ran from the stored age code through the restart mask and the ready
 flag into the class search, and ended in a 128-way encoder of the head
 position behind the top-class select. The drain pick now keeps next
 cycle's class membership in flops, loaded from the grant, the ready flag
-and the aged code, and each class encodes its own head position, so that
-the top class selects one of nine. The sweeper compares both release
-settings with the counted value and lets the post-failure flag select
-last.
+and the aged code, so that the search starts from flops. The sweeper
+compares both release settings with the counted value and lets the
+post-failure flag select last.
+
+A head position encoder in each of the nine classes, so that the top
+class would select one of nine positions, grew ``drain_sched`` from 2,782
+to 3,631 um2 after synthesis. The block's cells then took 55.2 % of the
+core at global placement, above the floorplan check's band of 45 to 55 %,
+and CI failed on it (run U40, commit ``c347d9f``). The encoder went back
+to one behind the top class (commit ``375ac4f``).
 
 ``make rtl-equiv REV=76b3837 MODULE=gap_sweeper`` proves the sweeper (461
 cells). For the drain pick the same proof leaves its 1,152 membership
@@ -120,6 +126,6 @@ With the grant's clear of the membership flops taken out, it fails::
 5 Not run
 =========
 
-Coverage and mutants on the new RTL come from CI (run U40). No layout has
+Coverage and mutants on the new RTL come from CI (run U41). No layout has
 been through the new RTL yet (run R10 was in its flow when this was
 written).

@@ -1371,6 +1371,15 @@ does not reach are empty.
      -
      -
      - bench 15 of 15 (12 of 15 on ``76b3837``); co-simulation 400,000 cycles with no difference; gap_sweeper proven, drain_sched not matched by name (``release_u39.rst``)
+   * - U40
+     - .ci/run on a clean clone of c347d9f (empty HOME): the stall rule, the drain pick with a head position encoder per class
+     - CI: make test, make ci-flow
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 1 in 25 min 35 s: bench 15 of 15, coverage and mutants passed; check-floorplan missed utilisation at global placement, 55.2 % (cells 24,644 um2 against 23,513 in U38), band 45 to 55 %
 
 2 Records
 =========

@@ -67,9 +67,11 @@ complete flow run has been through yet.
   and of two planes filled after a plane failure (run `plane_fail`) fail
   on commit `76b3837` and pass on main, and the stalled-plane cases of run
   `rx_stall` follow the new order (run U39, `runs/release_u39.rst`).
-- The drain pick keeps next cycle's class membership in flops and encodes
-  a head position per class, and the sweeper compares both release
-  settings ahead of the post-failure select. `make rtl-cosim` runs both
+- The drain pick keeps next cycle's class membership in flops, and the
+  sweeper compares both release settings ahead of the post-failure
+  select. Head position encoders per class were tried and taken out
+  again, since they took the cell area at global placement to 55.2 % of
+  the core (CI run U40). `make rtl-cosim` runs both
   units beside commit `76b3837`'s on 400,000 random cycles with no
   difference; `make rtl-equiv` proves the sweeper and cannot match the
   drain pick's new flops (run U39).
