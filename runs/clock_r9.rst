@@ -2,9 +2,9 @@
 ..  clock_r9.rst : sign-off timing of run R9 and the clock trials after it
 ..  ============================================================================
 
-=======================================================================
-Run R9 at sign-off: late clock leaves, and trials P37, P38, E19 and E20
-=======================================================================
+=========================================================================
+Run R9 at sign-off: late clock leaves, and trials P37 to P39, E19 and E20
+=========================================================================
 
 1 Sign-off timing of R9
 =======================
@@ -79,7 +79,7 @@ estimate.
 3 Trials
 ========
 
-All four trials used R9's databases, each in a session of its own at 4
+All five trials used R9's databases, each in a session of its own at 4
 threads.
 
 P37, the leaf trim on the global routes
@@ -98,6 +98,14 @@ P38, clock routes on M3 to M7
   as well as M4 to M7 gave 30 clock nets over 50 ps and 9 over 100 ps,
   against 18 and 6 with M4 to M7 in the same session, and setup -443.2 ps
   against -381.2 ps before design repair. It does not enter the flow.
+
+P39, hold repair on the global routes
+  ``repair_timing -hold`` on R9's global routes (routed again in the
+  session, 894 s), both corners loaded, up to 500 repairs a pass: 2,512
+  endpoints failed hold, and 20 iterations in about five minutes added
+  10 buffers and took the worst hold from -149.2 to -132.4 ps, each
+  iteration estimating every global route again, as in run R7a. The
+  trial was stopped, and hold repair stays at the tree stage.
 
 E19, SLVT swap on the routed database
   Cells on the worst paths to the endpoints that miss setup at SS took

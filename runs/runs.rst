@@ -1344,6 +1344,15 @@ does not reach are empty.
      -
      -
      - clock nets over 50 ps on the global routes: 30 (M4 to M7: 18), over 100 ps: 9 (6); not in the flow
+   * - P39
+     - repair_timing -hold on R9's global routes, both corners, up to 500 repairs a pass (session, 4 threads)
+     - global route
+     -
+     -
+     - -149.2 before, -132.4 after 20 iterations
+     -
+     -
+     - 2,512 endpoints short; 10 buffers in about five minutes, each iteration estimating every global route again; stopped
    * - E19
      - SLVT swap on R9's final database with sign-off's SPEF, three sweeps (session, 4 threads)
      - ECO trial
@@ -1421,5 +1430,5 @@ does not reach are empty.
 * ``signoff_r8.rst``: runs R8 and R9 on main's RTL, the flow figures of both, and the checks of R8's sign-off that had ended.
 * ``placement_p36.rst``: run P36, the global placement trials that keep plane_hold in the south band.
 * ``release_u33.rst``: runs U33, R8a, R8b and R8, the directed cases of the release count, the held flits per plane and the reset handshakes, their repair and its review, and the flow runs of the repaired RTL.
-* ``clock_r9.rst``: runs R9t and R9d, sign-off's timing, electrical, drc and routing groups on R9, the clock arrivals against the estimates, and trials P37, P38, E19 and E20.
+* ``clock_r9.rst``: runs R9t and R9d, sign-off's timing, electrical, drc and routing groups on R9, the clock arrivals against the estimates, and trials P37 to P39, E19 and E20.
 * ``release_u39.rst``: run U39, the stall rule of plane_hold and its bench cases, and the shorter drain pick with its co-simulation.
