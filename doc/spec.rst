@@ -97,10 +97,9 @@ picked source's new ready bit therefore close in one cycle inside the
 scheduler, so the picker hands over to a new source, or to the next flit of
 the same source, in every cycle. Each of the nine age classes runs its own
 round-robin search in parallel with the OR that finds the top class, which
-then only selects one of nine results. A granted source's age restarts
-one cycle later, from a register of the grant. The class membership of
-the next cycle is kept in flip-flops, loaded from the grant, the ready
-flag and the aged code, so that the search starts from flip-flops. The receive port offers its room with and without
+then only selects one of nine results. A granted source's age and code
+restart one cycle later, from a register of the grant, so the grant loads
+one flip-flop per source. The receive port offers its room with and without
 the registered pick, and the scheduler selects between them locally. The
 reorder control applies the pick to E
 and the presence map in the next cycle, from the registered pick, and a flit

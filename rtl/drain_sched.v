@@ -68,14 +68,16 @@ module drain_sched (
   // --------------------------------------------------------------------------
   // Age and temperature code
   // --------------------------------------------------------------------------
-  // Code bit k is set once the age has reached 2^k cycles. A granted source
-  // restarts its age one cycle late, from a register of the grant, and its
-  // stored age is masked until then. The code is kept in flops already
-  // combined with the ready flag and the grant, as the class membership of
-  // the next cycle, so that the pick starts from flops.
+  // Code bit k is set once the age has reached 2^k cycles. The code is kept
+  // in flops, loaded from the next age, so that no decode sits in the pick.
+  // A granted source restarts one cycle late, from a register of the grant,
+  // so that the grant loads one flop per source rather than sixteen. Its
+  // stored age and code are masked until then.
   reg  [1023:0] age_stored;
+  reg  [1023:0] code_stored;
   reg  [127:0]  restart;
   reg  [1023:0] age;
+  reg  [1023:0] code;
   reg  [1023:0] aged;
   reg  [1023:0] aged_code;
   reg  [7:0]    age_now;
@@ -83,6 +85,7 @@ module drain_sched (
   always @* begin
     for (source = 0; source < 128; source = source + 1) begin
       age[8*source +: 8] = age_stored[8*source +: 8] & {8{~restart[source]}};
+      code[8*source +: 8] = code_stored[8*source +: 8] & {8{~restart[source]}};
       age_now = age[8*source +: 8];
       if (!age_now[7])
         age_now = age_now + 8'd1;
@@ -103,7 +106,6 @@ module drain_sched (
   // set. Codes are thermometers, so the top class is the highest one that is
   // not empty, and each class is searched on its own before the top is known.
   reg  [127:0]  above_last;
-  reg  [1023:0] member_code;
   reg  [1151:0] members;
   reg  [1151:0] members_masked;
 
@@ -113,7 +115,7 @@ module drain_sched (
         if (class_index == 0)
           members[128*class_index + source] = ready[source];
         else
-          members[128*class_index + source] = member_code[8*source + class_index - 1];
+          members[128*class_index + source] = ready[source] & code[8*source + class_index - 1];
         members_masked[128*class_index + source] = members[128*class_index + source] & above_last[source];
       end
     end
@@ -269,24 +271,17 @@ module drain_sched (
   // --------------------------------------------------------------------------
   // State update
   // --------------------------------------------------------------------------
-  // A source that is not ready stays at age 0, and its class membership is
-  // cleared, so neither needs a reset. A granted source is in class 0 alone
-  // in the next cycle, as its age restarts.
+  // A source that is not ready stays at age 0, so the ages and codes need
+  // no reset
   always @(posedge clk) begin
     for (source = 0; source < 128; source = source + 1) begin
-      if (!ready[source])
+      if (!ready[source]) begin
         age_stored[8*source +: 8] <= 8'd0;
-      else
+        code_stored[8*source +: 8] <= 8'd0;
+      end else begin
         age_stored[8*source +: 8] <= aged[8*source +: 8];
-    end
-  end
-
-  always @(posedge clk) begin
-    for (source = 0; source < 128; source = source + 1) begin
-      if (!ready[source] || grant[source])
-        member_code[8*source +: 8] <= 8'd0;
-      else
-        member_code[8*source +: 8] <= aged_code[8*source +: 8] & {8{ready_stay[source]}};
+        code_stored[8*source +: 8] <= aged_code[8*source +: 8];
+      end
     end
   end
 

@@ -1,10 +1,10 @@
 ..  ============================================================================
-..  release_u39.rst : stall rule of the receive release, and the drain pick
+..  release_u39.rst : stall rule of the receive release, drain pick trials
 ..  ============================================================================
 
-===================================================================
-Run U39: the stall rule of plane_hold, and a shorter drain pick
-===================================================================
+================================================================
+Run U39: the stall rule of plane_hold, and the drain pick trials
+================================================================
 
 1 Cause
 =======
@@ -92,40 +92,54 @@ a plane counts as full up to the edge before its credit appears on
 =============================
 
 Sign-off of run R9 put the drain pick at -314.1 ps and the sweeper's
-context write word at -248.4 ps at SS (``runs/clock_r9.rst``). The pick's
-path ran from the stored age code through the restart mask and the ready
-flag into the class search, and ended in a 128-way encoder of the head
-position behind the top-class select. The drain pick now keeps next
-cycle's class membership in flops, loaded from the grant, the ready flag
-and the aged code, so that the search starts from flops. The sweeper
-compares both release settings with the counted value and lets the
-post-failure flag select last.
+context write word at -248.4 ps at SS (``runs/clock_r9.rst``). The
+sweeper now compares both release settings with the counted value and
+lets the post-failure flag select last, which takes the flag and the
+setting's multiplexer off the compare. ``make rtl-equiv REV=76b3837
+MODULE=gap_sweeper`` proves it equivalent (461 cells).
 
-A head position encoder in each of the nine classes, so that the top
-class would select one of nine positions, grew ``drain_sched`` from 2,782
-to 3,631 um2 after synthesis. The block's cells then took 55.2 % of the
-core at global placement, above the floorplan check's band of 45 to 55 %,
-and CI failed on it (run U40, commit ``c347d9f``). The encoder went back
-to one behind the top class (commit ``375ac4f``).
+Two changes to the drain pick were tried and taken out again, because the
+cell area at global placement rose above the floorplan check's band of 45
+to 55 % of the core, and CI failed on it:
 
-``make rtl-equiv REV=76b3837 MODULE=gap_sweeper`` proves the sweeper (461
-cells). For the drain pick the same proof leaves its 1,152 membership
-signals unproven, since they have no counterpart of the same name.
-``make rtl-cosim REV=76b3837`` runs both units of the working tree beside
-those of ``76b3837`` on the same random inputs::
+==========================================  ===========  ===========  =====
+Drain pick                                  synthesis    global       CI
+                                            (um2)        placement
+==========================================  ===========  ===========  =====
+commit ``76b3837`` (run R9)                 2,782        3,257        U38:
+                                                                      54.0 %
+class membership in flops and a head        3,631        not read     U40:
+position encoder per class                                            55.2 %
+class membership in flops                   2,939        3,561        U41:
+                                                                      55.0 %
+==========================================  ===========  ===========  =====
+
+The membership flops kept next cycle's class membership, loaded from the
+grant, the ready flag and the aged code, so that the search started from
+flops; the grant then loaded nine flops per source, and the placement's
+buffers took most of the growth. In U41 the cells at global placement
+came to 24,488 um2 against the 24,470 that 55 % of the core allows, with
+``plane_hold`` at 5,210 um2 (4,757 in R9) for the stall rule's ready
+holders and plane order. The drain pick is now ``76b3837``'s with one
+more output, its ready flags. ``make rtl-cosim REV=76b3837`` ran both
+units of the membership-flop version beside those of ``76b3837`` on the
+same random inputs::
 
     COSIM 400000 cycles, 327327 picks, 20088 releases, 0 differences
     COSIM PASS
 
-With the grant's clear of the membership flops taken out, it fails::
+With the grant's clear of the membership flops taken out, it failed::
 
     COSIM drain pick differs in cycle 163
     COSIM 400000 cycles, 327327 picks, 20088 releases, 100867 differences
     COSIM FAIL
 
+For the drain pick, ``rtl-equiv`` left the 1,152 membership signals of
+that version unproven, since they had no counterpart of the same name.
+
 5 Not run
 =========
 
-Coverage and mutants on the new RTL come from CI (run U41). No layout has
+Coverage and mutants on the final RTL come from CI (run U42). No layout has
 been through the new RTL yet (run R10 was in its flow when this was
 written).

@@ -1379,7 +1379,7 @@ does not reach are empty.
      -
      -
      -
-     - bench 15 of 15 (12 of 15 on ``76b3837``); co-simulation 400,000 cycles with no difference; gap_sweeper proven, drain_sched not matched by name (``release_u39.rst``)
+     - bench 15 of 15 (12 of 15 on ``76b3837``); co-simulation of the class membership flops 400,000 cycles with no difference; gap_sweeper proven (``release_u39.rst``)
    * - U40
      - .ci/run on a clean clone of c347d9f (empty HOME): the stall rule, the drain pick with a head position encoder per class
      - CI: make test, make ci-flow
@@ -1389,6 +1389,15 @@ does not reach are empty.
      -
      -
      - CI EXIT 1 in 25 min 35 s: bench 15 of 15, coverage and mutants passed; check-floorplan missed utilisation at global placement, 55.2 % (cells 24,644 um2 against 23,513 in U38), band 45 to 55 %
+   * - U41
+     - .ci/run on a clean clone of 375ac4f: the head position encoder back behind the top class, class membership flops kept
+     - CI: make test, make ci-flow
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 1: bench 15 of 15, coverage and mutants passed; check-floorplan missed utilisation at global placement, 55.0 % (cells 24,488 um2 against 24,470 allowed; drain_sched 3,561 and plane_hold 5,210 um2 against R9's 3,257 and 4,757)
 
 2 Records
 =========
@@ -1431,4 +1440,4 @@ does not reach are empty.
 * ``placement_p36.rst``: run P36, the global placement trials that keep plane_hold in the south band.
 * ``release_u33.rst``: runs U33, R8a, R8b and R8, the directed cases of the release count, the held flits per plane and the reset handshakes, their repair and its review, and the flow runs of the repaired RTL.
 * ``clock_r9.rst``: runs R9t and R9d, sign-off's timing, electrical, drc and routing groups on R9, the clock arrivals against the estimates, and trials P37 to P39, E19 and E20.
-* ``release_u39.rst``: run U39, the stall rule of plane_hold and its bench cases, and the shorter drain pick with its co-simulation.
+* ``release_u39.rst``: run U39, the stall rule of plane_hold and its bench cases, the sweeper's context word, and the drain pick trials that CI runs U40 and U41 took out again for area.

@@ -67,14 +67,15 @@ complete flow run has been through yet.
   and of two planes filled after a plane failure (run `plane_fail`) fail
   on commit `76b3837` and pass on main, and the stalled-plane cases of run
   `rx_stall` follow the new order (run U39, `runs/release_u39.rst`).
-- The drain pick keeps next cycle's class membership in flops, and the
-  sweeper compares both release settings ahead of the post-failure
-  select. Head position encoders per class were tried and taken out
-  again, since they took the cell area at global placement to 55.2 % of
-  the core (CI run U40). `make rtl-cosim` runs both
-  units beside commit `76b3837`'s on 400,000 random cycles with no
-  difference; `make rtl-equiv` proves the sweeper and cannot match the
-  drain pick's new flops (run U39).
+- The sweeper compares both release settings ahead of the post-failure
+  select, which shortens its context write word. Two changes to the drain
+  pick were tried and taken out again, since the cell area at global
+  placement rose above the floorplan check's band of 45 to 55 % (CI runs
+  U40 and U41): head position encoders per class (55.2 %) and next
+  cycle's class membership in flops (55.0 %, 24,488 um2 of cells against
+  24,470 allowed). `make rtl-equiv` proves the sweeper equivalent to
+  commit `76b3837`'s, and `make rtl-cosim` found no difference in either
+  unit in 400,000 random cycles (run U39).
 - The port handshakes (`mac_tx_ready`, `mac_rx_valid`, `xbar_in_credit`,
   `xbar_eg_valid`) are quiet from edge A + 3 when `die_rst_n` is first
   sampled low at edge A, one edge earlier than before (review row X3).
