@@ -1398,6 +1398,15 @@ does not reach are empty.
      -
      -
      - CI EXIT 1: bench 15 of 15, coverage and mutants passed; check-floorplan missed utilisation at global placement, 55.0 % (cells 24,488 um2 against 24,470 allowed; drain_sched 3,561 and plane_hold 5,210 um2 against R9's 3,257 and 4,757)
+   * - U42
+     - .ci/run on a clean clone of f54bb29: the stall rule, the sweeper's context word, the drain pick of 76b3837 with its ready flags
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 0 in 25 min 56 s; bench 15 of 15, lines 99.20 %, branches 98.75 %, mutants 93.3 % / 90 %, survivors 25, 27 (plane_hold's ready-holder term), 92; utilisation at global placement 54.1 % (cells 23,580 um2)
 
 2 Records
 =========

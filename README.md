@@ -196,8 +196,8 @@ measured on main's RTL.
 | SLVT share of cells | <= 35 % | 23.54 % | run R6, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | VSS 2.10 %, VDD 2.07 %, at the slot map RAMs; 109.9 mW at SS; both averaged over the whole workload run, which is low, and not yet measured over the sustained window that sign-off now takes | run R6, sign-off, open |
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 159,276 after synthesis (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R8, flow |
-| Coverage of lines / branches | 90 % / 90 % | 99.35 % / 98.90 % | run U38, sign-off (CI) |
-| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 25, 92 and 95, which `formal/prove.sh` proves unreachable (25, 92) or equivalent at the ports (95) | runs U38 and U36 |
+| Coverage of lines / branches | 90 % / 90 % | 99.20 % / 98.75 % | run U42, sign-off (CI) |
+| Mutants caught (all / control) | 85 % / 70 % | 93.3 % / 90 %, survivors 25, 27 and 92; `formal/prove.sh` proves 25 and 92 unreachable (run U36, on the same reorder control); 27 drops one term of the stall rule's ready holders in `plane_hold` and no case catches it yet | runs U42 and U36, 27 open |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.23 % (R8) and 57.13 % (R9), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %) | runs R8 and R9, `scripts/outline.py`, open |
 | Global route overflow | 0 | 91 with main's flow (run R9), 689 without the steering caps (run R8); release 1.0: 46 | runs R9 and R8, open |
 | Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short (run R9, routing group alone, run R9d), 912 in run R8; release 1.0: 14 with 2 shorts | runs R9d and R8, open |
