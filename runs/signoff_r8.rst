@@ -96,9 +96,10 @@ verdict line of R8 is not given here.
 4 Open
 ======
 
-R9's sign-off, and with it the power and IR drop over the sustained
-window, the timing of ``scan_en`` in shift, hold at FF, clock slew and port
-skew of the steered layout, had not run at the time of these records. The
-utilisation of both runs lies above the own check's band of 45 to 55 %,
-because ``plane_hold`` (about 4,700 um2) came after the outline was fixed
-at RTL freeze.
+R9's sign-off was stopped by the end of a session after its RTL checks.
+Its timing, electrical, drc and routing groups were run on their own
+afterwards (runs R9t and R9d, ``runs/clock_r9.rst``); its power and IR drop
+over the sustained window, clock checks and LVS were not. The utilisation
+of both runs lies above the own check's band of 45 to 55 %, because
+``plane_hold`` (about 4,700 um2) came after the outline was fixed at RTL
+freeze.
