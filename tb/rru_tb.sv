@@ -4161,10 +4161,150 @@ module rru_tb;
     trial_name = "";
   endtask
 
+  // Setting of one visit. The MAC takes one flit in 256 cycles, so that
+  // every sweep counts. Plane C fills with flits 1 to 12 of four sources
+  // whose heads wait on plane P, and plane P fills just after it with
+  // flits 1 to 10 of four sources whose heads wait on plane C and with
+  // flits 8 to 15 of the holder. The holder's flits 0 to 7 come first on
+  // the other planes, so it stays ready and is the only ready source that
+  // holds flits of P. Sixteen sources with two flits each on those planes
+  // share the drain with it, so that it leaves no flit of P before the MAC
+  // is opened. Plane C stalls after three whole sweeps. Plane P must not,
+  // and must keep the counts of the sources whose heads it holds back, as
+  // their visits after the point where P would have stalled find them. The
+  // MAC is then opened, and every flit must be delivered in order, with
+  // nothing stale or lost and no plane failed.
+  task automatic ready_holder_round(input int p, input int c, input int holder);
+    localparam int PACE = 256;
+    int        others  [$];
+    int        kept    [$];
+    int        fillers [$];
+    int        heads   [$];
+    int        firsts  [$];
+    int        later   [$];
+    int        fill    [$];
+    int        rest    [$];
+    int        waiting;
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    start;
+    longint    filled  [2];
+    longint    stall;
+    longint    open;
+    wait_rx_idle(1000);
+    trial_name = $sformatf("ready holder %0d of plane %0d", holder, p);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    for (int q = 0; q < PLANES; q++) if (q != p && q != c) others.push_back(q);
+    for (int i = 0; i < 4; i++) begin
+      kept.push_back((holder + 1 + i) % ENDPOINTS);
+      fillers.push_back((holder + 5 + i) % ENDPOINTS);
+    end
+    start   = now + 4;
+    rx_pace = PACE;
+
+    // ready sources, then the holder's first flits
+    for (int i = 0; i < 16; i++) begin
+      int s;
+      s = (holder + 9 + i) % ENDPOINTS;
+      source_restart(s);
+      for (int q = 0; q < 2; q++) rest.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], others[(i + q) % others.size()], start));
+      source_next[s] = 16'd2;
+    end
+    source_restart(holder);
+    for (int q = 0; q < 8; q++) rest.push_back(inject_at(holder, 16'(q), 1'b1, source_epoch[holder], others[q % others.size()], start + 40));
+
+    // plane C, then plane P
+    foreach (kept[i]) source_restart(kept[i]);
+    foreach (fillers[i]) source_restart(fillers[i]);
+    for (int q = 1; q < 13; q++) begin
+      foreach (kept[i]) begin
+        fill.push_back(inject_at(kept[i], 16'(q), 1'b1, source_epoch[kept[i]], c, start + 80));
+        if (q == 1) later.push_back(fill[$]);
+      end
+    end
+    foreach (fillers[i]) heads.push_back(inject_at(fillers[i], 16'd0, 1'b1, source_epoch[fillers[i]], c, start + 80));
+    for (int q = 1; q < 11; q++) begin
+      foreach (fillers[i]) begin
+        fill.push_back(inject_at(fillers[i], 16'(q), 1'b1, source_epoch[fillers[i]], p, start + 140));
+        if (q == 1) firsts.push_back(fill[$]);
+      end
+    end
+    for (int q = 8; q < 16; q++) fill.push_back(inject_at(holder, 16'(q), 1'b1, source_epoch[holder], p, start + 140));
+    foreach (kept[i]) heads.push_back(inject_at(kept[i], 16'd0, 1'b1, source_epoch[kept[i]], p, start + 140));
+    firsts = {firsts, later};
+    foreach (kept[i]) source_next[kept[i]] = 16'd13;
+    foreach (fillers[i]) source_next[fillers[i]] = 16'd11;
+    source_next[holder] = 16'd16;
+
+    foreach (fill[i]) while (sent[fill[i]].t_xbar == NEVER && now < start + 600) @(tick);
+    cycles(2);
+    filled[0] = full_from[c];
+    filled[1] = full_from[p];
+    if (sent[fill[$]].t_xbar == NEVER || filled[0] == NEVER || filled[1] == NEVER || filled[0] >= filled[1]) begin
+      fail($sformatf("bench: plane %0d not full ahead of plane %0d (%0d and %0d credits left)", c, p, in_credit[c], in_credit[p]));
+    end
+
+    // P would stall after three whole sweeps, and the next visits release
+    stall = sweep_end_after(filled[1] + 8) + 3 * SWEEP;
+    open  = 0;
+    foreach (kept[i]) if (visit_after(kept[i], stall) > open) open = visit_after(kept[i], stall);
+    open = open + 8;
+    while (now < open) begin
+      @(tick);
+      if (in_credit[p] != 0 || in_credit[c] != 0) begin
+        fail($sformatf("bench: plane %0d or %0d took a credit back on edge %0d, ahead of edge %0d", p, c, now, open));
+        break;
+      end
+    end
+    rx_pace = 0;
+
+    rest = {rest, fill, heads};
+    do begin
+      @(tick);
+      waiting = 0;
+      foreach (rest[i]) if (sent[rest[i]].state != F_DELIVERED && sent[rest[i]].state != F_DROP && sent[rest[i]].state != F_LATE) waiting++;
+    end while (waiting > 0 && now < open + 1000);
+    for (int i = 4; i < 8; i++) begin
+      if (sent[heads[i]].state == F_DROP || sent[heads[i]].state == F_LATE) begin
+        fail($sformatf("flit 0 of source %0d not delivered: it waited on plane %0d, whose only ready holder was source %0d, while plane %0d stalled",
+                       kept[i - 4], p, holder, c));
+      end
+    end
+    foreach (rest[i]) begin
+      if (sent[rest[i]].state != F_DELIVERED) begin
+        fail($sformatf("source %0d sequence %0d not delivered within 1000 cycles of the MAC opening", source_of(sent[rest[i]].data), seq_of(sent[rest[i]].data)));
+        break;
+      end
+    end
+    foreach (heads[i]) begin
+      if (sent[firsts[i]].t_rx <= sent[heads[i]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", source_of(sent[heads[i]].data)));
+    end
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d, expected 0", v[31:0] - lost[31:0]));
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0) fail($sformatf("STATUS %h, a plane failed", v));
+    info($sformatf("ready holder %0d of plane %0d: planes %0d and %0d full from edges %0d and %0d, MAC opened on edge %0d",
+                   holder, p, c, p, filled[0], filled[1], open));
+    trial_name = "";
+  endtask
+
+  // One round for every plane. The holders are 48 sources apart, one in
+  // each group of 16 sources.
+  task automatic ready_holder_rounds();
+    write_reg(REG_RELEASE, 64'h0101);
+    for (int p = 0; p < PLANES; p++) ready_holder_round(p, (p + 3) % PLANES, (36 + 48 * p) % ENDPOINTS);
+    write_reg(REG_RELEASE, 64'h0104);
+  endtask
+
   task automatic run_incast();
     int ids   [$];
     int heads [$];
-    watchdog = 30000;
+    watchdog = 60000;
     bring_up();
     bank_fill();
 
@@ -4204,6 +4344,7 @@ module rru_tb;
       wait_drained(500);
     end
     two_planes_behind_slow_mac();
+    ready_holder_rounds();
     use_sources(64, 32);
     use_destinations(0, 20);
     tx_on      = 1'b1;
