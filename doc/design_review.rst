@@ -455,7 +455,8 @@ models.
        is ready. The flits of plane 0 wait for the drain behind ready
        heads, so plane 0 never stalls and keeps source 120's count.
      - run incast, two planes behind a slow MAC; fails on commit
-       ``76b3837`` (run U39)
+       ``76b3837`` (run U39); ready-holder rounds, one per plane, fail
+       with the rule taken out for one plane
    * - X15
      - Plane 5 fails with 32 heads on it. Their later flits fill planes 2
        and 3, and source 22 holds a flit of plane 3 while its head waits

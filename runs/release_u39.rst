@@ -75,9 +75,23 @@ t5_new_final        ready rule, stall to sweep end    14 of 15: rx_stall
 bench2              commit ``5308a5f``                15 of 15
 ==================  ================================  ==================
 
+CI run U42 left mutant 27 alive: it drops one term of the ready holders,
+source 36's held flit of plane 0. ``ready_holder_rounds`` (run ``incast``)
+then added eight rounds, one per plane P: a plane C = (P + 3) mod 8 fills
+first with flits whose heads wait behind P, then P fills with flits whose
+heads wait behind C and with the flits of one holder (sources 36, 84, 4,
+52, 100, 20, 68 and 116, one in each group of 16), the only ready source
+that holds P's flits, while the MAC takes one flit in 256 cycles at
+RELEASE = 0x0101. Every flit must be delivered. The rounds fail with the
+ready-holder term removed for plane 3 (run tb6_probe_plane3, round 3),
+for planes 4 to 7 (rounds 4 to 7) and for all planes, and the mutant check
+on main's RTL then catches mutant 27 (run tb6_mut_new, 29 of 30 of all
+mutants). Only 8 of the 1,024 plane and source terms are tested as the
+sole ready holder, so a single stuck term elsewhere is still not caught.
+
 Each new self-check of the bench (the premises of both cases) was seen to
 fail once on a set-up made wrong on purpose. Run lengths are 24,632 cycles
-for ``incast`` (10,240 before), 21,380 for ``plane_fail`` (12,164) and
+for ``incast`` before the rounds (10,240 before), 21,380 for ``plane_fail`` (12,164) and
 about 201,500 for ``rx_stall`` (196,398). The two planes of the failure
 case are clear 8,961 cycles after the failure, since releasing the older
 plane's first holders ends its stall and the later plane keeps the rest
