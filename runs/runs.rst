@@ -1407,6 +1407,15 @@ does not reach are empty.
      -
      -
      - CI EXIT 0 in 25 min 56 s; bench 15 of 15, lines 99.20 %, branches 98.75 %, mutants 93.3 % / 90 %, survivors 25, 27 (plane_hold's ready-holder term), 92; utilisation at global placement 54.1 % (cells 23,580 um2)
+   * - U43
+     - .ci/run on a clean clone of 431744f: U42's RTL with the ready-holder rounds in the bench
+     - CI: make test, make ci-flow, check-pins, make ci-early
+     -
+     -
+     -
+     -
+     -
+     - CI EXIT 0 in 28 min 31 s; bench 15 of 15, lines 99.20 %, branches 98.75 %, mutants 96.7 % / 90 %, survivors 25, 92, 95 (27 caught by run incast); utilisation at global placement 54.1 %
 
 2 Records
 =========

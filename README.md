@@ -66,7 +66,10 @@ complete flow run has been through yet.
 - Bench cases of a MAC that takes one flit in 64 cycles (run `incast`)
   and of two planes filled after a plane failure (run `plane_fail`) fail
   on commit `76b3837` and pass on main, and the stalled-plane cases of run
-  `rx_stall` follow the new order (run U39, `runs/release_u39.rst`).
+  `rx_stall` follow the new order (run U39, `runs/release_u39.rst`). Eight
+  ready-holder rounds, one per plane, fail with the rule taken out for one
+  plane; only 8 of the 1,024 plane and source terms are tested alone.
+  CI passed on commit `431744f` (run U43).
 - The sweeper compares both release settings ahead of the post-failure
   select, which shortens its context write word. Two changes to the drain
   pick were tried and taken out again, since the cell area at global
@@ -196,8 +199,8 @@ measured on main's RTL.
 | SLVT share of cells | <= 35 % | 23.54 % | run R6, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | VSS 2.10 %, VDD 2.07 %, at the slot map RAMs; 109.9 mW at SS; both averaged over the whole workload run, which is low, and not yet measured over the sustained window that sign-off now takes | run R6, sign-off, open |
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 159,276 after synthesis (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R8, flow |
-| Coverage of lines / branches | 90 % / 90 % | 99.20 % / 98.75 % | run U42, sign-off (CI) |
-| Mutants caught (all / control) | 85 % / 70 % | 93.3 % / 90 %, survivors 25, 27 and 92; `formal/prove.sh` proves 25 and 92 unreachable (run U36, on the same reorder control); 27 drops one term of the stall rule's ready holders in `plane_hold` and no case catches it yet | runs U42 and U36, 27 open |
+| Coverage of lines / branches | 90 % / 90 % | 99.20 % / 98.75 % | run U43, sign-off (CI) |
+| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 25, 92 and 95, which `formal/prove.sh` proves unreachable (25, 92) or equivalent at the ports (95) on the same reorder control and allocator (run U36); mutant 27 of run U42, a ready-holder term of the stall rule, is caught by the bench's ready-holder rounds | runs U43 and U36 |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.23 % (R8) and 57.13 % (R9), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %) | runs R8 and R9, `scripts/outline.py`, open |
 | Global route overflow | 0 | 91 with main's flow (run R9), 689 without the steering caps (run R8); release 1.0: 46 | runs R9 and R8, open |
 | Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short (run R9, routing group alone, run R9d), 912 in run R8; release 1.0: 14 with 2 shorts | runs R9d and R8, open |
