@@ -1,0 +1,65 @@
+..  ============================================================================
+..  flow_r10.rst : run R10, the layout of the receive repairs
+..  ============================================================================
+
+=============================================
+Run R10: the layout of the receive repairs
+=============================================
+
+1 Run
+=====
+
+R10 is ``make grt`` and then ``make route`` from a clean clone of commit
+``f54bb29`` with an empty ``build/``, ``env -i`` and an empty HOME, at the
+Makefile's thread counts. Its RTL holds the stall rule of run U39, the
+sweeper's shorter context word and the drain pick of ``76b3837`` with its
+ready flags. Its flow bounds clock wires at 60 um at the tree stage, puts
+``scan_en`` behind one port buffer and makes the SLVT swap the ECO stage's
+default. The later commits of main change only the testbench and records.
+Earlier starts of R10 on intermediate commits of the same session were
+stopped before the tree stage whenever the RTL changed again, and none of
+their results was kept.
+
+2 Flow figures
+==============
+
+The flow's own figures are listed below against run R9 (``runs/signoff_r8.rst``
+and ``runs/clock_r9.rst``).
+
+=====================================  ======================  ======================
+Figure                                 R9                      R10
+=====================================  ======================  ======================
+cells after synthesis                  159,276                 160,049
+utilisation at global placement        not read                54.1 % (CI run U43)
+setup after the placement SLVT passes  -85.6 ps                -67.4 ps
+SLVT cells after placement             31,544 of 167,026       24,981 of 167,097
+clock wires over the bound             1 (151 um)              128 (60 um)
+clock arrivals at SS after the trim    524.3 to 688.6 ps       489.5 to 680.4 ps
+leaves lifted                          0                       16
+hold endpoints mended by chains        59 func, 2,773 shift    207 func, 2,669 shift
+utilisation after the tree             57.13 %                 57.01 %
+global route overflow                  91                      0
+setup at global route, SS              -269.6 ps               -159.8 ps
+hold at global route                   -212.6 ps               -73.5 ps
+tree and global route stages           79 and 38 min           105 min together
+=====================================  ======================  ======================
+
+The worst setup paths at global route are the drain pick's
+(``ready[21]`` to ``pick_position[1]``, -159.8 ps) and ``plane_hold``'s
+visit flag (-110.7 ps); the sweeper's context word no longer appears
+among the first twenty.
+
+The clock arrivals of every register clock pin on R10's global routes,
+read as in ``runs/clock_r9.rst``, run from 528.3 to 742.5 ps (median
+653.8, 99th percentile 703.3), with no pin over 750 ps. On R9's global
+routes the same reading ran to 911.4 ps with 384 pins over 750 ps. Since
+R9's global-route arrivals came within 40 ps of its sign-off, the late
+leaf groups of R9 are not expected in R10, but only its sign-off can show
+it.
+
+3 Not run
+=========
+
+R10's detailed route was running when this record was written. Its ECO
+(SLVT swap), final stage, GDS and sign-off, with power and IR drop over
+the sustained window, have not run.
