@@ -42,6 +42,7 @@ global route overflow                  91                      0
 setup at global route, SS              -269.6 ps               -159.8 ps
 hold at global route                   -212.6 ps               -73.5 ps
 tree and global route stages           79 and 38 min           105 min together
+detailed route                         12 violations, 66 min   12 violations, 55 min
 =====================================  ======================  ======================
 
 The worst setup paths at global route are the drain pick's
@@ -60,6 +61,8 @@ it.
 3 Not run
 =========
 
-R10's detailed route was running when this record was written. Its ECO
-(SLVT swap), final stage, GDS and sign-off, with power and IR drop over
-the sustained window, have not run.
+R10's detailed route ended with 12 violations, all metal spacing on M4
+(the router's report), the class that R9's and release 1.0's routes left
+at the flit macros' pins. Its ECO (SLVT swap), final stage and GDS were
+started after it and had not ended when this record was written, and its
+sign-off, with power and IR drop over the sustained window, has not run.

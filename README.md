@@ -268,8 +268,9 @@ no later run has measured. Open now:
   RTL and flow at commit `f54bb29`) reached its global route with no
   overflow, setup -159.8 ps and hold -73.5 ps on the flow's estimate, and
   clock arrivals of 528.3 to 742.5 ps on the global routes against R9's
-  911.4 ps (`runs/flow_r10.rst`); its detailed route was running when this
-  was written, and its ECO, GDS and sign-off have not run. The layout of the receive repairs must reach
+  911.4 ps (`runs/flow_r10.rst`). Its detailed route ended with 12 M4
+  spacing violations; its ECO, GDS and sign-off had not ended when this
+  was written. The layout of the receive repairs must reach
   release 1.0's figures or the targets: setup -170.3 ps, hold -118.0 ps,
   190 slew pins, 14 router violations with 2 shorts and a clean DRC.
 - Setup misses by 314.1 ps at SS in R9, 268 ps of it from clock leaves
