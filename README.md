@@ -269,8 +269,10 @@ no later run has measured. Open now:
   overflow, setup -159.8 ps and hold -73.5 ps on the flow's estimate, and
   clock arrivals of 528.3 to 742.5 ps on the global routes against R9's
   911.4 ps (`runs/flow_r10.rst`). Its detailed route ended with 12 M4
-  spacing violations; its ECO, GDS and sign-off had not ended when this
-  was written. The layout of the receive repairs must reach
+  spacing violations, and after the ECO's SLVT swap the flow's extraction
+  (equal to sign-off's on R9) reads setup -193.8 ps and hold -55.6 ps:
+  hold inside release 1.0's -118.0 ps, setup 23.5 ps short of its
+  -170.3 ps. Its GDS and sign-off had not ended when this was written. The layout of the receive repairs must reach
   release 1.0's figures or the targets: setup -170.3 ps, hold -118.0 ps,
   190 slew pins, 14 router violations with 2 shorts and a clean DRC.
 - Setup misses by 314.1 ps at SS in R9, 268 ps of it from clock leaves
