@@ -58,17 +58,12 @@ R9's global-route arrivals came within 40 ps of its sign-off, the late
 leaf groups of R9 are not expected in R10, but only its sign-off can show
 it.
 
-4 Not run
-=========
+3 Route and ECO
+===============
 
 R10's detailed route ended with 12 violations, all metal spacing on M4
 (the router's report), the class that R9's and release 1.0's routes left
-at the flit macros' pins. Its final stage and GDS were running when this
-record was written, and its sign-off, with power and IR drop over the
-sustained window, has not run.
-
-3 ECO
-=====
+at the flit macros' pins.
 
 The ECO stage (``flow/eco_vt.tcl``) read the routed database with the
 flow's extraction, which on R9 gave the same setup and hold as sign-off
@@ -83,3 +78,10 @@ Against R9 on the same reading, setup goes from -314.1 to -193.8 ps and
 hold from -209.0 to -55.6 ps. Hold lies inside release 1.0's -118.0 ps,
 and setup misses release 1.0's -170.3 ps by 23.5 ps; sign-off has to
 confirm both.
+
+4 Not run
+=========
+
+R10's final stage and GDS were running when this record was written, and
+its sign-off, with power and IR drop over the sustained window, has not
+run.
