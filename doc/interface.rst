@@ -283,8 +283,8 @@ Address    Name             Access  Reset     Content
 0x0005     RELEASE          RW      0x0104    [7:0] release when the visit
                                               count of a gap reaches this
                                               (0 disables); [15:8] the same
-                                              for one sweep after a local
-                                              plane failure
+                                              for RELEASE[15:8] + 1 sweeps
+                                              after a local plane failure
 0x0006     TX_DROP          RO      0         transmit flits dropped: no
                                               surviving plane, or type 3
 0x0007     RX_DUPLICATE     RO      0         duplicates dropped
