@@ -21,6 +21,11 @@ module plane_hold (
   input      [6:0]   discard_source,
   input      [2:0]   discard_plane,
 
+  // Time stamps of data flits at the ingress
+  input              stamp_valid,
+  input      [2:0]   stamp_plane,
+  input      [31:0]  stamp_value,
+
   // Plane state
   input      [7:0]   plane_full,
   input      [127:0] source_ready,
@@ -41,9 +46,9 @@ module plane_hold (
   // Held flits
   // --------------------------------------------------------------------------
   // Each source counts, per plane, the flits that it holds in the window.
-  // The count runs modulo 16. It is read only for a source whose head is
-  // missing, which holds at most 15 flits, so a zero is exact there. The
-  // counts are cleared during initialisation, one source per cycle.
+  // The count has five bits, since a source whose head is present can hold
+  // all 16 flits of its window on one plane. The counts are cleared during
+  // initialisation, one source per cycle.
   //
   // The events are registered before their decode, which keeps the 1,024
   // counters off the reorder control's outcome register. A count thus
@@ -95,7 +100,7 @@ module plane_hold (
   generate
     for (source = 0; source < 128; source = source + 1) begin : gen_source
       for (lane = 0; lane < 8; lane = lane + 1) begin : gen_plane
-        reg  [3:0] held;
+        reg  [4:0] held;
 
         wire       up       = accept_select[source] & accept_lane[lane];
         wire       drained  = issue_select[source] & issue_lane[lane];
@@ -103,12 +108,12 @@ module plane_hold (
 
         always @(posedge clk) begin
           if (init_select[source])
-            held <= 4'd0;
+            held <= 5'd0;
           else if (up | drained | dropped)
-            held <= held + {3'd0, up} - {3'd0, drained} - {3'd0, dropped};
+            held <= held + {4'd0, up} - {4'd0, drained} - {4'd0, dropped};
         end
 
-        assign holds[8*source + lane] = held != 4'd0;
+        assign holds[8*source + lane] = held != 5'd0;
       end
     end
   endgenerate
@@ -191,28 +196,68 @@ module plane_hold (
 
   wire [7:0]   keeping = full_recent & ~failed_mask;
 
-  // Order in which the full planes filled. older[8*p + q] is set while
-  // planes p and q are both full and p has been full since before q filled.
-  // Of two planes that fill in the same cycle, the lower-numbered one counts
-  // as the older.
-  reg  [7:0]   full_before;
+  // --------------------------------------------------------------------------
+  // Order of the planes' last data flits
+  // --------------------------------------------------------------------------
+  // Each plane keeps the time stamp of its last data flit. The plane
+  // delivers in the order in which flits entered the core, so every flit
+  // that entered it earlier has arrived or was lost. older[8*p + q] is set
+  // while planes p and q have both brought a data flit since reset and p's
+  // last one entered the core no later than q's. Stamps compare modulo
+  // 2^32, which holds while they lie less than 2^31 cycles apart.
+  reg          stamp_held;
+  reg  [2:0]   stamp_held_plane;
+  reg  [31:0]  stamp_held_value;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      stamp_held <= 1'b0;
+    else
+      stamp_held <= stamp_valid;
+  end
+
+  always @(posedge clk) begin
+    stamp_held_plane <= stamp_plane;
+    stamp_held_value <= stamp_value;
+  end
+
+  reg  [255:0] last_stamp;
+  reg  [7:0]   stamp_seen;
+  reg  [7:0]   no_later;
+  reg  [7:0]   no_earlier;
+  reg  [31:0]  difference;
+  integer      other;
+
+  always @* begin
+    for (other = 0; other < 8; other = other + 1) begin
+      difference = last_stamp[32*other +: 32] - stamp_held_value;
+      no_later[other] = stamp_seen[other] & ~difference[31];
+      no_earlier[other] = stamp_seen[other] & (difference[31] | (difference == 32'd0));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (stamp_held)
+      last_stamp[32*stamp_held_plane +: 32] <= stamp_held_value;
+  end
+
   reg  [63:0]  older;
   integer      later;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      full_before <= 8'd0;
+      stamp_seen <= 8'd0;
       older <= 64'd0;
-    end else begin
-      full_before <= plane_full;
+    end else if (stamp_held) begin
+      stamp_seen[stamp_held_plane] <= 1'b1;
       for (plane = 0; plane < 8; plane = plane + 1) begin
         for (later = 0; later < 8; later = later + 1) begin
-          if ((plane == later) || !plane_full[plane] || !plane_full[later])
+          if (plane == later)
             older[8*plane + later] <= 1'b0;
-          else if (full_before[plane] && !full_before[later])
-            older[8*plane + later] <= 1'b1;
-          else if (!full_before[plane] && !full_before[later])
-            older[8*plane + later] <= plane < later;
+          else if (plane == stamp_held_plane)
+            older[8*plane + later] <= no_later[later];
+          else if (later == stamp_held_plane)
+            older[8*plane + later] <= no_earlier[plane];
         end
       end
     end
@@ -260,13 +305,11 @@ module plane_hold (
   end
 
   // A full plane of which the source holds no flit may be holding its head
-  // back. A stalled plane passes over a source that holds a flit of an older
-  // stalled plane. A head behind a full plane entered the core after every
-  // flit that the plane holds, so a flit that arrived before that plane
-  // filled can belong to such a head's source only if its transit was
-  // shorter by more than the time between the two fills. The plane that
-  // filled first is therefore freed first. Planes that fill closer together
-  // than their transit times differ can be freed in the wrong order.
+  // back. A stalled plane passes over a source that holds a flit of a
+  // stalled plane whose last data flit entered the core no later than its
+  // own last one. The source's flit there entered no later still, and its
+  // head, sent in an earlier cycle, before the passing plane's last flit.
+  // Had the head come on the passing plane, it would have arrived first.
   reg  [7:0]   older_held;
 
   always @* begin
