@@ -509,14 +509,23 @@ is not counted. Any cycle in which the plane is not full, or in which a
 source that holds one of its flits is ready, ends a stall and starts the
 count again. For this rule a flit counts as held from the third cycle
 after the one in which it is judged. Sweeps end at the write of source 127's context, one cycle
-after its visit. Of two planes that are full, the older is the one that has
-been full since the earlier cycle, and of two that became full in the same
-cycle, the lower-numbered one. A stalled plane does not keep the count of a
-source that holds a flit of an older stalled plane. Every other plane keeps
-it as above. The sources whose flits fill the oldest stalled plane
-therefore age and are released, which frees that plane, while the sources
-that hold flits only of later planes keep their counts as long as an older
-full plane may hold their heads.
+after its visit.
+
+Each plane keeps the time stamp of the last data flit captured on it since
+reset, from the second edge after the one at which the flit is captured.
+Plane p is older than plane q when both have brought a data flit and p's
+last one carries a stamp no later than q's, compared modulo 2^32. Two
+planes whose last flits carry the same stamp are each older than the other.
+A stalled plane does not keep the count of a source that holds a flit of an
+older stalled plane. Every other plane keeps it as above. An RRU sends at
+most one flit a cycle and stamps it with ``die_time`` at egress
+(section 3.1), so the head of such a source entered the core before the
+older plane's last flit and thus before the stalled plane's own last flit.
+By per-plane order it cannot wait behind the stalled plane, whatever the
+planes' transit times. The sources whose flits fill the stalled plane with
+the earliest last stamp therefore age and are released, which frees that
+plane, while the sources that hold flits only of planes with later stamps
+keep their counts as long as a full plane may hold their heads.
 
 A release at once moves E[s] to the first position present in the state
 that its flit was judged against, so it skips nothing when the head is

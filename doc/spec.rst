@@ -165,25 +165,23 @@ setting plus one, not counting sweeps in which the MAC held the receive
 buffer full throughout, therefore stalls, provided that no source that
 holds one of its flits is ready. A plane that holds a flit of a ready
 source waits for the drain, however slowly the MAC takes flits, and
-never stalls. Among stalled planes, the one
-that became full first is freed first: a source that holds a flit of it is
-not kept out by a stalled plane that became full later, and every other
+never stalls. Among stalled planes, the one whose last data flit entered
+the core first is freed first: a source that holds a flit of it is not kept
+out by a stalled plane whose last data flit entered later, and every other
 source keeps its count while a full plane may hold its head (interface
 document, section 6.4).
 
-The order rests on per-plane order. A head that waits behind a full plane
-entered the core after every flit that the plane holds, and the later flits
-of its source entered after the head. If such a source also holds a flit
-of a plane that had become full earlier, that flit entered the core after
-the last flit that filled the later plane, yet arrived before the earlier
-plane became full. Its transit was then shorter than that flit's by more
-than the time between the two planes becoming full. Where the planes'
-transit times differ by less than that, the plane that became full first
-holds no flit whose head waits behind a later one, and the gaps of its
-sources are gaps of lost heads. Two planes that
-become full closer together than the difference of their transit times
-can be freed in the wrong order, and a head that is still coming is then
-dropped as stale.
+The order rests on per-plane order and on the time stamps that the sending
+RRU writes at egress. Each plane keeps the stamp of the last data flit that
+it brought. A source's flit on a plane entered the core no later than that
+plane's last flit, and its head, sent in an earlier cycle, entered before
+it. If that plane's last flit is no later than another plane's, the head
+entered before the other plane's last flit as well, and had it been sent
+on the other plane it would have arrived ahead of that flit. The stall of
+the other plane cannot hold such a head, whatever the two planes' transit
+times, so the gaps of the sources released this way are gaps of lost heads.
+Stamps compare modulo 2^32 and are ordered correctly while they lie less
+than 2^31 cycles (2.02 s) apart.
 
 6 Clock, reset and test
 =======================
