@@ -519,8 +519,10 @@ planes whose last flits carry the same stamp are each older than the other.
 A stalled plane does not keep the count of a source that holds a flit of an
 older stalled plane. Every other plane keeps it as above. An RRU sends at
 most one flit a cycle and stamps it with ``die_time`` at egress
-(section 3.1), so the head of such a source entered the core before the
-older plane's last flit and thus before the stalled plane's own last flit.
+(section 3.1), on the time base that this block's ``die_time`` also counts,
+as the ingress latency (section 4.2) assumes. The head of such a source
+therefore entered the core before the older plane's last flit and thus
+before the stalled plane's own last flit.
 By per-plane order it cannot wait behind the stalled plane, whatever the
 planes' transit times. The sources whose flits fill the stalled plane with
 the earliest last stamp therefore age and are released, which frees that

@@ -46,9 +46,12 @@ module plane_hold (
   // Held flits
   // --------------------------------------------------------------------------
   // Each source counts, per plane, the flits that it holds in the window.
-  // The count has five bits, since a source whose head is present can hold
-  // all 16 flits of its window on one plane. The counts are cleared during
-  // initialisation, one source per cycle.
+  // A source whose head is present can hold all 16 flits of its window on
+  // one plane. Its count then stays at 15 and the source's sixteen flag
+  // stands for the last flit, so the flag absorbs the next flit that
+  // leaves. The window is full meanwhile, so no other count of the source
+  // moves. The counts are cleared during initialisation, one source per
+  // cycle.
   //
   // The events are registered before their decode, which keeps the 1,024
   // counters off the reorder control's outcome register. A count thus
@@ -94,26 +97,43 @@ module plane_hold (
   wire [7:0]   discard_lane   = 8'd1 << discard_held_plane;
 
   wire [1023:0] holds;
+  wire [1023:0] reaching;
+  reg  [127:0]  sixteen;
+
+  wire [127:0] issue_counted   = issue_select & ~sixteen;
+  wire [127:0] discard_counted = discard_select & ~(sixteen & ~issue_select);
 
   genvar source;
   genvar lane;
   generate
     for (source = 0; source < 128; source = source + 1) begin : gen_source
       for (lane = 0; lane < 8; lane = lane + 1) begin : gen_plane
-        reg  [4:0] held;
+        reg  [3:0] held;
 
         wire       up       = accept_select[source] & accept_lane[lane];
-        wire       drained  = issue_select[source] & issue_lane[lane];
-        wire       dropped  = discard_select[source] & discard_lane[lane];
+        wire       drained  = issue_counted[source] & issue_lane[lane];
+        wire       dropped  = discard_counted[source] & discard_lane[lane];
+        wire       reach    = up & (held == 4'd15) & ~drained & ~dropped;
+        wire       counted  = up & ~reach;
 
         always @(posedge clk) begin
           if (init_select[source])
-            held <= 5'd0;
-          else if (up | drained | dropped)
-            held <= held + {4'd0, up} - {4'd0, drained} - {4'd0, dropped};
+            held <= 4'd0;
+          else if (counted | drained | dropped)
+            held <= held + {3'd0, counted} - {3'd0, drained} - {3'd0, dropped};
         end
 
-        assign holds[8*source + lane] = held != 5'd0;
+        assign holds[8*source + lane] = held != 4'd0;
+        assign reaching[8*source + lane] = reach;
+      end
+
+      always @(posedge clk) begin
+        if (init_select[source])
+          sixteen[source] <= 1'b0;
+        else if (|reaching[8*source +: 8])
+          sixteen[source] <= 1'b1;
+        else if (issue_select[source] | discard_select[source])
+          sixteen[source] <= 1'b0;
       end
     end
   endgenerate
@@ -221,6 +241,7 @@ module plane_hold (
     stamp_held_value <= stamp_value;
   end
 
+  wire [7:0]   stamp_lane = 8'd1 << stamp_held_plane;
   reg  [255:0] last_stamp;
   reg  [7:0]   stamp_seen;
   reg  [7:0]   no_later;
@@ -249,14 +270,14 @@ module plane_hold (
       stamp_seen <= 8'd0;
       older <= 64'd0;
     end else if (stamp_held) begin
-      stamp_seen[stamp_held_plane] <= 1'b1;
+      stamp_seen <= stamp_seen | stamp_lane;
       for (plane = 0; plane < 8; plane = plane + 1) begin
         for (later = 0; later < 8; later = later + 1) begin
           if (plane == later)
             older[8*plane + later] <= 1'b0;
-          else if (plane == stamp_held_plane)
+          else if (stamp_lane[plane])
             older[8*plane + later] <= no_later[later];
-          else if (later == stamp_held_plane)
+          else if (stamp_lane[later])
             older[8*plane + later] <= no_earlier[plane];
         end
       end
