@@ -30,9 +30,8 @@ once, by a reviewer who had only the requirements, the specification, the
 interface and the change, working cases on paper (rows X4 to X10). Row
 X11 came from the first global route of the repaired block, and rows X12
 and X13 from directed bench cases written from the interface for rows X4
-to X10 (run U37). Rows X14 and X15 are faults of the stall rule of
-``plane_hold`` seen at the ports, and row X16 is the limit of its repair,
-found by reasoning.
+to X10 (run U37). Rows X14 to X17 are faults of the stall rule of
+``plane_hold`` seen at the ports.
 
 2 Findings
 ==========
@@ -464,17 +463,32 @@ models.
        of lost heads, and it is released before plane 2 drains.
      - serious
      - A stalled plane passes over a source only when the source holds a
-       flit of a stalled plane that became full before it. Plane 2 became
-       full first, so its sources age and are released, and source 22
-       keeps its count until plane 2 drains and its head arrives.
+       flit of an older stalled plane (row X16). Plane 2's last flit
+       entered the core first, so its sources age and are released, and
+       source 22 keeps its count until plane 2 drains and its head arrives.
      - run plane_fail, two planes filled after a failure; fails on
        commit ``76b3837`` (run U39)
    * - X16
-     - The order of the stalled planes stands for the order in which their
-       flits entered the core. Two planes that become full closer together
-       than the difference of their transit times can be freed in the
-       wrong order, and a head that is still coming is then dropped.
+     - Planes 0 and 2 fill, plane 0 first, while plane 2's transit is 232
+       cycles longer. Source 1 holds a flit of plane 0 and its head waits
+       behind plane 2. Plane 7 fails with 32 heads on it, both planes
+       stall, and plane 0, full first, is freed first. Source 1 is released
+       with the sources of lost heads, and its head is dropped as stale
+       when plane 2 drains.
+     - serious
+     - The stalled planes are ordered by the time stamps of their last data
+       flits, which the sending RRU writes at egress. A source's head
+       entered the core before its flit on the older plane, so before the
+       last flit of the plane that passes over it, and per-plane order
+       keeps it from waiting there, whatever the transit times.
+     - run plane_fail, TESTA; fails on commit ``19d7cb3``
+   * - X17
+     - Sources 104 and 105 hold all 16 flits of their windows on plane 2
+       and are ready. Their held counts of four bits read 0, so plane 2
+       stalls although a ready source holds its flits, and plane 3 then
+       passes over sources 108 to 111, two of which are released before
+       plane 2 frees a credit. Their heads were lost, so no flit is lost.
      - minor
-     - None. The block sees no transit time, and freeing neither plane
-       would hold both until reset.
-     - reasoning only; no bench case
+     - A count stays at 15 and a per-source flag holds the sixteenth flit
+       of a window on one plane, so such a source counts as a holder.
+     - run incast, TESTB; fails on commit ``19d7cb3``

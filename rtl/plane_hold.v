@@ -25,6 +25,8 @@ module plane_hold (
   input              stamp_valid,
   input      [2:0]   stamp_plane,
   input      [31:0]  stamp_value,
+  input      [31:0]  stamp_age,
+  input      [31:0]  time_now,
 
   // Plane state
   input      [7:0]   plane_full,
@@ -223,8 +225,9 @@ module plane_hold (
   // delivers in the order in which flits entered the core, so every flit
   // that entered it earlier has arrived or was lost. older[8*p + q] is set
   // while planes p and q have both brought a data flit since reset and p's
-  // last one entered the core no later than q's. Stamps compare modulo
-  // 2^32, which holds while they lie less than 2^31 cycles apart.
+  // last one entered the core no later than q's. The relation is formed
+  // when the later of the two flits arrives and holds until either plane
+  // brings another.
   reg          stamp_held;
   reg  [2:0]   stamp_held_plane;
   reg  [31:0]  stamp_held_value;
@@ -244,6 +247,39 @@ module plane_hold (
   wire [7:0]   stamp_lane = 8'd1 << stamp_held_plane;
   reg  [255:0] last_stamp;
   reg  [7:0]   stamp_seen;
+
+  always @(posedge clk) begin
+    if (stamp_held)
+      last_stamp[32*stamp_held_plane +: 32] <= stamp_held_value;
+  end
+
+  // A 32-bit compare orders two stamps only while they lie less than 2^31
+  // cycles apart. A stamp more than 2^30 cycles old is therefore marked
+  // ancient, on arrival from the flit's latency and later by a check of one
+  // plane per cycle, and an ancient stamp counts as older than any other.
+  // Of two ancient stamps neither counts as older, so no head is released
+  // on them.
+  wire         arrival_ancient = stamp_age[31:30] != 2'd0;
+  reg  [2:0]   aged_plane;
+  wire [7:0]   aged_lane = 8'd1 << aged_plane;
+  reg  [7:0]   ancient;
+  wire [31:0]  aged_span = time_now - last_stamp[32*aged_plane +: 32];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aged_plane <= 3'd0;
+      ancient <= 8'd0;
+    end else begin
+      aged_plane <= aged_plane + 3'd1;
+      for (plane = 0; plane < 8; plane = plane + 1) begin
+        if (stamp_held && stamp_lane[plane])
+          ancient[plane] <= arrival_ancient;
+        else if (aged_lane[plane] && stamp_seen[plane] && (aged_span[31:30] != 2'd0))
+          ancient[plane] <= 1'b1;
+      end
+    end
+  end
+
   reg  [7:0]   no_later;
   reg  [7:0]   no_earlier;
   reg  [31:0]  difference;
@@ -252,14 +288,14 @@ module plane_hold (
   always @* begin
     for (other = 0; other < 8; other = other + 1) begin
       difference = last_stamp[32*other +: 32] - stamp_held_value;
-      no_later[other] = stamp_seen[other] & ~difference[31];
-      no_earlier[other] = stamp_seen[other] & (difference[31] | (difference == 32'd0));
+      if (ancient[other] || arrival_ancient) begin
+        no_later[other] = stamp_seen[other] & ~ancient[other];
+        no_earlier[other] = stamp_seen[other] & ~arrival_ancient;
+      end else begin
+        no_later[other] = stamp_seen[other] & ~difference[31];
+        no_earlier[other] = stamp_seen[other] & (difference[31] | (difference == 32'd0));
+      end
     end
-  end
-
-  always @(posedge clk) begin
-    if (stamp_held)
-      last_stamp[32*stamp_held_plane +: 32] <= stamp_held_value;
   end
 
   reg  [63:0]  older;

@@ -604,6 +604,8 @@ module rru #(
     .stamp_valid     (capture_data_valid),
     .stamp_plane     (ingress_plane),
     .stamp_value     (capture_data[79:48]),
+    .stamp_age       (latency_value),
+    .time_now        (time_now),
     .plane_full      (plane_full),
     .source_ready    (source_ready),
     .failed_mask     (failed_mask),
