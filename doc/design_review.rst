@@ -31,7 +31,10 @@ interface and the change, working cases on paper (rows X4 to X10). Row
 X11 came from the first global route of the repaired block, and rows X12
 and X13 from directed bench cases written from the interface for rows X4
 to X10 (run U37). Rows X14 to X17 are faults of the stall rule of
-``plane_hold`` seen at the ports.
+``plane_hold`` seen at the ports. The order of stalled planes by the
+stamps of their last data flits (row X16) was reviewed once, by a reviewer
+who had only the requirements, the specification, the interface and the
+change, working cases on paper (rows X18 to X20).
 
 2 Findings
 ==========
@@ -492,3 +495,33 @@ models.
      - A count stays at 15 and a per-source flag holds the sixteenth flit
        of a window on one plane, so such a source counts as a holder.
      - run incast, TESTB; fails on commit ``19d7cb3``
+   * - X18
+     - A source on another die counts ``die_time`` two cycles behind this
+       block. Its head waits behind full plane 1, whose last flit carries
+       stamp 1000, and its next flit, sent later, fills plane 0 with stamp
+       1000. Both planes stall, each is older than the other, the source
+       is released, and its head is dropped as stale when plane 1 drains.
+     - serious
+     - Interface requirement 7 asks every sender to count ``die_time`` on
+       the block's time base, on which the ingress latency rests as well.
+     - reasoning only; no bench case
+   * - X19
+     - Plane 0 fills at cycle 0 with flits of lost heads, and the MAC then
+       pauses for 3.2 x 10^9 cycles while a plane of ready holders keeps
+       plane 0 from stalling. Plane 3 fills near the end of the pause, and
+       the 32-bit compare puts plane 3 first, so plane 0 passes over
+       sources whose heads wait behind it.
+     - serious
+     - A stamp 2^30 cycles old or more is ancient and counts as older than
+       any other. Of two ancient stamps neither is older.
+     - TESTC
+   * - X20
+     - Plane 1 holds flits of lost heads and has stalled, while an incast
+       keeps plane 0 full with ready holders. Plane 0 never stalls and
+       keeps the counts of plane 1's sources for as long as the incast
+       lasts.
+     - minor
+     - None. Only a stalled plane passes over sources, so releases wait
+       until no drain can free the planes. The counts age once plane 0
+       drains, and no flit is lost.
+     - reasoning only; no bench case

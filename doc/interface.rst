@@ -172,6 +172,10 @@ positions that a release steps over (section 6.4).
    every flit that the RRU sent before the reset has been delivered or lost,
    so that no flit of an older epoch arrives anywhere after a flit of the new
    one. The bound is the fabric's flit lifetime.
+7. Every RRU that sends to this port counts ``die_time`` on the same time
+   base as this block, so a flit's time stamp is the cycle in which it
+   entered the core by this block's count. The ingress latency
+   (section 4.2) and the release order (section 6.4) rest on it.
 
 3 Flit format
 =============
@@ -512,22 +516,30 @@ after the one in which it is judged. Sweeps end at the write of source 127's con
 after its visit.
 
 Each plane keeps the time stamp of the last data flit captured on it since
-reset, from the second edge after the one at which the flit is captured.
-Plane p is older than plane q when both have brought a data flit and p's
-last one carries a stamp no later than q's, compared modulo 2^32. Two
-planes whose last flits carry the same stamp are each older than the other.
+reset, from the second edge after the one at which the flit is captured. A
+stamp is ancient once it lies 2^30 cycles or more before ``die_time``. A
+flit whose ingress latency is 2^30 or more brings an ancient stamp, and a
+kept stamp becomes ancient at most eight cycles after it reaches that age.
+The order between two planes p and q that have both brought a data flit is
+fixed when the later of their last flits is captured, as follows.
+
+* Neither stamp ancient: p is older than q when (stamp of q - stamp of p)
+  modulo 2^32 is below 2^31. Two planes whose last flits carry the same
+  stamp are each older than the other.
+* One stamp ancient: that plane is the older.
+* Both ancient: neither is older.
+
 A stalled plane does not keep the count of a source that holds a flit of an
 older stalled plane. Every other plane keeps it as above. An RRU sends at
 most one flit a cycle and stamps it with ``die_time`` at egress
-(section 3.1), on the time base that this block's ``die_time`` also counts,
-as the ingress latency (section 4.2) assumes. The head of such a source
-therefore entered the core before the older plane's last flit and thus
-before the stalled plane's own last flit.
-By per-plane order it cannot wait behind the stalled plane, whatever the
-planes' transit times. The sources whose flits fill the stalled plane with
-the earliest last stamp therefore age and are released, which frees that
-plane, while the sources that hold flits only of planes with later stamps
-keep their counts as long as a full plane may hold their heads.
+(section 3.1) on the time base of this block (section 2.7), so the head of
+such a source entered the core before its flit on the older plane, and
+thus before the stalled plane's own last flit. By per-plane order it cannot
+wait behind the stalled plane. The sources whose flits fill the stalled
+plane with the earliest last stamp therefore age and are released, which
+frees that plane, while the sources that hold flits only of planes with
+later stamps keep their counts as long as a full plane may hold their
+heads.
 
 A release at once moves E[s] to the first position present in the state
 that its flit was judged against, so it skips nothing when the head is

@@ -179,9 +179,12 @@ it. If that plane's last flit is no later than another plane's, the head
 entered before the other plane's last flit as well, and had it been sent
 on the other plane it would have arrived ahead of that flit. The stall of
 the other plane cannot hold such a head, whatever the two planes' transit
-times, so the gaps of the sources released this way are gaps of lost heads.
-Stamps compare modulo 2^32 and are ordered correctly while they lie less
-than 2^31 cycles (2.02 s) apart.
+times, so a stalled plane passes over no source whose head it may hold.
+A 32-bit compare orders two stamps only while they lie less than 2^31
+cycles (2.02 s) apart, so a stamp that is 2^30 cycles old or more counts as
+older than any other, and of two such stamps neither is older. The order
+needs every sender to count ``die_time`` on this block's time base
+(interface document, section 2.7), as the ingress latency does.
 
 6 Clock, reset and test
 =======================
