@@ -58,11 +58,18 @@ complete flow run has been through yet.
   stall or heads lost on a failed plane no longer release heads that are
   still coming. A plane that stays full for more than RELEASE[7:0] + 1
   sweeps while no source that holds one of its flits is ready stalls, and
-  a stalled plane passes over only the sources of a stalled plane that
-  became full before it, so the plane that filled first is freed first
-  (review rows X2, X4 to X6, X14 and X15; row X16 gives the limit of that
-  order). The design grows to 159,276 cells after synthesis (run R8),
-  against 122,499 in run S4, most of it the unit's 1,024 counters.
+  a stalled plane passes over only the sources of an older stalled plane
+  (review rows X2, X4 to X6, X14 and X15). The design grows to 159,276
+  cells after synthesis (run R8), against 122,499 in run S4, most of it
+  the unit's 1,024 counters.
+- The stalled planes are ordered by the time stamps of their last data
+  flits, which the sending RRU writes at egress, so a stalled plane passes
+  over a source only when the source's head entered the core before the
+  plane's own last flit, whatever the planes' transit times (review rows
+  X16, X18 and X19). A held count stays at 15 and a per-source flag holds
+  the sixteenth flit of a window on one plane, so a ready source with 16
+  flits on a plane counts as its holder (row X17). Five-bit counts would
+  have put the cells at global placement at 55.7 % of the core (run S5).
 - Bench cases of a MAC that takes one flit in 64 cycles (run `incast`)
   and of two planes filled after a plane failure (run `plane_fail`) fail
   on commit `76b3837` and pass on main, and the stalled-plane cases of run
@@ -286,10 +293,6 @@ no later run has measured. Open now:
 - The utilisation (57 to 58 % after the tree in runs R8 and R9) lies above
   the own check's band of 45 to 55 %, because `plane_hold` came after the
   outline was fixed at RTL freeze. The outline has not been redrawn.
-- The stall order frees the plane that became full first. Two planes that
-  become full closer together than the difference of their transit times
-  can be freed in the wrong order, and a head that is still coming is
-  then dropped (review row X16, no case).
 - Two of the review's rules have no port-level case: the grant cycle of
   row X9, for which the interface fixes no edge, and row X13, a flit sent
   without a credit. The bench's reference model releases by elapsed time,
