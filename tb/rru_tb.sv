@@ -193,6 +193,8 @@ module rru_tb;
   int            in_held          [PLANES];
   int            uncredited       [PLANES];
   longint        full_from        [PLANES];
+  bit [31:0]     last_stamp       [PLANES];
+  bit            stamp_seen       [PLANES];
   bit [7:0]      spray_planes;
   bit            sources_on;
   int            sends_per_cycle;
@@ -408,6 +410,14 @@ module rru_tb;
     return n;
   endfunction
 
+  // Plane p is older than plane q when its last captured data flit carries
+  // a stamp no later than q's, so two planes with one stamp are each older
+  function automatic bit plane_older(int p, int q);
+    bit [31:0] d;
+    d = last_stamp[q] - last_stamp[p];
+    return stamp_seen[p] && stamp_seen[q] && !d[31];
+  endfunction
+
   function automatic int new_data(int s, bit [15:0] q, bit r, bit [14:0] x, output bit [511:0] f);
     int id;
     id         = next_id;
@@ -552,6 +562,8 @@ module rru_tb;
       end
       sent[e.id].t_xbar = now;
       sent[e.id].plane  = p;
+      last_stamp[p]     = stamp_of(e.data);
+      stamp_seen[p]     = 1'b1;
       latency_sum[p]   = latency_sum[p] + (time_at(now) - stamp_of(e.data));
       latency_count[p] = latency_count[p] + 1;
       if ((time_at(now) - stamp_of(e.data)) > latency_max[p]) latency_max[p] = time_at(now) - stamp_of(e.data);
@@ -848,6 +860,7 @@ module rru_tb;
       in_held[p]     = 0;
       uncredited[p]  = 0;
       full_from[p]   = NEVER;
+      stamp_seen[p]  = 1'b0;
       sent_count[p]  = 0;
       returned[p]   = 0;
       discarded[p]  = 0;
@@ -1724,7 +1737,7 @@ module rru_tb;
     longint    idle_cycles;
     longint    credit_cycles;
     bit [63:0] custom;
-    watchdog = 9000 + 52 * SWEEP;
+    watchdog = 9000 + 132 * SWEEP;
     bring_up();
     write_reg(REG_RELEASE, 64'h0101);
     use_sources(0, 24);
@@ -1837,8 +1850,9 @@ module rru_tb;
     end
     expect_reg(reg_eg_credit(5), 64'(pool), "EG_CREDIT[5] after the clear");
     two_planes_after_failure();
+    stamp_ordered_stalls();
     heads_lost_ahead();
-    wrap_up(8'h40, 3);
+    wrap_up(8'h40, 5);
     $display("FIGURE reroute_cycles %0d", reroute);
     $display("FIGURE tx_to_egress_reroute_cycles %0d", reroute_tx_max);
   endtask
@@ -1931,13 +1945,14 @@ module rru_tb;
   // source 22 waits on plane 2 behind them, and its flit 1 comes early on
   // plane 3. Sources 64 to 79 then send flit 0 on plane 5 and flits 1 to 3
   // on plane 3, of which 47 are captured and take the rest of the credits
-  // of plane 3. Plane 5 fails and loses the 32 heads. Plane 2 has been full
-  // since the earlier cycle, so once both planes stall its sources age
-  // until the first of them are released, which frees it, while source 22
-  // holds a flit of plane 3 only and must keep its count. Flit 0 of source
-  // 22 must be delivered ahead of flit 1, and RX_LOST must grow by exactly
-  // the 32 lost heads. Plane 5 is cleared afterwards, as in the first part
-  // of this run.
+  // of plane 3. Plane 5 fails and loses the 32 heads. Every source sends
+  // one flit a cycle, in the order above, so plane 2's last flit carries
+  // the earlier stamp. Once both planes stall, its sources age until the
+  // first of them are released, which frees it, while source 22 holds a
+  // flit of plane 3 only and must keep its count. Flit 0 of source 22 must
+  // be delivered ahead of flit 1, and RX_LOST must grow by exactly the 32
+  // lost heads. Plane 5 is cleared afterwards, as in the first part of this
+  // run.
   task automatic two_planes_after_failure();
     localparam int S     = 22;
     localparam int LIMIT = 28 * SWEEP;
@@ -1955,27 +1970,36 @@ module rru_tb;
     write_reg(REG_RELEASE, 64'h0404);
     read_reg(REG_RX_STALE, stale);
     read_reg(REG_RX_LOST, lost);
-    start = now + 4;
+    start = now + 12;
     for (int s = 80; s < 96; s++) begin
       source_restart(s);
       void'(inject_at(s, 16'd0, 1'b1, source_epoch[s], 5, start + 400));
-      for (int q = 1; q < 4; q++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 2, start));
       source_next[s] = 16'd4;
     end
+    for (int q = 1; q < 4; q++) begin
+      cycles(1);
+      for (int s = 80; s < 96; s++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 2, start));
+    end
+    cycles(1);
     source_restart(S);
-    gap[0]         = inject_at(S, 16'd0, 1'b1, source_epoch[S], 2, start);
+    gap[0] = inject_at(S, 16'd0, 1'b1, source_epoch[S], 2, start);
+    cycles(1);
     gap[1]         = inject_at(S, 16'd1, 1'b1, source_epoch[S], 3, start);
     source_next[S] = 16'd2;
+    cycles(1);
     for (int s = 64; s < 80; s++) begin
       source_restart(s);
       void'(inject_at(s, 16'd0, 1'b1, source_epoch[s], 5, start + 400));
-      for (int q = 1; q < 4; q++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 3, start + 80));
       source_next[s] = 16'd4;
     end
+    for (int q = 1; q < 4; q++) begin
+      cycles(1);
+      for (int s = 64; s < 80; s++) tails.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 3, start + 80));
+    end
     until_edge(start + 160);
-    if (in_credit[2] != 0 || in_credit[3] != 0 || full_from[2] >= full_from[3] || fabric[3].size() != 1
-        || sent[gap[1]].t_xbar == NEVER || sent[gap[0]].t_xbar != NEVER) begin
-      fail($sformatf("bench: planes 2 and 3 not full in that order with flit 0 of source %0d kept out (%0d and %0d credits left)",
+    if (in_credit[2] != 0 || in_credit[3] != 0 || full_from[2] >= full_from[3] || !plane_older(2, 3) || plane_older(3, 2)
+        || fabric[3].size() != 1 || sent[gap[1]].t_xbar == NEVER || sent[gap[0]].t_xbar != NEVER) begin
+      fail($sformatf("bench: planes 2 and 3 not full in that order, nor stamped in it, with flit 0 of source %0d kept out (%0d and %0d credits left)",
                      S, in_credit[2], in_credit[3]));
     end
     link_down[5] = 1'b1;
@@ -2016,6 +2040,125 @@ module rru_tb;
     if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after clearing plane 5 with no credit out", v));
     write_reg(REG_RELEASE, 64'h0101);
     trial_name = "";
+  endtask
+
+  // RELEASE is 0x0404 and the MAC is always ready. Sources 80 to 95 send
+  // flit 0 on plane down, where it is held up until the plane fails, and
+  // flits 1 to 3 on plane slow. Flit 0 of source s follows them there and
+  // its flit 1 goes on plane fast. Sources 64 to 79 then send flit 0 on
+  // plane down and flits 1 to 3 on plane fast. Every source sends one flit
+  // a cycle. The transit of plane slow is longer by skew cycles, so plane
+  // fast fills first although its last flit entered the core later. Plane
+  // down fails and loses the 32 heads, and both full planes stall. Plane
+  // slow's last flit carries the earlier stamp, so plane fast passes over
+  // sources 80 to 95, which age and free plane slow once released, while
+  // source s holds a flit of plane fast only and must keep its count until
+  // its flit 0 arrives. Every flit but the lost heads must be delivered in
+  // order, with nothing stale and RX_LOST grown by exactly 32.
+  task automatic stamp_ordered_stall(input int slow, input int fast, input int down, input int skew, input int s);
+    localparam int TRANSIT = 60;
+    localparam int LIMIT   = 32 * SWEEP;
+    int        tails [$];
+    int        gap   [2];
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    cut;
+    longint    down_edge;
+    longint    filled [2];
+    int        waiting;
+    wait_rx_idle(1000);
+    trial_name = $sformatf("planes %0d and %0d stalled, transits %0d cycles apart", slow, fast, skew);
+    // requests on the lowest plane that stays open
+    for (int p = PLANES - 1; p >= 0; p--) if (p != slow && p != fast && p != down) mgmt_plane = p;
+    write_reg(REG_RELEASE, 64'h0404);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    cut = now + TRANSIT + skew + 160;
+
+    // sources 80 to 95, source s, then sources 64 to 79
+    for (int i = 80; i < 96; i++) begin
+      source_restart(i);
+      void'(inject_at(i, 16'd0, 1'b1, source_epoch[i], down, cut + 100));
+      source_next[i] = 16'd4;
+    end
+    for (int q = 1; q < 4; q++) begin
+      cycles(1);
+      for (int i = 80; i < 96; i++) tails.push_back(inject_at(i, 16'(q), 1'b1, source_epoch[i], slow, now + TRANSIT + skew));
+    end
+    cycles(1);
+    source_restart(s);
+    gap[0] = inject_at(s, 16'd0, 1'b1, source_epoch[s], slow, now + TRANSIT + skew);
+    cycles(1);
+    gap[1]         = inject_at(s, 16'd1, 1'b1, source_epoch[s], fast, now + TRANSIT);
+    source_next[s] = 16'd2;
+    cycles(1);
+    for (int i = 64; i < 80; i++) begin
+      source_restart(i);
+      void'(inject_at(i, 16'd0, 1'b1, source_epoch[i], down, cut + 100));
+      source_next[i] = 16'd4;
+    end
+    for (int q = 1; q < 4; q++) begin
+      cycles(1);
+      for (int i = 64; i < 80; i++) tails.push_back(inject_at(i, 16'(q), 1'b1, source_epoch[i], fast, now + TRANSIT));
+    end
+
+    until_edge(cut);
+    filled[0] = full_from[fast];
+    filled[1] = full_from[slow];
+    if (in_credit[slow] != 0 || in_credit[fast] != 0 || filled[0] >= filled[1] || fabric[fast].size() != 1
+        || sent[gap[1]].t_xbar == NEVER || sent[gap[0]].t_xbar != NEVER) begin
+      fail($sformatf("bench: plane %0d not full ahead of plane %0d with flit 0 of source %0d kept out (%0d and %0d credits left)",
+                     fast, slow, s, in_credit[fast], in_credit[slow]));
+    end
+    if (!plane_older(slow, fast) || plane_older(fast, slow)) fail($sformatf("bench: plane %0d's last flit not stamped ahead of plane %0d's", slow, fast));
+    link_down[down] = 1'b1;
+    cycles(1);
+    down_edge = link_down_edge[down];
+
+    do begin
+      @(tick);
+      waiting = 0;
+      foreach (tails[i]) if (sent[tails[i]].state != F_DELIVERED) waiting++;
+      if (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) waiting++;
+    end while (waiting > 0 && now < down_edge + LIMIT);
+    if (sent[gap[0]].state == F_DROP || sent[gap[0]].state == F_LATE) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane %0d, whose last flit was stamped ahead of plane %0d's, and plane %0d filled first",
+                     s, slow, fast, fast));
+    end
+    if (waiting > 0) begin
+      fail($sformatf("%0d flits of sources 64 to 95 and %0d not delivered within %0d cycles of the failure of plane %0d", waiting, s, LIMIT, down));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[0]].state == F_DELIVERED && sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", s));
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'd32) fail($sformatf("RX_LOST grew by %0d, expected 32 for the heads lost on plane %0d", v[31:0] - lost[31:0], down));
+    if (sent[gap[0]].state == F_DELIVERED) begin
+      info($sformatf("planes %0d and %0d full from edges %0d and %0d, plane %0d failed on edge %0d, flit 0 of source %0d delivered on edge %0d, the last held flit on edge %0d",
+                     fast, slow, filled[0], filled[1], down, down_edge, s, sent[gap[0]].t_rx, last_tail(tails)));
+    end
+
+    // clear plane down again
+    wait_pass_done(now + 1500);
+    link_down[down] = 1'b0;
+    cycles(5);
+    write_reg(REG_FAILED, 64'(1) << down);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after clearing plane %0d with no credit out", v, down));
+    mgmt_plane = 0;
+    trial_name = "";
+  endtask
+
+  // Planes 2 and 0 first, the older plane numbered above the later one,
+  // then planes 3 and 5 the other way round with a shorter skew
+  task automatic stamp_ordered_stalls();
+    sources_on = 1'b0;
+    stamp_ordered_stall(2, 0, 7, 232, 1);
+    stamp_ordered_stall(3, 5, 1, 150, 40);
+    write_reg(REG_RELEASE, 64'h0101);
   endtask
 
   // ==========================================================================
@@ -3034,7 +3177,8 @@ module rru_tb;
   endtask
 
   // Releases from two stalled planes at a setting of one visit. The older
-  // plane is the one full since the earlier cycle. Its holders age from the
+  // plane is the one whose last data flit carries the earlier stamp, and
+  // the stimulus keeps the two stamps apart. Its holders age from the
   // stall on, and the first of them visited is released. Its release takes
   // effect three edges after the visit and its flit 1 is ready two edges
   // later, which ends the older plane's stall, so a holder visited four
@@ -3100,9 +3244,11 @@ module rru_tb;
   // three flits of source 94 take the credits of its discard, so plane 5
   // is not full for a few cycles and its count starts again. Plane 2
   // stalls after three whole sweeps full and plane 5 two sweeps later, and
-  // no gap ages before then. From then on plane 2 is the older stalled
-  // plane, so the first of its holders visited are released, and the rest
-  // follow in the order of pair_releases.
+  // no gap ages before then. Every source sends one flit a cycle, those of
+  // plane 2 first and source 94 last, so plane 2's last flit carries the
+  // earlier stamp. From then on plane 2 is the older stalled plane, so the
+  // first of its holders visited are released, and the rest follow in the
+  // order of pair_releases.
   task automatic stalled_plane_pair();
     localparam int FIRST = 2;
     localparam int LATE  = 5;
@@ -3143,22 +3289,29 @@ module rru_tb;
 
     // both planes fill in the middle of a sweep
     t0 = sweep_end_after(now + 8) + 100;
-    foreach (sources[i]) begin
-      int        s;
-      bit [15:0] e;
-      s = sources[i];
-      e = source_next[s];
-      for (int j = 1; j <= counts[i]; j++) begin
-        int id;
-        id = inject_at(s, e + 16'(j), restart_bit(s, e + 16'(j)), source_epoch[s], (s < 80) ? FIRST : LATE, t0);
-        if (j == 1 && s != X) begin
-          later.push_back(id);
-          holders.push_back(s);
+    for (int g = 0; g < 3; g++) begin
+      for (int j = 1; j <= 8; j++) begin
+        bit any;
+        any = 1'b0;
+        foreach (sources[i]) begin
+          int        s;
+          int        id;
+          bit [15:0] q;
+          s = sources[i];
+          if (((s < 80) ? 0 : (s == Y) ? 2 : 1) != g || j > counts[i]) continue;
+          q   = source_next[s] + 16'(j);
+          id  = inject_at(s, q, restart_bit(s, q), source_epoch[s], (s < 80) ? FIRST : LATE, t0);
+          any = 1'b1;
+          if (j == 1 && s != X) begin
+            later.push_back(id);
+            holders.push_back(s);
+          end
+          if (s == Y) refill.push_back(id);
         end
-        if (s == Y) refill.push_back(id);
+        if (any) cycles(1);
       end
-      source_next[s] = e + 16'(counts[i] + 1);
     end
+    foreach (sources[i]) source_next[sources[i]] = source_next[sources[i]] + 16'(counts[i] + 1);
     until_edge(t0);
     start = now;
     while (in_credit[FIRST] != 0 || in_credit[LATE] != 0) begin
@@ -3181,6 +3334,7 @@ module rru_tb;
     stall_late = sweep_end_after(sent[refill[2]].t_xbar) + 3 * SWEEP;
     if (stall_late < stall_first + 2 * SWEEP) fail("bench: plane 5 did not become full again two sweeps after plane 2");
     if (full_from[FIRST] >= full_from[LATE]) fail($sformatf("bench: plane %0d not full since before plane %0d", FIRST, LATE));
+    if (!plane_older(FIRST, LATE) || plane_older(LATE, FIRST)) fail($sformatf("bench: plane %0d's last flit not stamped ahead of plane %0d's", FIRST, LATE));
 
     foreach (holders[i]) planes.push_back((holders[i] < 80) ? FIRST : LATE);
     pair_releases(holders, later, planes, FIRST, LATE, stall_late);
@@ -3383,23 +3537,42 @@ module rru_tb;
     foreach (ids[i]) wait_delivered(ids[i], 100);
   endtask
 
+  // Flits 1 to 3 past E of sixteen sources from first on, with the heads
+  // missing, one flit of each source a cycle
+  task automatic hold_three(input int first, input int p, input longint when, output int ids [$]);
+    bit [15:0] e [16];
+    for (int i = 0; i < 16; i++) e[i] = source_next[first + i];
+    for (int j = 1; j <= 3; j++) begin
+      for (int i = 0; i < 16; i++) begin
+        int id;
+        id = inject_at(first + i, e[i] + 16'(j), restart_bit(first + i, e[i] + 16'(j)), source_epoch[first + i], p, when);
+        if (j == 1) ids.push_back(id);
+      end
+      cycles(1);
+    end
+    for (int i = 0; i < 16; i++) source_next[first + i] = e[i] + 16'd4;
+  endtask
+
   // Setting of one visit. Planes 3 and 6 are held full by sources 64 to 79
   // and 80 to 95, three flits each, with every head missing and never sent,
-  // so each plane keeps out the other's sources. Flit 1 of source 10 comes
-  // on plane 0, and its flit 0 waits on plane 3 behind the holders. In each
-  // whole sweep after the fill, eight flits of source 120 fill the receive
-  // buffer during a MAC stall of 30 cycles, except in the second sweep,
-  // through all of which the MAC stalls and the buffer stays full. That
-  // sweep is not counted, so both planes stall at the fourth sweep end after
-  // the fill, not the third, and no holder may be released before it. The
-  // holders are then released in the order of pair_releases. Source 10
-  // holds no flit of either plane and stays kept out, so its flit 0 must be
+  // so each plane keeps out the other's sources. Flit 0 of source 10 waits
+  // on plane 3 behind the holders, and its flit 1 comes on plane 0. Plane
+  // 3's flits are sent first, so its last flit carries the earlier stamp
+  // and it is the older plane once both stall. In each whole sweep after
+  // the fill, eight flits of source 120 fill the receive buffer during a
+  // MAC stall of 30 cycles, except in the second sweep, through all of
+  // which the MAC stalls and the buffer stays full. That sweep is not
+  // counted, so both planes stall at the fourth sweep end after the fill,
+  // not the third, and no holder may be released before it. The holders
+  // are then released in the order of pair_releases. Source 10 holds no
+  // flit of either plane and stays kept out, so its flit 0 must be
   // delivered ahead of flit 1 once plane 3 drains.
   task automatic stall_past_held_buffer();
     localparam int FIRST  = 3;
     localparam int SECOND = 6;
     localparam int W      = 10;
     int        later   [$];
+    int        second  [$];
     int        holders [$];
     int        planes  [$];
     int        older;
@@ -3418,23 +3591,19 @@ module rru_tb;
     read_reg(REG_RX_LOST, lost);
     read_reg(REG_RX_STALE, stale);
     t0 = sweep_end_after(now + 8) + 100;
-    for (int s = 64; s < 96; s++) begin
-      e = source_next[s];
-      for (int j = 1; j <= 3; j++) begin
-        int id;
-        id = inject_at(s, e + 16'(j), restart_bit(s, e + 16'(j)), source_epoch[s], (s < 80) ? FIRST : SECOND, t0);
-        if (j == 1) begin
-          later.push_back(id);
-          holders.push_back(s);
-          planes.push_back((s < 80) ? FIRST : SECOND);
-        end
-      end
-      source_next[s] = e + 16'd4;
-    end
-    e              = source_next[W];
+    hold_three(64, FIRST, t0, later);
+    e      = source_next[W];
+    gap[0] = inject_at(W, e, restart_bit(W, e), source_epoch[W], FIRST, t0);
+    cycles(1);
     gap[1]         = inject_at(W, e + 16'd1, restart_bit(W, e + 16'd1), source_epoch[W], 0, t0);
-    gap[0]         = inject_at(W, e, restart_bit(W, e), source_epoch[W], FIRST, t0);
     source_next[W] = e + 16'd2;
+    cycles(1);
+    hold_three(80, SECOND, t0, second);
+    later = {later, second};
+    for (int s = 64; s < 96; s++) begin
+      holders.push_back(s);
+      planes.push_back((s < 80) ? FIRST : SECOND);
+    end
     until_edge(t0);
     start = now;
     while (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) begin
@@ -3445,7 +3614,8 @@ module rru_tb;
     if (in_credit[FIRST] != 0 || in_credit[SECOND] != 0 || sweep_end_after(fill) - fill < 16) begin
       fail($sformatf("bench: planes %0d and %0d not full in the middle of a sweep (edge %0d)", FIRST, SECOND, fill));
     end
-    older   = (full_from[FIRST] <= full_from[SECOND]) ? FIRST : SECOND;
+    if (plane_older(FIRST, SECOND) == plane_older(SECOND, FIRST)) fail($sformatf("bench: planes %0d and %0d not ordered by stamp", FIRST, SECOND));
+    older   = plane_older(FIRST, SECOND) ? FIRST : SECOND;
     ends[0] = sweep_end_after(fill);
     for (int k = 1; k < 5; k++) ends[k] = ends[k - 1] + SWEEP;
 
@@ -3539,16 +3709,18 @@ module rru_tb;
   // RELEASE[7:0] is 255, so a plane stalls only after 257 whole sweeps
   // full, which needs a stall count of nine bits. Planes 3 and 6 are held
   // full as in stall_past_held_buffer, and the receive buffer stays free.
-  // Holders 64 and 95 must show a visit count of 0 at their last visit
-  // before the stall. At the two visits after it the holder of the older
-  // plane must show 1 and then 2, and the holder of the later plane 0,
-  // since the older stalled plane keeps its count. A setting of one visit
-  // then releases every holder in the order of pair_releases, counted from
-  // the response to the write.
+  // Plane 3's last flit carries the earlier stamp, as there. Holders 64 and
+  // 95 must show a visit count of 0 at their last visit before the stall.
+  // At the two visits after it the holder of the older plane must show 1
+  // and then 2, and the holder of the later plane 0, since the older
+  // stalled plane keeps its count. A setting of one visit then releases
+  // every holder in the order of pair_releases, counted from the response
+  // to the write.
   task automatic stall_at_setting_255();
     localparam int FIRST  = 3;
     localparam int SECOND = 6;
     int        later   [$];
+    int        second  [$];
     int        holders [$];
     int        planes  [$];
     int        checked [2] = '{64, 95};
@@ -3569,17 +3741,12 @@ module rru_tb;
     t0 = sweep_end_after(now + 8) + 100;
     for (int s = 64; s < 96; s++) begin
       e[s] = source_next[s];
-      for (int j = 1; j <= 3; j++) begin
-        int id;
-        id = inject_at(s, e[s] + 16'(j), restart_bit(s, e[s] + 16'(j)), source_epoch[s], (s < 80) ? FIRST : SECOND, t0);
-        if (j == 1) begin
-          later.push_back(id);
-          holders.push_back(s);
-          planes.push_back((s < 80) ? FIRST : SECOND);
-        end
-      end
-      source_next[s] = e[s] + 16'd4;
+      holders.push_back(s);
+      planes.push_back((s < 80) ? FIRST : SECOND);
     end
+    hold_three(64, FIRST, t0, later);
+    hold_three(80, SECOND, t0, second);
+    later = {later, second};
     until_edge(t0);
     start = now;
     while (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) begin
@@ -3588,7 +3755,8 @@ module rru_tb;
     end
     fill = now;
     if (in_credit[FIRST] != 0 || in_credit[SECOND] != 0) fail($sformatf("bench: planes %0d and %0d not full", FIRST, SECOND));
-    older    = (full_from[FIRST] <= full_from[SECOND]) ? FIRST : SECOND;
+    if (plane_older(FIRST, SECOND) == plane_older(SECOND, FIRST)) fail($sformatf("bench: planes %0d and %0d not ordered by stamp", FIRST, SECOND));
+    older    = plane_older(FIRST, SECOND) ? FIRST : SECOND;
     stall_at = sweep_end_after(fill) + 257 * SWEEP;
 
     for (int k = -1; k < 2; k++) begin
@@ -4301,10 +4469,140 @@ module rru_tb;
     write_reg(REG_RELEASE, 64'h0104);
   endtask
 
+  // RELEASE is 0x0202 and the MAC takes one flit in 128 cycles. Source 103
+  // is picked last, and sources 0 to 100 then hold flits 0 and 1 on planes
+  // 0 and 4 to 7, so the round robin serves each of them before sources 104
+  // and 105. Those send flits 0 to depth - 1 on plane 2, and sources 108 to
+  // 111 send flit 0 on plane 1, where it is held up, and fill plane 2 with
+  // their next flits. Sources 112 to 127 send flit 0 on plane 1 and flits 1
+  // to 3 on plane 3, which fills after plane 2. Plane 1 fails and loses the
+  // twenty heads. Sources 104 and 105 are ready holders of plane 2 at any
+  // depth up to the whole window, so plane 2 never stalls and keeps the
+  // counts of sources 112 to 127, and plane 3 keeps those of sources 108 to
+  // 111. No gap may be released before plane 2 returns its first credit.
+  // The MAC is then opened, the twenty gaps are released as the rules
+  // allow, and every other flit must be delivered in order.
+  task automatic deep_ready_holder(input int depth);
+    localparam int PACE = 128;
+    int        spread [5] = '{0, 4, 5, 6, 7};
+    int        early  [$];
+    int        held   [$];
+    int        heads  [$];
+    int        rest   [$];
+    int        tail;
+    int        waiting;
+    bit [63:0] releases;
+    bit [63:0] lost;
+    bit [63:0] stale;
+    bit [63:0] v;
+    longint    start;
+    longint    filled [2];
+    longint    down;
+    longint    freed;
+    wait_rx_idle(1000);
+    trial_name = $sformatf("ready holders of %0d flits of a full plane", depth);
+    tail = (48 - 2 * depth) / 4;
+    write_reg(REG_RELEASE, 64'h0202);
+    read_reg(REG_RELEASES, releases);
+    read_reg(REG_RX_LOST, lost);
+    read_reg(REG_RX_STALE, stale);
+    wait_delivered(send_next(103, 0, 3), 200);
+
+    // sources 0 to 100
+    rx_pace = PACE;
+    start   = now + 4;
+    for (int s = 0; s <= 100; s++) begin
+      source_restart(s);
+      early.push_back(inject_at(s, 16'd0, 1'b1, source_epoch[s], spread[(2 * s) % 5], start));
+      source_next[s] = 16'd2;
+    end
+    cycles(1);
+    for (int s = 0; s <= 100; s++) early.push_back(inject_at(s, 16'd1, 1'b1, source_epoch[s], spread[(2 * s + 1) % 5], start));
+    foreach (early[i]) while (sent[early[i]].t_xbar == NEVER && now < start + 400) @(tick);
+    if (sent[early[$]].t_xbar == NEVER) fail("bench: flits of sources 0 to 100 not on xbar_in_data within 400 cycles");
+
+    // plane 2, then plane 3
+    for (int s = 104; s < 128; s++) source_restart(s);
+    for (int q = 0; q < depth; q++) begin
+      for (int s = 104; s < 106; s++) held.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 2, now + 3));
+      for (int s = 108; s < 112; s++) begin
+        if (q == 0) heads.push_back(inject_at(s, 16'd0, 1'b1, source_epoch[s], 1, now + 1000));
+        else if (q <= tail) held.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 2, now + 3));
+      end
+      cycles(1);
+    end
+    for (int q = 0; q < 4; q++) begin
+      for (int s = 112; s < 128; s++) begin
+        if (q == 0) heads.push_back(inject_at(s, 16'd0, 1'b1, source_epoch[s], 1, now + 1000));
+        else held.push_back(inject_at(s, 16'(q), 1'b1, source_epoch[s], 3, now + 3));
+      end
+      cycles(1);
+    end
+    for (int s = 104; s < 106; s++) source_next[s] = 16'(depth);
+    for (int s = 108; s < 112; s++) source_next[s] = 16'(tail + 1);
+    for (int s = 112; s < 128; s++) source_next[s] = 16'd4;
+    foreach (held[i]) while (sent[held[i]].t_xbar == NEVER && now < start + 800) @(tick);
+    cycles(4);
+    filled[0] = full_from[2];
+    filled[1] = full_from[3];
+    if (sent[held[$]].t_xbar == NEVER || in_credit[2] != 0 || in_credit[3] != 0 || filled[0] >= filled[1]
+        || !plane_older(2, 3) || fabric[1].size() != 20) begin
+      fail($sformatf("bench: planes 2 and 3 not full in that order with 20 heads held up on plane 1 (%0d and %0d credits left, %0d heads)",
+                     in_credit[2], in_credit[3], fabric[1].size()));
+    end
+    link_down[1] = 1'b1;
+    cycles(1);
+    down = link_down_edge[1];
+
+    // nothing released up to the first credit of plane 2
+    while (in_credit[2] <= 0 && now < down + 40 * SWEEP) @(tick);
+    freed = now;
+    if (in_credit[2] <= 0) fail("bench: plane 2 returned no credit within 40 sweeps of the failure");
+    if (freed < sweep_end_after(filled[1]) + 8 * SWEEP) begin
+      fail($sformatf("bench: plane 2 returned a credit on edge %0d, too early for a stall of both planes and two visits", freed));
+    end
+    read_reg(REG_RELEASES, v);
+    if (v[31:0] != releases[31:0]) begin
+      fail($sformatf("RELEASES grew by %0d before plane 2 returned its first credit on edge %0d, expected 0", v[31:0] - releases[31:0], freed));
+    end
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) begin
+      fail($sformatf("RX_LOST grew by %0d before plane 2 returned its first credit on edge %0d, expected 0", v[31:0] - lost[31:0], freed));
+    end
+
+    // the rest with the MAC open
+    rx_pace = 0;
+    rest    = {early, held};
+    do begin
+      @(tick);
+      waiting = 0;
+      foreach (rest[i]) if (sent[rest[i]].state != F_DELIVERED) waiting++;
+    end while (waiting > 0 && now < freed + 24 * SWEEP);
+    if (waiting > 0) fail($sformatf("%0d flits not delivered within 24 sweeps of the MAC opening", waiting));
+    foreach (heads[i]) if (sent[heads[i]].state != F_LOST) fail($sformatf("flit 0 of source %0d not lost on plane 1", source_of(sent[heads[i]].data)));
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'd20) fail($sformatf("RX_LOST grew by %0d, expected 20 for the heads lost on plane 1", v[31:0] - lost[31:0]));
+    info($sformatf("ready holders of %0d flits: planes 2 and 3 full from edges %0d and %0d, plane 1 failed on edge %0d, plane 2 took a credit back on edge %0d, all delivered by edge %0d",
+                   depth, filled[0], filled[1], down, freed, last_tail(rest)));
+
+    // clear plane 1 again
+    wait_pass_done(now + 1500);
+    link_down[1] = 1'b0;
+    cycles(5);
+    write_reg(REG_FAILED, 64'h02);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after clearing plane 1 with no credit out", v));
+    write_reg(REG_RELEASE, 64'h0104);
+    trial_name = "";
+  endtask
+
   task automatic run_incast();
     int ids   [$];
     int heads [$];
-    watchdog = 60000;
+    watchdog = 130000;
     bring_up();
     bank_fill();
 
@@ -4345,12 +4643,14 @@ module rru_tb;
     end
     two_planes_behind_slow_mac();
     ready_holder_rounds();
+    deep_ready_holder(16);
+    deep_ready_holder(14);
     use_sources(64, 32);
     use_destinations(0, 20);
     tx_on      = 1'b1;
     sources_on = 1'b1;
     cycles(300);
-    wrap_up(8'h00, 0);
+    wrap_up(8'h00, 2);
   endtask
 
   // ==========================================================================
