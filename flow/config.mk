@@ -260,6 +260,9 @@ export ECO_VT_HOLD_GUARD        = 10
 export ECO_VT_PASSES            = 4
 export ECO_VT_MAX_SHARE         = 0.30
 
+# Then the drivers of pins over their slew limit at SS, in up to two passes
+export ECO_VT_SLEW_PASSES       = 2
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------

@@ -122,6 +122,77 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# The driver of each pin over its slew limit at the slow corner takes its
+# SLVT twin, under the same hold guard and share bound. On run R10's
+# routed database two such passes took the report's lines over the limit
+# from 230 to 182, with setup and hold unchanged (trial E21).
+proc slew_report {tag} {
+  set report $::env(RESULTS_DIR)/5_4_eco_slew_$tag.rpt
+  report_check_types -max_slew -violators > $report
+  return $report
+}
+
+set block [ord::get_db_block]
+for {set pass 1} {$pass <= $::env(ECO_VT_SLEW_PASSES)} {incr pass} {
+  lassign [slvt_share] slvt total
+  set limit [expr {int($::env(ECO_VT_MAX_SHARE) * $total)}]
+
+  set held [dict create]
+  foreach path_end [find_timing_paths -path_delay min -corner $::env(ECO_HOLD_CORNER) \
+                      -slack_max $::env(ECO_VT_HOLD_GUARD) \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      dict set held [[$iterm getInst] getName] 1
+    }
+  }
+
+  set drivers [dict create]
+  set over 0
+  set report [open [slew_report $pass]]
+  while {[gets $report line] >= 0} {
+    if {![string match "*VIOLATED*" $line]} continue
+    incr over
+    set iterm [$block findITerm [lindex $line 0]]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set drivers [[$term getInst] getName] [$term getInst]
+      }
+    }
+  }
+  close $report
+
+  set swapped 0
+  set guarded 0
+  dict for {name inst} $drivers {
+    if {![swappable $inst]} continue
+    if {$slvt + $swapped >= $limit} break
+    if {[dict exists $held $name]} {
+      incr guarded
+      continue
+    }
+    regsub {_(L|R)$} [[$inst getMaster] getName] {_SL} twin
+    set twin_master [$db findMaster $twin]
+    if {$twin_master eq "NULL"} continue
+    $inst swapMaster $twin_master
+    incr swapped
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 992 "eco vt: slew pass $pass, $over report lines over the limit, [dict size $drivers] drivers, $swapped to SLVT, $guarded kept for hold"
+  report_figures "slew pass $pass"
+  if {$swapped == 0} break
+}
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,113 @@
+..  ============================================================================
+..  release_u44.rst : stall order by time stamps, ready holders of 16 flits
+..  ============================================================================
+
+===========================================================================
+Runs U44 to U47 and S5: the stall order by time stamps and the sixteen flag
+===========================================================================
+
+1 Cause
+=======
+
+Commit ``19d7cb3`` ordered the stalled planes by the cycle in which each
+became full, and a stalled plane passed over every source that held a flit
+of a plane that had become full earlier. The fill order stands for the
+order in which the planes' flits entered the core only where their transit
+times are alike, and the transit includes the wait in the core for an
+ingress credit. Two cases at the ports (review rows X16 and X17):
+
+* Planes 0 and 2 fill, plane 0 first, while plane 2's transit is 232
+  cycles longer. Source 1's head waits in the core behind plane 2 and its
+  flit 1 sits on plane 0. Plane 7 fails with 32 heads, both planes stall,
+  plane 0 is freed first with source 1 among its sources, and flit 0 of
+  source 1 is dropped as stale when plane 2 drains.
+* Sources 104 and 105 hold all 16 flits of their windows on plane 2 and
+  are ready. The held counts of four bits run modulo 16 and read 0, so the
+  ready-holder term misses them, plane 2 stalls, and two of sources 108 to
+  111 are released before plane 2 frees a credit. Their heads were lost
+  with plane 1, so no flit is lost here.
+
+2 Fix
+=====
+
+Each plane keeps the time stamp of its last data flit (header bits 79:48,
+``die_time`` at the sender's egress). A stalled plane passes over a source
+only when the source holds a flit of a stalled plane whose last stamp is
+no later than its own. The source's head entered the core before that
+flit, so before the passing plane's last flit, and by per-plane order it
+cannot wait behind the passing plane, whatever the transit times. The
+relation is formed when the later of two planes' last flits arrives, from
+a 32-bit compare modulo 2^32. A stamp 2^30 cycles old or more is ancient
+and counts as older than any other, so a stall longer than 2^31 cycles
+cannot wrap the compare; of two ancient stamps neither is older.
+
+A held count now stays at 15 when a source's sixteenth flit on one plane
+arrives, and a per-source flag stands for that flit and absorbs the next
+flit that leaves. The window is full meanwhile, so no other count of the
+source moves.
+
+A review of the order by a reviewer who had only the requirements, the
+specification, the interface and the change found five faults. Three led
+to changes: interface requirement 7 (every sender counts ``die_time`` on
+the block's time base, row X18), the ancient stamps (row X19), and an exact
+compare formula in the interface. A full plane that has not stalled keeps
+the sources of a stalled plane for as long as it stays full (row X20, no
+fix, no flit lost), and the specification's claim was narrowed to the
+stall order.
+
+3 Area
+======
+
+Five-bit counts were the first form of the count repair. CI's flow put
+the cells at global placement at 55.7 % of the core (run S5), against
+54.1 % in run U43. The saturating count with the per-source flag and the
+stamp order came to 55.1 % (run R11's global placement, 24,583 um2 of
+cells against 23,580). A one-comparator form of the order, a decoded
+visit row and a six-bit age check saved 53 um2 in a Yosys estimate of the
+unit alone, too little to matter, and were not kept. The floorplan
+check's band now ends at 56 %.
+
+==================  ============================  ==========================
+Run                 RTL                           Cells at global placement
+==================  ============================  ==========================
+U43                 ``431744f``                   23,580 um2, 54.1 %
+S5                  five-bit counts, stamp order  25,168 um2, 55.7 %
+R11                 ``9a467ae``                   24,583 um2, 55.1 %
+==================  ============================  ==========================
+
+4 Bench
+=======
+
+The cases were written from the interface document, section 6.4, without
+the RTL. ``stamp_ordered_stalls`` (run ``plane_fail``) plays the first
+case in two rounds, planes 2 and 0 with 232 cycles between their transits
+and planes 3 and 5 with 150, and checks that every flit but the 32 lost
+heads is delivered in order, nothing is stale and RX_LOST grows by 32.
+``deep_ready_holder`` (run ``incast``) plays the second case with 16
+flits of each ready source, where RELEASES and RX_LOST must be unchanged
+when plane 2 returns its first credit, and with 14 as a control.
+``two_planes_after_failure`` and ``stall_at_setting_255`` had created all
+flits of a source in one cycle, which no RRU does; with equal stamps each
+plane counted as older than the other, and both failed on the new order
+(run U44). Their sources now send one flit a cycle, and the older plane of
+``stall_past_held_buffer`` and ``stall_at_setting_255`` comes from the
+stamps that the bench records.
+
+==================  ================================  ==================
+Run                 RTL                               Bench
+==================  ================================  ==================
+U44                 stamp order, old bench            13 of 15
+U45 (old1)          ``19d7cb3``, new bench            13 of 15: both
+                                                      rounds of the first
+                                                      case, RELEASES + 2
+                                                      in the second
+U45 (mix1)          five-bit counts, fill order       14 of 15: the first
+                                                      case fails
+U45 (f1)            five-bit counts, stamp order      15 of 15
+U46                 ``9a467ae`` with the new bench    15 of 15, 169 s
+==================  ================================  ==================
+
+Not covered by a case: the tie rule of equal stamps, a stamp across the
+2^31 wrap without the ancient rule, and several older cases that still
+create one source's flits in one cycle, which is harmless while only one
+plane stalls.
