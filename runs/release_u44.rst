@@ -111,3 +111,32 @@ Not covered by a case: the tie rule of equal stamps, a stamp across the
 2^31 wrap without the ancient rule, and several older cases that still
 create one source's flits in one cycle, which is harmless while only one
 plane stalls.
+
+5 Layout
+========
+
+Run R11 is ``make signoff`` from a clean clone of ``9a467ae``, the RTL of
+this change with run R10's flow. It reached its global route with 180
+overflows and was stopped before the detailed route, which the project
+starts only without overflow.
+
+==================================  ==============  ==============
+Figure                              R10             R11
+==================================  ==============  ==============
+Cells at global placement           54.1 %          55.1 %
+WNS after the placement SLVT        -67.4 ps        -63.9 ps
+Clock arrivals after trim, SS       489.5-680.4 ps  525.3-709.2 ps
+Global route overflow               0               180
+Setup at global route, SS           -159.8 ps       -230.4 ps
+Hold at global route, FF            -73.5 ps        -146.3 ps
+==================================  ==============  ==============
+
+The worst setup path at global route is the drain pick's, as in R10, from
+``ready[116]`` to ``pick_position[2]``, with the launch clock 111 ps after
+the capture clock (77 ps in R10) and an AO222 behind a long wire taking
+161.6 ps. The overflow lies in small spots over the reorder control at the
+south-west corner and in channel 2. ``plane_hold`` grew by about 1,000
+um2 of cells and is held in the south band beside the reorder control
+(run P36's blockages). Whether its density there causes the overflow has
+not been checked. No detailed route, sign-off or own check has run on
+this RTL.
