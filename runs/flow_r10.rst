@@ -79,9 +79,46 @@ hold from -209.0 to -55.6 ps. Hold lies inside release 1.0's -118.0 ps,
 and setup misses release 1.0's -170.3 ps by 23.5 ps; sign-off has to
 confirm both.
 
-4 Not run
+4 Sign-off
+==========
+
+Run R10s is the rest of ``make signoff`` on R10: the final stage, the GDS,
+sign-off at eight jobs (about 2 hours 45 minutes beside other runs) and
+the own checks. Its verdict::
+
+    SIGNOFF FAIL rru (not signed off): 21 passed; failed: lvs, slack, electrical, record; open: routing, ir, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Sign-off's timing equals the flow's extraction after the ECO: setup
+-193.8 ps at SS (397 of 60,721 endpoints, -14.03 ns) and hold -55.6 ps at
+FF (1,335 endpoints). LVS fails only on the pending row of release 1.0's
+two shorts, which now holds nothing, as do the rows for pulse width and
+the port buffer of ``scan_en``. Record fails on two bench figures that
+release 1.0's recorded table lacks.
+
+=============================  ==============  ==============  ==========
+Figure                         R9t and R9d     R10s            Release 1.0
+=============================  ==============  ==============  ==========
+Setup at SS                    -314.1 ps       -193.8 ps       -170.3 ps
+Hold at FF                     -209.0 ps       -55.6 ps        -118.0 ps
+Slew pins at SS                189             219             190
+Pulse width pins at SS         7               0               --
+Router violations, shorts      12, 0           12, 0           14, 2
+DRC                            pass            pass            pass
+LVS                            --              pass            2 shorts
+Port register skew at SS       --              55.7 ps         74.6 ps
+Clock slew at TT               --              209.6 ps        95.2 ps
+IR drop VSS / VDD              --              3.30 / 3.26 %   2.10 / 2.07 %
+Utilisation after the tree     57.13 %         57.07 %         52.13 %
+=============================  ==============  ==============  ==========
+
+IR drop and power (226 mW at SS) now come from the workload's sustained
+window, where release 1.0 averaged the whole run. The worst drop sits at
+``u_slotmap1`` in the south band, as before. The slew misses lie in the
+reorder control (worst 0.410 ns at a placement buffer's input), and the
+ECO's slew passes came after this run (trial E21).
+
+5 Not run
 =========
 
-R10's final stage and GDS were running when this record was written, and
-its sign-off, with power and IR drop over the sustained window, has not
-run.
+The clock report and the scan shift simulation of the own checks were
+still running when this record was written.

@@ -123,7 +123,10 @@ complete flow run has been through yet.
 - The ECO stage swaps cells on the paths that miss setup to their SLVT
   twins, which keep every wire (`ECO_REPAIR = vt`, `flow/eco_vt.tcl`). On
   R9's routed database and sign-off's parasitics this took setup from
-  -314.1 to -270.2 ps and TNS from -98.1 to -41.1 ns (trial E19).
+  -314.1 to -270.2 ps and TNS from -98.1 to -41.1 ns (trial E19). Two
+  further passes then swap the drivers of pins over their slew limit at
+  SS, which on R10's database took the slew report's lines over the limit
+  from 230 to 182 (trial E21).
 - The bench has directed cases for review rows X4 to X10, each seen to
   fail on an RTL copy without its mend (run U38). One of them showed that
   the interface counted a flit judged in the visit's own cycle, where the
@@ -179,14 +182,13 @@ frozen one.
 ## Targets
 
 The targets of the specification are listed below against the measured
-figures. Rows that name run R9t or R9d come from sign-off's timing,
-electrical, drc and routing groups, run on their own on the final
-database of run R9: main's RTL before the changes of run U39, with main's
-flow before the 60 um bound on clock wires, the port buffer of `scan_en`
-and the SLVT swap of the ECO stage (`runs/clock_r9.rst`). Rows that name
-run R8 come from `make signoff` of the same RTL with commit `9fa1f73`'s
-flow, which lacks the steering caps (`runs/signoff_r8.rst`). Rows that
-name run R6 are release 1.0's, from `make signoff` of commit `da52648`
+figures. Rows that name run R10s come from `make signoff` of run R10:
+the RTL before the stall order by time stamps and the sixteen flags (commit
+`f54bb29`), with main's flow before the ECO stage's slew passes
+(`runs/flow_r10.rst`). Main's RTL has reached only its global route (run
+R11). Rows that name run R8 come from `make signoff` of an older RTL with
+commit `9fa1f73`'s flow (`runs/signoff_r8.rst`). Rows that name run R6
+are release 1.0's, from `make signoff` of commit `da52648`
 (`runs/signoff.csv`, written by `signoff run --record`), and have not been
 measured on main's RTL.
 
@@ -199,20 +201,20 @@ measured on main's RTL.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R6) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R6 |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -314.1 ps in `func`, 1,827 of 60,593 endpoints, TNS -98.12 ns, worst in the drain pick, 268 ps of it from late clock leaves on detoured clock nets; -270.2 ps after the SLVT swap of the ECO stage on the same database (trial E19); release 1.0: -170.3 ps | run R9t, sign-off (timing group), open |
-| Hold at FF | >= 0 ps | -209.0 ps in `func`, 2,825 endpoints, TNS -62.83 ns (SS -195.5 ps, TT -205.2 ps); `shift` -209.0 ps, of which 52 endpoints from `scan_en` and 425 scan inputs; release 1.0: -118.0 ps | run R9t, sign-off (timing group), open |
-| Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 74.6 / 66.4 / 66.3 ps against sign-off's 47.05 ps; 47 to 75 ps on all four edges in the clock report at SS; register spread 205.1 ps | run R6, sign-off and `scripts/clock_report.tcl`, open |
-| Clock slew at TT | <= 60 ps | 95.2 ps on 111 of 23,052 clock pins | run R6, sign-off, open |
-| SLVT share of cells | <= 35 % | 23.54 % | run R6, `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 2 % | VSS 2.10 %, VDD 2.07 %, at the slot map RAMs; 109.9 mW at SS; both averaged over the whole workload run, which is low, and not yet measured over the sustained window that sign-off now takes | run R6, sign-off, open |
-| Cells after synthesis | about 120,000 planned, 240,000 ceiling | 159,276 after synthesis (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R8, flow |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -193.8 ps in `func`, 397 of 60,721 endpoints, TNS -14.03 ns, worst in the drain pick behind four hold buffers; main's RTL -230.4 ps at its global route (run R11); release 1.0: -170.3 ps | run R10s, sign-off, open |
+| Hold at FF | >= 0 ps | -55.6 ps in `func`, 1,335 endpoints, TNS -6.20 ns (SS -33.3 ps, TT -48.2 ps); `shift` -55.6 ps at FF and -59.9 ps at SS from `scan_en`; release 1.0: -118.0 ps | run R10s, sign-off, open |
+| Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 55.7 ps at SS (5 of 2,077 port registers over) and 48.3 ps at FF (32 over) against sign-off's 47.05 ps; release 1.0: 74.6 ps | run R10s, sign-off, open |
+| Clock slew at TT | <= 60 ps | 209.6 ps on 27 of 27,739 clock pins; release 1.0: 95.2 ps on 111 | run R10s, sign-off, open |
+| SLVT share of cells | <= 35 % | 17.13 % | run R10s, `scripts/slvt_share.py` |
+| Static IR drop per rail | <= 2 % | VSS 3.30 %, VDD 3.26 %, at `u_slotmap1`, over the workload's sustained window (226 mW at SS); release 1.0: 2.10 % and 2.07 % over the whole run | run R10s, sign-off, open |
+| Cells after synthesis | about 120,000 planned, 240,000 ceiling | 166,189 after synthesis of main's RTL (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R11, flow |
 | Coverage of lines / branches | 90 % / 90 % | 99.20 % / 98.75 % | run U43, sign-off (CI) |
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 25, 92 and 95, which `formal/prove.sh` proves unreachable (25, 92) or equivalent at the ports (95) on the same reorder control and allocator (run U36); mutant 27 of run U42, a ready-holder term of the stall rule, is caught by the bench's ready-holder rounds | runs U43 and U36 |
-| Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.23 % (R8) and 57.13 % (R9), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %) | runs R8 and R9, `scripts/outline.py`, open |
-| Global route overflow | 0 | 91 with main's flow (run R9), 689 without the steering caps (run R8); release 1.0: 46 | runs R9 and R8, open |
-| Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short (run R9, routing group alone, run R9d), 912 in run R8; release 1.0: 14 with 2 shorts | runs R9d and R8, open |
-| Slew, capacitance and pulse width | 0 | 189 slew pins at SS (worst 1.191 ns at a flit macro's select buffer, then delay cells on a detoured clock net), no capacitance or fanout miss, 7 clock pins short of pulse width at SS; `scan_en` without a port buffer; release 1.0: 190 slew pins | run R9t, sign-off (electrical and timing groups), open |
-| DRC and LVS | no class beyond a stock block's | DRC: every item passes on R9's GDS, no marker beyond a stock block's (run R9d; R8 with 912 router violations failed 8 of 11); LVS: not run on R9, 6 of 7 items pass in run R8, the shorts item open; release 1.0: DRC clean, 2 LVS shorts | runs R9d and R8, LVS open |
+| Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.1 % at global placement (R11), inside CI's band of 45 to 56 % | runs R10s and R11, `scripts/outline.py`, open |
+| Global route overflow | 0 | 0 in run R10; 180 with main's RTL (run R11); release 1.0: 46 | runs R10 and R11, open |
+| Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short; release 1.0: 14 with 2 shorts | run R10s, sign-off (routing group), open |
+| Slew, capacitance and pulse width | 0 | 219 slew pins at SS (worst 0.410 ns in the reorder control), no capacitance, fanout or pulse width miss; release 1.0: 190 slew pins | run R10s, sign-off, open |
+| DRC and LVS | no class beyond a stock block's | DRC and LVS pass every item (LVS fails only on release 1.0's pending row for 2 shorts, which holds nothing now); release 1.0: DRC clean, 2 LVS shorts | run R10s, sign-off |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
 
 ## Use
@@ -264,35 +266,41 @@ inputs changes.
 
 ## Open items
 
-`signoff/pending` holds the misses with their figures: run R9's for
-setup, hold, slew, pulse width, the port buffer of `scan_en` and the
-routing rules, which sign-off's groups have measured on R9's final
-database (its DRC passes),
-and release 1.0's (run R6) for IR drop, the clock checks and LVS, which
-no later run has measured. Open now:
+`signoff/pending` holds the misses with their figures from run R10s,
+`make signoff` of run R10, whose verdict was
 
-- No layout of main's RTL and flow has been signed off. Run R10 (main's
-  RTL and flow at commit `f54bb29`) reached its global route with no
-  overflow, setup -159.8 ps and hold -73.5 ps on the flow's estimate, and
-  clock arrivals of 528.3 to 742.5 ps on the global routes against R9's
-  911.4 ps (`runs/flow_r10.rst`). Its detailed route ended with 12 M4
-  spacing violations, and after the ECO's SLVT swap the flow's extraction
-  (equal to sign-off's on R9) reads setup -193.8 ps and hold -55.6 ps:
-  hold inside release 1.0's -118.0 ps, setup 23.5 ps short of its
-  -170.3 ps. Its GDS and sign-off had not ended when this was written. The layout of the receive repairs must reach
-  release 1.0's figures or the targets: setup -170.3 ps, hold -118.0 ps,
-  190 slew pins, 14 router violations with 2 shorts and a clean DRC.
-- Setup misses by 314.1 ps at SS in R9, 268 ps of it from clock leaves
-  that the router's detours made later than the tree stage's estimate
-  (`runs/clock_r9.rst`). Hold misses by 209.0 ps at FF on paths into the
-  same late leaves. The tree stage times the clock on the placement
-  estimate, and a trim on the global routes (trial P37) moved the detours
-  rather than curing them. No hold repair runs after the tree stage.
-- Power and IR drop over the workload's sustained window, the clock
-  checks and LVS have not run on main's RTL.
-- The utilisation (57 to 58 % after the tree in runs R8 and R9) lies above
-  the own check's band of 45 to 55 %, because `plane_hold` came after the
-  outline was fixed at RTL freeze. The outline has not been redrawn.
+    SIGNOFF FAIL rru (not signed off): 21 passed; failed: lvs, slack, electrical, record; open: routing, ir, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+LVS failed only on a pending row that held nothing, and record on two
+bench figures that release 1.0's recorded table lacks; both rows are
+updated. Open now:
+
+- No layout of main's RTL has been signed off. Run R11 (main's RTL with
+  R10's flow) reached its global route with 180 overflows, setup
+  -230.4 ps and hold -146.3 ps on the flow's estimate, against R10's 0,
+  -159.8 ps and -73.5 ps, and was stopped before the detailed route
+  (`runs/release_u44.rst`). The extra cells of the stall order sit in the
+  south band beside the drain pick, whose path is the worst in both runs.
+  The layout of the receive repairs must reach release 1.0's figures or
+  the targets: setup -170.3 ps, hold -118.0 ps, 190 slew pins, 14 router
+  violations with 2 shorts and a clean DRC. R10, on the RTL before the
+  stall order, met hold (-55.6 ps), the router violations (12, no short)
+  and DRC, and missed setup (-193.8 ps) and slew (219 pins).
+- Setup misses by 193.8 ps at SS in R10s. The worst path, in the drain
+  pick, runs through four hold buffers of about 147 ps on its launch
+  flop's net, which the tree stage's hold repair placed there, and its
+  launch clock is 77 ps later than the capture clock. The ECO's SLVT swap
+  found nothing more on it, and neither flops nor hold buffers on failing
+  paths could take SLVT twins within a 35 ps hold guard (trial E21). A
+  hold repair at the tree that kept setup (trial P40) made setup at the
+  global route worse.
+- Static IR drop reads 3.30 % and 3.26 % over the workload's sustained
+  window (R10s), against 2 %. The grid has not been reworked for it.
+- The utilisation (57.07 % after the tree in R10) lies above the own
+  check's band of 45 to 55 %, because `plane_hold` came after the outline
+  was fixed at RTL freeze. CI's check at global placement takes 45 to
+  56 % since the stall order by time stamps (55.1 % in R11). The outline
+  has not been redrawn.
 - Two of the review's rules have no port-level case: the grant cycle of
   row X9, for which the interface fixes no edge, and row X13, a flit sent
   without a credit. The bench's reference model releases by elapsed time,
