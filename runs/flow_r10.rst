@@ -92,8 +92,11 @@ Sign-off's timing equals the flow's extraction after the ECO: setup
 -193.8 ps at SS (397 of 60,721 endpoints, -14.03 ns) and hold -55.6 ps at
 FF (1,335 endpoints). LVS fails only on the pending row of release 1.0's
 two shorts, which now holds nothing, as do the rows for pulse width and
-the port buffer of ``scan_en``. Record fails on two bench figures that
-release 1.0's recorded table lacks.
+the port buffer of ``scan_en``. Record fails where R10's figures differ
+from release 1.0's recorded table (cell area, power, slack and others)
+and on two bench figures that the table lacks. The clock report reads
+port registers up to 55.7 ps from the mean at SS and 48.3 ps at FF
+(bound 30 ps), and the own checks pass but for the outline (57.07 %).
 
 =============================  ==============  ==============  ==========
 Figure                         R9t and R9d     R10s            Release 1.0
@@ -111,7 +114,7 @@ IR drop VSS / VDD              --              3.30 / 3.26 %   2.10 / 2.07 %
 Utilisation after the tree     57.13 %         57.07 %         52.13 %
 =============================  ==============  ==============  ==========
 
-IR drop and power (226 mW at SS) now come from the workload's sustained
+IR drop and power (150.2 mW at SS) now come from the workload's sustained
 window, where release 1.0 averaged the whole run. The worst drop sits at
 ``u_slotmap1`` in the south band, as before. The slew misses lie in the
 reorder control (worst 0.410 ns at a placement buffer's input), and the
@@ -120,5 +123,5 @@ ECO's slew passes came after this run (trial E21).
 5 Not run
 =========
 
-The clock report and the scan shift simulation of the own checks were
-still running when this record was written.
+Every part of ``make signoff`` ran. The ECO stage's slew passes came
+after R10, and main's RTL has not been routed (run R11).

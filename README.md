@@ -206,7 +206,7 @@ measured on main's RTL.
 | Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 55.7 ps at SS (5 of 2,077 port registers over) and 48.3 ps at FF (32 over) against sign-off's 47.05 ps; release 1.0: 74.6 ps | run R10s, sign-off, open |
 | Clock slew at TT | <= 60 ps | 209.6 ps on 27 of 27,739 clock pins; release 1.0: 95.2 ps on 111 | run R10s, sign-off, open |
 | SLVT share of cells | <= 35 % | 17.13 % | run R10s, `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 2 % | VSS 3.30 %, VDD 3.26 %, at `u_slotmap1`, over the workload's sustained window (226 mW at SS); release 1.0: 2.10 % and 2.07 % over the whole run | run R10s, sign-off, open |
+| Static IR drop per rail | <= 2 % | VSS 3.30 %, VDD 3.26 %, at `u_slotmap1`, over the workload's sustained window (150.2 mW at SS); release 1.0: 2.10 % and 2.07 % over the whole run | run R10s, sign-off, open |
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 166,189 after synthesis of main's RTL (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R11, flow |
 | Coverage of lines / branches | 90 % / 90 % | 99.20 % / 98.75 % | run U43, sign-off (CI) |
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 25, 92 and 95, which `formal/prove.sh` proves unreachable (25, 92) or equivalent at the ports (95) on the same reorder control and allocator (run U36); mutant 27 of run U42, a ready-holder term of the stall rule, is caught by the bench's ready-holder rounds | runs U43 and U36 |
@@ -271,9 +271,9 @@ inputs changes.
 
     SIGNOFF FAIL rru (not signed off): 21 passed; failed: lvs, slack, electrical, record; open: routing, ir, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-LVS failed only on a pending row that held nothing, and record on two
-bench figures that release 1.0's recorded table lacks; both rows are
-updated. Open now:
+LVS failed only on a pending row that held nothing, and record on the
+figures of release 1.0's recorded table, which differ from R10's; both
+rows are updated. Open now:
 
 - No layout of main's RTL has been signed off. Run R11 (main's RTL with
   R10's flow) reached its global route with 180 overflows, setup
