@@ -6,10 +6,11 @@
 module rru_tb;
   import rru_ref::*;
 
-  localparam int     OWN_EP  = 37;
-  localparam int     MGMT_EP = 126;
-  localparam int     LAG     = 10;
-  localparam longint NEVER   = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam int        OWN_EP      = 37;
+  localparam int        MGMT_EP     = 126;
+  localparam int        LAG         = 10;
+  localparam longint    NEVER       = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam bit [31:0] ANCIENT_AGE = 32'h4000_0000;
 
   // ==========================================================================
   // Ports and clock
@@ -93,6 +94,8 @@ module rru_tb;
   longint     init_end;
   int         phase;
   longint     judge_from;
+  longint     time_step_edge [$];
+  bit [31:0]  time_step_size [$];
   int         grants;
   bit         epoch_known;
   bit [14:0]  block_epoch;
@@ -195,6 +198,9 @@ module rru_tb;
   longint        full_from        [PLANES];
   bit [31:0]     last_stamp       [PLANES];
   bit            stamp_seen       [PLANES];
+  bit            stamp_ancient    [PLANES];
+  longint        stamp_edge       [PLANES];
+  bit            stamp_order      [PLANES][PLANES];
   bit [7:0]      spray_planes;
   bit            sources_on;
   int            sends_per_cycle;
@@ -288,7 +294,22 @@ module rru_tb;
   // Reporting
   // ==========================================================================
   function automatic bit [31:0] time_at(longint e);
-    return time_base + 32'(e);
+    bit [31:0] t;
+    t = time_base + 32'(e);
+    foreach (time_step_edge[i]) if (e >= time_step_edge[i]) t = t + time_step_size[i];
+    return t;
+  endfunction
+
+  // die_time moves on by the given count from the next edge on, as after a
+  // pause of that many cycles. Sweeps and the bench's edge counts do not.
+  function automatic void step_die_time(bit [31:0] by);
+    time_step_edge.push_back(now + 1);
+    time_step_size.push_back(by);
+  endfunction
+
+  // v lies in lo to hi, modulo 2^32, since die_time may wrap after a step
+  function automatic bit stamp_within(bit [31:0] v, bit [31:0] lo, bit [31:0] hi);
+    return (v - lo) <= (hi - lo);
   endfunction
 
   // +keep_going reports up to 40 failures before stopping, for diagnosis
@@ -411,11 +432,35 @@ module rru_tb;
   endfunction
 
   // Plane p is older than plane q when its last captured data flit carries
-  // a stamp no later than q's, so two planes with one stamp are each older
+  // a stamp no later than q's, so two planes with one stamp are each older.
+  // An ancient stamp is older than any other, and of two ancient stamps
+  // neither is older. The order is fixed when the later of the two flits
+  // is captured.
   function automatic bit plane_older(int p, int q);
-    bit [31:0] d;
-    d = last_stamp[q] - last_stamp[p];
-    return stamp_seen[p] && stamp_seen[q] && !d[31];
+    return stamp_order[p][q];
+  endfunction
+
+  function automatic void order_stamp(int p, bit [31:0] stamp, bit [31:0] age);
+    bit arriving_ancient;
+    arriving_ancient = age >= ANCIENT_AGE;
+    for (int q = 0; q < PLANES; q++) begin
+      bit [31:0] ahead;
+      bit [31:0] behind;
+      if (q == p || !stamp_seen[q]) continue;
+      ahead  = last_stamp[q] - stamp;
+      behind = stamp - last_stamp[q];
+      if (arriving_ancient || stamp_ancient[q]) begin
+        stamp_order[p][q] = !stamp_ancient[q];
+        stamp_order[q][p] = !arriving_ancient;
+      end else begin
+        stamp_order[p][q] = !ahead[31];
+        stamp_order[q][p] = !behind[31];
+      end
+    end
+    last_stamp[p]    = stamp;
+    stamp_seen[p]    = 1'b1;
+    stamp_ancient[p] = arriving_ancient;
+    stamp_edge[p]    = now;
   endfunction
 
   function automatic int new_data(int s, bit [15:0] q, bit r, bit [14:0] x, output bit [511:0] f);
@@ -562,8 +607,7 @@ module rru_tb;
       end
       sent[e.id].t_xbar = now;
       sent[e.id].plane  = p;
-      last_stamp[p]     = stamp_of(e.data);
-      stamp_seen[p]     = 1'b1;
+      order_stamp(p, stamp_of(e.data), time_at(now) - stamp_of(e.data));
       latency_sum[p]   = latency_sum[p] + (time_at(now) - stamp_of(e.data));
       latency_count[p] = latency_count[p] + 1;
       if ((time_at(now) - stamp_of(e.data)) > latency_max[p]) latency_max[p] = time_at(now) - stamp_of(e.data);
@@ -661,7 +705,7 @@ module rru_tb;
     end
     if (mgmt_write && f[175:112] != 0) fail($sformatf("write response carries data %h", f[175:112]));
     if (mgmt_request_edge == NEVER) fail("response before its request reached the block");
-    if (stamp_of(f) < time_at(mgmt_request_edge) || stamp_of(f) > time_at(now)) begin
+    if (!stamp_within(stamp_of(f), time_at(mgmt_request_edge), time_at(now))) begin
       fail($sformatf("response time stamp %0d outside %0d to %0d", stamp_of(f), time_at(mgmt_request_edge), time_at(now)));
     end
 
@@ -743,7 +787,7 @@ module rru_tb;
                        d, kind, tx_queue[d].size()));
         return;
       end
-      if (stamp_of(f) + 32'd2 < time_at(rec.t_tx) || stamp_of(f) > time_at(now)) begin
+      if (!stamp_within(stamp_of(f), time_at(rec.t_tx) - 32'd2, time_at(now))) begin
         fail($sformatf("time stamp %0d outside %0d to %0d", stamp_of(f), time_at(rec.t_tx), time_at(now)));
       end
       if (kind == KIND_DATA) begin
@@ -861,6 +905,8 @@ module rru_tb;
       uncredited[p]  = 0;
       full_from[p]   = NEVER;
       stamp_seen[p]  = 1'b0;
+      stamp_ancient[p] = 1'b0;
+      for (int q = 0; q < PLANES; q++) stamp_order[p][q] = 1'b0;
       sent_count[p]  = 0;
       returned[p]   = 0;
       discarded[p]  = 0;
@@ -1129,6 +1175,11 @@ module rru_tb;
           foreach (tx_queue[d][i]) tx_queue[d][i].maydrop = 1'b1;
         end
       end
+    end
+
+    // stamps that have reached the ancient age
+    for (int p = 0; p < PLANES; p++) begin
+      if (stamp_seen[p] && (time_at(now) - last_stamp[p]) >= ANCIENT_AGE) stamp_ancient[p] = 1'b1;
     end
 
     die_rst_n     = !reset_now;
@@ -1737,7 +1788,7 @@ module rru_tb;
     longint    idle_cycles;
     longint    credit_cycles;
     bit [63:0] custom;
-    watchdog = 9000 + 132 * SWEEP;
+    watchdog = 9000 + 228 * SWEEP;
     bring_up();
     write_reg(REG_RELEASE, 64'h0101);
     use_sources(0, 24);
@@ -1851,8 +1902,9 @@ module rru_tb;
     expect_reg(reg_eg_credit(5), 64'(pool), "EG_CREDIT[5] after the clear");
     two_planes_after_failure();
     stamp_ordered_stalls();
+    ancient_stamp_stalls();
     heads_lost_ahead();
-    wrap_up(8'h40, 5);
+    wrap_up(8'h40, 8);
     $display("FIGURE reroute_cycles %0d", reroute);
     $display("FIGURE tx_to_egress_reroute_cycles %0d", reroute_tx_max);
   endtask
@@ -2158,6 +2210,198 @@ module rru_tb;
     sources_on = 1'b0;
     stamp_ordered_stall(2, 0, 7, 232, 1);
     stamp_ordered_stall(3, 5, 1, 150, 40);
+    write_reg(REG_RELEASE, 64'h0101);
+  endtask
+
+  // RELEASE is 0x0404 and the MAC is always ready. Sixteen sources first,
+  // first + 8, ... first + 120 send flit 0 on plane down, where it is held
+  // up until the plane fails, and flits 1 to 3 on plane older, which take
+  // every ingress credit of it. Flit 0 of source s follows them there.
+  // die_time then moves on by 0xC0000000, as after a long pause, before
+  // source s sends flit 1 on plane later and sources 4, 12, ... 124 send
+  // flit 0 on plane down and flits 1 to 3 on plane later. Plane later's last
+  // stamp thus lies more than 2^31 after plane older's, which a 32-bit
+  // compare alone would put ahead. The holders are spread over the whole
+  // source range so that each round exercises other sources' counts.
+  //
+  // With PAUSE_FULL plane older fills before the pause, so its kept stamp
+  // turns ancient while it is full. Otherwise its flits wait in the fabric
+  // across the pause and bring an ancient stamp with them, after plane
+  // later has filled (PAUSE_LAST), or interleaved with plane later's flits
+  // so that plane later's last flit comes a cycle after plane older's
+  // (PAUSE_MIXED). Either way plane older is the older: plane later passes
+  // over plane older's holders, which are released and free plane older,
+  // while source s must keep its count until its flit 0 arrives. Every
+  // flit but the 32 lost heads must be delivered in order, with nothing
+  // stale.
+  localparam int PAUSE_FULL  = 0;
+  localparam int PAUSE_LAST  = 1;
+  localparam int PAUSE_MIXED = 2;
+
+  task automatic ancient_stamp_stall(input int older, input int later, input int down, input int first, input int s, input int plan);
+    localparam int        TRANSIT = 60;
+    localparam int        LIMIT   = 32 * SWEEP;
+    localparam bit [31:0] PAUSE   = 32'hC000_0000;
+    int        tails [$];
+    int        gap   [2];
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    bit [31:0] apart;
+    longint    cut;
+    longint    older_ready;
+    longint    later_ready;
+    longint    start;
+    longint    down_edge;
+    bit        order_ok;
+    string     how;
+    int        waiting;
+    int        older_holders [$];
+    int        later_holders [$];
+    for (int i = 0; i < 16; i++) begin
+      older_holders.push_back(first + 8 * i);
+      later_holders.push_back(4 + 8 * i);
+    end
+    if (first == 4 || s % 8 == first || s % 8 == 4) fail("bench: holders of the two planes and source s overlap");
+    wait_rx_idle(1000);
+    case (plan)
+      PAUSE_FULL: how = "while full";
+      PAUSE_LAST: how = "on arrival";
+      default:    how = "on arrival, planes interleaved";
+    endcase
+    trial_name = $sformatf("plane %0d's stamp ancient %s, plane %0d stamped after the pause", older, how, later);
+    for (int p = PLANES - 1; p >= 0; p--) if (p != older && p != later && p != down) mgmt_plane = p;
+    write_reg(REG_RELEASE, 64'h0404);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    start       = now;
+    older_ready = (plan == PAUSE_FULL) ? now + TRANSIT : now + 2 * TRANSIT + 200;
+    later_ready = (plan == PAUSE_MIXED) ? older_ready + 1 : NEVER;
+    cut         = now + 2 * TRANSIT + 400;
+
+    // plane older's holders, then the head of source s
+    foreach (older_holders[i]) begin
+      int h;
+      h = older_holders[i];
+      source_restart(h);
+      void'(inject_at(h, 16'd0, 1'b1, source_epoch[h], down, cut + 100));
+      source_next[h] = 16'd4;
+    end
+    for (int q = 1; q < 4; q++) begin
+      cycles(1);
+      foreach (older_holders[i]) begin
+        int h;
+        h = older_holders[i];
+        tails.push_back(inject_at(h, 16'(q), 1'b1, source_epoch[h], older, older_ready));
+      end
+    end
+    cycles(1);
+    source_restart(s);
+    gap[0] = inject_at(s, 16'd0, 1'b1, source_epoch[s], older, older_ready);
+
+    // the pause, after plane older has filled with PAUSE_FULL
+    if (plan == PAUSE_FULL) begin
+      while (in_credit[older] != 0 || fabric[older].size() != 1) begin
+        if (now > start + TRANSIT + 200) fail($sformatf("bench: plane %0d not full before the pause", older));
+        @(tick);
+      end
+      cycles(4);
+    end
+    cycles(1);
+    step_die_time(PAUSE);
+    cycles(1);
+
+    // source s, then plane later's holders
+    if (later_ready == NEVER) later_ready = now + TRANSIT;
+    gap[1]         = inject_at(s, 16'd1, 1'b1, source_epoch[s], later, later_ready);
+    source_next[s] = 16'd2;
+    cycles(1);
+    foreach (later_holders[i]) begin
+      int h;
+      h = later_holders[i];
+      source_restart(h);
+      void'(inject_at(h, 16'd0, 1'b1, source_epoch[h], down, cut + 100));
+      source_next[h] = 16'd4;
+    end
+    for (int q = 1; q < 4; q++) begin
+      cycles(1);
+      foreach (later_holders[i]) begin
+        int h;
+        h = later_holders[i];
+        tails.push_back(inject_at(h, 16'(q), 1'b1, source_epoch[h], later, later_ready));
+      end
+    end
+
+    until_edge(cut);
+    apart = last_stamp[later] - last_stamp[older];
+    case (plan)
+      PAUSE_FULL: order_ok = stamp_edge[older] + TRANSIT < stamp_edge[later];
+      PAUSE_LAST: order_ok = stamp_edge[later] < stamp_edge[older];
+      default:    order_ok = stamp_edge[older] < stamp_edge[later] && stamp_edge[later] < stamp_edge[older] + 8;
+    endcase
+    if (in_credit[older] != 0 || in_credit[later] != 0 || fabric[older].size() != 1 || fabric[later].size() != 1
+        || sent[gap[1]].t_xbar == NEVER || sent[gap[0]].t_xbar != NEVER || !order_ok) begin
+      fail($sformatf("bench: planes %0d and %0d not full as planned with flit 0 of source %0d kept out (%0d and %0d credits left, last flits on edges %0d and %0d)",
+                     older, later, s, in_credit[older], in_credit[later], stamp_edge[older], stamp_edge[later]));
+    end
+    if (!stamp_ancient[older] || stamp_ancient[later] || !apart[31] || !plane_older(older, later) || plane_older(later, older)) begin
+      fail($sformatf("bench: plane %0d's stamp not ancient and older than plane %0d's, %h later", older, later, apart));
+    end
+    link_down[down] = 1'b1;
+    cycles(1);
+    down_edge = link_down_edge[down];
+
+    do begin
+      @(tick);
+      waiting = 0;
+      foreach (tails[i]) if (sent[tails[i]].state != F_DELIVERED) waiting++;
+      if (sent[gap[0]].state == F_FABRIC || sent[gap[0]].state == F_ACCEPT || sent[gap[0]].state == F_EITHER) waiting++;
+    end while (waiting > 0 && now < down_edge + LIMIT);
+    if (sent[gap[0]].state == F_DROP || sent[gap[0]].state == F_LATE) begin
+      fail($sformatf("flit 0 of source %0d not delivered: it waited on plane %0d, whose ancient stamp makes it the older, while its flit 1 was held on plane %0d",
+                     s, older, later));
+    end
+    if (waiting > 0) begin
+      fail($sformatf("%0d flits of the 32 holders and source %0d not delivered within %0d cycles of the failure of plane %0d", waiting, s, LIMIT, down));
+    end
+    wait_delivered(gap[1], 200);
+    if (sent[gap[0]].state == F_DELIVERED && sent[gap[1]].t_rx <= sent[gap[0]].t_rx) fail($sformatf("flit 1 of source %0d delivered ahead of flit 0", s));
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'd32) fail($sformatf("RX_LOST grew by %0d, expected 32 for the heads lost on plane %0d", v[31:0] - lost[31:0], down));
+    if (sent[gap[0]].state == F_DELIVERED) begin
+      info($sformatf("plane %0d's stamp ancient, plane %0d's %h later, plane %0d failed on edge %0d, flit 0 of source %0d delivered on edge %0d, the last held flit on edge %0d",
+                     older, later, apart, down, down_edge, s, sent[gap[0]].t_rx, last_tail(tails)));
+    end
+
+    // the block measured the latency across the pause
+    if (plan != PAUSE_FULL) begin
+      bit [31:0] sum;
+      bit [31:0] count;
+      bit [31:0] most;
+      read_latency(older, sum, count, most);
+      if (most < ANCIENT_AGE) fail($sformatf("LAT_MAX[%0d] reads %h after flits that waited across the pause", older, most));
+    end
+
+    // clear plane down again
+    wait_pass_done(now + 1500);
+    link_down[down] = 1'b0;
+    cycles(5);
+    write_reg(REG_FAILED, 64'(1) << down);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after clearing plane %0d with no credit out", v, down));
+    mgmt_plane = 0;
+    trial_name = "";
+  endtask
+
+  // Plane older numbered below plane later, then above it, then below
+  task automatic ancient_stamp_stalls();
+    sources_on = 1'b0;
+    ancient_stamp_stall(1, 4, 7, 0, 50, PAUSE_FULL);
+    ancient_stamp_stall(3, 2, 5, 1, 10, PAUSE_LAST);
+    ancient_stamp_stall(0, 6, 4, 7, 34, PAUSE_MIXED);
     write_reg(REG_RELEASE, 64'h0101);
   endtask
 
