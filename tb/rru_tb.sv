@@ -2223,6 +2223,9 @@ module rru_tb;
   // stamp thus lies more than 2^31 after plane older's, which a 32-bit
   // compare alone would put ahead. The holders are spread over the whole
   // source range so that each round exercises other sources' counts.
+  // Source s is numbered below every holder of plane later. Under a wrong
+  // order it would then be released in the sweep in which plane later's
+  // holders are, before any of them drains and ends plane later's stall.
   //
   // With PAUSE_FULL plane older fills before the pause, so its kept stamp
   // turns ancient while it is full. Otherwise its flits wait in the fabric
@@ -2262,7 +2265,7 @@ module rru_tb;
       older_holders.push_back(first + 8 * i);
       later_holders.push_back(4 + 8 * i);
     end
-    if (first == 4 || s % 8 == first || s % 8 == 4) fail("bench: holders of the two planes and source s overlap");
+    if (first == 4 || s % 8 == first || s >= 4) fail("bench: holders of the two planes and source s overlap");
     wait_rx_idle(1000);
     case (plan)
       PAUSE_FULL: how = "while full";
@@ -2399,9 +2402,9 @@ module rru_tb;
   // Plane older numbered below plane later, then above it, then below
   task automatic ancient_stamp_stalls();
     sources_on = 1'b0;
-    ancient_stamp_stall(1, 4, 7, 0, 50, PAUSE_FULL);
-    ancient_stamp_stall(3, 2, 5, 1, 10, PAUSE_LAST);
-    ancient_stamp_stall(0, 6, 4, 7, 34, PAUSE_MIXED);
+    ancient_stamp_stall(1, 4, 7, 0, 2, PAUSE_FULL);
+    ancient_stamp_stall(3, 2, 5, 1, 3, PAUSE_LAST);
+    ancient_stamp_stall(0, 6, 4, 7, 2, PAUSE_MIXED);
     write_reg(REG_RELEASE, 64'h0101);
   endtask
 
