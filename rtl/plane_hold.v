@@ -249,8 +249,10 @@ module plane_hold (
   reg  [7:0]   stamp_seen;
 
   always @(posedge clk) begin
-    if (stamp_held)
-      last_stamp[32*stamp_held_plane +: 32] <= stamp_held_value;
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      if (stamp_held && stamp_lane[plane])
+        last_stamp[32*plane +: 32] <= stamp_held_value;
+    end
   end
 
   // A 32-bit compare orders two stamps only while they lie less than 2^31
@@ -263,7 +265,17 @@ module plane_hold (
   reg  [2:0]   aged_plane;
   wire [7:0]   aged_lane = 8'd1 << aged_plane;
   reg  [7:0]   ancient;
-  wire [31:0]  aged_span = time_now - last_stamp[32*aged_plane +: 32];
+  reg  [31:0]  aged_stamp;
+
+  always @* begin
+    aged_stamp = 32'd0;
+    for (plane = 0; plane < 8; plane = plane + 1) begin
+      if (aged_lane[plane])
+        aged_stamp = last_stamp[32*plane +: 32];
+    end
+  end
+
+  wire [31:0]  aged_span = time_now - aged_stamp;
 
   always @(posedge clk) begin
     if (!rst_n) begin
