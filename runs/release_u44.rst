@@ -2,9 +2,9 @@
 ..  release_u44.rst : stall order by time stamps, ready holders of 16 flits
 ..  ============================================================================
 
-===========================================================================
-Runs U44 to U47 and S5: the stall order by time stamps and the sixteen flag
-===========================================================================
+================================================================================
+Runs U44 to U48, S5 and R11: the stall order by time stamps and the sixteen flag
+================================================================================
 
 1 Cause
 =======
@@ -107,12 +107,38 @@ U45 (f1)            five-bit counts, stamp order      15 of 15
 U46                 ``9a467ae`` with the new bench    15 of 15, 169 s
 ==================  ================================  ==================
 
-Not covered by a case: the tie rule of equal stamps, a stamp across the
-2^31 wrap without the ancient rule, and several older cases that still
-create one source's flits in one cycle, which is harmless while only one
-plane stalls.
+``ancient_stamp_stalls`` (run ``plane_fail``) steps ``die_time`` by
+0xC0000000 between two planes' fills in three rounds: the older plane's
+kept stamp turns ancient while it is full, its flits arrive ancient after
+the later plane has filled, and the two planes' flits interleave. Each
+round fails on a copy of ``plane_hold`` without the part of the rule that
+it covers (the check of kept stamps, the compare at arrival, the mark at
+arrival), and the first also with the check skipping odd planes. The
+bench keeps the steps in its own time base and compares time stamps
+modulo 2^32. ``plane_fail`` grows from 39,812 to 67,972 cycles.
 
-5 Layout
+Not covered by a case: the tie rule of equal stamps, two stamps that are
+both ancient, and several older cases that still create one source's
+flits in one cycle, which is harmless while only one plane stalls.
+
+5 Reading of the stamp register
+===============================
+
+CI run U47 on ``499b32f`` failed in the mutant check before any mutant:
+with no mutant on, run ``plane_fail`` failed the second stamp-ordered
+round (flit 0 of source 40 dropped as stale) on the RTL as sign-off's
+Yosys reads it, while the bench passed on Verilator's reading. The write
+``last_stamp[32*stamp_held_plane +: 32] <= stamp_held_value`` became a
+part-select at a negative offset in that reading, which then never wrote
+the stamps. A co-simulation of ``plane_hold`` against its ``read_slang``
+reading over 400,000 random cycles differed from cycle 2 on; with the
+stamps written and read through a loop of constant selects, as the
+receive port does, it found no difference (commit ``5a896b6``, CI run
+U48). Run R11 synthesized the old form and kept all 256 stamp flops;
+whether its netlist wrote them correctly was not checked, and R11 went no
+further than its global route.
+
+6 Layout
 ========
 
 Run R11 is ``make signoff`` from a clean clone of ``9a467ae``, the RTL of
