@@ -69,7 +69,16 @@ complete flow run has been through yet.
   X16, X18 and X19). A held count stays at 15 and a per-source flag holds
   the sixteenth flit of a window on one plane, so a ready source with 16
   flits on a plane counts as its holder (row X17). Five-bit counts would
-  have put the cells at global placement at 55.7 % of the core (run S5).
+  have put the cells at global placement at 55.7 % of the core (run S5);
+  the saturating counts and the stamp order put them at 55.1 % (run R11),
+  and CI's floorplan check now takes 45 to 56 %. The bench's cases of the
+  stamp order (two rounds with transits 232 and 150 cycles apart), of a
+  ready source with 16 flits on one plane, and of ancient stamps (three
+  rounds with `die_time` stepped by 0xC0000000) fail on commit `19d7cb3`
+  or on copies without the rule they cover, and pass on main
+  (`runs/release_u44.rst`). The stamps are written through constant
+  selects, since sign-off's Yosys read a variable part-select's write at a
+  negative offset and never wrote them (CI run U47).
 - Bench cases of a MAC that takes one flit in 64 cycles (run `incast`)
   and of two planes filled after a plane failure (run `plane_fail`) fail
   on commit `76b3837` and pass on main, and the stalled-plane cases of run
@@ -208,8 +217,8 @@ measured on main's RTL.
 | SLVT share of cells | <= 35 % | 17.13 % | run R10s, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | VSS 3.30 %, VDD 3.26 %, at `u_slotmap1`, over the workload's sustained window (150.2 mW at SS); release 1.0: 2.10 % and 2.07 % over the whole run | run R10s, sign-off, open |
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 166,189 after synthesis of main's RTL (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R11, flow |
-| Coverage of lines / branches | 90 % / 90 % | 99.20 % / 98.75 % | run U43, sign-off (CI) |
-| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 90 %, survivors 25, 92 and 95, which `formal/prove.sh` proves unreachable (25, 92) or equivalent at the ports (95) on the same reorder control and allocator (run U36); mutant 27 of run U42, a ready-holder term of the stall rule, is caught by the bench's ready-holder rounds | runs U43 and U36 |
+| Coverage of lines / branches | 90 % / 90 % | 99.38 % / 98.94 % | run U48, sign-off (CI) |
+| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 75 %, survivors 25, 92, 93, 94, 99 and 103. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 freeze one held count each, which no case makes decisive: the bench's kept-out map exercises 128 of the 1,024 counts alone | runs U48 and U36 |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.1 % at global placement (R11), inside CI's band of 45 to 56 % | runs R10s and R11, `scripts/outline.py`, open |
 | Global route overflow | 0 | 0 in run R10; 180 with main's RTL (run R11); release 1.0: 46 | runs R10 and R11, open |
 | Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short; release 1.0: 14 with 2 shorts | run R10s, sign-off (routing group), open |
@@ -306,6 +315,12 @@ rows are updated. Open now:
   without a credit. The bench's reference model releases by elapsed time,
   so its random runs cannot see a young gap or a head that the block
   keeps out.
+- Mutants 93 and 103 of run U48, each freezing one of `plane_hold`'s
+  1,024 held counts, survive: the stall cases release the holders of a
+  plane together, so one miscounted holder is only delayed. A case per
+  count would take about 166,000 cycles more. The tie rule of equal stamps
+  and two ancient stamps, under which neither plane is older, have no
+  case.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
