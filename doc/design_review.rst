@@ -484,7 +484,8 @@ models.
        entered the core before its flit on the older plane, so before the
        last flit of the plane that passes over it, and per-plane order
        keeps it from waiting there, whatever the transit times.
-     - run plane_fail, TESTA; fails on commit ``19d7cb3``
+     - run plane_fail, stamp_ordered_stalls; fails on commit ``19d7cb3``
+       (run U45)
    * - X17
      - Sources 104 and 105 hold all 16 flits of their windows on plane 2
        and are ready. Their held counts of four bits read 0, so plane 2
@@ -494,7 +495,8 @@ models.
      - minor
      - A count stays at 15 and a per-source flag holds the sixteenth flit
        of a window on one plane, so such a source counts as a holder.
-     - run incast, TESTB; fails on commit ``19d7cb3``
+     - run incast, deep_ready_holder with 16 flits; fails on commit
+       ``19d7cb3`` (run U45)
    * - X18
      - A source on another die counts ``die_time`` two cycles behind this
        block. Its head waits behind full plane 1, whose last flit carries
@@ -514,7 +516,8 @@ models.
      - serious
      - A stamp 2^30 cycles old or more is ancient and counts as older than
        any other. Of two ancient stamps neither is older.
-     - TESTC
+     - run plane_fail, ancient_stamp_stalls; each round fails on a copy
+       without its part of the rule (run U45)
    * - X20
      - Plane 1 holds flits of lost heads and has stalled, while an incast
        keeps plane 0 full with ready holders. Plane 0 never stalls and

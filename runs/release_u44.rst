@@ -62,10 +62,12 @@ Five-bit counts were the first form of the count repair. CI's flow put
 the cells at global placement at 55.7 % of the core (run S5), against
 54.1 % in run U43. The saturating count with the per-source flag and the
 stamp order came to 55.1 % (run R11's global placement, 24,583 um2 of
-cells against 23,580). A one-comparator form of the order, a decoded
-visit row and a six-bit age check saved 53 um2 in a Yosys estimate of the
-unit alone, too little to matter, and were not kept. The floorplan
-check's band now ends at 56 %.
+cells against 23,580), and to 55.0 % (24,437 um2 against the 24,470 that
+55 % allows) once the stamps were written through constant selects (CI
+run U48). A one-comparator form of the order, a decoded visit row and a
+six-bit age check saved 53 um2 in a Yosys estimate of the unit alone and
+were not kept. For run U47 the floorplan check's band was widened to
+56 %; with U48's figure it is back at 55 %.
 
 ==================  ============================  ==========================
 Run                 RTL                           Cells at global placement
@@ -73,6 +75,7 @@ Run                 RTL                           Cells at global placement
 U43                 ``431744f``                   23,580 um2, 54.1 %
 S5                  five-bit counts, stamp order  25,168 um2, 55.7 %
 R11                 ``9a467ae``                   24,583 um2, 55.1 %
+U48                 ``5a896b6``                   24,437 um2, 55.0 %
 ==================  ============================  ==========================
 
 4 Bench
@@ -105,6 +108,12 @@ U45 (mix1)          five-bit counts, fill order       14 of 15: the first
                                                       case fails
 U45 (f1)            five-bit counts, stamp order      15 of 15
 U46                 ``9a467ae`` with the new bench    15 of 15, 169 s
+U45 (c14 to c17)    ``c24b555`` without parts of the  the ancient rounds
+                    ancient rule                      fail, each on the
+                                                      part it covers
+U45 (c13)           ``c24b555``, ancient rounds       15 of 15
+U48                 ``5a896b6``, CI                   15 of 15; mutants
+                                                      96.7 % / 75 %
 ==================  ================================  ==================
 
 ``ancient_stamp_stalls`` (run ``plane_fail``) steps ``die_time`` by

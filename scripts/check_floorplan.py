@@ -14,11 +14,7 @@ import sys
 import odb
 
 ASPECT = 1.5
-# The outline was fixed at 50 % on the frozen RTL. The receive repairs
-# after it (plane_hold, its stall order by time stamps and its per-source
-# sixteen flags) add cells inside that fixed die, so the band's top stands
-# at 56 %. Run R10 routed at 57.0 % after the tree without overflow.
-UTILISATION = (45.0, 56.0)
+UTILISATION = (45.0, 55.0)
 BUMP_CELL = 50.0
 ROW_MIN = 14.0
 RESERVED_SHARE = (0.32, 0.345)

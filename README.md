@@ -70,8 +70,8 @@ complete flow run has been through yet.
   the sixteenth flit of a window on one plane, so a ready source with 16
   flits on a plane counts as its holder (row X17). Five-bit counts would
   have put the cells at global placement at 55.7 % of the core (run S5);
-  the saturating counts and the stamp order put them at 55.1 % (run R11),
-  and CI's floorplan check now takes 45 to 56 %. The bench's cases of the
+  the saturating counts and the stamp order put them at 55.0 % (24,437
+  um2 of cells against 24,470 allowed, CI run U48). The bench's cases of the
   stamp order (two rounds with transits 232 and 150 cycles apart), of a
   ready source with 16 flits on one plane, and of ancient stamps (three
   rounds with `die_time` stepped by 0xC0000000) fail on commit `19d7cb3`
@@ -219,7 +219,7 @@ measured on main's RTL.
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 166,189 after synthesis of main's RTL (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R11, flow |
 | Coverage of lines / branches | 90 % / 90 % | 99.38 % / 98.94 % | run U48, sign-off (CI) |
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 75 %, survivors 25, 92, 93, 94, 99 and 103. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 freeze one held count each, which no case makes decisive: the bench's kept-out map exercises 128 of the 1,024 counts alone | runs U48 and U36 |
-| Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.1 % at global placement (R11), inside CI's band of 45 to 56 % | runs R10s and R11, `scripts/outline.py`, open |
+| Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U48), 33 um2 of cells inside CI's band of 45 to 55 % | runs R10s and U48, `scripts/outline.py`, open |
 | Global route overflow | 0 | 0 in run R10; 180 with main's RTL (run R11); release 1.0: 46 | runs R10 and R11, open |
 | Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short; release 1.0: 14 with 2 shorts | run R10s, sign-off (routing group), open |
 | Slew, capacitance and pulse width | 0 | 219 slew pins at SS (worst 0.410 ns in the reorder control), no capacitance, fanout or pulse width miss; release 1.0: 190 slew pins | run R10s, sign-off, open |
@@ -307,9 +307,9 @@ rows are updated. Open now:
   window (R10s), against 2 %. The grid has not been reworked for it.
 - The utilisation (57.07 % after the tree in R10) lies above the own
   check's band of 45 to 55 %, because `plane_hold` came after the outline
-  was fixed at RTL freeze. CI's check at global placement takes 45 to
-  56 % since the stall order by time stamps (55.1 % in R11). The outline
-  has not been redrawn.
+  was fixed at RTL freeze. At global placement main's RTL stands at
+  55.0 %, 33 um2 of cells inside CI's band of 45 to 55 % (run U48). The
+  outline has not been redrawn.
 - Two of the review's rules have no port-level case: the grant cycle of
   row X9, for which the interface fixes no edge, and row X13, a flit sent
   without a credit. The bench's reference model releases by elapsed time,
