@@ -388,8 +388,8 @@ The grid has M1 followpins, M5 straps over the macros' M4 supply pins, M6
 straps, M7 straps in the two thirds of M7 that the block may use, and M8
 and M9 straps with the block's supply pins on M9. Static IR drop must stay
 within 2 % of 0.63 V (12.6 mV) per rail at SS. Sign-off feeds the grid at
-the die's bump sites, taken as a 50 um grid for each rail on the M9 straps,
-and counts each 64x256 macro at 1.6 mW and each 128x64 at 0.9 mW beyond its
+the die's bump sites, taken as a 50 um grid for each rail, each bump on a
+16 um pad over the M9 straps of its rail, and counts each 64x256 macro at 1.6 mW and each 128x64 at 0.9 mW beyond its
 Liberty power.
 
 9 Timing

@@ -4,14 +4,18 @@
 
 # Run as: openroad -python -exit scripts/power_sources.py DATABASE
 # Prints the [power] sources table for signoff/rru.toml. Each rail has a bump
-# every 50 um in both directions, the two rails offset by half a pitch, and
-# each bump feeds the vertical strap of its rail nearest to it.
+# every 50 um in both directions, the two rails offset by half a pitch. A
+# bump lands on a square pad 16 um wide, which joins every M9 strap of its
+# rail beneath it, so each strap under the pad is fed at points 2 um apart
+# along the pad's height.
 
 import sys
 
 import odb
 
 PITCH = 50.0
+PAD = 16.0
+STEP = 2.0
 LAYER = "M9"
 
 if len(sys.argv) < 2:
@@ -45,11 +49,16 @@ for rail, offset in (("VDD", PITCH / 2), ("VSS", PITCH)):
     while y < y1:
         x = x0 + offset
         while x < x1:
-            reach = [s for s in straps if s[1] <= y <= s[3]]
-            if not reach:
-                sys.exit(f"power_sources: no {rail} strap at y = {y:.1f}")
-            strap = min(reach, key=lambda s: abs((s[0] + s[2]) / 2 - x))
-            points.append(f'["{LAYER}", {(strap[0] + strap[2]) / 2:.3f}, {y:.3f}]')
+            under = [s for s in straps
+                     if abs((s[0] + s[2]) / 2 - x) <= PAD / 2 and s[1] <= y <= s[3]]
+            if not under:
+                sys.exit(f"power_sources: no {rail} strap under the bump at ({x:.1f}, {y:.1f})")
+            for strap in sorted(under):
+                steps = int(PAD / STEP)
+                for index in range(steps + 1):
+                    point_y = y - PAD / 2 + index * STEP
+                    if strap[1] <= point_y <= strap[3]:
+                        points.append(f'["{LAYER}", {(strap[0] + strap[2]) / 2:.3f}, {point_y:.3f}]')
             x += PITCH
         y += PITCH
     lines.append(f"sources.{rail} = [\n  " + ",\n  ".join(points) + ",\n]")
