@@ -134,7 +134,7 @@ ci-flow: gplace
 # ----------------------------------------------------------------------------
 
 CTS_INPUTS = $(COMMON_INPUTS) '$(CONFIG)@Clock tree' \
-  flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl flow/gate_pads.tcl \
+  flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl flow/clock_skew.tcl flow/gate_pads.tcl \
   flow/scan_restitch.tcl flow/vt_swap.tcl flow/hold_ports.tcl \
   flow/shift_hold.tcl constraints/rru.sdc constraints/rru_shift.sdc \
   $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc

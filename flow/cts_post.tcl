@@ -153,6 +153,18 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/vt_swap.tcl
 slvt_swap placement 0 3
 
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/clock_skew.tcl
+for {set pass 0} {$pass < $::env(SKEW_PASSES)} {incr pass} {
+  estimate_parasitics -placement
+  skew_pass $::env(SKEW_MAX_STEP) $::env(SKEW_PAD_STEP)
+}
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(SETUP_REPAIR_TNS_PERCENT) \
   -max_passes $::env(SETUP_REPAIR_PASSES) -skip_last_gasp -verbose
