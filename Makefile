@@ -203,6 +203,7 @@ ECO_RUN = FLOW_VARIANT=eco ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_r
 # again (flow/eco_vt.tcl, two sessions as for the repair).
 ECO_REPAIR ?= vt
 ECO_VT_INPUTS = $(COMMON_INPUTS) $(CONFIG)@ECO flow/eco_vt.tcl flow/vt_swap.tcl \
+  flow/clock_trim.tcl flow/clock_skew.tcl \
   $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 ECO_VT_RUN = FLOW_VARIANT=eco ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc \
   run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl

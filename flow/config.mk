@@ -266,6 +266,14 @@ export ECO_VT_HOLD_GUARD        = 10
 export ECO_VT_PASSES            = 4
 export ECO_VT_MAX_SHARE         = 0.30
 
+# Then the clock leaves on failing paths, faster or slower twins of their
+# delay cells and buffers. On run R10's routed database (trial E22) one pass
+# took setup TNS from -13.7 to -12.8 ns with WNS unchanged, since the hold
+# guard kept 158 of the 173 leaves on failing paths, most of them for the
+# scan paths that the hold repair left just above 0 ps. A second pass took
+# TNS back to -12.9 ns.
+export ECO_CLOCK_VT_PASSES      = 1
+
 # Then the drivers of pins over their slew limit at SS, in up to two passes
 export ECO_VT_SLEW_PASSES       = 2
 

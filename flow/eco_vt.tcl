@@ -122,6 +122,107 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# The routed tree no longer has the balance of the global routes, and a
+# delay cell added or taken off now would need new wires. The delay cells
+# and the buffer of each leaf on a failing path take a faster or a slower
+# twin instead, as flow/clock_skew.tcl moves leaves before the route: the
+# faster one where the leaf's registers launch the failing path, the slower
+# one where they capture it, while the hold slack that the move takes stays
+# above the guard at FF. A step is taken as 5 ps for each cell swapped.
+source $::env(FLOW_DIR)/clock_trim.tcl
+source $::env(FLOW_DIR)/clock_skew.tcl
+
+# Cells of a leaf: the delay cells in front of its handle and its buffer
+proc leaf_cells {handle} {
+  set cells {}
+  set inst [$handle getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend cells $inst
+  }
+  set net [$handle getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set pad ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_pad_* [[$iterm getInst] getName]]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq ""} break
+    lappend cells $pad
+    set net [[$pad findITerm A] getNet]
+  }
+  return $cells
+}
+
+set block [ord::get_db_block]
+set fixed [input_port_leaves]
+dict for {name value} [output_port_leaves] {
+  dict set fixed $name 1
+}
+for {set pass 1} {$pass <= $::env(ECO_CLOCK_VT_PASSES)} {incr pass} {
+  lassign [slvt_share] slvt total
+  set limit [expr {int($::env(ECO_VT_MAX_SHARE) * $total)}]
+  set earlier 0
+  set later 0
+  set guarded 0
+  set swaps {}
+  dict for {name entry} [leaf_slacks] {
+    lassign $entry capture launch capture_hold launch_hold
+    if {min($capture, $launch) >= 0.0 || $capture > 1e8 || $launch > 1e8} continue
+    if {abs($launch - $capture) < 10.0 || [dict exists $fixed $name]} continue
+    set handle [leaf_handle [$block findNet $name]]
+    if {$handle eq ""} continue
+    set cells [leaf_cells $handle]
+    set step [expr {5.0 * [llength $cells]}]
+    if {$launch < $capture} {
+      if {$launch_hold - $step < $::env(ECO_VT_HOLD_GUARD)} {
+        incr guarded
+        continue
+      }
+      foreach inst $cells {
+        lappend swaps $inst faster
+      }
+      incr earlier
+    } else {
+      if {$capture_hold - $step < $::env(ECO_VT_HOLD_GUARD)} {
+        incr guarded
+        continue
+      }
+      foreach inst $cells {
+        lappend swaps $inst slower
+      }
+      incr later
+    }
+  }
+  set swapped 0
+  foreach {inst direction} $swaps {
+    set master [[$inst getMaster] getName]
+    if {$direction eq "faster"} {
+      if {$slvt + $swapped >= $limit} continue
+      set twin [regsub {_L$} $master {_SL}]
+    } else {
+      set twin [regsub {_(L|SL)$} $master {_R}]
+    }
+    if {$twin eq $master} continue
+    set twin_master [$db findMaster $twin]
+    if {$twin_master eq "NULL"} continue
+    $inst swapMaster $twin_master
+    if {$direction eq "faster"} {
+      incr swapped
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 993 "eco vt: clock pass $pass, $earlier leaves earlier, $later later, $guarded kept for hold, [expr {[llength $swaps] / 2}] cells swapped"
+  report_figures "clock pass $pass"
+  if {[llength $swaps] == 0} break
+}
+
+# ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
 
