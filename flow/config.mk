@@ -147,6 +147,12 @@ export HOLD_REPAIR_BUFFER_PCT   = 12
 # delay chains at their loads afterwards in flow/hold_ports.tcl, and so does
 # every other endpoint that the repair leaves short.
 
+# Useful skew after the SLVT passes (flow/clock_skew.tcl): two passes of at
+# most two delay cells a leaf, before the setup and hold repair.
+export SKEW_PASSES              = 2
+export SKEW_MAX_STEP            = 2
+export SKEW_PAD_STEP            = 15.0
+
 # Setup repair after the tree. In run R1 it gained 80 ps of WNS in 170
 # passes over 31,000 failing endpoints, most of them the scan enable pins,
 # which the flow's constraints then timed at this clock. With those paths
@@ -162,12 +168,6 @@ export HOLD_REPAIR_BUFFER_PCT   = 12
 # unbounded repair made 215. Eight passes over the worst 1 % come to about
 # 170 iterations here. flow/cts_post.tcl calls the repair directly, since
 # the flow's TNS_END_PERCENT would reach the floorplan's repair too.
-# Useful skew after the SLVT passes (flow/clock_skew.tcl): two passes of at
-# most two delay cells a leaf, before the setup and hold repair.
-export SKEW_PASSES              = 2
-export SKEW_MAX_STEP            = 2
-export SKEW_PAD_STEP            = 15.0
-
 export SETUP_SLACK_MARGIN       = 0
 export SETUP_REPAIR_TNS_PERCENT = 1
 export SETUP_REPAIR_PASSES      = 8
