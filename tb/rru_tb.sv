@@ -2907,7 +2907,7 @@ module rru_tb;
   task automatic run_rx_stall();
     longint t;
     int     base;
-    watchdog = 72000;
+    watchdog = 75000;
     bring_up();
     for (int p = 0; p < PLANES; p++) begin
       fabric_delay_min[p] = 1;
@@ -3330,15 +3330,16 @@ module rru_tb;
   endtask
 
   // Setting of one visit. Plane p is held full while the MAC stalls: the
-  // holders, the 16 sources two above p modulo 8, each hold flits 1 to 3
-  // past E on plane p with the head missing, and their flits 4 wait behind.
+  // holders, the 16 sources that lie offset above p modulo 8, each hold
+  // flits 1 to 3 past E on plane p with the head missing, and their flits 4
+  // wait behind.
   // Every other source holds flit 1 on another plane with its head missing.
   // A holder's gap must age, so it is released at the second visit that
   // finds it, and its head, sent after that visit, is stale. Every other
   // source holds none of the full plane's flits, so its count stays at 0
   // and its head, sent after the same visit, must be delivered. The MAC
   // stall keeps plane p full after the releases.
-  task automatic kept_out_round(input int p);
+  task automatic kept_out_round(input int p, input int offset);
     int        later  [ENDPOINTS];
     int        heads  [ENDPOINTS];
     bit        holder [ENDPOINTS];
@@ -3356,7 +3357,7 @@ module rru_tb;
     stall_to   = NEVER;
     for (int s = 0; s < ENDPOINTS; s++) begin
       e[s]      = source_next[s];
-      holder[s] = (s + PLANES - p) % PLANES == 2;
+      holder[s] = (s + PLANES - p) % PLANES == offset;
       if (holder[s]) begin
         later[s] = inject_at(s, e[s] + 16'd1, restart_bit(s, e[s] + 16'd1), source_epoch[s], p, t0);
         for (int j = 2; j < 4; j++) void'(inject_at(s, e[s] + 16'(j), restart_bit(s, e[s] + 16'(j)), source_epoch[s], p, t0));
@@ -3411,15 +3412,26 @@ module rru_tb;
   // plane and as a source kept out by the other seven. A plane keeps counts
   // through the sweep after the one in which it was last full, so each
   // round starts no earlier than a sweep end after the last one drained.
+  //
+  // Planes 3 and 0 then take one more round each, with the holders drawn
+  // from another residue (sources 1, 9, ... 121 on plane 3 and 7, 15, ...
+  // 127 on plane 0), which tries the held counts of 32 more sources and
+  // planes.
   task automatic kept_out_map();
+    int extra [2][2] = '{'{3, 6}, '{0, 7}};
     wait_rx_idle(1000);
     write_reg(REG_RELEASE, 64'h0101);
     for (int p = 0; p < PLANES; p++) begin
       trial_name = $sformatf("kept-out round of plane %0d", p);
-      kept_out_round(p);
+      kept_out_round(p, 2);
       until_edge(sweep_end_after(now) + 8);
     end
-    info("kept-out map: on each plane in turn, the 16 holders released and the 112 other gaps kept");
+    foreach (extra[i]) begin
+      trial_name = $sformatf("kept-out round of plane %0d, holders %0d above it", extra[i][0], extra[i][1]);
+      kept_out_round(extra[i][0], extra[i][1]);
+      until_edge(sweep_end_after(now) + 8);
+    end
+    info("kept-out map: on each plane in turn and on planes 3 and 0 again, the 16 holders released and the 112 other gaps kept");
     trial_name = "";
   endtask
 
