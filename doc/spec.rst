@@ -216,6 +216,16 @@ bit. Output port registers stay at the target. Both stay inside the port
 skew bound of 5 % of the period. Delay cells shared by every leaf under a
 gate are moved in front of the gate.
 
+The common target then gives way where a leaf's registers sit on a failing
+path. A leaf whose registers capture failing paths and launch with slack
+gets delay cells, and one whose registers launch them loses trim cells, by
+up to two cells in each of two passes, so that the leaf moves toward the
+middle of its capture and launch slack. This runs before the setup and
+hold repair of the tree stage. Port register leaves are left at their
+target. After the route the ECO stage gives the delay cells and the buffer
+of such a leaf a faster or a slower twin, within a hold guard of 10 ps at
+FF.
+
 With the tree of run P27 the leaves arrived between 699 and 863 ps at SS
 after the trim (target 741 ps), which took 3,724 delay cells. The
 remaining spread is the late tail of leaves that the trim cannot move

@@ -165,6 +165,20 @@ complete flow run has been through yet.
   branches) and mutant checks (96.7 % of all, 90 % of control mutants)
   pass (run U33). CI passed on commits `97f4b50` and `dd9e291` (runs U34
   and U35).
+- The tree stage moves each clock leaf on a failing path toward the middle
+  of its registers' capture and launch slack, by up to two delay cells a
+  pass in two passes, after its SLVT passes and before its setup and hold
+  repair; port register leaves keep their arrival (`flow/clock_skew.tcl`).
+  On R12's placement of main's RTL it took the drain pick at the global
+  route from -178.2 to -144.7 ps, hold from -137.6 to -120.9 ps, TNS from
+  -29.4 to -22.3 ns and the overflow from 63 to 47 (runs R12 and P41,
+  `runs/skew_p41.rst`). The ECO stage gives the delay cells and buffer of
+  each leaf on a failing path a faster or slower twin under its hold
+  guard (trial E22: TNS -13.7 to -12.8 ns on R10's routed database).
+- Sign-off's IR drop feed takes each bump as a pad 16 um wide over every
+  M9 strap of its rail beneath it, fed at points 2 um apart, in place of
+  one point on the nearest strap; the integration notes make that pad a
+  requirement on the die. No sign-off has measured the drop with it yet.
 - The ECO's limited route held 36 GB on the block in the first tenth of
   its first iteration, more than the full route stage (run E18,
   `runs/eco_e16.rst`), so `ECO_REPAIR` stays 0. Hold and slew repair on
@@ -210,17 +224,17 @@ measured on main's RTL.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R6) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R6 |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -193.8 ps in `func`, 397 of 60,721 endpoints, TNS -14.03 ns, worst in the drain pick behind four hold buffers; main's RTL -230.4 ps at its global route (run R11); release 1.0: -170.3 ps | run R10s, sign-off, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -193.8 ps in `func`, 397 of 60,721 endpoints, TNS -14.03 ns, worst in the drain pick behind four hold buffers; main's RTL at its global route -220.5 ps with main's earlier flow (run R12) and -396.5 ps with the useful skew at the tree (run P41, a single net of 972.9 ps slew; drain pick -144.7 ps); release 1.0: -170.3 ps | run R10s, sign-off, open |
 | Hold at FF | >= 0 ps | -55.6 ps in `func`, 1,335 endpoints, TNS -6.20 ns (SS -33.3 ps, TT -48.2 ps); `shift` -55.6 ps at FF and -59.9 ps at SS from `scan_en`; release 1.0: -118.0 ps | run R10s, sign-off, open |
 | Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 55.7 ps at SS (5 of 2,077 port registers over) and 48.3 ps at FF (32 over) against sign-off's 47.05 ps; release 1.0: 74.6 ps | run R10s, sign-off, open |
 | Clock slew at TT | <= 60 ps | 209.6 ps on 27 of 27,739 clock pins; release 1.0: 95.2 ps on 111 | run R10s, sign-off, open |
 | SLVT share of cells | <= 35 % | 17.13 % | run R10s, `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 2 % | VSS 3.30 %, VDD 3.26 %, at `u_slotmap1`, over the workload's sustained window (150.2 mW at SS); release 1.0: 2.10 % and 2.07 % over the whole run | run R10s, sign-off, open |
+| Static IR drop per rail | <= 2 % | VSS 3.30 %, VDD 3.26 %, at `u_slotmap1`, over the workload's sustained window (150.2 mW at SS), each bump fed at one point; with the 16 um bump pads that sign-off now feeds, not yet measured; release 1.0: 2.10 % and 2.07 % over the whole run | run R10s, sign-off, open |
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 166,189 after synthesis of main's RTL (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R11, flow |
 | Coverage of lines / branches | 90 % / 90 % | 99.38 % / 98.94 % | run U48, sign-off (CI) |
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 75 %, survivors 25, 92, 93, 94, 99 and 103. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 freeze the held counts of source 25 on plane 3 and of source 127 on plane 0. Two kept-out rounds added since, on planes 3 and 0 with holders of other residues, make run `rx_stall` fail on RTL copies with either count frozen and pass on main, and sign-off's mutant check with them, run at four jobs outside CI, catches both, at 96.7 % / 85 % with survivors 25, 92, 94 and 99. The kept-out map now exercises 160 of the 1,024 counts alone | runs U48 and U36 |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U48), 33 um2 of cells inside CI's band of 45 to 55 % | runs R10s and U48, `scripts/outline.py`, open |
-| Global route overflow | 0 | 0 in run R10; 180 with main's RTL (run R11); release 1.0: 46 | runs R10 and R11, open |
+| Global route overflow | 0 | 0 in run R10; with main's RTL 180 (run R11), 63 (run R12) and 47 with the useful skew at the tree (run P41), at the flit macro pins facing channel 2; release 1.0: 46 | runs R10, R11, R12 and P41, open |
 | Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short; release 1.0: 14 with 2 shorts | run R10s, sign-off (routing group), open |
 | Slew, capacitance and pulse width | 0 | 219 slew pins at SS (worst 0.410 ns in the reorder control), no capacitance, fanout or pulse width miss; release 1.0: 190 slew pins | run R10s, sign-off, open |
 | DRC and LVS | no class beyond a stock block's | DRC and LVS pass every item (LVS fails only on release 1.0's pending row for 2 shorts, which holds nothing now); release 1.0: DRC clean, 2 LVS shorts | run R10s, sign-off |
@@ -288,7 +302,13 @@ rows are updated. Open now:
   R10's flow) reached its global route with 180 overflows, setup
   -230.4 ps and hold -146.3 ps on the flow's estimate, against R10's 0,
   -159.8 ps and -73.5 ps, and was stopped before the detailed route
-  (`runs/release_u44.rst`). The extra cells of the stall order sit in the
+  (`runs/release_u44.rst`). Runs R12 and P41, main's RTL and the flow
+  before and with the useful skew at the tree, reached their global
+  routes with 63 and 47 overflows, setup -220.5 and -396.5 ps and hold
+  -137.6 and -120.9 ps, and were not routed (`runs/skew_p41.rst`). P41's
+  worst path is one net whose wire buffer reads 972.9 ps of slew after
+  the incremental route; its drain pick stands at -144.7 ps. Run R13, main's
+  flow continued from R12's placement, has not finished. The extra cells of the stall order sit in the
   south band beside the drain pick, whose path is the worst in both runs.
   The layout of the receive repairs must reach release 1.0's figures or
   the targets: setup -170.3 ps, hold -118.0 ps, 190 slew pins, 14 router
@@ -304,7 +324,9 @@ rows are updated. Open now:
   hold repair at the tree that kept setup (trial P40) made setup at the
   global route worse.
 - Static IR drop reads 3.30 % and 3.26 % over the workload's sustained
-  window (R10s), against 2 %. The grid has not been reworked for it.
+  window (R10s), against 2 %, with each bump fed at one point. Sign-off
+  now feeds each bump over a 16 um pad, and no sign-off has measured the
+  drop with that feed. The grid has not been reworked for it.
 - The utilisation (57.07 % after the tree in R10) lies above the own
   check's band of 45 to 55 %, because `plane_hold` came after the outline
   was fixed at RTL freeze. At global placement main's RTL stands at
