@@ -231,8 +231,8 @@ measured on main's RTL.
 | SLVT share of cells | <= 35 % | 17.13 % | run R10s, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | VSS 3.30 %, VDD 3.26 %, at `u_slotmap1`, over the workload's sustained window (150.2 mW at SS), each bump fed at one point; with the 16 um bump pads that sign-off now feeds, not yet measured; release 1.0: 2.10 % and 2.07 % over the whole run | run R10s, sign-off, open |
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 166,189 after synthesis of main's RTL (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R11, flow |
-| Coverage of lines / branches | 90 % / 90 % | 99.38 % / 98.94 % | run U48, sign-off (CI) |
-| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 75 %, survivors 25, 92, 93, 94, 99 and 103. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 freeze the held counts of source 25 on plane 3 and of source 127 on plane 0. Two kept-out rounds added since, on planes 3 and 0 with holders of other residues, make run `rx_stall` fail on RTL copies with either count frozen and pass on main, and sign-off's mutant check with them, run at four jobs outside CI, catches both, at 96.7 % / 85 % with survivors 25, 92, 94 and 99. The kept-out map now exercises 160 of the 1,024 counts alone | runs U48 and U36 |
+| Coverage of lines / branches | 90 % / 90 % | 99.38 % / 98.94 % | run U49, sign-off (CI) |
+| Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 85 %, survivors 25, 92, 94 and 99. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 of run U48, which froze the held counts of source 25 on plane 3 and of source 127 on plane 0, are caught by run `rx_stall`'s kept-out rounds of those planes with holders of other residues, which fail on RTL copies with either count frozen; the kept-out map exercises 160 of the 1,024 counts alone | runs U49, U48 and U36 |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U48), 33 um2 of cells inside CI's band of 45 to 55 % | runs R10s and U48, `scripts/outline.py`, open |
 | Global route overflow | 0 | 0 in run R10; with main's RTL 180 (run R11), 63 (run R12) and 47 with the useful skew at the tree (run P41), at the flit macro pins facing channel 2; release 1.0: 46 | runs R10, R11, R12 and P41, open |
 | Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short; release 1.0: 14 with 2 shorts | run R10s, sign-off (routing group), open |
