@@ -1788,7 +1788,7 @@ module rru_tb;
     longint    idle_cycles;
     longint    credit_cycles;
     bit [63:0] custom;
-    watchdog = 9000 + 228 * SWEEP;
+    watchdog = 9000 + 330 * SWEEP;
     bring_up();
     write_reg(REG_RELEASE, 64'h0101);
     use_sources(0, 24);
@@ -1903,8 +1903,9 @@ module rru_tb;
     two_planes_after_failure();
     stamp_ordered_stalls();
     ancient_stamp_stalls();
+    tied_stamp_stalls();
     heads_lost_ahead();
-    wrap_up(8'h40, 8);
+    wrap_up(8'h40, 10);
     $display("FIGURE reroute_cycles %0d", reroute);
     $display("FIGURE tx_to_egress_reroute_cycles %0d", reroute_tx_max);
   endtask
@@ -2405,6 +2406,252 @@ module rru_tb;
     ancient_stamp_stall(1, 4, 7, 0, 2, PAUSE_FULL);
     ancient_stamp_stall(3, 2, 5, 1, 3, PAUSE_LAST);
     ancient_stamp_stall(0, 6, 4, 7, 2, PAUSE_MIXED);
+    write_reg(REG_RELEASE, 64'h0101);
+  endtask
+
+  // RELEASE is 0x0404 and the MAC is always ready. Sixteen holders of each
+  // of two planes send flit 0 on plane down, where it is held up until the
+  // plane fails, and flits 1 to 3 on their own plane. Both groups send each
+  // flit number in the same cycle, so the last flits of the two planes
+  // carry one stamp and each plane is older than the other. The lower
+  // numbered plane has the longer transit, so its last flit is captured
+  // later. Plane down fails and loses the 32 heads, and both full planes
+  // stall. Neither plane keeps the count of the other's holders, so both
+  // groups age from the same sweep and the holder numbered lowest, a holder
+  // of plane lead, is released first. Were plane other alone the older,
+  // plane lead's holders would keep their counts until plane other freed a
+  // credit, and a holder of plane other would be released first. Every
+  // flit but the lost heads must be delivered in order, with nothing stale.
+  task automatic tied_stamp_stall(input int lead, input int other, input int down, input int lead_first, input int other_first);
+    localparam int TRANSIT = 60;
+    localparam int SKEW    = 24;
+    localparam int LIMIT   = 32 * SWEEP;
+    int        planes  [2];
+    int        holders [2][$];
+    int        tails   [$];
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    ready   [2];
+    longint    cut;
+    longint    down_edge;
+    int        lower;
+    int        upper;
+    int        first_id;
+    int        waiting;
+    planes = '{lead, other};
+    for (int i = 0; i < 16; i++) begin
+      holders[0].push_back(lead_first + 8 * i);
+      holders[1].push_back(other_first + 8 * i);
+    end
+    if (lead_first >= other_first || lead_first % 8 == other_first % 8 || other_first >= 8) fail("bench: holders of plane lead not numbered lowest");
+    lower = (lead < other) ? lead : other;
+    upper = (lead < other) ? other : lead;
+    wait_rx_idle(1000);
+    trial_name = $sformatf("planes %0d and %0d stalled on one stamp, holders of plane %0d numbered lowest", lower, upper, lead);
+    for (int p = PLANES - 1; p >= 0; p--) if (p != lead && p != other && p != down) mgmt_plane = p;
+    write_reg(REG_RELEASE, 64'h0404);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    cut = now + TRANSIT + SKEW + 200;
+    for (int k = 0; k < 2; k++) ready[k] = now + TRANSIT + ((planes[k] == lower) ? SKEW : 0);
+
+    // heads on plane down, then each flit number of both groups in one cycle
+    for (int k = 0; k < 2; k++) begin
+      foreach (holders[k][i]) begin
+        int h;
+        h = holders[k][i];
+        source_restart(h);
+        void'(inject_at(h, 16'd0, 1'b1, source_epoch[h], down, cut + 100));
+        source_next[h] = 16'd4;
+      end
+    end
+    for (int q = 1; q < 4; q++) begin
+      cycles(1);
+      for (int k = 0; k < 2; k++) begin
+        foreach (holders[k][i]) begin
+          int h;
+          h = holders[k][i];
+          tails.push_back(inject_at(h, 16'(q), 1'b1, source_epoch[h], planes[k], ready[k]));
+        end
+      end
+    end
+
+    until_edge(cut);
+    if (in_credit[lead] != 0 || in_credit[other] != 0 || fabric[lead].size() != 0 || fabric[other].size() != 0
+        || stamp_edge[lower] <= stamp_edge[upper]) begin
+      fail($sformatf("bench: planes %0d and %0d not full with plane %0d's last flit captured later (%0d and %0d credits left)",
+                     lower, upper, lower, in_credit[lower], in_credit[upper]));
+    end
+    if (last_stamp[lead] != last_stamp[other] || stamp_ancient[lead] || stamp_ancient[other]
+        || !plane_older(lead, other) || !plane_older(other, lead)) begin
+      fail($sformatf("bench: last stamps of planes %0d and %0d are %h and %h, not one recent stamp", lead, other, last_stamp[lead], last_stamp[other]));
+    end
+    link_down[down] = 1'b1;
+    cycles(1);
+    down_edge = link_down_edge[down];
+
+    do begin
+      @(tick);
+      waiting = 0;
+      foreach (tails[i]) if (sent[tails[i]].state != F_DELIVERED) waiting++;
+    end while (waiting > 0 && now < down_edge + LIMIT);
+    if (waiting > 0) begin
+      fail($sformatf("%0d flits of the 32 holders of planes %0d and %0d not delivered within %0d cycles of the failure of plane %0d",
+                     waiting, lead, other, LIMIT, down));
+    end
+
+    // first holder to reach the MAC
+    first_id = -1;
+    foreach (tails[i]) begin
+      if (sent[tails[i]].t_rx != NEVER && (first_id < 0 || sent[tails[i]].t_rx < sent[first_id].t_rx)) first_id = tails[i];
+    end
+    if (first_id >= 0 && source_of(sent[first_id].data) % 8 != lead_first) begin
+      fail($sformatf("source %0d, a holder of plane %0d, released first: on one stamp plane %0d must pass over it as plane %0d passes over source %0d",
+                     source_of(sent[first_id].data), other, lead, other, lead_first));
+    end
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] - lost[31:0] != 32'd32) fail($sformatf("RX_LOST grew by %0d, expected 32 for the heads lost on plane %0d", v[31:0] - lost[31:0], down));
+    if (first_id >= 0) begin
+      info($sformatf("planes %0d and %0d stamped %h, plane %0d failed on edge %0d, source %0d delivered first on edge %0d, the last held flit on edge %0d",
+                     lower, upper, last_stamp[lower], down, down_edge, source_of(sent[first_id].data), sent[first_id].t_rx, last_tail(tails)));
+    end
+
+    // clear plane down again
+    wait_pass_done(now + 1500);
+    link_down[down] = 1'b0;
+    cycles(5);
+    write_reg(REG_FAILED, 64'(1) << down);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after clearing plane %0d with no credit out", v, down));
+    mgmt_plane = 0;
+    trial_name = "";
+  endtask
+
+
+  // RELEASE is 0x0404 and the MAC is always ready. Sixteen holders of each
+  // of planes lower and upper send flit 0 on plane late, where it waits
+  // HOLD cycles in the fabric, and flits 1 to 3 on their own plane, plane
+  // lower's holders three cycles ahead of plane upper's. die_time then
+  // moves on by 0xC0000000, as after a long pause, and both planes' flits
+  // cross the pause, so each plane's last flit brings an ancient stamp.
+  // Neither plane is older, so each keeps the counts of the other's holders
+  // through the stall and no head is released while it is still coming. A
+  // design that took either plane as the older, by number or by the
+  // stamps' 32-bit difference, would release its holders' heads about ten
+  // sweeps after the planes filled and then drop them as stale. Every flit
+  // must be delivered in order, with RX_LOST and RX_STALE unchanged.
+  task automatic ancient_pair_hold(input int lower, input int upper, input int late, input int lower_first, input int upper_first);
+    localparam int        TRANSIT = 60;
+    localparam int        HOLD    = 16 * SWEEP;
+    localparam int        LIMIT   = 4 * SWEEP;
+    localparam bit [31:0] PAUSE   = 32'hC000_0000;
+    int        planes  [2];
+    int        holders [2][$];
+    int        heads   [$];
+    int        tails   [$];
+    bit [63:0] stale;
+    bit [63:0] lost;
+    bit [63:0] v;
+    longint    ready;
+    longint    cut;
+    longint    due;
+    int        waiting;
+    planes = '{lower, upper};
+    for (int i = 0; i < 16; i++) begin
+      holders[0].push_back(lower_first + 8 * i);
+      holders[1].push_back(upper_first + 8 * i);
+    end
+    if (lower >= upper || lower_first % 8 == upper_first % 8) fail("bench: planes or holders of the ancient pair overlap");
+    wait_rx_idle(1000);
+    trial_name = $sformatf("planes %0d and %0d stalled on two ancient stamps", lower, upper);
+    for (int p = PLANES - 1; p >= 0; p--) if (p != lower && p != upper && p != late) mgmt_plane = p;
+    write_reg(REG_RELEASE, 64'h0404);
+    read_reg(REG_RX_STALE, stale);
+    read_reg(REG_RX_LOST, lost);
+    ready = now + 2 * TRANSIT + 20;
+    cut   = ready + 200;
+    due   = cut + HOLD;
+
+    // heads on plane late, then plane lower's flits ahead of plane upper's
+    for (int k = 0; k < 2; k++) begin
+      foreach (holders[k][i]) begin
+        int h;
+        h = holders[k][i];
+        source_restart(h);
+        heads.push_back(inject_at(h, 16'd0, 1'b1, source_epoch[h], late, due));
+        source_next[h] = 16'd4;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int q = 1; q < 4; q++) begin
+        cycles(1);
+        foreach (holders[k][i]) begin
+          int h;
+          h = holders[k][i];
+          tails.push_back(inject_at(h, 16'(q), 1'b1, source_epoch[h], planes[k], ready));
+        end
+      end
+    end
+
+    // the pause, with every flit still in the fabric
+    cycles(1);
+    step_die_time(PAUSE);
+    until_edge(cut);
+    if (in_credit[lower] != 0 || in_credit[upper] != 0 || fabric[lower].size() != 0 || fabric[upper].size() != 0
+        || fabric[late].size() != 32) begin
+      fail($sformatf("bench: planes %0d and %0d not full with the 32 heads on plane %0d (%0d and %0d credits left)",
+                     lower, upper, late, in_credit[lower], in_credit[upper]));
+    end
+    if (!stamp_ancient[lower] || !stamp_ancient[upper] || last_stamp[lower] == last_stamp[upper]
+        || plane_older(lower, upper) || plane_older(upper, lower)) begin
+      fail($sformatf("bench: stamps %h and %h of planes %0d and %0d not two distinct ancient stamps",
+                     last_stamp[lower], last_stamp[upper], lower, upper));
+    end
+
+    // no holder flit reaches the MAC ahead of the heads
+    while (now < due) begin
+      @(tick);
+      foreach (tails[i]) begin
+        if (sent[tails[i]].state == F_DELIVERED) begin
+          fail($sformatf("source %0d sequence %0d delivered %0d cycles after the planes filled, while its head still waited on plane %0d",
+                         source_of(sent[tails[i]].data), seq_of(sent[tails[i]].data), now - cut, late));
+          break;
+        end
+      end
+    end
+
+    do begin
+      @(tick);
+      waiting = 0;
+      foreach (tails[i]) if (sent[tails[i]].state != F_DELIVERED) waiting++;
+      foreach (heads[i]) if (sent[heads[i]].state != F_DELIVERED) waiting++;
+    end while (waiting > 0 && now < due + LIMIT);
+    if (waiting > 0) begin
+      fail($sformatf("%0d flits of the 32 holders of planes %0d and %0d not delivered within %0d cycles of their heads' arrival",
+                     waiting, lower, upper, LIMIT));
+    end
+    wait_rx_idle(1000);
+    read_reg(REG_RX_STALE, v);
+    if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0 with no head released", v[31:0] - stale[31:0]));
+    read_reg(REG_RX_LOST, v);
+    if (v[31:0] != lost[31:0]) fail($sformatf("RX_LOST grew by %0d, expected 0 with no head released", v[31:0] - lost[31:0]));
+    info($sformatf("planes %0d and %0d stamped %h and %h, both ancient, heads sent on through plane %0d from edge %0d, the last held flit delivered on edge %0d",
+                   lower, upper, last_stamp[lower], last_stamp[upper], late, due, last_tail(tails)));
+    mgmt_plane = 0;
+    trial_name = "";
+  endtask
+
+  // One stamp with the holders of the upper plane numbered lowest, then of
+  // the lower plane, then two ancient stamps
+  task automatic tied_stamp_stalls();
+    sources_on = 1'b0;
+    tied_stamp_stall(4, 1, 7, 1, 3);
+    tied_stamp_stall(2, 5, 3, 2, 6);
+    ancient_pair_hold(1, 6, 3, 2, 7);
     write_reg(REG_RELEASE, 64'h0101);
   endtask
 

@@ -346,9 +346,26 @@ rows are updated. Open now:
   decisive alone, so a mutant of one of the other 864 can still survive,
   and the 54 rounds that would try them all would take about 83,000
   cycles more. The stall cases release the holders of a plane together,
-  so one miscounted holder there is only delayed. The tie rule of equal
-  stamps and two ancient stamps, under which neither plane is older, have
-  no case.
+  so one miscounted holder there is only delayed.
+- The ties of the stall order have cases in run `plane_fail`
+  (`tied_stamp_stalls`). In two rounds the last flits of two stalled
+  planes carry one stamp, so each plane is older than the other, and the
+  lowest-numbered holder must be released first. That holder's flits are
+  on the upper plane in the first round and on the lower plane in the
+  second, and the lower plane's last flit is captured later in both
+  rounds. In a third round the last flits of both planes bring ancient
+  stamps three cycles apart, so neither is older, and no holder's flit may
+  reach the MAC while its head waits 16 sweeps on a third plane, with
+  RX_LOST and RX_STALE unchanged. Run `plane_fail`, built with Verilator
+  outside sign-off, fails on RTL copies in which equal stamps make only
+  the lower plane, only the upper plane, only the plane captured earlier
+  or later, or neither plane older, and on copies in which of two ancient
+  stamps the lower plane's or the earlier one is older, and passes on
+  main's RTL, as does sign-off's bench. The cases take run `plane_fail`
+  from 67,972 to 92,036 cycles. By the interface's rule, two stalled
+  planes whose stamps are both ancient and whose holders' heads were lost
+  keep each other's holders' counts until a reset, and no case covers
+  that.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
