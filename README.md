@@ -366,6 +366,10 @@ rows are updated. Open now:
   planes whose stamps are both ancient and whose holders' heads were lost
   keep each other's holders' counts until a reset, and no case covers
   that.
+- For two stamps exactly 2^31 apart the interface's compare makes neither
+  plane older, where `plane_hold`'s compare orders them. Two stamps that
+  are not ancient lie less than 2^30 apart, so the case cannot arise, and
+  no case or proof covers it.
 - The review of the raised bank array and the free-running write words
   (`doc/design_review.rst`, rows W1 to W4) leaves two serious rows open:
   the transmit pins of the shorter north band stand closer than one free
