@@ -141,9 +141,48 @@ incremental route. In both runs the overflow lies at the pin edges of the
 flit macros that face channel 2: column C's east edge (x 150 to 160 um, y
 190 to 250 um), and in P41 also column D's west edge (x 190 to 210 um).
 
-4 Not run
+4 Route and ECO of P41
+======================
+
+P41r is the detailed route of P41's global routes at 12 threads (81
+minutes), followed by the ECO stage (``flow/eco_vt.tcl``, 8 threads,
+flow's extraction), both called through the flow scripts directly, since
+P41's stamps no longer matched its checkout. The router ended after 12
+iterations with 63 violations, 22 of them shorts, 17 of those on M6::
+
+    Viol/Layer          M3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      1      0      3      0
+    EOL                  0      0      0      2      0      1
+    Metal Spacing        0     13      0      2      0      1
+    Short                1      2      1      1      0     17
+    eolKeepOut           0      3      0      9      0      6
+
+The ECO stage's lines::
+
+    eco vt before: setup WNS -407.9 ps TNS -41.2 ns at slow, hold WNS -134.1 ps TNS -59.6 ns at fast
+    eco vt pass 4: setup WNS -342.2 ps TNS -10.3 ns at slow, hold WNS -134.1 ps TNS -59.6 ns at fast
+    eco vt: clock pass 1, 13 leaves earlier, 2 later, 173 kept for hold, 16 cells swapped
+    eco vt clock pass 1: setup WNS -342.2 ps TNS -8.9 ns at slow, hold WNS -134.1 ps TNS -59.4 ns at fast
+    eco vt: slew pass 1, 364 report lines over the limit, 92 drivers, 56 to SLVT, 0 kept for hold
+    eco vt: slew pass 2, 288 report lines over the limit, 72 drivers, 0 to SLVT, 0 kept for hold
+
+The worst setup endpoints after the ECO, read on its database and SPEF
+(slow corner), are ``u_spray/drop_event`` (-342.2 ps, the net of section
+3), then ``u_reorder_ctrl/visit_expected[14]`` (-147.6 ps) and the drain
+pick (``pick_position[1]`` -140.8 ps, ``pick_source[0]`` -133.6 ps). The
+worst hold endpoints at FF are the transmit path's ``u_spray/result_body``
+(-134.1 and -123.6 ps) and ``u_egress_stamp/egress_data`` (-118.3 ps and
+above).
+
+Against release 1.0's figures (setup -170.3 ps, hold -118.0 ps, 14 router
+violations with 2 shorts) P41r misses all three, and it misses R10's
+(-193.8 ps, -55.6 ps, 12 violations without a short) as well. The
+overflow at the macro pins facing channel 2 became the router's shorts,
+and the clock pass moved few leaves for the same reason as in E22.
+
+5 Not run
 =========
 
-No detailed route, extraction or sign-off has run on R12 or P41. The IR
-drop with the pad feed has not been measured: the next sign-off of a
-routed database gives its first figure.
+No sign-off has run on R12, P41 or P41r, and R12 and P41 were not routed
+by the flow's own route stage. The IR drop with the pad feed has not been
+measured: the next sign-off of a routed database gives its first figure.

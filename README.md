@@ -224,7 +224,7 @@ measured on main's RTL.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R6) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R6 |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -193.8 ps in `func`, 397 of 60,721 endpoints, TNS -14.03 ns, worst in the drain pick behind four hold buffers; main's RTL at its global route -220.5 ps with main's earlier flow (run R12) and -396.5 ps with the useful skew at the tree (run P41, a single net of 972.9 ps slew; drain pick -144.7 ps); release 1.0: -170.3 ps | run R10s, sign-off, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -193.8 ps in `func`, 397 of 60,721 endpoints, TNS -14.03 ns, worst in the drain pick behind four hold buffers; main's RTL with the useful skew at the tree, routed and after the ECO on the flow's extraction, -342.2 ps on a single net of 972.9 ps slew and -147.6 ps at the next endpoint (run P41r, not signed off); release 1.0: -170.3 ps | run R10s, sign-off, open |
 | Hold at FF | >= 0 ps | -55.6 ps in `func`, 1,335 endpoints, TNS -6.20 ns (SS -33.3 ps, TT -48.2 ps); `shift` -55.6 ps at FF and -59.9 ps at SS from `scan_en`; release 1.0: -118.0 ps | run R10s, sign-off, open |
 | Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 55.7 ps at SS (5 of 2,077 port registers over) and 48.3 ps at FF (32 over) against sign-off's 47.05 ps; release 1.0: 74.6 ps | run R10s, sign-off, open |
 | Clock slew at TT | <= 60 ps | 209.6 ps on 27 of 27,739 clock pins; release 1.0: 95.2 ps on 111 | run R10s, sign-off, open |
@@ -305,9 +305,15 @@ rows are updated. Open now:
   (`runs/release_u44.rst`). Runs R12 and P41, main's RTL and the flow
   before and with the useful skew at the tree, reached their global
   routes with 63 and 47 overflows, setup -220.5 and -396.5 ps and hold
-  -137.6 and -120.9 ps, and were not routed (`runs/skew_p41.rst`). P41's
-  worst path is one net whose wire buffer reads 972.9 ps of slew after
-  the incremental route; its drain pick stands at -144.7 ps. Run R13, main's
+  -137.6 and -120.9 ps (`runs/skew_p41.rst`). P41's worst path is one net
+  into `u_spray/drop_event`, a flop placed in channel 2 190 um from its
+  logic, whose wire buffer reads 972.9 ps of slew after the incremental
+  route. P41's detailed route and ECO (run P41r, flow's extraction, not
+  signed off) ended with 63 router violations (22 shorts, at the macro
+  pins facing channel 2), setup -342.2 ps on that net and -147.6 ps at
+  the next endpoint (drain pick -140.8 ps), and hold -134.1 ps on the
+  transmit path, against the bars of -170.3 ps, -118.0 ps and 14
+  violations with 2 shorts. Run R13, main's
   flow continued from R12's placement, has not finished. The extra cells of the stall order sit in the
   south band beside the drain pick, whose path is the worst in both runs.
   The layout of the receive repairs must reach release 1.0's figures or
