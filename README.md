@@ -8,15 +8,15 @@ watches every plane and takes a failed one out of the spray tables while
 traffic runs. It is one flat ASAP7 block at 1.0625 GHz with 23 SRAM macros,
 moving one 512-bit flit each way per cycle (544 Gb/s).
 
-![Final database of run R9](runs/layout_final_r9.png)
+![Routed database of run P41r](runs/layout_route_p41r.png)
 
-The picture shows the routed wires of run R9's final database
-(`runs/layout_final_r9.png`, drawn by `scripts/layout_png.py` with
+The picture shows the routed wires of run P41r's database after its ECO
+(`runs/layout_route_p41r.png`, drawn by `scripts/layout_png.py` with
 `routed`): the bank array of sixteen flit macros in four columns with its
-two channels, the transmit band at the top and the reorder band of 125 um
-at the bottom, where `plane_hold` sits in the south band. R9 is main's
-RTL before the changes of run U39, with main's flow before the 60 um bound
-on clock wires and the ECO's SLVT swap. Release 1.0's picture and
+two channels, the transmit band at the top and the reorder band at the
+bottom, where `plane_hold` sits in the south band. P41r is main's RTL
+with the useful skew at the tree, routed and not signed off
+(`runs/skew_p41.rst`). R9's picture is `runs/layout_final_r9.png`. Release 1.0's picture and
 congestion map are `runs/layout_final_r6.png` and
 `runs/congestion_r6.png`.
 
