@@ -647,7 +647,10 @@ to choose.
 * RELEASES counts every release request of the sweeper and every release at
   once; CONTEXT[39:24] counts only the sweeper's. The sweeper's visit count
   saturates at 255, and the post-failure setting lasts 128 x
-  (RELEASE[15:8] + 1) visits and restarts on a new failure.
+  (RELEASE[15:8] + 1) visits and restarts on a new failure. The length is
+  that of the value RELEASE holds at each visit, so a write that lowers
+  RELEASE[15:8] below the visits already made ends the window at the next
+  visit.
 * The receive output buffer holds five flits; the drain picks only while
   fewer than five picked flits are unsent. Ages saturate at 128 cycles, and
   one round-robin pointer serves every class.

@@ -69,7 +69,10 @@ module gap_sweeper (
   // Post-failure sweeps
   // --------------------------------------------------------------------------
   // The post-failure setting lasts one sweep more than its own value, so a
-  // gap that the first of these sweeps finds can still reach it
+  // gap that the first of these sweeps finds can still reach it. The window
+  // ends once the count reaches the last visit of the setting that RELEASE
+  // holds now, so a write that lowers RELEASE[15:8] below the count ends it
+  // at the next visit (Rewarewa-RRU interface, sections 6.4 and 7)
   reg          fail_active;
   reg  [14:0]  fail_visits;
 
@@ -84,7 +87,7 @@ module gap_sweeper (
       fail_visits <= 15'd0;
     end else if (phase_write && fail_active) begin
       fail_visits <= fail_visits + 15'd1;
-      if (fail_visits == fail_last)
+      if (fail_visits >= fail_last)
         fail_active <= 1'b0;
     end
   end
