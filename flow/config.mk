@@ -179,6 +179,7 @@ export SKIP_LAST_GASP           = 1
 
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route_post.tcl
+export GRT_REPAIR_ROUNDS        = 2
 # Antenna repair after global routing is left out. On a route that ends
 # with overflow it leaves no routes behind, even with no violation found,
 # and the parasitic estimate after it stopped run R2's step with EST-0005

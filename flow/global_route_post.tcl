@@ -11,12 +11,20 @@
 # same repair checked about 600 nets a minute against 7,000. Setup repair
 # on these parasitics made under one move a minute in G29 and is left to
 # the ECO on the routed database, as is hold.
-estimate_parasitics -global_routing
-repair_design -verbose
+#
+# The buffers of a repair are legalized and routed after it, and in run P41
+# one net into u_spray/drop_event still had 972.9 ps of slew on its new
+# route, so the repair runs again on the routes that the last one left
+# (GRT_REPAIR_ROUNDS).
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  utl::info FLW 980 "global route repair: round $round"
+  repair_design -verbose
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 
