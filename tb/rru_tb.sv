@@ -5358,6 +5358,7 @@ module rru_tb;
     young_gap_after_failure();
     post_failure_trial(5, 64'h0104, 50, 52);
     post_failure_trial(3, 64'h0204, 54, 56);
+    lowered_release_window();
 
     for (int s = 40; s < 49; s++) begin
       source_left[s] = 20;
@@ -5369,7 +5370,7 @@ module rru_tb;
     end
     sources_on = 1'b1;
     cycles(200);
-    wrap_up(8'hF8, 5);
+    wrap_up(8'h00, 6);
     for (int i = 0; i < 9; i++) begin
       bit [63:0] v;
       read_reg(reg_context(40 + i), v);
@@ -5502,6 +5503,130 @@ module rru_tb;
     if (v[31:0] != stale[31:0]) fail($sformatf("RX_STALE grew by %0d, expected 0", v[31:0] - stale[31:0]));
     info($sformatf("post-failure setting of %0d visits: source %0d released on edge %0d, %0d edges after the failure; source %0d kept",
                    visits, young, sent[tails[0]].t_rx, sent[tails[0]].t_rx - down, late));
+    trial_name = "";
+  endtask
+
+  // RELEASE is 0x0308 when plane 6 fails alone on edge F, which opens a
+  // window of 4 sweeps, and a write of 0x0208 enters 1,700 edges later,
+  // after visit 384 of that window. The window must then end at the next
+  // visit. Sources 41, 110, 49 and 35 send flit 0 and, ten edges later,
+  // flit 2 from F + 2,448 on, and flit 1 never comes. Every gap is first
+  // found under the normal setting of 8, so flit 2 must leave after the
+  // visit 8 sweeps on from the first that can find the gap, and by the one
+  // 8 sweeps on from the last. Planes 3 to 7 are cleared first so that
+  // plane 6 fails alone, and afterwards plane 6 is cleared and RELEASE is
+  // set back to 0x0204.
+  task automatic lowered_release_window();
+    int        sources      [4] = '{41, 110, 49, 35};
+    int        heads        [4];
+    int        tails        [4];
+    longint    first        [4];
+    longint    last         [4];
+    bit        checked      [4];
+    bit [15:0] address      [3] = '{REG_RX_LOST, REG_RELEASES, REG_RX_STALE};
+    bit [63:0] start_counts [3];
+    bit [63:0] end_counts   [3];
+    bit [63:0] v;
+    longint    down;
+    longint    lowered;
+    longint    deadline;
+    int        left;
+    string     delays;
+    wait_rx_idle(1000);
+    trial_name = "window after a lowered RELEASE[15:8]";
+
+    // planes 3 to 7 back
+    for (int p = 3; p < PLANES; p++) link_down[p] = 1'b0;
+    cycles(10);
+    write_reg(REG_FAILED, 64'hF8);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[23:16] != 0) fail($sformatf("STATUS %h after clearing planes 3 to 7", v));
+    write_reg(REG_RELEASE, 64'h0308);
+    foreach (address[i]) read_reg(address[i], start_counts[i]);
+
+    // plane 6 fails, then RELEASE[15:8] drops to 2 late in the window
+    link_down[6] = 1'b1;
+    cycles(1);
+    down = link_down_edge[6];
+    if (link_down != 8'h40) fail($sformatf("bench: link-down %h when plane 6 failed", link_down));
+    until_edge(down + 1699);
+    write_reg(REG_RELEASE, 64'h0208);
+    lowered = mgmt_request_edge;
+    if (lowered < down + 4 * 384 + 8 || mgmt_response_edge > down + 4 * 512 - 8) begin
+      fail($sformatf("bench: RELEASE write entered %0d and was answered %0d edges after the failure, not between visits 384 and 512 of the window",
+                     lowered - down, mgmt_response_edge - down));
+    end
+
+    // flit 0 and, ten edges later, flit 2 of every source
+    foreach (sources[i]) begin
+      int s;
+      s = sources[i];
+      source_restart(s);
+      heads[i]       = inject_at(s, 16'd0, 1'b1, source_epoch[s], i, down + 2448 + 10 * i);
+      tails[i]       = inject_at(s, 16'd2, 1'b1, source_epoch[s], i + 1, down + 2458 + 10 * i);
+      source_next[s] = 16'd3;
+    end
+    foreach (heads[i]) wait_delivered(heads[i], 1000);
+    foreach (tails[i]) begin
+      if (sent[tails[i]].t_xbar == NEVER) fail($sformatf("bench: flit 2 of source %0d not captured", sources[i]));
+    end
+
+    // A visit can find the gap once flit 2 is captured, and surely does
+    // once flit 2 has been judged and flit 0 has left
+    deadline = 0;
+    foreach (sources[i]) begin
+      longint settled;
+      settled  = sent[tails[i]].t_xbar + 8;
+      if (sent[heads[i]].t_rx > settled) settled = sent[heads[i]].t_rx;
+      first[i] = visit_after(sources[i], sent[tails[i]].t_xbar);
+      last[i]  = visit_after(sources[i], settled);
+      if (last[i] + 8 * SWEEP + 40 > deadline) deadline = last[i] + 8 * SWEEP + 40;
+    end
+
+    left = 4;
+    while (left > 0 && now <= deadline) begin
+      foreach (sources[i]) begin
+        longint t;
+        if (checked[i] || sent[tails[i]].state != F_DELIVERED) continue;
+        checked[i] = 1'b1;
+        left       = left - 1;
+        t          = sent[tails[i]].t_rx;
+        if (t <= first[i] + 8 * SWEEP) begin
+          fail({$sformatf("gap of source %0d released too early: flit 2 left on edge %0d, %0d edges after its capture and %0d after the first visit that could find the gap, ",
+                          sources[i], t, t - sent[tails[i]].t_xbar, t - first[i]),
+                $sformatf("where the normal setting of 8 allows no release before %0d (plane 6 failed on edge %0d, RELEASE 0x0208 in %0d edges later)",
+                          8 * SWEEP, down, lowered - down)});
+        end else if (t > last[i] + 8 * SWEEP + 40) begin
+          fail($sformatf("gap of source %0d released on edge %0d, %0d edges after the last visit that could first find it, expected 8 sweeps",
+                         sources[i], t, t - last[i]));
+        end
+        delays = {delays, (delays == "") ? "" : ", ", $sformatf("%0d after %0d", sources[i], t - first[i])};
+      end
+      if (left > 0) @(tick);
+    end
+    foreach (sources[i]) begin
+      if (!checked[i]) begin
+        fail($sformatf("gap of source %0d not released by edge %0d, 8 sweeps after the last visit that could first find it",
+                       sources[i], last[i] + 8 * SWEEP + 40));
+      end
+    end
+
+    wait_rx_idle(1000);
+    foreach (address[i]) read_reg(address[i], end_counts[i]);
+    if (end_counts[0][31:0] - start_counts[0][31:0] != 32'd4) fail($sformatf("RX_LOST grew by %0d, expected 4", end_counts[0][31:0] - start_counts[0][31:0]));
+    if (end_counts[1][31:0] - start_counts[1][31:0] != 32'd4) fail($sformatf("RELEASES grew by %0d, expected 4", end_counts[1][31:0] - start_counts[1][31:0]));
+    if (end_counts[2][31:0] - start_counts[2][31:0] != 32'd0) fail($sformatf("RX_STALE grew by %0d, expected 0", end_counts[2][31:0] - start_counts[2][31:0]));
+
+    // plane 6 cleared and the run's setting back
+    wait_pass_done(now + 1500);
+    link_down[6] = 1'b0;
+    cycles(10);
+    write_reg(REG_FAILED, 64'h40);
+    write_reg(REG_RELEASE, 64'h0204);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[23:16] != 0) fail($sformatf("STATUS %h after clearing plane 6", v));
+    info($sformatf("window after a lowered RELEASE[15:8]: plane 6 failed on edge %0d, RELEASE 0x0208 in %0d edges later, sources released %s edges from the first visit that could find the gap",
+                   down, lowered - down, delays));
     trial_name = "";
   endtask
 
