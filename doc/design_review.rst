@@ -34,7 +34,8 @@ to X10 (run U37). Rows X14 to X17 are faults of the stall rule of
 ``plane_hold`` seen at the ports. The order of stalled planes by the
 stamps of their last data flits (row X16) was reviewed once, by a reviewer
 who had only the requirements, the specification, the interface and the
-change, working cases on paper (rows X18 to X20).
+change, working cases on paper (rows X18 to X20). Row X21 is a fault of
+the gap sweeper's post-failure window seen at the ports.
 
 2 Findings
 ==========
@@ -528,3 +529,17 @@ models.
        until no drain can free the planes. The counts age once plane 0
        drains, and no flit is lost.
      - reasoning only; no bench case
+   * - X21
+     - RELEASE is 0x0308 when plane 6 fails, which opens a post-failure
+       window of 512 visits, and a write of 0x0208 enters after visit 384.
+       The window ended only when its count equalled the new last visit,
+       383, so it stayed open until the 15-bit count wrapped, up to 32,768
+       visits. Gaps found in that time were released under the setting of
+       2, and a head that came within the normal setting of 8 was dropped
+       as stale.
+     - serious
+     - The window ends once its count reaches the last visit of the value
+       that RELEASE holds at the visit, so a lowered setting ends it at the
+       next visit.
+     - run window, window after a lowered RELEASE[15:8]; fails on commit
+       ``db2ca24``

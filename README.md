@@ -47,6 +47,23 @@ checkout and the abstract check passes at SS, TT and FF (run A4).
 **Since release 1.0.** Main holds changes after the release that no
 complete flow run has been through yet.
 
+- The post-failure window ends once its visit count reaches the last
+  visit of the value that RELEASE holds at the visit (review row X21). It
+  ended only on equality before, so a write that lowered RELEASE[15:8]
+  after the count had passed the new end left the window open for up to
+  32,768 visits. The case in run `window` fails on commit `db2ca24`, where
+  flit 2 of source 110 left 1,035 edges after the first visit that could
+  find its gap under a normal setting of 8 sweeps (4,096 edges), and passes
+  on main (run U52). It tries one lowering, after the count has passed the
+  new end; a raise, a lowering to a value still above the count or to 0,
+  and a new failure after the lowering have no case. The reference model
+  takes the smaller of the two settings as the earliest release, so only
+  directed cases catch a release under the post-failure setting after its
+  window. Run `window` now clears its failed planes for the case and ends
+  with none failed. With the mend, the cells at global placement came to
+  24,470 um2, 55.0 % of the core with taps and macros (CI run U51), above
+  the floorplan check's band of 45 to 55 %. The check prints that miss as
+  listed, since signoff/pending lists the outline's miss.
 - The gap sweeper counts a visit only when the last visit found the same
   gap, so a release setting N releases a gap at the earliest N sweeps
   after it was first found, and the post-failure setting lasts
