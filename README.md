@@ -192,6 +192,12 @@ complete flow run has been through yet.
   `runs/skew_p41.rst`). The ECO stage gives the delay cells and buffer of
   each leaf on a failing path a faster or slower twin under its hold
   guard (trial E22: TNS -13.7 to -12.8 ns on R10's routed database).
+- The design repair on the global routes runs in two rounds, each followed
+  by an incremental route (`GRT_REPAIR_ROUNDS`). In run P41 one net into
+  `u_spray/drop_event` kept 972.9 ps of slew after the single round. In
+  run R14 the first round repaired 160 slew violations and the second 16
+  more, and the global route's worst setup was the drain pick at
+  -135.4 ps (`runs/window_r14.rst`).
 - Sign-off's IR drop feed takes each bump as a pad 16 um wide over every
   M9 strap of its rail beneath it, fed at points 2 um apart, in place of
   one point on the nearest strap; the integration notes make that pad a
