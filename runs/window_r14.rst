@@ -138,3 +138,19 @@ at the pins of column C that face channel 2. The worst slew pin is
 Stage times were 11 min of synthesis, 3 of floorplan, 17 of global
 placement, 13 of detailed placement and repair, 63 of tree and 40 of
 global route with both repair rounds.
+
+The detailed route (13 threads, 12 iterations) took 50 minutes with fill
+and ended with 19 violations, against release 1.0's 14 with 2 shorts.
+Twelve are the M4 spacing violations between a flit macro and its first
+``pair_data`` pin that every route since R9 has left. The other seven lie
+in one spot in channel 2 at the pins of column C, x 160.5 to 160.9 um and
+y 203.2 to 205.3 um, where the global route's last congestion was: five
+M6 shorts between write data nets of ``u_bank_xbar`` and two cut spacing
+violations on V4 and V5.
+
+::
+
+   Viol/Layer          M4     V4     V5     M6
+   CutSpcTbl            0      1      1      0
+   Metal Spacing       12      0      0      0
+   Short                0      0      0      5
