@@ -154,3 +154,19 @@ violations on V4 and V5.
    CutSpcTbl            0      1      1      0
    Metal Spacing       12      0      0      0
    Short                0      0      0      5
+
+The ECO stage (``ECO_REPAIR = vt``, 12 threads, 29 minutes) read the
+routed database on the flow's extraction and gave these figures.
+
+=====================================  ==============  ============  ==========
+Step                                   Setup at SS     TNS (ns)      Hold at FF
+=====================================  ==============  ============  ==========
+routed, before the swap                -189.2 ps       -50.6         -61.7 ps
+four SLVT passes (2,672 cells)         -179.6 ps       -24.9         -61.7 ps
+clock pass (41 leaves moved)           -170.8 ps       -21.8         -61.7 ps
+two slew passes (16 drivers to SLVT)   -170.8 ps       -21.8         -61.7 ps
+=====================================  ==============  ============  ==========
+
+The clock pass moved 26 leaves earlier and 15 later and kept 151 for
+hold. The slew report's lines over the limit fell from 163 to 122 over the
+two slew passes. SLVT cells came to 36,953 of 200,973.

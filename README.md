@@ -8,17 +8,18 @@ watches every plane and takes a failed one out of the spray tables while
 traffic runs. It is one flat ASAP7 block at 1.0625 GHz with 23 SRAM macros,
 moving one 512-bit flit each way per cycle (544 Gb/s).
 
-![Routed database of run P41r](runs/layout_route_p41r.png)
+![Final database of run R14](runs/layout_route_r14.png)
 
-The picture shows the routed wires of run P41r's database after its ECO
-(`runs/layout_route_p41r.png`, drawn by `scripts/layout_png.py` with
+The picture shows the routed wires of run R14's final database
+(`runs/layout_route_r14.png`, drawn by `scripts/layout_png.py` with
 `routed`): the bank array of sixteen flit macros in four columns with its
 two channels, the transmit band at the top and the reorder band at the
-bottom, where `plane_hold` sits in the south band. P41r is main's RTL
-with the useful skew at the tree, routed and not signed off
-(`runs/skew_p41.rst`). R9's picture is `runs/layout_final_r9.png`. Release 1.0's picture and
-congestion map are `runs/layout_final_r6.png` and
-`runs/congestion_r6.png`.
+bottom. R14 is `make gds` of main's RTL at commit `2f62b9a` with the flow
+of commit `7a85e29`, from a clean clone; main's RTL and flow are unchanged
+since. It has not been through `make signoff` (`runs/window_r14.rst`).
+R9's picture is `runs/layout_final_r9.png`, and P41r's
+`runs/layout_route_p41r.png`. Release 1.0's picture and congestion map are
+`runs/layout_final_r6.png` and `runs/congestion_r6.png`.
 
 **Release 1.0, not signed off.** Release 1.0 is the design of commit
 `da52648` with the records of its run R6, tagged `v1.0`. R6 is `make signoff` from a clean
@@ -231,8 +232,9 @@ The targets of the specification are listed below against the measured
 figures. Rows that name run R10s come from `make signoff` of run R10:
 the RTL before the stall order by time stamps and the sixteen flags (commit
 `f54bb29`), with main's flow before the ECO stage's slew passes
-(`runs/flow_r10.rst`). Main's RTL has reached only its global route (run
-R11). Rows that name run R8 come from `make signoff` of an older RTL with
+(`runs/flow_r10.rst`). Main's RTL has reached its final database and GDS
+in run R14, which has not been through `make signoff`; rows that name R14
+give the flow's own figures (`runs/window_r14.rst`). Rows that name run R8 come from `make signoff` of an older RTL with
 commit `9fa1f73`'s flow (`runs/signoff_r8.rst`). Rows that name run R6
 are release 1.0's, from `make signoff` of commit `da52648`
 (`runs/signoff.csv`, written by `signoff run --record`), and have not been
@@ -256,9 +258,9 @@ measured on main's RTL.
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 166,189 after synthesis of main's RTL (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R11, flow |
 | Coverage of lines / branches | 90 % / 90 % | 99.38 % / 98.94 % | run U49, sign-off (CI) |
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 85 %, survivors 25, 92, 94 and 99. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 of run U48, which froze the held counts of source 25 on plane 3 and of source 127 on plane 0, are caught by run `rx_stall`'s kept-out rounds of those planes with holders of other residues, which fail on RTL copies with either count frozen; the kept-out map exercises 160 of the 1,024 counts alone | runs U49, U48 and U36 |
-| Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U48), 33 um2 of cells inside CI's band of 45 to 55 % | runs R10s and U48, `scripts/outline.py`, open |
-| Global route overflow | 0 | 0 in run R10; with main's RTL 180 (run R11), 63 (run R12) and 47 with the useful skew at the tree (run P41), at the flit macro pins facing channel 2; release 1.0: 46 | runs R10, R11, R12 and P41, open |
-| Detailed route violations | 0 | 12 M4 spacing violations at flit macro pins, no short; release 1.0: 14 with 2 shorts | run R10s, sign-off (routing group), open |
+| Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.14 % (R14) and 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U51), a listed miss of CI's floorplan check | runs R14, R10s and U51, `scripts/outline.py`, open |
+| Global route overflow | 0 | 74 at the first pass of run R14 (M5 50, M7 19), the last congestion at the pins of column C facing channel 2; 0 in run R10; release 1.0: 46 | runs R14 and R10, open |
+| Detailed route violations | 0 | 19 in run R14 (router's report): 12 M4 spacing violations at flit macro pins, 5 M6 shorts and 2 cut spacing violations at one spot of channel 2; R10s 12, no short; release 1.0: 14 with 2 shorts | run R14, router; run R10s, sign-off (routing group), open |
 | Slew, capacitance and pulse width | 0 | 219 slew pins at SS (worst 0.410 ns in the reorder control), no capacitance, fanout or pulse width miss; release 1.0: 190 slew pins | run R10s, sign-off, open |
 | DRC and LVS | no class beyond a stock block's | DRC and LVS pass every item (LVS fails only on release 1.0's pending row for 2 shorts, which holds nothing now); release 1.0: DRC clean, 2 LVS shorts | run R10s, sign-off |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
@@ -321,29 +323,24 @@ LVS failed only on a pending row that held nothing, and record on the
 figures of release 1.0's recorded table, which differ from R10's; both
 rows are updated. Open now:
 
-- No layout of main's RTL has been signed off. Run R11 (main's RTL with
-  R10's flow) reached its global route with 180 overflows, setup
-  -230.4 ps and hold -146.3 ps on the flow's estimate, against R10's 0,
-  -159.8 ps and -73.5 ps, and was stopped before the detailed route
-  (`runs/release_u44.rst`). Runs R12 and P41, main's RTL and the flow
-  before and with the useful skew at the tree, reached their global
-  routes with 63 and 47 overflows, setup -220.5 and -396.5 ps and hold
-  -137.6 and -120.9 ps (`runs/skew_p41.rst`). P41's worst path is one net
-  into `u_spray/drop_event`, a flop placed in channel 2 190 um from its
-  logic, whose wire buffer reads 972.9 ps of slew after the incremental
-  route. P41's detailed route and ECO (run P41r, flow's extraction, not
-  signed off) ended with 63 router violations (22 shorts, at the macro
-  pins facing channel 2), setup -342.2 ps on that net and -147.6 ps at
-  the next endpoint (drain pick -140.8 ps), and hold -134.1 ps on the
-  transmit path, against the bars of -170.3 ps, -118.0 ps and 14
-  violations with 2 shorts. Run R13, main's
-  flow continued from R12's placement, has not finished. The extra cells of the stall order sit in the
-  south band beside the drain pick, whose path is the worst in both runs.
-  The layout of the receive repairs must reach release 1.0's figures or
-  the targets: setup -170.3 ps, hold -118.0 ps, 190 slew pins, 14 router
-  violations with 2 shorts and a clean DRC. R10, on the RTL before the
-  stall order, met hold (-55.6 ps), the router violations (12, no short)
-  and DRC, and missed setup (-193.8 ps) and slew (219 pins).
+- No layout of main's RTL has been signed off. Run R14, main's RTL with
+  the window mend, reached its final database and GDS
+  (`runs/window_r14.rst`). On the flow's extraction after its ECO, setup
+  is -170.8 ps at SS in the drain pick (`pick_position[2]`), TNS
+  -21.8 ns, and hold -61.7 ps at FF. Its global route had 74 overflows at
+  the first pass, and the detailed route ended with 19 violations: the 12
+  M4 spacing violations at flit macro pins that every route since R9 has
+  left, and 5 M6 shorts and 2 cut spacing violations at one spot of
+  channel 2 by the pins of column C. The layout of the receive repairs must
+  reach release 1.0's figures or the targets: setup -170.3 ps, hold
+  -118.0 ps, 190 slew pins, clock slew 95.2 ps at TT, 14 router violations
+  with 2 shorts and a clean DRC. R14 misses the router violations and has
+  no sign-off figure for the rest. The last finished sign-off is run R10s,
+  of the RTL at commit `f54bb29`, before the stall order and the sixteen
+  flags, whose figures the rows below give. Runs R12 and P41 of main's RTL
+  before the window mend reached their global routes with setup -220.5
+  and -396.5 ps (`runs/skew_p41.rst`); in R14 the second round of design
+  repair on the global routes left the drain pick as the worst path.
 - Setup misses by 193.8 ps at SS in R10s. The worst path, in the drain
   pick, runs through four hold buffers of about 147 ps on its launch
   flop's net, which the tree stage's hold repair placed there, and its
@@ -356,11 +353,12 @@ rows are updated. Open now:
   window (R10s), against 2 %, with each bump fed at one point. Sign-off
   now feeds each bump over a 16 um pad, and no sign-off has measured the
   drop with that feed. The grid has not been reworked for it.
-- The utilisation (57.07 % after the tree in R10) lies above the own
-  check's band of 45 to 55 %, because `plane_hold` came after the outline
-  was fixed at RTL freeze. At global placement main's RTL stands at
-  55.0 %, 33 um2 of cells inside CI's band of 45 to 55 % (run U48). The
-  outline has not been redrawn.
+- The utilisation (58.14 % after the tree in R14, 57.07 % in R10) lies
+  above the own check's band of 45 to 55 %, because `plane_hold` came
+  after the outline was fixed at RTL freeze. At global placement main's
+  RTL stands at 55.0 % (24,470 um2 of cells, CI run U51), 5 um2 over the
+  band, which CI's floorplan check prints as a listed miss while
+  signoff/pending lists the outline. The outline has not been redrawn.
 - Two of the review's rules have no port-level case: the grant cycle of
   row X9, for which the interface fixes no edge, and row X13, a flit sent
   without a credit. The bench's reference model releases by elapsed time,
