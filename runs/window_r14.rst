@@ -170,3 +170,34 @@ two slew passes (16 drivers to SLVT)   -170.8 ps       -21.8         -61.7 ps
 The clock pass moved 26 leaves earlier and 15 later and kept 151 for
 hold. The slew report's lines over the limit fell from 163 to 122 over the
 two slew passes. SLVT cells came to 36,953 of 200,973.
+
+5 Sign-off timing of R14
+========================
+
+``make gds`` ended after 4 hours 29 minutes. The timing groups of sign-off
+ran on its final database on their own (``signoff run signoff/rru.toml
+--only slack,clocks,electrical,parasitics,corners -j 10``, run R14t),
+since a whole ``make signoff`` would not have ended inside the session.
+No gate-level simulation, equivalence, IR drop, DRC or LVS has run on
+R14.
+
+The worst setup path at SS runs from ``u_drain_sched/ready[69]`` to
+``pick_position[2]`` at -170.8 ps, 0.5 ps short of release 1.0's figure.
+Its data path is SLVT throughout (930 ps from clock to data). The launch
+clock arrives at 725.4 ps on the tree's branch ``clkbuf_1_1``, behind two
+wire buffers of the clock net (``wire52439`` and ``wire52518``, 72 ps),
+and the capture clock at 551.9 ps on ``clkbuf_1_0``, so 134 ps of the miss
+is the launch clock's lateness after 39.3 ps of reconvergence credit.
+
+::
+
+   19   13.6925  0.0229  0.0667  0.7240 ^ clkbuf_leaf_694_clk_regs/Y (BUFx12f_ASAP7_75t_SL)
+                 0.0232  0.0014  0.7254 ^ u_drain_sched/ready[69]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+                 0.0250  0.0004  1.6550 v u_drain_sched/pick_position[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   ...
+   21   10.3056  0.0171  0.0208  1.4919 ^ clkbuf_leaf_810_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+                         -0.0280  1.4649   clock uncertainty
+                          0.0393  1.5041   clock reconvergence pessimism
+                         -0.0200  1.4841   library setup time
+                                 -0.1708   slack (VIOLATED)
