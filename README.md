@@ -249,8 +249,8 @@ measured on main's RTL.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R6) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R6 |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -193.8 ps in `func`, 397 of 60,721 endpoints, TNS -14.03 ns, worst in the drain pick behind four hold buffers; main's RTL with the useful skew at the tree, routed and after the ECO on the flow's extraction, -342.2 ps on a single net of 972.9 ps slew and -147.6 ps at the next endpoint (run P41r, not signed off); release 1.0: -170.3 ps | run R10s, sign-off, open |
-| Hold at FF | >= 0 ps | -55.6 ps in `func`, 1,335 endpoints, TNS -6.20 ns (SS -33.3 ps, TT -48.2 ps); `shift` -55.6 ps at FF and -59.9 ps at SS from `scan_en`; release 1.0: -118.0 ps | run R10s, sign-off, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -170.85 ps in `func`, 419 of 61,591 endpoints, TNS -21.78 ns, worst in the drain pick, 134 ps of it the launch clock's lateness; R10s (RTL at `f54bb29`) -193.8 ps; release 1.0: -170.3 ps | run R14t, sign-off's timing groups on R14, open |
+| Hold at FF | >= 0 ps | -61.7 ps in `func`, 2,116 endpoints, TNS -19.49 ns (SS -58.5 ps, TT -56.8 ps), worst into the receive capture's management request registers; `shift` -61.7 ps at FF and -59.3 ps at SS from `scan_en`; R10s -55.6 ps; release 1.0: -118.0 ps | run R14t, sign-off's timing groups on R14, open |
 | Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 55.7 ps at SS (5 of 2,077 port registers over) and 48.3 ps at FF (32 over) against sign-off's 47.05 ps; release 1.0: 74.6 ps | run R10s, sign-off, open |
 | Clock slew at TT | <= 60 ps | 209.6 ps on 27 of 27,739 clock pins; release 1.0: 95.2 ps on 111 | run R10s, sign-off, open |
 | SLVT share of cells | <= 35 % | 17.13 % | run R10s, `scripts/slvt_share.py` |
@@ -261,7 +261,7 @@ measured on main's RTL.
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.14 % (R14) and 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U51), a listed miss of CI's floorplan check | runs R14, R10s and U51, `scripts/outline.py`, open |
 | Global route overflow | 0 | 74 at the first pass of run R14 (M5 50, M7 19), the last congestion at the pins of column C facing channel 2; 0 in run R10; release 1.0: 46 | runs R14 and R10, open |
 | Detailed route violations | 0 | 19 in run R14 (router's report): 12 M4 spacing violations at flit macro pins, 5 M6 shorts and 2 cut spacing violations at one spot of channel 2; R10s 12, no short; release 1.0: 14 with 2 shorts | run R14, router; run R10s, sign-off (routing group), open |
-| Slew, capacitance and pulse width | 0 | 219 slew pins at SS (worst 0.410 ns in the reorder control), no capacitance, fanout or pulse width miss; release 1.0: 190 slew pins | run R10s, sign-off, open |
+| Slew, capacitance and pulse width | 0 | 120 slew pins at SS (22 at TT and FF, worst 0.392 ns in the reorder control), no capacitance, fanout or pulse width miss; R10s 219 slew pins; release 1.0: 190 | run R14t, sign-off's timing groups on R14, open |
 | DRC and LVS | no class beyond a stock block's | DRC and LVS pass every item (LVS fails only on release 1.0's pending row for 2 shorts, which holds nothing now); release 1.0: DRC clean, 2 LVS shorts | run R10s, sign-off |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
 
@@ -324,31 +324,28 @@ figures of release 1.0's recorded table, which differ from R10's; both
 rows are updated. Open now:
 
 - No layout of main's RTL has been signed off. Run R14, main's RTL with
-  the window mend, reached its final database and GDS
-  (`runs/window_r14.rst`). On the flow's extraction after its ECO, setup
-  is -170.8 ps at SS in the drain pick (`pick_position[2]`), TNS
-  -21.8 ns, and hold -61.7 ps at FF. Its global route had 74 overflows at
-  the first pass, and the detailed route ended with 19 violations: the 12
-  M4 spacing violations at flit macro pins that every route since R9 has
+  the window mend, reached its final database and GDS, and sign-off's
+  timing groups ran on it alone (run R14t, `runs/window_r14.rst`); no
+  `make signoff` has run on it, so gate-level simulation, equivalence, IR
+  drop, DRC and LVS are unmeasured. Against release 1.0's figures, hold
+  (-61.7 ps at FF against -118.0 ps) and slew (120 pins against 190) are
+  met. Setup misses by 0.5 ps (-170.85 ps against -170.3 ps), in the drain
+  pick, where the launch clock arrives 173.5 ps after the capture clock.
+  The router left 19 violations against 14 with 2 shorts: the 12 M4
+  spacing violations at flit macro pins that every route since R9 has
   left, and 5 M6 shorts and 2 cut spacing violations at one spot of
-  channel 2 by the pins of column C. The layout of the receive repairs must
-  reach release 1.0's figures or the targets: setup -170.3 ps, hold
-  -118.0 ps, 190 slew pins, clock slew 95.2 ps at TT, 14 router violations
-  with 2 shorts and a clean DRC. R14 misses the router violations and has
-  no sign-off figure for the rest. The last finished sign-off is run R10s,
-  of the RTL at commit `f54bb29`, before the stall order and the sixteen
-  flags, whose figures the rows below give. Runs R12 and P41 of main's RTL
-  before the window mend reached their global routes with setup -220.5
-  and -396.5 ps (`runs/skew_p41.rst`); in R14 the second round of design
-  repair on the global routes left the drain pick as the worst path.
-- Setup misses by 193.8 ps at SS in R10s. The worst path, in the drain
-  pick, runs through four hold buffers of about 147 ps on its launch
-  flop's net, which the tree stage's hold repair placed there, and its
-  launch clock is 77 ps later than the capture clock. The ECO's SLVT swap
-  found nothing more on it, and neither flops nor hold buffers on failing
-  paths could take SLVT twins within a 35 ps hold guard (trial E21). A
-  hold repair at the tree that kept setup (trial P40) made setup at the
-  global route worse.
+  channel 2 by the pins of column C, where the global route's last
+  congestion was (74 overflows at its first pass). The last finished
+  sign-off is run R10s, of the RTL at commit `f54bb29`, before the stall
+  order and the sixteen flags.
+- Setup misses by 170.85 ps at SS in R14t (193.8 ps in R10s). In R14t
+  134 ps of the worst path's miss, net of reconvergence credit, is the
+  launch clock's lateness: the drain's `ready` registers hang on the
+  tree's branch `clkbuf_1_1` behind two wire buffers of the clock net
+  (72 ps), and `pick_position` on `clkbuf_1_0`. The data path is SLVT
+  throughout. In R10s the worst path ran through four hold buffers of
+  about 147 ps on its launch flop's net, with its launch clock 77 ps
+  after the capture clock.
 - Static IR drop reads 3.30 % and 3.26 % over the workload's sustained
   window (R10s), against 2 %, with each bump fed at one point. Sign-off
   now feeds each bump over a 16 um pad, and no sign-off has measured the
