@@ -260,7 +260,7 @@ measured on main's RTL.
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 85 %, survivors 25, 92, 94 and 99. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 of run U48, which froze the held counts of source 25 on plane 3 and of source 127 on plane 0, are caught by run `rx_stall`'s kept-out rounds of those planes with holders of other residues, which fail on RTL copies with either count frozen; the kept-out map exercises 160 of the 1,024 counts alone | runs U49, U48 and U36 |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.14 % (R14) and 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U51), a listed miss of CI's floorplan check | runs R14, R10s and U51, `scripts/outline.py`, open |
 | Global route overflow | 0 | 74 at the first pass of run R14 (M5 50, M7 19), the last congestion at the pins of column C facing channel 2; 0 in run R10; release 1.0: 46 | runs R14 and R10, open |
-| Detailed route violations | 0 | 19 in run R14 (router's report): 12 M4 spacing violations at flit macro pins, 5 M6 shorts and 2 cut spacing violations at one spot of channel 2; R10s 12, no short; release 1.0: 14 with 2 shorts | run R14, router; run R10s, sign-off (routing group), open |
+| Detailed route violations | 0 | 19 in run R14r: 12 M4 spacing violations at flit macro pins, 5 M6 shorts and 2 cut spacing violations at one spot of channel 2; R10s 12, no short; release 1.0: 14 with 2 shorts | run R14r, sign-off's routing group on R14, open |
 | Slew, capacitance and pulse width | 0 | 120 slew pins at SS (22 at TT and FF, worst 0.392 ns in the reorder control), no capacitance, fanout or pulse width miss; R10s 219 slew pins; release 1.0: 190 | run R14t, sign-off's timing groups on R14, open |
 | DRC and LVS | no class beyond a stock block's | DRC and LVS pass every item (LVS fails only on release 1.0's pending row for 2 shorts, which holds nothing now); release 1.0: DRC clean, 2 LVS shorts | run R10s, sign-off |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
