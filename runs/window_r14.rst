@@ -201,3 +201,26 @@ is the launch clock's lateness after 39.3 ps of reconvergence credit.
                           0.0393  1.5041   clock reconvergence pessimism
                          -0.0200  1.4841   library setup time
                                  -0.1708   slack (VIOLATED)
+
+Sign-off's figures of R14 at the timing groups (R14t) and the routing
+group (R14r, ``--only routing,antenna -j 4``) are set beside run R10s
+and release 1.0 below.
+
+=========================  ================  ================  ==============
+Figure                     R14t / R14r       R10s              Release 1.0
+=========================  ================  ================  ==============
+Setup at SS, func          -170.85 ps        -193.8 ps         -170.3 ps
+TNS at SS, func            -21.78 ns         -14.03 ns
+Hold at FF, func           -61.7 ps          -55.6 ps          -118.0 ps
+Slew pins at SS            120               219               190
+Router violations          19, 5 shorts      12, no short      14, 2 shorts
+=========================  ================  ================  ==============
+
+Hold fails at 2,116 endpoints at FF, worst from ``u_rx_capture/in_data``
+to the management request registers of the receive capture. The routing
+group reports the router's 19 violations and fails on the five shorts,
+which no pending row held.
+
+Not run on R14: the clock group's end is given below where it came
+within the session, and gate-level simulation, equivalence, power, IR
+drop with the bump pads, DRC and LVS were not run.
