@@ -16,7 +16,8 @@ The picture shows the routed wires of run R14's final database
 two channels, the transmit band at the top and the reorder band at the
 bottom. R14 is `make gds` of main's RTL at commit `2f62b9a` with the flow
 of commit `7a85e29`, from a clean clone; main's RTL and flow are unchanged
-since. It has not been through `make signoff` (`runs/window_r14.rst`).
+since. It has not been through `make signoff`; sign-off's timing and
+routing groups ran on it alone (runs R14t and R14r, `runs/window_r14.rst`).
 R9's picture is `runs/layout_final_r9.png`, and P41r's
 `runs/layout_route_p41r.png`. Release 1.0's picture and congestion map are
 `runs/layout_final_r6.png` and `runs/congestion_r6.png`.
@@ -233,8 +234,10 @@ figures. Rows that name run R10s come from `make signoff` of run R10:
 the RTL before the stall order by time stamps and the sixteen flags (commit
 `f54bb29`), with main's flow before the ECO stage's slew passes
 (`runs/flow_r10.rst`). Main's RTL has reached its final database and GDS
-in run R14, which has not been through `make signoff`; rows that name R14
-give the flow's own figures (`runs/window_r14.rst`). Rows that name run R8 come from `make signoff` of an older RTL with
+in run R14, which has not been through `make signoff`. Rows that name R14t
+and R14r come from sign-off's timing and routing groups run alone on R14's
+final database, and rows that name R14 give the flow's own figures
+(`runs/window_r14.rst`). Rows that name run R8 come from `make signoff` of an older RTL with
 commit `9fa1f73`'s flow (`runs/signoff_r8.rst`). Rows that name run R6
 are release 1.0's, from `make signoff` of commit `da52648`
 (`runs/signoff.csv`, written by `signoff run --record`), and have not been
