@@ -317,8 +317,9 @@ inputs changes.
 
 ## Open items
 
-`signoff/pending` holds the misses with their figures from run R10s,
-`make signoff` of run R10, whose verdict was
+`signoff/pending` holds the misses with their figures. The rows of setup,
+hold, slew and routing give sign-off's groups on R14 (runs R14t and R14r);
+the rest give run R10s, `make signoff` of run R10, whose verdict was
 
     SIGNOFF FAIL rru (not signed off): 21 passed; failed: lvs, slack, electrical, record; open: routing, ir, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
