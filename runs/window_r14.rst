@@ -221,6 +221,7 @@ to the management request registers of the receive capture. The routing
 group reports the router's 19 violations and fails on the five shorts,
 which no pending row held.
 
-Not run on R14: the clock group's end is given below where it came
-within the session, and gate-level simulation, equivalence, power, IR
-drop with the bump pads, DRC and LVS were not run.
+The clock group of R14t (clock slew and port register skew) had not
+ended when the session stopped, after more than 35 minutes in one timing
+session, so R14 has no clock figure. Gate-level simulation, equivalence,
+power, IR drop with the bump pads, DRC and LVS were not run on R14.
