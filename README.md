@@ -339,7 +339,9 @@ rows are updated. Open now:
   spacing violations at flit macro pins that every route since R9 has
   left, and 5 M6 shorts and 2 cut spacing violations at one spot of
   channel 2 by the pins of column C, where the global route's last
-  congestion was (74 overflows at its first pass). The last finished
+  congestion was (74 overflows at its first pass). Sign-off's clock group
+  had not ended on R14 at the stop, so its clock slew (95.2 ps at TT in
+  release 1.0, 209.6 ps in R10s) is unmeasured. The last finished
   sign-off is run R10s, of the RTL at commit `f54bb29`, before the stall
   order and the sixteen flags.
 - Setup misses by 170.85 ps at SS in R14t (193.8 ps in R10s). In R14t
