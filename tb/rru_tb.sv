@@ -1151,7 +1151,7 @@ module rru_tb;
 
     // link state and failure bookkeeping
     for (int p = 0; p < PLANES; p++) begin
-      if (link_down[p] && !link_down_prev[p]) begin
+      if (phase >= 2 && link_down[p] && !link_down_prev[p]) begin
         link_down_edge[p] = now;
         plane_fails(p, now + 2, now + 7);
         foreach (fabric[p][i]) if (fabric[p][i].id >= 0) mark(fabric[p][i].id, F_LOST);
@@ -1168,7 +1168,13 @@ module rru_tb;
         clear_sure[p] = NEVER;
       end
     end
-    link_down_prev = link_down;
+
+    // The level before the end of initialisation counts as up, so a link
+    // that is still down then fails its plane at the first credit edge. The
+    // block fails it two edges earlier, but no flit can leave before
+    // ENDPOINT is written.
+    link_down_prev = (phase >= 2) ? link_down : 8'h00;
+
     if (failed_mask() != 0 || link_down != 0) begin
       for (int d = 0; d < ENDPOINTS; d++) begin
         if (tx_queue[d].size() > 0 && may_be_dead(d)) begin
@@ -6080,13 +6086,122 @@ module rru_tb;
   endtask
 
   // ==========================================================================
-  // Run 11: all planes fail; a two-plane destination loses both
+  // Run 11: links down from reset, then all planes fail
   // ==========================================================================
+  // Plane 0 is down through reset and initialisation, plane 6 only through
+  // reset, and plane 7 goes down halfway through initialisation. Planes 0
+  // and 7 must fail as initialisation ends, plane 6 must not.
+  task automatic down_through_init();
+    bit [63:0] v;
+    bit [63:0] swap;
+    bit [31:0] init_time;
+    longint    down;
+    longint    swap_cycles;
+
+    // bring-up with links down
+    link_down    = 8'h41;
+    credit_noise = 1'b1;
+    mgmt_plane   = 1;
+    fork
+      bring_up();
+      begin
+        while (reset_rise == NEVER) @(tick);
+        until_edge(reset_rise + 60);
+        link_down[6] = 1'b0;
+        link_down[7] = 1'b1;
+      end
+    join
+    credit_noise = 1'b0;
+    use_destinations(50, 4);
+    tx_on = 1'b1;
+
+    // Counted from the reset release as edge 0, initialisation takes the
+    // 128 cycles that end at edges 3 to 130, and the grants start at 132
+    init_time = time_at(reset_rise + 130);
+    if (init_end != reset_rise + 132) fail($sformatf("first ingress credit %0d edges after reset release, expected 132", init_end - reset_rise));
+
+    // planes 0 and 7 failed at once
+    read_reg(REG_STATUS, v);
+    if (v[0] != 1'b1 || v[15:8] != 8'h81 || v[23:16] != 8'h81 || v[31:24] != 0) begin
+      fail($sformatf("STATUS %h after initialisation with links 0 and 7 down", v));
+    end
+    // A pass takes about 520 cycles, so a read within 100 of its start
+    // must find it running
+    if (now >= init_end + 100) fail("bench: first STATUS read more than 100 cycles after initialisation");
+    else if (!v[1]) fail("STATUS shows no reroute pass after initialisation with links down");
+    expect_reg(REG_FAILED, 64'h81, "FAILED after initialisation with links 0 and 7 down");
+    expect_reg(REG_FAIL_TIME, 64'(init_time), "FAIL_TIME of links down when initialisation ended");
+    expect_reg(reg_eg_credit(0), 64'(pool), "EG_CREDIT[0] failed since initialisation");
+    expect_reg(reg_eg_credit(7), 64'(pool), "EG_CREDIT[7] failed since initialisation");
+    expect_reg(reg_timeouts(0), 64'd0, "TIMEOUTS[0] after a link-down failure");
+    wait_pass_done(init_end + 1500);
+    expect_reg(REG_REROUTES, 64'd1, "REROUTES after two planes failed as initialisation ended");
+    // The swap may come anywhere in cycles 2 to 300 of the failure
+    read_reg(REG_SWAP_TIME, swap);
+    swap_cycles = longint'(swap[31:0] - init_time);
+    if (swap_cycles < 2 || swap_cycles > 300) fail($sformatf("table swapped %0d cycles after initialisation, bound 300", swap_cycles));
+    read_reg(reg_spray(50), v);
+    if (!entry_without(v, SPRAY_RESET, 8'h81)) fail($sformatf("SPRAY[50] reads %h after the reroute of planes 0 and 7", v));
+    if (sent_count[0] != 0 || sent_count[7] != 0) begin
+      fail($sformatf("%0d flits on plane 0 and %0d on plane 7 after initialisation", sent_count[0], sent_count[7]));
+    end
+
+    // links up, both planes cleared at once with no credit written off
+    link_down = 8'h00;
+    cycles(5);
+    clear_from[0] = now;
+    clear_from[7] = now;
+    write_reg(REG_FAILED, 64'h81);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[23:16] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after clearing planes 0 and 7", v));
+    for (int d = 50; d < 54; d++) spray_write(d, SPRAY_RESET);
+    write_reg(reg_spray(MGMT_EP), SPRAY_RESET);
+    clear_shares();
+    cycles(150);
+    begin
+      int used [PLANES];
+      for (int p = 0; p < PLANES; p++) begin
+        used[p] = 0;
+        for (int d = 50; d < 54; d++) used[p] = used[p] + plane_use[d][p];
+      end
+      if (used[0] == 0 || used[7] == 0) fail($sformatf("planes 0 and 7 carry %0d and %0d flits after their clear", used[0], used[7]));
+    end
+
+    // plane 0 down again, a new rising edge
+    if (now - last_egress[0] > 20) fail("bench: plane 0 idle before its second link-down");
+    link_down[0] = 1'b1;
+    cycles(1);
+    down = link_down_edge[0];
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 8'h01 || v[23:16] != 8'h01 || !v[1]) fail($sformatf("STATUS %h after the second link-down of plane 0", v));
+    expect_reg(REG_FAIL_TIME, 64'(time_at(down)), "FAIL_TIME of the second link-down of plane 0");
+    expect_reg(reg_eg_credit(0), 64'(pool), "EG_CREDIT[0] after the second link-down");
+    wait_pass_done(down + 1500);
+    expect_reg(REG_REROUTES, 64'd2, "REROUTES after the second link-down of plane 0");
+    read_reg(REG_SWAP_TIME, swap);
+    swap_cycles = longint'(swap[31:0] - time_at(down));
+    if (swap_cycles < 2 || swap_cycles > 300) fail($sformatf("table swapped %0d cycles after the second link-down, bound 300", swap_cycles));
+    if (last_egress[0] > down + 6) fail($sformatf("flit on plane 0 %0d cycles after its second link-down", last_egress[0] - down));
+
+    // plane 0 and the spray entries back for the rest of the run
+    tx_on        = 1'b0;
+    link_down[0] = 1'b0;
+    while (return_due[0].size() > 0) @(tick);
+    cycles(4);
+    clear_from[0] = now;
+    write_reg(REG_FAILED, 64'h01);
+    read_reg(REG_STATUS, v);
+    if (v[15:8] != 0 || v[31:24] != 0) fail($sformatf("STATUS %h after clearing plane 0 again", v));
+    for (int d = 50; d < 60; d++) spray_write(d, SPRAY_RESET);
+    write_reg(reg_spray(MGMT_EP), SPRAY_RESET);
+    mgmt_plane = 0;
+  endtask
+
   task automatic run_all_planes();
     bit [63:0] v;
     longint    down;
-    watchdog = 9000;
-    bring_up();
+    watchdog = 12000;
+    down_through_init();
     write_reg(reg_spray(33), spray_entries[4]);
     use_sources(8, 8);
     for (int s = 8; s < 16; s++) source_rate[s] = 40;
@@ -6109,7 +6224,7 @@ module rru_tb;
     cycles(200);
     if (ready_low_max > 8) fail($sformatf("mac_tx_ready low %0d cycles after destination 33 lost its planes", ready_low_max));
     wait_pass_done(down + 1500);
-    expect_reg(REG_REROUTES, 64'd1, "REROUTES after a second failure during the pass");
+    expect_reg(REG_REROUTES, 64'd3, "REROUTES after a second failure during the pass");
     cycles(100);
     link_down[2] = 1'b0;
     link_down[3] = 1'b0;
@@ -6138,7 +6253,7 @@ module rru_tb;
     write_unanswered(REG_FAILED, 64'hFF);
     for (int p = 0; p < PLANES; p++) clear_sure[p] = now;
     write_reg(reg_spray(MGMT_EP), SPRAY_RESET);
-    wrap_up(8'h00, 2);
+    wrap_up(8'h00, 4);
   endtask
 
   // ==========================================================================
