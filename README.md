@@ -66,6 +66,12 @@ complete flow run has been through yet.
   24,470 um2, 55.0 % of the core with taps and macros (CI run U51), above
   the floorplan check's band of 45 to 55 %. The check prints that miss as
   listed, since signoff/pending lists the outline's miss.
+- Run `all_planes` opens with links down through reset. A link still down
+  when initialisation ends must fail its plane at once, with FAIL_TIME the
+  `die_time` of the last cycle of initialisation, and its next fall after
+  a clear must fail the plane again. The run fails on an RTL copy whose
+  plane monitor takes the link's previous level only while initialisation
+  runs, and passes on main (run U54, `runs/link_u54.rst`).
 - The gap sweeper counts a visit only when the last visit found the same
   gap, so a release setting N releases a gap at the earliest N sweeps
   after it was first found, and the post-failure setting lasts
@@ -407,5 +413,9 @@ rows are updated. Open now:
   channel 2 (W2).
 - The allocator proof of mutant 95 assumes a bound of 384 held slots,
   reasoned from the ingress credits and not proved.
+- In run `all_planes` the checks after plane 0's second fall, the edge of
+  the first ingress credit and plane 6 staying live have not been seen to
+  fail on the RTL copy of run U54, which stops the run at edge 172. Plane
+  7 falls only once, and the case runs with one seed.
 
 The design is flat, so there is no flat-timing script across a hierarchy.
