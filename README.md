@@ -265,7 +265,7 @@ measured on main's RTL.
 | SLVT share of cells | <= 35 % | 17.13 % | run R10s, `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 2 % | VSS 3.30 %, VDD 3.26 %, at `u_slotmap1`, over the workload's sustained window (150.2 mW at SS), each bump fed at one point; with the 16 um bump pads that sign-off now feeds, not yet measured; release 1.0: 2.10 % and 2.07 % over the whole run | run R10s, sign-off, open |
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 166,189 after synthesis of main's RTL (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R11, flow |
-| Coverage of lines / branches | 90 % / 90 % | 99.38 % / 98.94 % | run U49, sign-off (CI) |
+| Coverage of lines / branches | 90 % / 90 % | 99.38 % / 98.94 % | run U55, sign-off (CI) |
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 85 %, survivors 25, 92, 94 and 99. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 of run U48, which froze the held counts of source 25 on plane 3 and of source 127 on plane 0, are caught by run `rx_stall`'s kept-out rounds of those planes with holders of other residues, which fail on RTL copies with either count frozen; the kept-out map exercises 160 of the 1,024 counts alone | runs U49, U48 and U36 |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.14 % (R14) and 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U51), a listed miss of CI's floorplan check | runs R14, R10s and U51, `scripts/outline.py`, open |
 | Global route overflow | 0 | 74 at the first pass of run R14 (M5 50, M7 19), the last congestion at the pins of column C facing channel 2; 0 in run R10; release 1.0: 46 | runs R14 and R10, open |
