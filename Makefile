@@ -155,7 +155,7 @@ cts: place
 # ----------------------------------------------------------------------------
 
 GRT_INPUTS = $(COMMON_INPUTS) $(CONFIG)@Routing '$(CONFIG)@Clock tree' \
-  flow/global_route_pre.tcl flow/global_route_post.tcl \
+  flow/global_route_pre.tcl flow/global_route_post.tcl flow/clock_split.tcl flow/route_trim.tcl flow/clock_trim.tcl \
   flow/shift_hold.tcl constraints/rru.sdc constraints/rru_shift.sdc \
   $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 

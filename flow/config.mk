@@ -180,6 +180,22 @@ export SKIP_LAST_GASP           = 1
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route_post.tcl
 export GRT_REPAIR_ROUNDS        = 2
+
+# A register clock pin over 90 ps at the slow corner on the global routes,
+# about sign-off's 60 ps at the typical corner, gets a buffer of its own
+# beside its register (flow/clock_split.tcl).
+export CLOCK_SPLIT_SLEW         = 90
+export CLOCK_SPLIT_BUFFER       = BUFx4f_ASAP7_75t_L
+
+# Leaves that the global routes moved against the median shift get back the
+# arrivals of the tree stage (flow/route_trim.tcl), one BUFx2 delay cell
+# for each step at the slow corner (18.6 ps, the median step that the tree
+# stage's last trim pass measured in run R15). A leaf moves by at most
+# eight cells, so that a leaf whose estimate failed cannot take a long
+# chain.
+export ROUTE_TRIM_STEP          = 18.6
+export ROUTE_TRIM_MAX_CELLS     = 8
+
 # Antenna repair after global routing is left out. On a route that ends
 # with overflow it leaves no routes behind, even with no violation found,
 # and the parasitic estimate after it stopped run R2's step with EST-0005
@@ -207,11 +223,12 @@ export GLOBAL_ROUTE_ARGS        = -congestion_iterations 15 \
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The router stops after 12 iterations with what violations remain, since
-# the passes of run R1's global route each took 3 to 4 minutes and the
-# overflow left for it lies in a few regions. Each antenna round after it
-# is another detailed route, so there is one.
-export DETAILED_ROUTE_END_ITERATION = 12
+# The router stops after 20 iterations with what violations remain. Run
+# R14 stopped at 12 with five M6 shorts and two cut spacing violations in
+# one spot of channel 2, and the later passes rework only the regions
+# around the violations that remain. Each antenna round after it is another
+# detailed route, so there is one.
+export DETAILED_ROUTE_END_ITERATION = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,14 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   detailed_placement
   global_route -end_incremental
 }
+
+# ----------------------------------------------------------------------------
+# Clock nets and leaf balance
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/clock_split.tcl
+source $::env(FLOW_DIR)/route_trim.tcl
+
 check_placement -verbose
 estimate_parasitics -global_routing
 

@@ -151,9 +151,9 @@ complete flow run has been through yet.
   global-route estimate came within 40 ps of sign-off at every clock pin
   (`runs/clock_r9.rst`). The tree stage now bounds clock wires at 60 um
   (151 um before), and puts every load of `scan_en` behind one port
-  buffer. A leaf trim on the global routes followed by a second global
-  route moved the detours elsewhere and made setup worse (trial P37), and
-  is not in the flow.
+  buffer. A leaf trim on the global routes followed by a second full
+  global route moved the detours elsewhere and made setup worse (trial
+  P37).
 - The ECO stage swaps cells on the paths that miss setup to their SLVT
   twins, which keep every wire (`ECO_REPAIR = vt`, `flow/eco_vt.tcl`). On
   R9's routed database and sign-off's parasitics this took setup from
@@ -206,6 +206,17 @@ complete flow run has been through yet.
   run R14 the first round repaired 160 slew violations and the second 16
   more, and the global route's worst setup was the drain pick at
   -135.4 ps (`runs/window_r14.rst`).
+- After the design repair on the global routes, each register clock pin
+  over 90 ps at SS on those routes gets a buffer of its own beside its
+  register, and each leaf that the routes moved against the median shift
+  by a delay cell or more gets delay cells added or taken off, back to the
+  tree stage's arrivals, all inside an incremental route that keeps the
+  other routes (`flow/clock_split.tcl`, `flow/route_trim.tcl`). On R15's
+  tree this took the global route's setup from -164.1 to -150.1 ps and TNS
+  from -36.51 to -32.09 ns, with hold unchanged at -80.2 ps, and the one
+  clock pin over 90 ps from 279.2 ps to below 90 ps (runs G30 to G34 and
+  R15, `runs/route_r15.rst`). The detailed router stops after 20
+  iterations, where R14's stopped after 12 with five shorts.
 - Sign-off's IR drop feed takes each bump as a pad 16 um wide over every
   M9 strap of its rail beneath it, fed at points 2 um apart, in place of
   one point on the nearest strap; the integration notes make that pad a
@@ -287,7 +298,7 @@ for the mutant proofs only, SymbiYosys with ABC and Yices.
 | `make ci-flow` | synthesis, floorplan and global placement, then the supply connectivity and floorplan checks |
 | `make ci-early` | sign-off's early check of constraints and taps on the placed database |
 | `make place` | the flow through detailed placement, with scan flops and chains |
-| `make cts`, `make grt`, `make route` | the clock tree, global routing with slew repair on its routes, and detailed routing with fill (12 threads) |
+| `make cts`, `make grt`, `make route` | the clock tree, global routing with slew repair, clock pin buffers and the leaf trim on its routes, and detailed routing with fill (12 threads) |
 | `make eco` | swaps cells on the paths that miss setup to their SLVT twins on the routed database, with no wire changed (`ECO_REPAIR=vt`, the default); with `ECO_REPAIR=1`, slew, load, clock pin and hold repair, legalisation of the changed cells and their nets routed again; with `ECO_REPAIR=0`, the routed database unchanged (flow variant `eco`) |
 | `make final`, `make gds` | the final database with per-corner timing, and the GDS, from the ECO's database |
 | `make handoff` | the hand-off views in `build/rru/handoff`: GDS, abstract LEF, an early and a late timing library and SPEF at SS, TT and FF, netlists, SDC by mode and pin order, then `abstract-check` |
