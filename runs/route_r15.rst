@@ -88,8 +88,72 @@ G31's worst setup endpoint is the drain pick (``pick_position[2]``,
 -164.1 ps). With the trim it improves to -138.6 ps, and the worst endpoint
 becomes ``u_reorder_ctrl/read_differs`` at -150.1 ps.
 
-4 Not run
+4 Run R15
 =========
 
-No trial was routed in detail. Hold on the global routes did not change
+R15 is ``make gds`` of main's RTL with the flow of commit ``532602b``, the
+global route stage from R15's own tree as in the table above, the router
+at 12 threads. The detailed route took 57 minutes and left 23 violations
+at the twelfth iteration, 16 at the fifteenth and 14 at the twentieth.
+Twelve are the M4 spacing violations between a flit macro and its first
+``pair_data`` pin that every route since R9 has left. The other two are M6
+shorts at the spot where R14's five were, in channel 2 by the pins of
+column C (x 160.3 to 160.9 um, y 203.1 to 203.4 um): one between a net of
+``u_bank_xbar`` and VSS, one between two nets of ``u_bank_xbar``. No
+antenna violation was found.
+
+::
+
+   Viol/Layer          M4     M6
+   Metal Spacing       12      0
+   Short                0      2
+
+The ECO stage read the routed database on the flow's extraction and gave
+these figures.
+
+=====================================  ==============  ============  ==========
+Step                                   Setup at SS     TNS (ns)      Hold at FF
+=====================================  ==============  ============  ==========
+routed, before the swap                -209.2 ps       -73.1         -82.7 ps
+four SLVT passes (5,101 cells)         -203.8 ps       -20.0         -82.7 ps
+clock pass (19 cells)                  -203.8 ps       -17.7         -82.7 ps
+two slew passes (19 drivers)           -203.8 ps       -17.7         -82.7 ps
+=====================================  ==============  ============  ==========
+
+SLVT cells came to 39,379 of 200,898 after the four passes. The slew report's lines over the
+limit stood at 169 before the slew passes and 131 after them.
+
+One endpoint holds the worst setup. The path from
+``u_rx_capture/arrival_select[20]`` to ``u_reorder_ctrl/read_differs``
+misses by 203.8 ps, and the next endpoints, the drain pick's
+``pick_position[3]`` and ``[2]``, by 156.2 and 147.8 ps. Its launch leaf
+(``clkbuf_leaf_813_clk_regs``) has three delay cells from the tree stage
+and two from the trim, its capture leaf (``clkbuf_leaf_4_clk_regs``) two
+from the trim, and the launch clock arrives 137 ps after the capture clock,
+83 ps after 53.8 ps of reconvergence credit. In the data path, the routed
+net of the receive capture's inverter ``_1436_`` (INVx4, 12 loads) carries
+63.4 fF and reaches the placement buffer ``place45423`` (BUFx2) at 143.8
+ps of slew, and that buffer takes 208.8 ps to drive its 10 loads. The SLVT
+swap keeps every footprint, so neither cell can be sized up in the ECO
+stage, and the clock pass did not move either leaf.
+
+::
+
+     12   63.4  143.8   28.4  834.2 v u_rx_capture/_1436_/Y (INVx4_ASAP7_75t_SL)
+     10   19.5   93.8  208.8 1043.0 v u_reorder_ctrl/place45423/Y (BUFx2_ASAP7_75t_SL)
+     ...
+                22.2    0.1 1741.5 v u_reorder_ctrl/read_differs$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                -203.8   slack (VIOLATED)
+
+On the ECO stage's database and SPEF, 95 register and macro clock pins
+read over 60 ps at SS. The 23 SRAM clock pins lead at 146 to 151 ps, each
+behind its ICGx2 clock gate of the RVT library, and the worst register
+clock pin reads below 90 ps.
+
+5 Not run
+=========
+
+No ``make signoff`` has run on R15. Sign-off's own figures of setup, hold,
+clock slew, port skew, IR drop, DRC and LVS are therefore unmeasured, and
+the figures above are the flow's. Hold on the global routes did not change
 with the trim, and the trim bounds no hold margin.

@@ -8,18 +8,19 @@ watches every plane and takes a failed one out of the spray tables while
 traffic runs. It is one flat ASAP7 block at 1.0625 GHz with 23 SRAM macros,
 moving one 512-bit flit each way per cycle (544 Gb/s).
 
-![Final database of run R14](runs/layout_route_r14.png)
+![Final database of run R15](runs/layout_route_r15.png)
 
-The picture shows the routed wires of run R14's final database
-(`runs/layout_route_r14.png`, drawn by `scripts/layout_png.py` with
+The picture shows the routed wires of run R15's final database
+(`runs/layout_route_r15.png`, drawn by `scripts/layout_png.py` with
 `routed`): the bank array of sixteen flit macros in four columns with its
 two channels, the transmit band at the top and the reorder band at the
-bottom. R14 is `make gds` of main's RTL at commit `2f62b9a` with the flow
-of commit `7a85e29`, from a clean clone; main's RTL and flow are unchanged
-since. It has not been through `make signoff`; sign-off's timing and
-routing groups ran on it alone (runs R14t and R14r, `runs/window_r14.rst`).
-R9's picture is `runs/layout_final_r9.png`, and P41r's
-`runs/layout_route_p41r.png`. Release 1.0's picture and congestion map are
+bottom. R15 is `make gds` of main's RTL (unchanged since commit `2f62b9a`)
+with the flow of commit `532602b`, and is the last finished layout. It has
+not been through `make signoff` (`runs/route_r15.rst`). R14, the same RTL
+with the flow of commit `7a85e29`, is the last layout on which sign-off's
+timing and routing groups ran (runs R14t and R14r, `runs/window_r14.rst`).
+R14's picture is `runs/layout_route_r14.png`, R9's
+`runs/layout_final_r9.png`. Release 1.0's picture and congestion map are
 `runs/layout_final_r6.png` and `runs/congestion_r6.png`.
 
 **Release 1.0, not signed off.** Release 1.0 is the design of commit
@@ -254,7 +255,9 @@ the RTL before the stall order by time stamps and the sixteen flags (commit
 in run R14, which has not been through `make signoff`. Rows that name R14t
 and R14r come from sign-off's timing and routing groups run alone on R14's
 final database, and rows that name R14 give the flow's own figures
-(`runs/window_r14.rst`). Rows that name run R8 come from `make signoff` of an older RTL with
+(`runs/window_r14.rst`). Rows that name R15 give the flow's own figures
+of the last finished layout, which no sign-off has measured
+(`runs/route_r15.rst`). Rows that name run R8 come from `make signoff` of an older RTL with
 commit `9fa1f73`'s flow (`runs/signoff_r8.rst`). Rows that name run R6
 are release 1.0's, from `make signoff` of commit `da52648`
 (`runs/signoff.csv`, written by `signoff run --record`), and have not been
@@ -269,8 +272,8 @@ measured on main's RTL.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R6) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R6 |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -170.85 ps in `func`, 419 of 61,591 endpoints, TNS -21.78 ns, worst in the drain pick, 134 ps of it the launch clock's lateness; R10s (RTL at `f54bb29`) -193.8 ps; release 1.0: -170.3 ps | run R14t, sign-off's timing groups on R14, open |
-| Hold at FF | >= 0 ps | -61.7 ps in `func`, 2,116 endpoints, TNS -19.49 ns (SS -58.5 ps, TT -56.8 ps), worst into the receive capture's management request registers; `shift` -61.7 ps at FF and -59.3 ps at SS from `scan_en`; R10s -55.6 ps; release 1.0: -118.0 ps | run R14t, sign-off's timing groups on R14, open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -170.85 ps in `func`, 419 of 61,591 endpoints, TNS -21.78 ns, worst in the drain pick, 134 ps of it the launch clock's lateness; R15 -203.8 ps on the flow's extraction after the ECO, TNS -17.7 ns, worst into the reorder control's `read_differs`; R10s (RTL at `f54bb29`) -193.8 ps; release 1.0: -170.3 ps | runs R14t (sign-off's timing groups on R14) and R15 (flow), open |
+| Hold at FF | >= 0 ps | -61.7 ps in `func`, 2,116 endpoints, TNS -19.49 ns (SS -58.5 ps, TT -56.8 ps), worst into the receive capture's management request registers; `shift` -61.7 ps at FF and -59.3 ps at SS from `scan_en`; R15 -82.7 ps on the flow's extraction; R10s -55.6 ps; release 1.0: -118.0 ps | runs R14t and R15 (flow), open |
 | Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 55.7 ps at SS (5 of 2,077 port registers over) and 48.3 ps at FF (32 over) against sign-off's 47.05 ps; release 1.0: 74.6 ps | run R10s, sign-off, open |
 | Clock slew at TT | <= 60 ps | 209.6 ps on 27 of 27,739 clock pins; release 1.0: 95.2 ps on 111 | run R10s, sign-off, open |
 | SLVT share of cells | <= 35 % | 17.13 % | run R10s, `scripts/slvt_share.py` |
@@ -278,9 +281,9 @@ measured on main's RTL.
 | Cells after synthesis | about 120,000 planned, 240,000 ceiling | 166,189 after synthesis of main's RTL (release 1.0: 122,571), met; the plan's 50,000 was an estimate, and the 128 per-source reorder contexts, the age pick over them and `plane_hold`'s 1,024 counters are held in flops | run R11, flow |
 | Coverage of lines / branches | 90 % / 90 % | 99.38 % / 98.94 % | run U55, sign-off (CI) |
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 85 %, survivors 25, 92, 94 and 99. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 of run U48, which froze the held counts of source 25 on plane 3 and of source 127 on plane 0, are caught by run `rx_stall`'s kept-out rounds of those planes with holders of other residues, which fail on RTL copies with either count frozen; the kept-out map exercises 160 of the 1,024 counts alone | runs U49, U48 and U36 |
-| Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.14 % (R14) and 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U51), a listed miss of CI's floorplan check | runs R14, R10s and U51, `scripts/outline.py`, open |
-| Global route overflow | 0 | 74 at the first pass of run R14 (M5 50, M7 19), the last congestion at the pins of column C facing channel 2; 0 in run R10; release 1.0: 46 | runs R14 and R10, open |
-| Detailed route violations | 0 | 19 in run R14r: 12 M4 spacing violations at flit macro pins, 5 M6 shorts and 2 cut spacing violations at one spot of channel 2; R10s 12, no short; release 1.0: 14 with 2 shorts | run R14r, sign-off's routing group on R14, open |
+| Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.14 % (R14, R15) and 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U51), a listed miss of CI's floorplan check | runs R14, R10s and U51, `scripts/outline.py`, open |
+| Global route overflow | 0 | 66 at the first pass of run R15 (M5 47, M6 9, M7 7, M4 3); R14 74 (M5 50, M7 19), the last congestion at the pins of column C facing channel 2; 0 in run R10; release 1.0: 46 | runs R15, R14 and R10, open |
+| Detailed route violations | 0 | 14 left by the router in run R15: 12 M4 spacing violations at flit macro pins and 2 M6 shorts at one spot of channel 2, one of them to VSS; 19 in run R14r (5 shorts); R10s 12, no short; release 1.0: 14 with 2 shorts | runs R15 (router's report) and R14r, open |
 | Slew, capacitance and pulse width | 0 | 120 slew pins at SS (22 at TT and FF, worst 0.392 ns in the reorder control), no capacitance, fanout or pulse width miss; R10s 219 slew pins; release 1.0: 190 | run R14t, sign-off's timing groups on R14, open |
 | DRC and LVS | no class beyond a stock block's | DRC and LVS pass every item (LVS fails only on release 1.0's pending row for 2 shorts, which holds nothing now); release 1.0: DRC clean, 2 LVS shorts | run R10s, sign-off |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
@@ -334,9 +337,10 @@ inputs changes.
 
 ## Open items
 
-`signoff/pending` holds the misses with their figures. The rows of setup,
-hold, slew and routing give sign-off's groups on R14 (runs R14t and R14r);
-the rest give run R10s, `make signoff` of run R10, whose verdict was
+`signoff/pending` holds the misses with their figures as sign-off
+measured them. The rows of setup, hold, slew and routing give sign-off's
+groups on R14 (runs R14t and R14r); the rest give run R10s, `make signoff`
+of run R10, whose verdict was
 
     SIGNOFF FAIL rru (not signed off): 21 passed; failed: lvs, slack, electrical, record; open: routing, ir, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -344,36 +348,41 @@ LVS failed only on a pending row that held nothing, and record on the
 figures of release 1.0's recorded table, which differ from R10's; both
 rows are updated. Open now:
 
-- No layout of main's RTL has been signed off. Run R14, main's RTL with
-  the window mend, reached its final database and GDS, and sign-off's
-  timing groups ran on it alone (run R14t, `runs/window_r14.rst`); no
-  `make signoff` has run on it, so gate-level simulation, equivalence, IR
-  drop, DRC and LVS are unmeasured. Against release 1.0's figures, hold
-  (-61.7 ps at FF against -118.0 ps) and slew (120 pins against 190) are
-  met. Setup misses by 0.5 ps (-170.85 ps against -170.3 ps), in the drain
-  pick, where the launch clock arrives 173.5 ps after the capture clock.
-  The router left 19 violations against 14 with 2 shorts: the 12 M4
-  spacing violations at flit macro pins that every route since R9 has
-  left, and 5 M6 shorts and 2 cut spacing violations at one spot of
-  channel 2 by the pins of column C, where the global route's last
-  congestion was (74 overflows at its first pass). Sign-off's clock group
-  had not ended on R14 at the stop, so its clock slew (95.2 ps at TT in
-  release 1.0, 209.6 ps in R10s) is unmeasured. The last finished
-  sign-off is run R10s, of the RTL at commit `f54bb29`, before the stall
-  order and the sixteen flags.
-- Setup misses by 170.85 ps at SS in R14t (193.8 ps in R10s). In R14t
-  134 ps of the worst path's miss, net of reconvergence credit, is the
-  launch clock's lateness: the drain's `ready` registers hang on the
-  tree's branch `clkbuf_1_1` behind two wire buffers of the clock net
-  (72 ps), and `pick_position` on `clkbuf_1_0`. The data path is SLVT
-  throughout. In R10s the worst path ran through four hold buffers of
-  about 147 ps on its launch flop's net, with its launch clock 77 ps
-  after the capture clock.
+- No layout of main's RTL has been signed off. The last finished layout
+  is run R15, `make gds` of main's RTL with the flow of commit `532602b`
+  (`runs/route_r15.rst`); no `make signoff` has run on it, so every
+  sign-off figure of it is unmeasured. On the flow's extraction after the
+  ECO it reaches release 1.0's figures for hold (-82.7 ps at FF against
+  -118.0 ps) and router violations (14, 2 of them M6 shorts, against 14
+  with 2 shorts), and misses setup (-203.8 ps against -170.3 ps). Sign-off's
+  timing and routing groups last ran on R14 (runs R14t and R14r), the same
+  RTL with the flow of commit `7a85e29`: setup -170.85 ps, hold -61.7 ps,
+  120 slew pins, 19 router violations with 5 shorts; its clock group had
+  not ended. The last finished sign-off is run R10s, of the RTL at commit
+  `f54bb29`, before the stall order and the sixteen flags.
+- Setup misses by 203.8 ps at SS in R15 on the flow's extraction, at one
+  endpoint, 47.6 ps behind the next (the drain pick, -156.2 ps). From the
+  receive capture's `arrival_select[20]` to the reorder control's
+  `read_differs`, the launch clock arrives 83 ps late net of reconvergence
+  credit, and a BUFx2 placement buffer takes 208.8 ps behind an inverter
+  whose routed net carries 63.4 fF. The ECO stage swaps only to SLVT
+  twins of the same footprint, so neither cell was sized. In R14t the
+  worst path was the drain pick at -170.85 ps, 134 ps of it the launch
+  clock's lateness.
+- The router leaves two M6 shorts in channel 2 by the pins of column C
+  (x 160.3 to 160.9 um, y 203.1 to 203.4 um) in R15, one of them between
+  a write data net of `u_bank_xbar` and VSS, where R14 left five. R15's
+  global route overflowed 66 times at its first pass (M5 47).
+- Clock slew at TT is unmeasured on R14 and R15 (209.6 ps in R10s, 95.2 ps
+  in release 1.0). On R15's global routes one register clock pin read
+  279.2 ps at SS and now has a buffer of its own. On the ECO stage's
+  extraction the 23 SRAM clock pins read 146 to 151 ps at SS behind their
+  ICGx2 clock gates of the RVT library, which have not been sized.
 - Static IR drop reads 3.30 % and 3.26 % over the workload's sustained
   window (R10s), against 2 %, with each bump fed at one point. Sign-off
   now feeds each bump over a 16 um pad, and no sign-off has measured the
   drop with that feed. The grid has not been reworked for it.
-- The utilisation (58.14 % after the tree in R14, 57.07 % in R10) lies
+- The utilisation (58.14 % after the tree in R14 and R15, 57.07 % in R10) lies
   above the own check's band of 45 to 55 %, because `plane_hold` came
   after the outline was fixed at RTL freeze. At global placement main's
   RTL stands at 55.0 % (24,470 um2 of cells, CI run U51), 5 um2 over the
