@@ -150,10 +150,34 @@ read over 60 ps at SS. The 23 SRAM clock pins lead at 146 to 151 ps, each
 behind its ICGx2 clock gate of the RVT library, and the worst register
 clock pin reads below 90 ps.
 
-5 Not run
+5 Sign-off groups on R15
+========================
+
+Sign-off's timing groups (``--only slack,electrical -j 6``, run R15t, 29
+minutes) and routing group (``--only routing,antenna -j 3``, run R15r, 31
+minutes) ran on R15's final database alone, beside ``--only clocks -j 4``.
+
+=========================  ================  ================  ==============
+Figure                     R15t / R15r       R14t / R14r       Release 1.0
+=========================  ================  ================  ==============
+Setup at SS, func          -203.83 ps        -170.85 ps        -170.3 ps
+TNS at SS, func            -17.67 ns         -21.78 ns
+Hold at FF, func           -82.67 ps         -61.7 ps          -118.0 ps
+Hold at SS, shift          -86.97 ps         -59.3 ps
+Slew pins at SS            131               120               190
+Router violations          14, 2 shorts      19, 5 shorts      14, 2 shorts
+=========================  ================  ================  ==============
+
+Setup fails at 407 of 61,591 endpoints. Hold's worst path at FF runs from
+``u_rx_capture/in_data[97]`` to ``mgmt_request_address[1]``, at 2,311
+endpoints, and in mode ``shift`` from ``scan_en``. The routing group
+reports the router's 14 violations.
+
+6 Not run
 =========
 
-No ``make signoff`` has run on R15. Sign-off's own figures of setup, hold,
-clock slew, port skew, IR drop, DRC and LVS are therefore unmeasured, and
-the figures above are the flow's. Hold on the global routes did not change
-with the trim, and the trim bounds no hold margin.
+No ``make signoff`` has run on R15. The clock group's run ended after 22
+minutes without a verdict line in its log, which was not read further, so
+clock slew and port skew are unmeasured. Gate-level simulation,
+equivalence, power, IR drop, DRC and LVS were not run. Hold on the global
+routes did not change with the trim, and the trim bounds no hold margin.

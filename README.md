@@ -255,9 +255,8 @@ the RTL before the stall order by time stamps and the sixteen flags (commit
 in run R14, which has not been through `make signoff`. Rows that name R14t
 and R14r come from sign-off's timing and routing groups run alone on R14's
 final database, and rows that name R14 give the flow's own figures
-(`runs/window_r14.rst`). Rows that name R15 give the flow's own figures
-of the last finished layout, which no sign-off has measured
-(`runs/route_r15.rst`). Rows that name run R8 come from `make signoff` of an older RTL with
+(`runs/window_r14.rst`). Rows that name R15t and R15r come from the
+same groups on R15's final database (`runs/route_r15.rst`). Rows that name run R8 come from `make signoff` of an older RTL with
 commit `9fa1f73`'s flow (`runs/signoff_r8.rst`). Rows that name run R6
 are release 1.0's, from `make signoff` of commit `da52648`
 (`runs/signoff.csv`, written by `signoff run --record`), and have not been
@@ -272,8 +271,8 @@ measured on main's RTL.
 | Failed plane idle, table swapped, credits back | <= 300 cycles | 260 (last flit 3, swap 260, full pool read by 22); TX to egress 8 cycles while the reroute runs | bench, run `plane_fail` (runs U17 and R6) |
 | Receive at 128 single-flit sources | 544 Gb/s | 544 | bench, run `single_flit` |
 | Head-slot issue to RX, farthest bank | <= 6 cycles | 3 (pick to RX 5) | `scripts/head_latency.py`, run R6 |
-| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -170.85 ps in `func`, 419 of 61,591 endpoints, TNS -21.78 ns, worst in the drain pick, 134 ps of it the launch clock's lateness; R15 -203.8 ps on the flow's extraction after the ECO, TNS -17.7 ns, worst into the reorder control's `read_differs`; R10s (RTL at `f54bb29`) -193.8 ps; release 1.0: -170.3 ps | runs R14t (sign-off's timing groups on R14) and R15 (flow), open |
-| Hold at FF | >= 0 ps | -61.7 ps in `func`, 2,116 endpoints, TNS -19.49 ns (SS -58.5 ps, TT -56.8 ps), worst into the receive capture's management request registers; `shift` -61.7 ps at FF and -59.3 ps at SS from `scan_en`; R15 -82.7 ps on the flow's extraction; R10s -55.6 ps; release 1.0: -118.0 ps | runs R14t and R15 (flow), open |
+| Setup at SS, 0.941 ns, 5 % OCV | >= 0 ps | -170.85 ps in `func`, 419 of 61,591 endpoints, TNS -21.78 ns, worst in the drain pick, 134 ps of it the launch clock's lateness; R15t -203.83 ps (407 endpoints, TNS -17.67 ns), worst into the reorder control's `read_differs`; R10s (RTL at `f54bb29`) -193.8 ps; release 1.0: -170.3 ps | runs R14t and R15t, sign-off's timing groups on R14 and R15, open |
+| Hold at FF | >= 0 ps | -61.7 ps in `func`, 2,116 endpoints, TNS -19.49 ns (SS -58.5 ps, TT -56.8 ps), worst into the receive capture's management request registers; `shift` -61.7 ps at FF and -59.3 ps at SS from `scan_en`; R15t -82.67 ps at FF (2,311 endpoints), shift -86.97 ps at SS from `scan_en`; R10s -55.6 ps; release 1.0: -118.0 ps | runs R14t and R15t, open |
 | Port register skew at SS, TT and FF | 5 % of the period or 30 ps (clock report) | 55.7 ps at SS (5 of 2,077 port registers over) and 48.3 ps at FF (32 over) against sign-off's 47.05 ps; release 1.0: 74.6 ps | run R10s, sign-off, open |
 | Clock slew at TT | <= 60 ps | 209.6 ps on 27 of 27,739 clock pins; release 1.0: 95.2 ps on 111 | run R10s, sign-off, open |
 | SLVT share of cells | <= 35 % | 17.13 % | run R10s, `scripts/slvt_share.py` |
@@ -283,8 +282,8 @@ measured on main's RTL.
 | Mutants caught (all / control) | 85 % / 70 % | 96.7 % / 85 %, survivors 25, 92, 94 and 99. 25, 94 and 99 are the reorder control's and allocator's mutants that `formal/prove.sh` proves unreachable (25, 94) or equivalent at the ports (99) on the same units (run U36, where they were 25, 92 and 95). 92 resets the phase of `plane_hold`'s age check, which the interface leaves open. 93 and 103 of run U48, which froze the held counts of source 25 on plane 3 and of source 127 on plane 0, are caught by run `rx_stall`'s kept-out rounds of those planes with holders of other residues, which fail on RTL copies with either count frozen; the kept-out map exercises 160 of the 1,024 counts alone | runs U49, U48 and U36 |
 | Outline (die area goal) | <= 97,556 um2 | 97,556 um2; utilisation after the tree 58.14 % (R14, R15) and 57.07 % (R10), above the own check's band of 45 to 55 %, since `plane_hold` came after the outline was fixed (release 1.0: 52.13 %); main's RTL 55.0 % at global placement (CI run U51), a listed miss of CI's floorplan check | runs R14, R10s and U51, `scripts/outline.py`, open |
 | Global route overflow | 0 | 66 at the first pass of run R15 (M5 47, M6 9, M7 7, M4 3); R14 74 (M5 50, M7 19), the last congestion at the pins of column C facing channel 2; 0 in run R10; release 1.0: 46 | runs R15, R14 and R10, open |
-| Detailed route violations | 0 | 14 left by the router in run R15: 12 M4 spacing violations at flit macro pins and 2 M6 shorts at one spot of channel 2, one of them to VSS; 19 in run R14r (5 shorts); R10s 12, no short; release 1.0: 14 with 2 shorts | runs R15 (router's report) and R14r, open |
-| Slew, capacitance and pulse width | 0 | 120 slew pins at SS (22 at TT and FF, worst 0.392 ns in the reorder control), no capacitance, fanout or pulse width miss; R10s 219 slew pins; release 1.0: 190 | run R14t, sign-off's timing groups on R14, open |
+| Detailed route violations | 0 | 14 left by the router in run R15: 12 M4 spacing violations at flit macro pins and 2 M6 shorts at one spot of channel 2, one of them to VSS; 19 in run R14r (5 shorts); R10s 12, no short; release 1.0: 14 with 2 shorts | runs R15r and R14r, sign-off's routing group, open |
+| Slew, capacitance and pulse width | 0 | 120 slew pins at SS (22 at TT and FF, worst 0.392 ns in the reorder control), no capacitance, fanout or pulse width miss; R15t 131 at SS (57 at TT, 51 at FF), worst 0.398 ns; R10s 219 slew pins; release 1.0: 190 | runs R14t and R15t, open |
 | DRC and LVS | no class beyond a stock block's | DRC and LVS pass every item (LVS fails only on release 1.0's pending row for 2 shorts, which holds nothing now); release 1.0: DRC clean, 2 LVS shorts | run R10s, sign-off |
 | Timing abstract against the flat block | 2 ps | 0.40 ps (SS), 0.23 ps (TT), 0.14 ps (FF), early and late libraries | run A4, `make abstract-check` |
 
@@ -350,11 +349,13 @@ rows are updated. Open now:
 
 - No layout of main's RTL has been signed off. The last finished layout
   is run R15, `make gds` of main's RTL with the flow of commit `532602b`
-  (`runs/route_r15.rst`); no `make signoff` has run on it, so every
-  sign-off figure of it is unmeasured. On the flow's extraction after the
-  ECO it reaches release 1.0's figures for hold (-82.7 ps at FF against
-  -118.0 ps) and router violations (14, 2 of them M6 shorts, against 14
-  with 2 shorts), and misses setup (-203.8 ps against -170.3 ps). Sign-off's
+  (`runs/route_r15.rst`); no `make signoff` has run on it. Sign-off's
+  timing and routing groups ran on it alone (runs R15t and R15r): it
+  reaches release 1.0's figures for hold (-82.67 ps at FF against
+  -118.0 ps), slew (131 pins against 190) and router violations (14, 2 of
+  them M6 shorts, against 14 with 2 shorts), and misses setup (-203.83 ps
+  against -170.3 ps). Its clock group gave no verdict, and gate-level
+  simulation, equivalence, IR drop, DRC and LVS were not run. Sign-off's
   timing and routing groups last ran on R14 (runs R14t and R14r), the same
   RTL with the flow of commit `7a85e29`: setup -170.85 ps, hold -61.7 ps,
   120 slew pins, 19 router violations with 5 shorts; its clock group had
