@@ -176,8 +176,8 @@ reports the router's 14 violations.
 6 Not run
 =========
 
-No ``make signoff`` has run on R15. The clock group's run ended after 22
-minutes without a verdict line in its log, which was not read further, so
-clock slew and port skew are unmeasured. Gate-level simulation,
+No ``make signoff`` has run on R15. The clock group's run had not ended
+at the stop, after more than 30 minutes, so clock slew and port skew are
+unmeasured. Gate-level simulation,
 equivalence, power, IR drop, DRC and LVS were not run. Hold on the global
 routes did not change with the trim, and the trim bounds no hold margin.

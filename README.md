@@ -354,7 +354,7 @@ rows are updated. Open now:
   reaches release 1.0's figures for hold (-82.67 ps at FF against
   -118.0 ps), slew (131 pins against 190) and router violations (14, 2 of
   them M6 shorts, against 14 with 2 shorts), and misses setup (-203.83 ps
-  against -170.3 ps). Its clock group gave no verdict, and gate-level
+  against -170.3 ps). Its clock group, run beside them, had not ended at the stop, and gate-level
   simulation, equivalence, IR drop, DRC and LVS were not run. Sign-off's
   timing and routing groups last ran on R14 (runs R14t and R14r), the same
   RTL with the flow of commit `7a85e29`: setup -170.85 ps, hold -61.7 ps,
